@@ -1,0 +1,223 @@
+Potoo-FDM specification
+=======================
+
+Potoo-FDM is the HTTP/2 and QUIC frame demultiplexer with per-stream reassembly of a 400G SmartNIC.
+It runs on one core clock ``clk`` of 1.09375 GHz (914 ps, seven times the 156.25 MHz SerDes
+reference) and a 100 MHz register clock ``apb_clk``. What is seen at the ports is in the Potoo-FDM
+interface note. This note gives the units, the record formats, the pipeline and the clocking.
+
+Data flow
+---------
+
+Data flows west to east through these units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - ingress
+     - ``pfdm_ingress``
+     - skid register; ``in_tready`` low in reset, in the sweep, while disabled, and under backpressure
+   * - frame walker
+     - ``pfdm_frame_walker``
+     - finds frame starts, splits each beat into payload parts, parks split HTTP/2 headers
+   * - header extractors
+     - ``pfdm_header_extract``
+     - ``HEADERS_PER_BEAT`` copies: byte-select a header from any lane and decode it
+   * - payload writer, cell pool
+     - ``pfdm_payload_write``, ``pfdm_cell_pool``
+     - one cell per part, written unshifted; free bitmap with a prefetch per bank
+   * - stream engine
+     - ``pfdm_stream_engine``
+     - slot lookup, stream-record and connection-credit update, placement decision
+   * - release engine
+     - ``pfdm_release``
+     - 16 channels of in-order cells served round-robin, held-chain splices, link writes
+   * - realigner
+     - ``pfdm_realign``
+     - packs the partial cells of a turn into full egress beats
+   * - credit, events
+     - ``pfdm_credit``, ``pfdm_event_queue``
+     - credit-return port; one event FIFO for every source
+   * - registers
+     - ``pfdm_apb_bridge``, ``pfdm_regs``
+     - APB slave and four-phase crossing; register file in the ``clk`` domain
+   * - resets
+     - ``pfdm_reset_ctrl``
+     - reset synchronizers and the record sweep
+
+Payload parts
+-------------
+
+A part is one frame's data bytes within one beat (``part_t``). A beat gives at most
+``HEADERS_PER_BEAT + 1`` parts: the tail of the frame that was open at the beat's start, then one
+part for each frame header that starts in the beat. A beat with more headers than extractors is
+taken again on the next cycle from where it stopped. Each part carries its lanes, the stream ID,
+the QUIC stream offset, and at its frame's start the frame length and the HTTP/2 refund. A part
+with no data bytes (``last < first``) is still passed on when it starts or ends a frame, so that
+credit and stream end are handled.
+
+Cells
+-----
+
+The payload memory holds 512 cells of 64 bytes in two banks of 256. Cell ``n`` is in bank ``n[8]``,
+row ``n[7:0]``. Each bank is two macros, the low half (lanes 0 to 31) and the high half (lanes 32
+to 63), so the four macros are four write ports. A part is written unshifted into a new cell, so
+it writes only the halves that its lanes touch. The writer takes cells from the pool's prefetch of
+the bank whose needed macros are free this cycle. Writes win the macros over release reads. A beat
+whose parts need more macros than are free, or more cells than the pool offers, stalls one cycle.
+An empty part takes a cell only when it ends a stream.
+
+The payload is written before the stream engine decides, so a part that the engine drops returns
+its cell to the pool. The pool counts held cells for ``HELD_QUOTA``. The quota register is clamped
+to 384, so at least 128 cells stay for in-order data, and out-of-order data can never take the cells
+that the gap it waits for needs.
+
+Link words
+----------
+
+The cell-link memory has one 34-bit word per cell (``link_t``), in the cell's bank. A cell's word
+describes its successor: next cell, the successor's lanes, frame end and stream end, its slot and
+whether it came from a held chain. Appending cell ``b`` after the tail ``a`` is one write of word
+``a``, with no read. The head's own descriptor is kept where the chain's head is kept: in a release
+channel, the wait queue, or the stream record for a held chain. Link writes go into a short queue
+per bank; release reads have priority over the queue, and search it for a newer word of the same
+cell.
+
+Stream record
+-------------
+
+Two parity banks (slot bit 0), each two 128x64 macros (the record's two halves), hold the 256
+128-bit records (``stream_rec_t``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``open``, ``ended``, ``dropping``
+     - 3
+     - slot in use, stream end seen, HTTP/2 frame in progress being dropped
+   * - ``id_check``
+     - 5
+     - second check of the stream ID after the tag
+   * - ``expected``
+     - 32
+     - next in-order offset ``E``
+   * - ``window``
+     - 24
+     - ``W``, the credit limit less ``E``
+   * - ``held_start``, ``held_len``
+     - 16, 16
+     - held range from ``E``; ``held_len`` 0 means none
+   * - ``held_head``, ``held_tail``, ``held_desc``
+     - 9, 9, 14
+     - held chain and the head's descriptor
+
+The window is kept relative to ``E`` rather than as an absolute limit, which makes room for the
+held chain's head descriptor. A window is at most 2^24 - 1 bytes. The stream ID is matched on
+12 bits (tag and check); full IDs are not stored.
+
+Connection records
+------------------
+
+Two 64x64 macros hold one 64-bit half per owner. The stream-engine half (``conn_se_t``) holds the
+four slot tags with their open bits and the connection credit ``C``. The walker half holds the state
+of the frame open at the end of the connection's last packet (stream ID, padding left, kind and
+flags) or, after a split header, up to eight parked header bytes. The offset of each connection's
+next frame header, its sync state and the parked byte count are kept in registers in the walker,
+because they are read at every packet start and do not fit beside the parked bytes.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - work
+   * - ingress
+     - 1
+     - skid register
+   * - walker
+     - 3
+     - per-lane next-start decode, the header-selection loop, part build
+   * - extract and slot
+     - 1
+     - header decode, cell allocation and payload write; connection record read
+   * - stream read
+     - 2
+     - slot tags compared, stream record read
+   * - update
+     - 1
+     - bypass select, credit sum and compare, placement, record write-back
+   * - release select
+     - 1
+     - channel append, overlapped with the update when the channel is idle
+   * - payload read
+     - 2
+     - macro read and register
+   * - realign
+     - 2
+     - rotate and merge
+   * - egress
+     - 1
+     - output register
+
+An in-order frame on an idle block reaches egress in 14 cycles, against the limit of 15.
+
+The walker's first stage computes, for a header starting at each of the 64 lanes, where the next
+frame would start, with one beat of look-ahead for headers that cross the beat. The loop stage then
+only selects among those values, which keeps the beat-to-beat loop to two 64:1 selects for two
+headers.
+
+The update stage is the critical loop. It selects each part's record from the RAM or from the one
+to three younger results still in flight, sums both frames' lengths against the window and credit,
+and selects the write-back, for both parity banks in one cycle. Two parts of one beat on one stream
+are chained in that cycle. Two parts on different streams of one parity bank take two cycles. The
+connection half of the current packet's connection stays in a register while its packets follow each
+other, so a second packet of one connection sees the first one's credit, and a credit return for
+that connection is applied in the same update stage.
+
+Release
+-------
+
+A release channel holds one slot's chain of in-order cells (head, head descriptor, tail). The
+stream engine's appends go to the slot's channel, or to a free channel, or, while every channel is
+busy or the wait queue is not empty, to the wait queue, a single chain of cells in arrival order
+whose words carry their slot. Cells leave the wait queue in order, each to its slot's channel or a
+free one, so a slot's bytes never overtake each other. Channels are served round-robin, one cell per
+cycle. A turn ends at a frame end, before 1,024 bytes would be passed, or when the channel runs dry;
+a channel that runs dry is freed at once. A held chain that delivery reaches is spliced behind the
+appended cell in one link write. Every cell read out returns to the pool.
+
+Clocks and resets
+-----------------
+
+``clk`` is an ideal port from the MAC-locked PLL. ``apb_clk`` is asynchronous to it. Each domain
+has a reset synchronizer that asserts asynchronously and releases on the second edge; behind it two
+plain flops give the synchronous reset (``core_rst``, ``apb_rst``) that every other flop and the
+port handshakes use, so that assertion is synchronous too. The synchronizer stages are the only
+flops with an asynchronous reset and stay off the scan chains. In scan, ``test_mode`` passes the raw
+reset through.
+
+APB requests cross to the ``clk`` domain by a four-phase handshake through ``pfdm_sync``. The held
+address, write data and read data are not reset. Each reset clears its own side of the handshake and
+reaches the other side through that side's synchronizer. The core acts only on a request that it has
+seen low since its reset, so a request level left high by an APB reset is never taken as a new
+write. A transfer cut by either reset ends with ``apb_pslverr``.
+
+After a core reset the sweep clears the stream records, connection records and channel state for
+128 cycles, all banks in parallel, with the ports still closed. Every connection is then out of
+sync until software arms it.
+
+Test
+----
+
+Scan is full scan, synchronizer stages aside, with 16 chains (0 to 14 in ``clk``, 15 in ``apb_clk``).
+Scan flops are SDFH (QN output, no reset), swapped in after synthesis and stitched by placement.
+Clock gates are the ICG cell behind ``pfdm_clock_gate``, with the test enable tied to ``scan_en``.

@@ -1,0 +1,21 @@
+// APB slave in the apb_clk domain with a four-phase crossing to the register file.
+module pfdm_apb_bridge (
+  input  logic        apb_clk,
+  input  logic        apb_rst,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  output logic        req_toggle,   // four-phase request level (name kept for the port list)
+  output logic        req_write,
+  output logic [11:0] req_addr,
+  output logic [31:0] req_wdata,
+  input  logic        ack_toggle,   // four-phase acknowledge level from the clk domain
+  input  logic [31:0] ack_rdata,
+  input  logic        ack_error
+);
+endmodule
