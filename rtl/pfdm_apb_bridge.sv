@@ -10,11 +10,12 @@ module pfdm_apb_bridge (
   output logic [31:0] apb_prdata,
   output logic        apb_pready,
   output logic        apb_pslverr,
-  output logic        req_toggle,   // four-phase request level (name kept for the port list)
+  input  logic        core_ready,   // clk domain: out of reset and sweep, synchronized here
+  output logic        req_level,    // four-phase request
   output logic        req_write,
   output logic [11:0] req_addr,
   output logic [31:0] req_wdata,
-  input  logic        ack_toggle,   // four-phase acknowledge level from the clk domain
+  input  logic        ack_level,    // four-phase acknowledge from the clk domain
   input  logic [31:0] ack_rdata,
   input  logic        ack_error
 );

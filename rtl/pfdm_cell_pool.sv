@@ -7,8 +7,8 @@ module pfdm_cell_pool
   input  logic                        clk,
   input  logic                        core_rst,
   input  logic                        sweep_active,
-  input  logic [1:0][1:0]             alloc_take,    // cells taken from each bank's offer
-  output logic [1:0][1:0]             alloc_avail,   // cells offered by each bank, at most PARTS
+  input  logic [1:0][2:0]             alloc_take,    // cells taken from each bank's offer
+  output logic [1:0][2:0]             alloc_avail,   // cells offered by each bank, at most PARTS
   output logic [1:0][PARTS-1:0][8:0]  alloc_cell,
   input  logic [PARTS-1:0]            se_free_valid,
   input  logic [PARTS-1:0][8:0]       se_free_cell,

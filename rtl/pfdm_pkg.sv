@@ -94,7 +94,7 @@ package pfdm_pkg;
   typedef struct packed {
     logic       valid;
     logic       append;     // in-order cell to the release engine
-    logic       drop;       // cell goes back to the pool
+    logic       drop;       // unused: the stream engine frees dropped cells itself
     logic [7:0] slot;
     logic [8:0] cell_id;
     desc_t      desc;       // trimmed range and flags
@@ -119,6 +119,11 @@ package pfdm_pkg;
     desc_t      head_desc;
     logic [8:0] tail;
   } discard_t;
+
+  // A part takes a cell when it has data bytes, or when it ends a stream with none.
+  function automatic logic part_has_cell(input part_t part);
+    part_has_cell = part.valid && ((part.last >= part.first) || (part.fin && part.fend));
+  endfunction
 
   function automatic logic [6:0] stream_tag(input logic proto, input logic [61:0] sid);
     stream_tag = proto ? sid[8:2] : sid[7:1];

@@ -102,11 +102,11 @@ module potoo_fdm
   logic [8:0]  held_count;
   logic [9:0]  free_count;
 
-  logic        req_toggle;
+  logic        req_level;
   logic        req_write;
   logic [11:0] req_addr;
   logic [31:0] req_wdata;
-  logic        ack_toggle;
+  logic        ack_level;
   logic [31:0] ack_rdata;
   logic        ack_error;
 
@@ -121,11 +121,12 @@ module potoo_fdm
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
-    .req_toggle  (req_toggle),
+    .core_ready  (ports_open),
+    .req_level  (req_level),
     .req_write   (req_write),
     .req_addr    (req_addr),
     .req_wdata   (req_wdata),
-    .ack_toggle  (ack_toggle),
+    .ack_level  (ack_level),
     .ack_rdata   (ack_rdata),
     .ack_error   (ack_error)
   );
@@ -134,11 +135,11 @@ module potoo_fdm
     .clk                (clk),
     .core_rst           (core_rst),
     .sweep_active       (sweep_active),
-    .req_toggle         (req_toggle),
+    .req_level         (req_level),
     .req_write          (req_write),
     .req_addr           (req_addr),
     .req_wdata          (req_wdata),
-    .ack_toggle         (ack_toggle),
+    .ack_level         (ack_level),
     .ack_rdata          (ack_rdata),
     .ack_error          (ack_error),
     .enable             (enable),
@@ -252,9 +253,9 @@ module potoo_fdm
   );
 
   // CELL POOL
-  logic [1:0][1:0]   alloc_avail;  // free cells offered by each bank, at most PARTS
+  logic [1:0][2:0]   alloc_avail;  // free cells offered by each bank, at most PARTS
   logic [1:0][PARTS-1:0][8:0] alloc_cell;
-  logic [1:0][1:0]   alloc_take;   // cells taken from each bank this cycle
+  logic [1:0][2:0]   alloc_take;   // cells taken from each bank this cycle
   logic [PARTS-1:0]  se_free_valid;
   logic [PARTS-1:0][8:0] se_free_cell;
   logic              rel_free_valid;
