@@ -29,4 +29,228 @@ module pfdm_regs (
   input  logic [8:0]  held_count,
   input  logic [9:0]  free_count
 );
+
+  // REGISTER MAP
+  localparam logic [9:0] ADDR_ID                 = 10'h000;
+  localparam logic [9:0] ADDR_CTRL               = 10'h001;
+  localparam logic [9:0] ADDR_STATUS             = 10'h002;
+  localparam logic [9:0] ADDR_INIT_STREAM_CREDIT = 10'h003;
+  localparam logic [9:0] ADDR_INIT_CONN_CREDIT   = 10'h004;
+  localparam logic [9:0] ADDR_HELD_QUOTA         = 10'h005;
+  localparam logic [9:0] ADDR_ARM_OFFSET         = 10'h006;
+  localparam logic [9:0] ADDR_ARM                = 10'h007;
+  localparam logic [9:0] ADDR_CLOSE              = 10'h008;
+  localparam logic [9:0] ADDR_FRAMES             = 10'h00C;
+  localparam logic [9:0] ADDR_DROPS              = 10'h00D;
+  localparam logic [9:0] ADDR_PACKETS            = 10'h00E;
+  localparam logic [9:0] ADDR_HELD               = 10'h00F;
+  localparam logic [9:0] ADDR_FREE               = 10'h010;
+
+  localparam logic [31:0] ID_VALUE        = 32'h5046_4D31;
+  localparam logic [31:0] HELD_QUOTA_MAX  = 32'd384;
+
+  // REQUEST SYNCHRONIZER
+  logic req_sync;
+
+  pfdm_sync u_req_sync (
+    .clk (clk),
+    .d   (req_level),
+    .q   (req_sync)
+  );
+
+  // HANDSHAKE
+  // A request is taken only after the level has been seen low since the last request or
+  // the last core reset, because a level left high across a reset belongs to a transfer
+  // that the bridge has already ended.
+  logic req_armed;
+  logic busy;
+  logic take;
+  logic done;
+  logic starts_command;
+
+  assign busy = arm_valid || close_valid;
+  assign take = req_sync && req_armed && !ack_level && !busy;
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      req_armed <= 1'b0;
+    else if (!req_sync)
+      req_armed <= 1'b1;
+    else if (take)
+      req_armed <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      ack_level <= 1'b0;
+    else if (done)
+      ack_level <= 1'b1;
+    else if (!req_sync)
+      ack_level <= 1'b0;
+  end
+
+  // An ARM or CLOSE whose request falls before it completes (an APB reset) is finished
+  // without an acknowledge, which would otherwise answer the bridge's next request.
+  logic answer_owed;
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      answer_owed <= 1'b0;
+    else if (take)
+      answer_owed <= starts_command;
+    else if (done || !req_sync)
+      answer_owed <= 1'b0;
+  end
+
+  // DECODE
+  logic [9:0] word;
+  logic       mapped;
+  logic       refused;
+  logic       write;
+
+  assign word = req_addr[11:2];
+
+  always_comb begin
+    case (word)
+      ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_INIT_STREAM_CREDIT, ADDR_INIT_CONN_CREDIT,
+      ADDR_HELD_QUOTA, ADDR_ARM_OFFSET, ADDR_ARM, ADDR_CLOSE, ADDR_FRAMES, ADDR_DROPS,
+      ADDR_PACKETS, ADDR_HELD, ADDR_FREE:
+        mapped = 1'b1;
+      default:
+        mapped = 1'b0;
+    endcase
+  end
+
+  assign refused = sweep_active || !mapped;
+  assign write   = take && req_write && !refused;
+
+  // READ DATA
+  logic [31:0] frames;
+  logic [31:0] drops;
+  logic [31:0] packets;
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (word)
+      ADDR_ID:                 read_value = ID_VALUE;
+      ADDR_CTRL:               read_value = {31'd0, enable};
+      ADDR_STATUS:             read_value = {31'd0, busy};
+      ADDR_INIT_STREAM_CREDIT: read_value = {8'd0, init_stream_credit};
+      ADDR_INIT_CONN_CREDIT:   read_value = init_conn_credit;
+      ADDR_HELD_QUOTA:         read_value = {23'd0, held_quota};
+      ADDR_ARM_OFFSET:         read_value = arm_offset;
+      ADDR_FRAMES:             read_value = frames;
+      ADDR_DROPS:              read_value = drops;
+      ADDR_PACKETS:            read_value = packets;
+      ADDR_HELD:               read_value = {23'd0, held_count};
+      ADDR_FREE:               read_value = {22'd0, free_count};
+      default:                 read_value = '0;
+    endcase
+  end
+
+  // RESPONSE
+  // Held without reset, so that a core reset cannot turn a read that the bridge is about to
+  // take into a read of 0.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      ack_error <= refused;
+      if (refused || req_write)
+        ack_rdata <= '0;
+      else
+        ack_rdata <= read_value;
+    end
+  end
+
+  // CONTROL REGISTERS
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      enable             <= 1'b0;
+      init_stream_credit <= 24'd65535;
+      init_conn_credit   <= 32'd65535;
+      held_quota         <= 9'd256;
+      arm_offset         <= '0;
+    end else if (write) begin
+      case (word)
+        ADDR_CTRL:               enable <= req_wdata[0];
+        ADDR_INIT_STREAM_CREDIT: init_stream_credit <= req_wdata[23:0];
+        ADDR_INIT_CONN_CREDIT:   init_conn_credit <= req_wdata;
+        ADDR_HELD_QUOTA:         held_quota <= (req_wdata > HELD_QUOTA_MAX) ? HELD_QUOTA_MAX[8:0] : req_wdata[8:0];
+        ADDR_ARM_OFFSET:         arm_offset <= req_wdata;
+        default:                 ;
+      endcase
+    end
+  end
+
+  // ARM AND CLOSE
+  // The two arm acknowledges may arrive in different cycles, so each is kept until both are in.
+  logic walker_done_seen;
+  logic stream_done_seen;
+  logic arm_complete;
+  logic close_complete;
+
+  assign arm_complete   = arm_valid && (walker_done_seen || arm_done_walker) && (stream_done_seen || arm_done_stream);
+  assign close_complete = close_valid && close_done;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      arm_valid        <= 1'b0;
+      arm_conn         <= '0;
+      arm_proto        <= 1'b0;
+      walker_done_seen <= 1'b0;
+      stream_done_seen <= 1'b0;
+    end else if (write && word == ADDR_ARM) begin
+      arm_valid        <= 1'b1;
+      arm_conn         <= req_wdata[5:0];
+      arm_proto        <= req_wdata[8];
+      walker_done_seen <= 1'b0;
+      stream_done_seen <= 1'b0;
+    end else if (arm_complete) begin
+      arm_valid <= 1'b0;
+    end else if (arm_valid) begin
+      walker_done_seen <= walker_done_seen || arm_done_walker;
+      stream_done_seen <= stream_done_seen || arm_done_stream;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      close_valid <= 1'b0;
+      close_slot  <= '0;
+    end else if (write && word == ADDR_CLOSE) begin
+      close_valid <= 1'b1;
+      close_slot  <= req_wdata[7:0];
+    end else if (close_complete) begin
+      close_valid <= 1'b0;
+    end
+  end
+
+  // A write to ARM or CLOSE is acknowledged when its unit reports completion, every other
+  // request in the cycle after it is taken.
+  assign starts_command = write && (word == ADDR_ARM || word == ADDR_CLOSE);
+  assign done           = (take && !starts_command) || ((arm_complete || close_complete) && answer_owed && req_sync);
+
+  // COUNTERS
+  // The increments are registered first, to keep the other units' paths off the adders.
+  logic [3:0] frames_step;
+  logic [3:0] drops_step;
+  logic       packets_step;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      frames_step  <= '0;
+      drops_step   <= '0;
+      packets_step <= 1'b0;
+      frames       <= '0;
+      drops        <= '0;
+      packets      <= '0;
+    end else begin
+      frames_step  <= count_frames;
+      drops_step   <= count_drops;
+      packets_step <= count_packets;
+      frames       <= frames + 32'(frames_step);
+      drops        <= drops + 32'(drops_step);
+      packets      <= packets + 32'(packets_step);
+    end
+  end
+
 endmodule

@@ -11,4 +11,61 @@ module pfdm_reset_ctrl (
   output logic [7:0] sweep_addr,
   output logic       ports_open     // neither in reset nor sweeping
 );
+
+  localparam int SWEEP_CYCLES = 128;
+
+  // CORE RESET
+  logic core_rst_n_sync;
+  logic core_rst_stage;
+
+  pfdm_reset_sync u_core_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (core_rst_n_sync)
+  );
+
+  // Two plain flops turn the synchronizer output into a synchronous reset, so that its
+  // asynchronous assertion reaches no other flop.
+  always_ff @(posedge clk) begin
+    core_rst_stage <= !core_rst_n_sync;
+    core_rst       <= core_rst_stage;
+  end
+
+  // APB RESET
+  logic apb_rst_n_sync;
+  logic apb_rst_stage;
+
+  pfdm_reset_sync u_apb_sync (
+    .clk        (apb_clk),
+    .rst_n      (apb_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (apb_rst_n_sync)
+  );
+
+  always_ff @(posedge apb_clk) begin
+    apb_rst_stage <= !apb_rst_n_sync;
+    apb_rst       <= apb_rst_stage;
+  end
+
+  // RECORD SWEEP
+  // The sweep is held at address 0 through the reset, then walks 0 to 127 once.
+  logic [6:0] sweep_count;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      sweep_active <= 1'b1;
+      sweep_count  <= '0;
+    end else if (sweep_active) begin
+      sweep_count <= sweep_count + 7'd1;
+      if (sweep_count == 7'(SWEEP_CYCLES - 1))
+        sweep_active <= 1'b0;
+    end
+  end
+
+  assign sweep_addr = {1'b0, sweep_count};
+
+  // PORT GATE
+  assign ports_open = !core_rst && !sweep_active;
+
 endmodule

@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and working concrete
+cases through it. The table keeps every fault that held, with its fix and the test or run that shows
+it. Rows R1 to R12 come from the review of the plan. Rows S1 to S4 were found while the
+specification was written, and rows C1 to C6 come from a second review of the plan. A row whose
+cover is not built or not yet passing says so.
+
+Severity: high means lost or wrong data or a hang, medium a missed target, low a cost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 16 HTTP/2 connections with 16 KB frames in 1,460-byte segments fill every release channel with
+       partial frames; the 17th stream waits, the pool fills and ingress stalls behind the bytes that
+       would complete them.
+     - high
+     - A turn also ends when its channel runs dry, and the channel is freed at once. The held quota
+       is clamped to 384 of 512 cells.
+     - bench run ``large_frames``; reassembly model (deadlock)
+   * - R2
+     - Connection credit read at packet start and written back later lets a second packet of the
+       connection read a stale value, and a credit return mid-packet is erased by the write-back.
+     - high
+     - The stream engine alone owns the connection credit, keeps the current connection's half in a
+       register across packets, and applies credit returns in the same update stage.
+     - bench run ``credit_limits``; stream-record pipeline model
+   * - R3
+     - A slot chosen by two stream-number bits makes streams 1 and 9 collide, and a late credit for
+       the old stream lifts the new one's window.
+     - high
+     - Slots are taken dynamically by tag; a slot is reused only after the stream ended, nothing is
+       held and every delivered byte was credited back.
+     - bench run ``slots``
+   * - R4
+     - Padding is charged but never returned, and a QUIC resend of accepted bytes is charged twice.
+     - high
+     - QUIC charges only bytes above the highest offset seen; HTTP/2 padding is refunded at once as a
+       window update.
+     - bench run ``credit_limits``
+   * - R5
+     - Link writes win over release reads, which holds the sustained rate near 330 Gb/s.
+     - medium
+     - Link writes queue per bank and drain into idle cycles; reads go first and search the queue.
+     - bench run ``workload`` (``FIGURE sustained_gbps``)
+   * - R6
+     - The walker's beat-to-beat loop needs two serial 64:1 selects of a decoded length plus adds,
+       about 1.0 ns.
+     - medium
+     - The stage before the loop decodes the next frame start for a header at every lane; the loop
+       only selects.
+     - placed timing at the slow corner; bench run ``min_frames``
+   * - R7
+     - About 1,600 SRAM inputs need 50 ps of hold each, some 8,000 hold buffers, near the 10% area
+       limit.
+     - medium
+     - Registers that drive SRAM inputs take a later clock leaf; hold-buffer area is measured from
+       the first tree.
+     - not run yet: the hold-buffer share after clock tree synthesis
+   * - R8
+     - A beat with two frame starts has three payload parts, which two bank ports cannot write.
+     - medium
+     - Each macro has its own address and enable, so the four macros are four write ports.
+     - bench run ``min_frames``
+   * - R9
+     - The 18 um band between the payload row and the keep-out has fewer horizontal tracks than the
+       write bus alone.
+     - medium
+     - Both 512-bit buses route on M5 to M7 over the payload row; the band keeps control nets under a
+       soft placement blockage.
+     - not run yet: global route without overflow
+   * - R10
+     - After a core reset every slot reads open with a stale tag, and a TCP connection that was
+       mid-frame parses payload as headers.
+     - high
+     - A 128-cycle sweep clears every record with the ports closed; every connection is then out of
+       sync until software arms it.
+     - bench run ``resets``
+   * - R11
+     - One-sided resets break the four-phase crossing: a false write of 0, or a read of 0 without
+       an error.
+     - high
+     - Held address, data and read data are not reset; each reset clears its side of the handshake;
+       the core acts only on a request seen low since its reset; an interrupted transfer ends with
+       ``apb_pslverr``.
+     - bench run ``resets``
+   * - R12
+     - The scan flop has no reset, and stitching by location could end a chain on a synchronizer.
+     - medium
+     - Functional flops reset synchronously; only synchronizer stages have an asynchronous reset and
+       stay off the chains.
+     - not run yet: scan shift simulation through every chain
+   * - S1
+     - Eight parked header bytes and the 32-bit next-header offset do not fit in the 64-bit walker
+       half of the connection record.
+     - high
+     - The next-header offset, sync state and parked count move to registers in the walker; the
+       record keeps the open frame's state or the parked bytes.
+     - bench run ``split_headers``
+   * - S2
+     - With appends written as one link word, the head of a held chain needs its descriptor stored,
+       and the 128-bit record has no room beside an absolute credit limit.
+     - medium
+     - The record keeps the window relative to the expected offset (24 bits), which frees room for
+       the held head's descriptor.
+     - bench run ``reorder``
+   * - S3
+     - QUIC PADDING frames are one byte each, so a padded packet would take one header slot per byte.
+     - medium
+     - PADDING ends the walk of its packet; the QUIC engine must place padding only at a packet's end.
+     - bench run ``frames``
+   * - S4
+     - A cell of a stream that gets a channel while older cells of that stream still wait in the
+       wait queue would overtake them.
+     - high
+     - While the wait queue holds any cell, every new append goes to it as well.
+     - bench run ``large_frames``; reassembly model (order)
+   * - C1
+     - Egress and events carry only the slot, so the host cannot tell which stream ID a slot holds.
+     - high
+     - ``STREAM_OPEN`` (and ``STREAM_OPEN_HI`` for QUIC) gives the full stream ID before any other
+       event or egress byte of the slot.
+     - bench runs ``frames`` and ``slots``
+   * - C2
+     - Slots are matched on 12 bits of the stream ID, so two open streams whose IDs agree in those
+       bits are confused, or a frame is refused while other slots are free.
+     - high
+     - Not fixed. A tag hit with a wrong check gives ``NO_SLOT`` rather than a silent merge, but IDs
+       that agree in all 12 bits are still confused. Storing full IDs needs about 64 bits per slot
+       that the memories do not have.
+     - open; bench run ``slots`` shows the ``NO_SLOT`` case
+   * - C3
+     - A late QUIC resend of a finished stream, after its slot was freed, opens the stream again and
+       delivers its bytes twice.
+     - high
+     - Not fixed. Ended streams are not remembered per connection.
+     - open; bench run ``slots`` shows the behaviour
+   * - C4
+     - Discarding ingress up to the first ``in_tlast`` after every core reset loses the first packet
+       of a connection armed after the reset.
+     - high
+     - No blanket discard: every connection is out of sync after the reset, so only packets of
+       connections not yet armed are dropped, and the first packet after arming is taken whole.
+     - bench run ``resets``
+   * - C5
+     - A reset that asserts asynchronously into flops that are reset through their D inputs lets
+       some flops of a handshake clear before others.
+     - high
+     - Two plain flops follow each reset synchronizer, and only their output resets logic and gates
+       the ports, so assertion is synchronous as well.
+     - bench run ``resets``; sign-off crossings
+   * - C6
+     - After a core reset, live QUIC streams restart from a cleared record and hang waiting for
+       bytes that were already delivered.
+     - high
+     - QUIC connections are out of sync after a core reset too, and their packets are dropped with
+       ``OUT_OF_SYNC`` until software arms them again.
+     - bench run ``resets``
