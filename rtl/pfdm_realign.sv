@@ -18,4 +18,145 @@ module pfdm_realign
   output logic         out_tlast,
   output logic [9:0]   out_tuser
 );
+
+  function automatic logic [511:0] rotate_up(input logic [511:0] data, input logic [5:0] lanes);
+    logic [511:0] result;
+    result = data;
+    for (int s = 0; s < 6; s++)
+      if (lanes[s])
+        result = (result << (8 * (1 << s))) | (result >> (512 - 8 * (1 << s)));
+    rotate_up = result;
+  endfunction
+
+  function automatic logic [63:0] lane_mask(input logic [6:0] count);
+    logic [63:0] mask;
+    for (int i = 0; i < 64; i++)
+      mask[i] = 7'(i) < count;
+    lane_mask = mask;
+  endfunction
+
+  // ROTATE STAGE
+  // The rotate stage keeps its own running fill, so each cell is turned to the lane where the merge
+  // stage will need it without a loop through the merge.
+  logic         rot_valid;
+  logic [511:0] rot_data;
+  logic [5:0]   rot_fill;    // bytes held in the merge stage ahead of this cell
+  logic [6:0]   rot_bytes;
+  logic         rot_end;
+  logic         rot_fend;
+  logic         rot_send;
+  logic [7:0]   rot_stream;
+  logic [5:0]   run_fill;
+  logic [6:0]   in_bytes;
+  logic         rot_take;    // merge stage takes the rotate stage
+
+  assign in_bytes = (ra_desc.last >= ra_desc.first) ? 7'(ra_desc.last - ra_desc.first) + 7'd1 : 7'd0;
+  assign ra_ready = !rot_valid || rot_take;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      rot_valid <= 1'b0;
+      run_fill  <= '0;
+    end else if (ra_ready) begin
+      rot_valid <= ra_valid;
+      if (ra_valid)
+        run_fill <= ra_turn_end ? 6'd0 : run_fill + in_bytes[5:0];
+    end
+    if (ra_ready && ra_valid) begin
+      rot_data   <= rotate_up(ra_data, run_fill - ra_desc.first);
+      rot_fill   <= run_fill;
+      rot_bytes  <= in_bytes;
+      rot_end    <= ra_turn_end;
+      rot_fend   <= ra_desc.fend;
+      rot_send   <= ra_desc.send;
+      rot_stream <= ra_stream;
+    end
+  end
+
+  // MERGE STAGE
+  logic [511:0] held_data;   // bytes of the turn not yet sent, lanes below the fill
+  logic         flush;       // last beat of a turn still to send from held_data
+  logic [6:0]   flush_bytes;
+  logic [9:0]   flush_user;
+  logic [63:0]  fill_mask;
+  logic [511:0] merged;
+  logic [6:0]   total;
+  logic         out_free;
+  logic         emit;
+  logic         out_valid;
+  logic [511:0] emit_data;
+  logic [63:0]  emit_keep;
+  logic         emit_last;
+  logic [9:0]   emit_user;
+
+  assign fill_mask = lane_mask({1'b0, rot_fill});
+  assign total     = 7'(rot_fill) + rot_bytes;
+  assign out_free  = ports_open && (!out_valid || out_tready);
+
+  always_comb begin
+    for (int i = 0; i < 64; i++)
+      merged[8*i +: 8] = fill_mask[i] ? held_data[8*i +: 8] : rot_data[8*i +: 8];
+  end
+
+  always_comb begin
+    rot_take  = 1'b0;
+    emit      = 1'b0;
+    emit_data = merged;
+    emit_keep = '1;
+    emit_last = 1'b0;
+    emit_user = {2'b00, rot_stream};
+    if (flush) begin
+      emit      = out_free;
+      emit_data = held_data;
+      emit_keep = lane_mask(flush_bytes);
+      emit_last = 1'b1;
+      emit_user = flush_user;
+    end else if (rot_valid) begin
+      if (total < 7'd64 && !rot_end) begin
+        rot_take = 1'b1;
+      end else begin
+        rot_take = out_free;
+        emit     = out_free;
+        if (total <= 7'd64 && rot_end) begin
+          emit_keep = lane_mask(total);
+          emit_last = 1'b1;
+          emit_user = {rot_send, rot_fend, rot_stream};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      flush <= 1'b0;
+    end else if (flush) begin
+      flush <= !out_free;
+    end else if (rot_take) begin
+      flush <= rot_end && total > 7'd64;
+    end
+    if (rot_take) begin
+      held_data   <= (total < 7'd64) ? merged : rot_data;
+      flush_bytes <= total - 7'd64;
+      flush_user  <= {rot_send, rot_fend, rot_stream};
+    end
+  end
+
+  // OUTPUT REGISTER
+  assign out_tvalid = out_valid && ports_open;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || !ports_open)
+      out_valid <= 1'b0;
+    else if (emit)
+      out_valid <= 1'b1;
+    else if (out_tready)
+      out_valid <= 1'b0;
+    if (emit) begin
+      out_tdata <= emit_data;
+      out_tkeep <= emit_keep;
+      out_tlast <= emit_last;
+      out_tuser <= emit_user;
+    end
+  end
+
 endmodule
