@@ -26,25 +26,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.914, "target_ns": 0.914},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.914,
+      "target_ns": 0.914
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "potoo_fdm_tb",
-    "files": ["tb/potoo_fdm_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/potoo_fdm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=frames"],
+    "plusargs": [
+      "+test=frames",
+      "+test=split_headers",
+      "+test=dense",
+      "+test=quic_reorder",
+      "+test=credit",
+      "+test=slot_reuse",
+      "+test=pool",
+      "+test=workload",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=apb_reset"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/pfdm_model.py",
-  "macros": ["fakeram7_256x256", "fakeram7_256x34", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_256x34",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/potoo_fdm.func.sdc"]},
-  "goal": {"figure": "bench_sustained_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/potoo_fdm.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

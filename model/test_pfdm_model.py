@@ -1,0 +1,134 @@
+import filecmp
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pfdm_model as pm  # noqa: E402
+from pfdm_model import http2_data, http2_frame, quic_stream  # noqa: E402
+
+
+def armed(conns=(), quic=(), stream_credit=None, conn_credit=None):
+    model = pm.Model()
+    if stream_credit is not None:
+        model.write(pm.REG_INIT_STREAM_CREDIT, stream_credit)
+    if conn_credit is not None:
+        model.write(pm.REG_INIT_CONN_CREDIT, conn_credit)
+    for conn in conns:
+        model.write(pm.REG_ARM, conn)
+    for conn in quic:
+        model.write(pm.REG_ARM, conn | 0x100)
+    model.write(pm.REG_CTRL, 1)
+    return model
+
+
+def codes(model, slot=None):
+    return [(e.code, e.value) for e in model.events if slot is None or (e.cls == pm.CLASS_SLOT and e.stream == slot)]
+
+
+def egress(model, slot):
+    return [(bytes(s.data), s.fend, s.send) for s in model.segments if s.slot == slot]
+
+
+class Http2(unittest.TestCase):
+    def test_padded_refund_and_end(self):
+        model = armed(conns=(1,))
+        model.packet(0, 1, 1, 0, http2_data(3, b"abc", end_stream=True, pad=4))
+        self.assertEqual(codes(model, 4), [(pm.STREAM_OPEN, 3), (pm.WINDOW_UPDATE, 5)])
+        self.assertEqual(egress(model, 4), [(b"abc", True, True)])
+        model.credit(4, 3)
+        self.assertEqual(codes(model, 4)[-1], (pm.SLOT_FREE, 0))
+
+    def test_header_split_across_packets(self):
+        model = armed(conns=(1, 2, 3))
+        data = http2_data(1, b"hello") + http2_frame(4, 0, 0, b"xy") + http2_data(1, b"world")
+        for conn, cut in ((1, 3), (2, 12), (3, 20)):
+            model.packet(0, conn, conn, 0, data[:cut])
+            model.packet(0, conn, conn, cut, data[cut:])
+            self.assertEqual(b"".join(d for d, _, _ in egress(model, 4 * conn)), b"helloworld")
+        self.assertIn((pm.FRAME_SKIPPED, 0x04000002), codes(model))
+
+    def test_overruns_stream_first(self):
+        model = armed(conns=(1,), stream_credit=100, conn_credit=150)
+        model.packet(0, 1, 1, 0, http2_data(1, bytes(101)) + http2_data(1, bytes(100)) + http2_data(3, bytes(60)))
+        self.assertEqual(codes(model, 4), [(pm.STREAM_OPEN, 1), (pm.STREAM_OVERRUN, 101)])
+        self.assertEqual(codes(model, 5), [(pm.STREAM_OPEN, 3), (pm.CONN_OVERRUN, 60)])
+
+    def test_slots_and_check(self):
+        model = armed(conns=(2,))
+        model.packet(0, 2, 2, 0, http2_data(1, b"a") + http2_data(257, b"b"))
+        self.assertEqual(codes(model)[-1], (pm.NO_SLOT, 257))
+        model.packet(0, 2, 2, 20, b"".join(http2_data(s, b"c") for s in (3, 5, 7, 9)))
+        self.assertEqual(codes(model)[-1], (pm.NO_SLOT, 9))
+
+    def test_out_of_sync(self):
+        model = armed(conns=(1,))
+        model.packet(0, 1, 1, 0, http2_data(1, b"abc"))
+        model.packet(0, 1, 1, 100, http2_data(1, b"abc"))
+        model.packet(0, 1, 1, 112, http2_data(1, b"abc"))
+        model.packet(0, 9, 9, 0, http2_data(1, b"abc"))
+        self.assertEqual([c for c in codes(model) if c[0] == pm.OUT_OF_SYNC],
+                         [(pm.OUT_OF_SYNC, 100), (pm.OUT_OF_SYNC, 112), (pm.OUT_OF_SYNC, 0)])
+
+
+class Quic(unittest.TestCase):
+    def test_held_merge_duplicate_drop(self):
+        model = armed(quic=(3,))
+        data = bytes(range(200))
+
+        def send(start, stop, fin=False):
+            model.packet(1, 3, 3, 0, quic_stream(4, start, data[start:stop], fin=fin, with_offset=True))
+
+        send(0, 20)
+        send(50, 60)
+        send(80, 90)
+        send(60, 70)
+        send(52, 58)
+        send(10, 50)
+        send(70, 80)
+        send(80, 100, fin=True)
+        self.assertEqual(codes(model, 12), [(pm.STREAM_OPEN, 4), (pm.STREAM_OPEN_HI, 0), (pm.DROPPED, 10),
+                                            (pm.DROPPED, 6)])
+        self.assertEqual(b"".join(d for d, _, _ in egress(model, 12)), data[:100])
+        self.assertTrue(egress(model, 12)[-1][2])
+
+    def test_quota_and_conn_credit(self):
+        model = armed(quic=(3,), conn_credit=100)
+        model.write(pm.REG_HELD_QUOTA, 1)
+        model.packet(1, 3, 3, 0, quic_stream(0, 50, bytes(10), with_offset=True) +
+                     quic_stream(4, 50, bytes(10), with_offset=True))
+        self.assertEqual(model.held_total, 1)
+        self.assertEqual(codes(model, 13)[-1], (pm.DROPPED, 10))
+        model.packet(1, 3, 3, 0, quic_stream(0, 0, bytes(50)) + quic_stream(0, 0, bytes(60)))
+        model.packet(1, 3, 3, 0, quic_stream(0, 60, bytes(50), with_offset=True))
+        self.assertEqual(model.held_total, 0)
+        self.assertEqual(codes(model, 12)[-1], (pm.CONN_OVERRUN, 110))
+
+    def test_other_types(self):
+        model = armed(quic=(3,))
+        model.packet(1, 3, 3, 0, quic_stream(0, 0, b"ab") + bytes([0x1E]) + quic_stream(0, 2, b"cd"))
+        model.packet(1, 3, 3, 0, quic_stream(0, 2, b"cd") + bytes(5))
+        model.packet(1, 3, 4, 0, quic_stream(0, 4, b"ef"))
+        self.assertEqual(egress(model, 12), [(b"ab", True, False), (b"cd", True, False)])
+        self.assertEqual([c for c in codes(model) if c[0] in (pm.QUIC_OTHER, pm.PROTOCOL)],
+                         [(pm.QUIC_OTHER, 0x1E), (pm.PROTOCOL, 0)])
+
+
+class Vectors(unittest.TestCase):
+    def test_generator_is_deterministic(self):
+        root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+        with tempfile.TemporaryDirectory() as first, tempfile.TemporaryDirectory() as second:
+            for out in (first, second):
+                subprocess.run([sys.executable, os.path.join(root, "model", "gen_vectors.py"), "--out", out,
+                                "frames", "quic_reorder", "core_reset"], check=True, capture_output=True)
+            for run in ("frames", "quic_reorder", "core_reset"):
+                names = sorted(os.listdir(os.path.join(first, run)))
+                match, mismatch, errors = filecmp.cmpfiles(os.path.join(first, run), os.path.join(second, run),
+                                                           names, shallow=False)
+                self.assertEqual(mismatch + errors, [])
+
+
+if __name__ == "__main__":
+    unittest.main()
