@@ -33,4 +33,1285 @@ module pfdm_frame_walker
   input  logic                      ev_space,
   output logic                      count_packets
 );
+
+  localparam int H = HEADERS_PER_BEAT;
+
+  // Open-frame word of the walker half, used when no header bytes are parked
+  localparam int W_DATA    = 63;
+  localparam int W_FIN     = 62;
+  localparam int W_PENDING = 61;
+  localparam int W_PADDED  = 60;
+
+  // tkeep is contiguous from lane 0, so the count is the position of its last one plus one.
+  function automatic logic [6:0] keep_count(input logic [63:0] keep);
+    logic [64:0] edge_at;
+    edge_at = {1'b0, keep} & ~{2'b00, keep[63:1]};
+    keep_count = 7'd0;
+    for (int i = 0; i < 64; i++) begin
+      keep_count = keep_count | (edge_at[i] ? 7'(i + 1) : 7'd0);
+    end
+  endfunction
+
+  // Byte window at a lane, shifted in steps so that every step keeps only the bytes still needed.
+  function automatic logic [199:0] header_window(input logic [703:0] beat, input logic [5:0] lane);
+    logic [447:0] by32;
+    logic [319:0] by16;
+    logic [255:0] by8;
+    logic [223:0] by4;
+    logic [207:0] by2;
+    by32 = lane[5] ? beat[703:256] : beat[447:0];
+    by16 = lane[4] ? by32[447:128] : by32[319:0];
+    by8 = lane[3] ? by16[319:64] : by16[255:0];
+    by4 = lane[2] ? by8[255:32] : by8[223:0];
+    by2 = lane[1] ? by4[223:16] : by4[207:0];
+    header_window = lane[0] ? by2[207:8] : by2[199:0];
+  endfunction
+
+  // Parked header bytes followed by the first bytes of the beat. Nine parked bytes are kept as
+  // length, flags and stream ID, because the type of such a header is DATA.
+  function automatic logic [79:0] virtual_window(input logic [63:0] word, input logic [3:0] parked,
+                                                 input logic [79:0] beat);
+    logic [7:0] parked_byte [9];
+    if (parked == 4'd9) begin
+      parked_byte[0] = word[63:56];
+      parked_byte[1] = word[55:48];
+      parked_byte[2] = word[47:40];
+      parked_byte[3] = 8'd0;
+      parked_byte[4] = word[39:32];
+      parked_byte[5] = word[31:24];
+      parked_byte[6] = word[23:16];
+      parked_byte[7] = word[15:8];
+      parked_byte[8] = word[7:0];
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        parked_byte[i] = word[8*i +: 8];
+      end
+      parked_byte[8] = 8'd0;
+    end
+    virtual_window = {10{beat[7:0]}};
+    for (int i = 0; i < 10; i++) begin
+      for (int p = 0; p <= 9; p++) begin
+        if (parked == 4'(p)) begin
+          virtual_window[8*i +: 8] = (i < p) ? parked_byte[i] : beat[8*(i-p) +: 8];
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] varint_bytes(input logic [1:0] code);
+    varint_bytes = 4'd1 << code;
+  endfunction
+
+  // PIPELINE HANDSHAKES
+  logic s0_valid;
+  logic s1_valid;
+  logic s2_valid;
+  logic s3_valid;
+  logic s0_free;
+  logic s1_free;
+  logic s2_free;
+  logic s3_free;
+  logic d_go;
+  logic l_go;
+  logic x_go;
+  logic b_go;
+  logic retake;
+  logic wk_free;
+
+  assign wk_free = !wk_valid || wk_ready;
+  assign b_go = s3_valid && wk_free && ev_space;
+  assign s3_free = !s3_valid || b_go;
+  assign x_go = s2_valid && s3_free;
+  assign s2_free = !s2_valid || x_go;
+  assign l_go = s1_valid && s2_free;
+  assign s1_free = !s1_valid || (l_go && !retake);
+
+  // CONNECTION STATE
+  logic        conn_sync   [64];
+  logic        conn_proto  [64];
+  logic [31:0] conn_next   [64];
+  logic [3:0]  conn_parked [64];
+
+  logic        wb_valid;
+  logic [5:0]  wb_conn;
+  logic [31:0] wb_next;
+  logic [3:0]  wb_parked;
+  logic [63:0] wb_word;
+  logic        wa_valid;
+  logic [5:0]  wa_conn;
+
+  logic        desync;
+  logic [5:0]  desync_conn;
+
+  logic        arm_seen;
+  logic        arm_write;
+
+  logic        mem_wr_en;
+  logic [5:0]  mem_wr_addr;
+  logic [63:0] mem_wr_data;
+  logic        mem_rd_en;
+  logic [5:0]  mem_rd_addr;
+  logic [63:0] mem_rd_data;
+
+  // Arming waits for a cycle without write-back, because both use the one write port.
+  assign arm_write = arm_valid && !arm_seen && !wb_valid && !sweep_active;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      arm_seen <= 1'b0;
+      arm_done <= 1'b0;
+    end else begin
+      arm_done <= arm_write;
+      arm_seen <= arm_valid && (arm_seen || arm_write);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 64; c++) begin
+      if (core_rst || sweep_active) begin
+        conn_sync[c] <= 1'b0;
+      end else if (arm_write && arm_conn == 6'(c)) begin
+        conn_sync[c] <= 1'b1;
+      end else if (desync && desync_conn == 6'(c)) begin
+        conn_sync[c] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 64; c++) begin
+      if (core_rst || sweep_active) begin
+        conn_parked[c] <= 4'd0;
+      end else if (arm_write && arm_conn == 6'(c)) begin
+        conn_parked[c] <= 4'd0;
+      end else if (wb_valid && wb_conn == 6'(c)) begin
+        conn_parked[c] <= wb_parked;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 64; c++) begin
+      if (arm_write && arm_conn == 6'(c)) begin
+        conn_proto[c] <= arm_proto;
+        conn_next[c] <= arm_offset;
+      end else if (wb_valid && wb_conn == 6'(c)) begin
+        conn_next[c] <= wb_next;
+      end
+    end
+  end
+
+  always_comb begin
+    mem_wr_en = 1'b1;
+    mem_wr_addr = wb_conn;
+    mem_wr_data = wb_word;
+    if (sweep_active) begin
+      mem_wr_addr = sweep_addr[5:0];
+      mem_wr_data = 64'd0;
+    end else if (arm_write) begin
+      mem_wr_addr = arm_conn;
+      mem_wr_data = 64'd0;
+    end else if (!wb_valid) begin
+      mem_wr_en = 1'b0;
+    end
+  end
+
+  pfdm_sram_64x64 u_walker_half (
+    .clk     (clk),
+    .wr_en   (mem_wr_en),
+    .wr_addr (mem_wr_addr),
+    .wr_data (mem_wr_data),
+    .rd_en   (mem_rd_en),
+    .rd_addr (mem_rd_addr),
+    .rd_data (mem_rd_data)
+  );
+
+  // HOLD STAGE
+  // A beat waits here until the next beat of its packet is visible on ig, which gives
+  // the decode its look-ahead for headers that cross the beat end.
+  logic [511:0] s0_data;
+  logic [6:0]   s0_count;
+  logic         s0_last;
+  logic [46:0]  s0_user;
+  logic         s0_first;
+  logic         ig_first;
+  logic         drop_rest;
+  logic         take;
+  logic [5:0]   s1_conn;
+  logic [5:0]   s2_conn;
+  logic [5:0]   s3_conn;
+
+  assign ig_ready = s0_free && !sweep_active;
+  assign take = ig_valid && ig_ready;
+  assign mem_rd_en = take && ig_first;
+  assign mem_rd_addr = ig_user[45:40];
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      s0_valid <= 1'b0;
+      ig_first <= 1'b1;
+      count_packets <= 1'b0;
+    end else begin
+      count_packets <= take && ig_first;
+      if (take) begin
+        ig_first <= ig_last;
+      end
+      if (s0_free) begin
+        s0_valid <= take;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      s0_data <= ig_data;
+      s0_count <= keep_count(ig_keep);
+      s0_last <= ig_last;
+      s0_user <= ig_user;
+      s0_first <= ig_first;
+    end
+  end
+
+  // WRITE-BACK BYPASS
+  // A packet start reads the walker half when it is taken, which can be before an earlier
+  // packet of its connection writes back. Its decode waits until that packet has left the
+  // pipeline and takes the newest record from the write-back register or from this copy.
+  logic         snoop_valid;
+  logic [63:0]  snoop_word;
+  logic         wb_hit;
+  logic         start_wait;
+  logic [63:0]  start_word;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      snoop_valid <= 1'b0;
+    end else if (take) begin
+      snoop_valid <= wb_valid && wb_conn == ig_user[45:40];
+    end else if (wb_hit) begin
+      snoop_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take ? (wb_valid && wb_conn == ig_user[45:40]) : wb_hit) begin
+      snoop_word <= wb_word;
+    end
+  end
+
+  assign wb_hit = s0_valid && wb_valid && (wb_conn == s0_user[45:40]);
+  assign start_wait = s0_valid && s0_first && !s0_user[46] &&
+                      ((s1_valid && s1_conn == s0_user[45:40]) ||
+                       (s2_valid && s2_conn == s0_user[45:40]) ||
+                       (s3_valid && s3_conn == s0_user[45:40]) ||
+                       (wa_valid && wa_conn == s0_user[45:40]));
+  assign start_word = wb_hit ? wb_word : (snoop_valid ? snoop_word : mem_rd_data);
+
+  // DECODE STAGE
+  logic        look_ok;
+  logic [6:0]  look_count;
+  logic [6:0]  avail;
+  logic [6:0]  limit;
+  logic [7:0]  win [96];
+
+  assign look_ok = s0_last || ig_valid;
+  assign d_go = s0_valid && s1_free && look_ok && !start_wait;
+  assign s0_free = !s0_valid || d_go;
+
+  always_comb begin
+    look_count = 7'd24;
+    if (ig_last && keep_count(ig_keep) < 7'd24) begin
+      look_count = keep_count(ig_keep);
+    end
+    avail = s0_last ? s0_count : 7'd64 + look_count;
+    limit = s0_last ? s0_count : 7'd64;
+    for (int i = 0; i < 96; i++) begin
+      if (i < 64) begin
+        win[i] = s0_data[8*i +: 8];
+      end else if (i < 88 && !s0_last) begin
+        win[i] = ig_data[8*(i-64) +: 8];
+      end else begin
+        win[i] = 8'd0;
+      end
+    end
+  end
+
+  // Varint at every byte position: length code, low 8 bits of the value, value above 255.
+  logic [10:0] vinfo [88];
+  logic [10:0] vnext [80];
+  logic [10:0] vnext2 [72];
+
+  for (genvar j = 0; j < 88; j++) begin : g_varint
+    logic [7:0] b [8];
+    for (genvar i = 0; i < 8; i++) begin : g_byte
+      assign b[i] = (j + i < 96) ? win[j+i] : 8'd0;
+    end
+    always_comb begin
+      case (b[0][7:6])
+        2'd0: vinfo[j] = {2'd0, 2'd0, b[0][5:0], 1'b0};
+        2'd1: vinfo[j] = {2'd1, b[1], b[0][5:0] != 6'd0};
+        2'd2: vinfo[j] = {2'd2, b[3], {b[0][5:0], b[1], b[2]} != 22'd0};
+        default: vinfo[j] = {2'd3, b[7], {b[0][5:0], b[1], b[2], b[3], b[4], b[5], b[6]} != 54'd0};
+      endcase
+    end
+  end
+
+  for (genvar j = 0; j < 80; j++) begin : g_vnext
+    always_comb begin
+      case (vinfo[j][10:9])
+        2'd0: vnext[j] = vinfo[j+1];
+        2'd1: vnext[j] = vinfo[j+2];
+        2'd2: vnext[j] = vinfo[j+4];
+        default: vnext[j] = vinfo[j+8];
+      endcase
+    end
+  end
+
+  for (genvar j = 0; j < 72; j++) begin : g_vnext2
+    always_comb begin
+      case (vinfo[j][10:9])
+        2'd0: vnext2[j] = vnext[j+1];
+        2'd1: vnext2[j] = vnext[j+2];
+        2'd2: vnext2[j] = vnext[j+4];
+        default: vnext2[j] = vnext[j+8];
+      endcase
+    end
+  end
+
+  // Next header for a header at every lane: lane within its beat, beats ahead (3 = far), end of walk.
+  logic [5:0] lane_next   [64];
+  logic [1:0] lane_region [64];
+  logic       lane_end    [64];
+
+  // One adder and one compare per lane serve both protocols: the next header is the data
+  // start plus the low eight length bits, and a longer frame is marked far.
+  for (genvar l = 0; l < 64; l++) begin : g_lane
+    logic [23:0] h2_len;
+    logic        h2_padded;
+    logic [7:0]  q_type;
+    logic [10:0] q_len_info;
+    logic [4:0]  q_hdr_len;
+    logic [6:0]  base;
+    logic [7:0]  length;
+    logic        far;
+    logic [6:0]  header_end;
+    logic        stop;
+    logic [8:0]  sum;
+
+    assign h2_len = {win[l], win[l+1], win[l+2]};
+    assign h2_padded = (win[l+3] == 8'd0) && win[l+4][3] && (h2_len != 24'd0);
+
+    assign q_type = win[l];
+    assign q_len_info = q_type[2] ? vnext2[l+1] : vnext[l+1];
+    assign q_hdr_len = 5'd1 + 5'(varint_bytes(vinfo[l+1][10:9]))
+                     + (q_type[2] ? 5'(varint_bytes(vnext[l+1][10:9])) : 5'd0)
+                     + (q_type[1] ? 5'(varint_bytes(q_len_info[10:9])) : 5'd0);
+
+    always_comb begin
+      if (!s0_user[46]) begin
+        base = 7'(l + 9);
+        length = h2_len[7:0];
+        far = (h2_len[23:8] != 16'd0);
+        header_end = 7'(l + 9) + 7'(h2_padded);
+        stop = 1'b0;
+      end else begin
+        base = 7'(l) + {2'd0, q_hdr_len};
+        length = q_len_info[8:1];
+        far = q_len_info[0];
+        header_end = base;
+        stop = (q_type[7:3] != 5'b00001) || !q_type[1];
+      end
+      sum = {2'd0, base} + {1'b0, length};
+      lane_next[l] = sum[5:0];
+      lane_region[l] = (far || sum[8]) ? 2'd3 : sum[7:6];
+      lane_end[l] = stop || (header_end > avail) ||
+                    (!far && sum[8:6] == 3'd0 && {1'b0, sum[5:0]} >= limit);
+    end
+  end
+
+  // Packet start: connection checks and the header parked by the previous packet
+  logic [5:0]  s0_conn;
+  logic [31:0] s0_offset;
+  logic [31:0] start_next;
+  logic [3:0]  start_parked;
+  logic [31:0] start_diff;
+  logic        group_bad;
+  logic        proto_bad;
+  logic        gap;
+  logic        drop_now;
+  logic [3:0]  drop_code;
+  logic [7:0]  vwin [10];
+  logic [23:0] v_len;
+  logic        v_padded;
+  logic [7:0]  v_sum;
+  logic [1:0]  v_high;
+  logic [2:0]  v_beats;
+  logic        v_cut;
+  logic [5:0]  v_next;
+  logic [1:0]  v_region;
+  logic        v_end;
+
+  assign s0_conn = s0_user[45:40];
+  assign s0_offset = s0_user[31:0];
+  assign start_next = wb_hit ? wb_next : conn_next[s0_conn];
+  assign start_parked = wb_hit ? wb_parked : conn_parked[s0_conn];
+  assign start_diff = start_next - s0_offset;
+  assign group_bad = (s0_user[39:34] != s0_conn) || (s0_user[33:32] != 2'd0);
+  assign proto_bad = (conn_proto[s0_conn] != s0_user[46]);
+  assign gap = !s0_user[46] &&
+               ((start_parked == 4'd0) ? (start_diff[31:25] != 7'd0)
+                                       : (start_next + 32'(start_parked) != s0_offset));
+
+  always_comb begin
+    drop_now = 1'b1;
+    drop_code = EV_PROTOCOL;
+    if (group_bad) begin
+      drop_code = EV_PROTOCOL;
+    end else if (!conn_sync[s0_conn]) begin
+      drop_code = EV_OUT_OF_SYNC;
+    end else if (proto_bad) begin
+      drop_code = EV_PROTOCOL;
+    end else if (gap) begin
+      drop_code = EV_OUT_OF_SYNC;
+    end else begin
+      drop_now = 1'b0;
+    end
+  end
+
+  assign desync = d_go && s0_first && !group_bad && conn_sync[s0_conn] && !proto_bad && gap;
+  assign desync_conn = s0_conn;
+
+  always_comb begin
+    logic [79:0] joined;
+    joined = virtual_window(start_word, start_parked, s0_data[79:0]);
+    for (int i = 0; i < 10; i++) begin
+      vwin[i] = joined[8*i +: 8];
+    end
+  end
+
+  assign v_len = {vwin[0], vwin[1], vwin[2]};
+  assign v_padded = (vwin[3] == 8'd0) && vwin[4][3] && (v_len != 24'd0);
+  assign v_sum = 8'(4'd9 - start_parked) + {2'd0, v_len[5:0]};
+  assign v_high = (v_len[23:6] > 18'd3) ? 2'd3 : v_len[7:6];
+  assign v_beats = {1'b0, v_high} + {1'b0, v_sum[7:6]};
+  assign v_cut = ({4'd0, start_parked} + {1'b0, avail}) < (v_padded ? 8'd10 : 8'd9);
+  assign v_next = v_sum[5:0];
+  assign v_region = (v_beats > 3'd3) ? 2'd3 : v_beats[1:0];
+  assign v_end = v_cut || (v_beats == 3'd0 && {1'b0, v_sum[6:0]} >= {1'b0, limit});
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      drop_rest <= 1'b0;
+    end else if (d_go) begin
+      drop_rest <= !s0_last && (s0_first ? drop_now : drop_rest);
+    end
+  end
+
+  // DECODE REGISTER
+  logic [511:0] s1_data;
+  logic [191:0] s1_look;
+  logic [6:0]   s1_avail;
+  logic [6:0]   s1_limit;
+  logic         s1_last;
+  logic         s1_proto;
+  logic [31:0]  s1_offset;
+  logic         s1_pkt_first;
+  logic         s1_drop;
+  logic         s1_drop_event;
+  logic [3:0]   s1_drop_code;
+  logic [3:0]   s1_parked;
+  logic [63:0]  s1_word;
+  logic [27:0]  s1_init_gap;
+  logic         s1_init_zero;
+  logic [5:0]   s1_next   [64];
+  logic [1:0]   s1_region [64];
+  logic         s1_end    [64];
+  logic [5:0]   s1_v_next;
+  logic [1:0]   s1_v_region;
+  logic         s1_v_end;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      s1_valid <= 1'b0;
+    end else if (s1_free) begin
+      s1_valid <= d_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_go) begin
+      s1_data <= s0_data;
+      for (int i = 0; i < 24; i++) begin
+        s1_look[8*i +: 8] <= win[64+i];
+      end
+      s1_avail <= avail;
+      s1_limit <= limit;
+      s1_last <= s0_last;
+      s1_conn <= s0_conn;
+      s1_proto <= s0_user[46];
+      s1_offset <= s0_offset;
+      s1_pkt_first <= s0_first;
+      s1_drop <= s0_first ? drop_now : drop_rest;
+      s1_drop_event <= s0_first && drop_now;
+      s1_drop_code <= drop_code;
+      s1_parked <= s0_user[46] ? 4'd0 : start_parked;
+      s1_word <= start_word;
+      s1_init_gap <= s0_user[46] ? 28'd0 : start_diff[27:0];
+      s1_init_zero <= s0_user[46] || (start_diff[25:6] == 20'd0);
+      s1_next <= lane_next;
+      s1_region <= lane_region;
+      s1_end <= lane_end;
+      s1_v_next <= v_next;
+      s1_v_region <= v_region;
+      s1_v_end <= v_end;
+    end
+  end
+
+  // HEADER LOOP
+  logic [19:0] st_beats;
+  logic        st_zero;
+  logic        far_zero;
+  logic        eff_zero;
+  logic [5:0]  st_lane;
+  logic        st_none;
+  logic        st_far;
+  logic [1:0]  st_wait;
+  logic        s1_again;
+  logic [19:0] far_beats;
+  logic [5:0]  far_lane;
+  logic        far_none;
+
+  logic          start_pass;
+  logic          virt;
+  logic          use_far;
+  logic [19:0]   eff_beats;
+  logic [5:0]    eff_lane;
+  logic          eff_none;
+  logic          waiting;
+  logic          hit;
+  logic [H-1:0]  hdr_valid;
+  logic [5:0]    hdr_lane [H];
+  logic          any_hdr;
+  logic [5:0]    last_next;
+  logic [1:0]    last_region;
+  logic          last_end;
+  logic [5:0]    pos;
+
+  always_comb begin
+    start_pass = s1_pkt_first && !s1_again;
+    virt = start_pass && !s1_proto && (s1_parked != 4'd0);
+    use_far = st_far && (st_wait == 2'd0);
+    if (start_pass) begin
+      eff_beats = (s1_parked != 4'd0) ? 20'd0 : s1_init_gap[25:6];
+      eff_zero = (s1_parked != 4'd0) || s1_init_zero;
+      eff_lane = (s1_parked != 4'd0) ? 6'd0 : s1_init_gap[5:0];
+      eff_none = 1'b0;
+      waiting = 1'b0;
+    end else begin
+      eff_beats = use_far ? far_beats : st_beats;
+      eff_zero = use_far ? far_zero : st_zero;
+      eff_lane = use_far ? far_lane : st_lane;
+      eff_none = st_none || (use_far && far_none);
+      waiting = st_far && (st_wait != 2'd0);
+    end
+    hit = !s1_drop && !eff_none && !waiting &&
+          (virt || (eff_zero && {1'b0, eff_lane} < s1_limit));
+
+    retake = hit;
+    pos = eff_lane;
+    any_hdr = 1'b0;
+    last_next = 6'd0;
+    last_region = 2'd0;
+    last_end = 1'b0;
+    for (int k = 0; k < H; k++) begin
+      logic [5:0] n;
+      logic [1:0] r;
+      logic       e;
+      logic [63:0] pos_hot;
+      hdr_valid[k] = retake;
+      hdr_lane[k] = pos;
+      pos_hot = 64'd1 << pos;
+      if (k == 0 && virt) begin
+        n = s1_v_next;
+        r = s1_v_region;
+        e = s1_v_end;
+      end else begin
+        n = 6'd0;
+        r = 2'd0;
+        e = 1'b0;
+        for (int l = 0; l < 64; l++) begin
+          n = n | (s1_next[l] & {6{pos_hot[l]}});
+          r = r | (s1_region[l] & {2{pos_hot[l]}});
+          e = e | (s1_end[l] & pos_hot[l]);
+        end
+      end
+      if (retake) begin
+        any_hdr = 1'b1;
+        last_next = n;
+        last_region = r;
+        last_end = e;
+        retake = !e && (r == 2'd0);
+        pos = n;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      s1_again <= 1'b0;
+      st_none <= 1'b1;
+      st_far <= 1'b0;
+      st_wait <= 2'd0;
+      st_beats <= 20'd0;
+      st_zero <= 1'b1;
+      st_lane <= 6'd0;
+    end else if (l_go) begin
+      s1_again <= retake;
+      if (retake) begin
+        st_beats <= 20'd0;
+        st_zero <= 1'b1;
+        st_lane <= pos;
+        st_none <= 1'b0;
+        st_far <= 1'b0;
+      end else if (any_hdr) begin
+        st_none <= last_end;
+        st_lane <= last_next;
+        st_far <= (last_region == 2'd3);
+        st_wait <= 2'd2;
+        st_beats <= (last_region == 2'd2) ? 20'd1 : 20'd0;
+        st_zero <= (last_region != 2'd2);
+      end else if (waiting) begin
+        st_wait <= st_wait - 2'd1;
+      end else begin
+        st_none <= eff_none;
+        st_lane <= eff_lane;
+        st_far <= 1'b0;
+        st_beats <= eff_beats - 20'd1;
+        st_zero <= (eff_beats == 20'd1);
+      end
+    end
+  end
+
+  // LOOP REGISTER
+  logic [511:0] s2_data;
+  logic [191:0] s2_look;
+  logic [6:0]   s2_avail;
+  logic [6:0]   s2_limit;
+  logic         s2_last;
+  logic         s2_proto;
+  logic [31:0]  s2_offset;
+  logic         s2_pkt_first;
+  logic         s2_first_sub;
+  logic         s2_last_sub;
+  logic         s2_drop;
+  logic         s2_drop_event;
+  logic [3:0]   s2_drop_code;
+  logic [3:0]   s2_parked;
+  logic [63:0]  s2_word;
+  logic [27:0]  s2_init_gap;
+  logic [H-1:0] s2_hdr_valid;
+  logic [5:0]   s2_hdr_lane [H];
+  logic         s2_virt;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      s2_valid <= 1'b0;
+    end else if (s2_free) begin
+      s2_valid <= l_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l_go) begin
+      s2_data <= s1_data;
+      s2_look <= s1_look;
+      s2_avail <= s1_avail;
+      s2_limit <= s1_limit;
+      s2_last <= s1_last;
+      s2_conn <= s1_conn;
+      s2_proto <= s1_proto;
+      s2_offset <= s1_offset;
+      s2_pkt_first <= start_pass;
+      s2_first_sub <= !s1_again;
+      s2_last_sub <= !retake;
+      s2_drop <= s1_drop;
+      s2_drop_event <= s1_drop_event && !s1_again;
+      s2_drop_code <= s1_drop_code;
+      s2_parked <= s1_parked;
+      s2_word <= s1_word;
+      s2_init_gap <= s1_init_gap;
+      s2_hdr_valid <= hdr_valid;
+      s2_hdr_lane <= hdr_lane;
+      s2_virt <= virt;
+    end
+  end
+
+  // EXTRACTION
+  logic [703:0] beat_window;
+  logic [199:0] x_window  [H];
+  logic [4:0]   x_avail   [H];
+  logic         x_cut     [H];
+  logic         x_deliver [H];
+  logic         x_skipped [H];
+  logic         x_other   [H];
+  logic         x_padding [H];
+  logic [4:0]   x_hdr_len [H];
+  logic [23:0]  x_data_len[H];
+  logic         x_nolen   [H];
+  logic         x_fin     [H];
+  logic [61:0]  x_sid     [H];
+  logic [31:0]  x_offset  [H];
+  logic [23:0]  x_flen    [H];
+  logic [8:0]   x_refund  [H];
+  logic [31:0]  x_value   [H];
+
+  assign beat_window = {s2_look, s2_data};
+
+  for (genvar k = 0; k < H; k++) begin : g_extract
+    logic [7:0] room;
+
+    always_comb begin
+      if (k == 0 && s2_virt) begin
+        x_window[k] = {120'd0, virtual_window(s2_word, s2_parked, s2_data[79:0])};
+        room = {4'd0, s2_parked} + {1'b0, s2_avail};
+      end else begin
+        x_window[k] = header_window(beat_window, s2_hdr_lane[k]);
+        room = {1'b0, s2_avail} - {2'd0, s2_hdr_lane[k]};
+      end
+      x_avail[k] = (room > 8'd31) ? 5'd31 : room[4:0];
+    end
+
+    pfdm_header_extract u_extract (
+      .proto    (s2_proto),
+      .window   (x_window[k]),
+      .avail    (x_avail[k]),
+      .cut      (x_cut[k]),
+      .deliver  (x_deliver[k]),
+      .skipped  (x_skipped[k]),
+      .other    (x_other[k]),
+      .padding  (x_padding[k]),
+      .hdr_len  (x_hdr_len[k]),
+      .data_len (x_data_len[k]),
+      .nolen    (x_nolen[k]),
+      .fin      (x_fin[k]),
+      .sid      (x_sid[k]),
+      .offset   (x_offset[k]),
+      .flen     (x_flen[k]),
+      .refund   (x_refund[k]),
+      .value    (x_value[k])
+    );
+  end
+
+  // EXTRACT REGISTER
+  logic [511:0] s3_data;
+  logic [6:0]   s3_limit;
+  logic         s3_last;
+  logic         s3_proto;
+  logic [31:0]  s3_offset;
+  logic         s3_pkt_first;
+  logic         s3_first_sub;
+  logic         s3_last_sub;
+  logic         s3_drop;
+  logic         s3_drop_event;
+  logic [3:0]   s3_drop_code;
+  logic [3:0]   s3_parked;
+  logic [34:0]  s3_word;
+  logic signed [27:0] s3_i_next;
+  logic signed [27:0] s3_i_dend;
+  logic [23:0]  s3_i_flen;
+  logic [8:0]   s3_i_refund;
+  logic [H-1:0] s3_hdr_valid;
+  logic signed [7:0] s3_hdr_pos [H];  // header start, negative for parked bytes
+  logic [71:0]  s3_hdr_bytes [H];
+  logic [4:0]   s3_hdr_avail [H];
+  logic         s3_cut      [H];
+  logic         s3_deliver  [H];
+  logic         s3_skipped  [H];
+  logic         s3_other    [H];
+  logic         s3_padding  [H];
+  logic [4:0]   s3_hdr_len  [H];
+  logic [23:0]  s3_data_len [H];
+  logic         s3_nolen    [H];
+  logic         s3_fin      [H];
+  logic [61:0]  s3_sid      [H];
+  logic [31:0]  s3_qoffset  [H];
+  logic [23:0]  s3_flen     [H];
+  logic [8:0]   s3_refund   [H];
+  logic [31:0]  s3_value    [H];
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      s3_valid <= 1'b0;
+    end else if (s3_free) begin
+      s3_valid <= x_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x_go) begin
+      s3_data <= s2_data;
+      s3_limit <= s2_limit;
+      s3_last <= s2_last;
+      s3_conn <= s2_conn;
+      s3_proto <= s2_proto;
+      s3_offset <= s2_offset;
+      s3_pkt_first <= s2_pkt_first;
+      s3_first_sub <= s2_first_sub;
+      s3_last_sub <= s2_last_sub;
+      s3_drop <= s2_drop;
+      s3_drop_event <= s2_drop_event;
+      s3_drop_code <= s2_drop_code;
+      s3_parked <= s2_parked;
+      s3_word <= {s2_word[W_DATA:W_PADDED], s2_word[30:0]};
+      s3_i_next <= s2_proto ? 28'sd0 : (s2_parked != 4'd0) ? -28'(s2_parked) : signed'(s2_init_gap);
+      s3_i_dend <= signed'(s2_init_gap) - 28'(s2_word[59:52]);
+      s3_i_flen <= s2_init_gap[23:0] + 24'(s2_word[W_PADDED]);
+      s3_i_refund <= s2_word[W_PADDED] ? {1'b0, s2_word[59:52]} + 9'd1 : 9'd0;
+      s3_hdr_valid <= s2_hdr_valid;
+      for (int k = 0; k < H; k++) begin
+        s3_hdr_pos[k] <= (k == 0 && s2_virt) ? -8'(s2_parked) : 8'(s2_hdr_lane[k]);
+      end
+      for (int k = 0; k < H; k++) begin
+        s3_hdr_bytes[k] <= x_window[k][71:0];
+        s3_hdr_avail[k] <= x_avail[k];
+      end
+      s3_cut <= x_cut;
+      s3_deliver <= x_deliver;
+      s3_skipped <= x_skipped;
+      s3_other <= x_other;
+      s3_padding <= x_padding;
+      s3_hdr_len <= x_hdr_len;
+      s3_data_len <= x_data_len;
+      s3_nolen <= x_nolen;
+      s3_fin <= x_fin;
+      s3_sid <= x_sid;
+      s3_qoffset <= x_offset;
+      s3_flen <= x_flen;
+      s3_refund <= x_refund;
+      s3_value <= x_value;
+    end
+  end
+
+  // PART BUILD
+  // Positions are signed and relative to the start of the current beat.
+  logic               of_data;
+  logic               of_pending;
+  logic               of_fin;
+  logic               of_nolen;
+  logic               of_padded;
+  logic [61:0]        of_sid;
+  logic [31:0]        of_qoffset;
+  logic [23:0]        of_flen;
+  logic [8:0]         of_refund;
+  logic signed [27:0] of_next;
+  logic signed [27:0] of_dend;
+  logic [6:0]         of_dstart;
+  logic               of_skip;
+  logic               of_parked;
+  logic [3:0]         of_park_count;
+  logic [71:0]        of_park_bytes;
+  logic               parked;
+  logic [3:0]         park_count;
+  logic [71:0]        park_bytes;
+
+  // Each header's next-header position, data end and QUIC offset are formed in parallel and
+  // then picked by the last header that sets them, which keeps the adds off the select chain.
+  // Entry 0 is the state carried into the beat.
+  logic signed [27:0]      c_next     [H+1];
+  logic signed [27:0]      c_next_m64 [H+1];
+  logic signed [27:0]      c_dend     [H+1];
+  logic signed [27:0]      c_dend_m64 [H+1];
+  logic [31:0]             c_qoffset  [H+1];
+  logic                    c_far      [H+1];
+  logic [19:0]             c_far_beats[H+1];
+  logic                    c_far_zero [H+1];
+  logic                    b_far_zero;
+  logic [H:0]              next_hit;
+  logic [H:0]              dend_hit;
+  logic signed [27:0]      p_next_m64;
+  logic signed [27:0]      p_dend_m64;
+
+  always_comb begin
+    c_next[0] = s3_pkt_first ? s3_i_next : of_next;
+    c_dend[0] = s3_pkt_first ? s3_i_dend : of_dend;
+    next_hit[0] = 1'b1;
+    dend_hit[0] = 1'b1;
+    for (int k = 0; k < H; k++) begin
+      logic signed [27:0] hlane;
+      logic signed [27:0] hds;
+      hlane = 28'(s3_hdr_pos[k]);
+      hds = hlane + 28'(s3_hdr_len[k]);
+      c_dend[k+1] = hds + 28'(s3_data_len[k]);
+      if (s3_cut[k]) begin
+        c_next[k+1] = hlane;
+      end else if (s3_proto) begin
+        c_next[k+1] = c_dend[k+1];
+      end else begin
+        c_next[k+1] = hlane + 28'sd9 + 28'(s3_flen[k]);
+      end
+      c_qoffset[k+1] = s3_qoffset[k] + ((s3_proto && hds < 28'(s3_limit)) ? 32'(8'(s3_limit - 7'(hds))) : 32'd0);
+      next_hit[k+1] = s3_hdr_valid[k] && !s3_drop;
+      dend_hit[k+1] = s3_hdr_valid[k] && !s3_drop && !s3_cut[k] && s3_deliver[k];
+    end
+    for (int k = 0; k <= H; k++) begin
+      c_next_m64[k] = c_next[k] - 28'sd64;
+      c_dend_m64[k] = c_dend[k] - 28'sd64;
+      c_far[k] = (c_next[k] >= 28'sd192);
+      c_far_beats[k] = 20'((c_next[k] >>> 6) - 28'sd3);
+      c_far_zero[k] = (c_next[k][27:6] == 22'd3);
+    end
+  end
+
+  part_t [PARTS-1:0]       b_parts;
+  logic  [EV_PORTS_W-1:0]  b_ev_valid;
+  logic  [3:0]             b_ev_code  [EV_PORTS_W];
+  logic  [31:0]            b_ev_value [EV_PORTS_W];
+  logic                    b_wb;
+  logic  [31:0]            wa_offset;
+  logic signed [27:0]      wa_next;
+  logic signed [27:0]      wa_dend;
+  logic  [3:0]             wa_parked;
+  logic  [63:0]            wa_word;
+  logic  [3:0]             b_wb_parked;
+  logic  [63:0]            b_wb_word;
+  logic                    b_far;
+  logic  [19:0]            b_far_beats;
+  logic  [5:0]             b_far_lane;
+  logic                    b_far_none;
+
+  logic                    n_data;
+  logic                    n_pending;
+  logic                    n_fin;
+  logic                    n_nolen;
+  logic                    n_padded;
+  logic  [61:0]            n_sid;
+  logic  [31:0]            n_qoffset;
+  logic  [23:0]            n_flen;
+  logic  [8:0]             n_refund;
+  logic signed [27:0]      n_next;
+  logic signed [27:0]      n_dend;
+  logic signed [27:0]      n_dstart;
+  logic                    n_skip;
+
+  always_comb begin
+    logic signed [27:0] count;
+    logic signed [27:0] top;
+    logic signed [27:0] lane;
+    logic signed [27:0] ds;
+    logic signed [27:0] de;
+    logic               ends;
+    logic               empty;
+    logic signed [27:0] last_pos;
+    logic [31:0]        n_qoffset_tail;
+    logic               last_seen;
+
+    count = 28'(s3_limit);
+    top = 28'sd0;
+    lane = 28'sd0;
+    ds = 28'sd0;
+    de = 28'sd0;
+    ends = 1'b0;
+    empty = 1'b0;
+    b_parts = '0;
+    b_ev_valid = '0;
+    for (int p = 0; p < EV_PORTS_W; p++) begin
+      b_ev_code[p] = 4'd0;
+      b_ev_value[p] = 32'd0;
+    end
+    parked = of_parked && !s3_pkt_first;
+    park_count = of_park_count;
+    park_bytes = of_park_bytes;
+    last_pos = 28'sd0;
+    n_qoffset_tail = 32'd0;
+    last_seen = 1'b0;
+
+    // state at the start of this sub-beat
+    n_data = of_data;
+    n_pending = of_pending;
+    n_fin = of_fin;
+    n_nolen = of_nolen;
+    n_padded = of_padded;
+    n_sid = of_sid;
+    n_qoffset = of_qoffset;
+    n_flen = of_flen;
+    n_refund = of_refund;
+    n_next = of_next;
+    n_dend = of_dend;
+    n_dstart = 28'(of_dstart);
+    n_skip = of_skip;
+    if (s3_pkt_first) begin
+      n_skip = 1'b0;
+      n_nolen = 1'b0;
+      n_qoffset = 32'd0;
+      n_dstart = 28'sd0;
+      n_sid = {31'd0, s3_word[30:0]};
+      n_fin = s3_word[31 + W_FIN - W_PADDED];
+      n_padded = s3_word[31];
+      n_pending = s3_word[31 + W_PENDING - W_PADDED];
+      n_next = s3_i_next;
+      n_dend = s3_i_dend;
+      n_flen = s3_i_flen;
+      n_refund = s3_i_refund;
+      n_data = !s3_proto && (s3_parked == 4'd0) && s3_word[34];
+    end
+
+    // TAIL OF THE OPEN FRAME
+    if (s3_first_sub && !s3_drop && !n_skip && n_data) begin
+      top = n_nolen ? count : ((n_dend < count) ? n_dend : count);
+      ends = n_nolen ? s3_last : (n_dend <= count);
+      if (s3_proto && s3_last && !ends) begin
+        b_ev_valid[0] = 1'b1;
+        b_ev_code[0] = EV_PROTOCOL;
+        n_skip = 1'b1;
+        n_data = 1'b0;
+      end else if ((top > n_dstart) || (n_pending && ends)) begin
+        b_parts[0].valid = 1'b1;
+        b_parts[0].first = (top > n_dstart) ? n_dstart[5:0] : 6'd1;
+        b_parts[0].last = (top > n_dstart) ? 6'(top - 28'sd1) : 6'd0;
+        b_parts[0].start = n_pending;
+        b_parts[0].fend = ends;
+        b_parts[0].fin = n_fin && ends;
+        b_parts[0].sid = n_sid;
+        b_parts[0].offset = n_qoffset;
+        b_parts[0].flen = n_pending ? n_flen : 24'd0;
+        b_parts[0].nolen = n_pending && n_nolen;
+        b_parts[0].refund = n_pending ? n_refund : 9'd0;
+        n_pending = 1'b0;
+        n_qoffset = s3_proto ? n_qoffset + 32'(8'(count[7:0] - n_dstart[7:0])) : 32'd0;
+        n_qoffset_tail = n_qoffset;
+        n_data = !ends;
+      end
+    end
+
+    // FRAMES STARTING IN THIS BEAT
+    for (int k = 0; k < H; k++) begin
+      if (s3_hdr_valid[k] && !s3_drop && !n_skip) begin
+        lane = 28'(s3_hdr_pos[k]);
+        last_seen = 1'b1;
+        n_data = 1'b0;
+        n_pending = 1'b0;
+        if (s3_cut[k]) begin
+          if (s3_proto) begin
+            b_ev_valid[k] = 1'b1;
+            b_ev_code[k] = EV_PROTOCOL;
+            n_skip = 1'b1;
+          end else begin
+            parked = 1'b1;
+            park_count = 4'(s3_hdr_avail[k]);
+            park_bytes = s3_hdr_bytes[k];
+            n_next = lane;
+          end
+        end else if (s3_proto && !s3_deliver[k]) begin
+          b_ev_valid[k] = !s3_padding[k];
+          b_ev_code[k] = s3_other[k] ? EV_QUIC_OTHER : EV_PROTOCOL;
+          b_ev_value[k] = s3_value[k];
+          n_skip = 1'b1;
+        end else if (!s3_deliver[k]) begin
+          b_ev_valid[k] = 1'b1;
+          b_ev_code[k] = s3_skipped[k] ? EV_FRAME_SKIPPED : EV_PROTOCOL;
+          b_ev_value[k] = s3_value[k];
+        end else begin
+          ds = lane + 28'(s3_hdr_len[k]);
+          de = ds + 28'(s3_data_len[k]);
+          n_sid = s3_sid[k];
+          n_fin = s3_fin[k];
+          n_nolen = s3_nolen[k];
+          n_padded = s3_refund[k] != 9'd0;
+          n_flen = s3_flen[k];
+          n_refund = s3_refund[k];
+          n_qoffset = s3_qoffset[k];
+          n_dend = de;
+          n_dstart = ds;
+          empty = s3_nolen[k] ? (s3_last && ds == count) : (s3_data_len[k] == 24'd0);
+          top = s3_nolen[k] ? count : ((de < count) ? de : count);
+          ends = s3_nolen[k] ? s3_last : (de <= count);
+          if (empty && ds <= 28'sd64) begin
+            b_parts[k+1].valid = 1'b1;
+            b_parts[k+1].first = 6'd1;
+            b_parts[k+1].last = 6'd0;
+            b_parts[k+1].start = 1'b1;
+            b_parts[k+1].fend = 1'b1;
+            b_parts[k+1].fin = s3_fin[k];
+            b_parts[k+1].sid = s3_sid[k];
+            b_parts[k+1].offset = s3_qoffset[k];
+            b_parts[k+1].flen = s3_flen[k];
+            b_parts[k+1].nolen = s3_nolen[k];
+            b_parts[k+1].refund = s3_refund[k];
+          end else if (s3_proto && s3_last && !ends) begin
+            b_ev_valid[k] = 1'b1;
+            b_ev_code[k] = EV_PROTOCOL;
+            n_skip = 1'b1;
+          end else if (ds < count) begin
+            b_parts[k+1].valid = 1'b1;
+            b_parts[k+1].first = ds[5:0];
+            b_parts[k+1].last = 6'(top - 28'sd1);
+            b_parts[k+1].start = 1'b1;
+            b_parts[k+1].fend = ends;
+            b_parts[k+1].fin = s3_fin[k] && ends;
+            b_parts[k+1].sid = s3_sid[k];
+            b_parts[k+1].offset = s3_qoffset[k];
+            b_parts[k+1].flen = s3_flen[k];
+            b_parts[k+1].nolen = s3_nolen[k];
+            b_parts[k+1].refund = s3_refund[k];
+            n_data = !ends;
+            n_qoffset = s3_proto ? s3_qoffset[k] + 32'(8'(count[7:0] - ds[7:0])) : 32'd0;
+          end else begin
+            n_data = 1'b1;
+            n_pending = 1'b1;
+          end
+        end
+        last_pos = n_next;
+      end
+    end
+
+    // PARALLEL POSITIONS
+    c_qoffset[0] = (s3_proto && b_parts[0].valid) ? n_qoffset_tail : (s3_pkt_first ? 32'd0 : of_qoffset);
+    b_far = 1'b0;
+    b_far_beats = 20'd0;
+    b_far_zero = 1'b0;
+    p_next_m64 = 28'sd0;
+    p_dend_m64 = 28'sd0;
+    for (int k = 0; k <= H; k++) begin
+      if (next_hit[k]) begin
+        n_next = c_next[k];
+        p_next_m64 = c_next_m64[k];
+        b_far = c_far[k];
+        b_far_beats = c_far_beats[k];
+        b_far_zero = c_far_zero[k];
+      end
+      if (dend_hit[k]) begin
+        n_dend = c_dend[k];
+        p_dend_m64 = c_dend_m64[k];
+        n_qoffset = c_qoffset[k];
+      end
+    end
+    last_pos = n_next;
+
+    // PACKET DROP
+    if (s3_first_sub && s3_drop_event) begin
+      b_ev_valid[0] = 1'b1;
+      b_ev_code[0] = s3_drop_code;
+      b_ev_value[0] = s3_offset;
+    end
+
+    // far next header for the loop, counted from the third beat ahead
+    b_far = s3_last_sub && last_seen && b_far;
+    b_far_lane = last_pos[5:0];
+    b_far_none = n_skip || parked;
+
+    // write-back at the end of a TCP packet
+    b_wb = s3_last && s3_last_sub && !s3_proto && !s3_drop;
+    b_wb_parked = parked ? park_count : 4'd0;
+    if (parked) begin
+      if (park_count == 4'd9) begin
+        b_wb_word = {park_bytes[7:0], park_bytes[15:8], park_bytes[23:16], park_bytes[39:32],
+                     park_bytes[47:40], park_bytes[55:48], park_bytes[63:56], park_bytes[71:64]};
+      end else begin
+        b_wb_word = park_bytes[63:0];
+      end
+    end else begin
+      b_wb_word = 64'd0;
+      b_wb_word[W_DATA] = n_data;
+      b_wb_word[W_FIN] = n_fin;
+      b_wb_word[W_PENDING] = n_pending;
+      b_wb_word[W_PADDED] = n_padded;
+      b_wb_word[30:0] = n_sid[30:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      of_data <= 1'b0;
+      of_pending <= 1'b0;
+      of_skip <= 1'b1;
+      of_parked <= 1'b0;
+    end else if (b_go) begin
+      of_data <= n_data;
+      of_pending <= n_pending;
+      of_skip <= n_skip;
+      of_parked <= parked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_go) begin
+      of_fin <= n_fin;
+      of_nolen <= n_nolen;
+      of_padded <= n_padded;
+      of_sid <= n_sid;
+      of_qoffset <= n_qoffset;
+      of_flen <= n_flen;
+      of_refund <= n_refund;
+      of_park_count <= park_count;
+      of_park_bytes <= park_bytes;
+      if (s3_last_sub) begin
+        of_next <= p_next_m64;
+        of_dend <= p_dend_m64;
+        of_dstart <= (n_pending && n_dstart > 28'sd64) ? 7'(n_dstart - 28'sd64) : 7'd0;
+      end else begin
+        of_next <= n_next;
+        of_dend <= n_dend;
+        of_dstart <= 7'(n_dstart);
+      end
+    end
+    if (b_go && b_far) begin
+      far_beats <= b_far_beats;
+      far_zero <= b_far_zero;
+      far_lane <= b_far_lane;
+      far_none <= b_far_none;
+    end
+  end
+
+  // OUTPUT REGISTERS
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      wk_valid <= 1'b0;
+      ev_valid <= '0;
+      wa_valid <= 1'b0;
+      wb_valid <= 1'b0;
+    end else begin
+      if (wk_free) begin
+        wk_valid <= b_go && !s3_drop;
+      end
+      ev_valid <= b_go ? b_ev_valid : '0;
+      wa_valid <= b_go && b_wb;
+      wb_valid <= wa_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_go) begin
+      wk_data <= s3_data;
+      wk_conn <= s3_conn;
+      wk_proto <= s3_proto;
+      wk_pkt_start <= s3_pkt_first;
+      wk_pkt_end <= s3_last && s3_last_sub;
+      wk_parts <= b_parts;
+      for (int p = 0; p < EV_PORTS_W; p++) begin
+        ev_data[p].code <= b_ev_code[p];
+        ev_data[p].conn <= s3_conn;
+        ev_data[p].stream <= 8'd0;
+        ev_data[p].value <= b_ev_value[p];
+      end
+      wa_conn <= s3_conn;
+      wa_offset <= s3_offset;
+      wa_next <= n_next;
+      wa_dend <= n_dend;
+      wa_parked <= b_wb_parked;
+      wa_word <= b_wb_word;
+    end
+  end
+
+  // WRITE-BACK REGISTER
+  // The absolute offset is added one cycle after the part build, which keeps the 32-bit add
+  // off the build path. A packet start of the same connection waits for this stage too.
+  always_ff @(posedge clk) begin
+    wb_conn <= wa_conn;
+    wb_next <= wa_offset + 32'(wa_next);
+    wb_parked <= wa_parked;
+    wb_word <= wa_word;
+    if (wa_parked == 4'd0) begin
+      wb_word[59:52] <= 8'(wa_next - wa_dend);
+    end
+  end
+
 endmodule

@@ -44,4 +44,1371 @@ module pfdm_stream_engine
   output logic [3:0]                  count_frames,
   output logic [3:0]                  count_drops
 );
+
+  localparam logic [23:0] WINDOW_MAX = 24'hFFFFFF;
+
+  // Fixed event ports of the update lane, in the order of their causes within one slot
+  localparam int EV_OPEN    = 0;
+  localparam int EV_OPEN_HI = 1;
+  localparam int EV_FIRST   = 2;
+  localparam int EV_SECOND  = 3;
+  localparam int EV_FREE    = 4;
+
+  // LOCAL TYPES
+  typedef struct packed {
+    logic       hit;        // stream found in a slot
+    logic       fresh;      // slot allocated by this part
+    logic       noslot;     // frame start with no slot
+    logic [1:0] index;      // slot within the connection
+  } route_t;
+
+  // One beat, or what is left of it, or a credit return, in lookup and split.
+  typedef struct packed {
+    logic               valid;
+    logic               credit;
+    logic [5:0]         conn;
+    logic               proto;
+    logic [PARTS-1:0]   mask;
+    part_t  [PARTS-1:0] parts;
+    route_t [PARTS-1:0] routes;
+    logic [7:0]         cu_slot;
+    logic [15:0]        cu_bytes;
+    logic [PARTS-1:0][6:0]  bytes;       // from lookup on
+    logic [PARTS-1:0][32:0] end_offset;
+    logic [PARTS-1:0][32:0] frame_end;
+  } op_t;
+
+  // One part or one credit return past the split: only what the update needs.
+  typedef struct packed {
+    logic        valid;
+    logic        credit;
+    logic        uses_record;
+    logic [7:0]  slot;
+    logic [5:0]  conn;
+    logic        proto;
+    route_t      route;
+    logic        start;
+    logic        fend;
+    logic        fin_here;   // stream end with this part
+    logic        has_cell;
+    logic        nolen;
+    logic [5:0]  first;
+    logic [5:0]  last;
+    logic [6:0]  bytes;
+    logic [61:0] sid;
+    logic [31:0] offset;
+    logic [32:0] end_offset;
+    logic [32:0] frame_end;
+    logic [23:0] flen;
+    logic [8:0]  refund;
+    logic [31:0] charge;     // HTTP/2 frame length less the refund
+    logic [8:0]  cell_id;
+    logic [15:0] cu_bytes;
+  } lane_t;
+
+  // Stream record inside the pipeline. The limit and the held range are kept as absolute
+  // offsets, so that the update only compares and selects; the window is kept beside them.
+  typedef struct packed {
+    logic        open;
+    logic        ended;
+    logic        dropping;
+    logic [4:0]  id_check;
+    logic [31:0] expected;
+    logic [23:0] window;
+    logic [32:0] limit;      // expected + window
+    logic        held_any;
+    logic [32:0] held_from;
+    logic [32:0] held_to;
+    logic [8:0]  held_head;
+    logic [8:0]  held_tail;
+    desc_t       held_desc;
+  } loop_rec_t;
+
+  // Comparisons and differences of a QUIC part or a credit return against its record, made
+  // one stage ahead of the update.
+  typedef struct packed {
+    logic        truncated;         // frame end past the limit
+    logic [6:0]  bytes;             // after truncation
+    logic [5:0]  last;              // last lane after truncation
+    logic [5:0]  last_splice;       // last lane when a splice cuts the part at the held range
+    logic [32:0] end_offset;        // after truncation
+    logic        start_below;
+    logic        start_at;
+    logic        start_above;
+    logic        end_above;
+    logic        end_at;
+    logic        end_reaches_held;
+    logic        end_past_from;
+    logic        end_at_from;
+    logic        end_past_held;
+    logic        start_at_to;
+    logic        in_range;          // end less than 64 KB past expected
+    logic [5:0]  skip;              // duplicate bytes at the start
+    logic [16:0] charge_expected;   // end - expected
+    logic [16:0] charge_held;       // end - held_to
+    logic [23:0] window_end;        // limit - end
+    logic [23:0] window_held;       // limit - held_to
+    logic        free_expected;     // window would equal the initial window
+    logic        free_end;
+    logic        free_held;
+    logic [23:0] window_paid;       // HTTP/2: initial window + bytes
+    logic [23:0] credit_window;
+    logic [32:0] credit_limit;
+    logic        credit_free;
+  } pre_t;
+
+  // Result of an operation that left the update stage.
+  typedef struct packed {
+    logic        valid;
+    logic        used;
+    logic        pred_ok;   // QUIC part that moved expected to its end and left the rest
+    logic [7:0]  slot;
+    loop_rec_t   rec;
+    logic [5:0]  conn;
+    conn_se_t    word;
+    logic        free;      // slot freed: the record reads as zero
+    logic [3:0]  freed;
+  } result_t;
+
+  // PIPELINE CONTROL
+  // Every stage moves on advance. The outputs of a cycle are taken by the release engine and the
+  // event queue together, so both must be ready.
+  // A stage-ahead comparison made against a predicted record that turns out wrong costs one
+  // cycle: the pipeline holds while it is redone from the actual record.
+  logic go;
+  logic advance;
+  logic d_fix;
+  logic idle;
+
+  assign go      = rel_ready && ev_space;
+  assign advance = go && !d_fix;
+
+  // HELPERS
+  function automatic logic beat_may_free(input op_t op);
+    logic result;
+    result = op.valid && op.credit;
+    for (int k = 0; k < PARTS; k++) begin
+      if (op.valid && op.mask[k] && op.parts[k].fin && op.parts[k].fend)
+        result = 1'b1;
+    end
+    return result;
+  endfunction
+
+  function automatic logic lane_may_free(input lane_t lane);
+    return lane.valid && (lane.credit || lane.fin_here);
+  endfunction
+
+  // An operation that leaves the update stage passes its connection credit and its freed
+  // slots to every younger operation of that connection still in flight.
+  function automatic conn_se_t snoop(input conn_se_t word, input logic hit, input result_t last);
+    conn_se_t result;
+    result = word;
+    if (hit) begin
+      result.credit = last.word.credit;
+      result.open   = word.open & ~last.freed;
+    end
+    return result;
+  endfunction
+
+  function automatic logic [6:0] part_bytes(input part_t part);
+    return (part.last >= part.first) ? 7'(part.last) - 7'(part.first) + 7'd1 : 7'd0;
+  endfunction
+
+  function automatic loop_rec_t result_rec(input result_t result);
+    return result.free ? '0 : result.rec;
+  endfunction
+
+  function automatic conn_se_t result_word(input result_t result);
+    conn_se_t word;
+    word      = result.word;
+    word.open = word.open & ~result.freed;
+    for (int s = 0; s < 4; s++) begin
+      if (result.freed[s])
+        word.tags[7*s +: 7] = '0;
+    end
+    return word;
+  endfunction
+
+  function automatic loop_rec_t new_loop_record(input logic [4:0] check, input logic [23:0] window);
+    loop_rec_t rec;
+    rec          = '0;
+    rec.open     = 1'b1;
+    rec.id_check = check;
+    rec.window   = window;
+    rec.limit    = 33'(window);
+    return rec;
+  endfunction
+
+  function automatic loop_rec_t expand(input stream_rec_t rec);
+    loop_rec_t result;
+    result.open      = rec.open;
+    result.ended     = rec.ended;
+    result.dropping  = rec.dropping;
+    result.id_check  = rec.id_check;
+    result.expected  = rec.expected;
+    result.window    = rec.window;
+    result.limit     = 33'(rec.expected) + 33'(rec.window);
+    result.held_any  = rec.held_len != '0;
+    result.held_from = 33'(rec.expected) + 33'(rec.held_start);
+    result.held_to   = 33'(rec.expected) + (33'(rec.held_start) + 33'(rec.held_len));
+    result.held_head = rec.held_head;
+    result.held_tail = rec.held_tail;
+    result.held_desc = rec.held_desc;
+    return result;
+  endfunction
+
+  function automatic stream_rec_t compress(input loop_rec_t rec);
+    stream_rec_t result;
+    result.open       = rec.open;
+    result.ended      = rec.ended;
+    result.dropping   = rec.dropping;
+    result.id_check   = rec.id_check;
+    result.expected   = rec.expected;
+    result.window     = rec.window;
+    result.held_start = rec.held_any ? 16'(rec.held_from - 33'(rec.expected)) : '0;
+    result.held_len   = rec.held_any ? 16'(rec.held_to - rec.held_from) : '0;
+    result.held_head  = rec.held_head;
+    result.held_tail  = rec.held_tail;
+    result.held_desc  = rec.held_desc;
+    return result;
+  endfunction
+
+  // Every comparison is made for each candidate end offset (untruncated end, limit, start)
+  // and then selected, so that no wide compare waits for another.
+  function automatic pre_t precompute(input lane_t lane, input loop_rec_t rec, input logic [23:0] init,
+                                      input logic [32:0] end_init);
+    pre_t        pre;
+    logic [32:0] start;
+    logic [32:0] expected;
+    logic        over;
+    logic        start_past;
+    logic        use_limit;
+    logic        use_start;
+    logic [32:0] end_less_expected;
+    logic [32:0] limit_less_expected;
+    logic [32:0] end_less_to;
+    logic [32:0] limit_less_to;
+    logic [5:0]  trim;
+    logic [24:0] window_sum;
+
+    start      = 33'(lane.offset);
+    expected   = 33'(rec.expected);
+    over       = lane.end_offset > rec.limit;
+    start_past = start >= rec.limit;
+
+    pre.truncated = lane.frame_end > rec.limit;
+    use_limit     = pre.truncated && over && !start_past;
+    use_start     = pre.truncated && over && start_past;
+
+    // Truncation
+    pre.bytes      = use_start ? 7'd0 : use_limit ? 7'(rec.limit - start) : lane.bytes;
+    pre.last       = use_limit ? lane.last - 6'(lane.end_offset - rec.limit) : lane.last;
+    pre.end_offset = use_start ? start : use_limit ? rec.limit : lane.end_offset;
+
+    // Start against expected and held range
+    pre.start_below = start < expected;
+    pre.start_at    = start == expected;
+    pre.start_above = start > expected;
+    pre.start_at_to = start == rec.held_to;
+    pre.skip        = 6'(expected - start);
+
+    // End against expected and held range
+    if (use_start) begin
+      pre.end_above        = start > expected;
+      pre.end_at           = pre.start_at;
+      pre.end_reaches_held = start >= rec.held_from;
+      pre.end_past_from    = start > rec.held_from;
+      pre.end_at_from      = start == rec.held_from;
+      pre.end_past_held    = start > rec.held_to;
+    end else if (use_limit) begin
+      pre.end_above        = rec.limit > expected;
+      pre.end_at           = rec.limit == expected;
+      pre.end_reaches_held = rec.limit >= rec.held_from;
+      pre.end_past_from    = rec.limit > rec.held_from;
+      pre.end_at_from      = rec.limit == rec.held_from;
+      pre.end_past_held    = rec.limit > rec.held_to;
+    end else begin
+      pre.end_above        = lane.end_offset > expected;
+      pre.end_at           = lane.end_offset == expected;
+      pre.end_reaches_held = lane.end_offset >= rec.held_from;
+      pre.end_past_from    = lane.end_offset > rec.held_from;
+      pre.end_at_from      = lane.end_offset == rec.held_from;
+      pre.end_past_held    = lane.end_offset > rec.held_to;
+    end
+
+    // Differences
+    end_less_expected   = lane.end_offset - expected;
+    limit_less_expected = rec.limit - expected;
+    end_less_to         = lane.end_offset - rec.held_to;
+    limit_less_to       = rec.limit - rec.held_to;
+    pre.in_range            = use_limit ? limit_less_expected < 33'h10000 : end_less_expected < 33'h10000;
+    pre.charge_expected = use_limit ? limit_less_expected[16:0] : end_less_expected[16:0];
+    pre.charge_held     = use_limit ? limit_less_to[16:0] : end_less_to[16:0];
+    trim                = use_limit ? 6'(rec.limit - rec.held_from) : 6'(lane.end_offset - rec.held_from);
+    pre.last_splice     = pre.last - trim;
+    pre.window_end      = use_limit ? 24'd0 : 24'(rec.limit - lane.end_offset);
+    pre.window_held     = 24'(limit_less_to);
+
+    // Slot free: the window after the part equals the initial window
+    pre.free_expected = rec.window == init;
+    pre.free_end      = use_limit ? init == '0 : rec.limit == end_init;
+    pre.free_held     = pre.window_held == init;
+    pre.window_paid   = init + 24'(lane.bytes);
+
+    // Credit return, saturating at the largest window
+    window_sum        = {1'b0, rec.window} + 25'(lane.cu_bytes);
+    pre.credit_window = window_sum[24] ? WINDOW_MAX : window_sum[23:0];
+    pre.credit_limit  = window_sum[24] ? expected + 33'(WINDOW_MAX) : rec.limit + 33'(lane.cu_bytes);
+    pre.credit_free   = pre.credit_window == init;
+    return pre;
+  endfunction
+
+  function automatic event_t make_event(input logic [3:0] code, input logic [5:0] conn,
+                                        input logic [7:0] stream, input logic [31:0] value);
+    event_t ev;
+    ev.code   = code;
+    ev.conn   = conn;
+    ev.stream = stream;
+    ev.value  = value;
+    return ev;
+  endfunction
+
+  // STAGE REGISTERS
+  op_t      b_op;
+  conn_se_t b_word;
+  logic     b_first;    // first cycle in lookup: the connection word is on the macro output
+  op_t      r_op;
+  conn_se_t r_word;
+  logic     r_done;     // the split has taken the last part
+  lane_t    r_lane;
+  lane_t    x_lane;
+  conn_se_t x_word;
+  lane_t    p_lane;
+  conn_se_t p_word;
+  loop_rec_t p_rec;
+  logic [32:0] p_end_init; // end offset plus the initial window
+  logic     p_same;     // the update holds an operation of the same slot
+  logic     p_last;     // the newest result is of the same slot
+  logic [32:0] d_end_init;
+  lane_t    d_lane;
+  conn_se_t d_word;
+  loop_rec_t d_rec;
+  pre_t     d_pre;
+  logic     d_chain;    // record comes from the operation now leaving the update
+  result_t  u_result;
+  result_t [1:0] last;  // last[0] newest
+  logic     last_new;   // last[0] left the update stage since the last go
+
+  conn_se_t b_word_eff;
+  conn_se_t r_word_eff;
+  conn_se_t x_word_eff;
+  conn_se_t p_word_eff;
+  conn_se_t d_word_eff;
+
+  // Connection matches with the newest result are registered one cycle ahead.
+  logic b_snoop;
+  logic r_snoop;
+  logic x_snoop;
+  logic p_snoop;
+
+  assign r_word_eff = snoop(r_word, r_snoop && last_new, last[0]);
+  assign x_word_eff = snoop(x_word, x_snoop && last_new, last[0]);
+  assign p_word_eff = snoop(p_word, p_snoop && last_new, last[0]);
+  // The update's connection match with the result ahead of it is registered.
+  logic d_conn_chain;
+
+  assign d_word_eff = snoop(d_word, d_conn_chain && last_new, last[0]);
+
+  // MEMORIES
+  logic             conn_wr_en;
+  logic [5:0]       conn_wr_addr;
+  logic [63:0]      conn_wr_data;
+  logic             conn_rd_en;
+  logic [5:0]       conn_rd_addr;
+  logic [63:0]      conn_rd_data;
+
+  logic [1:0]       rec_wr_en;
+  logic [1:0][6:0]  rec_wr_addr;
+  logic [1:0][127:0] rec_wr_data;
+  logic [1:0]       rec_rd_en;
+  logic [1:0][6:0]  rec_rd_addr;
+  logic [1:0][127:0] rec_rd_data;
+
+  pfdm_sram_64x64 u_conn (
+    .clk     (clk),
+    .wr_en   (conn_wr_en),
+    .wr_addr (conn_wr_addr),
+    .wr_data (conn_wr_data),
+    .rd_en   (conn_rd_en),
+    .rd_addr (conn_rd_addr),
+    .rd_data (conn_rd_data)
+  );
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_record
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      pfdm_sram_128x64 u_sram (
+        .clk     (clk),
+        .wr_en   (rec_wr_en[bank]),
+        .wr_addr (rec_wr_addr[bank]),
+        .wr_data (rec_wr_data[bank][64*half +: 64]),
+        .rd_en   (rec_rd_en[bank]),
+        .rd_addr (rec_rd_addr[bank]),
+        .rd_data (rec_rd_data[bank][64*half +: 64])
+      );
+    end
+  end
+
+  // ARM AND CLOSE
+  typedef enum logic [2:0] {
+    JOB_IDLE,
+    JOB_READ,
+    JOB_LATCH,
+    JOB_DISCARD,
+    JOB_WRITE,
+    JOB_EVENT,
+    JOB_DONE,
+    JOB_RELEASE
+  } job_state_t;
+
+  job_state_t        job_state;
+  logic              job_arm;
+  logic              job_pair;      // arm: second pair of slots
+  logic              job_bank;      // bank being discarded
+  logic [1:0]        job_mask;      // banks of the current pair
+  stream_rec_t [1:0] job_rec;
+  conn_se_t          job_word;
+  logic              job_request;
+  logic              job_active;
+
+  assign job_request = arm_valid || close_valid;
+  assign job_active  = job_state != JOB_IDLE;
+
+  // INPUT ARBITRATION
+  // Beats and credit returns alternate when both wait, so neither side starves.
+  logic take_beat;
+  logic take_credit;
+  logic credit_turn;
+  logic b_leaves;
+  logic b_room;
+  logic open_for_input;
+
+  assign open_for_input = !core_rst && !sweep_active && !job_request && !job_active && advance;
+  assign b_room         = !b_op.valid || b_leaves;
+  assign pw_ready       = open_for_input && b_room && (!cu_valid || !credit_turn);
+  assign cu_ready       = open_for_input && b_room && (!pw_valid || credit_turn);
+  assign take_beat      = pw_valid && pw_ready;
+  assign take_credit    = cu_valid && cu_ready;
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      credit_turn <= 1'b0;
+    else if (take_beat && cu_valid)
+      credit_turn <= 1'b1;
+    else if (take_credit)
+      credit_turn <= 1'b0;
+  end
+
+  logic [PARTS-1:0] beat_mask;
+
+  always_comb begin
+    for (int k = 0; k < PARTS; k++)
+      beat_mask[k] = pw_parts[k].valid;
+  end
+
+  // LOOKUP STAGE
+  // The connection word is taken from the youngest older operation of the connection that
+  // the macro read could not see, else from the macro.
+  // The matches are made at intake against the operations that will sit ahead of it.
+  conn_se_t   b_word_in;
+  logic       take;
+  logic [5:0] take_conn;
+  logic       b_match_r;
+  logic       b_match_x;
+  logic       b_match_p;
+  logic       b_match_d;
+  logic       b_match_newest;
+  logic       b_match_older;
+
+  assign take      = take_beat || take_credit;
+  assign take_conn = take_credit ? cu_slot[7:2] : pw_conn;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      b_match_r      <= b_leaves ? b_op.valid && b_op.conn == take_conn :
+                                   r_op.valid && !r_done && r_op.conn == take_conn;
+      b_match_x      <= r_lane.valid && r_op.conn == take_conn;
+      b_match_p      <= x_lane.valid && x_lane.conn == take_conn;
+      b_match_d      <= p_lane.valid && p_lane.conn == take_conn;
+      b_match_newest <= d_lane.valid ? d_lane.conn == take_conn : last[0].valid && last[0].conn == take_conn;
+      b_match_older  <= d_lane.valid ? last[0].valid && last[0].conn == take_conn :
+                                       last[1].valid && last[1].conn == take_conn;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active) begin
+      b_snoop <= 1'b0;
+      r_snoop <= 1'b0;
+      x_snoop <= 1'b0;
+      p_snoop <= 1'b0;
+    end else if (go) begin
+      b_snoop <= advance && d_lane.valid && d_lane.conn == (take ? take_conn : b_op.conn);
+      r_snoop <= advance && d_lane.valid && d_lane.conn == (b_leaves ? b_op.conn : r_op.conn);
+      x_snoop <= advance && d_lane.valid && d_lane.conn == r_op.conn;
+      p_snoop <= advance && d_lane.valid && d_lane.conn == x_lane.conn;
+    end
+  end
+
+  always_comb begin
+    b_word_in = b_word;
+    if (b_first) begin
+      b_word_in = conn_se_t'(conn_rd_data);
+      if (b_match_older)
+        b_word_in = result_word(last[1]);
+      if (b_match_newest)
+        b_word_in = result_word(last[0]);
+      if (b_match_d)
+        b_word_in = d_word_eff;
+      if (b_match_p)
+        b_word_in = p_word_eff;
+      if (b_match_x)
+        b_word_in = x_word_eff;
+      if (b_match_r)
+        b_word_in = r_word_eff;
+    end
+  end
+
+  assign b_word_eff = snoop(b_word_in, b_snoop && last_new, last[0]);
+
+  // Tag compare and allocation, in frame order so that two new streams of one beat take
+  // slots in that order.
+  route_t [PARTS-1:0] b_routes;
+  conn_se_t           b_word_routed;
+
+  always_comb begin
+    logic [PARTS-1:0][6:0] tag;
+    logic [PARTS-1:0]      word_hit;
+    logic [PARTS-1:0][1:0] word_index;
+    logic [PARTS-1:0]      fresh;
+    logic [3:0][1:0]       free_list;
+    logic [2:0]            free_total;
+    logic [2:0]            used;
+    logic                  new_hit;
+    logic [1:0]            new_index;
+    logic [1:0]            slot_index;
+
+    // Tags of every part against the word, all at once
+    for (int k = 0; k < PARTS; k++) begin
+      tag[k]        = stream_tag(b_op.proto, b_op.parts[k].sid);
+      word_hit[k]   = 1'b0;
+      word_index[k] = '0;
+      for (int s = 3; s >= 0; s--) begin
+        if (b_word_eff.open[s] && b_word_eff.tags[7*s +: 7] == tag[k]) begin
+          word_hit[k]   = 1'b1;
+          word_index[k] = 2'(s);
+        end
+      end
+    end
+
+    // Free slots, lowest first
+    free_list  = '0;
+    free_total = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (!b_word_eff.open[s]) begin
+        free_list[free_total[1:0]] = 2'(s);
+        free_total = free_total + 3'd1;
+      end
+    end
+
+    // Allocation; a part may find the stream that an earlier part of the beat opened
+    b_word_routed = b_word_eff;
+    fresh         = '0;
+    used          = '0;
+    for (int k = 0; k < PARTS; k++) begin
+      b_routes[k] = '0;
+      new_hit     = 1'b0;
+      new_index   = '0;
+      for (int j = 0; j < k; j++) begin
+        if (fresh[j] && tag[j] == tag[k]) begin
+          new_hit   = 1'b1;
+          new_index = b_routes[j].index;
+        end
+      end
+      slot_index = free_list[used[1:0]];
+      if (!b_op.credit && b_op.mask[k]) begin
+        if (word_hit[k]) begin
+          b_routes[k].hit   = 1'b1;
+          b_routes[k].index = word_index[k];
+        end else if (new_hit) begin
+          b_routes[k].hit   = 1'b1;
+          b_routes[k].index = new_index;
+        end else if (b_op.parts[k].start && used < free_total) begin
+          fresh[k]          = 1'b1;
+          b_routes[k].fresh = 1'b1;
+          b_routes[k].index = slot_index;
+          b_word_routed.open[slot_index]        = 1'b1;
+          b_word_routed.tags[7*slot_index +: 7] = tag[k];
+          used = used + 3'd1;
+        end else if (b_op.parts[k].start) begin
+          b_routes[k].noslot = 1'b1;
+        end
+      end
+    end
+  end
+
+  // A lookup waits while an older operation of its connection that may free a slot is
+  // still ahead of the update, so that it never matches a slot about to close and always
+  // sees the lowest free slot.
+  logic b_hazard;
+  logic b_lookup;
+
+  assign b_lookup = b_op.valid && !b_op.credit && (b_op.mask != '0);
+  assign b_hazard = b_lookup && (
+                      (r_op.valid && r_op.conn == b_op.conn && beat_may_free(r_op)) ||
+                      (x_lane.conn == b_op.conn && lane_may_free(x_lane)) ||
+                      (p_lane.conn == b_op.conn && lane_may_free(p_lane)) ||
+                      (d_lane.conn == b_op.conn && lane_may_free(d_lane)));
+
+  assign b_leaves = advance && b_op.valid && !b_hazard && (!r_op.valid || r_done);
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active) begin
+      b_op.valid <= 1'b0;
+      b_first    <= 1'b0;
+    end else begin
+      if (take) begin
+        b_op.valid    <= take_credit || (beat_mask != '0);
+        b_op.credit   <= take_credit;
+        b_op.conn     <= take_conn;
+        b_op.proto    <= pw_proto;
+        b_op.mask     <= take_credit ? '0 : beat_mask;
+        b_op.parts    <= pw_parts;
+        b_op.routes   <= '0;
+        b_op.cu_slot  <= cu_slot;
+        b_op.cu_bytes <= cu_bytes;
+        b_op.bytes      <= '0;
+        b_op.end_offset <= '0;
+        b_op.frame_end  <= '0;
+        b_first       <= 1'b1;
+      end else begin
+        if (b_leaves)
+          b_op.valid <= 1'b0;
+        b_word  <= b_word_eff;
+        b_first <= 1'b0;
+      end
+    end
+  end
+
+  // SPLIT STAGE
+  // One part goes on per cycle, the lowest that is left.
+  logic [PARTS-1:0] r_take;
+
+  always_comb begin
+    logic [PARTS-1:0] below;
+    below = '0;
+    for (int k = 0; k < PARTS; k++) begin
+      r_take[k] = r_op.mask[k] && (below == '0);
+      below[k]  = r_op.mask[k];
+    end
+  end
+
+  assign r_done = r_op.credit || ((r_op.mask & ~r_take) == '0);
+
+  always_comb begin
+    part_t  part;
+    route_t route;
+
+    part  = '0;
+    route = '0;
+    for (int k = 0; k < PARTS; k++) begin
+      if (r_take[k]) begin
+        part  = part | r_op.parts[k];
+        route = route | r_op.routes[k];
+      end
+    end
+
+    r_lane             = '0;
+    r_lane.valid       = r_op.valid && (r_op.credit || r_take != '0);
+    r_lane.credit      = r_op.credit;
+    r_lane.uses_record = r_op.credit || route.hit || route.fresh;
+    r_lane.slot        = r_op.credit ? r_op.cu_slot : {r_op.conn, route.index};
+    r_lane.conn        = r_op.conn;
+    r_lane.proto       = r_op.proto;
+    r_lane.route       = route;
+    r_lane.start       = part.start;
+    r_lane.fend        = part.fend;
+    r_lane.fin_here    = part.fin && part.fend;
+    r_lane.has_cell    = part_has_cell(part);
+    r_lane.nolen       = part.nolen;
+    r_lane.first       = part.first;
+    r_lane.last        = part.last;
+    r_lane.bytes       = '0;
+    r_lane.sid         = part.sid;
+    r_lane.offset      = part.offset;
+    r_lane.end_offset  = '0;
+    r_lane.frame_end   = '0;
+    for (int k = 0; k < PARTS; k++) begin
+      if (r_take[k]) begin
+        r_lane.bytes      = r_lane.bytes | r_op.bytes[k];
+        r_lane.end_offset = r_lane.end_offset | r_op.end_offset[k];
+        r_lane.frame_end  = r_lane.frame_end | r_op.frame_end[k];
+      end
+    end
+    r_lane.flen        = part.flen;
+    r_lane.refund      = part.refund;
+    r_lane.charge      = 32'(part.flen) - 32'(part.refund);
+    r_lane.cell_id     = part.cell_id;
+    r_lane.cu_bytes    = r_op.cu_bytes;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active) begin
+      r_op.valid <= 1'b0;
+    end else if (advance) begin
+      if (b_leaves) begin
+        r_op        <= b_op;
+        r_op.routes <= b_routes;
+        for (int k = 0; k < PARTS; k++) begin
+          r_op.bytes[k]      <= part_bytes(b_op.parts[k]);
+          r_op.end_offset[k] <= 33'(b_op.parts[k].offset) + 33'(part_bytes(b_op.parts[k]));
+          r_op.frame_end[k]  <= (b_op.parts[k].start && !b_op.parts[k].nolen) ?
+                                33'(b_op.parts[k].offset) + 33'(b_op.parts[k].flen) :
+                                33'(b_op.parts[k].offset) + 33'(part_bytes(b_op.parts[k]));
+        end
+        r_word      <= b_word_routed;
+      end else begin
+        if (r_op.valid && r_done)
+          r_op.valid <= 1'b0;
+        r_op.mask <= r_op.mask & ~r_take;
+        r_word    <= r_word_eff;
+      end
+    end else begin
+      r_word <= r_word_eff;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active) begin
+      x_lane.valid <= 1'b0;
+    end else if (advance) begin
+      x_lane <= r_lane;
+      x_word <= r_word_eff;
+    end else begin
+      x_word <= x_word_eff;
+    end
+  end
+
+  // RECORD READ STAGE
+  // A record written by the two newest results is not yet visible in the macro.
+  loop_rec_t x_rec;
+
+  always_comb begin
+    x_rec = expand(stream_rec_t'(rec_rd_data[x_lane.slot[0]]));
+    if (last[1].valid && last[1].used && last[1].slot == x_lane.slot)
+      x_rec = result_rec(last[1]);
+    if (last[0].valid && last[0].used && last[0].slot == x_lane.slot)
+      x_rec = result_rec(last[0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active) begin
+      p_lane.valid <= 1'b0;
+    end else if (advance) begin
+      p_lane     <= x_lane;
+      p_word     <= x_word_eff;
+      p_rec      <= x_rec;
+      p_end_init <= x_lane.end_offset + 33'(init_stream_credit);
+      p_same     <= p_lane.valid && p_lane.uses_record && x_lane.uses_record && !x_lane.route.fresh &&
+                    p_lane.slot == x_lane.slot;
+      p_last     <= d_lane.valid && d_lane.uses_record && d_lane.slot == x_lane.slot;
+    end else begin
+      p_word <= p_word_eff;
+    end
+  end
+
+  // COMPARE STAGE
+  // The record is the one read, or the newest result of its slot, or, when the operation
+  // now in the update has the same slot, that record with expected moved to the part's end.
+  logic      p_pred_fits;
+  loop_rec_t d_rec_now;
+  loop_rec_t p_rec_now;
+  loop_rec_t pre_rec;
+  lane_t     pre_lane;
+  pre_t      pre;
+
+  assign d_rec_now = d_chain ? result_rec(last[0]) : d_rec;
+
+  always_comb begin
+    p_pred_fits = p_lane.proto && !p_lane.credit && d_lane.proto && !d_lane.credit;
+    p_rec_now   = p_rec;
+    if (p_last)
+      p_rec_now = result_rec(last[0]);
+    if (p_same) begin
+      p_rec_now          = d_rec_now;
+      p_rec_now.expected = d_pre.end_offset[31:0];
+      p_rec_now.window   = d_pre.window_end;
+    end
+    if (p_lane.route.fresh)
+      p_rec_now = new_loop_record(stream_check(p_lane.proto, p_lane.sid), init_stream_credit);
+  end
+
+  // The comparisons are redone for the update's own operation while it holds.
+  assign pre_lane = d_fix ? d_lane : p_lane;
+  assign pre_rec  = d_fix ? result_rec(last[0]) : p_rec_now;
+  assign pre      = precompute(pre_lane, pre_rec, init_stream_credit, d_fix ? d_end_init : p_end_init);
+
+  // The hold is known a cycle ahead, when an operation that needs the comparisons enters the
+  // update behind one of its slot whose result breaks the prediction.
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active)
+      d_fix <= 1'b0;
+    else if (go)
+      d_fix <= advance && p_lane.valid && p_same && (p_lane.credit || p_lane.proto) &&
+               !(p_pred_fits && u_result.pred_ok);
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active) begin
+      d_lane.valid <= 1'b0;
+      d_conn_chain <= 1'b0;
+    end else if (advance) begin
+      d_lane      <= p_lane;
+      d_word      <= p_word_eff;
+      d_rec       <= p_rec_now;
+      d_end_init  <= p_end_init;
+      d_pre       <= pre;
+      d_chain     <= p_same;
+      d_conn_chain <= p_lane.valid && d_lane.valid && p_lane.conn == d_lane.conn;
+    end else begin
+      d_word <= d_word_eff;
+      if (d_fix) begin
+        d_rec   <= result_rec(last[0]);
+        d_pre   <= pre;
+        d_chain <= 1'b0;
+      end
+    end
+  end
+
+  // UPDATE STAGE
+  decision_t          u_decision;
+  link_write_t        u_link;
+  logic               u_free_valid;
+  logic               u_held_inc;
+  logic [EV_SE-1:0]   u_ev_valid;
+  event_t [EV_SE-1:0] u_ev_data;
+  logic               u_frame;
+  logic               u_drop;
+
+  logic               o_held_inc;
+  logic               o_valid;
+  logic               quota_ok;
+
+  // Both possible charges against the connection credit, compared at once
+  logic over_expected;
+  logic over_held;
+
+  assign over_expected = (d_word_eff.credit[31:17] == '0) && (d_pre.charge_expected > d_word_eff.credit[16:0]);
+  assign over_held     = (d_word_eff.credit[31:17] == '0) && (d_pre.charge_held > d_word_eff.credit[16:0]);
+
+  // A held cell reported last cycle is not yet in held_count.
+  assign quota_ok = 11'(held_quota) > 11'(held_count) + 11'(o_valid && o_held_inc);
+
+  always_comb begin
+    loop_rec_t   rec;
+    loop_rec_t   rec_new;
+    logic [31:0] credit;
+    logic [32:0] credit_sum;
+    logic [31:0] credit_return;
+    logic [31:0] credit_frame;
+    logic [31:0] credit_expected;
+    logic [31:0] credit_held;
+    logic [7:0]  slot;
+    logic [6:0]  bytes;
+    desc_t       desc;
+    logic [4:0]  check;
+    logic        is_credit;
+    logic        is_part;
+    logic        found;
+    logic        matched;
+    logic        http;
+    logic        quic;
+    logic        fin_here;
+    logic        return_ok;
+    logic        h2_over_stream;
+    logic        h2_over_conn;
+    logic        h2_start_ok;
+    logic        h2_accept;
+    logic        h2_hold_drop;
+    logic        q_skip;
+    logic        q_active;
+    logic        covers;
+    logic        splice;
+    logic        outside;
+    logic        hold_new;
+    logic        prepend;
+    logic        append_held;
+    logic        place_drop;
+    logic        charge_expected;
+    logic        charge_held;
+    logic        overrun;
+    logic        q_ok;
+    logic        q_deliver;
+    logic        q_held;
+    logic        accept;
+    logic        ended;
+    logic        dropping;
+    logic        free_window;
+    logic        free;
+
+    rec        = d_rec_now;
+    credit     = d_word_eff.credit;
+    slot       = d_lane.slot;
+    check      = stream_check(d_lane.proto, d_lane.sid);
+    is_credit  = d_lane.valid && d_lane.credit;
+    is_part    = d_lane.valid && !d_lane.credit;
+    found      = d_lane.route.hit || d_lane.route.fresh;
+    matched    = is_part && found && rec.open && rec.id_check == check;
+    http       = matched && !d_lane.proto;
+    quic       = matched && d_lane.proto;
+
+    // Connection credit after each possible outcome
+    credit_sum      = {1'b0, credit} + 33'(d_lane.cu_bytes);
+    credit_return   = credit_sum[32] ? 32'hFFFFFFFF : credit_sum[31:0];
+    credit_frame    = credit - d_lane.charge;
+    credit_expected = credit - 32'(d_pre.charge_expected);
+    credit_held     = credit - 32'(d_pre.charge_held);
+
+    // Credit return
+    return_ok = is_credit && rec.open;
+
+    // HTTP/2: the frame is checked at its start, then every part follows it
+    h2_over_stream = d_lane.flen > rec.window;
+    h2_over_conn   = 32'(d_lane.flen) > credit;
+    h2_start_ok    = !h2_over_stream && !h2_over_conn;
+    h2_accept      = http && (d_lane.start ? h2_start_ok : !rec.dropping);
+    h2_hold_drop   = http && !d_lane.start && rec.dropping;
+
+    // QUIC: bytes past the limit are dropped with the rest of the frame, bytes below it are
+    // still placed
+    q_skip   = quic && !d_lane.start && rec.dropping;
+    q_active = quic && !q_skip;
+    fin_here = d_lane.fin_here && !d_pre.truncated;
+    bytes    = d_pre.bytes;
+    covers   = (d_pre.start_below || d_pre.start_at) &&
+               (d_pre.end_above || (d_pre.end_at && fin_here && d_lane.has_cell && !rec.ended));
+    splice   = covers && rec.held_any && d_pre.end_reaches_held;
+    outside  = !covers && d_pre.start_above && bytes != '0;
+    hold_new    = outside && !rec.held_any && quota_ok && d_pre.in_range;
+    prepend     = outside && rec.held_any && d_pre.end_at_from && quota_ok;
+    append_held = outside && rec.held_any && !prepend && d_pre.start_at_to && quota_ok && d_pre.in_range;
+    place_drop  = (outside && !hold_new && !prepend && !append_held) ||
+                  (!covers && d_pre.start_above && bytes == '0 && d_lane.has_cell && !d_pre.truncated);
+
+    // Only bytes above the highest offset seen are charged
+    charge_expected = !rec.held_any && (covers || hold_new);
+    charge_held     = rec.held_any && append_held;
+    overrun   = q_active && ((charge_expected && over_expected) || (charge_held && over_held));
+    q_ok      = q_active && !overrun;
+    q_deliver = q_ok && covers;
+    q_held    = q_ok && (hold_new || prepend || append_held);
+
+    accept = h2_accept || q_deliver || q_held ||
+             (q_ok && bytes == '0 && !d_lane.has_cell && !d_pre.truncated);
+
+    // Flags
+    dropping = rec.dropping;
+    if (http && d_lane.start)
+      dropping = !h2_start_ok && !d_lane.fend;
+    else if (h2_hold_drop || q_skip)
+      dropping = rec.dropping && !d_lane.fend;
+    else if (q_active)
+      dropping = (d_pre.truncated || overrun) && !d_lane.fend;
+    ended = rec.ended || ((h2_accept || q_deliver || q_held) && fin_here) ||
+            (h2_accept && d_lane.fin_here);
+
+    // Slot free: stream ended, nothing held, window back at its initial value
+    if (is_credit)
+      free_window = d_pre.credit_free;
+    else if (h2_accept)
+      free_window = rec.window == d_pre.window_paid;
+    else if (http)
+      free_window = rec.window == init_stream_credit;
+    else if (q_deliver)
+      free_window = splice ? d_pre.free_held : d_pre.free_end;
+    else
+      free_window = d_pre.free_expected;
+    free = (return_ok || http || quic) && ended && free_window &&
+           (q_held ? 1'b0 : (rec.held_any && !(q_deliver && splice)) ? 1'b0 : 1'b1);
+
+    // Record
+    rec_new          = rec;
+    rec_new.dropping = dropping;
+    rec_new.ended    = ended;
+    if (return_ok) begin
+      rec_new.window = d_pre.credit_window;
+      rec_new.limit  = d_pre.credit_limit;
+    end else if (h2_accept) begin
+      rec_new.expected = rec.expected + 32'(d_lane.bytes);
+      rec_new.window   = rec.window - 24'(d_lane.bytes);
+    end else if (q_deliver && splice) begin
+      rec_new.expected = rec.held_to[31:0];
+      rec_new.window   = d_pre.window_held;
+    end else if (q_deliver) begin
+      rec_new.expected = d_pre.end_offset[31:0];
+      rec_new.window   = d_pre.window_end;
+    end
+    if (q_deliver && splice) begin
+      rec_new.held_any  = 1'b0;
+      rec_new.held_from = '0;
+      rec_new.held_to   = '0;
+      rec_new.held_head = '0;
+      rec_new.held_tail = '0;
+      rec_new.held_desc = '0;
+    end
+    if (q_held && (hold_new || prepend))
+      rec_new.held_from = 33'(d_lane.offset);
+    if (q_held && (hold_new || append_held))
+      rec_new.held_to = d_pre.end_offset;
+    if (q_held && hold_new)
+      rec_new.held_any = 1'b1;
+    if (q_held && (hold_new || prepend))
+      rec_new.held_head = d_lane.cell_id;
+    if (q_held && (hold_new || append_held))
+      rec_new.held_tail = d_lane.cell_id;
+
+    // Descriptor
+    desc.first = d_lane.first;
+    desc.last  = (quic && d_pre.truncated) ? d_pre.last : d_lane.last;
+    desc.fend  = d_lane.fend && !(quic && d_pre.truncated);
+    desc.send  = d_lane.fin_here && !(quic && d_pre.truncated);
+    if (quic) begin
+      if (d_pre.start_below)
+        desc.first = d_lane.first + d_pre.skip;
+      if (splice && d_pre.end_past_from)
+        desc.last = d_pre.last_splice;
+      if (covers && d_pre.end_at) begin
+        desc.first = 6'd1;
+        desc.last  = 6'd0;
+      end
+    end
+    if (q_held && (hold_new || prepend))
+      rec_new.held_desc = desc;
+
+    // Decision, cell and link
+    u_decision         = '0;
+    u_decision.valid   = is_part;
+    u_decision.slot    = slot;
+    u_decision.cell_id = d_lane.cell_id;
+    u_decision.append  = (h2_accept && d_lane.has_cell) || q_deliver;
+    u_decision.desc    = desc;
+    u_decision.splice      = q_deliver && splice;
+    u_decision.splice_head = rec.held_head;
+    u_decision.splice_desc = rec.held_desc;
+    u_decision.splice_tail = rec.held_tail;
+    u_held_inc   = q_held;
+    u_free_valid = is_part && d_lane.has_cell && !u_decision.append && !q_held;
+    u_drop       = is_part && !accept;
+    u_frame      = (http && d_lane.start && h2_start_ok) ||
+                   (q_active && d_lane.start && !d_pre.truncated && !overrun);
+
+    u_link             = '0;
+    u_link.valid       = q_held && (prepend || append_held);
+    u_link.cell_id     = prepend ? d_lane.cell_id : rec.held_tail;
+    u_link.word.held   = 1'b1;
+    u_link.word.stream = slot;
+    u_link.word.desc   = prepend ? rec.held_desc : desc;
+    u_link.word.next   = prepend ? rec.held_head : d_lane.cell_id;
+
+    // Events
+    u_ev_valid = '0;
+    u_ev_data  = '0;
+    u_ev_valid[EV_OPEN]    = is_part && d_lane.route.fresh;
+    u_ev_data[EV_OPEN]     = make_event(EV_STREAM_OPEN, d_lane.conn, slot, d_lane.sid[31:0]);
+    u_ev_valid[EV_OPEN_HI] = is_part && d_lane.route.fresh && d_lane.proto;
+    u_ev_data[EV_OPEN_HI]  = make_event(EV_STREAM_OPEN_HI, d_lane.conn, slot, {2'b00, d_lane.sid[61:32]});
+
+    if (is_credit) begin
+      u_ev_valid[EV_FIRST] = 1'b1;
+      u_ev_data[EV_FIRST]  = make_event(return_ok ? EV_WINDOW_UPDATE : EV_PROTOCOL, d_lane.conn, slot,
+                                        32'(d_lane.cu_bytes));
+    end else if (is_part && (d_lane.route.noslot || (found && !matched && d_lane.start))) begin
+      u_ev_valid[EV_FIRST] = 1'b1;
+      u_ev_data[EV_FIRST]  = make_event(EV_NO_SLOT, d_lane.conn, 8'd0, d_lane.sid[31:0]);
+    end else if (http && d_lane.start) begin
+      u_ev_valid[EV_FIRST] = !h2_start_ok || d_lane.refund != '0;
+      u_ev_data[EV_FIRST]  = make_event(h2_over_stream ? EV_STREAM_OVERRUN :
+                                        h2_over_conn ? EV_CONN_OVERRUN : EV_WINDOW_UPDATE,
+                                        d_lane.conn, slot,
+                                        h2_start_ok ? 32'(d_lane.refund) : 32'(d_lane.flen));
+    end else begin
+      u_ev_valid[EV_FIRST] = q_active && d_pre.truncated;
+      u_ev_data[EV_FIRST]  = make_event(EV_STREAM_OVERRUN, d_lane.conn, slot, d_lane.frame_end[31:0]);
+    end
+
+    u_ev_valid[EV_SECOND] = overrun || (q_ok && place_drop) || (q_deliver && splice && d_pre.end_past_held);
+    u_ev_data[EV_SECOND]  = make_event(overrun ? EV_CONN_OVERRUN : EV_DROPPED, d_lane.conn, slot,
+                                       overrun ? d_lane.frame_end[31:0] :
+                                       place_drop ? 32'(bytes) : 32'(d_pre.charge_held[6:0]));
+
+    u_ev_valid[EV_FREE] = free;
+    u_ev_data[EV_FREE]  = make_event(EV_SLOT_FREE, d_lane.conn, slot, '0);
+
+    // Write-back; a freed record and its slot tag are cleared where the result is read
+    u_result.valid   = d_lane.valid;
+    u_result.used    = d_lane.uses_record;
+    u_result.pred_ok = q_deliver && !splice && !rec.ended && !d_lane.fin_here;
+    u_result.slot    = slot;
+    u_result.rec     = rec_new;
+    u_result.conn    = d_lane.conn;
+    u_result.free    = free;
+    u_result.freed   = free ? 4'b0001 << slot[1:0] : 4'b0000;
+    u_result.word    = d_word_eff;
+    if (return_ok)
+      u_result.word.credit = credit_return;
+    else if (http && d_lane.start && h2_start_ok)
+      u_result.word.credit = credit_frame;
+    else if (q_ok && charge_expected)
+      u_result.word.credit = credit_expected;
+    else if (q_ok && charge_held)
+      u_result.word.credit = credit_held;
+    else
+      u_result.word.credit = credit;
+  end
+
+  // OUTPUT STAGE
+  decision_t          o_decision;
+  link_write_t        o_link;
+  logic               o_free_valid;
+  logic [8:0]         o_free_cell;
+  logic [EV_SE-1:0]   o_ev_valid;
+  event_t [EV_SE-1:0] o_ev_data;
+  logic               o_frame;
+  logic               o_drop;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active) begin
+      o_valid <= 1'b0;
+    end else if (go) begin
+      o_valid <= d_lane.valid && !d_fix;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      o_decision   <= u_decision;
+      o_link       <= u_link;
+      o_free_valid <= u_free_valid;
+      o_free_cell  <= d_lane.cell_id;
+      o_held_inc   <= u_held_inc;
+      o_ev_valid   <= u_ev_valid;
+      o_ev_data    <= u_ev_data;
+      o_frame      <= u_frame;
+      o_drop       <= u_drop;
+    end
+  end
+
+  // Results, newest first, for the bypasses and the write-back.
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active || job_state == JOB_DONE) begin
+      last[0].valid <= 1'b0;
+      last[1].valid <= 1'b0;
+      last_new      <= 1'b0;
+    end else if (go) begin
+      if (advance && d_lane.valid) begin
+        last[0] <= u_result;
+        last[1] <= last[0];
+      end
+      last_new <= advance && d_lane.valid;
+    end
+  end
+
+  logic out_go;
+  logic job_event;
+  event_t job_event_data;
+
+  assign out_go = o_valid && go;
+
+  always_comb begin
+    decisions   = '0;
+    link_writes = '0;
+    free_valid  = '0;
+    free_cell   = '0;
+    held_inc    = '0;
+
+    decisions[0]         = o_decision;
+    decisions[0].valid   = o_decision.valid && out_go;
+    decisions[0].append  = o_decision.append && out_go;
+    decisions[0].splice  = o_decision.splice && out_go;
+    link_writes[0]       = o_link;
+    link_writes[0].valid = o_link.valid && out_go;
+    free_valid[0]        = o_free_valid && out_go;
+    free_cell[0]         = o_free_cell;
+    held_inc[0]          = o_held_inc && out_go;
+
+    for (int e = 0; e < EV_SE; e++) begin
+      ev_valid[e] = o_ev_valid[e] && out_go;
+      ev_data[e]  = o_ev_data[e];
+    end
+    if (job_event) begin
+      ev_valid[0] = 1'b1;
+      ev_data[0]  = job_event_data;
+    end
+    count_frames = 4'(o_frame && out_go);
+    count_drops  = 4'(o_drop && out_go);
+  end
+
+  assign idle = !b_op.valid && !r_op.valid && !x_lane.valid && !p_lane.valid && !d_lane.valid && !o_valid && !last_new;
+
+  // ARM AND CLOSE SEQUENCE
+  // Both wait for an empty pipeline, then work on the macros directly. ARM clears the
+  // connection's four slots in two pairs, one per bank each; CLOSE clears one slot. After
+  // the done pulse the request is left to fall, since ARM also waits for the walker.
+  logic [7:0] job_slot;
+  logic       job_discard_pending;
+
+  assign job_slot = job_arm ? {arm_conn, job_pair, job_bank} : close_slot;
+  assign job_discard_pending = job_mask[job_bank] && job_rec[job_bank].open &&
+                               job_rec[job_bank].held_len != '0;
+
+  always_comb begin
+    discard           = '0;
+    discard.valid     = job_state == JOB_DISCARD && job_discard_pending;
+    discard.slot      = job_slot;
+    discard.head      = job_rec[job_bank].held_head;
+    discard.head_desc = job_rec[job_bank].held_desc;
+    discard.tail      = job_rec[job_bank].held_tail;
+  end
+
+  assign job_event      = job_state == JOB_EVENT && ev_space;
+  assign job_event_data = make_event(EV_SLOT_FREE, close_slot[7:2], close_slot, '0);
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active) begin
+      job_state  <= JOB_IDLE;
+      arm_done   <= 1'b0;
+      close_done <= 1'b0;
+    end else begin
+      arm_done   <= 1'b0;
+      close_done <= 1'b0;
+      case (job_state)
+        JOB_IDLE: begin
+          if (job_request && idle) begin
+            job_state <= JOB_READ;
+            job_arm   <= arm_valid;
+            job_pair  <= 1'b0;
+          end
+        end
+        JOB_READ: begin
+          job_state <= JOB_LATCH;
+        end
+        JOB_LATCH: begin
+          job_rec[0] <= stream_rec_t'(rec_rd_data[0]);
+          job_rec[1] <= stream_rec_t'(rec_rd_data[1]);
+          job_word   <= conn_se_t'(conn_rd_data);
+          job_mask   <= job_arm ? 2'b11 : (close_slot[0] ? 2'b10 : 2'b01);
+          job_bank   <= job_arm ? 1'b0 : close_slot[0];
+          job_state  <= JOB_DISCARD;
+        end
+        JOB_DISCARD: begin
+          if (!job_discard_pending || discard_ready) begin
+            if (job_arm && !job_bank)
+              job_bank <= 1'b1;
+            else
+              job_state <= JOB_WRITE;
+          end
+        end
+        JOB_WRITE: begin
+          if (job_arm && !job_pair) begin
+            job_pair  <= 1'b1;
+            job_state <= JOB_READ;
+          end else if (!job_arm && job_rec[close_slot[0]].open) begin
+            job_state <= JOB_EVENT;
+          end else begin
+            job_state <= JOB_DONE;
+          end
+        end
+        JOB_EVENT: begin
+          if (ev_space)
+            job_state <= JOB_DONE;
+        end
+        JOB_DONE: begin
+          arm_done   <= job_arm;
+          close_done <= !job_arm;
+          job_state  <= JOB_RELEASE;
+        end
+        JOB_RELEASE: begin
+          if (job_arm ? !arm_valid : !close_valid)
+            job_state <= JOB_IDLE;
+        end
+        default: job_state <= JOB_IDLE;
+      endcase
+    end
+  end
+
+  // MACRO PORTS
+  // Reads: the connection word at intake; records when an operation leaves the split, or
+  // again for the operation in the read stage while the pipeline stalls, because the macro
+  // output is only good for one cycle.
+  always_comb begin
+    conn_rd_en   = take_beat || take_credit;
+    conn_rd_addr = take_credit ? cu_slot[7:2] : pw_conn;
+    for (int b = 0; b < 2; b++) begin
+      if (advance) begin
+        rec_rd_en[b]   = r_lane.valid && r_lane.uses_record && r_lane.slot[0] == 1'(b);
+        rec_rd_addr[b] = r_lane.slot[7:1];
+      end else begin
+        rec_rd_en[b]   = x_lane.valid && x_lane.uses_record && x_lane.slot[0] == 1'(b);
+        rec_rd_addr[b] = x_lane.slot[7:1];
+      end
+    end
+
+    conn_wr_en   = last_new && last[0].valid;
+    conn_wr_addr = last[0].conn;
+    conn_wr_data = result_word(last[0]);
+    for (int b = 0; b < 2; b++) begin
+      rec_wr_en[b]   = last_new && last[0].valid && last[0].used && last[0].slot[0] == 1'(b);
+      rec_wr_addr[b] = last[0].slot[7:1];
+      rec_wr_data[b] = compress(result_rec(last[0]));
+    end
+
+    if (job_state == JOB_READ) begin
+      conn_rd_en   = 1'b1;
+      conn_rd_addr = job_arm ? arm_conn : close_slot[7:2];
+      for (int b = 0; b < 2; b++) begin
+        rec_rd_en[b]   = 1'b1;
+        rec_rd_addr[b] = job_arm ? {arm_conn, job_pair} : close_slot[7:1];
+      end
+    end
+
+    if (job_state == JOB_WRITE) begin
+      for (int b = 0; b < 2; b++) begin
+        rec_wr_en[b]   = job_mask[b];
+        rec_wr_addr[b] = job_arm ? {arm_conn, job_pair} : close_slot[7:1];
+        rec_wr_data[b] = '0;
+      end
+      if (job_arm) begin
+        conn_wr_en   = job_pair;
+        conn_wr_addr = arm_conn;
+        conn_wr_data = {4'b0000, 28'd0, init_conn_credit};
+      end else begin
+        conn_wr_en   = 1'b1;
+        conn_wr_addr = close_slot[7:2];
+        conn_wr_data = job_word;
+        conn_wr_data[60 + 32'(close_slot[1:0])] = 1'b0;
+        conn_wr_data[32 + 7 * 32'(close_slot[1:0]) +: 7] = '0;
+      end
+    end
+
+    if (sweep_active) begin
+      conn_wr_en   = 1'b1;
+      conn_wr_addr = sweep_addr[5:0];
+      conn_wr_data = '0;
+      for (int b = 0; b < 2; b++) begin
+        rec_wr_en[b]   = 1'b1;
+        rec_wr_addr[b] = sweep_addr[6:0];
+        rec_wr_data[b] = '0;
+      end
+    end
+  end
+
 endmodule
