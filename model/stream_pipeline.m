@@ -1,0 +1,391 @@
+-- Stream-record pipeline of the stream engine, cycle by cycle, against a sequential reference.
+-- Records are cut to a window of one unit and frames to one unit, and the connection credit to one unit.
+
+const
+  SLOTS: 4;                -- slot bit 0 is the parity bank
+  CONNS: 2;                -- slots 0 to 2 belong to connection 0, slot 3 to connection 1
+  WMAX: 1;                 -- INIT_STREAM_CREDIT, and the saturation of the window
+  CMAX: 1;                 -- INIT_CONN_CREDIT, and the saturation of the connection credit
+  HISTORY: 3;              -- younger results still in flight when a record read returns
+
+  -- rule variants, true is the specified design
+  CONN_BYPASS: true;       -- connection half bypassed from in-flight write-backs, not only the register
+
+type
+  slot_t: 0..SLOTS-1;
+  bank_t: 0..1;
+  conn_t: 0..CONNS-1;
+  window_t: 0..WMAX;
+  credit_t: 0..CMAX;
+  len_t: 1..1;
+
+  rec_t: record
+    window: window_t;
+  end;
+
+  part_t: record
+    slot: slot_t;
+    len: len_t;
+  end;
+
+  -- ops of one pipeline entry: a credit return first, then up to two parts in beat order
+  entry_t: record
+    conn: conn_t;
+    has_credit: boolean;
+    credit_slot: slot_t;
+    parts: 0..2;
+    part: array [0..1] of part_t;
+    read: array [slot_t] of rec_t;   -- record read at issue, for the slots the entry uses
+    conn_read: credit_t;             -- connection half read at issue
+  end;
+
+  result_t: record
+    valid: boolean;
+    written: array [slot_t] of boolean;
+    rec: array [slot_t] of rec_t;
+    conn_written: boolean;
+    conn: conn_t;
+    credit: credit_t;
+  end;
+
+  outcome_t: enum { ACCEPTED, STREAM_OVERRUN, CONN_OVERRUN };
+
+var
+  -- memories, as of the start of the cycle
+  ram: array [slot_t] of rec_t;
+  conn_ram: array [conn_t] of credit_t;
+
+  -- connection register of the last updated connection
+  reg_valid: boolean;
+  reg_conn: conn_t;
+  reg_credit: credit_t;
+
+  -- input registers
+  beat_valid: boolean;
+  beat_conn: conn_t;
+  beat_parts: 0..2;
+  beat_part: array [0..1] of part_t;
+  beat_wait: 0..3;
+  credit_valid: boolean;
+  credit_slot: slot_t;
+  credit_wait: 0..3;
+
+  -- stream read stages and the write-back history (0 is the newest)
+  read1: entry_t;
+  read1_valid: boolean;
+  read2: entry_t;
+  read2_valid: boolean;
+  history: array [0..HISTORY-1] of result_t;
+
+  -- sequential reference
+  ref: array [slot_t] of rec_t;
+  ref_conn: array [conn_t] of credit_t;
+
+function bank_of(s: slot_t): bank_t;
+begin
+  return s % 2;
+end;
+
+function conn_of(s: slot_t): conn_t;
+begin
+  return (s = 3 ? 1 : 0);
+end;
+
+function apply_part(var r: rec_t; var c: credit_t; n: len_t): outcome_t;
+begin
+  if n > r.window then
+    return STREAM_OVERRUN;
+  elsif n > c then
+    return CONN_OVERRUN;
+  end;
+  r.window := r.window - n;
+  c := c - n;
+  return ACCEPTED;
+end;
+
+procedure apply_credit(var r: rec_t; var c: credit_t);
+begin
+  if r.window < WMAX then r.window := r.window + 1; end;
+  if c < CMAX then c := c + 1; end;
+end;
+
+-- UPDATE STAGE SOURCES
+-- The newest in-flight result of the slot wins over the RAM value read at issue.
+function select_rec(e: entry_t; s: slot_t): rec_t;
+begin
+  for i := 0 to HISTORY - 1 do
+    if history[i].valid & history[i].written[s] then
+      return history[i].rec[s];
+    end;
+  end;
+  return e.read[s];
+end;
+
+function select_conn(e: entry_t): credit_t;
+begin
+  if reg_valid & reg_conn = e.conn then
+    return reg_credit;
+  end;
+  if CONN_BYPASS then
+    for i := 0 to HISTORY - 1 do
+      if history[i].valid & history[i].conn_written & history[i].conn = e.conn then
+        return history[i].credit;
+      end;
+    end;
+  end;
+  return e.conn_read;
+end;
+
+startstate
+begin
+  for s: slot_t do
+    ram[s].window := WMAX;
+    ref[s] := ram[s];
+  end;
+  for c: conn_t do
+    conn_ram[c] := CMAX;
+    ref_conn[c] := CMAX;
+  end;
+  reg_valid := false;
+  undefine reg_conn;
+  undefine reg_credit;
+  beat_valid := false;
+  undefine beat_conn;
+  beat_parts := 0;
+  undefine beat_part;
+  beat_wait := 0;
+  credit_valid := false;
+  undefine credit_slot;
+  credit_wait := 0;
+  undefine read1;
+  read1_valid := false;
+  undefine read2;
+  read2_valid := false;
+  undefine history;
+  for i := 0 to HISTORY - 1 do
+    history[i].valid := false;
+  end;
+end;
+
+-- One clock cycle. The parameters are the inputs that arrive in this cycle: a beat with up to
+-- two parts of connection c, and a credit return for slot cs (cs = SLOTS for none). To keep the
+-- state space small, a beat with two parts starts on slot 0 (chain, both banks or bank
+-- conflict), slot 2 comes only as the conflicting second part, connection 1 sends one part per
+-- beat, credit returns come for slot 0 only, and a cycle brings a new beat or a new credit
+-- return, not both (a waiting one still meets the next input).
+ruleset nparts: 0..2; c: conn_t; s0: slot_t; n0: len_t; s1: slot_t; n1: len_t; cs: 0..SLOTS do
+  rule "cycle"
+    (nparts >= 1 -> conn_of(s0) = c)
+    & (nparts >= 2 -> conn_of(s1) = c)
+    & (nparts < 1 -> (s0 = 0 & n0 = 1 & c = 0))
+    & (nparts < 2 -> (s1 = 0 & n1 = 1))
+    & (c = 1 -> nparts <= 1)
+    & (nparts = 2 -> s0 = 0)
+    & (nparts = 1 -> s0 != 2)
+    & (cs = 0 | cs = SLOTS)
+    & (nparts > 0 -> cs = SLOTS)
+  ==>
+  var e: entry_t; r: rec_t; cr: credit_t; res: result_t; got: outcome_t; want: outcome_t;
+      used: array [bank_t] of boolean; used_slot: array [bank_t] of slot_t;
+      issue: entry_t; issue_valid: boolean; take: 0..2; rc: credit_t; ok: boolean;
+      credit_first: boolean; credit_taken: boolean;
+  begin
+    -- UPDATE
+    undefine res;
+    res.valid := false;
+    for s: slot_t do
+      res.written[s] := false;
+    end;
+    res.conn_written := false;
+    if read2_valid then
+      e := read2;
+      res.valid := true;
+      cr := select_conn(e);
+      if reg_valid & reg_conn != e.conn then
+        -- the register moves to this entry's connection, the old value is written back
+        res.conn_written := true;
+        res.conn := reg_conn;
+        res.credit := reg_credit;
+      end;
+      if e.has_credit then
+        r := (res.written[e.credit_slot] ? res.rec[e.credit_slot] : select_rec(e, e.credit_slot));
+        apply_credit(r, cr);
+        res.written[e.credit_slot] := true;
+        res.rec[e.credit_slot] := r;
+        apply_credit(ref[e.credit_slot], ref_conn[e.conn]);
+        assert r = ref[e.credit_slot] "record differs from the reference after a credit return";
+        assert cr = ref_conn[e.conn] "connection credit differs from the reference after a credit return";
+      end;
+      for i := 0 to 1 do
+        if i < e.parts then
+          r := (res.written[e.part[i].slot] ? res.rec[e.part[i].slot] : select_rec(e, e.part[i].slot));
+          got := apply_part(r, cr, e.part[i].len);
+          res.written[e.part[i].slot] := true;
+          res.rec[e.part[i].slot] := r;
+          rc := ref_conn[e.conn];
+          want := apply_part(ref[e.part[i].slot], rc, e.part[i].len);
+          ref_conn[e.conn] := rc;
+          assert got = want "part outcome differs from the reference";
+          assert r = ref[e.part[i].slot] "record differs from the reference after a part";
+          assert cr = ref_conn[e.conn] "connection credit differs from the reference after a part";
+        end;
+      end;
+      reg_valid := true;
+      reg_conn := e.conn;
+      reg_credit := cr;
+    end;
+
+    -- ISSUE
+    -- A credit return and the beat's parts share an entry when they are of one connection and
+    -- each bank's read port serves one slot. The credit goes first unless the beat has already
+    -- waited; a part that does not fit waits with the rest of its beat for the next cycle.
+    undefine issue;
+    issue_valid := false;
+    for b: bank_t do
+      used[b] := false;
+      undefine used_slot[b];
+    end;
+    issue.has_credit := false;
+    issue.parts := 0;
+    credit_first := credit_valid & !(beat_valid & beat_wait > 0);
+    if credit_first then
+      issue_valid := true;
+      issue.conn := conn_of(credit_slot);
+      issue.has_credit := true;
+      issue.credit_slot := credit_slot;
+      used[bank_of(credit_slot)] := true;
+      used_slot[bank_of(credit_slot)] := credit_slot;
+    end;
+    take := 0;
+    if beat_valid & (!issue_valid | issue.conn = beat_conn) then
+      ok := true;
+      for i := 0 to 1 do
+        if ok & i < beat_parts then
+          if !used[bank_of(beat_part[i].slot)] | used_slot[bank_of(beat_part[i].slot)] = beat_part[i].slot then
+            used[bank_of(beat_part[i].slot)] := true;
+            used_slot[bank_of(beat_part[i].slot)] := beat_part[i].slot;
+            issue.part[take] := beat_part[i];
+            take := take + 1;
+          else
+            ok := false;
+          end;
+        end;
+      end;
+      if take > 0 then
+        issue_valid := true;
+        issue.conn := beat_conn;
+        issue.parts := take;
+      end;
+    end;
+    credit_taken := credit_first;
+    if credit_valid & !credit_first & issue_valid & issue.conn = conn_of(credit_slot)
+       & (!used[bank_of(credit_slot)] | used_slot[bank_of(credit_slot)] = credit_slot) then
+      issue.has_credit := true;
+      issue.credit_slot := credit_slot;
+      used[bank_of(credit_slot)] := true;
+      used_slot[bank_of(credit_slot)] := credit_slot;
+      credit_taken := true;
+    end;
+    if credit_valid & !credit_taken & !issue_valid then
+      issue_valid := true;
+      issue.conn := conn_of(credit_slot);
+      issue.has_credit := true;
+      issue.credit_slot := credit_slot;
+      used[bank_of(credit_slot)] := true;
+      used_slot[bank_of(credit_slot)] := credit_slot;
+      credit_taken := true;
+    end;
+    if issue_valid then
+      -- the RAMs are read at the start of the cycle, before this cycle's write
+      for s: slot_t do
+        if used[bank_of(s)] & used_slot[bank_of(s)] = s then
+          issue.read[s] := ram[s];
+        end;
+      end;
+      issue.conn_read := conn_ram[issue.conn];
+    end;
+
+    -- WRITE-BACK
+    -- The result of the previous update lands in the RAMs at the end of this cycle.
+    if history[0].valid then
+      for s: slot_t do
+        if history[0].written[s] then
+          ram[s] := history[0].rec[s];
+        end;
+      end;
+      if history[0].conn_written then
+        conn_ram[history[0].conn] := history[0].credit;
+      end;
+    end;
+    for i := HISTORY - 1 to 1 by -1 do
+      history[i] := history[i - 1];
+    end;
+    if res.valid then
+      history[0] := res;
+    else
+      undefine history[0];
+      history[0].valid := false;
+    end;
+
+    -- STAGE ADVANCE
+    read2 := read1;
+    read2_valid := read1_valid;
+    if !read1_valid then undefine read2; end;
+    if issue_valid then
+      read1 := issue;
+    else
+      undefine read1;
+    end;
+    read1_valid := issue_valid;
+
+    -- INPUT REGISTERS
+    if credit_taken then
+      credit_valid := false;
+      undefine credit_slot;
+      credit_wait := 0;
+    elsif credit_valid then
+      assert credit_wait < 3 "credit return stalled for three cycles";
+      credit_wait := credit_wait + 1;
+    end;
+    if beat_valid then
+      if take = beat_parts then
+        beat_valid := false;
+        undefine beat_conn;
+        beat_parts := 0;
+        undefine beat_part;
+        beat_wait := 0;
+      else
+        -- parts already issued leave the beat
+        if take = 1 then
+          beat_part[0] := beat_part[1];
+          undefine beat_part[1];
+          beat_parts := 1;
+        end;
+        assert beat_wait < 3 "beat stalled for three cycles";
+        beat_wait := beat_wait + 1;
+      end;
+    end;
+    if !beat_valid & nparts > 0 then
+      beat_valid := true;
+      beat_conn := c;
+      beat_parts := nparts;
+      beat_part[0].slot := s0;
+      beat_part[0].len := n0;
+      if nparts = 2 then
+        beat_part[1].slot := s1;
+        beat_part[1].len := n1;
+      end;
+    end;
+    if cs < SLOTS & !credit_valid then
+      credit_valid := true;
+      credit_slot := cs;
+    end;
+  end;
+end;
+
+invariant "memories equal the reference when the pipeline is empty"
+  (!read1_valid & !read2_valid & (forall i: 0..HISTORY-1 do !history[i].valid end))
+    -> ((forall s: slot_t do ram[s] = ref[s] end)
+        & (forall c: conn_t do
+             (reg_valid & reg_conn = c) ? reg_credit = ref_conn[c] : conn_ram[c] = ref_conn[c]
+           end));
