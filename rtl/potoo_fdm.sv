@@ -2,7 +2,7 @@
 module potoo_fdm
   import pfdm_pkg::*;
 #(
-  parameter int HEADERS_PER_BEAT = 2
+  parameter int HEADERS_PER_BEAT = 1
 ) (
   // CLOCKS, RESETS, TEST
   input  logic         clk,
