@@ -20,33 +20,34 @@ module pfdm_cell_pool
   output logic [9:0]                  free_count
 );
 
-  // Each bank has two finders, one per half of its rows, so a bank can refill two cells per cycle.
-  // The prefetch is sized so that a finder may fire on registered counts alone: the writer's take
-  // does not reach the bitmap in the same cycle.
-  localparam int DEPTH = PARTS + 3;
+  // Each bank finds one free cell per cycle in the 8-bit group that its pointer names. The pointer
+  // stays while the group has more free cells and otherwise moves to the lowest other group with
+  // one, so the group select comes from a register and the find is short. A finder fires on
+  // registered counts alone: the writer's take never reaches the bitmap in the same cycle, and the
+  // prefetch keeps one entry of room for the pick in flight.
+  localparam int DEPTH   = PARTS + 2;
+  localparam int SOURCES = PARTS + 1;
 
   logic clear;
 
   assign clear = core_rst || sweep_active;
 
   // FREE BITMAP
-  logic [1:0][1:0][127:0] free_map;        // bank, row[7], row[6:0]
-  logic [1:0][1:0][127:0] free_map_next;
-  logic [1:0][1:0][127:0] set_mask;
-  logic [1:0][1:0][127:0] pick_mask;
+  logic [1:0][31:0][7:0] free_map;        // bank, row[7:3], row[2:0]
+  logic [1:0][31:0][7:0] free_map_next;
 
   // RETURNED CELLS
-  logic [PARTS-1:0]       ret_valid;
-  logic [PARTS-1:0][8:0]  ret_cell;
-  logic                   ret_rel_valid;
-  logic [8:0]             ret_rel_cell;
+  logic [SOURCES-1:0]      ret_valid;
+  logic [SOURCES-1:0][8:0] ret_cell;
 
   // FINDERS
-  logic [1:0][1:0]        pick_valid;      // registered picks, inserted next cycle
-  logic [1:0][1:0][6:0]   pick_row;
-  logic [1:0][1:0]        fire;
-  logic [1:0][1:0][6:0]   found_row;
-  logic [1:0][1:0]        found_any;
+  logic [1:0][4:0]        group;           // group each finder looks at
+  logic [1:0][4:0]        group_next;
+  logic [1:0]             pick_valid;      // registered picks, inserted next cycle
+  logic [1:0][7:0]        pick_row;
+  logic [1:0]             fire;
+  logic [1:0][7:0]        lowest;
+  logic [1:0][2:0]        found_bit;
 
   // PREFETCH
   logic [1:0][DEPTH-1:0][7:0] prefetch;
@@ -54,93 +55,90 @@ module pfdm_cell_pool
   logic [1:0][DEPTH-1:0][7:0] prefetch_next;
   logic [1:0][3:0]            prefetch_count_next;
 
-  function automatic logic [127:0] prefix_or(input logic [127:0] bits);
-    logic [127:0] acc;
-    acc = bits;
-    for (int s = 1; s < 128; s = s * 2)
-      acc = acc | (acc << s);
-    prefix_or = acc;
-  endfunction
-
-  function automatic logic [6:0] encode(input logic [127:0] onehot);
-    logic [6:0] index;
-    index = '0;
-    for (int i = 0; i < 128; i++)
-      if (onehot[i])
-        index = index | 7'(i);
-    encode = index;
-  endfunction
-
   // RETURN REGISTER
   always_ff @(posedge clk) begin
-    if (clear) begin
-      ret_valid     <= '0;
-      ret_rel_valid <= 1'b0;
-    end else begin
-      ret_valid     <= se_free_valid;
-      ret_rel_valid <= rel_free_valid;
-    end
-    ret_cell     <= se_free_cell;
-    ret_rel_cell <= rel_free_cell;
+    if (clear)
+      ret_valid <= '0;
+    else
+      ret_valid <= {rel_free_valid, se_free_valid};
+    ret_cell <= {rel_free_cell, se_free_cell};
   end
 
-  always_comb begin
-    set_mask = '0;
-    for (int p = 0; p < PARTS; p++)
-      if (ret_valid[p])
-        set_mask[ret_cell[p][8]][ret_cell[p][7]][ret_cell[p][6:0]] = 1'b1;
-    if (ret_rel_valid)
-      set_mask[ret_rel_cell[8]][ret_rel_cell[7]][ret_rel_cell[6:0]] = 1'b1;
-  end
-
-  // FIND FIRST FREE
-  // A finder fires only when the prefetch has room for every pick in flight, so a pick is never
-  // dropped after its bit was cleared.
+  // FIND FREE CELL
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      logic [3:0] room;
-      room = 4'(DEPTH) - prefetch_count[b] - 4'(pick_valid[b][0]) - 4'(pick_valid[b][1]);
-      for (int h = 0; h < 2; h++) begin
-        logic [127:0] lowest;
-        lowest             = free_map[b][h] & ~(prefix_or(free_map[b][h]) << 1);
-        found_any[b][h]    = |free_map[b][h];
-        found_row[b][h]    = encode(lowest);
-        fire[b][h]         = found_any[b][h] && (room > 4'(h));
-        pick_mask[b][h]    = fire[b][h] ? lowest : '0;
-      end
+      logic [7:0]  bits;
+      logic [31:0] others;
+      bits      = free_map[b][group[b]];
+      lowest[b] = bits & ~(bits - 8'd1);
+      found_bit[b] = '0;
+      for (int i = 0; i < 8; i++)
+        if (lowest[b][i])
+          found_bit[b] = 3'(i);
+      fire[b] = (|bits) && (prefetch_count[b] + 4'(pick_valid[b]) < 4'(DEPTH));
+      for (int g = 0; g < 32; g++)
+        others[g] = (|free_map[b][g]) && (5'(g) != group[b]);
+      group_next[b] = group[b];
+      if (!(|bits) || (fire[b] && !(|(bits & ~lowest[b]))))
+        for (int g = 31; g >= 0; g--)
+          if (others[g])
+            group_next[b] = 5'(g);
     end
   end
 
-  assign free_map_next = (free_map & ~pick_mask) | set_mask;
+  // RETURN AND PICK DECODE
+  // The decodes are shared by all cells, so each bit only combines one-hot terms.
+  logic [SOURCES-1:0][63:0] ret_group;     // bank and group of each returned cell
+  logic [SOURCES-1:0][7:0]  ret_bit;
+  logic [1:0][31:0]         pick_group;
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      ret_group[s] = ret_valid[s] ? (64'd1 << ret_cell[s][8:3]) : '0;
+      ret_bit[s]   = 8'd1 << ret_cell[s][2:0];
+    end
+    for (int b = 0; b < 2; b++)
+      pick_group[b] = fire[b] ? (32'd1 << group[b]) : '0;
+  end
+
+  // A returned cell is never free, so its set bit cannot meet a pick.
+  always_comb begin
+    for (int b = 0; b < 2; b++)
+      for (int g = 0; g < 32; g++) begin
+        logic [7:0] set_bits;
+        set_bits = '0;
+        for (int s = 0; s < SOURCES; s++)
+          set_bits = set_bits | (ret_group[s][32 * b + g] ? ret_bit[s] : 8'd0);
+        free_map_next[b][g] = (free_map[b][g] & ~(pick_group[b][g] ? lowest[b] : 8'd0)) | set_bits;
+      end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
       free_map   <= '1;
       pick_valid <= '0;
+      group      <= '0;
     end else begin
       free_map   <= free_map_next;
       pick_valid <= fire;
+      group      <= group_next;
     end
-    pick_row <= found_row;
+    for (int b = 0; b < 2; b++)
+      pick_row[b] <= {group[b], found_bit[b]};
   end
 
   // PREFETCH QUEUE
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic [3:0] kept;
-      logic [3:0] slot;
       kept = prefetch_count[b] - 4'(alloc_take[b]);
       prefetch_next[b] = prefetch[b];
       for (int i = 0; i < DEPTH; i++)
         if (i + int'(alloc_take[b]) < DEPTH)
           prefetch_next[b][i] = prefetch[b][i + int'(alloc_take[b])];
-      slot = kept;
-      for (int h = 0; h < 2; h++)
-        if (pick_valid[b][h]) begin
-          prefetch_next[b][slot] = {h[0], pick_row[b][h]};
-          slot = slot + 4'd1;
-        end
-      prefetch_count_next[b] = slot;
+      if (pick_valid[b])
+        prefetch_next[b][kept] = pick_row[b];
+      prefetch_count_next[b] = kept + 4'(pick_valid[b]);
     end
   end
 
@@ -167,9 +165,9 @@ module pfdm_cell_pool
   logic [8:0] held_added;
 
   always_comb begin
-    returned = 10'(ret_rel_valid);
-    for (int p = 0; p < PARTS; p++)
-      returned = returned + 10'(ret_valid[p]);
+    returned = '0;
+    for (int s = 0; s < SOURCES; s++)
+      returned = returned + 10'(ret_valid[s]);
     taken = 10'(alloc_take[0]) + 10'(alloc_take[1]);
     held_added = '0;
     for (int p = 0; p < PARTS; p++)

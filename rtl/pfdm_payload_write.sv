@@ -81,6 +81,10 @@ module pfdm_payload_write
   end
 
   // BEST CHOICE
+  // The bank written last is tried last, so a long frame alternates banks and the release engine
+  // can read the other bank's macros between its writes.
+  logic                   last_bank;
+  logic [PARTS-1:0]       flip;
   logic [PARTS-1:0]       reach;        // some choice fits parts 0 to p
   logic [PARTS-1:0]       depth;        // one-hot longest run
   logic [CHOICES-1:0]     chosen;
@@ -96,15 +100,26 @@ module pfdm_payload_write
     for (int p = 0; p < PARTS; p++)
       depth[p] = reach[p] && ((p == PARTS - 1) || !reach[(p + 1) % PARTS]);
     chosen = '0;
-    for (int c = CHOICES - 1; c >= 0; c--)
-      if (|(fits[c] & depth))
-        chosen = CHOICES'(1) << c;
+    for (int k = CHOICES - 1; k >= 0; k--)
+      if (|(fits[PARTS'(k) ^ flip] & depth))
+        chosen = CHOICES'(1) << (PARTS'(k) ^ flip);
     bank_of = '0;
     for (int c = 0; c < CHOICES; c++)
       if (chosen[c])
         bank_of = bank_of | PARTS'(c);
     for (int p = 0; p < PARTS; p++)
       write_now[p] = pending[p] && reach[p];
+  end
+
+  assign flip = last_bank ? '0 : '1;
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      last_bank <= 1'b0;
+    else
+      for (int p = 0; p < PARTS; p++)
+        if (write_now[p])
+          last_bank <= bank_of[p];
   end
 
   // CELLS AND TAKES

@@ -136,6 +136,10 @@ module pfdm_release
   logic               drop_fetch;
   logic               drop_fetch_bank;
 
+  // Update target
+  logic               upd_chan_go;
+  logic [3:0]         upd_chan;
+
   // Link read bypass from the write queues
   logic [1:0]         found_valid;
   link_t [1:0]        found_word;
@@ -261,8 +265,8 @@ module pfdm_release
     end else begin
       if (!eff_active) begin
         serve_active <= 1'b0;
-        next_valid   <= |chan_busy;
-        next_chan    <= pick_idle;
+        next_valid   <= (|chan_busy) || upd_chan_go;
+        next_chan    <= (|chan_busy) ? pick_idle : upd_chan;
       end else if (switch_turn) begin
         serve_active <= 1'b1;
         serve_chan   <= next_chan;
@@ -344,8 +348,6 @@ module pfdm_release
   end
 
   // Target chain and its two link writes
-  logic               upd_chan_go;
-  logic [3:0]         upd_chan;
   logic [8:0]         upd_cell;
   desc_t              upd_desc;
   logic [7:0]         upd_slot;

@@ -498,7 +498,8 @@ module potoo_fdm_tb;
     if (out_tlast && !marked && (out_tuser[8] || out_tuser[9]))
       fail($sformatf("egress slot %0d marks a frame or stream end away from one", slot));
     if (out_tlast) begin
-      if (credit_auto && turn_bytes > 0)
+      // Egress that leaves after rst_n falls belongs to records the reset clears, so no credit goes back.
+      if (credit_auto && turn_bytes > 0 && rst_n)
         credit_q.push_back('{cycle + credit_delay, slot, turn_bytes, 1'b1, 1'b0});
       turn_bytes = 0;
     end
