@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reading it against the requirements and working concrete
 cases through it. The table keeps every fault that held, with its fix and the test or run that shows
 it. Rows R1 to R12 come from the review of the plan. Rows S1 to S4 were found while the
-specification was written, and rows C1 to C6 come from a second review of the plan. A row whose
+specification was written, row M1 by the Murphi models, and rows C1 to C6 come from a second review of the plan. A row whose
 cover is not built or not yet passing says so.
 
 Severity: high means lost or wrong data or a hang, medium a missed target, low a cost.
@@ -25,27 +25,27 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
      - high
      - A turn also ends when its channel runs dry, and the channel is freed at once. The held quota
        is clamped to 384 of 512 cells.
-     - bench run ``large_frames``; reassembly model (deadlock)
+     - bench run ``pool``; reassembly model (deadlock without the dry-channel rule)
    * - R2
      - Connection credit read at packet start and written back later lets a second packet of the
        connection read a stale value, and a credit return mid-packet is erased by the write-back.
      - high
      - The stream engine alone owns the connection credit, keeps the current connection's half in a
        register across packets, and applies credit returns in the same update stage.
-     - bench run ``credit_limits``; stream-record pipeline model
+     - bench run ``credit``; stream-record pipeline model
    * - R3
      - A slot chosen by two stream-number bits makes streams 1 and 9 collide, and a late credit for
        the old stream lifts the new one's window.
      - high
      - Slots are taken dynamically by tag; a slot is reused only after the stream ended, nothing is
        held and every delivered byte was credited back.
-     - bench run ``slots``
+     - bench run ``slot_reuse``
    * - R4
      - Padding is charged but never returned, and a QUIC resend of accepted bytes is charged twice.
      - high
      - QUIC charges only bytes above the highest offset seen; HTTP/2 padding is refunded at once as a
        window update.
-     - bench run ``credit_limits``
+     - bench run ``credit``
    * - R5
      - Link writes win over release reads, which holds the sustained rate near 330 Gb/s.
      - medium
@@ -57,7 +57,7 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
      - medium
      - The stage before the loop decodes the next frame start for a header at every lane; the loop
        only selects.
-     - placed timing at the slow corner; bench run ``min_frames``
+     - placed timing at the slow corner, missed (see the run records); bench run ``dense``
    * - R7
      - About 1,600 SRAM inputs need 50 ps of hold each, some 8,000 hold buffers, near the 10% area
        limit.
@@ -69,7 +69,7 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
      - A beat with two frame starts has three payload parts, which two bank ports cannot write.
      - medium
      - Each macro has its own address and enable, so the four macros are four write ports.
-     - bench run ``min_frames``
+     - bench run ``dense``
    * - R9
      - The 18 um band between the payload row and the keep-out has fewer horizontal tracks than the
        write bus alone.
@@ -83,7 +83,7 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
      - high
      - A 128-cycle sweep clears every record with the ports closed; every connection is then out of
        sync until software arms it.
-     - bench run ``resets``
+     - bench run ``core_reset``
    * - R11
      - One-sided resets break the four-phase crossing: a false write of 0, or a read of 0 without
        an error.
@@ -91,7 +91,7 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
      - Held address, data and read data are not reset; each reset clears its side of the handshake;
        the core acts only on a request seen low since its reset; an interrupted transfer ends with
        ``apb_pslverr``.
-     - bench run ``resets``
+     - bench runs ``core_reset`` and ``apb_reset``
    * - R12
      - The scan flop has no reset, and stitching by location could end a chain on a synchronizer.
      - medium
@@ -111,7 +111,7 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
      - medium
      - The record keeps the window relative to the expected offset (24 bits), which frees room for
        the held head's descriptor.
-     - bench run ``reorder``
+     - bench run ``quic_reorder``
    * - S3
      - QUIC PADDING frames are one byte each, so a padded packet would take one header slot per byte.
      - medium
@@ -122,13 +122,13 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
        wait queue would overtake them.
      - high
      - While the wait queue holds any cell, every new append goes to it as well.
-     - bench run ``large_frames``; reassembly model (order)
+     - bench run ``pool``; reassembly model (order error without the rule)
    * - C1
      - Egress and events carry only the slot, so the host cannot tell which stream ID a slot holds.
      - high
      - ``STREAM_OPEN`` (and ``STREAM_OPEN_HI`` for QUIC) gives the full stream ID before any other
        event or egress byte of the slot.
-     - bench runs ``frames`` and ``slots``
+     - bench runs ``frames`` and ``slot_reuse`` (egress and events of a slot only after its ``STREAM_OPEN``)
    * - C2
      - Slots are matched on 12 bits of the stream ID, so two open streams whose IDs agree in those
        bits are confused, or a frame is refused while other slots are free.
@@ -136,31 +136,39 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
      - Not fixed. A tag hit with a wrong check gives ``NO_SLOT`` rather than a silent merge, but IDs
        that agree in all 12 bits are still confused. Storing full IDs needs about 64 bits per slot
        that the memories do not have.
-     - open; bench run ``slots`` shows the ``NO_SLOT`` case
+     - open; bench run ``frames`` shows the ``NO_SLOT`` case
    * - C3
      - A late QUIC resend of a finished stream, after its slot was freed, opens the stream again and
        delivers its bytes twice.
      - high
      - Not fixed. Ended streams are not remembered per connection.
-     - open; bench run ``slots`` shows the behaviour
+     - open; bench run ``quic_reorder`` shows the behaviour
    * - C4
      - Discarding ingress up to the first ``in_tlast`` after every core reset loses the first packet
        of a connection armed after the reset.
      - high
      - No blanket discard: every connection is out of sync after the reset, so only packets of
        connections not yet armed are dropped, and the first packet after arming is taken whole.
-     - bench run ``resets``
+     - bench run ``core_reset``
    * - C5
      - A reset that asserts asynchronously into flops that are reset through their D inputs lets
        some flops of a handshake clear before others.
      - high
      - Two plain flops follow each reset synchronizer, and only their output resets logic and gates
        the ports, so assertion is synchronous as well.
-     - bench run ``resets``; sign-off crossings
+     - bench runs ``core_reset`` and ``apb_reset``; sign-off crossings not run yet
    * - C6
      - After a core reset, live QUIC streams restart from a cleared record and hang waiting for
        bytes that were already delivered.
      - high
      - QUIC connections are out of sync after a core reset too, and their packets are dropped with
        ``OUT_OF_SYNC`` until software arms them again.
-     - bench run ``resets``
+     - bench run ``core_reset``
+   * - M1
+     - A frame on connection A, then an operation on connection B, then a frame on A: the connection
+       register has moved to B while A's half is still being written back, so A's second frame reads
+       the old credit and two frames pass against credit for one.
+     - high
+     - The lookup takes the connection half from the register, else from the newest of the in-flight
+       write-backs, else from the memory.
+     - stream-record pipeline model (wrong result without the bypass); bench run ``credit``

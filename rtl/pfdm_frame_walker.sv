@@ -98,6 +98,37 @@ module pfdm_frame_walker
     end
   endfunction
 
+  // Offset plus a byte count. The upper bits are incremented from the register side and picked
+  // by the low carry, because a late byte count otherwise ripples through all 32 bits.
+  function automatic logic [31:0] add_bytes(input logic [31:0] base, input logic [7:0] bytes);
+    logic [8:0]  low;
+    logic [23:0] high_up;
+    low = {1'b0, base[7:0]} + {1'b0, bytes};
+    high_up = base[31:8] + 24'd1;
+    add_bytes = {low[8] ? high_up : base[31:8], low[7:0]};
+  endfunction
+
+  // Carry-select difference, which keeps the mapped subtract to half its carry chain.
+  function automatic logic [31:0] diff_select(input logic [31:0] a, input logic [31:0] b);
+    logic [16:0] low;
+    logic [15:0] high_borrow;
+    logic [15:0] high_clear;
+    low = {1'b0, a[15:0]} + {1'b0, ~b[15:0]} + 17'd1;
+    high_clear = a[31:16] - b[31:16];
+    high_borrow = a[31:16] - b[31:16] - 16'd1;
+    diff_select = {low[16] ? high_clear : high_borrow, low[15:0]};
+  endfunction
+
+  function automatic logic [31:0] sum_select(input logic [31:0] a, input logic [31:0] b);
+    logic [16:0] low;
+    logic [15:0] high_clear;
+    logic [15:0] high_carry;
+    low = {1'b0, a[15:0]} + {1'b0, b[15:0]};
+    high_clear = a[31:16] + b[31:16];
+    high_carry = a[31:16] + b[31:16] + 16'd1;
+    sum_select = {low[16] ? high_carry : high_clear, low[15:0]};
+  endfunction
+
   function automatic logic [3:0] varint_bytes(input logic [1:0] code);
     varint_bytes = 4'd1 << code;
   endfunction
@@ -431,7 +462,6 @@ module pfdm_frame_walker
   // Packet start: connection checks and the header parked by the previous packet
   logic [5:0]  s0_conn;
   logic [31:0] s0_offset;
-  logic [31:0] start_next;
   logic [3:0]  start_parked;
   logic [31:0] start_diff;
   logic        group_bad;
@@ -452,14 +482,28 @@ module pfdm_frame_walker
 
   assign s0_conn = s0_user[45:40];
   assign s0_offset = s0_user[31:0];
-  assign start_next = wb_hit ? wb_next : conn_next[s0_conn];
-  assign start_parked = wb_hit ? wb_parked : conn_parked[s0_conn];
-  assign start_diff = start_next - s0_offset;
+  // Both record sources are checked in parallel and picked afterwards, which keeps the
+  // write-back compare off the subtract. A parked record continues exactly at its next
+  // header plus the parked bytes.
+  logic [31:0] mem_next;
+  logic [3:0]  mem_parked;
+  logic [31:0] wb_diff;
+  logic [31:0] mem_diff;
+  logic        wb_gap;
+  logic        mem_gap;
+
+  assign mem_next = conn_next[s0_conn];
+  assign mem_parked = conn_parked[s0_conn];
+  assign wb_diff = diff_select(wb_next, s0_offset);
+  assign mem_diff = diff_select(mem_next, s0_offset);
+  assign wb_gap = (wb_parked == 4'd0) ? (wb_diff[31:25] != 7'd0) : (wb_diff != -32'(wb_parked));
+  assign mem_gap = (mem_parked == 4'd0) ? (mem_diff[31:25] != 7'd0) : (mem_diff != -32'(mem_parked));
+
+  assign start_parked = wb_hit ? wb_parked : mem_parked;
+  assign start_diff = wb_hit ? wb_diff : mem_diff;
   assign group_bad = (s0_user[39:34] != s0_conn) || (s0_user[33:32] != 2'd0);
   assign proto_bad = (conn_proto[s0_conn] != s0_user[46]);
-  assign gap = !s0_user[46] &&
-               ((start_parked == 4'd0) ? (start_diff[31:25] != 7'd0)
-                                       : (start_next + 32'(start_parked) != s0_offset));
+  assign gap = !s0_user[46] && (wb_hit ? wb_gap : mem_gap);
 
   always_comb begin
     drop_now = 1'b1;
@@ -588,6 +632,7 @@ module pfdm_frame_walker
   logic          eff_none;
   logic          waiting;
   logic          hit;
+  logic          more;
   logic [H-1:0]  hdr_valid;
   logic [5:0]    hdr_lane [H];
   logic          any_hdr;
@@ -595,6 +640,26 @@ module pfdm_frame_walker
   logic [1:0]    last_region;
   logic          last_end;
   logic [5:0]    pos;
+
+  // Lanes whose header and the next H-1 headers all stay inside the beat. The re-take decision
+  // reads this table with one lookup instead of walking the H headers, because it gates the
+  // decode register and the ingress ready. A header that stays inside the beat is followed by
+  // one at a higher lane, so only those lanes are looked at.
+  logic [63:0]  lane_cont [H+1];
+  logic         v_cont;
+
+  assign lane_cont[0] = '1;
+
+  for (genvar k = 1; k <= H; k++) begin : g_cont
+    for (genvar l = 0; l < 64; l++) begin : g_lane
+      localparam logic [63:0] AHEAD = ~((64'd2 << l) - 64'd1);
+      logic [63:0] ahead_cont;
+      assign ahead_cont = lane_cont[k-1] & AHEAD;
+      assign lane_cont[k][l] = !s1_end[l] && (s1_region[l] == 2'd0) && ahead_cont[s1_next[l]];
+    end
+  end
+
+  assign v_cont = !s1_v_end && (s1_v_region == 2'd0) && lane_cont[H-1][s1_v_next];
 
   always_comb begin
     start_pass = s1_pkt_first && !s1_again;
@@ -616,7 +681,7 @@ module pfdm_frame_walker
     hit = !s1_drop && !eff_none && !waiting &&
           (virt || (eff_zero && {1'b0, eff_lane} < s1_limit));
 
-    retake = hit;
+    more = hit;
     pos = eff_lane;
     any_hdr = 1'b0;
     last_next = 6'd0;
@@ -627,7 +692,7 @@ module pfdm_frame_walker
       logic [1:0] r;
       logic       e;
       logic [63:0] pos_hot;
-      hdr_valid[k] = retake;
+      hdr_valid[k] = more;
       hdr_lane[k] = pos;
       pos_hot = 64'd1 << pos;
       if (k == 0 && virt) begin
@@ -644,15 +709,16 @@ module pfdm_frame_walker
           e = e | (s1_end[l] & pos_hot[l]);
         end
       end
-      if (retake) begin
+      if (more) begin
         any_hdr = 1'b1;
         last_next = n;
         last_region = r;
         last_end = e;
-        retake = !e && (r == 2'd0);
+        more = !e && (r == 2'd0);
         pos = n;
       end
     end
+    retake = hit && (virt ? v_cont : lane_cont[H][eff_lane]);
   end
 
   always_ff @(posedge clk) begin
@@ -930,34 +996,56 @@ module pfdm_frame_walker
   logic signed [27:0]      p_next_m64;
   logic signed [27:0]      p_dend_m64;
 
+  // The positions one and three beats on are summed from a moved lane in parallel, because a
+  // subtract after the sum was the longest carry chain of the build.
+  logic signed [27:0]      c_next_m192[H+1];
+
   always_comb begin
     c_next[0] = s3_pkt_first ? s3_i_next : of_next;
     c_dend[0] = s3_pkt_first ? s3_i_dend : of_dend;
+    c_next_m64[0] = c_next[0] - 28'sd64;
+    c_dend_m64[0] = c_dend[0] - 28'sd64;
+    c_next_m192[0] = c_next[0] - 28'sd192;
     next_hit[0] = 1'b1;
     dend_hit[0] = 1'b1;
     for (int k = 0; k < H; k++) begin
       logic signed [27:0] hlane;
+      logic signed [27:0] hlane_m64;
+      logic signed [27:0] hlane_m192;
       logic signed [27:0] hds;
+      logic signed [27:0] hds_m64;
+      logic signed [27:0] hds_m192;
+      logic signed [27:0] frame_size;
       hlane = 28'(s3_hdr_pos[k]);
+      hlane_m64 = 28'(10'(s3_hdr_pos[k]) - 10'sd64);
+      hlane_m192 = 28'(10'(s3_hdr_pos[k]) - 10'sd192);
       hds = hlane + 28'(s3_hdr_len[k]);
+      hds_m64 = hlane_m64 + 28'(s3_hdr_len[k]);
+      hds_m192 = hlane_m192 + 28'(s3_hdr_len[k]);
+      frame_size = 28'sd9 + 28'(s3_flen[k]);
       c_dend[k+1] = hds + 28'(s3_data_len[k]);
+      c_dend_m64[k+1] = hds_m64 + 28'(s3_data_len[k]);
       if (s3_cut[k]) begin
         c_next[k+1] = hlane;
+        c_next_m64[k+1] = hlane_m64;
+        c_next_m192[k+1] = hlane_m192;
       end else if (s3_proto) begin
         c_next[k+1] = c_dend[k+1];
+        c_next_m64[k+1] = c_dend_m64[k+1];
+        c_next_m192[k+1] = hds_m192 + 28'(s3_data_len[k]);
       end else begin
-        c_next[k+1] = hlane + 28'sd9 + 28'(s3_flen[k]);
+        c_next[k+1] = hlane + frame_size;
+        c_next_m64[k+1] = hlane_m64 + frame_size;
+        c_next_m192[k+1] = hlane_m192 + frame_size;
       end
-      c_qoffset[k+1] = s3_qoffset[k] + ((s3_proto && hds < 28'(s3_limit)) ? 32'(8'(s3_limit - 7'(hds))) : 32'd0);
+      c_qoffset[k+1] = add_bytes(s3_qoffset[k], (s3_proto && hds < 28'(s3_limit)) ? 8'(s3_limit - 7'(hds)) : 8'd0);
       next_hit[k+1] = s3_hdr_valid[k] && !s3_drop;
       dend_hit[k+1] = s3_hdr_valid[k] && !s3_drop && !s3_cut[k] && s3_deliver[k];
     end
     for (int k = 0; k <= H; k++) begin
-      c_next_m64[k] = c_next[k] - 28'sd64;
-      c_dend_m64[k] = c_dend[k] - 28'sd64;
-      c_far[k] = (c_next[k] >= 28'sd192);
-      c_far_beats[k] = 20'((c_next[k] >>> 6) - 28'sd3);
-      c_far_zero[k] = (c_next[k][27:6] == 22'd3);
+      c_far[k] = !c_next_m192[k][27];
+      c_far_beats[k] = 20'(c_next_m192[k] >>> 6);
+      c_far_zero[k] = (c_next_m192[k][27:6] == 22'd0);
     end
   end
 
@@ -972,7 +1060,6 @@ module pfdm_frame_walker
   logic  [3:0]             wa_parked;
   logic  [63:0]            wa_word;
   logic  [3:0]             b_wb_parked;
-  logic  [63:0]            b_wb_word;
   logic                    b_far;
   logic  [19:0]            b_far_beats;
   logic  [5:0]             b_far_lane;
@@ -1003,8 +1090,20 @@ module pfdm_frame_walker
     logic signed [27:0] last_pos;
     logic [31:0]        n_qoffset_tail;
     logic               last_seen;
+    logic signed [10:0] count_short;
+    logic signed [9:0]  ds_short;
+    logic signed [10:0] de_short;
+    logic               de_fits;
+    logic               de_below;
+    logic               de_within;
 
     count = 28'(s3_limit);
+    count_short = 11'(s3_limit);
+    ds_short = 10'sd0;
+    de_short = 11'sd0;
+    de_fits = 1'b0;
+    de_below = 1'b0;
+    de_within = 1'b0;
     top = 28'sd0;
     lane = 28'sd0;
     ds = 28'sd0;
@@ -1076,7 +1175,7 @@ module pfdm_frame_walker
         b_parts[0].nolen = n_pending && n_nolen;
         b_parts[0].refund = n_pending ? n_refund : 9'd0;
         n_pending = 1'b0;
-        n_qoffset = s3_proto ? n_qoffset + 32'(8'(count[7:0] - n_dstart[7:0])) : 32'd0;
+        n_qoffset = s3_proto ? add_bytes(n_qoffset, count[7:0] - n_dstart[7:0]) : 32'd0;
         n_qoffset_tail = n_qoffset;
         n_data = !ends;
       end
@@ -1110,8 +1209,13 @@ module pfdm_frame_walker
           b_ev_code[k] = s3_skipped[k] ? EV_FRAME_SKIPPED : EV_PROTOCOL;
           b_ev_value[k] = s3_value[k];
         end else begin
-          ds = lane + 28'(s3_hdr_len[k]);
-          de = ds + 28'(s3_data_len[k]);
+          ds_short = 10'(s3_hdr_pos[k]) + 10'(s3_hdr_len[k]);
+          de_short = 11'(ds_short) + 11'(s3_data_len[k][7:0]);
+          de_fits = (s3_data_len[k][23:8] == 16'd0);
+          de_below = de_fits && (de_short < count_short);
+          de_within = de_fits && (de_short <= count_short);
+          ds = 28'(ds_short);
+          de = c_dend[k+1];
           n_sid = s3_sid[k];
           n_fin = s3_fin[k];
           n_nolen = s3_nolen[k];
@@ -1121,10 +1225,10 @@ module pfdm_frame_walker
           n_qoffset = s3_qoffset[k];
           n_dend = de;
           n_dstart = ds;
-          empty = s3_nolen[k] ? (s3_last && ds == count) : (s3_data_len[k] == 24'd0);
-          top = s3_nolen[k] ? count : ((de < count) ? de : count);
-          ends = s3_nolen[k] ? s3_last : (de <= count);
-          if (empty && ds <= 28'sd64) begin
+          empty = s3_nolen[k] ? (s3_last && ds_short == 10'(count_short)) : (s3_data_len[k] == 24'd0);
+          top = (!s3_nolen[k] && de_below) ? 28'(de_short) : count;
+          ends = s3_nolen[k] ? s3_last : de_within;
+          if (empty && ds_short <= 10'sd64) begin
             b_parts[k+1].valid = 1'b1;
             b_parts[k+1].first = 6'd1;
             b_parts[k+1].last = 6'd0;
@@ -1140,7 +1244,7 @@ module pfdm_frame_walker
             b_ev_valid[k] = 1'b1;
             b_ev_code[k] = EV_PROTOCOL;
             n_skip = 1'b1;
-          end else if (ds < count) begin
+          end else if (ds_short < 10'(count_short)) begin
             b_parts[k+1].valid = 1'b1;
             b_parts[k+1].first = ds[5:0];
             b_parts[k+1].last = 6'(top - 28'sd1);
@@ -1153,7 +1257,7 @@ module pfdm_frame_walker
             b_parts[k+1].nolen = s3_nolen[k];
             b_parts[k+1].refund = s3_refund[k];
             n_data = !ends;
-            n_qoffset = s3_proto ? s3_qoffset[k] + 32'(8'(count[7:0] - ds[7:0])) : 32'd0;
+            n_qoffset = s3_proto ? add_bytes(s3_qoffset[k], count[7:0] - ds_short[7:0]) : 32'd0;
           end else begin
             n_data = 1'b1;
             n_pending = 1'b1;
@@ -1201,21 +1305,6 @@ module pfdm_frame_walker
     // write-back at the end of a TCP packet
     b_wb = s3_last && s3_last_sub && !s3_proto && !s3_drop;
     b_wb_parked = parked ? park_count : 4'd0;
-    if (parked) begin
-      if (park_count == 4'd9) begin
-        b_wb_word = {park_bytes[7:0], park_bytes[15:8], park_bytes[23:16], park_bytes[39:32],
-                     park_bytes[47:40], park_bytes[55:48], park_bytes[63:56], park_bytes[71:64]};
-      end else begin
-        b_wb_word = park_bytes[63:0];
-      end
-    end else begin
-      b_wb_word = 64'd0;
-      b_wb_word[W_DATA] = n_data;
-      b_wb_word[W_FIN] = n_fin;
-      b_wb_word[W_PENDING] = n_pending;
-      b_wb_word[W_PADDED] = n_padded;
-      b_wb_word[30:0] = n_sid[30:0];
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -1297,16 +1386,35 @@ module pfdm_frame_walker
       wa_next <= n_next;
       wa_dend <= n_dend;
       wa_parked <= b_wb_parked;
-      wa_word <= b_wb_word;
     end
   end
 
   // WRITE-BACK REGISTER
   // The absolute offset is added one cycle after the part build, which keeps the 32-bit add
   // off the build path. A packet start of the same connection waits for this stage too.
+  // The record word is formed here from the open-frame registers, which were loaded on the
+  // same build cycle as the wa stage.
+  always_comb begin
+    if (of_parked) begin
+      if (of_park_count == 4'd9) begin
+        wa_word = {of_park_bytes[7:0], of_park_bytes[15:8], of_park_bytes[23:16], of_park_bytes[39:32],
+                   of_park_bytes[47:40], of_park_bytes[55:48], of_park_bytes[63:56], of_park_bytes[71:64]};
+      end else begin
+        wa_word = of_park_bytes[63:0];
+      end
+    end else begin
+      wa_word = 64'd0;
+      wa_word[W_DATA] = of_data;
+      wa_word[W_FIN] = of_fin;
+      wa_word[W_PENDING] = of_pending;
+      wa_word[W_PADDED] = of_padded;
+      wa_word[30:0] = of_sid[30:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     wb_conn <= wa_conn;
-    wb_next <= wa_offset + 32'(wa_next);
+    wb_next <= sum_select(wa_offset, 32'(wa_next));
     wb_parked <= wa_parked;
     wb_word <= wa_word;
     if (wa_parked == 4'd0) begin

@@ -75,7 +75,6 @@ module pfdm_stream_engine
     logic [15:0]        cu_bytes;
     logic [PARTS-1:0][6:0]  bytes;       // from lookup on
     logic [PARTS-1:0][32:0] end_offset;
-    logic [PARTS-1:0][32:0] frame_end;
   } op_t;
 
   // One part or one credit return past the split: only what the update needs.
@@ -153,7 +152,6 @@ module pfdm_stream_engine
     logic        free_held;
     logic [23:0] window_paid;       // HTTP/2: initial window + bytes
     logic [23:0] credit_window;
-    logic [32:0] credit_limit;
     logic        credit_free;
   } pre_t;
 
@@ -214,6 +212,24 @@ module pfdm_stream_engine
     return (part.last >= part.first) ? 7'(part.last) - 7'(part.first) + 7'd1 : 7'd0;
   endfunction
 
+  // Offset plus a part length, with the upper bits incremented beside the low add
+  function automatic logic [32:0] add_bytes(input logic [31:0] offset, input logic [6:0] bytes);
+    logic [7:0]  low;
+    logic [25:0] high;
+    low  = {1'b0, offset[6:0]} + {1'b0, bytes};
+    high = low[7] ? {1'b0, offset[31:7]} + 26'd1 : {1'b0, offset[31:7]};
+    return {high, low[6:0]};
+  endfunction
+
+  // Offset plus a window, with the upper bits incremented beside the low add
+  function automatic logic [32:0] add_window(input logic [31:0] offset, input logic [23:0] window);
+    logic [24:0] low;
+    logic [8:0]  high;
+    low  = {1'b0, offset[23:0]} + {1'b0, window};
+    high = low[24] ? {1'b0, offset[31:24]} + 9'd1 : {1'b0, offset[31:24]};
+    return {high, low[23:0]};
+  endfunction
+
   function automatic loop_rec_t result_rec(input result_t result);
     return result.free ? '0 : result.rec;
   endfunction
@@ -247,10 +263,10 @@ module pfdm_stream_engine
     result.id_check  = rec.id_check;
     result.expected  = rec.expected;
     result.window    = rec.window;
-    result.limit     = 33'(rec.expected) + 33'(rec.window);
+    result.limit     = add_window(rec.expected, rec.window);
     result.held_any  = rec.held_len != '0;
-    result.held_from = 33'(rec.expected) + 33'(rec.held_start);
-    result.held_to   = 33'(rec.expected) + (33'(rec.held_start) + 33'(rec.held_len));
+    result.held_from = add_window(rec.expected, 24'(rec.held_start));
+    result.held_to   = add_window(rec.expected, 24'(17'(rec.held_start) + 17'(rec.held_len)));
     result.held_head = rec.held_head;
     result.held_tail = rec.held_tail;
     result.held_desc = rec.held_desc;
@@ -289,7 +305,6 @@ module pfdm_stream_engine
     logic [32:0] end_less_to;
     logic [32:0] limit_less_to;
     logic [5:0]  trim;
-    logic [24:0] window_sum;
 
     start      = 33'(lane.offset);
     expected   = 33'(rec.expected);
@@ -355,12 +370,24 @@ module pfdm_stream_engine
     pre.free_held     = pre.window_held == init;
     pre.window_paid   = init + 24'(lane.bytes);
 
-    // Credit return, saturating at the largest window
-    window_sum        = {1'b0, rec.window} + 25'(lane.cu_bytes);
-    pre.credit_window = window_sum[24] ? WINDOW_MAX : window_sum[23:0];
-    pre.credit_limit  = window_sum[24] ? expected + 33'(WINDOW_MAX) : rec.limit + 33'(lane.cu_bytes);
-    pre.credit_free   = pre.credit_window == init;
+    pre.credit_window = '0;
+    pre.credit_free   = 1'b0;
     return pre;
+  endfunction
+
+  // Credit return, saturating at the largest window
+  typedef struct packed {
+    logic [23:0] window;
+    logic        free;
+  } credit_pre_t;
+
+  function automatic credit_pre_t credit_sums(input loop_rec_t rec, input logic [15:0] bytes, input logic [23:0] init);
+    credit_pre_t result;
+    logic [24:0] window_sum;
+    window_sum    = {1'b0, rec.window} + 25'(bytes);
+    result.window = window_sum[24] ? WINDOW_MAX : window_sum[23:0];
+    result.free   = result.window == init;
+    return result;
   endfunction
 
   function automatic event_t make_event(input logic [3:0] code, input logic [5:0] conn,
@@ -688,7 +715,6 @@ module pfdm_stream_engine
         b_op.cu_bytes <= cu_bytes;
         b_op.bytes      <= '0;
         b_op.end_offset <= '0;
-        b_op.frame_end  <= '0;
         b_first       <= 1'b1;
       end else begin
         if (b_leaves)
@@ -751,7 +777,6 @@ module pfdm_stream_engine
       if (r_take[k]) begin
         r_lane.bytes      = r_lane.bytes | r_op.bytes[k];
         r_lane.end_offset = r_lane.end_offset | r_op.end_offset[k];
-        r_lane.frame_end  = r_lane.frame_end | r_op.frame_end[k];
       end
     end
     r_lane.flen        = part.flen;
@@ -770,10 +795,7 @@ module pfdm_stream_engine
         r_op.routes <= b_routes;
         for (int k = 0; k < PARTS; k++) begin
           r_op.bytes[k]      <= part_bytes(b_op.parts[k]);
-          r_op.end_offset[k] <= 33'(b_op.parts[k].offset) + 33'(part_bytes(b_op.parts[k]));
-          r_op.frame_end[k]  <= (b_op.parts[k].start && !b_op.parts[k].nolen) ?
-                                33'(b_op.parts[k].offset) + 33'(b_op.parts[k].flen) :
-                                33'(b_op.parts[k].offset) + 33'(part_bytes(b_op.parts[k]));
+          r_op.end_offset[k] <= add_bytes(b_op.parts[k].offset, part_bytes(b_op.parts[k]));
         end
         r_word      <= b_word_routed;
       end else begin
@@ -815,6 +837,7 @@ module pfdm_stream_engine
       p_lane.valid <= 1'b0;
     end else if (advance) begin
       p_lane     <= x_lane;
+      p_lane.frame_end <= (x_lane.start && !x_lane.nolen) ? 33'(x_lane.offset) + 33'(x_lane.flen) : x_lane.end_offset;
       p_word     <= x_word_eff;
       p_rec      <= x_rec;
       p_end_init <= x_lane.end_offset + 33'(init_stream_credit);
@@ -852,10 +875,44 @@ module pfdm_stream_engine
       p_rec_now = new_loop_record(stream_check(p_lane.proto, p_lane.sid), init_stream_credit);
   end
 
+  // The comparisons take the newest result before its free mask. A freed record reads as
+  // closed in the update, and every use of the comparisons there needs an open record.
+  loop_rec_t p_rec_compare;
+
+  always_comb begin
+    p_rec_compare = p_rec;
+    if (p_last)
+      p_rec_compare = last[0].rec;
+    if (p_same) begin
+      p_rec_compare          = d_chain ? last[0].rec : d_rec;
+      p_rec_compare.expected = d_pre.end_offset[31:0];
+      p_rec_compare.window   = d_pre.window_end;
+    end
+    if (p_lane.route.fresh)
+      p_rec_compare = new_loop_record(stream_check(p_lane.proto, p_lane.sid), init_stream_credit);
+  end
+
   // The comparisons are redone for the update's own operation while it holds.
   assign pre_lane = d_fix ? d_lane : p_lane;
-  assign pre_rec  = d_fix ? result_rec(last[0]) : p_rec_now;
-  assign pre      = precompute(pre_lane, pre_rec, init_stream_credit, d_fix ? d_end_init : p_end_init);
+  assign pre_rec  = d_fix ? last[0].rec : p_rec_compare;
+
+  // A credit return never takes the record predicted from the update, since a hold always
+  // follows it, so its sums are made from the two registered records and selected last.
+  pre_t        pre_all;
+  credit_pre_t credit_registered_pre;
+  credit_pre_t credit_newest_pre;
+
+  assign pre_all               = precompute(pre_lane, pre_rec, init_stream_credit, d_fix ? d_end_init : p_end_init);
+  assign credit_registered_pre = credit_sums(p_rec, p_lane.cu_bytes, init_stream_credit);
+  assign credit_newest_pre     = credit_sums(last[0].rec, d_fix ? d_lane.cu_bytes : p_lane.cu_bytes, init_stream_credit);
+
+  always_comb begin
+    credit_pre_t sums;
+    sums              = (d_fix || p_last) ? credit_newest_pre : credit_registered_pre;
+    pre               = pre_all;
+    pre.credit_window = sums.window;
+    pre.credit_free   = sums.free;
+  end
 
   // The hold is known a cycle ahead, when an operation that needs the comparisons enters the
   // update behind one of its slot whose result breaks the prediction.
@@ -903,12 +960,50 @@ module pfdm_stream_engine
   logic               o_valid;
   logic               quota_ok;
 
-  // Both possible charges against the connection credit, compared at once
-  logic over_expected;
-  logic over_held;
+  // A credit return always reaches the update with its own record, since one that follows
+  // an operation of its slot is held and redone, so its new limit is summed from registers.
+  logic [32:0] credit_limit;
 
-  assign over_expected = (d_word_eff.credit[31:17] == '0) && (d_pre.charge_expected > d_word_eff.credit[16:0]);
-  assign over_held     = (d_word_eff.credit[31:17] == '0) && (d_pre.charge_held > d_word_eff.credit[16:0]);
+  assign credit_limit = add_window(d_rec.expected, d_pre.credit_window);
+
+  // Connection credit checks
+  // Both candidates for the credit (the registered word and the result leaving the update)
+  // are checked in parallel and selected last, so the bypass select is off the compare path.
+  typedef struct packed {
+    logic        over_expected;
+    logic        over_held;
+    logic        over_frame;
+    logic [31:0] credit;
+    logic [31:0] credit_return;
+    logic [31:0] credit_frame;
+    logic [31:0] credit_expected;
+    logic [31:0] credit_held;
+  } credit_check_t;
+
+  function automatic credit_check_t check_credit(input logic [31:0] credit, input lane_t lane, input pre_t pre);
+    credit_check_t result;
+    logic [32:0]   credit_sum;
+    credit_sum             = {1'b0, credit} + 33'(lane.cu_bytes);
+    result.credit          = credit;
+    result.over_expected   = (credit[31:17] == '0) && (pre.charge_expected > credit[16:0]);
+    result.over_held       = (credit[31:17] == '0) && (pre.charge_held > credit[16:0]);
+    result.over_frame      = 32'(lane.flen) > credit;
+    result.credit_return   = credit_sum[32] ? 32'hFFFFFFFF : credit_sum[31:0];
+    result.credit_frame    = credit - lane.charge;
+    result.credit_expected = credit - 32'(pre.charge_expected);
+    result.credit_held     = credit - 32'(pre.charge_held);
+    return result;
+  endfunction
+
+  credit_check_t credit_registered;
+  credit_check_t credit_bypassed;
+  credit_check_t credit_checked;
+  logic          credit_snoop;
+
+  assign credit_snoop      = d_conn_chain && last_new;
+  assign credit_registered = check_credit(d_word.credit, d_lane, d_pre);
+  assign credit_bypassed   = check_credit(last[0].word.credit, d_lane, d_pre);
+  assign credit_checked    = credit_snoop ? credit_bypassed : credit_registered;
 
   // A held cell reported last cycle is not yet in held_count.
   assign quota_ok = 11'(held_quota) > 11'(held_count) + 11'(o_valid && o_held_inc);
@@ -917,7 +1012,6 @@ module pfdm_stream_engine
     loop_rec_t   rec;
     loop_rec_t   rec_new;
     logic [31:0] credit;
-    logic [32:0] credit_sum;
     logic [31:0] credit_return;
     logic [31:0] credit_frame;
     logic [31:0] credit_expected;
@@ -961,7 +1055,7 @@ module pfdm_stream_engine
     logic        free;
 
     rec        = d_rec_now;
-    credit     = d_word_eff.credit;
+    credit     = credit_checked.credit;
     slot       = d_lane.slot;
     check      = stream_check(d_lane.proto, d_lane.sid);
     is_credit  = d_lane.valid && d_lane.credit;
@@ -972,18 +1066,17 @@ module pfdm_stream_engine
     quic       = matched && d_lane.proto;
 
     // Connection credit after each possible outcome
-    credit_sum      = {1'b0, credit} + 33'(d_lane.cu_bytes);
-    credit_return   = credit_sum[32] ? 32'hFFFFFFFF : credit_sum[31:0];
-    credit_frame    = credit - d_lane.charge;
-    credit_expected = credit - 32'(d_pre.charge_expected);
-    credit_held     = credit - 32'(d_pre.charge_held);
+    credit_return   = credit_checked.credit_return;
+    credit_frame    = credit_checked.credit_frame;
+    credit_expected = credit_checked.credit_expected;
+    credit_held     = credit_checked.credit_held;
 
     // Credit return
     return_ok = is_credit && rec.open;
 
     // HTTP/2: the frame is checked at its start, then every part follows it
     h2_over_stream = d_lane.flen > rec.window;
-    h2_over_conn   = 32'(d_lane.flen) > credit;
+    h2_over_conn   = credit_checked.over_frame;
     h2_start_ok    = !h2_over_stream && !h2_over_conn;
     h2_accept      = http && (d_lane.start ? h2_start_ok : !rec.dropping);
     h2_hold_drop   = http && !d_lane.start && rec.dropping;
@@ -1007,7 +1100,7 @@ module pfdm_stream_engine
     // Only bytes above the highest offset seen are charged
     charge_expected = !rec.held_any && (covers || hold_new);
     charge_held     = rec.held_any && append_held;
-    overrun   = q_active && ((charge_expected && over_expected) || (charge_held && over_held));
+    overrun   = q_active && ((charge_expected && credit_checked.over_expected) || (charge_held && credit_checked.over_held));
     q_ok      = q_active && !overrun;
     q_deliver = q_ok && covers;
     q_held    = q_ok && (hold_new || prepend || append_held);
@@ -1046,7 +1139,7 @@ module pfdm_stream_engine
     rec_new.ended    = ended;
     if (return_ok) begin
       rec_new.window = d_pre.credit_window;
-      rec_new.limit  = d_pre.credit_limit;
+      rec_new.limit  = credit_limit;
     end else if (h2_accept) begin
       rec_new.expected = rec.expected + 32'(d_lane.bytes);
       rec_new.window   = rec.window - 24'(d_lane.bytes);
