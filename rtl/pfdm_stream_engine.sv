@@ -673,8 +673,11 @@ module pfdm_stream_engine
           fresh[k]          = 1'b1;
           b_routes[k].fresh = 1'b1;
           b_routes[k].index = slot_index;
-          b_word_routed.open[slot_index]        = 1'b1;
-          b_word_routed.tags[7*slot_index +: 7] = tag[k];
+          b_word_routed.open[slot_index] = 1'b1;
+          for (int s = 0; s < 4; s++) begin
+            if (slot_index == 2'(s))
+              b_word_routed.tags[7*s +: 7] = tag[k];
+          end
           used = used + 3'd1;
         end else if (b_op.parts[k].start) begin
           b_routes[k].noslot = 1'b1;
@@ -1488,7 +1491,10 @@ module pfdm_stream_engine
         conn_wr_addr = close_slot[7:2];
         conn_wr_data = job_word;
         conn_wr_data[60 + 32'(close_slot[1:0])] = 1'b0;
-        conn_wr_data[32 + 7 * 32'(close_slot[1:0]) +: 7] = '0;
+        for (int s = 0; s < 4; s++) begin
+          if (close_slot[1:0] == 2'(s))
+            conn_wr_data[32 + 7*s +: 7] = '0;
+        end
       end
     end
 
