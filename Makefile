@@ -10,8 +10,10 @@ include flow/flow.mk
 .PHONY: ci model model-check vectors-check bench signoff clean FORCE
 
 # CI
-# Bench, model self-checks and vectors, then the flow through placement with its checks.
-ci: model-check vectors-check bench place check-floorplan-fails check-floorplan early
+# Model self-checks, vectors and the bench, then the flow through placement, without timing repair,
+# in a folder of its own, with its checks.
+ci: model-check vectors-check bench
+	$(MAKE) FLOW_WORK=$(CURDIR)/$(BUILD)/ci PLACE_QUICK=1 place check-floorplan-fails check-floorplan early
 
 # MODEL
 model-check:
@@ -29,7 +31,7 @@ model:
 
 # BENCH
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
 # SIGNOFF
 signoff: place

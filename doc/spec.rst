@@ -117,7 +117,9 @@ Two parity banks (slot bit 0), each two 128x64 macros (the record's two halves),
      - 9, 9, 14
      - held chain and the head's descriptor
 
-The window is kept relative to ``E`` rather than as an absolute limit, which makes room for the
+``ended`` is set when the part that carries END_STREAM or FIN is accepted, in order or into the held
+range. QUIC connection credit is charged up to the highest accepted offset, gap bytes included, and
+dropped bytes cost nothing. The window is kept relative to ``E`` rather than as an absolute limit, which makes room for the
 held chain's head descriptor. A window is at most 2^24 - 1 bytes. The stream ID is matched on
 12 bits (tag and check); full IDs are not stored.
 
@@ -144,20 +146,17 @@ Pipeline
      - 1
      - skid register
    * - walker
-     - 3
-     - per-lane next-start decode, the header-selection loop, part build
-   * - extract and slot
+     - 5
+     - look-ahead hold, per-lane next-start decode, the header-selection loop, extraction, part build
+   * - payload write
      - 1
-     - header decode, cell allocation and payload write; connection record read
-   * - stream read
+     - cell allocation and payload write
+   * - stream engine
+     - 6
+     - intake and connection record read, slot lookup, part split, stream record read, compare, update
+   * - release
      - 2
-     - slot tags compared, stream record read
-   * - update
-     - 1
-     - bypass select, credit sum and compare, placement, record write-back
-   * - release select
-     - 1
-     - channel append, overlapped with the update when the channel is idle
+     - channel append and turn select
    * - payload read
      - 2
      - macro read and register
@@ -168,27 +167,33 @@ Pipeline
      - 1
      - output register
 
-An in-order frame on an idle block reaches egress in 14 cycles, against the limit of 15.
+The plan allowed 14 cycles from ingress to egress for an in-order frame on an idle block. The design
+as built takes 20 (bench run ``latency``), so the 15-cycle limit is missed. The walker needs one more
+cycle than planned for its look-ahead, and the stream engine two more for its split and compare
+stages, which keep its update loop short.
 
 The walker's first stage computes, for a header starting at each of the 64 lanes, where the next
 frame would start, with one beat of look-ahead for headers that cross the beat. The loop stage then
-only selects among those values, which keeps the beat-to-beat loop to two 64:1 selects for two
-headers.
+only selects among those values, so the beat-to-beat loop is one 64:1 select per header.
 
-The update stage is the critical loop. It selects each part's record from the RAM or from the one
-to three younger results still in flight, sums both frames' lengths against the window and credit,
-and selects the write-back, for both parity banks in one cycle. Two parts of one beat on one stream
-are chained in that cycle. Two parts on different streams of one parity bank take two cycles. The
-connection half of the current packet's connection stays in a register while its packets follow each
-other, so a second packet of one connection sees the first one's credit, and a credit return for
-that connection is applied in the same update stage.
+The stream engine takes one part per cycle. A beat with several parts therefore spends several
+cycles in the engine, and credit returns take turns with beats at its input. The update stage is
+the critical loop. It takes the record from the RAM or from the younger results still in flight,
+and it compares and sums against the window and the connection credit from values that the compare
+stage has already formed for each possible source. When the operation ahead of a QUIC part on the
+same slot is not an in-order delivery, the compare stage's prediction is wrong and the part waits
+one cycle to be compared again. The connection half of the current packet's connection stays in a
+register while its packets follow each other, so a second packet of one connection sees the first
+one's credit, and a credit return for that connection is applied in the same update stage. A lookup
+takes the connection half from that register, else from the newest in-flight write-back, else from
+the memory, because a connection that was left and taken up again may still be writing back.
 
 Release
 -------
 
 A release channel holds one slot's chain of in-order cells (head, head descriptor, tail). The
-stream engine's appends go to the slot's channel, or to a free channel, or, while every channel is
-busy or the wait queue is not empty, to the wait queue, a single chain of cells in arrival order
+stream engine's appends go to the wait queue while it holds any cell, else to the slot's channel or
+a free channel, else to the wait queue, a single chain of cells in arrival order
 whose words carry their slot. Cells leave the wait queue in order, each to its slot's channel or a
 free one, so a slot's bytes never overtake each other. Channels are served round-robin, one cell per
 cycle. A turn ends at a frame end, before 1,024 bytes would be passed, or when the channel runs dry;

@@ -1,0 +1,89 @@
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_WORK    ?= $(CURDIR)/build/flow
+FLOW_THREADS ?= 8
+PLACE_QUICK  ?= 0
+export PLACE_QUICK
+
+# The platform sets DONT_USE_CELLS itself, so it goes on make's command line. DFFHQx4 has no scan
+# twin; without it every flop maps to DFFHQN, which scan.tcl swaps for SDFH.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/potoo_fdm/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/potoo_fdm/base
+FLOW_STAMPS  = $(FLOW_WORK)/stamps
+FLOW_RTL     = $(sort $(wildcard rtl/*.sv))
+FLOW_COMMON  = flow/config.mk flow/common.tcl
+
+.PHONY: synth floorplan pdn scan place check-floorplan check-floorplan-fails early place-image
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+pdn: $(FLOW_RESULTS)/2_pdn.odb
+scan: $(FLOW_RESULTS)/2_scan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# STAMPS
+# Every checkout gives the sources new dates while the build folder may be kept, so a stage
+# depends on a stamp that changes only with the content of its inputs.
+$(FLOW_STAMPS)/synth: FORCE
+	@scripts/stamp.sh $@ $(FLOW_RTL) flow/config.mk flow/potoo_fdm.func.sdc
+
+$(FLOW_STAMPS)/floorplan: FORCE
+	@scripts/stamp.sh $@ flow/floorplan.tcl $(FLOW_COMMON)
+
+$(FLOW_STAMPS)/pdn: FORCE
+	@scripts/stamp.sh $@ flow/pdn.tcl $(FLOW_COMMON)
+
+$(FLOW_STAMPS)/scan: FORCE
+	@scripts/stamp.sh $@ flow/scan.tcl $(FLOW_COMMON)
+
+$(FLOW_STAMPS)/place: FORCE
+	@scripts/stamp.sh $@ flow/place.tcl flow/potoo_fdm.func.sdc $(FLOW_COMMON)
+
+# STAGES
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth
+	$(ORFS) synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan
+
+$(FLOW_RESULTS)/2_pdn.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/pdn
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pdn.tcl RUN_LOG_NAME_STEM=2_pdn
+
+$(FLOW_RESULTS)/2_scan.odb: $(FLOW_RESULTS)/2_pdn.odb $(FLOW_STAMPS)/scan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan.tcl RUN_LOG_NAME_STEM=2_scan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_scan.odb $(FLOW_STAMPS)/place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place.tcl RUN_LOG_NAME_STEM=3_place
+
+# CHECKS
+# Setup at the slow corner after placement.
+place-report: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+
+# Floorplan and scan targets on the placed design.
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	CHECK_ODB=$< openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# The same check on a deliberately broken copy must fail.
+check-floorplan-fails: $(FLOW_RESULTS)/3_place.odb
+	BAD_IN=$< BAD_OUT=$(FLOW_WORK)/broken.odb openroad -exit -no_init -no_splash tests/faults/break_floorplan.tcl
+	! CHECK_ODB=$(FLOW_WORK)/broken.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_WORK)/broken.log 2>&1
+	grep -q '^MISS g_payload' $(FLOW_WORK)/broken.log
+	grep -q '^MISS.*keep-out' $(FLOW_WORK)/broken.log
+	@echo "floorplan check fails on the broken copy, as it must"
+
+# Constraints and taps on the placed design.
+early: $(FLOW_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/potoo_fdm.toml --early $< --out $(FLOW_WORK)/early
+
+# Layout picture of the placed design.
+place-image: $(FLOW_RESULTS)/3_place.odb
+	DEF_ODB=$< DEF_OUT=$(FLOW_WORK)/3_place.def openroad -exit -no_init -no_splash flow/write_def.tcl
+	IMAGE_DEF=$(FLOW_WORK)/3_place.def IMAGE_PNG=$(FLOW_REPORTS)/3_place.png $(PYTHON_EXE) flow/layout_image.py

@@ -1,0 +1,59 @@
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+
+read_db $::env(RESULTS_DIR)/2_scan.odb
+read_libraries
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# CONSTRAINTS
+# A constraint that matches nothing, or an endpoint without one, stops the flow. The scan inputs
+# stay open until the chains are stitched, so they are left out of the endpoint count.
+utl::teeStringBegin
+read_sdc $flow_dir/potoo_fdm.func.sdc
+set messages [utl::teeStringEnd]
+if {[regexp -line {^.*not found.*$} $messages line]} {
+  error "constraints: $line"
+}
+
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks
+set messages [utl::teeStringEnd]
+set unchecked {}
+foreach line [split $messages \n] {
+  if {[string match "Warning:*" $line]} {
+    set warning $line
+  } elseif {[string trim $line] ne "" && ![string match */SI [string trim $line]]} {
+    lappend unchecked "$warning [string trim $line]"
+  }
+}
+if {[llength $unchecked]} {
+  error "constraints: [llength $unchecked] items, first [lindex $unchecked 0]"
+}
+
+# The functional SDC holds scan_en and test_mode low, which would leave their nets unbuffered
+# by repair. They are freed here and held again for the report.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# TIES
+# A constant input gets its own tie cell, so that no constant net spans the block.
+repair_tie_fanout -separation 0 [join $::env(TIELO_CELL_AND_PORT) /]
+repair_tie_fanout -separation 0 [join $::env(TIEHI_CELL_AND_PORT) /]
+
+# GLOBAL PLACEMENT AND REPAIR
+# CI places without timing or repair to keep its run short. It judges constraints, macros, supplies
+# and taps, none of which the repair changes.
+if {[info exists ::env(PLACE_QUICK)] && $::env(PLACE_QUICK) == 1} {
+  global_placement -density 0.60
+} else {
+  global_placement -timing_driven -routability_driven -density 0.60
+  estimate_parasitics -placement
+  buffer_ports
+  repair_design
+}
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/3_place.odb
