@@ -1,0 +1,80 @@
+Runs
+====
+
+Every run that decided something, with its figures. WNS and TNS are setup at the slow corner with
+the functional SDC (OCV and uncertainty in), estimated from placement; hold, overflow and DRC count
+need a clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - s1
+     - working tree
+     - synthesis (``abc_speed``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 207,840 cells
+     - `First synthesis <synth_first.rst>`_
+   * - s4
+     - 6703414
+     - synthesis (``abc_area``, one header per beat)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 165,646 cells, 32,227 um2 with macros
+     - `First synthesis <synth_first.rst>`_
+   * - p1
+     - 6703414 netlist, flow of 93f7c0d
+     - placement without timing repair (CI mode)
+     - -2,189
+     - -22,104
+     - not run
+     - not run
+     - not run
+     - die 300.8 x 231.4 um, 51.9% utilization
+     - `Placement <place_first.rst>`_
+   * - b1
+     - 371bb3b
+     - bench, eleven runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 195.7 Gb/s, 31 cycles
+     - `Throughput <bench_throughput.rst>`_
+   * - b2
+     - 7389cdb
+     - bench, eleven runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 265.3 Gb/s, 20 cycles
+     - `Throughput <bench_throughput.rst>`_
+   * - m1
+     - df31d04
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24 of 30, 13 of 20 caught
+     - `Mutants <mutants_first.rst>`_

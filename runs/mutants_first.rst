@@ -1,0 +1,42 @@
+First mutant runs
+=================
+
+The first mutant runs stopped before any mutant: with no mutant on, ten of eleven bench runs failed
+on the RTL as the mutant harness reads it, always with a slot's ``STREAM_OPEN`` carrying another
+frame's stream ID::
+
+    error run: with no mutant on, run test=frames of potoo_fdm_tb does not pass on the RTL as Yosys
+    reads it: BENCH FAIL unexpected event 2 value 5 on slot 7 (test frames, cycle 1708)
+
+The plain RTL passed every run, also with random initial values, and so did each unit read by
+Yosys alone and a netlist of the whole design written by Yosys after ``techmap``. The harness's
+netlist held three indexed part-selects with a negative signed offset. They came from one RTL line
+in the stream engine that writes a slot's tag at a variable offset::
+
+    b_word_routed.tags[7*slot_index +: 7] = tag[k];
+
+Yosys lowers such a write to a shift with a negated, signed offset, and Verilator reads the printed
+form wrongly (for offsets 1 to 3 it shifts right instead of left), so the tags of slots 1 to 3 were
+stored in slot 0's bits. The write is now a loop over the four slots with constant offsets
+(commit df31d04), and the same was done for the close path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - all modules (85% needed)
+     - control logic (70% needed)
+   * - before the fix
+     - 6703414
+     - stopped before the first mutant
+     - stopped
+   * - after the fix
+     - df31d04
+     - 24 of 30 (80%)
+     - 13 of 20 (65%)
+
+Both scores are short. The survivors include a frame-end bit that only frames of 16 KB and more
+reach, an ARM that would clear the parked header of every connection, 4- and 8-byte QUIC varint
+encodings, a connection compare bit that only connections 32 apart separate, and the release engine's
+round-robin choice. Each gets a directed test; the design is not changed for them.
