@@ -84,6 +84,11 @@ module pfdm_realign
   logic         out_free;
   logic         emit;
   logic         out_valid;
+  logic         skid_valid;
+  logic [511:0] skid_data;
+  logic [63:0]  skid_keep;
+  logic         skid_last;
+  logic [9:0]   skid_user;
   logic [511:0] emit_data;
   logic [63:0]  emit_keep;
   logic         emit_last;
@@ -91,7 +96,7 @@ module pfdm_realign
 
   assign fill_mask = lane_mask({1'b0, rot_fill});
   assign total     = 7'(rot_fill) + rot_bytes;
-  assign out_free  = ports_open && (!out_valid || out_tready);
+  assign out_free  = ports_open && !skid_valid;
 
   always_comb begin
     for (int i = 0; i < 64; i++)
@@ -141,21 +146,39 @@ module pfdm_realign
     end
   end
 
-  // OUTPUT REGISTER
+  // OUTPUT REGISTER AND SKID
+  // A beat that meets a stalled output waits in the skid register, so the ready seen by the stages
+  // above is registered and out_tready never reaches the release engine in the same cycle.
   assign out_tvalid = out_valid && ports_open;
 
   always_ff @(posedge clk) begin
-    if (core_rst || !ports_open)
-      out_valid <= 1'b0;
-    else if (emit)
-      out_valid <= 1'b1;
-    else if (out_tready)
-      out_valid <= 1'b0;
-    if (emit) begin
-      out_tdata <= emit_data;
-      out_tkeep <= emit_keep;
-      out_tlast <= emit_last;
-      out_tuser <= emit_user;
+    if (core_rst || !ports_open) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!out_valid || out_tready) begin
+      out_valid  <= skid_valid || emit;
+      skid_valid <= 1'b0;
+    end else if (emit) begin
+      skid_valid <= 1'b1;
+    end
+    if (!out_valid || out_tready) begin
+      if (skid_valid) begin
+        out_tdata <= skid_data;
+        out_tkeep <= skid_keep;
+        out_tlast <= skid_last;
+        out_tuser <= skid_user;
+      end else if (emit) begin
+        out_tdata <= emit_data;
+        out_tkeep <= emit_keep;
+        out_tlast <= emit_last;
+        out_tuser <= emit_user;
+      end
+    end
+    if (emit && out_valid && !out_tready) begin
+      skid_data <= emit_data;
+      skid_keep <= emit_keep;
+      skid_last <= emit_last;
+      skid_user <= emit_user;
     end
   end
 
