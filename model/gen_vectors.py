@@ -437,6 +437,96 @@ def run_frames():
     run.tcp(3, http2_data(19, payload(rng, 40), end_stream=True))
     run.drain()
 
+    # QUIC varints of every size, small values in long encodings
+    run.arm(22, 1)
+    sids = (0, 4, 8, 12)
+    offsets = dict.fromkeys(sids, 0)
+    packet = b""
+    index = 0
+    for offset_size in (1, 2, 4, 8):
+        for id_size in (1, 2, 4, 8):
+            for length_size in (1, 2, 4, 8):
+                sid = sids[index % 4]
+                size = rng.choice([1, 7] if offset_size == 1 else [1, 7, 30])
+                packet += quic_stream(sid, offsets[sid], payload(rng, size), with_offset=True,
+                                      id_size=id_size, offset_size=offset_size, length_size=length_size)
+                offsets[sid] += size
+                index += 1
+                if len(packet) > 300:
+                    run.quic(22, packet)
+                    packet = b""
+    for length_size in (2, 4, 8):
+        sid = sids[length_size % 4]
+        data = payload(rng, 300)
+        packet += quic_stream(sid, offsets[sid], data, with_offset=True, offset_size=length_size,
+                              length_size=length_size)
+        offsets[sid] += len(data)
+    run.quic(22, packet)
+    run.drain()
+
+    # PADDING and another frame type from every lane
+    for lane in range(64):
+        sid = sids[lane % 4]
+        size = (lane - 7) % 64 + 1
+        frame = quic_stream(sid, offsets[sid], payload(rng, size), with_offset=True, offset_size=2, length_size=2)
+        offsets[sid] += size
+        tail = bytes(21) if lane % 2 else bytes([0x1E]) + payload(rng, 3)
+        run.quic(22, frame + tail)
+    run.drain()
+
+    # a 4-byte stream ID, then OFF and LEN, at every lane
+    for lane in range(64):
+        sid = sids[lane % 4]
+        size = (lane - 7) % 64 + 1
+        packet = quic_stream(sid, offsets[sid], payload(rng, size), with_offset=True, offset_size=2, length_size=2)
+        offsets[sid] += size
+        sid = sids[(lane + 1) % 4]
+        packet += quic_stream(sid, offsets[sid], payload(rng, 3), with_offset=True, id_size=4,
+                              offset_size=(4, 2, 8, 1)[lane % 4] if offsets[sid] < 64 or lane % 4 != 3 else 4,
+                              length_size=(4, 1, 8, 2)[lane % 4])
+        offsets[sid] += 3
+        run.quic(22, packet)
+    run.drain()
+
+    # a frame that ends the walk at every lane, followed by bytes that read as a STREAM frame
+    for lane in range(64):
+        sid = sids[lane % 4]
+        size = (lane - 7) % 64 + 1
+        packet = quic_stream(sid, offsets[sid], payload(rng, size), with_offset=True, offset_size=2, length_size=2)
+        offsets[sid] += size
+        decoy = quic_stream(16, 0, payload(rng, 5), with_offset=True)
+        if lane % 2:
+            packet += bytes([0x1E, 0x00, 0x00, 0x04]) + payload(rng, 4) + decoy
+        else:
+            sid = sids[(lane + 1) % 4]
+            body = bytes([0x04]) + payload(rng, 4) + decoy
+            packet += quic_stream(sid, offsets[sid], body, with_offset=True, offset_size=2, with_length=False)
+            offsets[sid] += len(body)
+        run.quic(22, packet)
+    run.drain()
+
+    # LEN of 2^16 or more in the 4- and 8-byte encodings
+    for value, size in ((0x10000, 4), (70000, 4), (0x3FFFFFFF, 4), (0x10000, 8), (1 << 33, 8), (1 << 40, 8)):
+        sid = sids[size % 4]
+        frame = bytes([0x0E]) + varint(sid) + varint(offsets[sid], size) + varint(value, size)
+        run.quic(22, quic_stream(sid, offsets[sid], b"ab", with_offset=True) + frame + payload(rng, 120))
+        offsets[sid] += 2
+    run.drain()
+
+    # ARM over four open slots in both banks with held data, then the same stream IDs open again from offset 0
+    for sid in sids:
+        run.quic(22, quic_stream(sid, offsets[sid] + 50, payload(rng, 30), with_offset=True))
+    run.drain()
+    run.read(REG_HELD, 4)
+    run.arm(22, 1)
+    run.read(REG_HELD, 0)
+    for sid in sids + (16,):
+        run.quic(22, quic_stream(sid, 0, payload(rng, 20), with_offset=True))
+    run.drain()
+    for sid in sids:
+        run.quic(22, quic_stream(sid, 20, payload(rng, 10), fin=True, with_offset=True))
+    run.drain()
+
     # credit for a slot that is not open
     run.credit(40, 33)
     run.read(REG_PACKETS)
@@ -509,6 +599,49 @@ def run_split_headers():
     data += http2_data(7, b"", end_stream=True) + http2_data(9, b"", end_stream=True)
     run.tcp(conns[0], data)
     run.drain()
+
+    # a frame of 20,000 bytes in TCP segments
+    data = http2_data(11, payload(rng, 20000), end_stream=True)
+    for cut in segment_stream(rng, data, 1000, 1460):
+        run.tcp(conns[1], cut)
+    run.drain()
+
+    # a header parked across packets from every lane of the last beat
+    def lead(lane, parked):
+        return (lane - parked) % 64 + 64 * (lane % 2)
+
+    size = lead(0, 9)
+    parked = http2_header(size, 0, 0, 17)
+    for lane in range(65):
+        data = parked + payload(rng, size)
+        split = 1 + lane % 8
+        size = lead(lane + 1, 9 - split)
+        header = http2_header(size, 0, 0, 17)
+        if lane == 64:
+            run.tcp(conns[0], data + http2_data(17, payload(rng, 5), end_stream=True))
+            break
+        run.tcp(conns[0], data + header[:split])
+        parked = header[split:]
+    run.drain()
+
+    # ARM of another connection while headers are parked
+    other = 40
+    parking = (conns[2], 44, 47)
+    for conn in parking[1:]:
+        run.arm(conn, 0)
+    for split in range(1, 9):
+        rest = {}
+        for conn in parking:
+            data = http2_data(15, payload(rng, 30 + split)) + http2_data(15, payload(rng, 50), end_stream=split == 8)
+            cut = len(data) - 50 - 9 + split
+            run.tcp(conn, data[:cut])
+            rest[conn] = data[cut:]
+        run.drain()
+        run.arm(other, 0, 0x100 * split)
+        for conn in parking:
+            run.tcp(conn, rest[conn])
+        run.tcp(other, http2_data(1, payload(rng, 10), end_stream=True))
+        run.drain()
     for split in range(1, 9):
         for where in ("packets", "beats"):
             assert run.model.coverage[f"header split across {where} after {split}"], (where, split)
@@ -621,8 +754,13 @@ def run_quic_reorder():
     run.drain()
     frame(12, 40, 80, fin=True, conn=13)
     run.drain()
-    run.read(REG_HELD, 1)
+    frame(4, 40, 80, fin=True, conn=13)
+    run.drain()
+    run.read(REG_HELD, 2)
     run.write(REG_CLOSE, 13 * 4)
+    run.drain()
+    run.read(REG_HELD, 1)
+    run.write(REG_CLOSE, 13 * 4 + 1)
     run.drain()
     run.read(REG_HELD, 0)
     run.read(REG_FREE, 512)
@@ -696,6 +834,29 @@ def run_credit():
     run.quic(18, quic_stream(4, 100, short[100:110], fin=True))
     run.quic(18, quic_stream(0, 1040, stream[1040:1100], fin=True))
     run.return_all([72, 73])
+
+    # one-beat packets of connections 19 and 51, then 20 and 52, at their connection limits
+    run.write(REG_INIT_STREAM_CREDIT, 1000)
+    run.write(REG_INIT_CONN_CREDIT, 100)
+    for conn in (19, 51):
+        run.arm(conn, 0)
+    for conn in (20, 52):
+        run.arm(conn, 1)
+    sizes = {19: [25] * 4 + [1, 0, 1], 51: [20] * 5 + [1, 0], 20: [25] * 4 + [1, 1], 52: [20] * 5 + [1]}
+    quic_offset = {20: 0, 52: 0}
+    for pair in ((19, 51), (20, 52)):
+        while any(sizes[conn] for conn in pair):
+            for conn in pair:
+                if not sizes[conn]:
+                    continue
+                size = sizes[conn].pop(0)
+                if conn in quic_offset:
+                    if size:
+                        run.quic(conn, quic_stream(0, quic_offset[conn], payload(rng, size), with_offset=True))
+                        quic_offset[conn] += size
+                else:
+                    run.tcp(conn, http2_data(1, payload(rng, size)))
+        run.drain()
     run.write(REG_INIT_STREAM_CREDIT, 65535)
     run.read(REG_FREE, 512)
     return run

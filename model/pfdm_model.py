@@ -234,7 +234,7 @@ class Model:
         state = self.conns[conn]
         for slot in range(4 * conn, 4 * conn + 4):
             record = self.slots[slot]
-            if record.open and (record.held or record.outstanding or
+            if record.open and (record.outstanding or
                                 (record.segment and not record.segment.closed)):
                 raise Ambiguity("ARM over a slot with data in flight")
             self.discard_held(slot)
