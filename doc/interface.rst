@@ -386,5 +386,5 @@ Latency and rate
 ----------------
 
 An in-order frame on an idle block leaves its first egress beat at most 15 cycles after its first
-ingress beat. The block takes one beat per cycle and up to ``HEADERS_PER_BEAT`` frame headers (1 in this design, see the specification)
-per cycle, and sustains 400 Gb/s of mixed frames with egress always ready.
+ingress beat. The block takes one beat per cycle and up to ``HEADERS_PER_BEAT`` frame headers per
+cycle (one in this design), and sustains 400 Gb/s of mixed frames with egress always ready.

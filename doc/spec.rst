@@ -200,6 +200,23 @@ cycle. A turn ends at a frame end, before 1,024 bytes would be passed, or when t
 a channel that runs dry is freed at once. A held chain that delivery reaches is spliced behind the
 appended cell in one link write. Every cell read out returns to the pool.
 
+Sizes
+-----
+
+``HEADERS_PER_BEAT`` is 1. The first synthesis gave 181,549 cells at two headers per beat and
+166,757 at one, both far above the planned 48,000, and the workload rate hardly changed (195.7 and
+188.6 Gb/s at the time), so the smaller setting was taken. Most cells are in the walker's per-lane
+decode of 64 lanes and in the stream engine.
+
+The outline is sized from 52% utilization, counted as standard cells with every scan flop at its
+SDFH size plus the macros, over the core less the keep-out, in a 1.3:1 rectangle with a 2.16 um
+margin from die to core. With 20,412 um2 of cells and 13,514 um2 of macros that gives a die of
+300.8 x 231.4 um. The keep-out is a 36th of the outline. The band between the payload row (top at
+86.2 um) and the keep-out (from 134.7 um) is 48 um tall at this size, not the 18 um of the plan's
+smaller outline. Its part under the keep-out carries the soft placement blockage.
+
+The held-cell quota is clamped to 384 of the 512 cells, so 128 cells always remain for in-order data.
+
 Clocks and resets
 -----------------
 
