@@ -78,3 +78,13 @@ need a clock tree and routing, which no run has reached yet.
      - 
      - 24 of 30, 13 of 20 caught
      - `Mutants <mutants_first.rst>`_
+   * - m2
+     - d2d108c
+     - mutants, after directed cases for the survivors
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26 of 30, 15 of 20 caught
+     - `Mutants <mutants_first.rst>`_

@@ -40,3 +40,30 @@ Both scores are short. The survivors include a frame-end bit that only frames of
 reach, an ARM that would clear the parked header of every connection, 4- and 8-byte QUIC varint
 encodings, a connection compare bit that only connections 32 apart separate, and the release engine's
 round-robin choice. Each gets a directed test; the design is not changed for them.
+
+Directed cases were then added for the survivors (commit d2d108c): QUIC varints in every encoding
+at every lane, a 20,000-byte DATA frame, ARM of one connection while others have parked headers,
+connections 32 apart at their credit limits, and ARM and CLOSE with held data. Four more mutants
+were caught over all modules and two in control logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - all modules (85% needed)
+     - control logic (70% needed)
+   * - m2
+     - d2d108c
+     - 26 of 30 (87%)
+     - 15 of 20 (75%)
+
+Still surviving: the release engine's round-robin pick (two mutants; the interface note fixes no
+order between slots that a test could hold), a group compare in the cell pool, one varint decode
+case of the walker, two stream-engine stage registers, one bank-choice bit of the payload writer,
+the APB bridge's finish condition and one lane's frame-end flag of the walker.
+
+A probe written for these cases found a fault that no run holds yet: a QUIC frame whose LEN is
+below 2^16 but whose data runs past the packet's end across beats is delivered, where the
+interface note says the rest of the packet is skipped with ``PROTOCOL``. It is listed in
+``signoff/pending`` (``quic_len_overrun``).
