@@ -38,6 +38,16 @@ need a clock tree and routing, which no run has reached yet.
      - 
      - 165,646 cells, 32,227 um2 with macros
      - `First synthesis <synth_first.rst>`_
+   * - s5
+     - d2d108c
+     - synthesis in a clean-checkout CI run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 167,887 cells; die 302.6 x 232.7 um at 51.9%
+     - `First synthesis <synth_first.rst>`_
    * - p1
      - 6703414 netlist, flow of 93f7c0d
      - placement without timing repair (CI mode)

@@ -44,6 +44,9 @@ locked ``cells`` figure is 96,000, so the size check allows 144,000.
      - 20,359
      - 8 min 25 s
 
+A clean-checkout CI run of commit d2d108c (s5), with the egress skid register and the stream
+engine's tag fix, gave 167,887 cells and a die of 302.6 x 232.7 um.
+
 Runs s1 to s3 were made from working trees that were later committed in a changed form, so only
 s4 can be rebuilt.
 

@@ -25,7 +25,7 @@ typical-only timing model, so every timing figure that crosses a macro is an est
 | Murphi models | pass | reassembly 4.7 M states, pipeline 2.1 M states, both pass | `make model`, d2d108c | closed |
 | sustained throughput | 400 Gb/s | 265.3 Gb/s | b2, 7389cdb (unchanged at d2d108c) | open |
 | in-order latency | 15 cycles | 20 cycles | b2, 7389cdb (unchanged at d2d108c) | open |
-| cells | about 48,000 (size check 144,000) | 165,646 | s4, 6703414 | open |
+| cells | about 48,000 (size check 144,000) | 165,646; 167,887 at d2d108c | s4, 6703414; s5, d2d108c | open |
 | setup at SS, placed | -46 ps (5% of the period) | -632 ps | p2, 6703414 | open |
 | utilization at the start | 52% | 51.9% | p1, p2 | closed |
 | die outline | 1.3:1 | 300.8 x 231.4 um | p1, p2 | closed |
@@ -36,8 +36,10 @@ typical-only timing model, so every timing figure that crosses a macro is an est
 
 Closed here means measured and met at the stage named; nothing is signed off until a full
 `signoff` run gives SIGNOFF PASS. The open items, with their figures, are in `signoff/pending`.
-The realigner's egress skid register (commit ae6ab3a) targets the worst
-placed path and has not been placed yet.
+The realigner's egress skid register (commit ae6ab3a) targets the worst placed path and has not
+been placed yet. Scan chains are not stitched, the four-state reset check cannot run because
+Icarus does not compile the frame walker, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF)
+are not built, since nothing is routed.
 
 ## Layout of the repository
 
@@ -57,7 +59,9 @@ placed path and has not been placed yet.
 The test command is `make ci` (called by `.ci/run`): model self-checks, a check that the committed
 vectors are the generator's output, the bench through `signoff`, synthesis and the flow through
 placement, the floorplan check (first on a deliberately broken database, where it must fail) and
-`signoff run --early` on the placed database.
+`signoff run --early` on the placed database. It takes about 40 minutes on this machine: synthesis
+9, bench and mutants 7, placement 10 and the early check 5. CI places without timing repair; `make
+place` runs the timing-driven placement and repair (about 75 minutes).
 
 Other targets: `make model` runs the Murphi models (needs Debian's `rumur`), `make synth`,
 `make floorplan`, `make pdn`, `make scan`, `make place`, and `make signoff` for a full sign-off run.
