@@ -369,8 +369,10 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released synchronously.
 
-A core reset (``rst_n`` low) closes every ``clk`` port: ``in_tready`` and ``credit_ready`` are low,
-and ``out_tvalid`` and ``event_valid`` fall, also in mid-packet. After ``rst_n`` rises the block
+A core reset (``rst_n`` low) closes every ``clk`` port within four cycles, because the reset
+passes a synchronizer and two flops before it gates them: ``in_tready`` and ``credit_ready`` are
+low, and ``out_tvalid`` and ``event_valid`` fall, also in mid-packet. Egress that leaves in those
+cycles belongs to records that the reset clears, and its credit must not be returned. After ``rst_n`` rises the block
 clears every stream, connection and link record for 128 cycles with the ports still closed, and
 answers APB with ``apb_pslverr`` until then. Afterwards every connection is out of sync, every slot
 is free, every cell is in the pool, the event FIFO is empty, and the registers hold their reset

@@ -119,8 +119,8 @@ Two parity banks (slot bit 0), each two 128x64 macros (the record's two halves),
 
 ``ended`` is set when the part that carries END_STREAM or FIN is accepted, in order or into the held
 range. QUIC connection credit is charged up to the highest accepted offset, gap bytes included, and
-dropped bytes cost nothing. The window is kept relative to ``E`` rather than as an absolute limit, which makes room for the
-held chain's head descriptor. A window is at most 2^24 - 1 bytes. The stream ID is matched on
+dropped bytes cost nothing. The window is kept relative to ``E`` rather than as an absolute
+limit, which makes room for the held chain's head descriptor. A window is at most 2^24 - 1 bytes. The stream ID is matched on
 12 bits (tag and check); full IDs are not stored.
 
 Connection records
