@@ -59,8 +59,8 @@ are not built, since nothing is routed.
 The test command is `make ci` (called by `.ci/run`): model self-checks, a check that the committed
 vectors are the generator's output, the bench through `signoff`, synthesis and the flow through
 placement, the floorplan check (first on a deliberately broken database, where it must fail) and
-`signoff run --early` on the placed database. It takes about 40 minutes on this machine: synthesis
-9, bench and mutants 7, placement 10 and the early check 5. CI places without timing repair; `make
+`signoff run --early` on the placed database. It took 25 minutes in a clean checkout of commit
+d2d108c on this machine, most of it in synthesis, the mutants and the early check. CI places without timing repair; `make
 place` runs the timing-driven placement and repair (about 75 minutes).
 
 Other targets: `make model` runs the Murphi models (needs Debian's `rumur`), `make synth`,
