@@ -58,6 +58,16 @@ need a clock tree and routing, which no run has reached yet.
      - not run
      - die 300.8 x 231.4 um, 51.9% utilization
      - `Placement <place_first.rst>`_
+   * - p3
+     - d2d108c
+     - placement without timing repair, clean-checkout CI run
+     - see record
+     - see record
+     - not run
+     - not run
+     - not run
+     - die 302.6 x 232.7 um, 51.9% utilization
+     - `Placement <place_first.rst>`_
    * - b1
      - 371bb3b
      - bench, eleven runs
