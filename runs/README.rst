@@ -68,6 +68,16 @@ need a clock tree and routing, which no run has reached yet.
      - not run
      - die 302.6 x 232.7 um, 51.9% utilization
      - `Placement <place_first.rst>`_
+   * - p4
+     - 7c1c1e5
+     - timing-driven placement with ``repair_design``
+     - -508
+     - -3,777
+     - not run
+     - not run
+     - not run
+     - 167,899 cells; die 302.6 x 232.7 um, 57.6% after placement
+     - `Placement <place_first.rst>`_
    * - b1
      - 371bb3b
      - bench, eleven runs

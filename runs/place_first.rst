@@ -63,3 +63,14 @@ changes; no repair setting closes 600 ps. Timing repair (``repair_timing``), the
 routing were not run.
 
 Slew: 50 pins miss the 100 ps limit after ``repair_design``, by at most 20 ps.
+
+Run p4 placed commit 7c1c1e5, which carries the realigner's egress skid register, the same way as
+p2 (85 minutes of placement). Setup at the slow corner improved from -632 to -508 ps (TNS -3,777 ns),
+and the ``out_tready`` path is gone from the top of the report. The worst paths now end at the
+walker's connection sync flags::
+
+    Endpoint: u_frame_walker.conn_sync[*]
+      -507.67   slack (VIOLATED)
+
+36 pins miss the data transition limit, by up to 35 ps. 10.6% of the cells are SLVT. The walker's
+packet-start check must be restructured before timing repair is worth running.

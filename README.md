@@ -26,7 +26,7 @@ typical-only timing model, so every timing figure that crosses a macro is an est
 | sustained throughput | 400 Gb/s | 265.3 Gb/s | b2, 7389cdb (unchanged at d2d108c) | open |
 | in-order latency | 15 cycles | 20 cycles | b2, 7389cdb (unchanged at d2d108c) | open |
 | cells | about 48,000 (size check 144,000) | 165,646; 167,887 at d2d108c | s4, 6703414; s5, d2d108c | open |
-| setup at SS, placed | -46 ps (5% of the period) | -632 ps | p2, 6703414 | open |
+| setup at SS, placed | -46 ps (5% of the period) | -508 ps (-632 ps before the egress skid register) | p4, 7c1c1e5 (p2, 6703414) | open |
 | utilization at the start | 52% | 51.9% | p1, p2 | closed |
 | die outline | 1.3:1 | 300.8 x 231.4 um | p1, p2 | closed |
 | data transition | 100 ps | 50 pins up to 120 ps, after `repair_design` only | p2 | open |
@@ -36,8 +36,9 @@ typical-only timing model, so every timing figure that crosses a macro is an est
 
 Closed here means measured and met at the stage named; nothing is signed off until a full
 `signoff` run gives SIGNOFF PASS. The open items, with their figures, are in `signoff/pending`.
-The realigner's egress skid register (commit ae6ab3a) targets the worst placed path and has not
-been placed yet. Scan chains are not stitched, the four-state reset check cannot run because
+The realigner's egress skid register (commit ae6ab3a) removed the worst placed path; the walker's
+packet-start check now limits setup. No RTL instantiates the clock gate wrapper yet, so clock
+gating is not in the design. Scan chains are not stitched, the four-state reset check cannot run because
 Icarus does not compile the frame walker, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF)
 are not built, since nothing is routed.
 
