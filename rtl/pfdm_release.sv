@@ -27,8 +27,8 @@ module pfdm_release
   output logic                        ra_turn_end
 );
 
-  localparam int APPEND_DEPTH = 2 * PARTS;   // appends waiting for the channel update
-  localparam int LINK_DEPTH   = PARTS + 6;   // link writes waiting per bank
+  localparam int APPEND_DEPTH = 2 * PARTS + 1;   // appends waiting for the channel update
+  localparam int LINK_DEPTH   = PARTS + 7;       // link writes waiting per bank
   localparam int LINK_LIMIT   = LINK_DEPTH - PARTS - 2;
   localparam int TOKEN_DEPTH  = 4;           // cells between the link walk and the payload read
   localparam int WRITES       = PARTS + 2;   // link writes entering a bank queue per cycle
@@ -95,6 +95,7 @@ module pfdm_release
   logic [1:0][LINK_DEPTH-1:0][7:0] link_row;
   link_t [1:0][LINK_DEPTH-1:0]     link_word;
   logic [1:0][3:0]                 link_count;
+  logic [1:0][3:0]                 link_grow;     // count before this cycle's write-back
 
   // Channels
   logic [15:0]        chan_busy;     // holds at least one unread cell
@@ -497,6 +498,15 @@ module pfdm_release
     end
   end
 
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      link_grow[b] = link_count[b];
+      for (int w = 0; w < WRITES; w++)
+        if (incoming[w].valid && incoming[w].cell_id[8] == 1'(b))
+          link_grow[b] = link_grow[b] + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       logic [3:0] kept;
@@ -524,7 +534,25 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // APPEND QUEUE
   // ---------------------------------------------------------------------------------------------
-  assign rel_ready = !clear && room && (append_count <= 4'(APPEND_DEPTH - PARTS));
+  // READY REGISTER
+  // rel_ready is set from the counts before this cycle's drains, so it never depends on the link
+  // walk. One more entry in each queue makes up for the drain left out.
+  logic [3:0] append_grow;
+
+  always_comb begin
+    append_grow = append_count;
+    for (int p = 0; p < PARTS; p++)
+      if (rel_ready && decisions[p].valid && decisions[p].append)
+        append_grow = append_grow + 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      rel_ready <= 1'b0;
+    else
+      rel_ready <= (link_grow[0] <= 4'(LINK_LIMIT)) && (link_grow[1] <= 4'(LINK_LIMIT)) &&
+                   (append_grow <= 4'(APPEND_DEPTH - PARTS));
+  end
 
   always_ff @(posedge clk) begin
     logic [3:0] fill;
