@@ -31,6 +31,34 @@ module pfdm_payload_write
 
   localparam int CHOICES = 1 << PARTS;   // one bank bit per part
 
+  // INPUT SKID
+  // A beat that is not finished in its first cycle moves to the skid register, so wk_ready is a
+  // register. The skid loads whenever it is empty and only counts when the beat stays. Its data
+  // stays in the macro write register, which the skid holds.
+  logic                  skid_valid;
+  logic [PARTS-1:0]      skid_has_cell;
+  logic [PARTS-1:0]      skid_low;
+  logic [PARTS-1:0]      skid_high;
+  logic [5:0]            skid_conn;
+  logic                  skid_proto;
+  logic                  skid_pkt_start;
+  logic                  skid_pkt_end;
+  part_t [PARTS-1:0]     skid_parts;
+  logic                  beat_valid;
+  logic [5:0]            beat_conn;
+  logic                  beat_proto;
+  logic                  beat_pkt_start;
+  logic                  beat_pkt_end;
+  part_t [PARTS-1:0]     beat_parts;
+
+  // wk_ready is kept as its own register, the inverse of skid_valid, and selects the wide fields.
+  assign beat_valid     = skid_valid || wk_valid;
+  assign beat_conn      = wk_ready ? wk_conn : skid_conn;
+  assign beat_proto     = wk_ready ? wk_proto : skid_proto;
+  assign beat_pkt_start = wk_ready ? wk_pkt_start : skid_pkt_start;
+  assign beat_pkt_end   = wk_ready ? wk_pkt_end : skid_pkt_end;
+  assign beat_parts     = wk_ready ? wk_parts : skid_parts;
+
   // PART NEEDS
   logic [PARTS-1:0] written;            // parts of the current beat written in earlier cycles
   logic [PARTS-1:0][8:0] written_cell;
@@ -38,44 +66,54 @@ module pfdm_payload_write
   logic [PARTS-1:0] low_half;
   logic [PARTS-1:0] high_half;
 
+  logic [PARTS-1:0] wk_has_cell;
+  logic [PARTS-1:0] wk_low;
+  logic [PARTS-1:0] wk_high;
+
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
       logic has_bytes;
-      has_bytes    = wk_parts[p].last >= wk_parts[p].first;
-      pending[p]   = wk_valid && part_has_cell(wk_parts[p]) && !written[p];
-      low_half[p]  = has_bytes && !wk_parts[p].first[5];
-      high_half[p] = has_bytes && wk_parts[p].last[5];
+      has_bytes      = wk_parts[p].last >= wk_parts[p].first;
+      wk_has_cell[p] = part_has_cell(wk_parts[p]);
+      wk_low[p]      = has_bytes && !wk_parts[p].first[5];
+      wk_high[p]     = has_bytes && wk_parts[p].last[5];
+      if (skid_valid) begin
+        pending[p]   = skid_has_cell[p] && !written[p];
+        low_half[p]  = skid_low[p];
+        high_half[p] = skid_high[p];
+      end else begin
+        pending[p]   = wk_valid && wk_has_cell[p] && !written[p];
+        low_half[p]  = wk_low[p];
+        high_half[p] = wk_high[p];
+      end
     end
   end
 
   // BANK CHOICES
   // Every bank assignment is tried at once; each gives the longest run of parts, in lane order,
-  // that fits the free macros and the offered cells.
-  logic [CHOICES-1:0][PARTS-1:0] fits;
+  // that fits the free macros and the offered cells. A part's rank among the earlier parts of its
+  // bank gives its cell under that choice, so the cell select waits only for the choice.
+  logic [CHOICES-1:0][PARTS-1:0]      fits;
+  logic [CHOICES-1:0][PARTS-1:0][8:0] choice_cell;
 
   always_comb begin
     for (int c = 0; c < CHOICES; c++) begin
-      logic [1:0][1:0] macro_used;
-      logic [1:0][2:0] cells_used;
-      logic            still;
-      macro_used = '0;
-      cells_used = '0;
-      still      = 1'b1;
+      logic still;
+      still = 1'b1;
       for (int p = 0; p < PARTS; p++) begin
-        logic bank;
-        bank = c[p];
-        if (pending[p]) begin
-          if (low_half[p] && macro_used[bank][0])
-            still = 1'b0;
-          if (high_half[p] && macro_used[bank][1])
-            still = 1'b0;
-          if (cells_used[bank] >= alloc_avail[bank])
-            still = 1'b0;
-          macro_used[bank][0] = macro_used[bank][0] || low_half[p];
-          macro_used[bank][1] = macro_used[bank][1] || high_half[p];
-          cells_used[bank]    = cells_used[bank] + 3'd1;
-        end
-        fits[c][p] = still;
+        logic [2:0] rank;
+        logic       clash;
+        rank  = '0;
+        clash = 1'b0;
+        for (int q = 0; q < p; q++)
+          if (pending[q] && c[q] == c[p]) begin
+            rank  = rank + 3'd1;
+            clash = clash || (low_half[q] && low_half[p]) || (high_half[q] && high_half[p]);
+          end
+        if (pending[p] && (clash || rank >= alloc_avail[c[p]]))
+          still = 1'b0;
+        fits[c][p]        = still;
+        choice_cell[c][p] = alloc_cell[c[p]][rank];
       end
     end
   end
@@ -131,10 +169,10 @@ module pfdm_payload_write
     logic [1:0][2:0] used;
     used = '0;
     for (int p = 0; p < PARTS; p++) begin
-      new_cell[p] = alloc_cell[bank_of[p]][0];
-      for (int k = 0; k < PARTS; k++)
-        if (used[bank_of[p]] == 3'(k))
-          new_cell[p] = alloc_cell[bank_of[p]][k];
+      new_cell[p] = '0;
+      for (int c = 0; c < CHOICES; c++)
+        if (chosen[c])
+          new_cell[p] = new_cell[p] | choice_cell[c][p];
       if (write_now[p])
         used[bank_of[p]] = used[bank_of[p]] + 3'd1;
     end
@@ -148,8 +186,27 @@ module pfdm_payload_write
         all_written = 1'b0;
   end
 
-  assign beat_done = wk_valid && all_written && (!pw_valid || pw_ready);
-  assign wk_ready  = beat_done;
+  assign beat_done = beat_valid && all_written && (!pw_valid || pw_ready);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      skid_valid <= 1'b0;
+      wk_ready   <= 1'b1;
+    end else begin
+      skid_valid <= beat_valid && !beat_done;
+      wk_ready   <= !(beat_valid && !beat_done);
+    end
+    if (!skid_valid) begin
+      skid_has_cell  <= wk_has_cell;
+      skid_low       <= wk_low;
+      skid_high      <= wk_high;
+      skid_conn      <= wk_conn;
+      skid_proto     <= wk_proto;
+      skid_pkt_start <= wk_pkt_start;
+      skid_pkt_end   <= wk_pkt_end;
+      skid_parts     <= wk_parts;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst || beat_done)
@@ -162,34 +219,47 @@ module pfdm_payload_write
   end
 
   // MACRO WRITES
-  logic [3:0]      write_en;
-  logic [3:0][7:0] write_addr;
+  // The part that writes each macro is registered with the parts' cells, and the address is
+  // selected behind the registers, where the macro inputs have time to spare.
+  logic [3:0]                  write_en;
+  logic [3:0][PARTS-1:0]       write_pick;
+  logic [3:0][PARTS-1:0]       pick_q;
+  logic [PARTS-1:0][7:0]       cell_q;
 
   always_comb begin
-    write_en   = '0;
-    write_addr = '0;
+    write_pick = '0;
     for (int p = 0; p < PARTS; p++) begin
-      if (write_now[p] && low_half[p]) begin
-        write_en[{bank_of[p], 1'b0}]   = 1'b1;
-        write_addr[{bank_of[p], 1'b0}] = new_cell[p][7:0];
-      end
-      if (write_now[p] && high_half[p]) begin
-        write_en[{bank_of[p], 1'b1}]   = 1'b1;
-        write_addr[{bank_of[p], 1'b1}] = new_cell[p][7:0];
-      end
+      write_pick[{bank_of[p], 1'b0}][p] = write_now[p] && low_half[p];
+      write_pick[{bank_of[p], 1'b1}][p] = write_now[p] && high_half[p];
+    end
+    for (int m = 0; m < 4; m++)
+      write_en[m] = |write_pick[m];
+  end
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      pay_wr_addr[m] = '0;
+      for (int p = 0; p < PARTS; p++)
+        if (pick_q[m][p])
+          pay_wr_addr[m] = pay_wr_addr[m] | cell_q[p];
     end
   end
 
   // Both banks take a half from the same register, since a half always lands at its own lanes.
+  // The register takes every beat that arrives, because the data pins only count with an enable.
   logic [1:0][255:0] write_half;
 
   always_ff @(posedge clk) begin
-    if (core_rst)
+    if (core_rst) begin
       pay_wr_en <= '0;
-    else
+      pick_q    <= '0;
+    end else begin
       pay_wr_en <= write_en;
-    pay_wr_addr <= write_addr;
-    if (|write_en)
+      pick_q    <= write_pick;
+    end
+    for (int p = 0; p < PARTS; p++)
+      cell_q[p] <= new_cell[p][7:0];
+    if (!skid_valid)
       write_half <= wk_data;
   end
 
@@ -199,21 +269,24 @@ module pfdm_payload_write
   assign pay_wr_data[3] = write_half[1];
 
   // BEAT TO THE STREAM ENGINE
+  // The output register loads whenever it is free, so its enable does not wait for the bank choice.
+  logic out_free;
+
+  assign out_free = !pw_valid || pw_ready;
+
   always_ff @(posedge clk) begin
     if (core_rst)
       pw_valid <= 1'b0;
-    else if (beat_done)
-      pw_valid <= 1'b1;
-    else if (pw_ready)
-      pw_valid <= 1'b0;
-    if (beat_done) begin
-      pw_conn      <= wk_conn;
-      pw_proto     <= wk_proto;
-      pw_pkt_start <= wk_pkt_start;
-      pw_pkt_end   <= wk_pkt_end;
+    else if (out_free)
+      pw_valid <= beat_done;
+    if (out_free) begin
+      pw_conn      <= beat_conn;
+      pw_proto     <= beat_proto;
+      pw_pkt_start <= beat_pkt_start;
+      pw_pkt_end   <= beat_pkt_end;
       for (int p = 0; p < PARTS; p++) begin
-        pw_parts[p]         <= wk_parts[p];
-        pw_parts[p].cell_id <= !part_has_cell(wk_parts[p]) ? 9'd0 :
+        pw_parts[p]         <= beat_parts[p];
+        pw_parts[p].cell_id <= !part_has_cell(beat_parts[p]) ? 9'd0 :
                                write_now[p] ? new_cell[p] : written_cell[p];
       end
     end
