@@ -27,6 +27,8 @@ module pfdm_cell_pool
   // prefetch keeps one entry of room for the pick in flight.
   localparam int DEPTH   = PARTS + 2;
   localparam int SOURCES = PARTS + 1;
+  localparam int SLOT_W  = $clog2(DEPTH);
+  localparam int ROOM    = 1 << SLOT_W;   // prefetch storage, a power of two for the pointer
 
   logic clear;
 
@@ -50,10 +52,11 @@ module pfdm_cell_pool
   logic [1:0][2:0]        found_bit;
 
   // PREFETCH
-  logic [1:0][DEPTH-1:0][7:0] prefetch;
+  // A ring per bank: the writer's take moves only the head pointer and the count, and a pick is
+  // stored behind the last entry, so the stored rows never wait for the take.
+  logic [1:0][ROOM-1:0][7:0]  prefetch;
+  logic [1:0][SLOT_W-1:0]     prefetch_head;
   logic [1:0][3:0]            prefetch_count;
-  logic [1:0][DEPTH-1:0][7:0] prefetch_next;
-  logic [1:0][3:0]            prefetch_count_next;
 
   // RETURN REGISTER
   always_ff @(posedge clk) begin
@@ -128,26 +131,18 @@ module pfdm_cell_pool
   end
 
   // PREFETCH QUEUE
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      logic [3:0] kept;
-      kept = prefetch_count[b] - 4'(alloc_take[b]);
-      prefetch_next[b] = prefetch[b];
-      for (int i = 0; i < DEPTH; i++)
-        if (i + int'(alloc_take[b]) < DEPTH)
-          prefetch_next[b][i] = prefetch[b][i + int'(alloc_take[b])];
-      if (pick_valid[b])
-        prefetch_next[b][kept] = pick_row[b];
-      prefetch_count_next[b] = kept + 4'(pick_valid[b]);
-    end
-  end
-
   always_ff @(posedge clk) begin
-    if (clear)
-      prefetch_count <= '0;
-    else
-      prefetch_count <= prefetch_count_next;
-    prefetch <= prefetch_next;
+    for (int b = 0; b < 2; b++) begin
+      if (clear) begin
+        prefetch_head[b]  <= '0;
+        prefetch_count[b] <= '0;
+      end else begin
+        prefetch_head[b]  <= prefetch_head[b] + SLOT_W'(alloc_take[b]);
+        prefetch_count[b] <= prefetch_count[b] - 4'(alloc_take[b]) + 4'(pick_valid[b]);
+      end
+      if (pick_valid[b])
+        prefetch[b][SLOT_W'(prefetch_head[b] + SLOT_W'(prefetch_count[b]))] <= pick_row[b];
+    end
   end
 
   // OFFER
@@ -155,11 +150,13 @@ module pfdm_cell_pool
     for (int b = 0; b < 2; b++) begin
       alloc_avail[b] = (prefetch_count[b] > 4'(PARTS)) ? 3'(PARTS) : prefetch_count[b][2:0];
       for (int k = 0; k < PARTS; k++)
-        alloc_cell[b][k] = {b[0], prefetch[b][k]};
+        alloc_cell[b][k] = {b[0], prefetch[b][SLOT_W'(prefetch_head[b] + SLOT_W'(k))]};
     end
   end
 
   // COUNTS
+  // The free count takes the cells taken in the cycle before, so the writer's take reaches only
+  // the prefetch pointers in its own cycle.
   logic [9:0] returned;
   logic [9:0] taken;
   logic [8:0] held_added;
@@ -168,7 +165,6 @@ module pfdm_cell_pool
     returned = '0;
     for (int s = 0; s < SOURCES; s++)
       returned = returned + 10'(ret_valid[s]);
-    taken = 10'(alloc_take[0]) + 10'(alloc_take[1]);
     held_added = '0;
     for (int p = 0; p < PARTS; p++)
       held_added = held_added + 9'(held_inc[p]);
@@ -176,9 +172,11 @@ module pfdm_cell_pool
 
   always_ff @(posedge clk) begin
     if (clear) begin
+      taken      <= '0;
       free_count <= 10'(CELLS);
       held_count <= '0;
     end else begin
+      taken      <= 10'(alloc_take[0]) + 10'(alloc_take[1]);
       free_count <= free_count + returned - taken;
       held_count <= held_count + held_added - 9'(held_dec);
     end

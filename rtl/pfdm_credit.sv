@@ -38,6 +38,8 @@ module pfdm_credit (
     end
   end
 
+  // The data registers load without looking at credit_valid, so the port inputs reach them
+  // through one select. The valid bits tell which contents count.
   always_ff @(posedge clk) begin
     if (advance) begin
       if (skid_valid) begin
@@ -48,7 +50,7 @@ module pfdm_credit (
         cu_bytes <= credit_bytes;
       end
     end
-    if (!advance && take) begin
+    if (!skid_valid) begin
       skid_slot  <= credit_stream;
       skid_bytes <= credit_bytes;
     end

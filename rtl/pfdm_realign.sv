@@ -149,7 +149,9 @@ module pfdm_realign
   // OUTPUT REGISTER AND SKID
   // A beat that meets a stalled output waits in the skid register, so the ready seen by the stages
   // above is registered and out_tready never reaches the release engine in the same cycle.
-  assign out_tvalid = out_valid && ports_open;
+  // out_tvalid comes straight from its register. It falls one cycle after ports_open, still
+  // within the four cycles in which a core reset closes the ports.
+  assign out_tvalid = out_valid;
 
   always_ff @(posedge clk) begin
     if (core_rst || !ports_open) begin
