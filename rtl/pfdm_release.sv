@@ -95,7 +95,9 @@ module pfdm_release
   logic [1:0][LINK_DEPTH-1:0][7:0] link_row;
   link_t [1:0][LINK_DEPTH-1:0]     link_word;
   logic [1:0][3:0]                 link_count;
-  logic [1:0][3:0]                 link_grow;     // count before this cycle's write-back
+  logic [1:0]                      link_done;     // entry 0 reached the macro last cycle
+  logic [1:0][3:0]                 link_live;     // entries not yet written
+  logic [1:0][3:0]                 link_grow;     // live entries before this cycle's write-back
 
   // Channels
   logic [15:0]        chan_busy;     // holds at least one unread cell
@@ -113,6 +115,8 @@ module pfdm_release
   desc_t              wait_head_desc;
   logic [7:0]         wait_head_slot;
   logic               wait_head_held;
+  logic               wait_ask;      // link word of the moved head still to be read
+  logic [8:0]         wait_ask_cell;
   logic               wait_fetch;    // next head arrives from the link macro this cycle
   logic               wait_fetch_bank;
   logic [8:0]         wait_tail;
@@ -142,6 +146,7 @@ module pfdm_release
   logic [3:0]         upd_chan;
 
   // Link read bypass from the write queues
+  logic [1:0][7:0]    search_row;
   logic [1:0]         found_valid;
   link_t [1:0]        found_word;
 
@@ -156,7 +161,7 @@ module pfdm_release
   token_t             out_token;
   logic [511:0]       out_data;
 
-  assign wait_busy = wait_head_valid || wait_fetch;
+  assign wait_busy = wait_head_valid || wait_ask || wait_fetch;
 
   // ---------------------------------------------------------------------------------------------
   // LINK MACROS
@@ -171,8 +176,8 @@ module pfdm_release
     pfdm_sram_256x34 u_sram (
       .clk     (clk),
       .wr_en   (link_wr_en[b]),
-      .wr_addr (link_row[b][0]),
-      .wr_data (link_word[b][0]),
+      .wr_addr (link_done[b] ? link_row[b][1] : link_row[b][0]),
+      .wr_data (link_done[b] ? link_word[b][1] : link_word[b][0]),
       .rd_en   (link_rd_en[b]),
       .rd_addr (link_rd_addr[b]),
       .rd_data (link_rd_data[b])
@@ -304,7 +309,9 @@ module pfdm_release
   logic               move_to_own;
   logic [3:0]         move_chan;
   logic               move_fetch;
-  logic               move_granted;
+  logic               wait_read;     // link word of the wait head wanted this cycle
+  logic [8:0]         wait_read_cell;
+  logic               wait_granted;
   logic               move_want;
   logic               move_go;
 
@@ -319,7 +326,7 @@ module pfdm_release
   always_comb begin
     room = 1'b1;
     for (int b = 0; b < 2; b++)
-      if (link_count[b] > 4'(LINK_LIMIT))
+      if (link_live[b] > 4'(LINK_LIMIT))
         room = 1'b0;
     chan_free  = ~chan_busy;
     any_free   = |chan_free;
@@ -332,10 +339,8 @@ module pfdm_release
     move_to_own  = |move_match;
     move_chan    = move_to_own ? first_set(move_match) : free_index;
     move_fetch   = wait_head != wait_tail;
-    move_granted = !(walk_read && (cand_cell[8] == wait_head[8]));
     move_want    = wait_head_valid && (move_to_own || any_free) && room;
-    move_go      = move_want && (!move_fetch || move_granted) &&
-                   (append_count == 4'd0 || prefer_move);
+    move_go      = move_want && (append_count == 4'd0 || prefer_move);
   end
 
   always_comb begin
@@ -384,9 +389,12 @@ module pfdm_release
     end
 
     // A chain whose last cell is taken this cycle starts afresh, with no link write.
+    // When the walk takes the tail in the same cycle, the old tail's word is still written. Nothing
+    // reads it, and a later write of that cell is queued behind it, but the write valid then needs
+    // no wait for the walk.
     chan_fresh = !chan_busy[upd_chan] || (dry && (upd_chan == eff_chan));
 
-    upd_write[0].valid      = (upd_chan_go && !chan_fresh) || (upd_wait_go && wait_busy);
+    upd_write[0].valid      = (upd_chan_go && chan_busy[upd_chan]) || (upd_wait_go && wait_busy);
     upd_write[0].cell_id   = upd_chan_go ? chan_tail[upd_chan] : wait_tail;
     upd_write[0].word       = '0;
     upd_write[0].word.held  = upd_held;
@@ -415,7 +423,7 @@ module pfdm_release
   always_comb begin
     drop_fetch_next = drop_cell != drop_tail;
     drop_granted    = !(walk_read && (cand_cell[8] == drop_cell[8])) &&
-                      !(move_go && move_fetch && (wait_head[8] == drop_cell[8]));
+                      !(wait_read && (wait_read_cell[8] == drop_cell[8]));
     drop_want       = drop_active && !drop_fetch && !capture;
     drop_go         = drop_want && (!drop_fetch_next || drop_granted);
   end
@@ -444,8 +452,7 @@ module pfdm_release
   always_ff @(posedge clk) begin
     if (clear || pause)
       starve <= '0;
-    else if ((move_want && move_fetch && !move_granted && (append_count == 4'd0 || prefer_move)) ||
-             (drop_want && drop_fetch_next && !drop_granted))
+    else if ((wait_read && !wait_granted) || (drop_want && drop_fetch_next && !drop_granted))
       starve <= starve + 2'd1;
     else
       starve <= '0;
@@ -455,7 +462,6 @@ module pfdm_release
   // LINK PORTS AND WRITE QUEUES
   // ---------------------------------------------------------------------------------------------
   write_t [WRITES-1:0] incoming;
-  logic [1:0][7:0]     search_row;
 
   always_comb begin
     incoming[0] = upd_write[0];
@@ -473,61 +479,73 @@ module pfdm_release
       link_rd_addr[b] = cand_cell[7:0];
       if (walk_read && cand_cell[8] == 1'(b)) begin
         link_rd_en[b] = 1'b1;
-      end else if (move_go && move_fetch && wait_head[8] == 1'(b)) begin
+      end else if (wait_read && wait_read_cell[8] == 1'(b)) begin
         link_rd_en[b]   = 1'b1;
-        link_rd_addr[b] = wait_head[7:0];
+        link_rd_addr[b] = wait_read_cell[7:0];
       end else if (drop_go && drop_fetch_next && drop_cell[8] == 1'(b)) begin
         link_rd_en[b]   = 1'b1;
         link_rd_addr[b] = drop_cell[7:0];
       end
-      link_wr_en[b] = (link_count[b] != 4'd0) && !link_rd_en[b];
-      search_row[b] = link_rd_addr[b];
+      link_live[b]  = link_count[b] - 4'(link_done[b]);
+      link_wr_en[b] = (link_live[b] != 4'd0) && !link_rd_en[b];
     end
   end
 
-  // Reads search the queue for the newest word of their cell. Writes of the same cycle go only to
-  // a chain's last cell, whose word the walk never uses, so the queue contents suffice.
+  // A read's word is looked up in the queue in the cycle its data returns, from the registered
+  // row, so the search starts at registers and runs beside the macro's access time. A bank that
+  // was read wrote nothing in that cycle, so the queue still holds every older word of the row.
+  // Words queued in the cycle of the read go only to a chain's last cell, whose word the walk
+  // never uses, and entries are in age order, so the last match is the newest.
   always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++)
+      search_row[b] <= link_rd_addr[b];
+  end
+
+  always_comb begin
     for (int b = 0; b < 2; b++) begin
-      found_valid[b] <= 1'b0;
+      found_valid[b] = 1'b0;
+      found_word[b]  = '0;
       for (int i = 0; i < LINK_DEPTH; i++)
         if (4'(i) < link_count[b] && link_row[b][i] == search_row[b]) begin
-          found_valid[b] <= 1'b1;
-          found_word[b]  <= link_word[b][i];
+          found_valid[b] = 1'b1;
+          found_word[b]  = link_word[b][i];
         end
     end
   end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      link_grow[b] = link_count[b];
+      link_grow[b] = link_live[b];
       for (int w = 0; w < WRITES; w++)
         if (incoming[w].valid && incoming[w].cell_id[8] == 1'(b))
           link_grow[b] = link_grow[b] + 4'd1;
     end
   end
 
+  // An entry leaves the queue in the cycle after its write, so the shift and the fill positions
+  // come from registers and never wait for the link walk's read.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      logic [3:0] kept;
       logic [3:0] fill;
-      kept = link_count[b] - 4'(link_wr_en[b]);
-      if (link_wr_en[b])
+      if (link_done[b])
         for (int i = 0; i < LINK_DEPTH - 1; i++) begin
           link_row[b][i]  <= link_row[b][i + 1];
           link_word[b][i] <= link_word[b][i + 1];
         end
-      fill = kept;
+      fill = link_live[b];
       for (int w = 0; w < WRITES; w++)
         if (incoming[w].valid && incoming[w].cell_id[8] == 1'(b)) begin
           link_row[b][fill]  <= incoming[w].cell_id[7:0];
           link_word[b][fill] <= incoming[w].word;
           fill = fill + 4'd1;
         end
-      if (clear)
+      if (clear) begin
         link_count[b] <= '0;
-      else
+        link_done[b]  <= 1'b0;
+      end else begin
         link_count[b] <= fill;
+        link_done[b]  <= link_wr_en[b];
+      end
     end
   end
 
@@ -626,11 +644,27 @@ module pfdm_release
     end
   end
 
+  // A moved head's link word is read in the cycle of the move, or else in the first cycle that the
+  // walk leaves its bank free, so the move itself never waits for the walk. Until the read no
+  // append can reach that cell, since its channel waits while the wait queue is busy.
+  assign wait_read      = wait_ask || (move_go && move_fetch);
+  assign wait_read_cell = wait_ask ? wait_ask_cell : wait_head;
+  assign wait_granted   = !(walk_read && (cand_cell[8] == wait_read_cell[8]));
+
   always_ff @(posedge clk) begin
     if (clear) begin
       wait_head_valid <= 1'b0;
+      wait_ask        <= 1'b0;
       wait_fetch      <= 1'b0;
     end else begin
+      if (wait_read && wait_granted) begin
+        wait_ask        <= 1'b0;
+        wait_fetch      <= 1'b1;
+        wait_fetch_bank <= wait_read_cell[8];
+      end else if (wait_read) begin
+        wait_ask        <= 1'b1;
+        wait_ask_cell   <= wait_read_cell;
+      end
       if (wait_fetch) begin
         wait_fetch      <= 1'b0;
         wait_head_valid <= 1'b1;
@@ -639,11 +673,8 @@ module pfdm_release
         wait_head_slot  <= link_out[wait_fetch_bank].stream;
         wait_head_held  <= link_out[wait_fetch_bank].held;
       end
-      if (move_go) begin
+      if (move_go)
         wait_head_valid <= 1'b0;
-        wait_fetch      <= move_fetch;
-        wait_fetch_bank <= wait_head[8];
-      end
       if (upd_wait_go) begin
         wait_tail <= upd_end;
         if (!wait_busy) begin
