@@ -23,63 +23,90 @@ module pfdm_event_queue
   localparam int STEP_W  = $clog2(PORTS + 1);
 
   event_t [EV_FIFO-1:0] entries;
+  logic [PTR_W-1:0]     write_ptr;
   logic [PTR_W-1:0]     read_ptr;
   logic [COUNT_W-1:0]   count;
 
-  // INPUT REGISTER
-  // Events are registered as they arrive, so the sources' valid paths end here. In the same
-  // cycle the entry that each event will take is worked out from the valid bits alone: the k-th
-  // valid input goes to entry write_ptr + k, so entry j takes the input whose rank among the
-  // valid inputs is j - write_ptr. The write cycle then only selects by registered indices.
+  // INPUT COMPACTION
+  // Each valid input moves down by the number of idle inputs below it, one bit of that
+  // distance per stage from the lowest, which never puts two inputs on one lane. Lane k
+  // then holds the k-th valid input.
   localparam int LANES_W = $clog2(PORTS);
   localparam int ROTATE  = 2 ** LANES_W;   // smallest power of two that holds PORTS lanes
 
-  event_t [PORTS-1:0]               in_data;
-  logic   [STEP_W-1:0]              arrivals;       // events in the input register
-  logic   [STEP_W-1:0]              sent;           // events arriving now
-  logic   [PTR_W-1:0]               write_ptr;      // first entry for the events sent now
-  logic   [ROTATE-1:0][LANES_W-1:0] source;         // input of the k-th valid event
-  logic   [ROTATE-1:0][LANES_W-1:0] pick;           // input for entries j mod ROTATE
-  logic   [ROTATE-1:0][LANES_W-1:0] pick_q;
-  logic   [EV_FIFO-1:0]             write_enable;
-  logic   [EV_FIFO-1:0]             write_q;
+  logic   [STEP_W-1:0]                         arrivals;
+  logic   [LANES_W-1:0][PORTS-1:0]             move_valid;
+  logic   [LANES_W-1:0][PORTS-1:0][STEP_W-1:0] move_distance;
+  event_t [LANES_W:0][PORTS-1:0]               move_data;
+  event_t [ROTATE-1:0]                         lane;
+
+  logic   [PORTS-1:0][STEP_W-1:0]              idle_below;
 
   always_comb begin
-    logic [STEP_W-1:0] rank;
-    rank   = '0;
-    source = '0;
+    arrivals = '0;
     for (int i = 0; i < PORTS; i++) begin
-      for (int k = 0; k < PORTS; k++)
-        if (ev_valid[i] && rank == STEP_W'(k))
-          source[k] = source[k] | LANES_W'(i);
-      rank = rank + STEP_W'(ev_valid[i]);
+      idle_below[i] = STEP_W'(i) - arrivals;
+      arrivals      = arrivals + STEP_W'(ev_valid[i]);
     end
-    sent = rank;
-    for (int r = 0; r < ROTATE; r++)
-      pick[r] = source[LANES_W'(LANES_W'(r) - LANES_W'(write_ptr))];
-    for (int j = 0; j < EV_FIFO; j++)
-      write_enable[j] = PTR_W'(PTR_W'(j) - write_ptr) < PTR_W'(sent);
   end
 
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      arrivals <= '0;
-      write_ptr <= '0;
-      write_q  <= '0;
-    end else begin
-      arrivals <= sent;
-      write_ptr <= write_ptr + PTR_W'(sent);
-      write_q  <= write_enable;
+  assign move_distance[0] = idle_below;
+  assign move_valid[0]    = ev_valid;
+  assign move_data[0]  = ev_data;
+
+  for (genvar s = 0; s < LANES_W; s++) begin : g_compact
+    for (genvar b = 0; b < PORTS; b++) begin : g_lane
+      // The last stage needs only data, because arrivals gives the lanes in use.
+      if (b + (1 << s) < PORTS) begin : g_upper
+        logic arrive;
+
+        assign arrive = move_valid[s][b + (1 << s)] && move_distance[s][b + (1 << s)][s];
+        assign move_data[s + 1][b] = arrive ? move_data[s][b + (1 << s)] : move_data[s][b];
+        if (s + 1 < LANES_W) begin : g_next
+          assign move_valid[s + 1][b]    = (move_valid[s][b] && !move_distance[s][b][s]) || arrive;
+          assign move_distance[s + 1][b] = arrive ? move_distance[s][b + (1 << s)] : move_distance[s][b];
+        end
+      end else begin : g_top
+        assign move_data[s + 1][b] = move_data[s][b];
+        if (s + 1 < LANES_W) begin : g_next
+          assign move_valid[s + 1][b]    = move_valid[s][b] && !move_distance[s][b][s];
+          assign move_distance[s + 1][b] = move_distance[s][b];
+        end
+      end
     end
-    in_data <= ev_data;
-    pick_q  <= pick;
+  end
+
+  always_comb begin
+    lane = '0;
+    for (int k = 0; k < PORTS; k++)
+      lane[k] = move_data[LANES_W][k];
+  end
+
+  // ROTATION TO THE WRITE POINTER
+  // Entry j can only take lane (j - write_ptr) mod ROTATE, so one rotation by the low
+  // pointer bits replaces a PORTS-way select at every entry.
+  event_t [LANES_W:0][ROTATE-1:0] rotation;
+
+  assign rotation[0] = lane;
+
+  for (genvar s = 0; s < LANES_W; s++) begin : g_rotate
+    for (genvar b = 0; b < ROTATE; b++) begin : g_lane
+      assign rotation[s + 1][b] = write_ptr[s] ? rotation[s][(b - (1 << s)) & (ROTATE - 1)] : rotation[s][b];
+    end
   end
 
   // ENTRY WRITE
+  logic [EV_FIFO-1:0] write_enable;
+
+  always_comb begin
+    for (int j = 0; j < EV_FIFO; j++)
+      write_enable[j] = PTR_W'(PTR_W'(j) - write_ptr) < PTR_W'(arrivals);
+  end
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < EV_FIFO; j++) begin
-      if (write_q[j])
-        entries[j] <= in_data[pick_q[j % ROTATE]];
+      if (write_enable[j])
+        entries[j] <= rotation[LANES_W][j % ROTATE];
     end
   end
 
@@ -130,9 +157,9 @@ module pfdm_event_queue
   assign event_value  = output_event.value;
 
   // POINTERS AND SPACE
-  // The events sent in a cycle with ev_space are still in the input register when the entries
-  // are counted, so such a cycle is charged with a full PORTS entries. The pop is left out of
-  // the space sum to keep event_ready off that path, which costs at most one entry of headroom.
+  // The sources see ev_space one cycle late, so a cycle in which they were allowed to send
+  // is charged with a full PORTS entries. The pop is left out of the space sum to keep
+  // event_ready off that path, which costs at most one entry of headroom.
   logic [COUNT_W-1:0] count_next;
   logic [COUNT_W:0]   space_needed;
 
@@ -142,10 +169,12 @@ module pfdm_event_queue
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
+      write_ptr <= '0;
       read_ptr  <= '0;
       count     <= '0;
       ev_space  <= 1'b0;
     end else begin
+      write_ptr <= write_ptr + PTR_W'(arrivals);
       read_ptr  <= read_ptr + PTR_W'(pop);
       count     <= count_next;
       ev_space  <= space_needed <= (COUNT_W + 1)'(EV_FIFO);
