@@ -510,36 +510,98 @@ module pfdm_stream_engine
   assign job_request = arm_valid || close_valid;
   assign job_active  = job_state != JOB_IDLE;
 
-  // INPUT ARBITRATION
+  // INTAKE
+  // pw_ready and cu_ready are flops. A beat or a credit return accepted while the lookup stage
+  // cannot take it waits in its own skid register, and its port closes until the skid drains.
+  // A job request closes both ports one cycle later, so the job also waits for empty skids.
+  logic              beat_skid_valid;
+  logic [5:0]        beat_skid_conn;
+  logic              beat_skid_proto;
+  part_t [PARTS-1:0] beat_skid_parts;
+  logic              credit_skid_valid;
+  logic [7:0]        credit_skid_slot;
+  logic [15:0]       credit_skid_bytes;
+
+  logic              beat_in;
+  logic [5:0]        beat_conn;
+  logic              beat_proto;
+  part_t [PARTS-1:0] beat_parts;
+  logic              credit_in;
+  logic [7:0]        credit_slot;
+  logic [15:0]       credit_bytes;
+
+  assign beat_in      = beat_skid_valid || (pw_valid && pw_ready);
+  assign beat_conn    = beat_skid_valid ? beat_skid_conn : pw_conn;
+  assign beat_proto   = beat_skid_valid ? beat_skid_proto : pw_proto;
+  assign beat_parts   = beat_skid_valid ? beat_skid_parts : pw_parts;
+  assign credit_in    = credit_skid_valid || (cu_valid && cu_ready);
+  assign credit_slot  = credit_skid_valid ? credit_skid_slot : cu_slot;
+  assign credit_bytes = credit_skid_valid ? credit_skid_bytes : cu_bytes;
+
   // Beats and credit returns alternate when both wait, so neither side starves.
   logic take_beat;
   logic take_credit;
   logic credit_turn;
+  logic credit_pick;
   logic b_leaves;
   logic b_room;
   logic open_for_input;
 
-  assign open_for_input = !core_rst && !sweep_active && !job_request && !job_active && advance;
+  assign open_for_input = !core_rst && !sweep_active && !job_active && advance;
   assign b_room         = !b_op.valid || b_leaves;
-  assign pw_ready       = open_for_input && b_room && (!cu_valid || !credit_turn);
-  assign cu_ready       = open_for_input && b_room && (!pw_valid || credit_turn);
-  assign take_beat      = pw_valid && pw_ready;
-  assign take_credit    = cu_valid && cu_ready;
+  assign credit_pick    = credit_in && (!beat_in || credit_turn);
+  assign take_beat      = open_for_input && b_room && beat_in && !credit_pick;
+  assign take_credit    = open_for_input && b_room && credit_pick;
 
   always_ff @(posedge clk) begin
     if (core_rst)
       credit_turn <= 1'b0;
-    else if (take_beat && cu_valid)
+    else if (take_beat && credit_in)
       credit_turn <= 1'b1;
     else if (take_credit)
       credit_turn <= 1'b0;
+  end
+
+  logic beat_skid_next;
+  logic credit_skid_next;
+  logic ports_open_next;
+
+  assign beat_skid_next   = beat_in && !take_beat;
+  assign credit_skid_next = credit_in && !take_credit;
+  assign ports_open_next  = !core_rst && !sweep_active && !job_request && !job_active;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active) begin
+      beat_skid_valid   <= 1'b0;
+      credit_skid_valid <= 1'b0;
+      pw_ready          <= 1'b0;
+      cu_ready          <= 1'b0;
+    end else begin
+      beat_skid_valid   <= beat_skid_next;
+      credit_skid_valid <= credit_skid_next;
+      pw_ready          <= ports_open_next && !beat_skid_next;
+      cu_ready          <= ports_open_next && !credit_skid_next;
+    end
+  end
+
+  // Skid data follows the port while the skid is empty
+  always_ff @(posedge clk) begin
+    if (!beat_skid_valid) begin
+      beat_skid_conn  <= pw_conn;
+      beat_skid_proto <= pw_proto;
+      beat_skid_parts <= pw_parts;
+    end
+    if (!credit_skid_valid) begin
+      credit_skid_slot  <= cu_slot;
+      credit_skid_bytes <= cu_bytes;
+    end
   end
 
   logic [PARTS-1:0] beat_mask;
 
   always_comb begin
     for (int k = 0; k < PARTS; k++)
-      beat_mask[k] = pw_parts[k].valid;
+      beat_mask[k] = beat_parts[k].valid;
   end
 
   // LOOKUP STAGE
@@ -557,7 +619,7 @@ module pfdm_stream_engine
   logic       b_match_older;
 
   assign take      = take_beat || take_credit;
-  assign take_conn = take_credit ? cu_slot[7:2] : pw_conn;
+  assign take_conn = credit_pick ? credit_slot[7:2] : beat_conn;
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -710,12 +772,12 @@ module pfdm_stream_engine
         b_op.valid    <= take_credit || (beat_mask != '0);
         b_op.credit   <= take_credit;
         b_op.conn     <= take_conn;
-        b_op.proto    <= pw_proto;
+        b_op.proto    <= beat_proto;
         b_op.mask     <= take_credit ? '0 : beat_mask;
-        b_op.parts    <= pw_parts;
+        b_op.parts    <= beat_parts;
         b_op.routes   <= '0;
-        b_op.cu_slot  <= cu_slot;
-        b_op.cu_bytes <= cu_bytes;
+        b_op.cu_slot  <= credit_slot;
+        b_op.cu_bytes <= credit_bytes;
         b_op.bytes      <= '0;
         b_op.end_offset <= '0;
         b_first       <= 1'b1;
@@ -1353,7 +1415,8 @@ module pfdm_stream_engine
     count_drops  = 4'(o_drop && out_go);
   end
 
-  assign idle = !b_op.valid && !r_op.valid && !x_lane.valid && !p_lane.valid && !d_lane.valid && !o_valid && !last_new;
+  assign idle = !pw_ready && !cu_ready && !beat_skid_valid && !credit_skid_valid &&
+                !b_op.valid && !r_op.valid && !x_lane.valid && !p_lane.valid && !d_lane.valid && !o_valid && !last_new;
 
   // ARM AND CLOSE SEQUENCE
   // Both wait for an empty pipeline, then work on the macros directly. ARM clears the
@@ -1446,8 +1509,8 @@ module pfdm_stream_engine
   // again for the operation in the read stage while the pipeline stalls, because the macro
   // output is only good for one cycle.
   always_comb begin
-    conn_rd_en   = take_beat || take_credit;
-    conn_rd_addr = take_credit ? cu_slot[7:2] : pw_conn;
+    conn_rd_en   = take;
+    conn_rd_addr = take_conn;
     for (int b = 0; b < 2; b++) begin
       if (advance) begin
         rec_rd_en[b]   = r_lane.valid && r_lane.uses_record && r_lane.slot[0] == 1'(b);
