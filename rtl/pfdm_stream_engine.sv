@@ -75,6 +75,8 @@ module pfdm_stream_engine
     logic [15:0]        cu_bytes;
     logic [PARTS-1:0][6:0]  bytes;       // from lookup on
     logic [PARTS-1:0][32:0] end_offset;
+    logic [PARTS-1:0][32:0] frame_end;
+    logic [PARTS-1:0][31:0] charge;
   } op_t;
 
   // One part or one credit return past the split: only what the update needs.
@@ -266,7 +268,7 @@ module pfdm_stream_engine
     result.limit     = add_window(rec.expected, rec.window);
     result.held_any  = rec.held_len != '0;
     result.held_from = add_window(rec.expected, 24'(rec.held_start));
-    result.held_to   = add_window(rec.expected, 24'(17'(rec.held_start) + 17'(rec.held_len)));
+    result.held_to   = 33'(rec.expected) + 33'(rec.held_start) + 33'(rec.held_len);
     result.held_head = rec.held_head;
     result.held_tail = rec.held_tail;
     result.held_desc = rec.held_desc;
@@ -410,6 +412,7 @@ module pfdm_stream_engine
   lane_t    r_lane;
   lane_t    x_lane;
   conn_se_t x_word;
+  logic [32:0] x_end_init; // end offset plus the initial window
   lane_t    p_lane;
   conn_se_t p_word;
   loop_rec_t p_rec;
@@ -780,6 +783,8 @@ module pfdm_stream_engine
         b_op.cu_bytes <= credit_bytes;
         b_op.bytes      <= '0;
         b_op.end_offset <= '0;
+        b_op.frame_end  <= '0;
+        b_op.charge     <= '0;
         b_first       <= 1'b1;
       end else begin
         if (b_leaves)
@@ -838,15 +843,17 @@ module pfdm_stream_engine
     r_lane.offset      = part.offset;
     r_lane.end_offset  = '0;
     r_lane.frame_end   = '0;
+    r_lane.charge      = '0;
     for (int k = 0; k < PARTS; k++) begin
       if (r_take[k]) begin
         r_lane.bytes      = r_lane.bytes | r_op.bytes[k];
         r_lane.end_offset = r_lane.end_offset | r_op.end_offset[k];
+        r_lane.frame_end  = r_lane.frame_end | r_op.frame_end[k];
+        r_lane.charge     = r_lane.charge | r_op.charge[k];
       end
     end
     r_lane.flen        = part.flen;
     r_lane.refund      = part.refund;
-    r_lane.charge      = 32'(part.flen) - 32'(part.refund);
     r_lane.cell_id     = part.cell_id;
     r_lane.cu_bytes    = r_op.cu_bytes;
   end
@@ -861,6 +868,10 @@ module pfdm_stream_engine
         for (int k = 0; k < PARTS; k++) begin
           r_op.bytes[k]      <= part_bytes(b_op.parts[k]);
           r_op.end_offset[k] <= add_bytes(b_op.parts[k].offset, part_bytes(b_op.parts[k]));
+          r_op.frame_end[k]  <= (b_op.parts[k].start && !b_op.parts[k].nolen) ?
+                                33'(b_op.parts[k].offset) + 33'(b_op.parts[k].flen) :
+                                add_bytes(b_op.parts[k].offset, part_bytes(b_op.parts[k]));
+          r_op.charge[k]     <= 32'(b_op.parts[k].flen) - 32'(b_op.parts[k].refund);
         end
         r_word      <= b_word_routed;
       end else begin
@@ -878,8 +889,9 @@ module pfdm_stream_engine
     if (core_rst || sweep_active) begin
       x_lane.valid <= 1'b0;
     end else if (advance) begin
-      x_lane <= r_lane;
-      x_word <= r_word_eff;
+      x_lane     <= r_lane;
+      x_word     <= r_word_eff;
+      x_end_init <= r_lane.end_offset + 33'(init_stream_credit);
     end else begin
       x_word <= x_word_eff;
     end
@@ -902,10 +914,9 @@ module pfdm_stream_engine
       p_lane.valid <= 1'b0;
     end else if (advance) begin
       p_lane     <= x_lane;
-      p_lane.frame_end <= (x_lane.start && !x_lane.nolen) ? 33'(x_lane.offset) + 33'(x_lane.flen) : x_lane.end_offset;
       p_word     <= x_word_eff;
       p_rec      <= x_rec;
-      p_end_init <= x_lane.end_offset + 33'(init_stream_credit);
+      p_end_init <= x_end_init;
       p_same     <= p_lane.valid && p_lane.uses_record && x_lane.uses_record && !x_lane.route.fresh &&
                     p_lane.slot == x_lane.slot;
       p_last     <= d_lane.valid && d_lane.uses_record && d_lane.slot == x_lane.slot;
@@ -1060,6 +1071,33 @@ module pfdm_stream_engine
     return result;
   endfunction
 
+  // Record sums and compares of the update, made for both record sources and selected last
+  typedef struct packed {
+    logic        id_ok;
+    logic        window_short;   // frame longer than the window
+    logic        window_paid;    // window equals the initial window plus the part
+    logic        window_initial;
+    logic [31:0] expected_paid;
+    logic [23:0] window_left;
+  } rec_check_t;
+
+  function automatic rec_check_t check_record(input loop_rec_t rec, input lane_t lane, input pre_t pre,
+                                              input logic [23:0] init);
+    rec_check_t result;
+    result.id_ok          = rec.id_check == stream_check(lane.proto, lane.sid);
+    result.window_short   = lane.flen > rec.window;
+    result.window_paid    = rec.window == pre.window_paid;
+    result.window_initial = rec.window == init;
+    result.expected_paid  = rec.expected + 32'(lane.bytes);
+    result.window_left    = rec.window - 24'(lane.bytes);
+    return result;
+  endfunction
+
+  rec_check_t rec_checked;
+
+  assign rec_checked = d_chain ? check_record(result_rec(last[0]), d_lane, d_pre, init_stream_credit) :
+                                 check_record(d_rec, d_lane, d_pre, init_stream_credit);
+
   credit_check_t credit_registered;
   credit_check_t credit_bypassed;
   credit_check_t credit_checked;
@@ -1070,8 +1108,14 @@ module pfdm_stream_engine
   assign credit_bypassed   = check_credit(last[0].word.credit, d_lane, d_pre);
   assign credit_checked    = credit_snoop ? credit_bypassed : credit_registered;
 
-  // A held cell reported last cycle is not yet in held_count.
-  assign quota_ok = 11'(held_quota) > 11'(held_count) + 11'(o_valid && o_held_inc);
+  // A held cell reported last cycle is not yet in held_count. Both cases are compared from the
+  // ports and selected by the output stage.
+  logic quota_above;
+  logic quota_above_next;
+
+  assign quota_above      = held_quota > held_count;
+  assign quota_above_next = 10'(held_quota) > 10'(held_count) + 10'd1;
+  assign quota_ok         = (o_valid && o_held_inc) ? quota_above_next : quota_above;
 
   always_comb begin
     loop_rec_t   rec;
@@ -1084,7 +1128,6 @@ module pfdm_stream_engine
     logic [7:0]  slot;
     logic [6:0]  bytes;
     desc_t       desc;
-    logic [4:0]  check;
     logic        is_credit;
     logic        is_part;
     logic        found;
@@ -1122,11 +1165,10 @@ module pfdm_stream_engine
     rec        = d_rec_now;
     credit     = credit_checked.credit;
     slot       = d_lane.slot;
-    check      = stream_check(d_lane.proto, d_lane.sid);
     is_credit  = d_lane.valid && d_lane.credit;
     is_part    = d_lane.valid && !d_lane.credit;
     found      = d_lane.route.hit || d_lane.route.fresh;
-    matched    = is_part && found && rec.open && rec.id_check == check;
+    matched    = is_part && found && rec.open && rec_checked.id_ok;
     http       = matched && !d_lane.proto;
     quic       = matched && d_lane.proto;
 
@@ -1140,7 +1182,7 @@ module pfdm_stream_engine
     return_ok = is_credit && rec.open;
 
     // HTTP/2: the frame is checked at its start, then every part follows it
-    h2_over_stream = d_lane.flen > rec.window;
+    h2_over_stream = rec_checked.window_short;
     h2_over_conn   = credit_checked.over_frame;
     h2_start_ok    = !h2_over_stream && !h2_over_conn;
     h2_accept      = http && (d_lane.start ? h2_start_ok : !rec.dropping);
@@ -1188,9 +1230,9 @@ module pfdm_stream_engine
     if (is_credit)
       free_window = d_pre.credit_free;
     else if (h2_accept)
-      free_window = rec.window == d_pre.window_paid;
+      free_window = rec_checked.window_paid;
     else if (http)
-      free_window = rec.window == init_stream_credit;
+      free_window = rec_checked.window_initial;
     else if (q_deliver)
       free_window = splice ? d_pre.free_held : d_pre.free_end;
     else
@@ -1206,8 +1248,8 @@ module pfdm_stream_engine
       rec_new.window = d_pre.credit_window;
       rec_new.limit  = credit_limit;
     end else if (h2_accept) begin
-      rec_new.expected = rec.expected + 32'(d_lane.bytes);
-      rec_new.window   = rec.window - 24'(d_lane.bytes);
+      rec_new.expected = rec_checked.expected_paid;
+      rec_new.window   = rec_checked.window_left;
     end else if (q_deliver && splice) begin
       rec_new.expected = rec.held_to[31:0];
       rec_new.window   = d_pre.window_held;
