@@ -811,11 +811,13 @@ module pfdm_stream_engine
   assign r_done = r_op.credit || ((r_op.mask & ~r_take) == '0);
 
   always_comb begin
-    part_t  part;
-    route_t route;
+    part_t       part;
+    route_t      route;
+    logic [32:0] frame_end;
 
-    part  = '0;
-    route = '0;
+    part      = '0;
+    route     = '0;
+    frame_end = '0;
     for (int k = 0; k < PARTS; k++) begin
       if (r_take[k]) begin
         part  = part | r_op.parts[k];
@@ -842,16 +844,16 @@ module pfdm_stream_engine
     r_lane.sid         = part.sid;
     r_lane.offset      = part.offset;
     r_lane.end_offset  = '0;
-    r_lane.frame_end   = '0;
     r_lane.charge      = '0;
     for (int k = 0; k < PARTS; k++) begin
       if (r_take[k]) begin
         r_lane.bytes      = r_lane.bytes | r_op.bytes[k];
         r_lane.end_offset = r_lane.end_offset | r_op.end_offset[k];
-        r_lane.frame_end  = r_lane.frame_end | r_op.frame_end[k];
+        frame_end         = frame_end | r_op.frame_end[k];
         r_lane.charge     = r_lane.charge | r_op.charge[k];
       end
     end
+    r_lane.frame_end   = (part.start && !part.nolen) ? frame_end : r_lane.end_offset;
     r_lane.flen        = part.flen;
     r_lane.refund      = part.refund;
     r_lane.cell_id     = part.cell_id;
@@ -868,9 +870,7 @@ module pfdm_stream_engine
         for (int k = 0; k < PARTS; k++) begin
           r_op.bytes[k]      <= part_bytes(b_op.parts[k]);
           r_op.end_offset[k] <= add_bytes(b_op.parts[k].offset, part_bytes(b_op.parts[k]));
-          r_op.frame_end[k]  <= (b_op.parts[k].start && !b_op.parts[k].nolen) ?
-                                33'(b_op.parts[k].offset) + 33'(b_op.parts[k].flen) :
-                                add_bytes(b_op.parts[k].offset, part_bytes(b_op.parts[k]));
+          r_op.frame_end[k]  <= 33'(b_op.parts[k].offset) + 33'(b_op.parts[k].flen);
           r_op.charge[k]     <= 32'(b_op.parts[k].flen) - 32'(b_op.parts[k].refund);
         end
         r_word      <= b_word_routed;
