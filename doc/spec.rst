@@ -177,7 +177,9 @@ frame would start, with one beat of look-ahead for headers that cross the beat. 
 only selects among those values, so the beat-to-beat loop is one 64:1 select per header.
 
 The stream engine takes one part per cycle. A beat with several parts therefore spends several
-cycles in the engine, and credit returns take turns with beats at its input. The update stage is
+cycles in the engine, and credit returns take turns with beats at its input. Each of the two inputs
+has a skid register, so its ready is a flop and a transfer accepted while the lookup stage is full
+waits there without a lost cycle. The update stage is
 the critical loop. It takes the record from the RAM or from the younger results still in flight,
 and it compares and sums against the window and the connection credit from values that the compare
 stage has already formed for each possible source. When the operation ahead of a QUIC part on the
