@@ -412,7 +412,6 @@ module pfdm_stream_engine
   lane_t    r_lane;
   lane_t    x_lane;
   conn_se_t x_word;
-  logic [32:0] x_end_init; // end offset plus the initial window
   lane_t    p_lane;
   conn_se_t p_word;
   loop_rec_t p_rec;
@@ -889,9 +888,8 @@ module pfdm_stream_engine
     if (core_rst || sweep_active) begin
       x_lane.valid <= 1'b0;
     end else if (advance) begin
-      x_lane     <= r_lane;
-      x_word     <= r_word_eff;
-      x_end_init <= r_lane.end_offset + 33'(init_stream_credit);
+      x_lane <= r_lane;
+      x_word <= r_word_eff;
     end else begin
       x_word <= x_word_eff;
     end
@@ -916,7 +914,7 @@ module pfdm_stream_engine
       p_lane     <= x_lane;
       p_word     <= x_word_eff;
       p_rec      <= x_rec;
-      p_end_init <= x_end_init;
+      p_end_init <= x_lane.end_offset + 33'(init_stream_credit);
       p_same     <= p_lane.valid && p_lane.uses_record && x_lane.uses_record && !x_lane.route.fresh &&
                     p_lane.slot == x_lane.slot;
       p_last     <= d_lane.valid && d_lane.uses_record && d_lane.slot == x_lane.slot;
