@@ -75,6 +75,8 @@ module pfdm_stream_engine
     logic [15:0]        cu_bytes;
     logic [PARTS-1:0][6:0]  bytes;       // from lookup on
     logic [PARTS-1:0][32:0] end_offset;
+    logic [PARTS-1:0][32:0] frame_end;
+    logic [PARTS-1:0][31:0] charge;
   } op_t;
 
   // One part or one credit return past the split: only what the update needs.
@@ -266,7 +268,7 @@ module pfdm_stream_engine
     result.limit     = add_window(rec.expected, rec.window);
     result.held_any  = rec.held_len != '0;
     result.held_from = add_window(rec.expected, 24'(rec.held_start));
-    result.held_to   = add_window(rec.expected, 24'(17'(rec.held_start) + 17'(rec.held_len)));
+    result.held_to   = 33'(rec.expected) + 33'(rec.held_start) + 33'(rec.held_len);
     result.held_head = rec.held_head;
     result.held_tail = rec.held_tail;
     result.held_desc = rec.held_desc;
@@ -510,36 +512,98 @@ module pfdm_stream_engine
   assign job_request = arm_valid || close_valid;
   assign job_active  = job_state != JOB_IDLE;
 
-  // INPUT ARBITRATION
+  // INTAKE
+  // pw_ready and cu_ready are flops. A beat or a credit return accepted while the lookup stage
+  // cannot take it waits in its own skid register, and its port closes until the skid drains.
+  // A job request closes both ports one cycle later, so the job also waits for empty skids.
+  logic              beat_skid_valid;
+  logic [5:0]        beat_skid_conn;
+  logic              beat_skid_proto;
+  part_t [PARTS-1:0] beat_skid_parts;
+  logic              credit_skid_valid;
+  logic [7:0]        credit_skid_slot;
+  logic [15:0]       credit_skid_bytes;
+
+  logic              beat_in;
+  logic [5:0]        beat_conn;
+  logic              beat_proto;
+  part_t [PARTS-1:0] beat_parts;
+  logic              credit_in;
+  logic [7:0]        credit_slot;
+  logic [15:0]       credit_bytes;
+
+  assign beat_in      = beat_skid_valid || (pw_valid && pw_ready);
+  assign beat_conn    = beat_skid_valid ? beat_skid_conn : pw_conn;
+  assign beat_proto   = beat_skid_valid ? beat_skid_proto : pw_proto;
+  assign beat_parts   = beat_skid_valid ? beat_skid_parts : pw_parts;
+  assign credit_in    = credit_skid_valid || (cu_valid && cu_ready);
+  assign credit_slot  = credit_skid_valid ? credit_skid_slot : cu_slot;
+  assign credit_bytes = credit_skid_valid ? credit_skid_bytes : cu_bytes;
+
   // Beats and credit returns alternate when both wait, so neither side starves.
   logic take_beat;
   logic take_credit;
   logic credit_turn;
+  logic credit_pick;
   logic b_leaves;
   logic b_room;
   logic open_for_input;
 
-  assign open_for_input = !core_rst && !sweep_active && !job_request && !job_active && advance;
+  assign open_for_input = !core_rst && !sweep_active && !job_active && advance;
   assign b_room         = !b_op.valid || b_leaves;
-  assign pw_ready       = open_for_input && b_room && (!cu_valid || !credit_turn);
-  assign cu_ready       = open_for_input && b_room && (!pw_valid || credit_turn);
-  assign take_beat      = pw_valid && pw_ready;
-  assign take_credit    = cu_valid && cu_ready;
+  assign credit_pick    = credit_in && (!beat_in || credit_turn);
+  assign take_beat      = open_for_input && b_room && beat_in && !credit_pick;
+  assign take_credit    = open_for_input && b_room && credit_pick;
 
   always_ff @(posedge clk) begin
     if (core_rst)
       credit_turn <= 1'b0;
-    else if (take_beat && cu_valid)
+    else if (take_beat && credit_in)
       credit_turn <= 1'b1;
     else if (take_credit)
       credit_turn <= 1'b0;
+  end
+
+  logic beat_skid_next;
+  logic credit_skid_next;
+  logic ports_open_next;
+
+  assign beat_skid_next   = beat_in && !take_beat;
+  assign credit_skid_next = credit_in && !take_credit;
+  assign ports_open_next  = !core_rst && !sweep_active && !job_request && !job_active;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active) begin
+      beat_skid_valid   <= 1'b0;
+      credit_skid_valid <= 1'b0;
+      pw_ready          <= 1'b0;
+      cu_ready          <= 1'b0;
+    end else begin
+      beat_skid_valid   <= beat_skid_next;
+      credit_skid_valid <= credit_skid_next;
+      pw_ready          <= ports_open_next && !beat_skid_next;
+      cu_ready          <= ports_open_next && !credit_skid_next;
+    end
+  end
+
+  // Skid data follows the port while the skid is empty
+  always_ff @(posedge clk) begin
+    if (!beat_skid_valid) begin
+      beat_skid_conn  <= pw_conn;
+      beat_skid_proto <= pw_proto;
+      beat_skid_parts <= pw_parts;
+    end
+    if (!credit_skid_valid) begin
+      credit_skid_slot  <= cu_slot;
+      credit_skid_bytes <= cu_bytes;
+    end
   end
 
   logic [PARTS-1:0] beat_mask;
 
   always_comb begin
     for (int k = 0; k < PARTS; k++)
-      beat_mask[k] = pw_parts[k].valid;
+      beat_mask[k] = beat_parts[k].valid;
   end
 
   // LOOKUP STAGE
@@ -557,7 +621,7 @@ module pfdm_stream_engine
   logic       b_match_older;
 
   assign take      = take_beat || take_credit;
-  assign take_conn = take_credit ? cu_slot[7:2] : pw_conn;
+  assign take_conn = credit_pick ? credit_slot[7:2] : beat_conn;
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -710,14 +774,16 @@ module pfdm_stream_engine
         b_op.valid    <= take_credit || (beat_mask != '0);
         b_op.credit   <= take_credit;
         b_op.conn     <= take_conn;
-        b_op.proto    <= pw_proto;
+        b_op.proto    <= beat_proto;
         b_op.mask     <= take_credit ? '0 : beat_mask;
-        b_op.parts    <= pw_parts;
+        b_op.parts    <= beat_parts;
         b_op.routes   <= '0;
-        b_op.cu_slot  <= cu_slot;
-        b_op.cu_bytes <= cu_bytes;
+        b_op.cu_slot  <= credit_slot;
+        b_op.cu_bytes <= credit_bytes;
         b_op.bytes      <= '0;
         b_op.end_offset <= '0;
+        b_op.frame_end  <= '0;
+        b_op.charge     <= '0;
         b_first       <= 1'b1;
       end else begin
         if (b_leaves)
@@ -744,11 +810,13 @@ module pfdm_stream_engine
   assign r_done = r_op.credit || ((r_op.mask & ~r_take) == '0);
 
   always_comb begin
-    part_t  part;
-    route_t route;
+    part_t       part;
+    route_t      route;
+    logic [32:0] frame_end;
 
-    part  = '0;
-    route = '0;
+    part      = '0;
+    route     = '0;
+    frame_end = '0;
     for (int k = 0; k < PARTS; k++) begin
       if (r_take[k]) begin
         part  = part | r_op.parts[k];
@@ -775,16 +843,18 @@ module pfdm_stream_engine
     r_lane.sid         = part.sid;
     r_lane.offset      = part.offset;
     r_lane.end_offset  = '0;
-    r_lane.frame_end   = '0;
+    r_lane.charge      = '0;
     for (int k = 0; k < PARTS; k++) begin
       if (r_take[k]) begin
         r_lane.bytes      = r_lane.bytes | r_op.bytes[k];
         r_lane.end_offset = r_lane.end_offset | r_op.end_offset[k];
+        frame_end         = frame_end | r_op.frame_end[k];
+        r_lane.charge     = r_lane.charge | r_op.charge[k];
       end
     end
+    r_lane.frame_end   = (part.start && !part.nolen) ? frame_end : r_lane.end_offset;
     r_lane.flen        = part.flen;
     r_lane.refund      = part.refund;
-    r_lane.charge      = 32'(part.flen) - 32'(part.refund);
     r_lane.cell_id     = part.cell_id;
     r_lane.cu_bytes    = r_op.cu_bytes;
   end
@@ -799,6 +869,8 @@ module pfdm_stream_engine
         for (int k = 0; k < PARTS; k++) begin
           r_op.bytes[k]      <= part_bytes(b_op.parts[k]);
           r_op.end_offset[k] <= add_bytes(b_op.parts[k].offset, part_bytes(b_op.parts[k]));
+          r_op.frame_end[k]  <= 33'(b_op.parts[k].offset) + 33'(b_op.parts[k].flen);
+          r_op.charge[k]     <= 32'(b_op.parts[k].flen) - 32'(b_op.parts[k].refund);
         end
         r_word      <= b_word_routed;
       end else begin
@@ -840,7 +912,6 @@ module pfdm_stream_engine
       p_lane.valid <= 1'b0;
     end else if (advance) begin
       p_lane     <= x_lane;
-      p_lane.frame_end <= (x_lane.start && !x_lane.nolen) ? 33'(x_lane.offset) + 33'(x_lane.flen) : x_lane.end_offset;
       p_word     <= x_word_eff;
       p_rec      <= x_rec;
       p_end_init <= x_lane.end_offset + 33'(init_stream_credit);
@@ -998,6 +1069,33 @@ module pfdm_stream_engine
     return result;
   endfunction
 
+  // Record sums and compares of the update, made for both record sources and selected last
+  typedef struct packed {
+    logic        id_ok;
+    logic        window_short;   // frame longer than the window
+    logic        window_paid;    // window equals the initial window plus the part
+    logic        window_initial;
+    logic [31:0] expected_paid;
+    logic [23:0] window_left;
+  } rec_check_t;
+
+  function automatic rec_check_t check_record(input loop_rec_t rec, input lane_t lane, input pre_t pre,
+                                              input logic [23:0] init);
+    rec_check_t result;
+    result.id_ok          = rec.id_check == stream_check(lane.proto, lane.sid);
+    result.window_short   = lane.flen > rec.window;
+    result.window_paid    = rec.window == pre.window_paid;
+    result.window_initial = rec.window == init;
+    result.expected_paid  = rec.expected + 32'(lane.bytes);
+    result.window_left    = rec.window - 24'(lane.bytes);
+    return result;
+  endfunction
+
+  rec_check_t rec_checked;
+
+  assign rec_checked = d_chain ? check_record(result_rec(last[0]), d_lane, d_pre, init_stream_credit) :
+                                 check_record(d_rec, d_lane, d_pre, init_stream_credit);
+
   credit_check_t credit_registered;
   credit_check_t credit_bypassed;
   credit_check_t credit_checked;
@@ -1008,8 +1106,14 @@ module pfdm_stream_engine
   assign credit_bypassed   = check_credit(last[0].word.credit, d_lane, d_pre);
   assign credit_checked    = credit_snoop ? credit_bypassed : credit_registered;
 
-  // A held cell reported last cycle is not yet in held_count.
-  assign quota_ok = 11'(held_quota) > 11'(held_count) + 11'(o_valid && o_held_inc);
+  // A held cell reported last cycle is not yet in held_count. Both cases are compared from the
+  // ports and selected by the output stage.
+  logic quota_above;
+  logic quota_above_next;
+
+  assign quota_above      = held_quota > held_count;
+  assign quota_above_next = 10'(held_quota) > 10'(held_count) + 10'd1;
+  assign quota_ok         = (o_valid && o_held_inc) ? quota_above_next : quota_above;
 
   always_comb begin
     loop_rec_t   rec;
@@ -1022,7 +1126,6 @@ module pfdm_stream_engine
     logic [7:0]  slot;
     logic [6:0]  bytes;
     desc_t       desc;
-    logic [4:0]  check;
     logic        is_credit;
     logic        is_part;
     logic        found;
@@ -1060,11 +1163,10 @@ module pfdm_stream_engine
     rec        = d_rec_now;
     credit     = credit_checked.credit;
     slot       = d_lane.slot;
-    check      = stream_check(d_lane.proto, d_lane.sid);
     is_credit  = d_lane.valid && d_lane.credit;
     is_part    = d_lane.valid && !d_lane.credit;
     found      = d_lane.route.hit || d_lane.route.fresh;
-    matched    = is_part && found && rec.open && rec.id_check == check;
+    matched    = is_part && found && rec.open && rec_checked.id_ok;
     http       = matched && !d_lane.proto;
     quic       = matched && d_lane.proto;
 
@@ -1078,7 +1180,7 @@ module pfdm_stream_engine
     return_ok = is_credit && rec.open;
 
     // HTTP/2: the frame is checked at its start, then every part follows it
-    h2_over_stream = d_lane.flen > rec.window;
+    h2_over_stream = rec_checked.window_short;
     h2_over_conn   = credit_checked.over_frame;
     h2_start_ok    = !h2_over_stream && !h2_over_conn;
     h2_accept      = http && (d_lane.start ? h2_start_ok : !rec.dropping);
@@ -1126,9 +1228,9 @@ module pfdm_stream_engine
     if (is_credit)
       free_window = d_pre.credit_free;
     else if (h2_accept)
-      free_window = rec.window == d_pre.window_paid;
+      free_window = rec_checked.window_paid;
     else if (http)
-      free_window = rec.window == init_stream_credit;
+      free_window = rec_checked.window_initial;
     else if (q_deliver)
       free_window = splice ? d_pre.free_held : d_pre.free_end;
     else
@@ -1144,8 +1246,8 @@ module pfdm_stream_engine
       rec_new.window = d_pre.credit_window;
       rec_new.limit  = credit_limit;
     end else if (h2_accept) begin
-      rec_new.expected = rec.expected + 32'(d_lane.bytes);
-      rec_new.window   = rec.window - 24'(d_lane.bytes);
+      rec_new.expected = rec_checked.expected_paid;
+      rec_new.window   = rec_checked.window_left;
     end else if (q_deliver && splice) begin
       rec_new.expected = rec.held_to[31:0];
       rec_new.window   = d_pre.window_held;
@@ -1353,7 +1455,8 @@ module pfdm_stream_engine
     count_drops  = 4'(o_drop && out_go);
   end
 
-  assign idle = !b_op.valid && !r_op.valid && !x_lane.valid && !p_lane.valid && !d_lane.valid && !o_valid && !last_new;
+  assign idle = !pw_ready && !cu_ready && !beat_skid_valid && !credit_skid_valid &&
+                !b_op.valid && !r_op.valid && !x_lane.valid && !p_lane.valid && !d_lane.valid && !o_valid && !last_new;
 
   // ARM AND CLOSE SEQUENCE
   // Both wait for an empty pipeline, then work on the macros directly. ARM clears the
@@ -1446,8 +1549,8 @@ module pfdm_stream_engine
   // again for the operation in the read stage while the pipeline stalls, because the macro
   // output is only good for one cycle.
   always_comb begin
-    conn_rd_en   = take_beat || take_credit;
-    conn_rd_addr = take_credit ? cu_slot[7:2] : pw_conn;
+    conn_rd_en   = take;
+    conn_rd_addr = take_conn;
     for (int b = 0; b < 2; b++) begin
       if (advance) begin
         rec_rd_en[b]   = r_lane.valid && r_lane.uses_record && r_lane.slot[0] == 1'(b);
