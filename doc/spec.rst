@@ -131,7 +131,14 @@ four slot tags with their open bits and the connection credit ``C``. The walker 
 of the frame open at the end of the connection's last packet (stream ID, padding left, kind and
 flags) or, after a split header, up to eight parked header bytes. The offset of each connection's
 next frame header, its sync state and the parked byte count are kept in registers in the walker,
-because they are read at every packet start and do not fit beside the parked bytes.
+because they are read at every packet start and do not fit beside the parked bytes. They are read
+when a beat is taken, and the copy waits with the beat, updated by every later arm, write-back and
+desync of its connection, so the decode reads no register array.
+
+A desync found at the decode reaches the sync register one cycle later. Every reader bypasses
+that pending write (the copy of a beat being taken, and the copy used at the decode), so no packet
+sees the old state. For TCP this is also covered because a packet start waits until the earlier
+packets of its connection have left the walker.
 
 Pipeline
 --------
@@ -174,7 +181,14 @@ stages, which keep its update loop short.
 
 The walker's first stage computes, for a header starting at each of the 64 lanes, where the next
 frame would start, with one beat of look-ahead for headers that cross the beat. The loop stage then
-only selects among those values, so the beat-to-beat loop is one 64:1 select per header.
+only selects among those values, so the beat-to-beat loop is one 64:1 select per header. The same
+stage also registers, for each lane, whether the beat must be taken again after the headers from
+that lane, so the re-take decision is one lookup.
+
+The walker's ready to the ingress and its own stage advance come from registers. A beat taken
+while the hold stage stays goes to a skid entry, which then also gives the look-ahead, and a beat
+built while the output register is stalled goes to an output skid entry. Neither adds a cycle
+when the walker is not stalled.
 
 The stream engine takes one part per cycle. A beat with several parts therefore spends several
 cycles in the engine, and credit returns take turns with beats at its input. The update stage is

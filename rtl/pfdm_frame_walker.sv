@@ -148,9 +148,11 @@ module pfdm_frame_walker
   logic b_go;
   logic retake;
   logic wk_free;
+  logic wk_skid_valid;
 
+  // The stages advance on the registered skid state. wk_ready only moves the output register.
   assign wk_free = !wk_valid || wk_ready;
-  assign b_go = s3_valid && wk_free && ev_space;
+  assign b_go = s3_valid && !wk_skid_valid && ev_space;
   assign s3_free = !s3_valid || b_go;
   assign x_go = s2_valid && s3_free;
   assign s2_free = !s2_valid || x_go;
@@ -172,6 +174,7 @@ module pfdm_frame_walker
   logic [5:0]  wa_conn;
 
   logic        desync;
+  logic        desync_q;
   logic [5:0]  desync_conn;
 
   logic        arm_seen;
@@ -203,7 +206,7 @@ module pfdm_frame_walker
         conn_sync[c] <= 1'b0;
       end else if (arm_write && arm_conn == 6'(c)) begin
         conn_sync[c] <= 1'b1;
-      end else if (desync && desync_conn == 6'(c)) begin
+      end else if (desync_q && desync_conn == 6'(c)) begin
         conn_sync[c] <= 1'b0;
       end
     end
@@ -258,8 +261,10 @@ module pfdm_frame_walker
   );
 
   // HOLD STAGE
-  // A beat waits here until the next beat of its packet is visible on ig, which gives
-  // the decode its look-ahead for headers that cross the beat end.
+  // A beat waits here until the next beat of its packet is visible, on ig or in the skid
+  // entry, which gives the decode its look-ahead for headers that cross the beat end.
+  // ig_ready is a flop. A beat taken while s0 stays goes to the skid entry, and ig_ready
+  // falls until that entry has moved on.
   logic [511:0] s0_data;
   logic [6:0]   s0_count;
   logic         s0_last;
@@ -268,18 +273,30 @@ module pfdm_frame_walker
   logic         ig_first;
   logic         drop_rest;
   logic         take;
+  logic         s0_load;
+  logic         ready_q;
   logic [5:0]   s1_conn;
   logic [5:0]   s2_conn;
   logic [5:0]   s3_conn;
 
-  assign ig_ready = s0_free && !sweep_active;
-  assign take = ig_valid && ig_ready;
+  logic         ig_skid_valid;
+  logic [511:0] ig_skid_data;
+  logic [6:0]   ig_skid_count;
+  logic         ig_skid_last;
+  logic [46:0]  ig_skid_user;
+  logic         ig_skid_first;
+
+  assign ig_ready = ready_q;
+  assign take = ig_valid && ready_q;
+  assign s0_load = s0_free && (ig_skid_valid || take);
   assign mem_rd_en = take && ig_first;
   assign mem_rd_addr = ig_user[45:40];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       s0_valid <= 1'b0;
+      ig_skid_valid <= 1'b0;
+      ready_q <= 1'b0;
       ig_first <= 1'b1;
       count_packets <= 1'b0;
     end else begin
@@ -288,46 +305,120 @@ module pfdm_frame_walker
         ig_first <= ig_last;
       end
       if (s0_free) begin
-        s0_valid <= take;
+        s0_valid <= ig_skid_valid || take;
       end
+      ig_skid_valid <= !s0_free && (ig_skid_valid || take);
+      ready_q <= !sweep_active && (s0_free || !(ig_skid_valid || take));
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      s0_data <= ig_data;
-      s0_count <= keep_count(ig_keep);
-      s0_last <= ig_last;
-      s0_user <= ig_user;
-      s0_first <= ig_first;
+      ig_skid_data <= ig_data;
+      ig_skid_count <= keep_count(ig_keep);
+      ig_skid_last <= ig_last;
+      ig_skid_user <= ig_user;
+      ig_skid_first <= ig_first;
+    end
+    if (s0_load) begin
+      if (ig_skid_valid) begin
+        s0_data <= ig_skid_data;
+        s0_count <= ig_skid_count;
+        s0_last <= ig_skid_last;
+        s0_user <= ig_skid_user;
+        s0_first <= ig_skid_first;
+      end else begin
+        s0_data <= ig_data;
+        s0_count <= keep_count(ig_keep);
+        s0_last <= ig_last;
+        s0_user <= ig_user;
+        s0_first <= ig_first;
+      end
     end
   end
 
-  // WRITE-BACK BYPASS
-  // A packet start reads the walker half when it is taken, which can be before an earlier
-  // packet of its connection writes back. Its decode waits until that packet has left the
-  // pipeline and takes the newest record from the write-back register or from this copy.
-  logic         snoop_valid;
-  logic [63:0]  snoop_word;
+  // CONNECTION COPIES
+  // Each held beat carries a copy of its connection's registers, read when the beat is taken
+  // and updated by every later write, so that the decode reads no register array. The walker
+  // half is read when a packet start is taken; its word is copied on the next cycle, or taken
+  // from the write-back when that is newer. Entry 0 belongs to s0, entry 1 to the skid entry.
+  typedef struct packed {
+    logic [31:0] next;
+    logic [3:0]  parked;
+    logic        proto;
+    logic        sync;
+    logic        held;   // word is in the copy, else on the macro output
+    logic [63:0] word;
+  } conn_copy_t;
+
+  conn_copy_t copy      [2];
+  conn_copy_t copy_next [2];
+  conn_copy_t ig_copy;
+  logic [5:0] copy_conn [2];
+  logic [5:0] ig_conn;
+
+  assign copy_conn[0] = s0_user[45:40];
+  assign copy_conn[1] = ig_skid_user[45:40];
+  assign ig_conn = ig_user[45:40];
+
+  always_comb begin
+    ig_copy.next = conn_next[ig_conn];
+    ig_copy.parked = conn_parked[ig_conn];
+    ig_copy.proto = conn_proto[ig_conn];
+    ig_copy.sync = conn_sync[ig_conn];
+    ig_copy.held = wb_valid && wb_conn == ig_conn;
+    ig_copy.word = wb_word;
+    if (arm_write && arm_conn == ig_conn) begin
+      ig_copy.next = arm_offset;
+      ig_copy.parked = 4'd0;
+      ig_copy.proto = arm_proto;
+      ig_copy.sync = 1'b1;
+    end else if (desync_q && desync_conn == ig_conn) begin
+      ig_copy.sync = 1'b0;
+    end
+    if (wb_valid && wb_conn == ig_conn) begin
+      ig_copy.next = wb_next;
+      ig_copy.parked = wb_parked;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      copy_next[e] = copy[e];
+      if (arm_write && arm_conn == copy_conn[e]) begin
+        copy_next[e].next = arm_offset;
+        copy_next[e].parked = 4'd0;
+        copy_next[e].proto = arm_proto;
+        copy_next[e].sync = 1'b1;
+      end else if (desync_q && desync_conn == copy_conn[e]) begin
+        copy_next[e].sync = 1'b0;
+      end
+      if (wb_valid && wb_conn == copy_conn[e]) begin
+        copy_next[e].next = wb_next;
+        copy_next[e].parked = wb_parked;
+        copy_next[e].held = 1'b1;
+        copy_next[e].word = wb_word;
+      end else if (!copy[e].held) begin
+        copy_next[e].held = 1'b1;
+        copy_next[e].word = mem_rd_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy[1] <= take ? ig_copy : copy_next[1];
+    if (s0_load) begin
+      copy[0] <= ig_skid_valid ? copy_next[1] : ig_copy;
+    end else begin
+      copy[0] <= copy_next[0];
+    end
+  end
+
+  // A packet start waits until every earlier packet of its connection has left the pipeline,
+  // and takes a write-back of this cycle from the write-back register.
   logic         wb_hit;
   logic         start_wait;
   logic [63:0]  start_word;
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      snoop_valid <= 1'b0;
-    end else if (take) begin
-      snoop_valid <= wb_valid && wb_conn == ig_user[45:40];
-    end else if (wb_hit) begin
-      snoop_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take ? (wb_valid && wb_conn == ig_user[45:40]) : wb_hit) begin
-      snoop_word <= wb_word;
-    end
-  end
 
   assign wb_hit = s0_valid && wb_valid && (wb_conn == s0_user[45:40]);
   assign start_wait = s0_valid && s0_first && !s0_user[46] &&
@@ -335,23 +426,31 @@ module pfdm_frame_walker
                        (s2_valid && s2_conn == s0_user[45:40]) ||
                        (s3_valid && s3_conn == s0_user[45:40]) ||
                        (wa_valid && wa_conn == s0_user[45:40]));
-  assign start_word = wb_hit ? wb_word : (snoop_valid ? snoop_word : mem_rd_data);
+  assign start_word = wb_hit ? wb_word : (copy[0].held ? copy[0].word : mem_rd_data);
 
   // DECODE STAGE
-  logic        look_ok;
-  logic [6:0]  look_count;
-  logic [6:0]  avail;
-  logic [6:0]  limit;
-  logic [7:0]  win [96];
+  logic         look_ok;
+  logic         look_last;
+  logic [6:0]   look_keep;
+  logic [191:0] look_data;
+  logic [6:0]   look_count;
+  logic [6:0]   avail;
+  logic [6:0]   limit;
+  logic [7:0]   win [96];
 
-  assign look_ok = s0_last || ig_valid;
+  assign look_ok = s0_last || ig_skid_valid || ig_valid;
   assign d_go = s0_valid && s1_free && look_ok && !start_wait;
   assign s0_free = !s0_valid || d_go;
 
+  // look-ahead beat
+  assign look_last = ig_skid_valid ? ig_skid_last : ig_last;
+  assign look_keep = ig_skid_valid ? ig_skid_count : keep_count(ig_keep);
+  assign look_data = ig_skid_valid ? ig_skid_data[191:0] : ig_data[191:0];
+
   always_comb begin
     look_count = 7'd24;
-    if (ig_last && keep_count(ig_keep) < 7'd24) begin
-      look_count = keep_count(ig_keep);
+    if (look_last && look_keep < 7'd24) begin
+      look_count = look_keep;
     end
     avail = s0_last ? s0_count : 7'd64 + look_count;
     limit = s0_last ? s0_count : 7'd64;
@@ -359,7 +458,7 @@ module pfdm_frame_walker
       if (i < 64) begin
         win[i] = s0_data[8*i +: 8];
       end else if (i < 88 && !s0_last) begin
-        win[i] = ig_data[8*(i-64) +: 8];
+        win[i] = look_data[8*(i-64) +: 8];
       end else begin
         win[i] = 8'd0;
       end
@@ -466,6 +565,7 @@ module pfdm_frame_walker
   logic [31:0] start_diff;
   logic        group_bad;
   logic        proto_bad;
+  logic        s0_sync;
   logic        gap;
   logic        drop_now;
   logic [3:0]  drop_code;
@@ -492,8 +592,8 @@ module pfdm_frame_walker
   logic        wb_gap;
   logic        mem_gap;
 
-  assign mem_next = conn_next[s0_conn];
-  assign mem_parked = conn_parked[s0_conn];
+  assign mem_next = copy[0].next;
+  assign mem_parked = copy[0].parked;
   assign wb_diff = diff_select(wb_next, s0_offset);
   assign mem_diff = diff_select(mem_next, s0_offset);
   assign wb_gap = (wb_parked == 4'd0) ? (wb_diff[31:25] != 7'd0) : (wb_diff != -32'(wb_parked));
@@ -502,7 +602,9 @@ module pfdm_frame_walker
   assign start_parked = wb_hit ? wb_parked : mem_parked;
   assign start_diff = wb_hit ? wb_diff : mem_diff;
   assign group_bad = (s0_user[39:34] != s0_conn) || (s0_user[33:32] != 2'd0);
-  assign proto_bad = (conn_proto[s0_conn] != s0_user[46]);
+  assign proto_bad = (copy[0].proto != s0_user[46]);
+  // The copy misses a desync of the previous cycle, which is applied to the registers only now.
+  assign s0_sync = copy[0].sync && !(desync_q && desync_conn == s0_conn);
   assign gap = !s0_user[46] && (wb_hit ? wb_gap : mem_gap);
 
   always_comb begin
@@ -510,7 +612,7 @@ module pfdm_frame_walker
     drop_code = EV_PROTOCOL;
     if (group_bad) begin
       drop_code = EV_PROTOCOL;
-    end else if (!conn_sync[s0_conn]) begin
+    end else if (!s0_sync) begin
       drop_code = EV_OUT_OF_SYNC;
     end else if (proto_bad) begin
       drop_code = EV_PROTOCOL;
@@ -521,8 +623,17 @@ module pfdm_frame_walker
     end
   end
 
-  assign desync = d_go && s0_first && !group_bad && conn_sync[s0_conn] && !proto_bad && gap;
-  assign desync_conn = s0_conn;
+  assign desync = d_go && s0_first && !group_bad && s0_sync && !proto_bad && gap;
+
+  // An arm in the same cycle wins over the desync, as it would in the registers.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      desync_q <= 1'b0;
+    end else begin
+      desync_q <= desync && !(arm_write && arm_conn == s0_conn);
+    end
+    desync_conn <= s0_conn;
+  end
 
   always_comb begin
     logic [79:0] joined;
@@ -550,6 +661,26 @@ module pfdm_frame_walker
     end
   end
 
+  // Lanes whose header and the next H-1 headers all stay inside the beat. The table is formed
+  // here and registered, because the re-take decision in the header loop gates the decode
+  // register. A header that stays inside the beat is followed by one at a higher lane, so only
+  // those lanes are looked at.
+  logic [63:0] lane_cont [H+1];
+  logic        v_cont;
+
+  assign lane_cont[0] = '1;
+
+  for (genvar k = 1; k <= H; k++) begin : g_cont
+    for (genvar l = 0; l < 64; l++) begin : g_lane
+      localparam logic [63:0] AHEAD = ~((64'd2 << l) - 64'd1);
+      logic [63:0] ahead_cont;
+      assign ahead_cont = lane_cont[k-1] & AHEAD;
+      assign lane_cont[k][l] = !lane_end[l] && (lane_region[l] == 2'd0) && ahead_cont[lane_next[l]];
+    end
+  end
+
+  assign v_cont = !v_end && (v_region == 2'd0) && lane_cont[H-1][v_next];
+
   // DECODE REGISTER
   logic [511:0] s1_data;
   logic [191:0] s1_look;
@@ -572,6 +703,8 @@ module pfdm_frame_walker
   logic [5:0]   s1_v_next;
   logic [1:0]   s1_v_region;
   logic         s1_v_end;
+  logic [63:0]  s1_cont;
+  logic         s1_v_cont;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -607,6 +740,8 @@ module pfdm_frame_walker
       s1_v_next <= v_next;
       s1_v_region <= v_region;
       s1_v_end <= v_end;
+      s1_cont <= lane_cont[H];
+      s1_v_cont <= v_cont;
     end
   end
 
@@ -641,25 +776,10 @@ module pfdm_frame_walker
   logic          last_end;
   logic [5:0]    pos;
 
-  // Lanes whose header and the next H-1 headers all stay inside the beat. The re-take decision
-  // reads this table with one lookup instead of walking the H headers, because it gates the
-  // decode register and the ingress ready. A header that stays inside the beat is followed by
-  // one at a higher lane, so only those lanes are looked at.
-  logic [63:0]  lane_cont [H+1];
-  logic         v_cont;
-
-  assign lane_cont[0] = '1;
-
-  for (genvar k = 1; k <= H; k++) begin : g_cont
-    for (genvar l = 0; l < 64; l++) begin : g_lane
-      localparam logic [63:0] AHEAD = ~((64'd2 << l) - 64'd1);
-      logic [63:0] ahead_cont;
-      assign ahead_cont = lane_cont[k-1] & AHEAD;
-      assign lane_cont[k][l] = !s1_end[l] && (s1_region[l] == 2'd0) && ahead_cont[s1_next[l]];
-    end
-  end
-
-  assign v_cont = !s1_v_end && (s1_v_region == 2'd0) && lane_cont[H-1][s1_v_next];
+  logic          cont_init;
+  logic          cont_far;
+  logic          cont_state;
+  logic          cont;
 
   always_comb begin
     start_pass = s1_pkt_first && !s1_again;
@@ -718,7 +838,16 @@ module pfdm_frame_walker
         pos = n;
       end
     end
-    retake = hit && (virt ? v_cont : lane_cont[H][eff_lane]);
+    // The table is looked up at each lane source in parallel, and the result picked like eff_lane.
+    cont_init = s1_cont[s1_init_gap[5:0]];
+    cont_far = s1_cont[far_lane];
+    cont_state = s1_cont[st_lane];
+    if (start_pass) begin
+      cont = virt ? s1_v_cont : cont_init;
+    end else begin
+      cont = use_far ? cont_far : cont_state;
+    end
+    retake = hit && cont;
   end
 
   always_ff @(posedge clk) begin
@@ -1351,16 +1480,27 @@ module pfdm_frame_walker
   end
 
   // OUTPUT REGISTERS
+  // A beat built while the output register is stalled goes to the skid entry, which stops
+  // the build until the output register has taken it.
+  logic [511:0]      wk_skid_data;
+  logic [5:0]        wk_skid_conn;
+  logic              wk_skid_proto;
+  logic              wk_skid_pkt_start;
+  logic              wk_skid_pkt_end;
+  part_t [PARTS-1:0] wk_skid_parts;
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       wk_valid <= 1'b0;
+      wk_skid_valid <= 1'b0;
       ev_valid <= '0;
       wa_valid <= 1'b0;
       wb_valid <= 1'b0;
     end else begin
       if (wk_free) begin
-        wk_valid <= b_go && !s3_drop;
+        wk_valid <= wk_skid_valid || (b_go && !s3_drop);
       end
+      wk_skid_valid <= !wk_free && (wk_skid_valid || (b_go && !s3_drop));
       ev_valid <= b_go ? b_ev_valid : '0;
       wa_valid <= b_go && b_wb;
       wb_valid <= wa_valid;
@@ -1369,12 +1509,34 @@ module pfdm_frame_walker
 
   always_ff @(posedge clk) begin
     if (b_go) begin
-      wk_data <= s3_data;
-      wk_conn <= s3_conn;
-      wk_proto <= s3_proto;
-      wk_pkt_start <= s3_pkt_first;
-      wk_pkt_end <= s3_last && s3_last_sub;
-      wk_parts <= b_parts;
+      wk_skid_data <= s3_data;
+      wk_skid_conn <= s3_conn;
+      wk_skid_proto <= s3_proto;
+      wk_skid_pkt_start <= s3_pkt_first;
+      wk_skid_pkt_end <= s3_last && s3_last_sub;
+      wk_skid_parts <= b_parts;
+    end
+    if (wk_free && (wk_skid_valid || b_go)) begin
+      if (wk_skid_valid) begin
+        wk_data <= wk_skid_data;
+        wk_conn <= wk_skid_conn;
+        wk_proto <= wk_skid_proto;
+        wk_pkt_start <= wk_skid_pkt_start;
+        wk_pkt_end <= wk_skid_pkt_end;
+        wk_parts <= wk_skid_parts;
+      end else begin
+        wk_data <= s3_data;
+        wk_conn <= s3_conn;
+        wk_proto <= s3_proto;
+        wk_pkt_start <= s3_pkt_first;
+        wk_pkt_end <= s3_last && s3_last_sub;
+        wk_parts <= b_parts;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_go) begin
       for (int p = 0; p < EV_PORTS_W; p++) begin
         ev_data[p].code <= b_ev_code[p];
         ev_data[p].conn <= s3_conn;
