@@ -172,6 +172,13 @@ module pfdm_frame_walker
   logic [63:0] wb_word;
   logic        wa_valid;
   logic [5:0]  wa_conn;
+  logic [31:0] wa_offset;
+  logic signed [27:0] wa_next;
+  logic signed [27:0] wa_dend;
+  logic [3:0]  wa_parked;
+  logic [63:0] wa_word;
+  logic [31:0] wb_next_new;
+  logic [63:0] wb_word_new;
 
   logic        desync;
   logic        desync_q;
@@ -339,9 +346,11 @@ module pfdm_frame_walker
 
   // CONNECTION COPIES
   // Each held beat carries a copy of its connection's registers, read when the beat is taken
-  // and updated by every later write, so that the decode reads no register array. The walker
-  // half is read when a packet start is taken; its word is copied on the next cycle, or taken
-  // from the write-back when that is newer. Entry 0 belongs to s0, entry 1 to the skid entry.
+  // and updated by every later write, so that the decode reads no register array. A write-back
+  // updates the copies one cycle early, from the wa stage, so the decode needs no bypass of the
+  // write-back register. The walker half is read when a packet start is taken and its word is
+  // copied on the next cycle, unless a newer write-back is known. Entry 0 belongs to s0, entry 1
+  // to the skid entry.
   typedef struct packed {
     logic [31:0] next;
     logic [3:0]  parked;
@@ -380,6 +389,12 @@ module pfdm_frame_walker
       ig_copy.next = wb_next;
       ig_copy.parked = wb_parked;
     end
+    if (wa_valid && wa_conn == ig_conn) begin
+      ig_copy.next = wb_next_new;
+      ig_copy.parked = wa_parked;
+      ig_copy.held = 1'b1;
+      ig_copy.word = wb_word_new;
+    end
   end
 
   always_comb begin
@@ -393,11 +408,11 @@ module pfdm_frame_walker
       end else if (desync_q && desync_conn == copy_conn[e]) begin
         copy_next[e].sync = 1'b0;
       end
-      if (wb_valid && wb_conn == copy_conn[e]) begin
-        copy_next[e].next = wb_next;
-        copy_next[e].parked = wb_parked;
+      if (wa_valid && wa_conn == copy_conn[e]) begin
+        copy_next[e].next = wb_next_new;
+        copy_next[e].parked = wa_parked;
         copy_next[e].held = 1'b1;
-        copy_next[e].word = wb_word;
+        copy_next[e].word = wb_word_new;
       end else if (!copy[e].held) begin
         copy_next[e].held = 1'b1;
         copy_next[e].word = mem_rd_data;
@@ -414,19 +429,16 @@ module pfdm_frame_walker
     end
   end
 
-  // A packet start waits until every earlier packet of its connection has left the pipeline,
-  // and takes a write-back of this cycle from the write-back register.
-  logic         wb_hit;
+  // A packet start waits until every earlier packet of its connection has left the wa stage.
   logic         start_wait;
   logic [63:0]  start_word;
 
-  assign wb_hit = s0_valid && wb_valid && (wb_conn == s0_user[45:40]);
   assign start_wait = s0_valid && s0_first && !s0_user[46] &&
                       ((s1_valid && s1_conn == s0_user[45:40]) ||
                        (s2_valid && s2_conn == s0_user[45:40]) ||
                        (s3_valid && s3_conn == s0_user[45:40]) ||
                        (wa_valid && wa_conn == s0_user[45:40]));
-  assign start_word = wb_hit ? wb_word : (copy[0].held ? copy[0].word : mem_rd_data);
+  assign start_word = copy[0].held ? copy[0].word : mem_rd_data;
 
   // DECODE STAGE
   logic         look_ok;
@@ -582,30 +594,15 @@ module pfdm_frame_walker
 
   assign s0_conn = s0_user[45:40];
   assign s0_offset = s0_user[31:0];
-  // Both record sources are checked in parallel and picked afterwards, which keeps the
-  // write-back compare off the subtract. A parked record continues exactly at its next
-  // header plus the parked bytes.
-  logic [31:0] mem_next;
-  logic [3:0]  mem_parked;
-  logic [31:0] wb_diff;
-  logic [31:0] mem_diff;
-  logic        wb_gap;
-  logic        mem_gap;
-
-  assign mem_next = copy[0].next;
-  assign mem_parked = copy[0].parked;
-  assign wb_diff = diff_select(wb_next, s0_offset);
-  assign mem_diff = diff_select(mem_next, s0_offset);
-  assign wb_gap = (wb_parked == 4'd0) ? (wb_diff[31:25] != 7'd0) : (wb_diff != -32'(wb_parked));
-  assign mem_gap = (mem_parked == 4'd0) ? (mem_diff[31:25] != 7'd0) : (mem_diff != -32'(mem_parked));
-
-  assign start_parked = wb_hit ? wb_parked : mem_parked;
-  assign start_diff = wb_hit ? wb_diff : mem_diff;
+  // A parked record continues exactly at its next header plus the parked bytes.
+  assign start_parked = copy[0].parked;
+  assign start_diff = diff_select(copy[0].next, s0_offset);
   assign group_bad = (s0_user[39:34] != s0_conn) || (s0_user[33:32] != 2'd0);
   assign proto_bad = (copy[0].proto != s0_user[46]);
   // The copy misses a desync of the previous cycle, which is applied to the registers only now.
   assign s0_sync = copy[0].sync && !(desync_q && desync_conn == s0_conn);
-  assign gap = !s0_user[46] && (wb_hit ? wb_gap : mem_gap);
+  assign gap = !s0_user[46] && ((start_parked == 4'd0) ? (start_diff[31:25] != 7'd0) :
+                                                        (start_diff != -32'(start_parked)));
 
   always_comb begin
     drop_now = 1'b1;
@@ -635,8 +632,10 @@ module pfdm_frame_walker
     desync_conn <= s0_conn;
   end
 
+  // The joined window is also registered for the extraction of the first header.
+  logic [79:0] joined;
+
   always_comb begin
-    logic [79:0] joined;
     joined = virtual_window(start_word, start_parked, s0_data[79:0]);
     for (int i = 0; i < 10; i++) begin
       vwin[i] = joined[8*i +: 8];
@@ -695,6 +694,7 @@ module pfdm_frame_walker
   logic [3:0]   s1_drop_code;
   logic [3:0]   s1_parked;
   logic [63:0]  s1_word;
+  logic [79:0]  s1_vwin;
   logic [27:0]  s1_init_gap;
   logic         s1_init_zero;
   logic [5:0]   s1_next   [64];
@@ -732,6 +732,7 @@ module pfdm_frame_walker
       s1_drop_code <= drop_code;
       s1_parked <= s0_user[46] ? 4'd0 : start_parked;
       s1_word <= start_word;
+      s1_vwin <= joined;
       s1_init_gap <= s0_user[46] ? 28'd0 : start_diff[27:0];
       s1_init_zero <= s0_user[46] || (start_diff[25:6] == 20'd0);
       s1_next <= lane_next;
@@ -902,6 +903,7 @@ module pfdm_frame_walker
   logic [3:0]   s2_drop_code;
   logic [3:0]   s2_parked;
   logic [63:0]  s2_word;
+  logic [79:0]  s2_vwin;
   logic [27:0]  s2_init_gap;
   logic [H-1:0] s2_hdr_valid;
   logic [5:0]   s2_hdr_lane [H];
@@ -933,6 +935,7 @@ module pfdm_frame_walker
       s2_drop_code <= s1_drop_code;
       s2_parked <= s1_parked;
       s2_word <= s1_word;
+      s2_vwin <= s1_vwin;
       s2_init_gap <= s1_init_gap;
       s2_hdr_valid <= hdr_valid;
       s2_hdr_lane <= hdr_lane;
@@ -966,7 +969,7 @@ module pfdm_frame_walker
 
     always_comb begin
       if (k == 0 && s2_virt) begin
-        x_window[k] = {120'd0, virtual_window(s2_word, s2_parked, s2_data[79:0])};
+        x_window[k] = {120'd0, s2_vwin};
         room = {4'd0, s2_parked} + {1'b0, s2_avail};
       end else begin
         x_window[k] = header_window(beat_window, s2_hdr_lane[k]);
@@ -1145,6 +1148,9 @@ module pfdm_frame_walker
       logic signed [27:0] hds_m64;
       logic signed [27:0] hds_m192;
       logic signed [27:0] frame_size;
+      logic [9:0]         q_room;
+      logic [9:0]         q_low;
+      logic [23:0]        q_high_up;
       hlane = 28'(s3_hdr_pos[k]);
       hlane_m64 = 28'(10'(s3_hdr_pos[k]) - 10'sd64);
       hlane_m192 = 28'(10'(s3_hdr_pos[k]) - 10'sd192);
@@ -1167,7 +1173,17 @@ module pfdm_frame_walker
         c_next_m64[k+1] = hlane_m64 + frame_size;
         c_next_m192[k+1] = hlane_m192 + frame_size;
       end
-      c_qoffset[k+1] = add_bytes(s3_qoffset[k], (s3_proto && hds < 28'(s3_limit)) ? 8'(s3_limit - 7'(hds)) : 8'd0);
+      // QUIC offset after this header's bytes in the beat. The low byte is summed with the room
+      // in one add, beside the room itself, because a sum after the room was the longest path.
+      q_room = {3'd0, s3_limit} - {{2{s3_hdr_pos[k][7]}}, s3_hdr_pos[k]} - {5'd0, s3_hdr_len[k]};
+      q_low = {2'd0, s3_qoffset[k][7:0]} + {3'd0, s3_limit} - {{2{s3_hdr_pos[k][7]}}, s3_hdr_pos[k]}
+            - {5'd0, s3_hdr_len[k]};
+      q_high_up = s3_qoffset[k][31:8] + 24'd1;
+      if (s3_proto && !q_room[9] && (q_room != 10'd0)) begin
+        c_qoffset[k+1] = {q_low[8] ? q_high_up : s3_qoffset[k][31:8], q_low[7:0]};
+      end else begin
+        c_qoffset[k+1] = s3_qoffset[k];
+      end
       next_hit[k+1] = s3_hdr_valid[k] && !s3_drop;
       dend_hit[k+1] = s3_hdr_valid[k] && !s3_drop && !s3_cut[k] && s3_deliver[k];
     end
@@ -1183,11 +1199,6 @@ module pfdm_frame_walker
   logic  [3:0]             b_ev_code  [EV_PORTS_W];
   logic  [31:0]            b_ev_value [EV_PORTS_W];
   logic                    b_wb;
-  logic  [31:0]            wa_offset;
-  logic signed [27:0]      wa_next;
-  logic signed [27:0]      wa_dend;
-  logic  [3:0]             wa_parked;
-  logic  [63:0]            wa_word;
   logic  [3:0]             b_wb_parked;
   logic                    b_far;
   logic  [19:0]            b_far_beats;
@@ -1304,8 +1315,7 @@ module pfdm_frame_walker
         b_parts[0].nolen = n_pending && n_nolen;
         b_parts[0].refund = n_pending ? n_refund : 9'd0;
         n_pending = 1'b0;
-        n_qoffset = s3_proto ? add_bytes(n_qoffset, count[7:0] - n_dstart[7:0]) : 32'd0;
-        n_qoffset_tail = n_qoffset;
+        n_qoffset_tail = s3_proto ? add_bytes(n_qoffset, count[7:0] - n_dstart[7:0]) : 32'd0;
         n_data = !ends;
       end
     end
@@ -1351,7 +1361,6 @@ module pfdm_frame_walker
           n_padded = s3_refund[k] != 9'd0;
           n_flen = s3_flen[k];
           n_refund = s3_refund[k];
-          n_qoffset = s3_qoffset[k];
           n_dend = de;
           n_dstart = ds;
           empty = s3_nolen[k] ? (s3_last && ds_short == 10'(count_short)) : (s3_data_len[k] == 24'd0);
@@ -1386,7 +1395,6 @@ module pfdm_frame_walker
             b_parts[k+1].nolen = s3_nolen[k];
             b_parts[k+1].refund = s3_refund[k];
             n_data = !ends;
-            n_qoffset = s3_proto ? add_bytes(s3_qoffset[k], count[7:0] - ds_short[7:0]) : 32'd0;
           end else begin
             n_data = 1'b1;
             n_pending = 1'b1;
@@ -1574,14 +1582,19 @@ module pfdm_frame_walker
     end
   end
 
+  always_comb begin
+    wb_next_new = sum_select(wa_offset, 32'(wa_next));
+    wb_word_new = wa_word;
+    if (wa_parked == 4'd0) begin
+      wb_word_new[59:52] = 8'(wa_next - wa_dend);
+    end
+  end
+
   always_ff @(posedge clk) begin
     wb_conn <= wa_conn;
-    wb_next <= sum_select(wa_offset, 32'(wa_next));
+    wb_next <= wb_next_new;
     wb_parked <= wa_parked;
-    wb_word <= wa_word;
-    if (wa_parked == 4'd0) begin
-      wb_word[59:52] <= 8'(wa_next - wa_dend);
-    end
+    wb_word <= wb_word_new;
   end
 
 endmodule

@@ -60,7 +60,8 @@ module pfdm_header_extract (
   assign h2_pad = byte_at[9];
   assign h2_data = (h2_type == 8'd0);
   assign h2_padded = h2_data && h2_flags[3] && (h2_len != 24'd0);
-  assign h2_bad = h2_data && ((h2_sid == 31'd0) || (h2_flags[3] && ({16'd0, h2_pad} >= h2_len)));
+  assign h2_bad = h2_data && ((h2_sid == 31'd0) ||
+                              (h2_flags[3] && (h2_len[23:8] == 16'd0) && (h2_pad >= h2_len[7:0])));
 
   // QUIC STREAM HEADER
   // The offset and length fields are found by shifting the header by each earlier field's
@@ -78,7 +79,8 @@ module pfdm_header_extract (
   logic [61:0]  q_off;
   logic [15:0]  q_len;
   logic         q_len_high;
-  logic [32:0]  q_end;
+  logic [16:0]  q_end_low;
+  logic         q_end_carry;
   logic         q_bad;
 
   assign q_type = byte_at[0];
@@ -144,8 +146,10 @@ module pfdm_header_extract (
 
   assign q_sid = varint({byte_at[1], byte_at[2], byte_at[3], byte_at[4],
                          byte_at[5], byte_at[6], byte_at[7], byte_at[8]});
-  assign q_end = {1'b0, q_off[31:0]} + {17'd0, q_len};
-  assign q_bad = (q_off[61:32] != 30'd0) || q_len_high || q_end[32];
+  // The end passes 2^32 only through the low half's carry into an all-ones high half.
+  assign q_end_low = {1'b0, q_off[15:0]} + {1'b0, q_len};
+  assign q_end_carry = q_end_low[16] && (q_off[31:16] == 16'hffff);
+  assign q_bad = (q_off[61:32] != 30'd0) || q_len_high || q_end_carry;
 
   // DECODE
   always_comb begin
@@ -155,7 +159,8 @@ module pfdm_header_extract (
       skipped = !h2_data;
       other = 1'b0;
       padding = 1'b0;
-      data_len = h2_padded ? h2_len - 24'd1 - {16'd0, h2_pad} : h2_len;
+      // length less the pad length byte and the padding, in one add
+      data_len = h2_padded ? h2_len + {16'hffff, ~h2_pad} : h2_len;
       nolen = 1'b0;
       fin = h2_flags[0];
       sid = {31'd0, h2_sid};
