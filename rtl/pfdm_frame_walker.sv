@@ -148,9 +148,11 @@ module pfdm_frame_walker
   logic b_go;
   logic retake;
   logic wk_free;
+  logic wk_skid_valid;
 
+  // The stages advance on the registered skid state. wk_ready only moves the output register.
   assign wk_free = !wk_valid || wk_ready;
-  assign b_go = s3_valid && wk_free && ev_space;
+  assign b_go = s3_valid && !wk_skid_valid && ev_space;
   assign s3_free = !s3_valid || b_go;
   assign x_go = s2_valid && s3_free;
   assign s2_free = !s2_valid || x_go;
@@ -170,8 +172,16 @@ module pfdm_frame_walker
   logic [63:0] wb_word;
   logic        wa_valid;
   logic [5:0]  wa_conn;
+  logic [31:0] wa_offset;
+  logic signed [27:0] wa_next;
+  logic signed [27:0] wa_dend;
+  logic [3:0]  wa_parked;
+  logic [63:0] wa_word;
+  logic [31:0] wb_next_new;
+  logic [63:0] wb_word_new;
 
   logic        desync;
+  logic        desync_q;
   logic [5:0]  desync_conn;
 
   logic        arm_seen;
@@ -203,7 +213,7 @@ module pfdm_frame_walker
         conn_sync[c] <= 1'b0;
       end else if (arm_write && arm_conn == 6'(c)) begin
         conn_sync[c] <= 1'b1;
-      end else if (desync && desync_conn == 6'(c)) begin
+      end else if (desync_q && desync_conn == 6'(c)) begin
         conn_sync[c] <= 1'b0;
       end
     end
@@ -258,8 +268,10 @@ module pfdm_frame_walker
   );
 
   // HOLD STAGE
-  // A beat waits here until the next beat of its packet is visible on ig, which gives
-  // the decode its look-ahead for headers that cross the beat end.
+  // A beat waits here until the next beat of its packet is visible, on ig or in the skid
+  // entry, which gives the decode its look-ahead for headers that cross the beat end.
+  // ig_ready is a flop. A beat taken while s0 stays goes to the skid entry, and ig_ready
+  // falls until that entry has moved on.
   logic [511:0] s0_data;
   logic [6:0]   s0_count;
   logic         s0_last;
@@ -268,18 +280,30 @@ module pfdm_frame_walker
   logic         ig_first;
   logic         drop_rest;
   logic         take;
+  logic         s0_load;
+  logic         ready_q;
   logic [5:0]   s1_conn;
   logic [5:0]   s2_conn;
   logic [5:0]   s3_conn;
 
-  assign ig_ready = s0_free && !sweep_active;
-  assign take = ig_valid && ig_ready;
+  logic         ig_skid_valid;
+  logic [511:0] ig_skid_data;
+  logic [6:0]   ig_skid_count;
+  logic         ig_skid_last;
+  logic [46:0]  ig_skid_user;
+  logic         ig_skid_first;
+
+  assign ig_ready = ready_q;
+  assign take = ig_valid && ready_q;
+  assign s0_load = s0_free && (ig_skid_valid || take);
   assign mem_rd_en = take && ig_first;
   assign mem_rd_addr = ig_user[45:40];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       s0_valid <= 1'b0;
+      ig_skid_valid <= 1'b0;
+      ready_q <= 1'b0;
       ig_first <= 1'b1;
       count_packets <= 1'b0;
     end else begin
@@ -288,70 +312,157 @@ module pfdm_frame_walker
         ig_first <= ig_last;
       end
       if (s0_free) begin
-        s0_valid <= take;
+        s0_valid <= ig_skid_valid || take;
       end
+      ig_skid_valid <= !s0_free && (ig_skid_valid || take);
+      ready_q <= !sweep_active && (s0_free || !(ig_skid_valid || take));
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      s0_data <= ig_data;
-      s0_count <= keep_count(ig_keep);
-      s0_last <= ig_last;
-      s0_user <= ig_user;
-      s0_first <= ig_first;
+      ig_skid_data <= ig_data;
+      ig_skid_count <= keep_count(ig_keep);
+      ig_skid_last <= ig_last;
+      ig_skid_user <= ig_user;
+      ig_skid_first <= ig_first;
+    end
+    if (s0_load) begin
+      if (ig_skid_valid) begin
+        s0_data <= ig_skid_data;
+        s0_count <= ig_skid_count;
+        s0_last <= ig_skid_last;
+        s0_user <= ig_skid_user;
+        s0_first <= ig_skid_first;
+      end else begin
+        s0_data <= ig_data;
+        s0_count <= keep_count(ig_keep);
+        s0_last <= ig_last;
+        s0_user <= ig_user;
+        s0_first <= ig_first;
+      end
     end
   end
 
-  // WRITE-BACK BYPASS
-  // A packet start reads the walker half when it is taken, which can be before an earlier
-  // packet of its connection writes back. Its decode waits until that packet has left the
-  // pipeline and takes the newest record from the write-back register or from this copy.
-  logic         snoop_valid;
-  logic [63:0]  snoop_word;
-  logic         wb_hit;
+  // CONNECTION COPIES
+  // Each held beat carries a copy of its connection's registers, read when the beat is taken
+  // and updated by every later write, so that the decode reads no register array. A write-back
+  // updates the copies one cycle early, from the wa stage, so the decode needs no bypass of the
+  // write-back register. The walker half is read when a packet start is taken and its word is
+  // copied on the next cycle, unless a newer write-back is known. Entry 0 belongs to s0, entry 1
+  // to the skid entry.
+  typedef struct packed {
+    logic [31:0] next;
+    logic [3:0]  parked;
+    logic        proto;
+    logic        sync;
+    logic        held;   // word is in the copy, else on the macro output
+    logic [63:0] word;
+  } conn_copy_t;
+
+  conn_copy_t copy      [2];
+  conn_copy_t copy_next [2];
+  conn_copy_t ig_copy;
+  logic [5:0] copy_conn [2];
+  logic [5:0] ig_conn;
+
+  assign copy_conn[0] = s0_user[45:40];
+  assign copy_conn[1] = ig_skid_user[45:40];
+  assign ig_conn = ig_user[45:40];
+
+  always_comb begin
+    ig_copy.next = conn_next[ig_conn];
+    ig_copy.parked = conn_parked[ig_conn];
+    ig_copy.proto = conn_proto[ig_conn];
+    ig_copy.sync = conn_sync[ig_conn];
+    ig_copy.held = wb_valid && wb_conn == ig_conn;
+    ig_copy.word = wb_word;
+    if (arm_write && arm_conn == ig_conn) begin
+      ig_copy.next = arm_offset;
+      ig_copy.parked = 4'd0;
+      ig_copy.proto = arm_proto;
+      ig_copy.sync = 1'b1;
+    end else if (desync_q && desync_conn == ig_conn) begin
+      ig_copy.sync = 1'b0;
+    end
+    if (wb_valid && wb_conn == ig_conn) begin
+      ig_copy.next = wb_next;
+      ig_copy.parked = wb_parked;
+    end
+    if (wa_valid && wa_conn == ig_conn) begin
+      ig_copy.next = wb_next_new;
+      ig_copy.parked = wa_parked;
+      ig_copy.held = 1'b1;
+      ig_copy.word = wb_word_new;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      copy_next[e] = copy[e];
+      if (arm_write && arm_conn == copy_conn[e]) begin
+        copy_next[e].next = arm_offset;
+        copy_next[e].parked = 4'd0;
+        copy_next[e].proto = arm_proto;
+        copy_next[e].sync = 1'b1;
+      end else if (desync_q && desync_conn == copy_conn[e]) begin
+        copy_next[e].sync = 1'b0;
+      end
+      if (wa_valid && wa_conn == copy_conn[e]) begin
+        copy_next[e].next = wb_next_new;
+        copy_next[e].parked = wa_parked;
+        copy_next[e].held = 1'b1;
+        copy_next[e].word = wb_word_new;
+      end else if (!copy[e].held) begin
+        copy_next[e].held = 1'b1;
+        copy_next[e].word = mem_rd_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy[1] <= take ? ig_copy : copy_next[1];
+    if (s0_load) begin
+      copy[0] <= ig_skid_valid ? copy_next[1] : ig_copy;
+    end else begin
+      copy[0] <= copy_next[0];
+    end
+  end
+
+  // A packet start waits until every earlier packet of its connection has left the wa stage.
   logic         start_wait;
   logic [63:0]  start_word;
 
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      snoop_valid <= 1'b0;
-    end else if (take) begin
-      snoop_valid <= wb_valid && wb_conn == ig_user[45:40];
-    end else if (wb_hit) begin
-      snoop_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take ? (wb_valid && wb_conn == ig_user[45:40]) : wb_hit) begin
-      snoop_word <= wb_word;
-    end
-  end
-
-  assign wb_hit = s0_valid && wb_valid && (wb_conn == s0_user[45:40]);
   assign start_wait = s0_valid && s0_first && !s0_user[46] &&
                       ((s1_valid && s1_conn == s0_user[45:40]) ||
                        (s2_valid && s2_conn == s0_user[45:40]) ||
                        (s3_valid && s3_conn == s0_user[45:40]) ||
                        (wa_valid && wa_conn == s0_user[45:40]));
-  assign start_word = wb_hit ? wb_word : (snoop_valid ? snoop_word : mem_rd_data);
+  assign start_word = copy[0].held ? copy[0].word : mem_rd_data;
 
   // DECODE STAGE
-  logic        look_ok;
-  logic [6:0]  look_count;
-  logic [6:0]  avail;
-  logic [6:0]  limit;
-  logic [7:0]  win [96];
+  logic         look_ok;
+  logic         look_last;
+  logic [6:0]   look_keep;
+  logic [191:0] look_data;
+  logic [6:0]   look_count;
+  logic [6:0]   avail;
+  logic [6:0]   limit;
+  logic [7:0]   win [96];
 
-  assign look_ok = s0_last || ig_valid;
+  assign look_ok = s0_last || ig_skid_valid || ig_valid;
   assign d_go = s0_valid && s1_free && look_ok && !start_wait;
   assign s0_free = !s0_valid || d_go;
 
+  // look-ahead beat
+  assign look_last = ig_skid_valid ? ig_skid_last : ig_last;
+  assign look_keep = ig_skid_valid ? ig_skid_count : keep_count(ig_keep);
+  assign look_data = ig_skid_valid ? ig_skid_data[191:0] : ig_data[191:0];
+
   always_comb begin
     look_count = 7'd24;
-    if (ig_last && keep_count(ig_keep) < 7'd24) begin
-      look_count = keep_count(ig_keep);
+    if (look_last && look_keep < 7'd24) begin
+      look_count = look_keep;
     end
     avail = s0_last ? s0_count : 7'd64 + look_count;
     limit = s0_last ? s0_count : 7'd64;
@@ -359,7 +470,7 @@ module pfdm_frame_walker
       if (i < 64) begin
         win[i] = s0_data[8*i +: 8];
       end else if (i < 88 && !s0_last) begin
-        win[i] = ig_data[8*(i-64) +: 8];
+        win[i] = look_data[8*(i-64) +: 8];
       end else begin
         win[i] = 8'd0;
       end
@@ -466,6 +577,7 @@ module pfdm_frame_walker
   logic [31:0] start_diff;
   logic        group_bad;
   logic        proto_bad;
+  logic        s0_sync;
   logic        gap;
   logic        drop_now;
   logic [3:0]  drop_code;
@@ -482,35 +594,22 @@ module pfdm_frame_walker
 
   assign s0_conn = s0_user[45:40];
   assign s0_offset = s0_user[31:0];
-  // Both record sources are checked in parallel and picked afterwards, which keeps the
-  // write-back compare off the subtract. A parked record continues exactly at its next
-  // header plus the parked bytes.
-  logic [31:0] mem_next;
-  logic [3:0]  mem_parked;
-  logic [31:0] wb_diff;
-  logic [31:0] mem_diff;
-  logic        wb_gap;
-  logic        mem_gap;
-
-  assign mem_next = conn_next[s0_conn];
-  assign mem_parked = conn_parked[s0_conn];
-  assign wb_diff = diff_select(wb_next, s0_offset);
-  assign mem_diff = diff_select(mem_next, s0_offset);
-  assign wb_gap = (wb_parked == 4'd0) ? (wb_diff[31:25] != 7'd0) : (wb_diff != -32'(wb_parked));
-  assign mem_gap = (mem_parked == 4'd0) ? (mem_diff[31:25] != 7'd0) : (mem_diff != -32'(mem_parked));
-
-  assign start_parked = wb_hit ? wb_parked : mem_parked;
-  assign start_diff = wb_hit ? wb_diff : mem_diff;
+  // A parked record continues exactly at its next header plus the parked bytes.
+  assign start_parked = copy[0].parked;
+  assign start_diff = diff_select(copy[0].next, s0_offset);
   assign group_bad = (s0_user[39:34] != s0_conn) || (s0_user[33:32] != 2'd0);
-  assign proto_bad = (conn_proto[s0_conn] != s0_user[46]);
-  assign gap = !s0_user[46] && (wb_hit ? wb_gap : mem_gap);
+  assign proto_bad = (copy[0].proto != s0_user[46]);
+  // The copy misses a desync of the previous cycle, which is applied to the registers only now.
+  assign s0_sync = copy[0].sync && !(desync_q && desync_conn == s0_conn);
+  assign gap = !s0_user[46] && ((start_parked == 4'd0) ? (start_diff[31:25] != 7'd0) :
+                                                        (start_diff != -32'(start_parked)));
 
   always_comb begin
     drop_now = 1'b1;
     drop_code = EV_PROTOCOL;
     if (group_bad) begin
       drop_code = EV_PROTOCOL;
-    end else if (!conn_sync[s0_conn]) begin
+    end else if (!s0_sync) begin
       drop_code = EV_OUT_OF_SYNC;
     end else if (proto_bad) begin
       drop_code = EV_PROTOCOL;
@@ -521,11 +620,22 @@ module pfdm_frame_walker
     end
   end
 
-  assign desync = d_go && s0_first && !group_bad && conn_sync[s0_conn] && !proto_bad && gap;
-  assign desync_conn = s0_conn;
+  assign desync = d_go && s0_first && !group_bad && s0_sync && !proto_bad && gap;
+
+  // An arm in the same cycle wins over the desync, as it would in the registers.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      desync_q <= 1'b0;
+    end else begin
+      desync_q <= desync && !(arm_write && arm_conn == s0_conn);
+    end
+    desync_conn <= s0_conn;
+  end
+
+  // The joined window is also registered for the extraction of the first header.
+  logic [79:0] joined;
 
   always_comb begin
-    logic [79:0] joined;
     joined = virtual_window(start_word, start_parked, s0_data[79:0]);
     for (int i = 0; i < 10; i++) begin
       vwin[i] = joined[8*i +: 8];
@@ -550,6 +660,26 @@ module pfdm_frame_walker
     end
   end
 
+  // Lanes whose header and the next H-1 headers all stay inside the beat. The table is formed
+  // here and registered, because the re-take decision in the header loop gates the decode
+  // register. A header that stays inside the beat is followed by one at a higher lane, so only
+  // those lanes are looked at.
+  logic [63:0] lane_cont [H+1];
+  logic        v_cont;
+
+  assign lane_cont[0] = '1;
+
+  for (genvar k = 1; k <= H; k++) begin : g_cont
+    for (genvar l = 0; l < 64; l++) begin : g_lane
+      localparam logic [63:0] AHEAD = ~((64'd2 << l) - 64'd1);
+      logic [63:0] ahead_cont;
+      assign ahead_cont = lane_cont[k-1] & AHEAD;
+      assign lane_cont[k][l] = !lane_end[l] && (lane_region[l] == 2'd0) && ahead_cont[lane_next[l]];
+    end
+  end
+
+  assign v_cont = !v_end && (v_region == 2'd0) && lane_cont[H-1][v_next];
+
   // DECODE REGISTER
   logic [511:0] s1_data;
   logic [191:0] s1_look;
@@ -564,6 +694,7 @@ module pfdm_frame_walker
   logic [3:0]   s1_drop_code;
   logic [3:0]   s1_parked;
   logic [63:0]  s1_word;
+  logic [79:0]  s1_vwin;
   logic [27:0]  s1_init_gap;
   logic         s1_init_zero;
   logic [5:0]   s1_next   [64];
@@ -572,6 +703,8 @@ module pfdm_frame_walker
   logic [5:0]   s1_v_next;
   logic [1:0]   s1_v_region;
   logic         s1_v_end;
+  logic [63:0]  s1_cont;
+  logic         s1_v_cont;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -599,6 +732,7 @@ module pfdm_frame_walker
       s1_drop_code <= drop_code;
       s1_parked <= s0_user[46] ? 4'd0 : start_parked;
       s1_word <= start_word;
+      s1_vwin <= joined;
       s1_init_gap <= s0_user[46] ? 28'd0 : start_diff[27:0];
       s1_init_zero <= s0_user[46] || (start_diff[25:6] == 20'd0);
       s1_next <= lane_next;
@@ -607,6 +741,8 @@ module pfdm_frame_walker
       s1_v_next <= v_next;
       s1_v_region <= v_region;
       s1_v_end <= v_end;
+      s1_cont <= lane_cont[H];
+      s1_v_cont <= v_cont;
     end
   end
 
@@ -641,25 +777,10 @@ module pfdm_frame_walker
   logic          last_end;
   logic [5:0]    pos;
 
-  // Lanes whose header and the next H-1 headers all stay inside the beat. The re-take decision
-  // reads this table with one lookup instead of walking the H headers, because it gates the
-  // decode register and the ingress ready. A header that stays inside the beat is followed by
-  // one at a higher lane, so only those lanes are looked at.
-  logic [63:0]  lane_cont [H+1];
-  logic         v_cont;
-
-  assign lane_cont[0] = '1;
-
-  for (genvar k = 1; k <= H; k++) begin : g_cont
-    for (genvar l = 0; l < 64; l++) begin : g_lane
-      localparam logic [63:0] AHEAD = ~((64'd2 << l) - 64'd1);
-      logic [63:0] ahead_cont;
-      assign ahead_cont = lane_cont[k-1] & AHEAD;
-      assign lane_cont[k][l] = !s1_end[l] && (s1_region[l] == 2'd0) && ahead_cont[s1_next[l]];
-    end
-  end
-
-  assign v_cont = !s1_v_end && (s1_v_region == 2'd0) && lane_cont[H-1][s1_v_next];
+  logic          cont_init;
+  logic          cont_far;
+  logic          cont_state;
+  logic          cont;
 
   always_comb begin
     start_pass = s1_pkt_first && !s1_again;
@@ -718,7 +839,16 @@ module pfdm_frame_walker
         pos = n;
       end
     end
-    retake = hit && (virt ? v_cont : lane_cont[H][eff_lane]);
+    // The table is looked up at each lane source in parallel, and the result picked like eff_lane.
+    cont_init = s1_cont[s1_init_gap[5:0]];
+    cont_far = s1_cont[far_lane];
+    cont_state = s1_cont[st_lane];
+    if (start_pass) begin
+      cont = virt ? s1_v_cont : cont_init;
+    end else begin
+      cont = use_far ? cont_far : cont_state;
+    end
+    retake = hit && cont;
   end
 
   always_ff @(posedge clk) begin
@@ -773,6 +903,7 @@ module pfdm_frame_walker
   logic [3:0]   s2_drop_code;
   logic [3:0]   s2_parked;
   logic [63:0]  s2_word;
+  logic [79:0]  s2_vwin;
   logic [27:0]  s2_init_gap;
   logic [H-1:0] s2_hdr_valid;
   logic [5:0]   s2_hdr_lane [H];
@@ -804,6 +935,7 @@ module pfdm_frame_walker
       s2_drop_code <= s1_drop_code;
       s2_parked <= s1_parked;
       s2_word <= s1_word;
+      s2_vwin <= s1_vwin;
       s2_init_gap <= s1_init_gap;
       s2_hdr_valid <= hdr_valid;
       s2_hdr_lane <= hdr_lane;
@@ -837,7 +969,7 @@ module pfdm_frame_walker
 
     always_comb begin
       if (k == 0 && s2_virt) begin
-        x_window[k] = {120'd0, virtual_window(s2_word, s2_parked, s2_data[79:0])};
+        x_window[k] = {120'd0, s2_vwin};
         room = {4'd0, s2_parked} + {1'b0, s2_avail};
       end else begin
         x_window[k] = header_window(beat_window, s2_hdr_lane[k]);
@@ -1016,6 +1148,9 @@ module pfdm_frame_walker
       logic signed [27:0] hds_m64;
       logic signed [27:0] hds_m192;
       logic signed [27:0] frame_size;
+      logic [9:0]         q_room;
+      logic [9:0]         q_low;
+      logic [23:0]        q_high_up;
       hlane = 28'(s3_hdr_pos[k]);
       hlane_m64 = 28'(10'(s3_hdr_pos[k]) - 10'sd64);
       hlane_m192 = 28'(10'(s3_hdr_pos[k]) - 10'sd192);
@@ -1038,7 +1173,17 @@ module pfdm_frame_walker
         c_next_m64[k+1] = hlane_m64 + frame_size;
         c_next_m192[k+1] = hlane_m192 + frame_size;
       end
-      c_qoffset[k+1] = add_bytes(s3_qoffset[k], (s3_proto && hds < 28'(s3_limit)) ? 8'(s3_limit - 7'(hds)) : 8'd0);
+      // QUIC offset after this header's bytes in the beat. The low byte is summed with the room
+      // in one add, beside the room itself, because a sum after the room was the longest path.
+      q_room = {3'd0, s3_limit} - {{2{s3_hdr_pos[k][7]}}, s3_hdr_pos[k]} - {5'd0, s3_hdr_len[k]};
+      q_low = {2'd0, s3_qoffset[k][7:0]} + {3'd0, s3_limit} - {{2{s3_hdr_pos[k][7]}}, s3_hdr_pos[k]}
+            - {5'd0, s3_hdr_len[k]};
+      q_high_up = s3_qoffset[k][31:8] + 24'd1;
+      if (s3_proto && !q_room[9] && (q_room != 10'd0)) begin
+        c_qoffset[k+1] = {q_low[8] ? q_high_up : s3_qoffset[k][31:8], q_low[7:0]};
+      end else begin
+        c_qoffset[k+1] = s3_qoffset[k];
+      end
       next_hit[k+1] = s3_hdr_valid[k] && !s3_drop;
       dend_hit[k+1] = s3_hdr_valid[k] && !s3_drop && !s3_cut[k] && s3_deliver[k];
     end
@@ -1054,11 +1199,6 @@ module pfdm_frame_walker
   logic  [3:0]             b_ev_code  [EV_PORTS_W];
   logic  [31:0]            b_ev_value [EV_PORTS_W];
   logic                    b_wb;
-  logic  [31:0]            wa_offset;
-  logic signed [27:0]      wa_next;
-  logic signed [27:0]      wa_dend;
-  logic  [3:0]             wa_parked;
-  logic  [63:0]            wa_word;
   logic  [3:0]             b_wb_parked;
   logic                    b_far;
   logic  [19:0]            b_far_beats;
@@ -1175,8 +1315,7 @@ module pfdm_frame_walker
         b_parts[0].nolen = n_pending && n_nolen;
         b_parts[0].refund = n_pending ? n_refund : 9'd0;
         n_pending = 1'b0;
-        n_qoffset = s3_proto ? add_bytes(n_qoffset, count[7:0] - n_dstart[7:0]) : 32'd0;
-        n_qoffset_tail = n_qoffset;
+        n_qoffset_tail = s3_proto ? add_bytes(n_qoffset, count[7:0] - n_dstart[7:0]) : 32'd0;
         n_data = !ends;
       end
     end
@@ -1222,7 +1361,6 @@ module pfdm_frame_walker
           n_padded = s3_refund[k] != 9'd0;
           n_flen = s3_flen[k];
           n_refund = s3_refund[k];
-          n_qoffset = s3_qoffset[k];
           n_dend = de;
           n_dstart = ds;
           empty = s3_nolen[k] ? (s3_last && ds_short == 10'(count_short)) : (s3_data_len[k] == 24'd0);
@@ -1257,7 +1395,6 @@ module pfdm_frame_walker
             b_parts[k+1].nolen = s3_nolen[k];
             b_parts[k+1].refund = s3_refund[k];
             n_data = !ends;
-            n_qoffset = s3_proto ? add_bytes(s3_qoffset[k], count[7:0] - ds_short[7:0]) : 32'd0;
           end else begin
             n_data = 1'b1;
             n_pending = 1'b1;
@@ -1351,16 +1488,27 @@ module pfdm_frame_walker
   end
 
   // OUTPUT REGISTERS
+  // A beat built while the output register is stalled goes to the skid entry, which stops
+  // the build until the output register has taken it.
+  logic [511:0]      wk_skid_data;
+  logic [5:0]        wk_skid_conn;
+  logic              wk_skid_proto;
+  logic              wk_skid_pkt_start;
+  logic              wk_skid_pkt_end;
+  part_t [PARTS-1:0] wk_skid_parts;
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       wk_valid <= 1'b0;
+      wk_skid_valid <= 1'b0;
       ev_valid <= '0;
       wa_valid <= 1'b0;
       wb_valid <= 1'b0;
     end else begin
       if (wk_free) begin
-        wk_valid <= b_go && !s3_drop;
+        wk_valid <= wk_skid_valid || (b_go && !s3_drop);
       end
+      wk_skid_valid <= !wk_free && (wk_skid_valid || (b_go && !s3_drop));
       ev_valid <= b_go ? b_ev_valid : '0;
       wa_valid <= b_go && b_wb;
       wb_valid <= wa_valid;
@@ -1369,12 +1517,34 @@ module pfdm_frame_walker
 
   always_ff @(posedge clk) begin
     if (b_go) begin
-      wk_data <= s3_data;
-      wk_conn <= s3_conn;
-      wk_proto <= s3_proto;
-      wk_pkt_start <= s3_pkt_first;
-      wk_pkt_end <= s3_last && s3_last_sub;
-      wk_parts <= b_parts;
+      wk_skid_data <= s3_data;
+      wk_skid_conn <= s3_conn;
+      wk_skid_proto <= s3_proto;
+      wk_skid_pkt_start <= s3_pkt_first;
+      wk_skid_pkt_end <= s3_last && s3_last_sub;
+      wk_skid_parts <= b_parts;
+    end
+    if (wk_free && (wk_skid_valid || b_go)) begin
+      if (wk_skid_valid) begin
+        wk_data <= wk_skid_data;
+        wk_conn <= wk_skid_conn;
+        wk_proto <= wk_skid_proto;
+        wk_pkt_start <= wk_skid_pkt_start;
+        wk_pkt_end <= wk_skid_pkt_end;
+        wk_parts <= wk_skid_parts;
+      end else begin
+        wk_data <= s3_data;
+        wk_conn <= s3_conn;
+        wk_proto <= s3_proto;
+        wk_pkt_start <= s3_pkt_first;
+        wk_pkt_end <= s3_last && s3_last_sub;
+        wk_parts <= b_parts;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_go) begin
       for (int p = 0; p < EV_PORTS_W; p++) begin
         ev_data[p].code <= b_ev_code[p];
         ev_data[p].conn <= s3_conn;
@@ -1412,14 +1582,19 @@ module pfdm_frame_walker
     end
   end
 
+  always_comb begin
+    wb_next_new = sum_select(wa_offset, 32'(wa_next));
+    wb_word_new = wa_word;
+    if (wa_parked == 4'd0) begin
+      wb_word_new[59:52] = 8'(wa_next - wa_dend);
+    end
+  end
+
   always_ff @(posedge clk) begin
     wb_conn <= wa_conn;
-    wb_next <= sum_select(wa_offset, 32'(wa_next));
+    wb_next <= wb_next_new;
     wb_parked <= wa_parked;
-    wb_word <= wa_word;
-    if (wa_parked == 4'd0) begin
-      wb_word[59:52] <= 8'(wa_next - wa_dend);
-    end
+    wb_word <= wb_word_new;
   end
 
 endmodule
