@@ -37,6 +37,7 @@ OP_LAT_PRINT = 0x14
 OP_WAIT_BEATS = 0x15
 OP_NOTE = 0x16
 OP_CREDIT_HOLD = 0x17
+OP_ROUND_ROBIN = 0x18
 OP_END = 0xFF
 
 EXPECT_OK = 0
@@ -50,6 +51,8 @@ MAX_SEGMENTS = 8192
 MAX_EVENTS = 8192
 MAX_POOL_LINES = 8192
 MAX_SCRIPT = 4096
+
+EVENT_GAP = 6             # idle cycles before each packet of a burst that opens and frees a slot per packet
 
 APB_CYCLES = 100          # clk cycles allowed per register access in the watchdog
 
@@ -75,16 +78,17 @@ class Run:
     def op(self, code, a0=0, a1=0, a2=0, a3=0):
         self.script.append((code, a0, a1, a2, a3))
 
-    def write(self, addr, data, expect=EXPECT_OK):
-        self.op(OP_WRITE, addr | (expect << 20), data & pm.MASK32)
+    def write(self, addr, data, expect=EXPECT_OK, chained=False):
+        """chained: the setup phase follows the previous access's last cycle, with no idle cycle."""
+        self.op(OP_WRITE, addr | (expect << 20) | (int(chained) << 22), data & pm.MASK32)
         self.budget += APB_CYCLES
         if expect == EXPECT_OK:
             self.model.write(addr, data)
 
-    def read(self, addr, value=None, mask=pm.MASK32, expect=EXPECT_OK, alternative=None):
+    def read(self, addr, value=None, mask=pm.MASK32, expect=EXPECT_OK, alternative=None, chained=False):
         if value is None and expect == EXPECT_OK:
             value = self.model.read(addr)
-        flags = (expect << 20) | ((1 << 16) if alternative is not None else 0)
+        flags = (expect << 20) | ((1 << 16) if alternative is not None else 0) | (int(chained) << 22)
         self.op(OP_READ, addr | flags, value or 0, mask, alternative or 0)
         self.budget += APB_CYCLES
 
@@ -368,6 +372,17 @@ def run_frames():
     run.write(REG_INIT_STREAM_CREDIT, 0x0300_1234)
     run.read(REG_INIT_STREAM_CREDIT)
     run.write(REG_INIT_STREAM_CREDIT, 65535)
+
+    # back-to-back accesses, each setup phase in the cycle after the previous access ends
+    run.write(REG_INIT_CONN_CREDIT, 0x0012_3456)
+    run.read(REG_INIT_CONN_CREDIT, chained=True)
+    run.read(REG_ID, chained=True)
+    run.write(REG_ARM_OFFSET, 0x0000_ABCD, chained=True)
+    run.write(REG_INIT_CONN_CREDIT, 65535, chained=True)
+    run.read(REG_ARM_OFFSET, chained=True)
+    run.read(REG_INIT_CONN_CREDIT, chained=True)
+    run.write(REG_ARM_OFFSET, 0, chained=True)
+    run.read(REG_ARM_OFFSET, chained=True)
     setup(run, tcp=(1, 3), quic=(2, 5))
 
     # HTTP/2 DATA and every other type
@@ -505,6 +520,24 @@ def run_frames():
         run.quic(22, packet)
     run.drain()
 
+    # a frame that ends the walk at every lane, in a packet that goes on for at least another beat; the
+    # bytes behind it start with a short varint and hold no zero, so a header wrongly found there shows
+    for lane in range(64):
+        for other in (False, True):
+            sid = sids[lane % 4]
+            size = (lane - 7) % 64 + 1
+            packet = quic_stream(sid, offsets[sid], payload(rng, size), with_offset=True, offset_size=2, length_size=2)
+            offsets[sid] += size
+            rest = bytes([rng.randint(1, 0x3F)]) + bytes(rng.randint(1, 255) for _ in range(69 + 3 * (lane % 16)))
+            if other:
+                packet += bytes([(0x1E, 0x06, 0x10, 0x1C)[lane % 4]]) + rest
+            else:
+                sid = sids[(lane + 1) % 4]
+                packet += quic_stream(sid, offsets[sid], rest, with_offset=True, offset_size=2, with_length=False)
+                offsets[sid] += len(rest)
+            run.quic(22, packet)
+    run.drain()
+
     # LEN of 2^16 or more in the 4- and 8-byte encodings
     for value, size in ((0x10000, 4), (70000, 4), (0x3FFFFFFF, 4), (0x10000, 8), (1 << 33, 8), (1 << 40, 8)):
         sid = sids[size % 4]
@@ -527,6 +560,9 @@ def run_frames():
         run.quic(22, quic_stream(sid, 20, payload(rng, 10), fin=True, with_offset=True))
     run.drain()
 
+    # every varint size for stream ID, offset and length, from every lane whose header can cross the beat end
+    varints_across_beats(run, rng, 23)
+
     # credit for a slot that is not open
     run.credit(40, 33)
     run.read(REG_PACKETS)
@@ -534,6 +570,66 @@ def run_frames():
     run.read(REG_FREE, 512)
     run.read(REG_STATUS, 0, mask=1)
     return run
+
+
+def varints_across_beats(run, rng, conn):
+    """Headers at lanes 40 to 63 in all 64 encodings; offsets below 2^14 come as resends of stream 0."""
+    run.write(REG_INIT_CONN_CREDIT, 0x7FFF_FFFF)
+    run.arm(conn, 1)
+    run.write(REG_INIT_CONN_CREDIT, 65535)
+    resend = payload(rng, 16400)
+    for start in range(0, len(resend), 1200):
+        run.quic(conn, quic_stream(0, start, resend[start:start + 1200], with_offset=True))
+    offsets = {4: 0, 8: 0, 12: 0}
+    for id_size in (1, 2, 4, 8):
+        for offset_size in (1, 2, 4, 8):
+            for length_size in (1, 2, 4, 8):
+                header = 1 + id_size + offset_size + length_size
+                order = [rng.randint(40, 63)]
+                remaining = [lane for lane in range(40, 64) if lane != order[0]]
+                while remaining:
+                    fits = [lane for lane in remaining if length_size > 1 or
+                            spacing(order[-1], lane, header) - header < 64]
+                    order.append(rng.choice(fits or remaining))
+                    remaining.remove(order[-1])
+
+                # a lead frame puts the first header at its lane
+                packet = quic_stream(12, offsets[12], payload(rng, order[0] - 7), with_offset=True, offset_size=4,
+                                     length_size=1)
+                offsets[12] += order[0] - 7
+                for position, lane in enumerate(order):
+                    if position + 1 < len(order):
+                        length = spacing(lane, order[position + 1], header)
+                        if length_size > 1 and rng.random() < 0.3:
+                            length += 64 * rng.choice([4, 6, 9])
+                    else:
+                        length = header + rng.randint(1, 60)
+                    size = length - header
+                    if offset_size <= 2:
+                        sid = 0
+                        low, high = (0, 63) if offset_size == 1 else (64, min(16383, len(resend) - size))
+                        offset = rng.randint(low, high)
+                        data = resend[offset:offset + size]
+                    else:
+                        sid = (4, 8, 12)[position % 3]
+                        offset = offsets[sid]
+                        data = payload(rng, size)
+                        offsets[sid] += size
+                    packet += quic_stream(sid, offset, data, with_offset=True, id_size=id_size,
+                                          offset_size=offset_size, length_size=length_size)
+                run.quic(conn, packet)
+    for sid, offset in offsets.items():
+        run.quic(conn, quic_stream(sid, offset, b"", fin=True, with_offset=True))
+    run.quic(conn, quic_stream(0, len(resend), b"", fin=True, with_offset=True))
+    run.drain()
+
+
+def spacing(lane, target, header):
+    """Shortest frame with at least one data byte from a header at lane to one at target."""
+    length = (target - lane) % 64
+    while length < header + 1:
+        length += 64
+    return length
 
 
 def run_split_headers():
@@ -642,6 +738,22 @@ def run_split_headers():
             run.tcp(conn, rest[conn])
         run.tcp(other, http2_data(1, payload(rng, 10), end_stream=True))
         run.drain()
+
+    # ARM of every connection while a header of its own is parked; the packets are spaced so that
+    # events do not queue up
+    for conn in range(64):
+        run.arm(conn, 0, 0x300)
+    for conn in range(64):
+        split = 1 + conn % 8
+        run.tcp(conn, http2_data(1, payload(rng, 20 + conn), end_stream=True) + http2_header(30, 0, 0, 3)[:split],
+                gap=EVENT_GAP)
+    run.drain()
+    for conn in range(64):
+        run.arm(conn, 0, 0x5000)
+    for conn in range(64):
+        run.tcp(conn, http2_data(5, payload(rng, 10 + conn), end_stream=True), gap=EVENT_GAP)
+    run.drain()
+
     for split in range(1, 9):
         for where in ("packets", "beats"):
             assert run.model.coverage[f"header split across {where} after {split}"], (where, split)
@@ -684,6 +796,34 @@ def run_dense():
     run.quic(7, quic_stream(0, offsets[0], b"", fin=True, with_offset=True) +
              quic_stream(4, offsets[4], b"x", fin=True, with_offset=True))
     run.drain()
+
+    # short turns of 3, 6 and 10 slots, every frame stored before egress starts; a long frame of slot 44 fills
+    # the egress path first, so that no turn of the others is picked before all of them are stored
+    for conn in (9, 10, 11, 12, 13):
+        run.arm(conn, 0)
+    pairs = [(conn, sid) for conn in (9, 10, 12, 13) for sid in range(4)]
+    for round_index, count in enumerate((3, 6, 10)):
+        run.ready(0, 0, 0)
+        run.op(OP_ROUND_ROBIN, 1, run.phase, 44)
+        run.tcp(11, http2_data(1 + 2 * round_index, payload(rng, 2500), end_stream=True))
+        run.wait_sent()
+        run.wait(200)
+        rng.shuffle(pairs)
+        chosen = sorted(pairs[:count])
+        for conn in (9, 10, 12, 13):
+            sids = [1 + 2 * (4 * round_index + index) for c, index in chosen if c == conn]
+            frames = []
+            for turn in range(4):
+                rng.shuffle(sids)
+                frames += [http2_data(sid, payload(rng, rng.randint(1, 8) if turn < 3 else rng.randint(60, 300)),
+                                      end_stream=turn == 3) for sid in sids]
+            if frames:
+                run.tcp(conn, b"".join(frames))
+        run.wait_sent()
+        run.wait(300)
+        run.ready(0, 0, 1)
+        run.drain()
+    run.op(OP_ROUND_ROBIN, 0, 0)
     run.read(REG_FREE, 512)
     return run
 
@@ -761,6 +901,46 @@ def run_quic_reorder():
     run.drain()
     run.read(REG_HELD, 1)
     run.write(REG_CLOSE, 13 * 4 + 1)
+    run.drain()
+    run.read(REG_HELD, 0)
+
+    # stream offsets of 4 MiB and above 2^31 past the default window
+    run.arm(14, 1)
+    far = payload(rng, 400)
+    run.quic(14, quic_stream(0, 0, far[0:20]))
+    run.quic(14, quic_stream(0, 0x40_0005, far[20:50]))
+    run.quic(14, quic_stream(0, 0x8000_0010, far[50:80]))
+    run.quic(14, quic_stream(0, 0xFFFF_FF00, far[80:110]))
+    run.quic(14, quic_stream(0, 0x7F_FFC0, far[110:140]))
+    run.quic(14, quic_stream(0, 20, far[20:60], fin=True))
+    run.drain()
+
+    # the same inside the largest window: dropped for resend, since the held range starts at most 64 KB past E
+    run.write(REG_INIT_STREAM_CREDIT, 0xFF_FFFF)
+    run.arm(15, 1)
+    run.quic(15, quic_stream(0, 0, far[0:100]))
+    run.quic(15, quic_stream(0, 0x40_0005, far[100:140]))
+    run.quic(15, quic_stream(0, 0x7F_FFC0, far[140:180]))
+    run.quic(15, quic_stream(0, 300, far[300:340]))
+    run.quic(15, quic_stream(0, 0x40_0000, far[180:210]))
+    run.quic(15, quic_stream(0, 0x100_0000 + 500, far[210:230]))
+    run.quic(15, quic_stream(0, 0x8000_0007, far[230:250]))
+    run.quic(15, quic_stream(0, 100, far[100:300]))
+    run.quic(15, quic_stream(0, 340, far[340:360], fin=True))
+    run.drain()
+    run.quic(15, quic_stream(4, 0x40_0000 + 64, far[0:30]) + quic_stream(4, 0, far[0:30], fin=True))
+    run.drain()
+    run.write(REG_INIT_STREAM_CREDIT, 65535)
+
+    # an empty FIN right behind resent bytes in one beat, once every byte has come back from the host
+    ends = payload(rng, 120)
+    run.quic(14, quic_stream(8, 0, ends[0:100]))
+    run.drain()
+    run.quic(14, quic_stream(8, 0, ends[0:100]) + quic_stream(8, 100, b"", fin=True, with_offset=True))
+    run.drain()
+    run.quic(14, quic_stream(12, 0, ends[0:40]) + quic_stream(12, 40, ends[40:80], with_offset=True))
+    run.drain()
+    run.quic(14, quic_stream(12, 20, ends[20:80], with_offset=True) + quic_stream(12, 80, b"", fin=True, with_offset=True))
     run.drain()
     run.read(REG_HELD, 0)
     run.read(REG_FREE, 512)
@@ -946,6 +1126,18 @@ def run_pool():
         run.quic(conn, quic_stream(sid, 1350, data[1350:1400], fin=True))
     run.quic(extra, quic_stream(0, 0, extra_data, fin=True))
     run.drain(40000)
+    run.read(REG_HELD, 0)
+
+    # the pool runs dry under beats of two parts, then egress returns cells slowly
+    run.ready(0, 0, 0)
+    for conn in tcp_conns[6:14]:
+        run.tcp(conn, b"".join(http2_data(5, payload(rng, rng.randint(30, 50))) for _ in range(50)) +
+                http2_data(5, b"", end_stream=True))
+    run.send()
+    run.wait(1500)
+    run.ready(0, 5, 1)
+    run.drain(60000)
+    run.ready(0, 0, 1)
     run.read(REG_HELD, 0)
     run.read(REG_FREE, 512)
     return run
@@ -1152,17 +1344,58 @@ def run_apb_reset():
     return run
 
 
+def run_quic_len_overrun():
+    run = new_run("quic_len_overrun", 12)
+    rng = run.rng
+    setup(run, quic=(30,))
+
+    # STREAM frames whose LEN, below 2^16, runs past the packet end across beats
+    offset = 0
+    for lead, length, present in ((10, 200, 100), (40, 1000, 70), (3, 65535, 150), (60, 130, 129), (20, 300, 50)):
+        data = payload(rng, lead)
+        packet = quic_stream(0, offset, data, with_offset=True, offset_size=4)
+        offset += lead
+        packet += bytes([0x0E]) + varint(0) + varint(offset, 4) + varint(length, 4) + payload(rng, present)
+        run.quic(30, packet)
+        run.drain()
+    run.quic(30, quic_stream(0, offset, payload(rng, 30), fin=True, with_offset=True))
+    run.drain()
+    run.read(REG_FREE, 512)
+    return run
+
+
+def run_event_burst():
+    run = new_run("event_burst", 13)
+    rng = run.rng
+    setup(run)
+
+    # short packets of all connections back to back, each opening a slot that the host's credit frees again
+    for conn in range(64):
+        run.arm(conn, 0, 0x300)
+    for conn in range(64):
+        run.tcp(conn, http2_data(1, payload(rng, 20 + conn), end_stream=True))
+    run.drain()
+    run.read(REG_FREE, 512)
+    return run
+
+
 RUNS = [run_frames, run_split_headers, run_dense, run_quic_reorder, run_credit, run_slot_reuse,
         run_pool, run_workload, run_latency, run_core_reset, run_apb_reset]
+
+
+# Runs that fail on the design as it stands, written only on request.
+PROBES = {"quic_len_overrun": run_quic_len_overrun, "event_burst": run_event_burst}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors under tests/cases/<run>/.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--probe", action="append", default=[], choices=sorted(PROBES),
+                        help="also write this run of cases that the design does not pass yet")
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
     total = 0
-    for builder in RUNS:
+    for builder in RUNS + [PROBES[name] for name in args.probe]:
         name = builder.__name__[4:]
         if args.runs and name not in args.runs:
             continue

@@ -600,10 +600,19 @@ class Model:
                 raise Ambiguity("in-order part overlaps the held range")
             action = "deliver"
         elif not record.held:
-            action = "hold" if self.held_total < self.held_quota else "drop"
+            # The record keeps the held range in 16 bits from E, so bytes that start further out
+            # cannot be held and are dropped for resend.
+            if start - expected >= 1 << 16:
+                action = "drop"
+            elif stop - expected >= 1 << 16:
+                raise Ambiguity("held range would end 64 KB or more past the expected offset")
+            else:
+                action = "hold" if self.held_total < self.held_quota else "drop"
         elif start == held_end or stop == held_start:
             if self.held_total >= self.held_quota:
                 raise Ambiguity("held range extension at the quota")
+            if stop - expected >= 1 << 16:
+                raise Ambiguity("held range would end 64 KB or more past the expected offset")
             action = "hold"
         elif (start >= held_start and stop <= held_end) or stop < held_start or start > held_end:
             action = "drop"

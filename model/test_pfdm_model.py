@@ -106,6 +106,22 @@ class Quic(unittest.TestCase):
         self.assertEqual(model.held_total, 0)
         self.assertEqual(codes(model, 12)[-1], (pm.CONN_OVERRUN, 110))
 
+    def test_far_offsets(self):
+        model = armed(quic=(3,), stream_credit=pm.WINDOW_MAX)
+        model.packet(1, 3, 3, 0, quic_stream(0, 0, bytes(100)))
+        model.packet(1, 3, 3, 0, quic_stream(0, 0x400005, bytes(40)))
+        model.packet(1, 3, 3, 0, quic_stream(0, 300, bytes(40), with_offset=True))
+        model.packet(1, 3, 3, 0, quic_stream(0, 0x7FFFC0, bytes(30)))
+        model.packet(1, 3, 3, 0, quic_stream(0, 0x80000007, bytes(20)))
+        self.assertEqual(codes(model, 12)[2:], [(pm.DROPPED, 40), (pm.DROPPED, 30), (pm.STREAM_OVERRUN, 0x8000001B)])
+        self.assertEqual(model.held_total, 1)
+        model.write(pm.REG_INIT_STREAM_CREDIT, 65535)
+        model.packet(1, 3, 3, 0, quic_stream(4, 0x400000, bytes(30)))
+        self.assertEqual(codes(model, 13)[-1], (pm.STREAM_OVERRUN, 0x40001E))
+        model = armed(quic=(3,), stream_credit=pm.WINDOW_MAX)
+        with self.assertRaises(pm.Ambiguity):
+            model.packet(1, 3, 3, 0, quic_stream(8, 65500, bytes(40)))
+
     def test_other_types(self):
         model = armed(quic=(3,))
         model.packet(1, 3, 3, 0, quic_stream(0, 0, b"ab") + bytes([0x1E]) + quic_stream(0, 2, b"cd"))

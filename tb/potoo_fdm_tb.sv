@@ -35,6 +35,7 @@ module potoo_fdm_tb;
   localparam logic [7:0] OP_WAIT_BEATS            = 8'h15;
   localparam logic [7:0] OP_NOTE                  = 8'h16;
   localparam logic [7:0] OP_CREDIT_HOLD           = 8'h17;
+  localparam logic [7:0] OP_ROUND_ROBIN           = 8'h18;
   localparam logic [7:0] OP_END                   = 8'hFF;
 
   // EVENT CODES
@@ -430,6 +431,25 @@ module potoo_fdm_tb;
       fail($sformatf("egress of slot %0d before its STREAM_OPEN_HI", slot));
   endtask
 
+  // ROUND-ROBIN CHECK
+  // Armed while every byte of the checked phase is stored and waiting: a slot must not start a
+  // second turn while another slot with bytes of that phase has had none since its first. The
+  // exempt slot's first turns were picked before the other slots had data.
+  bit      rr_active = 1'b0;
+  int      rr_phase = 0;
+  int      rr_exempt = -1;
+  longint  rr_turns = 0;
+  longint  rr_last [256];
+
+  task automatic round_robin_turn(input int slot);
+    if (rr_last[slot] >= 0 && slot != rr_exempt)
+      for (int s = 0; s < 256; s++)
+        if (s != slot && seg_q[s].size() != 0 && seg_phase(seg_q[s][0]) <= rr_phase && rr_last[s] < rr_last[slot])
+          fail($sformatf("slot %0d starts another turn while slot %0d waits with bytes since its last", slot, s));
+    rr_last[slot] = rr_turns;
+    rr_turns++;
+  endtask
+
   task automatic egress_beat();
     int   slot;
     int   count;
@@ -440,6 +460,8 @@ module potoo_fdm_tb;
     slot = int'(out_tuser[7:0]);
     count = $countones(out_tkeep);
     marked = 1'b0;
+    if (rr_active && !turn_open)
+      round_robin_turn(slot);
     if (out_tkeep != 64'((65'(1) << count) - 1))
       fail($sformatf("egress tkeep %h not contiguous from lane 0", out_tkeep));
     if (!out_tlast && count != 64)
@@ -688,11 +710,13 @@ module potoo_fdm_tb;
 
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit aborted,
-                            output realtime start_time);
+                            output realtime start_time, input bit chained = 1'b0);
     aborted = 1'b0;
     rdata = '0;
     error = 1'b0;
-    @(posedge apb_clk);
+    // A chained access starts its setup phase on the edge that ended the previous one.
+    if (!chained)
+      @(posedge apb_clk);
     start_time = $realtime;
     apb_psel    <= 1'b1;
     apb_penable <= 1'b0;
@@ -725,12 +749,12 @@ module potoo_fdm_tb;
 
   task automatic apb_checked(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                              input int expect_code, input logic [31:0] value, input logic [31:0] mask,
-                             input bit has_alternative, input logic [31:0] alternative);
+                             input bit has_alternative, input logic [31:0] alternative, input bit chained);
     logic [31:0] rdata;
     bit error;
     bit aborted;
     realtime start_time;
-    apb_access(write, addr, wdata, rdata, error, aborted, start_time);
+    apb_access(write, addr, wdata, rdata, error, aborted, start_time, chained);
     if (expect_code == 0 && error)
       fail($sformatf("APB %s of %h answered with an error", access_name(write), addr));
     if (expect_code == 1 && !error)
@@ -824,9 +848,9 @@ module potoo_fdm_tb;
         $display("script %0d op %h %h %h %h %h at cycle %0d", pc, code, a0, a1, a2, a3, cycle);
       case (code)
         OP_WRITE:
-          apb_checked(1'b1, a0[11:0], a1, int'(a0[21:20]), 32'h0, 32'h0, 1'b0, 32'h0);
+          apb_checked(1'b1, a0[11:0], a1, int'(a0[21:20]), 32'h0, 32'h0, 1'b0, 32'h0, a0[22]);
         OP_READ:
-          apb_checked(1'b0, a0[11:0], 32'h0, int'(a0[21:20]), a1, a2, a0[16], a3);
+          apb_checked(1'b0, a0[11:0], 32'h0, int'(a0[21:20]), a1, a2, a0[16], a3, a0[22]);
         OP_SEND: begin
           if (in_abandoned) begin
             in_abandoned = 1'b0;
@@ -855,6 +879,14 @@ module potoo_fdm_tb;
         end
         OP_CREDIT_HOLD:
           credit_q.push_back('{0, int'(a0[7:0]), int'(a1), 1'b0, 1'b1});
+        OP_ROUND_ROBIN: begin
+          rr_active = a0[0];
+          rr_phase = int'(a1);
+          rr_exempt = int'(a2);
+          rr_turns = 0;
+          for (int s = 0; s < 256; s++)
+            rr_last[s] = -1;
+        end
         OP_CORE_ASSERT:
           core_assert_now();
         OP_CORE_ASSERT_IN_ACCESS: begin
