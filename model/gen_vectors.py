@@ -452,6 +452,20 @@ def run_frames():
     run.tcp(3, http2_data(19, payload(rng, 40), end_stream=True))
     run.drain()
 
+    # a gap behind a packet that ends inside a frame: the next packet is dropped whole
+    frame = http2_data(21, payload(rng, 400))
+    run.tcp(3, frame[:150])
+    run.tcp_at(3, run.tcp_offset[3] + len(frame) - 150 + 40, payload(rng, 100))
+    run.drain()
+
+    # a packet with a wrong stream group inside a frame is dropped, and the frame goes on in the next packet
+    run.arm(24, 0)
+    frame = http2_data(1, payload(rng, 400), end_stream=True)
+    run.tcp(24, frame[:150])
+    run.tcp(24, frame[150:300], group=25)
+    run.tcp_at(24, 150, frame[150:])
+    run.drain()
+
     # QUIC varints of every size, small values in long encodings
     run.arm(22, 1)
     sids = (0, 4, 8, 12)
@@ -538,12 +552,19 @@ def run_frames():
             run.quic(22, packet)
     run.drain()
 
-    # LEN of 2^16 or more in the 4- and 8-byte encodings
+    # LEN of 2^16 or more in the 4- and 8-byte encodings, then with one bit set behind offsets of every size
     for value, size in ((0x10000, 4), (70000, 4), (0x3FFFFFFF, 4), (0x10000, 8), (1 << 33, 8), (1 << 40, 8)):
         sid = sids[size % 4]
         frame = bytes([0x0E]) + varint(sid) + varint(offsets[sid], size) + varint(value, size)
         run.quic(22, quic_stream(sid, offsets[sid], b"ab", with_offset=True) + frame + payload(rng, 120))
         offsets[sid] += 2
+    for size, top in ((4, 30), (8, 62)):
+        for bit in range(16, top):
+            for offset_size in sorted({(1, 2, 4, 8)[bit % 4], 4}):
+                sid = sids[bit % 4]
+                frame = bytes([0x0E]) + varint(sid) + varint(5, offset_size) + varint(1 << bit, size)
+                run.quic(22, quic_stream(sid, offsets[sid], b"ab", with_offset=True) + frame + payload(rng, 120))
+                offsets[sid] += 2
     run.drain()
 
     # ARM over four open slots in both banks with held data, then the same stream IDs open again from offset 0
@@ -590,7 +611,11 @@ def varints_across_beats(run, rng, conn):
                 while remaining:
                     fits = [lane for lane in remaining if length_size > 1 or
                             spacing(order[-1], lane, header) - header < 64]
-                    order.append(rng.choice(fits or remaining))
+                    if not fits:
+                        # a one-byte LEN cannot reach the lane one header ahead, so a frame goes between
+                        order.append((order[-1] + header + 1) % 64)
+                        continue
+                    order.append(rng.choice(fits))
                     remaining.remove(order[-1])
 
                 # a lead frame puts the first header at its lane
@@ -797,12 +822,19 @@ def run_dense():
              quic_stream(4, offsets[4], b"x", fin=True, with_offset=True))
     run.drain()
 
-    # short turns of 3, 6 and 10 slots, every frame stored before egress starts; a long frame of slot 44 fills
-    # the egress path first, so that no turn of the others is picked before all of them are stored
+    # short turns of 3, 6 and 10 slots
+    round_robin_rounds(run, rng, (3, 6, 10))
+    run.read(REG_FREE, 512)
+    return run
+
+
+def round_robin_rounds(run, rng, counts):
+    """Every frame stored before egress starts; a long frame of slot 44 fills the egress path first, so
+    that no turn of the others is picked before all of them are stored."""
     for conn in (9, 10, 11, 12, 13):
         run.arm(conn, 0)
     pairs = [(conn, sid) for conn in (9, 10, 12, 13) for sid in range(4)]
-    for round_index, count in enumerate((3, 6, 10)):
+    for round_index, count in enumerate(counts):
         run.ready(0, 0, 0)
         run.op(OP_ROUND_ROBIN, 1, run.phase, 44)
         run.tcp(11, http2_data(1 + 2 * round_index, payload(rng, 2500), end_stream=True))
@@ -824,8 +856,6 @@ def run_dense():
         run.ready(0, 0, 1)
         run.drain()
     run.op(OP_ROUND_ROBIN, 0, 0)
-    run.read(REG_FREE, 512)
-    return run
 
 
 def run_quic_reorder():
@@ -1383,8 +1413,20 @@ RUNS = [run_frames, run_split_headers, run_dense, run_quic_reorder, run_credit, 
         run_pool, run_workload, run_latency, run_core_reset, run_apb_reset]
 
 
+def run_round_robin_pairs():
+    run = new_run("round_robin_pairs", 14)
+    rng = run.rng
+    setup(run)
+
+    # short turns of one and two slots beside the long frame of slot 44
+    round_robin_rounds(run, rng, (1, 2))
+    run.read(REG_FREE, 512)
+    return run
+
+
 # Runs that fail on the design as it stands, written only on request.
-PROBES = {"quic_len_overrun": run_quic_len_overrun, "event_burst": run_event_burst}
+PROBES = {"quic_len_overrun": run_quic_len_overrun, "event_burst": run_event_burst,
+          "round_robin_pairs": run_round_robin_pairs}
 
 
 def main():
