@@ -143,7 +143,8 @@ section 16.
   padding only at a packet's end.
 - Every other type: the rest of the packet is skipped with one ``QUIC_OTHER`` event (value = type).
 - A frame whose data runs past the packet's end, or whose end offset is 2^32 or more: the rest of the
-  packet is skipped with a ``PROTOCOL`` event.
+  packet is skipped with a ``PROTOCOL`` event. When the packet ends two or more beats after the beat
+  of the frame's header, the frame's bytes in the beats before the last are passed on first.
 
 Streams and slots
 ~~~~~~~~~~~~~~~~~

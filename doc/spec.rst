@@ -183,7 +183,12 @@ The walker's first stage computes, for a header starting at each of the 64 lanes
 frame would start, with one beat of look-ahead for headers that cross the beat. The loop stage then
 only selects among those values, so the beat-to-beat loop is one 64:1 select per header. The same
 stage also registers, for each lane, whether the beat must be taken again after the headers from
-that lane, so the re-take decision is one lookup.
+that lane, so the re-take decision is one lookup. The loop stage also selects each header's byte
+window, so the extraction starts from a register.
+
+A QUIC frame whose data runs past the packet is refused at its header when the packet ends in the
+header's beat or in the next one, which the look-ahead shows. A frame that reaches further is only
+found at the packet's last beat, after the parts in the beats before it have been passed on.
 
 The walker's ready to the ingress and its own stage advance come from registers. A beat taken
 while the hold stage stays goes to a skid entry, which then also gives the look-ahead, and a beat

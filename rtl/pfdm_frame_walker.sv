@@ -129,10 +129,6 @@ module pfdm_frame_walker
     sum_select = {low[16] ? high_carry : high_clear, low[15:0]};
   endfunction
 
-  function automatic logic [3:0] varint_bytes(input logic [1:0] code);
-    varint_bytes = 4'd1 << code;
-  endfunction
-
   // PIPELINE HANDSHAKES
   logic s0_valid;
   logic s1_valid;
@@ -274,6 +270,7 @@ module pfdm_frame_walker
   // falls until that entry has moved on.
   logic [511:0] s0_data;
   logic [6:0]   s0_count;
+  logic [63:0]  s0_keep;
   logic         s0_last;
   logic [46:0]  s0_user;
   logic         s0_first;
@@ -287,8 +284,10 @@ module pfdm_frame_walker
   logic [5:0]   s3_conn;
 
   logic         ig_skid_valid;
+  logic         look_port;     // look-ahead on ig, the inverse of ig_skid_valid
   logic [511:0] ig_skid_data;
   logic [6:0]   ig_skid_count;
+  logic [63:0]  ig_skid_keep;
   logic         ig_skid_last;
   logic [46:0]  ig_skid_user;
   logic         ig_skid_first;
@@ -303,6 +302,7 @@ module pfdm_frame_walker
     if (core_rst) begin
       s0_valid <= 1'b0;
       ig_skid_valid <= 1'b0;
+      look_port <= 1'b1;
       ready_q <= 1'b0;
       ig_first <= 1'b1;
       count_packets <= 1'b0;
@@ -315,6 +315,7 @@ module pfdm_frame_walker
         s0_valid <= ig_skid_valid || take;
       end
       ig_skid_valid <= !s0_free && (ig_skid_valid || take);
+      look_port <= s0_free || !(ig_skid_valid || take);
       ready_q <= !sweep_active && (s0_free || !(ig_skid_valid || take));
     end
   end
@@ -323,6 +324,7 @@ module pfdm_frame_walker
     if (take) begin
       ig_skid_data <= ig_data;
       ig_skid_count <= keep_count(ig_keep);
+      ig_skid_keep <= ig_keep;
       ig_skid_last <= ig_last;
       ig_skid_user <= ig_user;
       ig_skid_first <= ig_first;
@@ -331,12 +333,14 @@ module pfdm_frame_walker
       if (ig_skid_valid) begin
         s0_data <= ig_skid_data;
         s0_count <= ig_skid_count;
+        s0_keep <= ig_skid_keep;
         s0_last <= ig_skid_last;
         s0_user <= ig_skid_user;
         s0_first <= ig_skid_first;
       end else begin
         s0_data <= ig_data;
         s0_count <= keep_count(ig_keep);
+        s0_keep <= ig_keep;
         s0_last <= ig_last;
         s0_user <= ig_user;
         s0_first <= ig_first;
@@ -349,8 +353,7 @@ module pfdm_frame_walker
   // and updated by every later write, so that the decode reads no register array. A write-back
   // updates the copies one cycle early, from the wa stage, so the decode needs no bypass of the
   // write-back register. The walker half is read when a packet start is taken and its word is
-  // copied on the next cycle, unless a newer write-back is known. Entry 0 belongs to s0, entry 1
-  // to the skid entry.
+  // copied on the next cycle, unless a newer write-back is known.
   typedef struct packed {
     logic [31:0] next;
     logic [3:0]  parked;
@@ -360,15 +363,40 @@ module pfdm_frame_walker
     logic [63:0] word;
   } conn_copy_t;
 
-  conn_copy_t copy      [2];
-  conn_copy_t copy_next [2];
+  conn_copy_t copy_hold;      // copy of the beat in s0
+  conn_copy_t copy_skid;      // copy of the beat in the skid entry
+  conn_copy_t hold_next;
+  conn_copy_t skid_next;
   conn_copy_t ig_copy;
-  logic [5:0] copy_conn [2];
   logic [5:0] ig_conn;
 
-  assign copy_conn[0] = s0_user[45:40];
-  assign copy_conn[1] = ig_skid_user[45:40];
   assign ig_conn = ig_user[45:40];
+
+  // Later writes to a held copy
+  function automatic conn_copy_t copy_update(input conn_copy_t current, input logic arm,
+                                             input logic desync_hit, input logic wa_hit,
+                                             input logic [31:0] arm_next, input logic arm_protocol,
+                                             input logic [31:0] wa_next_offset, input logic [3:0] wa_parked_count,
+                                             input logic [63:0] wa_record, input logic [63:0] read_word);
+    copy_update = current;
+    if (arm) begin
+      copy_update.next = arm_next;
+      copy_update.parked = 4'd0;
+      copy_update.proto = arm_protocol;
+      copy_update.sync = 1'b1;
+    end else if (desync_hit) begin
+      copy_update.sync = 1'b0;
+    end
+    if (wa_hit) begin
+      copy_update.next = wa_next_offset;
+      copy_update.parked = wa_parked_count;
+      copy_update.held = 1'b1;
+      copy_update.word = wa_record;
+    end else if (!current.held) begin
+      copy_update.held = 1'b1;
+      copy_update.word = read_word;
+    end
+  endfunction
 
   always_comb begin
     ig_copy.next = conn_next[ig_conn];
@@ -398,34 +426,20 @@ module pfdm_frame_walker
   end
 
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      copy_next[e] = copy[e];
-      if (arm_write && arm_conn == copy_conn[e]) begin
-        copy_next[e].next = arm_offset;
-        copy_next[e].parked = 4'd0;
-        copy_next[e].proto = arm_proto;
-        copy_next[e].sync = 1'b1;
-      end else if (desync_q && desync_conn == copy_conn[e]) begin
-        copy_next[e].sync = 1'b0;
-      end
-      if (wa_valid && wa_conn == copy_conn[e]) begin
-        copy_next[e].next = wb_next_new;
-        copy_next[e].parked = wa_parked;
-        copy_next[e].held = 1'b1;
-        copy_next[e].word = wb_word_new;
-      end else if (!copy[e].held) begin
-        copy_next[e].held = 1'b1;
-        copy_next[e].word = mem_rd_data;
-      end
-    end
+    hold_next = copy_update(copy_hold, arm_write && arm_conn == s0_user[45:40],
+                            desync_q && desync_conn == s0_user[45:40], wa_valid && wa_conn == s0_user[45:40],
+                            arm_offset, arm_proto, wb_next_new, wa_parked, wb_word_new, mem_rd_data);
+    skid_next = copy_update(copy_skid, arm_write && arm_conn == ig_skid_user[45:40],
+                            desync_q && desync_conn == ig_skid_user[45:40], wa_valid && wa_conn == ig_skid_user[45:40],
+                            arm_offset, arm_proto, wb_next_new, wa_parked, wb_word_new, mem_rd_data);
   end
 
   always_ff @(posedge clk) begin
-    copy[1] <= take ? ig_copy : copy_next[1];
+    copy_skid <= take ? ig_copy : skid_next;
     if (s0_load) begin
-      copy[0] <= ig_skid_valid ? copy_next[1] : ig_copy;
+      copy_hold <= ig_skid_valid ? skid_next : ig_copy;
     end else begin
-      copy[0] <= copy_next[0];
+      copy_hold <= hold_next;
     end
   end
 
@@ -438,7 +452,7 @@ module pfdm_frame_walker
                        (s2_valid && s2_conn == s0_user[45:40]) ||
                        (s3_valid && s3_conn == s0_user[45:40]) ||
                        (wa_valid && wa_conn == s0_user[45:40]));
-  assign start_word = copy[0].held ? copy[0].word : mem_rd_data;
+  assign start_word = copy_hold.held ? copy_hold.word : mem_rd_data;
 
   // DECODE STAGE
   logic         look_ok;
@@ -449,15 +463,19 @@ module pfdm_frame_walker
   logic [6:0]   avail;
   logic [6:0]   limit;
   logic [7:0]   win [96];
+  logic [23:0]  look_fill;
+  logic [95:0]  avail_fill;    // byte i of the window is inside the available bytes
 
   assign look_ok = s0_last || ig_skid_valid || ig_valid;
   assign d_go = s0_valid && s1_free && look_ok && !start_wait;
   assign s0_free = !s0_valid || d_go;
 
-  // look-ahead beat
-  assign look_last = ig_skid_valid ? ig_skid_last : ig_last;
-  assign look_keep = ig_skid_valid ? ig_skid_count : keep_count(ig_keep);
-  assign look_data = ig_skid_valid ? ig_skid_data[191:0] : ig_data[191:0];
+  // Look-ahead beat. Its select is a separate register, because the skid select of s0 and the
+  // copies has a large load.
+  assign look_last = look_port ? ig_last : ig_skid_last;
+  assign look_keep = look_port ? keep_count(ig_keep) : ig_skid_count;
+  assign look_data = look_port ? ig_data[191:0] : ig_skid_data[191:0];
+  assign look_fill = look_port ? ig_keep[23:0] : ig_skid_keep[23:0];
 
   always_comb begin
     look_count = 7'd24;
@@ -466,6 +484,15 @@ module pfdm_frame_walker
     end
     avail = s0_last ? s0_count : 7'd64 + look_count;
     limit = s0_last ? s0_count : 7'd64;
+    for (int i = 0; i < 96; i++) begin
+      if (i < 64) begin
+        avail_fill[i] = !s0_last || s0_keep[i];
+      end else if (i < 88) begin
+        avail_fill[i] = !s0_last && (!look_last || look_fill[i-64]);
+      end else begin
+        avail_fill[i] = 1'b0;
+      end
+    end
     for (int i = 0; i < 96; i++) begin
       if (i < 64) begin
         win[i] = s0_data[8*i +: 8];
@@ -477,29 +504,65 @@ module pfdm_frame_walker
     end
   end
 
-  // Varint at every byte position: length code, low 8 bits of the value, value above 255.
-  logic [10:0] vinfo [88];
-  logic [10:0] vnext [80];
-  logic [10:0] vnext2 [72];
+  // Varint at every byte position, taken as the length field of a QUIC STREAM header: the frame
+  // end lane, the value above 255, the header past the available bytes, and a frame end inside the
+  // last beat at or past its end. The adds and compares are made per position, ahead of the selects
+  // that find the length field of each lane. The available bytes are compared as a fill mask,
+  // because a compare against the selected count puts s0_last on every position.
+  logic [87:0][1:0]  vcode;
+  logic [87:0][11:0] vinfo;
+  logic [79:0][11:0] vnext;
+  logic [71:0][11:0] vnext2;
 
   for (genvar j = 0; j < 88; j++) begin : g_varint
-    logic [7:0] b [8];
+    logic [7:0][7:0] b;
+    logic [7:0]      low;
+    logic            high;
+    logic [6:0]      after;
+    logic            over;
+    logic [8:0]      fend;
+
     for (genvar i = 0; i < 8; i++) begin : g_byte
       assign b[i] = (j + i < 96) ? win[j+i] : 8'd0;
     end
+
+    assign vcode[j] = b[0][7:6];
+
     always_comb begin
       case (b[0][7:6])
-        2'd0: vinfo[j] = {2'd0, 2'd0, b[0][5:0], 1'b0};
-        2'd1: vinfo[j] = {2'd1, b[1], b[0][5:0] != 6'd0};
-        2'd2: vinfo[j] = {2'd2, b[3], {b[0][5:0], b[1], b[2]} != 22'd0};
-        default: vinfo[j] = {2'd3, b[7], {b[0][5:0], b[1], b[2], b[3], b[4], b[5], b[6]} != 54'd0};
+        2'd0: begin
+          low = {2'd0, b[0][5:0]};
+          high = 1'b0;
+          after = 7'(j + 1);
+          over = !avail_fill[j];
+        end
+        2'd1: begin
+          low = b[1];
+          high = (b[0][5:0] != 6'd0);
+          after = 7'(j + 2);
+          over = !avail_fill[j+1];
+        end
+        2'd2: begin
+          low = b[3];
+          high = ({b[0][5:0], b[1], b[2]} != 22'd0);
+          after = 7'(j + 4);
+          over = !avail_fill[j+3];
+        end
+        default: begin
+          low = b[7];
+          high = ({b[0][5:0], b[1], b[2], b[3], b[4], b[5], b[6]} != 54'd0);
+          after = 7'(j + 8);
+          over = !avail_fill[j+7];
+        end
       endcase
+      fend = {2'd0, after} + {1'b0, low};
+      vinfo[j] = {high, over, s0_last && (fend[8:6] == 3'd0) && ({1'b0, fend[5:0]} >= s0_count), fend};
     end
   end
 
   for (genvar j = 0; j < 80; j++) begin : g_vnext
     always_comb begin
-      case (vinfo[j][10:9])
+      case (vcode[j])
         2'd0: vnext[j] = vinfo[j+1];
         2'd1: vnext[j] = vinfo[j+2];
         2'd2: vnext[j] = vinfo[j+4];
@@ -510,7 +573,7 @@ module pfdm_frame_walker
 
   for (genvar j = 0; j < 72; j++) begin : g_vnext2
     always_comb begin
-      case (vinfo[j][10:9])
+      case (vcode[j])
         2'd0: vnext2[j] = vnext[j+1];
         2'd1: vnext2[j] = vnext[j+2];
         2'd2: vnext2[j] = vnext[j+4];
@@ -520,53 +583,38 @@ module pfdm_frame_walker
   end
 
   // Next header for a header at every lane: lane within its beat, beats ahead (3 = far), end of walk.
-  logic [5:0] lane_next   [64];
-  logic [1:0] lane_region [64];
-  logic       lane_end    [64];
+  logic [63:0][5:0] lane_next;
+  logic [63:0][1:0] lane_region;
+  logic [63:0]      lane_end;
 
-  // One adder and one compare per lane serve both protocols: the next header is the data
-  // start plus the low eight length bits, and a longer frame is marked far.
+  // A longer frame than the low eight length bits can reach is marked far.
   for (genvar l = 0; l < 64; l++) begin : g_lane
     logic [23:0] h2_len;
     logic        h2_padded;
+    logic        h2_far;
+    logic [8:0]  h2_sum;
     logic [7:0]  q_type;
-    logic [10:0] q_len_info;
-    logic [4:0]  q_hdr_len;
-    logic [6:0]  base;
-    logic [7:0]  length;
-    logic        far;
-    logic [6:0]  header_end;
-    logic        stop;
-    logic [8:0]  sum;
+    logic [11:0] q_len_info;
 
     assign h2_len = {win[l], win[l+1], win[l+2]};
     assign h2_padded = (win[l+3] == 8'd0) && win[l+4][3] && (h2_len != 24'd0);
-
+    assign h2_far = (h2_len[23:8] != 16'd0);
+    assign h2_sum = 9'(l + 9) + {1'b0, h2_len[7:0]};
     assign q_type = win[l];
     assign q_len_info = q_type[2] ? vnext2[l+1] : vnext[l+1];
-    assign q_hdr_len = 5'd1 + 5'(varint_bytes(vinfo[l+1][10:9]))
-                     + (q_type[2] ? 5'(varint_bytes(vnext[l+1][10:9])) : 5'd0)
-                     + (q_type[1] ? 5'(varint_bytes(q_len_info[10:9])) : 5'd0);
 
     always_comb begin
       if (!s0_user[46]) begin
-        base = 7'(l + 9);
-        length = h2_len[7:0];
-        far = (h2_len[23:8] != 16'd0);
-        header_end = 7'(l + 9) + 7'(h2_padded);
-        stop = 1'b0;
+        lane_next[l] = h2_sum[5:0];
+        lane_region[l] = (h2_far || h2_sum[8]) ? 2'd3 : h2_sum[7:6];
+        lane_end[l] = (h2_padded ? !avail_fill[l+9] : !avail_fill[l+8]) ||
+                      (s0_last && !h2_far && h2_sum[8:6] == 3'd0 && {1'b0, h2_sum[5:0]} >= s0_count);
       end else begin
-        base = 7'(l) + {2'd0, q_hdr_len};
-        length = q_len_info[8:1];
-        far = q_len_info[0];
-        header_end = base;
-        stop = (q_type[7:3] != 5'b00001) || !q_type[1];
+        lane_next[l] = q_len_info[5:0];
+        lane_region[l] = (q_len_info[11] || q_len_info[8]) ? 2'd3 : q_len_info[7:6];
+        lane_end[l] = (q_type[7:3] != 5'b00001) || !q_type[1] || q_len_info[10] ||
+                      (!q_len_info[11] && q_len_info[9]);
       end
-      sum = {2'd0, base} + {1'b0, length};
-      lane_next[l] = sum[5:0];
-      lane_region[l] = (far || sum[8]) ? 2'd3 : sum[7:6];
-      lane_end[l] = stop || (header_end > avail) ||
-                    (!far && sum[8:6] == 3'd0 && {1'b0, sum[5:0]} >= limit);
     end
   end
 
@@ -595,12 +643,12 @@ module pfdm_frame_walker
   assign s0_conn = s0_user[45:40];
   assign s0_offset = s0_user[31:0];
   // A parked record continues exactly at its next header plus the parked bytes.
-  assign start_parked = copy[0].parked;
-  assign start_diff = diff_select(copy[0].next, s0_offset);
+  assign start_parked = copy_hold.parked;
+  assign start_diff = diff_select(copy_hold.next, s0_offset);
   assign group_bad = (s0_user[39:34] != s0_conn) || (s0_user[33:32] != 2'd0);
-  assign proto_bad = (copy[0].proto != s0_user[46]);
+  assign proto_bad = (copy_hold.proto != s0_user[46]);
   // The copy misses a desync of the previous cycle, which is applied to the registers only now.
-  assign s0_sync = copy[0].sync && !(desync_q && desync_conn == s0_conn);
+  assign s0_sync = copy_hold.sync && !(desync_q && desync_conn == s0_conn);
   assign gap = !s0_user[46] && ((start_parked == 4'd0) ? (start_diff[31:25] != 7'd0) :
                                                         (start_diff != -32'(start_parked)));
 
@@ -686,6 +734,8 @@ module pfdm_frame_walker
   logic [6:0]   s1_avail;
   logic [6:0]   s1_limit;
   logic         s1_last;
+  logic         s1_end_next;   // the next beat ends the packet
+  logic [6:0]   s1_end_count;  // bytes of that beat
   logic         s1_proto;
   logic [31:0]  s1_offset;
   logic         s1_pkt_first;
@@ -696,10 +746,11 @@ module pfdm_frame_walker
   logic [63:0]  s1_word;
   logic [79:0]  s1_vwin;
   logic [27:0]  s1_init_gap;
+  logic [5:0]   s1_window_lane;   // first header lane of a packet start
   logic         s1_init_zero;
-  logic [5:0]   s1_next   [64];
-  logic [1:0]   s1_region [64];
-  logic         s1_end    [64];
+  logic [63:0][5:0] s1_next;
+  logic [63:0][1:0] s1_region;
+  logic [63:0]  s1_end;
   logic [5:0]   s1_v_next;
   logic [1:0]   s1_v_region;
   logic         s1_v_end;
@@ -723,6 +774,8 @@ module pfdm_frame_walker
       s1_avail <= avail;
       s1_limit <= limit;
       s1_last <= s0_last;
+      s1_end_next <= !s0_last && look_last;
+      s1_end_count <= look_keep;
       s1_conn <= s0_conn;
       s1_proto <= s0_user[46];
       s1_offset <= s0_offset;
@@ -734,6 +787,7 @@ module pfdm_frame_walker
       s1_word <= start_word;
       s1_vwin <= joined;
       s1_init_gap <= s0_user[46] ? 28'd0 : start_diff[27:0];
+      s1_window_lane <= (s0_user[46] || start_parked != 4'd0) ? 6'd0 : start_diff[5:0];
       s1_init_zero <= s0_user[46] || (start_diff[25:6] == 20'd0);
       s1_next <= lane_next;
       s1_region <= lane_region;
@@ -750,7 +804,6 @@ module pfdm_frame_walker
   logic [19:0] st_beats;
   logic        st_zero;
   logic        far_zero;
-  logic        eff_zero;
   logic [5:0]  st_lane;
   logic        st_none;
   logic        st_far;
@@ -770,17 +823,22 @@ module pfdm_frame_walker
   logic          hit;
   logic          more;
   logic [H-1:0]  hdr_valid;
-  logic [5:0]    hdr_lane [H];
+  logic [5:0] hdr_lane [H];
   logic          any_hdr;
   logic [5:0]    last_next;
   logic [1:0]    last_region;
   logic          last_end;
   logic [5:0]    pos;
 
-  logic          cont_init;
-  logic          cont_far;
-  logic          cont_state;
-  logic          cont;
+
+  // The hit and the table are looked up at each lane source in parallel and then picked, because
+  // the re-take decision gates the decode register.
+  logic hit_start;
+  logic hit_far;
+  logic hit_state;
+  logic cont_start;
+  logic cont_far;
+  logic cont_state;
 
   always_comb begin
     start_pass = s1_pkt_first && !s1_again;
@@ -788,19 +846,38 @@ module pfdm_frame_walker
     use_far = st_far && (st_wait == 2'd0);
     if (start_pass) begin
       eff_beats = (s1_parked != 4'd0) ? 20'd0 : s1_init_gap[25:6];
-      eff_zero = (s1_parked != 4'd0) || s1_init_zero;
       eff_lane = (s1_parked != 4'd0) ? 6'd0 : s1_init_gap[5:0];
       eff_none = 1'b0;
       waiting = 1'b0;
     end else begin
       eff_beats = use_far ? far_beats : st_beats;
-      eff_zero = use_far ? far_zero : st_zero;
       eff_lane = use_far ? far_lane : st_lane;
       eff_none = st_none || (use_far && far_none);
       waiting = st_far && (st_wait != 2'd0);
     end
-    hit = !s1_drop && !eff_none && !waiting &&
-          (virt || (eff_zero && {1'b0, eff_lane} < s1_limit));
+
+    hit_start = virt || (s1_init_zero && ({1'b0, s1_init_gap[5:0]} < s1_limit));
+    hit_far = !far_none && far_zero && ({1'b0, far_lane} < s1_limit);
+    hit_state = st_zero && ({1'b0, st_lane} < s1_limit);
+    cont_start = virt ? s1_v_cont : s1_cont[s1_init_gap[5:0]];
+    cont_far = s1_cont[far_lane];
+    cont_state = s1_cont[st_lane];
+    if (s1_drop) begin
+      hit = 1'b0;
+      retake = 1'b0;
+    end else if (start_pass) begin
+      hit = hit_start;
+      retake = hit_start && cont_start;
+    end else if (st_none) begin
+      hit = 1'b0;
+      retake = 1'b0;
+    end else if (st_far) begin
+      hit = (st_wait == 2'd0) && hit_far;
+      retake = (st_wait == 2'd0) && hit_far && cont_far;
+    end else begin
+      hit = hit_state;
+      retake = hit_state && cont_state;
+    end
 
     more = hit;
     pos = eff_lane;
@@ -839,16 +916,51 @@ module pfdm_frame_walker
         pos = n;
       end
     end
-    // The table is looked up at each lane source in parallel, and the result picked like eff_lane.
-    cont_init = s1_cont[s1_init_gap[5:0]];
-    cont_far = s1_cont[far_lane];
-    cont_state = s1_cont[st_lane];
-    if (start_pass) begin
-      cont = virt ? s1_v_cont : cont_init;
-    end else begin
-      cont = use_far ? cont_far : cont_state;
+  end
+
+  // Header windows for the extraction, selected here where the lanes are known early. The first
+  // window takes its lane from copies of st_lane and the start lane, which keeps the wide select
+  // off the re-take path.
+  logic [5:0]            st_lane_window;
+  logic [5:0]            window_lane;
+  logic [703:0]          beat_window;
+  logic [199:0] hdr_window [H];
+  logic [4:0] hdr_avail [H];
+
+  assign beat_window = {s1_look, s1_data};
+
+  always_ff @(posedge clk) begin
+    if (l_go) begin
+      if (retake) begin
+        st_lane_window <= pos;
+      end else if (any_hdr) begin
+        st_lane_window <= last_next;
+      end else if (!waiting) begin
+        st_lane_window <= eff_lane;
+      end
     end
-    retake = hit && cont;
+  end
+
+  always_comb begin
+    if (start_pass) begin
+      window_lane = s1_window_lane;
+    end else begin
+      window_lane = use_far ? far_lane : st_lane_window;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < H; k++) begin
+      logic [7:0] room;
+      if (k == 0 && virt) begin
+        hdr_window[k] = {120'd0, s1_vwin};
+        room = {4'd0, s1_parked} + {1'b0, s1_avail};
+      end else begin
+        hdr_window[k] = header_window(beat_window, (k == 0) ? window_lane : hdr_lane[k]);
+        room = {1'b0, s1_avail} - {2'd0, hdr_lane[k]};
+      end
+      hdr_avail[k] = (room > 8'd31) ? 5'd31 : room[4:0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -889,10 +1001,10 @@ module pfdm_frame_walker
 
   // LOOP REGISTER
   logic [511:0] s2_data;
-  logic [191:0] s2_look;
-  logic [6:0]   s2_avail;
   logic [6:0]   s2_limit;
   logic         s2_last;
+  logic         s2_end_next;
+  logic [6:0]   s2_end_count;
   logic         s2_proto;
   logic [31:0]  s2_offset;
   logic         s2_pkt_first;
@@ -903,10 +1015,11 @@ module pfdm_frame_walker
   logic [3:0]   s2_drop_code;
   logic [3:0]   s2_parked;
   logic [63:0]  s2_word;
-  logic [79:0]  s2_vwin;
   logic [27:0]  s2_init_gap;
   logic [H-1:0] s2_hdr_valid;
-  logic [5:0]   s2_hdr_lane [H];
+  logic [5:0] s2_hdr_lane [H];
+  logic [199:0] s2_window [H];
+  logic [4:0] s2_hdr_avail [H];
   logic         s2_virt;
 
   always_ff @(posedge clk) begin
@@ -920,10 +1033,10 @@ module pfdm_frame_walker
   always_ff @(posedge clk) begin
     if (l_go) begin
       s2_data <= s1_data;
-      s2_look <= s1_look;
-      s2_avail <= s1_avail;
       s2_limit <= s1_limit;
       s2_last <= s1_last;
+      s2_end_next <= s1_end_next;
+      s2_end_count <= s1_end_count;
       s2_conn <= s1_conn;
       s2_proto <= s1_proto;
       s2_offset <= s1_offset;
@@ -935,48 +1048,38 @@ module pfdm_frame_walker
       s2_drop_code <= s1_drop_code;
       s2_parked <= s1_parked;
       s2_word <= s1_word;
-      s2_vwin <= s1_vwin;
       s2_init_gap <= s1_init_gap;
       s2_hdr_valid <= hdr_valid;
-      s2_hdr_lane <= hdr_lane;
+      for (int k = 0; k < H; k++) begin
+        s2_hdr_lane[k] <= hdr_lane[k];
+        s2_window[k] <= hdr_window[k];
+        s2_hdr_avail[k] <= hdr_avail[k];
+      end
       s2_virt <= virt;
     end
   end
 
   // EXTRACTION
-  logic [703:0] beat_window;
-  logic [199:0] x_window  [H];
-  logic [4:0]   x_avail   [H];
-  logic         x_cut     [H];
-  logic         x_deliver [H];
-  logic         x_skipped [H];
-  logic         x_other   [H];
-  logic         x_padding [H];
-  logic [4:0]   x_hdr_len [H];
-  logic [23:0]  x_data_len[H];
-  logic         x_nolen   [H];
-  logic         x_fin     [H];
-  logic [61:0]  x_sid     [H];
-  logic [31:0]  x_offset  [H];
-  logic [23:0]  x_flen    [H];
-  logic [8:0]   x_refund  [H];
-  logic [31:0]  x_value   [H];
-
-  assign beat_window = {s2_look, s2_data};
+  logic [199:0] x_window [H];
+  logic [4:0] x_avail [H];
+  logic x_cut [H];
+  logic x_deliver [H];
+  logic x_skipped [H];
+  logic x_other [H];
+  logic x_padding [H];
+  logic [4:0] x_hdr_len [H];
+  logic [23:0] x_data_len [H];
+  logic x_nolen [H];
+  logic x_fin [H];
+  logic [61:0] x_sid [H];
+  logic [31:0] x_offset [H];
+  logic [23:0] x_flen [H];
+  logic [8:0] x_refund [H];
+  logic [31:0] x_value [H];
 
   for (genvar k = 0; k < H; k++) begin : g_extract
-    logic [7:0] room;
-
-    always_comb begin
-      if (k == 0 && s2_virt) begin
-        x_window[k] = {120'd0, s2_vwin};
-        room = {4'd0, s2_parked} + {1'b0, s2_avail};
-      end else begin
-        x_window[k] = header_window(beat_window, s2_hdr_lane[k]);
-        room = {1'b0, s2_avail} - {2'd0, s2_hdr_lane[k]};
-      end
-      x_avail[k] = (room > 8'd31) ? 5'd31 : room[4:0];
-    end
+    assign x_window[k] = s2_window[k];
+    assign x_avail[k] = s2_hdr_avail[k];
 
     pfdm_header_extract u_extract (
       .proto    (s2_proto),
@@ -999,10 +1102,27 @@ module pfdm_frame_walker
     );
   end
 
+  // Room from the header lane to the end of this beat and to the packet end seen by the decode,
+  // and the HTTP/2 frame size, so the part build starts from registers.
+  logic signed [10:0] x_lane_room      [H];
+  logic signed [10:0] x_lane_room_next [H];
+  logic [24:0]        x_fsize          [H];
+
+  always_comb begin
+    for (int k = 0; k < H; k++) begin
+      logic signed [10:0] hpos;
+      hpos = (k == 0 && s2_virt) ? -11'(s2_parked) : 11'(s2_hdr_lane[k]);
+      x_lane_room[k] = 11'(s2_limit) - hpos;
+      x_lane_room_next[k] = 11'sd64 + 11'(s2_end_count) - hpos;
+      x_fsize[k] = 25'd9 + 25'({x_window[k][7:0], x_window[k][15:8], x_window[k][23:16]});
+    end
+  end
+
   // EXTRACT REGISTER
   logic [511:0] s3_data;
   logic [6:0]   s3_limit;
   logic         s3_last;
+  logic         s3_end_next;
   logic         s3_proto;
   logic [31:0]  s3_offset;
   logic         s3_pkt_first;
@@ -1019,22 +1139,25 @@ module pfdm_frame_walker
   logic [8:0]   s3_i_refund;
   logic [H-1:0] s3_hdr_valid;
   logic signed [7:0] s3_hdr_pos [H];  // header start, negative for parked bytes
-  logic [71:0]  s3_hdr_bytes [H];
-  logic [4:0]   s3_hdr_avail [H];
-  logic         s3_cut      [H];
-  logic         s3_deliver  [H];
-  logic         s3_skipped  [H];
-  logic         s3_other    [H];
-  logic         s3_padding  [H];
-  logic [4:0]   s3_hdr_len  [H];
-  logic [23:0]  s3_data_len [H];
-  logic         s3_nolen    [H];
-  logic         s3_fin      [H];
-  logic [61:0]  s3_sid      [H];
-  logic [31:0]  s3_qoffset  [H];
-  logic [23:0]  s3_flen     [H];
-  logic [8:0]   s3_refund   [H];
-  logic [31:0]  s3_value    [H];
+  logic [4:0]         s3_hdr_len       [H];
+  logic signed [10:0] s3_lane_room      [H];
+  logic signed [10:0] s3_lane_room_next [H];
+  logic [24:0]        s3_fsize          [H];
+  logic [71:0] s3_hdr_bytes [H];
+  logic [4:0] s3_hdr_avail [H];
+  logic s3_cut [H];
+  logic s3_deliver [H];
+  logic s3_skipped [H];
+  logic s3_other [H];
+  logic s3_padding [H];
+  logic [23:0] s3_data_len [H];
+  logic s3_nolen [H];
+  logic s3_fin [H];
+  logic [61:0] s3_sid [H];
+  logic [31:0] s3_qoffset [H];
+  logic [23:0] s3_flen [H];
+  logic [8:0] s3_refund [H];
+  logic [31:0] s3_value [H];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -1049,6 +1172,7 @@ module pfdm_frame_walker
       s3_data <= s2_data;
       s3_limit <= s2_limit;
       s3_last <= s2_last;
+      s3_end_next <= s2_end_next;
       s3_conn <= s2_conn;
       s3_proto <= s2_proto;
       s3_offset <= s2_offset;
@@ -1071,21 +1195,26 @@ module pfdm_frame_walker
       for (int k = 0; k < H; k++) begin
         s3_hdr_bytes[k] <= x_window[k][71:0];
         s3_hdr_avail[k] <= x_avail[k];
+        s3_hdr_len[k] <= x_hdr_len[k];
+        s3_lane_room[k] <= x_lane_room[k];
+        s3_lane_room_next[k] <= x_lane_room_next[k];
+        s3_fsize[k] <= x_fsize[k];
       end
-      s3_cut <= x_cut;
-      s3_deliver <= x_deliver;
-      s3_skipped <= x_skipped;
-      s3_other <= x_other;
-      s3_padding <= x_padding;
-      s3_hdr_len <= x_hdr_len;
-      s3_data_len <= x_data_len;
-      s3_nolen <= x_nolen;
-      s3_fin <= x_fin;
-      s3_sid <= x_sid;
-      s3_qoffset <= x_offset;
-      s3_flen <= x_flen;
-      s3_refund <= x_refund;
-      s3_value <= x_value;
+      for (int k = 0; k < H; k++) begin
+        s3_cut[k] <= x_cut[k];
+        s3_deliver[k] <= x_deliver[k];
+        s3_skipped[k] <= x_skipped[k];
+        s3_other[k] <= x_other[k];
+        s3_padding[k] <= x_padding[k];
+        s3_data_len[k] <= x_data_len[k];
+        s3_nolen[k] <= x_nolen[k];
+        s3_fin[k] <= x_fin[k];
+        s3_sid[k] <= x_sid[k];
+        s3_qoffset[k] <= x_offset[k];
+        s3_flen[k] <= x_flen[k];
+        s3_refund[k] <= x_refund[k];
+        s3_value[k] <= x_value[k];
+      end
     end
   end
 
@@ -1132,34 +1261,38 @@ module pfdm_frame_walker
   // subtract after the sum was the longest carry chain of the build.
   logic signed [27:0]      c_next_m192[H+1];
 
+  // Data start of each header and the room after it, in this beat and up to the packet end
+  logic signed [9:0]       h_start     [H];
+  logic signed [10:0]      h_room      [H];
+  logic signed [10:0]      h_room_next [H];
+
+  always_comb begin
+    for (int k = 0; k < H; k++) begin
+      h_start[k] = 10'(s3_hdr_pos[k]) + 10'(s3_hdr_len[k]);
+      h_room[k] = s3_lane_room[k] - 11'(s3_hdr_len[k]);
+      h_room_next[k] = s3_lane_room_next[k] - 11'(s3_hdr_len[k]);
+    end
+  end
+
   always_comb begin
     c_next[0] = s3_pkt_first ? s3_i_next : of_next;
     c_dend[0] = s3_pkt_first ? s3_i_dend : of_dend;
-    c_next_m64[0] = c_next[0] - 28'sd64;
-    c_dend_m64[0] = c_dend[0] - 28'sd64;
-    c_next_m192[0] = c_next[0] - 28'sd192;
+    c_next_m64[0] = s3_pkt_first ? s3_i_next - 28'sd64 : of_next - 28'sd64;
+    c_dend_m64[0] = s3_pkt_first ? s3_i_dend - 28'sd64 : of_dend - 28'sd64;
+    c_next_m192[0] = s3_pkt_first ? s3_i_next - 28'sd192 : of_next - 28'sd192;
     next_hit[0] = 1'b1;
     dend_hit[0] = 1'b1;
     for (int k = 0; k < H; k++) begin
       logic signed [27:0] hlane;
       logic signed [27:0] hlane_m64;
       logic signed [27:0] hlane_m192;
-      logic signed [27:0] hds;
-      logic signed [27:0] hds_m64;
-      logic signed [27:0] hds_m192;
-      logic signed [27:0] frame_size;
-      logic [9:0]         q_room;
       logic [9:0]         q_low;
       logic [23:0]        q_high_up;
       hlane = 28'(s3_hdr_pos[k]);
       hlane_m64 = 28'(10'(s3_hdr_pos[k]) - 10'sd64);
       hlane_m192 = 28'(10'(s3_hdr_pos[k]) - 10'sd192);
-      hds = hlane + 28'(s3_hdr_len[k]);
-      hds_m64 = hlane_m64 + 28'(s3_hdr_len[k]);
-      hds_m192 = hlane_m192 + 28'(s3_hdr_len[k]);
-      frame_size = 28'sd9 + 28'(s3_flen[k]);
-      c_dend[k+1] = hds + 28'(s3_data_len[k]);
-      c_dend_m64[k+1] = hds_m64 + 28'(s3_data_len[k]);
+      c_dend[k+1] = hlane + 28'(s3_hdr_len[k]) + 28'(s3_data_len[k]);
+      c_dend_m64[k+1] = hlane_m64 + 28'(s3_hdr_len[k]) + 28'(s3_data_len[k]);
       if (s3_cut[k]) begin
         c_next[k+1] = hlane;
         c_next_m64[k+1] = hlane_m64;
@@ -1167,19 +1300,16 @@ module pfdm_frame_walker
       end else if (s3_proto) begin
         c_next[k+1] = c_dend[k+1];
         c_next_m64[k+1] = c_dend_m64[k+1];
-        c_next_m192[k+1] = hds_m192 + 28'(s3_data_len[k]);
+        c_next_m192[k+1] = hlane_m192 + 28'(s3_hdr_len[k]) + 28'(s3_data_len[k]);
       end else begin
-        c_next[k+1] = hlane + frame_size;
-        c_next_m64[k+1] = hlane_m64 + frame_size;
-        c_next_m192[k+1] = hlane_m192 + frame_size;
+        c_next[k+1] = hlane + 28'(s3_fsize[k]);
+        c_next_m64[k+1] = hlane_m64 + 28'(s3_fsize[k]);
+        c_next_m192[k+1] = hlane_m192 + 28'(s3_fsize[k]);
       end
-      // QUIC offset after this header's bytes in the beat. The low byte is summed with the room
-      // in one add, beside the room itself, because a sum after the room was the longest path.
-      q_room = {3'd0, s3_limit} - {{2{s3_hdr_pos[k][7]}}, s3_hdr_pos[k]} - {5'd0, s3_hdr_len[k]};
-      q_low = {2'd0, s3_qoffset[k][7:0]} + {3'd0, s3_limit} - {{2{s3_hdr_pos[k][7]}}, s3_hdr_pos[k]}
-            - {5'd0, s3_hdr_len[k]};
+      // QUIC offset after this header's bytes in the beat
+      q_low = {2'd0, s3_qoffset[k][7:0]} + 10'(h_room[k]);
       q_high_up = s3_qoffset[k][31:8] + 24'd1;
-      if (s3_proto && !q_room[9] && (q_room != 10'd0)) begin
+      if (s3_proto && !h_room[k][10] && (h_room[k] != 11'sd0)) begin
         c_qoffset[k+1] = {q_low[8] ? q_high_up : s3_qoffset[k][31:8], q_low[7:0]};
       end else begin
         c_qoffset[k+1] = s3_qoffset[k];
@@ -1228,22 +1358,29 @@ module pfdm_frame_walker
     logic               ends;
     logic               empty;
     logic signed [27:0] last_pos;
-    logic [31:0]        n_qoffset_tail;
+    logic               below_first;
+    logic               below_rest;
+    logic               within_first;
+    logic               within_rest;
+    logic               grows_first;
+    logic               grows_rest;
+    logic               ends_rest;
+    logic               grows;
+    logic               quic_tail;
+    logic [5:0]         last_lane;
     logic               last_seen;
-    logic signed [10:0] count_short;
     logic signed [9:0]  ds_short;
-    logic signed [10:0] de_short;
-    logic               de_fits;
     logic               de_below;
     logic               de_within;
+    part_t              part;
+    logic               past;
 
+    part = '0;
     count = 28'(s3_limit);
-    count_short = 11'(s3_limit);
     ds_short = 10'sd0;
-    de_short = 11'sd0;
-    de_fits = 1'b0;
     de_below = 1'b0;
     de_within = 1'b0;
+    past = 1'b0;
     top = 28'sd0;
     lane = 28'sd0;
     ds = 28'sd0;
@@ -1260,7 +1397,8 @@ module pfdm_frame_walker
     park_count = of_park_count;
     park_bytes = of_park_bytes;
     last_pos = 28'sd0;
-    n_qoffset_tail = 32'd0;
+    grows = 1'b0;
+    last_lane = 6'd0;
     last_seen = 1'b0;
 
     // state at the start of this sub-beat
@@ -1294,18 +1432,27 @@ module pfdm_frame_walker
     end
 
     // TAIL OF THE OPEN FRAME
+    // The compares are made for a packet start and for a later beat in parallel and then picked.
+    below_first = s3_i_dend < count;
+    below_rest = of_dend < count;
+    within_first = s3_i_dend <= count;
+    within_rest = of_dend <= count;
+    grows_first = below_first ? (s3_i_dend > 28'sd0) : (count > 28'sd0);
+    grows_rest = (of_nolen || !below_rest) ? (count > 28'(of_dstart)) : (of_dend > 28'(of_dstart));
+    ends_rest = of_nolen ? s3_last : within_rest;
     if (s3_first_sub && !s3_drop && !n_skip && n_data) begin
-      top = n_nolen ? count : ((n_dend < count) ? n_dend : count);
-      ends = n_nolen ? s3_last : (n_dend <= count);
+      top = n_nolen ? count : ((s3_pkt_first ? below_first : below_rest) ? n_dend : count);
+      ends = s3_pkt_first ? within_first : ends_rest;
+      grows = s3_pkt_first ? grows_first : grows_rest;
       if (s3_proto && s3_last && !ends) begin
         b_ev_valid[0] = 1'b1;
         b_ev_code[0] = EV_PROTOCOL;
         n_skip = 1'b1;
         n_data = 1'b0;
-      end else if ((top > n_dstart) || (n_pending && ends)) begin
+      end else if (grows || (n_pending && ends)) begin
         b_parts[0].valid = 1'b1;
-        b_parts[0].first = (top > n_dstart) ? n_dstart[5:0] : 6'd1;
-        b_parts[0].last = (top > n_dstart) ? 6'(top - 28'sd1) : 6'd0;
+        b_parts[0].first = grows ? n_dstart[5:0] : 6'd1;
+        b_parts[0].last = grows ? 6'(top - 28'sd1) : 6'd0;
         b_parts[0].start = n_pending;
         b_parts[0].fend = ends;
         b_parts[0].fin = n_fin && ends;
@@ -1315,7 +1462,6 @@ module pfdm_frame_walker
         b_parts[0].nolen = n_pending && n_nolen;
         b_parts[0].refund = n_pending ? n_refund : 9'd0;
         n_pending = 1'b0;
-        n_qoffset_tail = s3_proto ? add_bytes(n_qoffset, count[7:0] - n_dstart[7:0]) : 32'd0;
         n_data = !ends;
       end
     end
@@ -1348,11 +1494,14 @@ module pfdm_frame_walker
           b_ev_code[k] = s3_skipped[k] ? EV_FRAME_SKIPPED : EV_PROTOCOL;
           b_ev_value[k] = s3_value[k];
         end else begin
-          ds_short = 10'(s3_hdr_pos[k]) + 10'(s3_hdr_len[k]);
-          de_short = 11'(ds_short) + 11'(s3_data_len[k][7:0]);
-          de_fits = (s3_data_len[k][23:8] == 16'd0);
-          de_below = de_fits && (de_short < count_short);
-          de_within = de_fits && (de_short <= count_short);
+          ds_short = h_start[k];
+          de_below = !h_room[k][10] && (s3_data_len[k] < 24'(h_room[k][9:0]));
+          de_within = !h_room[k][10] && (s3_data_len[k] <= 24'(h_room[k][9:0]));
+          // A QUIC frame that runs past the packet is refused at its header when the packet ends
+          // in this beat or the next, which the decode saw.
+          past = s3_proto && !s3_nolen[k] &&
+                 (s3_last ? !de_within : (s3_end_next && (h_room_next[k][10] ||
+                                                          s3_data_len[k] > 24'(h_room_next[k][9:0]))));
           ds = 28'(ds_short);
           de = c_dend[k+1];
           n_sid = s3_sid[k];
@@ -1363,37 +1512,34 @@ module pfdm_frame_walker
           n_refund = s3_refund[k];
           n_dend = de;
           n_dstart = ds;
-          empty = s3_nolen[k] ? (s3_last && ds_short == 10'(count_short)) : (s3_data_len[k] == 24'd0);
-          top = (!s3_nolen[k] && de_below) ? 28'(de_short) : count;
+          empty = s3_nolen[k] ? (s3_last && h_room[k] == 11'sd0) : (s3_data_len[k] == 24'd0);
+          last_lane = (!s3_nolen[k] && de_below) ? 6'(h_start[k]) + 6'(s3_data_len[k]) - 6'd1 : 6'(count - 28'sd1);
           ends = s3_nolen[k] ? s3_last : de_within;
+          part = '0;
+          part.start = 1'b1;
+          part.sid = s3_sid[k];
+          part.offset = s3_qoffset[k];
+          part.flen = s3_flen[k];
+          part.nolen = s3_nolen[k];
+          part.refund = s3_refund[k];
           if (empty && ds_short <= 10'sd64) begin
-            b_parts[k+1].valid = 1'b1;
-            b_parts[k+1].first = 6'd1;
-            b_parts[k+1].last = 6'd0;
-            b_parts[k+1].start = 1'b1;
-            b_parts[k+1].fend = 1'b1;
-            b_parts[k+1].fin = s3_fin[k];
-            b_parts[k+1].sid = s3_sid[k];
-            b_parts[k+1].offset = s3_qoffset[k];
-            b_parts[k+1].flen = s3_flen[k];
-            b_parts[k+1].nolen = s3_nolen[k];
-            b_parts[k+1].refund = s3_refund[k];
-          end else if (s3_proto && s3_last && !ends) begin
+            part.valid = 1'b1;
+            part.first = 6'd1;
+            part.last = 6'd0;
+            part.fend = 1'b1;
+            part.fin = s3_fin[k];
+            b_parts[k+1] = part;
+          end else if (past) begin
             b_ev_valid[k] = 1'b1;
             b_ev_code[k] = EV_PROTOCOL;
             n_skip = 1'b1;
-          end else if (ds_short < 10'(count_short)) begin
-            b_parts[k+1].valid = 1'b1;
-            b_parts[k+1].first = ds[5:0];
-            b_parts[k+1].last = 6'(top - 28'sd1);
-            b_parts[k+1].start = 1'b1;
-            b_parts[k+1].fend = ends;
-            b_parts[k+1].fin = s3_fin[k] && ends;
-            b_parts[k+1].sid = s3_sid[k];
-            b_parts[k+1].offset = s3_qoffset[k];
-            b_parts[k+1].flen = s3_flen[k];
-            b_parts[k+1].nolen = s3_nolen[k];
-            b_parts[k+1].refund = s3_refund[k];
+          end else if (!h_room[k][10] && h_room[k] != 11'sd0) begin
+            part.valid = 1'b1;
+            part.first = ds[5:0];
+            part.last = last_lane;
+            part.fend = ends;
+            part.fin = s3_fin[k] && ends;
+            b_parts[k+1] = part;
             n_data = !ends;
           end else begin
             n_data = 1'b1;
@@ -1405,7 +1551,14 @@ module pfdm_frame_walker
     end
 
     // PARALLEL POSITIONS
-    c_qoffset[0] = (s3_proto && b_parts[0].valid) ? n_qoffset_tail : (s3_pkt_first ? 32'd0 : of_qoffset);
+    // A QUIC tail is never in a packet's first beat.
+    quic_tail = s3_proto && s3_first_sub && !s3_drop && !of_skip && of_data && !(s3_last && !ends_rest) &&
+                (grows_rest || (of_pending && ends_rest));
+    if (s3_pkt_first) begin
+      c_qoffset[0] = 32'd0;
+    end else begin
+      c_qoffset[0] = quic_tail ? add_bytes(of_qoffset, count[7:0] - {1'b0, of_dstart}) : of_qoffset;
+    end
     b_far = 1'b0;
     b_far_beats = 20'd0;
     b_far_zero = 1'b0;
@@ -1546,10 +1699,7 @@ module pfdm_frame_walker
   always_ff @(posedge clk) begin
     if (b_go) begin
       for (int p = 0; p < EV_PORTS_W; p++) begin
-        ev_data[p].code <= b_ev_code[p];
-        ev_data[p].conn <= s3_conn;
-        ev_data[p].stream <= 8'd0;
-        ev_data[p].value <= b_ev_value[p];
+        ev_data[p] <= {b_ev_code[p], s3_conn, 8'd0, b_ev_value[p]};
       end
       wa_conn <= s3_conn;
       wa_offset <= s3_offset;

@@ -96,26 +96,34 @@ module pfdm_payload_write
   logic [CHOICES-1:0][PARTS-1:0]      fits;
   logic [CHOICES-1:0][PARTS-1:0][8:0] choice_cell;
 
-  always_comb begin
-    for (int c = 0; c < CHOICES; c++) begin
+  for (genvar c = 0; c < CHOICES; c++) begin : g_choice
+    logic [PARTS-1:0]      choice_fits;
+    logic [PARTS-1:0][8:0] choice_cells;
+
+    always_comb begin
       logic still;
       still = 1'b1;
       for (int p = 0; p < PARTS; p++) begin
-        logic [2:0] rank;
-        logic       clash;
+        logic [2:0]            rank;
+        logic                  clash;
+        logic [PARTS-1:0][8:0] offered;
         rank  = '0;
         clash = 1'b0;
         for (int q = 0; q < p; q++)
-          if (pending[q] && c[q] == c[p]) begin
+          if (pending[q] && ((c >> q) & 1) == ((c >> p) & 1)) begin
             rank  = rank + 3'd1;
             clash = clash || (low_half[q] && low_half[p]) || (high_half[q] && high_half[p]);
           end
-        if (pending[p] && (clash || rank >= alloc_avail[c[p]]))
+        if (pending[p] && (clash || rank >= alloc_avail[(c >> p) & 1]))
           still = 1'b0;
-        fits[c][p]        = still;
-        choice_cell[c][p] = alloc_cell[c[p]][rank];
+        offered         = alloc_cell[(c >> p) & 1];
+        choice_fits[p]  = still;
+        choice_cells[p] = offered[rank];
       end
     end
+
+    assign fits[c]        = choice_fits;
+    assign choice_cell[c] = choice_cells;
   end
 
   // BEST CHOICE
@@ -130,11 +138,9 @@ module pfdm_payload_write
   logic [PARTS-1:0]       write_now;
 
   always_comb begin
-    for (int p = 0; p < PARTS; p++) begin
-      reach[p] = 1'b0;
-      for (int c = 0; c < CHOICES; c++)
-        reach[p] = reach[p] || fits[c][p];
-    end
+    reach = '0;
+    for (int c = 0; c < CHOICES; c++)
+      reach = reach | fits[c];
     for (int p = 0; p < PARTS; p++)
       depth[p] = reach[p] && ((p == PARTS - 1) || !reach[(p + 1) % PARTS]);
     chosen = '0;
@@ -168,11 +174,11 @@ module pfdm_payload_write
   always_comb begin
     logic [1:0][2:0] used;
     used = '0;
+    new_cell = '0;
+    for (int c = 0; c < CHOICES; c++)
+      if (chosen[c])
+        new_cell = new_cell | choice_cell[c];
     for (int p = 0; p < PARTS; p++) begin
-      new_cell[p] = '0;
-      for (int c = 0; c < CHOICES; c++)
-        if (chosen[c])
-          new_cell[p] = new_cell[p] | choice_cell[c][p];
       if (write_now[p])
         used[bank_of[p]] = used[bank_of[p]] + 3'd1;
     end
@@ -226,21 +232,24 @@ module pfdm_payload_write
   logic [3:0][PARTS-1:0]       pick_q;
   logic [PARTS-1:0][7:0]       cell_q;
 
-  always_comb begin
-    write_pick = '0;
-    for (int p = 0; p < PARTS; p++) begin
-      write_pick[{bank_of[p], 1'b0}][p] = write_now[p] && low_half[p];
-      write_pick[{bank_of[p], 1'b1}][p] = write_now[p] && high_half[p];
-    end
-    for (int m = 0; m < 4; m++)
-      write_en[m] = |write_pick[m];
-  end
+  // Macro m is bank m[1], high half when m[0] is set.
+  for (genvar m = 0; m < 4; m++) begin : g_macro
+    logic [PARTS-1:0] macro_pick;
+    logic [PARTS-1:0] macro_pick_q;
 
-  always_comb begin
-    for (int m = 0; m < 4; m++) begin
+    always_comb begin
+      for (int p = 0; p < PARTS; p++)
+        macro_pick[p] = write_now[p] && (bank_of[p] == 1'(m >> 1)) && ((m % 2 == 1) ? high_half[p] : low_half[p]);
+    end
+
+    assign write_pick[m] = macro_pick;
+    assign write_en[m]   = |macro_pick;
+    assign macro_pick_q  = pick_q[m];
+
+    always_comb begin
       pay_wr_addr[m] = '0;
       for (int p = 0; p < PARTS; p++)
-        if (pick_q[m][p])
+        if (macro_pick_q[p])
           pay_wr_addr[m] = pay_wr_addr[m] | cell_q[p];
     end
   end
@@ -258,7 +267,7 @@ module pfdm_payload_write
       pick_q    <= write_pick;
     end
     for (int p = 0; p < PARTS; p++)
-      cell_q[p] <= new_cell[p][7:0];
+      cell_q[p] <= 8'(new_cell[p]);
     if (!skid_valid)
       write_half <= wk_data;
   end
@@ -270,9 +279,19 @@ module pfdm_payload_write
 
   // BEAT TO THE STREAM ENGINE
   // The output register loads whenever it is free, so its enable does not wait for the bank choice.
-  logic out_free;
+  logic              out_free;
+  part_t [PARTS-1:0] out_parts;
 
   assign out_free = !pw_valid || pw_ready;
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      part_t part;
+      part         = beat_parts[p];
+      part.cell_id = !part_has_cell(beat_parts[p]) ? 9'd0 : write_now[p] ? new_cell[p] : written_cell[p];
+      out_parts[p] = part;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst)
@@ -284,11 +303,7 @@ module pfdm_payload_write
       pw_proto     <= beat_proto;
       pw_pkt_start <= beat_pkt_start;
       pw_pkt_end   <= beat_pkt_end;
-      for (int p = 0; p < PARTS; p++) begin
-        pw_parts[p]         <= beat_parts[p];
-        pw_parts[p].cell_id <= !part_has_cell(beat_parts[p]) ? 9'd0 :
-                               write_now[p] ? new_cell[p] : written_cell[p];
-      end
+      pw_parts     <= out_parts;
     end
   end
 
