@@ -272,6 +272,7 @@ module pfdm_frame_walker
   logic [6:0]   s0_count;
   logic [63:0]  s0_keep;
   logic         s0_last;
+  logic         s0_more;     // inverse of s0_last, a second register for the look-ahead load
   logic [46:0]  s0_user;
   logic         s0_first;
   logic         ig_first;
@@ -335,6 +336,7 @@ module pfdm_frame_walker
         s0_count <= ig_skid_count;
         s0_keep <= ig_skid_keep;
         s0_last <= ig_skid_last;
+        s0_more <= !ig_skid_last;
         s0_user <= ig_skid_user;
         s0_first <= ig_skid_first;
       end else begin
@@ -342,6 +344,7 @@ module pfdm_frame_walker
         s0_count <= keep_count(ig_keep);
         s0_keep <= ig_keep;
         s0_last <= ig_last;
+        s0_more <= !ig_last;
         s0_user <= ig_user;
         s0_first <= ig_first;
       end
@@ -486,9 +489,9 @@ module pfdm_frame_walker
     limit = s0_last ? s0_count : 7'd64;
     for (int i = 0; i < 96; i++) begin
       if (i < 64) begin
-        avail_fill[i] = !s0_last || s0_keep[i];
+        avail_fill[i] = s0_more || s0_keep[i];
       end else if (i < 88) begin
-        avail_fill[i] = !s0_last && (!look_last || look_fill[i-64]);
+        avail_fill[i] = s0_more && (!look_last || look_fill[i-64]);
       end else begin
         avail_fill[i] = 1'b0;
       end
@@ -496,7 +499,7 @@ module pfdm_frame_walker
     for (int i = 0; i < 96; i++) begin
       if (i < 64) begin
         win[i] = s0_data[8*i +: 8];
-      end else if (i < 88 && !s0_last) begin
+      end else if (i < 88 && s0_more) begin
         win[i] = look_data[8*(i-64) +: 8];
       end else begin
         win[i] = 8'd0;
