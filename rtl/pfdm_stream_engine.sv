@@ -306,7 +306,6 @@ module pfdm_stream_engine
     logic [32:0] limit_less_expected;
     logic [32:0] end_less_to;
     logic [32:0] limit_less_to;
-    logic [5:0]  trim;
 
     start      = 33'(lane.offset);
     expected   = 33'(rec.expected);
@@ -361,8 +360,7 @@ module pfdm_stream_engine
     pre.in_range            = use_limit ? limit_less_expected < 33'h10000 : end_less_expected < 33'h10000;
     pre.charge_expected = use_limit ? limit_less_expected[16:0] : end_less_expected[16:0];
     pre.charge_held     = use_limit ? limit_less_to[16:0] : end_less_to[16:0];
-    trim                = use_limit ? 6'(rec.limit - rec.held_from) : 6'(lane.end_offset - rec.held_from);
-    pre.last_splice     = pre.last - trim;
+    pre.last_splice     = lane.last - 6'(lane.end_offset - rec.held_from);
     pre.window_end      = use_limit ? 24'd0 : 24'(rec.limit - lane.end_offset);
     pre.window_held     = 24'(limit_less_to);
 
