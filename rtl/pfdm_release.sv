@@ -49,6 +49,8 @@ module pfdm_release
     logic [7:0] slot;
     logic       held;
     logic       last;        // last cell of its turn
+    logic       low;         // bytes in the low half of the cell
+    logic       high;        // bytes in the high half
   } token_t;
 
   typedef struct packed {
@@ -57,26 +59,52 @@ module pfdm_release
     link_t      word;
   } write_t;
 
+  function automatic append_t to_append(input decision_t decision);
+    to_append.slot        = decision.slot;
+    to_append.cell_id     = decision.cell_id;
+    to_append.desc        = decision.desc;
+    to_append.splice      = decision.splice;
+    to_append.splice_head = decision.splice_head;
+    to_append.splice_desc = decision.splice_desc;
+    to_append.splice_tail = decision.splice_tail;
+  endfunction
+
   function automatic logic [6:0] byte_count(input desc_t desc);
     byte_count = (desc.last >= desc.first) ? 7'(desc.last - desc.first) + 7'd1 : 7'd0;
   endfunction
 
-  function automatic logic [3:0] round_robin(input logic [15:0] request, input logic [3:0] after);
-    logic [3:0] pick;
-    pick = after;
-    for (int k = 16; k >= 1; k--)
-      if (request[4'(after + 4'(k))])
-        pick = 4'(after + 4'(k));
-    round_robin = pick;
+  // A cell fits the turn when the turn is far from its limit, or when its bytes fit the room left.
+  function automatic logic fits_turn(input desc_t desc, input logic open, input logic [6:0] left);
+    fits_turn = open || (desc.last < desc.first) || (8'(desc.first) + 8'(left) > 8'(desc.last));
   endfunction
 
-  function automatic logic [3:0] first_set(input logic [15:0] bits);
+  function automatic logic [15:0] lowest_one(input logic [15:0] bits);
+    logic [15:0] result;
+    for (int c = 0; c < 16; c++)
+      result[c] = bits[c] && !(|(bits & 16'((17'd1 << c) - 17'd1)));
+    lowest_one = result;
+  endfunction
+
+  function automatic logic [3:0] encode(input logic [15:0] onehot);
     logic [3:0] index;
-    index = '0;
-    for (int c = 15; c >= 0; c--)
-      if (bits[c])
-        index = 4'(c);
-    first_set = index;
+    for (int k = 0; k < 4; k++) begin
+      logic [15:0] select;
+      for (int c = 0; c < 16; c++)
+        select[c] = ((c >> k) & 1) == 1;
+      index[k] = |(onehot & select);
+    end
+    encode = index;
+  endfunction
+
+  // Round-robin pick as two parallel priority selects: the lowest request above the pointer,
+  // else the lowest request overall.
+  function automatic logic [3:0] round_robin(input logic [15:0] request, input logic [3:0] after);
+    logic [15:0] above;
+    logic [15:0] upper;
+    for (int c = 0; c < 16; c++)
+      above[c] = 4'(c) > after;
+    upper = request & above;
+    round_robin = (|upper) ? encode(lowest_one(upper)) : encode(lowest_one(request));
   endfunction
 
   logic clear;
@@ -97,7 +125,6 @@ module pfdm_release
   logic [1:0][3:0]                 link_count;
   logic [1:0]                      link_done;     // entry 0 reached the macro last cycle
   logic [1:0][3:0]                 link_live;     // entries not yet written
-  logic [1:0][3:0]                 link_grow;     // live entries before this cycle's write-back
 
   // Channels
   logic [15:0]        chan_busy;     // holds at least one unread cell
@@ -146,7 +173,7 @@ module pfdm_release
   logic [3:0]         upd_chan;
 
   // Link read bypass from the write queues
-  logic [1:0][7:0]    search_row;
+  logic [1:0][LINK_DEPTH-1:0] search_hit;   // newest queued word of the row read last cycle
   logic [1:0]         found_valid;
   link_t [1:0]        found_word;
 
@@ -188,22 +215,17 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // LINK WALK
   // ---------------------------------------------------------------------------------------------
+  // The candidate is worked out twice, from the channel's head registers and from the word that
+  // arrives from the link macro, and the two are selected at the end, so the macro's data passes
+  // only the fetched word's own checks.
   logic               eff_active;
   logic [3:0]         eff_chan;
+  logic [15:0]        eff_onehot;
   logic [10:0]        eff_bytes;
   logic               from_fetch;
-  logic [8:0]         cand_cell;
-  desc_t              cand_desc;
-  logic               cand_held;
-  logic               cand_valid;
-  logic               cand_tail;
-  logic               cand_last;
-  logic               cand_fits;
+  logic               turn_open;     // any cell fits the turn
+  logic [6:0]         turn_left;     // bytes left in the turn when it is not open
   logic               token_room;
-  logic               take;
-  logic               dry;
-  logic               trim;          // successor does not fit the turn: the last token ends it
-  logic               turn_over;
   logic               pause;
   link_t              fetched;
 
@@ -213,27 +235,78 @@ module pfdm_release
   assign eff_bytes  = serve_active ? serve_bytes : 11'd0;
   assign fetched    = link_out[walk_fetch_bank];
   assign from_fetch = walk_fetch && (walk_fetch_chan == eff_chan);
+  assign turn_open  = serve_bytes <= 11'(TURN_BYTES - LANES);
+  assign turn_left  = 7'(11'(TURN_BYTES) - serve_bytes);
+  assign token_room = (token_write - token_done) != 3'(TOKEN_DEPTH);
 
   always_comb begin
-    if (from_fetch) begin
-      cand_cell = fetched.next;
-      cand_desc = fetched.desc;
-      cand_held = fetched.held;
-    end else begin
-      cand_cell = chan_head[eff_chan];
-      cand_desc = chan_head_desc[eff_chan];
-      cand_held = chan_head_held[eff_chan];
-    end
+    for (int c = 0; c < 16; c++)
+      eff_onehot[c] = eff_chan == 4'(c);
   end
 
-  assign cand_valid = eff_active && (from_fetch || chan_head_valid[eff_chan]) && !pause;
-  assign cand_tail  = cand_cell == chan_tail[eff_chan];
+  // Head registers of the channel in service
+  logic [8:0]         head_cell;
+  desc_t              head_desc;
+  logic               head_held;
+  logic               head_valid;
+  logic [8:0]         head_tail;
+  logic [7:0]         head_slot;
+  logic               head_is_tail;
+  logic               head_fits;
+  logic               head_low;
+  logic               head_high;
+  logic [10:0]        head_sum;
+
+  assign head_cell    = chan_head[eff_chan];
+  assign head_desc    = chan_head_desc[eff_chan];
+  assign head_held    = chan_head_held[eff_chan];
+  assign head_valid   = chan_head_valid[eff_chan];
+  assign head_tail    = chan_tail[eff_chan];
+  assign head_slot    = chan_slot[eff_chan];
+  assign head_is_tail = head_cell == head_tail;
+  assign head_fits    = !serve_active || fits_turn(head_desc, turn_open, turn_left);
+  assign head_low     = (head_desc.last >= head_desc.first) && !head_desc.first[5];
+  assign head_high    = (head_desc.last >= head_desc.first) && head_desc.last[5];
+  assign head_sum     = eff_bytes + 11'(byte_count(head_desc));
+
+  // Word fetched for the channel in service
+  logic               fetch_is_tail;
+  logic               fetch_fits;
+  logic               fetch_low;
+  logic               fetch_high;
+  logic [10:0]        fetch_sum;
+
+  assign fetch_is_tail = fetched.next == chan_tail[walk_fetch_chan];
+  assign fetch_fits    = fits_turn(fetched.desc, turn_open, turn_left);
+  assign fetch_low     = (fetched.desc.last >= fetched.desc.first) && !fetched.desc.first[5];
+  assign fetch_high    = (fetched.desc.last >= fetched.desc.first) && fetched.desc.last[5];
+  assign fetch_sum     = serve_bytes + 11'(byte_count(fetched.desc));
+
+  // Candidate and take
+  logic [8:0]         cand_cell;
+  desc_t              cand_desc;
+  logic               cand_held;
+  logic               cand_valid;
+  logic               cand_tail;
+  logic               cand_last;
+  logic               cand_fits;
+  logic               head_take;     // the head registers' cell is taken
+  logic               take;
+  logic               dry;
+  logic               trim;          // successor does not fit the turn: the last token ends it
+  logic               turn_over;
+
+  assign cand_cell  = from_fetch ? fetched.next : head_cell;
+  assign cand_desc  = from_fetch ? fetched.desc : head_desc;
+  assign cand_held  = from_fetch ? fetched.held : head_held;
+  assign cand_valid = eff_active && (from_fetch || head_valid) && !pause;
+  assign cand_tail  = from_fetch ? fetch_is_tail : head_is_tail;
   assign cand_last  = cand_desc.fend || cand_tail;
-  assign cand_fits  = (eff_bytes + 11'(byte_count(cand_desc))) <= 11'(TURN_BYTES);
-  assign token_room = (token_write - token_done) != 3'(TOKEN_DEPTH);
+  assign cand_fits  = from_fetch ? fetch_fits : head_fits;
+  assign head_take  = !from_fetch && eff_active && head_valid && !pause && head_fits && token_room;
   assign take       = cand_valid && cand_fits && token_room;
   assign dry        = take && cand_tail;
-  assign trim       = from_fetch && serve_active && !cand_fits;
+  assign trim       = from_fetch && serve_active && !fetch_fits;
   assign turn_over  = (take && cand_last) || trim;
 
   // The link word of a candidate is read before it is known to fit, so the address comes straight
@@ -243,22 +316,28 @@ module pfdm_release
   assign walk_read = cand_valid && token_room;
 
   // NEXT CHANNEL
+  // The picks need only registers; the turn end selects among them.
   logic [15:0]        others;
+  logic [15:0]        next_onehot;
   logic [3:0]         pick_stay;
   logic [3:0]         pick_switch;
   logic [3:0]         pick_idle;
   logic               any_stay;
   logic               any_switch;
+  logic               switch_ready;
   logic               switch_turn;
 
   always_comb begin
-    others      = chan_busy & ~(16'd1 << eff_chan);
-    any_stay    = |others;
-    pick_stay   = round_robin(others, eff_chan);
-    any_switch  = |(others & ~(16'd1 << next_chan));
-    pick_switch = round_robin(others & ~(16'd1 << next_chan), next_chan);
-    pick_idle   = round_robin(chan_busy, last_start);
-    switch_turn = turn_over && next_valid && (next_chan != eff_chan);
+    for (int c = 0; c < 16; c++)
+      next_onehot[c] = next_chan == 4'(c);
+    others       = chan_busy & ~eff_onehot;
+    any_stay     = |others;
+    pick_stay    = round_robin(others, eff_chan);
+    any_switch   = |(others & ~next_onehot);
+    pick_switch  = round_robin(others & ~next_onehot, next_chan);
+    pick_idle    = round_robin(chan_busy, last_start);
+    switch_ready = next_valid && (next_chan != eff_chan);
+    switch_turn  = turn_over && switch_ready;
   end
 
   always_ff @(posedge clk) begin
@@ -283,7 +362,14 @@ module pfdm_release
       end else begin
         serve_active <= !(turn_over && dry);
         serve_chan   <= eff_chan;
-        serve_bytes  <= turn_over ? 11'd0 : eff_bytes + (take ? 11'(byte_count(cand_desc)) : 11'd0);
+        if (turn_over)
+          serve_bytes <= '0;
+        else if (!take)
+          serve_bytes <= eff_bytes;
+        else if (from_fetch)
+          serve_bytes <= fetch_sum;
+        else
+          serve_bytes <= head_sum;
         if (!serve_active)
           last_start <= eff_chan;
         next_valid   <= any_stay;
@@ -298,16 +384,16 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // UPDATES: APPEND OR WAIT-QUEUE MOVE, ONE PER CYCLE
   // ---------------------------------------------------------------------------------------------
+  // A slot is in at most one busy channel, so the slot matches are one-hot and need no priority.
   logic               room;
-  logic [15:0]        chan_free;
+  logic [15:0]        free_onehot;
   logic               any_free;
-  logic [3:0]         free_index;
   logic               prefer_move;
 
   // Wait-queue move
   logic [15:0]        move_match;
   logic               move_to_own;
-  logic [3:0]         move_chan;
+  logic [15:0]        move_onehot;
   logic               move_fetch;
   logic               wait_read;     // link word of the wait head wanted this cycle
   logic [8:0]         wait_read_cell;
@@ -318,97 +404,92 @@ module pfdm_release
   // Append
   append_t            entry;
   logic [15:0]        append_match;
+  logic               append_hit;
   logic               append_own;
   logic               append_to_chan;
-  logic [3:0]         append_chan;
+  logic [15:0]        append_onehot;
   logic               append_go;
 
   always_comb begin
     room = 1'b1;
     for (int b = 0; b < 2; b++)
-      if (link_live[b] > 4'(LINK_LIMIT))
+      if (!((link_count[b] <= 4'(LINK_LIMIT)) || (link_done[b] && link_count[b] == 4'(LINK_LIMIT + 1))))
         room = 1'b0;
-    chan_free  = ~chan_busy;
-    any_free   = |chan_free;
-    free_index = first_set(chan_free);
+    any_free    = !(&chan_busy);
+    free_onehot = lowest_one(~chan_busy);
   end
 
   always_comb begin
     for (int c = 0; c < 16; c++)
       move_match[c] = chan_busy[c] && (chan_slot[c] == wait_head_slot);
-    move_to_own  = |move_match;
-    move_chan    = move_to_own ? first_set(move_match) : free_index;
-    move_fetch   = wait_head != wait_tail;
-    move_want    = wait_head_valid && (move_to_own || any_free) && room;
-    move_go      = move_want && (append_count == 4'd0 || prefer_move);
+    move_to_own = |move_match;
+    move_onehot = move_to_own ? move_match : free_onehot;
+    move_fetch  = wait_head != wait_tail;
+    move_want   = wait_head_valid && (move_to_own || any_free) && room;
+    move_go     = move_want && (append_count == 4'd0 || prefer_move);
   end
 
   always_comb begin
     entry = append_queue[0];
     for (int c = 0; c < 16; c++)
       append_match[c] = chan_busy[c] && (chan_slot[c] == entry.slot);
-    append_own     = (|append_match) && !(chan_waited[first_set(append_match)] && wait_busy);
-    append_to_chan = append_own || (!(|append_match) && !wait_busy && any_free);
-    append_chan    = append_own ? first_set(append_match) : free_index;
+    append_hit     = |append_match;
+    append_own     = append_hit && !((|(append_match & chan_waited)) && wait_busy);
+    append_to_chan = append_own || (!append_hit && !wait_busy && any_free);
+    append_onehot  = append_own ? append_match : free_onehot;
     append_go      = (append_count != 4'd0) && room && !move_go;
   end
 
   // Target chain and its two link writes
+  logic [15:0]        upd_onehot;
+  logic [15:0]        upd_load;      // channel takes the update as its new head
   logic [8:0]         upd_cell;
   desc_t              upd_desc;
   logic [7:0]         upd_slot;
   logic               upd_held;
-  logic               upd_splice;
   logic [8:0]         upd_end;
   logic               upd_wait_go;
-  logic               chan_fresh;
+  logic               upd_busy;
+  logic [8:0]         upd_tail;
   write_t [1:0]       upd_write;
 
   always_comb begin
-    upd_chan_go = 1'b0;
-    upd_wait_go = 1'b0;
-    upd_chan    = move_chan;
-    upd_cell    = wait_head;
-    upd_desc    = wait_head_desc;
-    upd_slot    = wait_head_slot;
-    upd_held    = wait_head_held;
-    upd_splice  = 1'b0;
-    upd_end     = wait_head;
-    if (move_go) begin
-      upd_chan_go = 1'b1;
-    end else if (append_go) begin
-      upd_chan_go = append_to_chan;
-      upd_wait_go = !append_to_chan;
-      upd_chan    = append_chan;
-      upd_cell    = entry.cell_id;
-      upd_desc    = entry.desc;
-      upd_slot    = entry.slot;
-      upd_held    = 1'b0;
-      upd_splice  = entry.splice;
-      upd_end     = entry.splice ? entry.splice_tail : entry.cell_id;
-    end
+    upd_onehot  = move_go ? move_onehot : append_onehot;
+    upd_chan    = encode(upd_onehot);
+    upd_chan_go = move_go || (append_go && append_to_chan);
+    upd_wait_go = append_go && !append_to_chan;
+    upd_cell    = move_go ? wait_head : entry.cell_id;
+    upd_desc    = move_go ? wait_head_desc : entry.desc;
+    upd_slot    = move_go ? wait_head_slot : entry.slot;
+    upd_held    = move_go && wait_head_held;
+    upd_end     = move_go ? wait_head : (entry.splice ? entry.splice_tail : entry.cell_id);
+    upd_busy    = |(upd_onehot & chan_busy);
+    upd_tail    = '0;
+    for (int c = 0; c < 16; c++)
+      upd_tail = upd_tail | (upd_onehot[c] ? chan_tail[c] : 9'd0);
 
     // A chain whose last cell is taken this cycle starts afresh, with no link write.
     // When the walk takes the tail in the same cycle, the old tail's word is still written. Nothing
     // reads it, and a later write of that cell is queued behind it, but the write valid then needs
     // no wait for the walk.
-    chan_fresh = !chan_busy[upd_chan] || (dry && (upd_chan == eff_chan));
+    for (int c = 0; c < 16; c++)
+      upd_load[c] = upd_chan_go && upd_onehot[c] && (!chan_busy[c] || (dry && eff_onehot[c]));
 
-    upd_write[0].valid      = (upd_chan_go && chan_busy[upd_chan]) || (upd_wait_go && wait_busy);
-    upd_write[0].cell_id   = upd_chan_go ? chan_tail[upd_chan] : wait_tail;
-    upd_write[0].word       = '0;
-    upd_write[0].word.held  = upd_held;
+    upd_write[0].valid       = (upd_chan_go && upd_busy) || (upd_wait_go && wait_busy);
+    upd_write[0].cell_id     = (move_go || append_to_chan) ? upd_tail : wait_tail;
+    upd_write[0].word        = '0;
+    upd_write[0].word.held   = upd_held;
     upd_write[0].word.stream = upd_slot;
-    upd_write[0].word.desc  = upd_desc;
-    upd_write[0].word.next  = upd_cell;
+    upd_write[0].word.desc   = upd_desc;
+    upd_write[0].word.next   = upd_cell;
 
-    upd_write[1].valid      = (upd_chan_go || upd_wait_go) && upd_splice;
-    upd_write[1].cell_id   = entry.cell_id;
-    upd_write[1].word       = '0;
-    upd_write[1].word.held  = 1'b1;
+    upd_write[1].valid       = append_go && entry.splice;
+    upd_write[1].cell_id     = entry.cell_id;
+    upd_write[1].word        = '0;
+    upd_write[1].word.held   = 1'b1;
     upd_write[1].word.stream = entry.slot;
-    upd_write[1].word.desc  = entry.splice_desc;
-    upd_write[1].word.next  = entry.splice_head;
+    upd_write[1].word.desc   = entry.splice_desc;
+    upd_write[1].word.next   = entry.splice_head;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -461,16 +542,18 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // LINK PORTS AND WRITE QUEUES
   // ---------------------------------------------------------------------------------------------
+  // The stream engine's writes come first in a cycle's order, so the late update writes only
+  // choose among the last positions.
   write_t [WRITES-1:0] incoming;
 
   always_comb begin
-    incoming[0] = upd_write[0];
-    incoming[1] = upd_write[1];
     for (int p = 0; p < PARTS; p++) begin
-      incoming[2 + p].valid = link_writes[p].valid && rel_ready;
-      incoming[2 + p].cell_id = link_writes[p].cell_id;
-      incoming[2 + p].word  = link_writes[p].word;
+      incoming[p].valid   = link_writes[p].valid && rel_ready;
+      incoming[p].cell_id = link_writes[p].cell_id;
+      incoming[p].word    = link_writes[p].word;
     end
+    incoming[PARTS]     = upd_write[0];
+    incoming[PARTS + 1] = upd_write[1];
   end
 
   always_comb begin
@@ -491,59 +574,76 @@ module pfdm_release
     end
   end
 
-  // A read's word is looked up in the queue in the cycle its data returns, from the registered
-  // row, so the search starts at registers and runs beside the macro's access time. A bank that
-  // was read wrote nothing in that cycle, so the queue still holds every older word of the row.
-  // Words queued in the cycle of the read go only to a chain's last cell, whose word the walk
-  // never uses, and entries are in age order, so the last match is the newest.
+  // A read's row is matched against the queue in the cycle of the read, at the positions that the
+  // entries take after this cycle's shift, and the newest match is registered, so the data-return
+  // cycle only selects a word beside the macro's access time. A bank that was read writes nothing
+  // in that cycle, so the queue still holds every older word of the row. Words queued in the cycle
+  // of the read go only to a chain's last cell, whose word no reader uses.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++)
-      search_row[b] <= link_rd_addr[b];
+    for (int b = 0; b < 2; b++) begin
+      logic [LINK_DEPTH-1:0] hit;
+      for (int i = 0; i < LINK_DEPTH; i++) begin
+        logic [7:0] row;
+        row    = (link_done[b] && i + 1 < LINK_DEPTH) ? link_row[b][(i + 1) % LINK_DEPTH] : link_row[b][i];
+        hit[i] = (4'(i) < link_live[b]) && (row == link_rd_addr[b]);
+      end
+      for (int i = 0; i < LINK_DEPTH; i++)
+        search_hit[b][i] <= hit[i] && !(|(hit >> (i + 1)));
+    end
   end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      found_valid[b] = 1'b0;
+      found_valid[b] = |search_hit[b];
       found_word[b]  = '0;
       for (int i = 0; i < LINK_DEPTH; i++)
-        if (4'(i) < link_count[b] && link_row[b][i] == search_row[b]) begin
-          found_valid[b] = 1'b1;
-          found_word[b]  = link_word[b][i];
-        end
+        found_word[b] = found_word[b] | (search_hit[b][i] ? link_word[b][i] : '0);
     end
   end
+
+  // Queue fill: the writes of a bank are packed into lanes in cycle order, and entry i, when it is
+  // past the live entries, takes lane i - live. Positions come from registers.
+  logic [1:0][WRITES-1:0]   bank_in;
+  write_t [1:0][WRITES-1:0] bank_lane;
+  logic [1:0][3:0]          bank_added;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      link_grow[b] = link_live[b];
+      logic [3:0] position;
       for (int w = 0; w < WRITES; w++)
-        if (incoming[w].valid && incoming[w].cell_id[8] == 1'(b))
-          link_grow[b] = link_grow[b] + 4'd1;
+        bank_in[b][w] = incoming[w].valid && incoming[w].cell_id[8] == 1'(b);
+      bank_lane[b] = '0;
+      position     = '0;
+      for (int w = 0; w < WRITES; w++) begin
+        for (int k = 0; k < WRITES; k++)
+          if (bank_in[b][w] && position == 4'(k))
+            bank_lane[b][k] = bank_lane[b][k] | incoming[w];
+        position = position + 4'(bank_in[b][w]);
+      end
+      bank_added[b] = position;
     end
   end
 
-  // An entry leaves the queue in the cycle after its write, so the shift and the fill positions
-  // come from registers and never wait for the link walk's read.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      logic [3:0] fill;
-      if (link_done[b])
-        for (int i = 0; i < LINK_DEPTH - 1; i++) begin
-          link_row[b][i]  <= link_row[b][i + 1];
-          link_word[b][i] <= link_word[b][i + 1];
+      for (int i = 0; i < LINK_DEPTH; i++) begin
+        logic [3:0] lane;
+        lane = 4'(i) - link_live[b];
+        if (4'(i) < link_live[b]) begin
+          if (link_done[b] && i + 1 < LINK_DEPTH) begin
+            link_row[b][i]  <= link_row[b][(i + 1) % LINK_DEPTH];
+            link_word[b][i] <= link_word[b][(i + 1) % LINK_DEPTH];
+          end
+        end else if (lane < 4'(WRITES)) begin
+          link_row[b][i]  <= bank_lane[b][lane[$clog2(WRITES)-1:0]].cell_id[7:0];
+          link_word[b][i] <= bank_lane[b][lane[$clog2(WRITES)-1:0]].word;
         end
-      fill = link_live[b];
-      for (int w = 0; w < WRITES; w++)
-        if (incoming[w].valid && incoming[w].cell_id[8] == 1'(b)) begin
-          link_row[b][fill]  <= incoming[w].cell_id[7:0];
-          link_word[b][fill] <= incoming[w].word;
-          fill = fill + 4'd1;
-        end
+      end
       if (clear) begin
         link_count[b] <= '0;
         link_done[b]  <= 1'b0;
       end else begin
-        link_count[b] <= fill;
+        link_count[b] <= link_live[b] + bank_added[b];
         link_done[b]  <= link_wr_en[b];
       end
     end
@@ -554,45 +654,75 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // READY REGISTER
   // rel_ready is set from the counts before this cycle's drains, so it never depends on the link
-  // walk. One more entry in each queue makes up for the drain left out.
+  // walk. One more entry in each queue makes up for the drain left out. The update's own writes
+  // are counted last, as a choice among bounds worked out from the other terms.
   logic [3:0] append_grow;
+  logic [1:0] link_fit;
 
   always_comb begin
     append_grow = append_count;
     for (int p = 0; p < PARTS; p++)
       if (rel_ready && decisions[p].valid && decisions[p].append)
         append_grow = append_grow + 4'd1;
+    for (int b = 0; b < 2; b++) begin
+      logic [3:0] base;
+      logic [1:0] late;
+      base = link_live[b];
+      for (int p = 0; p < PARTS; p++)
+        base = base + 4'(bank_in[b][p]);
+      late = 2'(bank_in[b][PARTS]) + 2'(bank_in[b][PARTS + 1]);
+      link_fit[b] = (late == 2'd0) ? (base <= 4'(LINK_LIMIT)) :
+                    (late == 2'd1) ? (base <= 4'(LINK_LIMIT - 1)) :
+                                     (base <= 4'(LINK_LIMIT - 2));
+    end
   end
 
   always_ff @(posedge clk) begin
     if (clear)
       rel_ready <= 1'b0;
     else
-      rel_ready <= (link_grow[0] <= 4'(LINK_LIMIT)) && (link_grow[1] <= 4'(LINK_LIMIT)) &&
-                   (append_grow <= 4'(APPEND_DEPTH - PARTS));
+      rel_ready <= (&link_fit) && (append_grow <= 4'(APPEND_DEPTH - PARTS));
   end
 
+  // Entry positions are worked out for both outcomes of this cycle's drain and chosen by it.
   always_ff @(posedge clk) begin
-    logic [3:0] fill;
-    fill = append_count - 4'(append_go);
-    if (append_go)
-      for (int i = 0; i < APPEND_DEPTH - 1; i++)
-        append_queue[i] <= append_queue[i + 1];
-    for (int p = 0; p < PARTS; p++)
-      if (rel_ready && decisions[p].valid && decisions[p].append) begin
-        append_queue[fill].slot        <= decisions[p].slot;
-        append_queue[fill].cell_id     <= decisions[p].cell_id;
-        append_queue[fill].desc        <= decisions[p].desc;
-        append_queue[fill].splice      <= decisions[p].splice;
-        append_queue[fill].splice_head <= decisions[p].splice_head;
-        append_queue[fill].splice_desc <= decisions[p].splice_desc;
-        append_queue[fill].splice_tail <= decisions[p].splice_tail;
-        fill = fill + 4'd1;
+    logic [3:0] stay;
+    stay = append_count;
+    for (int i = 0; i < APPEND_DEPTH; i++) begin
+      logic load_stay;
+      logic load_drain;
+      append_t from_stay;
+      append_t from_drain;
+      load_stay  = 1'b0;
+      load_drain = 1'b0;
+      from_stay  = '0;
+      from_drain = '0;
+      stay       = append_count;
+      for (int p = 0; p < PARTS; p++)
+        if (rel_ready && decisions[p].valid && decisions[p].append) begin
+          if (stay == 4'(i)) begin
+            load_stay = 1'b1;
+            from_stay = to_append(decisions[p]);
+          end
+          if (stay == 4'(i + 1)) begin
+            load_drain = 1'b1;
+            from_drain = to_append(decisions[p]);
+          end
+          stay = stay + 4'd1;
+        end
+      if (append_go) begin
+        if (load_drain)
+          append_queue[i] <= from_drain;
+        else if (i + 1 < APPEND_DEPTH)
+          append_queue[i] <= append_queue[(i + 1) % APPEND_DEPTH];
+      end else if (load_stay) begin
+        append_queue[i] <= from_stay;
       end
+    end
     if (clear)
       append_count <= '0;
     else
-      append_count <= fill;
+      append_count <= stay - 4'(append_go);
     if (clear)
       prefer_move <= 1'b0;
     else if (wait_head_valid && append_count != 4'd0 && (move_go || append_go))
@@ -602,40 +732,52 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // CHANNEL AND WAIT-QUEUE REGISTERS
   // ---------------------------------------------------------------------------------------------
+  logic [15:0] fetch_onehot;
+  logic [15:0] park;             // fetched successor kept in the head registers
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      fetch_onehot[c] = walk_fetch_chan == 4'(c);
+      park[c]         = walk_fetch && fetch_onehot[c] && !(take && from_fetch);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clear) begin
       chan_busy       <= '0;
       chan_head_valid <= '0;
       chan_waited     <= '0;
     end else begin
-      // Taken by the walk
-      if (take && !from_fetch)
-        chan_head_valid[eff_chan] <= 1'b0;
-      if (dry)
-        chan_busy[eff_chan] <= 1'b0;
+      for (int c = 0; c < 16; c++) begin
+        // Taken by the walk
+        if (head_take && eff_onehot[c])
+          chan_head_valid[c] <= 1'b0;
+        if (dry && eff_onehot[c])
+          chan_busy[c] <= 1'b0;
 
-      // Successor parked when the walk does not take it
-      if (walk_fetch && !(take && from_fetch)) begin
-        chan_head_valid[walk_fetch_chan] <= 1'b1;
-        chan_head[walk_fetch_chan]       <= fetched.next;
-        chan_head_desc[walk_fetch_chan]  <= fetched.desc;
-        chan_head_held[walk_fetch_chan]  <= fetched.held;
-      end
+        // Successor parked when the walk does not take it
+        if (park[c]) begin
+          chan_head_valid[c] <= 1'b1;
+          chan_head[c]       <= fetched.next;
+          chan_head_desc[c]  <= fetched.desc;
+          chan_head_held[c]  <= fetched.held;
+        end
 
-      // Append or move
-      if (upd_chan_go) begin
-        chan_busy[upd_chan] <= 1'b1;
-        chan_slot[upd_chan] <= upd_slot;
-        chan_tail[upd_chan] <= upd_end;
-        if (move_go)
-          chan_waited[upd_chan] <= 1'b1;
-        else if (!chan_busy[upd_chan])
-          chan_waited[upd_chan] <= 1'b0;
-        if (chan_fresh) begin
-          chan_head_valid[upd_chan] <= 1'b1;
-          chan_head[upd_chan]       <= upd_cell;
-          chan_head_desc[upd_chan]  <= upd_desc;
-          chan_head_held[upd_chan]  <= upd_held;
+        // Append or move
+        if (upd_chan_go && upd_onehot[c]) begin
+          chan_busy[c] <= 1'b1;
+          chan_slot[c] <= upd_slot;
+          chan_tail[c] <= upd_end;
+          if (move_go)
+            chan_waited[c] <= 1'b1;
+          else if (!chan_busy[c])
+            chan_waited[c] <= 1'b0;
+        end
+        if (upd_load[c]) begin
+          chan_head_valid[c] <= 1'b1;
+          chan_head[c]       <= upd_cell;
+          chan_head_desc[c]  <= upd_desc;
+          chan_head_held[c]  <= upd_held;
         end
       end
 
@@ -692,13 +834,15 @@ module pfdm_release
   // TOKENS AND PAYLOAD READ
   // ---------------------------------------------------------------------------------------------
   // A read whose data finds the output register full is dropped and issued again, so the token
-  // stays until its data is captured.
+  // stays until its data is captured. A cell taken from the head registers is read in the cycle
+  // of its take when no older token waits.
   token_t             new_token;
   logic               retry;
   logic [2:0]         issue_index;
   logic               issue_from_queue;
   logic               issue_direct;
-  token_t             issue_token;
+  token_t             queue_token;
+  logic [8:0]         issue_cell;
   logic               need_low;
   logic               need_high;
   logic               granted;
@@ -706,30 +850,31 @@ module pfdm_release
 
   always_comb begin
     new_token.cell_id = cand_cell;
-    new_token.desc = cand_desc;
-    new_token.slot = chan_slot[eff_chan];
-    new_token.held = cand_held;
-    new_token.last = cand_last;
+    new_token.desc    = cand_desc;
+    new_token.slot    = head_slot;
+    new_token.held    = cand_held;
+    new_token.last    = cand_last;
+    new_token.low     = from_fetch ? fetch_low : head_low;
+    new_token.high    = from_fetch ? fetch_high : head_high;
   end
 
   assign capture          = read_flight && (!out_valid || ra_ready);
   assign retry            = read_flight && !capture;
   assign issue_index      = retry ? token_done : token_read;
   assign issue_from_queue = issue_index != token_write;
-  assign issue_direct     = !issue_from_queue && take && !from_fetch;
-  assign issue_token      = issue_from_queue ? tokens[issue_index[1:0]] : new_token;
+  assign issue_direct     = !issue_from_queue && head_take;
+  assign queue_token      = tokens[issue_index[1:0]];
+  assign issue_cell       = issue_from_queue ? queue_token.cell_id : head_cell;
+  assign need_low         = issue_from_queue ? queue_token.low : head_low;
+  assign need_high        = issue_from_queue ? queue_token.high : head_high;
 
   always_comb begin
-    logic has_bytes;
-    has_bytes = issue_token.desc.last >= issue_token.desc.first;
-    need_low  = has_bytes && !issue_token.desc.first[5];
-    need_high = has_bytes && issue_token.desc.last[5];
-    granted   = !(need_low && pay_wr_en[{issue_token.cell_id[8], 1'b0}]) &&
-                !(need_high && pay_wr_en[{issue_token.cell_id[8], 1'b1}]);
-    issue     = (issue_from_queue || issue_direct) && granted;
+    granted = !(need_low && pay_wr_en[{issue_cell[8], 1'b0}]) &&
+              !(need_high && pay_wr_en[{issue_cell[8], 1'b1}]);
+    issue   = (issue_from_queue || issue_direct) && granted;
     for (int m = 0; m < 4; m++) begin
-      pay_rd_en[m]   = issue && (issue_token.cell_id[8] == m[1]) && (m[0] ? need_high : need_low);
-      pay_rd_addr[m] = issue_token.cell_id[7:0];
+      pay_rd_en[m]   = issue && (issue_cell[8] == m[1]) && (m[0] ? need_high : need_low);
+      pay_rd_addr[m] = issue_cell[7:0];
     end
   end
 
@@ -747,11 +892,13 @@ module pfdm_release
         token_done <= token_done + 3'd1;
       read_flight <= issue;
     end
-    if (take)
-      tokens[token_write[1:0]] <= new_token;
-    if (trim)
-      tokens[token_write[1:0] - 2'd1].last <= 1'b1;
-    read_bank <= issue_token.cell_id[8];
+    for (int t = 0; t < TOKEN_DEPTH; t++) begin
+      if (take && token_write[1:0] == 2'(t))
+        tokens[t] <= new_token;
+      if (trim && token_write[1:0] == 2'(t + 1))
+        tokens[t].last <= 1'b1;
+    end
+    read_bank <= issue_cell[8];
   end
 
   // OUTPUT REGISTER AND CELL RETURN
