@@ -98,13 +98,13 @@ module pfdm_release
 
   // Round-robin pick as two parallel priority selects: the lowest request above the pointer,
   // else the lowest request overall.
-  function automatic logic [3:0] round_robin(input logic [15:0] request, input logic [3:0] after);
+  function automatic logic [15:0] round_robin(input logic [15:0] request, input logic [3:0] after);
     logic [15:0] above;
     logic [15:0] upper;
     for (int c = 0; c < 16; c++)
       above[c] = 4'(c) > after;
     upper = request & above;
-    round_robin = (|upper) ? encode(lowest_one(upper)) : encode(lowest_one(request));
+    round_robin = (|upper) ? lowest_one(upper) : lowest_one(request);
   endfunction
 
   logic clear;
@@ -152,6 +152,8 @@ module pfdm_release
   // Link walk
   logic               serve_active;
   logic [3:0]         serve_chan;
+  logic [3:0]         eff_chan;      // serve_chan while serving, else next_chan
+  logic [15:0]        eff_onehot;
   logic [10:0]        serve_bytes;
   logic               next_valid;
   logic [3:0]         next_chan;
@@ -171,6 +173,7 @@ module pfdm_release
   // Update target
   logic               upd_chan_go;
   logic [3:0]         upd_chan;
+  logic [15:0]        upd_onehot;
 
   // Link read bypass from the write queues
   logic [1:0][LINK_DEPTH-1:0] search_hit;   // newest queued word of the row read last cycle
@@ -219,8 +222,6 @@ module pfdm_release
   // arrives from the link macro, and the two are selected at the end, so the macro's data passes
   // only the fetched word's own checks.
   logic               eff_active;
-  logic [3:0]         eff_chan;
-  logic [15:0]        eff_onehot;
   logic [10:0]        eff_bytes;
   logic               from_fetch;
   logic               turn_open;     // any cell fits the turn
@@ -231,7 +232,6 @@ module pfdm_release
 
   assign pause      = (starve == 2'd3);
   assign eff_active = serve_active || next_valid;
-  assign eff_chan   = serve_active ? serve_chan : next_chan;
   assign eff_bytes  = serve_active ? serve_bytes : 11'd0;
   assign fetched    = link_out[walk_fetch_bank];
   assign from_fetch = walk_fetch && (walk_fetch_chan == eff_chan);
@@ -239,12 +239,18 @@ module pfdm_release
   assign turn_left  = 7'(11'(TURN_BYTES) - serve_bytes);
   assign token_room = (token_write - token_done) != 3'(TOKEN_DEPTH);
 
+  // Head registers of the channel in service, with the checks done for every channel beside the
+  // select
+  logic [15:0]        chan_is_tail;
+  logic [15:0]        chan_fits;
+
   always_comb begin
-    for (int c = 0; c < 16; c++)
-      eff_onehot[c] = eff_chan == 4'(c);
+    for (int c = 0; c < 16; c++) begin
+      chan_is_tail[c] = chan_head[c] == chan_tail[c];
+      chan_fits[c]    = fits_turn(chan_head_desc[c], turn_open, turn_left);
+    end
   end
 
-  // Head registers of the channel in service
   logic [8:0]         head_cell;
   desc_t              head_desc;
   logic               head_held;
@@ -263,8 +269,8 @@ module pfdm_release
   assign head_valid   = chan_head_valid[eff_chan];
   assign head_tail    = chan_tail[eff_chan];
   assign head_slot    = chan_slot[eff_chan];
-  assign head_is_tail = head_cell == head_tail;
-  assign head_fits    = !serve_active || fits_turn(head_desc, turn_open, turn_left);
+  assign head_is_tail = |(eff_onehot & chan_is_tail);
+  assign head_fits    = !serve_active || (|(eff_onehot & chan_fits));
   assign head_low     = (head_desc.last >= head_desc.first) && !head_desc.first[5];
   assign head_high    = (head_desc.last >= head_desc.first) && head_desc.last[5];
   assign head_sum     = eff_bytes + 11'(byte_count(head_desc));
@@ -276,8 +282,27 @@ module pfdm_release
   logic               fetch_high;
   logic [10:0]        fetch_sum;
 
-  assign fetch_is_tail = fetched.next == chan_tail[walk_fetch_chan];
-  assign fetch_fits    = fits_turn(fetched.desc, turn_open, turn_left);
+  // Each bank's macro word and queued word is checked on its own; the bank and the source select
+  // the results.
+  logic [8:0]         fetch_tail;
+  logic [1:0][1:0]    word_is_tail;   // bank, source (1: queued word)
+  logic [1:0][1:0]    word_fits;
+
+  assign fetch_tail = chan_tail[walk_fetch_chan];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      link_t macro_word;
+      macro_word         = link_t'(link_rd_data[b]);
+      word_is_tail[b][0] = macro_word.next == fetch_tail;
+      word_is_tail[b][1] = found_word[b].next == fetch_tail;
+      word_fits[b][0]    = fits_turn(macro_word.desc, turn_open, turn_left);
+      word_fits[b][1]    = fits_turn(found_word[b].desc, turn_open, turn_left);
+    end
+  end
+
+  assign fetch_is_tail = word_is_tail[walk_fetch_bank][found_valid[walk_fetch_bank]];
+  assign fetch_fits    = word_fits[walk_fetch_bank][found_valid[walk_fetch_bank]];
   assign fetch_low     = (fetched.desc.last >= fetched.desc.first) && !fetched.desc.first[5];
   assign fetch_high    = (fetched.desc.last >= fetched.desc.first) && fetched.desc.last[5];
   assign fetch_sum     = serve_bytes + 11'(byte_count(fetched.desc));
@@ -319,9 +344,9 @@ module pfdm_release
   // The picks need only registers; the turn end selects among them.
   logic [15:0]        others;
   logic [15:0]        next_onehot;
-  logic [3:0]         pick_stay;
-  logic [3:0]         pick_switch;
-  logic [3:0]         pick_idle;
+  logic [15:0]        pick_stay;
+  logic [15:0]        pick_switch;
+  logic [15:0]        pick_idle;
   logic               any_stay;
   logic               any_switch;
   logic               switch_ready;
@@ -351,14 +376,14 @@ module pfdm_release
       if (!eff_active) begin
         serve_active <= 1'b0;
         next_valid   <= (|chan_busy) || upd_chan_go;
-        next_chan    <= (|chan_busy) ? pick_idle : upd_chan;
+        next_chan    <= (|chan_busy) ? encode(pick_idle) : upd_chan;
       end else if (switch_turn) begin
         serve_active <= 1'b1;
         serve_chan   <= next_chan;
         serve_bytes  <= '0;
         last_start   <= next_chan;
         next_valid   <= any_switch;
-        next_chan    <= pick_switch;
+        next_chan    <= encode(pick_switch);
       end else begin
         serve_active <= !(turn_over && dry);
         serve_chan   <= eff_chan;
@@ -373,12 +398,27 @@ module pfdm_release
         if (!serve_active)
           last_start <= eff_chan;
         next_valid   <= any_stay;
-        next_chan    <= pick_stay;
+        next_chan    <= encode(pick_stay);
       end
       walk_fetch <= take && !cand_tail;
     end
     walk_fetch_chan <= eff_chan;
     walk_fetch_bank <= cand_cell[8];
+  end
+
+  // The channel in service is kept as a register of its own, loaded as serve_chan and next_chan
+  // are, so the head selects start at a flop. Its value matters only while the walk is active.
+  always_ff @(posedge clk) begin
+    if (!eff_active) begin
+      eff_onehot <= (|chan_busy) ? pick_idle : upd_onehot;
+      eff_chan   <= (|chan_busy) ? encode(pick_idle) : upd_chan;
+    end else if (switch_turn) begin
+      eff_onehot <= next_onehot;
+      eff_chan   <= next_chan;
+    end else if (turn_over && dry) begin
+      eff_onehot <= pick_stay;
+      eff_chan   <= encode(pick_stay);
+    end
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -441,7 +481,6 @@ module pfdm_release
   end
 
   // Target chain and its two link writes
-  logic [15:0]        upd_onehot;
   logic [15:0]        upd_load;      // channel takes the update as its new head
   logic [8:0]         upd_cell;
   desc_t              upd_desc;
@@ -556,21 +595,21 @@ module pfdm_release
     incoming[PARTS + 1] = upd_write[1];
   end
 
+  // Reads in priority order: walk, wait-queue move, discard. A discard read needs no grant here,
+  // since a bank that a higher read takes is enabled anyway and then has that read's address.
+  logic [1:0] walk_bank;
+  logic [1:0] wait_bank;
+  logic [1:0] drop_bank;
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      link_rd_en[b]   = 1'b0;
-      link_rd_addr[b] = cand_cell[7:0];
-      if (walk_read && cand_cell[8] == 1'(b)) begin
-        link_rd_en[b] = 1'b1;
-      end else if (wait_read && wait_read_cell[8] == 1'(b)) begin
-        link_rd_en[b]   = 1'b1;
-        link_rd_addr[b] = wait_read_cell[7:0];
-      end else if (drop_go && drop_fetch_next && drop_cell[8] == 1'(b)) begin
-        link_rd_en[b]   = 1'b1;
-        link_rd_addr[b] = drop_cell[7:0];
-      end
-      link_live[b]  = link_count[b] - 4'(link_done[b]);
-      link_wr_en[b] = (link_live[b] != 4'd0) && !link_rd_en[b];
+      walk_bank[b]    = walk_read && cand_cell[8] == 1'(b);
+      wait_bank[b]    = wait_read && wait_read_cell[8] == 1'(b);
+      drop_bank[b]    = drop_want && drop_fetch_next && drop_cell[8] == 1'(b);
+      link_rd_en[b]   = walk_bank[b] || wait_bank[b] || drop_bank[b];
+      link_rd_addr[b] = walk_bank[b] ? cand_cell[7:0] : wait_bank[b] ? wait_read_cell[7:0] : drop_cell[7:0];
+      link_live[b]    = link_count[b] - 4'(link_done[b]);
+      link_wr_en[b]   = (link_live[b] != 4'd0) && !link_rd_en[b];
     end
   end
 
@@ -581,12 +620,20 @@ module pfdm_release
   // of the read go only to a chain's last cell, whose word no reader uses.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
+      logic [LINK_DEPTH-1:0] walk_hit;
+      logic [LINK_DEPTH-1:0] wait_hit;
+      logic [LINK_DEPTH-1:0] drop_hit;
       logic [LINK_DEPTH-1:0] hit;
       for (int i = 0; i < LINK_DEPTH; i++) begin
         logic [7:0] row;
-        row    = (link_done[b] && i + 1 < LINK_DEPTH) ? link_row[b][(i + 1) % LINK_DEPTH] : link_row[b][i];
-        hit[i] = (4'(i) < link_live[b]) && (row == link_rd_addr[b]);
+        logic       live;
+        row         = (link_done[b] && i + 1 < LINK_DEPTH) ? link_row[b][(i + 1) % LINK_DEPTH] : link_row[b][i];
+        live        = 4'(i) < link_live[b];
+        walk_hit[i] = live && (row == cand_cell[7:0]);
+        wait_hit[i] = live && (row == wait_read_cell[7:0]);
+        drop_hit[i] = live && (row == drop_cell[7:0]);
       end
+      hit = walk_bank[b] ? walk_hit : wait_bank[b] ? wait_hit : drop_hit;
       for (int i = 0; i < LINK_DEPTH; i++)
         search_hit[b][i] <= hit[i] && !(|(hit >> (i + 1)));
     end
