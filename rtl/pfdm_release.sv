@@ -73,9 +73,18 @@ module pfdm_release
     byte_count = (desc.last >= desc.first) ? 7'(desc.last - desc.first) + 7'd1 : 7'd0;
   endfunction
 
-  // A cell fits the turn when the turn is far from its limit, or when its bytes fit the room left.
-  function automatic logic fits_turn(input desc_t desc, input logic open, input logic [6:0] left);
-    fits_turn = open || (desc.last < desc.first) || (8'(desc.first) + 8'(left) > 8'(desc.last));
+  // A cell fits the turn when the turn has 64 bytes of room or more, or when last - first < left.
+  // The compare is first + left + ~last >= 64, summed carry-save so that one carry chain remains.
+  function automatic logic fits_turn(input desc_t desc, input logic open, input logic [5:0] left);
+    logic [5:0] inverse;
+    logic [5:0] sum;
+    logic [5:0] carry;
+    logic [7:0] total;
+    inverse   = ~desc.last;
+    sum       = desc.first ^ left ^ inverse;
+    carry     = (desc.first & left) | (desc.first & inverse) | (left & inverse);
+    total     = 8'(sum) + {1'b0, carry, 1'b0};
+    fits_turn = open || (desc.last < desc.first) || (total[7:6] != 2'b00);
   endfunction
 
   function automatic logic [15:0] lowest_one(input logic [15:0] bits);
@@ -122,9 +131,11 @@ module pfdm_release
   // Link write queues, entry 0 oldest
   logic [1:0][LINK_DEPTH-1:0][7:0] link_row;
   link_t [1:0][LINK_DEPTH-1:0]     link_word;
+  logic [1:0][LINK_DEPTH-1:0]      link_valid;    // entry holds a write, else it is a hole
   logic [1:0][3:0]                 link_count;
-  logic [1:0]                      link_done;     // entry 0 reached the macro last cycle
+  logic [1:0]                      link_done;     // entry 0 left for the macro last cycle
   logic [1:0][3:0]                 link_live;     // entries not yet written
+  logic [1:0]                      link_leave;    // entry 0 leaves this cycle
 
   // Channels
   logic [15:0]        chan_busy;     // holds at least one unread cell
@@ -154,7 +165,7 @@ module pfdm_release
   logic [3:0]         serve_chan;
   logic [3:0]         eff_chan;      // serve_chan while serving, else next_chan
   logic [15:0]        eff_onehot;
-  logic [10:0]        serve_bytes;
+  logic [10:0]        turn_room;     // bytes the turn in service may still take
   logic               next_valid;
   logic [3:0]         next_chan;
   logic [3:0]         last_start;
@@ -174,6 +185,7 @@ module pfdm_release
   logic               upd_chan_go;
   logic [3:0]         upd_chan;
   logic [15:0]        upd_onehot;
+  logic [15:0]        upd_load;      // channel takes the update as its new head
 
   // Link read bypass from the write queues
   logic [1:0][LINK_DEPTH-1:0] search_hit;   // newest queued word of the row read last cycle
@@ -222,21 +234,21 @@ module pfdm_release
   // arrives from the link macro, and the two are selected at the end, so the macro's data passes
   // only the fetched word's own checks.
   logic               eff_active;
-  logic [10:0]        eff_bytes;
+  logic [10:0]        eff_room;
   logic               from_fetch;
   logic               turn_open;     // any cell fits the turn
-  logic [6:0]         turn_left;     // bytes left in the turn when it is not open
+  logic [5:0]         turn_left;     // room when the turn is not open
   logic               token_room;
   logic               pause;
   link_t              fetched;
 
   assign pause      = (starve == 2'd3);
   assign eff_active = serve_active || next_valid;
-  assign eff_bytes  = serve_active ? serve_bytes : 11'd0;
+  assign eff_room   = serve_active ? turn_room : 11'(TURN_BYTES);
   assign fetched    = link_out[walk_fetch_bank];
   assign from_fetch = walk_fetch && (walk_fetch_chan == eff_chan);
-  assign turn_open  = serve_bytes <= 11'(TURN_BYTES - LANES);
-  assign turn_left  = 7'(11'(TURN_BYTES) - serve_bytes);
+  assign turn_open  = turn_room[10:6] != 5'd0;
+  assign turn_left  = turn_room[5:0];
   assign token_room = (token_write - token_done) != 3'(TOKEN_DEPTH);
 
   // Head registers of the channel in service, with the checks done for every channel beside the
@@ -261,7 +273,7 @@ module pfdm_release
   logic               head_fits;
   logic               head_low;
   logic               head_high;
-  logic [10:0]        head_sum;
+  logic [10:0]        head_room;
 
   assign head_cell    = chan_head[eff_chan];
   assign head_desc    = chan_head_desc[eff_chan];
@@ -273,20 +285,21 @@ module pfdm_release
   assign head_fits    = !serve_active || (|(eff_onehot & chan_fits));
   assign head_low     = (head_desc.last >= head_desc.first) && !head_desc.first[5];
   assign head_high    = (head_desc.last >= head_desc.first) && head_desc.last[5];
-  assign head_sum     = eff_bytes + 11'(byte_count(head_desc));
+  assign head_room    = eff_room - 11'(byte_count(head_desc));
 
   // Word fetched for the channel in service
   logic               fetch_is_tail;
   logic               fetch_fits;
   logic               fetch_low;
   logic               fetch_high;
-  logic [10:0]        fetch_sum;
+  logic [10:0]        fetch_room;
 
   // Each bank's macro word and queued word is checked on its own; the bank and the source select
   // the results.
   logic [8:0]         fetch_tail;
   logic [1:0][1:0]    word_is_tail;   // bank, source (1: queued word)
   logic [1:0][1:0]    word_fits;
+  logic [1:0][1:0][10:0] word_room;
 
   assign fetch_tail = chan_tail[walk_fetch_chan];
 
@@ -298,6 +311,8 @@ module pfdm_release
       word_is_tail[b][1] = found_word[b].next == fetch_tail;
       word_fits[b][0]    = fits_turn(macro_word.desc, turn_open, turn_left);
       word_fits[b][1]    = fits_turn(found_word[b].desc, turn_open, turn_left);
+      word_room[b][0]    = turn_room - 11'(byte_count(macro_word.desc));
+      word_room[b][1]    = turn_room - 11'(byte_count(found_word[b].desc));
     end
   end
 
@@ -305,7 +320,7 @@ module pfdm_release
   assign fetch_fits    = word_fits[walk_fetch_bank][found_valid[walk_fetch_bank]];
   assign fetch_low     = (fetched.desc.last >= fetched.desc.first) && !fetched.desc.first[5];
   assign fetch_high    = (fetched.desc.last >= fetched.desc.first) && fetched.desc.last[5];
-  assign fetch_sum     = serve_bytes + 11'(byte_count(fetched.desc));
+  assign fetch_room    = word_room[walk_fetch_bank][found_valid[walk_fetch_bank]];
 
   // Candidate and take
   logic [8:0]         cand_cell;
@@ -368,7 +383,7 @@ module pfdm_release
   always_ff @(posedge clk) begin
     if (clear) begin
       serve_active <= 1'b0;
-      serve_bytes  <= '0;
+      turn_room    <= 11'(TURN_BYTES);
       next_valid   <= 1'b0;
       walk_fetch   <= 1'b0;
       last_start   <= '0;
@@ -380,7 +395,7 @@ module pfdm_release
       end else if (switch_turn) begin
         serve_active <= 1'b1;
         serve_chan   <= next_chan;
-        serve_bytes  <= '0;
+        turn_room    <= 11'(TURN_BYTES);
         last_start   <= next_chan;
         next_valid   <= any_switch;
         next_chan    <= encode(pick_switch);
@@ -388,13 +403,13 @@ module pfdm_release
         serve_active <= !(turn_over && dry);
         serve_chan   <= eff_chan;
         if (turn_over)
-          serve_bytes <= '0;
+          turn_room <= 11'(TURN_BYTES);
         else if (!take)
-          serve_bytes <= eff_bytes;
+          turn_room <= eff_room;
         else if (from_fetch)
-          serve_bytes <= fetch_sum;
+          turn_room <= fetch_room;
         else
-          serve_bytes <= head_sum;
+          turn_room <= head_room;
         if (!serve_active)
           last_start <= eff_chan;
         next_valid   <= any_stay;
@@ -441,6 +456,14 @@ module pfdm_release
   logic               move_want;
   logic               move_go;
 
+  // Slot compares of the channels with the wait head and the append queue's first entry, kept in
+  // registers from the values that those registers take next
+  logic [15:0]        wait_slot_match;
+  logic [15:0]        entry_slot_match;
+  logic [15:0][7:0]   chan_slot_next;
+  logic [7:0]         wait_slot_next;
+  append_t [APPEND_DEPTH-1:0] append_next;
+
   // Append
   append_t            entry;
   logic [15:0]        append_match;
@@ -461,7 +484,7 @@ module pfdm_release
 
   always_comb begin
     for (int c = 0; c < 16; c++)
-      move_match[c] = chan_busy[c] && (chan_slot[c] == wait_head_slot);
+      move_match[c] = chan_busy[c] && wait_slot_match[c];
     move_to_own = |move_match;
     move_onehot = move_to_own ? move_match : free_onehot;
     move_fetch  = wait_head != wait_tail;
@@ -472,7 +495,7 @@ module pfdm_release
   always_comb begin
     entry = append_queue[0];
     for (int c = 0; c < 16; c++)
-      append_match[c] = chan_busy[c] && (chan_slot[c] == entry.slot);
+      append_match[c] = chan_busy[c] && entry_slot_match[c];
     append_hit     = |append_match;
     append_own     = append_hit && !((|(append_match & chan_waited)) && wait_busy);
     append_to_chan = append_own || (!append_hit && !wait_busy && any_free);
@@ -481,7 +504,6 @@ module pfdm_release
   end
 
   // Target chain and its two link writes
-  logic [15:0]        upd_load;      // channel takes the update as its new head
   logic [8:0]         upd_cell;
   desc_t              upd_desc;
   logic [7:0]         upd_slot;
@@ -511,9 +533,6 @@ module pfdm_release
     // When the walk takes the tail in the same cycle, the old tail's word is still written. Nothing
     // reads it, and a later write of that cell is queued behind it, but the write valid then needs
     // no wait for the walk.
-    for (int c = 0; c < 16; c++)
-      upd_load[c] = upd_chan_go && upd_onehot[c] && (!chan_busy[c] || (dry && eff_onehot[c]));
-
     upd_write[0].valid       = (upd_chan_go && upd_busy) || (upd_wait_go && wait_busy);
     upd_write[0].cell_id     = (move_go || append_to_chan) ? upd_tail : wait_tail;
     upd_write[0].word        = '0;
@@ -581,8 +600,9 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // LINK PORTS AND WRITE QUEUES
   // ---------------------------------------------------------------------------------------------
-  // The stream engine's writes come first in a cycle's order, so the late update writes only
-  // choose among the last positions.
+  // The stream engine's writes come first in a cycle's order. The update's two writes follow at
+  // fixed lanes, so their late valids never select data; when only the second is in a bank, the
+  // first lane stays as a hole that leaves the queue without a write.
   write_t [WRITES-1:0] incoming;
 
   always_comb begin
@@ -609,7 +629,8 @@ module pfdm_release
       link_rd_en[b]   = walk_bank[b] || wait_bank[b] || drop_bank[b];
       link_rd_addr[b] = walk_bank[b] ? cand_cell[7:0] : wait_bank[b] ? wait_read_cell[7:0] : drop_cell[7:0];
       link_live[b]    = link_count[b] - 4'(link_done[b]);
-      link_wr_en[b]   = (link_live[b] != 4'd0) && !link_rd_en[b];
+      link_leave[b]   = (link_live[b] != 4'd0) && !link_rd_en[b];
+      link_wr_en[b]   = link_leave[b] && (link_done[b] ? link_valid[b][1] : link_valid[b][0]);
     end
   end
 
@@ -627,8 +648,10 @@ module pfdm_release
       for (int i = 0; i < LINK_DEPTH; i++) begin
         logic [7:0] row;
         logic       live;
-        row         = (link_done[b] && i + 1 < LINK_DEPTH) ? link_row[b][(i + 1) % LINK_DEPTH] : link_row[b][i];
-        live        = 4'(i) < link_live[b];
+        logic       shifted;
+        shifted     = link_done[b] && i + 1 < LINK_DEPTH;
+        row         = shifted ? link_row[b][(i + 1) % LINK_DEPTH] : link_row[b][i];
+        live        = 4'(i) < link_live[b] && (shifted ? link_valid[b][(i + 1) % LINK_DEPTH] : link_valid[b][i]);
         walk_hit[i] = live && (row == cand_cell[7:0]);
         wait_hit[i] = live && (row == wait_read_cell[7:0]);
         drop_hit[i] = live && (row == drop_cell[7:0]);
@@ -648,10 +671,12 @@ module pfdm_release
     end
   end
 
-  // Queue fill: the writes of a bank are packed into lanes in cycle order, and entry i, when it is
-  // past the live entries, takes lane i - live. Positions come from registers.
+  // Queue fill: entry i, when it is past the live entries, takes lane i - live. Lanes hold the
+  // stream engine's writes of the bank packed in order, then the two update writes.
   logic [1:0][WRITES-1:0]   bank_in;
   write_t [1:0][WRITES-1:0] bank_lane;
+  logic [1:0][3:0]          bank_early;   // stream engine's writes in the bank
+  logic [1:0][1:0]          bank_late;    // lanes that the update takes
   logic [1:0][3:0]          bank_added;
 
   always_comb begin
@@ -661,13 +686,22 @@ module pfdm_release
         bank_in[b][w] = incoming[w].valid && incoming[w].cell_id[8] == 1'(b);
       bank_lane[b] = '0;
       position     = '0;
-      for (int w = 0; w < WRITES; w++) begin
-        for (int k = 0; k < WRITES; k++)
-          if (bank_in[b][w] && position == 4'(k))
-            bank_lane[b][k] = bank_lane[b][k] | incoming[w];
-        position = position + 4'(bank_in[b][w]);
+      for (int p = 0; p < PARTS; p++) begin
+        for (int k = 0; k < PARTS; k++)
+          if (bank_in[b][p] && position == 4'(k))
+            bank_lane[b][k] = incoming[p];
+        position = position + 4'(bank_in[b][p]);
       end
-      bank_added[b] = position;
+      for (int k = 0; k <= PARTS; k++)
+        if (position == 4'(k)) begin
+          bank_lane[b][k]           = incoming[PARTS];
+          bank_lane[b][k].valid     = bank_in[b][PARTS];
+          bank_lane[b][k + 1]       = incoming[PARTS + 1];
+          bank_lane[b][k + 1].valid = bank_in[b][PARTS + 1];
+        end
+      bank_early[b] = position;
+      bank_late[b]  = bank_in[b][PARTS + 1] ? 2'd2 : 2'(bank_in[b][PARTS]);
+      bank_added[b] = position + 4'(bank_late[b]);
     end
   end
 
@@ -678,12 +712,14 @@ module pfdm_release
         lane = 4'(i) - link_live[b];
         if (4'(i) < link_live[b]) begin
           if (link_done[b] && i + 1 < LINK_DEPTH) begin
-            link_row[b][i]  <= link_row[b][(i + 1) % LINK_DEPTH];
-            link_word[b][i] <= link_word[b][(i + 1) % LINK_DEPTH];
+            link_row[b][i]   <= link_row[b][(i + 1) % LINK_DEPTH];
+            link_word[b][i]  <= link_word[b][(i + 1) % LINK_DEPTH];
+            link_valid[b][i] <= link_valid[b][(i + 1) % LINK_DEPTH];
           end
         end else if (lane < 4'(WRITES)) begin
-          link_row[b][i]  <= bank_lane[b][lane[$clog2(WRITES)-1:0]].cell_id[7:0];
-          link_word[b][i] <= bank_lane[b][lane[$clog2(WRITES)-1:0]].word;
+          link_row[b][i]   <= bank_lane[b][lane[$clog2(WRITES)-1:0]].cell_id[7:0];
+          link_word[b][i]  <= bank_lane[b][lane[$clog2(WRITES)-1:0]].word;
+          link_valid[b][i] <= bank_lane[b][lane[$clog2(WRITES)-1:0]].valid;
         end
       end
       if (clear) begin
@@ -691,7 +727,7 @@ module pfdm_release
         link_done[b]  <= 1'b0;
       end else begin
         link_count[b] <= link_live[b] + bank_added[b];
-        link_done[b]  <= link_wr_en[b];
+        link_done[b]  <= link_leave[b];
       end
     end
   end
@@ -713,14 +749,10 @@ module pfdm_release
         append_grow = append_grow + 4'd1;
     for (int b = 0; b < 2; b++) begin
       logic [3:0] base;
-      logic [1:0] late;
-      base = link_live[b];
-      for (int p = 0; p < PARTS; p++)
-        base = base + 4'(bank_in[b][p]);
-      late = 2'(bank_in[b][PARTS]) + 2'(bank_in[b][PARTS + 1]);
-      link_fit[b] = (late == 2'd0) ? (base <= 4'(LINK_LIMIT)) :
-                    (late == 2'd1) ? (base <= 4'(LINK_LIMIT - 1)) :
-                                     (base <= 4'(LINK_LIMIT - 2));
+      base = link_live[b] + bank_early[b];
+      link_fit[b] = (bank_late[b] == 2'd0) ? (base <= 4'(LINK_LIMIT)) :
+                    (bank_late[b] == 2'd1) ? (base <= 4'(LINK_LIMIT - 1)) :
+                                             (base <= 4'(LINK_LIMIT - 2));
     end
   end
 
@@ -732,7 +764,9 @@ module pfdm_release
   end
 
   // Entry positions are worked out for both outcomes of this cycle's drain and chosen by it.
-  always_ff @(posedge clk) begin
+  logic [3:0] append_stay;
+
+  always_comb begin
     logic [3:0] stay;
     stay = append_count;
     for (int i = 0; i < APPEND_DEPTH; i++) begin
@@ -757,19 +791,25 @@ module pfdm_release
           end
           stay = stay + 4'd1;
         end
+      append_next[i] = append_queue[i];
       if (append_go) begin
         if (load_drain)
-          append_queue[i] <= from_drain;
+          append_next[i] = from_drain;
         else if (i + 1 < APPEND_DEPTH)
-          append_queue[i] <= append_queue[(i + 1) % APPEND_DEPTH];
+          append_next[i] = append_queue[(i + 1) % APPEND_DEPTH];
       end else if (load_stay) begin
-        append_queue[i] <= from_stay;
+        append_next[i] = from_stay;
       end
     end
+    append_stay = stay;
+  end
+
+  always_ff @(posedge clk) begin
+    append_queue <= append_next;
     if (clear)
       append_count <= '0;
     else
-      append_count <= stay - 4'(append_go);
+      append_count <= append_stay - 4'(append_go);
     if (clear)
       prefer_move <= 1'b0;
     else if (wait_head_valid && append_count != 4'd0 && (move_go || append_go))
@@ -779,13 +819,34 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // CHANNEL AND WAIT-QUEUE REGISTERS
   // ---------------------------------------------------------------------------------------------
+  // A fetched successor is written to its channel's head registers whenever it arrives, and kept
+  // valid when the walk does not take it. While a successor is in flight the head is not valid,
+  // so a taken word leaves nothing behind. Only the update to the channel in service waits for the
+  // walk's take.
   logic [15:0] fetch_onehot;
-  logic [15:0] park;             // fetched successor kept in the head registers
+  logic [15:0] upd_fresh;        // update to a free channel
+  logic [15:0] upd_beside;       // update to the channel in service, which starts afresh if it runs dry
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      fetch_onehot[c] = walk_fetch_chan == 4'(c);
-      park[c]         = walk_fetch && fetch_onehot[c] && !(take && from_fetch);
+      fetch_onehot[c] = walk_fetch && walk_fetch_chan == 4'(c);
+      upd_fresh[c]    = upd_chan_go && upd_onehot[c] && !chan_busy[c];
+      upd_beside[c]   = upd_chan_go && upd_onehot[c] && chan_busy[c] && eff_onehot[c];
+      upd_load[c]     = upd_fresh[c] || (upd_beside[c] && dry);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 16; c++) begin
+      if (upd_load[c]) begin
+        chan_head[c]      <= upd_cell;
+        chan_head_desc[c] <= upd_desc;
+        chan_head_held[c] <= upd_held;
+      end else if (fetch_onehot[c]) begin
+        chan_head[c]      <= fetched.next;
+        chan_head_desc[c] <= fetched.desc;
+        chan_head_held[c] <= fetched.held;
+      end
     end
   end
 
@@ -796,23 +857,19 @@ module pfdm_release
       chan_waited     <= '0;
     end else begin
       for (int c = 0; c < 16; c++) begin
-        // Taken by the walk
-        if (head_take && eff_onehot[c])
+        if (upd_load[c])
+          chan_head_valid[c] <= 1'b1;
+        else if (fetch_onehot[c])
+          chan_head_valid[c] <= !(take && from_fetch);
+        else if (head_take && eff_onehot[c])
           chan_head_valid[c] <= 1'b0;
-        if (dry && eff_onehot[c])
+
+        if (upd_chan_go && upd_onehot[c])
+          chan_busy[c] <= 1'b1;
+        else if (dry && eff_onehot[c])
           chan_busy[c] <= 1'b0;
 
-        // Successor parked when the walk does not take it
-        if (park[c]) begin
-          chan_head_valid[c] <= 1'b1;
-          chan_head[c]       <= fetched.next;
-          chan_head_desc[c]  <= fetched.desc;
-          chan_head_held[c]  <= fetched.held;
-        end
-
-        // Append or move
         if (upd_chan_go && upd_onehot[c]) begin
-          chan_busy[c] <= 1'b1;
           chan_slot[c] <= upd_slot;
           chan_tail[c] <= upd_end;
           if (move_go)
@@ -820,16 +877,28 @@ module pfdm_release
           else if (!chan_busy[c])
             chan_waited[c] <= 1'b0;
         end
-        if (upd_load[c]) begin
-          chan_head_valid[c] <= 1'b1;
-          chan_head[c]       <= upd_cell;
-          chan_head_desc[c]  <= upd_desc;
-          chan_head_held[c]  <= upd_held;
-        end
       end
 
       if (!wait_busy)
         chan_waited <= '0;
+    end
+  end
+
+  // SLOT MATCH REGISTERS
+  always_comb begin
+    for (int c = 0; c < 16; c++)
+      chan_slot_next[c] = (!clear && upd_chan_go && upd_onehot[c]) ? upd_slot : chan_slot[c];
+    wait_slot_next = wait_head_slot;
+    if (!clear && upd_wait_go && !wait_busy)
+      wait_slot_next = upd_slot;
+    else if (!clear && wait_fetch)
+      wait_slot_next = link_out[wait_fetch_bank].stream;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 16; c++) begin
+      wait_slot_match[c]  <= chan_slot_next[c] == wait_slot_next;
+      entry_slot_match[c] <= chan_slot_next[c] == append_next[0].slot;
     end
   end
 
@@ -939,8 +1008,10 @@ module pfdm_release
         token_done <= token_done + 3'd1;
       read_flight <= issue;
     end
+    // The entry past the last token is written whenever it is free; only the pointer waits for the
+    // take.
     for (int t = 0; t < TOKEN_DEPTH; t++) begin
-      if (take && token_write[1:0] == 2'(t))
+      if (token_room && token_write[1:0] == 2'(t))
         tokens[t] <= new_token;
       if (trim && token_write[1:0] == 2'(t + 1))
         tokens[t].last <= 1'b1;
