@@ -73,18 +73,19 @@ module pfdm_release
     byte_count = (desc.last >= desc.first) ? 7'(desc.last - desc.first) + 7'd1 : 7'd0;
   endfunction
 
-  // A cell fits the turn when the turn has 64 bytes of room or more, or when last - first < left.
-  // The compare is first + left + ~last >= 64, summed carry-save so that one carry chain remains.
+  // A cell fits the turn when the turn has 64 bytes of room or more, or when last < first + left,
+  // which also holds for a cell with no bytes. The compare is first + left + ~last >= 64, summed
+  // carry-save so that one carry chain remains.
   function automatic logic fits_turn(input desc_t desc, input logic open, input logic [5:0] left);
     logic [5:0] inverse;
     logic [5:0] sum;
     logic [5:0] carry;
-    logic [7:0] total;
+    logic [6:0] total;
     inverse   = ~desc.last;
     sum       = desc.first ^ left ^ inverse;
     carry     = (desc.first & left) | (desc.first & inverse) | (left & inverse);
-    total     = 8'(sum) + {1'b0, carry, 1'b0};
-    fits_turn = open || (desc.last < desc.first) || (total[7:6] != 2'b00);
+    total     = 7'(sum) + 7'({carry[4:0], 1'b0});
+    fits_turn = open || carry[5] || total[6];
   endfunction
 
   function automatic logic [15:0] lowest_one(input logic [15:0] bits);
@@ -172,6 +173,8 @@ module pfdm_release
   logic               walk_fetch;    // successor of the last taken cell arrives this cycle
   logic [3:0]         walk_fetch_chan;
   logic               walk_fetch_bank;
+  logic               walk_fetch_beside; // successor is the update's cell, from beside_word
+  link_t              beside_word;
   logic [1:0]         starve;
 
   // Discard walk
@@ -185,7 +188,9 @@ module pfdm_release
   logic               upd_chan_go;
   logic [3:0]         upd_chan;
   logic [15:0]        upd_onehot;
-  logic [15:0]        upd_load;      // channel takes the update as its new head
+  logic [15:0]        upd_load;      // free channel takes the update as its head
+  logic               upd_beside_any; // update to the busy channel in service
+  write_t [1:0]       upd_write;
 
   // Link read bypass from the write queues
   logic [1:0][LINK_DEPTH-1:0] search_hit;   // newest queued word of the row read last cycle
@@ -245,7 +250,7 @@ module pfdm_release
   assign pause      = (starve == 2'd3);
   assign eff_active = serve_active || next_valid;
   assign eff_room   = serve_active ? turn_room : 11'(TURN_BYTES);
-  assign fetched    = link_out[walk_fetch_bank];
+  assign fetched    = walk_fetch_beside ? beside_word : link_out[walk_fetch_bank];
   assign from_fetch = walk_fetch && (walk_fetch_chan == eff_chan);
   assign turn_open  = turn_room[10:6] != 5'd0;
   assign turn_left  = turn_room[5:0];
@@ -300,6 +305,9 @@ module pfdm_release
   logic [1:0][1:0]    word_is_tail;   // bank, source (1: queued word)
   logic [1:0][1:0]    word_fits;
   logic [1:0][1:0][10:0] word_room;
+  logic               beside_is_tail;
+  logic               beside_fits;
+  logic [10:0]        beside_room;
 
   assign fetch_tail = chan_tail[walk_fetch_chan];
 
@@ -314,13 +322,19 @@ module pfdm_release
       word_room[b][0]    = turn_room - 11'(byte_count(macro_word.desc));
       word_room[b][1]    = turn_room - 11'(byte_count(found_word[b].desc));
     end
+    beside_is_tail = beside_word.next == fetch_tail;
+    beside_fits    = fits_turn(beside_word.desc, turn_open, turn_left);
+    beside_room    = turn_room - 11'(byte_count(beside_word.desc));
   end
 
-  assign fetch_is_tail = word_is_tail[walk_fetch_bank][found_valid[walk_fetch_bank]];
-  assign fetch_fits    = word_fits[walk_fetch_bank][found_valid[walk_fetch_bank]];
+  assign fetch_is_tail = walk_fetch_beside ? beside_is_tail :
+                         word_is_tail[walk_fetch_bank][found_valid[walk_fetch_bank]];
+  assign fetch_fits    = walk_fetch_beside ? beside_fits :
+                         word_fits[walk_fetch_bank][found_valid[walk_fetch_bank]];
   assign fetch_low     = (fetched.desc.last >= fetched.desc.first) && !fetched.desc.first[5];
   assign fetch_high    = (fetched.desc.last >= fetched.desc.first) && fetched.desc.last[5];
-  assign fetch_room    = word_room[walk_fetch_bank][found_valid[walk_fetch_bank]];
+  assign fetch_room    = walk_fetch_beside ? beside_room :
+                         word_room[walk_fetch_bank][found_valid[walk_fetch_bank]];
 
   // Candidate and take
   logic [8:0]         cand_cell;
@@ -415,10 +429,12 @@ module pfdm_release
         next_valid   <= any_stay;
         next_chan    <= encode(pick_stay);
       end
-      walk_fetch <= take && !cand_tail;
+      walk_fetch <= take && (!cand_tail || upd_beside_any);
     end
-    walk_fetch_chan <= eff_chan;
-    walk_fetch_bank <= cand_cell[8];
+    walk_fetch_chan   <= eff_chan;
+    walk_fetch_bank   <= cand_cell[8];
+    walk_fetch_beside <= upd_beside_any && cand_tail;
+    beside_word       <= upd_write[0].word;
   end
 
   // The channel in service is kept as a register of its own, loaded as serve_chan and next_chan
@@ -512,7 +528,6 @@ module pfdm_release
   logic               upd_wait_go;
   logic               upd_busy;
   logic [8:0]         upd_tail;
-  write_t [1:0]       upd_write;
 
   always_comb begin
     upd_onehot  = move_go ? move_onehot : append_onehot;
@@ -525,11 +540,11 @@ module pfdm_release
     upd_held    = move_go && wait_head_held;
     upd_end     = move_go ? wait_head : (entry.splice ? entry.splice_tail : entry.cell_id);
     upd_busy    = |(upd_onehot & chan_busy);
+    upd_beside_any = upd_chan_go && (|(upd_onehot & chan_busy & eff_onehot));
     upd_tail    = '0;
     for (int c = 0; c < 16; c++)
       upd_tail = upd_tail | (upd_onehot[c] ? chan_tail[c] : 9'd0);
 
-    // A chain whose last cell is taken this cycle starts afresh, with no link write.
     // When the walk takes the tail in the same cycle, the old tail's word is still written. Nothing
     // reads it, and a later write of that cell is queued behind it, but the write valid then needs
     // no wait for the walk.
@@ -821,18 +836,15 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // A fetched successor is written to its channel's head registers whenever it arrives, and kept
   // valid when the walk does not take it. While a successor is in flight the head is not valid,
-  // so a taken word leaves nothing behind. Only the update to the channel in service waits for the
-  // walk's take.
+  // so a taken word leaves nothing behind. An update to the channel in service while the walk
+  // takes its tail comes back next cycle as the fetched successor (beside_word), so that no head
+  // register waits for the walk's take.
   logic [15:0] fetch_onehot;
-  logic [15:0] upd_fresh;        // update to a free channel
-  logic [15:0] upd_beside;       // update to the channel in service, which starts afresh if it runs dry
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       fetch_onehot[c] = walk_fetch && walk_fetch_chan == 4'(c);
-      upd_fresh[c]    = upd_chan_go && upd_onehot[c] && !chan_busy[c];
-      upd_beside[c]   = upd_chan_go && upd_onehot[c] && chan_busy[c] && eff_onehot[c];
-      upd_load[c]     = upd_fresh[c] || (upd_beside[c] && dry);
+      upd_load[c]     = upd_chan_go && upd_onehot[c] && !chan_busy[c];
     end
   end
 
