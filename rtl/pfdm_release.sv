@@ -69,10 +69,6 @@ module pfdm_release
     to_append.splice_tail = decision.splice_tail;
   endfunction
 
-  function automatic logic [6:0] byte_count(input desc_t desc);
-    byte_count = (desc.last >= desc.first) ? 7'(desc.last - desc.first) + 7'd1 : 7'd0;
-  endfunction
-
   // A cell fits the turn when the turn has 64 bytes of room or more, or when last < first + left,
   // which also holds for a cell with no bytes. The compare is first + left + ~last >= 64, summed
   // carry-save so that one carry chain remains.
@@ -86,6 +82,22 @@ module pfdm_release
     carry     = (desc.first & left) | (desc.first & inverse) | (left & inverse);
     total     = 7'(sum) + 7'({carry[4:0], 1'b0});
     fits_turn = open || carry[5] || total[6];
+  endfunction
+
+  // Room left after a cell: room - (last - first + 1) = (room - 64) + first + ~last, summed
+  // carry-save, or the room unchanged for a cell with no bytes.
+  function automatic logic [10:0] room_after(input desc_t desc, input logic [10:0] room);
+    logic [10:0] base;
+    logic [10:0] first;
+    logic [10:0] inverse;
+    logic [10:0] sum;
+    logic [10:0] carry;
+    base       = room - 11'(LANES);
+    first      = 11'(desc.first);
+    inverse    = {5'b0, ~desc.last};
+    sum        = base ^ first ^ inverse;
+    carry      = (base & first) | (base & inverse) | (first & inverse);
+    room_after = (desc.last >= desc.first) ? sum + {carry[9:0], 1'b0} : room;
   endfunction
 
   function automatic logic [15:0] lowest_one(input logic [15:0] bits);
@@ -237,7 +249,10 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // The candidate is worked out twice, from the channel's head registers and from the word that
   // arrives from the link macro, and the two are selected at the end, so the macro's data passes
-  // only the fetched word's own checks.
+  // only the fetched word's own checks. A fetched word is taken while the turn has 64 bytes of room
+  // or more, or when its last lane is below the room, and a full cell ends a turn with less room,
+  // so none of these needs a byte count. Any other fetched word waits one cycle in the head
+  // registers, where the fit is checked from registers and a cell that does not fit ends the turn.
   logic               eff_active;
   logic [10:0]        eff_room;
   logic               from_fetch;
@@ -290,11 +305,12 @@ module pfdm_release
   assign head_fits    = !serve_active || (|(eff_onehot & chan_fits));
   assign head_low     = (head_desc.last >= head_desc.first) && !head_desc.first[5];
   assign head_high    = (head_desc.last >= head_desc.first) && head_desc.last[5];
-  assign head_room    = eff_room - 11'(byte_count(head_desc));
+  assign head_room    = room_after(head_desc, eff_room);
 
   // Word fetched for the channel in service
   logic               fetch_is_tail;
-  logic               fetch_fits;
+  logic               fetch_small;   // last lane below the room: fits
+  logic               fetch_full;    // 64 bytes: fits only an open turn
   logic               fetch_low;
   logic               fetch_high;
   logic [10:0]        fetch_room;
@@ -303,10 +319,12 @@ module pfdm_release
   // the results.
   logic [8:0]         fetch_tail;
   logic [1:0][1:0]    word_is_tail;   // bank, source (1: queued word)
-  logic [1:0][1:0]    word_fits;
   logic [1:0][1:0][10:0] word_room;
+  logic [1:0][1:0]    word_small;
+  logic [1:0][1:0]    word_full;
+  logic               beside_small;
+  logic               beside_full;
   logic               beside_is_tail;
-  logic               beside_fits;
   logic [10:0]        beside_room;
 
   assign fetch_tail = chan_tail[walk_fetch_chan];
@@ -317,24 +335,29 @@ module pfdm_release
       macro_word         = link_t'(link_rd_data[b]);
       word_is_tail[b][0] = macro_word.next == fetch_tail;
       word_is_tail[b][1] = found_word[b].next == fetch_tail;
-      word_fits[b][0]    = fits_turn(macro_word.desc, turn_open, turn_left);
-      word_fits[b][1]    = fits_turn(found_word[b].desc, turn_open, turn_left);
-      word_room[b][0]    = turn_room - 11'(byte_count(macro_word.desc));
-      word_room[b][1]    = turn_room - 11'(byte_count(found_word[b].desc));
+      word_room[b][0]    = room_after(macro_word.desc, turn_room);
+      word_room[b][1]    = room_after(found_word[b].desc, turn_room);
+      word_small[b][0]   = macro_word.desc.last < turn_left;
+      word_small[b][1]   = found_word[b].desc.last < turn_left;
+      word_full[b][0]    = macro_word.desc.first == 6'd0 && macro_word.desc.last == 6'd63;
+      word_full[b][1]    = found_word[b].desc.first == 6'd0 && found_word[b].desc.last == 6'd63;
     end
     beside_is_tail = beside_word.next == fetch_tail;
-    beside_fits    = fits_turn(beside_word.desc, turn_open, turn_left);
-    beside_room    = turn_room - 11'(byte_count(beside_word.desc));
+    beside_room    = room_after(beside_word.desc, turn_room);
+    beside_small   = beside_word.desc.last < turn_left;
+    beside_full    = beside_word.desc.first == 6'd0 && beside_word.desc.last == 6'd63;
   end
 
   assign fetch_is_tail = walk_fetch_beside ? beside_is_tail :
                          word_is_tail[walk_fetch_bank][found_valid[walk_fetch_bank]];
-  assign fetch_fits    = walk_fetch_beside ? beside_fits :
-                         word_fits[walk_fetch_bank][found_valid[walk_fetch_bank]];
   assign fetch_low     = (fetched.desc.last >= fetched.desc.first) && !fetched.desc.first[5];
   assign fetch_high    = (fetched.desc.last >= fetched.desc.first) && fetched.desc.last[5];
   assign fetch_room    = walk_fetch_beside ? beside_room :
                          word_room[walk_fetch_bank][found_valid[walk_fetch_bank]];
+  assign fetch_small   = walk_fetch_beside ? beside_small :
+                         word_small[walk_fetch_bank][found_valid[walk_fetch_bank]];
+  assign fetch_full    = walk_fetch_beside ? beside_full :
+                         word_full[walk_fetch_bank][found_valid[walk_fetch_bank]];
 
   // Candidate and take
   logic [8:0]         cand_cell;
@@ -347,7 +370,7 @@ module pfdm_release
   logic               head_take;     // the head registers' cell is taken
   logic               take;
   logic               dry;
-  logic               trim;          // successor does not fit the turn: the last token ends it
+  logic               trim;          // head does not fit the turn: the last token ends it
   logic               turn_over;
 
   assign cand_cell  = from_fetch ? fetched.next : head_cell;
@@ -356,11 +379,12 @@ module pfdm_release
   assign cand_valid = eff_active && (from_fetch || head_valid) && !pause;
   assign cand_tail  = from_fetch ? fetch_is_tail : head_is_tail;
   assign cand_last  = cand_desc.fend || cand_tail;
-  assign cand_fits  = from_fetch ? fetch_fits : head_fits;
+  assign cand_fits  = from_fetch ? (turn_open || fetch_small) : head_fits;
   assign head_take  = !from_fetch && eff_active && head_valid && !pause && head_fits && token_room;
   assign take       = cand_valid && cand_fits && token_room;
   assign dry        = take && cand_tail;
-  assign trim       = from_fetch && serve_active && !fetch_fits;
+  assign trim       = from_fetch ? (serve_active && !turn_open && fetch_full) :
+                                     (cand_valid && serve_active && !head_fits);
   assign turn_over  = (take && cand_last) || trim;
 
   // The link word of a candidate is read before it is known to fit, so the address comes straight
@@ -963,7 +987,9 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // A read whose data finds the output register full is dropped and issued again, so the token
   // stays until its data is captured. A cell taken from the head registers is read in the cycle
-  // of its take when no older token waits.
+  // of its take when no older token waits and the turn keeps 64 bytes of room. A cell that leaves
+  // less is read a cycle later, so its token is still held when a head that does not fit ends the
+  // turn and marks it last.
   token_t             new_token;
   logic               retry;
   logic [2:0]         issue_index;
@@ -990,7 +1016,7 @@ module pfdm_release
   assign retry            = read_flight && !capture;
   assign issue_index      = retry ? token_done : token_read;
   assign issue_from_queue = issue_index != token_write;
-  assign issue_direct     = !issue_from_queue && head_take;
+  assign issue_direct     = !issue_from_queue && head_take && head_room[10:6] != 5'd0;
   assign queue_token      = tokens[issue_index[1:0]];
   assign issue_cell       = issue_from_queue ? queue_token.cell_id : head_cell;
   assign need_low         = issue_from_queue ? queue_token.low : head_low;
