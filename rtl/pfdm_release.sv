@@ -84,20 +84,21 @@ module pfdm_release
     fits_turn = open || carry[5] || total[6];
   endfunction
 
-  // Room left after a cell: room - (last - first + 1) = (room - 64) + first + ~last, summed
-  // carry-save, or the room unchanged for a cell with no bytes.
+  // Room left after a cell, room - (last - first + 1). The low six bits are room[5:0] + first +
+  // ~last - 64, summed carry-save, and a borrow from them takes one from the upper bits, which are
+  // prepared from the register. A cell with no bytes leaves the room unchanged.
   function automatic logic [10:0] room_after(input desc_t desc, input logic [10:0] room);
-    logic [10:0] base;
-    logic [10:0] first;
-    logic [10:0] inverse;
-    logic [10:0] sum;
-    logic [10:0] carry;
-    base       = room - 11'(LANES);
-    first      = 11'(desc.first);
-    inverse    = {5'b0, ~desc.last};
-    sum        = base ^ first ^ inverse;
-    carry      = (base & first) | (base & inverse) | (first & inverse);
-    room_after = (desc.last >= desc.first) ? sum + {carry[9:0], 1'b0} : room;
+    logic [5:0] inverse;
+    logic [5:0] sum;
+    logic [5:0] carry;
+    logic [6:0] low;
+    logic [4:0] upper;
+    inverse    = ~desc.last;
+    sum        = room[5:0] ^ desc.first ^ inverse;
+    carry      = (room[5:0] & desc.first) | (room[5:0] & inverse) | (desc.first & inverse);
+    low        = 7'(sum) + {carry, 1'b0};
+    upper      = low[6] ? room[10:6] : room[10:6] - 5'd1;
+    room_after = (desc.last >= desc.first) ? {upper, low[5:0]} : room;
   endfunction
 
   function automatic logic [15:0] lowest_one(input logic [15:0] bits);
@@ -295,12 +296,23 @@ module pfdm_release
   logic               head_high;
   logic [10:0]        head_room;
 
-  assign head_cell    = chan_head[eff_chan];
-  assign head_desc    = chan_head_desc[eff_chan];
-  assign head_held    = chan_head_held[eff_chan];
-  assign head_valid   = chan_head_valid[eff_chan];
-  assign head_tail    = chan_tail[eff_chan];
-  assign head_slot    = chan_slot[eff_chan];
+  // One-hot selects, so each select bit drives only its own channel's registers
+  always_comb begin
+    head_cell  = '0;
+    head_desc  = '0;
+    head_held  = 1'b0;
+    head_valid = 1'b0;
+    head_tail  = '0;
+    head_slot  = '0;
+    for (int c = 0; c < 16; c++) begin
+      head_cell  = head_cell | (eff_onehot[c] ? chan_head[c] : 9'd0);
+      head_desc  = head_desc | (eff_onehot[c] ? chan_head_desc[c] : desc_t'(0));
+      head_held  = head_held | (eff_onehot[c] && chan_head_held[c]);
+      head_valid = head_valid | (eff_onehot[c] && chan_head_valid[c]);
+      head_tail  = head_tail | (eff_onehot[c] ? chan_tail[c] : 9'd0);
+      head_slot  = head_slot | (eff_onehot[c] ? chan_slot[c] : 8'd0);
+    end
+  end
   assign head_is_tail = |(eff_onehot & chan_is_tail);
   assign head_fits    = !serve_active || (|(eff_onehot & chan_fits));
   assign head_low     = (head_desc.last >= head_desc.first) && !head_desc.first[5];
@@ -481,7 +493,7 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // A slot is in at most one busy channel, so the slot matches are one-hot and need no priority.
   logic               room;
-  logic [15:0]        free_onehot;
+  logic [15:0]        free_onehot;   // lowest free channel, registered from the busy bits' next value
   logic               any_free;
   logic               prefer_move;
 
@@ -500,7 +512,6 @@ module pfdm_release
   // registers from the values that those registers take next
   logic [15:0]        wait_slot_match;
   logic [15:0]        entry_slot_match;
-  logic [15:0][7:0]   chan_slot_next;
   logic [7:0]         wait_slot_next;
   append_t [APPEND_DEPTH-1:0] append_next;
 
@@ -518,8 +529,6 @@ module pfdm_release
     for (int b = 0; b < 2; b++)
       if (!((link_count[b] <= 4'(LINK_LIMIT)) || (link_done[b] && link_count[b] == 4'(LINK_LIMIT + 1))))
         room = 1'b0;
-    any_free    = !(&chan_busy);
-    free_onehot = lowest_one(~chan_busy);
   end
 
   always_comb begin
@@ -886,9 +895,28 @@ module pfdm_release
     end
   end
 
+  logic [15:0] busy_next;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      busy_next[c] = chan_busy[c];
+      if (upd_chan_go && upd_onehot[c])
+        busy_next[c] = 1'b1;
+      else if (dry && eff_onehot[c])
+        busy_next[c] = 1'b0;
+    end
+    if (clear)
+      busy_next = '0;
+  end
+
   always_ff @(posedge clk) begin
+    any_free    <= !(&busy_next);
+    free_onehot <= lowest_one(~busy_next);
+  end
+
+  always_ff @(posedge clk) begin
+    chan_busy <= busy_next;
     if (clear) begin
-      chan_busy       <= '0;
       chan_head_valid <= '0;
       chan_waited     <= '0;
     end else begin
@@ -899,11 +927,6 @@ module pfdm_release
           chan_head_valid[c] <= !(take && from_fetch);
         else if (head_take && eff_onehot[c])
           chan_head_valid[c] <= 1'b0;
-
-        if (upd_chan_go && upd_onehot[c])
-          chan_busy[c] <= 1'b1;
-        else if (dry && eff_onehot[c])
-          chan_busy[c] <= 1'b0;
 
         if (upd_chan_go && upd_onehot[c]) begin
           chan_slot[c] <= upd_slot;
@@ -922,8 +945,6 @@ module pfdm_release
 
   // SLOT MATCH REGISTERS
   always_comb begin
-    for (int c = 0; c < 16; c++)
-      chan_slot_next[c] = (!clear && upd_chan_go && upd_onehot[c]) ? upd_slot : chan_slot[c];
     wait_slot_next = wait_head_slot;
     if (!clear && upd_wait_go && !wait_busy)
       wait_slot_next = upd_slot;
@@ -931,10 +952,16 @@ module pfdm_release
       wait_slot_next = link_out[wait_fetch_bank].stream;
   end
 
+  // A channel that the update writes is compared through upd_slot, so its select comes last.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 16; c++) begin
-      wait_slot_match[c]  <= chan_slot_next[c] == wait_slot_next;
-      entry_slot_match[c] <= chan_slot_next[c] == append_next[0].slot;
+      if (!clear && upd_chan_go && upd_onehot[c]) begin
+        wait_slot_match[c]  <= upd_slot == wait_slot_next;
+        entry_slot_match[c] <= upd_slot == append_next[0].slot;
+      end else begin
+        wait_slot_match[c]  <= chan_slot[c] == wait_slot_next;
+        entry_slot_match[c] <= chan_slot[c] == append_next[0].slot;
+      end
     end
   end
 
