@@ -101,6 +101,11 @@ module pfdm_release
     room_after = (desc.last >= desc.first) ? {upper, low[5:0]} : room;
   endfunction
 
+  function automatic logic [LINK_DEPTH-1:0] newest(input logic [LINK_DEPTH-1:0] hit);
+    for (int i = 0; i < LINK_DEPTH; i++)
+      newest[i] = hit[i] && !(|(hit >> (i + 1)));
+  endfunction
+
   function automatic logic [15:0] lowest_one(input logic [15:0] bits);
     logic [15:0] result;
     for (int c = 0; c < 16; c++)
@@ -232,14 +237,20 @@ module pfdm_release
   logic [1:0][33:0]   link_rd_data;
   link_t [1:0]        link_out;      // newest word of the cell read last cycle
 
+  // Both address ports carry the read address in a read cycle and the queue's row otherwise, so
+  // the macro's address follows the read enable and never waits for the write enable.
+  logic [1:0][7:0]    link_addr;
+
   for (genvar b = 0; b < 2; b++) begin : g_link
+    assign link_addr[b] = link_rd_en[b] ? link_rd_addr[b] : (link_done[b] ? link_row[b][1] : link_row[b][0]);
+
     pfdm_sram_256x34 u_sram (
       .clk     (clk),
       .wr_en   (link_wr_en[b]),
-      .wr_addr (link_done[b] ? link_row[b][1] : link_row[b][0]),
+      .wr_addr (link_addr[b]),
       .wr_data (link_done[b] ? link_word[b][1] : link_word[b][0]),
       .rd_en   (link_rd_en[b]),
-      .rd_addr (link_rd_addr[b]),
+      .rd_addr (link_addr[b]),
       .rd_data (link_rd_data[b])
     );
     assign link_out[b] = found_valid[b] ? found_word[b] : link_t'(link_rd_data[b]);
@@ -683,8 +694,9 @@ module pfdm_release
   end
 
   // A read's row is matched against the queue in the cycle of the read, at the positions that the
-  // entries take after this cycle's shift, and the newest match is registered, so the data-return
-  // cycle only selects a word beside the macro's access time. A bank that was read writes nothing
+  // entries take after this cycle's shift, and the newest match of each reader is found before the
+  // bank's reader is chosen. The data-return cycle then only selects a word beside the macro's
+  // access time. A bank that was read writes nothing
   // in that cycle, so the queue still holds every older word of the row. Words queued in the cycle
   // of the read go only to a chain's last cell, whose word no reader uses.
   always_ff @(posedge clk) begin
@@ -692,7 +704,6 @@ module pfdm_release
       logic [LINK_DEPTH-1:0] walk_hit;
       logic [LINK_DEPTH-1:0] wait_hit;
       logic [LINK_DEPTH-1:0] drop_hit;
-      logic [LINK_DEPTH-1:0] hit;
       for (int i = 0; i < LINK_DEPTH; i++) begin
         logic [7:0] row;
         logic       live;
@@ -704,9 +715,7 @@ module pfdm_release
         wait_hit[i] = live && (row == wait_read_cell[7:0]);
         drop_hit[i] = live && (row == drop_cell[7:0]);
       end
-      hit = walk_bank[b] ? walk_hit : wait_bank[b] ? wait_hit : drop_hit;
-      for (int i = 0; i < LINK_DEPTH; i++)
-        search_hit[b][i] <= hit[i] && !(|(hit >> (i + 1)));
+      search_hit[b] <= walk_bank[b] ? newest(walk_hit) : wait_bank[b] ? newest(wait_hit) : newest(drop_hit);
     end
   end
 
