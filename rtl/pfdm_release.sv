@@ -904,23 +904,27 @@ module pfdm_release
     end
   end
 
-  logic [15:0] busy_next;
+  // The busy bits' next value is formed for both outcomes of the walk's dry, which comes last.
+  logic [1:0][15:0] busy_after;    // by dry
+  logic [15:0]      busy_next;
 
   always_comb begin
-    for (int c = 0; c < 16; c++) begin
-      busy_next[c] = chan_busy[c];
-      if (upd_chan_go && upd_onehot[c])
-        busy_next[c] = 1'b1;
-      else if (dry && eff_onehot[c])
-        busy_next[c] = 1'b0;
-    end
-    if (clear)
-      busy_next = '0;
+    for (int d = 0; d < 2; d++)
+      for (int c = 0; c < 16; c++) begin
+        busy_after[d][c] = chan_busy[c];
+        if (upd_chan_go && upd_onehot[c])
+          busy_after[d][c] = 1'b1;
+        else if (d == 1 && eff_onehot[c])
+          busy_after[d][c] = 1'b0;
+        if (clear)
+          busy_after[d][c] = 1'b0;
+      end
+    busy_next = busy_after[dry];
   end
 
   always_ff @(posedge clk) begin
-    any_free    <= !(&busy_next);
-    free_onehot <= lowest_one(~busy_next);
+    any_free    <= dry ? !(&busy_after[1]) : !(&busy_after[0]);
+    free_onehot <= dry ? lowest_one(~busy_after[1]) : lowest_one(~busy_after[0]);
   end
 
   always_ff @(posedge clk) begin
