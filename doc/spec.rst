@@ -213,8 +213,12 @@ a free channel, else to the wait queue, a single chain of cells in arrival order
 whose words carry their slot. Cells leave the wait queue in order, each to its slot's channel or a
 free one, so a slot's bytes never overtake each other. Channels are served round-robin, one cell per
 cycle. A turn ends at a frame end, before 1,024 bytes would be passed, or when the channel runs dry;
-a channel that runs dry is freed at once. A held chain that delivery reaches is spliced behind the
-appended cell in one link write. Every cell read out returns to the pool.
+a channel that runs dry is freed at once. When less than 64 bytes of the turn are left, a cell that
+arrives from the link memory is taken at once only if its last lane is below the room left, and a
+full cell ends the turn at once. Any other cell waits one cycle in the channel's head registers,
+where its byte count is compared with the room, so that no byte count is formed in the cycle of
+the link read. A held chain that delivery reaches is spliced behind the appended cell in one link
+write. Every cell read out returns to the pool.
 
 Sizes
 -----

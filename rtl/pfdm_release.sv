@@ -181,8 +181,7 @@ module pfdm_release
 
   // Link walk
   logic               serve_active;
-  logic [3:0]         serve_chan;
-  logic [3:0]         eff_chan;      // serve_chan while serving, else next_chan
+  logic [3:0]         eff_chan;      // channel in service, else next_chan
   logic [15:0]        eff_onehot;
   logic [10:0]        turn_room;     // bytes the turn in service may still take
   logic               next_valid;
@@ -455,14 +454,12 @@ module pfdm_release
         next_chan    <= (|chan_busy) ? encode(pick_idle) : upd_chan;
       end else if (switch_turn) begin
         serve_active <= 1'b1;
-        serve_chan   <= next_chan;
         turn_room    <= 11'(TURN_BYTES);
         last_start   <= next_chan;
         next_valid   <= any_switch;
         next_chan    <= encode(pick_switch);
       end else begin
         serve_active <= !(turn_over && dry);
-        serve_chan   <= eff_chan;
         if (turn_over)
           turn_room <= 11'(TURN_BYTES);
         else if (!take)
@@ -484,8 +481,8 @@ module pfdm_release
     beside_word       <= upd_write[0].word;
   end
 
-  // The channel in service is kept as a register of its own, loaded as serve_chan and next_chan
-  // are, so the head selects start at a flop. Its value matters only while the walk is active.
+  // The channel in service, or the next one while the walk is idle, is kept in a register of its
+  // own, so the head selects start at a flop. Its value matters only while the walk is active.
   always_ff @(posedge clk) begin
     if (!eff_active) begin
       eff_onehot <= (|chan_busy) ? pick_idle : upd_onehot;
@@ -797,13 +794,13 @@ module pfdm_release
   // walk. One more entry in each queue makes up for the drain left out. The update's own writes
   // are counted last, as a choice among bounds worked out from the other terms.
   logic [3:0] append_grow;
+  logic [PARTS-1:0]      append_in;        // decision p enters the queue
+  logic [PARTS-1:0][3:0] append_position;  // its entry when nothing drains
+  logic [3:0]            append_stay;
   logic [1:0] link_fit;
 
   always_comb begin
-    append_grow = append_count;
-    for (int p = 0; p < PARTS; p++)
-      if (rel_ready && decisions[p].valid && decisions[p].append)
-        append_grow = append_grow + 4'd1;
+    append_grow = append_stay;
     for (int b = 0; b < 2; b++) begin
       logic [3:0] base;
       base = link_live[b] + bank_early[b];
@@ -820,45 +817,23 @@ module pfdm_release
       rel_ready <= (&link_fit) && (append_grow <= 4'(APPEND_DEPTH - PARTS));
   end
 
-  // Entry positions are worked out for both outcomes of this cycle's drain and chosen by it.
-  logic [3:0] append_stay;
+  // Entry positions come from the count, for both outcomes of this cycle's drain, which chooses.
 
   always_comb begin
-    logic [3:0] stay;
-    stay = append_count;
-    for (int i = 0; i < APPEND_DEPTH; i++) begin
-      logic load_stay;
-      logic load_drain;
-      append_t from_stay;
-      append_t from_drain;
-      load_stay  = 1'b0;
-      load_drain = 1'b0;
-      from_stay  = '0;
-      from_drain = '0;
-      stay       = append_count;
-      for (int p = 0; p < PARTS; p++)
-        if (rel_ready && decisions[p].valid && decisions[p].append) begin
-          if (stay == 4'(i)) begin
-            load_stay = 1'b1;
-            from_stay = to_append(decisions[p]);
-          end
-          if (stay == 4'(i + 1)) begin
-            load_drain = 1'b1;
-            from_drain = to_append(decisions[p]);
-          end
-          stay = stay + 4'd1;
-        end
-      append_next[i] = append_queue[i];
-      if (append_go) begin
-        if (load_drain)
-          append_next[i] = from_drain;
-        else if (i + 1 < APPEND_DEPTH)
-          append_next[i] = append_queue[(i + 1) % APPEND_DEPTH];
-      end else if (load_stay) begin
-        append_next[i] = from_stay;
-      end
+    append_stay = append_count;
+    for (int p = 0; p < PARTS; p++) begin
+      append_in[p]       = rel_ready && decisions[p].valid && decisions[p].append;
+      append_position[p] = append_stay;
+      append_stay        = append_stay + 4'(append_in[p]);
     end
-    append_stay = stay;
+    for (int i = 0; i < APPEND_DEPTH; i++) begin
+      append_next[i] = append_queue[i];
+      if (append_go && i + 1 < APPEND_DEPTH)
+        append_next[i] = append_queue[(i + 1) % APPEND_DEPTH];
+      for (int p = 0; p < PARTS; p++)
+        if (append_in[p] && (append_go ? append_position[p] == 4'(i + 1) : append_position[p] == 4'(i)))
+          append_next[i] = to_append(decisions[p]);
+    end
   end
 
   always_ff @(posedge clk) begin
