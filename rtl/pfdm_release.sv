@@ -49,6 +49,8 @@ module pfdm_release
     logic [7:0] slot;
     logic       held;
     logic       last;        // last cell of its turn
+    logic       low;         // bytes in the low half of the cell
+    logic       high;        // bytes in the high half
   } token_t;
 
   typedef struct packed {
@@ -57,26 +59,80 @@ module pfdm_release
     link_t      word;
   } write_t;
 
-  function automatic logic [6:0] byte_count(input desc_t desc);
-    byte_count = (desc.last >= desc.first) ? 7'(desc.last - desc.first) + 7'd1 : 7'd0;
+  function automatic append_t to_append(input decision_t decision);
+    to_append.slot        = decision.slot;
+    to_append.cell_id     = decision.cell_id;
+    to_append.desc        = decision.desc;
+    to_append.splice      = decision.splice;
+    to_append.splice_head = decision.splice_head;
+    to_append.splice_desc = decision.splice_desc;
+    to_append.splice_tail = decision.splice_tail;
   endfunction
 
-  function automatic logic [3:0] round_robin(input logic [15:0] request, input logic [3:0] after);
-    logic [3:0] pick;
-    pick = after;
-    for (int k = 16; k >= 1; k--)
-      if (request[4'(after + 4'(k))])
-        pick = 4'(after + 4'(k));
-    round_robin = pick;
+  // A cell fits the turn when the turn has 64 bytes of room or more, or when last < first + left,
+  // which also holds for a cell with no bytes. The compare is first + left + ~last >= 64, summed
+  // carry-save so that one carry chain remains.
+  function automatic logic fits_turn(input desc_t desc, input logic open, input logic [5:0] left);
+    logic [5:0] inverse;
+    logic [5:0] sum;
+    logic [5:0] carry;
+    logic [6:0] total;
+    inverse   = ~desc.last;
+    sum       = desc.first ^ left ^ inverse;
+    carry     = (desc.first & left) | (desc.first & inverse) | (left & inverse);
+    total     = 7'(sum) + 7'({carry[4:0], 1'b0});
+    fits_turn = open || carry[5] || total[6];
   endfunction
 
-  function automatic logic [3:0] first_set(input logic [15:0] bits);
+  // Room left after a cell, room - (last - first + 1). The low six bits are room[5:0] + first +
+  // ~last - 64, summed carry-save, and a borrow from them takes one from the upper bits, which are
+  // prepared from the register. A cell with no bytes leaves the room unchanged.
+  function automatic logic [10:0] room_after(input desc_t desc, input logic [10:0] room);
+    logic [5:0] inverse;
+    logic [5:0] sum;
+    logic [5:0] carry;
+    logic [6:0] low;
+    logic [4:0] upper;
+    inverse    = ~desc.last;
+    sum        = room[5:0] ^ desc.first ^ inverse;
+    carry      = (room[5:0] & desc.first) | (room[5:0] & inverse) | (desc.first & inverse);
+    low        = 7'(sum) + {carry, 1'b0};
+    upper      = low[6] ? room[10:6] : room[10:6] - 5'd1;
+    room_after = (desc.last >= desc.first) ? {upper, low[5:0]} : room;
+  endfunction
+
+  function automatic logic [LINK_DEPTH-1:0] newest(input logic [LINK_DEPTH-1:0] hit);
+    for (int i = 0; i < LINK_DEPTH; i++)
+      newest[i] = hit[i] && !(|(hit >> (i + 1)));
+  endfunction
+
+  function automatic logic [15:0] lowest_one(input logic [15:0] bits);
+    logic [15:0] result;
+    for (int c = 0; c < 16; c++)
+      result[c] = bits[c] && !(|(bits & 16'((17'd1 << c) - 17'd1)));
+    lowest_one = result;
+  endfunction
+
+  function automatic logic [3:0] encode(input logic [15:0] onehot);
     logic [3:0] index;
-    index = '0;
-    for (int c = 15; c >= 0; c--)
-      if (bits[c])
-        index = 4'(c);
-    first_set = index;
+    for (int k = 0; k < 4; k++) begin
+      logic [15:0] select;
+      for (int c = 0; c < 16; c++)
+        select[c] = ((c >> k) & 1) == 1;
+      index[k] = |(onehot & select);
+    end
+    encode = index;
+  endfunction
+
+  // Round-robin pick as two parallel priority selects: the lowest request above the pointer,
+  // else the lowest request overall.
+  function automatic logic [15:0] round_robin(input logic [15:0] request, input logic [3:0] after);
+    logic [15:0] above;
+    logic [15:0] upper;
+    for (int c = 0; c < 16; c++)
+      above[c] = 4'(c) > after;
+    upper = request & above;
+    round_robin = (|upper) ? lowest_one(upper) : lowest_one(request);
   endfunction
 
   logic clear;
@@ -94,10 +150,11 @@ module pfdm_release
   // Link write queues, entry 0 oldest
   logic [1:0][LINK_DEPTH-1:0][7:0] link_row;
   link_t [1:0][LINK_DEPTH-1:0]     link_word;
+  logic [1:0][LINK_DEPTH-1:0]      link_valid;    // entry holds a write, else it is a hole
   logic [1:0][3:0]                 link_count;
-  logic [1:0]                      link_done;     // entry 0 reached the macro last cycle
+  logic [1:0]                      link_done;     // entry 0 left for the macro last cycle
   logic [1:0][3:0]                 link_live;     // entries not yet written
-  logic [1:0][3:0]                 link_grow;     // live entries before this cycle's write-back
+  logic [1:0]                      link_leave;    // entry 0 leaves this cycle
 
   // Channels
   logic [15:0]        chan_busy;     // holds at least one unread cell
@@ -124,14 +181,17 @@ module pfdm_release
 
   // Link walk
   logic               serve_active;
-  logic [3:0]         serve_chan;
-  logic [10:0]        serve_bytes;
+  logic [3:0]         eff_chan;      // channel in service, else next_chan
+  logic [15:0]        eff_onehot;
+  logic [10:0]        turn_room;     // bytes the turn in service may still take
   logic               next_valid;
   logic [3:0]         next_chan;
   logic [3:0]         last_start;
   logic               walk_fetch;    // successor of the last taken cell arrives this cycle
   logic [3:0]         walk_fetch_chan;
   logic               walk_fetch_bank;
+  logic               walk_fetch_beside; // successor is the update's cell, from beside_word
+  link_t              beside_word;
   logic [1:0]         starve;
 
   // Discard walk
@@ -144,9 +204,13 @@ module pfdm_release
   // Update target
   logic               upd_chan_go;
   logic [3:0]         upd_chan;
+  logic [15:0]        upd_onehot;
+  logic [15:0]        upd_load;      // free channel takes the update as its head
+  logic               upd_beside_any; // update to the busy channel in service
+  write_t [1:0]       upd_write;
 
   // Link read bypass from the write queues
-  logic [1:0][7:0]    search_row;
+  logic [1:0][LINK_DEPTH-1:0] search_hit;   // newest queued word of the row read last cycle
   logic [1:0]         found_valid;
   link_t [1:0]        found_word;
 
@@ -172,14 +236,20 @@ module pfdm_release
   logic [1:0][33:0]   link_rd_data;
   link_t [1:0]        link_out;      // newest word of the cell read last cycle
 
+  // Both address ports carry the read address in a read cycle and the queue's row otherwise, so
+  // the macro's address follows the read enable and never waits for the write enable.
+  logic [1:0][7:0]    link_addr;
+
   for (genvar b = 0; b < 2; b++) begin : g_link
+    assign link_addr[b] = link_rd_en[b] ? link_rd_addr[b] : (link_done[b] ? link_row[b][1] : link_row[b][0]);
+
     pfdm_sram_256x34 u_sram (
       .clk     (clk),
       .wr_en   (link_wr_en[b]),
-      .wr_addr (link_done[b] ? link_row[b][1] : link_row[b][0]),
+      .wr_addr (link_addr[b]),
       .wr_data (link_done[b] ? link_word[b][1] : link_word[b][0]),
       .rd_en   (link_rd_en[b]),
-      .rd_addr (link_rd_addr[b]),
+      .rd_addr (link_addr[b]),
       .rd_data (link_rd_data[b])
     );
     assign link_out[b] = found_valid[b] ? found_word[b] : link_t'(link_rd_data[b]);
@@ -188,10 +258,130 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // LINK WALK
   // ---------------------------------------------------------------------------------------------
+  // The candidate is worked out twice, from the channel's head registers and from the word that
+  // arrives from the link macro, and the two are selected at the end, so the macro's data passes
+  // only the fetched word's own checks. A fetched word is taken while the turn has 64 bytes of room
+  // or more, or when its last lane is below the room, and a full cell ends a turn with less room,
+  // so none of these needs a byte count. Any other fetched word waits one cycle in the head
+  // registers, where the fit is checked from registers and a cell that does not fit ends the turn.
   logic               eff_active;
-  logic [3:0]         eff_chan;
-  logic [10:0]        eff_bytes;
+  logic [10:0]        eff_room;
   logic               from_fetch;
+  logic               turn_open;     // any cell fits the turn
+  logic [5:0]         turn_left;     // room when the turn is not open
+  logic               token_room;
+  logic               pause;
+  link_t              fetched;
+
+  assign pause      = (starve == 2'd3);
+  assign eff_active = serve_active || next_valid;
+  assign eff_room   = serve_active ? turn_room : 11'(TURN_BYTES);
+  assign fetched    = walk_fetch_beside ? beside_word : link_out[walk_fetch_bank];
+  assign from_fetch = walk_fetch && (walk_fetch_chan == eff_chan);
+  assign turn_open  = turn_room[10:6] != 5'd0;
+  assign turn_left  = turn_room[5:0];
+  assign token_room = (token_write - token_done) != 3'(TOKEN_DEPTH);
+
+  // Head registers of the channel in service, with the checks done for every channel beside the
+  // select
+  logic [15:0]        chan_is_tail;
+  logic [15:0]        chan_fits;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      chan_is_tail[c] = chan_head[c] == chan_tail[c];
+      chan_fits[c]    = fits_turn(chan_head_desc[c], turn_open, turn_left);
+    end
+  end
+
+  logic [8:0]         head_cell;
+  desc_t              head_desc;
+  logic               head_held;
+  logic               head_valid;
+  logic [8:0]         head_tail;
+  logic [7:0]         head_slot;
+  logic               head_is_tail;
+  logic               head_fits;
+  logic               head_low;
+  logic               head_high;
+  logic [10:0]        head_room;
+
+  // One-hot selects, so each select bit drives only its own channel's registers
+  always_comb begin
+    head_cell  = '0;
+    head_desc  = '0;
+    head_held  = 1'b0;
+    head_valid = 1'b0;
+    head_tail  = '0;
+    head_slot  = '0;
+    for (int c = 0; c < 16; c++) begin
+      head_cell  = head_cell | (eff_onehot[c] ? chan_head[c] : 9'd0);
+      head_desc  = head_desc | (eff_onehot[c] ? chan_head_desc[c] : desc_t'(0));
+      head_held  = head_held | (eff_onehot[c] && chan_head_held[c]);
+      head_valid = head_valid | (eff_onehot[c] && chan_head_valid[c]);
+      head_tail  = head_tail | (eff_onehot[c] ? chan_tail[c] : 9'd0);
+      head_slot  = head_slot | (eff_onehot[c] ? chan_slot[c] : 8'd0);
+    end
+  end
+  assign head_is_tail = |(eff_onehot & chan_is_tail);
+  assign head_fits    = !serve_active || (|(eff_onehot & chan_fits));
+  assign head_low     = (head_desc.last >= head_desc.first) && !head_desc.first[5];
+  assign head_high    = (head_desc.last >= head_desc.first) && head_desc.last[5];
+  assign head_room    = room_after(head_desc, eff_room);
+
+  // Word fetched for the channel in service
+  logic               fetch_is_tail;
+  logic               fetch_small;   // last lane below the room: fits
+  logic               fetch_full;    // 64 bytes: fits only an open turn
+  logic               fetch_low;
+  logic               fetch_high;
+  logic [10:0]        fetch_room;
+
+  // Each bank's macro word and queued word is checked on its own; the bank and the source select
+  // the results.
+  logic [8:0]         fetch_tail;
+  logic [1:0][1:0]    word_is_tail;   // bank, source (1: queued word)
+  logic [1:0][1:0][10:0] word_room;
+  logic [1:0][1:0]    word_small;
+  logic [1:0][1:0]    word_full;
+  logic               beside_small;
+  logic               beside_full;
+  logic               beside_is_tail;
+  logic [10:0]        beside_room;
+
+  assign fetch_tail = chan_tail[walk_fetch_chan];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      link_t macro_word;
+      macro_word         = link_t'(link_rd_data[b]);
+      word_is_tail[b][0] = macro_word.next == fetch_tail;
+      word_is_tail[b][1] = found_word[b].next == fetch_tail;
+      word_room[b][0]    = room_after(macro_word.desc, turn_room);
+      word_room[b][1]    = room_after(found_word[b].desc, turn_room);
+      word_small[b][0]   = macro_word.desc.last < turn_left;
+      word_small[b][1]   = found_word[b].desc.last < turn_left;
+      word_full[b][0]    = macro_word.desc.first == 6'd0 && macro_word.desc.last == 6'd63;
+      word_full[b][1]    = found_word[b].desc.first == 6'd0 && found_word[b].desc.last == 6'd63;
+    end
+    beside_is_tail = beside_word.next == fetch_tail;
+    beside_room    = room_after(beside_word.desc, turn_room);
+    beside_small   = beside_word.desc.last < turn_left;
+    beside_full    = beside_word.desc.first == 6'd0 && beside_word.desc.last == 6'd63;
+  end
+
+  assign fetch_is_tail = walk_fetch_beside ? beside_is_tail :
+                         word_is_tail[walk_fetch_bank][found_valid[walk_fetch_bank]];
+  assign fetch_low     = (fetched.desc.last >= fetched.desc.first) && !fetched.desc.first[5];
+  assign fetch_high    = (fetched.desc.last >= fetched.desc.first) && fetched.desc.last[5];
+  assign fetch_room    = walk_fetch_beside ? beside_room :
+                         word_room[walk_fetch_bank][found_valid[walk_fetch_bank]];
+  assign fetch_small   = walk_fetch_beside ? beside_small :
+                         word_small[walk_fetch_bank][found_valid[walk_fetch_bank]];
+  assign fetch_full    = walk_fetch_beside ? beside_full :
+                         word_full[walk_fetch_bank][found_valid[walk_fetch_bank]];
+
+  // Candidate and take
   logic [8:0]         cand_cell;
   desc_t              cand_desc;
   logic               cand_held;
@@ -199,41 +389,24 @@ module pfdm_release
   logic               cand_tail;
   logic               cand_last;
   logic               cand_fits;
-  logic               token_room;
+  logic               head_take;     // the head registers' cell is taken
   logic               take;
   logic               dry;
-  logic               trim;          // successor does not fit the turn: the last token ends it
+  logic               trim;          // head does not fit the turn: the last token ends it
   logic               turn_over;
-  logic               pause;
-  link_t              fetched;
 
-  assign pause      = (starve == 2'd3);
-  assign eff_active = serve_active || next_valid;
-  assign eff_chan   = serve_active ? serve_chan : next_chan;
-  assign eff_bytes  = serve_active ? serve_bytes : 11'd0;
-  assign fetched    = link_out[walk_fetch_bank];
-  assign from_fetch = walk_fetch && (walk_fetch_chan == eff_chan);
-
-  always_comb begin
-    if (from_fetch) begin
-      cand_cell = fetched.next;
-      cand_desc = fetched.desc;
-      cand_held = fetched.held;
-    end else begin
-      cand_cell = chan_head[eff_chan];
-      cand_desc = chan_head_desc[eff_chan];
-      cand_held = chan_head_held[eff_chan];
-    end
-  end
-
-  assign cand_valid = eff_active && (from_fetch || chan_head_valid[eff_chan]) && !pause;
-  assign cand_tail  = cand_cell == chan_tail[eff_chan];
+  assign cand_cell  = from_fetch ? fetched.next : head_cell;
+  assign cand_desc  = from_fetch ? fetched.desc : head_desc;
+  assign cand_held  = from_fetch ? fetched.held : head_held;
+  assign cand_valid = eff_active && (from_fetch || head_valid) && !pause;
+  assign cand_tail  = from_fetch ? fetch_is_tail : head_is_tail;
   assign cand_last  = cand_desc.fend || cand_tail;
-  assign cand_fits  = (eff_bytes + 11'(byte_count(cand_desc))) <= 11'(TURN_BYTES);
-  assign token_room = (token_write - token_done) != 3'(TOKEN_DEPTH);
+  assign cand_fits  = from_fetch ? (turn_open || fetch_small) : head_fits;
+  assign head_take  = !from_fetch && eff_active && head_valid && !pause && head_fits && token_room;
   assign take       = cand_valid && cand_fits && token_room;
   assign dry        = take && cand_tail;
-  assign trim       = from_fetch && serve_active && !cand_fits;
+  assign trim       = from_fetch ? (serve_active && !turn_open && fetch_full) :
+                                     (cand_valid && serve_active && !head_fits);
   assign turn_over  = (take && cand_last) || trim;
 
   // The link word of a candidate is read before it is known to fit, so the address comes straight
@@ -243,28 +416,34 @@ module pfdm_release
   assign walk_read = cand_valid && token_room;
 
   // NEXT CHANNEL
+  // The picks need only registers; the turn end selects among them.
   logic [15:0]        others;
-  logic [3:0]         pick_stay;
-  logic [3:0]         pick_switch;
-  logic [3:0]         pick_idle;
+  logic [15:0]        next_onehot;
+  logic [15:0]        pick_stay;
+  logic [15:0]        pick_switch;
+  logic [15:0]        pick_idle;
   logic               any_stay;
   logic               any_switch;
+  logic               switch_ready;
   logic               switch_turn;
 
   always_comb begin
-    others      = chan_busy & ~(16'd1 << eff_chan);
-    any_stay    = |others;
-    pick_stay   = round_robin(others, eff_chan);
-    any_switch  = |(others & ~(16'd1 << next_chan));
-    pick_switch = round_robin(others & ~(16'd1 << next_chan), next_chan);
-    pick_idle   = round_robin(chan_busy, last_start);
-    switch_turn = turn_over && next_valid && (next_chan != eff_chan);
+    for (int c = 0; c < 16; c++)
+      next_onehot[c] = next_chan == 4'(c);
+    others       = chan_busy & ~eff_onehot;
+    any_stay     = |others;
+    pick_stay    = round_robin(others, eff_chan);
+    any_switch   = |(others & ~next_onehot);
+    pick_switch  = round_robin(others & ~next_onehot, next_chan);
+    pick_idle    = round_robin(chan_busy, last_start);
+    switch_ready = next_valid && (next_chan != eff_chan);
+    switch_turn  = turn_over && switch_ready;
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
       serve_active <= 1'b0;
-      serve_bytes  <= '0;
+      turn_room    <= 11'(TURN_BYTES);
       next_valid   <= 1'b0;
       walk_fetch   <= 1'b0;
       last_start   <= '0;
@@ -272,42 +451,64 @@ module pfdm_release
       if (!eff_active) begin
         serve_active <= 1'b0;
         next_valid   <= (|chan_busy) || upd_chan_go;
-        next_chan    <= (|chan_busy) ? pick_idle : upd_chan;
+        next_chan    <= (|chan_busy) ? encode(pick_idle) : upd_chan;
       end else if (switch_turn) begin
         serve_active <= 1'b1;
-        serve_chan   <= next_chan;
-        serve_bytes  <= '0;
+        turn_room    <= 11'(TURN_BYTES);
         last_start   <= next_chan;
         next_valid   <= any_switch;
-        next_chan    <= pick_switch;
+        next_chan    <= encode(pick_switch);
       end else begin
         serve_active <= !(turn_over && dry);
-        serve_chan   <= eff_chan;
-        serve_bytes  <= turn_over ? 11'd0 : eff_bytes + (take ? 11'(byte_count(cand_desc)) : 11'd0);
+        if (turn_over)
+          turn_room <= 11'(TURN_BYTES);
+        else if (!take)
+          turn_room <= eff_room;
+        else if (from_fetch)
+          turn_room <= fetch_room;
+        else
+          turn_room <= head_room;
         if (!serve_active)
           last_start <= eff_chan;
         next_valid   <= any_stay;
-        next_chan    <= pick_stay;
+        next_chan    <= encode(pick_stay);
       end
-      walk_fetch <= take && !cand_tail;
+      walk_fetch <= take && (!cand_tail || upd_beside_any);
     end
-    walk_fetch_chan <= eff_chan;
-    walk_fetch_bank <= cand_cell[8];
+    walk_fetch_chan   <= eff_chan;
+    walk_fetch_bank   <= cand_cell[8];
+    walk_fetch_beside <= upd_beside_any && cand_tail;
+    beside_word       <= upd_write[0].word;
+  end
+
+  // The channel in service, or the next one while the walk is idle, is kept in a register of its
+  // own, so the head selects start at a flop. Its value matters only while the walk is active.
+  always_ff @(posedge clk) begin
+    if (!eff_active) begin
+      eff_onehot <= (|chan_busy) ? pick_idle : upd_onehot;
+      eff_chan   <= (|chan_busy) ? encode(pick_idle) : upd_chan;
+    end else if (switch_turn) begin
+      eff_onehot <= next_onehot;
+      eff_chan   <= next_chan;
+    end else if (turn_over && dry) begin
+      eff_onehot <= pick_stay;
+      eff_chan   <= encode(pick_stay);
+    end
   end
 
   // ---------------------------------------------------------------------------------------------
   // UPDATES: APPEND OR WAIT-QUEUE MOVE, ONE PER CYCLE
   // ---------------------------------------------------------------------------------------------
+  // A slot is in at most one busy channel, so the slot matches are one-hot and need no priority.
   logic               room;
-  logic [15:0]        chan_free;
+  logic [15:0]        free_onehot;   // lowest free channel, registered from the busy bits' next value
   logic               any_free;
-  logic [3:0]         free_index;
   logic               prefer_move;
 
   // Wait-queue move
   logic [15:0]        move_match;
   logic               move_to_own;
-  logic [3:0]         move_chan;
+  logic [15:0]        move_onehot;
   logic               move_fetch;
   logic               wait_read;     // link word of the wait head wanted this cycle
   logic [8:0]         wait_read_cell;
@@ -315,41 +516,47 @@ module pfdm_release
   logic               move_want;
   logic               move_go;
 
+  // Slot compares of the channels with the wait head and the append queue's first entry, kept in
+  // registers from the values that those registers take next
+  logic [15:0]        wait_slot_match;
+  logic [15:0]        entry_slot_match;
+  logic [7:0]         wait_slot_next;
+  append_t [APPEND_DEPTH-1:0] append_next;
+
   // Append
   append_t            entry;
   logic [15:0]        append_match;
+  logic               append_hit;
   logic               append_own;
   logic               append_to_chan;
-  logic [3:0]         append_chan;
+  logic [15:0]        append_onehot;
   logic               append_go;
 
   always_comb begin
     room = 1'b1;
     for (int b = 0; b < 2; b++)
-      if (link_live[b] > 4'(LINK_LIMIT))
+      if (!((link_count[b] <= 4'(LINK_LIMIT)) || (link_done[b] && link_count[b] == 4'(LINK_LIMIT + 1))))
         room = 1'b0;
-    chan_free  = ~chan_busy;
-    any_free   = |chan_free;
-    free_index = first_set(chan_free);
   end
 
   always_comb begin
     for (int c = 0; c < 16; c++)
-      move_match[c] = chan_busy[c] && (chan_slot[c] == wait_head_slot);
-    move_to_own  = |move_match;
-    move_chan    = move_to_own ? first_set(move_match) : free_index;
-    move_fetch   = wait_head != wait_tail;
-    move_want    = wait_head_valid && (move_to_own || any_free) && room;
-    move_go      = move_want && (append_count == 4'd0 || prefer_move);
+      move_match[c] = chan_busy[c] && wait_slot_match[c];
+    move_to_own = |move_match;
+    move_onehot = move_to_own ? move_match : free_onehot;
+    move_fetch  = wait_head != wait_tail;
+    move_want   = wait_head_valid && (move_to_own || any_free) && room;
+    move_go     = move_want && (append_count == 4'd0 || prefer_move);
   end
 
   always_comb begin
     entry = append_queue[0];
     for (int c = 0; c < 16; c++)
-      append_match[c] = chan_busy[c] && (chan_slot[c] == entry.slot);
-    append_own     = (|append_match) && !(chan_waited[first_set(append_match)] && wait_busy);
-    append_to_chan = append_own || (!(|append_match) && !wait_busy && any_free);
-    append_chan    = append_own ? first_set(append_match) : free_index;
+      append_match[c] = chan_busy[c] && entry_slot_match[c];
+    append_hit     = |append_match;
+    append_own     = append_hit && !((|(append_match & chan_waited)) && wait_busy);
+    append_to_chan = append_own || (!append_hit && !wait_busy && any_free);
+    append_onehot  = append_own ? append_match : free_onehot;
     append_go      = (append_count != 4'd0) && room && !move_go;
   end
 
@@ -358,57 +565,45 @@ module pfdm_release
   desc_t              upd_desc;
   logic [7:0]         upd_slot;
   logic               upd_held;
-  logic               upd_splice;
   logic [8:0]         upd_end;
   logic               upd_wait_go;
-  logic               chan_fresh;
-  write_t [1:0]       upd_write;
+  logic               upd_busy;
+  logic [8:0]         upd_tail;
 
   always_comb begin
-    upd_chan_go = 1'b0;
-    upd_wait_go = 1'b0;
-    upd_chan    = move_chan;
-    upd_cell    = wait_head;
-    upd_desc    = wait_head_desc;
-    upd_slot    = wait_head_slot;
-    upd_held    = wait_head_held;
-    upd_splice  = 1'b0;
-    upd_end     = wait_head;
-    if (move_go) begin
-      upd_chan_go = 1'b1;
-    end else if (append_go) begin
-      upd_chan_go = append_to_chan;
-      upd_wait_go = !append_to_chan;
-      upd_chan    = append_chan;
-      upd_cell    = entry.cell_id;
-      upd_desc    = entry.desc;
-      upd_slot    = entry.slot;
-      upd_held    = 1'b0;
-      upd_splice  = entry.splice;
-      upd_end     = entry.splice ? entry.splice_tail : entry.cell_id;
-    end
+    upd_onehot  = move_go ? move_onehot : append_onehot;
+    upd_chan    = encode(upd_onehot);
+    upd_chan_go = move_go || (append_go && append_to_chan);
+    upd_wait_go = append_go && !append_to_chan;
+    upd_cell    = move_go ? wait_head : entry.cell_id;
+    upd_desc    = move_go ? wait_head_desc : entry.desc;
+    upd_slot    = move_go ? wait_head_slot : entry.slot;
+    upd_held    = move_go && wait_head_held;
+    upd_end     = move_go ? wait_head : (entry.splice ? entry.splice_tail : entry.cell_id);
+    upd_busy    = |(upd_onehot & chan_busy);
+    upd_beside_any = upd_chan_go && (|(upd_onehot & chan_busy & eff_onehot));
+    upd_tail    = '0;
+    for (int c = 0; c < 16; c++)
+      upd_tail = upd_tail | (upd_onehot[c] ? chan_tail[c] : 9'd0);
 
-    // A chain whose last cell is taken this cycle starts afresh, with no link write.
     // When the walk takes the tail in the same cycle, the old tail's word is still written. Nothing
     // reads it, and a later write of that cell is queued behind it, but the write valid then needs
     // no wait for the walk.
-    chan_fresh = !chan_busy[upd_chan] || (dry && (upd_chan == eff_chan));
-
-    upd_write[0].valid      = (upd_chan_go && chan_busy[upd_chan]) || (upd_wait_go && wait_busy);
-    upd_write[0].cell_id   = upd_chan_go ? chan_tail[upd_chan] : wait_tail;
-    upd_write[0].word       = '0;
-    upd_write[0].word.held  = upd_held;
+    upd_write[0].valid       = (upd_chan_go && upd_busy) || (upd_wait_go && wait_busy);
+    upd_write[0].cell_id     = (move_go || append_to_chan) ? upd_tail : wait_tail;
+    upd_write[0].word        = '0;
+    upd_write[0].word.held   = upd_held;
     upd_write[0].word.stream = upd_slot;
-    upd_write[0].word.desc  = upd_desc;
-    upd_write[0].word.next  = upd_cell;
+    upd_write[0].word.desc   = upd_desc;
+    upd_write[0].word.next   = upd_cell;
 
-    upd_write[1].valid      = (upd_chan_go || upd_wait_go) && upd_splice;
-    upd_write[1].cell_id   = entry.cell_id;
-    upd_write[1].word       = '0;
-    upd_write[1].word.held  = 1'b1;
+    upd_write[1].valid       = append_go && entry.splice;
+    upd_write[1].cell_id     = entry.cell_id;
+    upd_write[1].word        = '0;
+    upd_write[1].word.held   = 1'b1;
     upd_write[1].word.stream = entry.slot;
-    upd_write[1].word.desc  = entry.splice_desc;
-    upd_write[1].word.next  = entry.splice_head;
+    upd_write[1].word.desc   = entry.splice_desc;
+    upd_write[1].word.next   = entry.splice_head;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -461,90 +656,132 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // LINK PORTS AND WRITE QUEUES
   // ---------------------------------------------------------------------------------------------
+  // The stream engine's writes come first in a cycle's order. The update's two writes follow at
+  // fixed lanes, so their late valids never select data; when only the second is in a bank, the
+  // first lane stays as a hole that leaves the queue without a write.
   write_t [WRITES-1:0] incoming;
 
   always_comb begin
-    incoming[0] = upd_write[0];
-    incoming[1] = upd_write[1];
     for (int p = 0; p < PARTS; p++) begin
-      incoming[2 + p].valid = link_writes[p].valid && rel_ready;
-      incoming[2 + p].cell_id = link_writes[p].cell_id;
-      incoming[2 + p].word  = link_writes[p].word;
+      incoming[p].valid   = link_writes[p].valid && rel_ready;
+      incoming[p].cell_id = link_writes[p].cell_id;
+      incoming[p].word    = link_writes[p].word;
     end
+    incoming[PARTS]     = upd_write[0];
+    incoming[PARTS + 1] = upd_write[1];
   end
+
+  // Reads in priority order: walk, wait-queue move, discard. A discard read needs no grant here,
+  // since a bank that a higher read takes is enabled anyway and then has that read's address.
+  logic [1:0] walk_bank;
+  logic [1:0] wait_bank;
+  logic [1:0] drop_bank;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      link_rd_en[b]   = 1'b0;
-      link_rd_addr[b] = cand_cell[7:0];
-      if (walk_read && cand_cell[8] == 1'(b)) begin
-        link_rd_en[b] = 1'b1;
-      end else if (wait_read && wait_read_cell[8] == 1'(b)) begin
-        link_rd_en[b]   = 1'b1;
-        link_rd_addr[b] = wait_read_cell[7:0];
-      end else if (drop_go && drop_fetch_next && drop_cell[8] == 1'(b)) begin
-        link_rd_en[b]   = 1'b1;
-        link_rd_addr[b] = drop_cell[7:0];
-      end
-      link_live[b]  = link_count[b] - 4'(link_done[b]);
-      link_wr_en[b] = (link_live[b] != 4'd0) && !link_rd_en[b];
+      walk_bank[b]    = walk_read && cand_cell[8] == 1'(b);
+      wait_bank[b]    = wait_read && wait_read_cell[8] == 1'(b);
+      drop_bank[b]    = drop_want && drop_fetch_next && drop_cell[8] == 1'(b);
+      link_rd_en[b]   = walk_bank[b] || wait_bank[b] || drop_bank[b];
+      link_rd_addr[b] = walk_bank[b] ? cand_cell[7:0] : wait_bank[b] ? wait_read_cell[7:0] : drop_cell[7:0];
+      link_live[b]    = link_count[b] - 4'(link_done[b]);
+      link_leave[b]   = (link_live[b] != 4'd0) && !link_rd_en[b];
+      link_wr_en[b]   = link_leave[b] && (link_done[b] ? link_valid[b][1] : link_valid[b][0]);
     end
   end
 
-  // A read's word is looked up in the queue in the cycle its data returns, from the registered
-  // row, so the search starts at registers and runs beside the macro's access time. A bank that
-  // was read wrote nothing in that cycle, so the queue still holds every older word of the row.
-  // Words queued in the cycle of the read go only to a chain's last cell, whose word the walk
-  // never uses, and entries are in age order, so the last match is the newest.
+  // A read's row is matched against the queue in the cycle of the read, at the positions that the
+  // entries take after this cycle's shift, and the newest match of each reader is found before the
+  // bank's reader is chosen. The data-return cycle then only selects a word beside the macro's
+  // access time. A bank that was read writes nothing
+  // in that cycle, so the queue still holds every older word of the row. Words queued in the cycle
+  // of the read go only to a chain's last cell, whose word no reader uses.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++)
-      search_row[b] <= link_rd_addr[b];
+    for (int b = 0; b < 2; b++) begin
+      logic [LINK_DEPTH-1:0] walk_hit;
+      logic [LINK_DEPTH-1:0] wait_hit;
+      logic [LINK_DEPTH-1:0] drop_hit;
+      for (int i = 0; i < LINK_DEPTH; i++) begin
+        logic [7:0] row;
+        logic       live;
+        logic       shifted;
+        shifted     = link_done[b] && i + 1 < LINK_DEPTH;
+        row         = shifted ? link_row[b][(i + 1) % LINK_DEPTH] : link_row[b][i];
+        live        = 4'(i) < link_live[b] && (shifted ? link_valid[b][(i + 1) % LINK_DEPTH] : link_valid[b][i]);
+        walk_hit[i] = live && (row == cand_cell[7:0]);
+        wait_hit[i] = live && (row == wait_read_cell[7:0]);
+        drop_hit[i] = live && (row == drop_cell[7:0]);
+      end
+      search_hit[b] <= walk_bank[b] ? newest(walk_hit) : wait_bank[b] ? newest(wait_hit) : newest(drop_hit);
+    end
   end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      found_valid[b] = 1'b0;
+      found_valid[b] = |search_hit[b];
       found_word[b]  = '0;
       for (int i = 0; i < LINK_DEPTH; i++)
-        if (4'(i) < link_count[b] && link_row[b][i] == search_row[b]) begin
-          found_valid[b] = 1'b1;
-          found_word[b]  = link_word[b][i];
-        end
+        found_word[b] = found_word[b] | (search_hit[b][i] ? link_word[b][i] : '0);
     end
   end
+
+  // Queue fill: entry i, when it is past the live entries, takes lane i - live. Lanes hold the
+  // stream engine's writes of the bank packed in order, then the two update writes.
+  logic [1:0][WRITES-1:0]   bank_in;
+  write_t [1:0][WRITES-1:0] bank_lane;
+  logic [1:0][3:0]          bank_early;   // stream engine's writes in the bank
+  logic [1:0][1:0]          bank_late;    // lanes that the update takes
+  logic [1:0][3:0]          bank_added;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      link_grow[b] = link_live[b];
+      logic [3:0] position;
       for (int w = 0; w < WRITES; w++)
-        if (incoming[w].valid && incoming[w].cell_id[8] == 1'(b))
-          link_grow[b] = link_grow[b] + 4'd1;
+        bank_in[b][w] = incoming[w].valid && incoming[w].cell_id[8] == 1'(b);
+      bank_lane[b] = '0;
+      position     = '0;
+      for (int p = 0; p < PARTS; p++) begin
+        for (int k = 0; k < PARTS; k++)
+          if (bank_in[b][p] && position == 4'(k))
+            bank_lane[b][k] = incoming[p];
+        position = position + 4'(bank_in[b][p]);
+      end
+      for (int k = 0; k <= PARTS; k++)
+        if (position == 4'(k)) begin
+          bank_lane[b][k]           = incoming[PARTS];
+          bank_lane[b][k].valid     = bank_in[b][PARTS];
+          bank_lane[b][k + 1]       = incoming[PARTS + 1];
+          bank_lane[b][k + 1].valid = bank_in[b][PARTS + 1];
+        end
+      bank_early[b] = position;
+      bank_late[b]  = bank_in[b][PARTS + 1] ? 2'd2 : 2'(bank_in[b][PARTS]);
+      bank_added[b] = position + 4'(bank_late[b]);
     end
   end
 
-  // An entry leaves the queue in the cycle after its write, so the shift and the fill positions
-  // come from registers and never wait for the link walk's read.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      logic [3:0] fill;
-      if (link_done[b])
-        for (int i = 0; i < LINK_DEPTH - 1; i++) begin
-          link_row[b][i]  <= link_row[b][i + 1];
-          link_word[b][i] <= link_word[b][i + 1];
+      for (int i = 0; i < LINK_DEPTH; i++) begin
+        logic [3:0] lane;
+        lane = 4'(i) - link_live[b];
+        if (4'(i) < link_live[b]) begin
+          if (link_done[b] && i + 1 < LINK_DEPTH) begin
+            link_row[b][i]   <= link_row[b][(i + 1) % LINK_DEPTH];
+            link_word[b][i]  <= link_word[b][(i + 1) % LINK_DEPTH];
+            link_valid[b][i] <= link_valid[b][(i + 1) % LINK_DEPTH];
+          end
+        end else if (lane < 4'(WRITES)) begin
+          link_row[b][i]   <= bank_lane[b][lane[$clog2(WRITES)-1:0]].cell_id[7:0];
+          link_word[b][i]  <= bank_lane[b][lane[$clog2(WRITES)-1:0]].word;
+          link_valid[b][i] <= bank_lane[b][lane[$clog2(WRITES)-1:0]].valid;
         end
-      fill = link_live[b];
-      for (int w = 0; w < WRITES; w++)
-        if (incoming[w].valid && incoming[w].cell_id[8] == 1'(b)) begin
-          link_row[b][fill]  <= incoming[w].cell_id[7:0];
-          link_word[b][fill] <= incoming[w].word;
-          fill = fill + 4'd1;
-        end
+      end
       if (clear) begin
         link_count[b] <= '0;
         link_done[b]  <= 1'b0;
       end else begin
-        link_count[b] <= fill;
-        link_done[b]  <= link_wr_en[b];
+        link_count[b] <= link_live[b] + bank_added[b];
+        link_done[b]  <= link_leave[b];
       end
     end
   end
@@ -554,45 +791,57 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // READY REGISTER
   // rel_ready is set from the counts before this cycle's drains, so it never depends on the link
-  // walk. One more entry in each queue makes up for the drain left out.
+  // walk. One more entry in each queue makes up for the drain left out. The update's own writes
+  // are counted last, as a choice among bounds worked out from the other terms.
   logic [3:0] append_grow;
+  logic [PARTS-1:0]      append_in;        // decision p enters the queue
+  logic [PARTS-1:0][3:0] append_position;  // its entry when nothing drains
+  logic [3:0]            append_stay;
+  logic [1:0] link_fit;
 
   always_comb begin
-    append_grow = append_count;
-    for (int p = 0; p < PARTS; p++)
-      if (rel_ready && decisions[p].valid && decisions[p].append)
-        append_grow = append_grow + 4'd1;
+    append_grow = append_stay;
+    for (int b = 0; b < 2; b++) begin
+      logic [3:0] base;
+      base = link_live[b] + bank_early[b];
+      link_fit[b] = (bank_late[b] == 2'd0) ? (base <= 4'(LINK_LIMIT)) :
+                    (bank_late[b] == 2'd1) ? (base <= 4'(LINK_LIMIT - 1)) :
+                                             (base <= 4'(LINK_LIMIT - 2));
+    end
   end
 
   always_ff @(posedge clk) begin
     if (clear)
       rel_ready <= 1'b0;
     else
-      rel_ready <= (link_grow[0] <= 4'(LINK_LIMIT)) && (link_grow[1] <= 4'(LINK_LIMIT)) &&
-                   (append_grow <= 4'(APPEND_DEPTH - PARTS));
+      rel_ready <= (&link_fit) && (append_grow <= 4'(APPEND_DEPTH - PARTS));
+  end
+
+  // Entry positions come from the count, for both outcomes of this cycle's drain, which chooses.
+
+  always_comb begin
+    append_stay = append_count;
+    for (int p = 0; p < PARTS; p++) begin
+      append_in[p]       = rel_ready && decisions[p].valid && decisions[p].append;
+      append_position[p] = append_stay;
+      append_stay        = append_stay + 4'(append_in[p]);
+    end
+    for (int i = 0; i < APPEND_DEPTH; i++) begin
+      append_next[i] = append_queue[i];
+      if (append_go && i + 1 < APPEND_DEPTH)
+        append_next[i] = append_queue[(i + 1) % APPEND_DEPTH];
+      for (int p = 0; p < PARTS; p++)
+        if (append_in[p] && (append_go ? append_position[p] == 4'(i + 1) : append_position[p] == 4'(i)))
+          append_next[i] = to_append(decisions[p]);
+    end
   end
 
   always_ff @(posedge clk) begin
-    logic [3:0] fill;
-    fill = append_count - 4'(append_go);
-    if (append_go)
-      for (int i = 0; i < APPEND_DEPTH - 1; i++)
-        append_queue[i] <= append_queue[i + 1];
-    for (int p = 0; p < PARTS; p++)
-      if (rel_ready && decisions[p].valid && decisions[p].append) begin
-        append_queue[fill].slot        <= decisions[p].slot;
-        append_queue[fill].cell_id     <= decisions[p].cell_id;
-        append_queue[fill].desc        <= decisions[p].desc;
-        append_queue[fill].splice      <= decisions[p].splice;
-        append_queue[fill].splice_head <= decisions[p].splice_head;
-        append_queue[fill].splice_desc <= decisions[p].splice_desc;
-        append_queue[fill].splice_tail <= decisions[p].splice_tail;
-        fill = fill + 4'd1;
-      end
+    append_queue <= append_next;
     if (clear)
       append_count <= '0;
     else
-      append_count <= fill;
+      append_count <= append_stay - 4'(append_go);
     if (clear)
       prefer_move <= 1'b0;
     else if (wait_head_valid && append_count != 4'd0 && (move_go || append_go))
@@ -602,45 +851,105 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // CHANNEL AND WAIT-QUEUE REGISTERS
   // ---------------------------------------------------------------------------------------------
+  // A fetched successor is written to its channel's head registers whenever it arrives, and kept
+  // valid when the walk does not take it. While a successor is in flight the head is not valid,
+  // so a taken word leaves nothing behind. An update to the channel in service while the walk
+  // takes its tail comes back next cycle as the fetched successor (beside_word), so that no head
+  // register waits for the walk's take.
+  logic [15:0] fetch_onehot;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      fetch_onehot[c] = walk_fetch && walk_fetch_chan == 4'(c);
+      upd_load[c]     = upd_chan_go && upd_onehot[c] && !chan_busy[c];
+    end
+  end
+
   always_ff @(posedge clk) begin
+    for (int c = 0; c < 16; c++) begin
+      if (upd_load[c]) begin
+        chan_head[c]      <= upd_cell;
+        chan_head_desc[c] <= upd_desc;
+        chan_head_held[c] <= upd_held;
+      end else if (fetch_onehot[c]) begin
+        chan_head[c]      <= fetched.next;
+        chan_head_desc[c] <= fetched.desc;
+        chan_head_held[c] <= fetched.held;
+      end
+    end
+  end
+
+  // The busy bits' next value is formed for both outcomes of the walk's dry, which comes last.
+  logic [1:0][15:0] busy_after;    // by dry
+  logic [15:0]      busy_next;
+
+  always_comb begin
+    for (int d = 0; d < 2; d++)
+      for (int c = 0; c < 16; c++) begin
+        busy_after[d][c] = chan_busy[c];
+        if (upd_chan_go && upd_onehot[c])
+          busy_after[d][c] = 1'b1;
+        else if (d == 1 && eff_onehot[c])
+          busy_after[d][c] = 1'b0;
+        if (clear)
+          busy_after[d][c] = 1'b0;
+      end
+    busy_next = busy_after[dry];
+  end
+
+  always_ff @(posedge clk) begin
+    any_free    <= dry ? !(&busy_after[1]) : !(&busy_after[0]);
+    free_onehot <= dry ? lowest_one(~busy_after[1]) : lowest_one(~busy_after[0]);
+  end
+
+  always_ff @(posedge clk) begin
+    chan_busy <= busy_next;
     if (clear) begin
-      chan_busy       <= '0;
       chan_head_valid <= '0;
       chan_waited     <= '0;
     end else begin
-      // Taken by the walk
-      if (take && !from_fetch)
-        chan_head_valid[eff_chan] <= 1'b0;
-      if (dry)
-        chan_busy[eff_chan] <= 1'b0;
+      for (int c = 0; c < 16; c++) begin
+        if (upd_load[c])
+          chan_head_valid[c] <= 1'b1;
+        else if (fetch_onehot[c])
+          chan_head_valid[c] <= !(take && from_fetch);
+        else if (head_take && eff_onehot[c])
+          chan_head_valid[c] <= 1'b0;
 
-      // Successor parked when the walk does not take it
-      if (walk_fetch && !(take && from_fetch)) begin
-        chan_head_valid[walk_fetch_chan] <= 1'b1;
-        chan_head[walk_fetch_chan]       <= fetched.next;
-        chan_head_desc[walk_fetch_chan]  <= fetched.desc;
-        chan_head_held[walk_fetch_chan]  <= fetched.held;
-      end
-
-      // Append or move
-      if (upd_chan_go) begin
-        chan_busy[upd_chan] <= 1'b1;
-        chan_slot[upd_chan] <= upd_slot;
-        chan_tail[upd_chan] <= upd_end;
-        if (move_go)
-          chan_waited[upd_chan] <= 1'b1;
-        else if (!chan_busy[upd_chan])
-          chan_waited[upd_chan] <= 1'b0;
-        if (chan_fresh) begin
-          chan_head_valid[upd_chan] <= 1'b1;
-          chan_head[upd_chan]       <= upd_cell;
-          chan_head_desc[upd_chan]  <= upd_desc;
-          chan_head_held[upd_chan]  <= upd_held;
+        if (upd_chan_go && upd_onehot[c]) begin
+          chan_slot[c] <= upd_slot;
+          chan_tail[c] <= upd_end;
+          if (move_go)
+            chan_waited[c] <= 1'b1;
+          else if (!chan_busy[c])
+            chan_waited[c] <= 1'b0;
         end
       end
 
       if (!wait_busy)
         chan_waited <= '0;
+    end
+  end
+
+  // SLOT MATCH REGISTERS
+  always_comb begin
+    wait_slot_next = wait_head_slot;
+    if (!clear && upd_wait_go && !wait_busy)
+      wait_slot_next = upd_slot;
+    else if (!clear && wait_fetch)
+      wait_slot_next = link_out[wait_fetch_bank].stream;
+  end
+
+  // A channel that the update writes is compared through upd_slot, so its select comes last.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 16; c++) begin
+      if (!clear && upd_chan_go && upd_onehot[c]) begin
+        wait_slot_match[c]  <= upd_slot == wait_slot_next;
+        entry_slot_match[c] <= upd_slot == append_next[0].slot;
+      end else begin
+        wait_slot_match[c]  <= chan_slot[c] == wait_slot_next;
+        entry_slot_match[c] <= chan_slot[c] == append_next[0].slot;
+      end
     end
   end
 
@@ -692,13 +1001,17 @@ module pfdm_release
   // TOKENS AND PAYLOAD READ
   // ---------------------------------------------------------------------------------------------
   // A read whose data finds the output register full is dropped and issued again, so the token
-  // stays until its data is captured.
+  // stays until its data is captured. A cell taken from the head registers is read in the cycle
+  // of its take when no older token waits and the turn keeps 64 bytes of room. A cell that leaves
+  // less is read a cycle later, so its token is still held when a head that does not fit ends the
+  // turn and marks it last.
   token_t             new_token;
   logic               retry;
   logic [2:0]         issue_index;
   logic               issue_from_queue;
   logic               issue_direct;
-  token_t             issue_token;
+  token_t             queue_token;
+  logic [8:0]         issue_cell;
   logic               need_low;
   logic               need_high;
   logic               granted;
@@ -706,30 +1019,31 @@ module pfdm_release
 
   always_comb begin
     new_token.cell_id = cand_cell;
-    new_token.desc = cand_desc;
-    new_token.slot = chan_slot[eff_chan];
-    new_token.held = cand_held;
-    new_token.last = cand_last;
+    new_token.desc    = cand_desc;
+    new_token.slot    = head_slot;
+    new_token.held    = cand_held;
+    new_token.last    = cand_last;
+    new_token.low     = from_fetch ? fetch_low : head_low;
+    new_token.high    = from_fetch ? fetch_high : head_high;
   end
 
   assign capture          = read_flight && (!out_valid || ra_ready);
   assign retry            = read_flight && !capture;
   assign issue_index      = retry ? token_done : token_read;
   assign issue_from_queue = issue_index != token_write;
-  assign issue_direct     = !issue_from_queue && take && !from_fetch;
-  assign issue_token      = issue_from_queue ? tokens[issue_index[1:0]] : new_token;
+  assign issue_direct     = !issue_from_queue && head_take && head_room[10:6] != 5'd0;
+  assign queue_token      = tokens[issue_index[1:0]];
+  assign issue_cell       = issue_from_queue ? queue_token.cell_id : head_cell;
+  assign need_low         = issue_from_queue ? queue_token.low : head_low;
+  assign need_high        = issue_from_queue ? queue_token.high : head_high;
 
   always_comb begin
-    logic has_bytes;
-    has_bytes = issue_token.desc.last >= issue_token.desc.first;
-    need_low  = has_bytes && !issue_token.desc.first[5];
-    need_high = has_bytes && issue_token.desc.last[5];
-    granted   = !(need_low && pay_wr_en[{issue_token.cell_id[8], 1'b0}]) &&
-                !(need_high && pay_wr_en[{issue_token.cell_id[8], 1'b1}]);
-    issue     = (issue_from_queue || issue_direct) && granted;
+    granted = !(need_low && pay_wr_en[{issue_cell[8], 1'b0}]) &&
+              !(need_high && pay_wr_en[{issue_cell[8], 1'b1}]);
+    issue   = (issue_from_queue || issue_direct) && granted;
     for (int m = 0; m < 4; m++) begin
-      pay_rd_en[m]   = issue && (issue_token.cell_id[8] == m[1]) && (m[0] ? need_high : need_low);
-      pay_rd_addr[m] = issue_token.cell_id[7:0];
+      pay_rd_en[m]   = issue && (issue_cell[8] == m[1]) && (m[0] ? need_high : need_low);
+      pay_rd_addr[m] = issue_cell[7:0];
     end
   end
 
@@ -747,11 +1061,15 @@ module pfdm_release
         token_done <= token_done + 3'd1;
       read_flight <= issue;
     end
-    if (take)
-      tokens[token_write[1:0]] <= new_token;
-    if (trim)
-      tokens[token_write[1:0] - 2'd1].last <= 1'b1;
-    read_bank <= issue_token.cell_id[8];
+    // The entry past the last token is written whenever it is free; only the pointer waits for the
+    // take.
+    for (int t = 0; t < TOKEN_DEPTH; t++) begin
+      if (token_room && token_write[1:0] == 2'(t))
+        tokens[t] <= new_token;
+      if (trim && token_write[1:0] == 2'(t + 1))
+        tokens[t].last <= 1'b1;
+    end
+    read_bank <= issue_cell[8];
   end
 
   // OUTPUT REGISTER AND CELL RETURN
