@@ -7,7 +7,7 @@ CONFIG    = signoff/potoo_fdm.toml
 
 include flow/flow.mk
 
-.PHONY: ci model model-check vectors-check bench signoff clean FORCE
+.PHONY: ci model model-check vectors-check bench signoff own-checks scan-shift layout-figures reset-xcheck clean FORCE
 
 # CI
 # Model self-checks, vectors and the bench, then the flow through placement, without timing repair,
@@ -34,8 +34,26 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
 # SIGNOFF
-signoff: place
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
+# The sign-off run and the project's own layout checks; every check runs, and any failure fails.
+signoff: gds
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: scan-shift layout-figures reset-xcheck
+
+# Shift through every chain of the layout netlist.
+scan-shift: $(FLOW_RESULTS)/6_final.odb
+	scripts/scan_shift.sh
+
+# Utilization, SLVT share, hold-buffer area, port-register skew and the B0 exposure.
+layout-figures: $(FLOW_RESULTS)/6_final.odb
+	CHECK_ODB=$< $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_figures.tcl RUN_LOG_NAME_STEM=layout_figures
+
+# No control output unknown after reset, in four-state simulation.
+reset-xcheck:
+	sh scripts/reset_xcheck.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -20,13 +20,19 @@ FLOW_STAMPS  = $(FLOW_WORK)/stamps
 FLOW_RTL     = $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON  = flow/config.mk flow/common.tcl
 
-.PHONY: synth floorplan pdn scan place check-floorplan check-floorplan-fails early place-image
+.PHONY: synth floorplan pdn scan place stitch cts grt route final gds check-floorplan check-floorplan-fails early place-image
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 pdn: $(FLOW_RESULTS)/2_pdn.odb
 scan: $(FLOW_RESULTS)/2_scan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+stitch: $(FLOW_RESULTS)/3_stitch.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_2_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 
 # STAMPS
 # Every checkout gives the sources new dates while the build folder may be kept, so a stage
@@ -46,6 +52,21 @@ $(FLOW_STAMPS)/scan: FORCE
 $(FLOW_STAMPS)/place: FORCE
 	@scripts/stamp.sh $@ flow/place.tcl flow/potoo_fdm.func.sdc $(FLOW_COMMON)
 
+$(FLOW_STAMPS)/stitch: FORCE
+	@scripts/stamp.sh $@ flow/scan_stitch.tcl $(FLOW_COMMON)
+
+$(FLOW_STAMPS)/cts: FORCE
+	@scripts/stamp.sh $@ flow/cts.tcl flow/potoo_fdm.func.sdc $(FLOW_COMMON)
+
+$(FLOW_STAMPS)/grt: FORCE
+	@scripts/stamp.sh $@ flow/global_route.tcl flow/potoo_fdm.func.sdc $(FLOW_COMMON)
+
+$(FLOW_STAMPS)/route: FORCE
+	@scripts/stamp.sh $@ flow/detail_route.tcl $(FLOW_COMMON)
+
+$(FLOW_STAMPS)/final: FORCE
+	@scripts/stamp.sh $@ flow/final.tcl flow/potoo_fdm.func.sdc $(FLOW_COMMON)
+
 # STAGES
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth
 	$(ORFS) synth
@@ -61,6 +82,25 @@ $(FLOW_RESULTS)/2_scan.odb: $(FLOW_RESULTS)/2_pdn.odb $(FLOW_STAMPS)/scan
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_scan.odb $(FLOW_STAMPS)/place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place.tcl RUN_LOG_NAME_STEM=3_place
+
+$(FLOW_RESULTS)/3_stitch.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/stitch
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_stitch
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_stitch.odb $(FLOW_STAMPS)/cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_final
+
+# The GDS merge of the flow reads 6_final.def and the kit's cell layouts.
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 # CHECKS
 # Setup at the slow corner after placement.

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/potoo_fdm/base/1_2_yosys.v"
-odb = "build/pnr/6_final.odb"
-gds = "build/pnr/6_final.gds"
+odb = "build/flow/results/asap7/potoo_fdm/base/6_final.odb"
+gds = "build/flow/results/asap7/potoo_fdm/base/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,127 @@
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+
+read_db $::env(RESULTS_DIR)/3_stitch.odb
+read_libraries
+set block [ord::get_db_block]
+read_sdc $flow_dir/potoo_fdm.func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um; the tree is routed on M5 to M7, and M5 has 19.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder gives the macros a tree of their own, clocked well ahead of the registers.
+# Their clock pins are taken off the tree here and hung one level above a nearby register leaf
+# afterwards, so that every macro is clocked a little before the registers that drive it.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  }
+}
+foreach iterm $macro_pins {
+  $iterm disconnect
+}
+puts "macro clock pins taken off the tree: [llength $macro_pins]"
+
+# TREE
+# LVT buffers up to x12, in clusters of 20 sinks within 40 um; the slow corner's clock slew
+# limit is 60 ps.
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -repair_clock_nets \
+  -dont_use_dummy_load
+
+# MACRO TAPS
+# Each macro takes the input net of the leaf buffer nearest its clock pin, one buffer ahead of
+# the registers around it.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc leaf_buffers {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    if {[clock_root [[$inst findITerm A] getNet]] ne "clk"} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set drives_flops 0
+    foreach iterm [$net getITerms] {
+      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set drives_flops 1
+        break
+      }
+    }
+    if {$drives_flops} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set leaves [leaf_buffers $block]
+if {[llength $leaves] == 0} {
+  error "cts: no leaf buffers found"
+}
+foreach iterm $macro_pins {
+  lassign [[$iterm getInst] getLocation] mx my
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $mx) + abs($ly - $my)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set tap [[$best findITerm A] getNet]
+  $iterm connect $tap
+  puts "macro [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$tap getName]"
+}
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets follow the mean clock arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $flow_dir/potoo_fdm.func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_min_period
+
+# REPAIR
+# Hold is repaired with 5 ps over the 5 ps of uncertainty, so that the ECO's 10 ps opens few paths.
+repair_design
+repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 100
+repair_timing -hold -hold_margin 5
+
+detailed_placement
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/4_cts.odb

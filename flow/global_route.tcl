@@ -1,0 +1,50 @@
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+
+read_db $::env(RESULTS_DIR)/4_cts.odb
+read_libraries
+set ::clock_tree_built 1
+read_sdc $flow_dir/potoo_fdm.func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_wire_rc -clock -layer M5
+
+# LAYERS
+# Signals route on M2 to M7 and the tree on M4 to M7. M2 and M3 carry the cells' pin access and
+# the rails' vias, so they keep more spare room than the upper layers.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M7 0.25
+
+# ROUTE
+pin_access
+global_route \
+  -congestion_iterations 30 \
+  -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt \
+  -verbose
+
+# REPAIR
+# Wire parasitics from the global routes; each repair is followed by an incremental route.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 100
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_timing.rpt
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 20
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_guides $::env(RESULTS_DIR)/5_1_grt.guide

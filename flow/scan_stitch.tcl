@@ -1,0 +1,118 @@
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+
+read_db $::env(RESULTS_DIR)/3_place.odb
+set block [ord::get_db_block]
+
+# DOMAINS
+# Before the clock tree every flop's CLK net is the port's own net, so the port names the domain.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    error "scan: [$inst getName] has no clock"
+  }
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  error "scan: clock of [$inst getName] is not a port net"
+}
+
+set core_flops {}
+set apb_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  switch [clock_domain $inst] {
+    clk     { lappend core_flops $inst }
+    apb_clk { lappend apb_flops $inst }
+    default { error "scan: [$inst getName] is clocked by neither clk nor apb_clk" }
+  }
+}
+
+# ORDER
+# Bands of 5.4 um (20 cell rows) from south to north, each walked west to east and back, so
+# that consecutive flops of a chain stand close together.
+set ::band [expr {int(5.4 * [$block getDbUnitsPerMicron])}]
+
+proc by_rows {flops} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $::band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  set ordered {}
+  foreach item $keyed {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# CHAINS
+# Chains 0 to 14 split the clk flops into runs of equal length; chain 15 holds the apb_clk flops.
+set core_order [by_rows $core_flops]
+set core_count [llength $core_order]
+set chains {}
+for {set c 0} {$c < 15} {incr c} {
+  set first [expr {($core_count * $c) / 15}]
+  set last [expr {($core_count * ($c + 1)) / 15 - 1}]
+  lappend chains [lrange $core_order $first $last]
+}
+lappend chains [by_rows $apb_flops]
+
+# STITCHING
+# SDFH has only QN, so every stage inverts; the shift simulation accounts for it. The RTL ties
+# scan_out low, and those tie cells are removed here.
+proc output_net {block inst} {
+  set qn [$inst findITerm QN]
+  set net [$qn getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_q_[$inst getName]"]
+    $qn connect $net
+  }
+  return $net
+}
+
+set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
+for {set c 0} {$c < 16} {incr c} {
+  set chain [lindex $chains $c]
+  if {[llength $chain] == 0} {
+    error "scan: chain $c is empty"
+  }
+
+  set in_port [$block findBTerm "scan_in\[$c\]"]
+  set in_net [$in_port getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in_$c"]
+    $in_port connect $in_net
+  }
+  set previous $in_net
+  foreach inst $chain {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      error "scan: [$inst getName] is already stitched"
+    }
+    $si connect $previous
+    set previous [output_net $block $inst]
+    puts $listing "$c [$inst getName]"
+  }
+
+  set out_port [$block findBTerm "scan_out\[$c\]"]
+  set old_net [$out_port getNet]
+  if {$old_net ne "NULL"} {
+    $out_port disconnect
+    set iterms [$old_net getITerms]
+    set tie [[lindex $iterms 0] getInst]
+    if {[llength $iterms] == 1 && [llength [$old_net getBTerms]] == 0 &&
+        [string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $out_port connect $previous
+  puts "scan chain $c: [llength $chain] flops"
+}
+close $listing
+
+write_db $::env(RESULTS_DIR)/3_stitch.odb
