@@ -209,7 +209,9 @@ turn carries 64 bytes. On the last beat, ``frame_end`` is 1 if the turn ended at
 byte and ``stream_end`` is 1 if that frame ended the stream. A stream end with no data bytes comes as
 a beat with ``tkeep`` all zero. Within one slot, bytes leave in stream order; the order between
 slots is free. Sixteen slots are served round-robin, and a slot's bytes are never held back by
-``out_tready`` of another slot's turn longer than that turn.
+``out_tready`` of another slot's turn longer than that turn. A new slot's first beat waits until
+its open events have been taken on the event port, so a host that holds ``event_ready`` low can
+stall egress.
 
 Events
 ------

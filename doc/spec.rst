@@ -218,12 +218,19 @@ a free channel, else to the wait queue, a single chain of cells in arrival order
 whose words carry their slot. Cells leave the wait queue in order, each to its slot's channel or a
 free one, so a slot's bytes never overtake each other. Channels are served round-robin, one cell per
 cycle. A turn ends at a frame end, before 1,024 bytes would be passed, or when the channel runs dry;
-a channel that runs dry is freed at once. When less than 64 bytes of the turn are left, a cell that
-arrives from the link memory is taken at once only if its last lane is below the room left, and a
-full cell ends the turn at once. Any other cell waits one cycle in the channel's head registers,
-where its byte count is compared with the room, so that no byte count is formed in the cycle of
-the link read. A held chain that delivery reaches is spliced behind the appended cell in one link
+a channel that runs dry is freed at once. At a turn end the next busy channel after the current one
+in channel order takes the next turn, and a channel with cells left counts itself last. When less
+than 64 bytes of the turn are left, a cell that arrives from the link memory is taken at once only
+if its last lane is below the room left, and a full cell ends the turn at once. Any other cell
+waits one cycle in the channel's head registers, where its byte count is compared with the room,
+so that no byte count is formed in the cycle of the link read. A held chain that delivery reaches is spliced behind the appended cell in one link
 write. Every cell read out returns to the pool.
+
+A slot's cells may be taken before its ``STREAM_OPEN`` (and ``STREAM_OPEN_HI``) has left the event
+port, so that a new stream on an idle block loses no cycle. Such a cell is held at the output
+register, and its payload read is repeated until the event queue reports from a register that the
+slot's last open event has left. While the host keeps the event port stalled, release output stalls
+with it.
 
 Sizes
 -----

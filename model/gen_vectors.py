@@ -822,8 +822,8 @@ def run_dense():
              quic_stream(4, offsets[4], b"x", fin=True, with_offset=True))
     run.drain()
 
-    # short turns of 3, 6 and 10 slots
-    round_robin_rounds(run, rng, (3, 6, 10))
+    # short turns of 3, 6 and 10 slots, then of one and two slots, which switch turns every cycle
+    round_robin_rounds(run, rng, (3, 6, 10, 1, 2))
     run.read(REG_FREE, 512)
     return run
 
@@ -1109,6 +1109,24 @@ def run_slot_reuse():
     run.return_all([80])
     run.tcp(20, http2_data(1, payload(rng, 3000), end_stream=True))
     run.return_all([80, 81, 82, 83])
+
+    # short packets of every connection back to back, each opening a slot that the host's credit
+    # frees again, so that the open events queue up behind each other
+    run.credit_mode(True)
+    for conn in range(64):
+        run.arm(conn, 0, 0x300)
+    for conn in range(64):
+        run.tcp(conn, http2_data(1, payload(rng, 20 + conn), end_stream=True))
+    run.drain()
+
+    # the same as QUIC, with the event port slow, so that STREAM_OPEN_HI leaves well after STREAM_OPEN
+    for conn in range(64):
+        run.arm(conn, 1)
+    run.ready(1, 8, 1)
+    for conn in range(64):
+        run.quic(conn, quic_stream((conn << 40) | (4 * (conn % 4)), 0, payload(rng, 20 + conn), fin=True))
+    run.drain()
+    run.ready(1, 0, 1)
     run.read(REG_FREE, 512)
     return run
 
@@ -1394,39 +1412,12 @@ def run_quic_len_overrun():
     return run
 
 
-def run_event_burst():
-    run = new_run("event_burst", 13)
-    rng = run.rng
-    setup(run)
-
-    # short packets of all connections back to back, each opening a slot that the host's credit frees again
-    for conn in range(64):
-        run.arm(conn, 0, 0x300)
-    for conn in range(64):
-        run.tcp(conn, http2_data(1, payload(rng, 20 + conn), end_stream=True))
-    run.drain()
-    run.read(REG_FREE, 512)
-    return run
-
-
 RUNS = [run_frames, run_split_headers, run_dense, run_quic_reorder, run_credit, run_slot_reuse,
         run_pool, run_workload, run_latency, run_core_reset, run_apb_reset]
 
 
-def run_round_robin_pairs():
-    run = new_run("round_robin_pairs", 14)
-    rng = run.rng
-    setup(run)
-
-    # short turns of one and two slots beside the long frame of slot 44
-    round_robin_rounds(run, rng, (1, 2))
-    run.read(REG_FREE, 512)
-    return run
-
-
 # Runs that fail on the design as it stands, written only on request.
-PROBES = {"quic_len_overrun": run_quic_len_overrun, "event_burst": run_event_burst,
-          "round_robin_pairs": run_round_robin_pairs}
+PROBES = {"quic_len_overrun": run_quic_len_overrun}
 
 
 def main():

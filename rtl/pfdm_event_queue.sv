@@ -15,7 +15,9 @@ module pfdm_event_queue
   output logic [3:0]          event_code,
   output logic [5:0]          event_conn,
   output logic [7:0]          event_stream,
-  output logic [31:0]         event_value
+  output logic [31:0]         event_value,
+  output logic                open_sent,    // last open event of a slot left the port last cycle
+  output logic [7:0]          open_sent_slot
 );
 
   localparam int PTR_W   = $clog2(EV_FIFO);
@@ -155,6 +157,25 @@ module pfdm_event_queue
   assign event_conn   = output_event.conn;
   assign event_stream = output_event.stream;
   assign event_value  = output_event.value;
+
+  // OPEN EVENTS SENT
+  // STREAM_OPEN_HI enters in the cycle of its STREAM_OPEN from the next port, so it is always the
+  // next entry, and a STREAM_OPEN followed by one is not the slot's last open event.
+  event_t next_event;
+  logic   open_last;
+
+  assign next_event = head[PTR_W][0];
+  assign open_last  = (output_event.code == EV_STREAM_OPEN_HI) ||
+                      (output_event.code == EV_STREAM_OPEN &&
+                       !(count != '0 && next_event.code == EV_STREAM_OPEN_HI && next_event.stream == output_event.stream));
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      open_sent <= 1'b0;
+    else
+      open_sent <= taken && open_last;
+    open_sent_slot <= output_event.stream;
+  end
 
   // POINTERS AND SPACE
   // The sources see ev_space one cycle late, so a cycle in which they were allowed to send

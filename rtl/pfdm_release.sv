@@ -11,6 +11,10 @@ module pfdm_release
   output logic                        rel_ready,
   input  link_write_t [PARTS-1:0]     link_writes,
   input  discard_t                    discard,
+  input  logic                        open_valid,    // STREAM_OPEN enters the event FIFO
+  input  logic [7:0]                  open_slot,
+  input  logic                        open_sent,     // last open event of the slot left the port
+  input  logic [7:0]                  open_sent_slot,
   output logic                        discard_ready,
   input  logic [3:0]                  pay_wr_en,     // writes win the macro this cycle
   output logic [3:0]                  pay_rd_en,
@@ -51,6 +55,7 @@ module pfdm_release
     logic       last;        // last cell of its turn
     logic       low;         // bytes in the low half of the cell
     logic       high;        // bytes in the high half
+    logic       blocked;     // open event of the slot not yet sent
   } token_t;
 
   typedef struct packed {
@@ -166,6 +171,9 @@ module pfdm_release
   logic [15:0][8:0]   chan_tail;
   logic [15:0]        chan_waited;   // slot was given this channel from the wait queue
 
+  // Open events
+  logic [255:0]       open_pending;  // by slot, open event not yet sent
+
   // Wait queue
   logic               wait_head_valid;
   logic [8:0]         wait_head;
@@ -181,11 +189,10 @@ module pfdm_release
 
   // Link walk
   logic               serve_active;
-  logic [3:0]         eff_chan;      // channel in service, else next_chan
+  logic [3:0]         eff_chan;      // channel in service or about to start a turn
   logic [15:0]        eff_onehot;
   logic [10:0]        turn_room;     // bytes the turn in service may still take
   logic               next_valid;
-  logic [3:0]         next_chan;
   logic [3:0]         last_start;
   logic               walk_fetch;    // successor of the last taken cell arrives this cycle
   logic [3:0]         walk_fetch_chan;
@@ -416,28 +423,22 @@ module pfdm_release
   assign walk_read = cand_valid && token_room;
 
   // NEXT CHANNEL
-  // The picks need only registers; the turn end selects among them.
+  // The picks need only registers; the turn end selects among them. A turn that ends with cells
+  // left counts its own channel last, and every turn starts with eff_room at the full turn.
   logic [15:0]        others;
-  logic [15:0]        next_onehot;
+  logic [15:0]        pick_keep;
   logic [15:0]        pick_stay;
-  logic [15:0]        pick_switch;
   logic [15:0]        pick_idle;
+  logic               any_busy;
   logic               any_stay;
-  logic               any_switch;
-  logic               switch_ready;
-  logic               switch_turn;
 
   always_comb begin
-    for (int c = 0; c < 16; c++)
-      next_onehot[c] = next_chan == 4'(c);
-    others       = chan_busy & ~eff_onehot;
-    any_stay     = |others;
-    pick_stay    = round_robin(others, eff_chan);
-    any_switch   = |(others & ~next_onehot);
-    pick_switch  = round_robin(others & ~next_onehot, next_chan);
-    pick_idle    = round_robin(chan_busy, last_start);
-    switch_ready = next_valid && (next_chan != eff_chan);
-    switch_turn  = turn_over && switch_ready;
+    others    = chan_busy & ~eff_onehot;
+    any_busy  = |chan_busy;
+    any_stay  = |others;
+    pick_keep = round_robin(chan_busy, eff_chan);
+    pick_stay = round_robin(others, eff_chan);
+    pick_idle = round_robin(chan_busy, last_start);
   end
 
   always_ff @(posedge clk) begin
@@ -450,29 +451,22 @@ module pfdm_release
     end else begin
       if (!eff_active) begin
         serve_active <= 1'b0;
-        next_valid   <= (|chan_busy) || upd_chan_go;
-        next_chan    <= (|chan_busy) ? encode(pick_idle) : upd_chan;
-      end else if (switch_turn) begin
-        serve_active <= 1'b1;
+        next_valid   <= any_busy || upd_chan_go;
+      end else if (turn_over) begin
+        serve_active <= 1'b0;
         turn_room    <= 11'(TURN_BYTES);
-        last_start   <= next_chan;
-        next_valid   <= any_switch;
-        next_chan    <= encode(pick_switch);
+        next_valid   <= !dry || any_stay;
       end else begin
-        serve_active <= !(turn_over && dry);
-        if (turn_over)
-          turn_room <= 11'(TURN_BYTES);
-        else if (!take)
+        serve_active <= 1'b1;
+        if (!take)
           turn_room <= eff_room;
         else if (from_fetch)
           turn_room <= fetch_room;
         else
           turn_room <= head_room;
-        if (!serve_active)
-          last_start <= eff_chan;
-        next_valid   <= any_stay;
-        next_chan    <= encode(pick_stay);
       end
+      if (eff_active && !serve_active)
+        last_start <= eff_chan;
       walk_fetch <= take && (!cand_tail || upd_beside_any);
     end
     walk_fetch_chan   <= eff_chan;
@@ -485,14 +479,14 @@ module pfdm_release
   // own, so the head selects start at a flop. Its value matters only while the walk is active.
   always_ff @(posedge clk) begin
     if (!eff_active) begin
-      eff_onehot <= (|chan_busy) ? pick_idle : upd_onehot;
-      eff_chan   <= (|chan_busy) ? encode(pick_idle) : upd_chan;
-    end else if (switch_turn) begin
-      eff_onehot <= next_onehot;
-      eff_chan   <= next_chan;
+      eff_onehot <= any_busy ? pick_idle : upd_onehot;
+      eff_chan   <= any_busy ? encode(pick_idle) : upd_chan;
     end else if (turn_over && dry) begin
       eff_onehot <= pick_stay;
       eff_chan   <= encode(pick_stay);
+    end else if (turn_over) begin
+      eff_onehot <= pick_keep;
+      eff_chan   <= encode(pick_keep);
     end
   end
 
@@ -931,6 +925,20 @@ module pfdm_release
     end
   end
 
+  // OPEN EVENTS
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      open_pending <= '0;
+    end else begin
+      for (int s = 0; s < 256; s++) begin
+        if (open_valid && open_slot == 8'(s))
+          open_pending[s] <= 1'b1;
+        else if (open_sent && open_sent_slot == 8'(s))
+          open_pending[s] <= 1'b0;
+      end
+    end
+  end
+
   // SLOT MATCH REGISTERS
   always_comb begin
     wait_slot_next = wait_head_slot;
@@ -1000,12 +1008,14 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // TOKENS AND PAYLOAD READ
   // ---------------------------------------------------------------------------------------------
-  // A read whose data finds the output register full is dropped and issued again, so the token
-  // stays until its data is captured. A cell taken from the head registers is read in the cycle
+  // A read whose data finds the output register full, or whose slot's open event has not left the
+  // event port yet, is dropped and issued again, so the token stays until its data is captured. A cell taken from the head registers is read in the cycle
   // of its take when no older token waits and the turn keeps 64 bytes of room. A cell that leaves
   // less is read a cycle later, so its token is still held when a head that does not fit ends the
   // turn and marks it last.
   token_t             new_token;
+  token_t             done_token;
+  logic               done_blocked;  // open event of the slot still waits at the event port
   logic               retry;
   logic [2:0]         issue_index;
   logic               issue_from_queue;
@@ -1025,9 +1035,10 @@ module pfdm_release
     new_token.last    = cand_last;
     new_token.low     = from_fetch ? fetch_low : head_low;
     new_token.high    = from_fetch ? fetch_high : head_high;
+    new_token.blocked = open_pending[head_slot] && !(open_sent && open_sent_slot == head_slot);
   end
 
-  assign capture          = read_flight && (!out_valid || ra_ready);
+  assign capture          = read_flight && (!out_valid || ra_ready) && !done_blocked;
   assign retry            = read_flight && !capture;
   assign issue_index      = retry ? token_done : token_read;
   assign issue_from_queue = issue_index != token_write;
@@ -1064,8 +1075,11 @@ module pfdm_release
     // The entry past the last token is written whenever it is free; only the pointer waits for the
     // take.
     for (int t = 0; t < TOKEN_DEPTH; t++) begin
-      if (token_room && token_write[1:0] == 2'(t))
+      if (token_room && token_write[1:0] == 2'(t)) begin
         tokens[t] <= new_token;
+      end else if (open_sent && open_sent_slot == tokens[t].slot) begin
+        tokens[t].blocked <= 1'b0;
+      end
       if (trim && token_write[1:0] == 2'(t + 1))
         tokens[t].last <= 1'b1;
     end
@@ -1073,9 +1087,8 @@ module pfdm_release
   end
 
   // OUTPUT REGISTER AND CELL RETURN
-  token_t done_token;
-
-  assign done_token = tokens[token_done[1:0]];
+  assign done_token   = tokens[token_done[1:0]];
+  assign done_blocked = done_token.blocked && !(open_sent && open_sent_slot == done_token.slot);
 
   always_ff @(posedge clk) begin
     if (clear)

@@ -166,22 +166,26 @@ module potoo_fdm
   logic   [EV_PORTS-1:0] ev_valid;
   event_t [EV_PORTS-1:0] ev_data;
   logic                  ev_space;
+  logic                  open_sent;         // last open event of a slot has left
+  logic [7:0]            open_sent_slot;
 
   pfdm_event_queue #(
     .PORTS (EV_PORTS)
   ) u_event_queue (
-    .clk          (clk),
-    .core_rst     (core_rst),
-    .ports_open   (ports_open),
-    .ev_valid     (ev_valid),
-    .ev_data      (ev_data),
-    .ev_space     (ev_space),
-    .event_valid  (event_valid),
-    .event_ready  (event_ready),
-    .event_code   (event_code),
-    .event_conn   (event_conn),
-    .event_stream (event_stream),
-    .event_value  (event_value)
+    .clk            (clk),
+    .core_rst       (core_rst),
+    .ports_open     (ports_open),
+    .ev_valid       (ev_valid),
+    .ev_data        (ev_data),
+    .ev_space       (ev_space),
+    .event_valid    (event_valid),
+    .event_ready    (event_ready),
+    .event_code     (event_code),
+    .event_conn     (event_conn),
+    .event_stream   (event_stream),
+    .event_value    (event_value),
+    .open_sent      (open_sent),
+    .open_sent_slot (open_sent_slot)
   );
 
   // INGRESS
@@ -416,6 +420,9 @@ module potoo_fdm
   desc_t        ra_desc;
   logic [7:0]   ra_stream;
   logic         ra_turn_end;
+  logic         se_open_valid;   // STREAM_OPEN comes on the stream engine's first event port
+
+  assign se_open_valid = ev_valid[EV_PORTS_W] && ev_data[EV_PORTS_W].code == EV_STREAM_OPEN;
 
   pfdm_release #(
     .PARTS (PARTS)
@@ -428,6 +435,10 @@ module potoo_fdm
     .link_writes    (se_link_writes),
     .discard        (se_discard),
     .discard_ready  (se_discard_ready),
+    .open_valid     (se_open_valid),
+    .open_slot      (ev_data[EV_PORTS_W].stream),
+    .open_sent      (open_sent),
+    .open_sent_slot (open_sent_slot),
     .pay_wr_en      (pay_wr_en),
     .pay_rd_en      (pay_rd_en),
     .pay_rd_addr    (pay_rd_addr),

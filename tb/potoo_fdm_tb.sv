@@ -237,6 +237,7 @@ module potoo_fdm_tb;
         void'(conn_q[c].pop_front());
     extra_q.delete();
     turn_open = 1'b0;
+    turn_bytes = 0;
   endtask
 
   task automatic load_vectors();
@@ -595,8 +596,9 @@ module potoo_fdm_tb;
     void'(ev_q[slot].pop_front());
     if (code == EV_STREAM_OPEN)
       opens[slot]++;
+    // A slot's lives need not all be QUIC, so STREAM_OPEN_HI marks the life of the last STREAM_OPEN.
     if (code == EV_STREAM_OPEN_HI)
-      opens_hi[slot]++;
+      opens_hi[slot] = opens[slot];
   endtask
 
   task automatic conn_event(input logic [3:0] code, input int conn, input int stream, input logic [31:0] value);
