@@ -285,8 +285,8 @@ module pfdm_release
   assign eff_room   = serve_active ? turn_room : 11'(TURN_BYTES);
   assign fetched    = walk_fetch_beside ? beside_word : link_out[walk_fetch_bank];
   assign from_fetch = walk_fetch && (walk_fetch_chan == eff_chan);
-  assign turn_open  = turn_room[10:6] != 5'd0;
-  assign turn_left  = turn_room[5:0];
+  assign turn_open  = eff_room[10:6] != 5'd0;
+  assign turn_left  = eff_room[5:0];
   assign token_room = (token_write - token_done) != 3'(TOKEN_DEPTH);
 
   // Head registers of the channel in service, with the checks done for every channel beside the
@@ -344,49 +344,51 @@ module pfdm_release
   logic               fetch_high;
   logic [10:0]        fetch_room;
 
-  // Each bank's macro word and queued word is checked on its own; the bank and the source select
-  // the results.
+  // Each bank's macro word and queued word, and the update's word beside them, is checked on its
+  // own, and a one-hot select from registers picks the results.
   logic [8:0]         fetch_tail;
-  logic [1:0][1:0]    word_is_tail;   // bank, source (1: queued word)
-  logic [1:0][1:0][10:0] word_room;
-  logic [1:0][1:0]    word_small;
-  logic [1:0][1:0]    word_full;
-  logic               beside_small;
-  logic               beside_full;
-  logic               beside_is_tail;
-  logic [10:0]        beside_room;
+  link_t [4:0]        word;           // by bank and source (1: queued word), then beside_word
+  logic [4:0]         word_select;
+  logic [4:0]         word_is_tail;
+  logic [4:0][10:0]   word_room;
+  logic [4:0]         word_small;
+  logic [4:0]         word_full;
 
   assign fetch_tail = chan_tail[walk_fetch_chan];
 
+  assign word[0] = link_t'(link_rd_data[0]);
+  assign word[1] = found_word[0];
+  assign word[2] = link_t'(link_rd_data[1]);
+  assign word[3] = found_word[1];
+  assign word[4] = beside_word;
+
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      link_t macro_word;
-      macro_word         = link_t'(link_rd_data[b]);
-      word_is_tail[b][0] = macro_word.next == fetch_tail;
-      word_is_tail[b][1] = found_word[b].next == fetch_tail;
-      word_room[b][0]    = room_after(macro_word.desc, turn_room);
-      word_room[b][1]    = room_after(found_word[b].desc, turn_room);
-      word_small[b][0]   = macro_word.desc.last < turn_left;
-      word_small[b][1]   = found_word[b].desc.last < turn_left;
-      word_full[b][0]    = macro_word.desc.first == 6'd0 && macro_word.desc.last == 6'd63;
-      word_full[b][1]    = found_word[b].desc.first == 6'd0 && found_word[b].desc.last == 6'd63;
-    end
-    beside_is_tail = beside_word.next == fetch_tail;
-    beside_room    = room_after(beside_word.desc, turn_room);
-    beside_small   = beside_word.desc.last < turn_left;
-    beside_full    = beside_word.desc.first == 6'd0 && beside_word.desc.last == 6'd63;
+    for (int w = 0; w < 4; w++)
+      word_select[w] = !walk_fetch_beside && walk_fetch_bank == 1'(w / 2) && found_valid[w / 2] == 1'(w % 2);
+    word_select[4] = walk_fetch_beside;
   end
 
-  assign fetch_is_tail = walk_fetch_beside ? beside_is_tail :
-                         word_is_tail[walk_fetch_bank][found_valid[walk_fetch_bank]];
-  assign fetch_low     = (fetched.desc.last >= fetched.desc.first) && !fetched.desc.first[5];
-  assign fetch_high    = (fetched.desc.last >= fetched.desc.first) && fetched.desc.last[5];
-  assign fetch_room    = walk_fetch_beside ? beside_room :
-                         word_room[walk_fetch_bank][found_valid[walk_fetch_bank]];
-  assign fetch_small   = walk_fetch_beside ? beside_small :
-                         word_small[walk_fetch_bank][found_valid[walk_fetch_bank]];
-  assign fetch_full    = walk_fetch_beside ? beside_full :
-                         word_full[walk_fetch_bank][found_valid[walk_fetch_bank]];
+  always_comb begin
+    fetch_is_tail = 1'b0;
+    fetch_room    = '0;
+    fetch_small   = 1'b0;
+    fetch_full    = 1'b0;
+    for (int w = 0; w < 5; w++) begin
+      link_t check;
+      check           = word[w];
+      word_is_tail[w] = check.next == fetch_tail;
+      word_room[w]    = room_after(check.desc, eff_room);
+      word_small[w]   = check.desc.last < turn_left;
+      word_full[w]    = check.desc.first == 6'd0 && check.desc.last == 6'd63;
+      fetch_is_tail   = fetch_is_tail | (word_select[w] && word_is_tail[w]);
+      fetch_room      = fetch_room | (word_select[w] ? word_room[w] : 11'd0);
+      fetch_small     = fetch_small | (word_select[w] && word_small[w]);
+      fetch_full      = fetch_full | (word_select[w] && word_full[w]);
+    end
+  end
+
+  assign fetch_low  = (fetched.desc.last >= fetched.desc.first) && !fetched.desc.first[5];
+  assign fetch_high = (fetched.desc.last >= fetched.desc.first) && fetched.desc.last[5];
 
   // Candidate and take
   logic [8:0]         cand_cell;
@@ -424,7 +426,8 @@ module pfdm_release
 
   // NEXT CHANNEL
   // The picks need only registers; the turn end selects among them. A turn that ends with cells
-  // left counts its own channel last, and every turn starts with eff_room at the full turn.
+  // left counts its own channel last. Every turn starts with serve_active low, which gives the
+  // full room through eff_room, so the turn end never reaches the room register.
   logic [15:0]        others;
   logic [15:0]        pick_keep;
   logic [15:0]        pick_stay;
@@ -444,7 +447,6 @@ module pfdm_release
   always_ff @(posedge clk) begin
     if (clear) begin
       serve_active <= 1'b0;
-      turn_room    <= 11'(TURN_BYTES);
       next_valid   <= 1'b0;
       walk_fetch   <= 1'b0;
       last_start   <= '0;
@@ -454,21 +456,20 @@ module pfdm_release
         next_valid   <= any_busy || upd_chan_go;
       end else if (turn_over) begin
         serve_active <= 1'b0;
-        turn_room    <= 11'(TURN_BYTES);
         next_valid   <= !dry || any_stay;
       end else begin
         serve_active <= 1'b1;
-        if (!take)
-          turn_room <= eff_room;
-        else if (from_fetch)
-          turn_room <= fetch_room;
-        else
-          turn_room <= head_room;
       end
       if (eff_active && !serve_active)
         last_start <= eff_chan;
       walk_fetch <= take && (!cand_tail || upd_beside_any);
     end
+    if (!take)
+      turn_room <= eff_room;
+    else if (from_fetch)
+      turn_room <= fetch_room;
+    else
+      turn_room <= head_room;
     walk_fetch_chan   <= eff_chan;
     walk_fetch_bank   <= cand_cell[8];
     walk_fetch_beside <= upd_beside_any && cand_tail;
@@ -657,9 +658,11 @@ module pfdm_release
 
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
-      incoming[p].valid   = link_writes[p].valid && rel_ready;
-      incoming[p].cell_id = link_writes[p].cell_id;
-      incoming[p].word    = link_writes[p].word;
+      write_t write;
+      write.valid   = link_writes[p].valid && rel_ready;
+      write.cell_id = link_writes[p].cell_id;
+      write.word    = link_writes[p].word;
+      incoming[p]   = write;
     end
     incoming[PARTS]     = upd_write[0];
     incoming[PARTS + 1] = upd_write[1];
@@ -671,17 +674,15 @@ module pfdm_release
   logic [1:0] wait_bank;
   logic [1:0] drop_bank;
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      walk_bank[b]    = walk_read && cand_cell[8] == 1'(b);
-      wait_bank[b]    = wait_read && wait_read_cell[8] == 1'(b);
-      drop_bank[b]    = drop_want && drop_fetch_next && drop_cell[8] == 1'(b);
-      link_rd_en[b]   = walk_bank[b] || wait_bank[b] || drop_bank[b];
-      link_rd_addr[b] = walk_bank[b] ? cand_cell[7:0] : wait_bank[b] ? wait_read_cell[7:0] : drop_cell[7:0];
-      link_live[b]    = link_count[b] - 4'(link_done[b]);
-      link_leave[b]   = (link_live[b] != 4'd0) && !link_rd_en[b];
-      link_wr_en[b]   = link_leave[b] && (link_done[b] ? link_valid[b][1] : link_valid[b][0]);
-    end
+  for (genvar b = 0; b < 2; b++) begin : g_port
+    assign walk_bank[b]    = walk_read && cand_cell[8] == 1'(b);
+    assign wait_bank[b]    = wait_read && wait_read_cell[8] == 1'(b);
+    assign drop_bank[b]    = drop_want && drop_fetch_next && drop_cell[8] == 1'(b);
+    assign link_rd_en[b]   = walk_bank[b] || wait_bank[b] || drop_bank[b];
+    assign link_rd_addr[b] = walk_bank[b] ? cand_cell[7:0] : wait_bank[b] ? wait_read_cell[7:0] : drop_cell[7:0];
+    assign link_live[b]    = link_count[b] - 4'(link_done[b]);
+    assign link_leave[b]   = (link_live[b] != 4'd0) && !link_rd_en[b];
+    assign link_wr_en[b]   = link_leave[b] && (link_done[b] ? link_valid[b][1] : link_valid[b][0]);
   end
 
   // A read's row is matched against the queue in the cycle of the read, at the positions that the
@@ -690,11 +691,13 @@ module pfdm_release
   // access time. A bank that was read writes nothing
   // in that cycle, so the queue still holds every older word of the row. Words queued in the cycle
   // of the read go only to a chain's last cell, whose word no reader uses.
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      logic [LINK_DEPTH-1:0] walk_hit;
-      logic [LINK_DEPTH-1:0] wait_hit;
-      logic [LINK_DEPTH-1:0] drop_hit;
+  for (genvar b = 0; b < 2; b++) begin : g_search
+    logic [LINK_DEPTH-1:0] walk_hit;
+    logic [LINK_DEPTH-1:0] wait_hit;
+    logic [LINK_DEPTH-1:0] drop_hit;
+    link_t                 found;
+
+    always_comb begin
       for (int i = 0; i < LINK_DEPTH; i++) begin
         logic [7:0] row;
         logic       live;
@@ -706,17 +709,19 @@ module pfdm_release
         wait_hit[i] = live && (row == wait_read_cell[7:0]);
         drop_hit[i] = live && (row == drop_cell[7:0]);
       end
-      search_hit[b] <= walk_bank[b] ? newest(walk_hit) : wait_bank[b] ? newest(wait_hit) : newest(drop_hit);
     end
-  end
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      found_valid[b] = |search_hit[b];
-      found_word[b]  = '0;
+    always_ff @(posedge clk)
+      search_hit[b] <= walk_bank[b] ? newest(walk_hit) : wait_bank[b] ? newest(wait_hit) : newest(drop_hit);
+
+    always_comb begin
+      found = '0;
       for (int i = 0; i < LINK_DEPTH; i++)
-        found_word[b] = found_word[b] | (search_hit[b][i] ? link_word[b][i] : '0);
+        found = found | (search_hit[b][i] ? link_word[b][i] : '0);
     end
+
+    assign found_valid[b] = |search_hit[b];
+    assign found_word[b]  = found;
   end
 
   // Queue fill: entry i, when it is past the live entries, takes lane i - live. Lanes hold the
@@ -727,47 +732,57 @@ module pfdm_release
   logic [1:0][1:0]          bank_late;    // lanes that the update takes
   logic [1:0][3:0]          bank_added;
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      logic [3:0] position;
+  for (genvar b = 0; b < 2; b++) begin : g_fill
+    logic [WRITES-1:0]   lane_in;
+    write_t [WRITES-1:0] lane;
+    logic [3:0]          position;
+    write_t              first;    // update writes with their bank's valids
+    write_t              second;
+
+    always_comb begin
       for (int w = 0; w < WRITES; w++)
-        bank_in[b][w] = incoming[w].valid && incoming[w].cell_id[8] == 1'(b);
-      bank_lane[b] = '0;
-      position     = '0;
+        lane_in[w] = incoming[w].valid && incoming[w].cell_id[8] == 1'(b);
+      first        = incoming[PARTS];
+      first.valid  = lane_in[PARTS];
+      second       = incoming[PARTS + 1];
+      second.valid = lane_in[PARTS + 1];
+      lane     = '0;
+      position = '0;
       for (int p = 0; p < PARTS; p++) begin
         for (int k = 0; k < PARTS; k++)
-          if (bank_in[b][p] && position == 4'(k))
-            bank_lane[b][k] = incoming[p];
-        position = position + 4'(bank_in[b][p]);
+          if (lane_in[p] && position == 4'(k))
+            lane[k] = incoming[p];
+        position = position + 4'(lane_in[p]);
       end
       for (int k = 0; k <= PARTS; k++)
         if (position == 4'(k)) begin
-          bank_lane[b][k]           = incoming[PARTS];
-          bank_lane[b][k].valid     = bank_in[b][PARTS];
-          bank_lane[b][k + 1]       = incoming[PARTS + 1];
-          bank_lane[b][k + 1].valid = bank_in[b][PARTS + 1];
+          lane[k]     = first;
+          lane[k + 1] = second;
         end
-      bank_early[b] = position;
-      bank_late[b]  = bank_in[b][PARTS + 1] ? 2'd2 : 2'(bank_in[b][PARTS]);
-      bank_added[b] = position + 4'(bank_late[b]);
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
+    assign bank_in[b]    = lane_in;
+    assign bank_lane[b]  = lane;
+    assign bank_early[b] = position;
+    assign bank_late[b]  = lane_in[PARTS + 1] ? 2'd2 : 2'(lane_in[PARTS]);
+    assign bank_added[b] = position + 4'(bank_late[b]);
+
+    always_ff @(posedge clk) begin
       for (int i = 0; i < LINK_DEPTH; i++) begin
-        logic [3:0] lane;
-        lane = 4'(i) - link_live[b];
+        logic [3:0] index;
+        write_t     write;
+        index = 4'(i) - link_live[b];
+        write = lane[index[$clog2(WRITES)-1:0]];
         if (4'(i) < link_live[b]) begin
           if (link_done[b] && i + 1 < LINK_DEPTH) begin
             link_row[b][i]   <= link_row[b][(i + 1) % LINK_DEPTH];
             link_word[b][i]  <= link_word[b][(i + 1) % LINK_DEPTH];
             link_valid[b][i] <= link_valid[b][(i + 1) % LINK_DEPTH];
           end
-        end else if (lane < 4'(WRITES)) begin
-          link_row[b][i]   <= bank_lane[b][lane[$clog2(WRITES)-1:0]].cell_id[7:0];
-          link_word[b][i]  <= bank_lane[b][lane[$clog2(WRITES)-1:0]].word;
-          link_valid[b][i] <= bank_lane[b][lane[$clog2(WRITES)-1:0]].valid;
+        end else if (index < 4'(WRITES)) begin
+          link_row[b][i]   <= write.cell_id[7:0];
+          link_word[b][i]  <= write.word;
+          link_valid[b][i] <= write.valid;
         end
       end
       if (clear) begin
@@ -877,8 +892,8 @@ module pfdm_release
   logic [1:0][15:0] busy_after;    // by dry
   logic [15:0]      busy_next;
 
-  always_comb begin
-    for (int d = 0; d < 2; d++)
+  for (genvar d = 0; d < 2; d++) begin : g_busy
+    always_comb begin
       for (int c = 0; c < 16; c++) begin
         busy_after[d][c] = chan_busy[c];
         if (upd_chan_go && upd_onehot[c])
@@ -888,8 +903,10 @@ module pfdm_release
         if (clear)
           busy_after[d][c] = 1'b0;
       end
-    busy_next = busy_after[dry];
+    end
   end
+
+  assign busy_next = busy_after[dry];
 
   always_ff @(posedge clk) begin
     any_free    <= dry ? !(&busy_after[1]) : !(&busy_after[0]);
@@ -948,15 +965,39 @@ module pfdm_release
       wait_slot_next = link_out[wait_fetch_bank].stream;
   end
 
+  // The append queue's next first slot is compared for both outcomes of this cycle's append, which
+  // selects last. A move never appends, and an update that appends always pops the queue.
+  logic [7:0]  first_slot_go;       // append_next[0].slot when the queue pops
+  logic [7:0]  first_slot_stay;
+  logic [15:0] chan_match_go;
+  logic [15:0] chan_match_stay;
+  logic        upd_match;
+
+  always_comb begin
+    first_slot_go   = append_queue[1].slot;
+    first_slot_stay = append_queue[0].slot;
+    for (int p = 0; p < PARTS; p++) begin
+      if (append_in[p] && append_position[p] == 4'd1)
+        first_slot_go = decisions[p].slot;
+      if (append_in[p] && append_position[p] == 4'd0)
+        first_slot_stay = decisions[p].slot;
+    end
+    for (int c = 0; c < 16; c++) begin
+      chan_match_go[c]   = chan_slot[c] == first_slot_go;
+      chan_match_stay[c] = chan_slot[c] == first_slot_stay;
+    end
+    upd_match = move_go ? (wait_head_slot == first_slot_stay) : (append_queue[0].slot == first_slot_go);
+  end
+
   // A channel that the update writes is compared through upd_slot, so its select comes last.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 16; c++) begin
       if (!clear && upd_chan_go && upd_onehot[c]) begin
         wait_slot_match[c]  <= upd_slot == wait_slot_next;
-        entry_slot_match[c] <= upd_slot == append_next[0].slot;
+        entry_slot_match[c] <= upd_match;
       end else begin
         wait_slot_match[c]  <= chan_slot[c] == wait_slot_next;
-        entry_slot_match[c] <= chan_slot[c] == append_next[0].slot;
+        entry_slot_match[c] <= append_go ? chan_match_go[c] : chan_match_stay[c];
       end
     end
   end
@@ -1075,13 +1116,15 @@ module pfdm_release
     // The entry past the last token is written whenever it is free; only the pointer waits for the
     // take.
     for (int t = 0; t < TOKEN_DEPTH; t++) begin
-      if (token_room && token_write[1:0] == 2'(t)) begin
-        tokens[t] <= new_token;
-      end else if (open_sent && open_sent_slot == tokens[t].slot) begin
-        tokens[t].blocked <= 1'b0;
-      end
+      token_t token;
+      token = tokens[t];
+      if (token_room && token_write[1:0] == 2'(t))
+        token = new_token;
+      else if (open_sent && open_sent_slot == token.slot)
+        token.blocked = 1'b0;
       if (trim && token_write[1:0] == 2'(t + 1))
-        tokens[t].last <= 1'b1;
+        token.last = 1'b1;
+      tokens[t] <= token;
     end
     read_bank <= issue_cell[8];
   end
