@@ -822,8 +822,9 @@ def run_dense():
              quic_stream(4, offsets[4], b"x", fin=True, with_offset=True))
     run.drain()
 
-    # short turns of 3, 6 and 10 slots, then of one and two slots, which switch turns every cycle
-    round_robin_rounds(run, rng, (3, 6, 10, 1, 2))
+    # short turns of 3, 6 and 10 slots, of one and two slots, which switch turns every cycle, and of 15
+    # slots, which fill every channel
+    round_robin_rounds(run, rng, (3, 6, 10, 1, 2, 15))
     run.read(REG_FREE, 512)
     return run
 
@@ -1119,7 +1120,7 @@ def run_slot_reuse():
         run.tcp(conn, http2_data(1, payload(rng, 20 + conn), end_stream=True))
     run.drain()
 
-    # the same as QUIC, with the event port slow, so that STREAM_OPEN_HI leaves well after STREAM_OPEN
+    # the same over QUIC, with the event port slow, so that STREAM_OPEN_HI leaves well after STREAM_OPEN
     for conn in range(64):
         run.arm(conn, 1)
     run.ready(1, 8, 1)

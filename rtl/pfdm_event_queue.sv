@@ -162,12 +162,14 @@ module pfdm_event_queue
   // STREAM_OPEN_HI enters in the cycle of its STREAM_OPEN from the next port, so it is always the
   // next entry, and a STREAM_OPEN followed by one is not the slot's last open event.
   event_t next_event;
+  logic   next_high;     // next entry is the STREAM_OPEN_HI of the same slot
   logic   open_last;
 
   assign next_event = head[PTR_W][0];
-  assign open_last  = (output_event.code == EV_STREAM_OPEN_HI) ||
-                      (output_event.code == EV_STREAM_OPEN &&
-                       !(count != '0 && next_event.code == EV_STREAM_OPEN_HI && next_event.stream == output_event.stream));
+  assign next_high  = count != '0 && next_event.code == EV_STREAM_OPEN_HI &&
+                      next_event.stream == output_event.stream;
+  assign open_last  = output_event.code == EV_STREAM_OPEN_HI ||
+                      (output_event.code == EV_STREAM_OPEN && !next_high);
 
   always_ff @(posedge clk) begin
     if (core_rst)
