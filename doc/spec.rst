@@ -227,7 +227,7 @@ so that no byte count is formed in the cycle of the link read. A held chain that
 write. Every cell read out returns to the pool.
 
 A slot's cells may be taken before its ``STREAM_OPEN`` (and ``STREAM_OPEN_HI``) has left the event
-port, so that a new stream on an idle block loses no cycle. Such a cell is held at the output
+port, so that a new stream on an idle block loses no cycle. Such a cell waits before the output
 register, and its payload read is repeated until the event queue reports from a register that the
 slot's last open event has left. While the host keeps the event port stalled, release output stalls
 with it.

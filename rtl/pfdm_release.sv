@@ -1050,10 +1050,10 @@ module pfdm_release
   // TOKENS AND PAYLOAD READ
   // ---------------------------------------------------------------------------------------------
   // A read whose data finds the output register full, or whose slot's open event has not left the
-  // event port yet, is dropped and issued again, so the token stays until its data is captured. A cell taken from the head registers is read in the cycle
-  // of its take when no older token waits and the turn keeps 64 bytes of room. A cell that leaves
-  // less is read a cycle later, so its token is still held when a head that does not fit ends the
-  // turn and marks it last.
+  // event port yet, is dropped and issued again, so the token stays until its data is captured. A
+  // cell taken from the head registers is read in the cycle of its take when no older token waits
+  // and the turn keeps 64 bytes of room. A cell that leaves less is read a cycle later, so its token
+  // is still held when a head that does not fit ends the turn and marks it last.
   token_t             new_token;
   token_t             done_token;
   logic               done_blocked;  // open event of the slot still waits at the event port
