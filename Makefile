@@ -31,7 +31,7 @@ model:
 
 # BENCH
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 # SIGNOFF
 # The sign-off run and the project's own layout checks; every check runs, and any failure fails.

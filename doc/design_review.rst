@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reading it against the requirements and working concrete
 cases through it. The table keeps every fault that held, with its fix and the test or run that shows
 it. Rows R1 to R12 come from the review of the plan. Rows S1 to S4 were found while the
-specification was written, row M1 by the Murphi models, and rows C1 to C6 come from a second review of the plan. A row whose
-cover is not built or not yet passing says so.
+specification was written, row M1 by the Murphi models, and rows C1 to C6 come from a second review of the plan. Rows
+L1 to L4 were found after the first placement and by new bench stimulus. A row whose cover is not built or not yet
+passing says so.
 
 Severity: high means lost or wrong data or a hang, medium a missed target, low a cost.
 
@@ -172,3 +173,35 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
      - The lookup takes the connection half from the register, else from the newest of the in-flight
        write-backs, else from the memory.
      - stream-record pipeline model (wrong result without the bypass); bench run ``credit``
+   * - L1
+     - Every ready between units was combinational: the release engine's queue count set ``rel_ready``,
+       which moved the stream engine, the payload writer's ready, the walker's stages and the ingress
+       register enables in one cycle, about 40 gate levels across the die. Placed setup was -400 ps on
+       the ingress and event-queue registers.
+     - medium
+     - Every ready, space or stall signal between units comes from a flop, with a skid entry behind
+       each input that needs one, bypassed when empty so that no cycle of latency is added.
+     - placement runs p5 and p6 (no cross-unit chain among the worst paths); every bench run
+   * - L2
+     - 64 connections send short packets back to back while the host returns credit: the event port
+       runs at one event every one to two cycles, and a slot's bytes leave on egress while its
+       ``STREAM_OPEN`` still waits in the event FIFO.
+     - high
+     - The release engine keeps a bit per slot while its open event is queued and holds that slot's
+       cells ahead of the output register until the event has left the port.
+     - bench run ``slot_reuse`` (TCP and QUIC bursts, event port ready one cycle in eight)
+   * - L3
+     - A turn of one cycle ends while another channel has bytes: the next pick leaves out the channel
+       whose turn just ended, so it is skipped for a whole round.
+     - medium
+     - At every turn end the next busy channel after the current one is picked from the busy bits of
+       that cycle, with the current channel last.
+     - bench run ``dense`` (rounds of 1, 2, 3, 6, 10 and 15 ready channels)
+   * - L4
+     - A QUIC STREAM frame whose length runs past the packet end is delivered, where the interface
+       note requires ``PROTOCOL`` and the rest of the packet skipped.
+     - medium
+     - The walker refuses the frame at its header when the packet end is in view (the header's beat
+       or the next). A packet that ends two or more beats later is only known at its end, so the
+       frame's earlier beats are passed on first; the interface note states this.
+     - directed cases outside the bench; the probe ``quic_len_overrun`` of the vector generator
