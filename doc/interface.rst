@@ -142,9 +142,15 @@ section 16.
 - PADDING (0x00): it and the rest of the packet are ignored, with no event. The QUIC engine must put
   padding only at a packet's end.
 - Every other type: the rest of the packet is skipped with one ``QUIC_OTHER`` event (value = type).
-- A frame whose data runs past the packet's end, or whose end offset is 2^32 or more: the rest of the
-  packet is skipped with a ``PROTOCOL`` event. When the packet ends two or more beats after the beat
-  of the frame's header, the frame's bytes in the beats before the last are passed on first.
+- A frame whose end offset is 2^32 or more, or whose LEN runs past the packet's end: the rest of the
+  packet is skipped with a ``PROTOCOL`` event (value 0).
+
+A frame whose LEN runs past the packet's end is found at its header when LEN is 2^16 or more or the
+packet ends in the beat of the frame's type byte or in the next beat, and then nothing of it is passed
+on. Otherwise it is found at the packet's last beat, and the frame's bytes in the beats before that
+one are passed on first as the parts of a frame of the declared length (checked, charged and placed
+as below). FIN is not taken, and the last byte passed on ends no frame on egress. The ``PROTOCOL``
+event is a connection event, so it is not ordered against the slot's events.
 
 Streams and slots
 ~~~~~~~~~~~~~~~~~
@@ -176,11 +182,14 @@ HTTP/2 frames are in order. A DATA frame of length ``F`` (padding included) is a
 refunded at once with a ``WINDOW_UPDATE`` event of that value. The data bytes ``D`` then lower both
 ``W`` and ``C``.
 
-A QUIC STREAM frame covers stream offsets ``[o, o + n)``. Bytes past ``E + W`` are an overrun: the
-frame is dropped from that byte on with ``STREAM_OVERRUN`` (value = frame end offset). Only bytes
-above the stream's highest offset seen so far are charged to ``C``; a frame that would take ``C``
-below zero is dropped with ``CONN_OVERRUN``. A resend of accepted bytes costs nothing. Each part of a
-frame is then placed:
+A QUIC STREAM frame covers stream offsets ``[o, o + n)`` and reaches the stream engine as one part
+per beat. Bytes past ``E + W`` are an overrun. The first part of a frame with LEN is checked with the
+frame's end offset, and every other part with its own end offset, because only that part carries the
+frame length. A part whose checked end is past ``E + W`` raises ``STREAM_OVERRUN`` with that end as
+value, its bytes up to ``E + W`` are still placed, and the rest of the frame is dropped. Only bytes
+above the stream's highest offset seen so far are charged to ``C``. A part that would take ``C``
+below zero is dropped with the rest of its frame, with ``CONN_OVERRUN`` (value as for
+``STREAM_OVERRUN``). A resend of accepted bytes costs nothing. Each part is then placed:
 
 - bytes below ``E`` are duplicates and are discarded without an event;
 - bytes from ``E`` on are delivered, up to the start of the held range;
@@ -236,7 +245,7 @@ Events
    * - 0x4
      - ``STREAM_OVERRUN``
      - slot
-     - frame length (HTTP/2), frame end offset (QUIC)
+     - frame length (HTTP/2), checked end offset (QUIC)
    * - 0x5
      - ``CONN_OVERRUN``
      - slot

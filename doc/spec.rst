@@ -187,8 +187,10 @@ that lane, so the re-take decision is one lookup. The loop stage also selects ea
 window, so the extraction starts from a register.
 
 A QUIC frame whose data runs past the packet is refused at its header when the packet ends in the
-header's beat or in the next one, which the look-ahead shows. A frame that reaches further is only
-found at the packet's last beat, after the parts in the beats before it have been passed on.
+header's beat or in the next one, which the look-ahead shows, or when its LEN is 2^16 or more. A
+frame that reaches further is only found at the packet's last beat, after the parts in the beats
+before it have been passed on without a frame end. The stream engine has checked those parts
+against the declared end, and it drops every part of a frame behind one that overran.
 
 The walker's ready to the ingress and its own stage advance come from registers. A beat taken
 while the hold stage stays goes to a skid entry, which then also gives the look-ahead, and a beat

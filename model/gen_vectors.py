@@ -858,6 +858,45 @@ def round_robin_rounds(run, rng, counts):
     run.op(OP_ROUND_ROBIN, 0, 0)
 
 
+def quic_len_overruns(run):
+    # STREAM frames whose LEN, below 2^16, runs past the packet end across beats; credit is returned
+    # by hand, since a declared end just past the window would otherwise race the automatic return
+    rng = run.rng
+    run.credit_mode(False)
+    run.arm(30, 1)
+    offset = 0
+    cases = ((10, 200, 100, 0x0E), (40, 1000, 70, 0x0E), (3, 65535, 150, 0x0E), (60, 130, 129, 0x0E),
+             (20, 300, 50, 0x0E), (47, 1000, 140, 0x0F))
+    for lead, length, present, ftype in cases:
+        data = payload(rng, lead)
+        packet = quic_stream(0, offset, data, with_offset=True, offset_size=4)
+        offset += lead
+        packet += bytes([ftype]) + varint(0) + varint(offset, 4) + varint(length, 4) + payload(rng, present)
+        run.quic(30, packet)
+        run.drain()
+        offset = run.model.slots[30 * 4].expected
+    run.quic(30, quic_stream(0, offset, payload(rng, 30), fin=True, with_offset=True))
+    run.return_all([30 * 4])
+
+    # connection credit that runs out in the second part of such a frame
+    run.write(REG_INIT_CONN_CREDIT, 100)
+    run.arm(31, 1)
+    run.quic(31, bytes([0x0E]) + varint(0) + varint(0, 4) + varint(1000, 4) + payload(rng, 200))
+    run.quic(31, quic_stream(0, 54, payload(rng, 10), fin=True, with_offset=True))
+    run.return_all([31 * 4])
+    run.write(REG_INIT_CONN_CREDIT, 65535)
+
+    # a frame without LEN over four beats that passes a window of 100 bytes in its second part
+    run.write(REG_INIT_STREAM_CREDIT, 100)
+    run.arm(32, 1)
+    run.quic(32, quic_stream(0, 0, payload(rng, 200), with_length=False))
+    run.return_all([32 * 4])
+    run.quic(32, quic_stream(0, 100, payload(rng, 10), fin=True))
+    run.return_all([32 * 4])
+    run.write(REG_INIT_STREAM_CREDIT, 65535)
+    run.credit_mode(True)
+
+
 def run_quic_reorder():
     run = new_run("quic_reorder", 4)
     rng = run.rng
@@ -971,6 +1010,9 @@ def run_quic_reorder():
     run.quic(14, quic_stream(12, 0, ends[0:40]) + quic_stream(12, 40, ends[40:80], with_offset=True))
     run.drain()
     run.quic(14, quic_stream(12, 20, ends[20:80], with_offset=True) + quic_stream(12, 80, b"", fin=True, with_offset=True))
+    run.drain()
+
+    quic_len_overruns(run)
     run.drain()
     run.read(REG_HELD, 0)
     run.read(REG_FREE, 512)
@@ -1374,26 +1416,6 @@ def run_apb_reset():
     return run
 
 
-def run_quic_len_overrun():
-    run = new_run("quic_len_overrun", 12)
-    rng = run.rng
-    setup(run, quic=(30,))
-
-    # STREAM frames whose LEN, below 2^16, runs past the packet end across beats
-    offset = 0
-    for lead, length, present in ((10, 200, 100), (40, 1000, 70), (3, 65535, 150), (60, 130, 129), (20, 300, 50)):
-        data = payload(rng, lead)
-        packet = quic_stream(0, offset, data, with_offset=True, offset_size=4)
-        offset += lead
-        packet += bytes([0x0E]) + varint(0) + varint(offset, 4) + varint(length, 4) + payload(rng, present)
-        run.quic(30, packet)
-        run.drain()
-    run.quic(30, quic_stream(0, offset, payload(rng, 30), fin=True, with_offset=True))
-    run.drain()
-    run.read(REG_FREE, 512)
-    return run
-
-
 def run_event_burst():
     run = new_run("event_burst", 13)
     rng = run.rng
@@ -1425,7 +1447,7 @@ def run_round_robin_pairs():
 
 
 # Runs that fail on the design as it stands, written only on request.
-PROBES = {"quic_len_overrun": run_quic_len_overrun, "event_burst": run_event_burst,
+PROBES = {"event_burst": run_event_burst,
           "round_robin_pairs": run_round_robin_pairs}
 
 

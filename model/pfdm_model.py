@@ -524,61 +524,80 @@ class Model:
             if not 0x08 <= ftype <= 0x0F:
                 self.event(CLASS_CONN, QUIC_OTHER, conn, 0, ftype)
                 return
+            start = position
             sid, position = read_varint(data, position + 1)
             offset = 0
             if ftype & 0x04:
                 offset, position = read_varint(data, position)
+            header_beat = start // LANES
             if ftype & 0x02:
                 length, position = read_varint(data, position)
-                if position + length > len(data):
-                    self.event(CLASS_CONN, PROTOCOL, conn, 0, 0, FLAG_STREAM_ANY | FLAG_VALUE_ANY)
-                    return
             else:
                 length = len(data) - position
             if offset + length >= 1 << 32:
-                self.event(CLASS_CONN, PROTOCOL, conn, 0, 0, FLAG_STREAM_ANY | FLAG_VALUE_ANY)
+                self.event(CLASS_CONN, PROTOCOL, conn, 0, 0, FLAG_STREAM_ANY)
                 return
+            end = position + length
+            cut = end > len(data)
+            if cut:
+                # The walker finds the overrun at the header when the packet ends in the header's beat
+                # or the next, or when LEN is 2^16 or more, else at the last beat, after the beats
+                # before it have been passed on.
+                last_beat = (len(data) - 1) // LANES
+                if last_beat <= header_beat + 1 or length >= 1 << 16:
+                    self.event(CLASS_CONN, PROTOCOL, conn, 0, 0, FLAG_STREAM_ANY)
+                    return
+                self.coverage["QUIC frame cut at the packet's last beat"] += 1
+                passed = last_beat * LANES
+            else:
+                passed = end
             parts = []
             cursor = position
-            end = position + length
             while True:
-                limit = min(end, (cursor // LANES + 1) * LANES)
+                limit = min(passed, (cursor // LANES + 1) * LANES)
                 parts.append((offset + cursor - position, offset + limit - position))
                 cursor = limit
-                if cursor >= end:
+                if cursor >= passed:
                     break
-            self.quic_frame(conn, sid, offset, data[position:end], bool(ftype & 0x01), parts)
+            self.quic_frame(conn, sid, offset, data[position:passed], bool(ftype & 0x01), parts,
+                            offset + length, bool(ftype & 0x02))
+            if cut:
+                self.event(CLASS_CONN, PROTOCOL, conn, 0, 0, FLAG_STREAM_ANY)
+                return
             position = end
 
-    def quic_frame(self, conn, sid, offset, payload, fin, parts):
+    def quic_frame(self, conn, sid, offset, payload, fin, parts, frame_end, declared):
+        """Parts of one STREAM frame; frame_end is the declared end, past the parts for a cut frame."""
         slot = self.lookup(conn, 1, sid)
         if slot is None:
             self.event(CLASS_CONN, NO_SLOT, conn, 0, sid)
             return
         self.frames += 1
         record = self.slots[slot]
-        state = self.conns[conn]
-        frame_end = offset + len(payload)
         limit = record.expected + record.window
         limit_late = limit + self.pending_credit(slot)
         if (frame_end > limit) != (frame_end > limit_late):
             raise Ambiguity("QUIC overrun depends on automatic credit return")
-        truncated = frame_end > limit
-        if truncated:
-            self.event(CLASS_SLOT, STREAM_OVERRUN, conn, slot, frame_end)
-            if len(parts) > 1:
-                raise Ambiguity("QUIC overrun in a frame of several parts")
-        for start, stop in parts:
+        if len(parts) > 1 and frame_end > limit:
+            self.coverage["QUIC overrun in a frame of several parts"] += 1
+        for index, (start, stop) in enumerate(parts):
+            # Only the first part of a frame with LEN carries the frame end; every other part is checked
+            # and reported with its own end.
+            value = frame_end if declared and index == 0 else stop
+            truncated = value > limit
             if truncated:
+                self.event(CLASS_SLOT, STREAM_OVERRUN, conn, slot, value)
                 stop = min(stop, limit)
                 if stop <= start:
                     break
             chunk = payload[start - offset:stop - offset]
             fend = stop == frame_end and not truncated
-            if not self.quic_place(conn, slot, start, chunk, fend, fin and fend, frame_end, len(parts)):
+            if not self.quic_place(conn, slot, start, chunk, fend, fin and fend, value):
+                break
+            if truncated:
                 break
 
-    def quic_place(self, conn, slot, start, chunk, fend, send, frame_end, part_count):
+    def quic_place(self, conn, slot, start, chunk, fend, send, frame_end):
         record = self.slots[slot]
         state = self.conns[conn]
         stop = start + len(chunk)
@@ -626,8 +645,6 @@ class Model:
             raise Ambiguity("QUIC connection credit depends on automatic credit return")
         if charge > state.credit:
             self.event(CLASS_SLOT, CONN_OVERRUN, conn, slot, frame_end)
-            if part_count > 1:
-                raise Ambiguity("QUIC connection overrun in a frame of several parts")
             return False
         state.credit -= charge
 
