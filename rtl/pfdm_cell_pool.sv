@@ -68,21 +68,23 @@ module pfdm_cell_pool
   end
 
   // FIND FREE CELL
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
+  for (genvar b = 0; b < 2; b++) begin : g_find
+    always_comb begin
       logic [7:0]  bits;
+      logic [7:0]  first;
       logic [31:0] others;
-      bits      = free_map[b][group[b]];
-      lowest[b] = bits & ~(bits - 8'd1);
+      bits         = free_map[b][group[b]];
+      first        = bits & ~(bits - 8'd1);
+      lowest[b]    = first;
       found_bit[b] = '0;
       for (int i = 0; i < 8; i++)
-        if (lowest[b][i])
+        if (first[i])
           found_bit[b] = 3'(i);
       fire[b] = (|bits) && (prefetch_count[b] + 4'(pick_valid[b]) < 4'(DEPTH));
       for (int g = 0; g < 32; g++)
         others[g] = (|free_map[b][g]) && (5'(g) != group[b]);
       group_next[b] = group[b];
-      if (!(|bits) || (fire[b] && !(|(bits & ~lowest[b]))))
+      if (!(|bits) || (fire[b] && !(|(bits & ~first))))
         for (int g = 31; g >= 0; g--)
           if (others[g])
             group_next[b] = 5'(g);
@@ -97,23 +99,37 @@ module pfdm_cell_pool
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      ret_group[s] = ret_valid[s] ? (64'd1 << ret_cell[s][8:3]) : '0;
-      ret_bit[s]   = 8'd1 << ret_cell[s][2:0];
+      logic [8:0] entry;
+      entry        = ret_cell[s];
+      ret_group[s] = ret_valid[s] ? (64'd1 << entry[8:3]) : '0;
+      ret_bit[s]   = 8'd1 << entry[2:0];
     end
     for (int b = 0; b < 2; b++)
       pick_group[b] = fire[b] ? (32'd1 << group[b]) : '0;
   end
 
   // A returned cell is never free, so its set bit cannot meet a pick.
-  always_comb begin
-    for (int b = 0; b < 2; b++)
-      for (int g = 0; g < 32; g++) begin
-        logic [7:0] set_bits;
-        set_bits = '0;
-        for (int s = 0; s < SOURCES; s++)
-          set_bits = set_bits | (ret_group[s][32 * b + g] ? ret_bit[s] : 8'd0);
-        free_map_next[b][g] = (free_map[b][g] & ~(pick_group[b][g] ? lowest[b] : 8'd0)) | set_bits;
+  for (genvar b = 0; b < 2; b++) begin : g_map
+    always_comb begin
+      logic [SOURCES-1:0][31:0] returns;
+      logic [63:0]              both;
+      logic [31:0]              picks;
+      for (int s = 0; s < SOURCES; s++) begin
+        both       = ret_group[s];
+        returns[s] = both[32 * b +: 32];
       end
+      picks = pick_group[b];
+      for (int g = 0; g < 32; g++) begin
+        logic [7:0]  set_bits;
+        logic [31:0] hits;
+        set_bits = '0;
+        for (int s = 0; s < SOURCES; s++) begin
+          hits     = returns[s];
+          set_bits = set_bits | (hits[g] ? ret_bit[s] : 8'd0);
+        end
+        free_map_next[b][g] = (free_map[b][g] & ~(picks[g] ? lowest[b] : 8'd0)) | set_bits;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -130,9 +146,9 @@ module pfdm_cell_pool
       pick_row[b] <= {group[b], found_bit[b]};
   end
 
-  // PREFETCH QUEUE
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
+  // PREFETCH QUEUE AND OFFER
+  for (genvar b = 0; b < 2; b++) begin : g_prefetch
+    always_ff @(posedge clk) begin
       if (clear) begin
         prefetch_head[b]  <= '0;
         prefetch_count[b] <= '0;
@@ -143,14 +159,13 @@ module pfdm_cell_pool
       if (pick_valid[b])
         prefetch[b][SLOT_W'(prefetch_head[b] + SLOT_W'(prefetch_count[b]))] <= pick_row[b];
     end
-  end
 
-  // OFFER
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      alloc_avail[b] = (prefetch_count[b] > 4'(PARTS)) ? 3'(PARTS) : prefetch_count[b][2:0];
+    always_comb begin
+      logic [3:0] count;
+      count          = prefetch_count[b];
+      alloc_avail[b] = (count > 4'(PARTS)) ? 3'(PARTS) : count[2:0];
       for (int k = 0; k < PARTS; k++)
-        alloc_cell[b][k] = {b[0], prefetch[b][SLOT_W'(prefetch_head[b] + SLOT_W'(k))]};
+        alloc_cell[b][k] = {1'(b), prefetch[b][SLOT_W'(prefetch_head[b] + SLOT_W'(k))]};
     end
   end
 

@@ -185,10 +185,16 @@ module pfdm_stream_engine
 
   // HELPERS
   function automatic logic beat_may_free(input op_t op);
-    logic result;
+    logic               result;
+    logic [PARTS-1:0]   mask;
+    part_t [PARTS-1:0]  parts;
+    part_t              part;
     result = op.valid && op.credit;
+    mask   = op.mask;
+    parts  = op.parts;
     for (int k = 0; k < PARTS; k++) begin
-      if (op.valid && op.mask[k] && op.parts[k].fin && op.parts[k].fend)
+      part = parts[k];
+      if (op.valid && mask[k] && part.fin && part.fend)
         result = 1'b1;
     end
     return result;
@@ -232,18 +238,38 @@ module pfdm_stream_engine
     return {high, low[23:0]};
   endfunction
 
+  // Low 17 bits of offset plus held start plus held length, with the carry into the upper offset
+  // bits on top. The three are added carry-save, so one 18-bit add remains.
+  function automatic logic [17:0] held_low(input logic [31:0] offset, input logic [15:0] start,
+                                           input logic [15:0] length);
+    logic [17:0] a;
+    logic [17:0] b;
+    logic [17:0] c;
+    logic [17:0] sum;
+    logic [17:0] carry;
+    a     = {1'b0, offset[16:0]};
+    b     = {2'b00, start};
+    c     = {2'b00, length};
+    sum   = a ^ b ^ c;
+    carry = {(a[16:0] & b[16:0]) | (a[16:0] & c[16:0]) | (b[16:0] & c[16:0]), 1'b0};
+    return sum + carry;
+  endfunction
+
   function automatic loop_rec_t result_rec(input result_t result);
     return result.free ? '0 : result.rec;
   endfunction
 
   function automatic conn_se_t result_word(input result_t result);
-    conn_se_t word;
-    word      = result.word;
+    conn_se_t    word;
+    logic [3:0]  freed;
+    logic [27:0] cleared;
+    word    = result.word;
+    freed   = result.freed;
+    cleared = '0;
+    for (int s = 0; s < 4; s++)
+      cleared[7*s +: 7] = {7{freed[s]}};
     word.open = word.open & ~result.freed;
-    for (int s = 0; s < 4; s++) begin
-      if (result.freed[s])
-        word.tags[7*s +: 7] = '0;
-    end
+    word.tags = word.tags & ~cleared;
     return word;
   endfunction
 
@@ -257,8 +283,11 @@ module pfdm_stream_engine
     return rec;
   endfunction
 
+  // The carry into held_to[32:17] is left to the compare stage.
   function automatic loop_rec_t expand(input stream_rec_t rec);
-    loop_rec_t result;
+    loop_rec_t   result;
+    logic [17:0] low;
+    low              = held_low(rec.expected, rec.held_start, rec.held_len);
     result.open      = rec.open;
     result.ended     = rec.ended;
     result.dropping  = rec.dropping;
@@ -268,7 +297,7 @@ module pfdm_stream_engine
     result.limit     = add_window(rec.expected, rec.window);
     result.held_any  = rec.held_len != '0;
     result.held_from = add_window(rec.expected, 24'(rec.held_start));
-    result.held_to   = 33'(rec.expected) + 33'(rec.held_start) + 33'(rec.held_len);
+    result.held_to   = {1'b0, rec.expected[31:17], low[16:0]};
     result.held_head = rec.held_head;
     result.held_tail = rec.held_tail;
     result.held_desc = rec.held_desc;
@@ -412,7 +441,10 @@ module pfdm_stream_engine
   conn_se_t x_word;
   lane_t    p_lane;
   conn_se_t p_word;
-  loop_rec_t p_rec;
+  loop_rec_t p_rec;      // held_to without the carry into bits 32:17
+  logic     p_held_carry;
+  logic [15:0] p_held_up;
+  loop_rec_t p_rec_read;
   logic [32:0] p_end_init; // end offset plus the initial window
   logic     p_same;     // the update holds an operation of the same slot
   logic     p_last;     // the newest result is of the same slot
@@ -685,14 +717,28 @@ module pfdm_stream_engine
     logic                  new_hit;
     logic [1:0]            new_index;
     logic [1:0]            slot_index;
+    logic [PARTS-1:0]      mask;
+    part_t [PARTS-1:0]     parts;
+    part_t                 part;
+    logic [3:0]            open;
+    logic [27:0]           tags;
+    route_t [PARTS-1:0]    routes;
+    route_t                route;
+    route_t                earlier;
+
+    mask  = b_op.mask;
+    parts = b_op.parts;
+    open  = b_word_eff.open;
+    tags  = b_word_eff.tags;
 
     // Tags of every part against the word, all at once
     for (int k = 0; k < PARTS; k++) begin
-      tag[k]        = stream_tag(b_op.proto, b_op.parts[k].sid);
+      part          = parts[k];
+      tag[k]        = stream_tag(b_op.proto, part.sid);
       word_hit[k]   = 1'b0;
       word_index[k] = '0;
       for (int s = 3; s >= 0; s--) begin
-        if (b_word_eff.open[s] && b_word_eff.tags[7*s +: 7] == tag[k]) begin
+        if (open[s] && tags[7*s +: 7] == tag[k]) begin
           word_hit[k]   = 1'b1;
           word_index[k] = 2'(s);
         end
@@ -703,49 +749,57 @@ module pfdm_stream_engine
     free_list  = '0;
     free_total = '0;
     for (int s = 0; s < 4; s++) begin
-      if (!b_word_eff.open[s]) begin
+      if (!open[s]) begin
         free_list[free_total[1:0]] = 2'(s);
         free_total = free_total + 3'd1;
       end
     end
 
     // Allocation; a part may find the stream that an earlier part of the beat opened
-    b_word_routed = b_word_eff;
-    fresh         = '0;
-    used          = '0;
+    fresh  = '0;
+    used   = '0;
+    routes = '0;
     for (int k = 0; k < PARTS; k++) begin
-      b_routes[k] = '0;
-      new_hit     = 1'b0;
-      new_index   = '0;
-      for (int j = 0; j < k; j++) begin
-        if (fresh[j] && tag[j] == tag[k]) begin
+      part      = parts[k];
+      route     = '0;
+      new_hit   = 1'b0;
+      new_index = '0;
+      for (int j = 0; j < PARTS; j++) begin
+        earlier = routes[j];
+        if (j < k && fresh[j] && tag[j] == tag[k]) begin
           new_hit   = 1'b1;
-          new_index = b_routes[j].index;
+          new_index = earlier.index;
         end
       end
       slot_index = free_list[used[1:0]];
-      if (!b_op.credit && b_op.mask[k]) begin
+      if (!b_op.credit && mask[k]) begin
         if (word_hit[k]) begin
-          b_routes[k].hit   = 1'b1;
-          b_routes[k].index = word_index[k];
+          route.hit   = 1'b1;
+          route.index = word_index[k];
         end else if (new_hit) begin
-          b_routes[k].hit   = 1'b1;
-          b_routes[k].index = new_index;
-        end else if (b_op.parts[k].start && used < free_total) begin
-          fresh[k]          = 1'b1;
-          b_routes[k].fresh = 1'b1;
-          b_routes[k].index = slot_index;
-          b_word_routed.open[slot_index] = 1'b1;
+          route.hit   = 1'b1;
+          route.index = new_index;
+        end else if (part.start && used < free_total) begin
+          fresh[k]    = 1'b1;
+          route.fresh = 1'b1;
+          route.index = slot_index;
+          open[slot_index] = 1'b1;
           for (int s = 0; s < 4; s++) begin
             if (slot_index == 2'(s))
-              b_word_routed.tags[7*s +: 7] = tag[k];
+              tags[7*s +: 7] = tag[k];
           end
           used = used + 3'd1;
-        end else if (b_op.parts[k].start) begin
-          b_routes[k].noslot = 1'b1;
+        end else if (part.start) begin
+          route.noslot = 1'b1;
         end
       end
+      routes[k] = route;
     end
+
+    b_routes           = routes;
+    b_word_routed      = b_word_eff;
+    b_word_routed.open = open;
+    b_word_routed.tags = tags;
   end
 
   // A lookup waits while an older operation of its connection that may free a slot is
@@ -798,27 +852,41 @@ module pfdm_stream_engine
 
   always_comb begin
     logic [PARTS-1:0] below;
+    logic [PARTS-1:0] mask;
     below = '0;
+    mask  = r_op.mask;
     for (int k = 0; k < PARTS; k++) begin
-      r_take[k] = r_op.mask[k] && (below == '0);
-      below[k]  = r_op.mask[k];
+      r_take[k] = mask[k] && (below == '0);
+      below[k]  = mask[k];
     end
   end
 
   assign r_done = r_op.credit || ((r_op.mask & ~r_take) == '0);
 
   always_comb begin
-    part_t       part;
-    route_t      route;
-    logic [32:0] frame_end;
+    part_t                  part;
+    route_t                 route;
+    logic [32:0]            frame_end;
+    part_t  [PARTS-1:0]     parts;
+    route_t [PARTS-1:0]     routes;
+    logic [PARTS-1:0][6:0]  bytes;
+    logic [PARTS-1:0][32:0] end_offsets;
+    logic [PARTS-1:0][32:0] frame_ends;
+    logic [PARTS-1:0][31:0] charges;
 
-    part      = '0;
-    route     = '0;
-    frame_end = '0;
+    parts       = r_op.parts;
+    routes      = r_op.routes;
+    bytes       = r_op.bytes;
+    end_offsets = r_op.end_offset;
+    frame_ends  = r_op.frame_end;
+    charges     = r_op.charge;
+    part        = '0;
+    route       = '0;
+    frame_end   = '0;
     for (int k = 0; k < PARTS; k++) begin
       if (r_take[k]) begin
-        part  = part | r_op.parts[k];
-        route = route | r_op.routes[k];
+        part  = part | parts[k];
+        route = route | routes[k];
       end
     end
 
@@ -844,10 +912,10 @@ module pfdm_stream_engine
     r_lane.charge      = '0;
     for (int k = 0; k < PARTS; k++) begin
       if (r_take[k]) begin
-        r_lane.bytes      = r_lane.bytes | r_op.bytes[k];
-        r_lane.end_offset = r_lane.end_offset | r_op.end_offset[k];
-        frame_end         = frame_end | r_op.frame_end[k];
-        r_lane.charge     = r_lane.charge | r_op.charge[k];
+        r_lane.bytes      = r_lane.bytes | bytes[k];
+        r_lane.end_offset = r_lane.end_offset | end_offsets[k];
+        frame_end         = frame_end | frame_ends[k];
+        r_lane.charge     = r_lane.charge | charges[k];
       end
     end
     r_lane.frame_end   = (part.start && !part.nolen) ? frame_end : r_lane.end_offset;
@@ -857,20 +925,37 @@ module pfdm_stream_engine
     r_lane.cu_bytes    = r_op.cu_bytes;
   end
 
+  // Part sizes and ends, formed per part ahead of the split register
+  logic [PARTS-1:0][6:0]  b_bytes;
+  logic [PARTS-1:0][32:0] b_end_offset;
+  logic [PARTS-1:0][32:0] b_frame_end;
+  logic [PARTS-1:0][31:0] b_charge;
+
+  always_comb begin
+    part_t [PARTS-1:0] parts;
+    part_t             part;
+    parts = b_op.parts;
+    for (int k = 0; k < PARTS; k++) begin
+      part            = parts[k];
+      b_bytes[k]      = part_bytes(part);
+      b_end_offset[k] = add_bytes(part.offset, part_bytes(part));
+      b_frame_end[k]  = 33'(part.offset) + 33'(part.flen);
+      b_charge[k]     = 32'(part.flen) - 32'(part.refund);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst || sweep_active) begin
       r_op.valid <= 1'b0;
     end else if (advance) begin
       if (b_leaves) begin
-        r_op        <= b_op;
-        r_op.routes <= b_routes;
-        for (int k = 0; k < PARTS; k++) begin
-          r_op.bytes[k]      <= part_bytes(b_op.parts[k]);
-          r_op.end_offset[k] <= add_bytes(b_op.parts[k].offset, part_bytes(b_op.parts[k]));
-          r_op.frame_end[k]  <= 33'(b_op.parts[k].offset) + 33'(b_op.parts[k].flen);
-          r_op.charge[k]     <= 32'(b_op.parts[k].flen) - 32'(b_op.parts[k].refund);
-        end
-        r_word      <= b_word_routed;
+        r_op            <= b_op;
+        r_op.routes     <= b_routes;
+        r_op.bytes      <= b_bytes;
+        r_op.end_offset <= b_end_offset;
+        r_op.frame_end  <= b_frame_end;
+        r_op.charge     <= b_charge;
+        r_word          <= b_word_routed;
       end else begin
         if (r_op.valid && r_done)
           r_op.valid <= 1'b0;
@@ -897,12 +982,27 @@ module pfdm_stream_engine
   // A record written by the two newest results is not yet visible in the macro.
   loop_rec_t x_rec;
 
+  // The end of the held range read from the macro is completed in the compare stage. Here only
+  // its low bits and their carry are formed, because the macro's read data arrives late.
+  logic        x_held_carry;
+  logic [15:0] x_held_up;
+
   always_comb begin
-    x_rec = expand(stream_rec_t'(rec_rd_data[x_lane.slot[0]]));
-    if (last[1].valid && last[1].used && last[1].slot == x_lane.slot)
-      x_rec = result_rec(last[1]);
-    if (last[0].valid && last[0].used && last[0].slot == x_lane.slot)
-      x_rec = result_rec(last[0]);
+    stream_rec_t raw;
+    logic [17:0] low;
+    raw          = stream_rec_t'(rec_rd_data[x_lane.slot[0]]);
+    low          = held_low(raw.expected, raw.held_start, raw.held_len);
+    x_rec        = expand(raw);
+    x_held_carry = low[17];
+    x_held_up    = {1'b0, raw.expected[31:17]} + 16'd1;
+    if (last[1].valid && last[1].used && last[1].slot == x_lane.slot) begin
+      x_rec        = result_rec(last[1]);
+      x_held_carry = 1'b0;
+    end
+    if (last[0].valid && last[0].used && last[0].slot == x_lane.slot) begin
+      x_rec        = result_rec(last[0]);
+      x_held_carry = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -912,6 +1012,8 @@ module pfdm_stream_engine
       p_lane     <= x_lane;
       p_word     <= x_word_eff;
       p_rec      <= x_rec;
+      p_held_carry <= x_held_carry;
+      p_held_up  <= x_held_up;
       p_end_init <= x_lane.end_offset + 33'(init_stream_credit);
       p_same     <= p_lane.valid && p_lane.uses_record && x_lane.uses_record && !x_lane.route.fresh &&
                     p_lane.slot == x_lane.slot;
@@ -934,8 +1036,14 @@ module pfdm_stream_engine
   assign d_rec_now = d_chain ? result_rec(last[0]) : d_rec;
 
   always_comb begin
+    p_rec_read = p_rec;
+    if (p_held_carry)
+      p_rec_read.held_to[32:17] = p_held_up;
+  end
+
+  always_comb begin
     p_pred_fits = p_lane.proto && !p_lane.credit && d_lane.proto && !d_lane.credit;
-    p_rec_now   = p_rec;
+    p_rec_now   = p_rec_read;
     if (p_last)
       p_rec_now = result_rec(last[0]);
     if (p_same) begin
@@ -952,7 +1060,7 @@ module pfdm_stream_engine
   loop_rec_t p_rec_compare;
 
   always_comb begin
-    p_rec_compare = p_rec;
+    p_rec_compare = p_rec_read;
     if (p_last)
       p_rec_compare = last[0].rec;
     if (p_same) begin
