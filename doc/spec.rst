@@ -200,8 +200,11 @@ when the walker is not stalled.
 The stream engine takes one part per cycle. A beat with several parts therefore spends several
 cycles in the engine, and credit returns take turns with beats at its input. Each of the two inputs
 has a skid register, so its ready is a flop and a transfer accepted while the lookup stage is full
-waits there without a lost cycle. The update stage is
-the critical loop. It takes the record from the RAM or from the younger results still in flight,
+waits there without a lost cycle. The record-read stage turns the record read from the macro into
+absolute limit and held-range offsets except for the carries into their upper bits. Those are
+applied in the compare stage from upper bits of the expected offset that were incremented and
+registered beside the record, because the macro's read data arrives late in the cycle. The update
+stage is the critical loop. It takes the record from the RAM or from the younger results still in flight,
 and it compares and sums against the window and the connection credit from values that the compare
 stage has already formed for each possible source. When the operation ahead of a QUIC part on the
 same slot is not an in-order delivery, the compare stage's prediction is wrong and the part waits

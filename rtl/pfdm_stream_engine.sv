@@ -283,25 +283,44 @@ module pfdm_stream_engine
     return rec;
   endfunction
 
-  // The carry into held_to[32:17] is left to the compare stage.
-  function automatic loop_rec_t expand(input stream_rec_t rec);
+  // The carries into the upper bits of the limit and the held range are given out beside the
+  // record, with the incremented upper bits of the expected offset, for the compare stage to apply.
+  typedef struct packed {
+    loop_rec_t   rec;
+    logic [2:0]  carries;    // limit, held_from, held_to
+    logic [15:0] limit_up;
+    logic [15:0] held_up;
+  } read_rec_t;
+
+  function automatic read_rec_t expand(input stream_rec_t rec);
+    read_rec_t   read;
     loop_rec_t   result;
-    logic [17:0] low;
-    low              = held_low(rec.expected, rec.held_start, rec.held_len);
+    logic [17:0] to_low;
+    logic [17:0] from_low;
+    logic [17:0] limit_low;
+    logic [15:0] limit_high;
+    to_low           = held_low(rec.expected, rec.held_start, rec.held_len);
+    from_low         = {1'b0, rec.expected[16:0]} + 18'(rec.held_start);
+    limit_low        = {1'b0, rec.expected[16:0]} + {1'b0, rec.window[16:0]};
+    limit_high       = {1'b0, rec.expected[31:17]} + 16'(rec.window[23:17]);
     result.open      = rec.open;
     result.ended     = rec.ended;
     result.dropping  = rec.dropping;
     result.id_check  = rec.id_check;
     result.expected  = rec.expected;
     result.window    = rec.window;
-    result.limit     = add_window(rec.expected, rec.window);
+    result.limit     = {limit_high, limit_low[16:0]};
     result.held_any  = rec.held_len != '0;
-    result.held_from = add_window(rec.expected, 24'(rec.held_start));
-    result.held_to   = {1'b0, rec.expected[31:17], low[16:0]};
+    result.held_from = {1'b0, rec.expected[31:17], from_low[16:0]};
+    result.held_to   = {1'b0, rec.expected[31:17], to_low[16:0]};
     result.held_head = rec.held_head;
     result.held_tail = rec.held_tail;
     result.held_desc = rec.held_desc;
-    return result;
+    read.rec         = result;
+    read.carries     = {limit_low[17], from_low[17], to_low[17]};
+    read.limit_up    = {1'b0, rec.expected[31:17]} + 16'(rec.window[23:17]) + 16'd1;
+    read.held_up     = {1'b0, rec.expected[31:17]} + 16'd1;
+    return read;
   endfunction
 
   function automatic stream_rec_t compress(input loop_rec_t rec);
@@ -441,8 +460,9 @@ module pfdm_stream_engine
   conn_se_t x_word;
   lane_t    p_lane;
   conn_se_t p_word;
-  loop_rec_t p_rec;      // held_to without the carry into bits 32:17
-  logic     p_held_carry;
+  loop_rec_t p_rec;      // limit, held_from and held_to without their upper carries
+  logic [2:0]  p_carries;
+  logic [15:0] p_limit_up;
   logic [15:0] p_held_up;
   loop_rec_t p_rec_read;
   logic [32:0] p_end_init; // end offset plus the initial window
@@ -982,26 +1002,26 @@ module pfdm_stream_engine
   // A record written by the two newest results is not yet visible in the macro.
   loop_rec_t x_rec;
 
-  // The end of the held range read from the macro is completed in the compare stage. Here only
-  // its low bits and their carry are formed, because the macro's read data arrives late.
-  logic        x_held_carry;
+  // The limit and held range read from the macro are completed in the compare stage, because the
+  // macro's read data arrives late. A record taken from a newer result is complete.
+  logic [2:0]  x_carries;
+  logic [15:0] x_limit_up;
   logic [15:0] x_held_up;
 
   always_comb begin
-    stream_rec_t raw;
-    logic [17:0] low;
-    raw          = stream_rec_t'(rec_rd_data[x_lane.slot[0]]);
-    low          = held_low(raw.expected, raw.held_start, raw.held_len);
-    x_rec        = expand(raw);
-    x_held_carry = low[17];
-    x_held_up    = {1'b0, raw.expected[31:17]} + 16'd1;
+    read_rec_t read;
+    read       = expand(stream_rec_t'(rec_rd_data[x_lane.slot[0]]));
+    x_rec      = read.rec;
+    x_carries  = read.carries;
+    x_limit_up = read.limit_up;
+    x_held_up  = read.held_up;
     if (last[1].valid && last[1].used && last[1].slot == x_lane.slot) begin
-      x_rec        = result_rec(last[1]);
-      x_held_carry = 1'b0;
+      x_rec     = result_rec(last[1]);
+      x_carries = '0;
     end
     if (last[0].valid && last[0].used && last[0].slot == x_lane.slot) begin
-      x_rec        = result_rec(last[0]);
-      x_held_carry = 1'b0;
+      x_rec     = result_rec(last[0]);
+      x_carries = '0;
     end
   end
 
@@ -1012,7 +1032,8 @@ module pfdm_stream_engine
       p_lane     <= x_lane;
       p_word     <= x_word_eff;
       p_rec      <= x_rec;
-      p_held_carry <= x_held_carry;
+      p_carries  <= x_carries;
+      p_limit_up <= x_limit_up;
       p_held_up  <= x_held_up;
       p_end_init <= x_lane.end_offset + 33'(init_stream_credit);
       p_same     <= p_lane.valid && p_lane.uses_record && x_lane.uses_record && !x_lane.route.fresh &&
@@ -1037,7 +1058,11 @@ module pfdm_stream_engine
 
   always_comb begin
     p_rec_read = p_rec;
-    if (p_held_carry)
+    if (p_carries[2])
+      p_rec_read.limit[32:17] = p_limit_up;
+    if (p_carries[1])
+      p_rec_read.held_from[32:17] = p_held_up;
+    if (p_carries[0])
       p_rec_read.held_to[32:17] = p_held_up;
   end
 
