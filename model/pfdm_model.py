@@ -576,14 +576,14 @@ class Model:
         record = self.slots[slot]
         limit = record.expected + record.window
         limit_late = limit + self.pending_credit(slot)
-        if (frame_end > limit) != (frame_end > limit_late):
-            raise Ambiguity("QUIC overrun depends on automatic credit return")
         if len(parts) > 1 and frame_end > limit:
             self.coverage["QUIC overrun in a frame of several parts"] += 1
         for index, (start, stop) in enumerate(parts):
             # Only the first part of a frame with LEN carries the frame end; every other part is checked
             # and reported with its own end.
             value = frame_end if declared and index == 0 else stop
+            if (value > limit) != (value > limit_late):
+                raise Ambiguity("QUIC overrun depends on automatic credit return")
             truncated = value > limit
             if truncated:
                 self.event(CLASS_SLOT, STREAM_OVERRUN, conn, slot, value)
