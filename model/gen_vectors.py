@@ -875,6 +875,12 @@ def quic_len_overruns(run):
         run.quic(30, packet)
         run.drain()
         offset = run.model.slots[30 * 4].expected
+
+    # a frame at lane 0 that fills a packet of two full beats, then one whose LEN passes it by a byte
+    for extra in (0, 1):
+        run.quic(30, bytes([0x0E]) + varint(0) + varint(offset, 4) + varint(118 + extra, 4) + payload(rng, 118))
+        run.drain()
+        offset = run.model.slots[30 * 4].expected
     run.quic(30, quic_stream(0, offset, payload(rng, 30), fin=True, with_offset=True))
     run.return_all([30 * 4])
 
