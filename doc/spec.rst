@@ -187,8 +187,10 @@ that lane, so the re-take decision is one lookup. The loop stage also selects ea
 window, so the extraction starts from a register.
 
 A QUIC frame whose data runs past the packet is refused at its header when the packet ends in the
-header's beat or in the next one, which the look-ahead shows. A frame that reaches further is only
-found at the packet's last beat, after the parts in the beats before it have been passed on.
+header's beat or in the next one, which the look-ahead shows, or when its LEN is 2^16 or more. A
+frame that reaches further is only found at the packet's last beat, after the parts in the beats
+before it have been passed on without a frame end. The stream engine has checked those parts
+against the declared end, and it drops every part of a frame behind one that overran.
 
 The walker's ready to the ingress and its own stage advance come from registers. A beat taken
 while the hold stage stays goes to a skid entry, which then also gives the look-ahead, and a beat
@@ -198,8 +200,11 @@ when the walker is not stalled.
 The stream engine takes one part per cycle. A beat with several parts therefore spends several
 cycles in the engine, and credit returns take turns with beats at its input. Each of the two inputs
 has a skid register, so its ready is a flop and a transfer accepted while the lookup stage is full
-waits there without a lost cycle. The update stage is
-the critical loop. It takes the record from the RAM or from the younger results still in flight,
+waits there without a lost cycle. The record-read stage turns the record read from the macro into
+absolute limit and held-range offsets except for the carries into their upper bits. Those are
+applied in the compare stage from upper bits of the expected offset that were incremented and
+registered beside the record, because the macro's read data arrives late in the cycle. The update
+stage is the critical loop. It takes the record from the RAM or from the younger results still in flight,
 and it compares and sums against the window and the connection credit from values that the compare
 stage has already formed for each possible source. When the operation ahead of a QUIC part on the
 same slot is not an in-order delivery, the compare stage's prediction is wrong and the part waits
