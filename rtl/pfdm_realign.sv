@@ -167,12 +167,10 @@ module pfdm_realign
       if (skid_valid) begin
         out_tdata <= skid_data;
         out_tkeep <= skid_keep;
-        out_tlast <= skid_last;
         out_tuser <= skid_user;
       end else if (emit) begin
         out_tdata <= emit_data;
         out_tkeep <= emit_keep;
-        out_tlast <= emit_last;
         out_tuser <= emit_user;
       end
     end
@@ -181,6 +179,19 @@ module pfdm_realign
       skid_keep <= emit_keep;
       skid_last <= emit_last;
       skid_user <= emit_user;
+    end
+  end
+
+  // out_tlast is reset, unlike the data, so that the egress control outputs are known from reset on.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      out_tlast <= 1'b0;
+    end else if (!out_valid || out_tready) begin
+      if (skid_valid) begin
+        out_tlast <= skid_last;
+      end else if (emit) begin
+        out_tlast <= emit_last;
+      end
     end
   end
 
