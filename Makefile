@@ -10,9 +10,9 @@ include flow/flow.mk
 .PHONY: ci model model-check vectors-check bench signoff own-checks scan-shift layout-figures reset-xcheck clean FORCE
 
 # CI
-# Model self-checks, vectors and the bench, then the flow through placement, without timing repair,
-# in a folder of its own, with its checks.
-ci: model-check vectors-check bench
+# Model self-checks, vectors, the four-state reset run and the bench, then the flow through
+# placement, without timing repair, in a folder of its own, with its checks.
+ci: model-check vectors-check reset-xcheck bench
 	$(MAKE) FLOW_WORK=$(CURDIR)/$(BUILD)/ci PLACE_QUICK=1 place check-floorplan-fails check-floorplan early
 
 # MODEL
