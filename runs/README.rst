@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run that decided something, with its figures. WNS and TNS are setup at the slow corner with
-the functional SDC (OCV and uncertainty in), estimated from placement; hold, overflow and DRC count
-need a clock tree and routing, which no run has reached yet.
+the functional SDC (OCV and uncertainty in), estimated from placement. Hold, overflow and DRC count
+need a clock tree and routing; only the trial run t1 went past placement, and no run has reached
+detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +79,36 @@ need a clock tree and routing, which no run has reached yet.
      - not run
      - 167,899 cells; die 302.6 x 232.7 um, 57.6% after placement
      - `Placement <place_first.rst>`_
+   * - p5
+     - 3c981c7
+     - timing-driven placement with ``repair_design``, ready chains cut
+     - -396
+     - -1,326
+     - not run
+     - not run
+     - not run
+     - 180,935 cells; die 310.0 x 238.4 um
+     - `Ready chains <place_backpressure.rst>`_
+   * - p6
+     - 3328631
+     - timing-driven placement with ``repair_design``, second round of unit logic
+     - -232
+     - -342
+     - not run
+     - not run
+     - not run
+     - 184,229 cells; die 312.1 x 240.0 um
+     - `Ready chains <place_backpressure.rst>`_
+   * - t1
+     - placed database of p4, flow of 11bc0d5
+     - scan stitching, clock tree, hold repair, global routing (not converged)
+     - setup not repaired
+     - 
+     - 1,792 endpoints repaired with 4,238 buffers
+     - overflow left after 30 iterations; stopped in a second round
+     - not run
+     - 16 chains; clock latency 310 to 433 ps at the worst pair
+     - `Layout trial <flow_trial.rst>`_
    * - b1
      - 371bb3b
      - bench, eleven runs
@@ -117,4 +148,14 @@ need a clock tree and routing, which no run has reached yet.
      - 
      - 
      - 26 of 30, 15 of 20 caught
+     - `Mutants <mutants_first.rst>`_
+   * - m4
+     - 11e4965
+     - mutants after the timing rounds and the new stimulus
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28 of 30, 19 of 20 caught
      - `Mutants <mutants_first.rst>`_

@@ -67,3 +67,36 @@ A probe written for these cases found a fault that no run holds yet: a QUIC fram
 below 2^16 but whose data runs past the packet's end across beats is delivered, where the
 interface note says the rest of the packet is skipped with ``PROTOCOL``. It is listed in
 ``signoff/pending`` (``quic_len_overrun``).
+
+After the timing rounds
+-----------------------
+
+The RTL changes of the timing rounds moved the draw, and new stimulus was written for each survivor
+from the specification: QUIC offsets of 4 MiB and above 2^31, walk ends and varints across the beat
+end at every lane, back-to-back APB accesses, ARM with a parked header on every connection, a pool
+run dry under two-part beats, release rounds of 1, 2, 3, 6, 10 and 15 ready channels, and bursts of
+short packets on all 64 connections with the event port ready one cycle in eight. That stimulus
+found three faults of the RTL (rows L2 to L4 of the review table), which were fixed before the cases
+joined the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - all modules (85% needed)
+     - control logic (70% needed)
+   * - m3
+     - 1829374 (new stimulus, RTL of 3c981c7)
+     - 30 of 30
+     - 20 of 20
+   * - m4
+     - 11e4965
+     - 28 of 30
+     - 19 of 20
+
+Still surviving at 11e4965: two mutants of the walker's per-position flag for a QUIC frame that ends
+inside the last beat (``fend[8:6] == 3'd0`` at position 19), which the header check may mask, and
+one of the release engine (``from_fetch`` stuck at 0 in ``head_take``), whose channel head is never
+valid while its successor fetch is in flight. Neither was shown to be equivalent; they stay listed
+here.

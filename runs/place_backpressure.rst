@@ -1,0 +1,114 @@
+Placement after the ready chains were cut
+=========================================
+
+Run p4 (commit 7c1c1e5) placed at -508 ps of setup with 13,361 failing endpoints. The failing
+registers were spread over every unit, most of them at -300 to -450 ps, and the worst paths did not
+end in deep logic of one unit. They crossed several::
+
+    Startpoint: u_frame_walker.wk_parts[148]$_SDFFCE_PP0P_
+    Endpoint: u_ingress.skid_data[100]$_DFFE_PP_
+       ... 36 gates ...
+      -336.0   slack (VIOLATED)
+
+    Startpoint: u_release.link_count[3]$_SDFF_PP0_
+    Endpoint: u_event_queue.entries[5]$_DFFE_PN_
+       ... 38 gates ...
+      -331.9   slack (VIOLATED)
+
+Every ready between units was combinational. The release engine's queue count set ``rel_ready``,
+which moved the stream engine, whose input ready moved the payload writer, whose ready moved the
+walker's four stages and the ingress register enables, all in one cycle. That is row L1 of the
+review table.
+
+Fix
+---
+
+Every ready, space or stall signal between units now comes from a flop (commits 3d690e3, 1b90d21,
+09a1590, faa2ffa and the rest of that round). Where the receiver must take a transfer in the cycle
+after it dropped its ready, a skid entry holds it; the entry is bypassed when empty, so no cycle of
+latency is added. The sustained figure went from 265.3 to 267.0 Gb/s, and latency stayed at 20
+cycles. With the skid entries and their selects the cell count rose from 167,899 to 180,935.
+
+A second round worked on the logic inside the units with a unit timing script that maps adders and
+cells as the flow does. The release engine's link walk was rebuilt with its candidate checks made
+from the head registers and from the fetched word in parallel and selected last, and with parallel
+round-robin picks. The walker selects the header window one stage earlier, works out the QUIC frame
+end at every byte position, and forms the re-take hit per lane source.
+
+Results
+-------
+
+Setup at the slow corner after timing-driven placement and ``repair_design``, functional SDC
+(27 ps uncertainty, 5% derates, ideal clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - cells (synthesis)
+     - die (um)
+     - WNS (ps)
+     - TNS (ns)
+     - failing endpoints
+   * - p4
+     - 7c1c1e5
+     - 167,899
+     - 302.6 x 232.7
+     - -508
+     - -3,777
+     - 13,361
+   * - p5
+     - 3c981c7 (ready chains cut)
+     - 180,935
+     - 310.0 x 238.4
+     - -396
+     - -1,326
+     - 9,969
+   * - p6
+     - 3328631 (second round)
+     - 184,229
+     - 312.1 x 240.0
+     - -232
+     - -342
+     - 4,895
+
+.. image:: img/place_p6.png
+
+Worst families in p6, from the endpoint report::
+
+    g_payload[].u_sram.u_macro/addr_in[]         25    -231.9
+    u_frame_walker.s2_window[][]                200    -226.3
+    u_payload_write.pw_parts[]                   18    -192.6
+    u_frame_walker.s1_next[]                    369    -191.2
+    u_stream_engine.p_rec[]                      75    -173.0
+    u_cell_pool.prefetch_count[]                  8    -139.0
+    u_realign.rot_data[]                        491    -104.1
+    u_event_queue.entries[]                    1600     -70.6
+
+No cross-unit chain remains among them, and the release engine has left the list. What is left is
+of two kinds:
+
+- Placement: the payload macro address leaves its select logic and crosses the die through ten
+  wire buffers (about 250 ps) before it reaches the macro, and the walker's decode-register enable
+  reaches about 1,300 flops through a buffer tree of six levels (about 370 ps).
+- Logic: the record macro's read data through the record sums (p_rec), and the walker's window
+  select.
+
+Both kinds are RTL work for the next round: macro inputs straight from flops placed beside the
+macros, and enables formed a cycle ahead and kept shallow.
+
+Tried and not kept
+------------------
+
+- ``repair_timing -setup`` on the p5 database (20 passes, VT swap allowed): WNS went from -396 to
+  -363 ps in the first minutes, then stayed there for 900 iterations on one payload enable path.
+  The misses are structural, so repair at placement is not part of the flow.
+- Synthesis with the flow's wrapped arithmetic operators (``SYNTH_WRAPPED_OPERATORS``), which keeps
+  each adder as its own module: synthesis took 29.5 minutes, and the flow then stops because the
+  option needs a hierarchical database, which the project's own stages do not handle.
+
+Not run
+-------
+
+Clock tree, routing and the sign-off timing of these netlists.
