@@ -6,48 +6,56 @@ finds the frames, checks each against its stream's record and credit, stores the
 cells and releases every stream's bytes in order to host DMA on a second 512-bit AXI4-Stream. It is
 closed flat in ASAP7 at 1.09375 GHz (914 ps) with 12 SRAM macros.
 
-![placed layout](runs/img/place.png)
+![placed layout](runs/img/place_p6.png)
 
 ## Status
 
 The design is not signed off. The RTL, its testbench, the reference and Murphi models, the
-constraints and the flow through placement are in place; timing, size, throughput and latency miss
-their targets, and routing, the clock tree and the full sign-off run have not been done.
+constraints and the flow through placement are in place, and the later stages (scan stitching, clock
+tree, global and detailed routing, fill, final views and GDS) are written. Placed timing, size,
+throughput and latency miss their targets. The later stages have only been tried on an older placed
+database, whose global routing did not converge, so nothing is routed and no full sign-off run has
+been made.
 
-Figures come from the runs in `runs/` (the table there names each run's commit). The bench figures
-are from commit d2d108c; the placement is of the netlist of commit 6703414. Every SRAM has a
-typical-only timing model, so every timing figure that crosses a macro is an estimate.
+Figures come from the runs in `runs/` (the table there names each run's commit). The bench,
+mutant, coverage and four-state figures are from commit 11e4965 and its CI run at da0d9a4; the
+placement figures are of the netlist of commit 3328631 (run p6). Every SRAM has a typical-only
+timing model, so every timing figure that crosses a macro is an estimate.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| bench runs pass | 11 of 11 | 11 of 11 | bench, d2d108c | closed |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | mutants, d2d108c | closed |
+| bench runs pass | 11 of 11 | 11 of 11 | bench, 11e4965 | closed |
+| mutants caught | 85% of all, 70% of control | 28 of 30, 19 of 20 | m4, 11e4965 | closed |
+| line and branch coverage | 90% each | 99.0% lines, 98.7% branches | CI run, da0d9a4 | closed |
+| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, 11e4965 | closed |
 | Murphi models | pass | reassembly 4.7 M states, pipeline 2.1 M states, both pass | `make model`, d2d108c | closed |
-| sustained throughput | 400 Gb/s | 265.3 Gb/s | b2, 7389cdb (unchanged at d2d108c) | open |
-| in-order latency | 15 cycles | 20 cycles | b2, 7389cdb (unchanged at d2d108c) | open |
-| cells | about 48,000 (size check 144,000) | 165,646; 167,887 at d2d108c | s4, 6703414; s5, d2d108c | open |
-| setup at SS, placed | -46 ps (5% of the period) | -508 ps (-632 ps before the egress skid register) | p4, 7c1c1e5 (p2, 6703414) | open |
-| utilization at the start | 52% | 51.9% | p1, p2 | closed |
-| die outline | 1.3:1 | 300.8 x 231.4 um | p1, p2 | closed |
-| data transition | 100 ps | 50 pins up to 120 ps, after `repair_design` only | p2 | open |
-| SLVT share of cells | 28% at most | 4.3% (8,887 of 207,987) | p2 | closed at placement |
-| constraints (`signoff run --early`) | PASS of lock, placement, sdc, constrained, exceptions | PASS | p1, 93f7c0d | closed |
-| hold, clock transition, hold buffers, IR drop, routing, DRC, LVS | the specification's | not run: no clock tree or routing yet | | open |
+| sustained throughput | 400 Gb/s | 267.0 Gb/s | bench, 11e4965 | open |
+| in-order latency | 15 cycles | 20 cycles | bench, 11e4965 | open |
+| cells | about 48,000 (size check 144,000) | 169,370 (184,229 with buffers and ties) | p6, 3328631 | open |
+| setup at SS, placed | -46 ps (5% of the period) | -232 ps (-396 ps in p5, -508 ps in p4) | p6, 3328631 | open |
+| utilization at the start | 52% | 51.9% | p6 | closed |
+| die outline | 1.3:1 | 312.1 x 240.0 um | p6 | closed |
+| data transition, placed | 100 ps | 53 pins up to 138 ps after `repair_design` | p6 | open |
+| scan chains | 16, no domain mixed | 16 stitched by location, shift simulation passes | t1 (database of p4) | closed on the trial only |
+| clock tree | 60 ps clock slew, skew at port registers | 310 to 433 ps latency at the worst pair, 212 ps at the port registers | t1 | open |
+| SLVT share, hold-buffer area | 28% of cells, 10% of area | 4.3%, 1.25% | t1 | closed on the trial only |
+| constraints (`signoff run --early`) | PASS of placement, sdc, constrained, exceptions | PASS | CI run, da0d9a4 | closed |
+| routing, hold, IR drop, DRC, LVS, sign-off | the specification's | not run: global routing of the trial did not converge | t1 | open |
 
 Closed here means measured and met at the stage named; nothing is signed off until a full
 `signoff` run gives SIGNOFF PASS. The open items, with their figures, are in `signoff/pending`.
-The realigner's egress skid register (commit ae6ab3a) removed the worst placed path; the walker's
-packet-start check now limits setup. No RTL instantiates the clock gate wrapper yet, so clock
-gating is not in the design. Scan chains are not stitched, the four-state reset check cannot run because
-Icarus does not compile the frame walker, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF)
-are not built, since nothing is routed.
+Every ready between units now comes from a flop, which removed the chains that crossed the die
+(runs p4 to p6). The worst placed paths are now the payload macro address, which crosses the die
+through long wires, the walker's decode-register enable tree, and the record macro's read data in
+the stream engine. No RTL instantiates the clock gate wrapper yet, so clock gating is not in the
+design, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF) are not built.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the SRAM models for simulation |
-| `tb/` | the self-checking testbench and the four-state reset check |
+| `tb/` | the self-checking testbench, the four-state reset check and the scan shift bench |
 | `model/` | Python reference model and vector generator, Murphi models |
 | `tests/cases/` | generated bench vectors and the Murphi scenarios |
 | `flow/` | ORFS synthesis settings, the SDCs of both modes and the OpenROAD stages |
@@ -58,15 +66,20 @@ are not built, since nothing is routed.
 ## Use
 
 The test command is `make ci` (called by `.ci/run`): model self-checks, a check that the committed
-vectors are the generator's output, the bench through `signoff`, synthesis and the flow through
-placement, the floorplan check (first on a deliberately broken database, where it must fail) and
-`signoff run --early` on the placed database. It took 25 minutes in a clean checkout of commit
-d2d108c on this machine, most of it in synthesis, the mutants and the early check. CI places without timing repair; `make
-place` runs the timing-driven placement and repair (about 75 minutes).
+vectors are the generator's output, the four-state reset run, the bench, mutants and coverage
+through `signoff`, synthesis and the flow through placement, the floorplan check (first on a
+deliberately broken database, where it must fail) and `signoff run --early` on the placed database.
+It took 24.5 minutes in a clean checkout of commit da0d9a4 on this machine, most of it in synthesis,
+the mutants and the early check. CI places without timing repair; `make place` runs the
+timing-driven placement and repair (about 95 minutes).
 
-Other targets: `make model` runs the Murphi models (needs Debian's `rumur`), `make synth`,
-`make floorplan`, `make pdn`, `make scan`, `make place`, and `make signoff` for a full sign-off run.
+Other targets: `make model` runs the Murphi models (needs Debian's `rumur`); `make synth`,
+`make floorplan`, `make pdn`, `make scan`, `make place`, `make stitch`, `make cts`, `make grt`,
+`make route`, `make final` and `make gds` run the flow stage by stage; `make signoff` builds the GDS,
+runs the full sign-off with `--record` and then the project's own checks (`make scan-shift`, which
+shifts through every chain of the final netlist in Verilator, `make layout-figures`, and
+`make reset-xcheck`).
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts),
 OpenROAD and ORFS (`FLOW_HOME`), Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout for
-pictures, Python 3, and `rumur` for the Murphi models.
+pictures and the GDS, Python 3, and `rumur` for the Murphi models.
