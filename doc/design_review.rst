@@ -63,9 +63,10 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
      - About 1,600 SRAM inputs need 50 ps of hold each, some 8,000 hold buffers, near the 10% area
        limit.
      - medium
-     - Registers that drive SRAM inputs take a later clock leaf; hold-buffer area is measured from
-       the first tree.
-     - not run yet: the hold-buffer share after clock tree synthesis
+     - Registers that drive SRAM inputs take a later clock leaf: each macro is hung one buffer
+       above the register leaf nearest it. Hold is repaired with 5 ps of margin.
+     - layout trial t1: 4,238 hold buffers, 1.25% of cell area, on an older netlist; not yet run on
+       the current one
    * - R8
      - A beat with two frame starts has three payload parts, which two bank ports cannot write.
      - medium

@@ -274,6 +274,21 @@ After a core reset the sweep clears the stream records, connection records and c
 128 cycles, all banks in parallel, with the ports still closed. Every connection is then out of
 sync until software arms it.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the flow's tree builder on LVT buffers up to BUFx12f, with clusters of 20 sinks
+within 40 um, and its wires are estimated on M5 (19 ohm/um, where the platform's default is 51). The
+SRAM clock pins are taken off the clock net before the tree is built, since the builder would give
+the macros a tree of their own. Afterwards every macro is hung on the input net of the leaf buffer
+nearest its clock pin, so each macro is clocked one buffer ahead of the registers around it (the
+margin this gives has not been measured yet). This is the hold plan at the SRAM inputs (review row R7): the registers that drive a
+macro take the later leaf, which covers most of the 50 ps of hold that every macro input needs,
+and the SRAM read paths gain the same amount of setup. The write-side paths lose it, which the
+macro inputs' own slack must cover. Hold is then repaired with 5 ps over the uncertainty, so that
+the B0 limit of 10 ps reopens few paths. The first tree, on an older netlist, needed 4,238 hold
+buffers (1.25% of cell area) for 1,792 endpoints.
+
 Test
 ----
 
