@@ -67,7 +67,19 @@ traced back to the clk port before they are used (that fix has not been run yet)
      - 126
 
 Neither variant beat the committed settings, so they stay. The tree is too slow and too skewed for a
-914 ps clock: the 512-bit registers of the walker sit on the latest leaves. Hold repair then found
+914 ps clock: the 512-bit registers of the walker sit on the latest leaves. The clock path of one of
+them shows why::
+
+     1   28.2  116.5   73.4   73.4 ^ clk (in)
+     2   16.6   28.7   41.7  115.0 ^ clkbuf_0_clk/Y (BUFx12f_ASAP7_75t_L)
+     ...  six more BUFx12f, each driving two buffers, about 30 ps each
+     7   68.0   60.3   26.4  330.4 ^ clkbuf_7_15__f_clk/Y (BUFx12f_ASAP7_75t_L)
+    20   16.1   37.8   99.6  430.0 ^ clkbuf_leaf_127_clk/Y (BUFx8_ASAP7_75t_L)
+                38.4    2.6  432.6 ^ u_frame_walker.s0_data[113]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+
+The builder made a binary tree of nine levels, every BUFx12f driving only two loads, and the last
+branch net carries 68 fF of wire to its seven leaf buffers, which costs about 70 ps. A tree with more
+fan-out per level and shorter branch nets is the next step. Hold repair then found
 1,792 endpoints and inserted 4,238 hold buffers (1.25% of cell area).
 
 ``scripts/layout_figures.tcl`` on the clock-tree database (parasitics estimated from placement)::
