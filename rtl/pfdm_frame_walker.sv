@@ -267,7 +267,8 @@ module pfdm_frame_walker
   // A beat waits here until the next beat of its packet is visible, on ig or in the skid
   // entry, which gives the decode its look-ahead for headers that cross the beat end.
   // ig_ready is a flop. A beat taken while s0 stays goes to the skid entry, and ig_ready
-  // falls until that entry has moved on.
+  // falls until that entry has moved on. The beat registers load whenever s0 is free, so
+  // their enable carries no ig_valid, and a load without a beat leaves s0 invalid.
   logic [511:0] s0_data;
   logic [6:0]   s0_count;
   logic [63:0]  s0_keep;
@@ -330,7 +331,7 @@ module pfdm_frame_walker
       ig_skid_user <= ig_user;
       ig_skid_first <= ig_first;
     end
-    if (s0_load) begin
+    if (s0_free) begin
       if (ig_skid_valid) begin
         s0_data <= ig_skid_data;
         s0_count <= ig_skid_count;
@@ -439,7 +440,7 @@ module pfdm_frame_walker
 
   always_ff @(posedge clk) begin
     copy_skid <= take ? ig_copy : skid_next;
-    if (s0_load) begin
+    if (s0_free) begin
       copy_hold <= ig_skid_valid ? skid_next : ig_copy;
     end else begin
       copy_hold <= hold_next;
@@ -450,11 +451,33 @@ module pfdm_frame_walker
   logic         start_wait;
   logic [63:0]  start_word;
 
+  // The connection compares are registered for the next cycle, from the stage moves of this
+  // one, so that the decode advance sees only flops here.
+  logic [5:0]   enter_conn;
+  logic         same_s1;
+  logic         same_s2;
+  logic         same_s3;
+  logic         same_wa;
+
+  assign enter_conn = ig_skid_valid ? ig_skid_user[45:40] : ig_user[45:40];
+
+  always_ff @(posedge clk) begin
+    if (s0_load) begin
+      same_s1 <= s1_free ? (s0_user[45:40] == enter_conn) : (s1_conn == enter_conn);
+      same_s2 <= l_go ? (s1_conn == enter_conn) : (s2_conn == enter_conn);
+      same_s3 <= x_go ? (s2_conn == enter_conn) : (s3_conn == enter_conn);
+      same_wa <= b_go ? (s3_conn == enter_conn) : (wa_conn == enter_conn);
+    end else begin
+      same_s1 <= s1_free || (s1_conn == s0_user[45:40]);
+      same_s2 <= l_go ? (s1_conn == s0_user[45:40]) : (s2_conn == s0_user[45:40]);
+      same_s3 <= x_go ? (s2_conn == s0_user[45:40]) : (s3_conn == s0_user[45:40]);
+      same_wa <= b_go ? (s3_conn == s0_user[45:40]) : (wa_conn == s0_user[45:40]);
+    end
+  end
+
   assign start_wait = s0_valid && s0_first && !s0_user[46] &&
-                      ((s1_valid && s1_conn == s0_user[45:40]) ||
-                       (s2_valid && s2_conn == s0_user[45:40]) ||
-                       (s3_valid && s3_conn == s0_user[45:40]) ||
-                       (wa_valid && wa_conn == s0_user[45:40]));
+                      ((s1_valid && same_s1) || (s2_valid && same_s2) ||
+                       (s3_valid && same_s3) || (wa_valid && same_wa));
   assign start_word = copy_hold.held ? copy_hold.word : mem_rd_data;
 
   // DECODE STAGE
@@ -625,6 +648,7 @@ module pfdm_frame_walker
   logic [5:0]  s0_conn;
   logic [31:0] s0_offset;
   logic [3:0]  start_parked;
+  logic [5:0]  start_lane;
   logic [31:0] start_diff;
   logic        group_bad;
   logic        proto_bad;
@@ -693,6 +717,7 @@ module pfdm_frame_walker
     end
   end
 
+  assign start_lane = (s0_user[46] || start_parked != 4'd0) ? 6'd0 : start_diff[5:0];
   assign v_len = {vwin[0], vwin[1], vwin[2]};
   assign v_padded = (vwin[3] == 8'd0) && vwin[4][3] && (v_len != 24'd0);
   assign v_sum = 8'(4'd9 - start_parked) + {2'd0, v_len[5:0]};
@@ -768,8 +793,10 @@ module pfdm_frame_walker
     end
   end
 
+  // The decode registers load whenever s1 is free, which keeps the hold-stage handshake and the
+  // start wait off their enable. Without a beat s1 stays invalid.
   always_ff @(posedge clk) begin
-    if (d_go) begin
+    if (s1_free) begin
       s1_data <= s0_data;
       for (int i = 0; i < 24; i++) begin
         s1_look[8*i +: 8] <= win[64+i];
@@ -790,7 +817,7 @@ module pfdm_frame_walker
       s1_word <= start_word;
       s1_vwin <= joined;
       s1_init_gap <= s0_user[46] ? 28'd0 : start_diff[27:0];
-      s1_window_lane <= (s0_user[46] || start_parked != 4'd0) ? 6'd0 : start_diff[5:0];
+      s1_window_lane <= start_lane;
       s1_init_zero <= s0_user[46] || (start_diff[25:6] == 20'd0);
       s1_next <= lane_next;
       s1_region <= lane_region;
@@ -921,10 +948,18 @@ module pfdm_frame_walker
     end
   end
 
-  // Header windows for the extraction, selected here where the lanes are known early. The first
-  // window takes its lane from copies of st_lane and the start lane, which keeps the wide select
-  // off the re-take path.
+  // Header windows for the extraction, selected here where the lanes are known early. The lane
+  // of the first window and its far select are formed one cycle ahead from the next loop state,
+  // which keeps the wide select off the re-take path. The far lane is read as registered,
+  // because the part build has loaded it by the time the wait count reaches zero.
   logic [5:0]            st_lane_window;
+  logic [5:0]            lane_window_next;
+  logic                  again_next;
+  logic                  far_next;
+  logic [1:0]            wait_next;
+  logic                  start_next;
+  logic [5:0]            window_lane_q;
+  logic                  window_far_q;
   logic [5:0]            window_lane;
   logic [703:0]          beat_window;
   logic [199:0] hdr_window [H];
@@ -932,25 +967,41 @@ module pfdm_frame_walker
 
   assign beat_window = {s1_look, s1_data};
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    lane_window_next = st_lane_window;
+    again_next = s1_again;
+    far_next = st_far;
+    wait_next = st_wait;
     if (l_go) begin
+      again_next = retake;
       if (retake) begin
-        st_lane_window <= pos;
+        lane_window_next = pos;
+        far_next = 1'b0;
       end else if (any_hdr) begin
-        st_lane_window <= last_next;
-      end else if (!waiting) begin
-        st_lane_window <= eff_lane;
+        lane_window_next = last_next;
+        far_next = (last_region == 2'd3);
+        wait_next = 2'd2;
+      end else if (waiting) begin
+        wait_next = st_wait - 2'd1;
+      end else begin
+        lane_window_next = eff_lane;
+        far_next = 1'b0;
       end
+    end
+    start_next = (s1_free ? s0_first : s1_pkt_first) && !again_next;
+  end
+
+  always_ff @(posedge clk) begin
+    st_lane_window <= lane_window_next;
+    window_far_q <= !start_next && far_next && (wait_next == 2'd0);
+    if (start_next) begin
+      window_lane_q <= s1_free ? start_lane : s1_window_lane;
+    end else begin
+      window_lane_q <= lane_window_next;
     end
   end
 
-  always_comb begin
-    if (start_pass) begin
-      window_lane = s1_window_lane;
-    end else begin
-      window_lane = use_far ? far_lane : st_lane_window;
-    end
-  end
+  assign window_lane = window_far_q ? far_lane : window_lane_q;
 
   always_comb begin
     for (int k = 0; k < H; k++) begin
