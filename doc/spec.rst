@@ -195,7 +195,9 @@ against the declared end, and it drops every part of a frame behind one that ove
 The walker's ready to the ingress and its own stage advance come from registers. A beat taken
 while the hold stage stays goes to a skid entry, which then also gives the look-ahead, and a beat
 built while the output register is stalled goes to an output skid entry. Neither adds a cycle
-when the walker is not stalled.
+when the walker is not stalled. The hold and decode registers load whenever their stage is free,
+and the connection compares of the start wait are registered a cycle ahead, so the enable of the
+wide decode registers carries only the stage states, ``ev_space`` and the re-take decision.
 
 The stream engine takes one part per cycle. A beat with several parts therefore spends several
 cycles in the engine, and credit returns take turns with beats at its input. Each of the two inputs
