@@ -53,10 +53,22 @@ module pfdm_cell_pool
 
   // PREFETCH
   // A ring per bank: the writer's take moves only the head pointer and the count, and a pick is
-  // stored behind the last entry, so the stored rows never wait for the take.
+  // stored behind the last entry, so the stored rows never wait for the take. The take is
+  // registered and reaches the pointers a cycle later, so the writer's late take ends at six flops
+  // next to the pool. The offer and the finders use the pointers with that take applied.
   logic [1:0][ROOM-1:0][7:0]  prefetch;
   logic [1:0][SLOT_W-1:0]     prefetch_head;
   logic [1:0][3:0]            prefetch_count;
+  logic [1:0][2:0]            take_q;
+  logic [1:0][SLOT_W-1:0]     offer_head;
+  logic [1:0][3:0]            offer_count;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      offer_head[b]  = prefetch_head[b] + SLOT_W'(take_q[b]);
+      offer_count[b] = prefetch_count[b] - 4'(take_q[b]);
+    end
+  end
 
   // RETURN REGISTER
   always_ff @(posedge clk) begin
@@ -80,7 +92,7 @@ module pfdm_cell_pool
       for (int i = 0; i < 8; i++)
         if (first[i])
           found_bit[b] = 3'(i);
-      fire[b] = (|bits) && (prefetch_count[b] + 4'(pick_valid[b]) < 4'(DEPTH));
+      fire[b] = (|bits) && (offer_count[b] + 4'(pick_valid[b]) < 4'(DEPTH));
       for (int g = 0; g < 32; g++)
         others[g] = (|free_map[b][g]) && (5'(g) != group[b]);
       group_next[b] = group[b];
@@ -152,9 +164,11 @@ module pfdm_cell_pool
       if (clear) begin
         prefetch_head[b]  <= '0;
         prefetch_count[b] <= '0;
+        take_q[b]         <= '0;
       end else begin
-        prefetch_head[b]  <= prefetch_head[b] + SLOT_W'(alloc_take[b]);
-        prefetch_count[b] <= prefetch_count[b] - 4'(alloc_take[b]) + 4'(pick_valid[b]);
+        prefetch_head[b]  <= offer_head[b];
+        prefetch_count[b] <= offer_count[b] + 4'(pick_valid[b]);
+        take_q[b]         <= alloc_take[b];
       end
       if (pick_valid[b])
         prefetch[b][SLOT_W'(prefetch_head[b] + SLOT_W'(prefetch_count[b]))] <= pick_row[b];
@@ -162,16 +176,15 @@ module pfdm_cell_pool
 
     always_comb begin
       logic [3:0] count;
-      count          = prefetch_count[b];
+      count          = offer_count[b];
       alloc_avail[b] = (count > 4'(PARTS)) ? 3'(PARTS) : count[2:0];
       for (int k = 0; k < PARTS; k++)
-        alloc_cell[b][k] = {1'(b), prefetch[b][SLOT_W'(prefetch_head[b] + SLOT_W'(k))]};
+        alloc_cell[b][k] = {1'(b), prefetch[b][SLOT_W'(offer_head[b] + SLOT_W'(k))]};
     end
   end
 
   // COUNTS
-  // The free count takes the cells taken in the cycle before, so the writer's take reaches only
-  // the prefetch pointers in its own cycle.
+  // The free count takes the cells taken in the cycle before, from the registered take.
   logic [9:0] returned;
   logic [9:0] taken;
   logic [8:0] held_added;
@@ -180,6 +193,7 @@ module pfdm_cell_pool
     returned = '0;
     for (int s = 0; s < SOURCES; s++)
       returned = returned + 10'(ret_valid[s]);
+    taken = 10'(take_q[0]) + 10'(take_q[1]);
     held_added = '0;
     for (int p = 0; p < PARTS; p++)
       held_added = held_added + 9'(held_inc[p]);
@@ -187,11 +201,9 @@ module pfdm_cell_pool
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      taken      <= '0;
       free_count <= 10'(CELLS);
       held_count <= '0;
     end else begin
-      taken      <= 10'(alloc_take[0]) + 10'(alloc_take[1]);
       free_count <= free_count + returned - taken;
       held_count <= held_count + held_added - 9'(held_dec);
     end

@@ -19,12 +19,23 @@ module pfdm_realign
   output logic [9:0]   out_tuser
 );
 
+  // Three levels of four-way one-hot selects instead of six of two-way, to shorten the path from
+  // the release engine's descriptor register.
   function automatic logic [511:0] rotate_up(input logic [511:0] data, input logic [5:0] lanes);
     logic [511:0] result;
     result = data;
-    for (int s = 0; s < 6; s++)
-      if (lanes[s])
-        result = (result << (8 * (1 << s))) | (result >> (512 - 8 * (1 << s)));
+    for (int s = 0; s < 3; s++) begin
+      logic [1:0]   digit;
+      logic [511:0] turned;
+      digit  = lanes[2 * s +: 2];
+      turned = '0;
+      for (int k = 0; k < 4; k++) begin
+        int bits;
+        bits   = 8 * k * (1 << (2 * s));
+        turned = turned | ({512{digit == 2'(k)}} & ((result << bits) | (result >> ((512 - bits) % 512))));
+      end
+      result = turned;
+    end
     rotate_up = result;
   endfunction
 
