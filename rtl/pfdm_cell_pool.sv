@@ -62,11 +62,19 @@ module pfdm_cell_pool
   logic [1:0][2:0]            take_q;
   logic [1:0][SLOT_W-1:0]     offer_head;
   logic [1:0][3:0]            offer_count;
+  logic [1:0][PARTS:0]        room_after;      // room for a pick after a take of t cells
+  logic [1:0]                 room;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
+      logic [PARTS:0] rooms;
       offer_head[b]  = prefetch_head[b] + SLOT_W'(take_q[b]);
       offer_count[b] = prefetch_count[b] - 4'(take_q[b]);
+      rooms          = room_after[b];
+      room[b]        = 1'b0;
+      for (int t = 0; t <= PARTS; t++)
+        if (take_q[b] == 3'(t))
+          room[b] = rooms[t];
     end
   end
 
@@ -92,7 +100,7 @@ module pfdm_cell_pool
       for (int i = 0; i < 8; i++)
         if (first[i])
           found_bit[b] = 3'(i);
-      fire[b] = (|bits) && (offer_count[b] + 4'(pick_valid[b]) < 4'(DEPTH));
+      fire[b] = (|bits) && room[b];
       for (int g = 0; g < 32; g++)
         others[g] = (|free_map[b][g]) && (5'(g) != group[b]);
       group_next[b] = group[b];
@@ -165,10 +173,13 @@ module pfdm_cell_pool
         prefetch_head[b]  <= '0;
         prefetch_count[b] <= '0;
         take_q[b]         <= '0;
+        room_after[b]     <= '1;
       end else begin
         prefetch_head[b]  <= offer_head[b];
         prefetch_count[b] <= offer_count[b] + 4'(pick_valid[b]);
         take_q[b]         <= alloc_take[b];
+        for (int t = 0; t <= PARTS; t++)
+          room_after[b][t] <= offer_count[b] + 4'(pick_valid[b]) + 4'(fire[b]) < 4'(DEPTH + t);
       end
       if (pick_valid[b])
         prefetch[b][SLOT_W'(prefetch_head[b] + SLOT_W'(prefetch_count[b]))] <= pick_row[b];

@@ -30,58 +30,40 @@ module pfdm_event_queue
   logic [COUNT_W-1:0]   count;
 
   // INPUT COMPACTION
-  // Each valid input moves down by the number of idle inputs below it, one bit of that
-  // distance per stage from the lowest, which never puts two inputs on one lane. Lane k
-  // then holds the k-th valid input.
+  // An odd-even transposition network of PORTS rounds moves each valid input down past an idle
+  // neighbour. Two valid inputs never swap, so lane k then holds the k-th valid input, and the
+  // sorted valids give the arrivals from the edge of their thermometer code. Each round adds one
+  // select, where a count of the idle inputs below each input took a carry chain.
   localparam int LANES_W = $clog2(PORTS);
   localparam int ROTATE  = 2 ** LANES_W;   // smallest power of two that holds PORTS lanes
 
-  logic   [STEP_W-1:0]                         arrivals;
-  logic   [LANES_W-1:0][PORTS-1:0]             move_valid;
-  logic   [LANES_W-1:0][PORTS-1:0][STEP_W-1:0] move_distance;
-  event_t [LANES_W:0][PORTS-1:0]               move_data;
-  event_t [ROTATE-1:0]                         lane;
-
-  logic   [PORTS-1:0][STEP_W-1:0]              idle_below;
+  logic   [STEP_W-1:0]  arrivals;
+  event_t [ROTATE-1:0]  lane;
 
   always_comb begin
-    arrivals = '0;
-    for (int i = 0; i < PORTS; i++) begin
-      idle_below[i] = STEP_W'(i) - arrivals;
-      arrivals      = arrivals + STEP_W'(ev_valid[i]);
-    end
-  end
-
-  assign move_distance[0] = idle_below;
-  assign move_valid[0]    = ev_valid;
-  assign move_data[0]  = ev_data;
-
-  for (genvar s = 0; s < LANES_W; s++) begin : g_compact
-    for (genvar b = 0; b < PORTS; b++) begin : g_lane
-      // The last stage needs only data, because arrivals gives the lanes in use.
-      if (b + (1 << s) < PORTS) begin : g_upper
-        logic arrive;
-
-        assign arrive = move_valid[s][b + (1 << s)] && move_distance[s][b + (1 << s)][s];
-        assign move_data[s + 1][b] = arrive ? move_data[s][b + (1 << s)] : move_data[s][b];
-        if (s + 1 < LANES_W) begin : g_next
-          assign move_valid[s + 1][b]    = (move_valid[s][b] && !move_distance[s][b][s]) || arrive;
-          assign move_distance[s + 1][b] = arrive ? move_distance[s][b + (1 << s)] : move_distance[s][b];
+    logic   [PORTS-1:0] sort_valid;
+    event_t [PORTS-1:0] sort_data;
+    sort_valid = ev_valid;
+    sort_data  = ev_data;
+    for (int round = 0; round < PORTS; round++)
+      for (int i = 0; i < PORTS - 1; i++)
+        if (i % 2 == round % 2) begin
+          logic either;
+          logic both;
+          either = sort_valid[i] || sort_valid[i + 1];
+          both   = sort_valid[i] && sort_valid[i + 1];
+          if (!sort_valid[i])
+            sort_data[i] = sort_data[i + 1];
+          sort_valid[i]     = either;
+          sort_valid[i + 1] = both;
         end
-      end else begin : g_top
-        assign move_data[s + 1][b] = move_data[s][b];
-        if (s + 1 < LANES_W) begin : g_next
-          assign move_valid[s + 1][b]    = move_valid[s][b] && !move_distance[s][b][s];
-          assign move_distance[s + 1][b] = move_distance[s][b];
-        end
-      end
-    end
-  end
-
-  always_comb begin
+    arrivals     = '0;
+    for (int k = 0; k < PORTS; k++)
+      if (sort_valid[k] && (k + 1 == PORTS || !sort_valid[(k + 1) % PORTS]))
+        arrivals = arrivals | STEP_W'(k + 1);
     lane = '0;
     for (int k = 0; k < PORTS; k++)
-      lane[k] = move_data[LANES_W][k];
+      lane[k] = sort_data[k];
   end
 
   // ROTATION TO THE WRITE POINTER
@@ -98,11 +80,22 @@ module pfdm_event_queue
   end
 
   // ENTRY WRITE
+  // Every free entry within PORTS of the write pointer takes its lane in any cycle with an event,
+  // so the enables come from the pointer and the count alone. The lanes past the arrivals write
+  // free entries, which the next events overwrite or which are never read.
   logic [EV_FIFO-1:0] write_enable;
+  logic               any_arrival;
+  logic [COUNT_W-1:0] free_entries;
+
+  assign any_arrival  = |ev_valid;
+  assign free_entries = COUNT_W'(EV_FIFO) - count;
 
   always_comb begin
-    for (int j = 0; j < EV_FIFO; j++)
-      write_enable[j] = PTR_W'(PTR_W'(j) - write_ptr) < PTR_W'(arrivals);
+    for (int j = 0; j < EV_FIFO; j++) begin
+      logic [PTR_W-1:0] distance;
+      distance        = PTR_W'(j) - write_ptr;
+      write_enable[j] = any_arrival && distance < PTR_W'(PORTS) && COUNT_W'(distance) < free_entries;
+    end
   end
 
   always_ff @(posedge clk) begin
