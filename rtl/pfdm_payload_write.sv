@@ -62,100 +62,192 @@ module pfdm_payload_write
   // PART NEEDS
   logic [PARTS-1:0] written;            // parts of the current beat written in earlier cycles
   logic [PARTS-1:0][8:0] written_cell;
-  logic [PARTS-1:0] pending;
   logic [PARTS-1:0] low_half;
   logic [PARTS-1:0] high_half;
 
+  logic [PARTS-1:0] wk_bytes;           // part has data bytes
   logic [PARTS-1:0] wk_has_cell;
   logic [PARTS-1:0] wk_low;
   logic [PARTS-1:0] wk_high;
 
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
-      logic has_bytes;
-      has_bytes      = wk_parts[p].last >= wk_parts[p].first;
+      wk_bytes[p]    = wk_parts[p].last >= wk_parts[p].first;
       wk_has_cell[p] = part_has_cell(wk_parts[p]);
-      wk_low[p]      = has_bytes && !wk_parts[p].first[5];
-      wk_high[p]     = has_bytes && wk_parts[p].last[5];
-      if (skid_valid) begin
-        pending[p]   = skid_has_cell[p] && !written[p];
-        low_half[p]  = skid_low[p];
-        high_half[p] = skid_high[p];
-      end else begin
-        pending[p]   = wk_valid && wk_has_cell[p] && !written[p];
-        low_half[p]  = wk_low[p];
-        high_half[p] = wk_high[p];
-      end
+      wk_low[p]      = wk_bytes[p] && !wk_parts[p].first[5];
+      wk_high[p]     = wk_bytes[p] && wk_parts[p].last[5];
+      low_half[p]    = skid_valid ? skid_low[p] : wk_low[p];
+      high_half[p]   = skid_valid ? skid_high[p] : wk_high[p];
     end
   end
 
-  // BANK CHOICES
-  // Every bank assignment is tried at once; each gives the longest run of parts, in lane order,
-  // that fits the free macros and the offered cells. A part's rank among the earlier parts of its
-  // bank gives its cell under that choice, so the cell select waits only for the choice.
-  logic [CHOICES-1:0][PARTS-1:0]      fits;
-  logic [CHOICES-1:0][PARTS-1:0][8:0] choice_cell;
+  // CHOICE FOR EVERY BYTE OUTCOME
+  // The lane compares of a new beat come last, so the bank choice is made for each outcome of
+  // them and the compares select the result. One more copy serves a skid beat from the skid
+  // registers, so that skid_valid only selects among the results.
+  localparam int OUTCOMES = (1 << PARTS) + 1;
+  localparam int SKID     = 1 << PARTS;
 
-  for (genvar c = 0; c < CHOICES; c++) begin : g_choice
-    logic [PARTS-1:0]      choice_fits;
-    logic [PARTS-1:0][8:0] choice_cells;
-
-    always_comb begin
-      logic still;
-      still = 1'b1;
-      for (int p = 0; p < PARTS; p++) begin
-        logic [2:0]            rank;
-        logic                  clash;
-        logic [PARTS-1:0][8:0] offered;
-        rank  = '0;
-        clash = 1'b0;
-        for (int q = 0; q < p; q++)
-          if (pending[q] && ((c >> q) & 1) == ((c >> p) & 1)) begin
-            rank  = rank + 3'd1;
-            clash = clash || (low_half[q] && low_half[p]) || (high_half[q] && high_half[p]);
-          end
-        if (pending[p] && (clash || rank >= alloc_avail[(c >> p) & 1]))
-          still = 1'b0;
-        offered         = alloc_cell[(c >> p) & 1];
-        choice_fits[p]  = still;
-        choice_cells[p] = offered[rank];
-      end
-    end
-
-    assign fits[c]        = choice_fits;
-    assign choice_cell[c] = choice_cells;
-  end
-
-  // BEST CHOICE
-  // The bank written last is tried last, so a long frame alternates banks and the release engine
-  // can read the other bank's macros between its writes.
   logic                   last_bank;
   logic [PARTS-1:0]       flip;
-  logic [PARTS-1:0]       reach;        // some choice fits parts 0 to p
-  logic [PARTS-1:0]       depth;        // one-hot longest run
-  logic [CHOICES-1:0]     chosen;
-  logic [PARTS-1:0]       bank_of;
-  logic [PARTS-1:0]       write_now;
+  logic [PARTS-1:0]       outcome;
 
-  always_comb begin
-    reach = '0;
-    for (int c = 0; c < CHOICES; c++)
-      reach = reach | fits[c];
-    for (int p = 0; p < PARTS; p++)
-      depth[p] = reach[p] && ((p == PARTS - 1) || !reach[(p + 1) % PARTS]);
-    chosen = '0;
-    for (int k = CHOICES - 1; k >= 0; k--)
-      if (|(fits[PARTS'(k) ^ flip] & depth))
-        chosen = CHOICES'(1) << (PARTS'(k) ^ flip);
-    bank_of = '0;
-    for (int c = 0; c < CHOICES; c++)
-      if (chosen[c])
-        bank_of = bank_of | PARTS'(c);
-    for (int p = 0; p < PARTS; p++)
-      write_now[p] = pending[p] && reach[p];
+  logic [OUTCOMES-1:0][PARTS-1:0]       case_write_now;
+  logic [OUTCOMES-1:0][PARTS-1:0]       case_bank_of;
+  logic [OUTCOMES-1:0][PARTS-1:0][8:0]  case_new_cell;
+  logic [OUTCOMES-1:0][1:0][2:0]        case_used;
+  logic [OUTCOMES-1:0]                  case_all_written;
+
+  assign flip    = last_bank ? '0 : '1;
+  assign outcome = wk_bytes;
+
+  for (genvar a = 0; a < OUTCOMES; a++) begin : g_outcome
+    logic [PARTS-1:0] pending;
+    logic [PARTS-1:0] low;
+    logic [PARTS-1:0] high;
+
+    always_comb begin
+      for (int p = 0; p < PARTS; p++) begin
+        logic bytes;
+        bytes = ((a >> p) & 1) == 1;
+        if (a == SKID) begin
+          pending[p] = skid_has_cell[p] && !written[p];
+          low[p]     = skid_low[p];
+          high[p]    = skid_high[p];
+        end else begin
+          pending[p] = wk_valid && wk_parts[p].valid && (bytes || (wk_parts[p].fin && wk_parts[p].fend)) &&
+                       !written[p];
+          low[p]     = bytes && !wk_parts[p].first[5];
+          high[p]    = bytes && wk_parts[p].last[5];
+        end
+      end
+    end
+
+    // BANK CHOICES
+    // Every bank assignment is tried at once; each gives the longest run of parts, in lane order,
+    // that fits the free macros and the offered cells. A part's rank among the earlier parts of
+    // its bank gives its cell under that choice, so the cell select waits only for the choice.
+    logic [CHOICES-1:0][PARTS-1:0]      fits;
+    logic [CHOICES-1:0][PARTS-1:0][8:0] choice_cell;
+
+    for (genvar c = 0; c < CHOICES; c++) begin : g_choice
+      logic [PARTS-1:0]      choice_fits;
+      logic [PARTS-1:0][8:0] choice_cells;
+
+      always_comb begin
+        logic still;
+        still = 1'b1;
+        for (int p = 0; p < PARTS; p++) begin
+          logic [2:0]            rank;
+          logic                  clash;
+          logic [PARTS-1:0][8:0] offered;
+          rank  = '0;
+          clash = 1'b0;
+          for (int q = 0; q < p; q++)
+            if (pending[q] && ((c >> q) & 1) == ((c >> p) & 1)) begin
+              rank  = rank + 3'd1;
+              clash = clash || (low[q] && low[p]) || (high[q] && high[p]);
+            end
+          if (pending[p] && (clash || rank >= alloc_avail[(c >> p) & 1]))
+            still = 1'b0;
+          offered         = alloc_cell[(c >> p) & 1];
+          choice_fits[p]  = still;
+          choice_cells[p] = offered[rank];
+        end
+      end
+
+      assign fits[c]        = choice_fits;
+      assign choice_cell[c] = choice_cells;
+    end
+
+    // BEST CHOICE
+    // The bank written last is tried last, so a long frame alternates banks and the release
+    // engine can read the other bank's macros between its writes.
+    logic [PARTS-1:0]      reach;        // some choice fits parts 0 to p
+    logic [PARTS-1:0]      depth;        // one-hot longest run
+    logic [CHOICES-1:0]    chosen;
+    logic [PARTS-1:0]      bank_of;
+    logic [PARTS-1:0]      write_now;
+    logic [PARTS-1:0][8:0] new_cell;
+    logic [1:0][2:0]       used;
+    logic                  all_written;
+
+    always_comb begin
+      reach = '0;
+      for (int c = 0; c < CHOICES; c++)
+        reach = reach | fits[c];
+      for (int p = 0; p < PARTS; p++)
+        depth[p] = reach[p] && ((p == PARTS - 1) || !reach[(p + 1) % PARTS]);
+      // The pick for every run length is made beside the run length itself.
+      chosen = '0;
+      for (int p = 0; p < PARTS; p++) begin
+        logic [CHOICES-1:0] pick;
+        logic [CHOICES-1:0] fit_at;
+        for (int c = 0; c < CHOICES; c++) begin
+          logic [PARTS-1:0] run;
+          run       = fits[c];
+          fit_at[c] = run[p];
+        end
+        pick = '0;
+        for (int k = CHOICES - 1; k >= 0; k--)
+          if (fit_at[PARTS'(k) ^ flip])
+            pick = CHOICES'(1) << (PARTS'(k) ^ flip);
+        if (depth[p])
+          chosen = chosen | pick;
+      end
+      bank_of = '0;
+      for (int c = 0; c < CHOICES; c++)
+        if (chosen[c])
+          bank_of = bank_of | PARTS'(c);
+      for (int p = 0; p < PARTS; p++)
+        write_now[p] = pending[p] && reach[p];
+    end
+
+    // CELLS AND TAKES
+    always_comb begin
+      used     = '0;
+      new_cell = '0;
+      for (int c = 0; c < CHOICES; c++)
+        if (chosen[c])
+          new_cell = new_cell | choice_cell[c];
+      for (int p = 0; p < PARTS; p++)
+        if (write_now[p])
+          used[bank_of[p]] = used[bank_of[p]] + 3'd1;
+      all_written = 1'b1;
+      for (int p = 0; p < PARTS; p++)
+        if (pending[p] && !write_now[p])
+          all_written = 1'b0;
+    end
+
+    assign case_write_now[a]   = write_now;
+    assign case_bank_of[a]     = bank_of;
+    assign case_new_cell[a]    = new_cell;
+    assign case_used[a]        = used;
+    assign case_all_written[a] = all_written;
   end
 
-  assign flip = last_bank ? '0 : '1;
+  // OUTCOME SELECT
+  logic [PARTS-1:0]      bank_of;
+  logic [PARTS-1:0]      write_now;
+  logic [PARTS-1:0][8:0] new_cell;
+  logic                  all_written;
+  logic                  beat_done;
+
+  always_comb begin
+    bank_of     = '0;
+    write_now   = '0;
+    new_cell    = '0;
+    alloc_take  = '0;
+    all_written = 1'b0;
+    for (int a = 0; a < OUTCOMES; a++)
+      if (a == SKID ? skid_valid : !skid_valid && outcome == PARTS'(a)) begin
+        bank_of     = bank_of | case_bank_of[a];
+        write_now   = write_now | case_write_now[a];
+        new_cell    = new_cell | case_new_cell[a];
+        alloc_take  = alloc_take | case_used[a];
+        all_written = all_written | case_all_written[a];
+      end
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst)
@@ -164,32 +256,6 @@ module pfdm_payload_write
       for (int p = 0; p < PARTS; p++)
         if (write_now[p])
           last_bank <= bank_of[p];
-  end
-
-  // CELLS AND TAKES
-  logic [PARTS-1:0][8:0] new_cell;
-  logic                  all_written;
-  logic                  beat_done;
-
-  always_comb begin
-    logic [1:0][2:0] used;
-    used = '0;
-    new_cell = '0;
-    for (int c = 0; c < CHOICES; c++)
-      if (chosen[c])
-        new_cell = new_cell | choice_cell[c];
-    for (int p = 0; p < PARTS; p++) begin
-      if (write_now[p])
-        used[bank_of[p]] = used[bank_of[p]] + 3'd1;
-    end
-    alloc_take = used;
-  end
-
-  always_comb begin
-    all_written = 1'b1;
-    for (int p = 0; p < PARTS; p++)
-      if (pending[p] && !write_now[p])
-        all_written = 1'b0;
   end
 
   assign beat_done = beat_valid && all_written && (!pw_valid || pw_ready);
