@@ -53,15 +53,19 @@ module pfdm_realign
   logic [511:0] rot_data;
   logic [5:0]   rot_fill;    // bytes held in the merge stage ahead of this cell
   logic [6:0]   rot_bytes;
+  logic         rot_short;   // fill plus cell below 64 bytes
+  logic         rot_fits;    // fill plus cell within 64 bytes
   logic         rot_end;
   logic         rot_fend;
   logic         rot_send;
   logic [7:0]   rot_stream;
   logic [5:0]   run_fill;
   logic [6:0]   in_bytes;
+  logic [6:0]   in_total;
   logic         rot_take;    // merge stage takes the rotate stage
 
   assign in_bytes = (ra_desc.last >= ra_desc.first) ? 7'(ra_desc.last - ra_desc.first) + 7'd1 : 7'd0;
+  assign in_total = 7'(run_fill) + in_bytes;
   assign ra_ready = !rot_valid || rot_take;
 
   always_ff @(posedge clk) begin
@@ -77,6 +81,8 @@ module pfdm_realign
       rot_data   <= rotate_up(ra_data, run_fill - ra_desc.first);
       rot_fill   <= run_fill;
       rot_bytes  <= in_bytes;
+      rot_short  <= in_total < 7'd64;
+      rot_fits   <= in_total <= 7'd64;
       rot_end    <= ra_turn_end;
       rot_fend   <= ra_desc.fend;
       rot_send   <= ra_desc.send;
@@ -85,6 +91,7 @@ module pfdm_realign
   end
 
   // MERGE STAGE
+  // The byte-count compares are registered with the cell, so ra_ready is a few gates from flops.
   logic [511:0] held_data;   // bytes of the turn not yet sent, lanes below the fill
   logic         flush;       // last beat of a turn still to send from held_data
   logic [6:0]   flush_bytes;
@@ -128,12 +135,12 @@ module pfdm_realign
       emit_last = 1'b1;
       emit_user = flush_user;
     end else if (rot_valid) begin
-      if (total < 7'd64 && !rot_end) begin
+      if (rot_short && !rot_end) begin
         rot_take = 1'b1;
       end else begin
         rot_take = out_free;
         emit     = out_free;
-        if (total <= 7'd64 && rot_end) begin
+        if (rot_fits && rot_end) begin
           emit_keep = lane_mask(total);
           emit_last = 1'b1;
           emit_user = {rot_send, rot_fend, rot_stream};
@@ -148,10 +155,10 @@ module pfdm_realign
     end else if (flush) begin
       flush <= !out_free;
     end else if (rot_take) begin
-      flush <= rot_end && total > 7'd64;
+      flush <= rot_end && !rot_fits;
     end
     if (rot_take) begin
-      held_data   <= (total < 7'd64) ? merged : rot_data;
+      held_data   <= rot_short ? merged : rot_data;
       flush_bytes <= total - 7'd64;
       flush_user  <= {rot_send, rot_fend, rot_stream};
     end
