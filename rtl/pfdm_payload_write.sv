@@ -291,33 +291,24 @@ module pfdm_payload_write
   end
 
   // MACRO WRITES
-  // The part that writes each macro is registered with the parts' cells, and the address is
-  // selected behind the registers, where the macro inputs have time to spare.
-  logic [3:0]                  write_en;
-  logic [3:0][PARTS-1:0]       write_pick;
-  logic [3:0][PARTS-1:0]       pick_q;
-  logic [PARTS-1:0][7:0]       cell_q;
+  // Every macro input comes straight from a register, so the registers can sit beside the macros.
+  logic [3:0]        write_en;
+  logic [3:0][7:0]   write_addr;
 
   // Macro m is bank m[1], high half when m[0] is set.
   for (genvar m = 0; m < 4; m++) begin : g_macro
     logic [PARTS-1:0] macro_pick;
-    logic [PARTS-1:0] macro_pick_q;
 
     always_comb begin
       for (int p = 0; p < PARTS; p++)
         macro_pick[p] = write_now[p] && (bank_of[p] == 1'(m >> 1)) && ((m % 2 == 1) ? high_half[p] : low_half[p]);
-    end
-
-    assign write_pick[m] = macro_pick;
-    assign write_en[m]   = |macro_pick;
-    assign macro_pick_q  = pick_q[m];
-
-    always_comb begin
-      pay_wr_addr[m] = '0;
+      write_addr[m] = '0;
       for (int p = 0; p < PARTS; p++)
-        if (macro_pick_q[p])
-          pay_wr_addr[m] = pay_wr_addr[m] | cell_q[p];
+        if (macro_pick[p])
+          write_addr[m] = write_addr[m] | 8'(new_cell[p]);
     end
+
+    assign write_en[m] = |macro_pick;
   end
 
   // Both banks take a half from the same register, since a half always lands at its own lanes.
@@ -326,14 +317,12 @@ module pfdm_payload_write
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      pay_wr_en <= '0;
-      pick_q    <= '0;
+      pay_wr_en   <= '0;
+      pay_wr_addr <= '0;
     end else begin
-      pay_wr_en <= write_en;
-      pick_q    <= write_pick;
+      pay_wr_en   <= write_en;
+      pay_wr_addr <= write_addr;
     end
-    for (int p = 0; p < PARTS; p++)
-      cell_q[p] <= 8'(new_cell[p]);
     if (!skid_valid)
       write_half <= wk_data;
   end
