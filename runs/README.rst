@@ -99,6 +99,16 @@ detailed routing.
      - not run
      - 184,229 cells; die 312.1 x 240.0 um
      - `Ready chains <place_backpressure.rst>`_
+   * - p8
+     - 11e4965
+     - timing-driven placement with ``repair_design``, ordering fixes and split record sums
+     - -310
+     - -370
+     - not run
+     - not run
+     - not run
+     - 186,943 cells; die 313.1 x 240.8 um
+     - `Ready chains <place_backpressure.rst>`_
    * - t1
      - placed database of p4, flow of 11bc0d5
      - scan stitching, clock tree, hold repair, global routing (not converged)
@@ -158,4 +168,14 @@ detailed routing.
      - 
      - 
      - 28 of 30, 19 of 20 caught
+     - `Mutants <mutants_first.rst>`_
+   * - m5
+     - e3ff8ed
+     - mutants after the fourth round of placed-path fixes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28 of 30, 17 of 20 caught
      - `Mutants <mutants_first.rst>`_

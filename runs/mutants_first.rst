@@ -94,9 +94,19 @@ joined the bench.
      - 11e4965
      - 28 of 30
      - 19 of 20
+   * - m5
+     - e3ff8ed
+     - 28 of 30
+     - 17 of 20
 
 Still surviving at 11e4965: two mutants of the walker's per-position flag for a QUIC frame that ends
 inside the last beat (``fend[8:6] == 3'd0`` at position 19), which the header check may mask, and
 one of the release engine (``from_fetch`` stuck at 0 in ``head_take``), whose channel head is never
 valid while its successor fetch is in flight. Neither was shown to be equivalent; they stay listed
 here.
+
+At e3ff8ed three more survive in control logic: the event queue's guard against writing over stored
+events when more than 24 of its 32 entries are full (``distance < free_entries`` stuck at 1), which
+no run reaches because no run stalls ``event_ready`` under a burst of events, and the payload
+writer's ``!skid_valid`` stuck at 0, which sends every beat through the skid copy and costs
+throughput but no data, so only a figure would show it. Both need new stimulus.

@@ -72,6 +72,13 @@ Setup at the slow corner after timing-driven placement and ``repair_design``, fu
      - -232
      - -342
      - 4,895
+   * - p8
+     - 11e4965 (ordering fixes, split record sums)
+     - 186,943
+     - 313.1 x 240.8
+     - -310
+     - -370
+     - 4,779
 
 .. image:: img/place_p6.png
 
@@ -97,6 +104,28 @@ of two kinds:
 
 Both kinds are RTL work for the next round: macro inputs straight from flops placed beside the
 macros, and enables formed a cycle ahead and kept shallow.
+
+Run p8 placed the RTL with the release engine's ordering fixes and the stream engine's record sums
+split behind the macros. The record path improved (p_rec -173 to -140 ps) and the number of failing
+endpoints fell, but the walker's window select, whose RTL did not change between p6 and p8, went from
+-226 to -310 ps and set the worst slack::
+
+    u_frame_walker.s2_window[][]                200    -310.1
+    u_frame_walker.s0_data[]                    512    -181.5
+    g_payload[].u_sram.u_macro/ce_in              4    -179.9
+    u_release.token_read[]                        3    -159.5
+    g_payload[].u_sram.u_macro/addr_in[]         32    -155.6
+    u_stream_engine.p_rec[]                      32    -140.1
+
+The same logic placed 84 ps apart in two runs, so a single placed figure of a path that starts from
+a wide select is not a firm measure. The fourth round (commits after 11e4965, up to e3ff8ed) forms
+the walker's first window lane and far select a cycle ahead, loads the wide walker registers
+whenever their stage is free, drives every payload macro input on the write side from flops, and
+shortens the cell pool, realigner and event queue paths. It has passed the bench, the mutants and
+the unit timing script, and has not been placed yet. The payload macros' read address still comes
+from the release engine's issue logic in the same cycle, which is the next change to make there.
+
+.. image:: img/place_p8.png
 
 Tried and not kept
 ------------------

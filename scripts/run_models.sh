@@ -3,7 +3,7 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-BUILD=${MODEL_BUILD:-/var/cache/potoo/murphi}
+BUILD=${MODEL_BUILD:-$ROOT/build/murphi}
 LIMIT=${MODEL_TIMEOUT:-300}
 THREADS=${MODEL_THREADS:-4}
 MODELS=${*:-"reassembly stream_pipeline"}

@@ -6,7 +6,7 @@ finds the frames, checks each against its stream's record and credit, stores the
 cells and releases every stream's bytes in order to host DMA on a second 512-bit AXI4-Stream. It is
 closed flat in ASAP7 at 1.09375 GHz (914 ps) with 12 SRAM macros.
 
-![placed layout](runs/img/place_p6.png)
+![placed layout](runs/img/place_p8.png)
 
 ## Status
 
@@ -18,24 +18,25 @@ database, whose global routing did not converge, so nothing is routed and no ful
 been made.
 
 Figures come from the runs in `runs/` (the table there names each run's commit). The bench,
-mutant, coverage and four-state figures are from commit 11e4965 and its CI run at da0d9a4; the
-placement figures are of the netlist of commit 3328631 (run p6). Every SRAM has a typical-only
-timing model, so every timing figure that crosses a macro is an estimate.
+mutant, coverage and four-state figures are from commit e3ff8ed. The latest placement is of commit
+11e4965 (run p8); the commits after it, up to e3ff8ed, change the walker, payload writer, cell pool,
+realigner and event queue for placed timing and have not been placed yet. Every SRAM has a
+typical-only timing model, so every timing figure that crosses a macro is an estimate.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| bench runs pass | 11 of 11 | 11 of 11 | bench, 11e4965 | closed |
-| mutants caught | 85% of all, 70% of control | 28 of 30, 19 of 20 | m4, 11e4965 | closed |
-| line and branch coverage | 90% each | 99.0% lines, 98.7% branches | CI run, da0d9a4 | closed |
-| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, 11e4965 | closed |
+| bench runs pass | 11 of 11 | 11 of 11 | bench, e3ff8ed | closed |
+| mutants caught | 85% of all, 70% of control | 28 of 30, 17 of 20 | m5, e3ff8ed | closed |
+| line and branch coverage | 90% each | 99.0% lines, 98.8% branches | coverage, e3ff8ed | closed |
+| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, e3ff8ed | closed |
 | Murphi models | pass | reassembly 4.7 M states, pipeline 2.1 M states, both pass | `make model`, d2d108c | closed |
-| sustained throughput | 400 Gb/s | 267.0 Gb/s | bench, 11e4965 | open |
-| in-order latency | 15 cycles | 20 cycles | bench, 11e4965 | open |
-| cells | about 48,000 (size check 144,000) | 169,370 (184,229 with buffers and ties) | p6, 3328631 | open |
-| setup at SS, placed | -46 ps (5% of the period) | -232 ps (-396 ps in p5, -508 ps in p4) | p6, 3328631 | open |
-| utilization at the start | 52% | 51.9% | p6 | closed |
-| die outline | 1.3:1 | 312.1 x 240.0 um | p6 | closed |
-| data transition, placed | 100 ps | 53 pins up to 138 ps after `repair_design` | p6 | open |
+| sustained throughput | 400 Gb/s | 267.0 Gb/s | bench, e3ff8ed | open |
+| in-order latency | 15 cycles | 20 cycles | bench, e3ff8ed | open |
+| cells | about 48,000 (size check 144,000) | 169,370 without buffers and ties (p6); 186,943 in all (p8) | p6, 3328631; p8, 11e4965 | open |
+| setup at SS, placed | -46 ps (5% of the period) | -310 ps (-232 ps in p6, -396 ps in p5, -508 ps in p4) | p8, 11e4965 | open |
+| utilization at the start | 52% | 52.0% | p8 | closed |
+| die outline | 1.3:1 | 313.1 x 240.8 um | p8 | closed |
+| data transition, placed | 100 ps | 17 pins up to 110 ps after `repair_design` | p8 | open |
 | scan chains | 16, no domain mixed | 16 stitched by location, shift simulation passes | t1 (database of p4) | closed on the trial only |
 | clock tree | 60 ps clock slew, skew at port registers | 310 to 433 ps latency at the worst pair, 212 ps at the port registers | t1 | open |
 | SLVT share, hold-buffer area | 28% of cells, 10% of area | 4.3%, 1.25% | t1 | closed on the trial only |
@@ -45,9 +46,10 @@ timing model, so every timing figure that crosses a macro is an estimate.
 Closed here means measured and met at the stage named; nothing is signed off until a full
 `signoff` run gives SIGNOFF PASS. The open items, with their figures, are in `signoff/pending`.
 Every ready between units now comes from a flop, which removed the chains that crossed the die
-(runs p4 to p6). The worst placed paths are now the payload macro address, which crosses the die
-through long wires, the walker's decode-register enable tree, and the record macro's read data in
-the stream engine. No RTL instantiates the clock gate wrapper yet, so clock gating is not in the
+(runs p4 to p6). The worst placed paths are now the walker's header-window select, its
+decode-register enable tree, the payload macros' inputs, which crossed the die through long wires,
+and the record macro's read data in the stream engine; the commits after 11e4965 work on all but
+the last and on the write side of the payload macros. No RTL instantiates the clock gate wrapper yet, so clock gating is not in the
 design, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF) are not built.
 
 ## Layout of the repository
