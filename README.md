@@ -71,7 +71,7 @@ The test command is `make ci` (called by `.ci/run`): model self-checks, a check 
 vectors are the generator's output, the four-state reset run, the bench, mutants and coverage
 through `signoff`, synthesis and the flow through placement, the floorplan check (first on a
 deliberately broken database, where it must fail) and `signoff run --early` on the placed database.
-It took 24.5 minutes in a clean checkout of commit da0d9a4 on this machine, most of it in synthesis,
+It took 25 minutes in a clean checkout of commit e3ff8ed on this machine, most of it in synthesis,
 the mutants and the early check. CI places without timing repair; `make place` runs the
 timing-driven placement and repair (about 95 minutes).
 
