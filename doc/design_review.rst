@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the requirements 
 cases through it. The table keeps every fault that held, with its fix and the test or run that shows
 it. Rows R1 to R12 come from the review of the plan. Rows S1 to S4 were found while the
 specification was written, row M1 by the Murphi models, and rows C1 to C6 come from a second review of the plan. Rows
-L1 to L4 were found after the first placement and by new bench stimulus. A row whose cover is not built or not yet
+L1 to L5 were found after the first placement and by new bench stimulus. A row whose cover is not built or not yet
 passing says so.
 
 Severity: high means lost or wrong data or a hang, medium a missed target, low a cost.
@@ -206,3 +206,12 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
        or the next). A packet that ends two or more beats later is only known at its end, so the
        frame's earlier beats are passed on first; the interface note states this.
      - directed cases outside the bench; the probe ``quic_len_overrun`` of the vector generator
+   * - L5
+     - An empty DATA frame with END_STREAM opens a connection's last free slot and frees it at once.
+       Its header crosses into the next beat, so its part shares that beat with the next frame's, and
+       the next frame starts a new stream. The new stream's lookup does not see the freed slot, and
+       the frame is dropped with ``NO_SLOT`` (with another slot free, it takes a higher slot than the
+       lowest free one).
+     - high
+     - None yet; the RTL is unchanged.
+     - bench run ``reopen``, not yet in the bench list (fails)

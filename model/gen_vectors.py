@@ -38,6 +38,8 @@ OP_WAIT_BEATS = 0x15
 OP_NOTE = 0x16
 OP_CREDIT_HOLD = 0x17
 OP_ROUND_ROBIN = 0x18
+OP_RATE_BEGIN = 0x19
+OP_RATE_END = 0x1A
 OP_END = 0xFF
 
 EXPECT_OK = 0
@@ -1176,8 +1178,41 @@ def run_slot_reuse():
         run.quic(conn, quic_stream((conn << 40) | (4 * (conn % 4)), 0, payload(rng, 20 + conn), fin=True))
     run.drain()
     run.ready(1, 0, 1)
+
+    event_bursts(run, rng)
     run.read(REG_FREE, 512)
     return run
+
+
+def event_bursts(run, rng):
+    """Frames that raise several events per cycle, from the walker and the stream engine at once,
+    while the host takes one event in 16: every slot opens with a refund or a STREAM_OPEN_HI beside
+    its STREAM_OPEN, and control frames between them raise FRAME_SKIPPED."""
+    tcp_conns = range(0, 32)
+    for conn in tcp_conns:
+        run.arm(conn, 0, 0x800)
+        run.arm(conn + 32, 1)
+    run.ready(1, 16, 1)
+
+    # The streams end only after all four have opened, because a slot that may be freed by the
+    # automatic credit return would make the next slot choice depend on timing.
+    for conn in tcp_conns:
+        frames = b""
+        for sid in (1, 3, 5, 7):
+            frames += http2_data(sid, payload(rng, rng.randint(1, 40)), pad=rng.randint(0, 6))
+            frames += http2_frame(6, 0, 0, payload(rng, 8))
+        frames += b"".join(http2_data(sid, b"", end_stream=True) for sid in (1, 3, 5, 7))
+        run.tcp(conn, frames)
+        quic = conn + 32
+        packet = b""
+        ends = b""
+        for sid in (0, 4, 8, 12):
+            data = payload(rng, rng.randint(1, 30))
+            packet += quic_stream((quic << 40) | sid, 0, data)
+            ends += quic_stream((quic << 40) | sid, len(data), b"", fin=True, with_offset=True)
+        run.quic(quic, packet + ends + bytes([0x1E]))
+    run.drain(60000)
+    run.ready(1, 0, 1)
 
 
 def run_pool():
@@ -1328,6 +1363,39 @@ def run_latency():
         run.drain()
         run.op(OP_LAT_END)
     run.op(OP_LAT_PRINT)
+
+    # One beat per cycle. A beat with one part, or none, is taken in one cycle on an idle block, so
+    # ingress must not stall on a long frame, a skipped frame or padding. Credit is returned after each
+    # packet, since a return takes a turn at the stream engine's input.
+    def rate(allowed, send):
+        run.op(OP_RATE_BEGIN)
+        send()
+        run.wait_sent()
+        run.op(OP_RATE_END, 0, allowed)
+        run.return_all(range(200, 208))
+
+    run.credit_mode(False)
+    rate(0, lambda: run.tcp(50, http2_data(9, payload(rng, 4000), end_stream=True)))
+    rate(0, lambda: run.quic(51, quic_stream(4, 0, payload(rng, 1400), fin=True, with_length=False)))
+    rate(0, lambda: run.tcp(50, http2_frame(1, 0x4, 11, payload(rng, 3000))))
+    rate(0, lambda: run.tcp(50, http2_data(1, payload(rng, 10), pad=255, pad_fill=0x5A)))
+
+    # Two headers per beat: one-beat packets of two STREAM frames take two cycles each, so ingress
+    # stalls at most once per beat. The second frame ends at the packet end, with its LEN at one lane
+    # from 14 to 61 in each group of 32 packets.
+    offsets = {8: 0, 12: 0}
+
+    def pairs(lane):
+        for _ in range(32):
+            lead = payload(rng, lane - 13)
+            data = payload(rng, rng.randint(1, 62 - lane))
+            run.quic(51, quic_stream(8, offsets[8], lead, with_offset=True, offset_size=4) +
+                     quic_stream(12, offsets[12], data, with_offset=True, offset_size=4))
+            offsets[8] += len(lead)
+            offsets[12] += len(data)
+
+    for lane in range(14, 62):
+        rate(32, lambda: pairs(lane))
     return run
 
 
@@ -1441,8 +1509,50 @@ def run_apb_reset():
     return run
 
 
+def run_reopen():
+    run = new_run("reopen", 12)
+    rng = run.rng
+    setup(run, tcp=(26,), quic=(27,))
+
+    # A slot is opened while the host holds the event port, closed, and opened again by another stream
+    # that has bytes to send. The second stream's egress must wait for its own STREAM_OPEN, which leaves
+    # behind the first one and the SLOT_FREE, so the port is then served one cycle in 32.
+    for conn, proto in ((26, 0), (27, 1)):
+        run.ready(1, 0, 0)
+        if proto:
+            run.quic(conn, quic_stream(4, 100, payload(rng, 30), with_offset=True))
+        else:
+            run.tcp(conn, http2_data(1, b""))
+        run.wait_sent()
+        run.wait(100)
+        run.write(REG_CLOSE, 4 * conn)
+        if proto:
+            run.quic(conn, quic_stream(8, 0, payload(rng, 200), fin=True))
+        else:
+            run.tcp(conn, http2_data(3, payload(rng, 200), end_stream=True))
+        run.wait_sent()
+        run.wait(100)
+        run.ready(1, 32, 1)
+        run.drain()
+        run.ready(1, 0, 1)
+
+    # The last free slot of a connection is opened and freed again by an empty END_STREAM frame whose
+    # header crosses into the beat of the next frame, so both parts share one beat. That next frame
+    # opens a new stream, which must take the freed slot.
+    run.arm(28, 0)
+    run.credit_mode(False)
+    run.tcp(28, b"".join(http2_data(sid, payload(rng, 10)) for sid in (1, 3, 5)))
+    run.drain()
+    run.tcp(28, http2_frame(6, 0, 0, payload(rng, 51)) + http2_data(7, b"", end_stream=True) +
+            http2_data(9, payload(rng, 20), end_stream=True))
+    run.return_all(range(112, 116))
+    run.read(REG_HELD, 0)
+    run.read(REG_FREE, 512)
+    return run
+
+
 RUNS = [run_frames, run_split_headers, run_dense, run_quic_reorder, run_credit, run_slot_reuse,
-        run_pool, run_workload, run_latency, run_core_reset, run_apb_reset]
+        run_pool, run_workload, run_latency, run_core_reset, run_apb_reset, run_reopen]
 
 
 def main():

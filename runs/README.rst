@@ -179,3 +179,13 @@ detailed routing.
      - 
      - 28 of 30, 17 of 20 caught
      - `Mutants <mutants_first.rst>`_
+   * - m6
+     - this commit's stimulus on the RTL of e3ff8ed
+     - mutants with stimulus for the survivors of m5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 30 of 30, 18 of 20 caught
+     - `Mutants <mutants_first.rst>`_

@@ -110,3 +110,80 @@ events when more than 24 of its 32 entries are full (``distance < free_entries``
 no run reaches because no run stalls ``event_ready`` under a burst of events, and the payload
 writer's ``!skid_valid`` stuck at 0, which sends every beat through the skid copy and costs
 throughput but no data, so only a figure would show it. Both need new stimulus.
+
+Stimulus for the survivors of e3ff8ed
+-------------------------------------
+
+New stimulus was written for the five survivors from the interface note's rate and event rules.
+Run m6 draws the same mutants as m5, since the RTL is unchanged.
+
+- Event queue guard. ``slot_reuse`` now ends with one packet on each of the 64 connections that opens
+  four streams, each ``STREAM_OPEN`` with a refund or a ``STREAM_OPEN_HI`` beside it and a control
+  frame between them, while the host takes one event in 16. The walker's events enter the FIFO a
+  cycle after the space flag that let them go, so with 22 entries full and stream-engine events in
+  the same cycle the guard is needed. Without it the oldest entries are overwritten::
+
+      BENCH FAIL egress of slot 130 before its STREAM_OPEN_HI (test slot_reuse, cycle 19541)
+
+- Walker end flag at position 19 (both mutants). Without the flag a packet whose last frame ends at
+  the packet end is taken once more with no header, which costs one cycle and no data. The latency
+  run now checks the rate the interface note gives: a beat with one part or none is taken in one
+  cycle on an idle block, and with one header per cycle a one-beat packet of two STREAM frames takes
+  two. Each group of 32 such packets, with the second LEN at one lane from 14 to 61, may stall
+  ingress for 32 cycles. The RTL stalls 27, the mutants 54::
+
+      BENCH FAIL ingress stalled 54 cycles where one beat per cycle allows 32 (test latency, cycle 1691)
+
+- Payload writer skid select. The drawn mutant removes only the outcome in which no part of the beat
+  has data bytes, which takes two valid empty parts (an empty frame whose header crosses into the
+  beat, and the next frame). Such a beat then spends one more cycle in the payload writer, but the
+  stream engine spends two cycles on its two parts in any case, so no rate changes. Only the latency
+  of such a frame's stream end grows, from 21 to 22 cycles, and the documents give no figure for it
+  (the 20 cycles of the specification are those of the latency run's frames). It stays a survivor.
+- Release engine ``from_fetch`` term: equivalent. A successor fetch for a channel is in flight only
+  after the walk took one of its cells, and that take writes the head invalid, either as the taken
+  fetched word or as the cleared head registers. An append loads the head registers of a free channel
+  only, and the channel in service is busy. So the head is never valid while a fetch is in flight,
+  and ``head_take`` does not depend on the term. A PDR proof of this invariant on the release engine
+  alone, with every input and the link macros' read data free, passed in 27 s (SymbiYosys with
+  ``abc pdr``), and a reachable property failed on the same setup. The harness's own proof stops
+  after about a minute, so the mutant is still counted as a survivor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - all modules (85% needed)
+     - control logic (70% needed)
+   * - m5
+     - e3ff8ed
+     - 28 of 30
+     - 17 of 20
+   * - m6
+     - new stimulus, RTL of e3ff8ed
+     - 30 of 30
+     - 18 of 20
+
+The bench now takes 5.2 s of simulation for its 11 runs (3.6 s before), against the limit of 40 s.
+Line and branch coverage are unchanged at 99% and 98.8%.
+
+Two faults that no bench run held before are kept in the run ``reopen``, which is not in the bench
+list because it fails on the current RTL. The first was known from reasoning, the second was found
+while the rate stimulus was written:
+
+- A slot closed and opened again while its first ``STREAM_OPEN`` waits in the event FIFO (the host
+  holds ``event_ready`` low) loses its hold when that first event leaves, so the new stream's bytes
+  leave before its own ``STREAM_OPEN``::
+
+      BENCH FAIL egress of slot 104 before its STREAM_OPEN (test reopen, cycle 773)
+
+  The QUIC form fails the same way on slot 108 (cycle 805 with the HTTP/2 case left out).
+- Review row L5: a new stream whose frame shares a beat with the empty END_STREAM frame that freed the
+  connection's last slot is dropped with ``NO_SLOT``. With the cases before it left out, the run fails
+  at cycle 605 (``unexpected event 6 on connection 28 stream 0 value 00000009``).
+
+A packet whose first frame ends in its first beat and whose later beats carry no data bytes (QUIC
+PADDING or another frame type, or a skipped HTTP/2 frame) also stalls ingress for one cycle at the
+walker, about six beats in. The interface note gives one beat per cycle, so this is a small loss of
+rate. The rate checks leave that pattern out, and its cause is not yet known.

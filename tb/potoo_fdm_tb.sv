@@ -36,6 +36,8 @@ module potoo_fdm_tb;
   localparam logic [7:0] OP_NOTE                  = 8'h16;
   localparam logic [7:0] OP_CREDIT_HOLD           = 8'h17;
   localparam logic [7:0] OP_ROUND_ROBIN           = 8'h18;
+  localparam logic [7:0] OP_RATE_BEGIN            = 8'h19;
+  localparam logic [7:0] OP_RATE_END              = 8'h1A;
   localparam logic [7:0] OP_END                   = 8'hFF;
 
   // EVENT CODES
@@ -314,10 +316,17 @@ module potoo_fdm_tb;
   longint lat_start = -1;
   longint lat_cycles = -1;
   longint lat_max = -1;
+  bit     rate_active = 1'b0;
+  bit     rate_started = 1'b0;
+  longint rate_stalls = 0;         // ingress stall cycles after the first transfer of a rate window
 
   always @(posedge clk) begin
     if (fig_active && fig_first >= 0 && in_tvalid && !in_tready)
       fig_stalls++;
+    if (rate_active && rate_started && in_tvalid && !in_tready)
+      rate_stalls++;
+    if (rate_active && in_tvalid && in_tready)
+      rate_started = 1'b1;
     if (in_tvalid && in_tready) begin
       if (ports_closed)
         fail("ingress transfer while the core is in reset or sweep");
@@ -960,6 +969,16 @@ module potoo_fdm_tb;
             lat_max = lat_cycles;
           if (verbose)
             $display("latency %0d cycles", lat_cycles);
+        end
+        OP_RATE_BEGIN: begin
+          rate_stalls = 0;
+          rate_started = 1'b0;
+          rate_active = 1'b1;
+        end
+        OP_RATE_END: begin
+          rate_active = 1'b0;
+          if (rate_stalls > longint'(a1))
+            fail($sformatf("ingress stalled %0d cycles where one beat per cycle allows %0d", rate_stalls, a1));
         end
         OP_LAT_PRINT:
           $display("FIGURE latency_cycles %0d", lat_max);
