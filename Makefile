@@ -7,12 +7,12 @@ CONFIG    = signoff/potoo_fdm.toml
 
 include flow/flow.mk
 
-.PHONY: ci model model-check vectors-check bench signoff own-checks scan-shift layout-figures reset-xcheck clean FORCE
+.PHONY: ci model model-check vectors-check formal bench signoff own-checks scan-shift layout-figures reset-xcheck clean FORCE
 
 # CI
-# Model self-checks, vectors, the four-state reset run and the bench, then the flow through
-# placement, without timing repair, in a folder of its own, with its checks.
-ci: model-check vectors-check reset-xcheck bench
+# Model self-checks, vectors, the release engine proof, the four-state reset run and the bench, then
+# the flow through placement, without timing repair, in a folder of its own, with its checks.
+ci: model-check vectors-check formal reset-xcheck bench
 	$(MAKE) FLOW_WORK=$(CURDIR)/$(BUILD)/ci PLACE_QUICK=1 place check-floorplan-fails check-floorplan early
 
 # MODEL
@@ -24,6 +24,15 @@ vectors-check:
 	rm -rf $(BUILD)/vectors
 	python3 model/gen_vectors.py --out $(BUILD)/vectors
 	for run in $(BUILD)/vectors/*/; do diff -r -q $$run tests/cases/$$(basename $$run) || exit 1; done
+
+# FORMAL
+# The release engine's head invariant, then its reachable variant, which must fail with a trace.
+formal:
+	FORMAL_BUILD=$(BUILD)/formal sh scripts/run_formal.sh prove
+	FORMAL_BUILD=$(BUILD)/formal sh scripts/run_formal.sh reachable > $(BUILD)/formal/reachable.txt; \
+	status=$$?; cat $(BUILD)/formal/reachable.txt; [ $$status -ne 0 ]
+	grep -q '^formal reachable: FAIL (probe assertion fails' $(BUILD)/formal/reachable.txt
+	@echo "reachable variant fails, as it must"
 
 # Murphi models, outside CI.
 model:

@@ -144,10 +144,11 @@ Run m6 draws the same mutants as m5, since the RTL is unchanged.
   after the walk took one of its cells, and that take writes the head invalid, either as the taken
   fetched word or as the cleared head registers. An append loads the head registers of a free channel
   only, and the channel in service is busy. So the head is never valid while a fetch is in flight,
-  and ``head_take`` does not depend on the term. A PDR proof of this invariant on the release engine
-  alone, with every input and the link macros' read data free, passed in 27 s (SymbiYosys with
-  ``abc pdr``), and a reachable property failed on the same setup. The harness's own proof stops
-  after about a minute, so the mutant is still counted as a survivor.
+  and ``head_take`` does not depend on the term. ``make formal``, which is part of CI, proves this
+  invariant on the release engine alone, with every input and the link macros' read data free
+  (SymbiYosys with ``abc pdr``, about 30 s), and then checks that a reachable property on the same
+  setup fails with a trace (BMC, step 5). The harness's own proof stops after about a minute, so the
+  mutant is still counted as a survivor.
 
 .. list-table::
    :header-rows: 1
