@@ -68,7 +68,8 @@ design, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF) are not built.
 ## Use
 
 The test command is `make ci` (called by `.ci/run`): model self-checks, a check that the committed
-vectors are the generator's output, the four-state reset run, the bench, mutants and coverage
+vectors are the generator's output, the four-state reset run, the release engine's head proof
+(`make formal`, SymbiYosys, with a variant that must fail), the bench, mutants and coverage
 through `signoff`, synthesis and the flow through placement, the floorplan check (first on a
 deliberately broken database, where it must fail) and `signoff run --early` on the placed database.
 It took 25 minutes in a clean checkout of commit e3ff8ed on this machine, most of it in synthesis,
