@@ -109,6 +109,16 @@ detailed routing.
      - not run
      - 186,943 cells; die 313.1 x 240.8 um
      - `Ready chains <place_backpressure.rst>`_
+   * - p9
+     - e3ff8ed
+     - timing-driven placement with ``repair_design``, fourth round of path fixes
+     - -227
+     - -24.4
+     - not run
+     - not run
+     - not run
+     - 184,526 cells; die 313.5 x 241.1 um
+     - `Ready chains <place_backpressure.rst>`_
    * - t1
      - placed database of p4, flow of 11bc0d5
      - scan stitching, clock tree, hold repair, global routing (not converged)

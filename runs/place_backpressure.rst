@@ -79,6 +79,13 @@ Setup at the slow corner after timing-driven placement and ``repair_design``, fu
      - -310
      - -370
      - 4,779
+   * - p9
+     - e3ff8ed (fourth round)
+     - 184,526
+     - 313.5 x 241.1
+     - -227
+     - -24.4
+     - 699
 
 .. image:: img/place_p6.png
 
@@ -126,6 +133,26 @@ the unit timing script, and has not been placed yet. The payload macros' read ad
 from the release engine's issue logic in the same cycle, which is the next change to make there.
 
 .. image:: img/place_p8.png
+
+Run p9 placed the fourth round (e3ff8ed) on eight threads. The failing endpoints fell from 4,779 to
+699 and TNS from -370 to -24.4 ns. The walker's window select dropped from the top of the list, and
+the payload macros' read address, which still comes from the release engine's issue logic in the
+same cycle, sets the worst slack::
+
+    g_payload[].u_sram.u_macro/addr_in[]          5    -226.6
+    u_frame_walker.s2_window[][]                135    -108.3
+    u_frame_walker.s2_data[]                    378     -90.2
+    g_payload[].u_sram.u_macro/wdata_in[]        10     -62.9   (stream engine's record macros)
+    u_stream_engine.p_rec[]                      22     -58.9
+    u_realign.out_tdata[]                        99     -20.0
+
+The address path starts at the core reset register, passes about 20 gates of the issue logic and
+then 260 ps of buffers on the wire to the macro row. The s2 data path starts at the event queue's
+space flag and ends on the enables of the walker's wide s2 registers. Placed setup is still 181 ps
+short of the -46 ps that the placement step must reach. The design has 206,794 cells after placement
+repair (tap cells aside).
+
+.. image:: img/place_p9.png
 
 Tried and not kept
 ------------------
