@@ -77,8 +77,9 @@ module pfdm_realign
       if (ra_valid)
         run_fill <= ra_turn_end ? 6'd0 : run_fill + in_bytes[5:0];
     end
+    if (ra_ready)
+      rot_data <= rotate_up(ra_data, run_fill - ra_desc.first);
     if (ra_ready && ra_valid) begin
-      rot_data   <= rotate_up(ra_data, run_fill - ra_desc.first);
       rot_fill   <= run_fill;
       rot_bytes  <= in_bytes;
       rot_short  <= in_total < 7'd64;
@@ -169,30 +170,29 @@ module pfdm_realign
   // above is registered and out_tready never reaches the release engine in the same cycle.
   // out_tvalid comes straight from its register. It falls one cycle after ports_open, still
   // within the four cycles in which a core reset closes the ports.
+  // The wide registers load whenever they are free, even with nothing to hold, so out_tready
+  // (late from the egress port) drives their enable through one gate only.
+  logic out_load;
+
   assign out_tvalid = out_valid;
+  assign out_load   = !out_valid || out_tready;
 
   always_ff @(posedge clk) begin
     if (core_rst || !ports_open) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (!out_valid || out_tready) begin
+    end else if (out_load) begin
       out_valid  <= skid_valid || emit;
       skid_valid <= 1'b0;
     end else if (emit) begin
       skid_valid <= 1'b1;
     end
-    if (!out_valid || out_tready) begin
-      if (skid_valid) begin
-        out_tdata <= skid_data;
-        out_tkeep <= skid_keep;
-        out_tuser <= skid_user;
-      end else if (emit) begin
-        out_tdata <= emit_data;
-        out_tkeep <= emit_keep;
-        out_tuser <= emit_user;
-      end
+    if (out_load) begin
+      out_tdata <= skid_valid ? skid_data : emit_data;
+      out_tkeep <= skid_valid ? skid_keep : emit_keep;
+      out_tuser <= skid_valid ? skid_user : emit_user;
     end
-    if (emit && out_valid && !out_tready) begin
+    if (!skid_valid) begin
       skid_data <= emit_data;
       skid_keep <= emit_keep;
       skid_last <= emit_last;
@@ -204,12 +204,8 @@ module pfdm_realign
   always_ff @(posedge clk) begin
     if (core_rst) begin
       out_tlast <= 1'b0;
-    end else if (!out_valid || out_tready) begin
-      if (skid_valid) begin
-        out_tlast <= skid_last;
-      end else if (emit) begin
-        out_tlast <= emit_last;
-      end
+    end else if (out_load) begin
+      out_tlast <= skid_valid ? skid_last : emit_last;
     end
   end
 
