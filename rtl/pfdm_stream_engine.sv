@@ -464,6 +464,8 @@ module pfdm_stream_engine
   logic [2:0]  p_carries;
   logic [15:0] p_limit_up;
   logic [15:0] p_held_up;
+  logic     p_bypass;   // record taken from a result not yet in the macro
+  loop_rec_t p_bypass_rec;
   loop_rec_t p_rec_read;
   logic [32:0] p_end_init; // end offset plus the initial window
   logic     p_same;     // the update holds an operation of the same slot
@@ -475,7 +477,7 @@ module pfdm_stream_engine
   pre_t     d_pre;
   logic     d_chain;    // record comes from the operation now leaving the update
   result_t  u_result;
-  result_t [1:0] last;  // last[0] newest
+  result_t [2:0] last;  // last[0] newest
   logic     last_new;   // last[0] left the update stage since the last go
 
   conn_se_t b_word_eff;
@@ -999,14 +1001,15 @@ module pfdm_stream_engine
   end
 
   // RECORD READ STAGE
-  // A record written by the two newest results is not yet visible in the macro.
-  loop_rec_t x_rec;
-
-  // The limit and held range read from the macro are completed in the compare stage, because the
-  // macro's read data arrives late. A record taken from a newer result is complete.
+  // A record written by the three newest results may not yet be in the macro. Since the macro's
+  // read data arrives late, the bypass record is registered beside it and selected in the compare
+  // stage, and the limit and held range are completed there from their registered carries.
+  loop_rec_t   x_rec;
   logic [2:0]  x_carries;
   logic [15:0] x_limit_up;
   logic [15:0] x_held_up;
+  logic        x_bypass;
+  loop_rec_t   x_bypass_rec;
 
   always_comb begin
     read_rec_t read;
@@ -1015,13 +1018,16 @@ module pfdm_stream_engine
     x_carries  = read.carries;
     x_limit_up = read.limit_up;
     x_held_up  = read.held_up;
-    if (last[1].valid && last[1].used && last[1].slot == x_lane.slot) begin
-      x_rec     = result_rec(last[1]);
-      x_carries = '0;
-    end
-    if (last[0].valid && last[0].used && last[0].slot == x_lane.slot) begin
-      x_rec     = result_rec(last[0]);
-      x_carries = '0;
+  end
+
+  always_comb begin
+    x_bypass     = 1'b0;
+    x_bypass_rec = result_rec(last[2]);
+    for (int k = 2; k >= 0; k--) begin
+      if (last[k].valid && last[k].used && last[k].slot == x_lane.slot) begin
+        x_bypass     = 1'b1;
+        x_bypass_rec = result_rec(last[k]);
+      end
     end
   end
 
@@ -1029,16 +1035,18 @@ module pfdm_stream_engine
     if (core_rst || sweep_active) begin
       p_lane.valid <= 1'b0;
     end else if (advance) begin
-      p_lane     <= x_lane;
-      p_word     <= x_word_eff;
-      p_rec      <= x_rec;
-      p_carries  <= x_carries;
-      p_limit_up <= x_limit_up;
-      p_held_up  <= x_held_up;
-      p_end_init <= x_lane.end_offset + 33'(init_stream_credit);
-      p_same     <= p_lane.valid && p_lane.uses_record && x_lane.uses_record && !x_lane.route.fresh &&
-                    p_lane.slot == x_lane.slot;
-      p_last     <= d_lane.valid && d_lane.uses_record && d_lane.slot == x_lane.slot;
+      p_lane       <= x_lane;
+      p_word       <= x_word_eff;
+      p_rec        <= x_rec;
+      p_carries    <= x_carries;
+      p_limit_up   <= x_limit_up;
+      p_held_up    <= x_held_up;
+      p_bypass     <= x_bypass;
+      p_bypass_rec <= x_bypass_rec;
+      p_end_init   <= x_lane.end_offset + 33'(init_stream_credit);
+      p_same       <= p_lane.valid && p_lane.uses_record && x_lane.uses_record && !x_lane.route.fresh &&
+                      p_lane.slot == x_lane.slot;
+      p_last       <= d_lane.valid && d_lane.uses_record && d_lane.slot == x_lane.slot;
     end else begin
       p_word <= p_word_eff;
     end
@@ -1064,6 +1072,8 @@ module pfdm_stream_engine
       p_rec_read.held_from[32:17] = p_held_up;
     if (p_carries[0])
       p_rec_read.held_to[32:17] = p_held_up;
+    if (p_bypass)
+      p_rec_read = p_bypass_rec;
   end
 
   always_comb begin
@@ -1108,7 +1118,7 @@ module pfdm_stream_engine
   credit_pre_t credit_newest_pre;
 
   assign pre_all               = precompute(pre_lane, pre_rec, init_stream_credit, d_fix ? d_end_init : p_end_init);
-  assign credit_registered_pre = credit_sums(p_rec, p_lane.cu_bytes, init_stream_credit);
+  assign credit_registered_pre = credit_sums(p_rec_read, p_lane.cu_bytes, init_stream_credit);
   assign credit_newest_pre     = credit_sums(last[0].rec, d_fix ? d_lane.cu_bytes : p_lane.cu_bytes, init_stream_credit);
 
   always_comb begin
@@ -1541,11 +1551,13 @@ module pfdm_stream_engine
     if (core_rst || sweep_active || job_state == JOB_DONE) begin
       last[0].valid <= 1'b0;
       last[1].valid <= 1'b0;
+      last[2].valid <= 1'b0;
       last_new      <= 1'b0;
     end else if (go) begin
       if (advance && d_lane.valid) begin
         last[0] <= u_result;
         last[1] <= last[0];
+        last[2] <= last[1];
       end
       last_new <= advance && d_lane.valid;
     end
@@ -1586,8 +1598,24 @@ module pfdm_stream_engine
     count_drops  = 4'(o_drop && out_go);
   end
 
+  // RECORD WRITE-BACK
+  // The record of the newest result is compressed into a register and written a cycle later,
+  // so the macro's write data comes from flops. This is why three results are bypassed.
+  logic        write_valid;
+  logic [7:0]  write_slot;
+  stream_rec_t write_rec;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active)
+      write_valid <= 1'b0;
+    else
+      write_valid <= last_new && last[0].valid && last[0].used;
+    write_slot <= last[0].slot;
+    write_rec  <= compress(result_rec(last[0]));
+  end
+
   assign idle = !pw_ready && !cu_ready && !beat_skid_valid && !credit_skid_valid &&
-                !b_op.valid && !r_op.valid && !x_lane.valid && !p_lane.valid && !d_lane.valid && !o_valid && !last_new;
+                !b_op.valid && !r_op.valid && !x_lane.valid && !p_lane.valid && !d_lane.valid && !o_valid && !last_new && !write_valid;
 
   // ARM AND CLOSE SEQUENCE
   // Both wait for an empty pipeline, then work on the macros directly. ARM clears the
@@ -1696,9 +1724,9 @@ module pfdm_stream_engine
     conn_wr_addr = last[0].conn;
     conn_wr_data = result_word(last[0]);
     for (int b = 0; b < 2; b++) begin
-      rec_wr_en[b]   = last_new && last[0].valid && last[0].used && last[0].slot[0] == 1'(b);
-      rec_wr_addr[b] = last[0].slot[7:1];
-      rec_wr_data[b] = compress(result_rec(last[0]));
+      rec_wr_en[b]   = write_valid && write_slot[0] == 1'(b);
+      rec_wr_addr[b] = write_slot[7:1];
+      rec_wr_data[b] = write_rec;
     end
 
     if (job_state == JOB_READ) begin
