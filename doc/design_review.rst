@@ -189,8 +189,11 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
        ``STREAM_OPEN`` still waits in the event FIFO.
      - high
      - The release engine keeps a bit per slot while its open event is queued and holds that slot's
-       cells ahead of the output register until the event has left the port.
-     - bench run ``slot_reuse`` (TCP and QUIC bursts, event port ready one cycle in eight)
+       cells ahead of the output register until the event has left the port. The event queue reports
+       an open event only when no newer ``STREAM_OPEN`` of its slot is queued, because a slot can be
+       freed and opened again while its first event still waits.
+     - bench runs ``slot_reuse`` (TCP and QUIC bursts, event port ready one cycle in eight) and
+       ``reopen`` (a slot closed and opened again with the event port held)
    * - L3
      - A turn of one cycle ends while another channel has bytes: the next pick leaves out the channel
        whose turn just ended, so it is skipped for a whole round.

@@ -236,8 +236,9 @@ write. Every cell read out returns to the pool.
 A slot's cells may be taken before its ``STREAM_OPEN`` (and ``STREAM_OPEN_HI``) has left the event
 port, so that a new stream on an idle block loses no cycle. Such a cell waits before the output
 register, and its payload read is repeated until the event queue reports from a register that the
-slot's last open event has left. While the host keeps the event port stalled, release output stalls
-with it.
+slot's last open event has left. A slot that was freed and opened again while its first
+``STREAM_OPEN`` waited has a second one queued, and the queue reports only the last of them. While
+the host keeps the event port stalled, release output stalls with it.
 
 Sizes
 -----

@@ -164,11 +164,33 @@ module pfdm_event_queue
   assign open_last  = output_event.code == EV_STREAM_OPEN_HI ||
                       (output_event.code == EV_STREAM_OPEN && !next_high);
 
+  // A slot that was freed and opened again while its first STREAM_OPEN waited has a second one
+  // queued or arriving. The first then reports nothing, so the release engine keeps holding the
+  // slot's cells until the new stream's open event has left. Live entries are found from the
+  // pointers, which keeps this off the input compaction.
+  localparam int OPEN_PORT = EV_PORTS_W;   // STREAM_OPEN comes only on the stream engine's first port
+
+  logic open_behind;
+
+  always_comb begin
+    open_behind = 1'b0;
+    for (int j = 0; j < EV_FIFO; j++) begin
+      logic [PTR_W-1:0] distance;
+      distance = PTR_W'(j) - read_ptr;
+      if (COUNT_W'(distance) < count && entries[j].code == EV_STREAM_OPEN &&
+          entries[j].stream == output_event.stream)
+        open_behind = 1'b1;
+    end
+    if (ev_valid[OPEN_PORT] && ev_data[OPEN_PORT].code == EV_STREAM_OPEN &&
+        ev_data[OPEN_PORT].stream == output_event.stream)
+      open_behind = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst)
       open_sent <= 1'b0;
     else
-      open_sent <= taken && open_last;
+      open_sent <= taken && open_last && !open_behind;
     open_sent_slot <= output_event.stream;
   end
 
