@@ -216,5 +216,7 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
        the frame is dropped with ``NO_SLOT`` (with another slot free, it takes a higher slot than the
        lowest free one).
      - high
-     - None yet; the RTL is unchanged.
-     - bench run ``reopen``, not yet in the bench list (fails)
+     - When a frame start follows a stream end in one beat, the lookup passes on the parts up to
+       that end and keeps the rest as a beat of its own. The rest then waits in the lookup stage
+       until the end has left the update, as a beat behind a possible free already did.
+     - bench run ``reopen``

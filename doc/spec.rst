@@ -215,6 +215,10 @@ register while its packets follow each other, so a second packet of one connecti
 one's credit, and a credit return for that connection is applied in the same update stage. A lookup
 takes the connection half from that register, else from the newest in-flight write-back, else from
 the memory, because a connection that was left and taken up again may still be writing back.
+A lookup waits while an older operation of its connection that may free a slot (a stream end or a
+credit return) is ahead of the update, so that a new stream takes the lowest free slot. A frame
+start behind a stream end in the same beat is split off and looked up after that end, for the same
+reason.
 
 Release
 -------

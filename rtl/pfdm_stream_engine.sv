@@ -596,7 +596,11 @@ module pfdm_stream_engine
   logic credit_turn;
   logic credit_pick;
   logic b_leaves;
+  logic b_moves;      // the lookup passes a beat, or its first parts, to the split
   logic b_room;
+  logic b_cut;        // a frame start follows a stream end in the lookup's beat
+  logic [PARTS-1:0] b_now_mask;
+  logic [PARTS-1:0] b_rest_mask;
   logic open_for_input;
 
   assign open_for_input = !core_rst && !sweep_active && !job_active && advance;
@@ -683,6 +687,8 @@ module pfdm_stream_engine
       b_match_newest <= d_lane.valid ? d_lane.conn == take_conn : last[0].valid && last[0].conn == take_conn;
       b_match_older  <= d_lane.valid ? last[0].valid && last[0].conn == take_conn :
                                        last[1].valid && last[1].conn == take_conn;
+    end else if (b_moves && b_cut) begin
+      b_match_r      <= 1'b1;
     end
   end
 
@@ -694,7 +700,7 @@ module pfdm_stream_engine
       p_snoop <= 1'b0;
     end else if (go) begin
       b_snoop <= advance && d_lane.valid && d_lane.conn == (take ? take_conn : b_op.conn);
-      r_snoop <= advance && d_lane.valid && d_lane.conn == (b_leaves ? b_op.conn : r_op.conn);
+      r_snoop <= advance && d_lane.valid && d_lane.conn == (b_moves ? b_op.conn : r_op.conn);
       x_snoop <= advance && d_lane.valid && d_lane.conn == r_op.conn;
       p_snoop <= advance && d_lane.valid && d_lane.conn == x_lane.conn;
     end
@@ -721,6 +727,38 @@ module pfdm_stream_engine
 
   assign b_word_eff = snoop(b_word_in, b_snoop && last_new, last[0]);
 
+  // BEAT CUT
+  // A frame start behind a stream end in one beat is looked up apart from it, because the end
+  // may free the slot that the start must take. The parts up to the first stream end go on, and
+  // the rest stay in lookup as a beat of their own, which waits there for the end to leave the
+  // update like any lookup behind a possible free. The rest takes its connection word from the
+  // split stage, as a new beat behind it would, so the routed word never loops back into lookup.
+  always_comb begin
+    logic [PARTS-1:0] mask;
+    part_t [PARTS-1:0] parts;
+    part_t            part;
+    logic             ended;
+    logic             start_behind;
+
+    mask         = b_op.mask;
+    parts        = b_op.parts;
+    ended        = 1'b0;
+    start_behind = 1'b0;
+    b_rest_mask  = '0;
+    for (int k = 0; k < PARTS; k++) begin
+      part = parts[k];
+      if (ended) begin
+        b_rest_mask[k] = mask[k];
+        if (mask[k] && part.start)
+          start_behind = 1'b1;
+      end
+      if (mask[k] && part.fin && part.fend)
+        ended = 1'b1;
+    end
+    b_cut      = start_behind;
+    b_now_mask = b_cut ? mask & ~b_rest_mask : mask;
+  end
+
   // Tag compare and allocation, in frame order so that two new streams of one beat take
   // slots in that order.
   route_t [PARTS-1:0] b_routes;
@@ -746,7 +784,7 @@ module pfdm_stream_engine
     route_t                route;
     route_t                earlier;
 
-    mask  = b_op.mask;
+    mask  = b_now_mask;
     parts = b_op.parts;
     open  = b_word_eff.open;
     tags  = b_word_eff.tags;
@@ -835,7 +873,8 @@ module pfdm_stream_engine
                       (p_lane.conn == b_op.conn && lane_may_free(p_lane)) ||
                       (d_lane.conn == b_op.conn && lane_may_free(d_lane)));
 
-  assign b_leaves = advance && b_op.valid && !b_hazard && (!r_op.valid || r_done);
+  assign b_moves  = advance && b_op.valid && !b_hazard && (!r_op.valid || r_done);
+  assign b_leaves = b_moves && !b_cut;
 
   always_ff @(posedge clk) begin
     if (core_rst || sweep_active) begin
@@ -860,8 +899,10 @@ module pfdm_stream_engine
       end else begin
         if (b_leaves)
           b_op.valid <= 1'b0;
+        if (b_moves && b_cut)
+          b_op.mask <= b_rest_mask;
         b_word  <= b_word_eff;
-        b_first <= 1'b0;
+        b_first <= b_moves && b_cut;
       end
     end
   end
@@ -968,8 +1009,9 @@ module pfdm_stream_engine
     if (core_rst || sweep_active) begin
       r_op.valid <= 1'b0;
     end else if (advance) begin
-      if (b_leaves) begin
+      if (b_moves) begin
         r_op            <= b_op;
+        r_op.mask       <= b_now_mask;
         r_op.routes     <= b_routes;
         r_op.bytes      <= b_bytes;
         r_op.end_offset <= b_end_offset;
