@@ -72,7 +72,8 @@
       "+test=workload",
       "+test=latency",
       "+test=core_reset",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=reopen"
     ],
     "timescale": "1ns/1ps"
   },
