@@ -219,6 +219,10 @@ register while its packets follow each other, so a second packet of one connecti
 one's credit, and a credit return for that connection is applied in the same update stage. A lookup
 takes the connection half from that register, else from the newest in-flight write-back, else from
 the memory, because a connection that was left and taken up again may still be writing back.
+A lookup waits while an older operation of its connection that may free a slot (a stream end or a
+credit return) is ahead of the update, so that a new stream takes the lowest free slot. A frame
+start behind a stream end in the same beat is split off and looked up after that end, for the same
+reason.
 
 Release
 -------
@@ -240,8 +244,9 @@ write. Every cell read out returns to the pool.
 A slot's cells may be taken before its ``STREAM_OPEN`` (and ``STREAM_OPEN_HI``) has left the event
 port, so that a new stream on an idle block loses no cycle. Such a cell waits before the output
 register, and its payload read is repeated until the event queue reports from a register that the
-slot's last open event has left. While the host keeps the event port stalled, release output stalls
-with it.
+slot's last open event has left. A slot that was freed and opened again while its first
+``STREAM_OPEN`` waited has a second one queued, and the queue reports only the last of them. While
+the host keeps the event port stalled, release output stalls with it.
 
 Sizes
 -----
