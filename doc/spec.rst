@@ -194,10 +194,14 @@ against the declared end, and it drops every part of a frame behind one that ove
 
 The walker's ready to the ingress and its own stage advance come from registers. A beat taken
 while the hold stage stays goes to a skid entry, which then also gives the look-ahead, and a beat
-built while the output register is stalled goes to an output skid entry. Neither adds a cycle
-when the walker is not stalled. The hold and decode registers load whenever their stage is free,
+built while the output register is stalled goes to an output skid entry. A beat built while
+``ev_space`` is low keeps its events in the event register and sends them when ``ev_space``
+returns, and the walker builds no further beat until then. None of this adds a cycle when the
+walker is not stalled. The hold and decode registers load whenever their stage is free,
 and the connection compares of the start wait are registered a cycle ahead, so the enable of the
-wide decode registers carries only the stage states, ``ev_space`` and the re-take decision.
+wide decode registers carries only the stage states and the re-take decision. The loop and
+extract registers load from copies of their stage's free flag, which are formed a cycle ahead, and
+the loop stage selects the first header window with copies of a lane register.
 
 The stream engine takes one part per cycle. A beat with several parts therefore spends several
 cycles in the engine, and credit returns take turns with beats at its input. Each of the two inputs

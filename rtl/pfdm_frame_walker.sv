@@ -53,18 +53,31 @@ module pfdm_frame_walker
   endfunction
 
   // Byte window at a lane, shifted in steps so that every step keeps only the bytes still needed.
-  function automatic logic [199:0] header_window(input logic [703:0] beat, input logic [5:0] lane);
+  // Each copy of the lane selects its own quarter of every step.
+  function automatic logic [199:0] header_window(input logic [703:0] beat, input logic [3:0][5:0] lane);
     logic [447:0] by32;
     logic [319:0] by16;
     logic [255:0] by8;
     logic [223:0] by4;
     logic [207:0] by2;
-    by32 = lane[5] ? beat[703:256] : beat[447:0];
-    by16 = lane[4] ? by32[447:128] : by32[319:0];
-    by8 = lane[3] ? by16[319:64] : by16[255:0];
-    by4 = lane[2] ? by8[255:32] : by8[223:0];
-    by2 = lane[1] ? by4[223:16] : by4[207:0];
-    header_window = lane[0] ? by2[207:8] : by2[199:0];
+    for (int i = 0; i < 448; i++) begin
+      by32[i] = lane[i/112][5] ? beat[i+256] : beat[i];
+    end
+    for (int i = 0; i < 320; i++) begin
+      by16[i] = lane[i/80][4] ? by32[i+128] : by32[i];
+    end
+    for (int i = 0; i < 256; i++) begin
+      by8[i] = lane[i/64][3] ? by16[i+64] : by16[i];
+    end
+    for (int i = 0; i < 224; i++) begin
+      by4[i] = lane[i/56][2] ? by8[i+32] : by8[i];
+    end
+    for (int i = 0; i < 208; i++) begin
+      by2[i] = lane[i/52][1] ? by4[i+16] : by4[i];
+    end
+    for (int i = 0; i < 200; i++) begin
+      header_window[i] = lane[i/50][0] ? by2[i+8] : by2[i];
+    end
   endfunction
 
   // Parked header bytes followed by the first bytes of the beat. Nine parked bytes are kept as
@@ -145,10 +158,19 @@ module pfdm_frame_walker
   logic retake;
   logic wk_free;
   logic wk_skid_valid;
+  logic ev_skid_valid;
+  logic out_stall;   // an output or event skid entry is full
 
-  // The stages advance on the registered skid state. wk_ready only moves the output register.
+  // Copies of s2_free and s3_free: one per slice of the beat data and of the header windows,
+  // then one for each group of the narrower fields
+  localparam int LOAD_COPIES = 8;
+  logic [LOAD_COPIES:0]     s2_load;
+  logic [LOAD_COPIES+2*H:0] s3_load;
+
+  // The stages advance on the registered skid state. wk_ready and ev_space only move the output
+  // and event registers.
   assign wk_free = !wk_valid || wk_ready;
-  assign b_go = s3_valid && !wk_skid_valid && ev_space;
+  assign b_go = s3_valid && !out_stall;
   assign s3_free = !s3_valid || b_go;
   assign x_go = s2_valid && s3_free;
   assign s2_free = !s2_valid || x_go;
@@ -484,12 +506,10 @@ module pfdm_frame_walker
   logic         look_ok;
   logic         look_last;
   logic [6:0]   look_keep;
-  logic [191:0] look_data;
   logic [6:0]   look_count;
   logic [6:0]   avail;
   logic [6:0]   limit;
   logic [7:0]   win [96];
-  logic [23:0]  look_fill;
   logic [95:0]  avail_fill;    // byte i of the window is inside the available bytes
 
   assign look_ok = s0_last || ig_skid_valid || ig_valid;
@@ -500,8 +520,26 @@ module pfdm_frame_walker
   // copies has a large load.
   assign look_last = look_port ? ig_last : ig_skid_last;
   assign look_keep = look_port ? keep_count(ig_keep) : ig_skid_count;
-  assign look_data = look_port ? ig_data[191:0] : ig_skid_data[191:0];
-  assign look_fill = look_port ? ig_keep[23:0] : ig_skid_keep[23:0];
+
+  // The look-ahead bytes of the window take their source and the s0_more gate from one-hot
+  // copies, formed a cycle ahead, because the bytes feed the deepest decode paths.
+  logic         s0_more_next;
+  logic         look_port_next;
+  logic [3:0]   look_from_port;
+  logic [3:0]   look_from_skid;
+
+  assign s0_more_next = !s0_free ? s0_more : ig_skid_valid ? !ig_skid_last : !ig_last;
+  assign look_port_next = core_rst || s0_free || !(ig_skid_valid || take);
+
+  for (genvar c = 0; c < 4; c++) begin : g_look_select
+    (* keep *) always_ff @(posedge clk) begin
+      look_from_port[c] <= s0_more_next && look_port_next;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      look_from_skid[c] <= s0_more_next && !look_port_next;
+    end
+  end
 
   always_comb begin
     look_count = 7'd24;
@@ -514,7 +552,8 @@ module pfdm_frame_walker
       if (i < 64) begin
         avail_fill[i] = s0_more || s0_keep[i];
       end else if (i < 88) begin
-        avail_fill[i] = s0_more && (!look_last || look_fill[i-64]);
+        avail_fill[i] = (look_from_port[(i-64)/6] && (!ig_last || ig_keep[i-64])) ||
+                        (look_from_skid[(i-64)/6] && (!ig_skid_last || ig_skid_keep[i-64]));
       end else begin
         avail_fill[i] = 1'b0;
       end
@@ -522,8 +561,9 @@ module pfdm_frame_walker
     for (int i = 0; i < 96; i++) begin
       if (i < 64) begin
         win[i] = s0_data[8*i +: 8];
-      end else if (i < 88 && s0_more) begin
-        win[i] = look_data[8*(i-64) +: 8];
+      end else if (i < 88) begin
+        win[i] = ({8{look_from_port[(i-64)/6]}} & ig_data[8*(i-64) +: 8]) |
+                 ({8{look_from_skid[(i-64)/6]}} & ig_skid_data[8*(i-64) +: 8]);
       end else begin
         win[i] = 8'd0;
       end
@@ -949,18 +989,18 @@ module pfdm_frame_walker
   end
 
   // Header windows for the extraction, selected here where the lanes are known early. The lane
-  // of the first window and its far select are formed one cycle ahead from the next loop state,
-  // which keeps the wide select off the re-take path. The far lane is read as registered,
-  // because the part build has loaded it by the time the wait count reaches zero.
+  // of the first window is formed one cycle ahead from the next loop state, which keeps the wide
+  // select off the re-take path. A far lane is taken as the part build writes it, because the
+  // build can load it in the cycle before the wait count reaches zero.
   logic [5:0]            st_lane_window;
   logic [5:0]            lane_window_next;
   logic                  again_next;
   logic                  far_next;
   logic [1:0]            wait_next;
   logic                  start_next;
-  logic [5:0]            window_lane_q;
-  logic                  window_far_q;
-  logic [5:0]            window_lane;
+  logic [5:0]            window_lane_pick;
+  logic                  window_far_pick;
+  logic [3:0][5:0]       window_lane;   // copies, one per quarter of the window select
   logic [703:0]          beat_window;
   logic [199:0] hdr_window [H];
   logic [4:0] hdr_avail [H];
@@ -991,17 +1031,12 @@ module pfdm_frame_walker
     start_next = (s1_free ? s0_first : s1_pkt_first) && !again_next;
   end
 
+  assign window_far_pick = !start_next && far_next && (wait_next == 2'd0);
+  assign window_lane_pick = !start_next ? lane_window_next : s1_free ? start_lane : s1_window_lane;
+
   always_ff @(posedge clk) begin
     st_lane_window <= lane_window_next;
-    window_far_q <= !start_next && far_next && (wait_next == 2'd0);
-    if (start_next) begin
-      window_lane_q <= s1_free ? start_lane : s1_window_lane;
-    end else begin
-      window_lane_q <= lane_window_next;
-    end
   end
-
-  assign window_lane = window_far_q ? far_lane : window_lane_q;
 
   always_comb begin
     for (int k = 0; k < H; k++) begin
@@ -1010,7 +1045,7 @@ module pfdm_frame_walker
         hdr_window[k] = {120'd0, s1_vwin};
         room = {4'd0, s1_parked} + {1'b0, s1_avail};
       end else begin
-        hdr_window[k] = header_window(beat_window, (k == 0) ? window_lane : hdr_lane[k]);
+        hdr_window[k] = header_window(beat_window, (k == 0) ? window_lane : {4{hdr_lane[k]}});
         room = {1'b0, s1_avail} - {2'd0, hdr_lane[k]};
       end
       hdr_avail[k] = (room > 8'd31) ? 5'd31 : room[4:0];
@@ -1084,9 +1119,22 @@ module pfdm_frame_walker
     end
   end
 
+  // The loop registers load whenever s2 is free, so their enable carries no re-take or s1 state.
+  // Without a beat s2 stays invalid.
   always_ff @(posedge clk) begin
-    if (l_go) begin
-      s2_data <= s1_data;
+    for (int c = 0; c < LOAD_COPIES; c++) begin
+      if (s2_load[c]) begin
+        s2_data[64*c +: 64] <= s1_data[64*c +: 64];
+      end
+    end
+    for (int k = 0; k < H; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (s2_load[(4*k + j) % LOAD_COPIES]) begin
+          s2_window[k][50*j +: 50] <= hdr_window[k][50*j +: 50];
+        end
+      end
+    end
+    if (s2_load[LOAD_COPIES]) begin
       s2_limit <= s1_limit;
       s2_last <= s1_last;
       s2_end_next <= s1_end_next;
@@ -1106,7 +1154,6 @@ module pfdm_frame_walker
       s2_hdr_valid <= hdr_valid;
       for (int k = 0; k < H; k++) begin
         s2_hdr_lane[k] <= hdr_lane[k];
-        s2_window[k] <= hdr_window[k];
         s2_hdr_avail[k] <= hdr_avail[k];
       end
       s2_virt <= virt;
@@ -1221,9 +1268,14 @@ module pfdm_frame_walker
     end
   end
 
+  // Like the loop registers, the extract registers load whenever s3 is free.
   always_ff @(posedge clk) begin
-    if (x_go) begin
-      s3_data <= s2_data;
+    for (int c = 0; c < LOAD_COPIES; c++) begin
+      if (s3_load[c]) begin
+        s3_data[64*c +: 64] <= s2_data[64*c +: 64];
+      end
+    end
+    if (s3_load[LOAD_COPIES+2*H]) begin
       s3_limit <= s2_limit;
       s3_last <= s2_last;
       s3_end_next <= s2_end_next;
@@ -1243,10 +1295,10 @@ module pfdm_frame_walker
       s3_i_flen <= s2_init_gap[23:0] + 24'(s2_word[W_PADDED]);
       s3_i_refund <= s2_word[W_PADDED] ? {1'b0, s2_word[59:52]} + 9'd1 : 9'd0;
       s3_hdr_valid <= s2_hdr_valid;
-      for (int k = 0; k < H; k++) begin
+    end
+    for (int k = 0; k < H; k++) begin
+      if (s3_load[LOAD_COPIES+2*k]) begin
         s3_hdr_pos[k] <= (k == 0 && s2_virt) ? -8'(s2_parked) : 8'(s2_hdr_lane[k]);
-      end
-      for (int k = 0; k < H; k++) begin
         s3_hdr_bytes[k] <= x_window[k][71:0];
         s3_hdr_avail[k] <= x_avail[k];
         s3_hdr_len[k] <= x_hdr_len[k];
@@ -1254,7 +1306,7 @@ module pfdm_frame_walker
         s3_lane_room_next[k] <= x_lane_room_next[k];
         s3_fsize[k] <= x_fsize[k];
       end
-      for (int k = 0; k < H; k++) begin
+      if (s3_load[LOAD_COPIES+2*k+1]) begin
         s3_cut[k] <= x_cut[k];
         s3_deliver[k] <= x_deliver[k];
         s3_skipped[k] <= x_skipped[k];
@@ -1694,20 +1746,43 @@ module pfdm_frame_walker
     end
   end
 
+  for (genvar c = 0; c < 4; c++) begin : g_window_lane
+    (* keep *) always_ff @(posedge clk) begin
+      if (!window_far_pick) begin
+        window_lane[c] <= window_lane_pick;
+      end else if (b_go && b_far) begin
+        window_lane[c] <= b_far_lane;
+      end else begin
+        window_lane[c] <= far_lane;
+      end
+    end
+  end
+
   // OUTPUT REGISTERS
   // A beat built while the output register is stalled goes to the skid entry, which stops
-  // the build until the output register has taken it.
+  // the build until the output register has taken it. A build while ev_space is low keeps its
+  // events in ev_data with their valid bits held, and they are sent when ev_space returns.
   logic [511:0]      wk_skid_data;
   logic [5:0]        wk_skid_conn;
   logic              wk_skid_proto;
   logic              wk_skid_pkt_start;
   logic              wk_skid_pkt_end;
   part_t [PARTS-1:0] wk_skid_parts;
+  logic [EV_PORTS_W-1:0] ev_held;
+  logic              wk_skid_next;
+  logic              ev_skid_next;
+  logic              out_stall_next;
+
+  assign wk_skid_next = !wk_free && (wk_skid_valid || (b_go && !s3_drop));
+  assign ev_skid_next = !ev_space && (ev_skid_valid || b_go);
+  assign out_stall_next = wk_skid_next || ev_skid_next;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       wk_valid <= 1'b0;
       wk_skid_valid <= 1'b0;
+      ev_skid_valid <= 1'b0;
+      out_stall <= 1'b0;
       ev_valid <= '0;
       wa_valid <= 1'b0;
       wb_valid <= 1'b0;
@@ -1715,10 +1790,40 @@ module pfdm_frame_walker
       if (wk_free) begin
         wk_valid <= wk_skid_valid || (b_go && !s3_drop);
       end
-      wk_skid_valid <= !wk_free && (wk_skid_valid || (b_go && !s3_drop));
-      ev_valid <= b_go ? b_ev_valid : '0;
+      wk_skid_valid <= wk_skid_next;
+      ev_skid_valid <= ev_skid_next;
+      out_stall <= out_stall_next;
+      if (!ev_space) begin
+        ev_valid <= '0;
+      end else if (ev_skid_valid) begin
+        ev_valid <= ev_held;
+      end else begin
+        ev_valid <= b_go ? b_ev_valid : '0;
+      end
       wa_valid <= b_go && b_wb;
       wb_valid <= wa_valid;
+    end
+  end
+
+  // STAGE LOAD COPIES
+  // The wide extract and loop registers load whenever their stage is free, from copies of the
+  // free flags formed a cycle ahead. The copies are kept apart in synthesis so that each one
+  // drives a slice of its stage near that slice.
+  logic s3_valid_next;
+  logic s2_valid_next;
+
+  assign s3_valid_next = s3_free ? x_go : s3_valid;
+  assign s2_valid_next = s2_free ? l_go : s2_valid;
+
+  for (genvar c = 0; c <= LOAD_COPIES + 2*H; c++) begin : g_s3_load
+    (* keep *) always_ff @(posedge clk) begin
+      s3_load[c] <= core_rst || !s3_valid_next || !out_stall_next;
+    end
+  end
+
+  for (genvar c = 0; c <= LOAD_COPIES; c++) begin : g_s2_load
+    (* keep *) always_ff @(posedge clk) begin
+      s2_load[c] <= core_rst || !s2_valid_next || !s3_valid_next || !out_stall_next;
     end
   end
 
@@ -1752,6 +1857,7 @@ module pfdm_frame_walker
 
   always_ff @(posedge clk) begin
     if (b_go) begin
+      ev_held <= b_ev_valid;
       for (int p = 0; p < EV_PORTS_W; p++) begin
         ev_data[p] <= {b_ev_code[p], s3_conn, 8'd0, b_ev_value[p]};
       end
