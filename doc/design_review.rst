@@ -79,7 +79,7 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
      - Both 512-bit buses route on M5 to M7 over the payload row; the band keeps control nets under a
        soft placement blockage. Over the macros M6 is the only horizontal layer, since the macros
        block M1 to M4, so the global router keeps the full capacity of M4 to M7.
-     - run b8: global route of 216,609 nets without overflow; with 20% of M4 to M7 held back, 7,443
+     - run r1: global route of 216,609 nets without overflow; with 20% of M4 to M7 held back, 7,443
        gcells overflowed in stripes over the two middle payload macros (congestion map in the run
        record)
    * - R10
