@@ -35,6 +35,7 @@ module pfdm_release
   localparam int LINK_DEPTH   = PARTS + 7;       // link writes waiting per bank
   localparam int LINK_LIMIT   = LINK_DEPTH - PARTS - 2;
   localparam int TOKEN_DEPTH  = 4;           // cells between the link walk and the payload read
+  localparam int TOKEN_BITS   = $clog2(TOKEN_DEPTH);
   localparam int WRITES       = PARTS + 2;   // link writes entering a bank queue per cycle
 
   typedef struct packed {
@@ -223,14 +224,22 @@ module pfdm_release
 
   // Tokens, payload read, output
   token_t [TOKEN_DEPTH-1:0] tokens;
-  logic [2:0]         token_write;
-  logic [2:0]         token_read;
-  logic [2:0]         token_done;
-  logic               read_flight;
+  logic [TOKEN_BITS:0] token_write;
+  logic [TOKEN_BITS:0] token_read;
+  logic [TOKEN_BITS:0] token_done;
+  logic               request_valid; // read at the macros this cycle
+  logic [TOKEN_BITS:0] request_index;
+  logic               request_bank;
+  logic               read_flight;   // read data arrives this cycle
+  logic [TOKEN_BITS:0] read_index;
   logic               read_bank;
+  logic               rewind;        // last cycle's data was not captured
   logic               out_valid;
   token_t             out_token;
   logic [511:0]       out_data;
+  logic               skid_valid;    // second output entry, loaded while the output is stalled
+  token_t             skid_token;
+  logic [511:0]       skid_data;
 
   assign wait_busy = wait_head_valid || wait_ask || wait_fetch;
 
@@ -287,17 +296,21 @@ module pfdm_release
   assign from_fetch = walk_fetch && (walk_fetch_chan == eff_chan);
   assign turn_open  = eff_room[10:6] != 5'd0;
   assign turn_left  = eff_room[5:0];
-  assign token_room = (token_write - token_done) != 3'(TOKEN_DEPTH);
+  assign token_room = (token_write - token_done) != (TOKEN_BITS + 1)'(TOKEN_DEPTH);
 
   // Head registers of the channel in service, with the checks done for every channel beside the
   // select
   logic [15:0]        chan_is_tail;
   logic [15:0]        chan_fits;
+  logic [15:0]        chan_low;
+  logic [15:0]        chan_high;
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       chan_is_tail[c] = chan_head[c] == chan_tail[c];
       chan_fits[c]    = fits_turn(chan_head_desc[c], turn_open, turn_left);
+      chan_low[c]     = (chan_head_desc[c].last >= chan_head_desc[c].first) && !chan_head_desc[c].first[5];
+      chan_high[c]    = (chan_head_desc[c].last >= chan_head_desc[c].first) && chan_head_desc[c].last[5];
     end
   end
 
@@ -332,8 +345,8 @@ module pfdm_release
   end
   assign head_is_tail = |(eff_onehot & chan_is_tail);
   assign head_fits    = !serve_active || (|(eff_onehot & chan_fits));
-  assign head_low     = (head_desc.last >= head_desc.first) && !head_desc.first[5];
-  assign head_high    = (head_desc.last >= head_desc.first) && head_desc.last[5];
+  assign head_low     = |(eff_onehot & chan_low);
+  assign head_high    = |(eff_onehot & chan_high);
   assign head_room    = room_after(head_desc, eff_room);
 
   // Word fetched for the channel in service
@@ -1049,24 +1062,35 @@ module pfdm_release
   // ---------------------------------------------------------------------------------------------
   // TOKENS AND PAYLOAD READ
   // ---------------------------------------------------------------------------------------------
-  // A read whose data finds the output register full, or whose slot's open event has not left the
-  // event port yet, is dropped and issued again, so the token stays until its data is captured. A
-  // cell taken from the head registers is read in the cycle of its take when no older token waits
-  // and the turn keeps 64 bytes of room. A cell that leaves less is read a cycle later, so its token
-  // is still held when a head that does not fit ends the turn and marks it last.
+  // A read is chosen one cycle ahead of its macro access and waits in the request registers, one
+  // copy beside each macro. Its data arrives two cycles after the choice and is captured when its
+  // token is the oldest, the output register or its skid entry has room, and the slot's open event
+  // has left the event port. Data that is not captured makes the next choice start again from the
+  // oldest token, one cycle later so that ra_ready never reaches the request registers, and the
+  // reads still in flight behind it are dropped by their token index. A request that loses its
+  // macro to a write stays in the request registers and is repeated in the next cycle.
+  // A cell taken from the head registers is chosen in the cycle of its take when no older token
+  // waits and the turn keeps 64 bytes of room. A cell that leaves less is chosen a cycle later, so
+  // its token is still held when a head that does not fit ends the turn and marks it last.
   token_t             new_token;
   token_t             done_token;
   logic               done_blocked;  // open event of the slot still waits at the event port
+  logic               done_arrived;  // data of the oldest token arrives
+  logic               out_free;
   logic               retry;
-  logic [2:0]         issue_index;
+  logic [TOKEN_BITS:0] issue_index;
   logic               issue_from_queue;
   logic               issue_direct;
   token_t             queue_token;
   logic [8:0]         issue_cell;
   logic               need_low;
   logic               need_high;
-  logic               granted;
   logic               issue;
+  logic               head_open;     // turn keeps 64 bytes after the head
+  logic [3:0]         issue_half;    // macros that the chosen cell needs
+  logic [3:0]         issue_macro;
+  logic               lost;          // request lost a macro to a write
+  logic               hold;
 
   always_comb begin
     new_token.cell_id = cand_cell;
@@ -1079,71 +1103,137 @@ module pfdm_release
     new_token.blocked = open_pending[head_slot] && !(open_sent && open_sent_slot == head_slot);
   end
 
-  assign capture          = read_flight && (!out_valid || ra_ready) && !done_blocked;
-  assign retry            = read_flight && !capture;
-  assign issue_index      = retry ? token_done : token_read;
+  assign done_arrived     = read_flight && read_index == token_done;
+  assign capture          = done_arrived && (out_free || !skid_valid) && !done_blocked;
+  assign retry            = done_arrived && !capture;
+  assign issue_index      = rewind ? token_done : token_read;
   assign issue_from_queue = issue_index != token_write;
-  assign issue_direct     = !issue_from_queue && head_take && head_room[10:6] != 5'd0;
-  assign queue_token      = tokens[issue_index[1:0]];
+  assign issue_direct     = !issue_from_queue && head_open && !from_fetch && eff_active && head_valid && !pause &&
+                            token_room;
+  assign queue_token      = tokens[issue_index[TOKEN_BITS-1:0]];
   assign issue_cell       = issue_from_queue ? queue_token.cell_id : head_cell;
   assign need_low         = issue_from_queue ? queue_token.low : head_low;
   assign need_high        = issue_from_queue ? queue_token.high : head_high;
+  assign issue            = issue_from_queue || issue_direct;
+  assign lost             = |(pay_rd_en & pay_wr_en);
+  assign hold             = lost && !rewind;
+
+  // A cell of 64 bytes or less leaves 64 when the room is 128 or more, and then it also fits, so
+  // the direct read needs neither the byte count nor the fit.
+  assign head_open = eff_room[10:7] != 4'd0;
+
+  // Open-event checks for every token, so the output enables select a finished bit
+  logic [TOKEN_DEPTH-1:0] token_sent;
+  logic [TOKEN_DEPTH-1:0] token_waits;
 
   always_comb begin
-    granted = !(need_low && pay_wr_en[{issue_cell[8], 1'b0}]) &&
-              !(need_high && pay_wr_en[{issue_cell[8], 1'b1}]);
-    issue   = (issue_from_queue || issue_direct) && granted;
+    for (int t = 0; t < TOKEN_DEPTH; t++) begin
+      token_sent[t]  = open_sent && open_sent_slot == tokens[t].slot;
+      token_waits[t] = tokens[t].blocked && !token_sent[t];
+    end
+  end
+
+  always_comb begin
     for (int m = 0; m < 4; m++) begin
-      pay_rd_en[m]   = issue && (issue_cell[8] == m[1]) && (m[0] ? need_high : need_low);
-      pay_rd_addr[m] = issue_cell[7:0];
+      issue_half[m]  = (issue_cell[8] == m[1]) && (m[0] ? need_high : need_low);
+      issue_macro[m] = issue && issue_half[m];
     end
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      token_write <= '0;
-      token_read  <= '0;
-      token_done  <= '0;
-      read_flight <= 1'b0;
+      token_write   <= '0;
+      token_read    <= '0;
+      token_done    <= '0;
+      request_valid <= 1'b0;
+      read_flight   <= 1'b0;
+      rewind        <= 1'b0;
     end else begin
       if (take)
-        token_write <= token_write + 3'd1;
-      token_read  <= issue ? issue_index + 3'd1 : issue_index;
+        token_write <= token_write + 1'b1;
+      if (!hold) begin
+        token_read    <= issue ? issue_index + 1'b1 : issue_index;
+        request_valid <= issue;
+      end
       if (capture)
-        token_done <= token_done + 3'd1;
-      read_flight <= issue;
+        token_done <= token_done + 1'b1;
+      read_flight <= request_valid && !lost;
+      rewind      <= retry;
     end
+    if (!hold) begin
+      request_index <= issue_index;
+      request_bank  <= issue_cell[8];
+    end
+    read_index <= request_index;
+    read_bank  <= request_bank;
     // The entry past the last token is written whenever it is free; only the pointer waits for the
     // take.
     for (int t = 0; t < TOKEN_DEPTH; t++) begin
       token_t token;
       token = tokens[t];
-      if (token_room && token_write[1:0] == 2'(t))
+      if (token_room && token_write[TOKEN_BITS-1:0] == TOKEN_BITS'(t))
         token = new_token;
-      else if (open_sent && open_sent_slot == token.slot)
+      else if (token_sent[t])
         token.blocked = 1'b0;
-      if (trim && token_write[1:0] == 2'(t + 1))
+      if (trim && token_write[TOKEN_BITS-1:0] == TOKEN_BITS'(t + 1))
         token.last = 1'b1;
       tokens[t] <= token;
     end
-    read_bank <= issue_cell[8];
+  end
+
+  // REQUEST REGISTERS
+  // Each macro's address loads only when the chosen cell needs that macro, whether or not it is
+  // read, so the four copies stay apart and each can be placed beside its macro. They need no reset, since no read is chosen from the second cycle
+  // of a reset on and no write is held, so the enables fall a cycle later.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (!hold)
+        pay_rd_en[m] <= issue_macro[m];
+      if (!hold && issue_half[m])
+        pay_rd_addr[m] <= issue_cell[7:0];
+    end
   end
 
   // OUTPUT REGISTER AND CELL RETURN
-  assign done_token   = tokens[token_done[1:0]];
-  assign done_blocked = done_token.blocked && !(open_sent && open_sent_slot == done_token.slot);
+  // Data that meets a stalled output register waits in the skid entry, so a one-cycle stall of
+  // ra_ready costs no read. Only data that finds both entries full is read again.
+  token_t       captured;
+  logic [511:0] read_data;
+  logic         to_skid;
+
+  assign done_token   = tokens[token_done[TOKEN_BITS-1:0]];
+  assign done_blocked = token_waits[token_done[TOKEN_BITS-1:0]];
+  assign out_free     = !out_valid || ra_ready;
+  assign to_skid      = capture && (skid_valid || !out_free);
+  assign read_data    = read_bank ? {pay_rd_data[3], pay_rd_data[2]} : {pay_rd_data[1], pay_rd_data[0]};
+
+  always_comb begin
+    captured      = done_token;
+    captured.last = done_token.last || (trim && (token_done == token_write - 1'b1));
+  end
 
   always_ff @(posedge clk) begin
-    if (clear)
-      out_valid <= 1'b0;
-    else if (capture)
-      out_valid <= 1'b1;
-    else if (ra_ready)
-      out_valid <= 1'b0;
-    if (capture) begin
-      out_token      <= done_token;
-      out_token.last <= done_token.last || (trim && (token_done == token_write - 3'd1));
-      out_data  <= read_bank ? {pay_rd_data[3], pay_rd_data[2]} : {pay_rd_data[1], pay_rd_data[0]};
+    if (clear) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (out_free)
+        out_valid <= skid_valid || capture;
+      if (to_skid)
+        skid_valid <= 1'b1;
+      else if (out_free)
+        skid_valid <= 1'b0;
+    end
+    if (out_free && skid_valid) begin
+      out_token <= skid_token;
+      out_data  <= skid_data;
+    end else if (out_free && capture) begin
+      out_token <= captured;
+      out_data  <= read_data;
+    end
+    if (to_skid) begin
+      skid_token <= captured;
+      skid_data  <= read_data;
     end
   end
 
