@@ -66,7 +66,8 @@ The payload memory holds 512 cells of 64 bytes in two banks of 256. Cell ``n`` i
 row ``n[7:0]``. Each bank is two macros, the low half (lanes 0 to 31) and the high half (lanes 32
 to 63), so the four macros are four write ports. A part is written unshifted into a new cell, so
 it writes only the halves that its lanes touch. The writer takes cells from the pool's prefetch of
-the bank whose needed macros are free this cycle. Writes win the macros over release reads. A beat
+the bank whose needed macros are free this cycle. Writes win the macros over release reads, and a
+release read that loses is repeated from its request register in the next cycle. A beat
 whose parts need more macros than are free, or more cells than the pool offers, stalls one cycle.
 An empty part takes a cell only when it ends a stream.
 
@@ -165,8 +166,8 @@ Pipeline
      - 2
      - channel append and turn select
    * - payload read
-     - 2
-     - macro read and register
+     - 3
+     - read request register, macro read, output register
    * - realign
      - 2
      - rotate and merge
@@ -174,10 +175,11 @@ Pipeline
      - 1
      - output register
 
-The plan allowed 14 cycles from ingress to egress for an in-order frame on an idle block. The design
-as built takes 20 (bench run ``latency``), so the 15-cycle limit is missed. The walker needs one more
-cycle than planned for its look-ahead, and the stream engine two more for its split and compare
-stages, which keep its update loop short.
+The plan allowed 14 cycles from ingress to egress for an in-order frame on an idle block. The stages
+add up to 21 cycles, and the design as built takes 20 in the bench run ``latency``, so the 15-cycle
+limit is missed. The walker needs one more cycle than planned for its look-ahead, the stream engine
+two more for its split and compare stages, which keep its update loop short, and the payload read
+one more for its request register.
 
 The walker's first stage computes, for a header starting at each of the 64 lanes, where the next
 frame would start, with one beat of look-ahead for headers that cross the beat. The loop stage then
@@ -232,6 +234,11 @@ if its last lane is below the room left, and a full cell ends the turn at once. 
 waits one cycle in the channel's head registers, where its byte count is compared with the room,
 so that no byte count is formed in the cycle of the link read. A held chain that delivery reaches is spliced behind the appended cell in one link
 write. Every cell read out returns to the pool.
+
+A cell's payload read is chosen in the cycle of its take, or later from the queue of taken cells,
+and waits in a request register beside each payload macro, so the macro pins start at flops. The
+output register has a skid entry, so a one-cycle stall of the realigner costs no read. Data that
+finds both full is dropped, and the reads start again from that cell one cycle later.
 
 A slot's cells may be taken before its ``STREAM_OPEN`` (and ``STREAM_OPEN_HI``) has left the event
 port, so that a new stream on an idle block loses no cycle. Such a cell waits before the output
