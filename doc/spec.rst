@@ -176,8 +176,9 @@ Pipeline
      - output register
 
 The plan allowed 14 cycles from ingress to egress for an in-order frame on an idle block. The stages
-add up to 21 cycles, and the design as built takes 20 in the bench run ``latency``, so the 15-cycle
-limit is missed. The walker needs one more cycle than planned for its look-ahead, the stream engine
+add up to 21 cycles, one more than the 20 that the bench run ``latency`` measures from the ingress
+transfer to the first egress transfer; which stage that measurement overlaps has not been traced.
+Either way the 15-cycle limit is missed. The walker needs one more cycle than planned for its look-ahead, the stream engine
 two more for its split and compare stages, which keep its update loop short, and the payload read
 one more for its request register.
 
