@@ -54,29 +54,35 @@ module pfdm_frame_walker
 
   // Byte window at a lane, shifted in steps so that every step keeps only the bytes still needed.
   // Each copy of the lane selects its own quarter of every step.
-  function automatic logic [199:0] header_window(input logic [703:0] beat, input logic [3:0][5:0] lane);
+  function automatic logic [199:0] header_window(input logic [703:0] beat, input logic [23:0] lane);
+    logic [23:0] step;
     logic [447:0] by32;
     logic [319:0] by16;
     logic [255:0] by8;
     logic [223:0] by4;
     logic [207:0] by2;
+    for (int copy = 0; copy < 4; copy++) begin
+      for (int bit_index = 0; bit_index < 6; bit_index++) begin
+        step[bit_index*4+copy] = lane[copy*6+bit_index];
+      end
+    end
     for (int i = 0; i < 448; i++) begin
-      by32[i] = lane[i/112][5] ? beat[i+256] : beat[i];
+      by32[i] = step[5*4+i/112] ? beat[i+256] : beat[i];
     end
     for (int i = 0; i < 320; i++) begin
-      by16[i] = lane[i/80][4] ? by32[i+128] : by32[i];
+      by16[i] = step[4*4+i/80] ? by32[i+128] : by32[i];
     end
     for (int i = 0; i < 256; i++) begin
-      by8[i] = lane[i/64][3] ? by16[i+64] : by16[i];
+      by8[i] = step[3*4+i/64] ? by16[i+64] : by16[i];
     end
     for (int i = 0; i < 224; i++) begin
-      by4[i] = lane[i/56][2] ? by8[i+32] : by8[i];
+      by4[i] = step[2*4+i/56] ? by8[i+32] : by8[i];
     end
     for (int i = 0; i < 208; i++) begin
-      by2[i] = lane[i/52][1] ? by4[i+16] : by4[i];
+      by2[i] = step[1*4+i/52] ? by4[i+16] : by4[i];
     end
     for (int i = 0; i < 200; i++) begin
-      header_window[i] = lane[i/50][0] ? by2[i+8] : by2[i];
+      header_window[i] = step[0*4+i/50] ? by2[i+8] : by2[i];
     end
   endfunction
 
