@@ -199,3 +199,13 @@ detailed routing.
      - 
      - 30 of 30, 18 of 20 caught
      - `Mutants <mutants_first.rst>`_
+   * - m7
+     - d7102b1
+     - mutants after the fifth round of path fixes and the fixes of L5 and the open-event hold
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29 of 30 (one more proved equivalent by the harness), 19 of 20 caught
+     - `Mutants <mutants_first.rst>`_

@@ -188,3 +188,13 @@ A packet whose first frame ends in its first beat and whose later beats carry no
 PADDING or another frame type, or a skipped HTTP/2 frame) also stalls ingress for one cycle at the
 walker, about six beats in. The interface note gives one beat per cycle, so this is a small loss of
 rate. The rate checks leave that pattern out, and its cause is not yet known.
+
+After the fifth round
+---------------------
+
+Run m7 (d7102b1) draws new mutants, since the walker, stream engine, realigner, event queue and
+release engine changed: 29 of 30 caught in all modules, with one more proved equivalent by the
+harness, and 19 of 20 in control logic. The survivors are the payload writer's skid select, as
+before, and the release engine's ``!from_fetch`` term in ``issue_direct``, which the head invariant
+of ``make formal`` makes redundant (``from_fetch`` and ``head_valid`` are never both high), so no
+stimulus can tell it. Line and branch coverage over the twelve runs are 99.1% and 99.0%.
