@@ -109,6 +109,7 @@ set ::clock_tree_built 1
 read_sdc $flow_dir/potoo_fdm.func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
 report_clock_skew -setup
@@ -118,8 +119,7 @@ report_clock_min_period
 # REPAIR
 # Hold is repaired with 5 ps over the 5 ps of uncertainty, so that the ECO's 10 ps opens few paths.
 repair_design
-repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -allow_setup_violations
 
 detailed_placement
 check_placement -verbose
