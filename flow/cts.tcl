@@ -40,8 +40,10 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 
 # MACRO TAPS
-# Each macro takes the input net of the leaf buffer nearest its clock pin, one buffer ahead of
-# the registers around it.
+# Each macro gets a buffer of its own beside its clock pin, fed from the net one level above the
+# leaf buffer nearest that pin, so that it is clocked about one buffer ahead of the registers
+# around it. Hung straight on a branch net, the pins sat up to 130 um from the branch driver and saw
+# 100 to 320 ps of slew.
 proc clock_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -57,6 +59,15 @@ proc clock_root {net} {
       return ""
     }
     set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
   }
   return ""
 }
@@ -86,21 +97,42 @@ set leaves [leaf_buffers $block]
 if {[llength $leaves] == 0} {
   error "cts: no leaf buffers found"
 }
+
+set macro_clock_pins [dict create]
 foreach iterm $macro_pins {
-  lassign [[$iterm getInst] getLocation] mx my
+  dict lappend macro_clock_pins [[$iterm getInst] getName] $iterm
+}
+
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set tap_count 0
+dict for {macro_name iterms} $macro_clock_pins {
+  lassign [[lindex $iterms 0] getAvgXY] ok px py
   set best ""
   set best_distance 0
   foreach leaf $leaves {
     lassign [$leaf getLocation] lx ly
-    set distance [expr {abs($lx - $mx) + abs($ly - $my)}]
+    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
-  set tap [[$best findITerm A] getNet]
-  $iterm connect $tap
-  puts "macro [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$tap getName]"
+  set branch [net_driver [[$best findITerm A] getNet]]
+  set feed [[$branch findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $tap_master clkbuf_macro_$tap_count]
+  set width [[$buffer getMaster] getWidth]
+  $buffer setLocation [expr {$px - $width - 1350}] $py
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set net [odb::dbNet_create $block clknet_macro_$tap_count]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  puts "macro $macro_name: [llength $iterms] clock pins on [$buffer getName], fed from [$feed getName]"
+  incr tap_count
 }
 
 # CONSTRAINTS AFTER THE TREE
@@ -122,6 +154,7 @@ repair_design
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 
 detailed_placement
+global_connect
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/4_cts.odb
