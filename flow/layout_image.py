@@ -1,4 +1,5 @@
 import os
+import re
 import klayout.db as db
 import klayout.lay as lay
 
@@ -37,6 +38,36 @@ while not layer.at_end():
     props.visible = any(key in props.source for key in shown)
     view.set_layer_properties(layer, props)
     layer.next()
+
+# MARKERS
+# Boxes of a router report (such as the global router's congestion report), drawn in red over
+# the placement.
+markers = os.environ.get("IMAGE_MARKERS")
+if markers:
+    pattern = re.compile(r"bbox = \( *([-\d.]+), *([-\d.]+) *\) - \( *([-\d.]+), *([-\d.]+) *\)")
+    marker_layer = layout.layer(db.LayerInfo(1000, 0, "MARKERS"))
+    count = 0
+    with open(markers) as report:
+        for line in report:
+            found = pattern.search(line)
+            if found:
+                x1, y1, x2, y2 = (float(value) for value in found.groups())
+                layout.top_cell().shapes(marker_layer).insert(db.DBox(x1, y1, x2, y2))
+                count += 1
+    if count == 0:
+        raise SystemExit(f"layout_image: no boxes read from {markers}")
+    print(f"layout_image: {count} marker boxes")
+    view.add_missing_layers()
+    layer = view.begin_layers()
+    while not layer.at_end():
+        props = layer.current().dup()
+        if props.source_layer == 1000:
+            props.visible = True
+            props.fill_color = 0xff0000
+            props.frame_color = 0xff0000
+            props.dither_pattern = 0
+            view.set_layer_properties(layer, props)
+        layer.next()
 
 view.max_hier()
 view.zoom_fit()
