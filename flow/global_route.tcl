@@ -19,7 +19,6 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
 
 # ROUTE
-pin_access
 # The route goes on with what overflow is left after 20 iterations, so that the congestion map and
 # the detailed router show where it lies; the overflow is reported below and judged by sign-off.
 global_route \
