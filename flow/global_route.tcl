@@ -11,19 +11,21 @@ set_wire_rc -clock -layer M5
 
 # LAYERS
 # Signals route on M2 to M7 and the tree on M4 to M7. M2 and M3 carry the cells' pin access and
-# the rails' vias, so they keep more spare room than the upper layers. With 0.50 and 0.40 there
-# and 0.25 above, the first trial kept its overflow after 30 iterations and two rounds.
+# the rails' vias, so they keep more spare room than the upper layers. Above M3 the capacity is
+# left whole, because the payload buses cross the macro row on M6, the only horizontal layer above
+# the macros' M4 blockage; at 0.20 there 7,443 gcells overflowed, at 0.00 only 141, after two
+# iterations on the same database.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+set_global_routing_layer_adjustment M4-M7 0.00
 
 # ROUTE
-# The route goes on with what overflow is left after 20 iterations, so that the congestion map and
+# The route goes on with what overflow is left after 30 iterations, so that the congestion map and
 # the detailed router show where it lies; the overflow is reported below and judged by sign-off.
 global_route \
   -allow_congestion \
-  -congestion_iterations 20 \
+  -congestion_iterations 30 \
   -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt \
   -verbose
 
