@@ -10,20 +10,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set route_args [list \
   -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -droute_end_iter 20 \
   -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS
-# Each round of diodes needs another detailed route, which reruns the first passes over the whole
-# block; one round at this size, and what is left is judged by sign-off.
-for {set round 0} {$round < 1} {incr round} {
-  if {![check_antennas]} break
-  repair_antennas -ratio_margin 20
-  detailed_route {*}$route_args
-}
+# The kit's LEF has no antenna diode cell (GRT-0246 in the global routing stage), so antennas are
+# only checked here and judged by sign-off.
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.log
 
 write_db $::env(RESULTS_DIR)/5_2_route.odb
