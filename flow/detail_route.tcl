@@ -9,7 +9,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # router stops after 20 iterations, clean or not, and what is left is judged by sign-off.
 set route_args [list \
   -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 20 \
   -verbose 1]
 detailed_route {*}$route_args
