@@ -6,10 +6,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ROUTE
 # The seed stays at its default so that a run at the same thread count repeats exactly. The
-# router stops after 20 iterations, clean or not, and what is left is judged by sign-off.
+# router stops after 8 iterations, clean or not, and what is left is judged by sign-off; at this
+# size the first iteration alone takes most of an hour.
 set route_args [list \
   -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
-  -droute_end_iter 20 \
+  -droute_end_iter 8 \
   -verbose 1]
 detailed_route {*}$route_args
 
