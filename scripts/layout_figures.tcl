@@ -79,6 +79,18 @@ set free_area [expr {$core_area - $keepout_area}]
 pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
   [expr {100.0 * ($cell_area + $macro_area) / $free_area}] $cell_area $macro_area $free_area]
 
+# OUTLINE AT 52%
+# The floorplan's rule (52% of the core less a 36th for the keep-out, 1.3:1, 2.16 um from core to
+# die) applied to this database's cell area, for the die area to be locked at RTL freeze.
+set need [expr {($cell_area + $macro_area) / 0.52}]
+set a [expr {1.3 - 1.3 / 36.0}]
+set b [expr {-2.0 * 2.16 * 2.3}]
+set c [expr {4.0 * 2.16 * 2.16 - $need}]
+set outline_height [expr {ceil((-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) / 0.27) * 0.27}]
+set outline_width [expr {round(1.3 * $outline_height / 0.054) * 0.054}]
+puts [format "info die outline at 52%%: %.3f x %.3f um, %.0f um2" $outline_width $outline_height \
+  [expr {$outline_width * $outline_height}]]
+
 # SLVT SHARE
 set slvt_share [expr {100.0 * $slvt_cells / $cells}]
 if {$slvt_share > 28.0} {
