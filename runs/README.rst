@@ -3,7 +3,7 @@ Runs
 
 Every run that decided something, with its figures. WNS and TNS are setup at the slow corner with
 the functional SDC (OCV and uncertainty in), estimated from placement. Hold, overflow and DRC count
-need a clock tree and routing; only the trial run t1 went past placement, and no run has reached
+need a clock tree and routing; runs t1 and r1 went past placement, and no run has finished
 detailed routing.
 
 .. list-table::
@@ -129,6 +129,16 @@ detailed routing.
      - not run
      - 16 chains; clock latency 310 to 433 ps at the worst pair
      - `Layout trial <flow_trial.rst>`_
+   * - r1
+     - placed database of p8, stages of b58baad
+     - scan stitching, clock tree, hold repair, global routing; detailed routing stopped on memory
+     - -334.6 after global routing (setup not repaired)
+     - -674
+     - +2.3 ps after 1,288 + 160 endpoints repaired (1,162 buffers)
+     - none after 11 iterations (7,443 gcells with 20% of M4 to M7 held back)
+     - not reached
+     - 16 chains; macros on their own tap buffers; 224,210 cells after the tree
+     - `First routed pass <route_first.rst>`_
    * - b1
      - 371bb3b
      - bench, eleven runs
