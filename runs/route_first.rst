@@ -22,6 +22,14 @@ stage then stopped on it::
 The tree and routing stages now set it false in the flow. The shift mode's own timing is judged by
 sign-off.
 
+``scripts/scan_shift.sh`` on the netlist written from the global-route database (``SCAN_NETLIST``)
+shifted through every chain::
+
+    chain 0: 1594 flops, 202 bits compared, 0 wrong
+    ...
+    chain 15: 81 flops, 1715 bits compared, 0 wrong
+    PASS scan shift through 16 chains
+
 Clock tree
 ----------
 
@@ -130,5 +138,16 @@ Not run
 -------
 
 Fill, the final database, the GDS, the sign-off run and the project's own layout checks on a final
-database were not reached. The scan shift simulation and the layout figures were run on the
-clock-tree database only (figures in the table of runs).
+database were not reached. The scan shift simulation ran on the global-route netlist and the layout
+figures on the clock-tree database::
+
+    ok   utilization 57.3% (cells 27128 um2, macros 13514 um2, core less keep-out 70928 um2)
+    info die outline at 52%: 328.536 x 252.720 um, 83028 um2
+    ok   SLVT 7.1% of 224210 cells, limit 28%
+    ok   hold buffers 0.27% of cell area (74 um2), limit 10%
+    ok   port registers: 2546, insertion delay 245.9 to 454.2 ps, skew 208.3 ps
+    MISS B0 exposure: 1719 hold endpoints and 5435 slew pins at 10 ps and 75 ps, budget 6726 instances (3% of 224222)
+
+The hold-buffer figure counts the tree stage's 1,010 buffers only; the 152 of the routing stage
+came later. The port-register skew and the B0 exposure are open: the tree needs less skew, and
+placement repair must leave fewer nets above 75 ps of transition.

@@ -6,51 +6,61 @@ finds the frames, checks each against its stream's record and credit, stores the
 cells and releases every stream's bytes in order to host DMA on a second 512-bit AXI4-Stream. It is
 closed flat in ASAP7 at 1.09375 GHz (914 ps) with 12 SRAM macros.
 
-![placed layout](runs/img/place_p8.png)
+![placed layout](runs/img/place_p9.png)
 
 ## Status
 
 The design is not signed off. The RTL, its testbench, the reference and Murphi models, the
-constraints and the flow through placement are in place, and the later stages (scan stitching, clock
-tree, global and detailed routing, fill, final views and GDS) are written. Placed timing, size,
-throughput and latency miss their targets. The later stages have only been tried on an older placed
-database, whose global routing did not converge, so nothing is routed and no full sign-off run has
-been made.
+constraints and every layout stage from synthesis to GDS are in place. The first routed pass (run
+r1, on the placed database of p8) reached a global route without overflow; its detailed routing ran
+out of memory in the first iteration, so there is no routed database, no GDS and no full sign-off run
+yet. Placed timing, size, throughput and latency miss their targets.
 
 Figures come from the runs in `runs/` (the table there names each run's commit). The bench,
-mutant, coverage and four-state figures are from commit e3ff8ed. The latest placement is of commit
-11e4965 (run p8); the commits after it, up to e3ff8ed, change the walker, payload writer, cell pool,
-realigner and event queue for placed timing and have not been placed yet. Every SRAM has a
-typical-only timing model, so every timing figure that crosses a macro is an estimate.
+mutant, coverage, formal and four-state figures are from commit 0121de9. The latest placement is
+run p10 of d7102b1 (the same RTL as 0121de9 but for one Icarus-only rewrite in the walker). Every
+SRAM has a typical-only timing model, so every timing figure that crosses a macro is an estimate.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| bench runs pass | 11 of 11 | 11 of 11 | bench, e3ff8ed | closed |
-| mutants caught | 85% of all, 70% of control | 28 of 30, 17 of 20 | m5, e3ff8ed | closed |
-| line and branch coverage | 90% each | 99.0% lines, 98.8% branches | coverage, e3ff8ed | closed |
-| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, e3ff8ed | closed |
+| bench runs pass | 12 of 12 | 12 of 12 | bench, 0121de9 | closed |
+| mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | m7, d7102b1 | closed |
+| line and branch coverage | 90% each | 99.1% lines, 99.0% branches | coverage, d7102b1 | closed |
+| release engine head invariant | proof passes, reachable variant fails | both | `make formal`, 0121de9 | closed |
+| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, 0121de9 | closed |
 | Murphi models | pass | reassembly 4.7 M states, pipeline 2.1 M states, both pass | `make model`, d2d108c | closed |
-| sustained throughput | 400 Gb/s | 267.0 Gb/s | bench, e3ff8ed | open |
-| in-order latency | 15 cycles | 20 cycles | bench, e3ff8ed | open |
-| cells | about 48,000 (size check 144,000) | 169,370 without buffers and ties (p6); 186,943 in all (p8) | p6, 3328631; p8, 11e4965 | open |
-| setup at SS, placed | -46 ps (5% of the period) | -310 ps (-232 ps in p6, -396 ps in p5, -508 ps in p4) | p8, 11e4965 | open |
+| sustained throughput | 400 Gb/s | 263.6 Gb/s | bench, 0121de9 | open |
+| in-order latency | 15 cycles | 20 cycles | bench, 0121de9 | open |
+| cells | about 48,000 (size check 144,000) | 189,771 synthesized (p10); 184,526 (p9) | p10, d7102b1; p9, e3ff8ed | open |
+| setup at SS, placed | -46 ps (5% of the period) | P10_WNS | P10_RUN | P10_STATUS |
 | utilization at the start | 52% | 52.0% | p8 | closed |
-| die outline | 1.3:1 | 313.1 x 240.8 um | p8 | closed |
-| data transition, placed | 100 ps | 17 pins up to 110 ps after `repair_design` | p8 | open |
-| scan chains | 16, no domain mixed | 16 stitched by location, shift simulation passes | t1 (database of p4) | closed on the trial only |
-| clock tree | 60 ps clock slew, skew at port registers | 310 to 433 ps latency at the worst pair, 212 ps at the port registers | t1 | open |
-| SLVT share, hold-buffer area | 28% of cells, 10% of area | 4.3%, 1.25% | t1 | closed on the trial only |
+| die outline | 1.3:1 | 313.5 x 241.1 um | p9 | closed |
+| scan chains | 16, no domain mixed | 15 of 1,594 or 1,595 flops in `clk`, one of 81 in `apb_clk`; shift simulation passes on the global-route netlist | r1 | closed before detailed routing |
+| clock tree | 60 ps clock slew, port registers near the mean arrival | registers 300 to 395 ps, macros one buffer earlier on their own taps; 208 ps of skew at the port registers | r1 (clock-tree database) | open |
+| hold repair | hold buffers under 10% of cell area | 0.27% of cell area after the tree (1,010 buffers, 152 more at global routing); +2.3 ps after global routing | r1 | closed before detailed routing |
+| SLVT share | 28% of cells | 7.1% | r1 (clock-tree database) | closed before routing |
+| B0 exposure at A0 | 3% of instances (6,726) | 1,719 hold endpoints and 5,435 slew pins at 10 ps and 75 ps | r1 (clock-tree database) | open |
+| global routing | no overflow (review row R9) | none, 216,609 nets in 11 iterations | r1 | closed |
 | constraints (`signoff run --early`) | PASS of placement, sdc, constrained, exceptions | PASS | CI run, da0d9a4 | closed |
-| routing, hold, IR drop, DRC, LVS, sign-off | the specification's | not run: global routing of the trial did not converge | t1 | open |
+| detailed routing, DRC, LVS, IR drop, sign-off | the specification's | not reached: the router's memory grew to 36 GB at 20% of its first iteration | r1 | open |
 
 Closed here means measured and met at the stage named; nothing is signed off until a full
 `signoff` run gives SIGNOFF PASS. The open items, with their figures, are in `signoff/pending`.
-Every ready between units now comes from a flop, which removed the chains that crossed the die
-(runs p4 to p6). The worst placed paths are now the walker's header-window select, its
-decode-register enable tree, the payload macros' inputs, which crossed the die through long wires,
-and the record macro's read data in the stream engine; the commits after 11e4965 work on all but
-the last and on the write side of the payload macros. No RTL instantiates the clock gate wrapper yet, so clock gating is not in the
-design, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF) are not built.
+Every ready between units comes from a flop, and the fifth round of path fixes (payload read
+request from per-macro registers, the walker's stage advance from flops, the stream engine's record
+write from flops) is in p10. The global router needs the full capacity of M4 to M7, because the
+payload buses cross the macro row on M6, the only horizontal layer above the macros. No RTL
+instantiates the clock gate wrapper yet, so clock gating is not in the design, and the hand-off views
+(GDS, LEF, Liberty, netlist, SPEF) are not built.
+
+## RTL freeze and die outline
+
+No commit is proposed as the RTL freeze yet. Placed setup, the cell count (about four times the
+planned 48,000) and the throughput goal are still open, and the next fixes for each are RTL changes.
+For the die area goal, the floorplan's rule (52% of the core less the keep-out, 1.3:1, 2.16 um from
+core to die) applied to the cell area of r1's clock-tree database (27,128 um2 of cells, 13,514 um2
+of macros) gives 328.536 x 252.720 um, 83,028 um2 (`make layout-figures`). That figure follows the
+netlist and is to be taken again from the final database of the freeze candidate.
 
 ## Layout of the repository
 
