@@ -119,6 +119,16 @@ detailed routing.
      - not run
      - 184,526 cells; die 313.5 x 241.1 um
      - `Ready chains <place_backpressure.rst>`_
+   * - p10
+     - d7102b1
+     - timing-driven placement with ``repair_design``, fifth round of path fixes
+     - -185
+     - -100.1
+     - not run
+     - not run
+     - not run
+     - 189,771 cells; die 316.3 x 243.3 um
+     - `Ready chains <place_backpressure.rst>`_
    * - t1
      - placed database of p4, flow of 11bc0d5
      - scan stitching, clock tree, hold repair, global routing (not converged)

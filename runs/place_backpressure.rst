@@ -86,6 +86,13 @@ Setup at the slow corner after timing-driven placement and ``repair_design``, fu
      - -227
      - -24.4
      - 699
+   * - p10
+     - d7102b1 (fifth round)
+     - 189,771
+     - 316.3 x 243.3
+     - -185
+     - -100.1
+     - 2,501
 
 .. image:: img/place_p6.png
 
@@ -153,6 +160,33 @@ short of the -46 ps that the placement step must reach. The design has 206,794 c
 repair (tap cells aside).
 
 .. image:: img/place_p9.png
+
+The fifth round (commits up to d7102b1) registered the payload read request at each macro, took the
+walker's stage advance and wide-register enables from flops, and wrote the stream engine's records
+from flops, with a bypass of three results chosen a stage early. Run p10 placed it on six threads.
+The payload address and the walker's s2 registers left the failing list, and the worst slack rose
+from -227 to -185 ps, but the failing endpoints grew from 699 to 2,501 and TNS from -24.4 to
+-100.1 ns::
+
+    u_regs.ack_rdata[]                           20    -185.3
+    u_stream_engine.p_rec[]                      30    -139.7
+    u_stream_engine.p_carries[]                   3    -136.3
+    u_stream_engine.p_limit_up[]                 12    -124.4
+    in_tready                                     1    -113.9
+    event_valid                                   1     -99.0
+    u_release.ra_data[]                         512     -93.5
+    u_cell_pool.free_map[]                      126     -89.7
+    u_ingress.skid_data[]                       447     -74.5
+    u_release.skid_data[]                       509     -66.0
+
+The worst record path now starts at the stream engine's lane register ``x_lane`` and crosses about
+250 ps of wire buffers before the bypass select, so the three-result bypass is placed far from the
+record macros. The release engine's new output skid entry and the ingress skid sit on the list at
+-66 to -94 ps with 450 to 512 endpoints each, which points to their load enables. Placed setup is
+still 139 ps short of -46 ps; the sixth round starts from these families. The cell count rose by
+5,245, mostly from the release engine's skid entry (about 3,600 cells).
+
+.. image:: img/place_p10.png
 
 Tried and not kept
 ------------------

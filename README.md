@@ -6,7 +6,7 @@ finds the frames, checks each against its stream's record and credit, stores the
 cells and releases every stream's bytes in order to host DMA on a second 512-bit AXI4-Stream. It is
 closed flat in ASAP7 at 1.09375 GHz (914 ps) with 12 SRAM macros.
 
-![placed layout](runs/img/place_p9.png)
+![placed layout](runs/img/place_p10.png)
 
 ## Status
 
@@ -32,9 +32,9 @@ SRAM has a typical-only timing model, so every timing figure that crosses a macr
 | sustained throughput | 400 Gb/s | 263.6 Gb/s | bench, 0121de9 | open |
 | in-order latency | 15 cycles | 20 cycles | bench, 0121de9 | open |
 | cells | about 48,000 (size check 144,000) | 189,771 synthesized (p10); 184,526 (p9) | p10, d7102b1; p9, e3ff8ed | open |
-| setup at SS, placed | -46 ps (5% of the period) | P10_WNS | P10_RUN | P10_STATUS |
+| setup at SS, placed | -46 ps (5% of the period) | -185 ps, TNS -100.1 ns (-227 ps and -24.4 ns in p9) | p10, d7102b1 | open |
 | utilization at the start | 52% | 52.0% | p8 | closed |
-| die outline | 1.3:1 | 313.5 x 241.1 um | p9 | closed |
+| die outline | 1.3:1 | 316.3 x 243.3 um | p10 | closed |
 | scan chains | 16, no domain mixed | 15 of 1,594 or 1,595 flops in `clk`, one of 81 in `apb_clk`; shift simulation passes on the global-route netlist | r1 | closed before detailed routing |
 | clock tree | 60 ps clock slew, port registers near the mean arrival | registers 300 to 395 ps, macros one buffer earlier on their own taps; 208 ps of skew at the port registers | r1 (clock-tree database) | open |
 | hold repair | hold buffers under 10% of cell area | 0.27% of cell area after the tree (1,010 buffers, 152 more at global routing); +2.3 ps after global routing | r1 | closed before detailed routing |
