@@ -63,10 +63,11 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
      - About 1,600 SRAM inputs need 50 ps of hold each, some 8,000 hold buffers, near the 10% area
        limit.
      - medium
-     - Registers that drive SRAM inputs take a later clock leaf: each macro is hung one buffer
-       above the register leaf nearest it. Hold is repaired with 5 ps of margin.
-     - layout trial t1: 4,238 hold buffers, 1.25% of cell area, on an older netlist; not yet run on
-       the current one
+     - Registers that drive SRAM inputs take a later clock leaf: each macro has its own tap buffer,
+       fed one level above the register leaf nearest its clock pin. Hold is repaired with 5 ps of
+       margin.
+     - run r1 (placed database of p8): 1,010 hold buffers for 1,288 endpoints after the tree, 0.27%
+       of cell area, and 152 more after global routing; not yet run on the current netlist
    * - R8
      - A beat with two frame starts has three payload parts, which two bank ports cannot write.
      - medium

@@ -303,14 +303,15 @@ Clock tree
 The tree is built by the flow's tree builder on LVT buffers up to BUFx12f, with clusters of 20 sinks
 within 40 um, and its wires are estimated on M5 (19 ohm/um, where the platform's default is 51). The
 SRAM clock pins are taken off the clock net before the tree is built, since the builder would give
-the macros a tree of their own. Afterwards every macro is hung on the input net of the leaf buffer
-nearest its clock pin, so each macro is clocked one buffer ahead of the registers around it (the
-margin this gives has not been measured yet). This is the hold plan at the SRAM inputs (review row R7): the registers that drive a
-macro take the later leaf, which covers most of the 50 ps of hold that every macro input needs,
-and the SRAM read paths gain the same amount of setup. The write-side paths lose it, which the
-macro inputs' own slack must cover. Hold is then repaired with 5 ps over the uncertainty, so that
-the B0 limit of 10 ps reopens few paths. The first tree, on an older netlist, needed 4,238 hold
-buffers (1.25% of cell area) for 1,792 endpoints.
+the macros a tree of their own. Afterwards every macro gets a BUFx12f of its own beside its clock
+pin, fed from the net one level above the leaf buffer nearest that pin, so each macro is clocked
+about one buffer ahead of the registers around it. This is the hold plan at the SRAM inputs (review
+row R7): the registers that drive a macro take the later leaf, which covers most of the 50 ps of
+hold that every macro input needs, and the SRAM read paths gain the same amount of setup. The write
+side paths lose it, which the macro inputs' own slack must cover. Hold is then repaired with 5 ps
+over the uncertainty, so that the B0 limit of 10 ps reopens few paths. On the clock-tree database of
+run r1 this needed 1,010 hold buffers for 1,288 endpoints (0.27% of cell area); the first tree, which
+hung the macros on branch nets without a buffer, clocked them 40 to 140 ps late and needed 5,435.
 
 Test
 ----
