@@ -11,7 +11,7 @@ closed flat in ASAP7 at 1.09375 GHz (914 ps) with 12 SRAM macros.
 ## Status
 
 The design is not signed off. The RTL, its testbench, the reference and Murphi models, the
-constraints and every layout stage from synthesis to GDS are in place. The first routed pass (run
+constraints and every layout stage from synthesis to GDS are written. The first routed pass (run
 r1, on the placed database of p8) reached a global route without overflow; its detailed routing ran
 out of memory in the first iteration, so there is no routed database, no GDS and no full sign-off run
 yet. Placed timing, size, throughput and latency miss their targets.
