@@ -291,7 +291,10 @@ APB requests cross to the ``clk`` domain by a four-phase handshake through ``pfd
 address, write data and read data are not reset. Each reset clears its own side of the handshake and
 reaches the other side through that side's synchronizer. The core acts only on a request that it has
 seen low since its reset, so a request level left high by an APB reset is never taken as a new
-write. A transfer cut by either reset ends with ``apb_pslverr``.
+write. A transfer cut by either reset ends with ``apb_pslverr``. The register file copies the held
+request into its own flops in the cycle it takes the request and decodes, reads or writes in the
+next, so every path from the held request ends at a single register. This costs one core cycle
+per access, which is small next to the handshake.
 
 After a core reset the sweep clears the stream records, connection records and channel state for
 128 cycles, all banks in parallel, with the ports still closed. Every connection is then out of

@@ -65,6 +65,7 @@ module pfdm_regs (
   logic req_armed;
   logic busy;
   logic take;
+  logic serve;          // request taken in the previous cycle
   logic done;
   logic starts_command;
 
@@ -96,19 +97,41 @@ module pfdm_regs (
   always_ff @(posedge clk) begin
     if (core_rst)
       answer_owed <= 1'b0;
-    else if (take)
+    else if (serve)
       answer_owed <= starts_command;
     else if (done || !req_sync)
       answer_owed <= 1'b0;
   end
 
-  // DECODE
-  logic [9:0] word;
-  logic       mapped;
-  logic       refused;
-  logic       write;
+  // REQUEST CAPTURE
+  // The held request is registered when the synchronized level is taken and served in the
+  // next cycle, so that the crossing paths from the bridge end at these flops and not at the
+  // read mux or the control registers.
+  logic        held_sweep;
+  logic        held_write;
+  logic [9:0]  word;
+  logic [31:0] held_wdata;
 
-  assign word = req_addr[11:2];
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      serve <= 1'b0;
+    else
+      serve <= take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      held_sweep <= sweep_active;
+      held_write <= req_write;
+      word       <= req_addr[11:2];
+      held_wdata <= req_wdata;
+    end
+  end
+
+  // DECODE
+  logic mapped;
+  logic refused;
+  logic write;
 
   always_comb begin
     case (word)
@@ -121,8 +144,8 @@ module pfdm_regs (
     endcase
   end
 
-  assign refused = sweep_active || !mapped;
-  assign write   = take && req_write && !refused;
+  assign refused = held_sweep || !mapped;
+  assign write   = serve && held_write && !refused;
 
   // READ DATA
   logic [31:0] frames;
@@ -152,9 +175,9 @@ module pfdm_regs (
   // Held without reset, so that a core reset cannot turn a read that the bridge is about to
   // take into a read of 0.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (serve) begin
       ack_error <= refused;
-      if (refused || req_write)
+      if (refused || held_write)
         ack_rdata <= '0;
       else
         ack_rdata <= read_value;
@@ -171,11 +194,11 @@ module pfdm_regs (
       arm_offset         <= '0;
     end else if (write) begin
       case (word)
-        ADDR_CTRL:               enable <= req_wdata[0];
-        ADDR_INIT_STREAM_CREDIT: init_stream_credit <= req_wdata[23:0];
-        ADDR_INIT_CONN_CREDIT:   init_conn_credit <= req_wdata;
-        ADDR_HELD_QUOTA:         held_quota <= (req_wdata > HELD_QUOTA_MAX) ? HELD_QUOTA_MAX[8:0] : req_wdata[8:0];
-        ADDR_ARM_OFFSET:         arm_offset <= req_wdata;
+        ADDR_CTRL:               enable <= held_wdata[0];
+        ADDR_INIT_STREAM_CREDIT: init_stream_credit <= held_wdata[23:0];
+        ADDR_INIT_CONN_CREDIT:   init_conn_credit <= held_wdata;
+        ADDR_HELD_QUOTA:         held_quota <= (held_wdata > HELD_QUOTA_MAX) ? HELD_QUOTA_MAX[8:0] : held_wdata[8:0];
+        ADDR_ARM_OFFSET:         arm_offset <= held_wdata;
         default:                 ;
       endcase
     end
@@ -200,8 +223,8 @@ module pfdm_regs (
       stream_done_seen <= 1'b0;
     end else if (write && word == ADDR_ARM) begin
       arm_valid        <= 1'b1;
-      arm_conn         <= req_wdata[5:0];
-      arm_proto        <= req_wdata[8];
+      arm_conn         <= held_wdata[5:0];
+      arm_proto        <= held_wdata[8];
       walker_done_seen <= 1'b0;
       stream_done_seen <= 1'b0;
     end else if (arm_complete) begin
@@ -218,16 +241,17 @@ module pfdm_regs (
       close_slot  <= '0;
     end else if (write && word == ADDR_CLOSE) begin
       close_valid <= 1'b1;
-      close_slot  <= req_wdata[7:0];
+      close_slot  <= held_wdata[7:0];
     end else if (close_complete) begin
       close_valid <= 1'b0;
     end
   end
 
   // A write to ARM or CLOSE is acknowledged when its unit reports completion, every other
-  // request in the cycle after it is taken.
+  // request in the cycle after it is served. A request whose level has already fallen (an
+  // APB reset) is not acknowledged, as for a command.
   assign starts_command = write && (word == ADDR_ARM || word == ADDR_CLOSE);
-  assign done           = (take && !starts_command) || ((arm_complete || close_complete) && answer_owed && req_sync);
+  assign done           = (serve && !starts_command && req_sync) || ((arm_complete || close_complete) && answer_owed && req_sync);
 
   // COUNTERS
   // The increments are registered first, to keep the other units' paths off the adders.
