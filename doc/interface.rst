@@ -382,7 +382,7 @@ Resets
 Each domain has its own reset, asserted asynchronously and released synchronously.
 
 A core reset (``rst_n`` low) closes every ``clk`` port within four cycles, because the reset
-passes a synchronizer and two flops before it gates them: ``in_tready`` and ``credit_ready`` are
+passes a synchronizer, two flops and the port registers before it reaches them: ``in_tready`` and ``credit_ready`` are
 low, and ``out_tvalid`` and ``event_valid`` fall, also in mid-packet. Egress that leaves in those
 cycles belongs to records that the reset clears, and its credit must not be returned. After ``rst_n`` rises the block
 clears every stream, connection and link record for 128 cycles with the ports still closed, and

@@ -115,7 +115,7 @@ module pfdm_event_queue
   assign pop   = ports_open && (count != '0) && (!output_valid || event_ready);
 
   always_ff @(posedge clk) begin
-    if (core_rst)
+    if (core_rst || !ports_open)
       output_valid <= 1'b0;
     else if (pop)
       output_valid <= 1'b1;
@@ -144,8 +144,9 @@ module pfdm_event_queue
       output_event <= head[PTR_W][0];
   end
 
-  // The gate drops event_valid in the first cycle of a core reset, before the register clears.
-  assign event_valid  = output_valid && ports_open;
+  // event_valid comes straight from its register. It falls one cycle after ports_open, within
+  // the four cycles in which a core reset closes the ports.
+  assign event_valid  = output_valid;
   assign event_code   = output_event.code;
   assign event_conn   = output_event.conn;
   assign event_stream = output_event.stream;

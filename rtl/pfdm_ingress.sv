@@ -27,8 +27,9 @@ module pfdm_ingress (
   logic         pop;
   logic [1:0]   count_next;
 
-  // The AND keeps the port closed in the cycle that accept falls.
-  assign in_tready = ready_q && accept;
+  // in_tready comes straight from its register, so the port closes one cycle after accept
+  // falls. A beat taken in that cycle is kept as any other.
+  assign in_tready = ready_q;
   assign push = in_tvalid && in_tready;
   assign pop = ig_valid && ig_ready;
 
