@@ -238,23 +238,6 @@ module pfdm_stream_engine
     return {high, low[23:0]};
   endfunction
 
-  // Low 17 bits of offset plus held start plus held length, with the carry into the upper offset
-  // bits on top. The three are added carry-save, so one 18-bit add remains.
-  function automatic logic [17:0] held_low(input logic [31:0] offset, input logic [15:0] start,
-                                           input logic [15:0] length);
-    logic [17:0] a;
-    logic [17:0] b;
-    logic [17:0] c;
-    logic [17:0] sum;
-    logic [17:0] carry;
-    a     = {1'b0, offset[16:0]};
-    b     = {2'b00, start};
-    c     = {2'b00, length};
-    sum   = a ^ b ^ c;
-    carry = {(a[16:0] & b[16:0]) | (a[16:0] & c[16:0]) | (b[16:0] & c[16:0]), 1'b0};
-    return sum + carry;
-  endfunction
-
   function automatic loop_rec_t result_rec(input result_t result);
     return result.free ? '0 : result.rec;
   endfunction
@@ -292,24 +275,64 @@ module pfdm_stream_engine
     logic [15:0] held_up;
   } read_rec_t;
 
+  // Sum of two values below 2^17, in three carry-select parts of six bits. A plain add behind
+  // the record macro's output maps to a carry chain too long for the read stage.
+  function automatic logic [17:0] add_split(input logic [17:0] a, input logic [17:0] b);
+    logic [6:0] low;
+    logic [6:0] middle_plain;
+    logic [7:0] middle_carry;
+    logic [5:0] high_plain;
+    logic [6:0] high_carry;
+    logic [6:0] middle;
+    logic [5:0] high;
+    low          = {1'b0, a[5:0]} + {1'b0, b[5:0]};
+    middle_plain = {1'b0, a[11:6]} + {1'b0, b[11:6]};
+    middle_carry = {1'b0, a[11:6], 1'b1} + {1'b0, b[11:6], 1'b1};
+    high_plain   = a[17:12] + b[17:12];
+    high_carry   = {a[17:12], 1'b1} + {b[17:12], 1'b1};
+    middle       = low[6] ? middle_carry[7:1] : middle_plain;
+    high         = middle[6] ? high_carry[6:1] : high_plain;
+    return {high, middle[5:0], low[5:0]};
+  endfunction
+
   function automatic read_rec_t expand(input stream_rec_t rec);
     read_rec_t   read;
     loop_rec_t   result;
+    logic [17:0] expected_low;
+    logic [17:0] csa_sum;
+    logic [17:0] csa_carry;
     logic [17:0] to_low;
     logic [17:0] from_low;
     logic [17:0] limit_low;
-    logic [15:0] limit_high;
-    to_low           = held_low(rec.expected, rec.held_start, rec.held_len);
-    from_low         = {1'b0, rec.expected[16:0]} + 18'(rec.held_start);
-    limit_low        = {1'b0, rec.expected[16:0]} + {1'b0, rec.window[16:0]};
-    limit_high       = {1'b0, rec.expected[31:17]} + 16'(rec.window[23:17]);
+    logic [7:0]  window_mid;
+    logic [8:0]  window_mid_up;
+    logic [7:0]  expected_mid_up;
+    logic [8:0]  top;
+    logic [8:0]  top_up;
+
+    // Low 17 bits, with their carries given out
+    expected_low = {1'b0, rec.expected[16:0]};
+    csa_sum      = expected_low ^ 18'(rec.held_start) ^ 18'(rec.held_len);
+    csa_carry    = {(expected_low[16:0] & 17'(rec.held_start)) | (expected_low[16:0] & 17'(rec.held_len)) |
+                    (17'(rec.held_start) & 17'(rec.held_len)), 1'b0};
+    to_low       = add_split(csa_sum, csa_carry);
+    from_low     = add_split(expected_low, 18'(rec.held_start));
+    limit_low    = add_split(expected_low, {1'b0, rec.window[16:0]});
+
+    // Upper bits: window bits 23:17 into expected bits 23:17, then an increment of the top byte
+    window_mid      = {1'b0, rec.expected[23:17]} + {1'b0, rec.window[23:17]};
+    window_mid_up   = {1'b0, rec.expected[23:17], 1'b1} + {1'b0, rec.window[23:17], 1'b1};
+    expected_mid_up = {1'b0, rec.expected[23:17]} + 8'd1;
+    top             = {1'b0, rec.expected[31:24]};
+    top_up          = {1'b0, rec.expected[31:24]} + 9'd1;
+
     result.open      = rec.open;
     result.ended     = rec.ended;
     result.dropping  = rec.dropping;
     result.id_check  = rec.id_check;
     result.expected  = rec.expected;
     result.window    = rec.window;
-    result.limit     = {limit_high, limit_low[16:0]};
+    result.limit     = {window_mid[7] ? top_up : top, window_mid[6:0], limit_low[16:0]};
     result.held_any  = rec.held_len != '0;
     result.held_from = {1'b0, rec.expected[31:17], from_low[16:0]};
     result.held_to   = {1'b0, rec.expected[31:17], to_low[16:0]};
@@ -318,8 +341,8 @@ module pfdm_stream_engine
     result.held_desc = rec.held_desc;
     read.rec         = result;
     read.carries     = {limit_low[17], from_low[17], to_low[17]};
-    read.limit_up    = {1'b0, rec.expected[31:17]} + 16'(rec.window[23:17]) + 16'd1;
-    read.held_up     = {1'b0, rec.expected[31:17]} + 16'd1;
+    read.limit_up    = {window_mid_up[8] ? top_up : top, window_mid_up[7:1]};
+    read.held_up     = {expected_mid_up[7] ? top_up : top, expected_mid_up[6:0]};
     return read;
   endfunction
 
@@ -551,12 +574,31 @@ module pfdm_stream_engine
     JOB_RELEASE
   } job_state_t;
 
+  // Only what the jobs use of a record is latched, to keep the load on the macro outputs small.
+  typedef struct packed {
+    logic       open;
+    logic       held;
+    logic [8:0] head;
+    logic [8:0] tail;
+    desc_t      desc;
+  } job_rec_t;
+
+  function automatic job_rec_t job_view(input stream_rec_t rec);
+    job_rec_t result;
+    result.open = rec.open;
+    result.held = rec.held_len != '0;
+    result.head = rec.held_head;
+    result.tail = rec.held_tail;
+    result.desc = rec.held_desc;
+    return result;
+  endfunction
+
   job_state_t        job_state;
   logic              job_arm;
   logic              job_pair;      // arm: second pair of slots
   logic              job_bank;      // bank being discarded
   logic [1:0]        job_mask;      // banks of the current pair
-  stream_rec_t [1:0] job_rec;
+  job_rec_t [1:0]    job_rec;
   conn_se_t          job_word;
   logic              job_request;
   logic              job_active;
@@ -1053,9 +1095,20 @@ module pfdm_stream_engine
   logic        x_bypass;
   loop_rec_t   x_bypass_rec;
 
+  // The bank is chosen by a flop of its own, loaded with the read, so that the select sits with
+  // the macros rather than coming from the lane register.
+  logic         read_bank;
+  stream_rec_t  read_data;
+
+  always_ff @(posedge clk) begin
+    read_bank <= advance ? r_lane.slot[0] : x_lane.slot[0];
+  end
+
+  assign read_data = stream_rec_t'(rec_rd_data[read_bank]);
+
   always_comb begin
     read_rec_t read;
-    read       = expand(stream_rec_t'(rec_rd_data[x_lane.slot[0]]));
+    read       = expand(read_data);
     x_rec      = read.rec;
     x_carries  = read.carries;
     x_limit_up = read.limit_up;
@@ -1667,16 +1720,15 @@ module pfdm_stream_engine
   logic       job_discard_pending;
 
   assign job_slot = job_arm ? {arm_conn, job_pair, job_bank} : close_slot;
-  assign job_discard_pending = job_mask[job_bank] && job_rec[job_bank].open &&
-                               job_rec[job_bank].held_len != '0;
+  assign job_discard_pending = job_mask[job_bank] && job_rec[job_bank].open && job_rec[job_bank].held;
 
   always_comb begin
     discard           = '0;
     discard.valid     = job_state == JOB_DISCARD && job_discard_pending;
     discard.slot      = job_slot;
-    discard.head      = job_rec[job_bank].held_head;
-    discard.head_desc = job_rec[job_bank].held_desc;
-    discard.tail      = job_rec[job_bank].held_tail;
+    discard.head      = job_rec[job_bank].head;
+    discard.head_desc = job_rec[job_bank].desc;
+    discard.tail      = job_rec[job_bank].tail;
   end
 
   assign job_event      = job_state == JOB_EVENT && ev_space;
@@ -1702,8 +1754,8 @@ module pfdm_stream_engine
           job_state <= JOB_LATCH;
         end
         JOB_LATCH: begin
-          job_rec[0] <= stream_rec_t'(rec_rd_data[0]);
-          job_rec[1] <= stream_rec_t'(rec_rd_data[1]);
+          job_rec[0] <= job_view(stream_rec_t'(rec_rd_data[0]));
+          job_rec[1] <= job_view(stream_rec_t'(rec_rd_data[1]));
           job_word   <= conn_se_t'(conn_rd_data);
           job_mask   <= job_arm ? 2'b11 : (close_slot[0] ? 2'b10 : 2'b01);
           job_bank   <= job_arm ? 1'b0 : close_slot[0];
