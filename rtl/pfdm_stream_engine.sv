@@ -1126,10 +1126,9 @@ module pfdm_stream_engine
     end
   end
 
+  // The reset clears only the valid bit, so the wide loads are enabled by advance alone.
   always_ff @(posedge clk) begin
-    if (core_rst || sweep_active) begin
-      p_lane.valid <= 1'b0;
-    end else if (advance) begin
+    if (advance) begin
       p_lane       <= x_lane;
       p_word       <= x_word_eff;
       p_rec        <= x_rec;
@@ -1145,6 +1144,8 @@ module pfdm_stream_engine
     end else begin
       p_word <= p_word_eff;
     end
+    if (core_rst || sweep_active)
+      p_lane.valid <= 1'b0;
   end
 
   // COMPARE STAGE
@@ -1643,19 +1644,23 @@ module pfdm_stream_engine
 
   // Results, newest first, for the bypasses and the write-back.
   always_ff @(posedge clk) begin
+    if (advance && d_lane.valid) begin
+      last[0] <= u_result;
+      last[1] <= last[0];
+      last[2] <= last[1];
+    end
     if (core_rst || sweep_active || job_state == JOB_DONE) begin
       last[0].valid <= 1'b0;
       last[1].valid <= 1'b0;
       last[2].valid <= 1'b0;
-      last_new      <= 1'b0;
-    end else if (go) begin
-      if (advance && d_lane.valid) begin
-        last[0] <= u_result;
-        last[1] <= last[0];
-        last[2] <= last[1];
-      end
-      last_new <= advance && d_lane.valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active || job_state == JOB_DONE)
+      last_new <= 1'b0;
+    else if (go)
+      last_new <= advance && d_lane.valid;
   end
 
   logic out_go;
@@ -1731,6 +1736,25 @@ module pfdm_stream_engine
     discard.tail      = job_rec[job_bank].tail;
   end
 
+  // The read data is latched under a flop of its own, so that neither the resets nor the state
+  // decode reach the enable of the wide job registers.
+  logic job_latch;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active)
+      job_latch <= 1'b0;
+    else
+      job_latch <= job_state == JOB_READ;
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_latch) begin
+      job_rec[0] <= job_view(stream_rec_t'(rec_rd_data[0]));
+      job_rec[1] <= job_view(stream_rec_t'(rec_rd_data[1]));
+      job_word   <= conn_se_t'(conn_rd_data);
+    end
+  end
+
   assign job_event      = job_state == JOB_EVENT && ev_space;
   assign job_event_data = make_event(EV_SLOT_FREE, close_slot[7:2], close_slot, '0);
 
@@ -1754,9 +1778,6 @@ module pfdm_stream_engine
           job_state <= JOB_LATCH;
         end
         JOB_LATCH: begin
-          job_rec[0] <= job_view(stream_rec_t'(rec_rd_data[0]));
-          job_rec[1] <= job_view(stream_rec_t'(rec_rd_data[1]));
-          job_word   <= conn_se_t'(conn_rd_data);
           job_mask   <= job_arm ? 2'b11 : (close_slot[0] ? 2'b10 : 2'b01);
           job_bank   <= job_arm ? 1'b0 : close_slot[0];
           job_state  <= JOB_DISCARD;
