@@ -50,6 +50,8 @@ module pfdm_cell_pool
   logic [1:0]             fire;
   logic [1:0][7:0]        lowest;
   logic [1:0][2:0]        found_bit;
+  logic [1:0]             moved;           // pointer leaves the group
+  logic [1:0][7:0]        pending;         // last pick, still set in the map of the same group
 
   // PREFETCH
   // A ring per bank: the writer's take moves only the head pointer and the count, and a pick is
@@ -93,7 +95,7 @@ module pfdm_cell_pool
       logic [7:0]  bits;
       logic [7:0]  first;
       logic [31:0] others;
-      bits         = free_map[b][group[b]];
+      bits         = free_map[b][group[b]] & ~pending[b];
       first        = bits & ~(bits - 8'd1);
       lowest[b]    = first;
       found_bit[b] = '0;
@@ -104,18 +106,25 @@ module pfdm_cell_pool
       for (int g = 0; g < 32; g++)
         others[g] = (|free_map[b][g]) && (5'(g) != group[b]);
       group_next[b] = group[b];
+      moved[b]      = 1'b0;
       if (!(|bits) || (fire[b] && !(|(bits & ~first))))
         for (int g = 31; g >= 0; g--)
-          if (others[g])
+          if (others[g]) begin
             group_next[b] = 5'(g);
+            moved[b]      = 1'b1;
+          end
     end
   end
 
   // RETURN AND PICK DECODE
-  // The decodes are shared by all cells, so each bit only combines one-hot terms.
+  // The decodes are shared by all cells, so each bit only combines one-hot terms. A pick clears its
+  // bit a cycle late, from registered decodes, so the finder never reaches the 512 map bits. Until
+  // then the finder masks the bit with pending, and a group it has left cannot show the bit.
   logic [SOURCES-1:0][63:0] ret_group;     // bank and group of each returned cell
   logic [SOURCES-1:0][7:0]  ret_bit;
   logic [1:0][31:0]         pick_group;
+  logic [1:0][31:0]         clear_group;   // registered pick decodes
+  logic [1:0][7:0]          clear_bit;
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
@@ -138,7 +147,7 @@ module pfdm_cell_pool
         both       = ret_group[s];
         returns[s] = both[32 * b +: 32];
       end
-      picks = pick_group[b];
+      picks = clear_group[b];
       for (int g = 0; g < 32; g++) begin
         logic [7:0]  set_bits;
         logic [31:0] hits;
@@ -147,23 +156,30 @@ module pfdm_cell_pool
           hits     = returns[s];
           set_bits = set_bits | (hits[g] ? ret_bit[s] : 8'd0);
         end
-        free_map_next[b][g] = (free_map[b][g] & ~(picks[g] ? lowest[b] : 8'd0)) | set_bits;
+        free_map_next[b][g] = (free_map[b][g] & ~(picks[g] ? clear_bit[b] : 8'd0)) | set_bits;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      free_map   <= '1;
-      pick_valid <= '0;
-      group      <= '0;
+      free_map    <= '1;
+      pick_valid  <= '0;
+      group       <= '0;
+      clear_group <= '0;
+      pending     <= '0;
     end else begin
-      free_map   <= free_map_next;
-      pick_valid <= fire;
-      group      <= group_next;
+      free_map    <= free_map_next;
+      pick_valid  <= fire;
+      group       <= group_next;
+      clear_group <= pick_group;
+      for (int b = 0; b < 2; b++)
+        pending[b] <= (fire[b] && !moved[b]) ? lowest[b] : 8'd0;
     end
-    for (int b = 0; b < 2; b++)
-      pick_row[b] <= {group[b], found_bit[b]};
+    for (int b = 0; b < 2; b++) begin
+      pick_row[b]  <= {group[b], found_bit[b]};
+      clear_bit[b] <= lowest[b];
+    end
   end
 
   // PREFETCH QUEUE AND OFFER

@@ -54,22 +54,42 @@ module pfdm_ingress (
   end
 
   // DATA
+  // A push never meets a full skid entry (ready_q is low then), so the skid entry loads whenever it
+  // is empty and the output register whenever it is free. Each 64-bit slice has its enables and
+  // select from flops of its own, so in_tvalid never reaches them and ig_ready passes one gate.
+  localparam int SLICES = 8;
+
+  logic [SLICES:0] skid_open;   // copies of !skid_valid, the last one for keep, last and user
+  logic [SLICES:0] out_open;    // copies of !ig_valid
+
   always_ff @(posedge clk) begin
-    if (!ig_valid || pop) begin
-      if (skid_valid) begin
-        ig_data <= skid_data;
-        ig_keep <= skid_keep;
-        ig_last <= skid_last;
-        ig_user <= skid_user;
-      end else begin
-        ig_data <= in_tdata;
-        ig_keep <= in_tkeep;
-        ig_last <= in_tlast;
-        ig_user <= in_tuser;
-      end
+    if (core_rst) begin
+      skid_open <= '1;
+      out_open  <= '1;
+    end else if (!ig_valid || pop) begin
+      skid_open <= {(SLICES + 1){!(skid_valid && push)}};
+      out_open  <= {(SLICES + 1){!(skid_valid || push)}};
+    end else if (push) begin
+      skid_open <= '0;
     end
-    if (push && (skid_valid || (ig_valid && !pop))) begin
-      skid_data <= in_tdata;
+  end
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_data
+    always_ff @(posedge clk) begin
+      if (out_open[k] || ig_ready)
+        ig_data[64 * k +: 64] <= skid_open[k] ? in_tdata[64 * k +: 64] : skid_data[64 * k +: 64];
+      if (skid_open[k])
+        skid_data[64 * k +: 64] <= in_tdata[64 * k +: 64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_open[SLICES] || ig_ready) begin
+      ig_keep <= skid_open[SLICES] ? in_tkeep : skid_keep;
+      ig_last <= skid_open[SLICES] ? in_tlast : skid_last;
+      ig_user <= skid_open[SLICES] ? in_tuser : skid_user;
+    end
+    if (skid_open[SLICES]) begin
       skid_keep <= in_tkeep;
       skid_last <= in_tlast;
       skid_user <= in_tuser;

@@ -59,6 +59,7 @@ module pfdm_realign
   logic         rot_fend;
   logic         rot_send;
   logic [7:0]   rot_stream;
+  logic [63:0]  rot_keep;    // lanes that held_data keeps when it takes this cell
   logic [5:0]   run_fill;
   logic [6:0]   in_bytes;
   logic [6:0]   in_total;
@@ -88,6 +89,7 @@ module pfdm_realign
       rot_fend   <= ra_desc.fend;
       rot_send   <= ra_desc.send;
       rot_stream <= ra_stream;
+      rot_keep   <= (in_total < 7'd64) ? lane_mask({1'b0, run_fill}) : 64'd0;
     end
   end
 
@@ -159,9 +161,50 @@ module pfdm_realign
       flush <= rot_end && !rot_fits;
     end
     if (rot_take) begin
-      held_data   <= rot_short ? merged : rot_data;
       flush_bytes <= total - 7'd64;
       flush_user  <= {rot_send, rot_fend, rot_stream};
+    end
+  end
+
+  // HELD DATA
+  // rot_take is formed again for every 64-bit slice, from flops of its own that hold the terms
+  // other than out_free, so the 512 enables are two gates from flops.
+  localparam int SLICES = 8;
+
+  logic              rot_valid_next;
+  logic              rot_load;
+  logic              rot_short_next;
+  logic              rot_end_next;
+  logic              flush_next;
+  logic [SLICES-1:0] take_sure;   // copies of rot_take when it needs no output room
+  logic [SLICES-1:0] take_wait;   // copies of rot_take when it needs output room
+
+  assign rot_load       = ra_ready && ra_valid;
+  assign rot_valid_next = !core_rst && (ra_ready ? ra_valid : rot_valid);
+  assign rot_short_next = rot_load ? in_total < 7'd64 : rot_short;
+  assign rot_end_next   = rot_load ? ra_turn_end : rot_end;
+
+  always_comb begin
+    flush_next = 1'b0;
+    if (flush)
+      flush_next = !out_free;
+    else if (rot_take)
+      flush_next = rot_end && !rot_fits;
+    if (core_rst)
+      flush_next = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    take_sure <= {SLICES{!flush_next && rot_valid_next && rot_short_next && !rot_end_next}};
+    take_wait <= {SLICES{!flush_next && rot_valid_next}};
+  end
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_held
+    always_ff @(posedge clk) begin
+      if (take_sure[k] || (take_wait[k] && out_free))
+        for (int i = 8 * k; i < 8 * k + 8; i++)
+          if (!rot_keep[i])
+            held_data[8 * i +: 8] <= rot_data[8 * i +: 8];
     end
   end
 

@@ -232,7 +232,6 @@ module pfdm_release
   logic               request_bank;
   logic               read_flight;   // read data arrives this cycle
   logic [TOKEN_BITS:0] read_index;
-  logic               read_bank;
   logic               rewind;        // last cycle's data was not captured
   logic               out_valid;
   token_t             out_token;
@@ -1165,7 +1164,6 @@ module pfdm_release
       request_bank  <= issue_cell[8];
     end
     read_index <= request_index;
-    read_bank  <= request_bank;
     // The entry past the last token is written whenever it is free; only the pointer waits for the
     // take.
     for (int t = 0; t < TOKEN_DEPTH; t++) begin
@@ -1197,44 +1195,77 @@ module pfdm_release
   // OUTPUT REGISTER AND CELL RETURN
   // Data that meets a stalled output register waits in the skid entry, so a one-cycle stall of
   // ra_ready costs no read. Only data that finds both entries full is read again.
-  token_t       captured;
-  logic [511:0] read_data;
-  logic         to_skid;
+  // The wide registers load whenever they are free, even with nothing to hold, so each 64-bit slice
+  // has its enable from ra_ready and one flop of its own and its selects from flops of its own.
+  localparam int SLICES = 8;
+
+  token_t            captured;
+  logic              to_skid;
+  logic              out_valid_next;
+  logic              skid_valid_next;
+  logic [SLICES-1:0] out_open;      // copies of !out_valid
+  logic [SLICES-1:0] skid_open;     // copies of !skid_valid
+  logic [SLICES-1:0] bank_pick;     // bank of the read data, by slice
 
   assign done_token   = tokens[token_done[TOKEN_BITS-1:0]];
   assign done_blocked = token_waits[token_done[TOKEN_BITS-1:0]];
   assign out_free     = !out_valid || ra_ready;
   assign to_skid      = capture && (skid_valid || !out_free);
-  assign read_data    = read_bank ? {pay_rd_data[3], pay_rd_data[2]} : {pay_rd_data[1], pay_rd_data[0]};
 
   always_comb begin
     captured      = done_token;
     captured.last = done_token.last || (trim && (token_done == token_write - 1'b1));
   end
 
-  always_ff @(posedge clk) begin
+  // Valids and their copies
+  always_comb begin
+    out_valid_next  = out_valid;
+    skid_valid_next = skid_valid;
+    if (out_free) begin
+      out_valid_next  = skid_valid || capture;
+      skid_valid_next = 1'b0;
+    end
+    if (to_skid)
+      skid_valid_next = 1'b1;
     if (clear) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (out_free)
-        out_valid <= skid_valid || capture;
-      if (to_skid)
-        skid_valid <= 1'b1;
-      else if (out_free)
-        skid_valid <= 1'b0;
+      out_valid_next  = 1'b0;
+      skid_valid_next = 1'b0;
     end
-    if (out_free && skid_valid) begin
-      out_token <= skid_token;
-      out_data  <= skid_data;
-    end else if (out_free && capture) begin
-      out_token <= captured;
-      out_data  <= read_data;
+  end
+
+  always_ff @(posedge clk) begin
+    out_valid  <= out_valid_next;
+    skid_valid <= skid_valid_next;
+    out_open   <= {SLICES{!out_valid_next}};
+    skid_open  <= {SLICES{!skid_valid_next}};
+    bank_pick  <= {SLICES{request_bank}};
+  end
+
+  // Wide registers by slice
+  // The skid entry is never full while the output register is empty, so it may load whenever
+  // ra_ready is high: the output register then takes the skid entry's word.
+  for (genvar k = 0; k < SLICES; k++) begin : g_out
+    logic [63:0] read_slice;
+    logic        out_load;
+    logic        skid_load;
+
+    assign read_slice = bank_pick[k] ? pay_rd_data[2 + k / 4][64 * (k % 4) +: 64] : pay_rd_data[k / 4][64 * (k % 4) +: 64];
+    assign out_load   = out_open[k] || ra_ready;
+    assign skid_load  = skid_open[k] || ra_ready;
+
+    always_ff @(posedge clk) begin
+      if (out_load)
+        out_data[64 * k +: 64] <= skid_open[k] ? read_slice : skid_data[64 * k +: 64];
+      if (skid_load)
+        skid_data[64 * k +: 64] <= read_slice;
     end
-    if (to_skid) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_open[0] || ra_ready)
+      out_token <= skid_open[0] ? captured : skid_token;
+    if (skid_open[0] || ra_ready)
       skid_token <= captured;
-      skid_data  <= read_data;
-    end
   end
 
   assign ra_valid    = out_valid;
