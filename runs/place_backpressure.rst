@@ -183,7 +183,12 @@ The worst record path now starts at the stream engine's lane register ``x_lane``
 250 ps of wire buffers before the bypass select, so the three-result bypass is placed far from the
 record macros. The release engine's new output skid entry and the ingress skid sit on the list at
 -66 to -94 ps with 450 to 512 endpoints each, which points to their load enables. Placed setup is
-still 139 ps short of -46 ps; the sixth round starts from these families. The cell count rose by
+still 139 ps short of -46 ps. A sixth round, merged in 521f6ed and not placed yet, captures the APB
+request into core flops before the register read, drives ``in_tready`` and ``event_valid`` from flops,
+gives the record bank select a flop of its own with carry-select record sums, and forms the load
+enables of the release and ingress output and skid registers, the realigner's held data and the cell
+pool's map from replicated flops. The link macros' address still follows the previous read's data in
+the same cycle (-64 ps in p10); registering it would halve the link walk's rate. The cell count rose by
 5,245, mostly from the release engine's skid entry (about 3,600 cells).
 
 .. image:: img/place_p10.png

@@ -17,20 +17,22 @@ out of memory in the first iteration, so there is no routed database, no GDS and
 yet. Placed timing, size, throughput and latency miss their targets.
 
 Figures come from the runs in `runs/` (the table there names each run's commit). The bench,
-mutant, coverage, formal and four-state figures are from commit 0121de9. The latest placement is
-run p10 of d7102b1 (the same RTL as 0121de9 but for one Icarus-only rewrite in the walker). Every
+mutant, coverage, formal and four-state figures are from commit 521f6ed, whose RTL holds the sixth
+round of path fixes (register read, stream engine record paths, skid and output enables of the
+release engine, ingress, realigner and cell pool), made from the paths of p10 and not placed yet. The
+latest placement is run p10 of d7102b1. Every
 SRAM has a typical-only timing model, so every timing figure that crosses a macro is an estimate.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| bench runs pass | 12 of 12 | 12 of 12 | bench, 0121de9 | closed |
-| mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | m7, d7102b1 | closed |
+| bench runs pass | 12 of 12 | 12 of 12 | bench, 521f6ed | closed |
+| mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | m7, d7102b1; CI, 521f6ed | closed |
 | line and branch coverage | 90% each | 99.1% lines, 99.0% branches | coverage, d7102b1 | closed |
-| release engine head invariant | proof passes, reachable variant fails | both | `make formal`, 0121de9 | closed |
-| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, 0121de9 | closed |
+| release engine head invariant | proof passes, reachable variant fails | both | `make formal`, 521f6ed | closed |
+| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, 521f6ed | closed |
 | Murphi models | pass | reassembly 4.7 M states, pipeline 2.1 M states, both pass | `make model`, d2d108c | closed |
-| sustained throughput | 400 Gb/s | 263.6 Gb/s | bench, 0121de9 | open |
-| in-order latency | 15 cycles | 20 cycles | bench, 0121de9 | open |
+| sustained throughput | 400 Gb/s | 263.6 Gb/s | bench, 521f6ed | open |
+| in-order latency | 15 cycles | 20 cycles | bench, 521f6ed | open |
 | cells | about 48,000 (size check 144,000) | 189,771 synthesized (p10); 184,526 (p9) | p10, d7102b1; p9, e3ff8ed | open |
 | setup at SS, placed | -46 ps (5% of the period) | -185 ps, TNS -100.1 ns (-227 ps and -24.4 ns in p9) | p10, d7102b1 | open |
 | utilization at the start | 52% | 52.0% | p8 | closed |
@@ -48,7 +50,8 @@ Closed here means measured and met at the stage named; nothing is signed off unt
 `signoff` run gives SIGNOFF PASS. The open items, with their figures, are in `signoff/pending`.
 Every ready between units comes from a flop, and the fifth round of path fixes (payload read
 request from per-macro registers, the walker's stage advance from flops, the stream engine's record
-write from flops) is in p10. The global router needs the full capacity of M4 to M7, because the
+write from flops) is in p10. The sixth round is checked by the bench, the mutants and the unit timing
+script only. The global router needs the full capacity of M4 to M7, because the
 payload buses cross the macro row on M6, the only horizontal layer above the macros. No RTL
 instantiates the clock gate wrapper yet, so clock gating is not in the design, and the hand-off views
 (GDS, LEF, Liberty, netlist, SPEF) are not built.
