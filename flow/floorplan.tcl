@@ -185,12 +185,16 @@ set band [odb::dbBlockage_create $block [um $keepout_x1] [um [expr {$row_top + 2
 $band setSoft
 
 # ROWS AND TAPS
+# A row piece narrower than two M5 strap pitches, between a macro's halo and the keep-out, can lose
+# its only strap via to the keep-out's routing blockage, which cuts its rails off the grid; such
+# pieces are dropped.
 tapcell \
   -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x 2.16 \
-  -halo_width_y 2.16
+  -halo_width_y 2.16 \
+  -row_min_width 10.8
 
 # PINS
 # Ingress on the west edge and egress, credit and events on the east edge, both above the payload
