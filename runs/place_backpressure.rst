@@ -188,7 +188,19 @@ request into core flops before the register read, drives ``in_tready`` and ``eve
 gives the record bank select a flop of its own with carry-select record sums, and forms the load
 enables of the release and ingress output and skid registers, the realigner's held data and the cell
 pool's map from replicated flops. The link macros' address still follows the previous read's data in
-the same cycle (-64 ps in p10); registering it would halve the link walk's rate. The cell count rose by
+the same cycle (-64 ps in p10); registering it would halve the link walk's rate.
+
+The sixth round's netlist grew the outline, and the power grid stage then stopped on its first run
+in CI::
+
+    [WARNING PDN-0195] Removing 3 via(s) between M2 and M5 at (115.8060 um, 142.0200 um) for VSS
+    [WARNING PSM-0039] Unconnected instance PHY_EDGE_ROW_595_west_3_Right_6644/VSS at location (115.776um, 163.080um).
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The row pieces between the stream-context macros' halo and the keep-out's west edge had become so
+narrow that their only M5 strap lay on the keep-out's edge, where pdngen removes the vias against
+the keep-out's routing blockage. The floorplan now drops row pieces narrower than 10.8 um (two strap
+pitches) at tapcell, and both supplies check connected (205f461). The cell count rose by
 5,245, mostly from the release engine's skid entry (about 3,600 cells).
 
 .. image:: img/place_p10.png
