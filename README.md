@@ -85,7 +85,7 @@ vectors are the generator's output, the four-state reset run, the release engine
 (`make formal`, SymbiYosys, with a variant that must fail), the bench, mutants and coverage
 through `signoff`, synthesis and the flow through placement, the floorplan check (first on a
 deliberately broken database, where it must fail) and `signoff run --early` on the placed database.
-It took 26 minutes in a clean checkout of commit dfeca38 on this machine, most of it in synthesis,
+It took 26 minutes in a clean checkout of commit 205f461 on this machine, most of it in synthesis,
 the mutants and the early check. CI places without timing repair; `make place` runs the
 timing-driven placement and repair (about 95 minutes).
 
