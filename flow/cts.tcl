@@ -153,7 +153,7 @@ report_clock_min_period
 repair_design
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 global_connect
 check_placement -verbose
 

@@ -5,14 +5,28 @@ read_libraries
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ROUTE
-# The seed stays at its default so that a run at the same thread count repeats exactly. The
-# router stops after 8 iterations, clean or not, and what is left is judged by sign-off; at this
-# size the first iteration alone takes most of an hour.
-set route_args [list \
+# The router holds every worker of a batch until the batch ends, about 25 MB each whatever its
+# size, and a batch takes up to 1,024 workers from one quarter of the die. With the default
+# workers of 7 gcells that came to 38 GB on this die, so the iterations are run one by one with
+# workers of 11 gcells, about 500 to a quarter and 25 GB in all. The first two iterations reroute
+# every net, the rest only around violations; the seed stays at its default so that a run at the
+# same thread count repeats exactly.
+set route_steps {
+  {11  0 3 8  0  8 0.95 1 1}
+  {11 -5 3 8  8  8 0.95 1 1}
+  {11  0 8 8 32 16 0.95 0 0}
+  {11 -3 8 8 32 16 0.95 0 0}
+  {11 -6 8 8 32 16 0.95 0 0}
+  {11 -9 8 8 32 16 0.95 0 0}
+}
+detailed_route \
   -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
-  -droute_end_iter 8 \
-  -verbose 1]
-detailed_route {*}$route_args
+  -verbose 1 \
+  -single_step_dr
+foreach step $route_steps {
+  drt::step_dr {*}$step
+}
+drt::step_end
 
 # ANTENNAS
 # The kit's LEF has no antenna diode cell (GRT-0246 in the global routing stage), so antennas are

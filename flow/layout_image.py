@@ -30,8 +30,9 @@ view.set_config("grid-visible", "false")
 view.show_layout(layout, True)
 view.add_missing_layers()
 
-# Cell and macro outlines, blockages and pins only; the supply grid would hide the placement.
-shown = ("OUTLINE", "BLK", "PIN")
+# Cell and macro outlines, blockages and pins by default; the supply grid would hide the placement.
+# IMAGE_SHOW names other layers by their source, such as M6 for a routed layout.
+shown = ("OUTLINE", "BLK", "PIN") + tuple(filter(None, os.environ.get("IMAGE_SHOW", "").split(",")))
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current().dup()

@@ -74,6 +74,31 @@ proc output_net {block inst} {
   return $net
 }
 
+# Placement puts an output buffer between the tie and the port, so the tie is reached through
+# every single-load buffer in between. A buffer left in place would still drive a net of the
+# port's name, which the written netlist then shows as a second driver of the port.
+proc remove_tie_tree {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] != 0 || [llength [$net getITerms]] != 1} {
+      error "scan: [$net getName] has other loads than the scan output"
+    }
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      return
+    }
+    if {![string match BUF* $master]} {
+      error "scan: [$net getName] is driven by $master, not by a tie"
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set c 0} {$c < 16} {incr c} {
   set chain [lindex $chains $c]
@@ -102,13 +127,7 @@ for {set c 0} {$c < 16} {incr c} {
   set old_net [$out_port getNet]
   if {$old_net ne "NULL"} {
     $out_port disconnect
-    set iterms [$old_net getITerms]
-    set tie [[lindex $iterms 0] getInst]
-    if {[llength $iterms] == 1 && [llength [$old_net getBTerms]] == 0 &&
-        [string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $old_net
-    }
+    remove_tie_tree $old_net
   }
   $out_port connect $previous
   puts "scan chain $c: [llength $chain] flops"
