@@ -1095,16 +1095,27 @@ module pfdm_stream_engine
   logic        x_bypass;
   loop_rec_t   x_bypass_rec;
 
-  // The bank is chosen by a flop of its own, loaded with the read, so that the select sits with
-  // the macros rather than coming from the lane register.
-  logic         read_bank;
-  stream_rec_t  read_data;
+  // The bank is chosen by flops of their own, loaded with the read, so that the select sits with
+  // the macros rather than coming from the lane register. Each 16-bit slice of the record has its
+  // own copy, kept apart in synthesis, because one flop for all 128 bits needed four buffer levels.
+  localparam int READ_SLICES = 8;
 
-  always_ff @(posedge clk) begin
-    read_bank <= advance ? r_lane.slot[0] : x_lane.slot[0];
+  logic                   read_bank_next;
+  logic [READ_SLICES-1:0] read_bank;       // copies, one per 16-bit slice
+  logic [127:0]           read_bits;
+  stream_rec_t            read_data;
+
+  assign read_bank_next = advance ? r_lane.slot[0] : x_lane.slot[0];
+
+  for (genvar k = 0; k < READ_SLICES; k++) begin : g_read_bank
+    (* keep *) always_ff @(posedge clk) begin
+      read_bank[k] <= read_bank_next;
+    end
+
+    assign read_bits[16*k +: 16] = read_bank[k] ? rec_rd_data[1][16*k +: 16] : rec_rd_data[0][16*k +: 16];
   end
 
-  assign read_data = stream_rec_t'(rec_rd_data[read_bank]);
+  assign read_data = stream_rec_t'(read_bits);
 
   always_comb begin
     read_rec_t read;
