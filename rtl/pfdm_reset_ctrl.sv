@@ -9,7 +9,8 @@ module pfdm_reset_ctrl (
   output logic       apb_rst,       // synchronous, apb_clk domain
   output logic       sweep_active,  // records are being cleared
   output logic [7:0] sweep_addr,
-  output logic       ports_open     // neither in reset nor sweeping
+  output logic       ports_open,    // neither in reset nor sweeping
+  output logic       ready_level    // ports_open from a flop, for the APB side's synchronizer
 );
 
   localparam int SWEEP_CYCLES = 128;
@@ -66,6 +67,12 @@ module pfdm_reset_ctrl (
   assign sweep_addr = {1'b0, sweep_count};
 
   // PORT GATE
+  // The APB side synchronizes the gate from a flop of its own, since ports_open is a function of
+  // two flops and could glitch as one falls and the other rises.
   assign ports_open = !core_rst && !sweep_active;
+
+  always_ff @(posedge clk) begin
+    ready_level <= ports_open;
+  end
 
 endmodule

@@ -68,6 +68,7 @@ module potoo_fdm
   logic       sweep_active;
   logic [7:0] sweep_addr;
   logic       ports_open;
+  logic       ready_level;
 
   pfdm_reset_ctrl u_reset_ctrl (
     .clk          (clk),
@@ -79,7 +80,8 @@ module potoo_fdm
     .apb_rst      (apb_rst),
     .sweep_active (sweep_active),
     .sweep_addr   (sweep_addr),
-    .ports_open   (ports_open)
+    .ports_open   (ports_open),
+    .ready_level  (ready_level)
   );
 
   // REGISTERS
@@ -121,7 +123,7 @@ module potoo_fdm
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
-    .core_ready  (ports_open),
+    .core_ready  (ready_level),
     .req_level  (req_level),
     .req_write   (req_write),
     .req_addr    (req_addr),

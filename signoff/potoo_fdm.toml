@@ -40,6 +40,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words on word addresses, so the byte offset within a word is not decoded"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -55,7 +61,7 @@ reason = "test_mode passes the raw reset past the synchronizer in scan"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.req_level", "u_regs.ack_level", "u_reset_ctrl.ports_open"]
+from = ["u_apb_bridge.req_level", "u_regs.ack_level", "u_reset_ctrl.ready_level"]
 reason = "four-phase request and acknowledge levels and the core-ready level between apb_clk and clk"
 
 [[crossing]]
