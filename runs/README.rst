@@ -3,8 +3,8 @@ Runs
 
 Every run that decided something, with its figures. WNS and TNS are setup at the slow corner with
 the functional SDC (OCV and uncertainty in), estimated from placement. Hold, overflow and DRC count
-need a clock tree and routing; runs t1 and r1 went past placement, and no run has finished
-detailed routing.
+need a clock tree and routing; runs t1, r1 and r2 went past placement, and r2 is the first to
+finish detailed routing and a full sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +149,36 @@ detailed routing.
      - not reached
      - 16 chains; macros on their own tap buffers; 224,210 cells after the tree
      - `First routed pass <route_first.rst>`_
+   * - p11
+     - 1327fe0
+     - timing-driven placement with repair
+     - -208.5
+     - -9.9
+     - not run
+     - not run
+     - not run
+     - 390 failing endpoints
+     - `Placement under back-pressure <place_backpressure.rst>`_
+   * - r2
+     - placed database of p11, stages of 7e7b23f (stitching before its fix)
+     - scan stitching, tree, global and detailed routing, fill, GDS, full sign-off (SIGNOFF FAIL)
+     - -260 at SS, sign-off
+     - -74.8
+     - -1.5 ps at FF on one shift path
+     - not kept
+     - 0 router markers; the deck's judged rules pass
+     - 173,270 cells without buffers and ties; die 76,764 um2
+     - `Second routed pass <route_second.rst>`_
+   * - p12
+     - 185e025
+     - timing-driven placement with repair
+     - -155.0
+     - -8.4
+     - not run
+     - not run
+     - not run
+     - 275 failing endpoints
+     - `Placement under back-pressure <place_backpressure.rst>`_
    * - b1
      - 371bb3b
      - bench, eleven runs

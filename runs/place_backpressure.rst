@@ -205,6 +205,53 @@ pitches) at tapcell, and both supplies check connected (205f461). The cell count
 
 .. image:: img/place_p10.png
 
+Sixth round placed (p11)
+------------------------
+
+Run p11 placed the sixth round (1327fe0) on eight threads in 55 minutes. TNS fell from -100.1 to
+-9.9 ns and the failing endpoints from 2,501 to 390; every family of p10 but the record paths left
+the list or came within 52 ps::
+
+    u_stream_engine.p_rec[]                      51    -208.5
+    u_stream_engine.p_carries[]                   3    -191.6
+    u_stream_engine.p_limit_up[]                  8     -51.3
+    u_stream_engine.p_held_up[]                   8     -39.8
+    u_frame_walker.window_lane[]                  8     -33.0
+    u_regs.held_wdata[]                           7     -32.0
+    u_event_queue.entries[]                     284     -28.7
+
+Every one of the worst paths starts at the record bank select ``read_bank``. Its one flop drives
+all 128 bits of the bank mux through four buffer levels (273 ps), and the mux output then crosses
+ten wire repeaters (320 ps) to the record sums::
+
+    u_stream_engine.read_bank$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)     56.82    56.82
+    place72735/Y (BUFx10_ASAP7_75t_L)                37 loads     80.05   272.90
+    _304830_/Y (OAI21x1_ASAP7_75t_R)                              36.10   309.00
+    wire80813/Y (BUFx2_ASAP7_75t_L)                               31.25   600.85
+    u_stream_engine.p_rec[43]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)          1064.62
+                                                                  slack  -208.54
+
+The sixth round meant the select to have copies, one per slice, but the netlist holds one flop for
+each group of copies that the RTL wrote as a replicated vector (``bank_pick``, ``out_open`` and
+``skid_open`` of the release engine, and those of the ingress and the realigner): synthesis merges
+flops with the same input. Only copies written as separate flops under a keep attribute, as in the
+walker, stay apart. The next round gives the record select eight such copies, one per 16-bit slice.
+
+Run p12 placed that change (185e025). The record paths now start at the record macros' read data
+and lose their time in six wire repeaters between the macros and the record sums, about 190 ps.
+Worst slack rose from -208.5 to -155.0 ps, TNS from -9.9 to -8.4 ns, and the failing endpoints fell
+from 390 to 275::
+
+    u_stream_engine.p_rec[]                      45    -155.0
+    u_stream_engine.p_carries[]                   3    -151.7
+    u_stream_engine.d_pre[]                     106     -58.7
+    u_stream_engine.p_limit_up[]                 12     -57.0
+    u_regs.held_wdata[]                          17     -47.2
+    u_release.g_link[].u_sram.u_macro/addr_in[]  16     -22.8
+
+The record sums need to sit beside the record macros, or to move a stage later, for the remaining
+150 ps.
+
 Tried and not kept
 ------------------
 

@@ -53,12 +53,14 @@ set cell_area 0.0
 set macro_area 0.0
 set hold_area 0.0
 set cells 0
+set macros 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [area_of $inst]}]
+    incr macros
     continue
   }
   if {[string match FILLER* $name] || [string match DECAP* $name]} continue
@@ -121,9 +123,17 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # The extracted wires reach the timer only through a SPEF read for each corner; without it the
+  # nets keep no wire load and every slew reads small.
+  set spef [file join [file dirname $::env(CHECK_ODB)] layout_figures.spef]
+  define_process_corner -ext_model_index 0 X
   if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} error]} {
     puts "MISS parasitic extraction failed: $error"
     exit 1
+  }
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
   }
 } else {
   estimate_parasitics -placement
@@ -193,12 +203,13 @@ if {$earliest ne ""} {
 
 # B0 EXPOSURE
 # Paths and nets that B0's 10 ps hold uncertainty and 75 ps data transition would reopen, against
-# its budget of 3% instances added (one buffer each is assumed).
+# its budget of 3% instances added (one buffer each is assumed). Fill and decap cells are not
+# counted as instances.
 set_clock_uncertainty -hold 10 [all_clocks]
 set_max_transition 75 [current_design]
 set hold_paths [sta::endpoint_violation_count min]
 set slew_nets [sta::max_slew_violation_count]
-set instances [llength [$block getInsts]]
+set instances [expr {$cells + $macros}]
 set budget [expr {int(0.03 * $instances)}]
 set exposure [expr {$hold_paths + $slew_nets}]
 set text "B0 exposure: $hold_paths hold endpoints and $slew_nets slew pins at 10 ps and 75 ps, budget $budget instances (3% of $instances)"
