@@ -179,6 +179,16 @@ finish detailed routing and a full sign-off run.
      - not run
      - 275 failing endpoints
      - `Placement under back-pressure <place_backpressure.rst>`_
+   * - r3
+     - placed database of p12, stages of 7e7b23f
+     - stitching, tree, global and detailed routing, fill, GDS; sign-off groups only
+     - -232 at SS, sign-off
+     - -53.7
+     - -3.0 ps at FF on five shift paths
+     - 
+     - 1 router marker (M3 spacing to VDD)
+     - gate-level bench 24 of 24, equivalence clean
+     - `Second routed pass <route_second.rst>`_
    * - b1
      - 371bb3b
      - bench, eleven runs

@@ -175,3 +175,56 @@ over 100 ps: the script extracted the wires but never read them into the timer, 
 no wire load. It also counted the 284,369 fill cells as instances. The script now reads the
 extracted SPEF for each corner and counts cells and macros only; it has not yet run on a final
 database. The scan shift simulation was not run on this netlist, whose scan outputs are fought.
+
+Run r3: the fixed stitching on p12
+----------------------------------
+
+Run r3 carried the placement p12 (185e025) through the corrected stitching, the tree, global and
+detailed routing (56 minutes on twelve threads, peak 41.8 GB) and fill to a GDS. The router left one
+marker after its sixth step::
+
+    [INFO DRT-0199]   Number of violations = 55101.
+    [INFO DRT-0199]   Number of violations = 13265.
+    [INFO DRT-0199]   Number of violations = 469.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 1.
+    violation type: Metal Spacing
+        srcs: net:_135388_ net:VDD
+        bbox = (89.0970, 224.3530) - (89.1000, 224.3870) on Layer M3
+
+There was no time in the session for a full sign-off run, so only some groups ran on it
+(``signoff run --only``, not recorded). The gate-level bench now passes all 24 runs on both netlists,
+and every register of the final netlist matches the synthesized one, so the fought scan outputs
+were the whole cause of those misses in r2. Structure still lists the unread ``apb_paddr[1:0]`` and
+crossings the core-ready synchronizer, because r3's netlist and configuration predate 79f32d1.
+Placement, SDC, constraints and exceptions pass. Timing and slew at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r2 (p11)
+     - r3 (p12)
+   * - setup at SS
+     - -260 ps, 2,353 endpoints, -74.8 ns
+     - -232 ps, 2,078 endpoints, -53.7 ns
+   * - worst setup path
+     - record bank select to record sums
+     - walker ``s0_data`` to ``s1_cont``
+   * - recovery at SS (``rst_n``)
+     - -155 ps
+     - -95 ps
+   * - scan outputs, setup at SS
+     - -49 ps
+     - -64 ps
+   * - hold at FF
+     - -1.5 ps, one shift path
+     - -3.0 ps, five shift paths
+   * - pins over 100 ps at SS
+     - 795, worst ``scan_out[13]`` 263 ps
+     - 909, worst ``scan_out[8]`` 363 ps
+
+The record select fix moved the worst path to the walker. Without the output buffers, each scan
+output is now driven by its chain's last flop across the die with no repeater, which is the worst
+slew; the chains' last flops need to lie near their pins, or the ports need a buffer of their own.
+The routing check had not finished when the session ended and was stopped.
