@@ -149,9 +149,12 @@ report_clock_skew -hold
 report_clock_min_period
 
 # REPAIR
-# Hold is repaired with 5 ps over the 5 ps of uncertainty, so that the ECO's 10 ps opens few paths.
-repair_design
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+# Slew is repaired to 65% of the limit: on r3 the extracted slew at SS on repeater inputs read
+# 140 to 154 ps where the placement estimate read 78 to 100 ps, and 909 pins broke the 100 ps limit.
+# Hold is repaired with 10 ps over the 5 ps of uncertainty: r3's routed shift paths lost up to
+# 8 ps of the 5 ps margin at FF, and B0's 10 ps then opens fewer paths.
+repair_design -slew_margin 35
+repair_timing -hold -hold_margin 10 -allow_setup_violations
 
 detailed_placement -max_displacement {1500 300}
 global_connect

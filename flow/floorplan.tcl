@@ -119,12 +119,15 @@ proc place {name x y orient} {
 
 # Payload: macro m is bank m[1], half m[0]. Each bank is a facing pair along the south edge, the
 # low half mirrored, around a channel for its write and read registers. The two pairs stand back
-# to back with a gap for the south pins.
+# to back with a gap for the south pins. The gap keeps rows of 17.28 um between the macros'
+# halos, so that the core reset synchronizer, the port buffers and the repeaters of the clock,
+# reset and scan nets stand beside their pins; at 12.96 um it had no rows, and those nets ran
+# 85 um up the gap unbuffered (r3: scan outputs at up to 363 ps of slew, recovery -95 ps).
 set payload [macros_of fakeram7_256x256 g_payload* 4]
 set payload_width  33.25
 set payload_height 84.0
 set channel        32.4
-set pair_gap       12.96
+set pair_gap       21.6
 set row_width [expr {4 * $payload_width + 2 * $channel + $pair_gap}]
 set row_x     [expr {($die_width - $row_width) / 2}]
 if {$row_x < $margin + 8.64} {

@@ -33,15 +33,16 @@ global_route \
 # Wire parasitics from the global routes; each repair is followed by an incremental route. A
 # repeater on a net across the keep-out can land in its middle, 27 um from the nearest row, so the
 # legalizer may move cells further than its default of 500 sites and 100 rows.
+# Slew and hold margins as in the clock-tree stage.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 35
 global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 # Setup repair waits for a netlist within reach of the period, as in the clock-tree stage.
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin 10 -allow_setup_violations
 global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_timing.rpt

@@ -39,6 +39,40 @@ unset_case_analysis [get_ports test_mode]
 repair_tie_fanout -separation 0 [join $::env(TIELO_CELL_AND_PORT) /]
 repair_tie_fanout -separation 0 [join $::env(TIEHI_CELL_AND_PORT) /]
 
+# RESET SYNCHRONIZERS
+# rst_n and apb_rst_n reach only their synchronizer stages and the test-mode bypass, within 112 ps
+# of wire after the port budget (r3: recovery -95 ps with the core synchronizer 150 um from its
+# pin). Those cells are held at their pin through global placement, so that their fanout is drawn
+# to them, and then freed for legalization.
+set block [ord::get_db_block]
+set held_at_pins {}
+foreach port {rst_n apb_rst_n} {
+  set bterm [$block findBTerm $port]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if {!$found} {
+    error "reset: $port has no pin"
+  }
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "reset: $port has no loads"
+  }
+  set site [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
+  set x [expr {($pin_x - [llength $loads] * 10 * $site) / $site * $site}]
+  set y [[$block getCoreArea] yMin]
+  foreach inst $loads {
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held_at_pins $inst
+    puts "reset: [$inst getName] held at $port"
+    incr x [expr {[[$inst getMaster] getWidth] + 4 * $site}]
+  }
+}
+
 # GLOBAL PLACEMENT AND REPAIR
 # CI places without timing or repair to keep its run short. It judges constraints, macros, supplies
 # and taps, none of which the repair changes.
@@ -52,6 +86,9 @@ if {[info exists ::env(PLACE_QUICK)] && $::env(PLACE_QUICK) == 1} {
 }
 
 # DETAILED PLACEMENT
+foreach inst $held_at_pins {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

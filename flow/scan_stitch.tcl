@@ -99,6 +99,8 @@ proc remove_tie_tree {net} {
   }
 }
 
+set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set site [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set c 0} {$c < 16} {incr c} {
   set chain [lindex $chains $c]
@@ -129,7 +131,21 @@ for {set c 0} {$c < 16} {incr c} {
     $out_port disconnect
     remove_tie_tree $old_net
   }
-  $out_port connect $previous
+  # The chain's last flop may stand across the die from the south pins, so the port takes a
+  # buffer of its own at the pin, and the clock-tree stage's repair drives the wire up to it
+  # (r3, where the flop drove the port: scan outputs at up to 363 ps of slew, -64 ps in shift).
+  lassign [$out_port getFirstPinLocation] found pin_x pin_y
+  if {!$found} {
+    error "scan: scan_out\[$c\] has no pin"
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$c"]
+  set x [expr {($pin_x - [$port_buffer_master getWidth] / 2) / $site * $site}]
+  $buffer setLocation $x [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_port_$c"]
+  [$buffer findITerm Y] connect $port_net
+  $out_port connect $port_net
   puts "scan chain $c: [llength $chain] flops"
 }
 close $listing
