@@ -33,9 +33,11 @@ global_route \
 # Wire parasitics from the global routes; each repair is followed by an incremental route. A
 # repeater on a net across the keep-out can land in its middle, 27 um from the nearest row, so the
 # legalizer may move cells further than its default of 500 sites and 100 rows.
-# Slew and hold margins as in the clock-tree stage.
+# The slew margin is taken in the clock-tree stage only: with wire parasitics from the global
+# routes, every repeater that repair_design adds reroutes its nets at once, and with the 35% margin
+# the repair had not ended after 45 minutes (09bee73). The hold margin is that of the tree stage.
 estimate_parasitics -global_routing
-repair_design -slew_margin 35
+repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_design.rpt
