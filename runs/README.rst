@@ -189,6 +189,16 @@ finish detailed routing and a full sign-off run.
      - 1 router marker (M3 spacing to VDD)
      - gate-level bench 24 of 24, equivalence clean
      - `Second routed pass <route_second.rst>`_
+   * - r4
+     - b79111f (RTL of 79f32d1), clean checkout
+     - synthesis to GDS and the full sign-off with ``--record``
+     - -218.7 at SS, sign-off (placed -153.8)
+     - -127.4
+     - func met; shift -45 ps on ``rst_n``
+     - none
+     - 0 router markers; DRC and LVS pass
+     - 173,890 cells
+     - `Full build and sign-off <route_release.rst>`_
    * - b1
      - 371bb3b
      - bench, eleven runs

@@ -6,26 +6,23 @@ finds the frames, checks each against its stream's record and credit, stores the
 cells and releases every stream's bytes in order to host DMA on a second 512-bit AXI4-Stream. It is
 closed flat in ASAP7 at 1.09375 GHz (914 ps) with 12 SRAM macros.
 
-![routed layout](runs/img/route_r2.png)
+![routed layout](runs/img/route_r4.png)
 
 ## Status
 
-The design is not signed off. The RTL, its testbench, the reference and Murphi models, the
-constraints and every layout stage from synthesis to GDS are written. Run r2 (the placement p11 of
-commit 1327fe0) is the first routed database and GDS: the router finished with no marker, and
-`make signoff` ran the sign-off command in full and recorded it (`runs/signoff.csv`, SIGNOFF
-FAIL); the project's own layout checks after it did not run, as the run record explains. Placement, macros,
-power grid, routing, antenna, DRC, LVS, corners, parasitics, clocks, SDC, constraints and
-exceptions passed there. Its misses are listed below and in `signoff/pending`; the largest, a second
-driver on every scan output in the written netlist, broke the gate-level bench, equivalence and
-power, and is fixed in the stitching stage (7e7b23f). Run r3 (placement p12 of 185e025) routed with
-that fix; there was time only for some sign-off groups on it, which show the gate-level bench and
-equivalence passing.
+The design is not signed off. Run r4 (commit b79111f, RTL of 79f32d1) is the first `make signoff`
+that built every result from a clean checkout, synthesis to GDS, and ran the sign-off command in
+full with `--record` (`runs/signoff.csv`, SIGNOFF FAIL; record in `runs/route_release.rst`). The
+router finished with no marker. Bench, design, structure, placement, equivalence, coverage,
+mutants, the gate-level bench (24 of 24), DRC, LVS, grid, parasitics, corners, SDC, constraints,
+exceptions, macros and routing passed; the RTL comparison, crossings, power and IR drop passed in
+substance and failed only on pending rows from r2, which are removed. Open: setup at SS (-218.7 ps),
+the scan outputs (-734 ps), `rst_n` removal and hold in shift mode, slew (405 pins), two clock
+items, size and the goals; each stands in `signoff/pending` with its figure. The project's own
+checks had not finished on r4 when these figures were committed.
 
-Figures come from the runs in `runs/` (the table there names each run's commit). The RTL of the
-current commit is that of 185e025 (placed as p12) with the core-ready crossing fix of 79f32d1, which
-no layout run has carried yet. Every SRAM has a typical-only timing model, so every timing figure
-that crosses a macro is an estimate.
+Figures below name their run and commit. Every SRAM has a typical-only timing model, so every
+timing figure that crosses a macro is an estimate.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
@@ -37,10 +34,10 @@ that crosses a macro is an estimate.
 | Murphi models | pass | reassembly 4.7 M states, pipeline 2.1 M states, both pass | `make model`, d2d108c | closed |
 | sustained throughput | 400 Gb/s | 263.6 Gb/s | bench, 79f32d1 | open |
 | in-order latency | 15 cycles | 20 cycles | bench, 79f32d1 | open |
-| cells | about 48,000 (size check 144,000) | 173,270 in the final netlist without buffers and ties, 187,980 synthesized | r2, 1327fe0 | open |
-| setup at SS, placed | -46 ps (5% of the period) | -155.0 ps, TNS -8.4 ns (-208.5 ps in p11) | p12, 185e025 | open |
-| setup and hold, sign-off | 0 at every corner | setup -232 ps at SS (2,078 endpoints); recovery -95 ps on `rst_n`; hold -3.0 ps at FF on five shift paths (r2: -260, -155 and -1.5 ps) | r3, 185e025 | open |
-| slew | 100 ps data | 909 pins over at SS, worst the scan outputs (363 ps) | r3, 185e025 | open |
+| cells | about 48,000 (size check 144,000) | 173,890 in the final netlist without buffers and ties | r4, b79111f | open |
+| setup at SS, placed | -46 ps (5% of the period) | -153.8 ps, TNS -10.6 ns (p12: -155.0 ps) | r4 placement, b79111f | open |
+| setup and hold, sign-off | 0 at every corner | setup -218.7 ps at SS (2,978 endpoints, TNS -127.4 ns); scan outputs -734 ps; shift-mode `rst_n` removal -108.8 ps and hold -45 ps; func recovery and hold met (r3: -232 ps, recovery -95 ps) | r4, b79111f | open |
+| slew | 100 ps data, 60 ps clock | 405 pins over at SS (r3: 909), worst 198 ps; `apb_prdata` clock pins 179 ps | r4, b79111f | open |
 | utilization at the start | 52% | 52.0% | p8 | closed |
 | utilization, final | | 56.8% | r2, 1327fe0 | measured |
 | die outline | 1.3:1 | 76,764 um2 die area (sign-off figure) | r2, 1327fe0 | closed |
@@ -50,11 +47,11 @@ that crosses a macro is an estimate.
 | SLVT share | 28% of cells | 13.3% | r2, 1327fe0 | closed |
 | B0 exposure at A0 | 3% of cells and macros | not measured: the script's reading on r2 was wrong and is corrected | r2, 1327fe0 | open |
 | global routing | no overflow (review row R9) | none, 216,609 nets in 11 iterations | r1 | closed |
-| detailed routing | no marker | 0 markers after five iterations, 55 minutes, 41.5 GB (r3: 1 marker, M3 spacing to VDD) | r2, 1327fe0 | closed in r2, open in r3 |
-| DRC, LVS | the deck's judged rules; traced connectivity | pass | r2, 1327fe0 | closed |
-| power and IR drop | 2% drop | not measured: the workload fails on the final netlist | r2, 1327fe0 | open |
-| gate-level bench, equivalence | pass | 24 of 24 runs and every register equal in r3 (r2: 8 final-netlist runs failed on the fought scan outputs) | r3, 185e025 (groups run alone) | closed in r3, not yet in a recorded run |
-| crossings | every crossing listed and synchronized | core-ready synchronizer fed by a gate | r2 and r3 | open, fixed in 79f32d1 and not yet laid out |
+| detailed routing | no marker | 0 markers after five iterations, 62 minutes, 42.1 GB | r4, b79111f | closed |
+| DRC, LVS | the deck's judged rules; traced connectivity | pass | r4, b79111f | closed |
+| power and IR drop | 2% drop | pass (estimates: typical-only SRAM models) | r4, b79111f | closed |
+| gate-level bench, equivalence, RTL comparison | pass | 24 of 24 runs, every register equal, every RTL compare point equal (one on random cycles) | r4, b79111f | closed |
+| crossings | every crossing listed and synchronized | pass | r4, b79111f | closed |
 | constraints (`signoff run --early`) | PASS of placement, sdc, constrained, exceptions | PASS | CI run, da0d9a4 | closed |
 
 Closed here means measured and met at the stage named; nothing is signed off until a full
