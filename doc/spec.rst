@@ -285,7 +285,9 @@ Clocks and resets
 ``clk`` is an ideal port from the MAC-locked PLL. ``apb_clk`` is asynchronous to it. Each domain
 has a reset synchronizer that asserts asynchronously and releases on the second edge; behind it two
 plain flops give the synchronous reset (``core_rst``, ``apb_rst``) that every other flop and the
-port handshakes use, so that assertion is synchronous too. The synchronizer stages are the only
+port handshakes use, so that assertion is synchronous too. The second core flop is kept as one
+copy per unit, each placed with its unit, because as one flop it drove the whole block and its
+fanout tree took 300 ps of the cycle in run r4. The synchronizer stages are the only
 flops with an asynchronous reset and stay off the scan chains. In scan, ``test_mode`` passes the raw
 reset through.
 
@@ -294,9 +296,12 @@ address, write data and read data are not reset. Each reset clears its own side 
 reaches the other side through that side's synchronizer. The core acts only on a request that it has
 seen low since its reset, so a request level left high by an APB reset is never taken as a new
 write. A transfer cut by either reset ends with ``apb_pslverr``. The register file copies the held
-request into its own flops in the cycle it takes the request and decodes, reads or writes in the
-next, so every path from the held request ends at a single register. This costs one core cycle
-per access, which is small next to the handshake.
+request into flops beside the synchronizer in the cycle it takes the request, copies it again in
+the next cycle into flops beside the control registers, decodes and writes or reads in the third,
+and registers the answer in the fourth. The synchronizer stands at the south pins and the control
+registers beside the units they drive, so each of these steps has one crossing of the block to
+itself (run r4 missed 219 ps when capture and decode shared one cycle). This costs three core
+cycles per access, which is small next to the handshake.
 
 After a core reset the sweep clears the stream records, connection records and channel state for
 128 cycles, all banks in parallel, with the ports still closed. Every connection is then out of

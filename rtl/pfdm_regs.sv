@@ -65,7 +65,9 @@ module pfdm_regs (
   logic req_armed;
   logic busy;
   logic take;
-  logic serve;          // request taken in the previous cycle
+  logic fetch;          // held request loaded, copy it this cycle
+  logic serve;          // copy loaded, decode this cycle
+  logic respond;        // read value registered, answer this cycle
   logic done;
   logic starts_command;
 
@@ -104,27 +106,46 @@ module pfdm_regs (
   end
 
   // REQUEST CAPTURE
-  // The held request is registered when the synchronized level is taken and served in the
-  // next cycle, so that the crossing paths from the bridge end at these flops and not at the
-  // read mux or the control registers.
+  // The held request is registered when the synchronized level is taken, next to the
+  // synchronizer, and copied in the next cycle to a second register beside the control
+  // registers. Decode, reads and writes use the copy, so neither the crossing paths from the
+  // bridge nor the capture enable have to reach across the block.
   logic        held_sweep;
   logic        held_write;
-  logic [9:0]  word;
+  logic [9:0]  held_word;
   logic [31:0] held_wdata;
-
-  always_ff @(posedge clk) begin
-    if (core_rst)
-      serve <= 1'b0;
-    else
-      serve <= take;
-  end
+  logic        copy_sweep;
+  logic        copy_write;
+  logic [9:0]  word;
+  logic [31:0] copy_wdata;
 
   always_ff @(posedge clk) begin
     if (take) begin
       held_sweep <= sweep_active;
       held_write <= req_write;
-      word       <= req_addr[11:2];
+      held_word  <= req_addr[11:2];
       held_wdata <= req_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      fetch   <= 1'b0;
+      serve   <= 1'b0;
+      respond <= 1'b0;
+    end else begin
+      fetch   <= take;
+      serve   <= fetch;
+      respond <= serve;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      copy_sweep <= held_sweep;
+      copy_write <= held_write;
+      word       <= held_word;
+      copy_wdata <= held_wdata;
     end
   end
 
@@ -144,14 +165,18 @@ module pfdm_regs (
     endcase
   end
 
-  assign refused = held_sweep || !mapped;
-  assign write   = serve && held_write && !refused;
+  assign refused = copy_sweep || !mapped;
+  assign write   = serve && copy_write && !refused;
 
   // READ DATA
   logic [31:0] frames;
   logic [31:0] drops;
   logic [31:0] packets;
   logic [31:0] read_value;
+  logic [31:0] read_held;
+  logic        answer_zero;
+  logic        answer_error;
+  logic        answer_command;
 
   always_comb begin
     case (word)
@@ -171,16 +196,22 @@ module pfdm_regs (
     endcase
   end
 
+  always_ff @(posedge clk) begin
+    if (serve) begin
+      read_held      <= read_value;
+      answer_zero    <= refused || copy_write;
+      answer_error   <= refused;
+      answer_command <= starts_command;
+    end
+  end
+
   // RESPONSE
   // Held without reset, so that a core reset cannot turn a read that the bridge is about to
   // take into a read of 0.
   always_ff @(posedge clk) begin
-    if (serve) begin
-      ack_error <= refused;
-      if (refused || held_write)
-        ack_rdata <= '0;
-      else
-        ack_rdata <= read_value;
+    if (respond) begin
+      ack_error <= answer_error;
+      ack_rdata <= answer_zero ? '0 : read_held;
     end
   end
 
@@ -194,11 +225,11 @@ module pfdm_regs (
       arm_offset         <= '0;
     end else if (write) begin
       case (word)
-        ADDR_CTRL:               enable <= held_wdata[0];
-        ADDR_INIT_STREAM_CREDIT: init_stream_credit <= held_wdata[23:0];
-        ADDR_INIT_CONN_CREDIT:   init_conn_credit <= held_wdata;
-        ADDR_HELD_QUOTA:         held_quota <= (held_wdata > HELD_QUOTA_MAX) ? HELD_QUOTA_MAX[8:0] : held_wdata[8:0];
-        ADDR_ARM_OFFSET:         arm_offset <= held_wdata;
+        ADDR_CTRL:               enable <= copy_wdata[0];
+        ADDR_INIT_STREAM_CREDIT: init_stream_credit <= copy_wdata[23:0];
+        ADDR_INIT_CONN_CREDIT:   init_conn_credit <= copy_wdata;
+        ADDR_HELD_QUOTA:         held_quota <= (copy_wdata > HELD_QUOTA_MAX) ? HELD_QUOTA_MAX[8:0] : copy_wdata[8:0];
+        ADDR_ARM_OFFSET:         arm_offset <= copy_wdata;
         default:                 ;
       endcase
     end
@@ -223,8 +254,8 @@ module pfdm_regs (
       stream_done_seen <= 1'b0;
     end else if (write && word == ADDR_ARM) begin
       arm_valid        <= 1'b1;
-      arm_conn         <= held_wdata[5:0];
-      arm_proto        <= held_wdata[8];
+      arm_conn         <= copy_wdata[5:0];
+      arm_proto        <= copy_wdata[8];
       walker_done_seen <= 1'b0;
       stream_done_seen <= 1'b0;
     end else if (arm_complete) begin
@@ -241,17 +272,17 @@ module pfdm_regs (
       close_slot  <= '0;
     end else if (write && word == ADDR_CLOSE) begin
       close_valid <= 1'b1;
-      close_slot  <= held_wdata[7:0];
+      close_slot  <= copy_wdata[7:0];
     end else if (close_complete) begin
       close_valid <= 1'b0;
     end
   end
 
   // A write to ARM or CLOSE is acknowledged when its unit reports completion, every other
-  // request in the cycle after it is served. A request whose level has already fallen (an
+  // request once its answer is registered. A request whose level has already fallen (an
   // APB reset) is not acknowledged, as for a command.
   assign starts_command = write && (word == ADDR_ARM || word == ADDR_CLOSE);
-  assign done           = (serve && !starts_command && req_sync) || ((arm_complete || close_complete) && answer_owed && req_sync);
+  assign done           = (respond && !answer_command && req_sync) || ((arm_complete || close_complete) && answer_owed && req_sync);
 
   // COUNTERS
   // The increments are registered first, to keep the other units' paths off the adders.

@@ -1,11 +1,13 @@
 // Reset synchronizers and the record sweep that follows a core reset.
-module pfdm_reset_ctrl (
+module pfdm_reset_ctrl #(
+  parameter int RESET_COPIES = 1
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       apb_clk,
   input  logic       apb_rst_n,
   input  logic       test_mode,
-  output logic       core_rst,      // synchronous, clk domain
+  output logic [RESET_COPIES-1:0] core_rst,  // synchronous, clk domain, one copy per unit
   output logic       apb_rst,       // synchronous, apb_clk domain
   output logic       sweep_active,  // records are being cleared
   output logic [7:0] sweep_addr,
@@ -27,10 +29,16 @@ module pfdm_reset_ctrl (
   );
 
   // Two plain flops turn the synchronizer output into a synchronous reset, so that its
-  // asynchronous assertion reaches no other flop.
+  // asynchronous assertion reaches no other flop. The second is kept as one copy per unit, so
+  // that each copy is placed with its unit and no single flop drives the whole block.
   always_ff @(posedge clk) begin
     core_rst_stage <= !core_rst_n_sync;
-    core_rst       <= core_rst_stage;
+  end
+
+  for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : g_core_rst
+    (* keep *) always_ff @(posedge clk) begin
+      core_rst[copy] <= core_rst_stage;
+    end
   end
 
   // APB RESET
@@ -54,7 +62,7 @@ module pfdm_reset_ctrl (
   logic [6:0] sweep_count;
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (core_rst[0]) begin
       sweep_active <= 1'b1;
       sweep_count  <= '0;
     end else if (sweep_active) begin
@@ -69,7 +77,7 @@ module pfdm_reset_ctrl (
   // PORT GATE
   // The APB side synchronizes the gate from a flop of its own, since ports_open is a function of
   // two flops and could glitch as one falls and the other rises.
-  assign ports_open = !core_rst && !sweep_active;
+  assign ports_open = !core_rst[0] && !sweep_active;
 
   always_ff @(posedge clk) begin
     ready_level <= ports_open;

@@ -63,14 +63,30 @@ module potoo_fdm
   assign scan_out = '0;
 
   // RESETS AND SWEEP
-  logic       core_rst;
+  // Each unit takes its own copy of the core reset register.
+  localparam int RST_SWEEP   = 0;
+  localparam int RST_REGS    = 1;
+  localparam int RST_EVENTS  = 2;
+  localparam int RST_INGRESS = 3;
+  localparam int RST_WALKER  = 4;
+  localparam int RST_POOL    = 5;
+  localparam int RST_PAYLOAD = 6;
+  localparam int RST_CREDIT  = 7;
+  localparam int RST_STREAM  = 8;
+  localparam int RST_RELEASE = 9;
+  localparam int RST_REALIGN = 10;
+  localparam int RESET_COPIES = 11;
+
+  logic [RESET_COPIES-1:0] core_rst;
   logic       apb_rst;
   logic       sweep_active;
   logic [7:0] sweep_addr;
   logic       ports_open;
   logic       ready_level;
 
-  pfdm_reset_ctrl u_reset_ctrl (
+  pfdm_reset_ctrl #(
+    .RESET_COPIES (RESET_COPIES)
+  ) u_reset_ctrl (
     .clk          (clk),
     .rst_n        (rst_n),
     .apb_clk      (apb_clk),
@@ -135,7 +151,7 @@ module potoo_fdm
 
   pfdm_regs u_regs (
     .clk                (clk),
-    .core_rst           (core_rst),
+    .core_rst           (core_rst[RST_REGS]),
     .sweep_active       (sweep_active),
     .req_level         (req_level),
     .req_write          (req_write),
@@ -175,7 +191,7 @@ module potoo_fdm
     .PORTS (EV_PORTS)
   ) u_event_queue (
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst       (core_rst[RST_EVENTS]),
     .ports_open     (ports_open),
     .ev_valid       (ev_valid),
     .ev_data        (ev_data),
@@ -200,7 +216,7 @@ module potoo_fdm
 
   pfdm_ingress u_ingress (
     .clk        (clk),
-    .core_rst   (core_rst),
+    .core_rst   (core_rst[RST_INGRESS]),
     .accept     (ports_open && enable),
     .in_tvalid  (in_tvalid),
     .in_tready  (in_tready),
@@ -230,7 +246,7 @@ module potoo_fdm
     .HEADERS_PER_BEAT (HEADERS_PER_BEAT)
   ) u_frame_walker (
     .clk          (clk),
-    .core_rst     (core_rst),
+    .core_rst     (core_rst[RST_WALKER]),
     .sweep_active (sweep_active),
     .sweep_addr   (sweep_addr),
     .ig_valid     (ig_valid),
@@ -273,7 +289,7 @@ module potoo_fdm
     .PARTS (PARTS)
   ) u_cell_pool (
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst       (core_rst[RST_POOL]),
     .sweep_active   (sweep_active),
     .alloc_take     (alloc_take),
     .alloc_avail    (alloc_avail),
@@ -309,7 +325,7 @@ module potoo_fdm
     .PARTS (PARTS)
   ) u_payload_write (
     .clk          (clk),
-    .core_rst     (core_rst),
+    .core_rst     (core_rst[RST_PAYLOAD]),
     .wk_valid     (wk_valid),
     .wk_ready     (wk_ready),
     .wk_data      (wk_data),
@@ -353,7 +369,7 @@ module potoo_fdm
 
   pfdm_credit u_credit (
     .clk           (clk),
-    .core_rst      (core_rst),
+    .core_rst      (core_rst[RST_CREDIT]),
     .accept        (ports_open),
     .credit_valid  (credit_valid),
     .credit_ready  (credit_ready),
@@ -376,7 +392,7 @@ module potoo_fdm
     .PARTS (PARTS)
   ) u_stream_engine (
     .clk                (clk),
-    .core_rst           (core_rst),
+    .core_rst           (core_rst[RST_STREAM]),
     .sweep_active       (sweep_active),
     .sweep_addr         (sweep_addr),
     .pw_valid           (pw_valid),
@@ -430,7 +446,7 @@ module potoo_fdm
     .PARTS (PARTS)
   ) u_release (
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst       (core_rst[RST_RELEASE]),
     .sweep_active   (sweep_active),
     .decisions      (se_decisions),
     .rel_ready      (rel_ready),
@@ -458,7 +474,7 @@ module potoo_fdm
 
   pfdm_realign u_realign (
     .clk         (clk),
-    .core_rst    (core_rst),
+    .core_rst    (core_rst[RST_REALIGN]),
     .ports_open  (ports_open),
     .ra_valid    (ra_valid),
     .ra_ready    (ra_ready),
