@@ -220,5 +220,19 @@ their stale rows; clocks failed on the ``apb_prdata`` flops' clock slew (179 ps,
 the port skew of ``u_reset_ctrl.core_rst`` (57 ps against 45.7); size, slack, electrical and goals
 stay open. The figures are recorded in ``runs/signoff.csv``. The project's own checks
 (``make own-checks``: scan shift on the final netlist, layout figures with the B0 exposure, the
-four-state reset run) were still running when this record was written, so their results on r4
-are not given here and their pending rows stand.
+four-state reset run) were still running when the record was first written. The layout figures
+stopped with the session and were run again on the same final database (``make layout-figures
+reset-xcheck`` in the same checkout); all three passed, and their pending rows are removed::
+
+    PASS scan shift through 16 chains
+    ok   utilization 58.2% (cells 28517 um2, macros 13514 um2, core less keep-out 72221 um2)
+    info die outline at 52%: 334.152 x 257.040 um, 85890 um2
+    ok   SLVT 11.0% of 235465 cells, limit 28%
+    ok   hold buffers 0.47% of cell area (133 um2), limit 10%
+    ok   port registers: 1961, insertion delay 179.5 to 372.2 ps, skew 192.7 ps
+    ok   B0 exposure: 6 hold endpoints and 3661 slew pins at 10 ps and 75 ps, budget 7064 instances (3% of 235477)
+    RESET XCHECK PASS: 906 clk samples, every control output known
+
+The port-register skew of 192.7 ps is the spread of the tree's arrivals over every register that
+touches a port; sign-off judges each against the mean arrival and failed one (``core_rst``). The
+B0 exposure counts each slew pin as one instance to add or resize, which is an upper bound.

@@ -19,7 +19,9 @@ exceptions, macros and routing passed; the RTL comparison, crossings, power and 
 substance and failed only on pending rows from r2, which are removed. Open: setup at SS (-218.7 ps),
 the scan outputs (-734 ps), `rst_n` removal and hold in shift mode, slew (405 pins), two clock
 items, size and the goals; each stands in `signoff/pending` with its figure. The project's own
-checks had not finished on r4 when these figures were committed.
+checks passed on r4's final database: the scan shift through all 16 chains, the four-state reset
+run and the layout figures (utilization, SLVT share, hold-buffer area, port-register skew and the
+B0 exposure).
 
 Figures below name their run and commit. Every SRAM has a typical-only timing model, so every
 timing figure that crosses a macro is an estimate.
@@ -39,13 +41,13 @@ timing figure that crosses a macro is an estimate.
 | setup and hold, sign-off | 0 at every corner | setup -218.7 ps at SS (2,978 endpoints, TNS -127.4 ns); scan outputs -734 ps; shift-mode `rst_n` removal -108.8 ps and hold -45 ps; func recovery and hold met (r3: -232 ps, recovery -95 ps) | r4, b79111f | open |
 | slew | 100 ps data, 60 ps clock | 405 pins over at SS (r3: 909), worst 198 ps; `apb_prdata` clock pins 179 ps | r4, b79111f | open |
 | utilization at the start | 52% | 52.0% | p8 | closed |
-| utilization, final | | 56.8% | r2, 1327fe0 | measured |
+| utilization, final | | 58.2% of the core less the keep-out (cells 28,517 um2, macros 13,514 um2) | r4, b79111f | measured |
 | die outline | 1.3:1 | 76,764 um2 die area (sign-off figure) | r2, 1327fe0 | closed |
-| scan chains | 16, no domain mixed | 15 of 1,684 or 1,685 flops in `clk`, one of 80 in `apb_clk`; shift simulation not run on the final netlist | r2, 1327fe0 | open |
-| clock tree | 60 ps clock slew, port registers near the mean arrival | 1,497 buffers, 9 levels; clocks checked by sign-off; 109 ps of skew at the port registers | r2, 1327fe0 | closed in sign-off; port skew measured only |
-| hold repair | hold buffers under 10% of cell area | 0.20% of cell area | r2, 1327fe0 | closed |
-| SLVT share | 28% of cells | 13.3% | r2, 1327fe0 | closed |
-| B0 exposure at A0 | 3% of cells and macros | not measured: the script's reading on r2 was wrong and is corrected | r2, 1327fe0 | open |
+| scan chains | 16, no domain mixed | 15 of 1,684 or 1,685 flops in `clk`, one of 80 in `apb_clk`; shift simulation of the final netlist: 201 bits through each chain, none wrong | r4, b79111f | closed |
+| clock tree | 60 ps clock slew, port registers near the mean arrival | 1,498 buffers; insertion delay 179.5 to 372.2 ps and 192.7 ps of skew over 1,961 port registers (own script); sign-off fails two clock items | r4, b79111f | open |
+| hold repair | hold buffers under 10% of cell area | 0.47% of cell area (133 um2) | r4, b79111f | closed |
+| SLVT share | 28% of cells | 11.0% of 235,465 cells | r4, b79111f | closed |
+| B0 exposure at A0 | 3% of instances added, 2% moved | 6 hold endpoints at 10 ps uncertainty and 3,661 pins over a 75 ps transition, against 7,064 instances (3%) | r4, b79111f | closed |
 | global routing | no overflow (review row R9) | none, 216,609 nets in 11 iterations | r1 | closed |
 | detailed routing | no marker | 0 markers after five iterations, 62 minutes, 42.1 GB | r4, b79111f | closed |
 | DRC, LVS | the deck's judged rules; traced connectivity | pass | r4, b79111f | closed |
@@ -69,8 +71,8 @@ the design, and the hand-off views (LEF, Liberty, SPEF) are not built.
 No commit is proposed as the RTL freeze yet. Setup, the cell count (about 3.6 times the planned
 48,000) and the throughput goal are still open, and the next fixes for each are RTL changes. For the
 die area goal, the floorplan's rule (52% of the core less the keep-out, 1.3:1, 2.16 um from core to
-die) applied to the cell area of r2's final database (27,496 um2 of cells, 13,514 um2 of macros)
-gives 329.940 x 253.800 um, 83,739 um2 (`make layout-figures`, run by hand on r2). That figure
+die) applied to the cell area of r4's final database (28,517 um2 of cells, 13,514 um2 of macros)
+gives 334.152 x 257.040 um, 85,890 um2 (`make layout-figures` in r4's `make signoff`). That figure
 follows the netlist and is to be taken again from the final database of the freeze candidate.
 
 ## Layout of the repository
