@@ -1833,25 +1833,61 @@ module pfdm_frame_walker
     end
   end
 
+  // OUTPUT LOAD COPIES
+  // The output and skid registers load from copies of b_go, wk_skid_valid and wk_valid, formed
+  // a cycle ahead, one per slice of the beat data and one for the narrower fields. The output
+  // registers sit far from the stage control, and a single stall flop drove all of them.
+  localparam int OUT_COPIES = 8;
+  logic [OUT_COPIES:0] out_go;
+  logic [OUT_COPIES:0] out_skid;
+  logic [OUT_COPIES:0] out_valid;
+  logic [OUT_COPIES:0] out_load;
+  logic                wk_valid_next;
+  logic                b_go_next;
+
+  assign wk_valid_next = wk_free ? (wk_skid_valid || (b_go && !s3_drop)) : wk_valid;
+  assign b_go_next = s3_valid_next && !out_stall_next;
+
+  for (genvar c = 0; c <= OUT_COPIES; c++) begin : g_out_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (core_rst) begin
+        out_go[c] <= 1'b0;
+        out_skid[c] <= 1'b0;
+        out_valid[c] <= 1'b0;
+      end else begin
+        out_go[c] <= b_go_next;
+        out_skid[c] <= wk_skid_next;
+        out_valid[c] <= wk_valid_next;
+      end
+    end
+
+    assign out_load[c] = (!out_valid[c] || wk_ready) && (out_skid[c] || out_go[c]);
+  end
+
   always_ff @(posedge clk) begin
-    if (b_go) begin
-      wk_skid_data <= s3_data;
+    for (int c = 0; c < OUT_COPIES; c++) begin
+      if (out_go[c]) begin
+        wk_skid_data[64*c +: 64] <= s3_data[64*c +: 64];
+      end
+      if (out_load[c]) begin
+        wk_data[64*c +: 64] <= out_skid[c] ? wk_skid_data[64*c +: 64] : s3_data[64*c +: 64];
+      end
+    end
+    if (out_go[OUT_COPIES]) begin
       wk_skid_conn <= s3_conn;
       wk_skid_proto <= s3_proto;
       wk_skid_pkt_start <= s3_pkt_first;
       wk_skid_pkt_end <= s3_last && s3_last_sub;
       wk_skid_parts <= b_parts;
     end
-    if (wk_free && (wk_skid_valid || b_go)) begin
-      if (wk_skid_valid) begin
-        wk_data <= wk_skid_data;
+    if (out_load[OUT_COPIES]) begin
+      if (out_skid[OUT_COPIES]) begin
         wk_conn <= wk_skid_conn;
         wk_proto <= wk_skid_proto;
         wk_pkt_start <= wk_skid_pkt_start;
         wk_pkt_end <= wk_skid_pkt_end;
         wk_parts <= wk_skid_parts;
       end else begin
-        wk_data <= s3_data;
         wk_conn <= s3_conn;
         wk_proto <= s3_proto;
         wk_pkt_start <= s3_pkt_first;
