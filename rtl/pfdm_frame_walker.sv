@@ -528,16 +528,18 @@ module pfdm_frame_walker
   assign look_keep = look_port ? keep_count(ig_keep) : ig_skid_count;
 
   // The look-ahead bytes of the window take their source and the s0_more gate from one-hot
-  // copies, formed a cycle ahead, because the bytes feed the deepest decode paths.
+  // copies, formed a cycle ahead, one pair per byte, because the bytes feed the deepest decode
+  // paths. The copies carry no reset: after a reset s0 is empty, so the first cycle's look-ahead
+  // is not used, and the next one is formed from the reset state.
   logic         s0_more_next;
   logic         look_port_next;
-  logic [3:0]   look_from_port;
-  logic [3:0]   look_from_skid;
+  logic [23:0]  look_from_port;
+  logic [23:0]  look_from_skid;
 
   assign s0_more_next = !s0_free ? s0_more : ig_skid_valid ? !ig_skid_last : !ig_last;
-  assign look_port_next = core_rst || s0_free || !(ig_skid_valid || take);
+  assign look_port_next = s0_free || !(ig_skid_valid || take);
 
-  for (genvar c = 0; c < 4; c++) begin : g_look_select
+  for (genvar c = 0; c < 24; c++) begin : g_look_select
     (* keep *) always_ff @(posedge clk) begin
       look_from_port[c] <= s0_more_next && look_port_next;
     end
@@ -558,8 +560,8 @@ module pfdm_frame_walker
       if (i < 64) begin
         avail_fill[i] = s0_more || s0_keep[i];
       end else if (i < 88) begin
-        avail_fill[i] = (look_from_port[(i-64)/6] && (!ig_last || ig_keep[i-64])) ||
-                        (look_from_skid[(i-64)/6] && (!ig_skid_last || ig_skid_keep[i-64]));
+        avail_fill[i] = (look_from_port[i-64] && (!ig_last || ig_keep[i-64])) ||
+                        (look_from_skid[i-64] && (!ig_skid_last || ig_skid_keep[i-64]));
       end else begin
         avail_fill[i] = 1'b0;
       end
@@ -568,8 +570,8 @@ module pfdm_frame_walker
       if (i < 64) begin
         win[i] = s0_data[8*i +: 8];
       end else if (i < 88) begin
-        win[i] = ({8{look_from_port[(i-64)/6]}} & ig_data[8*(i-64) +: 8]) |
-                 ({8{look_from_skid[(i-64)/6]}} & ig_skid_data[8*(i-64) +: 8]);
+        win[i] = ({8{look_from_port[i-64]}} & ig_data[8*(i-64) +: 8]) |
+                 ({8{look_from_skid[i-64]}} & ig_skid_data[8*(i-64) +: 8]);
       end else begin
         win[i] = 8'd0;
       end
