@@ -583,114 +583,136 @@ module pfdm_frame_walker
   // last beat at or past its end. The adds and compares are made per position, ahead of the selects
   // that find the length field of each lane. The available bytes are compared as a fill mask,
   // because a compare against the selected count puts s0_last on every position.
-  logic [87:0][1:0]  vcode;
-  logic [87:0][11:0] vinfo;
-  logic [79:0][11:0] vnext;
-  logic [71:0][11:0] vnext2;
+  //
+  // The lanes are decoded twice. The second decode reads the look-ahead bytes and their fill as
+  // zero and feeds only the continuation table. A lane that reads past the beat also ends its
+  // frame past the beat, so it is never continued in either decode, and the table comes out the
+  // same without the look-ahead select on its path.
+  logic [1:0][63:0][5:0] view_next;
+  logic [1:0][63:0][1:0] view_region;
+  logic [1:0][63:0]      view_end;
 
-  for (genvar j = 0; j < 88; j++) begin : g_varint
-    logic [7:0][7:0] b;
-    logic [7:0]      low;
-    logic            high;
-    logic [6:0]      after;
-    logic            over;
-    logic [8:0]      fend;
+  for (genvar v = 0; v < 2; v++) begin : g_view
+    logic [95:0][7:0]  at;
+    logic [95:0]       fill;
+    logic [87:0][1:0]  vcode;
+    logic [87:0][11:0] vinfo;
+    logic [79:0][11:0] vnext;
+    logic [71:0][11:0] vnext2;
 
-    for (genvar i = 0; i < 8; i++) begin : g_byte
-      assign b[i] = (j + i < 96) ? win[j+i] : 8'd0;
+    for (genvar i = 0; i < 96; i++) begin : g_at
+      assign at[i] = (v == 1 && i >= 64) ? 8'd0 : win[i];
+      assign fill[i] = (v == 1 && i >= 64) ? 1'b0 : avail_fill[i];
     end
 
-    assign vcode[j] = b[0][7:6];
+    for (genvar j = 0; j < 88; j++) begin : g_varint
+      logic [7:0][7:0] b;
+      logic [7:0]      low;
+      logic            high;
+      logic [6:0]      after;
+      logic            over;
+      logic [8:0]      fend;
 
-    always_comb begin
-      case (b[0][7:6])
-        2'd0: begin
-          low = {2'd0, b[0][5:0]};
-          high = 1'b0;
-          after = 7'(j + 1);
-          over = !avail_fill[j];
+      for (genvar i = 0; i < 8; i++) begin : g_byte
+        assign b[i] = (j + i < 96) ? at[j+i] : 8'd0;
+      end
+
+      assign vcode[j] = b[0][7:6];
+
+      always_comb begin
+        case (b[0][7:6])
+          2'd0: begin
+            low = {2'd0, b[0][5:0]};
+            high = 1'b0;
+            after = 7'(j + 1);
+            over = !fill[j];
+          end
+          2'd1: begin
+            low = b[1];
+            high = (b[0][5:0] != 6'd0);
+            after = 7'(j + 2);
+            over = !fill[j+1];
+          end
+          2'd2: begin
+            low = b[3];
+            high = ({b[0][5:0], b[1], b[2]} != 22'd0);
+            after = 7'(j + 4);
+            over = !fill[j+3];
+          end
+          default: begin
+            low = b[7];
+            high = ({b[0][5:0], b[1], b[2], b[3], b[4], b[5], b[6]} != 54'd0);
+            after = 7'(j + 8);
+            over = !fill[j+7];
+          end
+        endcase
+        fend = {2'd0, after} + {1'b0, low};
+        vinfo[j] = {high, over, s0_last && (fend[8:6] == 3'd0) && ({1'b0, fend[5:0]} >= s0_count), fend};
+      end
+    end
+
+    for (genvar j = 0; j < 80; j++) begin : g_vnext
+      always_comb begin
+        case (vcode[j])
+          2'd0: vnext[j] = vinfo[j+1];
+          2'd1: vnext[j] = vinfo[j+2];
+          2'd2: vnext[j] = vinfo[j+4];
+          default: vnext[j] = vinfo[j+8];
+        endcase
+      end
+    end
+
+    for (genvar j = 0; j < 72; j++) begin : g_vnext2
+      always_comb begin
+        case (vcode[j])
+          2'd0: vnext2[j] = vnext[j+1];
+          2'd1: vnext2[j] = vnext[j+2];
+          2'd2: vnext2[j] = vnext[j+4];
+          default: vnext2[j] = vnext[j+8];
+        endcase
+      end
+    end
+
+    // Next header for a header at every lane: lane within its beat, beats ahead (3 = far), end
+    // of walk. A longer frame than the low eight length bits can reach is marked far.
+    for (genvar l = 0; l < 64; l++) begin : g_lane
+      logic [23:0] h2_len;
+      logic        h2_padded;
+      logic        h2_far;
+      logic [8:0]  h2_sum;
+      logic [7:0]  q_type;
+      logic [11:0] q_len_info;
+
+      assign h2_len = {at[l], at[l+1], at[l+2]};
+      assign h2_padded = (at[l+3] == 8'd0) && at[l+4][3] && (h2_len != 24'd0);
+      assign h2_far = (h2_len[23:8] != 16'd0);
+      assign h2_sum = 9'(l + 9) + {1'b0, h2_len[7:0]};
+      assign q_type = at[l];
+      assign q_len_info = q_type[2] ? vnext2[l+1] : vnext[l+1];
+
+      always_comb begin
+        if (!s0_user[46]) begin
+          view_next[v][l] = h2_sum[5:0];
+          view_region[v][l] = (h2_far || h2_sum[8]) ? 2'd3 : h2_sum[7:6];
+          view_end[v][l] = (h2_padded ? !fill[l+9] : !fill[l+8]) ||
+                           (s0_last && !h2_far && h2_sum[8:6] == 3'd0 && {1'b0, h2_sum[5:0]} >= s0_count);
+        end else begin
+          view_next[v][l] = q_len_info[5:0];
+          view_region[v][l] = (q_len_info[11] || q_len_info[8]) ? 2'd3 : q_len_info[7:6];
+          view_end[v][l] = (q_type[7:3] != 5'b00001) || !q_type[1] || q_len_info[10] ||
+                           (!q_len_info[11] && q_len_info[9]);
         end
-        2'd1: begin
-          low = b[1];
-          high = (b[0][5:0] != 6'd0);
-          after = 7'(j + 2);
-          over = !avail_fill[j+1];
-        end
-        2'd2: begin
-          low = b[3];
-          high = ({b[0][5:0], b[1], b[2]} != 22'd0);
-          after = 7'(j + 4);
-          over = !avail_fill[j+3];
-        end
-        default: begin
-          low = b[7];
-          high = ({b[0][5:0], b[1], b[2], b[3], b[4], b[5], b[6]} != 54'd0);
-          after = 7'(j + 8);
-          over = !avail_fill[j+7];
-        end
-      endcase
-      fend = {2'd0, after} + {1'b0, low};
-      vinfo[j] = {high, over, s0_last && (fend[8:6] == 3'd0) && ({1'b0, fend[5:0]} >= s0_count), fend};
+      end
     end
   end
 
-  for (genvar j = 0; j < 80; j++) begin : g_vnext
-    always_comb begin
-      case (vcode[j])
-        2'd0: vnext[j] = vinfo[j+1];
-        2'd1: vnext[j] = vinfo[j+2];
-        2'd2: vnext[j] = vinfo[j+4];
-        default: vnext[j] = vinfo[j+8];
-      endcase
-    end
-  end
-
-  for (genvar j = 0; j < 72; j++) begin : g_vnext2
-    always_comb begin
-      case (vcode[j])
-        2'd0: vnext2[j] = vnext[j+1];
-        2'd1: vnext2[j] = vnext[j+2];
-        2'd2: vnext2[j] = vnext[j+4];
-        default: vnext2[j] = vnext[j+8];
-      endcase
-    end
-  end
-
-  // Next header for a header at every lane: lane within its beat, beats ahead (3 = far), end of walk.
   logic [63:0][5:0] lane_next;
   logic [63:0][1:0] lane_region;
   logic [63:0]      lane_end;
 
-  // A longer frame than the low eight length bits can reach is marked far.
-  for (genvar l = 0; l < 64; l++) begin : g_lane
-    logic [23:0] h2_len;
-    logic        h2_padded;
-    logic        h2_far;
-    logic [8:0]  h2_sum;
-    logic [7:0]  q_type;
-    logic [11:0] q_len_info;
-
-    assign h2_len = {win[l], win[l+1], win[l+2]};
-    assign h2_padded = (win[l+3] == 8'd0) && win[l+4][3] && (h2_len != 24'd0);
-    assign h2_far = (h2_len[23:8] != 16'd0);
-    assign h2_sum = 9'(l + 9) + {1'b0, h2_len[7:0]};
-    assign q_type = win[l];
-    assign q_len_info = q_type[2] ? vnext2[l+1] : vnext[l+1];
-
-    always_comb begin
-      if (!s0_user[46]) begin
-        lane_next[l] = h2_sum[5:0];
-        lane_region[l] = (h2_far || h2_sum[8]) ? 2'd3 : h2_sum[7:6];
-        lane_end[l] = (h2_padded ? !avail_fill[l+9] : !avail_fill[l+8]) ||
-                      (s0_last && !h2_far && h2_sum[8:6] == 3'd0 && {1'b0, h2_sum[5:0]} >= s0_count);
-      end else begin
-        lane_next[l] = q_len_info[5:0];
-        lane_region[l] = (q_len_info[11] || q_len_info[8]) ? 2'd3 : q_len_info[7:6];
-        lane_end[l] = (q_type[7:3] != 5'b00001) || !q_type[1] || q_len_info[10] ||
-                      (!q_len_info[11] && q_len_info[9]);
-      end
-    end
-  end
+  assign lane_next = view_next[0];
+  assign lane_region = view_region[0];
+  assign lane_end = view_end[0];
 
   // Packet start: connection checks and the header parked by the previous packet
   logic [5:0]  s0_conn;
@@ -798,7 +820,7 @@ module pfdm_frame_walker
       localparam logic [63:0] AHEAD = ~((64'd2 << l) - 64'd1);
       logic [63:0] ahead_cont;
       assign ahead_cont = lane_cont[k-1] & AHEAD;
-      assign lane_cont[k][l] = !lane_end[l] && (lane_region[l] == 2'd0) && ahead_cont[lane_next[l]];
+      assign lane_cont[k][l] = !view_end[1][l] && (view_region[1][l] == 2'd0) && ahead_cont[view_next[1][l]];
     end
   end
 
