@@ -231,9 +231,11 @@ module pfdm_frame_walker
     end
   end
 
+  // The sweep runs through every core reset and clears the connection registers as well, so
+  // core_rst is left off their wide enables.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 64; c++) begin
-      if (core_rst || sweep_active) begin
+      if (sweep_active) begin
         conn_sync[c] <= 1'b0;
       end else if (arm_write && arm_conn == 6'(c)) begin
         conn_sync[c] <= 1'b1;
@@ -245,7 +247,7 @@ module pfdm_frame_walker
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 64; c++) begin
-      if (core_rst || sweep_active) begin
+      if (sweep_active) begin
         conn_parked[c] <= 4'd0;
       end else if (arm_write && arm_conn == 6'(c)) begin
         conn_parked[c] <= 4'd0;
@@ -1088,30 +1090,37 @@ module pfdm_frame_walker
       st_none <= 1'b1;
       st_far <= 1'b0;
       st_wait <= 2'd0;
-      st_beats <= 20'd0;
-      st_zero <= 1'b1;
-      st_lane <= 6'd0;
     end else if (l_go) begin
       s1_again <= retake;
       if (retake) begin
-        st_beats <= 20'd0;
-        st_zero <= 1'b1;
-        st_lane <= pos;
         st_none <= 1'b0;
         st_far <= 1'b0;
       end else if (any_hdr) begin
         st_none <= last_end;
-        st_lane <= last_next;
         st_far <= (last_region == 2'd3);
         st_wait <= 2'd2;
-        st_beats <= (last_region == 2'd2) ? 20'd1 : 20'd0;
-        st_zero <= (last_region != 2'd2);
       end else if (waiting) begin
         st_wait <= st_wait - 2'd1;
       end else begin
         st_none <= eff_none;
-        st_lane <= eff_lane;
         st_far <= 1'b0;
+      end
+    end
+  end
+
+  // The first beat after a reset starts a packet, which sets the position before it is read.
+  always_ff @(posedge clk) begin
+    if (l_go) begin
+      if (retake) begin
+        st_beats <= 20'd0;
+        st_zero <= 1'b1;
+        st_lane <= pos;
+      end else if (any_hdr) begin
+        st_lane <= last_next;
+        st_beats <= (last_region == 2'd2) ? 20'd1 : 20'd0;
+        st_zero <= (last_region != 2'd2);
+      end else if (!waiting) begin
+        st_lane <= eff_lane;
         st_beats <= eff_beats - 20'd1;
         st_zero <= (eff_beats == 20'd1);
       end
