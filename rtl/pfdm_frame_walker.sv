@@ -856,6 +856,8 @@ module pfdm_frame_walker
   logic         s1_v_end;
   logic [63:0]  s1_cont;
   logic         s1_v_cont;
+  logic [63:0]  s1_below;         // lane is below the beat limit
+  logic [5:0]   s1_init_lane;     // copy of s1_init_gap[5:0] for the re-take lookup
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -899,6 +901,15 @@ module pfdm_frame_walker
       s1_v_end <= v_end;
       s1_cont <= lane_cont[H];
       s1_v_cont <= v_cont;
+      for (int i = 0; i < 64; i++) begin
+        s1_below[i] <= (7'(i) < limit);
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s1_free) begin
+      s1_init_lane <= s0_user[46] ? 6'd0 : start_diff[5:0];
     end
   end
 
@@ -934,13 +945,17 @@ module pfdm_frame_walker
 
 
   // The hit and the table are looked up at each lane source in parallel and then picked, because
-  // the re-take decision gates the decode register.
-  logic hit_start;
-  logic hit_far;
-  logic hit_state;
-  logic cont_start;
-  logic cont_far;
-  logic cont_state;
+  // the re-take decision gates the decode register. The re-take looks up the table already
+  // masked by the beat limit, through copies of the three lane registers that drive nothing else.
+  logic        hit_start;
+  logic        hit_far;
+  logic        hit_state;
+  logic [63:0] cont_room;
+  logic        retake_start;
+  logic        retake_far;
+  logic        retake_state;
+  logic [5:0]  st_lane_copy;
+  logic [5:0]  far_lane_copy;
 
   always_comb begin
     start_pass = s1_pkt_first && !s1_again;
@@ -961,24 +976,25 @@ module pfdm_frame_walker
     hit_start = virt || (s1_init_zero && ({1'b0, s1_init_gap[5:0]} < s1_limit));
     hit_far = !far_none && far_zero && ({1'b0, far_lane} < s1_limit);
     hit_state = st_zero && ({1'b0, st_lane} < s1_limit);
-    cont_start = virt ? s1_v_cont : s1_cont[s1_init_gap[5:0]];
-    cont_far = s1_cont[far_lane];
-    cont_state = s1_cont[st_lane];
+    cont_room = s1_cont & s1_below;
+    retake_start = virt ? s1_v_cont : (s1_init_zero && cont_room[s1_init_lane]);
+    retake_far = (st_wait == 2'd0) && !far_none && far_zero && cont_room[far_lane_copy];
+    retake_state = st_zero && cont_room[st_lane_copy];
     if (s1_drop) begin
       hit = 1'b0;
       retake = 1'b0;
     end else if (start_pass) begin
       hit = hit_start;
-      retake = hit_start && cont_start;
+      retake = retake_start;
     end else if (st_none) begin
       hit = 1'b0;
       retake = 1'b0;
     end else if (st_far) begin
       hit = (st_wait == 2'd0) && hit_far;
-      retake = (st_wait == 2'd0) && hit_far && cont_far;
+      retake = retake_far;
     end else begin
       hit = hit_state;
-      retake = hit_state && cont_state;
+      retake = retake_state;
     end
 
     more = hit;
@@ -1123,6 +1139,18 @@ module pfdm_frame_walker
         st_lane <= eff_lane;
         st_beats <= eff_beats - 20'd1;
         st_zero <= (eff_beats == 20'd1);
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (l_go) begin
+      if (retake) begin
+        st_lane_copy <= pos;
+      end else if (any_hdr) begin
+        st_lane_copy <= last_next;
+      end else if (!waiting) begin
+        st_lane_copy <= eff_lane;
       end
     end
   end
@@ -1782,6 +1810,12 @@ module pfdm_frame_walker
       far_zero <= b_far_zero;
       far_lane <= b_far_lane;
       far_none <= b_far_none;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (b_go && b_far) begin
+      far_lane_copy <= b_far_lane;
     end
   end
 
