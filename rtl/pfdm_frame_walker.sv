@@ -53,36 +53,36 @@ module pfdm_frame_walker
   endfunction
 
   // Byte window at a lane, shifted in steps so that every step keeps only the bytes still needed.
-  // Each copy of the lane selects its own quarter of every step.
-  function automatic logic [199:0] header_window(input logic [703:0] beat, input logic [23:0] lane);
-    logic [23:0] step;
+  // Each copy of the lane selects its own eighth of every step.
+  function automatic logic [199:0] header_window(input logic [703:0] beat, input logic [47:0] lane);
+    logic [47:0] step;
     logic [447:0] by32;
     logic [319:0] by16;
     logic [255:0] by8;
     logic [223:0] by4;
     logic [207:0] by2;
-    for (int copy = 0; copy < 4; copy++) begin
+    for (int copy = 0; copy < 8; copy++) begin
       for (int bit_index = 0; bit_index < 6; bit_index++) begin
-        step[bit_index*4+copy] = lane[copy*6+bit_index];
+        step[bit_index*8+copy] = lane[copy*6+bit_index];
       end
     end
     for (int i = 0; i < 448; i++) begin
-      by32[i] = step[5*4+i/112] ? beat[i+256] : beat[i];
+      by32[i] = step[5*8+i/56] ? beat[i+256] : beat[i];
     end
     for (int i = 0; i < 320; i++) begin
-      by16[i] = step[4*4+i/80] ? by32[i+128] : by32[i];
+      by16[i] = step[4*8+i/40] ? by32[i+128] : by32[i];
     end
     for (int i = 0; i < 256; i++) begin
-      by8[i] = step[3*4+i/64] ? by16[i+64] : by16[i];
+      by8[i] = step[3*8+i/32] ? by16[i+64] : by16[i];
     end
     for (int i = 0; i < 224; i++) begin
-      by4[i] = step[2*4+i/56] ? by8[i+32] : by8[i];
+      by4[i] = step[2*8+i/28] ? by8[i+32] : by8[i];
     end
     for (int i = 0; i < 208; i++) begin
-      by2[i] = step[1*4+i/52] ? by4[i+16] : by4[i];
+      by2[i] = step[1*8+i/26] ? by4[i+16] : by4[i];
     end
     for (int i = 0; i < 200; i++) begin
-      header_window[i] = step[0*4+i/50] ? by2[i+8] : by2[i];
+      header_window[i] = step[0*8+i/25] ? by2[i+8] : by2[i];
     end
   endfunction
 
@@ -847,6 +847,7 @@ module pfdm_frame_walker
   logic [79:0]  s1_vwin;
   logic [27:0]  s1_init_gap;
   logic [5:0]   s1_window_lane;   // first header lane of a packet start
+  logic         s1_resume;        // the packet start completes a parked header
   logic         s1_init_zero;
   logic [63:0][5:0] s1_next;
   logic [63:0][1:0] s1_region;
@@ -892,6 +893,7 @@ module pfdm_frame_walker
       s1_vwin <= joined;
       s1_init_gap <= s0_user[46] ? 28'd0 : start_diff[27:0];
       s1_window_lane <= start_lane;
+      s1_resume <= !s0_user[46] && (start_parked != 4'd0);
       s1_init_zero <= s0_user[46] || (start_diff[25:6] == 20'd0);
       s1_next <= lane_next;
       s1_region <= lane_region;
@@ -959,11 +961,11 @@ module pfdm_frame_walker
 
   always_comb begin
     start_pass = s1_pkt_first && !s1_again;
-    virt = start_pass && !s1_proto && (s1_parked != 4'd0);
+    virt = start_pass && s1_resume;
     use_far = st_far && (st_wait == 2'd0);
     if (start_pass) begin
-      eff_beats = (s1_parked != 4'd0) ? 20'd0 : s1_init_gap[25:6];
-      eff_lane = (s1_parked != 4'd0) ? 6'd0 : s1_init_gap[5:0];
+      eff_beats = s1_resume ? 20'd0 : s1_init_gap[25:6];
+      eff_lane = s1_window_lane;
       eff_none = 1'b0;
       waiting = 1'b0;
     end else begin
@@ -1048,7 +1050,7 @@ module pfdm_frame_walker
   logic                  start_next;
   logic [5:0]            window_lane_pick;
   logic                  window_far_pick;
-  logic [3:0][5:0]       window_lane;   // copies, one per quarter of the window select
+  logic [7:0][5:0]       window_lane;   // copies, one per eighth of the window select
   logic [703:0]          beat_window;
   logic [199:0] hdr_window [H];
   logic [4:0] hdr_avail [H];
@@ -1093,7 +1095,7 @@ module pfdm_frame_walker
         hdr_window[k] = {120'd0, s1_vwin};
         room = {4'd0, s1_parked} + {1'b0, s1_avail};
       end else begin
-        hdr_window[k] = header_window(beat_window, (k == 0) ? window_lane : {4{hdr_lane[k]}});
+        hdr_window[k] = header_window(beat_window, (k == 0) ? window_lane : {8{hdr_lane[k]}});
         room = {1'b0, s1_avail} - {2'd0, hdr_lane[k]};
       end
       hdr_avail[k] = (room > 8'd31) ? 5'd31 : room[4:0];
@@ -1819,7 +1821,7 @@ module pfdm_frame_walker
     end
   end
 
-  for (genvar c = 0; c < 4; c++) begin : g_window_lane
+  for (genvar c = 0; c < 8; c++) begin : g_window_lane
     (* keep *) always_ff @(posedge clk) begin
       if (!window_far_pick) begin
         window_lane[c] <= window_lane_pick;
