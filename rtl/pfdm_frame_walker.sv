@@ -1305,6 +1305,11 @@ module pfdm_frame_walker
   logic [34:0]  s3_word;
   logic signed [27:0] s3_i_next;
   logic signed [27:0] s3_i_dend;
+  logic               s3_i_below;    // s3_i_dend below the beat limit
+  logic               s3_i_within;   // s3_i_dend at or below the beat limit
+  logic               s3_i_grows;    // the open frame has bytes in the first beat
+  logic signed [27:0] x_i_dend;
+  logic signed [27:0] x_limit;
   logic [23:0]  s3_i_flen;
   logic [8:0]   s3_i_refund;
   logic [H-1:0] s3_hdr_valid;
@@ -1337,6 +1342,11 @@ module pfdm_frame_walker
     end
   end
 
+  // The data end carried into a packet start is compared with the beat limit here, ahead of the
+  // part build.
+  assign x_i_dend = signed'(s2_init_gap) - 28'(s2_word[59:52]);
+  assign x_limit = 28'(s2_limit);
+
   // Like the loop registers, the extract registers load whenever s3 is free.
   always_ff @(posedge clk) begin
     for (int c = 0; c < LOAD_COPIES; c++) begin
@@ -1360,7 +1370,10 @@ module pfdm_frame_walker
       s3_parked <= s2_parked;
       s3_word <= {s2_word[W_DATA:W_PADDED], s2_word[30:0]};
       s3_i_next <= s2_proto ? 28'sd0 : (s2_parked != 4'd0) ? -28'(s2_parked) : signed'(s2_init_gap);
-      s3_i_dend <= signed'(s2_init_gap) - 28'(s2_word[59:52]);
+      s3_i_dend <= x_i_dend;
+      s3_i_below <= x_i_dend < x_limit;
+      s3_i_within <= x_i_dend <= x_limit;
+      s3_i_grows <= (x_i_dend < x_limit) ? (x_i_dend > 28'sd0) : (s2_limit != 7'd0);
       s3_i_flen <= s2_init_gap[23:0] + 24'(s2_word[W_PADDED]);
       s3_i_refund <= s2_word[W_PADDED] ? {1'b0, s2_word[59:52]} + 9'd1 : 9'd0;
       s3_hdr_valid <= s2_hdr_valid;
@@ -1608,11 +1621,11 @@ module pfdm_frame_walker
 
     // TAIL OF THE OPEN FRAME
     // The compares are made for a packet start and for a later beat in parallel and then picked.
-    below_first = s3_i_dend < count;
+    below_first = s3_i_below;
     below_rest = of_dend < count;
-    within_first = s3_i_dend <= count;
+    within_first = s3_i_within;
     within_rest = of_dend <= count;
-    grows_first = below_first ? (s3_i_dend > 28'sd0) : (count > 28'sd0);
+    grows_first = s3_i_grows;
     grows_rest = (of_nolen || !below_rest) ? (count > 28'(of_dstart)) : (of_dend > 28'(of_dstart));
     ends_rest = of_nolen ? s3_last : within_rest;
     if (s3_first_sub && !s3_drop && !n_skip && n_data) begin
