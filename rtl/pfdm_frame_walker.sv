@@ -191,8 +191,6 @@ module pfdm_frame_walker
 
   logic        wb_valid;
   logic [5:0]  wb_conn;
-  logic [31:0] wb_next;
-  logic [3:0]  wb_parked;
   logic [63:0] wb_word;
   logic        wa_valid;
   logic [5:0]  wa_conn;
@@ -249,21 +247,26 @@ module pfdm_frame_walker
     for (int c = 0; c < 64; c++) begin
       if (sweep_active) begin
         conn_parked[c] <= 4'd0;
+      end else if (wa_valid && wa_conn == 6'(c)) begin
+        conn_parked[c] <= wa_parked;
       end else if (arm_write && arm_conn == 6'(c)) begin
         conn_parked[c] <= 4'd0;
-      end else if (wb_valid && wb_conn == 6'(c)) begin
-        conn_parked[c] <= wb_parked;
       end
     end
   end
 
+  // The next-header registers take a write-back from the wa stage, a cycle ahead of the record,
+  // so the read at the port needs no bypass of the wb stage. An arm in the same cycle is older
+  // than that write-back.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 64; c++) begin
       if (arm_write && arm_conn == 6'(c)) begin
         conn_proto[c] <= arm_proto;
+      end
+      if (wa_valid && wa_conn == 6'(c)) begin
+        conn_next[c] <= wb_next_new;
+      end else if (arm_write && arm_conn == 6'(c)) begin
         conn_next[c] <= arm_offset;
-      end else if (wb_valid && wb_conn == 6'(c)) begin
-        conn_next[c] <= wb_next;
       end
     end
   end
@@ -447,10 +450,6 @@ module pfdm_frame_walker
     end else if (desync_q && desync_conn == ig_conn) begin
       ig_copy.sync = 1'b0;
     end
-    if (wb_valid && wb_conn == ig_conn) begin
-      ig_copy.next = wb_next;
-      ig_copy.parked = wb_parked;
-    end
     if (wa_valid && wa_conn == ig_conn) begin
       ig_copy.next = wb_next_new;
       ig_copy.parked = wa_parked;
@@ -470,8 +469,10 @@ module pfdm_frame_walker
 
   always_ff @(posedge clk) begin
     copy_skid <= take ? ig_copy : skid_next;
-    if (s0_free) begin
-      copy_hold <= ig_skid_valid ? skid_next : ig_copy;
+    if (s0_free && !ig_skid_valid) begin
+      copy_hold <= ig_copy;
+    end else if (s0_free) begin
+      copy_hold <= skid_next;
     end else begin
       copy_hold <= hold_next;
     end
@@ -2026,8 +2027,6 @@ module pfdm_frame_walker
 
   always_ff @(posedge clk) begin
     wb_conn <= wa_conn;
-    wb_next <= wb_next_new;
-    wb_parked <= wa_parked;
     wb_word <= wb_word_new;
   end
 
