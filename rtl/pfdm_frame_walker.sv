@@ -167,6 +167,15 @@ module pfdm_frame_walker
   logic ev_skid_valid;
   logic out_stall;   // an output or event skid entry is full
 
+  // Copies of s0_valid, s1_valid and ig_skid_valid, one per eighth of the wide hold and decode
+  // registers, so that the re-take decision reaches each eighth through a gate of its own
+  localparam int DECODE_GROUPS = 8;
+  logic [DECODE_GROUPS-1:0] s0_valid_copy;
+  logic [DECODE_GROUPS-1:0] s1_valid_copy;
+  logic [DECODE_GROUPS-1:0] skid_valid_copy;
+  logic [DECODE_GROUPS-1:0] s0_free_copy;
+  logic [DECODE_GROUPS-1:0] s1_free_copy;
+
   // Copies of s2_free and s3_free: one per slice of the beat data and of the header windows,
   // then one for each group of the narrower fields
   localparam int LOAD_COPIES = 8;
@@ -364,19 +373,21 @@ module pfdm_frame_walker
       ig_skid_user <= ig_user;
       ig_skid_first <= ig_first;
     end
+    for (int g = 0; g < DECODE_GROUPS; g++) begin
+      if (s0_free_copy[g]) begin
+        s0_data[64*g +: 64] <= skid_valid_copy[g] ? ig_skid_data[64*g +: 64] : ig_data[64*g +: 64];
+        s0_keep[8*g +: 8] <= skid_valid_copy[g] ? ig_skid_keep[8*g +: 8] : ig_keep[8*g +: 8];
+      end
+    end
     if (s0_free) begin
       if (ig_skid_valid) begin
-        s0_data <= ig_skid_data;
         s0_count <= ig_skid_count;
-        s0_keep <= ig_skid_keep;
         s0_last <= ig_skid_last;
         s0_more <= !ig_skid_last;
         s0_user <= ig_skid_user;
         s0_first <= ig_skid_first;
       end else begin
-        s0_data <= ig_data;
         s0_count <= keep_count(ig_keep);
-        s0_keep <= ig_keep;
         s0_last <= ig_last;
         s0_more <= !ig_last;
         s0_user <= ig_user;
@@ -524,6 +535,27 @@ module pfdm_frame_walker
   assign look_ok = s0_last || ig_skid_valid || ig_valid;
   assign d_go = s0_valid && s1_free && look_ok && !start_wait;
   assign s0_free = !s0_valid || d_go;
+
+  for (genvar g = 0; g < DECODE_GROUPS; g++) begin : g_decode_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (core_rst) begin
+        s0_valid_copy[g] <= 1'b0;
+        s1_valid_copy[g] <= 1'b0;
+        skid_valid_copy[g] <= 1'b0;
+      end else begin
+        if (s0_free) begin
+          s0_valid_copy[g] <= ig_skid_valid || take;
+        end
+        if (s1_free) begin
+          s1_valid_copy[g] <= d_go;
+        end
+        skid_valid_copy[g] <= !s0_free && (ig_skid_valid || take);
+      end
+    end
+
+    assign s1_free_copy[g] = !s1_valid_copy[g] || (s2_free && !retake);
+    assign s0_free_copy[g] = !s0_valid_copy[g] || (s1_free_copy[g] && look_ok && !start_wait);
+  end
 
   // Look-ahead beat. Its select is a separate register, because the skid select of s0 and the
   // copies has a large load.
@@ -870,13 +902,25 @@ module pfdm_frame_walker
   end
 
   // The decode registers load whenever s1 is free, which keeps the hold-stage handshake and the
-  // start wait off their enable. Without a beat s1 stays invalid.
+  // start wait off their enable. Without a beat s1 stays invalid. The wide fields load by eighths,
+  // each from its own copy of the free flag.
   always_ff @(posedge clk) begin
-    if (s1_free) begin
-      s1_data <= s0_data;
-      for (int i = 0; i < 24; i++) begin
-        s1_look[8*i +: 8] <= win[64+i];
+    for (int g = 0; g < DECODE_GROUPS; g++) begin
+      if (s1_free_copy[g]) begin
+        s1_data[64*g +: 64] <= s0_data[64*g +: 64];
+        for (int i = 0; i < 3; i++) begin
+          s1_look[8*(3*g+i) +: 8] <= win[64+3*g+i];
+        end
+        for (int i = 0; i < 8; i++) begin
+          s1_next[8*g+i] <= lane_next[8*g+i];
+          s1_region[8*g+i] <= lane_region[8*g+i];
+          s1_end[8*g+i] <= lane_end[8*g+i];
+          s1_cont[8*g+i] <= lane_cont[H][8*g+i];
+          s1_below[8*g+i] <= (7'(8*g+i) < limit);
+        end
       end
+    end
+    if (s1_free) begin
       s1_avail <= avail;
       s1_limit <= limit;
       s1_last <= s0_last;
@@ -896,17 +940,10 @@ module pfdm_frame_walker
       s1_window_lane <= start_lane;
       s1_resume <= !s0_user[46] && (start_parked != 4'd0);
       s1_init_zero <= s0_user[46] || (start_diff[25:6] == 20'd0);
-      s1_next <= lane_next;
-      s1_region <= lane_region;
-      s1_end <= lane_end;
       s1_v_next <= v_next;
       s1_v_region <= v_region;
       s1_v_end <= v_end;
-      s1_cont <= lane_cont[H];
       s1_v_cont <= v_cont;
-      for (int i = 0; i < 64; i++) begin
-        s1_below[i] <= (7'(i) < limit);
-      end
     end
   end
 
