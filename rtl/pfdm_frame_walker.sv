@@ -802,13 +802,10 @@ module pfdm_frame_walker
 
   assign desync = d_go && s0_first && !group_bad && s0_sync && !proto_bad && gap;
 
-  // An arm in the same cycle wins over the desync, as it would in the registers.
+  // An arm in the same cycle wins over the desync, as it would in the registers. The flag has no
+  // reset: s0 is empty from the first reset cycle on, and the sweep that follows clears conn_sync.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
-      desync_q <= 1'b0;
-    end else begin
-      desync_q <= desync && !(arm_write && arm_conn == s0_conn);
-    end
+    desync_q <= desync && !(arm_write && arm_conn == s0_conn);
     desync_conn <= s0_conn;
   end
 
