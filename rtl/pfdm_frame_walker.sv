@@ -53,36 +53,36 @@ module pfdm_frame_walker
   endfunction
 
   // Byte window at a lane, shifted in steps so that every step keeps only the bytes still needed.
-  // Each copy of the lane selects its own quarter of every step.
-  function automatic logic [199:0] header_window(input logic [703:0] beat, input logic [23:0] lane);
-    logic [23:0] step;
+  // Each copy of the lane selects its own eighth of every step.
+  function automatic logic [199:0] header_window(input logic [703:0] beat, input logic [47:0] lane);
+    logic [47:0] step;
     logic [447:0] by32;
     logic [319:0] by16;
     logic [255:0] by8;
     logic [223:0] by4;
     logic [207:0] by2;
-    for (int copy = 0; copy < 4; copy++) begin
+    for (int copy = 0; copy < 8; copy++) begin
       for (int bit_index = 0; bit_index < 6; bit_index++) begin
-        step[bit_index*4+copy] = lane[copy*6+bit_index];
+        step[bit_index*8+copy] = lane[copy*6+bit_index];
       end
     end
     for (int i = 0; i < 448; i++) begin
-      by32[i] = step[5*4+i/112] ? beat[i+256] : beat[i];
+      by32[i] = step[5*8+i/56] ? beat[i+256] : beat[i];
     end
     for (int i = 0; i < 320; i++) begin
-      by16[i] = step[4*4+i/80] ? by32[i+128] : by32[i];
+      by16[i] = step[4*8+i/40] ? by32[i+128] : by32[i];
     end
     for (int i = 0; i < 256; i++) begin
-      by8[i] = step[3*4+i/64] ? by16[i+64] : by16[i];
+      by8[i] = step[3*8+i/32] ? by16[i+64] : by16[i];
     end
     for (int i = 0; i < 224; i++) begin
-      by4[i] = step[2*4+i/56] ? by8[i+32] : by8[i];
+      by4[i] = step[2*8+i/28] ? by8[i+32] : by8[i];
     end
     for (int i = 0; i < 208; i++) begin
-      by2[i] = step[1*4+i/52] ? by4[i+16] : by4[i];
+      by2[i] = step[1*8+i/26] ? by4[i+16] : by4[i];
     end
     for (int i = 0; i < 200; i++) begin
-      header_window[i] = step[0*4+i/50] ? by2[i+8] : by2[i];
+      header_window[i] = step[0*8+i/25] ? by2[i+8] : by2[i];
     end
   endfunction
 
@@ -167,6 +167,15 @@ module pfdm_frame_walker
   logic ev_skid_valid;
   logic out_stall;   // an output or event skid entry is full
 
+  // Copies of s0_valid, s1_valid and ig_skid_valid, one per eighth of the wide hold and decode
+  // registers, so that the re-take decision reaches each eighth through a gate of its own
+  localparam int DECODE_GROUPS = 8;
+  logic [DECODE_GROUPS-1:0] s0_valid_copy;
+  logic [DECODE_GROUPS-1:0] s1_valid_copy;
+  logic [DECODE_GROUPS-1:0] skid_valid_copy;
+  logic [DECODE_GROUPS-1:0] s0_free_copy;
+  logic [DECODE_GROUPS-1:0] s1_free_copy;
+
   // Copies of s2_free and s3_free: one per slice of the beat data and of the header windows,
   // then one for each group of the narrower fields
   localparam int LOAD_COPIES = 8;
@@ -191,8 +200,6 @@ module pfdm_frame_walker
 
   logic        wb_valid;
   logic [5:0]  wb_conn;
-  logic [31:0] wb_next;
-  logic [3:0]  wb_parked;
   logic [63:0] wb_word;
   logic        wa_valid;
   logic [5:0]  wa_conn;
@@ -231,9 +238,11 @@ module pfdm_frame_walker
     end
   end
 
+  // The sweep runs through every core reset and clears the connection registers as well, so
+  // core_rst is left off their wide enables.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 64; c++) begin
-      if (core_rst || sweep_active) begin
+      if (sweep_active) begin
         conn_sync[c] <= 1'b0;
       end else if (arm_write && arm_conn == 6'(c)) begin
         conn_sync[c] <= 1'b1;
@@ -245,23 +254,28 @@ module pfdm_frame_walker
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 64; c++) begin
-      if (core_rst || sweep_active) begin
+      if (sweep_active) begin
         conn_parked[c] <= 4'd0;
+      end else if (wa_valid && wa_conn == 6'(c)) begin
+        conn_parked[c] <= wa_parked;
       end else if (arm_write && arm_conn == 6'(c)) begin
         conn_parked[c] <= 4'd0;
-      end else if (wb_valid && wb_conn == 6'(c)) begin
-        conn_parked[c] <= wb_parked;
       end
     end
   end
 
+  // The next-header registers take a write-back from the wa stage, a cycle ahead of the record,
+  // so the read at the port needs no bypass of the wb stage. An arm in the same cycle is older
+  // than that write-back.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 64; c++) begin
       if (arm_write && arm_conn == 6'(c)) begin
         conn_proto[c] <= arm_proto;
+      end
+      if (wa_valid && wa_conn == 6'(c)) begin
+        conn_next[c] <= wb_next_new;
+      end else if (arm_write && arm_conn == 6'(c)) begin
         conn_next[c] <= arm_offset;
-      end else if (wb_valid && wb_conn == 6'(c)) begin
-        conn_next[c] <= wb_next;
       end
     end
   end
@@ -359,19 +373,21 @@ module pfdm_frame_walker
       ig_skid_user <= ig_user;
       ig_skid_first <= ig_first;
     end
+    for (int g = 0; g < DECODE_GROUPS; g++) begin
+      if (s0_free_copy[g]) begin
+        s0_data[64*g +: 64] <= skid_valid_copy[g] ? ig_skid_data[64*g +: 64] : ig_data[64*g +: 64];
+        s0_keep[8*g +: 8] <= skid_valid_copy[g] ? ig_skid_keep[8*g +: 8] : ig_keep[8*g +: 8];
+      end
+    end
     if (s0_free) begin
       if (ig_skid_valid) begin
-        s0_data <= ig_skid_data;
         s0_count <= ig_skid_count;
-        s0_keep <= ig_skid_keep;
         s0_last <= ig_skid_last;
         s0_more <= !ig_skid_last;
         s0_user <= ig_skid_user;
         s0_first <= ig_skid_first;
       end else begin
-        s0_data <= ig_data;
         s0_count <= keep_count(ig_keep);
-        s0_keep <= ig_keep;
         s0_last <= ig_last;
         s0_more <= !ig_last;
         s0_user <= ig_user;
@@ -445,10 +461,6 @@ module pfdm_frame_walker
     end else if (desync_q && desync_conn == ig_conn) begin
       ig_copy.sync = 1'b0;
     end
-    if (wb_valid && wb_conn == ig_conn) begin
-      ig_copy.next = wb_next;
-      ig_copy.parked = wb_parked;
-    end
     if (wa_valid && wa_conn == ig_conn) begin
       ig_copy.next = wb_next_new;
       ig_copy.parked = wa_parked;
@@ -468,8 +480,10 @@ module pfdm_frame_walker
 
   always_ff @(posedge clk) begin
     copy_skid <= take ? ig_copy : skid_next;
-    if (s0_free) begin
-      copy_hold <= ig_skid_valid ? skid_next : ig_copy;
+    if (s0_free && !ig_skid_valid) begin
+      copy_hold <= ig_copy;
+    end else if (s0_free) begin
+      copy_hold <= skid_next;
     end else begin
       copy_hold <= hold_next;
     end
@@ -522,22 +536,45 @@ module pfdm_frame_walker
   assign d_go = s0_valid && s1_free && look_ok && !start_wait;
   assign s0_free = !s0_valid || d_go;
 
+  for (genvar g = 0; g < DECODE_GROUPS; g++) begin : g_decode_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (core_rst) begin
+        s0_valid_copy[g] <= 1'b0;
+        s1_valid_copy[g] <= 1'b0;
+        skid_valid_copy[g] <= 1'b0;
+      end else begin
+        if (s0_free) begin
+          s0_valid_copy[g] <= ig_skid_valid || take;
+        end
+        if (s1_free) begin
+          s1_valid_copy[g] <= d_go;
+        end
+        skid_valid_copy[g] <= !s0_free && (ig_skid_valid || take);
+      end
+    end
+
+    assign s1_free_copy[g] = !s1_valid_copy[g] || (s2_free && !retake);
+    assign s0_free_copy[g] = !s0_valid_copy[g] || (s1_free_copy[g] && look_ok && !start_wait);
+  end
+
   // Look-ahead beat. Its select is a separate register, because the skid select of s0 and the
   // copies has a large load.
   assign look_last = look_port ? ig_last : ig_skid_last;
   assign look_keep = look_port ? keep_count(ig_keep) : ig_skid_count;
 
   // The look-ahead bytes of the window take their source and the s0_more gate from one-hot
-  // copies, formed a cycle ahead, because the bytes feed the deepest decode paths.
+  // copies, formed a cycle ahead, one pair per byte, because the bytes feed the deepest decode
+  // paths. The copies carry no reset: after a reset s0 is empty, so the first cycle's look-ahead
+  // is not used, and the next one is formed from the reset state.
   logic         s0_more_next;
   logic         look_port_next;
-  logic [3:0]   look_from_port;
-  logic [3:0]   look_from_skid;
+  logic [23:0]  look_from_port;
+  logic [23:0]  look_from_skid;
 
   assign s0_more_next = !s0_free ? s0_more : ig_skid_valid ? !ig_skid_last : !ig_last;
-  assign look_port_next = core_rst || s0_free || !(ig_skid_valid || take);
+  assign look_port_next = s0_free || !(ig_skid_valid || take);
 
-  for (genvar c = 0; c < 4; c++) begin : g_look_select
+  for (genvar c = 0; c < 24; c++) begin : g_look_select
     (* keep *) always_ff @(posedge clk) begin
       look_from_port[c] <= s0_more_next && look_port_next;
     end
@@ -558,8 +595,8 @@ module pfdm_frame_walker
       if (i < 64) begin
         avail_fill[i] = s0_more || s0_keep[i];
       end else if (i < 88) begin
-        avail_fill[i] = (look_from_port[(i-64)/6] && (!ig_last || ig_keep[i-64])) ||
-                        (look_from_skid[(i-64)/6] && (!ig_skid_last || ig_skid_keep[i-64]));
+        avail_fill[i] = (look_from_port[i-64] && (!ig_last || ig_keep[i-64])) ||
+                        (look_from_skid[i-64] && (!ig_skid_last || ig_skid_keep[i-64]));
       end else begin
         avail_fill[i] = 1'b0;
       end
@@ -568,8 +605,8 @@ module pfdm_frame_walker
       if (i < 64) begin
         win[i] = s0_data[8*i +: 8];
       end else if (i < 88) begin
-        win[i] = ({8{look_from_port[(i-64)/6]}} & ig_data[8*(i-64) +: 8]) |
-                 ({8{look_from_skid[(i-64)/6]}} & ig_skid_data[8*(i-64) +: 8]);
+        win[i] = ({8{look_from_port[i-64]}} & ig_data[8*(i-64) +: 8]) |
+                 ({8{look_from_skid[i-64]}} & ig_skid_data[8*(i-64) +: 8]);
       end else begin
         win[i] = 8'd0;
       end
@@ -581,114 +618,136 @@ module pfdm_frame_walker
   // last beat at or past its end. The adds and compares are made per position, ahead of the selects
   // that find the length field of each lane. The available bytes are compared as a fill mask,
   // because a compare against the selected count puts s0_last on every position.
-  logic [87:0][1:0]  vcode;
-  logic [87:0][11:0] vinfo;
-  logic [79:0][11:0] vnext;
-  logic [71:0][11:0] vnext2;
+  //
+  // The lanes are decoded twice. The second decode reads the look-ahead bytes and their fill as
+  // zero and feeds only the continuation table. A lane that reads past the beat also ends its
+  // frame past the beat, so it is never continued in either decode, and the table comes out the
+  // same without the look-ahead select on its path.
+  logic [1:0][63:0][5:0] view_next;
+  logic [1:0][63:0][1:0] view_region;
+  logic [1:0][63:0]      view_end;
 
-  for (genvar j = 0; j < 88; j++) begin : g_varint
-    logic [7:0][7:0] b;
-    logic [7:0]      low;
-    logic            high;
-    logic [6:0]      after;
-    logic            over;
-    logic [8:0]      fend;
+  for (genvar v = 0; v < 2; v++) begin : g_view
+    logic [95:0][7:0]  at;
+    logic [95:0]       fill;
+    logic [87:0][1:0]  vcode;
+    logic [87:0][11:0] vinfo;
+    logic [79:0][11:0] vnext;
+    logic [71:0][11:0] vnext2;
 
-    for (genvar i = 0; i < 8; i++) begin : g_byte
-      assign b[i] = (j + i < 96) ? win[j+i] : 8'd0;
+    for (genvar i = 0; i < 96; i++) begin : g_at
+      assign at[i] = (v == 1 && i >= 64) ? 8'd0 : win[i];
+      assign fill[i] = (v == 1 && i >= 64) ? 1'b0 : avail_fill[i];
     end
 
-    assign vcode[j] = b[0][7:6];
+    for (genvar j = 0; j < 88; j++) begin : g_varint
+      logic [7:0][7:0] b;
+      logic [7:0]      low;
+      logic            high;
+      logic [6:0]      after;
+      logic            over;
+      logic [8:0]      fend;
 
-    always_comb begin
-      case (b[0][7:6])
-        2'd0: begin
-          low = {2'd0, b[0][5:0]};
-          high = 1'b0;
-          after = 7'(j + 1);
-          over = !avail_fill[j];
+      for (genvar i = 0; i < 8; i++) begin : g_byte
+        assign b[i] = (j + i < 96) ? at[j+i] : 8'd0;
+      end
+
+      assign vcode[j] = b[0][7:6];
+
+      always_comb begin
+        case (b[0][7:6])
+          2'd0: begin
+            low = {2'd0, b[0][5:0]};
+            high = 1'b0;
+            after = 7'(j + 1);
+            over = !fill[j];
+          end
+          2'd1: begin
+            low = b[1];
+            high = (b[0][5:0] != 6'd0);
+            after = 7'(j + 2);
+            over = !fill[j+1];
+          end
+          2'd2: begin
+            low = b[3];
+            high = ({b[0][5:0], b[1], b[2]} != 22'd0);
+            after = 7'(j + 4);
+            over = !fill[j+3];
+          end
+          default: begin
+            low = b[7];
+            high = ({b[0][5:0], b[1], b[2], b[3], b[4], b[5], b[6]} != 54'd0);
+            after = 7'(j + 8);
+            over = !fill[j+7];
+          end
+        endcase
+        fend = {2'd0, after} + {1'b0, low};
+        vinfo[j] = {high, over, s0_last && (fend[8:6] == 3'd0) && ({1'b0, fend[5:0]} >= s0_count), fend};
+      end
+    end
+
+    for (genvar j = 0; j < 80; j++) begin : g_vnext
+      always_comb begin
+        case (vcode[j])
+          2'd0: vnext[j] = vinfo[j+1];
+          2'd1: vnext[j] = vinfo[j+2];
+          2'd2: vnext[j] = vinfo[j+4];
+          default: vnext[j] = vinfo[j+8];
+        endcase
+      end
+    end
+
+    for (genvar j = 0; j < 72; j++) begin : g_vnext2
+      always_comb begin
+        case (vcode[j])
+          2'd0: vnext2[j] = vnext[j+1];
+          2'd1: vnext2[j] = vnext[j+2];
+          2'd2: vnext2[j] = vnext[j+4];
+          default: vnext2[j] = vnext[j+8];
+        endcase
+      end
+    end
+
+    // Next header for a header at every lane: lane within its beat, beats ahead (3 = far), end
+    // of walk. A longer frame than the low eight length bits can reach is marked far.
+    for (genvar l = 0; l < 64; l++) begin : g_lane
+      logic [23:0] h2_len;
+      logic        h2_padded;
+      logic        h2_far;
+      logic [8:0]  h2_sum;
+      logic [7:0]  q_type;
+      logic [11:0] q_len_info;
+
+      assign h2_len = {at[l], at[l+1], at[l+2]};
+      assign h2_padded = (at[l+3] == 8'd0) && at[l+4][3] && (h2_len != 24'd0);
+      assign h2_far = (h2_len[23:8] != 16'd0);
+      assign h2_sum = 9'(l + 9) + {1'b0, h2_len[7:0]};
+      assign q_type = at[l];
+      assign q_len_info = q_type[2] ? vnext2[l+1] : vnext[l+1];
+
+      always_comb begin
+        if (!s0_user[46]) begin
+          view_next[v][l] = h2_sum[5:0];
+          view_region[v][l] = (h2_far || h2_sum[8]) ? 2'd3 : h2_sum[7:6];
+          view_end[v][l] = (h2_padded ? !fill[l+9] : !fill[l+8]) ||
+                           (s0_last && !h2_far && h2_sum[8:6] == 3'd0 && {1'b0, h2_sum[5:0]} >= s0_count);
+        end else begin
+          view_next[v][l] = q_len_info[5:0];
+          view_region[v][l] = (q_len_info[11] || q_len_info[8]) ? 2'd3 : q_len_info[7:6];
+          view_end[v][l] = (q_type[7:3] != 5'b00001) || !q_type[1] || q_len_info[10] ||
+                           (!q_len_info[11] && q_len_info[9]);
         end
-        2'd1: begin
-          low = b[1];
-          high = (b[0][5:0] != 6'd0);
-          after = 7'(j + 2);
-          over = !avail_fill[j+1];
-        end
-        2'd2: begin
-          low = b[3];
-          high = ({b[0][5:0], b[1], b[2]} != 22'd0);
-          after = 7'(j + 4);
-          over = !avail_fill[j+3];
-        end
-        default: begin
-          low = b[7];
-          high = ({b[0][5:0], b[1], b[2], b[3], b[4], b[5], b[6]} != 54'd0);
-          after = 7'(j + 8);
-          over = !avail_fill[j+7];
-        end
-      endcase
-      fend = {2'd0, after} + {1'b0, low};
-      vinfo[j] = {high, over, s0_last && (fend[8:6] == 3'd0) && ({1'b0, fend[5:0]} >= s0_count), fend};
+      end
     end
   end
 
-  for (genvar j = 0; j < 80; j++) begin : g_vnext
-    always_comb begin
-      case (vcode[j])
-        2'd0: vnext[j] = vinfo[j+1];
-        2'd1: vnext[j] = vinfo[j+2];
-        2'd2: vnext[j] = vinfo[j+4];
-        default: vnext[j] = vinfo[j+8];
-      endcase
-    end
-  end
-
-  for (genvar j = 0; j < 72; j++) begin : g_vnext2
-    always_comb begin
-      case (vcode[j])
-        2'd0: vnext2[j] = vnext[j+1];
-        2'd1: vnext2[j] = vnext[j+2];
-        2'd2: vnext2[j] = vnext[j+4];
-        default: vnext2[j] = vnext[j+8];
-      endcase
-    end
-  end
-
-  // Next header for a header at every lane: lane within its beat, beats ahead (3 = far), end of walk.
   logic [63:0][5:0] lane_next;
   logic [63:0][1:0] lane_region;
   logic [63:0]      lane_end;
 
-  // A longer frame than the low eight length bits can reach is marked far.
-  for (genvar l = 0; l < 64; l++) begin : g_lane
-    logic [23:0] h2_len;
-    logic        h2_padded;
-    logic        h2_far;
-    logic [8:0]  h2_sum;
-    logic [7:0]  q_type;
-    logic [11:0] q_len_info;
-
-    assign h2_len = {win[l], win[l+1], win[l+2]};
-    assign h2_padded = (win[l+3] == 8'd0) && win[l+4][3] && (h2_len != 24'd0);
-    assign h2_far = (h2_len[23:8] != 16'd0);
-    assign h2_sum = 9'(l + 9) + {1'b0, h2_len[7:0]};
-    assign q_type = win[l];
-    assign q_len_info = q_type[2] ? vnext2[l+1] : vnext[l+1];
-
-    always_comb begin
-      if (!s0_user[46]) begin
-        lane_next[l] = h2_sum[5:0];
-        lane_region[l] = (h2_far || h2_sum[8]) ? 2'd3 : h2_sum[7:6];
-        lane_end[l] = (h2_padded ? !avail_fill[l+9] : !avail_fill[l+8]) ||
-                      (s0_last && !h2_far && h2_sum[8:6] == 3'd0 && {1'b0, h2_sum[5:0]} >= s0_count);
-      end else begin
-        lane_next[l] = q_len_info[5:0];
-        lane_region[l] = (q_len_info[11] || q_len_info[8]) ? 2'd3 : q_len_info[7:6];
-        lane_end[l] = (q_type[7:3] != 5'b00001) || !q_type[1] || q_len_info[10] ||
-                      (!q_len_info[11] && q_len_info[9]);
-      end
-    end
-  end
+  assign lane_next = view_next[0];
+  assign lane_region = view_region[0];
+  assign lane_end = view_end[0];
 
   // Packet start: connection checks and the header parked by the previous packet
   logic [5:0]  s0_conn;
@@ -743,13 +802,10 @@ module pfdm_frame_walker
 
   assign desync = d_go && s0_first && !group_bad && s0_sync && !proto_bad && gap;
 
-  // An arm in the same cycle wins over the desync, as it would in the registers.
+  // An arm in the same cycle wins over the desync, as it would in the registers. The flag has no
+  // reset: s0 is empty from the first reset cycle on, and the sweep that follows clears conn_sync.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
-      desync_q <= 1'b0;
-    end else begin
-      desync_q <= desync && !(arm_write && arm_conn == s0_conn);
-    end
+    desync_q <= desync && !(arm_write && arm_conn == s0_conn);
     desync_conn <= s0_conn;
   end
 
@@ -796,7 +852,7 @@ module pfdm_frame_walker
       localparam logic [63:0] AHEAD = ~((64'd2 << l) - 64'd1);
       logic [63:0] ahead_cont;
       assign ahead_cont = lane_cont[k-1] & AHEAD;
-      assign lane_cont[k][l] = !lane_end[l] && (lane_region[l] == 2'd0) && ahead_cont[lane_next[l]];
+      assign lane_cont[k][l] = !view_end[1][l] && (view_region[1][l] == 2'd0) && ahead_cont[view_next[1][l]];
     end
   end
 
@@ -821,6 +877,7 @@ module pfdm_frame_walker
   logic [79:0]  s1_vwin;
   logic [27:0]  s1_init_gap;
   logic [5:0]   s1_window_lane;   // first header lane of a packet start
+  logic         s1_resume;        // the packet start completes a parked header
   logic         s1_init_zero;
   logic [63:0][5:0] s1_next;
   logic [63:0][1:0] s1_region;
@@ -830,6 +887,8 @@ module pfdm_frame_walker
   logic         s1_v_end;
   logic [63:0]  s1_cont;
   logic         s1_v_cont;
+  logic [63:0]  s1_below;         // lane is below the beat limit
+  logic [5:0]   s1_init_lane;     // copy of s1_init_gap[5:0] for the re-take lookup
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -840,13 +899,25 @@ module pfdm_frame_walker
   end
 
   // The decode registers load whenever s1 is free, which keeps the hold-stage handshake and the
-  // start wait off their enable. Without a beat s1 stays invalid.
+  // start wait off their enable. Without a beat s1 stays invalid. The wide fields load by eighths,
+  // each from its own copy of the free flag.
   always_ff @(posedge clk) begin
-    if (s1_free) begin
-      s1_data <= s0_data;
-      for (int i = 0; i < 24; i++) begin
-        s1_look[8*i +: 8] <= win[64+i];
+    for (int g = 0; g < DECODE_GROUPS; g++) begin
+      if (s1_free_copy[g]) begin
+        s1_data[64*g +: 64] <= s0_data[64*g +: 64];
+        for (int i = 0; i < 3; i++) begin
+          s1_look[8*(3*g+i) +: 8] <= win[64+3*g+i];
+        end
+        for (int i = 0; i < 8; i++) begin
+          s1_next[8*g+i] <= lane_next[8*g+i];
+          s1_region[8*g+i] <= lane_region[8*g+i];
+          s1_end[8*g+i] <= lane_end[8*g+i];
+          s1_cont[8*g+i] <= lane_cont[H][8*g+i];
+          s1_below[8*g+i] <= (7'(8*g+i) < limit);
+        end
       end
+    end
+    if (s1_free) begin
       s1_avail <= avail;
       s1_limit <= limit;
       s1_last <= s0_last;
@@ -864,15 +935,18 @@ module pfdm_frame_walker
       s1_vwin <= joined;
       s1_init_gap <= s0_user[46] ? 28'd0 : start_diff[27:0];
       s1_window_lane <= start_lane;
+      s1_resume <= !s0_user[46] && (start_parked != 4'd0);
       s1_init_zero <= s0_user[46] || (start_diff[25:6] == 20'd0);
-      s1_next <= lane_next;
-      s1_region <= lane_region;
-      s1_end <= lane_end;
       s1_v_next <= v_next;
       s1_v_region <= v_region;
       s1_v_end <= v_end;
-      s1_cont <= lane_cont[H];
       s1_v_cont <= v_cont;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s1_free) begin
+      s1_init_lane <= s0_user[46] ? 6'd0 : start_diff[5:0];
     end
   end
 
@@ -908,21 +982,25 @@ module pfdm_frame_walker
 
 
   // The hit and the table are looked up at each lane source in parallel and then picked, because
-  // the re-take decision gates the decode register.
-  logic hit_start;
-  logic hit_far;
-  logic hit_state;
-  logic cont_start;
-  logic cont_far;
-  logic cont_state;
+  // the re-take decision gates the decode register. The re-take looks up the table already
+  // masked by the beat limit, through copies of the three lane registers that drive nothing else.
+  logic        hit_start;
+  logic        hit_far;
+  logic        hit_state;
+  logic [63:0] cont_room;
+  logic        retake_start;
+  logic        retake_far;
+  logic        retake_state;
+  logic [5:0]  st_lane_copy;
+  logic [5:0]  far_lane_copy;
 
   always_comb begin
     start_pass = s1_pkt_first && !s1_again;
-    virt = start_pass && !s1_proto && (s1_parked != 4'd0);
+    virt = start_pass && s1_resume;
     use_far = st_far && (st_wait == 2'd0);
     if (start_pass) begin
-      eff_beats = (s1_parked != 4'd0) ? 20'd0 : s1_init_gap[25:6];
-      eff_lane = (s1_parked != 4'd0) ? 6'd0 : s1_init_gap[5:0];
+      eff_beats = s1_resume ? 20'd0 : s1_init_gap[25:6];
+      eff_lane = s1_window_lane;
       eff_none = 1'b0;
       waiting = 1'b0;
     end else begin
@@ -935,24 +1013,25 @@ module pfdm_frame_walker
     hit_start = virt || (s1_init_zero && ({1'b0, s1_init_gap[5:0]} < s1_limit));
     hit_far = !far_none && far_zero && ({1'b0, far_lane} < s1_limit);
     hit_state = st_zero && ({1'b0, st_lane} < s1_limit);
-    cont_start = virt ? s1_v_cont : s1_cont[s1_init_gap[5:0]];
-    cont_far = s1_cont[far_lane];
-    cont_state = s1_cont[st_lane];
+    cont_room = s1_cont & s1_below;
+    retake_start = virt ? s1_v_cont : (s1_init_zero && cont_room[s1_init_lane]);
+    retake_far = (st_wait == 2'd0) && !far_none && far_zero && cont_room[far_lane_copy];
+    retake_state = st_zero && cont_room[st_lane_copy];
     if (s1_drop) begin
       hit = 1'b0;
       retake = 1'b0;
     end else if (start_pass) begin
       hit = hit_start;
-      retake = hit_start && cont_start;
+      retake = retake_start;
     end else if (st_none) begin
       hit = 1'b0;
       retake = 1'b0;
     end else if (st_far) begin
       hit = (st_wait == 2'd0) && hit_far;
-      retake = (st_wait == 2'd0) && hit_far && cont_far;
+      retake = retake_far;
     end else begin
       hit = hit_state;
-      retake = hit_state && cont_state;
+      retake = retake_state;
     end
 
     more = hit;
@@ -1006,7 +1085,7 @@ module pfdm_frame_walker
   logic                  start_next;
   logic [5:0]            window_lane_pick;
   logic                  window_far_pick;
-  logic [3:0][5:0]       window_lane;   // copies, one per quarter of the window select
+  logic [7:0][5:0]       window_lane;   // copies, one per eighth of the window select
   logic [703:0]          beat_window;
   logic [199:0] hdr_window [H];
   logic [4:0] hdr_avail [H];
@@ -1051,7 +1130,7 @@ module pfdm_frame_walker
         hdr_window[k] = {120'd0, s1_vwin};
         room = {4'd0, s1_parked} + {1'b0, s1_avail};
       end else begin
-        hdr_window[k] = header_window(beat_window, (k == 0) ? window_lane : {4{hdr_lane[k]}});
+        hdr_window[k] = header_window(beat_window, (k == 0) ? window_lane : {8{hdr_lane[k]}});
         room = {1'b0, s1_avail} - {2'd0, hdr_lane[k]};
       end
       hdr_avail[k] = (room > 8'd31) ? 5'd31 : room[4:0];
@@ -1064,32 +1143,51 @@ module pfdm_frame_walker
       st_none <= 1'b1;
       st_far <= 1'b0;
       st_wait <= 2'd0;
-      st_beats <= 20'd0;
-      st_zero <= 1'b1;
-      st_lane <= 6'd0;
     end else if (l_go) begin
       s1_again <= retake;
       if (retake) begin
-        st_beats <= 20'd0;
-        st_zero <= 1'b1;
-        st_lane <= pos;
         st_none <= 1'b0;
         st_far <= 1'b0;
       end else if (any_hdr) begin
         st_none <= last_end;
-        st_lane <= last_next;
         st_far <= (last_region == 2'd3);
         st_wait <= 2'd2;
-        st_beats <= (last_region == 2'd2) ? 20'd1 : 20'd0;
-        st_zero <= (last_region != 2'd2);
       end else if (waiting) begin
         st_wait <= st_wait - 2'd1;
       end else begin
         st_none <= eff_none;
-        st_lane <= eff_lane;
         st_far <= 1'b0;
+      end
+    end
+  end
+
+  // The first beat after a reset starts a packet, which sets the position before it is read.
+  always_ff @(posedge clk) begin
+    if (l_go) begin
+      if (retake) begin
+        st_beats <= 20'd0;
+        st_zero <= 1'b1;
+        st_lane <= pos;
+      end else if (any_hdr) begin
+        st_lane <= last_next;
+        st_beats <= (last_region == 2'd2) ? 20'd1 : 20'd0;
+        st_zero <= (last_region != 2'd2);
+      end else if (!waiting) begin
+        st_lane <= eff_lane;
         st_beats <= eff_beats - 20'd1;
         st_zero <= (eff_beats == 20'd1);
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (l_go) begin
+      if (retake) begin
+        st_lane_copy <= pos;
+      end else if (any_hdr) begin
+        st_lane_copy <= last_next;
+      end else if (!waiting) begin
+        st_lane_copy <= eff_lane;
       end
     end
   end
@@ -1242,6 +1340,11 @@ module pfdm_frame_walker
   logic [34:0]  s3_word;
   logic signed [27:0] s3_i_next;
   logic signed [27:0] s3_i_dend;
+  logic               s3_i_below;    // s3_i_dend below the beat limit
+  logic               s3_i_within;   // s3_i_dend at or below the beat limit
+  logic               s3_i_grows;    // the open frame has bytes in the first beat
+  logic signed [27:0] x_i_dend;
+  logic signed [27:0] x_limit;
   logic [23:0]  s3_i_flen;
   logic [8:0]   s3_i_refund;
   logic [H-1:0] s3_hdr_valid;
@@ -1274,6 +1377,11 @@ module pfdm_frame_walker
     end
   end
 
+  // The data end carried into a packet start is compared with the beat limit here, ahead of the
+  // part build.
+  assign x_i_dend = signed'(s2_init_gap) - 28'(s2_word[59:52]);
+  assign x_limit = 28'(s2_limit);
+
   // Like the loop registers, the extract registers load whenever s3 is free.
   always_ff @(posedge clk) begin
     for (int c = 0; c < LOAD_COPIES; c++) begin
@@ -1297,7 +1405,10 @@ module pfdm_frame_walker
       s3_parked <= s2_parked;
       s3_word <= {s2_word[W_DATA:W_PADDED], s2_word[30:0]};
       s3_i_next <= s2_proto ? 28'sd0 : (s2_parked != 4'd0) ? -28'(s2_parked) : signed'(s2_init_gap);
-      s3_i_dend <= signed'(s2_init_gap) - 28'(s2_word[59:52]);
+      s3_i_dend <= x_i_dend;
+      s3_i_below <= x_i_dend < x_limit;
+      s3_i_within <= x_i_dend <= x_limit;
+      s3_i_grows <= (x_i_dend < x_limit) ? (x_i_dend > 28'sd0) : (s2_limit != 7'd0);
       s3_i_flen <= s2_init_gap[23:0] + 24'(s2_word[W_PADDED]);
       s3_i_refund <= s2_word[W_PADDED] ? {1'b0, s2_word[59:52]} + 9'd1 : 9'd0;
       s3_hdr_valid <= s2_hdr_valid;
@@ -1545,11 +1656,11 @@ module pfdm_frame_walker
 
     // TAIL OF THE OPEN FRAME
     // The compares are made for a packet start and for a later beat in parallel and then picked.
-    below_first = s3_i_dend < count;
+    below_first = s3_i_below;
     below_rest = of_dend < count;
-    within_first = s3_i_dend <= count;
+    within_first = s3_i_within;
     within_rest = of_dend <= count;
-    grows_first = below_first ? (s3_i_dend > 28'sd0) : (count > 28'sd0);
+    grows_first = s3_i_grows;
     grows_rest = (of_nolen || !below_rest) ? (count > 28'(of_dstart)) : (of_dend > 28'(of_dstart));
     ends_rest = of_nolen ? s3_last : within_rest;
     if (s3_first_sub && !s3_drop && !n_skip && n_data) begin
@@ -1752,7 +1863,13 @@ module pfdm_frame_walker
     end
   end
 
-  for (genvar c = 0; c < 4; c++) begin : g_window_lane
+  (* keep *) always_ff @(posedge clk) begin
+    if (b_go && b_far) begin
+      far_lane_copy <= b_far_lane;
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_window_lane
     (* keep *) always_ff @(posedge clk) begin
       if (!window_far_pick) begin
         window_lane[c] <= window_lane_pick;
@@ -1833,25 +1950,61 @@ module pfdm_frame_walker
     end
   end
 
+  // OUTPUT LOAD COPIES
+  // The output and skid registers load from copies of b_go, wk_skid_valid and wk_valid, formed
+  // a cycle ahead, one per slice of the beat data and one for the narrower fields. The output
+  // registers sit far from the stage control, and a single stall flop drove all of them.
+  localparam int OUT_COPIES = 8;
+  logic [OUT_COPIES:0] out_go;
+  logic [OUT_COPIES:0] out_skid;
+  logic [OUT_COPIES:0] out_valid;
+  logic [OUT_COPIES:0] out_load;
+  logic                wk_valid_next;
+  logic                b_go_next;
+
+  assign wk_valid_next = wk_free ? (wk_skid_valid || (b_go && !s3_drop)) : wk_valid;
+  assign b_go_next = s3_valid_next && !out_stall_next;
+
+  for (genvar c = 0; c <= OUT_COPIES; c++) begin : g_out_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (core_rst) begin
+        out_go[c] <= 1'b0;
+        out_skid[c] <= 1'b0;
+        out_valid[c] <= 1'b0;
+      end else begin
+        out_go[c] <= b_go_next;
+        out_skid[c] <= wk_skid_next;
+        out_valid[c] <= wk_valid_next;
+      end
+    end
+
+    assign out_load[c] = (!out_valid[c] || wk_ready) && (out_skid[c] || out_go[c]);
+  end
+
   always_ff @(posedge clk) begin
-    if (b_go) begin
-      wk_skid_data <= s3_data;
+    for (int c = 0; c < OUT_COPIES; c++) begin
+      if (out_go[c]) begin
+        wk_skid_data[64*c +: 64] <= s3_data[64*c +: 64];
+      end
+      if (out_load[c]) begin
+        wk_data[64*c +: 64] <= out_skid[c] ? wk_skid_data[64*c +: 64] : s3_data[64*c +: 64];
+      end
+    end
+    if (out_go[OUT_COPIES]) begin
       wk_skid_conn <= s3_conn;
       wk_skid_proto <= s3_proto;
       wk_skid_pkt_start <= s3_pkt_first;
       wk_skid_pkt_end <= s3_last && s3_last_sub;
       wk_skid_parts <= b_parts;
     end
-    if (wk_free && (wk_skid_valid || b_go)) begin
-      if (wk_skid_valid) begin
-        wk_data <= wk_skid_data;
+    if (out_load[OUT_COPIES]) begin
+      if (out_skid[OUT_COPIES]) begin
         wk_conn <= wk_skid_conn;
         wk_proto <= wk_skid_proto;
         wk_pkt_start <= wk_skid_pkt_start;
         wk_pkt_end <= wk_skid_pkt_end;
         wk_parts <= wk_skid_parts;
       end else begin
-        wk_data <= s3_data;
         wk_conn <= s3_conn;
         wk_proto <= s3_proto;
         wk_pkt_start <= s3_pkt_first;
@@ -1908,8 +2061,6 @@ module pfdm_frame_walker
 
   always_ff @(posedge clk) begin
     wb_conn <= wa_conn;
-    wb_next <= wb_next_new;
-    wb_parked <= wa_parked;
     wb_word <= wb_word_new;
   end
 
