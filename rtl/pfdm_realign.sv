@@ -64,6 +64,7 @@ module pfdm_realign
   logic [6:0]   in_bytes;
   logic [6:0]   in_total;
   logic         rot_take;    // merge stage takes the rotate stage
+  logic         data_ready;  // ra_ready without ports_open, for rot_data alone
 
   assign in_bytes = (ra_desc.last >= ra_desc.first) ? 7'(ra_desc.last - ra_desc.first) + 7'd1 : 7'd0;
   assign in_total = 7'(run_fill) + in_bytes;
@@ -78,7 +79,7 @@ module pfdm_realign
       if (ra_valid)
         run_fill <= ra_turn_end ? 6'd0 : run_fill + in_bytes[5:0];
     end
-    if (ra_ready)
+    if (data_ready)
       rot_data <= rotate_up(ra_data, run_fill - ra_desc.first);
     if (ra_ready && ra_valid) begin
       rot_fill   <= run_fill;
@@ -118,6 +119,12 @@ module pfdm_realign
   assign fill_mask = lane_mask({1'b0, rot_fill});
   assign total     = 7'(rot_fill) + rot_bytes;
   assign out_free  = ports_open && !skid_valid;
+
+  // ports_open carries core_rst, which arrives late, so the wide loads leave it out. They differ
+  // from the real takes only while ports_open is low, and then the rotate and merge stages are
+  // either being reset or already empty (the release engine sends nothing during the sweep), so
+  // the extra loads are never read.
+  assign data_ready = !rot_valid || (!flush && ((rot_short && !rot_end) || !skid_valid));
 
   always_comb begin
     for (int i = 0; i < 64; i++)
@@ -168,7 +175,8 @@ module pfdm_realign
 
   // HELD DATA
   // rot_take is formed again for every 64-bit slice, from flops of its own that hold the terms
-  // other than out_free, so the 512 enables are two gates from flops.
+  // other than the output room, so the 512 enables are two gates from flops. The room is taken
+  // from skid_valid alone, as for rot_data.
   localparam int SLICES = 8;
 
   logic              rot_valid_next;
@@ -201,7 +209,7 @@ module pfdm_realign
 
   for (genvar k = 0; k < SLICES; k++) begin : g_held
     always_ff @(posedge clk) begin
-      if (take_sure[k] || (take_wait[k] && out_free))
+      if (take_sure[k] || (take_wait[k] && !skid_valid))
         for (int i = 8 * k; i < 8 * k + 8; i++)
           if (!rot_keep[i])
             held_data[8 * i +: 8] <= rot_data[8 * i +: 8];
