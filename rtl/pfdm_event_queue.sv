@@ -109,18 +109,23 @@ module pfdm_event_queue
   logic   output_valid;
   event_t output_event;
   logic   pop;
-  logic   taken;
 
-  assign taken = ports_open && output_valid && event_ready;
-  assign pop   = ports_open && (count != '0) && (!output_valid || event_ready);
+  // event_ready comes late from its port, so every register it reaches has its next value
+  // formed for both values of event_ready, and event_ready is the last select.
+  logic queued;          // count is not zero
+  logic pop_if_ready;
+  logic pop_if_stalled;
+
+  assign queued         = count != '0;
+  assign pop_if_ready   = ports_open && queued;
+  assign pop_if_stalled = ports_open && queued && !output_valid;
+  assign pop            = event_ready ? pop_if_ready : pop_if_stalled;
 
   always_ff @(posedge clk) begin
     if (core_rst || !ports_open)
       output_valid <= 1'b0;
-    else if (pop)
-      output_valid <= 1'b1;
-    else if (taken)
-      output_valid <= 1'b0;
+    else
+      output_valid <= event_ready ? queued : (output_valid || queued);
   end
 
   // Head select as an explicit tree, one pointer bit per level.
@@ -137,11 +142,10 @@ module pfdm_event_queue
     end
   end
 
-  // The head is loaded whenever the output can move, so event_ready reaches the data register
-  // through one select only. output_valid alone tells whether it holds an event.
+  // The head is loaded whenever the output can move, and event_ready is the last select into
+  // the data register. output_valid alone tells whether it holds an event.
   always_ff @(posedge clk) begin
-    if (!output_valid || event_ready)
-      output_event <= head[PTR_W][0];
+    output_event <= event_ready ? head[PTR_W][0] : (output_valid ? output_event : head[PTR_W][0]);
   end
 
   // event_valid comes straight from its register. It falls one cycle after ports_open, within
@@ -191,7 +195,7 @@ module pfdm_event_queue
     if (core_rst)
       open_sent <= 1'b0;
     else
-      open_sent <= taken && open_last && !open_behind;
+      open_sent <= event_ready && (ports_open && output_valid && open_last && !open_behind);
     open_sent_slot <= output_event.stream;
   end
 
@@ -202,7 +206,14 @@ module pfdm_event_queue
   logic [COUNT_W-1:0] count_next;
   logic [COUNT_W:0]   space_needed;
 
-  assign count_next   = count + COUNT_W'(arrivals) - COUNT_W'(pop);
+  logic [COUNT_W-1:0] count_added;
+  logic [COUNT_W-1:0] count_popped;
+  logic [PTR_W-1:0]   read_next;
+
+  assign count_added  = count + COUNT_W'(arrivals);
+  assign count_popped = count_added - COUNT_W'(1);
+  assign count_next   = pop ? count_popped : count_added;
+  assign read_next    = pop ? read_ptr + PTR_W'(1) : read_ptr;
   assign space_needed = (COUNT_W + 1)'(count) + (COUNT_W + 1)'(arrivals) + (COUNT_W + 1)'(PORTS)
                       + (ev_space ? (COUNT_W + 1)'(PORTS) : '0);
 
@@ -214,7 +225,7 @@ module pfdm_event_queue
       ev_space  <= 1'b0;
     end else begin
       write_ptr <= write_ptr + PTR_W'(arrivals);
-      read_ptr  <= read_ptr + PTR_W'(pop);
+      read_ptr  <= read_next;
       count     <= count_next;
       ev_space  <= space_needed <= (COUNT_W + 1)'(EV_FIFO);
     end
