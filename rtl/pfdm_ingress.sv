@@ -63,11 +63,11 @@ module pfdm_ingress (
   logic [SLICES:0] skid_open;   // copies of !skid_valid, the last one for keep, last and user
   logic [SLICES:0] out_open;    // copies of !ig_valid
 
+  // The copies take no reset, to keep the late core_rst off them. A core reset is followed by
+  // the sweep, with ready_q low throughout, so the copies follow the cleared valids a cycle later
+  // and are exact well before the first push.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
-      skid_open <= '1;
-      out_open  <= '1;
-    end else if (!ig_valid || pop) begin
+    if (!ig_valid || pop) begin
       skid_open <= {(SLICES + 1){!(skid_valid && push)}};
       out_open  <= {(SLICES + 1){!(skid_valid || push)}};
     end else if (push) begin
