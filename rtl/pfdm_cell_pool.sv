@@ -45,13 +45,15 @@ module pfdm_cell_pool
   // FINDERS
   logic [1:0][4:0]        group;           // group each finder looks at
   logic [1:0][4:0]        group_next;
+  logic [1:0][31:0]       group_hot;       // one-hot copy of group, for the row select
+  logic [1:0][31:0]       group_hot_next;
   logic [1:0]             pick_valid;      // registered picks, inserted next cycle
   logic [1:0][7:0]        pick_row;
   logic [1:0]             fire;
   logic [1:0][7:0]        lowest;
   logic [1:0][2:0]        found_bit;
   logic [1:0]             moved;           // pointer leaves the group
-  logic [1:0][7:0]        pending;         // last pick, still set in the map of the same group
+  logic [1:0]             pending;         // last pick (clear_bit), still set in the map of the same group
 
   // PREFETCH
   // A ring per bank: the writer's take moves only the head pointer and the count, and a pick is
@@ -66,12 +68,14 @@ module pfdm_cell_pool
   logic [1:0][3:0]            offer_count;
   logic [1:0][PARTS:0]        room_after;      // room for a pick after a take of t cells
   logic [1:0]                 room;
+  logic [1:0][3:0]            filled;          // prefetch count next cycle, before this cycle's pick
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic [PARTS:0] rooms;
       offer_head[b]  = prefetch_head[b] + SLOT_W'(take_q[b]);
       offer_count[b] = prefetch_count[b] - 4'(take_q[b]);
+      filled[b]      = offer_count[b] + 4'(pick_valid[b]);
       rooms          = room_after[b];
       room[b]        = 1'b0;
       for (int t = 0; t <= PARTS; t++)
@@ -90,29 +94,52 @@ module pfdm_cell_pool
   end
 
   // FIND FREE CELL
+  // The row is selected by the one-hot copy of the pointer, so no decode sits ahead of the 32-way
+  // select. The group to move to comes from the map alone and is ready beside the select.
+  logic [1:0][7:0] clear_bit;              // registered pick decodes
+
   for (genvar b = 0; b < 2; b++) begin : g_find
     always_comb begin
+      logic [7:0]  row;
       logic [7:0]  bits;
-      logic [7:0]  first;
+      logic [7:0]  rest;
+      logic        any;
+      logic        several;
+      logic        leave;
       logic [31:0] others;
-      bits         = free_map[b][group[b]] & ~pending[b];
-      first        = bits & ~(bits - 8'd1);
-      lowest[b]    = first;
-      found_bit[b] = '0;
-      for (int i = 0; i < 8; i++)
-        if (first[i])
-          found_bit[b] = 3'(i);
-      fire[b] = (|bits) && room[b];
+      logic [31:0] other_hot;
+      logic [4:0]  other_group;
+      row = '0;
       for (int g = 0; g < 32; g++)
-        others[g] = (|free_map[b][g]) && (5'(g) != group[b]);
-      group_next[b] = group[b];
-      moved[b]      = 1'b0;
-      if (!(|bits) || (fire[b] && !(|(bits & ~first))))
-        for (int g = 31; g >= 0; g--)
-          if (others[g]) begin
-            group_next[b] = 5'(g);
-            moved[b]      = 1'b1;
-          end
+        row = row | (group_hot[b][g] ? free_map[b][g] : 8'd0);
+      bits = row & ~(pending[b] ? clear_bit[b] : 8'd0);
+
+      lowest[b]    = '0;
+      found_bit[b] = '0;
+      for (int i = 7; i >= 0; i--)
+        if (bits[i]) begin
+          lowest[b]    = 8'd1 << i;
+          found_bit[b] = 3'(i);
+        end
+      rest    = bits & ~lowest[b];
+      any     = |bits;
+      several = |rest;
+      fire[b] = any && room[b];
+      leave   = !any || (room[b] && !several);
+
+      for (int g = 0; g < 32; g++)
+        others[g] = (|free_map[b][g]) && !group_hot[b][g];
+      other_hot   = '0;
+      other_group = '0;
+      for (int g = 31; g >= 0; g--)
+        if (others[g]) begin
+          other_hot   = 32'd1 << g;
+          other_group = 5'(g);
+        end
+
+      moved[b]          = leave && (|others);
+      group_next[b]     = moved[b] ? other_group : group[b];
+      group_hot_next[b] = moved[b] ? other_hot : group_hot[b];
     end
   end
 
@@ -122,9 +149,7 @@ module pfdm_cell_pool
   // then the finder masks the bit with pending, and a group it has left cannot show the bit.
   logic [SOURCES-1:0][63:0] ret_group;     // bank and group of each returned cell
   logic [SOURCES-1:0][7:0]  ret_bit;
-  logic [1:0][31:0]         pick_group;
-  logic [1:0][31:0]         clear_group;   // registered pick decodes
-  logic [1:0][7:0]          clear_bit;
+  logic [1:0][31:0]         clear_group;   // group of the last pick, valid with pick_valid
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
@@ -133,8 +158,6 @@ module pfdm_cell_pool
       ret_group[s] = ret_valid[s] ? (64'd1 << entry[8:3]) : '0;
       ret_bit[s]   = 8'd1 << entry[2:0];
     end
-    for (int b = 0; b < 2; b++)
-      pick_group[b] = fire[b] ? (32'd1 << group[b]) : '0;
   end
 
   // A returned cell is never free, so its set bit cannot meet a pick.
@@ -147,7 +170,7 @@ module pfdm_cell_pool
         both       = ret_group[s];
         returns[s] = both[32 * b +: 32];
       end
-      picks = clear_group[b];
+      picks = pick_valid[b] ? clear_group[b] : 32'd0;
       for (int g = 0; g < 32; g++) begin
         logic [7:0]  set_bits;
         logic [31:0] hits;
@@ -163,23 +186,24 @@ module pfdm_cell_pool
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      free_map    <= '1;
-      pick_valid  <= '0;
-      group       <= '0;
-      clear_group <= '0;
-      pending     <= '0;
-    end else begin
-      free_map    <= free_map_next;
-      pick_valid  <= fire;
-      group       <= group_next;
-      clear_group <= pick_group;
+      free_map   <= '1;
+      pick_valid <= '0;
+      group      <= '0;
+      pending    <= '0;
       for (int b = 0; b < 2; b++)
-        pending[b] <= (fire[b] && !moved[b]) ? lowest[b] : 8'd0;
+        group_hot[b] <= 32'd1;
+    end else begin
+      free_map   <= free_map_next;
+      pick_valid <= fire;
+      group      <= group_next;
+      group_hot  <= group_hot_next;
+      pending    <= fire & ~moved;
     end
     for (int b = 0; b < 2; b++) begin
       pick_row[b]  <= {group[b], found_bit[b]};
       clear_bit[b] <= lowest[b];
     end
+    clear_group <= group_hot;
   end
 
   // PREFETCH QUEUE AND OFFER
@@ -192,10 +216,10 @@ module pfdm_cell_pool
         room_after[b]     <= '1;
       end else begin
         prefetch_head[b]  <= offer_head[b];
-        prefetch_count[b] <= offer_count[b] + 4'(pick_valid[b]);
+        prefetch_count[b] <= filled[b];
         take_q[b]         <= alloc_take[b];
         for (int t = 0; t <= PARTS; t++)
-          room_after[b][t] <= offer_count[b] + 4'(pick_valid[b]) + 4'(fire[b]) < 4'(DEPTH + t);
+          room_after[b][t] <= fire[b] ? (filled[b] + 4'd1 < 4'(DEPTH + t)) : (filled[b] < 4'(DEPTH + t));
       end
       if (pick_valid[b])
         prefetch[b][SLOT_W'(prefetch_head[b] + SLOT_W'(prefetch_count[b]))] <= pick_row[b];
