@@ -904,6 +904,8 @@ module pfdm_release
   logic [1:0][15:0] busy_after;    // by dry
   logic [15:0]      busy_next;
 
+  // The free-channel registers leave the clear out. After a clear cycle no update can go, so their
+  // next value is not used, and they are exact again one cycle later.
   for (genvar d = 0; d < 2; d++) begin : g_busy
     always_comb begin
       for (int c = 0; c < 16; c++) begin
@@ -912,13 +914,11 @@ module pfdm_release
           busy_after[d][c] = 1'b1;
         else if (d == 1 && eff_onehot[c])
           busy_after[d][c] = 1'b0;
-        if (clear)
-          busy_after[d][c] = 1'b0;
       end
     end
   end
 
-  assign busy_next = busy_after[dry];
+  assign busy_next = clear ? 16'd0 : busy_after[dry];
 
   always_ff @(posedge clk) begin
     any_free    <= dry ? !(&busy_after[1]) : !(&busy_after[0]);
@@ -969,11 +969,14 @@ module pfdm_release
   end
 
   // SLOT MATCH REGISTERS
+  // The match registers are formed again in every cycle and are read only beside busy channels,
+  // so they take no clear: a value formed in a clear cycle meets no busy channel in the next cycle.
+  // This keeps core_rst off the compares.
   always_comb begin
     wait_slot_next = wait_head_slot;
-    if (!clear && upd_wait_go && !wait_busy)
+    if (upd_wait_go && !wait_busy)
       wait_slot_next = upd_slot;
-    else if (!clear && wait_fetch)
+    else if (wait_fetch)
       wait_slot_next = link_out[wait_fetch_bank].stream;
   end
 
@@ -1004,7 +1007,7 @@ module pfdm_release
   // A channel that the update writes is compared through upd_slot, so its select comes last.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 16; c++) begin
-      if (!clear && upd_chan_go && upd_onehot[c]) begin
+      if (upd_chan_go && upd_onehot[c]) begin
         wait_slot_match[c]  <= upd_slot == wait_slot_next;
         entry_slot_match[c] <= upd_match;
       end else begin
