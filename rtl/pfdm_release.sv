@@ -507,7 +507,7 @@ module pfdm_release
   // UPDATES: APPEND OR WAIT-QUEUE MOVE, ONE PER CYCLE
   // ---------------------------------------------------------------------------------------------
   // A slot is in at most one busy channel, so the slot matches are one-hot and need no priority.
-  logic               room;
+  logic               room;          // both link queues keep room for an update, registered
   logic [15:0]        free_onehot;   // lowest free channel, registered from the busy bits' next value
   logic               any_free;
   logic               prefer_move;
@@ -538,13 +538,6 @@ module pfdm_release
   logic               append_to_chan;
   logic [15:0]        append_onehot;
   logic               append_go;
-
-  always_comb begin
-    room = 1'b1;
-    for (int b = 0; b < 2; b++)
-      if (!((link_count[b] <= 4'(LINK_LIMIT)) || (link_done[b] && link_count[b] == 4'(LINK_LIMIT + 1))))
-        room = 1'b0;
-  end
 
   always_comb begin
     for (int c = 0; c < 16; c++)
@@ -836,6 +829,35 @@ module pfdm_release
       rel_ready <= 1'b0;
     else
       rel_ready <= (&link_fit) && (append_grow <= 4'(APPEND_DEPTH - PARTS));
+  end
+
+  // LINK ROOM REGISTER
+  // The updates wait while a link queue holds more than LINK_LIMIT live entries. The check is
+  // registered from next cycle's live count, base + late - leave, as a choice among compares of
+  // base with fixed bounds, so the late update writes and the drain only select. The update's
+  // selects and its writes then start from this flop instead of the queue counts.
+  logic [1:0] room_next;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      logic [4:0] base;
+      logic [3:0] fits_bound;    // base <= LINK_LIMIT - 2 + m
+      base = 5'(link_live[b]) + 5'(bank_early[b]);
+      for (int m = 0; m < 4; m++)
+        fits_bound[m] = base <= 5'(LINK_LIMIT - 2 + m);
+      case (bank_late[b])
+        2'd0:    room_next[b] = link_leave[b] ? fits_bound[3] : fits_bound[2];
+        2'd1:    room_next[b] = link_leave[b] ? fits_bound[2] : fits_bound[1];
+        default: room_next[b] = link_leave[b] ? fits_bound[1] : fits_bound[0];
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      room <= 1'b1;
+    else
+      room <= &room_next;
   end
 
   // Entry positions come from the count, for both outcomes of this cycle's drain, which chooses.
