@@ -380,6 +380,23 @@ module pfdm_release
     word_select[4] = walk_fetch_beside;
   end
 
+  // A queued word's tail, small and full checks are made on every queue entry and picked by
+  // search_hit, so they do not wait for the queued word's own select.
+  logic [1:0][LINK_DEPTH-1:0] entry_is_tail;
+  logic [1:0][LINK_DEPTH-1:0] entry_small;
+  logic [1:0][LINK_DEPTH-1:0] entry_full;
+
+  for (genvar b = 0; b < 2; b++) begin : g_entry_check
+    for (genvar i = 0; i < LINK_DEPTH; i++) begin : g_entry
+      link_t check;
+
+      assign check               = link_word[b][i];
+      assign entry_is_tail[b][i] = check.next == fetch_tail;
+      assign entry_small[b][i]   = check.desc.last < turn_left;
+      assign entry_full[b][i]    = check.desc.first == 6'd0 && check.desc.last == 6'd63;
+    end
+  end
+
   always_comb begin
     fetch_is_tail = 1'b0;
     fetch_room    = '0;
@@ -388,10 +405,16 @@ module pfdm_release
     for (int w = 0; w < 5; w++) begin
       link_t check;
       check           = word[w];
-      word_is_tail[w] = check.next == fetch_tail;
       word_room[w]    = room_after(check.desc, eff_room);
-      word_small[w]   = check.desc.last < turn_left;
-      word_full[w]    = check.desc.first == 6'd0 && check.desc.last == 6'd63;
+      if (w == 1 || w == 3) begin
+        word_is_tail[w] = |(search_hit[w / 2] & entry_is_tail[w / 2]);
+        word_small[w]   = |(search_hit[w / 2] & entry_small[w / 2]);
+        word_full[w]    = |(search_hit[w / 2] & entry_full[w / 2]);
+      end else begin
+        word_is_tail[w] = check.next == fetch_tail;
+        word_small[w]   = check.desc.last < turn_left;
+        word_full[w]    = check.desc.first == 6'd0 && check.desc.last == 6'd63;
+      end
       fetch_is_tail   = fetch_is_tail | (word_select[w] && word_is_tail[w]);
       fetch_room      = fetch_room | (word_select[w] ? word_room[w] : 11'd0);
       fetch_small     = fetch_small | (word_select[w] && word_small[w]);
