@@ -742,13 +742,26 @@ module pfdm_release
     always_ff @(posedge clk)
       search_hit[b] <= walk_bank[b] ? newest(walk_hit) : wait_bank[b] ? newest(wait_hit) : newest(drop_hit);
 
-    always_comb begin
-      found = '0;
-      for (int i = 0; i < LINK_DEPTH; i++)
-        found = found | (search_hit[b][i] ? link_word[b][i] : '0);
+    // A copy of search_hit drives only the successor field and the found flag, which lead back to
+    // the next search through the candidate cell, so that loop does not carry the other loads.
+    logic [LINK_DEPTH-1:0] next_hit;
+    logic [8:0]            found_next;
+
+    (* keep *) always_ff @(posedge clk) begin
+      next_hit <= walk_bank[b] ? newest(walk_hit) : wait_bank[b] ? newest(wait_hit) : newest(drop_hit);
     end
 
-    assign found_valid[b] = |search_hit[b];
+    always_comb begin
+      found      = '0;
+      found_next = '0;
+      for (int i = 0; i < LINK_DEPTH; i++) begin
+        found      = found | (search_hit[b][i] ? link_word[b][i] : '0);
+        found_next = found_next | (next_hit[i] ? link_word[b][i].next : 9'd0);
+      end
+      found.next = found_next;
+    end
+
+    assign found_valid[b] = |next_hit;
     assign found_word[b]  = found;
   end
 
