@@ -725,15 +725,25 @@ module pfdm_release
     logic [LINK_DEPTH-1:0] drop_hit;
     link_t                 found;
 
+    // The walk's row is compared once for each source of the candidate cell, and the candidate's
+    // own selects then pick one bit per entry, so the successor field from the last search does
+    // not pass the candidate muxes before its compare.
     always_comb begin
       for (int i = 0; i < LINK_DEPTH; i++) begin
         logic [7:0] row;
         logic       live;
         logic       shifted;
+        logic       head_hit;
+        logic       beside_hit;
+        logic [1:0] out_hit;
         shifted     = link_done[b] && i + 1 < LINK_DEPTH;
         row         = shifted ? link_row[b][(i + 1) % LINK_DEPTH] : link_row[b][i];
         live        = 4'(i) < link_live[b] && (shifted ? link_valid[b][(i + 1) % LINK_DEPTH] : link_valid[b][i]);
-        walk_hit[i] = live && (row == cand_cell[7:0]);
+        head_hit    = row == head_cell[7:0];
+        beside_hit  = row == beside_word.next[7:0];
+        out_hit[0]  = row == link_out[0].next[7:0];
+        out_hit[1]  = row == link_out[1].next[7:0];
+        walk_hit[i] = live && (from_fetch ? (walk_fetch_beside ? beside_hit : out_hit[walk_fetch_bank]) : head_hit);
         wait_hit[i] = live && (row == wait_read_cell[7:0]);
         drop_hit[i] = live && (row == drop_cell[7:0]);
       end
