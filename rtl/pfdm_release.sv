@@ -1099,32 +1099,42 @@ module pfdm_release
       wait_fetch      <= 1'b0;
     end else begin
       if (wait_read && wait_granted) begin
-        wait_ask        <= 1'b0;
-        wait_fetch      <= 1'b1;
-        wait_fetch_bank <= wait_read_cell[8];
+        wait_ask   <= 1'b0;
+        wait_fetch <= 1'b1;
       end else if (wait_read) begin
-        wait_ask        <= 1'b1;
-        wait_ask_cell   <= wait_read_cell;
+        wait_ask <= 1'b1;
       end
       if (wait_fetch) begin
         wait_fetch      <= 1'b0;
         wait_head_valid <= 1'b1;
-        wait_head       <= link_out[wait_fetch_bank].next;
-        wait_head_desc  <= link_out[wait_fetch_bank].desc;
-        wait_head_slot  <= link_out[wait_fetch_bank].stream;
-        wait_head_held  <= link_out[wait_fetch_bank].held;
       end
       if (move_go)
         wait_head_valid <= 1'b0;
-      if (upd_wait_go) begin
-        wait_tail <= upd_end;
-        if (!wait_busy) begin
-          wait_head_valid <= 1'b1;
-          wait_head       <= upd_cell;
-          wait_head_desc  <= upd_desc;
-          wait_head_slot  <= upd_slot;
-          wait_head_held  <= 1'b0;
-        end
+      if (upd_wait_go && !wait_busy)
+        wait_head_valid <= 1'b1;
+    end
+  end
+
+  // The wait queue's data registers load without the clear, since they are read only while
+  // wait_busy is set, and the clear leaves it low.
+  always_ff @(posedge clk) begin
+    if (wait_read && wait_granted)
+      wait_fetch_bank <= wait_read_cell[8];
+    else if (wait_read)
+      wait_ask_cell <= wait_read_cell;
+    if (wait_fetch) begin
+      wait_head      <= link_out[wait_fetch_bank].next;
+      wait_head_desc <= link_out[wait_fetch_bank].desc;
+      wait_head_slot <= link_out[wait_fetch_bank].stream;
+      wait_head_held <= link_out[wait_fetch_bank].held;
+    end
+    if (upd_wait_go) begin
+      wait_tail <= upd_end;
+      if (!wait_busy) begin
+        wait_head      <= upd_cell;
+        wait_head_desc <= upd_desc;
+        wait_head_slot <= upd_slot;
+        wait_head_held <= 1'b0;
       end
     end
   end
