@@ -380,6 +380,23 @@ module pfdm_release
     word_select[4] = walk_fetch_beside;
   end
 
+  // A queued word's tail, small and full checks are made on every queue entry and picked by
+  // search_hit, so they do not wait for the queued word's own select.
+  logic [1:0][LINK_DEPTH-1:0] entry_is_tail;
+  logic [1:0][LINK_DEPTH-1:0] entry_small;
+  logic [1:0][LINK_DEPTH-1:0] entry_full;
+
+  for (genvar b = 0; b < 2; b++) begin : g_entry_check
+    for (genvar i = 0; i < LINK_DEPTH; i++) begin : g_entry
+      link_t check;
+
+      assign check               = link_word[b][i];
+      assign entry_is_tail[b][i] = check.next == fetch_tail;
+      assign entry_small[b][i]   = check.desc.last < turn_left;
+      assign entry_full[b][i]    = check.desc.first == 6'd0 && check.desc.last == 6'd63;
+    end
+  end
+
   always_comb begin
     fetch_is_tail = 1'b0;
     fetch_room    = '0;
@@ -388,10 +405,16 @@ module pfdm_release
     for (int w = 0; w < 5; w++) begin
       link_t check;
       check           = word[w];
-      word_is_tail[w] = check.next == fetch_tail;
       word_room[w]    = room_after(check.desc, eff_room);
-      word_small[w]   = check.desc.last < turn_left;
-      word_full[w]    = check.desc.first == 6'd0 && check.desc.last == 6'd63;
+      if (w == 1 || w == 3) begin
+        word_is_tail[w] = |(search_hit[w / 2] & entry_is_tail[w / 2]);
+        word_small[w]   = |(search_hit[w / 2] & entry_small[w / 2]);
+        word_full[w]    = |(search_hit[w / 2] & entry_full[w / 2]);
+      end else begin
+        word_is_tail[w] = check.next == fetch_tail;
+        word_small[w]   = check.desc.last < turn_left;
+        word_full[w]    = check.desc.first == 6'd0 && check.desc.last == 6'd63;
+      end
       fetch_is_tail   = fetch_is_tail | (word_select[w] && word_is_tail[w]);
       fetch_room      = fetch_room | (word_select[w] ? word_room[w] : 11'd0);
       fetch_small     = fetch_small | (word_select[w] && word_small[w]);
@@ -507,7 +530,7 @@ module pfdm_release
   // UPDATES: APPEND OR WAIT-QUEUE MOVE, ONE PER CYCLE
   // ---------------------------------------------------------------------------------------------
   // A slot is in at most one busy channel, so the slot matches are one-hot and need no priority.
-  logic               room;
+  logic               room;          // both link queues keep room for an update, registered
   logic [15:0]        free_onehot;   // lowest free channel, registered from the busy bits' next value
   logic               any_free;
   logic               prefer_move;
@@ -538,13 +561,6 @@ module pfdm_release
   logic               append_to_chan;
   logic [15:0]        append_onehot;
   logic               append_go;
-
-  always_comb begin
-    room = 1'b1;
-    for (int b = 0; b < 2; b++)
-      if (!((link_count[b] <= 4'(LINK_LIMIT)) || (link_done[b] && link_count[b] == 4'(LINK_LIMIT + 1))))
-        room = 1'b0;
-  end
 
   always_comb begin
     for (int c = 0; c < 16; c++)
@@ -709,15 +725,25 @@ module pfdm_release
     logic [LINK_DEPTH-1:0] drop_hit;
     link_t                 found;
 
+    // The walk's row is compared once for each source of the candidate cell, and the candidate's
+    // own selects then pick one bit per entry, so the successor field from the last search does
+    // not pass the candidate muxes before its compare.
     always_comb begin
       for (int i = 0; i < LINK_DEPTH; i++) begin
         logic [7:0] row;
         logic       live;
         logic       shifted;
+        logic       head_hit;
+        logic       beside_hit;
+        logic [1:0] out_hit;
         shifted     = link_done[b] && i + 1 < LINK_DEPTH;
         row         = shifted ? link_row[b][(i + 1) % LINK_DEPTH] : link_row[b][i];
         live        = 4'(i) < link_live[b] && (shifted ? link_valid[b][(i + 1) % LINK_DEPTH] : link_valid[b][i]);
-        walk_hit[i] = live && (row == cand_cell[7:0]);
+        head_hit    = row == head_cell[7:0];
+        beside_hit  = row == beside_word.next[7:0];
+        out_hit[0]  = row == link_out[0].next[7:0];
+        out_hit[1]  = row == link_out[1].next[7:0];
+        walk_hit[i] = live && (from_fetch ? (walk_fetch_beside ? beside_hit : out_hit[walk_fetch_bank]) : head_hit);
         wait_hit[i] = live && (row == wait_read_cell[7:0]);
         drop_hit[i] = live && (row == drop_cell[7:0]);
       end
@@ -726,13 +752,26 @@ module pfdm_release
     always_ff @(posedge clk)
       search_hit[b] <= walk_bank[b] ? newest(walk_hit) : wait_bank[b] ? newest(wait_hit) : newest(drop_hit);
 
-    always_comb begin
-      found = '0;
-      for (int i = 0; i < LINK_DEPTH; i++)
-        found = found | (search_hit[b][i] ? link_word[b][i] : '0);
+    // A copy of search_hit drives only the successor field and the found flag, which lead back to
+    // the next search through the candidate cell, so that loop does not carry the other loads.
+    logic [LINK_DEPTH-1:0] next_hit;
+    logic [8:0]            found_next;
+
+    (* keep *) always_ff @(posedge clk) begin
+      next_hit <= walk_bank[b] ? newest(walk_hit) : wait_bank[b] ? newest(wait_hit) : newest(drop_hit);
     end
 
-    assign found_valid[b] = |search_hit[b];
+    always_comb begin
+      found      = '0;
+      found_next = '0;
+      for (int i = 0; i < LINK_DEPTH; i++) begin
+        found      = found | (search_hit[b][i] ? link_word[b][i] : '0);
+        found_next = found_next | (next_hit[i] ? link_word[b][i].next : 9'd0);
+      end
+      found.next = found_next;
+    end
+
+    assign found_valid[b] = |next_hit;
     assign found_word[b]  = found;
   end
 
@@ -838,6 +877,35 @@ module pfdm_release
       rel_ready <= (&link_fit) && (append_grow <= 4'(APPEND_DEPTH - PARTS));
   end
 
+  // LINK ROOM REGISTER
+  // The updates wait while a link queue holds more than LINK_LIMIT live entries. The check is
+  // registered from next cycle's live count, base + late - leave, as a choice among compares of
+  // base with fixed bounds, so the late update writes and the drain only select. The update's
+  // selects and its writes then start from this flop instead of the queue counts.
+  logic [1:0] room_next;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      logic [4:0] base;
+      logic [3:0] fits_bound;    // base <= LINK_LIMIT - 2 + m
+      base = 5'(link_live[b]) + 5'(bank_early[b]);
+      for (int m = 0; m < 4; m++)
+        fits_bound[m] = base <= 5'(LINK_LIMIT - 2 + m);
+      case (bank_late[b])
+        2'd0:    room_next[b] = link_leave[b] ? fits_bound[3] : fits_bound[2];
+        2'd1:    room_next[b] = link_leave[b] ? fits_bound[2] : fits_bound[1];
+        default: room_next[b] = link_leave[b] ? fits_bound[1] : fits_bound[0];
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      room <= 1'b1;
+    else
+      room <= &room_next;
+  end
+
   // Entry positions come from the count, for both outcomes of this cycle's drain, which chooses.
 
   always_comb begin
@@ -904,6 +972,8 @@ module pfdm_release
   logic [1:0][15:0] busy_after;    // by dry
   logic [15:0]      busy_next;
 
+  // The free-channel registers leave the clear out. After a clear cycle no update can go, so their
+  // next value is not used, and they are exact again one cycle later.
   for (genvar d = 0; d < 2; d++) begin : g_busy
     always_comb begin
       for (int c = 0; c < 16; c++) begin
@@ -912,13 +982,11 @@ module pfdm_release
           busy_after[d][c] = 1'b1;
         else if (d == 1 && eff_onehot[c])
           busy_after[d][c] = 1'b0;
-        if (clear)
-          busy_after[d][c] = 1'b0;
       end
     end
   end
 
-  assign busy_next = busy_after[dry];
+  assign busy_next = clear ? 16'd0 : busy_after[dry];
 
   always_ff @(posedge clk) begin
     any_free    <= dry ? !(&busy_after[1]) : !(&busy_after[0]);
@@ -969,11 +1037,14 @@ module pfdm_release
   end
 
   // SLOT MATCH REGISTERS
+  // The match registers are formed again in every cycle and are read only beside busy channels,
+  // so they take no clear: a value formed in a clear cycle meets no busy channel in the next cycle.
+  // This keeps core_rst off the compares.
   always_comb begin
     wait_slot_next = wait_head_slot;
-    if (!clear && upd_wait_go && !wait_busy)
+    if (upd_wait_go && !wait_busy)
       wait_slot_next = upd_slot;
-    else if (!clear && wait_fetch)
+    else if (wait_fetch)
       wait_slot_next = link_out[wait_fetch_bank].stream;
   end
 
@@ -1004,7 +1075,7 @@ module pfdm_release
   // A channel that the update writes is compared through upd_slot, so its select comes last.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 16; c++) begin
-      if (!clear && upd_chan_go && upd_onehot[c]) begin
+      if (upd_chan_go && upd_onehot[c]) begin
         wait_slot_match[c]  <= upd_slot == wait_slot_next;
         entry_slot_match[c] <= upd_match;
       end else begin
@@ -1028,32 +1099,42 @@ module pfdm_release
       wait_fetch      <= 1'b0;
     end else begin
       if (wait_read && wait_granted) begin
-        wait_ask        <= 1'b0;
-        wait_fetch      <= 1'b1;
-        wait_fetch_bank <= wait_read_cell[8];
+        wait_ask   <= 1'b0;
+        wait_fetch <= 1'b1;
       end else if (wait_read) begin
-        wait_ask        <= 1'b1;
-        wait_ask_cell   <= wait_read_cell;
+        wait_ask <= 1'b1;
       end
       if (wait_fetch) begin
         wait_fetch      <= 1'b0;
         wait_head_valid <= 1'b1;
-        wait_head       <= link_out[wait_fetch_bank].next;
-        wait_head_desc  <= link_out[wait_fetch_bank].desc;
-        wait_head_slot  <= link_out[wait_fetch_bank].stream;
-        wait_head_held  <= link_out[wait_fetch_bank].held;
       end
       if (move_go)
         wait_head_valid <= 1'b0;
-      if (upd_wait_go) begin
-        wait_tail <= upd_end;
-        if (!wait_busy) begin
-          wait_head_valid <= 1'b1;
-          wait_head       <= upd_cell;
-          wait_head_desc  <= upd_desc;
-          wait_head_slot  <= upd_slot;
-          wait_head_held  <= 1'b0;
-        end
+      if (upd_wait_go && !wait_busy)
+        wait_head_valid <= 1'b1;
+    end
+  end
+
+  // The wait queue's data registers load without the clear, since they are read only while
+  // wait_busy is set, and the clear leaves it low.
+  always_ff @(posedge clk) begin
+    if (wait_read && wait_granted)
+      wait_fetch_bank <= wait_read_cell[8];
+    else if (wait_read)
+      wait_ask_cell <= wait_read_cell;
+    if (wait_fetch) begin
+      wait_head      <= link_out[wait_fetch_bank].next;
+      wait_head_desc <= link_out[wait_fetch_bank].desc;
+      wait_head_slot <= link_out[wait_fetch_bank].stream;
+      wait_head_held <= link_out[wait_fetch_bank].held;
+    end
+    if (upd_wait_go) begin
+      wait_tail <= upd_end;
+      if (!wait_busy) begin
+        wait_head      <= upd_cell;
+        wait_head_desc <= upd_desc;
+        wait_head_slot <= upd_slot;
+        wait_head_held <= 1'b0;
       end
     end
   end
