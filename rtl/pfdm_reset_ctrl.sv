@@ -75,11 +75,15 @@ module pfdm_reset_ctrl #(
   assign sweep_addr = {1'b0, sweep_count};
 
   // PORT GATE
-  // The APB side synchronizes the gate from a flop of its own, since ports_open is a function of
-  // two flops and could glitch as one falls and the other rises.
-  assign ports_open = !core_rst[0] && !sweep_active;
+  // The gate is a flop loaded with the next values of the reset copy and the sweep, so it equals
+  // !core_rst && !sweep_active in every cycle without a gate after the reset copies. The APB side
+  // synchronizes it through a flop of its own.
+  logic sweep_next;
+
+  assign sweep_next = core_rst[0] || (sweep_active && sweep_count != 7'(SWEEP_CYCLES - 1));
 
   always_ff @(posedge clk) begin
+    ports_open  <= !core_rst_stage && !sweep_next;
     ready_level <= ports_open;
   end
 
