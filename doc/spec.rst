@@ -329,3 +329,8 @@ Test
 Scan is full scan, synchronizer stages aside, with 16 chains (0 to 14 in ``clk``, 15 in ``apb_clk``).
 Scan flops are SDFH (QN output, no reset), swapped in after synthesis and stitched by placement.
 Clock gates are the ICG cell behind ``pfdm_clock_gate``, with the test enable tied to ``scan_en``.
+While the tester shifts, ``test_mode`` and ``scan_en`` are high and both resets are held released
+(``rst_n`` and ``apb_rst_n`` high), so the shift mode's timing treats both reset ports as
+constant. In that mode the synchronizers are bypassed and every functional D input is deselected,
+so no shifted bit depends on when a reset edge arrives. Each chain ends on the flop nearest its
+``scan_out`` pin.

@@ -72,11 +72,11 @@ proc net_driver {net} {
   return ""
 }
 
-proc leaf_buffers {block} {
+proc leaf_buffers {block root} {
   set found {}
   foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
-    if {[clock_root [[$inst findITerm A] getNet]] ne "clk"} continue
+    if {[clock_root [[$inst findITerm A] getNet]] ne $root} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} continue
     set drives_flops 0
@@ -93,7 +93,7 @@ proc leaf_buffers {block} {
   return $found
 }
 
-set leaves [leaf_buffers $block]
+set leaves [leaf_buffers $block clk]
 if {[llength $leaves] == 0} {
   error "cts: no leaf buffers found"
 }
@@ -135,6 +135,89 @@ dict for {macro_name iterms} $macro_clock_pins {
   incr tap_count
 }
 
+# RESET TAPS
+# The reset synchronizers and the stage behind each stand at their pin on the south edge, and the
+# tree clustered them with flops up to a leaf's width away: in r4 their leaf took 99 ps, and in
+# shift mode, where test_mode passes the raw reset, rst_n missed removal by 109 ps and hold into
+# core_rst_stage by 25 ps. Like the macros, each group gets a tap one level ahead of the leaves.
+proc tap_group {block leaves patterns name} {
+  set iterms {}
+  set sum_x 0
+  set sum_y 0
+  foreach inst [$block getInsts] {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set matched 1
+      }
+    }
+    set iterm [$inst findITerm CLK]
+    if {!$matched || $iterm eq "NULL"} continue
+    lappend iterms $iterm
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {[llength $iterms] == 0} {
+    error "cts: no flops match $patterns"
+  }
+  set px [expr {$sum_x / [llength $iterms]}]
+  set py [expr {$sum_y / [llength $iterms]}]
+
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set feed [[[net_driver [[$best findITerm A] getNet]] findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_$name]
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "reset tap $name: [llength $iterms] clock pins, fed from [$feed getName]"
+}
+
+set apb_leaves [leaf_buffers $block apb_clk]
+if {[llength $apb_leaves] == 0} {
+  error "cts: no apb_clk leaf buffers found"
+}
+
+# APB LEAVES
+# The apb_clk flops lie in two groups at the south-west and south-east pins, and the tree builder
+# left its leaf buffers in the channel between the first two payload macros, up to 45 um from
+# their flops across a macro (r4: 179 ps of slew at the apb_prdata clock pins). Each leaf buffer is
+# moved to the middle of its flops, and the wire to it is driven by the branch buffer instead.
+foreach leaf $apb_leaves {
+  set net [[$leaf findITerm Y] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  $leaf setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  puts "apb_clk leaf [$leaf getName]: $count sinks, moved to their centre"
+}
+tap_group $block $leaves {u_reset_ctrl.u_core_sync.stage* u_reset_ctrl.core_rst_stage*} reset_core_sync
+tap_group $block $apb_leaves {u_reset_ctrl.u_apb_sync.stage* u_reset_ctrl.apb_rst_stage*} reset_apb_sync
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets follow the mean clock arrival of the built tree.
 set ::clock_tree_built 1
@@ -154,6 +237,16 @@ report_clock_min_period
 # Hold is repaired with 10 ps over the 5 ps of uncertainty: r3's routed shift paths lost up to
 # 8 ps of the 5 ps margin at FF, and B0's 10 ps then opens fewer paths.
 repair_design -slew_margin 35
+
+# Setup is repaired in functional mode only: with test_mode free, its port reaches the APB reset
+# stage through the bypass under a clk-to-apb_clk bound, a path that neither mode has, and the
+# repair spent its passes there.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 10 -repair_tns 20
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 
 detailed_placement -max_displacement {1500 300}

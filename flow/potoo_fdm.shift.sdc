@@ -13,6 +13,8 @@ set_clock_uncertainty -hold 5 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 # test_mode high passes the raw resets past the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets released while it shifts (specification, Test).
+set_case_analysis 1 [get_ports {rst_n apb_rst_n}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

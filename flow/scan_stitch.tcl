@@ -49,17 +49,62 @@ proc by_rows {flops} {
   return $ordered
 }
 
+# CHAIN ENDS
+# Each chain ends on the flop of its domain nearest its scan_out pin, so that the functional-mode
+# path to the port is short. The hop up to that flop is a shift path only, with 10 ns to cross the
+# die (r4, chains ending across the die: scan_out -734 ps at SS behind 40 repeaters).
+proc nearest_flop {flops pin_x pin_y taken} {
+  set best ""
+  set best_distance 0
+  foreach inst $flops {
+    if {[dict exists $taken $inst]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set chain_ends {}
+set taken [dict create]
+for {set c 0} {$c < 16} {incr c} {
+  set out_port [$block findBTerm "scan_out\[$c\]"]
+  lassign [$out_port getFirstPinLocation] found pin_x pin_y
+  if {!$found} {
+    error "scan: scan_out\[$c\] has no pin"
+  }
+  set end [nearest_flop [expr {$c < 15 ? $core_flops : $apb_flops}] $pin_x $pin_y $taken]
+  if {$end eq ""} {
+    error "scan: no flop left to end chain $c"
+  }
+  dict set taken $end 1
+  lappend chain_ends $end
+}
+
+proc without_ends {flops taken} {
+  set kept {}
+  foreach inst $flops {
+    if {![dict exists $taken $inst]} {
+      lappend kept $inst
+    }
+  }
+  return $kept
+}
+
 # CHAINS
 # Chains 0 to 14 split the clk flops into runs of equal length; chain 15 holds the apb_clk flops.
-set core_order [by_rows $core_flops]
+set core_order [by_rows [without_ends $core_flops $taken]]
 set core_count [llength $core_order]
 set chains {}
 for {set c 0} {$c < 15} {incr c} {
   set first [expr {($core_count * $c) / 15}]
   set last [expr {($core_count * ($c + 1)) / 15 - 1}]
-  lappend chains [lrange $core_order $first $last]
+  lappend chains [concat [lrange $core_order $first $last] [list [lindex $chain_ends $c]]]
 }
-lappend chains [by_rows $apb_flops]
+lappend chains [concat [by_rows [without_ends $apb_flops $taken]] [list [lindex $chain_ends 15]]]
 
 # STITCHING
 # SDFH has only QN, so every stage inverts; the shift simulation accounts for it. The RTL ties
@@ -131,9 +176,8 @@ for {set c 0} {$c < 16} {incr c} {
     $out_port disconnect
     remove_tie_tree $old_net
   }
-  # The chain's last flop may stand across the die from the south pins, so the port takes a
-  # buffer of its own at the pin, and the clock-tree stage's repair drives the wire up to it
-  # (r3, where the flop drove the port: scan outputs at up to 363 ps of slew, -64 ps in shift).
+  # The port takes a buffer of its own at the pin (r3, where the flop drove the port: scan outputs
+  # at up to 363 ps of slew).
   lassign [$out_port getFirstPinLocation] found pin_x pin_y
   if {!$found} {
     error "scan: scan_out\[$c\] has no pin"
