@@ -183,6 +183,18 @@ module pfdm_stream_engine
   assign go      = rel_ready && ev_space;
   assign advance = go && !d_fix;
 
+  // REGISTER FILE SETTINGS
+  // The quota and the initial stream window are copied into local flops, so that the far register
+  // file does not start the update paths. A write then takes effect one cycle later, which cannot
+  // be seen, because the write already takes several apb_clk cycles to cross into this domain.
+  logic [8:0]  held_quota_copy;
+  logic [23:0] init_stream_copy;
+
+  always_ff @(posedge clk) begin
+    held_quota_copy  <= held_quota;
+    init_stream_copy <= init_stream_credit;
+  end
+
   // HELPERS
   function automatic logic beat_may_free(input op_t op);
     logic               result;
@@ -1148,7 +1160,7 @@ module pfdm_stream_engine
       p_held_up    <= x_held_up;
       p_bypass     <= x_bypass;
       p_bypass_rec <= x_bypass_rec;
-      p_end_init   <= x_lane.end_offset + 33'(init_stream_credit);
+      p_end_init   <= x_lane.end_offset + 33'(init_stream_copy);
       p_same       <= p_lane.valid && p_lane.uses_record && x_lane.uses_record && !x_lane.route.fresh &&
                       p_lane.slot == x_lane.slot;
       p_last       <= d_lane.valid && d_lane.uses_record && d_lane.slot == x_lane.slot;
@@ -1194,7 +1206,7 @@ module pfdm_stream_engine
       p_rec_now.window   = d_pre.window_end;
     end
     if (p_lane.route.fresh)
-      p_rec_now = new_loop_record(stream_check(p_lane.proto, p_lane.sid), init_stream_credit);
+      p_rec_now = new_loop_record(stream_check(p_lane.proto, p_lane.sid), init_stream_copy);
   end
 
   // The comparisons take the newest result before its free mask. A freed record reads as
@@ -1211,7 +1223,7 @@ module pfdm_stream_engine
       p_rec_compare.window   = d_pre.window_end;
     end
     if (p_lane.route.fresh)
-      p_rec_compare = new_loop_record(stream_check(p_lane.proto, p_lane.sid), init_stream_credit);
+      p_rec_compare = new_loop_record(stream_check(p_lane.proto, p_lane.sid), init_stream_copy);
   end
 
   // The comparisons are redone for the update's own operation while it holds.
@@ -1224,9 +1236,9 @@ module pfdm_stream_engine
   credit_pre_t credit_registered_pre;
   credit_pre_t credit_newest_pre;
 
-  assign pre_all               = precompute(pre_lane, pre_rec, init_stream_credit, d_fix ? d_end_init : p_end_init);
-  assign credit_registered_pre = credit_sums(p_rec_read, p_lane.cu_bytes, init_stream_credit);
-  assign credit_newest_pre     = credit_sums(last[0].rec, d_fix ? d_lane.cu_bytes : p_lane.cu_bytes, init_stream_credit);
+  assign pre_all               = precompute(pre_lane, pre_rec, init_stream_copy, d_fix ? d_end_init : p_end_init);
+  assign credit_registered_pre = credit_sums(p_rec_read, p_lane.cu_bytes, init_stream_copy);
+  assign credit_newest_pre     = credit_sums(last[0].rec, d_fix ? d_lane.cu_bytes : p_lane.cu_bytes, init_stream_copy);
 
   always_comb begin
     credit_pre_t sums;
@@ -1341,8 +1353,8 @@ module pfdm_stream_engine
 
   rec_check_t rec_checked;
 
-  assign rec_checked = d_chain ? check_record(result_rec(last[0]), d_lane, d_pre, init_stream_credit) :
-                                 check_record(d_rec, d_lane, d_pre, init_stream_credit);
+  assign rec_checked = d_chain ? check_record(result_rec(last[0]), d_lane, d_pre, init_stream_copy) :
+                                 check_record(d_rec, d_lane, d_pre, init_stream_copy);
 
   credit_check_t credit_registered;
   credit_check_t credit_bypassed;
@@ -1359,8 +1371,8 @@ module pfdm_stream_engine
   logic quota_above;
   logic quota_above_next;
 
-  assign quota_above      = held_quota > held_count;
-  assign quota_above_next = 10'(held_quota) > 10'(held_count) + 10'd1;
+  assign quota_above      = held_quota_copy > held_count;
+  assign quota_above_next = 10'(held_quota_copy) > 10'(held_count) + 10'd1;
   assign quota_ok         = (o_valid && o_held_inc) ? quota_above_next : quota_above;
 
   always_comb begin
