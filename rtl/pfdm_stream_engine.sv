@@ -658,8 +658,10 @@ module pfdm_stream_engine
   logic [PARTS-1:0] b_now_mask;
   logic [PARTS-1:0] b_rest_mask;
   logic open_for_input;
+  logic load_open;      // open_for_input without the reset terms, for the data registers
 
-  assign open_for_input = !core_rst && !sweep_active && !job_active && advance;
+  assign load_open      = !job_active && advance;
+  assign open_for_input = !core_rst && !sweep_active && load_open;
   assign b_room         = !b_op.valid || b_leaves;
   assign credit_pick    = credit_in && (!beat_in || credit_turn);
   assign take_beat      = open_for_input && b_room && beat_in && !credit_pick;
@@ -722,6 +724,7 @@ module pfdm_stream_engine
   // The matches are made at intake against the operations that will sit ahead of it.
   conn_se_t   b_word_in;
   logic       take;
+  logic       b_load;   // take, or a take lost to a reset
   logic [5:0] take_conn;
   logic       b_match_r;
   logic       b_match_x;
@@ -731,10 +734,11 @@ module pfdm_stream_engine
   logic       b_match_older;
 
   assign take      = take_beat || take_credit;
+  assign b_load    = load_open && b_room && (beat_in || credit_in);
   assign take_conn = credit_pick ? credit_slot[7:2] : beat_conn;
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (b_load) begin
       b_match_r      <= b_leaves ? b_op.valid && b_op.conn == take_conn :
                                    r_op.valid && !r_done && r_op.conn == take_conn;
       b_match_x      <= r_lane.valid && r_op.conn == take_conn;
@@ -932,34 +936,38 @@ module pfdm_stream_engine
   assign b_moves  = advance && b_op.valid && !b_hazard && (!r_op.valid || r_done);
   assign b_leaves = b_moves && !b_cut;
 
+  // The reset clears only the valid bits, so the wide loads are enabled without it.
   always_ff @(posedge clk) begin
+    if (b_load) begin
+      b_op.credit     <= credit_pick;
+      b_op.conn       <= take_conn;
+      b_op.proto      <= beat_proto;
+      b_op.mask       <= credit_pick ? '0 : beat_mask;
+      b_op.parts      <= beat_parts;
+      b_op.routes     <= '0;
+      b_op.cu_slot    <= credit_slot;
+      b_op.cu_bytes   <= credit_bytes;
+      b_op.bytes      <= '0;
+      b_op.end_offset <= '0;
+      b_op.frame_end  <= '0;
+      b_op.charge     <= '0;
+    end else begin
+      if (b_moves && b_cut)
+        b_op.mask <= b_rest_mask;
+      b_word <= b_word_eff;
+    end
+
+    if (take) begin
+      b_op.valid <= take_credit || (beat_mask != '0);
+      b_first    <= 1'b1;
+    end else begin
+      if (b_leaves)
+        b_op.valid <= 1'b0;
+      b_first <= b_moves && b_cut;
+    end
     if (core_rst || sweep_active) begin
       b_op.valid <= 1'b0;
       b_first    <= 1'b0;
-    end else begin
-      if (take) begin
-        b_op.valid    <= take_credit || (beat_mask != '0);
-        b_op.credit   <= take_credit;
-        b_op.conn     <= take_conn;
-        b_op.proto    <= beat_proto;
-        b_op.mask     <= take_credit ? '0 : beat_mask;
-        b_op.parts    <= beat_parts;
-        b_op.routes   <= '0;
-        b_op.cu_slot  <= credit_slot;
-        b_op.cu_bytes <= credit_bytes;
-        b_op.bytes      <= '0;
-        b_op.end_offset <= '0;
-        b_op.frame_end  <= '0;
-        b_op.charge     <= '0;
-        b_first       <= 1'b1;
-      end else begin
-        if (b_leaves)
-          b_op.valid <= 1'b0;
-        if (b_moves && b_cut)
-          b_op.mask <= b_rest_mask;
-        b_word  <= b_word_eff;
-        b_first <= b_moves && b_cut;
-      end
     end
   end
 
@@ -1062,9 +1070,7 @@ module pfdm_stream_engine
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst || sweep_active) begin
-      r_op.valid <= 1'b0;
-    end else if (advance) begin
+    if (advance) begin
       if (b_moves) begin
         r_op            <= b_op;
         r_op.mask       <= b_now_mask;
@@ -1083,17 +1089,19 @@ module pfdm_stream_engine
     end else begin
       r_word <= r_word_eff;
     end
+    if (core_rst || sweep_active)
+      r_op.valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst || sweep_active) begin
-      x_lane.valid <= 1'b0;
-    end else if (advance) begin
+    if (advance) begin
       x_lane <= r_lane;
       x_word <= r_word_eff;
     end else begin
       x_word <= x_word_eff;
     end
+    if (core_rst || sweep_active)
+      x_lane.valid <= 1'b0;
   end
 
   // RECORD READ STAGE
@@ -1259,16 +1267,13 @@ module pfdm_stream_engine
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst || sweep_active) begin
-      d_lane.valid <= 1'b0;
-      d_conn_chain <= 1'b0;
-    end else if (advance) begin
-      d_lane      <= p_lane;
-      d_word      <= p_word_eff;
-      d_rec       <= p_rec_now;
-      d_end_init  <= p_end_init;
-      d_pre       <= pre;
-      d_chain     <= p_same;
+    if (advance) begin
+      d_lane       <= p_lane;
+      d_word       <= p_word_eff;
+      d_rec        <= p_rec_now;
+      d_end_init   <= p_end_init;
+      d_pre        <= pre;
+      d_chain      <= p_same;
       d_conn_chain <= p_lane.valid && d_lane.valid && p_lane.conn == d_lane.conn;
     end else begin
       d_word <= d_word_eff;
@@ -1277,6 +1282,10 @@ module pfdm_stream_engine
         d_pre   <= pre;
         d_chain <= 1'b0;
       end
+    end
+    if (core_rst || sweep_active) begin
+      d_lane.valid <= 1'b0;
+      d_conn_chain <= 1'b0;
     end
   end
 
@@ -1781,6 +1790,31 @@ module pfdm_stream_engine
   assign job_event      = job_state == JOB_EVENT && ev_space;
   assign job_event_data = make_event(EV_SLOT_FREE, close_slot[7:2], close_slot, '0);
 
+  // Job operands are read only outside JOB_IDLE, so they need no reset.
+  always_ff @(posedge clk) begin
+    case (job_state)
+      JOB_IDLE: begin
+        if (job_request && idle) begin
+          job_arm  <= arm_valid;
+          job_pair <= 1'b0;
+        end
+      end
+      JOB_LATCH: begin
+        job_mask <= job_arm ? 2'b11 : (close_slot[0] ? 2'b10 : 2'b01);
+        job_bank <= job_arm ? 1'b0 : close_slot[0];
+      end
+      JOB_DISCARD: begin
+        if ((!job_discard_pending || discard_ready) && job_arm)
+          job_bank <= 1'b1;
+      end
+      JOB_WRITE: begin
+        if (job_arm)
+          job_pair <= 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst || sweep_active) begin
       job_state  <= JOB_IDLE;
@@ -1791,31 +1825,23 @@ module pfdm_stream_engine
       close_done <= 1'b0;
       case (job_state)
         JOB_IDLE: begin
-          if (job_request && idle) begin
+          if (job_request && idle)
             job_state <= JOB_READ;
-            job_arm   <= arm_valid;
-            job_pair  <= 1'b0;
-          end
         end
         JOB_READ: begin
           job_state <= JOB_LATCH;
         end
         JOB_LATCH: begin
-          job_mask   <= job_arm ? 2'b11 : (close_slot[0] ? 2'b10 : 2'b01);
-          job_bank   <= job_arm ? 1'b0 : close_slot[0];
-          job_state  <= JOB_DISCARD;
+          job_state <= JOB_DISCARD;
         end
         JOB_DISCARD: begin
           if (!job_discard_pending || discard_ready) begin
-            if (job_arm && !job_bank)
-              job_bank <= 1'b1;
-            else
+            if (!(job_arm && !job_bank))
               job_state <= JOB_WRITE;
           end
         end
         JOB_WRITE: begin
           if (job_arm && !job_pair) begin
-            job_pair  <= 1'b1;
             job_state <= JOB_READ;
           end else if (!job_arm && job_rec[close_slot[0]].open) begin
             job_state <= JOB_EVENT;
@@ -1846,7 +1872,7 @@ module pfdm_stream_engine
   // again for the operation in the read stage while the pipeline stalls, because the macro
   // output is only good for one cycle.
   always_comb begin
-    conn_rd_en   = take;
+    conn_rd_en   = b_load;
     conn_rd_addr = take_conn;
     for (int b = 0; b < 2; b++) begin
       if (advance) begin
