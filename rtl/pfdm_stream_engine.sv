@@ -766,24 +766,33 @@ module pfdm_stream_engine
     end
   end
 
+  // The bypass word is chosen among registers first, so that the macro's late read data passes
+  // one select rather than the whole priority chain.
+  conn_se_t b_word_bypass;
+  logic     b_bypass;
+  logic     b_from_macro;
+
   always_comb begin
-    b_word_in = b_word;
+    b_word_bypass = b_word;
     if (b_first) begin
-      b_word_in = conn_se_t'(conn_rd_data);
       if (b_match_older)
-        b_word_in = result_word(last[1]);
+        b_word_bypass = result_word(last[1]);
       if (b_match_newest)
-        b_word_in = result_word(last[0]);
+        b_word_bypass = result_word(last[0]);
       if (b_match_d)
-        b_word_in = d_word_eff;
+        b_word_bypass = d_word_eff;
       if (b_match_p)
-        b_word_in = p_word_eff;
+        b_word_bypass = p_word_eff;
       if (b_match_x)
-        b_word_in = x_word_eff;
+        b_word_bypass = x_word_eff;
       if (b_match_r)
-        b_word_in = r_word_eff;
+        b_word_bypass = r_word_eff;
     end
   end
+
+  assign b_bypass     = b_match_older || b_match_newest || b_match_d || b_match_p || b_match_x || b_match_r;
+  assign b_from_macro = b_first && !b_bypass;
+  assign b_word_in    = b_from_macro ? conn_se_t'(conn_rd_data) : b_word_bypass;
 
   assign b_word_eff = snoop(b_word_in, b_snoop && last_new, last[0]);
 
