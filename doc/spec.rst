@@ -214,7 +214,9 @@ absolute limit and held-range offsets except for the carries into their upper bi
 applied in the compare stage from upper bits of the expected offset that were incremented and
 registered beside the record, because the macro's read data arrives late in the cycle. For the
 same reason the bank is selected by a flop of the read stage that is loaded with the read, and the
-low sums are formed in six-bit carry-select parts. A record
+low sums are formed in four-bit parts whose carries are found by lookahead. The limit is completed
+in the read stage. The held range leaves it as parts with and without a carry in, beside the
+carries into them, and the compare stage selects them. A record
 that one of the three newest results has not yet written to the macro is taken from that result. It
 is chosen in the read stage, registered beside the macro data and selected in the compare stage.
 The write-back is compressed into a register first, so the macro's write data comes from flops and

@@ -278,33 +278,95 @@ module pfdm_stream_engine
     return rec;
   endfunction
 
-  // The carries into the upper bits of the limit and the held range are given out beside the
-  // record, with the incremented upper bits of the expected offset, for the compare stage to apply.
+  // The low sums of the limit and the held range are formed in four-bit parts, each with and
+  // without a carry in, and the carries into the parts are found by lookahead. The limit is
+  // completed here, because its compares are the longest paths of the compare stage. The held
+  // range goes out as parts beside the carries into them, and the compare stage selects them.
+  // The carries into the upper bits go out beside the incremented upper bits of the expected offset.
   typedef struct packed {
-    loop_rec_t   rec;
-    logic [2:0]  carries;    // limit, held_from, held_to
-    logic [15:0] limit_up;
-    logic [15:0] held_up;
+    logic [16:0] plain;      // bits 16:4 without the carries into their parts, bits 3:0 final
+    logic [12:0] plus;       // bits 16:4 with them
+    logic [3:0]  carry_in;   // into bits 4, 8, 12 and 16
+    logic        carry_out;  // into bit 17
+  } split_sum_t;
+
+  typedef struct packed {
+    loop_rec_t        rec;
+    logic [2:0]       carries;    // limit, held_from, held_to
+    logic [15:0]      limit_up;
+    logic [15:0]      held_up;
+    logic [1:0][12:0] plus;       // held_from, held_to
+    logic [1:0][3:0]  carry_in;
   } read_rec_t;
 
-  // Sum of two values below 2^17, in three carry-select parts of six bits. A plain add behind
-  // the record macro's output maps to a carry chain too long for the read stage.
-  function automatic logic [17:0] add_split(input logic [17:0] a, input logic [17:0] b);
-    logic [6:0] low;
-    logic [6:0] middle_plain;
-    logic [7:0] middle_carry;
-    logic [5:0] high_plain;
-    logic [6:0] high_carry;
-    logic [6:0] middle;
-    logic [5:0] high;
-    low          = {1'b0, a[5:0]} + {1'b0, b[5:0]};
-    middle_plain = {1'b0, a[11:6]} + {1'b0, b[11:6]};
-    middle_carry = {1'b0, a[11:6], 1'b1} + {1'b0, b[11:6], 1'b1};
-    high_plain   = a[17:12] + b[17:12];
-    high_carry   = {a[17:12], 1'b1} + {b[17:12], 1'b1};
-    middle       = low[6] ? middle_carry[7:1] : middle_plain;
-    high         = middle[6] ? high_carry[6:1] : high_plain;
-    return {high, middle[5:0], low[5:0]};
+  // Four-bit part of a sum, without and with a carry in
+  typedef struct packed {
+    logic       carry_plus;
+    logic [3:0] plus;
+    logic       carry_plain;
+    logic [3:0] plain;
+  } part_sum_t;
+
+  function automatic part_sum_t add_part(input logic [3:0] a, input logic [3:0] b);
+    part_sum_t  part;
+    logic [4:0] plain;
+    logic [5:0] plus;
+    plain            = {1'b0, a} + {1'b0, b};
+    plus             = {1'b0, a, 1'b1} + {1'b0, b, 1'b1};
+    part.carry_plain = plain[4];
+    part.plain       = plain[3:0];
+    part.carry_plus  = plus[5];
+    part.plus        = plus[4:1];
+    return part;
+  endfunction
+
+  // Sum of two values whose sum is below 2^18. A plain add behind the record macro's output maps
+  // to a carry chain too long for the read stage.
+  function automatic split_sum_t add_deferred(input logic [17:0] a, input logic [17:0] b);
+    split_sum_t sum;
+    logic [4:0] low;
+    part_sum_t  part1;
+    part_sum_t  part2;
+    part_sum_t  part3;
+    logic [1:0] top_plain;
+    logic [2:0] top_plus;
+    logic [3:0] carry;
+
+    low       = {1'b0, a[3:0]} + {1'b0, b[3:0]};
+    part1     = add_part(a[7:4], b[7:4]);
+    part2     = add_part(a[11:8], b[11:8]);
+    part3     = add_part(a[15:12], b[15:12]);
+    top_plain = a[17:16] + b[17:16];
+    top_plus  = {a[17:16], 1'b1} + {b[17:16], 1'b1};
+
+    // Lookahead over the parts
+    carry[0] = low[4];
+    carry[1] = part1.carry_plain | (part1.carry_plus & carry[0]);
+    carry[2] = part2.carry_plain | (part2.carry_plus & part1.carry_plain) |
+               (part2.carry_plus & part1.carry_plus & carry[0]);
+    carry[3] = part3.carry_plain | (part3.carry_plus & part2.carry_plain) |
+               (part3.carry_plus & part2.carry_plus & part1.carry_plain) |
+               (part3.carry_plus & part2.carry_plus & part1.carry_plus & carry[0]);
+
+    sum.plain     = {top_plain[0], part3.plain, part2.plain, part1.plain, low[3:0]};
+    sum.plus      = {top_plus[1], part3.plus, part2.plus, part1.plus};
+    sum.carry_in  = carry;
+    sum.carry_out = carry[3] ? top_plus[2] : top_plain[1];
+    return sum;
+  endfunction
+
+  // Low bits of a sum from its parts and their carries in
+  function automatic logic [16:0] add_complete(input logic [16:0] plain, input logic [12:0] plus,
+                                               input logic [3:0] carry_in);
+    logic [16:0] sum;
+    sum = plain;
+    for (int k = 0; k < 3; k++) begin
+      if (carry_in[k])
+        sum[4*k+4 +: 4] = plus[4*k +: 4];
+    end
+    if (carry_in[3])
+      sum[16] = plus[12];
+    return sum;
   endfunction
 
   function automatic read_rec_t expand(input stream_rec_t rec);
@@ -313,9 +375,9 @@ module pfdm_stream_engine
     logic [17:0] expected_low;
     logic [17:0] csa_sum;
     logic [17:0] csa_carry;
-    logic [17:0] to_low;
-    logic [17:0] from_low;
-    logic [17:0] limit_low;
+    split_sum_t  to_low;
+    split_sum_t  from_low;
+    split_sum_t  limit_low;
     logic [7:0]  window_mid;
     logic [8:0]  window_mid_up;
     logic [7:0]  expected_mid_up;
@@ -327,9 +389,9 @@ module pfdm_stream_engine
     csa_sum      = expected_low ^ 18'(rec.held_start) ^ 18'(rec.held_len);
     csa_carry    = {(expected_low[16:0] & 17'(rec.held_start)) | (expected_low[16:0] & 17'(rec.held_len)) |
                     (17'(rec.held_start) & 17'(rec.held_len)), 1'b0};
-    to_low       = add_split(csa_sum, csa_carry);
-    from_low     = add_split(expected_low, 18'(rec.held_start));
-    limit_low    = add_split(expected_low, {1'b0, rec.window[16:0]});
+    to_low       = add_deferred(csa_sum, csa_carry);
+    from_low     = add_deferred(expected_low, 18'(rec.held_start));
+    limit_low    = add_deferred(expected_low, {1'b0, rec.window[16:0]});
 
     // Upper bits: window bits 23:17 into expected bits 23:17, then an increment of the top byte
     window_mid      = {1'b0, rec.expected[23:17]} + {1'b0, rec.window[23:17]};
@@ -344,15 +406,18 @@ module pfdm_stream_engine
     result.id_check  = rec.id_check;
     result.expected  = rec.expected;
     result.window    = rec.window;
-    result.limit     = {window_mid[7] ? top_up : top, window_mid[6:0], limit_low[16:0]};
+    result.limit     = {window_mid[7] ? top_up : top, window_mid[6:0],
+                        add_complete(limit_low.plain, limit_low.plus, limit_low.carry_in)};
     result.held_any  = rec.held_len != '0;
-    result.held_from = {1'b0, rec.expected[31:17], from_low[16:0]};
-    result.held_to   = {1'b0, rec.expected[31:17], to_low[16:0]};
+    result.held_from = {1'b0, rec.expected[31:17], from_low.plain};
+    result.held_to   = {1'b0, rec.expected[31:17], to_low.plain};
     result.held_head = rec.held_head;
     result.held_tail = rec.held_tail;
     result.held_desc = rec.held_desc;
     read.rec         = result;
-    read.carries     = {limit_low[17], from_low[17], to_low[17]};
+    read.carries     = {limit_low.carry_out, from_low.carry_out, to_low.carry_out};
+    read.plus        = {from_low.plus, to_low.plus};
+    read.carry_in    = {from_low.carry_in, to_low.carry_in};
     read.limit_up    = {window_mid_up[8] ? top_up : top, window_mid_up[7:1]};
     read.held_up     = {expected_mid_up[7] ? top_up : top, expected_mid_up[6:0]};
     return read;
@@ -495,10 +560,12 @@ module pfdm_stream_engine
   conn_se_t x_word;
   lane_t    p_lane;
   conn_se_t p_word;
-  loop_rec_t p_rec;      // limit, held_from and held_to without their upper carries
+  loop_rec_t p_rec;      // upper carries and the held range part carries still to apply
   logic [2:0]  p_carries;
   logic [15:0] p_limit_up;
   logic [15:0] p_held_up;
+  logic [1:0][12:0] p_plus;    // held range low parts with carries in
+  logic [1:0][3:0]  p_carry_in;
   logic     p_bypass;   // record taken from a result not yet in the macro
   loop_rec_t p_bypass_rec;
   loop_rec_t p_rec_read;
@@ -1121,6 +1188,8 @@ module pfdm_stream_engine
   logic [2:0]  x_carries;
   logic [15:0] x_limit_up;
   logic [15:0] x_held_up;
+  logic [1:0][12:0] x_plus;
+  logic [1:0][3:0]  x_carry_in;
   logic        x_bypass;
   loop_rec_t   x_bypass_rec;
 
@@ -1153,6 +1222,8 @@ module pfdm_stream_engine
     x_carries  = read.carries;
     x_limit_up = read.limit_up;
     x_held_up  = read.held_up;
+    x_plus     = read.plus;
+    x_carry_in = read.carry_in;
   end
 
   always_comb begin
@@ -1169,18 +1240,20 @@ module pfdm_stream_engine
   // The reset clears only the valid bit, so the wide loads are enabled by advance alone.
   always_ff @(posedge clk) begin
     if (advance) begin
-      p_lane       <= x_lane;
-      p_word       <= x_word_eff;
-      p_rec        <= x_rec;
-      p_carries    <= x_carries;
-      p_limit_up   <= x_limit_up;
-      p_held_up    <= x_held_up;
-      p_bypass     <= x_bypass;
-      p_bypass_rec <= x_bypass_rec;
-      p_end_init   <= x_lane.end_offset + 33'(init_stream_copy);
-      p_same       <= p_lane.valid && p_lane.uses_record && x_lane.uses_record && !x_lane.route.fresh &&
-                      p_lane.slot == x_lane.slot;
-      p_last       <= d_lane.valid && d_lane.uses_record && d_lane.slot == x_lane.slot;
+      p_lane        <= x_lane;
+      p_word        <= x_word_eff;
+      p_rec         <= x_rec;
+      p_carries     <= x_carries;
+      p_limit_up    <= x_limit_up;
+      p_held_up     <= x_held_up;
+      p_plus        <= x_plus;
+      p_carry_in    <= x_carry_in;
+      p_bypass      <= x_bypass;
+      p_bypass_rec  <= x_bypass_rec;
+      p_end_init    <= x_lane.end_offset + 33'(init_stream_copy);
+      p_same        <= p_lane.valid && p_lane.uses_record && x_lane.uses_record && !x_lane.route.fresh &&
+                       p_lane.slot == x_lane.slot;
+      p_last        <= d_lane.valid && d_lane.uses_record && d_lane.slot == x_lane.slot;
     end else begin
       p_word <= p_word_eff;
     end
@@ -1201,7 +1274,9 @@ module pfdm_stream_engine
   assign d_rec_now = d_chain ? result_rec(last[0]) : d_rec;
 
   always_comb begin
-    p_rec_read = p_rec;
+    p_rec_read                 = p_rec;
+    p_rec_read.held_from[16:0] = add_complete(p_rec.held_from[16:0], p_plus[1], p_carry_in[1]);
+    p_rec_read.held_to[16:0]   = add_complete(p_rec.held_to[16:0], p_plus[0], p_carry_in[0]);
     if (p_carries[2])
       p_rec_read.limit[32:17] = p_limit_up;
     if (p_carries[1])
