@@ -1468,6 +1468,43 @@ module pfdm_stream_engine
   assign quota_above_next = 10'(held_quota_copy) > 10'(held_count) + 10'd1;
   assign quota_ok         = (o_valid && o_held_inc) ? quota_above_next : quota_above;
 
+  // Placement of a QUIC part outside the expected offset, and what it is charged. The held count
+  // comes from the cell pool late in the cycle, so both outcomes of the quota check are formed
+  // and the check selects one.
+  typedef struct packed {
+    logic hold_new;
+    logic prepend;
+    logic append_held;
+    logic place_drop;
+    logic charge_expected;
+    logic charge_held;
+    logic overrun;
+    logic q_ok;
+    logic q_deliver;
+    logic q_held;
+  } placement_t;
+
+  function automatic placement_t place(input logic quota, input logic outside, input logic covers,
+                                       input logic q_active, input logic held_any, input logic empty,
+                                       input logic has_cell, input pre_t compare, input credit_check_t credit);
+    placement_t result;
+    result.hold_new    = outside && !held_any && quota && compare.in_range;
+    result.prepend     = outside && held_any && compare.end_at_from && quota;
+    result.append_held = outside && held_any && !result.prepend && compare.start_at_to && quota && compare.in_range;
+    result.place_drop  = (outside && !result.hold_new && !result.prepend && !result.append_held) ||
+                         (!covers && compare.start_above && empty && has_cell && !compare.truncated);
+
+    // Only bytes above the highest offset seen are charged
+    result.charge_expected = !held_any && (covers || result.hold_new);
+    result.charge_held     = held_any && result.append_held;
+    result.overrun         = q_active && ((result.charge_expected && credit.over_expected) ||
+                                          (result.charge_held && credit.over_held));
+    result.q_ok            = q_active && !result.overrun;
+    result.q_deliver       = result.q_ok && covers;
+    result.q_held          = result.q_ok && (result.hold_new || result.prepend || result.append_held);
+    return result;
+  endfunction
+
   always_comb begin
     loop_rec_t   rec;
     loop_rec_t   rec_new;
@@ -1508,6 +1545,9 @@ module pfdm_stream_engine
     logic        q_deliver;
     logic        q_held;
     logic        accept;
+    placement_t  with_quota;
+    placement_t  without_quota;
+    placement_t  placed;
     logic        ended;
     logic        dropping;
     logic        free_window;
@@ -1549,19 +1589,21 @@ module pfdm_stream_engine
                (d_pre.end_above || (d_pre.end_at && fin_here && d_lane.has_cell && !rec.ended));
     splice   = covers && rec.held_any && d_pre.end_reaches_held;
     outside  = !covers && d_pre.start_above && bytes != '0;
-    hold_new    = outside && !rec.held_any && quota_ok && d_pre.in_range;
-    prepend     = outside && rec.held_any && d_pre.end_at_from && quota_ok;
-    append_held = outside && rec.held_any && !prepend && d_pre.start_at_to && quota_ok && d_pre.in_range;
-    place_drop  = (outside && !hold_new && !prepend && !append_held) ||
-                  (!covers && d_pre.start_above && bytes == '0 && d_lane.has_cell && !d_pre.truncated);
-
-    // Only bytes above the highest offset seen are charged
-    charge_expected = !rec.held_any && (covers || hold_new);
-    charge_held     = rec.held_any && append_held;
-    overrun   = q_active && ((charge_expected && credit_checked.over_expected) || (charge_held && credit_checked.over_held));
-    q_ok      = q_active && !overrun;
-    q_deliver = q_ok && covers;
-    q_held    = q_ok && (hold_new || prepend || append_held);
+    with_quota      = place(1'b1, outside, covers, q_active, rec.held_any, bytes == '0, d_lane.has_cell, d_pre,
+                            credit_checked);
+    without_quota   = place(1'b0, outside, covers, q_active, rec.held_any, bytes == '0, d_lane.has_cell, d_pre,
+                            credit_checked);
+    placed          = quota_ok ? with_quota : without_quota;
+    hold_new        = placed.hold_new;
+    prepend         = placed.prepend;
+    append_held     = placed.append_held;
+    place_drop      = placed.place_drop;
+    charge_expected = placed.charge_expected;
+    charge_held     = placed.charge_held;
+    overrun         = placed.overrun;
+    q_ok            = placed.q_ok;
+    q_deliver       = placed.q_deliver;
+    q_held          = placed.q_held;
 
     accept = h2_accept || q_deliver || q_held ||
              (q_ok && bytes == '0 && !d_lane.has_cell && !d_pre.truncated);
