@@ -188,10 +188,12 @@ module pfdm_stream_engine
   // file does not start the update paths. A write then takes effect one cycle later, which cannot
   // be seen, because the write already takes several apb_clk cycles to cross into this domain.
   logic [8:0]  held_quota_copy;
+  logic [8:0]  held_quota_less;   // quota less one, zero for a zero quota
   logic [23:0] init_stream_copy;
 
   always_ff @(posedge clk) begin
     held_quota_copy  <= held_quota;
+    held_quota_less  <= (held_quota == '0) ? '0 : held_quota - 9'd1;
     init_stream_copy <= init_stream_credit;
   end
 
@@ -1460,12 +1462,13 @@ module pfdm_stream_engine
   assign credit_checked    = credit_snoop ? credit_bypassed : credit_registered;
 
   // A held cell reported last cycle is not yet in held_count. Both cases are compared from the
-  // ports and selected by the output stage.
+  // port and selected by the output stage. The case with that cell compares against the quota
+  // less one, so no increment sits behind the port.
   logic quota_above;
   logic quota_above_next;
 
   assign quota_above      = held_quota_copy > held_count;
-  assign quota_above_next = 10'(held_quota_copy) > 10'(held_count) + 10'd1;
+  assign quota_above_next = held_quota_less > held_count;
   assign quota_ok         = (o_valid && o_held_inc) ? quota_above_next : quota_above;
 
   // Placement of a QUIC part outside the expected offset, and what it is charged. The held count
