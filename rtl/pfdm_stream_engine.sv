@@ -183,6 +183,20 @@ module pfdm_stream_engine
   assign go      = rel_ready && ev_space;
   assign advance = go && !d_fix;
 
+  // REGISTER FILE SETTINGS
+  // The quota and the initial stream window are copied into local flops, so that the far register
+  // file does not start the update paths. A write then takes effect one cycle later, which cannot
+  // be seen, because the write already takes several apb_clk cycles to cross into this domain.
+  logic [8:0]  held_quota_copy;
+  logic [8:0]  held_quota_less;   // quota less one, zero for a zero quota
+  logic [23:0] init_stream_copy;
+
+  always_ff @(posedge clk) begin
+    held_quota_copy  <= held_quota;
+    held_quota_less  <= (held_quota == '0) ? '0 : held_quota - 9'd1;
+    init_stream_copy <= init_stream_credit;
+  end
+
   // HELPERS
   function automatic logic beat_may_free(input op_t op);
     logic               result;
@@ -266,33 +280,95 @@ module pfdm_stream_engine
     return rec;
   endfunction
 
-  // The carries into the upper bits of the limit and the held range are given out beside the
-  // record, with the incremented upper bits of the expected offset, for the compare stage to apply.
+  // The low sums of the limit and the held range are formed in four-bit parts, each with and
+  // without a carry in, and the carries into the parts are found by lookahead. The limit is
+  // completed here, because its compares are the longest paths of the compare stage. The held
+  // range goes out as parts beside the carries into them, and the compare stage selects them.
+  // The carries into the upper bits go out beside the incremented upper bits of the expected offset.
   typedef struct packed {
-    loop_rec_t   rec;
-    logic [2:0]  carries;    // limit, held_from, held_to
-    logic [15:0] limit_up;
-    logic [15:0] held_up;
+    logic [16:0] plain;      // bits 16:4 without the carries into their parts, bits 3:0 final
+    logic [12:0] plus;       // bits 16:4 with them
+    logic [3:0]  carry_in;   // into bits 4, 8, 12 and 16
+    logic        carry_out;  // into bit 17
+  } split_sum_t;
+
+  typedef struct packed {
+    loop_rec_t        rec;
+    logic [2:0]       carries;    // limit, held_from, held_to
+    logic [15:0]      limit_up;
+    logic [15:0]      held_up;
+    logic [1:0][12:0] plus;       // held_from, held_to
+    logic [1:0][3:0]  carry_in;
   } read_rec_t;
 
-  // Sum of two values below 2^17, in three carry-select parts of six bits. A plain add behind
-  // the record macro's output maps to a carry chain too long for the read stage.
-  function automatic logic [17:0] add_split(input logic [17:0] a, input logic [17:0] b);
-    logic [6:0] low;
-    logic [6:0] middle_plain;
-    logic [7:0] middle_carry;
-    logic [5:0] high_plain;
-    logic [6:0] high_carry;
-    logic [6:0] middle;
-    logic [5:0] high;
-    low          = {1'b0, a[5:0]} + {1'b0, b[5:0]};
-    middle_plain = {1'b0, a[11:6]} + {1'b0, b[11:6]};
-    middle_carry = {1'b0, a[11:6], 1'b1} + {1'b0, b[11:6], 1'b1};
-    high_plain   = a[17:12] + b[17:12];
-    high_carry   = {a[17:12], 1'b1} + {b[17:12], 1'b1};
-    middle       = low[6] ? middle_carry[7:1] : middle_plain;
-    high         = middle[6] ? high_carry[6:1] : high_plain;
-    return {high, middle[5:0], low[5:0]};
+  // Four-bit part of a sum, without and with a carry in
+  typedef struct packed {
+    logic       carry_plus;
+    logic [3:0] plus;
+    logic       carry_plain;
+    logic [3:0] plain;
+  } part_sum_t;
+
+  function automatic part_sum_t add_part(input logic [3:0] a, input logic [3:0] b);
+    part_sum_t  part;
+    logic [4:0] plain;
+    logic [5:0] plus;
+    plain            = {1'b0, a} + {1'b0, b};
+    plus             = {1'b0, a, 1'b1} + {1'b0, b, 1'b1};
+    part.carry_plain = plain[4];
+    part.plain       = plain[3:0];
+    part.carry_plus  = plus[5];
+    part.plus        = plus[4:1];
+    return part;
+  endfunction
+
+  // Sum of two values whose sum is below 2^18. A plain add behind the record macro's output maps
+  // to a carry chain too long for the read stage.
+  function automatic split_sum_t add_deferred(input logic [17:0] a, input logic [17:0] b);
+    split_sum_t sum;
+    logic [4:0] low;
+    part_sum_t  part1;
+    part_sum_t  part2;
+    part_sum_t  part3;
+    logic [1:0] top_plain;
+    logic [2:0] top_plus;
+    logic [3:0] carry;
+
+    low       = {1'b0, a[3:0]} + {1'b0, b[3:0]};
+    part1     = add_part(a[7:4], b[7:4]);
+    part2     = add_part(a[11:8], b[11:8]);
+    part3     = add_part(a[15:12], b[15:12]);
+    top_plain = a[17:16] + b[17:16];
+    top_plus  = {a[17:16], 1'b1} + {b[17:16], 1'b1};
+
+    // Lookahead over the parts
+    carry[0] = low[4];
+    carry[1] = part1.carry_plain | (part1.carry_plus & carry[0]);
+    carry[2] = part2.carry_plain | (part2.carry_plus & part1.carry_plain) |
+               (part2.carry_plus & part1.carry_plus & carry[0]);
+    carry[3] = part3.carry_plain | (part3.carry_plus & part2.carry_plain) |
+               (part3.carry_plus & part2.carry_plus & part1.carry_plain) |
+               (part3.carry_plus & part2.carry_plus & part1.carry_plus & carry[0]);
+
+    sum.plain     = {top_plain[0], part3.plain, part2.plain, part1.plain, low[3:0]};
+    sum.plus      = {top_plus[1], part3.plus, part2.plus, part1.plus};
+    sum.carry_in  = carry;
+    sum.carry_out = carry[3] ? top_plus[2] : top_plain[1];
+    return sum;
+  endfunction
+
+  // Low bits of a sum from its parts and their carries in
+  function automatic logic [16:0] add_complete(input logic [16:0] plain, input logic [12:0] plus,
+                                               input logic [3:0] carry_in);
+    logic [16:0] sum;
+    sum = plain;
+    for (int k = 0; k < 3; k++) begin
+      if (carry_in[k])
+        sum[4*k+4 +: 4] = plus[4*k +: 4];
+    end
+    if (carry_in[3])
+      sum[16] = plus[12];
+    return sum;
   endfunction
 
   function automatic read_rec_t expand(input stream_rec_t rec);
@@ -301,9 +377,9 @@ module pfdm_stream_engine
     logic [17:0] expected_low;
     logic [17:0] csa_sum;
     logic [17:0] csa_carry;
-    logic [17:0] to_low;
-    logic [17:0] from_low;
-    logic [17:0] limit_low;
+    split_sum_t  to_low;
+    split_sum_t  from_low;
+    split_sum_t  limit_low;
     logic [7:0]  window_mid;
     logic [8:0]  window_mid_up;
     logic [7:0]  expected_mid_up;
@@ -315,9 +391,9 @@ module pfdm_stream_engine
     csa_sum      = expected_low ^ 18'(rec.held_start) ^ 18'(rec.held_len);
     csa_carry    = {(expected_low[16:0] & 17'(rec.held_start)) | (expected_low[16:0] & 17'(rec.held_len)) |
                     (17'(rec.held_start) & 17'(rec.held_len)), 1'b0};
-    to_low       = add_split(csa_sum, csa_carry);
-    from_low     = add_split(expected_low, 18'(rec.held_start));
-    limit_low    = add_split(expected_low, {1'b0, rec.window[16:0]});
+    to_low       = add_deferred(csa_sum, csa_carry);
+    from_low     = add_deferred(expected_low, 18'(rec.held_start));
+    limit_low    = add_deferred(expected_low, {1'b0, rec.window[16:0]});
 
     // Upper bits: window bits 23:17 into expected bits 23:17, then an increment of the top byte
     window_mid      = {1'b0, rec.expected[23:17]} + {1'b0, rec.window[23:17]};
@@ -332,15 +408,18 @@ module pfdm_stream_engine
     result.id_check  = rec.id_check;
     result.expected  = rec.expected;
     result.window    = rec.window;
-    result.limit     = {window_mid[7] ? top_up : top, window_mid[6:0], limit_low[16:0]};
+    result.limit     = {window_mid[7] ? top_up : top, window_mid[6:0],
+                        add_complete(limit_low.plain, limit_low.plus, limit_low.carry_in)};
     result.held_any  = rec.held_len != '0;
-    result.held_from = {1'b0, rec.expected[31:17], from_low[16:0]};
-    result.held_to   = {1'b0, rec.expected[31:17], to_low[16:0]};
+    result.held_from = {1'b0, rec.expected[31:17], from_low.plain};
+    result.held_to   = {1'b0, rec.expected[31:17], to_low.plain};
     result.held_head = rec.held_head;
     result.held_tail = rec.held_tail;
     result.held_desc = rec.held_desc;
     read.rec         = result;
-    read.carries     = {limit_low[17], from_low[17], to_low[17]};
+    read.carries     = {limit_low.carry_out, from_low.carry_out, to_low.carry_out};
+    read.plus        = {from_low.plus, to_low.plus};
+    read.carry_in    = {from_low.carry_in, to_low.carry_in};
     read.limit_up    = {window_mid_up[8] ? top_up : top, window_mid_up[7:1]};
     read.held_up     = {expected_mid_up[7] ? top_up : top, expected_mid_up[6:0]};
     return read;
@@ -483,10 +562,12 @@ module pfdm_stream_engine
   conn_se_t x_word;
   lane_t    p_lane;
   conn_se_t p_word;
-  loop_rec_t p_rec;      // limit, held_from and held_to without their upper carries
+  loop_rec_t p_rec;      // upper carries and the held range part carries still to apply
   logic [2:0]  p_carries;
   logic [15:0] p_limit_up;
   logic [15:0] p_held_up;
+  logic [1:0][12:0] p_plus;    // held range low parts with carries in
+  logic [1:0][3:0]  p_carry_in;
   logic     p_bypass;   // record taken from a result not yet in the macro
   loop_rec_t p_bypass_rec;
   loop_rec_t p_rec_read;
@@ -646,8 +727,10 @@ module pfdm_stream_engine
   logic [PARTS-1:0] b_now_mask;
   logic [PARTS-1:0] b_rest_mask;
   logic open_for_input;
+  logic load_open;      // open_for_input without the reset terms, for the data registers
 
-  assign open_for_input = !core_rst && !sweep_active && !job_active && advance;
+  assign load_open      = !job_active && advance;
+  assign open_for_input = !core_rst && !sweep_active && load_open;
   assign b_room         = !b_op.valid || b_leaves;
   assign credit_pick    = credit_in && (!beat_in || credit_turn);
   assign take_beat      = open_for_input && b_room && beat_in && !credit_pick;
@@ -710,6 +793,7 @@ module pfdm_stream_engine
   // The matches are made at intake against the operations that will sit ahead of it.
   conn_se_t   b_word_in;
   logic       take;
+  logic       b_load;   // take, or a take lost to a reset
   logic [5:0] take_conn;
   logic       b_match_r;
   logic       b_match_x;
@@ -719,10 +803,11 @@ module pfdm_stream_engine
   logic       b_match_older;
 
   assign take      = take_beat || take_credit;
+  assign b_load    = load_open && b_room && (beat_in || credit_in);
   assign take_conn = credit_pick ? credit_slot[7:2] : beat_conn;
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (b_load) begin
       b_match_r      <= b_leaves ? b_op.valid && b_op.conn == take_conn :
                                    r_op.valid && !r_done && r_op.conn == take_conn;
       b_match_x      <= r_lane.valid && r_op.conn == take_conn;
@@ -750,24 +835,33 @@ module pfdm_stream_engine
     end
   end
 
+  // The bypass word is chosen among registers first, so that the macro's late read data passes
+  // one select rather than the whole priority chain.
+  conn_se_t b_word_bypass;
+  logic     b_bypass;
+  logic     b_from_macro;
+
   always_comb begin
-    b_word_in = b_word;
+    b_word_bypass = b_word;
     if (b_first) begin
-      b_word_in = conn_se_t'(conn_rd_data);
       if (b_match_older)
-        b_word_in = result_word(last[1]);
+        b_word_bypass = result_word(last[1]);
       if (b_match_newest)
-        b_word_in = result_word(last[0]);
+        b_word_bypass = result_word(last[0]);
       if (b_match_d)
-        b_word_in = d_word_eff;
+        b_word_bypass = d_word_eff;
       if (b_match_p)
-        b_word_in = p_word_eff;
+        b_word_bypass = p_word_eff;
       if (b_match_x)
-        b_word_in = x_word_eff;
+        b_word_bypass = x_word_eff;
       if (b_match_r)
-        b_word_in = r_word_eff;
+        b_word_bypass = r_word_eff;
     end
   end
+
+  assign b_bypass     = b_match_older || b_match_newest || b_match_d || b_match_p || b_match_x || b_match_r;
+  assign b_from_macro = b_first && !b_bypass;
+  assign b_word_in    = b_from_macro ? conn_se_t'(conn_rd_data) : b_word_bypass;
 
   assign b_word_eff = snoop(b_word_in, b_snoop && last_new, last[0]);
 
@@ -920,34 +1014,38 @@ module pfdm_stream_engine
   assign b_moves  = advance && b_op.valid && !b_hazard && (!r_op.valid || r_done);
   assign b_leaves = b_moves && !b_cut;
 
+  // The reset clears only the valid bits, so the wide loads are enabled without it.
   always_ff @(posedge clk) begin
+    if (b_load) begin
+      b_op.credit     <= credit_pick;
+      b_op.conn       <= take_conn;
+      b_op.proto      <= beat_proto;
+      b_op.mask       <= credit_pick ? '0 : beat_mask;
+      b_op.parts      <= beat_parts;
+      b_op.routes     <= '0;
+      b_op.cu_slot    <= credit_slot;
+      b_op.cu_bytes   <= credit_bytes;
+      b_op.bytes      <= '0;
+      b_op.end_offset <= '0;
+      b_op.frame_end  <= '0;
+      b_op.charge     <= '0;
+    end else begin
+      if (b_moves && b_cut)
+        b_op.mask <= b_rest_mask;
+      b_word <= b_word_eff;
+    end
+
+    if (take) begin
+      b_op.valid <= take_credit || (beat_mask != '0);
+      b_first    <= 1'b1;
+    end else begin
+      if (b_leaves)
+        b_op.valid <= 1'b0;
+      b_first <= b_moves && b_cut;
+    end
     if (core_rst || sweep_active) begin
       b_op.valid <= 1'b0;
       b_first    <= 1'b0;
-    end else begin
-      if (take) begin
-        b_op.valid    <= take_credit || (beat_mask != '0);
-        b_op.credit   <= take_credit;
-        b_op.conn     <= take_conn;
-        b_op.proto    <= beat_proto;
-        b_op.mask     <= take_credit ? '0 : beat_mask;
-        b_op.parts    <= beat_parts;
-        b_op.routes   <= '0;
-        b_op.cu_slot  <= credit_slot;
-        b_op.cu_bytes <= credit_bytes;
-        b_op.bytes      <= '0;
-        b_op.end_offset <= '0;
-        b_op.frame_end  <= '0;
-        b_op.charge     <= '0;
-        b_first       <= 1'b1;
-      end else begin
-        if (b_leaves)
-          b_op.valid <= 1'b0;
-        if (b_moves && b_cut)
-          b_op.mask <= b_rest_mask;
-        b_word  <= b_word_eff;
-        b_first <= b_moves && b_cut;
-      end
     end
   end
 
@@ -1050,9 +1148,7 @@ module pfdm_stream_engine
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst || sweep_active) begin
-      r_op.valid <= 1'b0;
-    end else if (advance) begin
+    if (advance) begin
       if (b_moves) begin
         r_op            <= b_op;
         r_op.mask       <= b_now_mask;
@@ -1071,17 +1167,19 @@ module pfdm_stream_engine
     end else begin
       r_word <= r_word_eff;
     end
+    if (core_rst || sweep_active)
+      r_op.valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst || sweep_active) begin
-      x_lane.valid <= 1'b0;
-    end else if (advance) begin
+    if (advance) begin
       x_lane <= r_lane;
       x_word <= r_word_eff;
     end else begin
       x_word <= x_word_eff;
     end
+    if (core_rst || sweep_active)
+      x_lane.valid <= 1'b0;
   end
 
   // RECORD READ STAGE
@@ -1092,6 +1190,8 @@ module pfdm_stream_engine
   logic [2:0]  x_carries;
   logic [15:0] x_limit_up;
   logic [15:0] x_held_up;
+  logic [1:0][12:0] x_plus;
+  logic [1:0][3:0]  x_carry_in;
   logic        x_bypass;
   loop_rec_t   x_bypass_rec;
 
@@ -1124,6 +1224,8 @@ module pfdm_stream_engine
     x_carries  = read.carries;
     x_limit_up = read.limit_up;
     x_held_up  = read.held_up;
+    x_plus     = read.plus;
+    x_carry_in = read.carry_in;
   end
 
   always_comb begin
@@ -1140,18 +1242,20 @@ module pfdm_stream_engine
   // The reset clears only the valid bit, so the wide loads are enabled by advance alone.
   always_ff @(posedge clk) begin
     if (advance) begin
-      p_lane       <= x_lane;
-      p_word       <= x_word_eff;
-      p_rec        <= x_rec;
-      p_carries    <= x_carries;
-      p_limit_up   <= x_limit_up;
-      p_held_up    <= x_held_up;
-      p_bypass     <= x_bypass;
-      p_bypass_rec <= x_bypass_rec;
-      p_end_init   <= x_lane.end_offset + 33'(init_stream_credit);
-      p_same       <= p_lane.valid && p_lane.uses_record && x_lane.uses_record && !x_lane.route.fresh &&
-                      p_lane.slot == x_lane.slot;
-      p_last       <= d_lane.valid && d_lane.uses_record && d_lane.slot == x_lane.slot;
+      p_lane        <= x_lane;
+      p_word        <= x_word_eff;
+      p_rec         <= x_rec;
+      p_carries     <= x_carries;
+      p_limit_up    <= x_limit_up;
+      p_held_up     <= x_held_up;
+      p_plus        <= x_plus;
+      p_carry_in    <= x_carry_in;
+      p_bypass      <= x_bypass;
+      p_bypass_rec  <= x_bypass_rec;
+      p_end_init    <= x_lane.end_offset + 33'(init_stream_copy);
+      p_same        <= p_lane.valid && p_lane.uses_record && x_lane.uses_record && !x_lane.route.fresh &&
+                       p_lane.slot == x_lane.slot;
+      p_last        <= d_lane.valid && d_lane.uses_record && d_lane.slot == x_lane.slot;
     end else begin
       p_word <= p_word_eff;
     end
@@ -1172,7 +1276,9 @@ module pfdm_stream_engine
   assign d_rec_now = d_chain ? result_rec(last[0]) : d_rec;
 
   always_comb begin
-    p_rec_read = p_rec;
+    p_rec_read                 = p_rec;
+    p_rec_read.held_from[16:0] = add_complete(p_rec.held_from[16:0], p_plus[1], p_carry_in[1]);
+    p_rec_read.held_to[16:0]   = add_complete(p_rec.held_to[16:0], p_plus[0], p_carry_in[0]);
     if (p_carries[2])
       p_rec_read.limit[32:17] = p_limit_up;
     if (p_carries[1])
@@ -1194,7 +1300,7 @@ module pfdm_stream_engine
       p_rec_now.window   = d_pre.window_end;
     end
     if (p_lane.route.fresh)
-      p_rec_now = new_loop_record(stream_check(p_lane.proto, p_lane.sid), init_stream_credit);
+      p_rec_now = new_loop_record(stream_check(p_lane.proto, p_lane.sid), init_stream_copy);
   end
 
   // The comparisons take the newest result before its free mask. A freed record reads as
@@ -1211,7 +1317,7 @@ module pfdm_stream_engine
       p_rec_compare.window   = d_pre.window_end;
     end
     if (p_lane.route.fresh)
-      p_rec_compare = new_loop_record(stream_check(p_lane.proto, p_lane.sid), init_stream_credit);
+      p_rec_compare = new_loop_record(stream_check(p_lane.proto, p_lane.sid), init_stream_copy);
   end
 
   // The comparisons are redone for the update's own operation while it holds.
@@ -1224,9 +1330,9 @@ module pfdm_stream_engine
   credit_pre_t credit_registered_pre;
   credit_pre_t credit_newest_pre;
 
-  assign pre_all               = precompute(pre_lane, pre_rec, init_stream_credit, d_fix ? d_end_init : p_end_init);
-  assign credit_registered_pre = credit_sums(p_rec_read, p_lane.cu_bytes, init_stream_credit);
-  assign credit_newest_pre     = credit_sums(last[0].rec, d_fix ? d_lane.cu_bytes : p_lane.cu_bytes, init_stream_credit);
+  assign pre_all               = precompute(pre_lane, pre_rec, init_stream_copy, d_fix ? d_end_init : p_end_init);
+  assign credit_registered_pre = credit_sums(p_rec_read, p_lane.cu_bytes, init_stream_copy);
+  assign credit_newest_pre     = credit_sums(last[0].rec, d_fix ? d_lane.cu_bytes : p_lane.cu_bytes, init_stream_copy);
 
   always_comb begin
     credit_pre_t sums;
@@ -1247,16 +1353,13 @@ module pfdm_stream_engine
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst || sweep_active) begin
-      d_lane.valid <= 1'b0;
-      d_conn_chain <= 1'b0;
-    end else if (advance) begin
-      d_lane      <= p_lane;
-      d_word      <= p_word_eff;
-      d_rec       <= p_rec_now;
-      d_end_init  <= p_end_init;
-      d_pre       <= pre;
-      d_chain     <= p_same;
+    if (advance) begin
+      d_lane       <= p_lane;
+      d_word       <= p_word_eff;
+      d_rec        <= p_rec_now;
+      d_end_init   <= p_end_init;
+      d_pre        <= pre;
+      d_chain      <= p_same;
       d_conn_chain <= p_lane.valid && d_lane.valid && p_lane.conn == d_lane.conn;
     end else begin
       d_word <= d_word_eff;
@@ -1265,6 +1368,10 @@ module pfdm_stream_engine
         d_pre   <= pre;
         d_chain <= 1'b0;
       end
+    end
+    if (core_rst || sweep_active) begin
+      d_lane.valid <= 1'b0;
+      d_conn_chain <= 1'b0;
     end
   end
 
@@ -1341,8 +1448,8 @@ module pfdm_stream_engine
 
   rec_check_t rec_checked;
 
-  assign rec_checked = d_chain ? check_record(result_rec(last[0]), d_lane, d_pre, init_stream_credit) :
-                                 check_record(d_rec, d_lane, d_pre, init_stream_credit);
+  assign rec_checked = d_chain ? check_record(result_rec(last[0]), d_lane, d_pre, init_stream_copy) :
+                                 check_record(d_rec, d_lane, d_pre, init_stream_copy);
 
   credit_check_t credit_registered;
   credit_check_t credit_bypassed;
@@ -1355,13 +1462,51 @@ module pfdm_stream_engine
   assign credit_checked    = credit_snoop ? credit_bypassed : credit_registered;
 
   // A held cell reported last cycle is not yet in held_count. Both cases are compared from the
-  // ports and selected by the output stage.
+  // port and selected by the output stage. The case with that cell compares against the quota
+  // less one, so no increment sits behind the port.
   logic quota_above;
   logic quota_above_next;
 
-  assign quota_above      = held_quota > held_count;
-  assign quota_above_next = 10'(held_quota) > 10'(held_count) + 10'd1;
+  assign quota_above      = held_quota_copy > held_count;
+  assign quota_above_next = held_quota_less > held_count;
   assign quota_ok         = (o_valid && o_held_inc) ? quota_above_next : quota_above;
+
+  // Placement of a QUIC part outside the expected offset, and what it is charged. The held count
+  // comes from the cell pool late in the cycle, so both outcomes of the quota check are formed
+  // and the check selects one.
+  typedef struct packed {
+    logic hold_new;
+    logic prepend;
+    logic append_held;
+    logic place_drop;
+    logic charge_expected;
+    logic charge_held;
+    logic overrun;
+    logic q_ok;
+    logic q_deliver;
+    logic q_held;
+  } placement_t;
+
+  function automatic placement_t place(input logic quota, input logic outside, input logic covers,
+                                       input logic q_active, input logic held_any, input logic empty,
+                                       input logic has_cell, input pre_t compare, input credit_check_t credit);
+    placement_t result;
+    result.hold_new    = outside && !held_any && quota && compare.in_range;
+    result.prepend     = outside && held_any && compare.end_at_from && quota;
+    result.append_held = outside && held_any && !result.prepend && compare.start_at_to && quota && compare.in_range;
+    result.place_drop  = (outside && !result.hold_new && !result.prepend && !result.append_held) ||
+                         (!covers && compare.start_above && empty && has_cell && !compare.truncated);
+
+    // Only bytes above the highest offset seen are charged
+    result.charge_expected = !held_any && (covers || result.hold_new);
+    result.charge_held     = held_any && result.append_held;
+    result.overrun         = q_active && ((result.charge_expected && credit.over_expected) ||
+                                          (result.charge_held && credit.over_held));
+    result.q_ok            = q_active && !result.overrun;
+    result.q_deliver       = result.q_ok && covers;
+    result.q_held          = result.q_ok && (result.hold_new || result.prepend || result.append_held);
+    return result;
+  endfunction
 
   always_comb begin
     loop_rec_t   rec;
@@ -1403,6 +1548,9 @@ module pfdm_stream_engine
     logic        q_deliver;
     logic        q_held;
     logic        accept;
+    placement_t  with_quota;
+    placement_t  without_quota;
+    placement_t  placed;
     logic        ended;
     logic        dropping;
     logic        free_window;
@@ -1444,19 +1592,21 @@ module pfdm_stream_engine
                (d_pre.end_above || (d_pre.end_at && fin_here && d_lane.has_cell && !rec.ended));
     splice   = covers && rec.held_any && d_pre.end_reaches_held;
     outside  = !covers && d_pre.start_above && bytes != '0;
-    hold_new    = outside && !rec.held_any && quota_ok && d_pre.in_range;
-    prepend     = outside && rec.held_any && d_pre.end_at_from && quota_ok;
-    append_held = outside && rec.held_any && !prepend && d_pre.start_at_to && quota_ok && d_pre.in_range;
-    place_drop  = (outside && !hold_new && !prepend && !append_held) ||
-                  (!covers && d_pre.start_above && bytes == '0 && d_lane.has_cell && !d_pre.truncated);
-
-    // Only bytes above the highest offset seen are charged
-    charge_expected = !rec.held_any && (covers || hold_new);
-    charge_held     = rec.held_any && append_held;
-    overrun   = q_active && ((charge_expected && credit_checked.over_expected) || (charge_held && credit_checked.over_held));
-    q_ok      = q_active && !overrun;
-    q_deliver = q_ok && covers;
-    q_held    = q_ok && (hold_new || prepend || append_held);
+    with_quota      = place(1'b1, outside, covers, q_active, rec.held_any, bytes == '0, d_lane.has_cell, d_pre,
+                            credit_checked);
+    without_quota   = place(1'b0, outside, covers, q_active, rec.held_any, bytes == '0, d_lane.has_cell, d_pre,
+                            credit_checked);
+    placed          = quota_ok ? with_quota : without_quota;
+    hold_new        = placed.hold_new;
+    prepend         = placed.prepend;
+    append_held     = placed.append_held;
+    place_drop      = placed.place_drop;
+    charge_expected = placed.charge_expected;
+    charge_held     = placed.charge_held;
+    overrun         = placed.overrun;
+    q_ok            = placed.q_ok;
+    q_deliver       = placed.q_deliver;
+    q_held          = placed.q_held;
 
     accept = h2_accept || q_deliver || q_held ||
              (q_ok && bytes == '0 && !d_lane.has_cell && !d_pre.truncated);
@@ -1769,6 +1919,31 @@ module pfdm_stream_engine
   assign job_event      = job_state == JOB_EVENT && ev_space;
   assign job_event_data = make_event(EV_SLOT_FREE, close_slot[7:2], close_slot, '0);
 
+  // Job operands are read only outside JOB_IDLE, so they need no reset.
+  always_ff @(posedge clk) begin
+    case (job_state)
+      JOB_IDLE: begin
+        if (job_request && idle) begin
+          job_arm  <= arm_valid;
+          job_pair <= 1'b0;
+        end
+      end
+      JOB_LATCH: begin
+        job_mask <= job_arm ? 2'b11 : (close_slot[0] ? 2'b10 : 2'b01);
+        job_bank <= job_arm ? 1'b0 : close_slot[0];
+      end
+      JOB_DISCARD: begin
+        if ((!job_discard_pending || discard_ready) && job_arm)
+          job_bank <= 1'b1;
+      end
+      JOB_WRITE: begin
+        if (job_arm)
+          job_pair <= 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst || sweep_active) begin
       job_state  <= JOB_IDLE;
@@ -1779,31 +1954,23 @@ module pfdm_stream_engine
       close_done <= 1'b0;
       case (job_state)
         JOB_IDLE: begin
-          if (job_request && idle) begin
+          if (job_request && idle)
             job_state <= JOB_READ;
-            job_arm   <= arm_valid;
-            job_pair  <= 1'b0;
-          end
         end
         JOB_READ: begin
           job_state <= JOB_LATCH;
         end
         JOB_LATCH: begin
-          job_mask   <= job_arm ? 2'b11 : (close_slot[0] ? 2'b10 : 2'b01);
-          job_bank   <= job_arm ? 1'b0 : close_slot[0];
-          job_state  <= JOB_DISCARD;
+          job_state <= JOB_DISCARD;
         end
         JOB_DISCARD: begin
           if (!job_discard_pending || discard_ready) begin
-            if (job_arm && !job_bank)
-              job_bank <= 1'b1;
-            else
+            if (!(job_arm && !job_bank))
               job_state <= JOB_WRITE;
           end
         end
         JOB_WRITE: begin
           if (job_arm && !job_pair) begin
-            job_pair  <= 1'b1;
             job_state <= JOB_READ;
           end else if (!job_arm && job_rec[close_slot[0]].open) begin
             job_state <= JOB_EVENT;
@@ -1834,7 +2001,7 @@ module pfdm_stream_engine
   // again for the operation in the read stage while the pipeline stalls, because the macro
   // output is only good for one cycle.
   always_comb begin
-    conn_rd_en   = take;
+    conn_rd_en   = b_load;
     conn_rd_addr = take_conn;
     for (int b = 0; b < 2; b++) begin
       if (advance) begin
