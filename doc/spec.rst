@@ -279,6 +279,14 @@ margin from die to core. With 20,412 um2 of cells and 13,514 um2 of macros that 
 86.2 um) and the keep-out (from 134.7 um) is 48 um tall at this size, not the 18 um of the plan's
 smaller outline. Its part under the keep-out carries the soft placement blockage.
 
+The four stream-context macros stand east of the keep-out, as a facing pair of columns just past
+its east edge, and the two link macros move east to 0.82 of the width to make room. The
+architecture note puts the context macros west of the keep-out, but the placer puts the stream
+engine's pipeline east of it, between the release engine, the event pins and the link macros, so
+the record read crossed the keep-out: in run r4 about 260 ps of the 914 ps went to repeaters
+between the record macros and the compare stage (record read -153.8 ps after placement). The same
+netlist placed with the macros east met on that path by 76.6 ps (run e1).
+
 The held-cell quota is clamped to 384 of the 512 cells, so 128 cells always remain for in-order data.
 
 Clocks and resets

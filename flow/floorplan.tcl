@@ -140,14 +140,15 @@ place [lindex $payload 1] [expr {$row_x + $payload_width + $channel}] $margin R0
 place [lindex $payload 2] [expr {$row_x + 2 * $payload_width + $channel + $pair_gap}] $margin MY
 place [lindex $payload 3] [expr {$row_x + 3 * $payload_width + 2 * $channel + $pair_gap}] $margin R0
 
-# Stream context: two columns west of the keep-out facing a channel for the stream engine,
+# Stream context: two columns east of the keep-out, beside the stream engine's pipeline, facing a
+# channel for the bank select (specification, Sizes; west of it the record read crossed the keep-out),
 # parity bank 0 in the west column and bank 1 in the east, half 0 below half 1.
 set context [macros_of fakeregfile_128x64 u_stream_engine.* 4]
 set context_width   8.36
 set context_height  33.6
 set context_channel 19.44
-set context_east [expr {$keepout_x1 - 4.32 - $context_width}]
-set context_west [expr {$context_east - $context_channel - $context_width}]
+set context_west [expr {$keepout_x2 + 4.32}]
+set context_east [expr {$context_west + $context_width + $context_channel}]
 set context_y    [expr {$row_top + 10.8}]
 
 place [lindex $context 0] $context_west $context_y MY
@@ -171,11 +172,11 @@ set connection_y [expr {$core_top - $connection_height}]
 place $walker_half $connection_x $connection_y R0
 place $engine_half [expr {$connection_x + $connection_width + 2.16}] $connection_y MY
 
-# Cell links: a facing pair in the east for the release engine, bank 0 west, above the payload.
+# Cell links: a facing pair further east for the release engine, bank 0 west, above the payload.
 set links [macros_of fakeram7_256x34 u_release.* 2]
 set link_width   8.93
 set link_channel 19.44
-set link_x [expr {0.70 * $die_width - $link_width - $link_channel / 2}]
+set link_x [expr {0.82 * $die_width - $link_width - $link_channel / 2}]
 set link_y [expr {$row_top + 10.8}]
 
 place [lindex $links 0] $link_x $link_y MY
