@@ -279,3 +279,13 @@ finish detailed routing and a full sign-off run.
      - 
      - 29 of 30 (one more proved equivalent by the harness), 19 of 20 caught
      - `Mutants <mutants_first.rst>`_
+   * - m8
+     - e05307a
+     - mutants, new draw; the walker survivor is equivalent
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28 of 30 (one more proved equivalent by the harness), 19 of 20 caught
+     - `Mutants <mutants_first.rst>`_

@@ -198,3 +198,31 @@ harness, and 19 of 20 in control logic. The survivors are the payload writer's s
 before, and the release engine's ``!from_fetch`` term in ``issue_direct``, which the head invariant
 of ``make formal`` makes redundant (``from_fetch`` and ``head_valid`` are never both high), so no
 stimulus can tell it. Line and branch coverage over the twelve runs are 99.1% and 99.0%.
+
+At e05307a
+----------
+
+Run m8 (e05307a) draws new mutants again: 28 of 30 caught in all modules, with one more proved
+equivalent by the harness, and 19 of 20 in control logic. The release engine's ``!from_fetch`` term
+and the payload writer's skid select survive as before. The new survivor is in the walker's look-ahead
+for HTTP/2, where ``!fill[l+9]`` (the pad-length byte of a PADDED header is missing) is stuck at 0 in
+``view_end``. It is equivalent, so no stimulus can catch it:
+
+- ``fill`` is low only past the packet end, because only the last beat of a packet may be partial.
+- In a packet's last beat (``s0_last``) the header's frame ends at ``h2_sum``, at least nine bytes
+  after the lane and so at or past ``s0_count``. If that is inside the beat, the walk-end term
+  ``h2_sum >= s0_count`` sets ``view_end`` anyway. If not, ``view_region`` is not 0, so no header
+  follows in this beat and the continuation table ``lane_cont`` is clear. The only use left is
+  ``st_none``, and the next pass is a packet start, which does not read it.
+- In an earlier beat the missing byte lies in the look-ahead, so the beat after it is the packet's
+  short last beat, and ``h2_sum`` is past 64. The next lane that the loop holds (``st_lane``) is then
+  at or past that beat's ``s1_limit``, or the next header is two or more beats on, so that beat finds
+  no header with ``st_none`` low either.
+
+The same holds for ``!fill[l+8]`` of a header without PADDED. Both readings were checked in a
+differential simulation of the walker against a copy with the mutation, comparing every output on
+every cycle (Verilator, 39 random HTTP/2 byte streams on four connections cut mostly right after a
+header's ninth byte, random back-pressure on every port). It walked 28,491 headers whose end flag
+differed, 3,582 of them in a beat whose look-ahead is a short last beat, and no output differed. With
+the walk-end term removed instead, the same simulation failed within its first packets. This
+simulation is not kept in the repository, and no formal proof of the equivalence was made.
