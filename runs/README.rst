@@ -199,6 +199,26 @@ finish detailed routing and a full sign-off run.
      - 0 router markers; DRC and LVS pass
      - 173,890 cells
      - `Full build and sign-off <route_release.rst>`_
+   * - e1
+     - r4's netlist, floorplan of 730e096
+     - placement with repair, context macros east of the keep-out
+     - -64.9
+     - -2.5
+     - not run
+     - not run
+     - not run
+     - r4's netlist
+     - `Paths across the block <timing_r5.rst>`_
+   * - t2
+     - r4's placed database, stages of d66f279
+     - scan stitching and clock tree, read at placement parasitics
+     - 
+     - 
+     - shift met after the reset statement; removal -33 ps before it
+     - not run
+     - not run
+     - worst clock slew 43.5 ps
+     - `Paths across the block <timing_r5.rst>`_
    * - b1
      - 371bb3b
      - bench, eleven runs
@@ -281,7 +301,7 @@ finish detailed routing and a full sign-off run.
      - `Mutants <mutants_first.rst>`_
    * - m8
      - e05307a
-     - mutants, new draw; the walker survivor is equivalent
+     - mutants, new draw; the walker survivor is argued unobservable
      - 
      - 
      - 

@@ -1,0 +1,111 @@
+Paths across the block, the context macros east and a second full build (e1, t2, r5)
+=====================================================================================
+
+Run r4 missed setup at SS by 218.7 ps on 2,978 endpoints after routing and by 153.8 ps after
+placement. Its paths were read family by family at both stages (worst endpoint per register group,
+with the start point and the placed location of every group). Few misses were deep logic. Most
+were long wires or wide fanouts:
+
+- the stream record's read crossed the keep-out, from the context macros in the west to the
+  stream engine's pipeline, which the placer put east of it (about 260 ps of repeaters);
+- the register file captured the APB request beside the synchronizer and decoded it in the next
+  cycle beside the control registers, so both the capture enable and the read multiplexer crossed
+  the block (``held_wdata`` -218.7 ps, ``ack_rdata`` -204.5 ps routed);
+- one core reset flop drove every unit, and the reset reached wide enables (realigner, release,
+  stream engine, walker: -45 to -89 ps routed);
+- in the walker, single select, stall and lane flops drove 512-bit registers (``s1_cont``
+  -200.8 ps, ``wk_data`` -169.3, ``s1_data`` -168.4, ``s1_region`` -159.6);
+- in the cell pool and the release engine, a decoded group pointer and a chained search
+  (``pending`` -119.3, ``search_hit`` -114.2).
+
+Floorplan (e1)
+--------------
+
+Run e1 placed r4's netlist again with the four stream-context macros as a facing pair of columns
+just east of the keep-out and the link macros moved east to 0.82 of the width (picture
+``img/place_e1.png``). Everything else was r4's. Placed estimate at SS, endpoint script::
+
+    worst slack max -64.91
+    tns max -2519.18
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - r4 placed (ps)
+     - e1 placed (ps)
+   * - ``u_stream_engine.p_rec``
+     - -153.8
+     - +76.6
+   * - ``u_stream_engine.p_limit_up``
+     - -78.6
+     - +132.6
+   * - ``u_regs.ack_rdata``
+     - -153.6
+     - +79.0
+   * - ``u_regs.held_wdata``
+     - -84.5
+     - -16.4
+   * - ``u_frame_walker.s1_data``
+     - -29.2
+     - -24.6
+   * - worst, TNS
+     - -153.8, -10.6 ns
+     - -64.9, -2.5 ns
+
+The new worst were ``u_event_queue.count`` (-64.9) and the payload writer's ``pw_parts`` (-53.8),
+both already in the RTL round below. The specification (Sizes) now gives the reason for leaving
+the architecture note's position, and the floorplan was committed in 730e096.
+
+RTL (2381afb to e05307a)
+------------------------
+
+Each change keeps the block's behaviour at its ports, except the register file's answer, which
+comes three core cycles later:
+
+- the register file copies the held request once more beside the control registers and registers
+  the read value before the answer;
+- the second core reset flop is one kept copy per unit, and the port gate is a flop loaded with
+  the next reset and sweep values;
+- the walker loads its wide registers from kept per-slice copies of its valid, stall and select
+  flops, decodes the continuation table from the beat bytes alone and keeps the reset off the
+  connection registers;
+- the stream engine keeps the reset on valid bits only, copies the held quota and initial window
+  into local flops, picks the connection bypass ahead of the macro data, forms the record read's
+  sums in four-bit parts with lookahead carries and evaluates the quota check for both outcomes;
+- the cell pool selects its row with a one-hot group pointer, the release engine compares each
+  queue row with every candidate source and checks queued words on every entry, the realigner
+  loads its 512-bit registers without the port gate, and the event queue takes ``event_ready`` as
+  the last select.
+
+The bench passed after every change with the same figures (263.6 Gb/s, 20 cycles). The merged RTL
+gave 16 of 16 bench items, 99.17% lines and 99.10% branches, and 28 of 30 mutants caught with one
+more proved equivalent, 19 of 20 among control mutants. The release engine's proof passes and its
+reachable variant fails. Synthesis gave 190,835 cells (r4: 188,679).
+
+Scan ends, clock taps and the shift mode (t2)
+---------------------------------------------
+
+Run t2 took r4's placed database through the new stitching and clock-tree stages (without the
+setup repair, which stalled on r4's netlist, below) and read the result with placement parasitics:
+
+- Each chain now ends on the flop of its domain nearest its ``scan_out`` pin, and the chains
+  stay balanced (1,684 or 1,685 flops, 80 in ``apb_clk``). The functional scan outputs met by
+  172 ps, where r4 missed by 734 ps at sign-off behind 40 repeaters per chain.
+- The ``apb_clk`` flops lie in two groups at the south-west and south-east pins. The tree builder
+  left their leaf buffers in the channel between the first two payload macros, up to 45 um from
+  their flops across a macro: 127 ps of clock slew at the ``apb_bridge`` flops (179 ps at
+  ``apb_prdata`` in r4's sign-off). With each leaf buffer moved to the middle of its flops, the
+  worst clock-pin slew in the block was 43.5 ps.
+- The reset synchronizers and the stage behind each take a clock tap of their own. In r4 their
+  leaf took 99 ps and the synchronizer was clocked 108 ps after the mean; with the tap, ``rst_n``
+  removal in shift mode read -33 ps instead of -109 ps.
+- The shift SDC now holds both resets released, as the tester does (specification, Test). In
+  shift mode the synchronizers are bypassed and every functional D input is deselected, so no
+  shifted bit depends on a reset edge. The shift mode then had no hold miss at placement.
+
+A setup repair after the tree (``repair_timing -setup``) on r4's netlist first worked on a path
+from ``test_mode`` through the APB reset bypass under the crossing bound, a path that neither
+sign-off mode has, because the flow frees ``test_mode`` for its repairs. It went from -219 to
+-102 ps in 460 passes and was stopped. The stage now repairs setup with the functional case
+analysis in place and frees ``scan_en`` and ``test_mode`` again for the hold repair.
