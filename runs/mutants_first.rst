@@ -206,7 +206,8 @@ Run m8 (e05307a) draws new mutants again: 28 of 30 caught in all modules, with o
 equivalent by the harness, and 19 of 20 in control logic. The release engine's ``!from_fetch`` term
 and the payload writer's skid select survive as before. The new survivor is in the walker's look-ahead
 for HTTP/2, where ``!fill[l+9]`` (the pad-length byte of a PADDED header is missing) is stuck at 0 in
-``view_end``. It is equivalent, so no stimulus can catch it:
+``view_end``. We argue below that it cannot be seen at the ports, so no stimulus can catch it;
+the argument is not a proof:
 
 - ``fill`` is low only past the packet end, because only the last beat of a packet may be partial.
 - In a packet's last beat (``s0_last``) the header's frame ends at ``h2_sum``, at least nine bytes
