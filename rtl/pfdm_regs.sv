@@ -152,7 +152,6 @@ module pfdm_regs (
   // DECODE
   logic mapped;
   logic refused;
-  logic write;
 
   always_comb begin
     case (word)
@@ -166,7 +165,48 @@ module pfdm_regs (
   end
 
   assign refused = copy_sweep || !mapped;
-  assign write   = serve && copy_write && !refused;
+
+  // WRITE SELECTS
+  // Each control register's write enable is a flop of its own, decoded from the held request
+  // while it is copied, since the registers stand beside the units they drive (r5 placement:
+  // -138 ps from the decode of word to the far registers). A flop is set exactly when the
+  // request served next is a write of its address that is not refused.
+  logic held_writes;
+  logic write_ctrl;
+  logic write_stream_credit;
+  logic write_conn_credit;
+  logic write_quota;
+  logic write_arm_offset;
+  logic write_arm;
+  logic write_close;
+  logic [8:0] copy_quota;      // the write data clamped to the quota's maximum
+
+  assign held_writes = fetch && held_write && !held_sweep;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      write_ctrl          <= 1'b0;
+      write_stream_credit <= 1'b0;
+      write_conn_credit   <= 1'b0;
+      write_quota         <= 1'b0;
+      write_arm_offset    <= 1'b0;
+      write_arm           <= 1'b0;
+      write_close         <= 1'b0;
+    end else begin
+      write_ctrl          <= held_writes && held_word == ADDR_CTRL;
+      write_stream_credit <= held_writes && held_word == ADDR_INIT_STREAM_CREDIT;
+      write_conn_credit   <= held_writes && held_word == ADDR_INIT_CONN_CREDIT;
+      write_quota         <= held_writes && held_word == ADDR_HELD_QUOTA;
+      write_arm_offset    <= held_writes && held_word == ADDR_ARM_OFFSET;
+      write_arm           <= held_writes && held_word == ADDR_ARM;
+      write_close         <= held_writes && held_word == ADDR_CLOSE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch)
+      copy_quota <= (held_wdata > HELD_QUOTA_MAX) ? HELD_QUOTA_MAX[8:0] : held_wdata[8:0];
+  end
 
   // READ DATA
   logic [31:0] frames;
@@ -223,15 +263,17 @@ module pfdm_regs (
       init_conn_credit   <= 32'd65535;
       held_quota         <= 9'd256;
       arm_offset         <= '0;
-    end else if (write) begin
-      case (word)
-        ADDR_CTRL:               enable <= copy_wdata[0];
-        ADDR_INIT_STREAM_CREDIT: init_stream_credit <= copy_wdata[23:0];
-        ADDR_INIT_CONN_CREDIT:   init_conn_credit <= copy_wdata;
-        ADDR_HELD_QUOTA:         held_quota <= (copy_wdata > HELD_QUOTA_MAX) ? HELD_QUOTA_MAX[8:0] : copy_wdata[8:0];
-        ADDR_ARM_OFFSET:         arm_offset <= copy_wdata;
-        default:                 ;
-      endcase
+    end else begin
+      if (write_ctrl)
+        enable <= copy_wdata[0];
+      if (write_stream_credit)
+        init_stream_credit <= copy_wdata[23:0];
+      if (write_conn_credit)
+        init_conn_credit <= copy_wdata;
+      if (write_quota)
+        held_quota <= copy_quota;
+      if (write_arm_offset)
+        arm_offset <= copy_wdata;
     end
   end
 
@@ -252,7 +294,7 @@ module pfdm_regs (
       arm_proto        <= 1'b0;
       walker_done_seen <= 1'b0;
       stream_done_seen <= 1'b0;
-    end else if (write && word == ADDR_ARM) begin
+    end else if (write_arm) begin
       arm_valid        <= 1'b1;
       arm_conn         <= copy_wdata[5:0];
       arm_proto        <= copy_wdata[8];
@@ -270,7 +312,7 @@ module pfdm_regs (
     if (core_rst) begin
       close_valid <= 1'b0;
       close_slot  <= '0;
-    end else if (write && word == ADDR_CLOSE) begin
+    end else if (write_close) begin
       close_valid <= 1'b1;
       close_slot  <= copy_wdata[7:0];
     end else if (close_complete) begin
@@ -281,7 +323,7 @@ module pfdm_regs (
   // A write to ARM or CLOSE is acknowledged when its unit reports completion, every other
   // request once its answer is registered. A request whose level has already fallen (an
   // APB reset) is not acknowledged, as for a command.
-  assign starts_command = write && (word == ADDR_ARM || word == ADDR_CLOSE);
+  assign starts_command = write_arm || write_close;
   assign done           = (respond && !answer_command && req_sync) || ((arm_complete || close_complete) && answer_owed && req_sync);
 
   // COUNTERS
