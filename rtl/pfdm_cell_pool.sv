@@ -58,12 +58,13 @@ module pfdm_cell_pool
   // PREFETCH
   // A ring per bank: the writer's take moves only the head pointer and the count, and a pick is
   // stored behind the last entry, so the stored rows never wait for the take. The take is
-  // registered and reaches the pointers a cycle later, so the writer's late take ends at six flops
-  // next to the pool. The offer and the finders use the pointers with that take applied.
+  // registered and reaches the pointers a cycle later, so the writer's late take ends at a few
+  // flops next to the pool. The finders use the pointers with that take applied.
   logic [1:0][ROOM-1:0][7:0]  prefetch;
   logic [1:0][SLOT_W-1:0]     prefetch_head;
   logic [1:0][3:0]            prefetch_count;
   logic [1:0][2:0]            take_q;
+  logic [1:0][PARTS:0]        take_hot;        // one-hot copy of take_q
   logic [1:0][SLOT_W-1:0]     offer_head;
   logic [1:0][3:0]            offer_count;
   logic [1:0][PARTS:0]        room_after;      // room for a pick after a take of t cells
@@ -72,15 +73,10 @@ module pfdm_cell_pool
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      logic [PARTS:0] rooms;
       offer_head[b]  = prefetch_head[b] + SLOT_W'(take_q[b]);
       offer_count[b] = prefetch_count[b] - 4'(take_q[b]);
       filled[b]      = offer_count[b] + 4'(pick_valid[b]);
-      rooms          = room_after[b];
-      room[b]        = 1'b0;
-      for (int t = 0; t <= PARTS; t++)
-        if (take_q[b] == 3'(t))
-          room[b] = rooms[t];
+      room[b]        = |(take_hot[b] & room_after[b]);
     end
   end
 
@@ -207,30 +203,70 @@ module pfdm_cell_pool
   end
 
   // PREFETCH QUEUE AND OFFER
+  // The offer for every take the writer can make is registered, as a count and as a window of the
+  // ring from the new head, and the one-hot take selects it. The writer's decision then starts
+  // from a single AND-OR level instead of the subtract and the ring select.
+  localparam int WINDOW = 2 * PARTS;
+
+  logic [1:0][PARTS:0][2:0]      avail_after;   // offer count after a take of t cells
+  logic [1:0][WINDOW-1:0][7:0]   window;        // ring entries from the head, before the take
+
   for (genvar b = 0; b < 2; b++) begin : g_prefetch
+    logic [SLOT_W-1:0] head_next;
+    logic [3:0]        count_next;
+    logic [SLOT_W-1:0] write_slot;
+
+    assign head_next  = clear ? '0 : offer_head[b];
+    assign count_next = clear ? '0 : filled[b];
+    assign write_slot = SLOT_W'(prefetch_head[b] + SLOT_W'(prefetch_count[b]));
+
     always_ff @(posedge clk) begin
       if (clear) begin
         prefetch_head[b]  <= '0;
         prefetch_count[b] <= '0;
         take_q[b]         <= '0;
+        take_hot[b]       <= (PARTS + 1)'(1);
         room_after[b]     <= '1;
       end else begin
         prefetch_head[b]  <= offer_head[b];
         prefetch_count[b] <= filled[b];
         take_q[b]         <= alloc_take[b];
-        for (int t = 0; t <= PARTS; t++)
+        for (int t = 0; t <= PARTS; t++) begin
+          take_hot[b][t]   <= alloc_take[b] == 3'(t);
           room_after[b][t] <= fire[b] ? (filled[b] + 4'd1 < 4'(DEPTH + t)) : (filled[b] < 4'(DEPTH + t));
+        end
       end
       if (pick_valid[b])
-        prefetch[b][SLOT_W'(prefetch_head[b] + SLOT_W'(prefetch_count[b]))] <= pick_row[b];
+        prefetch[b][write_slot] <= pick_row[b];
+    end
+
+    // Offer registers
+    // The window takes the pick written in the same cycle, and follows the ring through a clear
+    // as well, so the offered cells match the ring exactly.
+    always_ff @(posedge clk) begin
+      for (int t = 0; t <= PARTS; t++) begin
+        logic [3:0] left;
+        left               = count_next - 4'(t);
+        avail_after[b][t] <= (left > 4'(PARTS)) ? 3'(PARTS) : left[2:0];
+      end
+      for (int j = 0; j < WINDOW; j++) begin
+        logic [SLOT_W-1:0] slot;
+        slot = SLOT_W'(head_next + SLOT_W'(j));
+        window[b][j] <= (pick_valid[b] && write_slot == slot) ? pick_row[b] : prefetch[b][slot];
+      end
     end
 
     always_comb begin
-      logic [3:0] count;
-      count          = offer_count[b];
-      alloc_avail[b] = (count > 4'(PARTS)) ? 3'(PARTS) : count[2:0];
-      for (int k = 0; k < PARTS; k++)
-        alloc_cell[b][k] = {1'(b), prefetch[b][SLOT_W'(offer_head[b] + SLOT_W'(k))]};
+      alloc_avail[b] = '0;
+      for (int t = 0; t <= PARTS; t++)
+        alloc_avail[b] = alloc_avail[b] | (take_hot[b][t] ? avail_after[b][t] : 3'd0);
+      for (int k = 0; k < PARTS; k++) begin
+        logic [7:0] row;
+        row = '0;
+        for (int t = 0; t <= PARTS; t++)
+          row = row | (take_hot[b][t] ? window[b][t + k] : 8'd0);
+        alloc_cell[b][k] = {1'(b), row};
+      end
     end
   end
 
