@@ -81,44 +81,55 @@ module pfdm_payload_write
     end
   end
 
-  // CHOICE FOR EVERY BYTE OUTCOME
-  // The lane compares of a new beat come last, so the bank choice is made for each outcome of
-  // them and the compares select the result. One more copy serves a skid beat from the skid
-  // registers, so that skid_valid only selects among the results.
-  localparam int OUTCOMES = (1 << PARTS) + 1;
-  localparam int SKID     = 1 << PARTS;
+  // CHOICE FOR EVERY PART STATE
+  // The part flags and lane compares of a new beat come last, so the bank choice is made for each
+  // state of its parts (no cell, a cell without bytes, bytes) and the state selects the result.
+  // One more copy serves a skid beat from the skid registers, so that skid_valid only selects
+  // among the results.
+  localparam int LIVE     = 3 ** PARTS;
+  localparam int OUTCOMES = LIVE + 1;
+  localparam int SKID     = LIVE;
 
   logic                   last_bank;
   logic [PARTS-1:0]       flip;
-  logic [PARTS-1:0]       outcome;
+  logic [PARTS-1:0][2:0]  live_state;   // one-hot state of each part of a new beat
 
   logic [OUTCOMES-1:0][PARTS-1:0]       case_write_now;
   logic [OUTCOMES-1:0][PARTS-1:0]       case_bank_of;
   logic [OUTCOMES-1:0][PARTS-1:0][8:0]  case_new_cell;
   logic [OUTCOMES-1:0][1:0][2:0]        case_used;
   logic [OUTCOMES-1:0]                  case_all_written;
+  logic [OUTCOMES-1:0][PARTS-1:0][8:0]  case_cell_id;     // cell_id of the beat sent on
 
-  assign flip    = last_bank ? '0 : '1;
-  assign outcome = wk_bytes;
+  assign flip = last_bank ? '0 : '1;
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      live_state[p][2] = wk_parts[p].valid && wk_bytes[p];
+      live_state[p][1] = wk_parts[p].valid && !wk_bytes[p] && wk_parts[p].fin && wk_parts[p].fend;
+      live_state[p][0] = !live_state[p][2] && !live_state[p][1];
+    end
+  end
 
   for (genvar a = 0; a < OUTCOMES; a++) begin : g_outcome
     logic [PARTS-1:0] pending;
     logic [PARTS-1:0] low;
     logic [PARTS-1:0] high;
 
+    // Nothing of a new beat is written yet, because written clears when a beat is done and a beat
+    // that stays moves to the skid. A new beat's pending bits are therefore constant here.
     always_comb begin
       for (int p = 0; p < PARTS; p++) begin
-        logic bytes;
-        bytes = ((a >> p) & 1) == 1;
+        int state;
+        state = (a / (3 ** p)) % 3;
         if (a == SKID) begin
           pending[p] = skid_has_cell[p] && !written[p];
           low[p]     = skid_low[p];
           high[p]    = skid_high[p];
         end else begin
-          pending[p] = wk_valid && wk_parts[p].valid && (bytes || (wk_parts[p].fin && wk_parts[p].fend)) &&
-                       !written[p];
-          low[p]     = bytes && !wk_parts[p].first[5];
-          high[p]    = bytes && wk_parts[p].last[5];
+          pending[p] = state != 0;
+          low[p]     = state == 2 && !wk_parts[p].first[5];
+          high[p]    = state == 2 && wk_parts[p].last[5];
         end
       end
     end
@@ -171,6 +182,7 @@ module pfdm_payload_write
     logic [PARTS-1:0][8:0] new_cell;
     logic [1:0][2:0]       used;
     logic                  all_written;
+    logic [PARTS-1:0][8:0] cell_id;
 
     always_comb begin
       reach = '0;
@@ -217,6 +229,11 @@ module pfdm_payload_write
       for (int p = 0; p < PARTS; p++)
         if (pending[p] && !write_now[p])
           all_written = 1'b0;
+      for (int p = 0; p < PARTS; p++) begin
+        logic has_cell;
+        has_cell   = (a == SKID) ? skid_has_cell[p] : pending[p];
+        cell_id[p] = !has_cell ? 9'd0 : write_now[p] ? new_cell[p] : written_cell[p];
+      end
     end
 
     assign case_write_now[a]   = write_now;
@@ -224,14 +241,27 @@ module pfdm_payload_write
     assign case_new_cell[a]    = new_cell;
     assign case_used[a]        = used;
     assign case_all_written[a] = all_written;
+    assign case_cell_id[a]     = cell_id;
   end
 
   // OUTCOME SELECT
+  // Without a beat no outcome is selected, so nothing is written or taken.
+  logic [OUTCOMES-1:0]   selected;
   logic [PARTS-1:0]      bank_of;
   logic [PARTS-1:0]      write_now;
   logic [PARTS-1:0][8:0] new_cell;
   logic                  all_written;
+  logic [PARTS-1:0][8:0] cell_id;
   logic                  beat_done;
+
+  always_comb begin
+    for (int a = 0; a < LIVE; a++) begin
+      selected[a] = !skid_valid && wk_valid;
+      for (int p = 0; p < PARTS; p++)
+        selected[a] = selected[a] && live_state[p][(a / (3 ** p)) % 3];
+    end
+    selected[SKID] = skid_valid;
+  end
 
   always_comb begin
     bank_of     = '0;
@@ -239,13 +269,15 @@ module pfdm_payload_write
     new_cell    = '0;
     alloc_take  = '0;
     all_written = 1'b0;
+    cell_id     = '0;
     for (int a = 0; a < OUTCOMES; a++)
-      if (a == SKID ? skid_valid : !skid_valid && outcome == PARTS'(a)) begin
+      if (selected[a]) begin
         bank_of     = bank_of | case_bank_of[a];
         write_now   = write_now | case_write_now[a];
         new_cell    = new_cell | case_new_cell[a];
         alloc_take  = alloc_take | case_used[a];
         all_written = all_written | case_all_written[a];
+        cell_id     = cell_id | case_cell_id[a];
       end
   end
 
@@ -334,16 +366,20 @@ module pfdm_payload_write
 
   // BEAT TO THE STREAM ENGINE
   // The output register loads whenever it is free, so its enable does not wait for the bank choice.
+  // Each outcome forms its own cell_id. Without a beat the register still loads, and then shows
+  // the cells written for a part with a cell.
   logic              out_free;
+  logic              idle;
   part_t [PARTS-1:0] out_parts;
 
   assign out_free = !pw_valid || pw_ready;
+  assign idle     = !skid_valid && !wk_valid;
 
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
       part_t part;
       part         = beat_parts[p];
-      part.cell_id = !part_has_cell(beat_parts[p]) ? 9'd0 : write_now[p] ? new_cell[p] : written_cell[p];
+      part.cell_id = cell_id[p] | ((idle && !live_state[p][0]) ? written_cell[p] : 9'd0);
       out_parts[p] = part;
     end
   end
