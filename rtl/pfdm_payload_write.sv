@@ -176,6 +176,7 @@ module pfdm_payload_write
     // engine can read the other bank's macros between its writes.
     logic [PARTS-1:0]      reach;        // some choice fits parts 0 to p
     logic [PARTS-1:0]      depth;        // one-hot longest run
+    logic [PARTS-1:0][CHOICES-1:0] run_pick;
     logic [CHOICES-1:0]    chosen;
     logic [PARTS-1:0]      bank_of;
     logic [PARTS-1:0]      write_now;
@@ -204,6 +205,7 @@ module pfdm_payload_write
         for (int k = CHOICES - 1; k >= 0; k--)
           if (fit_at[PARTS'(k) ^ flip])
             pick = CHOICES'(1) << (PARTS'(k) ^ flip);
+        run_pick[p] = pick;
         if (depth[p])
           chosen = chosen | pick;
       end
@@ -216,6 +218,20 @@ module pfdm_payload_write
     end
 
     // CELLS AND TAKES
+    // The cells that each run takes from each bank depend on the pending parts alone, so they are
+    // counted beside the choice, and the run and pick select the count.
+    logic [PARTS-1:0][CHOICES-1:0][1:0][2:0] run_used;
+
+    always_comb begin
+      for (int p = 0; p < PARTS; p++)
+        for (int c = 0; c < CHOICES; c++) begin
+          run_used[p][c] = '0;
+          for (int q = 0; q <= p; q++)
+            if (pending[q])
+              run_used[p][c][(c >> q) & 1] = run_used[p][c][(c >> q) & 1] + 3'd1;
+        end
+    end
+
     always_comb begin
       used     = '0;
       new_cell = '0;
@@ -223,8 +239,9 @@ module pfdm_payload_write
         if (chosen[c])
           new_cell = new_cell | choice_cell[c];
       for (int p = 0; p < PARTS; p++)
-        if (write_now[p])
-          used[bank_of[p]] = used[bank_of[p]] + 3'd1;
+        for (int c = 0; c < CHOICES; c++)
+          if (depth[p] && run_pick[p][c])
+            used = used | run_used[p][c];
       all_written = 1'b1;
       for (int p = 0; p < PARTS; p++)
         if (pending[p] && !write_now[p])
