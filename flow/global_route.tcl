@@ -52,7 +52,12 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 20
 
+# The report is of the functional mode. With test_mode free, its port reaches the APB reset stage
+# through the bypass under the crossing bound, a path that neither mode has (r5: -283.9 ps free,
+# -49.1 ps with the case analysis).
 estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
