@@ -109,3 +109,35 @@ from ``test_mode`` through the APB reset bypass under the crossing bound, a path
 sign-off mode has, because the flow frees ``test_mode`` for its repairs. It went from -219 to
 -102 ps in 460 passes and was stopped. The stage now repairs setup with the functional case
 analysis in place and frees ``scan_en`` and ``test_mode`` again for the hold repair.
+
+Second full build (r5)
+----------------------
+
+Run r5 is ``make signoff`` in a clean clone of 730e096 (the RTL round, the flow changes and the
+floorplan), at twelve threads, started at once after the merge.
+
+Placement (the endpoint script on ``3_place.odb``)::
+
+    worst slack max -138.39
+    tns max -11734.00
+
+The walker, the stream engine, the release engine and the realigner no longer appear. Almost
+every failing endpoint is in the register file: its control registers now stand beside the units
+they drive, and the decode of the copied address into each write enable crosses the block
+(``answer_owed`` -138.4, ``arm_offset`` -113.2, ``init_stream_credit`` -112.6). The rest is the cell
+allocation between the cell pool and the payload writer (``take_q`` -97.7, ``pw_parts`` -49.4,
+``pay_wr_addr`` -28.4), which is about 20 levels of logic. Both were fixed after r5 had started
+(db4287e for the register file, 1bf3f29 to 7eed368 for the allocation) and are not in r5.
+
+Clock tree: 1,514 clock buffers for ``clk`` and 13 for ``apb_clk``, the reset taps and the moved
+``apb_clk`` leaves as in t2. The slew repair inserted 8,861 buffers in 3,886 nets. The setup repair,
+new in this stage, found 707 failing endpoints at -218.0 ps (placement parasitics, built tree) and
+ended at +9.7 ps with 929 cells resized (782 of them to a faster threshold voltage), 80 buffers
+inserted, 34 removed and 7 gates cloned. The hold repair then inserted 1,775 buffers.
+
+Global route: no overflow on any layer, 1,993,692 um of wire in 224,044 nets. The repair after it
+inserted 778 buffers in 408 nets and 722 hold buffers. With the functional case analysis the
+global-route parasitics read -49.1 ps and a TNS of -6.2 ns over 399 endpoints, led by the walker's
+``wk_parts`` (-49.1), the stream engine's ``d_pre`` (-45.0) and the register file's read value
+(-45.0). The stage's own report read -283.9 ps, because the flow frees ``test_mode`` for its repairs;
+the report is of the functional mode from 7a501a3 on.
