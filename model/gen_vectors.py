@@ -1272,7 +1272,45 @@ def run_pool():
     run.ready(0, 0, 1)
     run.read(REG_HELD, 0)
     run.read(REG_FREE, 512)
+
+    for sid in (9, 11):
+        one_bank_dry(run, rng, tcp_conns[14:], sid)
+    run.read(REG_HELD, 0)
+    run.read(REG_FREE, 512)
     return run
+
+
+def one_bank_dry(run, rng, conns, sid):
+    """Egress stopped, one bank runs dry while the other keeps a full prefetch, then beats of two
+    parts take two cells a cycle from that bank, just behind a prefetch write."""
+    run.ready(0, 0, 0)
+
+    # Beats alternate between parts in separate halves (both cells in the bank not written last)
+    # and parts that share the high half (one cell in each bank), so one bank gives three cells
+    # for every one of the other.
+    lopsided = http2_data(sid, payload(rng, 78))
+    for _ in range(92):
+        lopsided += http2_data(sid, payload(rng, 72)) + http2_data(sid, payload(rng, 38))
+    lopsided += http2_data(sid, b"", end_stream=True)
+    for start in range(0, len(lopsided), 1408):
+        run.tcp(conns[0], lopsided[start:start + 1408])
+
+    # Frames of 55 bytes keep the header at lanes 23 to 31, so every beat has a part in each half.
+    beats = {}
+    for conn in conns[1:]:
+        frames = http2_data(sid, payload(rng, 78))
+        frames += b"".join(http2_data(sid, payload(rng, 55)) for _ in range(18))
+        frames += http2_data(sid, b"", end_stream=True)
+        beats[conn] = [frames[start:start + 64] for start in range(0, len(frames), 64)]
+    while any(beats.values()):
+        for conn in conns[1:]:
+            if beats[conn]:
+                run.tcp(conn, b"".join(beats[conn][:2]), gap=rng.randint(3, 6))
+                del beats[conn][:2]
+    run.send()
+    run.wait(1500)
+    run.ready(0, 0, 1)
+    run.drain(60000)
 
 
 def workload_traffic(run, rng, tcp_conns, quic_conns, target_bytes):
