@@ -309,3 +309,13 @@ finish detailed routing and a full sign-off run.
      - 
      - 28 of 30 (one more proved equivalent by the harness), 19 of 20 caught
      - `Mutants <mutants_first.rst>`_
+   * - m9
+     - 7df2633
+     - mutants after the allocation round, pool run extended for the window bypass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28 of 30 (two more proved equivalent by the harness), 20 of 20 caught
+     - `Mutants <mutants_first.rst>`_

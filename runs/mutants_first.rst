@@ -227,3 +227,19 @@ header's ninth byte, random back-pressure on every port). It walked 28,491 heade
 differed, 3,582 of them in a beat whose look-ahead is a short last beat, and no output differed. With
 the walk-end term removed instead, the same simulation failed within its first packets. This
 simulation is not kept in the repository, and no formal proof of the equivalence was made.
+
+At 7df2633
+----------
+
+The cell pool's offer window of 1bf3f29 brought a new survivor in the draw of 7eed368: its bypass
+of the pick written in the same cycle (``write_slot == slot`` inverted, bank 0, window entry 3).
+That entry is offered only when a bank's writer took two cells in the cycle before, the ring then
+held three entries with the fourth being written, and two cells are taken again. No bench run
+reached it, because the writer puts both cells of a beat into one bank only when the other bank
+offers nothing, and under backlog the ring stayed at two entries. The pool run now ends with two
+rounds, with egress stopped, in which one bank is dried by beats whose two parts fall in one
+half while other connections send two-beat packets of 55-byte frames. The mutant is caught there
+(``test=pool``), and applied by hand to a scratch copy it fails the new pool run at segment 722
+(bank 0) and 980 (bank 1), while the old vectors pass. The draw then gives 28 of 30 caught with two
+more proved equivalent, and 20 of 20 in control logic. The walker's fill term and the release
+engine's ``!from_fetch`` term survive as above.
