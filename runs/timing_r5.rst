@@ -141,3 +141,48 @@ global-route parasitics read -49.1 ps and a TNS of -6.2 ns over 399 endpoints, l
 ``wk_parts`` (-49.1), the stream engine's ``d_pre`` (-45.0) and the register file's read value
 (-45.0). The stage's own report read -283.9 ps, because the flow frees ``test_mode`` for its repairs;
 the report is of the functional mode from 7a501a3 on.
+
+Detailed routing took 60 minutes at twelve threads (peak 42.0 GB) and ended with no marker:
+1,628,128 um of wire (r4: 1,741,640) and 2,291,882 vias, no antenna violation in the router's
+check (``img/route_r5.png``). Fill, the final views and the GDS followed.
+
+The routed database was read once in OpenROAD before sign-off, with wires extracted by the flow's
+RC rules and both corners loaded in one session (a script outside the flow, so these are
+estimates; sign-off's own figures follow)::
+
+    worst slack max -48.5
+    worst slack min 1.2
+    tns max -3382.6
+    shift mode:
+    worst slack max 622.7
+    worst slack min 1.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - family (routed, SS)
+     - r4 sign-off (ps)
+     - r5 estimate (ps)
+   * - ``u_payload_write.pw_parts``
+     - 
+     - -48.5 (18)
+   * - ``u_regs.read_held`` (r4: ``ack_rdata``)
+     - -204.5
+     - -31.1 (1)
+   * - ``u_frame_walker.s1_region``
+     - -159.6
+     - -30.6 (15)
+   * - ``u_stream_engine.d_pre``
+     - -64.7
+     - -29.3 (107)
+   * - ``u_frame_walker.s1_cont``
+     - -200.8
+     - -28.6 (21)
+   * - ``u_regs.held_wdata``, ``u_stream_engine.p_rec``, ``wk_data``, ``s1_data``, scan outputs
+     - -218.7, -217.4, -169.3, -168.4, -734
+     - met
+   * - failing endpoints, TNS
+     - 2,978, -127.4 ns
+     - 284, -3.4 ns
+
+The worst family, ``pw_parts``, is the allocation path fixed in 7eed368 after r5 had started.
