@@ -92,7 +92,7 @@ module pfdm_payload_write
 
   logic                   last_bank;
   logic [PARTS-1:0]       flip;
-  logic [PARTS-1:0][2:0]  live_state;   // one-hot state of each part of a new beat
+  logic [2:0]             live_state [PARTS];   // one-hot state of each part of a new beat
 
   logic [OUTCOMES-1:0][PARTS-1:0]       case_write_now;
   logic [OUTCOMES-1:0][PARTS-1:0]       case_bank_of;
@@ -176,7 +176,7 @@ module pfdm_payload_write
     // engine can read the other bank's macros between its writes.
     logic [PARTS-1:0]      reach;        // some choice fits parts 0 to p
     logic [PARTS-1:0]      depth;        // one-hot longest run
-    logic [PARTS-1:0][CHOICES-1:0] run_pick;
+    logic [CHOICES-1:0]    run_pick [PARTS];
     logic [CHOICES-1:0]    chosen;
     logic [PARTS-1:0]      bank_of;
     logic [PARTS-1:0]      write_now;
@@ -220,15 +220,21 @@ module pfdm_payload_write
     // CELLS AND TAKES
     // The cells that each run takes from each bank depend on the pending parts alone, so they are
     // counted beside the choice, and the run and pick select the count.
-    logic [PARTS-1:0][CHOICES-1:0][1:0][2:0] run_used;
+    logic [1:0][2:0] run_used [PARTS][CHOICES];
 
     always_comb begin
       for (int p = 0; p < PARTS; p++)
         for (int c = 0; c < CHOICES; c++) begin
-          run_used[p][c] = '0;
+          logic [1:0][2:0] count;
+          count = '0;
           for (int q = 0; q <= p; q++)
-            if (pending[q])
-              run_used[p][c][(c >> q) & 1] = run_used[p][c][(c >> q) & 1] + 3'd1;
+            if (pending[q]) begin
+              if ((c >> q) & 1)
+                count[1] = count[1] + 3'd1;
+              else
+                count[0] = count[0] + 3'd1;
+            end
+          run_used[p][c] = count;
         end
     end
 
