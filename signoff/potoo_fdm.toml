@@ -54,12 +54,6 @@ modes = ["func"]
 reason = "asynchronous resets, asserted asynchronously and released through a two-stage synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "test_mode passes the raw reset past the synchronizer in scan"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.req_level", "u_regs.ack_level", "u_reset_ctrl.ready_level"]
 reason = "four-phase request and acknowledge levels and the core-ready level between apb_clk and clk"
