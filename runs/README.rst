@@ -219,6 +219,26 @@ finish detailed routing and a full sign-off run.
      - not run
      - worst clock slew 43.5 ps
      - `Paths across the block <timing_r5.rst>`_
+   * - r5
+     - 730e096, clean checkout
+     - synthesis to GDS and the full sign-off (not finished when recorded)
+     - -48.5 at SS, sign-off (placed -138.4)
+     - -3.7
+     - met at every corner, both modes
+     - none
+     - 0 router markers; DRC and LVS pass
+     - 190,835 cells synthesized
+     - `Paths across the block <timing_r5.rst>`_
+   * - p14
+     - 7eed368, clean checkout
+     - placement with repair
+     - -17.4
+     - -0.27
+     - not run
+     - not run
+     - not run
+     - 188,829 cells synthesized
+     - `Paths across the block <timing_r5.rst>`_
    * - b1
      - 371bb3b
      - bench, eleven runs

@@ -186,3 +186,79 @@ estimates; sign-off's own figures follow)::
      - 284, -3.4 ns
 
 The worst family, ``pw_parts``, is the allocation path fixed in 7eed368 after r5 had started.
+
+Sign-off of r5 had not finished when this record was written. Its slack check read the same
+figure as the estimate above, and every other slack item passed::
+
+    OPEN  slack        38 of 39 items passed, 3144 s
+            fail setup/func/SS: -0.048486 ns (at least 0), u_cell_pool.take_q[3]$_SDFF_PP0_/QN to
+            u_payload_write.pw_parts[157]$_SDFFCE_PN0P_/D; 348 of 53086 endpoints miss, by 3.691 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - r5 sign-off (ps)
+     - SS
+     - TT
+     - FF
+   * - func setup
+     - -48.5
+     - +98.9
+     - +166.4
+   * - func hold
+     - +21.8
+     - +12.4
+     - +1.2
+   * - shift setup
+     - +622.7
+     - +711.2
+     - +761.0
+   * - shift hold
+     - +21.8
+     - +12.4
+     - +1.2
+
+By then bench, design, structure, equivalence, coverage, placement, mutants, the gate-level bench
+(24 of 24), LVS, grid, DRC, the RTL comparison, power, IR drop, corners and macros had passed.
+Crossings failed on one item: the ``[[crossing]]`` entry for ``rst_n`` and ``apb_rst_n`` in shift
+mode matched nothing, since the shift SDC now holds both resets released. The entry is removed in
+679105c; crossings was not run again.
+
+Placement of the RTL after r5 (p14)
+-----------------------------------
+
+Run p14 is placement only, in a clean clone of 7eed368 (the register file's write selects of
+db4287e and the allocation of 1bf3f29 to 7eed368), at six threads beside r5's sign-off. Synthesis
+gave 188,829 cells (r5: 190,835). 5d78deb later rewrote three of the payload writer's arrays as
+unpacked ones so that Icarus elaborates them; that is the same logic and was not placed again.
+Placed estimate at SS (picture ``img/place_p14.png``)::
+
+    worst slack max -17.42
+    tns max -265.83
+
+.. list-table::
+   :header-rows: 1
+
+   * - family (placed, SS)
+     - r5 (ps)
+     - p14 (ps)
+   * - ``u_regs`` write enables (``answer_owed``, ``arm_offset``, ...)
+     - -138.4
+     - met
+   * - ``u_cell_pool.take_q``
+     - -97.7
+     - met
+   * - ``u_payload_write.pw_parts``
+     - -49.4
+     - -8.0 (2)
+   * - ``u_payload_write.pay_wr_addr``
+     - -28.4
+     - -17.4 (17)
+   * - ``u_frame_walker.window_lane``
+     - -10.3
+     - -10.4 (8)
+   * - failing endpoints, TNS
+     - 175, -11.7 ns
+     - 30, -0.27 ns
+
+This is within the 46 ps (5% of the period) that placement must reach. It is not routed.
