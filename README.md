@@ -18,11 +18,13 @@ sign-off run had not finished at this commit; by then bench, design, structure, 
 coverage, placement, mutants, the gate-level bench (24 of 24), LVS, grid, DRC, the RTL comparison,
 power and IR drop had passed, and crossings had failed only on a shift-mode entry for the resets
 that the new shift constraints leave without a crossing (removed in 679105c, not run again).
-Read in OpenROAD on the routed database before sign-off (an estimate), setup at SS misses by
-48.5 ps on 284 endpoints (TNS -3.4 ns), against -218.7 ps on 2,978 endpoints at r4's sign-off; shift
-mode and hold meet. The last complete sign-off is r4's (b79111f, `runs/signoff.csv`), and its
-misses stand in `signoff/pending`. The RTL after r5 (db4287e to 5d78deb) fixes r5's worst paths, in
-the register file's write decode and the cell allocation, and is placed in run p14.
+Its slack check had passed 38 of 39 items: setup at SS misses by 48.5 ps on 348 of 53,086
+endpoints (TNS -3.7 ns), against -218.7 ps on 2,978 endpoints at r4, while setup at TT and FF, hold
+at every corner and the whole shift mode meet. The last complete and recorded sign-off is r4's
+(b79111f, `runs/signoff.csv`). The RTL after r5 (db4287e to 5d78deb) fixes r5's worst paths, in the
+register file's write decode and the cell allocation; placed in run p14 (7eed368) it reads
+-17.4 ps at SS on 30 endpoints, within the 5% of the period that placement must reach. It is not
+routed yet.
 
 Figures below name their run and commit. Every SRAM has a typical-only timing model, so every
 timing figure that crosses a macro is an estimate.
@@ -38,8 +40,8 @@ timing figure that crosses a macro is an estimate.
 | sustained throughput | 400 Gb/s | 263.6 Gb/s | bench, 5d78deb | open |
 | in-order latency | 15 cycles | 20 cycles | bench, 5d78deb | open |
 | cells | about 48,000 (size check 144,000) | 173,890 in the final netlist without buffers and ties (r4); synthesis 190,835 (r5) and 188,829 (p14) | r4, b79111f; r5, 730e096; p14, 7eed368 | open |
-| setup at SS, placed | -46 ps (5% of the period) | -153.8 ps, TNS -10.6 ns (p12: -155.0 ps) | r4 placement, b79111f | open |
-| setup and hold, sign-off | 0 at every corner | r4 sign-off: setup -218.7 ps at SS (2,978 endpoints, TNS -127.4 ns), scan outputs -734 ps, shift-mode `rst_n` removal -108.8 ps; r5 routed, read in OpenROAD (estimate): setup -48.5 ps at SS (284 endpoints, TNS -3.4 ns), scan outputs met, shift mode met, hold +1.2 ps | r4, b79111f; r5, 730e096 | open |
+| setup at SS, placed | -46 ps (5% of the period) | -17.4 ps, TNS -0.27 ns, 30 endpoints (r5: -138.4 ps; r4: -153.8 ps) | p14 placement, 7eed368 | closed |
+| setup and hold, sign-off | 0 at every corner | r5 sign-off: setup at SS -48.5 ps (348 of 53,086 endpoints, TNS -3.7 ns), at TT +98.9 ps, at FF +166.4 ps; hold +21.8, +12.4 and +1.2 ps; shift mode met at every corner (r4: -218.7 ps at SS, scan outputs -734 ps, shift removal -108.8 ps) | r5, 730e096 | open |
 | slew | 100 ps data, 60 ps clock | 405 pins over at SS (r3: 909), worst 198 ps; `apb_prdata` clock pins 179 ps | r4, b79111f | open |
 | utilization at the start | 52% | 52.0% | p8 | closed |
 | utilization, final | | 58.2% of the core less the keep-out (cells 28,517 um2, macros 13,514 um2) | r4, b79111f | measured |
