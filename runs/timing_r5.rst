@@ -262,3 +262,16 @@ Placed estimate at SS (picture ``img/place_p14.png``)::
      - 30, -0.27 ns
 
 This is within the 46 ps (5% of the period) that placement must reach. It is not routed.
+
+The electrical check of r5 failed on slew as r4's did, with 391 pins over 100 ps at SS (r4: 405),
+124 at TT and 92 at FF, but its worst pins are now on the clock tree::
+
+    fail slew/func/SS: 391 pins over; worst clkbuf_leaf_1135_clk/A 0.2509 ns (at most 0.1),
+    clkbuf_leaf_1136_clk/A 0.2508 ns (at most 0.1)
+
+The net ``clknet_7_64__leaf_clk`` runs from its branch buffer ``clkbuf_7_64__f_clk`` at x 205 um,
+y 39 um, across the third payload macro, to a column of ten leaf buffers in the gap between the
+payload pairs (x 161 um, y 16 to 60 um). The tree builder put the branch buffer at the middle of
+its cluster's box, which lies over the macro, and legalization moved it out to the east. The
+``apb_clk`` leaves had the same fault and are moved to their loads in the tree stage; branch
+buffers are not, yet. The data pins over the limit were not sorted by cause.
