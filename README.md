@@ -16,7 +16,7 @@ keep-out, chains that end at their pins, clock taps for the resets and the `apb_
 setup repair after the tree (record in `runs/timing_r5.rst`). It routed with no marker. Its
 sign-off run had not finished at this commit; by then bench, design, structure, equivalence,
 coverage, placement, mutants, the gate-level bench (24 of 24), LVS, grid, DRC, the RTL comparison,
-power and IR drop had passed, and crossings had failed only on a shift-mode entry for the resets
+power and IR drop had passed, slew stayed open (391 pins at SS), and crossings had failed only on a shift-mode entry for the resets
 that the new shift constraints leave without a crossing (removed in 679105c, not run again).
 Its slack check had passed 38 of 39 items: setup at SS misses by 48.5 ps on 348 of 53,086
 endpoints (TNS -3.7 ns), against -218.7 ps on 2,978 endpoints at r4, while setup at TT and FF, hold
@@ -42,7 +42,7 @@ timing figure that crosses a macro is an estimate.
 | cells | about 48,000 (size check 144,000) | 173,890 in the final netlist without buffers and ties (r4); synthesis 190,835 (r5) and 188,829 (p14) | r4, b79111f; r5, 730e096; p14, 7eed368 | open |
 | setup at SS, placed | -46 ps (5% of the period) | -17.4 ps, TNS -0.27 ns, 30 endpoints (r5: -138.4 ps; r4: -153.8 ps) | p14 placement, 7eed368 | closed |
 | setup and hold, sign-off | 0 at every corner | r5 sign-off: setup at SS -48.5 ps (348 of 53,086 endpoints, TNS -3.7 ns), at TT +98.9 ps, at FF +166.4 ps; hold +21.8, +12.4 and +1.2 ps; shift mode met at every corner (r4: -218.7 ps at SS, scan outputs -734 ps, shift removal -108.8 ps) | r5, 730e096 | open |
-| slew | 100 ps data, 60 ps clock | 405 pins over at SS (r3: 909), worst 198 ps; `apb_prdata` clock pins 179 ps | r4, b79111f | open |
+| slew | 100 ps data, 60 ps clock | 391 pins over at SS (124 at TT, 92 at FF), worst 251 ps at the inputs of ten clock leaf buffers in the pair gap, whose branch buffer stands 45 um away across a payload macro (r4: 405 pins, `apb_prdata` clock pins 179 ps) | r5, 730e096 | open |
 | utilization at the start | 52% | 52.0% | p8 | closed |
 | utilization, final | | 58.2% of the core less the keep-out (cells 28,517 um2, macros 13,514 um2) | r4, b79111f | measured |
 | die outline | 1.3:1 | 76,764 um2 die area (sign-off figure) | r2, 1327fe0 | closed |
