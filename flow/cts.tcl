@@ -215,6 +215,44 @@ foreach leaf $apb_leaves {
   $leaf setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   puts "apb_clk leaf [$leaf getName]: $count sinks, moved to their centre"
 }
+
+# BRANCH BUFFERS
+# The tree builder can leave a branch buffer well away from the leaf buffers that it drives: in r5,
+# clkbuf_7_64__f_clk stood 45 um east of its ten leaves, across the third payload macro, and their
+# inputs saw 251 ps of slew. Each buffer that drives leaf buffers of either tree and stands more
+# than 20 um from their centre is moved there before legalization. The levels above are left
+# where the builder put them, since they are spaced along the trunk.
+set branch_limit [expr {20 * [$block getDbUnitsPerMicron]}]
+set branches {}
+foreach leaf [concat $leaves $apb_leaves] {
+  set branch [net_driver [[$leaf findITerm A] getNet]]
+  if {$branch eq "" || [lsearch -exact $branches $branch] >= 0} continue
+  lappend branches $branch
+}
+set branches_moved 0
+foreach branch $branches {
+  set net [[$branch findITerm Y] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  lassign [$branch getLocation] x y
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$distance <= $branch_limit} continue
+  $branch setLocation $centre_x $centre_y
+  incr branches_moved
+  puts "branch [$branch getName]: $count loads, moved [expr {$distance / 1000.0}] um to their centre"
+}
+puts "branch buffers moved: $branches_moved of [llength $branches]"
+
 tap_group $block $leaves {u_reset_ctrl.u_core_sync.stage* u_reset_ctrl.core_rst_stage*} reset_core_sync
 tap_group $block $apb_leaves {u_reset_ctrl.u_apb_sync.stage* u_reset_ctrl.apb_rst_stage*} reset_apb_sync
 
