@@ -328,10 +328,16 @@ pin, fed from the net one level above the leaf buffer nearest that pin, so each 
 about one buffer ahead of the registers around it. This is the hold plan at the SRAM inputs (review
 row R7): the registers that drive a macro take the later leaf, which covers most of the 50 ps of
 hold that every macro input needs, and the SRAM read paths gain the same amount of setup. The write
-side paths lose it, which the macro inputs' own slack must cover. Hold is then repaired with 5 ps
+side paths lose it, which the macro inputs' own slack must cover. Hold is then repaired with 10 ps
 over the uncertainty, so that the B0 limit of 10 ps reopens few paths. On the clock-tree database of
 run r1 this needed 1,010 hold buffers for 1,288 endpoints (0.27% of cell area); the first tree, which
 hung the macros on branch nets without a buffer, clocked them 40 to 140 ps late and needed 5,435.
+
+Two placement steps follow the builder. The ``apb_clk`` leaf buffers are moved to the middle of
+their flops, which lie in two groups at the south pins, and every buffer that drives leaf buffers
+is moved to the centre of its loads when it stands more than 20 um away. The builder had left such
+buffers across a macro from their leaves (run r5: 251 ps at ten leaf inputs behind the third
+payload macro). The reset synchronizers get a tap one level ahead of the leaves, like the macros.
 
 Test
 ----

@@ -1,0 +1,137 @@
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+read_libraries
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $flow_dir/potoo_fdm.func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports scan_en]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# PARASITICS
+# The routed wires are extracted with the kit's rules, one set for both corners as in sign-off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_3_eco_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_routed.spef
+}
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_3_eco_before_slew.rpt
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# NET SIGNATURES
+# A net keeps its wires only if its pins, their cells' masters and their places are what they
+# were before the repair. Every other net is ripped up and routed again.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] $x $y"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set signatures [$net getName] [net_signature $net]
+}
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# Slew and capacitance first, on the extracted wires. Setup is repaired in functional mode only,
+# as in the clock-tree stage, and hold last with the test inputs free. Buffers are never removed,
+# so that no routed net is merged into another.
+remove_fillers
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin 10 -allow_setup_violations -skip_buffer_removal
+
+# LEGALIZATION
+# The cells that the repair left alone are locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_insts $name] || [dict get $old_insts $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement -max_displacement {1500 300}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# RIP-UP
+set ripped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr ripped
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] cells added, $ripped nets ripped up"
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+
+# ROUTE
+# Only the ripped nets are routed, around the wires that stay: the first two steps run in the
+# router's incremental mode, which skips every net that still has its wires, and the rest clear
+# the markers left. Workers of 11 gcells, as in the routing stage, keep the router's memory in
+# bounds (r5's database: 39 GB at the default size by the first iteration).
+set eco_steps {
+  {11  0 3 8  0  8 0.95 3 1}
+  {11 -5 3 8  8  8 0.95 3 1}
+  {11  0 8 8 32 16 0.95 0 0}
+  {11 -3 8 8 32 16 0.95 0 0}
+  {11 -6 8 8 32 16 0.95 0 0}
+}
+detailed_route \
+  -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+  -verbose 1 \
+  -single_step_dr
+foreach step $eco_steps {
+  drt::step_dr {*}$step
+}
+drt::step_end
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
+
+# REPORT
+# Functional mode on the routed result, extracted again.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_3_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
+}
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_3_eco_after_slew.rpt
+
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
