@@ -98,40 +98,4 @@ foreach net [$block getNets] {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] cells added, $ripped nets ripped up"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
 
-# ROUTE
-# Only the ripped nets are routed, around the wires that stay: the first two steps run in the
-# router's incremental mode, which skips every net that still has its wires, and the rest clear
-# the markers left. Workers of 11 gcells, as in the routing stage, keep the router's memory in
-# bounds (r5's database: 39 GB at the default size by the first iteration).
-set eco_steps {
-  {11  0 3 8  0  8 0.95 3 1}
-  {11 -5 3 8  8  8 0.95 3 1}
-  {11  0 8 8 32 16 0.95 0 0}
-  {11 -3 8 8 32 16 0.95 0 0}
-  {11 -6 8 8 32 16 0.95 0 0}
-}
-detailed_route \
-  -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-  -verbose 1 \
-  -single_step_dr
-foreach step $eco_steps {
-  drt::step_dr {*}$step
-}
-drt::step_end
-check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
-
-# REPORT
-# Functional mode on the routed result, extracted again.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
-}
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_3_eco_after_slew.rpt
-
 write_db $::env(RESULTS_DIR)/5_3_eco.odb

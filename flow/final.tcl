@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
-read_db $::env(RESULTS_DIR)/5_3_eco.odb
+read_db $::env(RESULTS_DIR)/5_4_eco_route.odb
 read_libraries
 
 # FILL

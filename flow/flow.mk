@@ -20,7 +20,7 @@ FLOW_STAMPS  = $(FLOW_WORK)/stamps
 FLOW_RTL     = $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON  = flow/config.mk flow/common.tcl
 
-.PHONY: synth floorplan pdn scan place stitch cts grt route eco final gds check-floorplan check-floorplan-fails early place-image
+.PHONY: synth floorplan pdn scan place stitch cts grt route eco eco-route final gds check-floorplan check-floorplan-fails early place-image
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -32,6 +32,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_2_route.odb
 eco: $(FLOW_RESULTS)/5_3_eco.odb
+eco-route: $(FLOW_RESULTS)/5_4_eco_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 
@@ -68,6 +69,9 @@ $(FLOW_STAMPS)/route: FORCE
 $(FLOW_STAMPS)/eco: FORCE
 	@scripts/stamp.sh $@ flow/eco.tcl flow/potoo_fdm.func.sdc $(FLOW_COMMON)
 
+$(FLOW_STAMPS)/eco_route: FORCE
+	@scripts/stamp.sh $@ flow/eco_route.tcl flow/potoo_fdm.func.sdc $(FLOW_COMMON)
+
 $(FLOW_STAMPS)/final: FORCE
 	@scripts/stamp.sh $@ flow/final.tcl flow/potoo_fdm.func.sdc $(FLOW_COMMON)
 
@@ -102,7 +106,10 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/final
+$(FLOW_RESULTS)/5_4_eco_route.odb: $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/eco_route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_eco_route.odb $(FLOW_STAMPS)/final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_final
 
 # The GDS merge of the flow reads 6_final.def and the kit's cell layouts.
