@@ -239,18 +239,25 @@ Release
 -------
 
 A release channel holds one slot's chain of in-order cells (head, head descriptor, tail). The
-stream engine's appends go to the wait queue while it holds any cell, else to the slot's channel or
-a free channel, else to the wait queue, a single chain of cells in arrival order
-whose words carry their slot. Cells leave the wait queue in order, each to its slot's channel or a
-free one, so a slot's bytes never overtake each other. Channels are served round-robin, one cell per
-cycle. A turn ends at a frame end, before 1,024 bytes would be passed, or when the channel runs dry;
-a channel that runs dry is freed at once. At a turn end the next busy channel after the current one
+stream engine's appends go to the slot's channel or a free channel, else to the wait queue, a chain
+of cells in arrival order whose words carry their slot. Cells leave the wait queue in order, each to
+its slot's channel or a free one, so a slot's bytes never overtake each other. Channels are served
+round-robin, one cell per cycle. A turn ends at a frame end, before 1,024 bytes would be passed, or
+when the channel runs dry; a channel that runs dry is freed at once. At a turn end the next busy channel after the current one
 in channel order takes the next turn, and a channel with cells left counts itself last. When less
 than 64 bytes of the turn are left, a cell that arrives from the link memory is taken at once only
 if its last lane is below the room left, and a full cell ends the turn at once. Any other cell
 waits one cycle in the channel's head registers, where its byte count is compared with the room,
 so that no byte count is formed in the cycle of the link read. A held chain that delivery reaches is spliced behind the appended cell in one link
 write. Every cell read out returns to the pool.
+
+The release engine makes one update per cycle, an append or a wait-queue move. While the wait queue
+holds cells, its moves go first, and only an append to a busy channel of its slot that takes no
+cells from the queue may pass them. Every other append waits in the append queue until the wait
+queue is empty, so the queue holds one append at a time (a cell, or a cell with a held chain spliced
+behind it). Appends used to join a busy queue, which costs each of them a second update. Once
+appends came more often than every other cycle the queue never emptied again, and the workload run
+spent most of its time in that state at half a cell per cycle.
 
 A cell's payload read is chosen in the cycle of its take, or later from the queue of taken cells,
 and waits in a request register beside each payload macro, so the macro pins start at flops. The

@@ -1023,6 +1023,26 @@ def run_quic_reorder():
 
     quic_len_overruns(run)
     run.drain()
+
+    # a gap filler whose held range follows it, while egress stalls and 16 long frames hold every
+    # channel: the wait queue takes the filler with the held chain behind it and moves the chain on
+    # cell by cell once egress runs again
+    for conn in (16, 17, 18, 19):
+        run.arm(conn, 0)
+    run.arm(20, 1)
+    gap = payload(rng, 400)
+    run.quic(20, quic_stream(0, 50, gap[50:400], with_offset=True))
+    run.drain()
+    run.ready(0, 0, 0)
+    for conn in (16, 17, 18, 19):
+        run.tcp(conn, b"".join(http2_data(1 + 2 * i, payload(rng, 600)) for i in range(4)))
+    run.wait_sent()
+    run.wait(100)
+    run.quic(20, quic_stream(0, 0, gap[0:50], with_offset=True))
+    run.wait_sent()
+    run.wait(100)
+    run.ready(0, 0, 1)
+    run.drain()
     run.read(REG_HELD, 0)
     run.read(REG_FREE, 512)
     return run

@@ -533,7 +533,6 @@ module pfdm_release
   logic               room;          // both link queues keep room for an update, registered
   logic [15:0]        free_onehot;   // lowest free channel, registered from the busy bits' next value
   logic               any_free;
-  logic               prefer_move;
 
   // Wait-queue move
   logic [15:0]        move_match;
@@ -543,7 +542,6 @@ module pfdm_release
   logic               wait_read;     // link word of the wait head wanted this cycle
   logic [8:0]         wait_read_cell;
   logic               wait_granted;
-  logic               move_want;
   logic               move_go;
 
   // Slot compares of the channels with the wait head and the append queue's first entry, kept in
@@ -568,10 +566,12 @@ module pfdm_release
     move_to_own = |move_match;
     move_onehot = move_to_own ? move_match : free_onehot;
     move_fetch  = wait_head != wait_tail;
-    move_want   = wait_head_valid && (move_to_own || any_free) && room;
-    move_go     = move_want && (append_count == 4'd0 || prefer_move);
+    move_go     = wait_head_valid && (move_to_own || any_free) && room;
   end
 
+  // While the wait queue holds cells, moves go first and only an append to its slot's own channel
+  // may pass them. An append behind a busy queue would cost every later cell a second update, and
+  // at more than one append every other cycle the queue would never empty again.
   always_comb begin
     entry = append_queue[0];
     for (int c = 0; c < 16; c++)
@@ -580,7 +580,7 @@ module pfdm_release
     append_own     = append_hit && !((|(append_match & chan_waited)) && wait_busy);
     append_to_chan = append_own || (!append_hit && !wait_busy && any_free);
     append_onehot  = append_own ? append_match : free_onehot;
-    append_go      = (append_count != 4'd0) && room && !move_go;
+    append_go      = (append_count != 4'd0) && room && !move_go && (append_own || !wait_busy);
   end
 
   // Target chain and its two link writes
@@ -612,8 +612,8 @@ module pfdm_release
     // When the walk takes the tail in the same cycle, the old tail's word is still written. Nothing
     // reads it, and a later write of that cell is queued behind it, but the write valid then needs
     // no wait for the walk.
-    upd_write[0].valid       = (upd_chan_go && upd_busy) || (upd_wait_go && wait_busy);
-    upd_write[0].cell_id     = (move_go || append_to_chan) ? upd_tail : wait_tail;
+    upd_write[0].valid       = upd_chan_go && upd_busy;
+    upd_write[0].cell_id     = upd_tail;
     upd_write[0].word        = '0;
     upd_write[0].word.held   = upd_held;
     upd_write[0].word.stream = upd_slot;
@@ -931,10 +931,6 @@ module pfdm_release
       append_count <= '0;
     else
       append_count <= append_stay - 4'(append_go);
-    if (clear)
-      prefer_move <= 1'b0;
-    else if (wait_head_valid && append_count != 4'd0 && (move_go || append_go))
-      prefer_move <= !move_go;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -1042,7 +1038,7 @@ module pfdm_release
   // This keeps core_rst off the compares.
   always_comb begin
     wait_slot_next = wait_head_slot;
-    if (upd_wait_go && !wait_busy)
+    if (upd_wait_go)
       wait_slot_next = upd_slot;
     else if (wait_fetch)
       wait_slot_next = link_out[wait_fetch_bank].stream;
@@ -1110,7 +1106,7 @@ module pfdm_release
       end
       if (move_go)
         wait_head_valid <= 1'b0;
-      if (upd_wait_go && !wait_busy)
+      if (upd_wait_go)
         wait_head_valid <= 1'b1;
     end
   end
@@ -1129,13 +1125,11 @@ module pfdm_release
       wait_head_held <= link_out[wait_fetch_bank].held;
     end
     if (upd_wait_go) begin
-      wait_tail <= upd_end;
-      if (!wait_busy) begin
-        wait_head      <= upd_cell;
-        wait_head_desc <= upd_desc;
-        wait_head_slot <= upd_slot;
-        wait_head_held <= 1'b0;
-      end
+      wait_tail      <= upd_end;
+      wait_head      <= upd_cell;
+      wait_head_desc <= upd_desc;
+      wait_head_slot <= upd_slot;
+      wait_head_held <= 1'b0;
     end
   end
 
