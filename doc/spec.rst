@@ -206,10 +206,27 @@ wide decode registers carries only the stage states and the re-take decision. Th
 extract registers load from copies of their stage's free flag, which are formed a cycle ahead, and
 the loop stage selects the first header window with copies of a lane register.
 
-The stream engine takes one part per cycle. A beat with several parts therefore spends several
-cycles in the engine, and credit returns take turns with beats at its input. Each of the two inputs
-has a skid register, so its ready is a flop and a transfer accepted while the lookup stage is full
-waits there without a lost cycle. The record-read stage turns the record read from the macro into
+The stream engine takes one part or one credit operation per cycle. A beat with several parts
+therefore spends several cycles in the engine, and credit operations take turns with beats at its
+input. Each of the two inputs has a skid register, so its ready is a flop and a transfer accepted
+while the lookup stage is full waits there without a lost cycle.
+
+Credit returns reach the lookup through the credit hold. A return costs the engine a whole cycle
+however few bytes it brings, and the host returns credit for every egress turn, so in the workload
+run returns came as often as every other cycle, most of them for the slot of the one before. The
+hold keeps a return for up to three cycles, and a second return of the same slot joins it. The pair
+is one operation: it adds both returns to the window and to the connection credit and raises both
+``WINDOW_UPDATE`` events, the first through the port that ``STREAM_OPEN_HI`` takes for a part. The
+hold is offered to the lookup once it holds a pair, once a return of another slot waits behind it in
+the credit skid, or after the three cycles.
+
+A pair must end as two returns would. When the first return alone brings the window of an ended
+stream with nothing held back to ``INIT_STREAM_CREDIT``, it frees the slot, and the second finds the
+slot closed and raises ``PROTOCOL``. The split stage therefore forms the window at which that happens
+(``INIT_STREAM_CREDIT`` less the first return, or anything from there up when the initial window is
+at its largest, since the window saturates there), and the compare stage only compares the record's
+window with it, beside the sums for the pair. When the first return frees the slot, only that return
+is added to the connection credit. The record-read stage turns the record read from the macro into
 absolute limit and held-range offsets except for the carries into their upper bits. Those are
 applied in the compare stage from upper bits of the expected offset that were incremented and
 registered beside the record, because the macro's read data arrives late in the cycle. For the

@@ -1138,6 +1138,31 @@ def run_credit():
                 else:
                     run.tcp(conn, http2_data(1, payload(rng, size)))
         run.drain()
+
+    # returns of one slot two cycles apart, which the stream engine takes as one pair: the second
+    # frees the slot, then the first does and the second finds the slot closed, then both find it
+    # closed, then the first saturates the largest window
+    run.write(REG_INIT_STREAM_CREDIT, 1000)
+    run.write(REG_INIT_CONN_CREDIT, 100000)
+    run.arm(21, 0)
+    run.tcp(21, http2_data(1, payload(rng, 300), end_stream=True))
+    run.drain()
+    run.credit(84, 100, mid=True)
+    run.credit(84, 200, mid=True)
+    run.drain()
+    run.tcp(21, http2_data(3, payload(rng, 400), end_stream=True))
+    run.drain()
+    run.credit(84, 400, mid=True)
+    run.credit(84, 50, mid=True)
+    run.credit(85, 10, mid=True)
+    run.credit(85, 20, mid=True)
+    run.drain()
+    run.write(REG_INIT_STREAM_CREDIT, 0xFFFFFF)
+    run.tcp(21, http2_data(5, payload(rng, 200), end_stream=True))
+    run.drain()
+    run.credit(84, 300, mid=True)
+    run.credit(84, 7, mid=True)
+    run.drain()
     run.write(REG_INIT_STREAM_CREDIT, 65535)
     run.read(REG_FREE, 512)
     return run

@@ -72,7 +72,10 @@ module pfdm_stream_engine
     part_t  [PARTS-1:0] parts;
     route_t [PARTS-1:0] routes;
     logic [7:0]         cu_slot;
-    logic [15:0]        cu_bytes;
+    logic [15:0]        cu_bytes;    // last return of the op
+    logic               cu_pair;     // two returns of one slot
+    logic [15:0]        cu_lead;     // first return of a pair
+    logic [16:0]        cu_total;
     logic [PARTS-1:0][6:0]  bytes;       // from lookup on
     logic [PARTS-1:0][32:0] end_offset;
     logic [PARTS-1:0][32:0] frame_end;
@@ -105,6 +108,12 @@ module pfdm_stream_engine
     logic [31:0] charge;     // HTTP/2 frame length less the refund
     logic [8:0]  cell_id;
     logic [15:0] cu_bytes;
+    logic        cu_pair;
+    logic [15:0] cu_lead;
+    logic [16:0] cu_total;
+    logic        lead_armed;  // pair whose first return fits below the initial window
+    logic        lead_max;    // initial window at its largest, so the window saturates there
+    logic [23:0] lead_target; // window at which the first return brings it back to the initial one
   } lane_t;
 
   // Stream record inside the pipeline. The limit and the held range are kept as absolute
@@ -155,6 +164,8 @@ module pfdm_stream_engine
     logic [23:0] window_paid;       // HTTP/2: initial window + bytes
     logic [23:0] credit_window;
     logic        credit_free;
+    logic        lead_free;         // the first return of a pair frees the slot
+    logic [16:0] credit_bytes;      // returned bytes that reach the connection credit
   } pre_t;
 
   // Result of an operation that left the update stage.
@@ -522,6 +533,8 @@ module pfdm_stream_engine
 
     pre.credit_window = '0;
     pre.credit_free   = 1'b0;
+    pre.lead_free     = 1'b0;
+    pre.credit_bytes  = '0;
     return pre;
   endfunction
 
@@ -531,7 +544,7 @@ module pfdm_stream_engine
     logic        free;
   } credit_pre_t;
 
-  function automatic credit_pre_t credit_sums(input loop_rec_t rec, input logic [15:0] bytes, input logic [23:0] init);
+  function automatic credit_pre_t credit_sums(input loop_rec_t rec, input logic [16:0] bytes, input logic [23:0] init);
     credit_pre_t result;
     logic [24:0] window_sum;
     window_sum    = {1'b0, rec.window} + 25'(bytes);
@@ -688,8 +701,9 @@ module pfdm_stream_engine
   assign job_active  = job_state != JOB_IDLE;
 
   // INTAKE
-  // pw_ready and cu_ready are flops. A beat or a credit return accepted while the lookup stage
-  // cannot take it waits in its own skid register, and its port closes until the skid drains.
+  // pw_ready and cu_ready are flops. A beat accepted while the lookup stage cannot take it waits
+  // in its own skid register, and its port closes until the skid drains. Credit returns enter the
+  // credit hold, and a return that cannot join the hold waits in the credit skid.
   // A job request closes both ports one cycle later, so the job also waits for empty skids.
   logic              beat_skid_valid;
   logic [5:0]        beat_skid_conn;
@@ -704,16 +718,34 @@ module pfdm_stream_engine
   logic              beat_proto;
   part_t [PARTS-1:0] beat_parts;
   logic              credit_in;
-  logic [7:0]        credit_slot;
-  logic [15:0]       credit_bytes;
 
   assign beat_in      = beat_skid_valid || (pw_valid && pw_ready);
   assign beat_conn    = beat_skid_valid ? beat_skid_conn : pw_conn;
   assign beat_proto   = beat_skid_valid ? beat_skid_proto : pw_proto;
   assign beat_parts   = beat_skid_valid ? beat_skid_parts : pw_parts;
-  assign credit_in    = credit_skid_valid || (cu_valid && cu_ready);
-  assign credit_slot  = credit_skid_valid ? credit_skid_slot : cu_slot;
-  assign credit_bytes = credit_skid_valid ? credit_skid_bytes : cu_bytes;
+
+  // CREDIT HOLD
+  // A return waits in the hold for a second return of its slot, and the pair then takes one turn
+  // at the lookup, because a return costs the pipeline a whole cycle however few bytes it adds.
+  // The hold is offered once it holds a pair, once another return waits behind it, or after
+  // CREDIT_WAIT cycles; the offer is a flop formed from the next state.
+  localparam logic [1:0] CREDIT_WAIT = 2'd3;
+
+  logic        hold_valid;
+  logic        hold_pair;
+  logic [7:0]  hold_slot;
+  logic [15:0] hold_lead;     // first return
+  logic [15:0] hold_bytes;    // last return
+  logic [16:0] hold_total;
+  logic [1:0]  hold_age;
+  logic        hold_offer;
+  logic        cu_take;
+  logic        hold_free;     // empty, or taken by the lookup this cycle
+  logic        hold_merge;
+  logic        hold_load;
+  logic        hold_next;
+  logic        pair_next;
+  logic [1:0]  age_next;
 
   // Beats and credit returns alternate when both wait, so neither side starves.
   logic take_beat;
@@ -750,20 +782,47 @@ module pfdm_stream_engine
   logic ports_open_next;
 
   assign beat_skid_next   = beat_in && !take_beat;
-  assign credit_skid_next = credit_in && !take_credit;
+  assign cu_take          = cu_valid && cu_ready;
+  assign hold_free        = !hold_valid || take_credit;
+  assign hold_merge       = cu_take && !hold_free && !hold_pair && cu_slot == hold_slot;
+  assign hold_load        = hold_free && (credit_skid_valid || cu_take);
+  assign hold_next        = !hold_free || credit_skid_valid || cu_take;
+  assign pair_next        = !hold_load && (hold_pair || hold_merge);
+  assign age_next         = hold_load ? 2'd0 : (hold_age == CREDIT_WAIT) ? hold_age : hold_age + 2'd1;
+  assign credit_skid_next = credit_skid_valid ? !hold_free : (cu_take && !hold_free && !hold_merge);
+  assign credit_in        = hold_offer;
   assign ports_open_next  = !core_rst && !sweep_active && !job_request && !job_active;
 
   always_ff @(posedge clk) begin
     if (core_rst || sweep_active) begin
       beat_skid_valid   <= 1'b0;
       credit_skid_valid <= 1'b0;
+      hold_valid        <= 1'b0;
+      hold_offer        <= 1'b0;
       pw_ready          <= 1'b0;
       cu_ready          <= 1'b0;
     end else begin
       beat_skid_valid   <= beat_skid_next;
       credit_skid_valid <= credit_skid_next;
+      hold_valid        <= hold_next;
+      hold_offer        <= hold_next && (pair_next || credit_skid_next || age_next == CREDIT_WAIT);
       pw_ready          <= ports_open_next && !beat_skid_next;
       cu_ready          <= ports_open_next && !credit_skid_next;
+    end
+  end
+
+  // Hold data; a load takes the skid's return, which is older than the port's
+  always_ff @(posedge clk) begin
+    hold_age  <= age_next;
+    hold_pair <= pair_next;
+    if (hold_load) begin
+      hold_slot  <= credit_skid_valid ? credit_skid_slot : cu_slot;
+      hold_lead  <= credit_skid_valid ? credit_skid_bytes : cu_bytes;
+      hold_bytes <= credit_skid_valid ? credit_skid_bytes : cu_bytes;
+      hold_total <= 17'(credit_skid_valid ? credit_skid_bytes : cu_bytes);
+    end else if (hold_merge) begin
+      hold_bytes <= cu_bytes;
+      hold_total <= hold_total + 17'(cu_bytes);
     end
   end
 
@@ -804,7 +863,7 @@ module pfdm_stream_engine
 
   assign take      = take_beat || take_credit;
   assign b_load    = load_open && b_room && (beat_in || credit_in);
-  assign take_conn = credit_pick ? credit_slot[7:2] : beat_conn;
+  assign take_conn = credit_pick ? hold_slot[7:2] : beat_conn;
 
   always_ff @(posedge clk) begin
     if (b_load) begin
@@ -1023,8 +1082,11 @@ module pfdm_stream_engine
       b_op.mask       <= credit_pick ? '0 : beat_mask;
       b_op.parts      <= beat_parts;
       b_op.routes     <= '0;
-      b_op.cu_slot    <= credit_slot;
-      b_op.cu_bytes   <= credit_bytes;
+      b_op.cu_slot    <= hold_slot;
+      b_op.cu_bytes   <= hold_bytes;
+      b_op.cu_pair    <= hold_pair;
+      b_op.cu_lead    <= hold_lead;
+      b_op.cu_total   <= hold_total;
       b_op.bytes      <= '0;
       b_op.end_offset <= '0;
       b_op.frame_end  <= '0;
@@ -1076,6 +1138,7 @@ module pfdm_stream_engine
     logic [PARTS-1:0][32:0] end_offsets;
     logic [PARTS-1:0][32:0] frame_ends;
     logic [PARTS-1:0][31:0] charges;
+    logic [24:0]            lead_diff;
 
     parts       = r_op.parts;
     routes      = r_op.routes;
@@ -1126,6 +1189,13 @@ module pfdm_stream_engine
     r_lane.refund      = part.refund;
     r_lane.cell_id     = part.cell_id;
     r_lane.cu_bytes    = r_op.cu_bytes;
+    r_lane.cu_pair     = r_op.cu_pair;
+    r_lane.cu_lead     = r_op.cu_lead;
+    r_lane.cu_total    = r_op.cu_total;
+    lead_diff          = {1'b0, init_stream_copy} - 25'(r_op.cu_lead);
+    r_lane.lead_armed  = r_op.cu_pair && !lead_diff[24];
+    r_lane.lead_max    = init_stream_copy == WINDOW_MAX;
+    r_lane.lead_target = lead_diff[23:0];
   end
 
   // Part sizes and ends, formed per part ahead of the split register
@@ -1331,15 +1401,34 @@ module pfdm_stream_engine
   credit_pre_t credit_newest_pre;
 
   assign pre_all               = precompute(pre_lane, pre_rec, init_stream_copy, d_fix ? d_end_init : p_end_init);
-  assign credit_registered_pre = credit_sums(p_rec_read, p_lane.cu_bytes, init_stream_copy);
-  assign credit_newest_pre     = credit_sums(last[0].rec, d_fix ? d_lane.cu_bytes : p_lane.cu_bytes, init_stream_copy);
+  assign credit_registered_pre = credit_sums(p_rec_read, p_lane.cu_total, init_stream_copy);
+  assign credit_newest_pre     = credit_sums(last[0].rec, d_fix ? d_lane.cu_total : p_lane.cu_total, init_stream_copy);
+
+  // The first return of a pair frees the slot when it alone brings the window of an ended stream
+  // with nothing held back to the initial window. The second return then finds the slot closed.
+  // The window is compared with a target formed at the split, so no sum stands before the compare.
+  function automatic logic lead_frees(input loop_rec_t rec, input lane_t lane);
+    logic reaches;
+    reaches = lane.lead_max ? rec.window >= lane.lead_target : rec.window == lane.lead_target;
+    return lane.lead_armed && rec.ended && !rec.held_any && reaches;
+  endfunction
+
+  logic lead_registered;
+  logic lead_newest;
+
+  assign lead_registered = lead_frees(p_rec_read, p_lane);
+  assign lead_newest     = lead_frees(last[0].rec, pre_lane);
 
   always_comb begin
     credit_pre_t sums;
+    logic        lead;
     sums              = (d_fix || p_last) ? credit_newest_pre : credit_registered_pre;
+    lead              = (d_fix || p_last) ? lead_newest : lead_registered;
     pre               = pre_all;
     pre.credit_window = sums.window;
     pre.credit_free   = sums.free;
+    pre.lead_free     = lead;
+    pre.credit_bytes  = lead ? 17'(pre_lane.cu_lead) : pre_lane.cu_total;
   end
 
   // The hold is known a cycle ahead, when an operation that needs the comparisons enters the
@@ -1412,7 +1501,7 @@ module pfdm_stream_engine
   function automatic credit_check_t check_credit(input logic [31:0] credit, input lane_t lane, input pre_t pre);
     credit_check_t result;
     logic [32:0]   credit_sum;
-    credit_sum             = {1'b0, credit} + 33'(lane.cu_bytes);
+    credit_sum             = {1'b0, credit} + 33'(pre.credit_bytes);
     result.credit          = credit;
     result.over_expected   = (credit[31:17] == '0) && (pre.charge_expected > credit[16:0]);
     result.over_held       = (credit[31:17] == '0) && (pre.charge_held > credit[16:0]);
@@ -1624,7 +1713,7 @@ module pfdm_stream_engine
 
     // Slot free: stream ended, nothing held, window back at its initial value
     if (is_credit)
-      free_window = d_pre.credit_free;
+      free_window = d_pre.credit_free || d_pre.lead_free;
     else if (h2_accept)
       free_window = rec_checked.window_paid;
     else if (http)
@@ -1723,10 +1812,17 @@ module pfdm_stream_engine
     u_ev_valid[EV_OPEN_HI] = is_part && d_lane.route.fresh && d_lane.proto;
     u_ev_data[EV_OPEN_HI]  = make_event(EV_STREAM_OPEN_HI, d_lane.conn, slot, {2'b00, d_lane.sid[61:32]});
 
+    // The first return of a credit pair takes the port ahead of the second's.
+    if (is_credit) begin
+      u_ev_valid[EV_OPEN_HI] = d_lane.cu_pair;
+      u_ev_data[EV_OPEN_HI]  = make_event(return_ok ? EV_WINDOW_UPDATE : EV_PROTOCOL, d_lane.conn, slot,
+                                          32'(d_lane.cu_lead));
+    end
+
     if (is_credit) begin
       u_ev_valid[EV_FIRST] = 1'b1;
-      u_ev_data[EV_FIRST]  = make_event(return_ok ? EV_WINDOW_UPDATE : EV_PROTOCOL, d_lane.conn, slot,
-                                        32'(d_lane.cu_bytes));
+      u_ev_data[EV_FIRST]  = make_event((return_ok && !d_pre.lead_free) ? EV_WINDOW_UPDATE : EV_PROTOCOL,
+                                        d_lane.conn, slot, 32'(d_lane.cu_bytes));
     end else if (is_part && (d_lane.route.noslot || (found && !matched && d_lane.start))) begin
       u_ev_valid[EV_FIRST] = 1'b1;
       u_ev_data[EV_FIRST]  = make_event(EV_NO_SLOT, d_lane.conn, 8'd0, d_lane.sid[31:0]);
@@ -1875,7 +1971,7 @@ module pfdm_stream_engine
     write_rec  <= compress(result_rec(last[0]));
   end
 
-  assign idle = !pw_ready && !cu_ready && !beat_skid_valid && !credit_skid_valid &&
+  assign idle = !pw_ready && !cu_ready && !beat_skid_valid && !credit_skid_valid && !hold_valid &&
                 !b_op.valid && !r_op.valid && !x_lane.valid && !p_lane.valid && !d_lane.valid && !o_valid && !last_new && !write_valid;
 
   // ARM AND CLOSE SEQUENCE
