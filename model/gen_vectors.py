@@ -1163,6 +1163,33 @@ def run_credit():
     run.credit(84, 300, mid=True)
     run.credit(84, 7, mid=True)
     run.drain()
+
+    # a pair whose first return frees the slot adds only that return to the connection credit, so
+    # a frame just past the credit is still refused
+    run.write(REG_INIT_STREAM_CREDIT, 2000)
+    run.write(REG_INIT_CONN_CREDIT, 1000)
+    run.arm(22, 0)
+    run.tcp(22, http2_data(1, payload(rng, 400), end_stream=True))
+    run.drain()
+    run.credit(88, 400, mid=True)
+    run.credit(88, 50, mid=True)
+    run.drain()
+    run.tcp(22, http2_data(3, payload(rng, 1020)))
+    run.drain()
+
+    # a first return above a lowered initial window never frees the slot, even where the window less
+    # the return wraps to the window
+    run.write(REG_INIT_STREAM_CREDIT, 0xFFFF00)
+    run.write(REG_INIT_CONN_CREDIT, 100000)
+    run.arm(23, 0)
+    run.tcp(23, http2_data(1, payload(rng, 1), end_stream=True))
+    run.drain()
+    run.write(REG_INIT_STREAM_CREDIT, 100)
+    run.credit(92, 357, mid=True)
+    run.credit(92, 5, mid=True)
+    run.drain()
+    run.write(REG_CLOSE, 92)
+    run.drain()
     run.write(REG_INIT_STREAM_CREDIT, 65535)
     run.read(REG_FREE, 512)
     return run
