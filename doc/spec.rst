@@ -169,18 +169,18 @@ Pipeline
      - 3
      - read request register, macro read, output register
    * - realign
-     - 2
-     - rotate and merge
+     - 1
+     - rotate
    * - egress
      - 1
-     - output register
+     - merge into the output register
 
 The plan allowed 14 cycles from ingress to egress for an in-order frame on an idle block. The stages
-add up to 21 cycles, one more than the 20 that the bench run ``latency`` measures from the ingress
-transfer to the first egress transfer; which stage that measurement overlaps has not been traced.
-Either way the 15-cycle limit is missed. The walker needs one more cycle than planned for its look-ahead, the stream engine
-two more for its split and compare stages, which keep its update loop short, and the payload read
-one more for its request register.
+add up to 20 cycles, which the bench run ``latency`` measures from the ingress transfer to the first
+egress transfer, and a trace of a one-beat frame passes them one cycle each. The 15-cycle limit is
+missed. The walker needs one more cycle than planned for its look-ahead, the stream engine two more
+for its split and compare stages, which keep its update loop short, and the payload read one more
+for its request register.
 
 The walker's first stage computes, for a header starting at each of the 64 lanes, where the next
 frame would start, with one beat of look-ahead for headers that cross the beat. The loop stage then
