@@ -169,18 +169,18 @@ Pipeline
      - 3
      - read request register, macro read, output register
    * - realign
-     - 2
-     - rotate and merge
+     - 1
+     - rotate
    * - egress
      - 1
-     - output register
+     - merge into the output register
 
 The plan allowed 14 cycles from ingress to egress for an in-order frame on an idle block. The stages
-add up to 21 cycles, one more than the 20 that the bench run ``latency`` measures from the ingress
-transfer to the first egress transfer; which stage that measurement overlaps has not been traced.
-Either way the 15-cycle limit is missed. The walker needs one more cycle than planned for its look-ahead, the stream engine
-two more for its split and compare stages, which keep its update loop short, and the payload read
-one more for its request register.
+add up to 20 cycles, which the bench run ``latency`` measures from the ingress transfer to the first
+egress transfer, and a trace of a one-beat frame passes them one cycle each. The 15-cycle limit is
+missed. The walker needs one more cycle than planned for its look-ahead, the stream engine two more
+for its split and compare stages, which keep its update loop short, and the payload read one more
+for its request register.
 
 The walker's first stage computes, for a header starting at each of the 64 lanes, where the next
 frame would start, with one beat of look-ahead for headers that cross the beat. The loop stage then
@@ -206,10 +206,27 @@ wide decode registers carries only the stage states and the re-take decision. Th
 extract registers load from copies of their stage's free flag, which are formed a cycle ahead, and
 the loop stage selects the first header window with copies of a lane register.
 
-The stream engine takes one part per cycle. A beat with several parts therefore spends several
-cycles in the engine, and credit returns take turns with beats at its input. Each of the two inputs
-has a skid register, so its ready is a flop and a transfer accepted while the lookup stage is full
-waits there without a lost cycle. The record-read stage turns the record read from the macro into
+The stream engine takes one part or one credit operation per cycle. A beat with several parts
+therefore spends several cycles in the engine, and credit operations take turns with beats at its
+input. Each of the two inputs has a skid register, so its ready is a flop and a transfer accepted
+while the lookup stage is full waits there without a lost cycle.
+
+Credit returns reach the lookup through the credit hold. A return costs the engine a whole cycle
+however few bytes it brings, and the host returns credit for every egress turn, so in the workload
+run returns came as often as every other cycle, most of them for the slot of the one before. The
+hold keeps a return for up to three cycles, and a second return of the same slot joins it. The pair
+is one operation: it adds both returns to the window and to the connection credit and raises both
+``WINDOW_UPDATE`` events, the first through the port that ``STREAM_OPEN_HI`` takes for a part. The
+hold is offered to the lookup once it holds a pair, once a return of another slot waits behind it in
+the credit skid, or after the three cycles.
+
+A pair must end as two returns would. When the first return alone brings the window of an ended
+stream with nothing held back to ``INIT_STREAM_CREDIT``, it frees the slot, and the second finds the
+slot closed and raises ``PROTOCOL``. The split stage therefore forms the window at which that happens
+(``INIT_STREAM_CREDIT`` less the first return, or anything from there up when the initial window is
+at its largest, since the window saturates there), and the compare stage only compares the record's
+window with it, beside the sums for the pair. When the first return frees the slot, only that return
+is added to the connection credit. The record-read stage turns the record read from the macro into
 absolute limit and held-range offsets except for the carries into their upper bits. Those are
 applied in the compare stage from upper bits of the expected offset that were incremented and
 registered beside the record, because the macro's read data arrives late in the cycle. For the
@@ -239,18 +256,25 @@ Release
 -------
 
 A release channel holds one slot's chain of in-order cells (head, head descriptor, tail). The
-stream engine's appends go to the wait queue while it holds any cell, else to the slot's channel or
-a free channel, else to the wait queue, a single chain of cells in arrival order
-whose words carry their slot. Cells leave the wait queue in order, each to its slot's channel or a
-free one, so a slot's bytes never overtake each other. Channels are served round-robin, one cell per
-cycle. A turn ends at a frame end, before 1,024 bytes would be passed, or when the channel runs dry;
-a channel that runs dry is freed at once. At a turn end the next busy channel after the current one
+stream engine's appends go to the slot's channel or a free channel, else to the wait queue, a chain
+of cells in arrival order whose words carry their slot. Cells leave the wait queue in order, each to
+its slot's channel or a free one, so a slot's bytes never overtake each other. Channels are served
+round-robin, one cell per cycle. A turn ends at a frame end, before 1,024 bytes would be passed, or
+when the channel runs dry; a channel that runs dry is freed at once. At a turn end the next busy channel after the current one
 in channel order takes the next turn, and a channel with cells left counts itself last. When less
 than 64 bytes of the turn are left, a cell that arrives from the link memory is taken at once only
 if its last lane is below the room left, and a full cell ends the turn at once. Any other cell
 waits one cycle in the channel's head registers, where its byte count is compared with the room,
 so that no byte count is formed in the cycle of the link read. A held chain that delivery reaches is spliced behind the appended cell in one link
 write. Every cell read out returns to the pool.
+
+The release engine makes one update per cycle, an append or a wait-queue move. While the wait queue
+holds cells, its moves go first, and only an append to a busy channel of its slot that takes no
+cells from the queue may pass them. Every other append waits in the append queue until the wait
+queue is empty, so the queue holds one append at a time (a cell, or a cell with a held chain spliced
+behind it). Appends used to join a busy queue, which costs each of them a second update. Once
+appends came more often than every other cycle the queue never emptied again, and the workload run
+spent most of its time in that state at half a cell per cycle.
 
 A cell's payload read is chosen in the cycle of its take, or later from the queue of taken cells,
 and waits in a request register beside each payload macro, so the macro pins start at flops. The

@@ -1023,6 +1023,26 @@ def run_quic_reorder():
 
     quic_len_overruns(run)
     run.drain()
+
+    # a gap filler whose held range follows it, while egress stalls and 16 long frames hold every
+    # channel: the wait queue takes the filler with the held chain behind it and moves the chain on
+    # cell by cell once egress runs again
+    for conn in (16, 17, 18, 19):
+        run.arm(conn, 0)
+    run.arm(20, 1)
+    gap = payload(rng, 400)
+    run.quic(20, quic_stream(0, 50, gap[50:400], with_offset=True))
+    run.drain()
+    run.ready(0, 0, 0)
+    for conn in (16, 17, 18, 19):
+        run.tcp(conn, b"".join(http2_data(1 + 2 * i, payload(rng, 600)) for i in range(4)))
+    run.wait_sent()
+    run.wait(100)
+    run.quic(20, quic_stream(0, 0, gap[0:50], with_offset=True))
+    run.wait_sent()
+    run.wait(100)
+    run.ready(0, 0, 1)
+    run.drain()
     run.read(REG_HELD, 0)
     run.read(REG_FREE, 512)
     return run
@@ -1118,6 +1138,58 @@ def run_credit():
                 else:
                     run.tcp(conn, http2_data(1, payload(rng, size)))
         run.drain()
+
+    # returns of one slot two cycles apart, which the stream engine takes as one pair: the second
+    # frees the slot, then the first does and the second finds the slot closed, then both find it
+    # closed, then the first saturates the largest window
+    run.write(REG_INIT_STREAM_CREDIT, 1000)
+    run.write(REG_INIT_CONN_CREDIT, 100000)
+    run.arm(21, 0)
+    run.tcp(21, http2_data(1, payload(rng, 300), end_stream=True))
+    run.drain()
+    run.credit(84, 100, mid=True)
+    run.credit(84, 200, mid=True)
+    run.drain()
+    run.tcp(21, http2_data(3, payload(rng, 400), end_stream=True))
+    run.drain()
+    run.credit(84, 400, mid=True)
+    run.credit(84, 50, mid=True)
+    run.credit(85, 10, mid=True)
+    run.credit(85, 20, mid=True)
+    run.drain()
+    run.write(REG_INIT_STREAM_CREDIT, 0xFFFFFF)
+    run.tcp(21, http2_data(5, payload(rng, 200), end_stream=True))
+    run.drain()
+    run.credit(84, 300, mid=True)
+    run.credit(84, 7, mid=True)
+    run.drain()
+
+    # a pair whose first return frees the slot adds only that return to the connection credit, so
+    # a frame just past the credit is still refused
+    run.write(REG_INIT_STREAM_CREDIT, 2000)
+    run.write(REG_INIT_CONN_CREDIT, 1000)
+    run.arm(22, 0)
+    run.tcp(22, http2_data(1, payload(rng, 400), end_stream=True))
+    run.drain()
+    run.credit(88, 400, mid=True)
+    run.credit(88, 50, mid=True)
+    run.drain()
+    run.tcp(22, http2_data(3, payload(rng, 1020)))
+    run.drain()
+
+    # a first return above a lowered initial window never frees the slot, even where the window less
+    # the return wraps to the window
+    run.write(REG_INIT_STREAM_CREDIT, 0xFFFF00)
+    run.write(REG_INIT_CONN_CREDIT, 100000)
+    run.arm(23, 0)
+    run.tcp(23, http2_data(1, payload(rng, 1), end_stream=True))
+    run.drain()
+    run.write(REG_INIT_STREAM_CREDIT, 100)
+    run.credit(92, 357, mid=True)
+    run.credit(92, 5, mid=True)
+    run.drain()
+    run.write(REG_CLOSE, 92)
+    run.drain()
     run.write(REG_INIT_STREAM_CREDIT, 65535)
     run.read(REG_FREE, 512)
     return run
