@@ -20,7 +20,7 @@ FLOW_STAMPS  = $(FLOW_WORK)/stamps
 FLOW_RTL     = $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON  = flow/config.mk flow/common.tcl
 
-.PHONY: synth floorplan pdn scan place stitch cts grt route final gds check-floorplan check-floorplan-fails early place-image
+.PHONY: synth floorplan pdn scan place stitch cts grt route final gds views check-floorplan check-floorplan-fails early place-image
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -67,6 +67,9 @@ $(FLOW_STAMPS)/route: FORCE
 $(FLOW_STAMPS)/final: FORCE
 	@scripts/stamp.sh $@ flow/final.tcl flow/potoo_fdm.func.sdc $(FLOW_COMMON)
 
+$(FLOW_STAMPS)/views: FORCE
+	@scripts/stamp.sh $@ flow/views_abstract.tcl flow/views_parasitics.tcl flow/views_timing.tcl flow/potoo_fdm.func.sdc flow/potoo_fdm.shift.sdc
+
 # STAGES
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth
 	$(ORFS) synth
@@ -101,6 +104,46 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/final
 # The GDS merge of the flow reads 6_final.def and the kit's cell layouts.
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
+
+# HAND-OFF VIEWS
+FLOW_VIEWS   = $(FLOW_WORK)/views
+VIEW_CORNERS = slow typical fast
+VIEW_FILES   = $(addprefix $(FLOW_VIEWS)/potoo_fdm,.lef .spef $(VIEW_CORNERS:%=_%.lib) .v .gds .func.sdc .shift.sdc)
+
+views: $(VIEW_FILES)
+	@for view in $^; do [ -s $$view ] || { echo "views: $$view is missing or empty"; exit 1; }; done
+	@ls -l $^
+
+$(FLOW_VIEWS)/potoo_fdm.lef: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/views
+	mkdir -p $(@D)
+	VIEWS_DIR=$(@D) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract
+
+$(FLOW_VIEWS)/potoo_fdm.spef: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/views
+	mkdir -p $(@D)
+	VIEWS_DIR=$(@D) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_parasitics.tcl RUN_LOG_NAME_STEM=views_parasitics
+
+# The timing models read the functional SDC without its driving cells. write_timing_model counts
+# the clock port's driver into every arc, and a data input's into that input's arcs, which the
+# top then counts again; at the fast corner that hid about 10 ps of hold at every ingress pin.
+$(FLOW_VIEWS)/potoo_fdm.model.sdc: $(FLOW_STAMPS)/views
+	mkdir -p $(@D)
+	sed '/^set_driving_cell /d' flow/potoo_fdm.func.sdc > $@
+	! grep -q 'set_driving_cell' $@
+
+$(FLOW_VIEWS)/potoo_fdm_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_VIEWS)/potoo_fdm.spef $(FLOW_VIEWS)/potoo_fdm.model.sdc
+	VIEWS_DIR=$(@D) VIEWS_CORNER=$* $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_timing_$*
+
+$(FLOW_VIEWS)/potoo_fdm.v: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.v $@
+
+$(FLOW_VIEWS)/potoo_fdm.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_VIEWS)/potoo_fdm.%.sdc: flow/potoo_fdm.%.sdc
+	mkdir -p $(@D)
+	cp $< $@
 
 # CHECKS
 # Setup at the slow corner after placement.
