@@ -344,3 +344,120 @@ While the tester shifts, ``test_mode`` and ``scan_en`` are high and both resets 
 constant. In that mode the synchronizers are bypassed and every functional D input is deselected,
 so no shifted bit depends on when a reset edge arrives. Each chain ends on the flop nearest its
 ``scan_out`` pin.
+
+Hand-off views
+--------------
+
+The block is handed to chip integration as the views below, which ``make views`` writes from the
+final database into ``build/flow/views``. The Liberty models are of the functional mode, which
+holds ``scan_en`` and ``test_mode`` low, so these two ports have no arcs. Scan shift has no model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+   * - abstract
+     - ``potoo_fdm.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - parasitics
+     - ``potoo_fdm.spef``
+     - OpenRCX with the kit's rules, one extraction corner for every timing corner
+   * - timing
+     - ``potoo_fdm_slow.lib``, ``potoo_fdm_typical.lib``, ``potoo_fdm_fast.lib``
+     - ``write_timing_model`` at SS, TT and FF, one session a corner
+   * - netlist
+     - ``potoo_fdm.v``
+     - the final stage, without supplies or fillers
+   * - layout
+     - ``potoo_fdm.gds``
+     - the flow's GDS merge
+   * - constraints
+     - ``potoo_fdm.func.sdc``, ``potoo_fdm.shift.sdc``
+     - the mode SDCs as committed
+
+Abstract
+~~~~~~~~
+
+On r5's database the abstract is 317.682 x 244.35 um with 1,412 signal pins: 626 on M4 at the
+west edge, 667 on M4 at the east edge and 119 on M5 at the south edge. VDD and VSS are the 29 M7
+straps of each net. M1 to M7 are obstructed over the block, so the top crosses it on M8 and M9
+and joins the supplies with V7. The obstruction ends at the top of the block's own shapes, 2.1 um
+below the north edge, so that strip is open on every layer. The block has no shape there. The
+thermal keep-out is not cut out of the abstract.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session that has loaded only its corner's cell views, with
+the SPEF read and the clock tree propagated. With several corners in one session the fast model
+takes the slow corner's clock-to-output. The models read the functional SDC without its driving
+cells, because ``write_timing_model`` counts the clock port's driver into every arc and a data
+input's into that input's arcs, which the top then counts again. With the driving cells kept,
+the FF model of run r5's database hid 8 to 14 ps of hold at every ingress pin. The SDC's 5%
+derates are in the arcs, so the top must not derate the block's instance again.
+
+The SRAMs have typical views only, read at every corner with 10% derates, so every arc that passes
+through a macro is an estimate at every corner. The models list VDD and VSS as plain input pins
+without a supply attribute. A top must read the models with propagated clocks. With an ideal
+clock OpenSTA moves the arcs by the model's clock-tree delay, and gave a clock-to-output of 75 ps
+in place of 466 ps.
+
+On r5's database the models read as follows, against the port budgets moved from the block's
+mean clock arrival (287.0 ps at SS, 190.2 ps at FF) to its clock pin. A setup arc must stay under
+887 ps less the input budget and the mean arrival, a hold arc under the mean arrival less 5 ps,
+and a clock-to-output under 887 ps less the output budget plus the mean arrival. Clock-to-output
+is read at a 5 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - budget at SS
+     - FF
+     - budget at FF
+   * - ``clk`` insertion, min to max
+     - 242 to 391 ps
+     -
+     - 159 to 279 ps
+     -
+   * - setup, worst ingress input
+     - 1.4 ps
+     - 235 ps
+     - -43.4 ps
+     - 332 ps
+   * - hold, worst ingress input
+     - 210.6 ps
+     - 282 ps
+     - 155.5 ps
+     - 185 ps
+   * - setup, ``out_tready``
+     - 77.1 ps
+     - 140 ps
+     - 17.4 ps
+     - 237 ps
+   * - clock-to-output, worst egress output
+     - 522.7 ps
+     - 714 ps
+     - 313.2 ps
+     - 617 ps
+   * - clock-to-output, ``credit_ready``
+     - 605.6 ps
+     - 764 ps
+     - 370.1 ps
+     - 667 ps
+
+We compared the models with flat timing of the block under the same port constraints, in a top
+that holds only the block:
+
+- At the ``clk`` inputs the models read 22 to 32 ps more setup slack and 21 to 24 ps more hold
+  slack than flat timing at SS, and 13 to 19 and 13 to 15 ps at FF.
+- Each output has one clock-to-output table, the late one, so a hold check at the receiver reads
+  53 to 100 ps better than flat timing at SS and 30 to 71 ps at FF. Output setup reads 8 to 16 ps
+  (SS) and 7 to 12 ps (FF) better.
+
+The models therefore serve floorplanning and budgeting of the top. Its sign-off must time the
+block flat from the netlist and the SPEF. The SDCs give the port budgets against the mean clock
+arrival through the sign-off command's SDC helper, which they source.

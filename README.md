@@ -69,7 +69,7 @@ the keep-out, not west as in the architecture note, for the reason given in the 
 one with workers of 11 gcells, which fits the die in 41.5 GB. The global router needs the full
 capacity of M4 to M7, because the payload buses cross the macro row on M6, the only horizontal
 layer above the macros. No RTL instantiates the clock gate wrapper yet, so clock gating is not in
-the design, and the hand-off views (LEF, Liberty, SPEF) are not built.
+the design. The hand-off views have been built from r5's database only.
 
 ## RTL freeze and die outline
 
@@ -110,6 +110,13 @@ Other targets: `make model` runs the Murphi models (needs Debian's `rumur`); `ma
 runs the full sign-off with `--record` and then the project's own checks (`make scan-shift`, which
 shifts through every chain of the final netlist in Verilator, `make layout-figures`, and
 `make reset-xcheck`).
+
+`make views` writes the hand-off views of the final database into `build/flow/views`: the
+abstract LEF, the SPEF, Liberty models of the functional mode at SS, TT and FF, the netlist, the
+GDS and both mode SDCs. It fails when a view is missing or empty, and took 9 minutes on three
+threads on r5's database. The Liberty models are estimates for planning the top, whose sign-off
+times the block flat (specification, Hand-off views). Neither `make signoff` nor `make ci` builds
+the views.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts),
 OpenROAD and ORFS (`FLOW_HOME`), Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout for
