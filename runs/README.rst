@@ -339,3 +339,23 @@ finish detailed routing and a full sign-off run.
      - 
      - 28 of 30 (two more proved equivalent by the harness), 20 of 20 caught
      - `Mutants <mutants_first.rst>`_
+   * - r6
+     - 3ca68d1
+     - ``make signoff``: placement, clock tree with moved branch buffers, routing, GDS, sign-off (26 of 27 groups; ``routing`` not judged)
+     - -96.5
+     - -6.0
+     - met at every corner
+     - 0
+     - 2 markers after routing; DRC and LVS pass
+     - 175,370 cells without buffers and ties; 57.9% utilization
+     - `Third full build <timing_r6.rst>`_
+   * - r6e
+     - 3c06180 and f202ae8
+     - ECO repair on r6's routed database (routing not completed)
+     - +5.1 (estimate)
+     - 0 (estimate)
+     - 
+     - 
+     - 
+     - 315 cells added, 1,181 nets ripped up
+     - `ECO stage <timing_r6.rst>`_

@@ -6,25 +6,22 @@ finds the frames, checks each against its stream's record and credit, stores the
 cells and releases every stream's bytes in order to host DMA on a second 512-bit AXI4-Stream. It is
 closed flat in ASAP7 at 1.09375 GHz (914 ps) with 12 SRAM macros.
 
-![routed layout](runs/img/route_r5.png)
+![routed layout](runs/img/route_r6.png)
 
 ## Status
 
-The design is not signed off. Run r5 (commit 730e096) is the second `make signoff` from a clean
-checkout: the RTL round on the paths that crossed the block, the stream-context macros east of the
-keep-out, chains that end at their pins, clock taps for the resets and the `apb_clk` leaves, and a
-setup repair after the tree (record in `runs/timing_r5.rst`). It routed with no marker. Its
-sign-off run had not finished at this commit; by then bench, design, structure, equivalence,
-coverage, placement, mutants, the gate-level bench (24 of 24), LVS, grid, DRC, the RTL comparison,
-power and IR drop had passed, slew stayed open (391 pins at SS), and crossings had failed only on a shift-mode entry for the resets
-that the new shift constraints leave without a crossing (removed in 679105c, not run again).
-Its slack check had passed 38 of 39 items: setup at SS misses by 48.5 ps on 348 of 53,086
-endpoints (TNS -3.7 ns), against -218.7 ps on 2,978 endpoints at r4, while setup at TT and FF, hold
-at every corner and the whole shift mode meet. The last complete and recorded sign-off is r4's
-(b79111f, `runs/signoff.csv`). The RTL after r5 (db4287e to 5d78deb) fixes r5's worst paths, in the
-register file's write decode and the cell allocation; placed in run p14 (7eed368) it reads
--17.4 ps at SS on 30 endpoints, within the 5% of the period that placement must reach. It is not
-routed yet.
+The design is not signed off. Run r6 (commit 3ca68d1, RTL of 802b471) is the third `make signoff`
+from a clean checkout (record in `runs/timing_r6.rst`). It routed with two router markers left;
+DRC, LVS, crossings, IR drop, power, equivalence, the gate-level bench and 20 other groups passed.
+Setup at SS misses by 96.5 ps on 616 of 53,288 endpoints (TNS -6.0 ns) while TT, FF, hold and the
+shift mode meet; 321 data pins are over the slew limit at SS, and no clock pin is; port skew at SS
+is 55.6 ps against 45.7. The `rtl` comparison failed on registers that synthesis made constant or
+merged, and the `routing` group was not judged because the sign-off process was stopped for memory.
+So r6 is not recorded in `runs/signoff.csv`, whose figures are still r4's. The flow now ends with an
+ECO stage on the routed database; on r6 its repair reached +5.1 ps by its own estimate, but its
+routing has not yet completed, and `make signoff` has not run with it. The RTL after r6
+(4d424b9) raises the workload's throughput from 263.6 to 361.5 Gb/s; it placed in a run of its own
+(p15) and is not routed.
 
 Figures below name their run and commit. Every SRAM has a typical-only timing model, so every
 timing figure that crosses a macro is an estimate.
@@ -37,26 +34,26 @@ timing figure that crosses a macro is an estimate.
 | release engine head invariant | proof passes, reachable variant fails | both | `make formal`, CI of 5d78deb | closed |
 | four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, CI of 5d78deb | closed |
 | Murphi models | pass | reassembly 4.7 M states, pipeline 2.1 M states, both pass | `make model`, d2d108c | closed |
-| sustained throughput | 400 Gb/s | 263.6 Gb/s | bench, 5d78deb | open |
+| sustained throughput | 400 Gb/s | 361.5 Gb/s (263.6 at 802b471, routed in r6) | bench, 4d424b9 | open |
 | in-order latency | 15 cycles | 20 cycles | bench, 5d78deb | open |
-| cells | about 48,000 (size check 144,000) | 173,890 in the final netlist without buffers and ties (r4); synthesis 190,835 (r5) and 188,829 (p14) | r4, b79111f; r5, 730e096; p14, 7eed368 | open |
+| cells | about 48,000 (size check 144,000) | 175,370 in the final netlist without buffers and ties; synthesis 190,256 | r6, 3ca68d1 | open |
 | setup at SS, placed | -46 ps (5% of the period) | -17.4 ps, TNS -0.27 ns, 30 endpoints (r5: -138.4 ps; r4: -153.8 ps) | p14 placement, 7eed368 | closed |
-| setup and hold, sign-off | 0 at every corner | r5 sign-off: setup at SS -48.5 ps (348 of 53,086 endpoints, TNS -3.7 ns), at TT +98.9 ps, at FF +166.4 ps; hold +21.8, +12.4 and +1.2 ps; shift mode met at every corner (r4: -218.7 ps at SS, scan outputs -734 ps, shift removal -108.8 ps) | r5, 730e096 | open |
-| slew | 100 ps data, 60 ps clock | 391 pins over at SS (124 at TT, 92 at FF), worst 251 ps at the inputs of ten clock leaf buffers in the pair gap, whose branch buffer stands 45 um away across a payload macro (r4: 405 pins, `apb_prdata` clock pins 179 ps) | r5, 730e096 | open |
+| setup and hold, sign-off | 0 at every corner | setup at SS -96.5 ps (616 of 53,288 endpoints, TNS -6.0 ns), TT and FF met; hold met at every corner; shift mode met | r6, 3ca68d1 | open |
+| slew | 100 ps data, 60 ps clock | 321 pins over at SS (84 at TT, 49 at FF), worst 241 ps, all data repeaters across a payload macro; no clock pin over (r5: 391, worst 251 ps at clock leaves) | r6, 3ca68d1 | open |
 | utilization at the start | 52% | 52.0% | p8 | closed |
 | utilization, final | | 58.2% of the core less the keep-out (cells 28,517 um2, macros 13,514 um2) | r4, b79111f | measured |
 | die outline | 1.3:1 | 76,764 um2 die area (sign-off figure) | r2, 1327fe0 | closed |
-| scan chains | 16, no domain mixed | 15 of 1,684 or 1,685 flops in `clk`, one of 80 in `apb_clk`, each ending at the flop nearest its `scan_out` pin (r5); shift simulation of r4's final netlist: 201 bits through each chain, none wrong; r5's chains not yet simulated | r4, b79111f; r5, 730e096 | open |
-| clock tree | 60 ps clock slew, port registers near the mean arrival | r5: 1,514 buffers on `clk`, 13 on `apb_clk`, reset taps and moved `apb_clk` leaves; worst clock-pin slew 43.5 ps at placement parasitics (t2, r4's placement); r4 sign-off failed the `apb_prdata` clock slew (179 ps) and one port skew | r4, b79111f; t2; r5, 730e096 | open |
+| scan chains | 16, no domain mixed | 15 chains of 1,716 or 1,717 flops in `clk`, one of 80 in `apb_clk`; shift simulation of the final netlist: 201 or 202 bits through each, 1,838 through chain 15, none wrong | r6, 3ca68d1 | closed |
+| clock tree | 60 ps clock slew, port registers near the mean arrival | clock slew met; port skew at SS 55.6 ps against 45.7 (15 of 1,992 port registers over) | r6, 3ca68d1 | open |
 | hold repair | hold buffers under 10% of cell area | 0.47% of cell area (133 um2) | r4, b79111f | closed |
 | SLVT share | 28% of cells | 11.0% of 235,465 cells | r4, b79111f | closed |
 | B0 exposure at A0 | 3% of instances added, 2% moved | 6 hold endpoints at 10 ps uncertainty and 3,661 pins over a 75 ps transition, against 7,064 instances (3%) | r4, b79111f | closed |
-| global routing | no overflow (review row R9) | none, 224,044 nets | r5, 730e096 | closed |
-| detailed routing | no marker | 0 markers, 60 minutes, 42.0 GB, 1,628,128 um | r5, 730e096 | closed |
-| DRC, LVS | the deck's judged rules; traced connectivity | pass | r5, 730e096 | closed |
-| power and IR drop | 2% drop | pass (estimates: typical-only SRAM models) | r5, 730e096 | closed |
-| gate-level bench, equivalence, RTL comparison | pass | 24 of 24 runs, 6 of 6 equivalence items, 7 of 7 RTL comparison items | r5, 730e096 | closed |
-| crossings | every crossing listed and synchronized | pass at r4; r5 failed only on the stale shift-mode reset entry, removed in 679105c and not run again | r4, b79111f; r5, 730e096 | open |
+| global routing | no overflow (review row R9) | none, 227,627 nets | r6, 3ca68d1 | closed |
+| detailed routing | no marker | 2 markers, 50 minutes, 42.9 GB, 1,680,828 um (r5: none) | r6, 3ca68d1 | open |
+| DRC, LVS | the deck's judged rules; traced connectivity | pass | r6, 3ca68d1 | closed |
+| power and IR drop | 2% drop | pass (estimates: typical-only SRAM models) | r6, 3ca68d1 | closed |
+| gate-level bench, equivalence, RTL comparison | pass | 24 of 24 runs and 6 of 6 equivalence items pass; RTL comparison fails 1 of 6 items (845 registers through 28 that synthesis made constant or merged) | r6, 3ca68d1 | open |
+| crossings | every crossing listed and synchronized | pass | r6, 3ca68d1 | closed |
 | constraints (`signoff run --early`) | PASS of placement, sdc, constrained, exceptions | PASS | CI run, da0d9a4 | closed |
 
 Closed here means measured and met at the stage named; nothing is signed off until a full
