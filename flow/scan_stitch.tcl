@@ -84,6 +84,26 @@ for {set c 0} {$c < 16} {incr c} {
   lappend chain_ends $end
 }
 
+# CHAIN STARTS
+# Each chain starts on the flop of its domain nearest its scan_in pin. The functional mode times
+# scan_in at the test ports' budget, and r7's chains, which started at the first flop of their run
+# of bands, missed it by up to 115.2 ps at global route; the hop from that flop to the chain's run
+# is a register-to-register path with the whole period.
+set chain_starts {}
+for {set c 0} {$c < 16} {incr c} {
+  set in_port [$block findBTerm "scan_in\[$c\]"]
+  lassign [$in_port getFirstPinLocation] found pin_x pin_y
+  if {!$found} {
+    error "scan: scan_in\[$c\] has no pin"
+  }
+  set start [nearest_flop [expr {$c < 15 ? $core_flops : $apb_flops}] $pin_x $pin_y $taken]
+  if {$start eq ""} {
+    error "scan: no flop left to start chain $c"
+  }
+  dict set taken $start 1
+  lappend chain_starts $start
+}
+
 proc without_ends {flops taken} {
   set kept {}
   foreach inst $flops {
@@ -95,16 +115,19 @@ proc without_ends {flops taken} {
 }
 
 # CHAINS
-# Chains 0 to 14 split the clk flops into runs of equal length; chain 15 holds the apb_clk flops.
+# Chains 0 to 14 split the clk flops into runs of equal length between their start and end flops;
+# chain 15 holds the apb_clk flops.
 set core_order [by_rows [without_ends $core_flops $taken]]
 set core_count [llength $core_order]
 set chains {}
 for {set c 0} {$c < 15} {incr c} {
   set first [expr {($core_count * $c) / 15}]
   set last [expr {($core_count * ($c + 1)) / 15 - 1}]
-  lappend chains [concat [lrange $core_order $first $last] [list [lindex $chain_ends $c]]]
+  lappend chains [concat [list [lindex $chain_starts $c]] [lrange $core_order $first $last] \
+    [list [lindex $chain_ends $c]]]
 }
-lappend chains [concat [by_rows [without_ends $apb_flops $taken]] [list [lindex $chain_ends 15]]]
+lappend chains [concat [list [lindex $chain_starts 15]] [by_rows [without_ends $apb_flops $taken]] \
+  [list [lindex $chain_ends 15]]]
 
 # STITCHING
 # SDFH has only QN, so every stage inverts; the shift simulation accounts for it. The RTL ties
