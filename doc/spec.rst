@@ -180,7 +180,7 @@ add up to 20 cycles, which the bench run ``latency`` measures from the ingress t
 egress transfer, and a trace of a one-beat frame passes them one cycle each. The 15-cycle limit is
 missed. The walker needs one more cycle than planned for its look-ahead, the stream engine two more
 for its split and compare stages, which keep its update loop short, and the payload read one more
-for its request register.
+for its request register. The budget that reaches 15 cycles is given under Latency budget.
 
 The walker's first stage computes, for a header starting at each of the 64 lanes, where the next
 frame would start, with one beat of look-ahead for headers that cross the beat. The loop stage then
@@ -331,6 +331,411 @@ register, and its payload read is repeated until the event queue reports from a 
 slot's last open event has left. A slot that was freed and opened again while its first
 ``STREAM_OPEN`` waited has a second one queued, and the queue reports only the last of them. While
 the host keeps the event port stalled, release output stalls with it.
+
+Latency budget
+--------------
+
+The interface note allows 15 cycles from the first ingress beat of an in-order frame on an idle
+block to its first egress beat. The RTL takes 20 (Pipeline). The budget below reaches 15 with two
+changes to the pipeline and the move of one event. The RTL does not follow it yet, and the budget
+keeps no spare cycle, so each change must close timing for the block to meet the limit.
+
+In the table, T is the cycle of the ingress transfer and T+n the cycle in which the frame sits in a
+stage's register. The frame is one beat long, its stream is open or new, and egress and the event
+port are ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 74
+
+   * - stage
+     - now
+     - budget
+     - cycles in the budget
+   * - ingress
+     - 1
+     - 1
+     - T+1 skid register
+   * - walker
+     - 5
+     - 5
+     - T+2 look-ahead hold, T+3 per-lane next-start decode, T+4 header-selection loop and window
+       select, T+5 header extraction, T+6 part build into the output register
+   * - payload write
+     - 1
+     - 0
+     - T+7 macro write from the writer's registers, beside the stream engine's lookup
+   * - stream engine
+     - 6
+     - 4
+     - T+7 lookup (connection word, tag compare, slot allocation), T+8 split (cell numbers joined,
+       ``STREAM_OPEN`` raised), T+9 record read, T+10 compare with the in-order decision and the
+       payload read request
+   * - release
+     - 2
+     - 0
+     - T+11 channel and read token for the handed-over cell, beside the macro read
+   * - payload read
+     - 3
+     - 3
+     - T+11 request register and macro read, T+12 read data captured, T+13 output register
+   * - realign
+     - 1
+     - 1
+     - T+14 rotate
+   * - egress
+     - 1
+     - 1
+     - T+15 merge into the output register
+   * - total
+     - 20
+     - 15
+     -
+
+The update and the output stage still process the frame at T+11 and T+12, off the latency path.
+The changed stages keep these rules:
+
+- Ordering. Within a slot, cells reach the release engine in pipeline order and events leave in the
+  order of their causes. A part goes to the release engine early only when nothing that appends is
+  ahead of it in either engine.
+- Credit and window. A part goes early only when its record and its connection credit are values
+  that no operation still ahead of it can lower. Its update charges it as before, four cycles
+  before its first byte can reach egress.
+- Slot lifetime. A handed-over cell belongs to an open slot, which cannot be freed before the host
+  has returned credit for the cell's bytes, and the host sees those bytes only on egress. An empty
+  stream-end part still frees its slot in its own update, which is an open item of the block
+  whether or not the part is handed over.
+- ``STREAM_OPEN`` leaves before any other event or egress byte of its slot, and after every event
+  of the slot's previous stream.
+
+Payload write beside the lookup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The walker's output register feeds the payload writer and the stream engine's intake together, and
+moves on only when both take the beat. Both readies are flops. The engine starts the
+connection-record read from the walker's connection field, so its lookup at T+7 runs in the cycle
+in which the writer's registers write the payload macros. The cell numbers join the parts when the
+beat moves from the lookup into the split, from the writer's output register.
+
+- A beat that the writer needs a second cycle for (more macros or cells than are free) waits in the
+  lookup until the writer's output register holds all its parts. The lookup sees this through its
+  own copy of the writer's output valid, a flop placed beside the engine. The walker holds
+  meanwhile, as it does now.
+- A beat that the intake puts behind a credit operation waits in the engine's beat skid. The
+  writer's output register is released by the split, not by the intake, so it keeps the cell
+  numbers until the beat arrives.
+- The cell is written at the end of T+7 and read at T+11 at the earliest. A part that the engine
+  drops still returns its cell, because the cell number reaches the engine before the update.
+
+No logic moves from one cycle into another. The lookup's move into the split gains one term, taken
+from a local flop because a flop of another unit on the engine's stage enables is what missed in r6
+(the stall from the event queue's space flag, -65.7 ps).
+
+Early hand-off from the compare stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On an idle release engine, a part that the compare stage finds in order goes to the release engine
+from the compare stage, two cycles ahead of the update's decision, and its payload read starts at
+once. The update still writes the record, charges the credits and raises the events, but it appends
+nothing for such a part.
+
+The compare stage hands a part over only when all of these hold in that cycle:
+
+- The part carries a cell and starts exactly at ``E`` of a record that is open with a matching ID
+  check, or of the slot that its lookup has just allocated.
+- The record holds no range and is not dropping an HTTP/2 frame.
+- An HTTP/2 frame start fits ``W`` and ``C``. A QUIC part ends within the limit, with no duplicate
+  bytes at its start, and its charge fits ``C``.
+- The update stage holds no part and no operation of the part's slot, and is not being redone.
+- The output stage holds no append or link write, and the release skid is empty.
+- The release engine reports itself idle, by a flop that is set when no channel is busy, the append
+  and wait queues are empty and no read token is outstanding. No part was handed over in the two
+  cycles before, whose hand-offs that flop does not yet show.
+
+The payload read is requested at the end of the compare cycle whenever the part has a cell and the
+last three conditions hold, before the in-order decision is known. A read changes nothing, so its
+data is ignored when the decision is no. The request registers load the cell number from the
+compare stage's lane register, and the read valid is formed from flops alone, so the compares stay
+out of the paths to the macros.
+
+In the next cycle the decision, held in a register beside the compare stage, reaches the release
+engine. The engine puts the cell into the lowest free channel as a chain of its own, starts a turn
+there with full room, and makes the cell's read token, which adopts the read already under way. The
+cell is the chain's only cell, so the channel runs dry at once, as for every one-cell chain. The read
+data arrives at T+12 and is captured when the output register has room and the slot's open events
+have left the event port. Otherwise the token's read is repeated, as for any read that is not
+captured. A payload write that takes the read's macro at T+11 delays the read by one cycle, as it
+does any read.
+
+The hazards and how the budget handles them:
+
+- Overturned decision. The update cannot reach another outcome, because nothing that could change
+  the part's record or connection credit is ahead of it. Operations of its slot or connection that
+  have left the update reach the compare stage through the result bypass, as now. A credit
+  operation in the update only raises ``W`` and ``C``, so a part that passes against the older values
+  passes against the newer ones, and a part that fails only because a return is not yet added takes
+  the normal path and is checked against the return in its update (example 1). The bench asserts
+  that the update's decision for a handed-over part is an append of the same cell with the same
+  descriptor.
+- Order of appends. The handed-over cell is the only cell in flight to the release engine, so it
+  overtakes nothing. The next part of any slot finds the engine busy and takes the normal path.
+- Credit return before the charge. The update charges the part at T+11 and its bytes leave at T+15,
+  so the host cannot return credit for bytes that the record has not yet charged.
+- Reset. A core reset clears the token, the channel and the record together.
+
+The read counts as the token's read only if the decision reaches the release engine in the cycle
+of the macro access, which it always does, since both follow the compare cycle. A read whose
+decision is no is never tied to a token, and its data is dropped on arrival.
+
+STREAM_OPEN at the split
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot's first cell waits before the output register until the slot's last open event has left the
+event port (Release). Raised at the update, as now, the open events would leave the port at T+14 and
+T+15, and the first egress beat of a new stream would leave at T+18 or later. The allocation is
+decided in the lookup, so the split raises ``STREAM_OPEN`` (and ``STREAM_OPEN_HI`` for QUIC) in the
+cycle in which the part leaves it. On an idle block the events enter the event queue at the end of
+T+8 and leave the port at T+10 and T+11. The release engine's open bit for the slot is set at T+9,
+two cycles before the token is made, and the last open event is reported sent at T+11 for HTTP/2
+and at T+12 for QUIC, in time for the capture at T+12. QUIC has no spare cycle here.
+
+- The events depend on the lookup's allocation alone, as now. A new stream is announced even when
+  its first frame is then refused.
+- The split's events take the two ports that a part's open events use at the output stage now. The
+  output stage keeps those ports for the side and pair returns of a credit operation and for the
+  arm and close jobs. In a cycle in which it uses them, the split holds its part for one cycle. The
+  event queue keeps its ports and its space rule.
+- A frame start that finds no open slot waits in the lookup until every older operation of its
+  connection that may free a slot has left the update, so a ``SLOT_FREE`` and the events before it
+  enter the queue at least one cycle before the split raises the open (example 2). The split moves
+  only with the whole pipeline, so a stalled output stage stops it too.
+- The events of the opening frame itself come from its update, after the open. The order between
+  slots is free (interface note, Events).
+
+Timing of the changed cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No stage is merged. New logic lands in the cycles below, and the figures are the nearest families in
+the run records of r6 (sign-off at SS) and r7 (global route). Both runs miss setup, so the new logic
+must not lengthen a failing family. None of the changes has been placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - cycle
+     - logic added
+     - nearest figure
+   * - lookup (T+7)
+     - connection read from the walker's output register, the split's advance from a local copy of
+       the writer's valid
+     - r6: ``u_stream_engine.last`` and its record stages -65.7 ps from ``u_event_queue.ev_space``
+   * - split (T+8)
+     - open events formed from the split register with a select between its two parts, one 2:1
+       select at two event-queue ports, and the hold when the output stage uses them
+     - r6: ``u_event_queue.entries`` -19.7 ps from ``ev_space``. r7: ``read_ptr``, ``event_value``,
+       ``count`` -40.2 ps from ``event_ready``. Both start at the queue's own flags, not at the port
+       data.
+   * - compare (T+10)
+     - in-order decision into a new register beside ``d_pre``, and the read request into the payload
+       request registers as one more input of the issue select, from the lane's cell number and a
+       valid formed from flops
+     - r7: ``u_stream_engine.d_pre`` -28.1 ps from ``p_same``. No family on the read requests in r6
+       or r7.
+   * - macro read (T+11)
+     - channel, turn and token from the decision register, with the channel taken from the
+       registered lowest free channel, and the decision marking the read in flight
+     - r7: ``u_release.eff_chan``, ``eff_onehot``, ``free_onehot`` -38.2 ps from
+       ``walk_fetch_chan``, the next-channel logic, which the hand-off does not pass through
+   * - capture (T+12)
+     - nothing, because the capture sees the decision through the read-in-flight flop
+     - r6: ``u_release.ra_data`` -96.5 ps from ``u_realign.skid_valid``, the 512-bit enable, which
+       gains no term
+
+The in-order decision reads the compare stage's registered record and connection word. It needs
+none of the selects of a record chained from the update, which the condition on the update stage
+excludes, so its cone is shorter than the one into ``d_pre``. The 512-bit output register of the
+payload read still loads whenever it is free.
+
+Candidates not taken
+~~~~~~~~~~~~~~~~~~~~
+
+Two more changes were judged and not taken. The budget reaches 15 without them because the early
+hand-off also starts the payload read at the compare stage, one cycle more than taking the chain in
+its append cycle would give.
+
+For the estimates below we synthesized the walker and the realigner alone at 05b5292 (Yosys with
+``read_slang``, ABC on the LVT cells at SS with a 914 ps target), buffered them with OpenROAD's
+``repair_design`` at zero wire load and timed them at 914 ps with 27 ps of uncertainty, without
+placement. The walker came to 60,544 cells.
+
+- Walker loop and extraction in one cycle. The window select reached the loop register at 388.6 ps,
+  and the extraction reached the extract register at 694.0 ps from its clock (175.8 ps of slack). In
+  one cycle they come to about 1,017 ps against 870 ps, some 150 ps short before any wire. One
+  header per beat only removed the second header's select from the loop, and the extraction does
+  not shorten with it. The part build is no better partner (747.3 ps into the output register). r6
+  and r7 list no loop or extract register among their failing families, and r6's worst walker
+  family (``s1_cont``, ``s1_end``, -47.0 ps from ``s0_more``) is in the decode cycle.
+- Payload read data into the rotate. A cell is written unshifted, so a frame's first cell nearly
+  always needs a rotate (the data of an HTTP/2 frame whose header starts a beat begin at lane 9),
+  and a bypass for cells without one would not serve the latency frame. A bypass whenever the output
+  register is free puts the macro's read data (218 ps from its clock in the typical-only model), the
+  bank select and the rotate (228.7 ps from its inputs, 417.2 ps for the shift amount) in one
+  cycle, with the wire from the payload row to the realigner on top and the bypass choice made a
+  cycle ahead. r6's worst family ends at the release engine's output register (above), and r7's
+  worst after the scan inputs at the realigner's (``u_realign.out_tdata``, -61.7 ps from
+  ``out_tready``). The logic alone would fit, so this change is the reserve if a change of the
+  budget misses timing at placement.
+
+Example 1: a credit return ahead of a hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Connection 5 has ``C`` = 30. Slot 20 holds HTTP/2 stream 1, open, with ``E`` = 4,000 and ``W`` =
+60,000. The host returns 500 bytes for slot 21 of the same connection (R, no side return), and the
+engine takes R one cycle ahead of frame F, a one-beat DATA frame of stream 1 with 40 bytes. The
+release engine is idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 24 30
+
+   * - cycle
+     - F
+     - R
+     - release engine and payload read
+   * - T+6
+     - taken by the writer and the intake
+     - lookup
+     -
+   * - T+7
+     - lookup, connection word from R
+     - split
+     -
+   * - T+8
+     - split, cell number joined
+     - record read
+     -
+   * - T+9
+     - record read
+     - compare
+     -
+   * - T+10
+     - compare: 40 is above ``C`` = 30, so F is not handed over. The read is requested.
+     - update: ``C`` = 530
+     -
+   * - T+11
+     - update: ``C`` = 530 from R's result, F accepted, ``C`` = 490, ``W`` = 59,960, append
+     - output: ``WINDOW_UPDATE``
+     - macro read, decision no, so the data is ignored
+   * - T+12
+     - output: append
+     -
+     -
+   * - T+13 to T+19
+     -
+     -
+     - channel, take, request register, capture, output register, rotate, egress at T+19
+
+With ``C`` = 1,200 the compare passes, F is handed over at T+10 and leaves at T+15, and its update at
+T+11 finds ``C`` = 1,700 and charges 40, the same outcome. If the operation ahead were a 40-byte DATA
+frame of slot 21 with ``C`` = 60, F would pass a compare against 60 while that frame's update leaves
+20. The update stage then holds a part, so F is not handed over, and its update drops it with
+``CONN_OVERRUN``. This is the case that the condition on the update stage exists for.
+
+Example 2: a new stream in a slot freed just ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slot 22 of connection 5 holds QUIC stream 8, which has ended. Its bytes have left egress, and the
+host has returned all of their credit but 300 bytes. Slots 20, 21 and 23 are in use. R returns the
+300 bytes, and N, a one-beat STREAM frame of the new stream 12 at offset 0, reaches the lookup one
+cycle behind R. The event queue is empty and the event port ready. Cycles count from R's lookup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 32 16 16
+
+   * - cycle
+     - R
+     - N
+     - event port
+     - release engine
+   * - t
+     - lookup
+     -
+     -
+     -
+   * - t+1
+     - split
+     - lookup: no open slot by its tag, and R may free one, so N waits
+     -
+     -
+   * - t+2 to t+3
+     - record read, compare
+     - waits
+     -
+     -
+   * - t+4
+     - update: ``W`` back at ``INIT_STREAM_CREDIT``, stream ended, nothing held, slot 22 freed
+     - waits
+     -
+     -
+   * - t+5
+     - output: ``WINDOW_UPDATE``, ``SLOT_FREE`` into the queue
+     - lookup: the free reaches its connection word from R's result, slot 22 taken
+     -
+     -
+   * - t+6
+     -
+     - split: ``STREAM_OPEN``, ``STREAM_OPEN_HI`` into the queue
+     -
+     -
+   * - t+7
+     -
+     - record read
+     - ``WINDOW_UPDATE``
+     - open bit of slot 22 set
+   * - t+8
+     -
+     - compare: new record, in order, handed over, read requested
+     - ``SLOT_FREE``
+     -
+   * - t+9
+     -
+     - update
+     - ``STREAM_OPEN``
+     - channel and token, held for the open events, and the macro read
+   * - t+10
+     -
+     - output
+     - ``STREAM_OPEN_HI``
+     - data not captured, read repeated
+   * - t+11 to t+16
+     -
+     -
+     -
+     - open events reported sent, request register, capture, output register, rotate, egress at
+       t+16
+
+The host sees the old stream's ``SLOT_FREE`` before the new stream's ``STREAM_OPEN``, and both open
+events before slot 22's first egress byte. Had the open been raised in the lookup cycle (t+5), it
+would have entered the queue in the cycle of ``SLOT_FREE`` on a port ahead of it, and left first.
+The split is the first stage at which the open always enters a cycle later.
+
+Verification
+~~~~~~~~~~~~
+
+The RTL of the budget needs these bench cases beside the latency run at 15 cycles for a new HTTP/2
+stream, a new QUIC stream and an open stream:
+
+- Example 1 at both values of ``C``, and a part behind a part of its connection in the update.
+- Back-to-back frames of two slots, of which only the first is handed over.
+- Example 2 with the event port held, and a new stream whose split meets a credit operation's side
+  return at the output stage.
+- A beat that the writer needs two cycles for, while the lookup holds it.
+- A payload write that takes the macro of a requested read at T+11.
+
+The stream-record pipeline model gains the hand-off and checks that the update of every handed-over
+part appends the same cell.
 
 Sizes
 -----
