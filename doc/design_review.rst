@@ -5,8 +5,10 @@ The plan was reviewed before design work by reading it against the requirements 
 cases through it. The table keeps every fault that held, with its fix and the test or run that shows
 it. Rows R1 to R12 come from the review of the plan. Rows S1 to S4 were found while the
 specification was written, row M1 by the Murphi models, and rows C1 to C6 come from a second review of the plan. Rows
-L1 to L6 were found after the first placement, by new bench stimulus and by probes of the workload. A row whose cover is not built or not yet
-passing says so.
+L1 to L6 were found after the first placement, by new bench stimulus and by probes of the workload. Rows B1 to B4
+come from a review of the 15-cycle latency budget of the specification, whose cycle counts were worked
+against the RTL and the run records. The RTL does not follow that budget yet, so their covers are not
+built. A row whose cover is not built or not yet passing says so.
 
 Severity: high means lost or wrong data or a hang, medium a missed target, low a cost.
 
@@ -237,3 +239,52 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
        returns, their waits and the bypass removal) and ``workload`` (398.2 Gb/s, still below the
        goal); stream-record pipeline model (wrong result without the side waits or the bypass
        removal)
+   * - B1
+     - Example 1 of the latency budget at ``C`` = 30, with a second one-beat DATA frame G of stream 1
+       whose ingress transfer comes three cycles after F's. F is refused by the compare and appended
+       by its output stage at T+12. G reaches the compare at T+13 with empty update and output
+       stages, an empty release skid and no hand-off in the two cycles before. The idle flop was
+       formed from the release engine's state at T+12, before F's append entered the append queue,
+       so G is handed over. G's bytes leave egress at T+18 and F's at T+19, out of order on slot 20,
+       and both cells become tokens at T+14.
+     - high
+     - The hand-off also requires that neither the output stage nor the release skid passed an
+       append or a link write to the release engine in the cycle before. The budget now states it.
+     - not built; bench case of the budget's verification list (Example 1 with the second frame
+       three cycles behind)
+   * - B2
+     - The host holds ``event_ready`` low until 13 events are queued, so ``ev_space`` falls and the
+       stream engine stalls with an in-order part of an open stream in the compare stage and the
+       release engine idle. The conditions hold, and the part is handed over at cycle c while it stays
+       in the compare stage. Its cell is read and captured by c+2 and the engine is idle again at c+4,
+       with no hand-off in the two cycles before, so the same part is handed over a second time. Its
+       bytes leave egress twice and its cell returns to the pool twice.
+     - high
+     - A part is handed over only in a cycle in which it moves from the compare stage into the
+       update. A stalled part may still request its read, which is dropped as for a decision of no.
+       The budget now states it.
+     - not built; bench case of the budget's verification list (event port held until ``ev_space``
+       falls, with a part of an open stream in the compare stage)
+   * - B3
+     - A one-beat frame of slot 21 is handed over, then an empty DATA frame with END_STREAM of stream 1
+       in slot 20 (every byte credited back), then a DATA frame of the new stream 3 of the same
+       connection, one beat each. The end part takes the normal path because of the hand-off just
+       ahead, and its update at T+11 frees slot 20. Stream 3 takes the slot in its lookup at T+12,
+       and the split's ``STREAM_OPEN`` leaves the event port at T+15, four cycles before the old
+       stream's end beat leaves egress at T+19. Raised at the update, as in the RTL, the open would
+       leave in the cycle of the end beat. The host takes stream 1's end for stream 3's.
+     - high
+     - Not fixed in the budget. The free by an empty stream-end part must wait until its end cell
+       has left the release engine before the split may raise the open. The budget now gives the
+       four cycles, and the pending item on the early free stands.
+     - open; pending item on the free before the end beat
+   * - B4
+     - The beat of row L5 (an empty END_STREAM part, then the start of a new stream) is cut in the
+       lookup. Its first part moves into the split, which releases the writer's output register, and
+       the writer loads the next beat's cell numbers there while the rest waits in the lookup for the
+       end to leave the update. When the rest moves into the split it joins the next beat's cell
+       number, so the new stream delivers another part's bytes and its own cell is never returned.
+     - high
+     - The writer's output register is released by the move that takes the beat's last part, so the
+       rest keeps its cell numbers. The budget now states it.
+     - not built; bench run ``reopen`` (the L5 beat) once the RTL follows the budget
