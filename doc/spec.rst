@@ -404,7 +404,7 @@ The changed stages keep these rules:
 - Slot lifetime. A handed-over cell belongs to an open slot, which cannot be freed before the host
   has returned credit for the cell's bytes, and the host sees those bytes only on egress. An empty
   stream-end part still frees its slot in its own update, which is an open item of the block
-  whether or not the part is handed over.
+  whether or not the part is handed over. Raising ``STREAM_OPEN`` at the split widens it (below).
 - ``STREAM_OPEN`` leaves before any other event or egress byte of its slot, and after every event
   of the slot's previous stream.
 
@@ -424,6 +424,9 @@ beat moves from the lookup into the split, from the writer's output register.
 - A beat that the intake puts behind a credit operation waits in the engine's beat skid. The
   writer's output register is released by the split, not by the intake, so it keeps the cell
   numbers until the beat arrives.
+- A beat that the lookup cuts behind a stream end moves into the split in two steps. Only the step
+  that takes the beat's last part releases the writer's output register, because the rest joins
+  its cell numbers when it moves, after it has waited for the end to leave the update.
 - The cell is written at the end of T+7 and read at T+11 at the earliest. A part that the engine
   drops still returns its cell, because the cell number reaches the engine before the update.
 
@@ -439,7 +442,8 @@ from the compare stage, two cycles ahead of the update's decision, and its paylo
 once. The update still writes the record, charges the credits and raises the events, but it appends
 nothing for such a part.
 
-The compare stage hands a part over only when all of these hold in that cycle:
+The compare stage hands a part over only in a cycle in which the part moves on into the update,
+and only when all of these hold in that cycle:
 
 - The part carries a cell and starts exactly at ``E`` of a record that is open with a matching ID
   check, or of the slot that its lookup has just allocated.
@@ -447,14 +451,16 @@ The compare stage hands a part over only when all of these hold in that cycle:
 - An HTTP/2 frame start fits ``W`` and ``C``. A QUIC part ends within the limit, with no duplicate
   bytes at its start, and its charge fits ``C``.
 - The update stage holds no part and no operation of the part's slot, and is not being redone.
-- The output stage holds no append or link write, and the release skid is empty.
+- The output stage holds no append or link write, and the release skid is empty. Neither of them
+  passed an append or a link write to the release engine in the cycle before.
 - The release engine reports itself idle, by a flop that is set when no channel is busy, the append
   and wait queues are empty and no read token is outstanding. No part was handed over in the two
   cycles before, whose hand-offs that flop does not yet show.
 
 The payload read is requested at the end of the compare cycle whenever the part has a cell and the
-last three conditions hold, before the in-order decision is known. A read changes nothing, so its
-data is ignored when the decision is no. The request registers load the cell number from the
+last three conditions hold, before the in-order decision is known, and also in a cycle in which
+the part stays in the compare stage. A read changes nothing, so its data is ignored when the
+decision is no or the part did not move on. The request registers load the cell number from the
 compare stage's lane register, and the read valid is formed from flops alone, so the compares stay
 out of the paths to the macros.
 
@@ -479,6 +485,15 @@ The hazards and how the budget handles them:
   descriptor.
 - Order of appends. The handed-over cell is the only cell in flight to the release engine, so it
   overtakes nothing. The next part of any slot finds the engine busy and takes the normal path.
+  The idle flop is formed from the engine's registers, so an append that entered the append queue
+  in the cycle before is not yet in it. Without the condition on that cycle, a part three cycles
+  behind an appended part of its slot (example 1 at ``C`` = 30, with a second frame of stream 1
+  three cycles behind F) would be handed over at T+13 and leave at T+18, one cycle ahead of F.
+- Stall. While ``ev_space`` is low the whole engine holds, and a part can stay in the compare stage
+  for many cycles. Handed over there, its cell would be read and captured, the engine would show
+  itself idle again four cycles later, and the same part would be handed over a second time, so
+  its bytes would leave twice and its cell would return to the pool twice. The hand-off therefore
+  happens only in the cycle in which the part moves on.
 - Credit return before the charge. The update charges the part at T+11 and its bytes leave at T+15,
   so the host cannot return credit for bytes that the record has not yet charged.
 - Reset. A core reset clears the token, the channel and the record together.
@@ -511,6 +526,12 @@ and at T+12 for QUIC, in time for the capture at T+12. QUIC has no spare cycle h
   only with the whole pipeline, so a stalled output stage stops it too.
 - The events of the opening frame itself come from its update, after the open. The order between
   slots is free (interface note, Events).
+- The open leaves four cycles earlier than when the update raised it. When an empty stream-end
+  part frees the slot that a new stream then takes, the new ``STREAM_OPEN`` leaves the event port
+  four cycles after the end part's update, and the old stream's end beat leaves egress eight
+  cycles after it on the normal path, or four when the part is handed over. Raised at the update,
+  the open left in the cycle of the end beat. The host takes the old stream's end for the new
+  stream's until the free of such a part waits for its end cell to leave the release engine.
 
 Timing of the changed cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,6 +754,12 @@ stream, a new QUIC stream and an open stream:
   return at the output stage.
 - A beat that the writer needs two cycles for, while the lookup holds it.
 - A payload write that takes the macro of a requested read at T+11.
+- Example 1 at ``C`` = 30 with a second one-beat frame of stream 1 three cycles behind F, which
+  must take the normal path.
+- The event port held until ``ev_space`` falls while an in-order part of an open stream waits in
+  the compare stage on an idle release engine, so that the part is handed over once.
+- The beat of an empty stream end and a new stream's start, cut in the lookup while the writer
+  takes the next beat.
 
 The stream-record pipeline model gains the hand-off and checks that the update of every handed-over
 part appends the same cell.
