@@ -18,6 +18,7 @@ module pfdm_payload_write
   input  logic [1:0][2:0]             alloc_avail,
   input  logic [1:0][PARTS-1:0][8:0]  alloc_cell,
   output logic [3:0]                  pay_wr_en,
+  input  logic [3:0]                  pay_rd_en,     // release reads at the macros this cycle
   output logic [3:0][7:0]             pay_wr_addr,
   output logic [3:0][255:0]           pay_wr_data,
   output logic                        pw_valid,
@@ -91,6 +92,10 @@ module pfdm_payload_write
   localparam int SKID     = LIVE;
 
   logic                   last_bank;
+  logic                   read_now;
+  logic                   read_bank;
+  logic                   read_lost;
+  logic                   prefer;       // bank tried first
   logic [PARTS-1:0]       flip;
   logic [2:0]             live_state [PARTS];   // one-hot state of each part of a new beat
 
@@ -101,7 +106,16 @@ module pfdm_payload_write
   logic [OUTCOMES-1:0]                  case_all_written;
   logic [OUTCOMES-1:0][PARTS-1:0][8:0]  case_cell_id;     // cell_id of the beat sent on
 
-  assign flip = last_bank ? '0 : '1;
+  // BANK PREFERENCE
+  // The write lands in the next cycle, so the bank tried first is the one that the release engine's
+  // next read is least likely to need. A read that lost its macro to a write is repeated, so the
+  // other bank goes first. After any other read the next one is mostly in the other bank, so the
+  // bank being read goes first. Without a read the bank written last goes last.
+  assign read_now  = |pay_rd_en;
+  assign read_bank = |pay_rd_en[3:2];
+  assign read_lost = |(pay_rd_en & pay_wr_en);
+  assign prefer    = read_now ? (read_lost ? !read_bank : read_bank) : !last_bank;
+  assign flip      = {PARTS{prefer}};
 
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
@@ -172,8 +186,7 @@ module pfdm_payload_write
     end
 
     // BEST CHOICE
-    // The bank written last is tried last, so a long frame alternates banks and the release
-    // engine can read the other bank's macros between its writes.
+    // The choice that puts every part in the preferred bank is tried first.
     logic [PARTS-1:0]      reach;        // some choice fits parts 0 to p
     logic [PARTS-1:0]      depth;        // one-hot longest run
     logic [CHOICES-1:0]    run_pick [PARTS];

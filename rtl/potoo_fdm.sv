@@ -338,6 +338,7 @@ module potoo_fdm
     .alloc_avail  (alloc_avail),
     .alloc_cell   (alloc_cell),
     .pay_wr_en    (pay_wr_en),
+    .pay_rd_en    (pay_rd_en),
     .pay_wr_addr  (pay_wr_addr),
     .pay_wr_data  (pay_wr_data),
     .pw_valid     (pw_valid),
