@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the requirements 
 cases through it. The table keeps every fault that held, with its fix and the test or run that shows
 it. Rows R1 to R12 come from the review of the plan. Rows S1 to S4 were found while the
 specification was written, row M1 by the Murphi models, and rows C1 to C6 come from a second review of the plan. Rows
-L1 to L6 were found after the first placement, by new bench stimulus and by probes of the workload. A row whose cover is not built or not yet
+L1 to L7 were found after the first placement, by new bench stimulus and by probes of the workload. A row whose cover is not built or not yet
 passing says so.
 
 Severity: high means lost or wrong data or a hang, medium a missed target, low a cost.
@@ -235,5 +235,15 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
        bank's ports with no bypass, behind waits for the side slot.
      - bench runs ``latency`` (rate behind stream ends), ``reopen`` (both waits), ``credit`` (side
        returns, their waits and the bypass removal) and ``workload`` (398.2 Gb/s, still below the
-       goal); stream-record pipeline model (wrong result without the side waits or the bypass
-       removal)
+       goal until row L7); stream-record pipeline model (wrong result without the side waits or the
+       bypass removal)
+   * - L7
+     - In the workload the release engine's payload reads lost their macro to a payload write in
+       1,011 cycles. The engine was busy from the first cell to the last, so each loss cost a cycle,
+       its channels filled, and its append queue held up the stream engine: 398.2 Gb/s against 400.
+       Twice as many channels gave 397.8.
+     - medium
+     - Where both banks would do, the payload writer first tries the bank that the next read is
+       least likely to need, judged from the read at the macros. That is the other bank after a
+       read that lost, and the bank being read after any other read.
+     - bench run ``workload`` (413.1 Gb/s)

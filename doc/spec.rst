@@ -74,8 +74,8 @@ An empty part takes a cell only when it ends a stream.
 Where both banks would do, the writer first tries the bank that the release engine's next read is
 least likely to need, judged from the read at the macros in the cycle of the choice. After a read
 that lost to a write it tries the other bank, because that read is repeated. After any other read
-it tries the bank being read, because consecutive reads are mostly in different banks (77% in the
-workload run). With no read it tries the bank that it did not write last.
+it tries the bank being read, because consecutive reads are mostly in different banks. With no read it
+tries the bank that it did not write last.
 
 The payload is written before the stream engine decides, so a part that the engine drops returns
 its cell to the pool. The pool counts held cells for ``HELD_QUOTA``. The quota register is clamped

@@ -269,6 +269,16 @@ finish detailed routing and a full sign-off run.
      - 
      - 398.2 Gb/s (396.2 at 34b5cb4, 361.5 at 4d424b9), 20 cycles
      - `Throughput <bench_throughput.rst>`_
+   * - b4
+     - ed44168
+     - bench, twelve runs, after the payload writer's bank preference
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 413.1 Gb/s, 20 cycles
+     - `Throughput <bench_throughput.rst>`_
    * - m1
      - df31d04
      - mutants

@@ -233,3 +233,132 @@ its generic gates, at 4d424b9 and at 0c93aa1, outside the flow: 23,442 and 25,24
 5,564 flops, and a longest path of 102 AND levels in both, from the update into the newest result.
 That is no timing figure. The block's flow has not run on this RTL, so the placed timing of the
 lookup's new wait logic and of the side record path is unknown.
+
+Payload reads lost to writes
+----------------------------
+
+At 05b5292 the workload measured 398.2 Gb/s. We probed a copy of the RTL (not committed) over the
+figure window of 5,311 cycles. The release engine had a cell to take in 5,289 of them and took
+4,221 cells, so it was busy from the first cell to the last. It took nothing in 1,068 cycles, 992 of
+them because all four tokens were waiting for their payload reads. A read lost its macro to a
+payload write in 1,011 cycles and was repeated in the next, and since the engine never idled, each
+loss cost a cycle of the whole window. Behind that deficit the channels filled: all 16 were busy in
+801 cycles, and ``rel_ready`` was low in 529, in 400 of them with every channel busy. The last egress
+beat left 75 cycles after the last append, so the release engine set the end of the window.
+
+More channels do not remove the deficit. Copies of the RTL, each run once on the workload (not
+committed), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - ``sustained_gbps``
+     - what the probe showed
+   * - 05b5292 as it is
+     - 398.2
+     - 1,011 reads lost, all 16 channels busy in 801 cycles
+   * - 32 channels
+     - 397.8
+     - 997 reads lost, all 32 channels busy in 647 cycles
+   * - payload macros with a read port beside the write port
+     - 403.8
+     - no read lost, at most 3 channels busy, 1,413 turns against 692, so twice the credit returns
+       and the stream engine's input sets the limit
+   * - writer avoids the bank being read
+     - 379.7
+     - consecutive reads are mostly in different banks, so this aims at the next read
+   * - writer avoids the bank being read only after a lost read
+     - 403.4
+     - 962 reads lost
+   * - writer avoids the bank of the next read, taken from the release engine's issue logic
+     - 407.7
+     - 138 reads lost, 1,316 turns, the stream engine's input sets the limit
+
+The fix (commit ed44168) changes only which bank the payload writer tries first. It reads the
+request registers at the macros (``pay_rd_en``). After a read that lost, the writer tries the other
+bank, because the read is repeated. After any other read it tries the bank being read, because in
+the probe a read that was not lost was followed by one in the other bank in 3,855 of 4,233 cases.
+With no read it keeps the old order and tries the bank not written last first. When only one bank
+will do, the writer takes it, and writes still win the macros over reads. The choice starts from
+flops. The exact next read would have needed a path from the release engine's issue logic into the
+writer's bank choice, and in the copy above it gained less, because with few reads lost the turns
+grew short again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure window
+     - 05b5292
+     - ed44168
+   * - cycles
+     - 5,311
+     - 5,119
+   * - reads lost to writes
+     - 1,011
+     - 828
+   * - release engine took no cell
+     - 1,068
+     - 876
+   * - ``rel_ready`` low
+     - 529
+     - 318
+   * - all 16 channels busy
+     - 801
+     - 450
+   * - ingress stall cycles
+     - 1,315
+     - 1,146
+   * - ``bench_sustained_gbps``
+     - 398.2
+     - 413.1
+
+After the fix, a read that was not lost was followed by one in the other bank in 3,285 of 4,198
+cases. Of the 828 reads still lost, 685 came right after a read in the same bank, where the writer
+had aimed at that bank, and 23 were repeats of a lost read. The workload generator with seeds 1 to 5 in
+place of 8 (vectors not committed) gave 402.3, 399.8, 401.2, 397.7 and 401.6 Gb/s at 05b5292 and
+413.0, 410.9, 412.6, 409.1 and 410.1 at ed44168.
+
+``make bench`` at ed44168 (``signoff run signoff/potoo_fdm.toml --only lock,design,bench,mutants,coverage``,
+on four cores) passed 16 of 16 bench items, caught 28 of 30 mutants with two proved equivalent and
+20 of 20 in control logic, and covered 99.2% of lines and branches. The two survivors are the ones
+already listed. It reported::
+
+    figures: bench_sustained_gbps=413.1 bench_latency_cycles=20
+
+The latency run still measures 20 cycles. ``make formal``, ``make reset-xcheck`` (906 samples, all
+known), ``make model-check`` and ``make vectors-check`` passed. The reference model has no banks, so
+the vectors did not change.
+
+We read the RTL into Yosys outside the flow (``read_slang``, the macros as black boxes) and
+synthesized it to generic gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - generic cells
+     - 05b5292
+     - ed44168
+   * - writer alone, ``synth -flatten``
+     - 2,699 (1,190 flops)
+     - 2,704 (1,190 flops)
+   * - block, ``synth -flatten``
+     - 144,173
+     - 144,510
+   * - block, hierarchy kept: writer
+     - 2,696
+     - 2,670
+   * - block, hierarchy kept: release engine
+     - 21,375
+     - 21,375
+   * - block, hierarchy kept: frame walker
+     - 58,626
+     - 58,732
+   * - block, hierarchy kept: all
+     - 146,997
+     - 147,077
+
+The frame walker's RTL did not change, so differences of about a hundred cells between these two
+runs are the synthesis's own spread. The flow has not run on this RTL. The request registers stand
+beside their macros, so the placed timing of their new path into the writer's bank choice is
+unknown.

@@ -19,21 +19,21 @@ failed on registers that synthesis made constant or merged. Run r7 (commit d775c
 -145.2 ps to -26.3 ps by its own estimate, but the ECO routing was stopped for memory, so r7 has
 no final database and no sign-off run. The ECO routing now routes the design again from its
 guides, and the clock-tree stage hangs the late port registers on taps of their own; neither has
-run in a full build. The RTL after r7 (f39381b) raises the workload's throughput to 398.2 Gb/s and
-is not placed. The design is flat, so flat timing across a hierarchy does not apply.
+run in a full build. The RTL after r7 raises the workload's throughput to 398.2 Gb/s (f39381b) and
+413.1 Gb/s (ed44168) and is not placed. The design is flat, so flat timing across a hierarchy does not apply.
 
 Figures below name their run and commit. Every SRAM has a typical-only timing model, so every
 timing figure that crosses a macro is an estimate.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | bench, d90c4cb | closed |
-| mutants caught | 85% of all, 70% of control | 28 of 30 with two more proved equivalent, 20 of 20 | bench run, d90c4cb | closed |
-| line and branch coverage | 90% each | 99.2% lines, 99.2% branches | bench run, d90c4cb | closed |
-| release engine head invariant | proof passes, reachable variant fails | both | `make formal`, d90c4cb | closed |
-| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, d90c4cb | closed |
+| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | bench, ed44168 | closed |
+| mutants caught | 85% of all, 70% of control | 28 of 30 with two more proved equivalent, 20 of 20 | bench run, ed44168 | closed |
+| line and branch coverage | 90% each | 99.2% lines, 99.2% branches | bench run, ed44168 | closed |
+| release engine head invariant | proof passes, reachable variant fails | both | `make formal`, ed44168 | closed |
+| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, ed44168 | closed |
 | Murphi models | pass | reassembly 4.7 M states, pipeline 1.4 M states (side returns), both pass | `make model`, d90c4cb | closed |
-| sustained throughput | 400 Gb/s | 398.2 Gb/s (361.5 at 4d424b9, routed in r7) | bench, 5d4f84a | open |
+| sustained throughput | 400 Gb/s | 413.1 Gb/s (398.2 at 5d4f84a, 361.5 at 4d424b9, routed in r7) | bench, ed44168 | closed |
 | in-order latency | 15 cycles | 20 cycles | bench, 5d78deb | open |
 | cells | planned 180,000 (size check 360,000) | 191,952 at synthesis (r7); 175,370 in r6's final netlist without buffers and ties. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792 (its per-lane decode), stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008; 26,252 flops, most in wide pipeline and skid registers | r7, d775cec | closed |
 | setup at SS, placed | -46 ps (5% of the period) | -17.4 ps, TNS -0.27 ns, 30 endpoints (r5: -138.4 ps; r4: -153.8 ps) | p14 placement, 7eed368 | closed |
@@ -70,8 +70,7 @@ the design. The hand-off views have been built from r5's database only.
 ## RTL freeze and die outline
 
 No commit is proposed as the RTL freeze yet. Clock gating, the registers that the `rtl` comparison
-fails, the latency goal and the last of the throughput goal are still RTL changes, and setup at SS
-is open. For the
+fails and the latency goal are still RTL changes, and setup at SS is open. For the
 die area goal, the floorplan's rule (52% of the core less the keep-out, 1.3:1, 2.16 um from core to
 die) applied to the cell area of r4's final database (28,517 um2 of cells, 13,514 um2 of macros)
 gives 334.152 x 257.040 um, 85,890 um2 (`make layout-figures` in r4's `make signoff`). That figure
