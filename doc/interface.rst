@@ -206,7 +206,9 @@ Credit return
 A transfer on the credit port returns ``credit_bytes`` for slot ``credit_stream``. It adds to ``W``
 of the slot and to ``C`` of its connection and raises ``WINDOW_UPDATE`` (value = ``credit_bytes``).
 A return for a slot that is not open raises ``PROTOCOL`` (value = bytes) and changes nothing. The
-window saturates at 2^24 - 1.
+window saturates at 2^24 - 1. That ``PROTOCOL`` names the slot in ``event_stream`` but is a
+connection event, so it is not ordered against the slot's own events. When the first of two close
+returns frees the slot, the second one's ``PROTOCOL`` can leave ahead of the ``SLOT_FREE``.
 
 Returns of one slot take effect in the order of their transfers. A return and a frame of its
 connection that arrive within a few cycles of each other meet in either order, but a frame whose
