@@ -760,7 +760,7 @@ module pfdm_frame_walker
   logic        s0_sync;
   logic        gap;
   logic        drop_now;
-  logic [3:0]  drop_code;
+  logic        drop_sync;        // the drop raises OUT_OF_SYNC, else PROTOCOL
   logic [7:0]  vwin [10];
   logic [23:0] v_len;
   logic        v_padded;
@@ -786,15 +786,15 @@ module pfdm_frame_walker
 
   always_comb begin
     drop_now = 1'b1;
-    drop_code = EV_PROTOCOL;
+    drop_sync = 1'b0;
     if (group_bad) begin
-      drop_code = EV_PROTOCOL;
+      drop_sync = 1'b0;
     end else if (!s0_sync) begin
-      drop_code = EV_OUT_OF_SYNC;
+      drop_sync = 1'b1;
     end else if (proto_bad) begin
-      drop_code = EV_PROTOCOL;
+      drop_sync = 1'b0;
     end else if (gap) begin
-      drop_code = EV_OUT_OF_SYNC;
+      drop_sync = 1'b1;
     end else begin
       drop_now = 1'b0;
     end
@@ -841,7 +841,11 @@ module pfdm_frame_walker
   // Lanes whose header and the next H-1 headers all stay inside the beat. The table is formed
   // here and registered, because the re-take decision in the header loop gates the decode
   // register. A header that stays inside the beat is followed by one at a higher lane, so only
-  // those lanes are looked at.
+  // those lanes are looked at. The shortest header is three bytes (a QUIC type, stream ID and
+  // LEN), so a header at lane 61 or above is never followed by another in its beat, and only
+  // lanes below CONT_LANES are registered.
+  localparam int CONT_LANES = LANES - 3;
+
   logic [63:0] lane_cont [H+1];
   logic        v_cont;
 
@@ -871,7 +875,7 @@ module pfdm_frame_walker
   logic         s1_pkt_first;
   logic         s1_drop;
   logic         s1_drop_event;
-  logic [3:0]   s1_drop_code;
+  logic         s1_drop_sync;
   logic [3:0]   s1_parked;
   logic [63:0]  s1_word;
   logic [79:0]  s1_vwin;
@@ -885,9 +889,9 @@ module pfdm_frame_walker
   logic [5:0]   s1_v_next;
   logic [1:0]   s1_v_region;
   logic         s1_v_end;
-  logic [63:0]  s1_cont;
+  logic [CONT_LANES-1:0] s1_cont;
   logic         s1_v_cont;
-  logic [63:0]  s1_below;         // lane is below the beat limit
+  logic [CONT_LANES-1:0] s1_below; // lane is below the beat limit
   logic [5:0]   s1_init_lane;     // copy of s1_init_gap[5:0] for the re-take lookup
 
   always_ff @(posedge clk) begin
@@ -912,9 +916,13 @@ module pfdm_frame_walker
           s1_next[8*g+i] <= lane_next[8*g+i];
           s1_region[8*g+i] <= lane_region[8*g+i];
           s1_end[8*g+i] <= lane_end[8*g+i];
-          s1_cont[8*g+i] <= lane_cont[H][8*g+i];
-          s1_below[8*g+i] <= (7'(8*g+i) < limit);
         end
+      end
+    end
+    for (int l = 0; l < CONT_LANES; l++) begin
+      if (s1_free_copy[l/8]) begin
+        s1_cont[l] <= lane_cont[H][l];
+        s1_below[l] <= (7'(l) < limit);
       end
     end
     if (s1_free) begin
@@ -929,7 +937,7 @@ module pfdm_frame_walker
       s1_pkt_first <= s0_first;
       s1_drop <= s0_first ? drop_now : drop_rest;
       s1_drop_event <= s0_first && drop_now;
-      s1_drop_code <= drop_code;
+      s1_drop_sync <= drop_sync;
       s1_parked <= s0_user[46] ? 4'd0 : start_parked;
       s1_word <= start_word;
       s1_vwin <= joined;
@@ -1013,7 +1021,7 @@ module pfdm_frame_walker
     hit_start = virt || (s1_init_zero && ({1'b0, s1_init_gap[5:0]} < s1_limit));
     hit_far = !far_none && far_zero && ({1'b0, far_lane} < s1_limit);
     hit_state = st_zero && ({1'b0, st_lane} < s1_limit);
-    cont_room = s1_cont & s1_below;
+    cont_room = 64'(s1_cont & s1_below);
     retake_start = virt ? s1_v_cont : (s1_init_zero && cont_room[s1_init_lane]);
     retake_far = (st_wait == 2'd0) && !far_none && far_zero && cont_room[far_lane_copy];
     retake_state = st_zero && cont_room[st_lane_copy];
@@ -1205,7 +1213,7 @@ module pfdm_frame_walker
   logic         s2_last_sub;
   logic         s2_drop;
   logic         s2_drop_event;
-  logic [3:0]   s2_drop_code;
+  logic         s2_drop_sync;
   logic [3:0]   s2_parked;
   logic [63:0]  s2_word;
   logic [27:0]  s2_init_gap;
@@ -1251,7 +1259,7 @@ module pfdm_frame_walker
       s2_last_sub <= !retake;
       s2_drop <= s1_drop;
       s2_drop_event <= s1_drop_event && !s1_again;
-      s2_drop_code <= s1_drop_code;
+      s2_drop_sync <= s1_drop_sync;
       s2_parked <= s1_parked;
       s2_word <= s1_word;
       s2_init_gap <= s1_init_gap;
@@ -1335,7 +1343,7 @@ module pfdm_frame_walker
   logic         s3_last_sub;
   logic         s3_drop;
   logic         s3_drop_event;
-  logic [3:0]   s3_drop_code;
+  logic         s3_drop_sync;
   logic [3:0]   s3_parked;
   logic [34:0]  s3_word;
   logic signed [27:0] s3_i_next;
@@ -1401,7 +1409,7 @@ module pfdm_frame_walker
       s3_last_sub <= s2_last_sub;
       s3_drop <= s2_drop;
       s3_drop_event <= s2_drop_event;
-      s3_drop_code <= s2_drop_code;
+      s3_drop_sync <= s2_drop_sync;
       s3_parked <= s2_parked;
       s3_word <= {s2_word[W_DATA:W_PADDED], s2_word[30:0]};
       s3_i_next <= s2_proto ? 28'sd0 : (s2_parked != 4'd0) ? -28'(s2_parked) : signed'(s2_init_gap);
@@ -1806,7 +1814,7 @@ module pfdm_frame_walker
     // PACKET DROP
     if (s3_first_sub && s3_drop_event) begin
       b_ev_valid[0] = 1'b1;
-      b_ev_code[0] = s3_drop_code;
+      b_ev_code[0] = s3_drop_sync ? EV_OUT_OF_SYNC : EV_PROTOCOL;
       b_ev_value[0] = s3_offset;
     end
 

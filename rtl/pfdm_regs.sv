@@ -150,21 +150,17 @@ module pfdm_regs (
   end
 
   // DECODE
-  logic mapped;
+  // The address check is registered with the copy from ranges rather than a case, which synthesis
+  // would fold into a table with a register of its own that the RTL has no name for.
+  logic copy_mapped;
   logic refused;
 
-  always_comb begin
-    case (word)
-      ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_INIT_STREAM_CREDIT, ADDR_INIT_CONN_CREDIT,
-      ADDR_HELD_QUOTA, ADDR_ARM_OFFSET, ADDR_ARM, ADDR_CLOSE, ADDR_FRAMES, ADDR_DROPS,
-      ADDR_PACKETS, ADDR_HELD, ADDR_FREE:
-        mapped = 1'b1;
-      default:
-        mapped = 1'b0;
-    endcase
+  always_ff @(posedge clk) begin
+    if (fetch)
+      copy_mapped <= (held_word <= ADDR_CLOSE) || (held_word >= ADDR_FRAMES && held_word <= ADDR_FREE);
   end
 
-  assign refused = copy_sweep || !mapped;
+  assign refused = copy_sweep || !copy_mapped;
 
   // WRITE SELECTS
   // Each control register's write enable is a flop of its own, decoded from the held request

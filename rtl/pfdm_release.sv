@@ -752,26 +752,13 @@ module pfdm_release
     always_ff @(posedge clk)
       search_hit[b] <= walk_bank[b] ? newest(walk_hit) : wait_bank[b] ? newest(wait_hit) : newest(drop_hit);
 
-    // A copy of search_hit drives only the successor field and the found flag, which lead back to
-    // the next search through the candidate cell, so that loop does not carry the other loads.
-    logic [LINK_DEPTH-1:0] next_hit;
-    logic [8:0]            found_next;
-
-    (* keep *) always_ff @(posedge clk) begin
-      next_hit <= walk_bank[b] ? newest(walk_hit) : wait_bank[b] ? newest(wait_hit) : newest(drop_hit);
-    end
-
     always_comb begin
-      found      = '0;
-      found_next = '0;
-      for (int i = 0; i < LINK_DEPTH; i++) begin
-        found      = found | (search_hit[b][i] ? link_word[b][i] : '0);
-        found_next = found_next | (next_hit[i] ? link_word[b][i].next : 9'd0);
-      end
-      found.next = found_next;
+      found = '0;
+      for (int i = 0; i < LINK_DEPTH; i++)
+        found = found | (search_hit[b][i] ? link_word[b][i] : '0);
     end
 
-    assign found_valid[b] = |next_hit;
+    assign found_valid[b] = |search_hit[b];
     assign found_word[b]  = found;
   end
 

@@ -2170,13 +2170,19 @@ module pfdm_stream_engine
     decisions[0].valid   = o_decision.valid && out_go;
     decisions[0].append  = o_decision.append && out_go;
     decisions[0].splice  = o_decision.splice && out_go;
-    link_writes[0]       = o_link;
-    link_writes[0].valid = o_link.valid && out_go;
+    // Fields that are the same in every word of a port are set here and not taken from the output
+    // registers, whose flops for them synthesis would turn into constants: the stream engine's
+    // link words are all held-chain links, the free port carries only SLOT_FREE with value 0, and
+    // every code of the second port (CONN_OVERRUN, DROPPED, SLOT_FREE) is odd.
+    link_writes[0]           = o_link;
+    link_writes[0].valid     = o_link.valid && out_go;
+    link_writes[0].word.held = 1'b1;
     if (release_skid_valid) begin
-      decisions[1]   = decisions[0];
-      link_writes[1] = link_writes[0];
-      decisions[0]   = release_skid_decision;
-      link_writes[0] = release_skid_link;
+      decisions[1]             = decisions[0];
+      link_writes[1]           = link_writes[0];
+      decisions[0]             = release_skid_decision;
+      link_writes[0]           = release_skid_link;
+      link_writes[0].word.held = 1'b1;
     end
     free_valid[0]        = o_free_valid && out_go;
     free_cell[0]         = o_free_cell;
@@ -2186,6 +2192,9 @@ module pfdm_stream_engine
       ev_valid[e] = o_ev_valid[e] && out_go;
       ev_data[e]  = o_ev_data[e];
     end
+    ev_data[EV_SECOND].code[0] = 1'b1;
+    ev_data[EV_FREE].code      = EV_SLOT_FREE;
+    ev_data[EV_FREE].value     = '0;
     if (job_event) begin
       ev_valid[0] = 1'b1;
       ev_data[0]  = job_event_data;
