@@ -29,12 +29,19 @@ vectors-check:
 
 # FORMAL
 # The release engine's head invariant, then its reachable variant, which must fail with a trace.
+# The realigner's ready copies against ra_ready, then a variant with the port gate a cycle late,
+# which must fail.
 formal:
 	FORMAL_BUILD=$(BUILD)/formal sh scripts/run_formal.sh prove
 	FORMAL_BUILD=$(BUILD)/formal sh scripts/run_formal.sh reachable > $(BUILD)/formal/reachable.txt; \
 	status=$$?; cat $(BUILD)/formal/reachable.txt; [ $$status -ne 0 ]
 	grep -q '^formal reachable: FAIL (probe assertion fails' $(BUILD)/formal/reachable.txt
 	@echo "reachable variant fails, as it must"
+	cd formal && timeout 300 sby -f -d $(abspath $(BUILD))/formal/realign_prove realign.sby prove > /dev/null
+	grep -q 'DONE (PASS' $(BUILD)/formal/realign_prove/logfile.txt
+	cd formal && timeout 300 sby -f -d $(abspath $(BUILD))/formal/realign_late realign.sby late > /dev/null; [ $$? -eq 2 ]
+	grep -q 'failed assertion pfdm_realign_probe' $(BUILD)/formal/realign_late/logfile.txt
+	@echo "realigner ready copies proved; the late-gate variant fails, as it must"
 
 # Murphi models, outside CI.
 model:

@@ -323,7 +323,11 @@ spent most of its time in that state at half a cell per cycle.
 A cell's payload read is chosen in the cycle of its take, or later from the queue of taken cells,
 and waits in a request register beside each payload macro, so the macro pins start at flops. The
 output register has a skid entry, so a one-cycle stall of the realigner costs no read. Data that
-finds both full is dropped, and the reads start again from that cell one cycle later.
+finds both full is dropped, and the reads start again from that cell one cycle later. The
+realigner forms its ready again from the next states of its terms and registers one copy for each
+64-bit slice of the output register, so the 512 enables start at flops beside them and not at the
+realigner's skid flag (run r6: -96.5 ps on that path). ``make formal`` proves that the copies equal
+the ready in every cycle.
 
 A slot's cells may be taken before its ``STREAM_OPEN`` (and ``STREAM_OPEN_HI``) has left the event
 port, so that a new stream on an idle block loses no cycle. Such a cell waits before the output

@@ -5,8 +5,10 @@ module pfdm_realign
   input  logic         clk,
   input  logic         core_rst,
   input  logic         ports_open,
+  input  logic         ports_open_next,
   input  logic         ra_valid,
   output logic         ra_ready,
+  output logic [7:0]   ra_ready_copy, // ra_ready from flops, one per 64-bit slice of ra_data
   input  logic [511:0] ra_data,
   input  desc_t        ra_desc,
   input  logic [7:0]   ra_stream,
@@ -107,6 +109,7 @@ module pfdm_realign
   logic         emit;
   logic         out_valid;
   logic         skid_valid;
+  logic         out_load;
   logic [511:0] skid_data;
   logic [63:0]  skid_keep;
   logic         skid_last;
@@ -207,6 +210,27 @@ module pfdm_realign
     take_wait <= {SLICES{!flush_next && rot_valid_next}};
   end
 
+  // READY COPIES
+  // ra_ready is formed again from the next states of its terms and registered once for each slice
+  // of the release engine's output register, so those 512 enables start at flops beside them and
+  // not at skid_valid across the unit boundary. The copies equal ra_ready in every cycle.
+  logic skid_valid_next;
+
+  always_comb begin
+    skid_valid_next = skid_valid;
+    if (out_load)
+      skid_valid_next = 1'b0;
+    else if (emit)
+      skid_valid_next = 1'b1;
+    if (core_rst || !ports_open)
+      skid_valid_next = 1'b0;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    ra_ready_copy <= {SLICES{!rot_valid_next ||
+                             (!flush_next && ((rot_short_next && !rot_end_next) || (ports_open_next && !skid_valid_next)))}};
+  end
+
   for (genvar k = 0; k < SLICES; k++) begin : g_held
     always_ff @(posedge clk) begin
       if (take_sure[k] || (take_wait[k] && !skid_valid))
@@ -223,8 +247,6 @@ module pfdm_realign
   // within the four cycles in which a core reset closes the ports.
   // The wide registers load whenever they are free, even with nothing to hold, so out_tready
   // (late from the egress port) drives their enable through one gate only.
-  logic out_load;
-
   assign out_tvalid = out_valid;
   assign out_load   = !out_valid || out_tready;
 

@@ -25,6 +25,7 @@ module pfdm_release
   output logic                        held_dec,
   output logic                        ra_valid,
   input  logic                        ra_ready,
+  input  logic [7:0]                  ra_ready_copy, // ra_ready from flops, by slice
   output logic [511:0]                ra_data,       // cell bytes at their own lanes
   output desc_t                       ra_desc,
   output logic [7:0]                  ra_stream,
@@ -1258,7 +1259,8 @@ module pfdm_release
   // Data that meets a stalled output register waits in the skid entry, so a one-cycle stall of
   // ra_ready costs no read. Only data that finds both entries full is read again.
   // The wide registers load whenever they are free, even with nothing to hold, so each 64-bit slice
-  // has its enable from ra_ready and one flop of its own and its selects from flops of its own.
+  // has its enable from two flops of its own (a copy of !out_valid and the realigner's registered
+  // copy of ra_ready) and its selects from flops of its own.
   localparam int SLICES = 8;
 
   token_t            captured;
@@ -1312,8 +1314,8 @@ module pfdm_release
     logic        skid_load;
 
     assign read_slice = bank_pick[k] ? pay_rd_data[2 + k / 4][64 * (k % 4) +: 64] : pay_rd_data[k / 4][64 * (k % 4) +: 64];
-    assign out_load   = out_open[k] || ra_ready;
-    assign skid_load  = skid_open[k] || ra_ready;
+    assign out_load   = out_open[k] || ra_ready_copy[k];
+    assign skid_load  = skid_open[k] || ra_ready_copy[k];
 
     always_ff @(posedge clk) begin
       if (out_load)
@@ -1324,9 +1326,9 @@ module pfdm_release
   end
 
   always_ff @(posedge clk) begin
-    if (out_open[0] || ra_ready)
+    if (out_open[0] || ra_ready_copy[0])
       out_token <= skid_open[0] ? captured : skid_token;
-    if (skid_open[0] || ra_ready)
+    if (skid_open[0] || ra_ready_copy[0])
       skid_token <= captured;
   end
 

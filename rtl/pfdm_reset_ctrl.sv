@@ -12,6 +12,7 @@ module pfdm_reset_ctrl #(
   output logic       sweep_active,  // records are being cleared
   output logic [7:0] sweep_addr,
   output logic       ports_open,    // neither in reset nor sweeping
+  output logic       ports_open_next, // ports_open of the next cycle
   output logic       ready_level    // ports_open from a flop, for the APB side's synchronizer
 );
 
@@ -82,8 +83,10 @@ module pfdm_reset_ctrl #(
 
   assign sweep_next = core_rst[0] || (sweep_active && sweep_count != 7'(SWEEP_CYCLES - 1));
 
+  assign ports_open_next = !core_rst_stage && !sweep_next;
+
   always_ff @(posedge clk) begin
-    ports_open  <= !core_rst_stage && !sweep_next;
+    ports_open  <= ports_open_next;
     ready_level <= ports_open;
   end
 

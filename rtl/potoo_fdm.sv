@@ -82,6 +82,7 @@ module potoo_fdm
   logic       sweep_active;
   logic [7:0] sweep_addr;
   logic       ports_open;
+  logic       ports_open_next;
   logic       ready_level;
 
   pfdm_reset_ctrl #(
@@ -97,6 +98,7 @@ module potoo_fdm
     .sweep_active (sweep_active),
     .sweep_addr   (sweep_addr),
     .ports_open   (ports_open),
+    .ports_open_next (ports_open_next),
     .ready_level  (ready_level)
   );
 
@@ -434,6 +436,7 @@ module potoo_fdm
   // RELEASE ENGINE AND REALIGNER
   logic         ra_valid;
   logic         ra_ready;
+  logic [7:0]   ra_ready_copy;
   logic [511:0] ra_data;
   desc_t        ra_desc;
   logic [7:0]   ra_stream;
@@ -466,6 +469,7 @@ module potoo_fdm
     .held_dec       (held_dec),
     .ra_valid       (ra_valid),
     .ra_ready       (ra_ready),
+    .ra_ready_copy  (ra_ready_copy),
     .ra_data        (ra_data),
     .ra_desc        (ra_desc),
     .ra_stream      (ra_stream),
@@ -476,8 +480,10 @@ module potoo_fdm
     .clk         (clk),
     .core_rst    (core_rst[RST_REALIGN]),
     .ports_open  (ports_open),
+    .ports_open_next (ports_open_next),
     .ra_valid    (ra_valid),
     .ra_ready    (ra_ready),
+    .ra_ready_copy (ra_ready_copy),
     .ra_data     (ra_data),
     .ra_desc     (ra_desc),
     .ra_stream   (ra_stream),
