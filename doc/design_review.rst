@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the requirements 
 cases through it. The table keeps every fault that held, with its fix and the test or run that shows
 it. Rows R1 to R12 come from the review of the plan. Rows S1 to S4 were found while the
 specification was written, row M1 by the Murphi models, and rows C1 to C6 come from a second review of the plan. Rows
-L1 to L6 were found after the first placement, by new bench stimulus and by probes of the workload. Rows B1 to B4
+L1 to L7 were found after the first placement, by new bench stimulus and by probes of the workload. Rows B1 to B4
 come from a review of the 15-cycle latency budget of the specification, whose cycle counts were worked
 against the RTL and the run records. The RTL does not follow that budget yet, so their covers are not
 built. A row whose cover is not built or not yet passing says so.
@@ -239,6 +239,17 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
        returns, their waits and the bypass removal) and ``workload`` (398.2 Gb/s, still below the
        goal); stream-record pipeline model (wrong result without the side waits or the bypass
        removal)
+   * - L7
+     - An empty END_STREAM frame of a stream whose bytes have all been returned frees the slot in its
+       own update while its end cell is still in the release engine. A new stream of the connection
+       takes the slot, and its ``STREAM_OPEN`` reaches the host before the old stream's end beat, so
+       the host can take that end for the new stream's.
+     - high
+     - The stream engine marks a slot when its end cell goes to the release engine and clears the
+       mark when the egress beat that ends the stream has left. A part that opens a stream in a
+       marked slot waits in the split stage.
+     - bench run ``reopen``, which checks every ``STREAM_OPEN`` against the egress of the slot's
+       previous stream (fails on the RTL before the fix, slot 115 at cycle 1625)
    * - B1
      - Example 1 of the latency budget at ``C`` = 30, with a second one-beat DATA frame G of stream 1
        whose ingress transfer comes three cycles after F's. F is refused by the compare and appended
@@ -274,10 +285,10 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
        stream's end beat leaves egress at T+19. Raised at the update, as in the RTL, the open would
        leave in the cycle of the end beat. The host takes stream 1's end for stream 3's.
      - high
-     - Not fixed in the budget. The free by an empty stream-end part must wait until its end cell
-       has left the release engine before the split may raise the open. The budget now gives the
-       four cycles, and the pending item on the early free stands.
-     - open; pending item on the free before the end beat
+     - The part that opens the new stream waits in the split stage until the old stream's end beat
+       has left egress (row L7), so an open raised at the split leaves after that beat. The budget
+       gives the four cycles.
+     - bench run ``reopen`` checks the order (row L7); the budget's open at the split is not built
    * - B4
      - The beat of row L5 (an empty END_STREAM part, then the start of a new stream) is cut in the
        lookup. Its first part moves into the split, which releases the writer's output register, and

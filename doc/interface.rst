@@ -168,6 +168,12 @@ A slot is freed, with ``SLOT_FREE``, when its stream has ended (END_STREAM or FI
 held, and the host has returned credit for every delivered byte (the window is back at
 ``INIT_STREAM_CREDIT``). ``CLOSE`` frees a slot at once.
 
+A freed slot may report ``SLOT_FREE`` while the last egress beat of its stream is still stored, for
+example after an empty END_STREAM frame when every earlier byte has been returned. The
+``STREAM_OPEN`` of the slot's next stream is only raised after that beat has been transferred on
+egress, so the host never sees a slot opened again ahead of the end of its previous stream. The
+frames of the connection behind the new stream wait meanwhile.
+
 Credit and reassembly
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -283,6 +283,17 @@ ahead always sends the lookup to the bypass, so the macro's late read data never
 of the stage. A frame start behind a stream end in the same beat is split off and looked up after
 that end, for the same reason.
 
+A stream end may free its slot before its end cell has left egress: an empty END_STREAM part frees
+the slot in its own update when every earlier byte has been returned, and a return can free it
+while an empty end cell waits for a turn of its own. The engine therefore keeps one bit per slot
+(``ending``), set when the update hands the stream's end cell to the release engine, alone or at the
+tail of a spliced held chain, and cleared one cycle after the egress beat with ``stream_end`` of that
+slot has been transferred. The lookup allocates as before, and a part that opens a stream in a slot
+whose bit is set waits in the split stage until it clears, so the new ``STREAM_OPEN`` is raised after
+the old stream's last beat has left. The wait holds every operation behind it. It never lasts past
+the old end beat, which needs nothing more from the stream engine: its cell has left the update
+(the release skid drains on its own), and its slot's open events were raised long before. Core reset and the sweep clear the bits.
+
 The engine's output stage hands appends and link writes to the release engine, and events, cell
 frees and the held count to their own units. When the release engine is not ready, an output with
 an append or a link write leaves them in the release skid and the engine goes on, and only an
@@ -407,8 +418,9 @@ The changed stages keep these rules:
   before its first byte can reach egress.
 - Slot lifetime. A handed-over cell belongs to an open slot, which cannot be freed before the host
   has returned credit for the cell's bytes, and the host sees those bytes only on egress. An empty
-  stream-end part still frees its slot in its own update, which is an open item of the block
-  whether or not the part is handed over. Raising ``STREAM_OPEN`` at the split widens it (below).
+  stream-end part still frees its slot in its own update, whether or not the part is handed over,
+  but the part that opens the slot's next stream waits in the split stage until the old end beat
+  has left egress (Pipeline), which also covers an open raised at the split (below).
 - ``STREAM_OPEN`` leaves before any other event or egress byte of its slot, and after every event
   of the slot's previous stream.
 
@@ -534,8 +546,8 @@ and at T+12 for QUIC, in time for the capture at T+12. QUIC has no spare cycle h
   part frees the slot that a new stream then takes, the new ``STREAM_OPEN`` leaves the event port
   four cycles after the end part's update, and the old stream's end beat leaves egress eight
   cycles after it on the normal path, or four when the part is handed over. Raised at the update,
-  the open left in the cycle of the end beat. The host takes the old stream's end for the new
-  stream's until the free of such a part waits for its end cell to leave the release engine.
+  the open left in the cycle of the end beat. The wait in the split stage for the slot's end beat
+  keeps the open behind it, at the cost of those cycles for such a stream.
 
 Timing of the changed cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

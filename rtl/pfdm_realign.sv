@@ -18,7 +18,9 @@ module pfdm_realign
   output logic [511:0] out_tdata,
   output logic [63:0]  out_tkeep,
   output logic         out_tlast,
-  output logic [9:0]   out_tuser
+  output logic [9:0]   out_tuser,
+  output logic         end_left,      // a stream's last beat left egress last cycle
+  output logic [7:0]   end_left_slot
 );
 
   // Three levels of four-way one-hot selects instead of six of two-way, to shorten the path from
@@ -271,6 +273,15 @@ module pfdm_realign
       skid_last <= emit_last;
       skid_user <= emit_user;
     end
+  end
+
+  // STREAM END DONE
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      end_left <= 1'b0;
+    else
+      end_left <= out_valid && out_tready && out_tlast && out_tuser[9];
+    end_left_slot <= out_tuser[7:0];
   end
 
   // out_tlast is reset, unlike the data, so that the egress control outputs are known from reset on.

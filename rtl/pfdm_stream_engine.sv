@@ -41,6 +41,8 @@ module pfdm_stream_engine
   output logic   [EV_SE-1:0]          ev_valid,
   output event_t [EV_SE-1:0]          ev_data,
   input  logic                        ev_space,
+  input  logic                        end_left,      // a stream's last beat left egress
+  input  logic [7:0]                  end_left_slot,
   output logic [3:0]                  count_frames,
   output logic [3:0]                  count_drops
 );
@@ -1239,16 +1241,32 @@ module pfdm_stream_engine
   end
 
   // SPLIT STAGE
-  // One part goes on per cycle, the lowest that is left.
+  // One part goes on per cycle, the lowest that is left. A part that opens a stream in a slot
+  // whose previous stream's end is still on its way to egress waits here until that end has left,
+  // so that the new STREAM_OPEN cannot reach the host ahead of the old stream's last beat. The
+  // slot is already chosen, so the wait changes no route.
   logic [PARTS-1:0] r_take;
+  logic [SLOTS-1:0] ending;      // the stream's end is delivered and not yet out of egress
+  logic             r_end_wait;
 
   always_comb begin
     logic [PARTS-1:0] below;
     logic [PARTS-1:0] mask;
-    below = '0;
-    mask  = r_op.mask;
+    route_t [PARTS-1:0] routes;
+    route_t             route;
+    below  = '0;
+    mask   = r_op.mask;
+    routes = r_op.routes;
+    route  = '0;
     for (int k = 0; k < PARTS; k++) begin
-      r_take[k] = mask[k] && (below == '0);
+      if (mask[k] && (below == '0))
+        route = routes[k];
+      below[k] = mask[k];
+    end
+    r_end_wait = route.fresh && ending[{r_op.conn, route.index}];
+    below = '0;
+    for (int k = 0; k < PARTS; k++) begin
+      r_take[k] = mask[k] && (below == '0) && !r_end_wait;
       below[k]  = mask[k];
     end
   end
@@ -2075,6 +2093,25 @@ module pfdm_stream_engine
     end else if (go) begin
       o_valid   <= d_lane.valid && !d_fix;
       o_release <= d_lane.valid && !d_fix && (u_decision.append || u_link.valid);
+    end
+  end
+
+  // STREAM ENDS IN FLIGHT
+  // A slot's bit is set when the update hands its stream's end cell to the release engine, alone
+  // or at the end of a spliced held chain, and cleared when the egress beat that ends the stream
+  // has left.
+  logic u_end_sent;
+
+  assign u_end_sent = u_decision.append && (u_decision.desc.send || (u_decision.splice && d_rec_now.ended));
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active) begin
+      ending <= '0;
+    end else begin
+      if (advance && u_end_sent)
+        ending[d_lane.slot] <= 1'b1;
+      if (end_left)
+        ending[end_left_slot] <= 1'b0;
     end
   end
 

@@ -389,6 +389,8 @@ module potoo_fdm
   discard_t                se_discard;
   logic                    se_discard_ready;
   logic                    rel_ready;
+  logic                    end_left;         // from the realigner: a stream's last beat left egress
+  logic [7:0]              end_left_slot;
 
   pfdm_stream_engine #(
     .PARTS (PARTS)
@@ -429,6 +431,8 @@ module potoo_fdm
     .ev_valid           (ev_valid[EV_PORTS-1:EV_PORTS_W]),
     .ev_data            (ev_data[EV_PORTS-1:EV_PORTS_W]),
     .ev_space           (ev_space),
+    .end_left           (end_left),
+    .end_left_slot      (end_left_slot),
     .count_frames       (count_frames),
     .count_drops        (count_drops)
   );
@@ -493,7 +497,9 @@ module potoo_fdm
     .out_tdata   (out_tdata),
     .out_tkeep   (out_tkeep),
     .out_tlast   (out_tlast),
-    .out_tuser   (out_tuser)
+    .out_tuser   (out_tuser),
+    .end_left    (end_left),
+    .end_left_slot (end_left_slot)
   );
 
 endmodule

@@ -603,6 +603,9 @@ module potoo_fdm_tb;
       fail($sformatf("slot %0d event %h value %0d, expected %h value %0d", slot, code, value,
                      event_mem[index][83:80], event_mem[index][31:0]));
     void'(ev_q[slot].pop_front());
+    // A new stream's STREAM_OPEN must follow the last egress beat of the slot's previous stream.
+    if (code == EV_STREAM_OPEN && seg_q[slot].size() != 0 && int'(segment_mem[seg_q[slot][0]][87:72]) < opens[slot])
+      fail($sformatf("STREAM_OPEN of slot %0d before the last egress beat of its previous stream", slot));
     if (code == EV_STREAM_OPEN)
       opens[slot]++;
     // A slot's lives need not all be QUIC, so STREAM_OPEN_HI marks the life of the last STREAM_OPEN.
