@@ -313,9 +313,9 @@ module pfdm_frame_walker
   // their enable carries no ig_valid, and a load without a beat leaves s0 invalid.
   logic [511:0] s0_data;
   logic [6:0]   s0_count;
-  logic [63:0]  s0_keep;
   logic         s0_last;
   logic         s0_more;     // inverse of s0_last, a second register for the look-ahead load
+  logic [63:0]  s0_fill;     // lane holds a byte or the packet goes on, one flop per lane
   logic [46:0]  s0_user;
   logic         s0_first;
   logic         ig_first;
@@ -376,7 +376,8 @@ module pfdm_frame_walker
     for (int g = 0; g < DECODE_GROUPS; g++) begin
       if (s0_free_copy[g]) begin
         s0_data[64*g +: 64] <= skid_valid_copy[g] ? ig_skid_data[64*g +: 64] : ig_data[64*g +: 64];
-        s0_keep[8*g +: 8] <= skid_valid_copy[g] ? ig_skid_keep[8*g +: 8] : ig_keep[8*g +: 8];
+        s0_fill[8*g +: 8] <= skid_valid_copy[g] ? (ig_skid_keep[8*g +: 8] | {8{!ig_skid_last}}) :
+                                                  (ig_keep[8*g +: 8] | {8{!ig_last}});
       end
     end
     if (s0_free) begin
@@ -593,7 +594,7 @@ module pfdm_frame_walker
     limit = s0_last ? s0_count : 7'd64;
     for (int i = 0; i < 96; i++) begin
       if (i < 64) begin
-        avail_fill[i] = s0_more || s0_keep[i];
+        avail_fill[i] = s0_fill[i];
       end else if (i < 88) begin
         avail_fill[i] = (look_from_port[i-64] && (!ig_last || ig_keep[i-64])) ||
                         (look_from_skid[i-64] && (!ig_skid_last || ig_skid_keep[i-64]));
