@@ -10,6 +10,7 @@ module pfdm_event_queue
   input  logic   [PORTS-1:0]  ev_valid,
   input  event_t [PORTS-1:0]  ev_data,
   output logic                ev_space,     // room for PORTS events next cycle
+  output logic [2:0]          ev_space_copy, // copies of ev_space for the stream engine's stage groups
   output logic                event_valid,
   input  logic                event_ready,
   output logic [3:0]          event_code,
@@ -222,12 +223,21 @@ module pfdm_event_queue
       write_ptr <= '0;
       read_ptr  <= '0;
       count     <= '0;
-      ev_space  <= 1'b0;
     end else begin
       write_ptr <= write_ptr + PTR_W'(arrivals);
       read_ptr  <= read_next;
       count     <= count_next;
-      ev_space  <= space_needed <= (COUNT_W + 1)'(EV_FIFO);
+    end
+  end
+
+  // The flag and its copies are kept apart, so that synthesis merges none of them.
+  (* keep *) always_ff @(posedge clk) begin
+    if (core_rst) begin
+      ev_space      <= 1'b0;
+      ev_space_copy <= '0;
+    end else begin
+      ev_space      <= space_needed <= (COUNT_W + 1)'(EV_FIFO);
+      ev_space_copy <= {3{space_needed <= (COUNT_W + 1)'(EV_FIFO)}};
     end
   end
 

@@ -9,6 +9,7 @@ module pfdm_release
   input  logic                        sweep_active,
   input  decision_t   [PARTS-1:0]     decisions,
   output logic                        rel_ready,
+  output logic [2:0]                  rel_ready_copy, // copies of rel_ready for the stream engine's stage groups
   input  link_write_t [PARTS-1:0]     link_writes,
   input  discard_t                    discard,
   input  logic                        open_valid,    // STREAM_OPEN enters the event FIFO
@@ -858,11 +859,15 @@ module pfdm_release
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (clear)
-      rel_ready <= 1'b0;
-    else
-      rel_ready <= (&link_fit) && (append_grow <= 4'(APPEND_DEPTH - PARTS));
+  // The flag and its copies for the stream engine are kept apart, so that synthesis merges none of them.
+  (* keep *) always_ff @(posedge clk) begin
+    if (clear) begin
+      rel_ready      <= 1'b0;
+      rel_ready_copy <= '0;
+    end else begin
+      rel_ready      <= (&link_fit) && (append_grow <= 4'(APPEND_DEPTH - PARTS));
+      rel_ready_copy <= {3{(&link_fit) && (append_grow <= 4'(APPEND_DEPTH - PARTS))}};
+    end
   end
 
   // LINK ROOM REGISTER

@@ -32,6 +32,7 @@ module pfdm_stream_engine
   output logic                        close_done,
   output decision_t   [PARTS-1:0]     decisions,
   input  logic                        rel_ready,
+  input  logic [2:0]                  rel_ready_copy,
   output link_write_t [PARTS-1:0]     link_writes,
   output discard_t                    discard,
   input  logic                        discard_ready,
@@ -41,6 +42,7 @@ module pfdm_stream_engine
   output logic   [EV_SE-1:0]          ev_valid,
   output event_t [EV_SE-1:0]          ev_data,
   input  logic                        ev_space,
+  input  logic [2:0]                  ev_space_copy,
   input  logic                        end_left,      // a stream's last beat left egress
   input  logic [7:0]                  end_left_slot,
   output logic [3:0]                  count_frames,
@@ -215,6 +217,18 @@ module pfdm_stream_engine
 
   assign go      = ev_space && (rel_ready || !o_release || !release_skid_valid);
   assign advance = go && !d_fix;
+
+  // The wide loads of the later stages take go and advance from copies of their own, each formed
+  // from its own flops of ev_space and rel_ready, so no single flop drives every stage enable:
+  // copy 0 for the x and p stages, 1 for the compare stage, 2 for the results and the output
+  // stage. The copies equal go and advance in every cycle.
+  logic [2:0] go_copy;
+  logic [2:0] advance_copy;
+
+  for (genvar k = 0; k < 3; k++) begin : g_go
+    assign go_copy[k]      = ev_space_copy[k] && (rel_ready_copy[k] || !o_release || !release_skid_valid);
+    assign advance_copy[k] = go_copy[k] && !d_fix;
+  end
 
   // REGISTER FILE SETTINGS
   // The quota and the initial stream window are copied into local flops, so that the far register
@@ -1390,7 +1404,7 @@ module pfdm_stream_engine
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance_copy[0]) begin
       x_lane <= r_lane;
       x_word <= r_word_eff;
     end else begin
@@ -1465,7 +1479,7 @@ module pfdm_stream_engine
 
   // The reset clears only the valid bit, so the wide loads are enabled by advance alone.
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance_copy[0]) begin
       p_lane        <= x_lane;
       p_word        <= x_word_eff;
       p_rec         <= x_rec;
@@ -1515,7 +1529,7 @@ module pfdm_stream_engine
   logic [15:0] d_side_add;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance_copy[1]) begin
       d_side_open <= p_side_open;
       d_side_free <= p_side_free;
       d_side_new  <= p_side_new;
@@ -1642,7 +1656,7 @@ module pfdm_stream_engine
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance_copy[1]) begin
       d_lane       <= p_lane;
       d_word       <= p_word_eff;
       d_rec        <= p_rec_now;
@@ -2142,7 +2156,7 @@ module pfdm_stream_engine
   end
 
   always_ff @(posedge clk) begin
-    if (go) begin
+    if (go_copy[2]) begin
       o_decision   <= u_decision;
       o_link       <= u_link;
       o_free_valid <= u_free_valid;
@@ -2163,7 +2177,7 @@ module pfdm_stream_engine
   assign side_writes = d_lane.valid && d_lane.credit && d_side_open;
 
   always_ff @(posedge clk) begin
-    if (advance && d_lane.valid) begin
+    if (advance_copy[2] && d_lane.valid) begin
       last[0] <= u_result;
       last[1] <= last[0];
       last[2] <= last[1];

@@ -186,6 +186,7 @@ module potoo_fdm
   logic   [EV_PORTS-1:0] ev_valid;
   event_t [EV_PORTS-1:0] ev_data;
   logic                  ev_space;
+  logic [2:0]            ev_space_copy;
   logic                  open_sent;         // last open event of a slot has left
   logic [7:0]            open_sent_slot;
 
@@ -198,6 +199,7 @@ module potoo_fdm
     .ev_valid       (ev_valid),
     .ev_data        (ev_data),
     .ev_space       (ev_space),
+    .ev_space_copy  (ev_space_copy),
     .event_valid    (event_valid),
     .event_ready    (event_ready),
     .event_code     (event_code),
@@ -389,6 +391,7 @@ module potoo_fdm
   discard_t                se_discard;
   logic                    se_discard_ready;
   logic                    rel_ready;
+  logic [2:0]              rel_ready_copy;
   logic                    end_left;         // from the realigner: a stream's last beat left egress
   logic [7:0]              end_left_slot;
 
@@ -422,6 +425,7 @@ module potoo_fdm
     .close_done         (close_done),
     .decisions          (se_decisions),
     .rel_ready          (rel_ready),
+    .rel_ready_copy     (rel_ready_copy),
     .link_writes        (se_link_writes),
     .discard            (se_discard),
     .discard_ready      (se_discard_ready),
@@ -431,6 +435,7 @@ module potoo_fdm
     .ev_valid           (ev_valid[EV_PORTS-1:EV_PORTS_W]),
     .ev_data            (ev_data[EV_PORTS-1:EV_PORTS_W]),
     .ev_space           (ev_space),
+    .ev_space_copy      (ev_space_copy),
     .end_left           (end_left),
     .end_left_slot      (end_left_slot),
     .count_frames       (count_frames),
@@ -457,6 +462,7 @@ module potoo_fdm
     .sweep_active   (sweep_active),
     .decisions      (se_decisions),
     .rel_ready      (rel_ready),
+    .rel_ready_copy (rel_ready_copy),
     .link_writes    (se_link_writes),
     .discard        (se_discard),
     .discard_ready  (se_discard_ready),
