@@ -20,18 +20,21 @@ failed on registers that synthesis made constant or merged. Run r7 (commit d775c
 no final database and no sign-off run. The ECO routing now routes the design again from its
 guides, and the clock-tree stage hangs the late port registers on taps of their own; neither has
 run in a full build. The RTL after r7 (f39381b) raises the workload's throughput to 398.2 Gb/s and
-is not placed. The design is flat, so flat timing across a hierarchy does not apply.
+is not placed. The RTL of 4baedad removes the registers that the `rtl` comparison of r6 failed on,
+and 178c27c's synthesized netlist passes that comparison (no layout of it yet). A slot's next
+stream now opens only after the previous stream's end beat has left egress (76127af). The design
+is flat, so flat timing across a hierarchy does not apply.
 
 Figures below name their run and commit. Every SRAM has a typical-only timing model, so every
 timing figure that crosses a macro is an estimate.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | bench, d90c4cb | closed |
-| mutants caught | 85% of all, 70% of control | 28 of 30 with two more proved equivalent, 20 of 20 | bench run, d90c4cb | closed |
-| line and branch coverage | 90% each | 99.2% lines, 99.2% branches | bench run, d90c4cb | closed |
-| release engine head invariant | proof passes, reachable variant fails | both | `make formal`, d90c4cb | closed |
-| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, d90c4cb | closed |
+| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench`, 178c27c | closed |
+| mutants caught | 85% of all, 70% of control | 27 of 30 with two more proved equivalent, 20 of 20 | `make bench`, 178c27c | closed |
+| line and branch coverage | 90% each | 99.2% lines, 99.2% branches | `make bench`, 178c27c | closed |
+| release engine head invariant, realigner ready copies | proofs pass, failing variants fail | both | `make formal`, 178c27c | closed |
+| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, 178c27c | closed |
 | Murphi models | pass | reassembly 4.7 M states, pipeline 1.4 M states (side returns), both pass | `make model`, d90c4cb | closed |
 | sustained throughput | 400 Gb/s | 398.2 Gb/s (361.5 at 4d424b9, routed in r7) | bench, 5d4f84a | open |
 | in-order latency | 15 cycles | 20 cycles | bench, 5d78deb | open |
@@ -52,6 +55,7 @@ timing figure that crosses a macro is an estimate.
 | DRC, LVS | the deck's judged rules; traced connectivity | pass | r6, 3ca68d1 | closed |
 | power and IR drop | 2% drop | pass (estimates: typical-only SRAM models) | r6, 3ca68d1 | closed |
 | gate-level bench, equivalence, RTL comparison | pass | 24 of 24 runs and 6 of 6 equivalence items pass; RTL comparison fails 1 of 6 items (845 registers through 28 that synthesis made constant or merged) | r6, 3ca68d1 | open |
+| RTL comparison, synthesized netlist | pass | 27,447 of 27,448 registers proved, none without a partner, `u_frame_walker.far_beats[19]` on random runs with no difference; 190,055 cells | `make synth` and `signoff run --only design,rtl`, 178c27c | measured |
 | crossings | every crossing listed and synchronized | pass | r6, 3ca68d1 | closed |
 | constraints (`signoff run --early`) | PASS of placement, sdc, constrained, exceptions | PASS | CI run, da0d9a4 | closed |
 
@@ -69,9 +73,8 @@ the design. The hand-off views have been built from r5's database only.
 
 ## RTL freeze and die outline
 
-No commit is proposed as the RTL freeze yet. Clock gating, the registers that the `rtl` comparison
-fails, the latency goal and the last of the throughput goal are still RTL changes, and setup at SS
-is open. For the
+No commit is proposed as the RTL freeze yet. Clock gating, the latency goal and the last of the
+throughput goal are still RTL changes, and setup at SS is open. For the
 die area goal, the floorplan's rule (52% of the core less the keep-out, 1.3:1, 2.16 um from core to
 die) applied to the cell area of r4's final database (28,517 um2 of cells, 13,514 um2 of macros)
 gives 334.152 x 257.040 um, 85,890 um2 (`make layout-figures` in r4's `make signoff`). That figure
