@@ -32,6 +32,7 @@ module pfdm_stream_engine
   output logic                        close_done,
   output decision_t   [PARTS-1:0]     decisions,
   input  logic                        rel_ready,
+  input  logic [2:0]                  rel_ready_copy,
   output link_write_t [PARTS-1:0]     link_writes,
   output discard_t                    discard,
   input  logic                        discard_ready,
@@ -41,6 +42,9 @@ module pfdm_stream_engine
   output logic   [EV_SE-1:0]          ev_valid,
   output event_t [EV_SE-1:0]          ev_data,
   input  logic                        ev_space,
+  input  logic [2:0]                  ev_space_copy,
+  input  logic                        end_left,      // a stream's last beat left egress
+  input  logic [7:0]                  end_left_slot,
   output logic [3:0]                  count_frames,
   output logic [3:0]                  count_drops
 );
@@ -213,6 +217,18 @@ module pfdm_stream_engine
 
   assign go      = ev_space && (rel_ready || !o_release || !release_skid_valid);
   assign advance = go && !d_fix;
+
+  // The wide loads of the later stages take go and advance from copies of their own, each formed
+  // from its own flops of ev_space and rel_ready, so no single flop drives every stage enable:
+  // copy 0 for the x and p stages, 1 for the compare stage, 2 for the results and the output
+  // stage. The copies equal go and advance in every cycle.
+  logic [2:0] go_copy;
+  logic [2:0] advance_copy;
+
+  for (genvar k = 0; k < 3; k++) begin : g_go
+    assign go_copy[k]      = ev_space_copy[k] && (rel_ready_copy[k] || !o_release || !release_skid_valid);
+    assign advance_copy[k] = go_copy[k] && !d_fix;
+  end
 
   // REGISTER FILE SETTINGS
   // The quota and the initial stream window are copied into local flops, so that the far register
@@ -1239,16 +1255,32 @@ module pfdm_stream_engine
   end
 
   // SPLIT STAGE
-  // One part goes on per cycle, the lowest that is left.
+  // One part goes on per cycle, the lowest that is left. A part that opens a stream in a slot
+  // whose previous stream's end is still on its way to egress waits here until that end has left,
+  // so that the new STREAM_OPEN cannot reach the host ahead of the old stream's last beat. The
+  // slot is already chosen, so the wait changes no route.
   logic [PARTS-1:0] r_take;
+  logic [SLOTS-1:0] ending;      // the stream's end is delivered and not yet out of egress
+  logic             r_end_wait;
 
   always_comb begin
     logic [PARTS-1:0] below;
     logic [PARTS-1:0] mask;
-    below = '0;
-    mask  = r_op.mask;
+    route_t [PARTS-1:0] routes;
+    route_t             route;
+    below  = '0;
+    mask   = r_op.mask;
+    routes = r_op.routes;
+    route  = '0;
     for (int k = 0; k < PARTS; k++) begin
-      r_take[k] = mask[k] && (below == '0);
+      if (mask[k] && (below == '0))
+        route = routes[k];
+      below[k] = mask[k];
+    end
+    r_end_wait = route.fresh && ending[{r_op.conn, route.index}];
+    below = '0;
+    for (int k = 0; k < PARTS; k++) begin
+      r_take[k] = mask[k] && (below == '0) && !r_end_wait;
       below[k]  = mask[k];
     end
   end
@@ -1372,7 +1404,7 @@ module pfdm_stream_engine
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance_copy[0]) begin
       x_lane <= r_lane;
       x_word <= r_word_eff;
     end else begin
@@ -1447,7 +1479,7 @@ module pfdm_stream_engine
 
   // The reset clears only the valid bit, so the wide loads are enabled by advance alone.
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance_copy[0]) begin
       p_lane        <= x_lane;
       p_word        <= x_word_eff;
       p_rec         <= x_rec;
@@ -1497,7 +1529,7 @@ module pfdm_stream_engine
   logic [15:0] d_side_add;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance_copy[1]) begin
       d_side_open <= p_side_open;
       d_side_free <= p_side_free;
       d_side_new  <= p_side_new;
@@ -1624,7 +1656,7 @@ module pfdm_stream_engine
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance_copy[1]) begin
       d_lane       <= p_lane;
       d_word       <= p_word_eff;
       d_rec        <= p_rec_now;
@@ -2078,6 +2110,25 @@ module pfdm_stream_engine
     end
   end
 
+  // STREAM ENDS IN FLIGHT
+  // A slot's bit is set when the update hands its stream's end cell to the release engine, alone
+  // or at the end of a spliced held chain, and cleared when the egress beat that ends the stream
+  // has left.
+  logic u_end_sent;
+
+  assign u_end_sent = u_decision.append && (u_decision.desc.send || (u_decision.splice && d_rec_now.ended));
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active) begin
+      ending <= '0;
+    end else begin
+      if (advance && u_end_sent)
+        ending[d_lane.slot] <= 1'b1;
+      if (end_left)
+        ending[end_left_slot] <= 1'b0;
+    end
+  end
+
   // RELEASE SKID
   // An append or link write that the release engine cannot take waits here and goes first when it
   // is ready again, beside the next output, since the release engine takes PARTS of each per cycle.
@@ -2105,7 +2156,7 @@ module pfdm_stream_engine
   end
 
   always_ff @(posedge clk) begin
-    if (go) begin
+    if (go_copy[2]) begin
       o_decision   <= u_decision;
       o_link       <= u_link;
       o_free_valid <= u_free_valid;
@@ -2126,7 +2177,7 @@ module pfdm_stream_engine
   assign side_writes = d_lane.valid && d_lane.credit && d_side_open;
 
   always_ff @(posedge clk) begin
-    if (advance && d_lane.valid) begin
+    if (advance_copy[2] && d_lane.valid) begin
       last[0] <= u_result;
       last[1] <= last[0];
       last[2] <= last[1];
@@ -2170,13 +2221,19 @@ module pfdm_stream_engine
     decisions[0].valid   = o_decision.valid && out_go;
     decisions[0].append  = o_decision.append && out_go;
     decisions[0].splice  = o_decision.splice && out_go;
-    link_writes[0]       = o_link;
-    link_writes[0].valid = o_link.valid && out_go;
+    // Fields that are the same in every word of a port are set here and not taken from the output
+    // registers, whose flops for them synthesis would turn into constants: the stream engine's
+    // link words are all held-chain links, the free port carries only SLOT_FREE with value 0, and
+    // every code of the second port (CONN_OVERRUN, DROPPED, SLOT_FREE) is odd.
+    link_writes[0]           = o_link;
+    link_writes[0].valid     = o_link.valid && out_go;
+    link_writes[0].word.held = 1'b1;
     if (release_skid_valid) begin
-      decisions[1]   = decisions[0];
-      link_writes[1] = link_writes[0];
-      decisions[0]   = release_skid_decision;
-      link_writes[0] = release_skid_link;
+      decisions[1]             = decisions[0];
+      link_writes[1]           = link_writes[0];
+      decisions[0]             = release_skid_decision;
+      link_writes[0]           = release_skid_link;
+      link_writes[0].word.held = 1'b1;
     end
     free_valid[0]        = o_free_valid && out_go;
     free_cell[0]         = o_free_cell;
@@ -2186,6 +2243,9 @@ module pfdm_stream_engine
       ev_valid[e] = o_ev_valid[e] && out_go;
       ev_data[e]  = o_ev_data[e];
     end
+    ev_data[EV_SECOND].code[0] = 1'b1;
+    ev_data[EV_FREE].code      = EV_SLOT_FREE;
+    ev_data[EV_FREE].value     = '0;
     if (job_event) begin
       ev_valid[0] = 1'b1;
       ev_data[0]  = job_event_data;
