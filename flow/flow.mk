@@ -20,7 +20,7 @@ FLOW_STAMPS  = $(FLOW_WORK)/stamps
 FLOW_RTL     = $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON  = flow/config.mk flow/common.tcl
 
-.PHONY: synth floorplan pdn scan place stitch cts grt route eco eco-route final gds views check-floorplan check-floorplan-fails early place-image
+.PHONY: synth floorplan pdn scan place stitch cts grt route eco eco-route final gds views check-floorplan check-stitch check-stitch-fails check-floorplan-fails early place-image
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -167,6 +167,19 @@ place-report: $(FLOW_RESULTS)/3_place.odb
 # Floorplan and scan targets on the placed design.
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	CHECK_ODB=$< openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# The same check with the scan chains traced, once they are stitched.
+check-stitch: $(FLOW_RESULTS)/3_stitch.odb
+	CHECK_ODB=$< openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# The chain check on a copy with a forked chain must fail.
+check-stitch-fails: $(FLOW_RESULTS)/3_stitch.odb
+	BAD_IN=$< BAD_CHAINS=$(FLOW_RESULTS)/scan_chains.txt BAD_OUT=$(FLOW_WORK)/broken_chain.odb \
+	  openroad -exit -no_init -no_splash tests/faults/break_chain.tcl
+	! CHECK_ODB=$(FLOW_WORK)/broken_chain.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	  > $(FLOW_WORK)/broken_chain.log 2>&1
+	grep -q '^MISS chain 3 forks' $(FLOW_WORK)/broken_chain.log
+	@echo "chain check fails on the forked chain, as it must"
 
 # The same check on a deliberately broken copy must fail.
 check-floorplan-fails: $(FLOW_RESULTS)/3_place.odb

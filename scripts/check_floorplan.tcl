@@ -340,6 +340,41 @@ proc clock_port {inst} {
   return ""
 }
 
+# A flop's QN also drives functional logic, and repair may put buffers between two chain flops, so
+# each hop searches the net and the buffers below it for scan inputs and the chain's scan_out.
+proc next_hop {net chain} {
+  set queue [list $net]
+  set visited [dict create]
+  set scan_inputs {}
+  set ended 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$chain\]"} {
+        set ended 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend scan_inputs $inst
+      } elseif {[regexp {^(BUF|INV|DLL|HB)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $ended $scan_inputs]
+}
+
 set stitched 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
@@ -355,39 +390,29 @@ if {$stitched == 0} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set ended 0
-    while {$net ne "NULL" && !$ended} {
-      set next "NULL"
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} {
-          set ended 1
-        }
+    set broken 0
+    while {$net ne "NULL" && !$ended && !$broken} {
+      lassign [next_hop $net $chain] ended scan_inputs
+      if {$ended && [llength $scan_inputs] == 0} break
+      if {$ended || [llength $scan_inputs] != 1} {
+        miss "chain $chain forks after $length flops: [llength $scan_inputs] scan inputs, scan_out reached $ended"
+        set broken 1
+        break
       }
-      if {$ended} break
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-          if {[dict exists $seen [$inst getName]]} {
-            miss "chain $chain meets [$inst getName] twice"
-            break
-          }
-          dict set seen [$inst getName] $chain
-          if {[clock_port $inst] ne $domain} {
-            miss "chain $chain holds [$inst getName] on [clock_port $inst]"
-          }
-          incr length
-          set next [[$inst findITerm QN] getNet]
-        } elseif {[regexp {^(BUF|INV|DLL|HB)} $master]} {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal]} {
-              set next [$out getNet]
-            }
-          }
-        }
+      set inst [lindex $scan_inputs 0]
+      if {[dict exists $seen [$inst getName]]} {
+        miss "chain $chain meets [$inst getName] twice"
+        set broken 1
+        break
       }
-      set net $next
+      dict set seen [$inst getName] $chain
+      if {[clock_port $inst] ne $domain} {
+        miss "chain $chain holds [$inst getName] on [clock_port $inst]"
+      }
+      incr length
+      set net [[$inst findITerm QN] getNet]
     }
+    if {$broken} continue
     if {!$ended} {
       miss "chain $chain does not reach scan_out\[$chain\]"
     } else {
