@@ -9,10 +9,6 @@ module pfdm_payload_write
   input  logic                        wk_valid,
   output logic                        wk_ready,
   input  logic [511:0]                wk_data,
-  input  logic [5:0]                  wk_conn,
-  input  logic                        wk_proto,
-  input  logic                        wk_pkt_start,
-  input  logic                        wk_pkt_end,
   input  part_t [PARTS-1:0]           wk_parts,
   output logic [1:0][2:0]             alloc_take,
   input  logic [1:0][2:0]             alloc_avail,
@@ -23,11 +19,7 @@ module pfdm_payload_write
   output logic [3:0][255:0]           pay_wr_data,
   output logic                        pw_valid,
   input  logic                        pw_ready,
-  output logic [5:0]                  pw_conn,
-  output logic                        pw_proto,
-  output logic                        pw_pkt_start,
-  output logic                        pw_pkt_end,
-  output part_t [PARTS-1:0]           pw_parts
+  output logic [PARTS-1:0][8:0]       pw_cell
 );
 
   localparam int CHOICES = 1 << PARTS;   // one bank bit per part
@@ -40,25 +32,12 @@ module pfdm_payload_write
   logic [PARTS-1:0]      skid_has_cell;
   logic [PARTS-1:0]      skid_low;
   logic [PARTS-1:0]      skid_high;
-  logic [5:0]            skid_conn;
-  logic                  skid_proto;
-  logic                  skid_pkt_start;
-  logic                  skid_pkt_end;
-  part_t [PARTS-1:0]     skid_parts;
+  logic [PARTS-1:0]      skid_any;
   logic                  beat_valid;
-  logic [5:0]            beat_conn;
-  logic                  beat_proto;
-  logic                  beat_pkt_start;
-  logic                  beat_pkt_end;
-  part_t [PARTS-1:0]     beat_parts;
+  logic                  beat_any;     // the beat has a part, so the stream engine looks it up
 
-  // wk_ready is kept as its own register, the inverse of skid_valid, and selects the wide fields.
-  assign beat_valid     = skid_valid || wk_valid;
-  assign beat_conn      = wk_ready ? wk_conn : skid_conn;
-  assign beat_proto     = wk_ready ? wk_proto : skid_proto;
-  assign beat_pkt_start = wk_ready ? wk_pkt_start : skid_pkt_start;
-  assign beat_pkt_end   = wk_ready ? wk_pkt_end : skid_pkt_end;
-  assign beat_parts     = wk_ready ? wk_parts : skid_parts;
+  // wk_ready is kept as its own register, the inverse of skid_valid.
+  assign beat_valid = skid_valid || wk_valid;
 
   // PART NEEDS
   logic [PARTS-1:0] written;            // parts of the current beat written in earlier cycles
@@ -70,9 +49,11 @@ module pfdm_payload_write
   logic [PARTS-1:0] wk_has_cell;
   logic [PARTS-1:0] wk_low;
   logic [PARTS-1:0] wk_high;
+  logic [PARTS-1:0] wk_any;
 
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
+      wk_any[p]      = wk_parts[p].valid;
       wk_bytes[p]    = wk_parts[p].last >= wk_parts[p].first;
       wk_has_cell[p] = part_has_cell(wk_parts[p]);
       wk_low[p]      = wk_bytes[p] && !wk_parts[p].first[5];
@@ -340,11 +321,7 @@ module pfdm_payload_write
       skid_has_cell  <= wk_has_cell;
       skid_low       <= wk_low;
       skid_high      <= wk_high;
-      skid_conn      <= wk_conn;
-      skid_proto     <= wk_proto;
-      skid_pkt_start <= wk_pkt_start;
-      skid_pkt_end   <= wk_pkt_end;
-      skid_parts     <= wk_parts;
+      skid_any       <= wk_any;
     end
   end
 
@@ -400,38 +377,33 @@ module pfdm_payload_write
   assign pay_wr_data[2] = write_half[0];
   assign pay_wr_data[3] = write_half[1];
 
-  // BEAT TO THE STREAM ENGINE
-  // The output register loads whenever it is free, so its enable does not wait for the bank choice.
+  // CELL NUMBERS TO THE STREAM ENGINE
+  // The stream engine takes each beat from the walker beside this writer and joins these cell
+  // numbers when the beat leaves its lookup, which also frees the register. A beat without parts
+  // never enters the lookup, so it leaves nothing here.
+  // The register loads whenever it is free, so its enable does not wait for the bank choice.
   // Each outcome forms its own cell_id. Without a beat the register still loads, and then shows
   // the cells written for a part with a cell.
-  logic              out_free;
-  logic              idle;
-  part_t [PARTS-1:0] out_parts;
+  logic                  out_free;
+  logic                  idle;
+  logic [PARTS-1:0][8:0] out_cell;
 
   assign out_free = !pw_valid || pw_ready;
   assign idle     = !skid_valid && !wk_valid;
+  assign beat_any = skid_valid ? |skid_any : |wk_any;
 
   always_comb begin
-    for (int p = 0; p < PARTS; p++) begin
-      part_t part;
-      part         = beat_parts[p];
-      part.cell_id = cell_id[p] | ((idle && !live_state[p][0]) ? written_cell[p] : 9'd0);
-      out_parts[p] = part;
-    end
+    for (int p = 0; p < PARTS; p++)
+      out_cell[p] = cell_id[p] | ((idle && !live_state[p][0]) ? written_cell[p] : 9'd0);
   end
 
   always_ff @(posedge clk) begin
     if (core_rst)
       pw_valid <= 1'b0;
     else if (out_free)
-      pw_valid <= beat_done;
-    if (out_free) begin
-      pw_conn      <= beat_conn;
-      pw_proto     <= beat_proto;
-      pw_pkt_start <= beat_pkt_start;
-      pw_pkt_end   <= beat_pkt_end;
-      pw_parts     <= out_parts;
-    end
+      pw_valid <= beat_done && beat_any;
+    if (out_free)
+      pw_cell <= out_cell;
   end
 
 endmodule

@@ -9,13 +9,14 @@ module pfdm_stream_engine
   input  logic                        core_rst,
   input  logic                        sweep_active,
   input  logic [7:0]                  sweep_addr,
-  input  logic                        pw_valid,
+  input  logic                        wk_valid,
+  output logic                        wk_ready,
+  input  logic [5:0]                  wk_conn,
+  input  logic                        wk_proto,
+  input  part_t [PARTS-1:0]           wk_parts,
+  input  logic                        pw_valid,      // cell numbers of the lookup's beat
   output logic                        pw_ready,
-  input  logic [5:0]                  pw_conn,
-  input  logic                        pw_proto,
-  input  logic                        pw_pkt_start,
-  input  logic                        pw_pkt_end,
-  input  part_t [PARTS-1:0]           pw_parts,
+  input  logic [PARTS-1:0][8:0]       pw_cell,
   input  logic                        cu_valid,
   output logic                        cu_ready,
   input  logic [7:0]                  cu_slot,
@@ -713,7 +714,7 @@ module pfdm_stream_engine
   assign job_active  = job_state != JOB_IDLE;
 
   // INTAKE
-  // pw_ready and cu_ready are flops. A beat accepted while the lookup stage cannot take it waits
+  // wk_ready and cu_ready are flops. A beat accepted while the lookup stage cannot take it waits
   // in its own skid register, and its port closes until the skid drains. Credit returns enter the
   // credit hold, and a return that cannot join the hold waits in the credit skid.
   // A job request closes both ports one cycle later, so the job also waits for empty skids.
@@ -731,10 +732,10 @@ module pfdm_stream_engine
   part_t [PARTS-1:0] beat_parts;
   logic              credit_in;
 
-  assign beat_in      = beat_skid_valid || (pw_valid && pw_ready);
-  assign beat_conn    = beat_skid_valid ? beat_skid_conn : pw_conn;
-  assign beat_proto   = beat_skid_valid ? beat_skid_proto : pw_proto;
-  assign beat_parts   = beat_skid_valid ? beat_skid_parts : pw_parts;
+  assign beat_in      = beat_skid_valid || (wk_valid && wk_ready);
+  assign beat_conn    = beat_skid_valid ? beat_skid_conn : wk_conn;
+  assign beat_proto   = beat_skid_valid ? beat_skid_proto : wk_proto;
+  assign beat_parts   = beat_skid_valid ? beat_skid_parts : wk_parts;
 
   // CREDIT HOLD
   // A return waits in the hold for a second return of its slot and for a return of a slot of its
@@ -820,14 +821,14 @@ module pfdm_stream_engine
       credit_skid_valid <= 1'b0;
       hold_valid        <= 1'b0;
       hold_offer        <= 1'b0;
-      pw_ready          <= 1'b0;
+      wk_ready          <= 1'b0;
       cu_ready          <= 1'b0;
     end else begin
       beat_skid_valid   <= beat_skid_next;
       credit_skid_valid <= credit_skid_next;
       hold_valid        <= hold_next;
       hold_offer        <= hold_next && ((pair_next && side_next) || credit_skid_next || age_next == CREDIT_WAIT);
-      pw_ready          <= ports_open_next && !beat_skid_next;
+      wk_ready          <= ports_open_next && !beat_skid_next;
       cu_ready          <= ports_open_next && !credit_skid_next;
     end
   end
@@ -855,9 +856,9 @@ module pfdm_stream_engine
   // Skid data follows the port while the skid is empty
   always_ff @(posedge clk) begin
     if (!beat_skid_valid) begin
-      beat_skid_conn  <= pw_conn;
-      beat_skid_proto <= pw_proto;
-      beat_skid_parts <= pw_parts;
+      beat_skid_conn  <= wk_conn;
+      beat_skid_proto <= wk_proto;
+      beat_skid_parts <= wk_parts;
     end
     if (!credit_skid_valid) begin
       credit_skid_slot  <= cu_slot;
@@ -1194,8 +1195,27 @@ module pfdm_stream_engine
 
   assign b_hazard = (b_lookup && (wait_mask != '0) && (b_from_macro || b_needs_frees)) || b_credit_wait;
 
-  assign b_moves  = advance && b_op.valid && !b_hazard && (!r_op.valid || r_done);
+  // A beat reaches the lookup a cycle before the payload writer has its cell numbers, and joins
+  // them on its move into the split. The writer holds them until the move that takes the beat's
+  // last part, so the rest of a cut beat finds them too.
+  logic              b_cells;
+  part_t [PARTS-1:0] b_parts_cells;
+
+  assign b_cells  = b_op.credit || pw_valid;
+  assign b_moves  = advance && b_op.valid && !b_hazard && b_cells && (!r_op.valid || r_done);
   assign b_leaves = b_moves && !b_cut;
+  assign pw_ready = b_leaves && !b_op.credit;
+
+  always_comb begin
+    part_t [PARTS-1:0] parts;
+    part_t             part;
+    parts = b_op.parts;
+    for (int k = 0; k < PARTS; k++) begin
+      part             = parts[k];
+      part.cell_id     = pw_cell[k];
+      b_parts_cells[k] = part;
+    end
+  end
 
   // The reset clears only the valid bits, so the wide loads are enabled without it.
   always_ff @(posedge clk) begin
@@ -1352,6 +1372,7 @@ module pfdm_stream_engine
       if (b_moves) begin
         r_op            <= b_op;
         r_op.mask       <= b_now_mask;
+        r_op.parts      <= b_parts_cells;
         r_op.routes     <= b_routes;
         r_op.bytes      <= b_bytes;
         r_op.end_offset <= b_end_offset;
@@ -2219,7 +2240,7 @@ module pfdm_stream_engine
     side_write_upper <= side_pend_upper;
   end
 
-  assign idle = !pw_ready && !cu_ready && !beat_skid_valid && !credit_skid_valid && !hold_valid &&
+  assign idle = !wk_ready && !cu_ready && !beat_skid_valid && !credit_skid_valid && !hold_valid &&
                 !b_op.valid && !r_op.valid && !x_lane.valid && !p_lane.valid && !d_lane.valid && !o_valid && !last_new && !write_valid &&
                 !side_write_valid && !release_skid_valid;
 

@@ -235,6 +235,10 @@ module potoo_fdm
   // FRAME WALKER AND HEADER EXTRACTORS
   logic                wk_valid;
   logic                wk_ready;
+  logic                wk_write_valid;
+  logic                wk_write_ready;   // both readies are flops, and the beat goes to both at once
+  logic                wk_lookup_valid;
+  logic                wk_lookup_ready;
   logic [511:0]        wk_data;
   logic [5:0]          wk_conn;
   logic                wk_proto;
@@ -305,13 +309,13 @@ module potoo_fdm
   );
 
   // PAYLOAD WRITER AND PAYLOAD MEMORY
-  logic              pw_valid;
-  logic              pw_ready;
-  logic [5:0]        pw_conn;
-  logic              pw_proto;
-  logic              pw_pkt_start;
-  logic              pw_pkt_end;
-  part_t [PARTS-1:0] pw_parts;
+  logic                  pw_valid;
+  logic                  pw_ready;
+  logic [PARTS-1:0][8:0] pw_cell;
+
+  assign wk_ready        = wk_write_ready && wk_lookup_ready;
+  assign wk_write_valid  = wk_valid && wk_lookup_ready;
+  assign wk_lookup_valid = wk_valid && wk_write_ready;
 
   // Macro m: bank m[1], half m[0] (0 lanes 0-31, 1 lanes 32-63).
   logic [3:0]        pay_wr_en;
@@ -326,13 +330,9 @@ module potoo_fdm
   ) u_payload_write (
     .clk          (clk),
     .core_rst     (core_rst[RST_PAYLOAD]),
-    .wk_valid     (wk_valid),
-    .wk_ready     (wk_ready),
+    .wk_valid     (wk_write_valid),
+    .wk_ready     (wk_write_ready),
     .wk_data      (wk_data),
-    .wk_conn      (wk_conn),
-    .wk_proto     (wk_proto),
-    .wk_pkt_start (wk_pkt_start),
-    .wk_pkt_end   (wk_pkt_end),
     .wk_parts     (wk_parts),
     .alloc_take   (alloc_take),
     .alloc_avail  (alloc_avail),
@@ -343,11 +343,7 @@ module potoo_fdm
     .pay_wr_data  (pay_wr_data),
     .pw_valid     (pw_valid),
     .pw_ready     (pw_ready),
-    .pw_conn      (pw_conn),
-    .pw_proto     (pw_proto),
-    .pw_pkt_start (pw_pkt_start),
-    .pw_pkt_end   (pw_pkt_end),
-    .pw_parts     (pw_parts)
+    .pw_cell      (pw_cell)
   );
 
   for (genvar m = 0; m < 4; m++) begin : g_payload
@@ -396,13 +392,14 @@ module potoo_fdm
     .core_rst           (core_rst[RST_STREAM]),
     .sweep_active       (sweep_active),
     .sweep_addr         (sweep_addr),
+    .wk_valid           (wk_lookup_valid),
+    .wk_ready           (wk_lookup_ready),
+    .wk_conn            (wk_conn),
+    .wk_proto           (wk_proto),
+    .wk_parts           (wk_parts),
     .pw_valid           (pw_valid),
     .pw_ready           (pw_ready),
-    .pw_conn            (pw_conn),
-    .pw_proto           (pw_proto),
-    .pw_pkt_start       (pw_pkt_start),
-    .pw_pkt_end         (pw_pkt_end),
-    .pw_parts           (pw_parts),
+    .pw_cell            (pw_cell),
     .cu_valid           (cu_valid),
     .cu_ready           (cu_ready),
     .cu_slot            (cu_slot),
