@@ -15,6 +15,15 @@ module pfdm_release
   input  logic [7:0]                  open_slot,
   input  logic                        open_sent,     // last open event of the slot left the port
   input  logic [7:0]                  open_sent_slot,
+  input  logic                        hand_valid,    // in-order cell handed over by the compare stage
+  input  logic [7:0]                  hand_slot,
+  input  logic [8:0]                  hand_cell,
+  input  desc_t                       hand_desc,
+  input  logic                        early_valid,   // payload read ahead of the hand-off decision
+  input  logic [8:0]                  early_cell,
+  input  logic                        early_low,
+  input  logic                        early_high,
+  output logic                        idle,          // no cell anywhere between append and capture
   output logic                        discard_ready,
   input  logic [3:0]                  pay_wr_en,     // writes win the macro this cycle
   output logic [3:0]                  pay_rd_en,
@@ -241,6 +250,17 @@ module pfdm_release
   logic [511:0]       skid_data;
 
   assign wait_busy = wait_head_valid || wait_ask || wait_fetch;
+
+  // IDLE FLAG
+  // Formed from registers, so an append or a hand-off of the last cycle or two is not yet in it;
+  // the stream engine covers those cycles itself.
+  always_ff @(posedge clk) begin
+    if (clear)
+      idle <= 1'b0;
+    else
+      idle <= !(|chan_busy) && append_count == 4'd0 && !wait_busy && !serve_active && !next_valid &&
+              token_write == token_done;
+  end
 
   // ---------------------------------------------------------------------------------------------
   // LINK MACROS
@@ -1165,6 +1185,12 @@ module pfdm_release
   logic [3:0]         issue_macro;
   logic               lost;          // request lost a macro to a write
   logic               hold;
+  logic               request_early; // the request is a read ahead of a hand-off decision
+  logic               early_issue;
+  logic               early_drop;    // its decision was no
+  logic               adopt;         // the handed cell's token takes over the read
+  logic [3:0]         early_macro;
+  token_t             hand_token;
 
   always_comb begin
     new_token.cell_id = cand_cell;
@@ -1190,7 +1216,32 @@ module pfdm_release
   assign need_high        = issue_from_queue ? queue_token.high : head_high;
   assign issue            = issue_from_queue || issue_direct;
   assign lost             = |(pay_rd_en & pay_wr_en);
-  assign hold             = lost && !rewind;
+  assign early_drop       = request_early && !hand_valid;
+  assign adopt            = request_early && hand_valid;
+  assign hold             = lost && !rewind && !early_drop;
+
+  // EARLY READ
+  // The stream engine asks for a cell's read one cycle before it decides the hand-off, and only
+  // while this engine is idle, so the read finds the request registers free. The decision comes
+  // in the cycle of the macro access: a yes makes the cell's token, which takes over the read, and
+  // a no drops the read. The handed cell is a chain of one cell, so its turn ends with it.
+  assign early_issue = early_valid && !issue && !hold && !rewind;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++)
+      early_macro[m] = (early_cell[8] == m[1]) && (m[0] ? early_high : early_low);
+  end
+
+  always_comb begin
+    hand_token.cell_id = hand_cell;
+    hand_token.desc    = hand_desc;
+    hand_token.slot    = hand_slot;
+    hand_token.held    = 1'b0;
+    hand_token.last    = 1'b1;
+    hand_token.low     = (hand_desc.last >= hand_desc.first) && !hand_desc.first[5];
+    hand_token.high    = (hand_desc.last >= hand_desc.first) && hand_desc.last[5];
+    hand_token.blocked = open_pending[hand_slot] && !(open_sent && open_sent_slot == hand_slot);
+  end
 
   // A cell of 64 bytes or less leaves 64 when the room is 128 or more, and then it also fits, so
   // the direct read needs neither the byte count nor the fit.
@@ -1220,23 +1271,29 @@ module pfdm_release
       token_read    <= '0;
       token_done    <= '0;
       request_valid <= 1'b0;
+      request_early <= 1'b0;
       read_flight   <= 1'b0;
       rewind        <= 1'b0;
     end else begin
-      if (take)
+      if (take || hand_valid)
         token_write <= token_write + 1'b1;
       if (!hold) begin
         token_read    <= issue ? issue_index + 1'b1 : issue_index;
-        request_valid <= issue;
+        request_valid <= issue || early_issue;
+        request_early <= early_issue;
+      end else if (adopt) begin
+        request_early <= 1'b0;
       end
+      if (adopt)
+        token_read <= token_write + 1'b1;
       if (capture)
         token_done <= token_done + 1'b1;
-      read_flight <= request_valid && !lost;
+      read_flight <= request_valid && !lost && !early_drop;
       rewind      <= retry;
     end
     if (!hold) begin
-      request_index <= issue_index;
-      request_bank  <= issue_cell[8];
+      request_index <= early_issue ? token_write : issue_index;
+      request_bank  <= early_issue ? early_cell[8] : issue_cell[8];
     end
     read_index <= request_index;
     // The entry past the last token is written whenever it is free; only the pointer waits for the
@@ -1245,7 +1302,7 @@ module pfdm_release
       token_t token;
       token = tokens[t];
       if (token_room && token_write[TOKEN_BITS-1:0] == TOKEN_BITS'(t))
-        token = new_token;
+        token = hand_valid ? hand_token : new_token;
       else if (token_sent[t])
         token.blocked = 1'b0;
       if (trim && token_write[TOKEN_BITS-1:0] == TOKEN_BITS'(t + 1))
@@ -1261,8 +1318,10 @@ module pfdm_release
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       if (!hold)
-        pay_rd_en[m] <= issue_macro[m];
-      if (!hold && issue_half[m])
+        pay_rd_en[m] <= issue_macro[m] || (early_issue && early_macro[m]);
+      if (!hold && early_issue && early_macro[m])
+        pay_rd_addr[m] <= early_cell[7:0];
+      else if (!hold && issue_half[m])
         pay_rd_addr[m] <= issue_cell[7:0];
     end
   end

@@ -33,6 +33,15 @@ module pfdm_stream_engine
   output logic                        close_done,
   output decision_t   [PARTS-1:0]     decisions,
   input  logic                        rel_ready,
+  input  logic                        rel_idle,
+  output logic                        hand_valid,    // in-order part handed to the release engine
+  output logic [7:0]                  hand_slot,
+  output logic [8:0]                  hand_cell,
+  output desc_t                       hand_desc,
+  output logic                        early_valid,   // its payload read, a cycle ahead
+  output logic [8:0]                  early_cell,
+  output logic                        early_low,
+  output logic                        early_high,
   output link_write_t [PARTS-1:0]     link_writes,
   output discard_t                    discard,
   input  logic                        discard_ready,
@@ -209,6 +218,7 @@ module pfdm_stream_engine
   logic d_fix;
   logic idle;
 
+  logic o_valid;
   logic o_release;       // the output stage holds an append or a link write
   logic release_skid_valid;
 
@@ -1644,6 +1654,78 @@ module pfdm_stream_engine
                !(p_pred_fits && u_result.pred_ok);
   end
 
+  // EARLY HAND-OFF
+  // A part that the compare stage finds in order goes to an idle release engine two cycles ahead
+  // of its update, and its payload read starts at once. The update still charges it and raises
+  // its events, but appends nothing for it. The decision uses only values that no operation still
+  // ahead of the part can lower: the update holds no part and no operation of the part's slot,
+  // and nothing that appends is on its way to the release engine. The release engine's idle flag
+  // lags by a cycle, and a hand-off reaches it two cycles late, so the output stage's last cycle
+  // and the two hand-offs before are checked here.
+  logic        hand_room;      // the pipeline and the release engine allow a hand-off
+  logic        hand_order;     // the part is in order against its record and the connection credit
+  logic        hand_go;
+  logic        hand_before;    // hand_valid of the last cycle
+  logic        release_sent;   // the output stage or the release skid held an append or link write
+  logic        d_handed;       // the part in the update was handed over
+
+  assign hand_room = p_lane.valid && !p_lane.credit && p_lane.has_cell && (p_lane.last >= p_lane.first) &&
+                     p_lane.route.hit &&
+                     !(d_lane.valid && (!d_lane.credit || d_lane.slot == p_lane.slot ||
+                                        (d_lane.side && d_lane.side_slot == p_lane.slot))) &&
+                     !d_fix && !(o_valid && o_release) && !release_skid_valid && !release_sent &&
+                     rel_idle && !hand_valid && !hand_before;
+
+  always_comb begin
+    loop_rec_t   rec;
+    logic        open;
+    logic [31:0] credit;
+    logic        http_ok;
+    logic        quic_ok;
+    rec     = p_rec_compare;
+    open    = rec.open && !(p_last && last[0].free);
+    credit  = p_word_eff.credit;
+    http_ok = !p_lane.proto &&
+              (!p_lane.start || (p_lane.flen <= rec.window && 32'(p_lane.flen) <= credit));
+    quic_ok = p_lane.proto && pre_all.start_at && !pre_all.truncated && pre_all.end_above &&
+              !((credit[31:17] == '0) && (pre_all.charge_expected > credit[16:0]));
+    hand_order = open &&
+                 rec.id_check == stream_check(p_lane.proto, p_lane.sid) &&
+                 !rec.held_any && !rec.dropping && (http_ok || quic_ok);
+  end
+
+  assign hand_go = advance && hand_room && hand_order;
+
+  // The read needs no decision, so its valid comes from the stage flops alone.
+  assign early_valid = hand_room;
+  assign early_cell  = p_lane.cell_id;
+  assign early_low   = !p_lane.first[5];
+  assign early_high  = p_lane.last[5];
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active) begin
+      hand_valid   <= 1'b0;
+      hand_before  <= 1'b0;
+      release_sent <= 1'b0;
+    end else begin
+      hand_valid   <= hand_go;
+      hand_before  <= hand_valid;
+      release_sent <= (o_valid && o_release) || release_skid_valid;
+    end
+    if (core_rst || sweep_active)
+      d_handed <= 1'b0;
+    else if (advance)
+      d_handed <= hand_go;
+    if (advance) begin
+      hand_slot       <= p_lane.slot;
+      hand_cell       <= p_lane.cell_id;
+      hand_desc.first <= p_lane.first;
+      hand_desc.last  <= p_lane.last;
+      hand_desc.fend  <= p_lane.fend;
+      hand_desc.send  <= p_lane.fin_here;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       d_lane       <= p_lane;
@@ -1678,7 +1760,6 @@ module pfdm_stream_engine
   logic               u_drop;
 
   logic               o_held_inc;
-  logic               o_valid;
   logic               quota_ok;
 
   // A credit return always reaches the update with its own record, since one that follows
@@ -2079,6 +2160,13 @@ module pfdm_stream_engine
       u_result.word.credit = credit;
   end
 
+  // The update of a handed-over part must reach the same decision.
+  always_ff @(posedge clk) begin
+    if (!core_rst && d_lane.valid && d_handed)
+      assert (u_decision.append && !u_decision.splice && u_decision.cell_id == hand_cell &&
+              u_decision.desc == hand_desc);
+  end
+
   // OUTPUT STAGE
   decision_t          o_decision;
   link_write_t        o_link;
@@ -2095,7 +2183,7 @@ module pfdm_stream_engine
       o_release <= 1'b0;
     end else if (go) begin
       o_valid   <= d_lane.valid && !d_fix;
-      o_release <= d_lane.valid && !d_fix && (u_decision.append || u_link.valid);
+      o_release <= d_lane.valid && !d_fix && ((u_decision.append && !d_handed) || u_link.valid);
     end
   end
 
@@ -2127,8 +2215,9 @@ module pfdm_stream_engine
 
   always_ff @(posedge clk) begin
     if (go) begin
-      o_decision   <= u_decision;
-      o_link       <= u_link;
+      o_decision        <= u_decision;
+      o_decision.append <= u_decision.append && !d_handed;
+      o_link            <= u_link;
       o_free_valid <= u_free_valid;
       o_free_cell  <= d_lane.cell_id;
       o_held_inc   <= u_held_inc;

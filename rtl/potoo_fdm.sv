@@ -384,6 +384,15 @@ module potoo_fdm
   discard_t                se_discard;
   logic                    se_discard_ready;
   logic                    rel_ready;
+  logic                    rel_idle;
+  logic                    hand_valid;
+  logic [7:0]              hand_slot;
+  logic [8:0]              hand_cell;
+  desc_t                   hand_desc;
+  logic                    early_valid;
+  logic [8:0]              early_cell;
+  logic                    early_low;
+  logic                    early_high;
 
   pfdm_stream_engine #(
     .PARTS (PARTS)
@@ -416,6 +425,15 @@ module potoo_fdm
     .close_done         (close_done),
     .decisions          (se_decisions),
     .rel_ready          (rel_ready),
+    .rel_idle           (rel_idle),
+    .hand_valid         (hand_valid),
+    .hand_slot          (hand_slot),
+    .hand_cell          (hand_cell),
+    .hand_desc          (hand_desc),
+    .early_valid        (early_valid),
+    .early_cell         (early_cell),
+    .early_low          (early_low),
+    .early_high         (early_high),
     .link_writes        (se_link_writes),
     .discard            (se_discard),
     .discard_ready      (se_discard_ready),
@@ -455,6 +473,15 @@ module potoo_fdm
     .open_slot      (ev_data[EV_PORTS_W].stream),
     .open_sent      (open_sent),
     .open_sent_slot (open_sent_slot),
+    .hand_valid     (hand_valid),
+    .hand_slot      (hand_slot),
+    .hand_cell      (hand_cell),
+    .hand_desc      (hand_desc),
+    .early_valid    (early_valid),
+    .early_cell     (early_cell),
+    .early_low      (early_low),
+    .early_high     (early_high),
+    .idle           (rel_idle),
     .pay_wr_en      (pay_wr_en),
     .pay_rd_en      (pay_rd_en),
     .pay_rd_addr    (pay_rd_addr),
