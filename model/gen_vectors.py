@@ -1601,6 +1601,35 @@ def run_latency():
             run.tcp(conn, b"".join(http2_data(sid, payload(rng, 103), end_stream=sid != 7) for sid in (1, 3, 5, 7)))
 
     rate(3 * len(conns), ends)
+
+    # Back-to-back one-beat frames of two slots: the first is handed over, the second follows its
+    # update and takes the normal path.
+    run.drain()
+    for _ in range(4):
+        run.tcp(50, http2_data(1, payload(rng, 55)) + http2_data(3, payload(rng, 55)))
+        run.drain()
+
+    # An empty DATA frame E and a DATA frame F of an open stream share the first beat, so F reaches
+    # the compare stage behind E's update and takes the normal path. Two skipped frames put G of F's
+    # stream three cycles behind F, so G reaches the compare stage on an idle block just after F's
+    # append has left the output stage, before the release engine shows it.
+    for _ in range(4):
+        skipped = http2_frame(0x4, 0, 0, payload(rng, 55))
+        run.tcp(50, http2_data(1, b"") + http2_data(3, payload(rng, 46)) + skipped * 2 +
+                http2_data(3, payload(rng, 55)))
+        run.drain()
+    run.return_all(range(200, 204))
+
+    # The host holds the event port until the event queue is full, so the stream engine stalls with
+    # parts of an open stream in the compare stage while the release engine is idle. Every padded
+    # frame raises a refund.
+    run.ready(1, 0, 0)
+    for _ in range(24):
+        run.tcp(50, http2_data(3, payload(rng, 12), pad=1))
+    run.send()
+    run.wait(400)
+    run.ready(1, 0, 1)
+    run.return_all(range(200, 204))
     return run
 
 
