@@ -7,8 +7,8 @@ it. Rows R1 to R12 come from the review of the plan. Rows S1 to S4 were found wh
 specification was written, row M1 by the Murphi models, and rows C1 to C6 come from a second review of the plan. Rows
 L1 to L7 were found after the first placement, by new bench stimulus and by probes of the workload. Rows B1 to B4
 come from a review of the 15-cycle latency budget of the specification, whose cycle counts were worked
-against the RTL and the run records. The RTL does not follow that budget yet, so their covers are not
-built. A row whose cover is not built or not yet passing says so.
+against the RTL and the run records. The RTL follows the budget's two pipeline changes, and
+``STREAM_OPEN`` is still raised at the update. A row whose cover is not built or not yet passing says so.
 
 Severity: high means lost or wrong data or a hang, medium a missed target, low a cost.
 
@@ -260,8 +260,9 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
      - high
      - The hand-off also requires that neither the output stage nor the release skid passed an
        append or a link write to the release engine in the cycle before. The budget now states it.
-     - not built; bench case of the budget's verification list (Example 1 with the second frame
-       three cycles behind)
+     - bench run ``latency``: a part behind an empty part in the update, with a third frame three
+       cycles behind it on an idle block (fails without the condition); stream-record pipeline
+       model (fails without it)
    * - B2
      - The host holds ``event_ready`` low until 13 events are queued, so ``ev_space`` falls and the
        stream engine stalls with an in-order part of an open stream in the compare stage and the
@@ -273,8 +274,9 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
      - A part is handed over only in a cycle in which it moves from the compare stage into the
        update. A stalled part may still request its read, which is dropped as for a decision of no.
        The budget now states it.
-     - not built; bench case of the budget's verification list (event port held until ``ev_space``
-       falls, with a part of an open stream in the compare stage)
+     - bench run ``latency``: event port held until the engine stalls with parts of an open stream
+       in the compare stage (fails with a hand-off in a cycle in which the part stays);
+       stream-record pipeline model (fails the same way)
    * - B3
      - A one-beat frame of slot 21 is handed over, then an empty DATA frame with END_STREAM of stream 1
        in slot 20 (every byte credited back), then a DATA frame of the new stream 3 of the same
@@ -297,4 +299,5 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
      - high
      - The writer's output register is released by the move that takes the beat's last part, so the
        rest keeps its cell numbers. The budget now states it.
-     - not built; bench run ``reopen`` (the L5 beat) once the RTL follows the budget
+     - bench runs ``reopen`` (the L5 beat), ``slot_reuse``, ``dense`` and ``latency``, which cut
+       beats in the lookup while the writer takes the next beat

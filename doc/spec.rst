@@ -163,14 +163,15 @@ Pipeline
      - 5
      - look-ahead hold, per-lane next-start decode, the header-selection loop, extraction, part build
    * - payload write
-     - 1
-     - cell allocation and payload write
+     - 0
+     - cell allocation and payload write, beside the stream engine's lookup
    * - stream engine
-     - 6
-     - intake and connection record read, slot lookup, part split, stream record read, compare, update
+     - 4
+     - slot lookup, part split, stream record read, compare with the hand-off and the payload read
+       request (the update and output stages follow off the path)
    * - release
-     - 2
-     - channel append and turn select
+     - 0
+     - token for the handed-over cell, beside the macro read
    * - payload read
      - 3
      - read request register, macro read, output register
@@ -181,12 +182,18 @@ Pipeline
      - 1
      - merge into the output register
 
-The plan allowed 14 cycles from ingress to egress for an in-order frame on an idle block. The stages
-add up to 20 cycles, which the bench run ``latency`` measures from the ingress transfer to the first
-egress transfer, and a trace of a one-beat frame passes them one cycle each. The 15-cycle limit is
-missed. The walker needs one more cycle than planned for its look-ahead, the stream engine two more
-for its split and compare stages, which keep its update loop short, and the payload read one more
-for its request register. The budget that reaches 15 cycles is given under Latency budget.
+The plan allowed 14 cycles from ingress to egress for an in-order frame on an idle block. The walker
+needs one more cycle than planned for its look-ahead, the stream engine two more for its split and
+compare stages, which keep its update loop short, and the payload read one more for its request
+register. The table adds up to 15 cycles for a part that the compare stage hands to an idle release
+engine (Latency budget). A part that takes the normal path is appended by the output stage and
+spends two more cycles in the release engine's append and channel stages, 20 cycles in all.
+
+The bench run ``latency`` measures from the ingress transfer to the first egress transfer. A
+one-beat frame of an open stream takes 15 cycles. A longer frame takes 16 when the first read loses
+its macro to the payload write of the frame's next beat. The first frame of a new stream waits for
+its ``STREAM_OPEN``, which the update still raises, and takes 19 cycles, or 20 when it is longer than
+a beat, so the run reports 20.
 
 The walker's first stage computes, for a header starting at each of the 64 lanes, where the next
 frame would start, with one beat of look-ahead for headers that cross the beat. The loop stage then
@@ -342,9 +349,10 @@ Latency budget
 --------------
 
 The interface note allows 15 cycles from the first ingress beat of an in-order frame on an idle
-block to its first egress beat. The RTL takes 20 (Pipeline). The budget below reaches 15 with two
-changes to the pipeline and the move of one event. The RTL does not follow it yet, and the budget
-keeps no spare cycle, so each change must close timing for the block to meet the limit.
+block to its first egress beat. The budget below reaches 15 with two changes to the pipeline and the
+move of one event. The RTL has the two pipeline changes and still raises ``STREAM_OPEN`` at the
+update, so a new stream misses the limit (Pipeline). The budget keeps no spare cycle, so each change
+must close timing for the block to meet the limit.
 
 In the table, T is the cycle of the ingress transfer and T+n the cycle in which the frame sits in a
 stage's register. The frame is one beat long, its stream is open or new, and egress and the event
@@ -424,9 +432,11 @@ in which the writer's registers write the payload macros. The cell numbers join 
 beat moves from the lookup into the split, from the writer's output register.
 
 - A beat that the writer needs a second cycle for (more macros or cells than are free) waits in the
-  lookup until the writer's output register holds all its parts. The lookup sees this through its
-  own copy of the writer's output valid, a flop placed beside the engine. The walker holds
-  meanwhile, as it does now.
+  lookup until the writer's output register holds all its parts. The lookup sees this through the
+  writer's output valid, which is a flop. The RTL keeps one flop rather than a copy beside the
+  engine, because registers that synthesis merges with their copies fail the sign-off comparison
+  with the RTL (run r6). The walker holds meanwhile, as it does now.
+- A beat without parts never enters the lookup, so the writer keeps no cell numbers for it.
 - A beat that the intake puts behind a credit operation waits in the engine's beat skid. The
   writer's output register is released by the split, not by the intake, so it keeps the cell
   numbers until the beat arrives.
@@ -436,9 +446,10 @@ beat moves from the lookup into the split, from the writer's output register.
 - The cell is written at the end of T+7 and read at T+11 at the earliest. A part that the engine
   drops still returns its cell, because the cell number reaches the engine before the update.
 
-No logic moves from one cycle into another. The lookup's move into the split gains one term, taken
-from a local flop because a flop of another unit on the engine's stage enables is what missed in r6
-(the stall from the event queue's space flag, -65.7 ps).
+No logic moves from one cycle into another. The lookup's move into the split gains one term, the
+writer's output valid. The move that takes a beat's last part also frees the writer's output
+register, so the engine's stall now reaches the writer's output and skid enables in the same cycle.
+That path is new and has not been timed.
 
 Early hand-off from the compare stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -471,10 +482,10 @@ compare stage's lane register, and the read valid is formed from flops alone, so
 out of the paths to the macros.
 
 In the next cycle the decision, held in a register beside the compare stage, reaches the release
-engine. The engine puts the cell into the lowest free channel as a chain of its own, starts a turn
-there with full room, and makes the cell's read token, which adopts the read already under way. The
-cell is the chain's only cell, so the channel runs dry at once, as for every one-cell chain. The read
-data arrives at T+12 and is captured when the output register has room and the slot's open events
+engine. The engine makes the cell's read token, which adopts the read already under way, and marks
+it as the last of its turn. A channel would hold the cell as a chain of its own and run dry at
+once, as for every one-cell chain, so the RTL makes the token without one. The read data arrives
+at T+12 and is captured when the output register has room and the slot's open events
 have left the event port. Otherwise the token's read is repeated, as for any read that is not
 captured. A payload write that takes the read's macro at T+11 delays the read by one cycle, as it
 does any read.
@@ -486,9 +497,9 @@ The hazards and how the budget handles them:
   have left the update reach the compare stage through the result bypass, as now. A credit
   operation in the update only raises ``W`` and ``C``, so a part that passes against the older values
   passes against the newer ones, and a part that fails only because a return is not yet added takes
-  the normal path and is checked against the return in its update (example 1). The bench asserts
-  that the update's decision for a handed-over part is an append of the same cell with the same
-  descriptor.
+  the normal path and is checked against the return in its update (example 1). An assertion in
+  the stream engine checks that the update's decision for a handed-over part is an append of the
+  same cell with the same descriptor, so a bench run fails when it fires.
 - Order of appends. The handed-over cell is the only cell in flight to the release engine, so it
   overtakes nothing. The next part of any slot finds the engine busy and takes the normal path.
   The idle flop is formed from the engine's registers, so an append that entered the append queue
@@ -506,7 +517,14 @@ The hazards and how the budget handles them:
 
 The read counts as the token's read only if the decision reaches the release engine in the cycle
 of the macro access, which it always does, since both follow the compare cycle. A read whose
-decision is no is never tied to a token, and its data is dropped on arrival.
+decision is no is never tied to a token, and its data is dropped on arrival. A read that loses its
+macro to a write stays in the request registers, and a decision of yes then keeps it there as the
+token's read, while a no clears it.
+
+The RTL narrows the conditions in two places. A part without data bytes (an empty stream end)
+always takes the normal path. Until ``STREAM_OPEN`` moves to the split, a part of a slot that its
+lookup has just allocated takes the normal path too, because its open event enters the event queue
+only after the token would be made, and the token would not wait for it.
 
 STREAM_OPEN at the split
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -767,8 +785,36 @@ stream, a new QUIC stream and an open stream:
 - The beat of an empty stream end and a new stream's start, cut in the lookup while the writer
   takes the next beat.
 
-The stream-record pipeline model gains the hand-off and checks that the update of every handed-over
-part appends the same cell.
+The bench run ``latency`` holds the cases that the RTL so far needs:
+
+- Back-to-back one-beat frames of two slots, of which only the first is handed over.
+- A part behind a part of its connection in the update: an empty DATA frame and a frame of an open
+  stream in one beat, with a third frame of that stream three cycles behind the second. This is
+  the case of example 1 at ``C`` = 30 with the refusal by the compare replaced by the part in the
+  update, since the order of a credit return and a beat that meet within a few cycles is free and
+  the reference model cannot fix it. The run fails without the condition on the output stage's
+  last cycle.
+- The event port held until the engine stalls with parts of an open stream in the compare stage.
+  The run fails when a part may be handed over in a cycle in which it stays.
+- Frames longer than a beat, whose first read loses its macro to a payload write.
+
+Beats that the writer needs two cycles for come in the run ``pool``, and beats cut in the lookup
+while the writer takes the next beat in ``reopen``, ``slot_reuse``, ``dense`` and ``latency``.
+Example 1 with a credit return is not built, for the reason above. Example 2 and the new stream
+whose split meets a side return belong to the open at the split, which the RTL does not have yet.
+
+The stream-record pipeline model has the hand-off. Its stage ahead of the update hands a one-part
+entry that it finds in order to the release engine, which is cut to its output stage, append
+queue, channel, decision register and tokens, with the idle flag registered from them. Only the
+cells of slot 0 enter it, and each carries the number of older cells of its slot still on their
+way, so a token made out of order fails an assertion. The update asserts that a handed-over part is
+accepted, and a second hand-off of one entry fails too. The event port may stall the pipeline
+for up to five cycles, only from a cycle in which a one-part entry of slot 0 waits ahead of an
+empty update, and no input comes during a stall. Leaving the other slots' cells out lets the idle
+flag rise sooner, so it adds hand-offs and hides none. The model passes with 2.64 M states in 159 s
+on four threads (``make model``). Without the condition on the output stage's last cycle it fails
+with a slot's cells out of order (282,749 states), and with a hand-off in a cycle in which the part
+stays it fails with a part handed over twice (189,980 states).
 
 Sizes
 -----
