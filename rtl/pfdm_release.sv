@@ -9,6 +9,7 @@ module pfdm_release
   input  logic                        sweep_active,
   input  decision_t   [PARTS-1:0]     decisions,
   output logic                        rel_ready,
+  output logic [2:0]                  rel_ready_copy, // copies of rel_ready for the stream engine's stage groups
   input  link_write_t [PARTS-1:0]     link_writes,
   input  discard_t                    discard,
   input  logic                        open_valid,    // STREAM_OPEN enters the event FIFO
@@ -34,6 +35,7 @@ module pfdm_release
   output logic                        held_dec,
   output logic                        ra_valid,
   input  logic                        ra_ready,
+  input  logic [7:0]                  ra_ready_copy, // ra_ready from flops, by slice
   output logic [511:0]                ra_data,       // cell bytes at their own lanes
   output desc_t                       ra_desc,
   output logic [7:0]                  ra_stream,
@@ -772,26 +774,13 @@ module pfdm_release
     always_ff @(posedge clk)
       search_hit[b] <= walk_bank[b] ? newest(walk_hit) : wait_bank[b] ? newest(wait_hit) : newest(drop_hit);
 
-    // A copy of search_hit drives only the successor field and the found flag, which lead back to
-    // the next search through the candidate cell, so that loop does not carry the other loads.
-    logic [LINK_DEPTH-1:0] next_hit;
-    logic [8:0]            found_next;
-
-    (* keep *) always_ff @(posedge clk) begin
-      next_hit <= walk_bank[b] ? newest(walk_hit) : wait_bank[b] ? newest(wait_hit) : newest(drop_hit);
-    end
-
     always_comb begin
-      found      = '0;
-      found_next = '0;
-      for (int i = 0; i < LINK_DEPTH; i++) begin
-        found      = found | (search_hit[b][i] ? link_word[b][i] : '0);
-        found_next = found_next | (next_hit[i] ? link_word[b][i].next : 9'd0);
-      end
-      found.next = found_next;
+      found = '0;
+      for (int i = 0; i < LINK_DEPTH; i++)
+        found = found | (search_hit[b][i] ? link_word[b][i] : '0);
     end
 
-    assign found_valid[b] = |next_hit;
+    assign found_valid[b] = |search_hit[b];
     assign found_word[b]  = found;
   end
 
@@ -890,11 +879,15 @@ module pfdm_release
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (clear)
-      rel_ready <= 1'b0;
-    else
-      rel_ready <= (&link_fit) && (append_grow <= 4'(APPEND_DEPTH - PARTS));
+  // The flag and its copies for the stream engine are kept apart, so that synthesis merges none of them.
+  (* keep *) always_ff @(posedge clk) begin
+    if (clear) begin
+      rel_ready      <= 1'b0;
+      rel_ready_copy <= '0;
+    end else begin
+      rel_ready      <= (&link_fit) && (append_grow <= 4'(APPEND_DEPTH - PARTS));
+      rel_ready_copy <= {3{(&link_fit) && (append_grow <= 4'(APPEND_DEPTH - PARTS))}};
+    end
   end
 
   // LINK ROOM REGISTER
@@ -1330,7 +1323,8 @@ module pfdm_release
   // Data that meets a stalled output register waits in the skid entry, so a one-cycle stall of
   // ra_ready costs no read. Only data that finds both entries full is read again.
   // The wide registers load whenever they are free, even with nothing to hold, so each 64-bit slice
-  // has its enable from ra_ready and one flop of its own and its selects from flops of its own.
+  // has its enable from two flops of its own (a copy of !out_valid and the realigner's registered
+  // copy of ra_ready) and its selects from flops of its own.
   localparam int SLICES = 8;
 
   token_t            captured;
@@ -1384,8 +1378,8 @@ module pfdm_release
     logic        skid_load;
 
     assign read_slice = bank_pick[k] ? pay_rd_data[2 + k / 4][64 * (k % 4) +: 64] : pay_rd_data[k / 4][64 * (k % 4) +: 64];
-    assign out_load   = out_open[k] || ra_ready;
-    assign skid_load  = skid_open[k] || ra_ready;
+    assign out_load   = out_open[k] || ra_ready_copy[k];
+    assign skid_load  = skid_open[k] || ra_ready_copy[k];
 
     always_ff @(posedge clk) begin
       if (out_load)
@@ -1396,9 +1390,9 @@ module pfdm_release
   end
 
   always_ff @(posedge clk) begin
-    if (out_open[0] || ra_ready)
+    if (out_open[0] || ra_ready_copy[0])
       out_token <= skid_open[0] ? captured : skid_token;
-    if (skid_open[0] || ra_ready)
+    if (skid_open[0] || ra_ready_copy[0])
       skid_token <= captured;
   end
 

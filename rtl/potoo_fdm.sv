@@ -82,6 +82,7 @@ module potoo_fdm
   logic       sweep_active;
   logic [7:0] sweep_addr;
   logic       ports_open;
+  logic       ports_open_next;
   logic       ready_level;
 
   pfdm_reset_ctrl #(
@@ -97,6 +98,7 @@ module potoo_fdm
     .sweep_active (sweep_active),
     .sweep_addr   (sweep_addr),
     .ports_open   (ports_open),
+    .ports_open_next (ports_open_next),
     .ready_level  (ready_level)
   );
 
@@ -184,6 +186,7 @@ module potoo_fdm
   logic   [EV_PORTS-1:0] ev_valid;
   event_t [EV_PORTS-1:0] ev_data;
   logic                  ev_space;
+  logic [2:0]            ev_space_copy;
   logic                  open_sent;         // last open event of a slot has left
   logic [7:0]            open_sent_slot;
 
@@ -196,6 +199,7 @@ module potoo_fdm
     .ev_valid       (ev_valid),
     .ev_data        (ev_data),
     .ev_space       (ev_space),
+    .ev_space_copy  (ev_space_copy),
     .event_valid    (event_valid),
     .event_ready    (event_ready),
     .event_code     (event_code),
@@ -384,6 +388,9 @@ module potoo_fdm
   discard_t                se_discard;
   logic                    se_discard_ready;
   logic                    rel_ready;
+  logic [2:0]              rel_ready_copy;
+  logic                    end_left;         // from the realigner: a stream's last beat left egress
+  logic [7:0]              end_left_slot;
   logic                    rel_idle;
   logic                    hand_valid;
   logic [7:0]              hand_slot;
@@ -425,6 +432,7 @@ module potoo_fdm
     .close_done         (close_done),
     .decisions          (se_decisions),
     .rel_ready          (rel_ready),
+    .rel_ready_copy     (rel_ready_copy),
     .rel_idle           (rel_idle),
     .hand_valid         (hand_valid),
     .hand_slot          (hand_slot),
@@ -443,6 +451,9 @@ module potoo_fdm
     .ev_valid           (ev_valid[EV_PORTS-1:EV_PORTS_W]),
     .ev_data            (ev_data[EV_PORTS-1:EV_PORTS_W]),
     .ev_space           (ev_space),
+    .ev_space_copy      (ev_space_copy),
+    .end_left           (end_left),
+    .end_left_slot      (end_left_slot),
     .count_frames       (count_frames),
     .count_drops        (count_drops)
   );
@@ -450,6 +461,7 @@ module potoo_fdm
   // RELEASE ENGINE AND REALIGNER
   logic         ra_valid;
   logic         ra_ready;
+  logic [7:0]   ra_ready_copy;
   logic [511:0] ra_data;
   desc_t        ra_desc;
   logic [7:0]   ra_stream;
@@ -466,6 +478,7 @@ module potoo_fdm
     .sweep_active   (sweep_active),
     .decisions      (se_decisions),
     .rel_ready      (rel_ready),
+    .rel_ready_copy (rel_ready_copy),
     .link_writes    (se_link_writes),
     .discard        (se_discard),
     .discard_ready  (se_discard_ready),
@@ -491,6 +504,7 @@ module potoo_fdm
     .held_dec       (held_dec),
     .ra_valid       (ra_valid),
     .ra_ready       (ra_ready),
+    .ra_ready_copy  (ra_ready_copy),
     .ra_data        (ra_data),
     .ra_desc        (ra_desc),
     .ra_stream      (ra_stream),
@@ -501,8 +515,10 @@ module potoo_fdm
     .clk         (clk),
     .core_rst    (core_rst[RST_REALIGN]),
     .ports_open  (ports_open),
+    .ports_open_next (ports_open_next),
     .ra_valid    (ra_valid),
     .ra_ready    (ra_ready),
+    .ra_ready_copy (ra_ready_copy),
     .ra_data     (ra_data),
     .ra_desc     (ra_desc),
     .ra_stream   (ra_stream),
@@ -512,7 +528,9 @@ module potoo_fdm
     .out_tdata   (out_tdata),
     .out_tkeep   (out_tkeep),
     .out_tlast   (out_tlast),
-    .out_tuser   (out_tuser)
+    .out_tuser   (out_tuser),
+    .end_left    (end_left),
+    .end_left_slot (end_left_slot)
   );
 
 endmodule
