@@ -223,6 +223,7 @@ module pfdm_stream_engine
   logic idle;
 
   logic o_valid;
+  logic [EV_SE-1:0] o_ev_valid;
   logic o_release;       // the output stage holds an append or a link write
   logic release_skid_valid;
 
@@ -1289,9 +1290,13 @@ module pfdm_stream_engine
   // whose previous stream's end is still on its way to egress waits here until that end has left,
   // so that the new STREAM_OPEN cannot reach the host ahead of the old stream's last beat. The
   // slot is already chosen, so the wait changes no route.
+  // The split raises a new stream's open events when the part leaves it, on the two event ports
+  // that the output stage uses only for the side and pair returns of a credit operation. A part
+  // that finds those ports taken waits a cycle.
   logic [PARTS-1:0] r_take;
   logic [SLOTS-1:0] ending;      // the stream's end is delivered and not yet out of egress
   logic             r_end_wait;
+  logic             r_open_hold;
 
   always_comb begin
     logic [PARTS-1:0] below;
@@ -1307,10 +1312,11 @@ module pfdm_stream_engine
         route = routes[k];
       below[k] = mask[k];
     end
-    r_end_wait = route.fresh && ending[{r_op.conn, route.index}];
+    r_end_wait  = route.fresh && ending[{r_op.conn, route.index}];
+    r_open_hold = route.fresh && o_valid && (o_ev_valid[EV_OPEN] || o_ev_valid[EV_OPEN_HI]);
     below = '0;
     for (int k = 0; k < PARTS; k++) begin
-      r_take[k] = mask[k] && (below == '0) && !r_end_wait;
+      r_take[k] = mask[k] && (below == '0) && !r_end_wait && !r_open_hold;
       below[k]  = mask[k];
     end
   end
@@ -1389,6 +1395,17 @@ module pfdm_stream_engine
     r_lane.lead_max    = init_stream_copy == WINDOW_MAX;
     r_lane.lead_target = lead_diff[23:0];
   end
+
+  // Open events of a part that leaves the split
+  logic               split_open;       // the split holds a part that opens a stream
+  logic [1:0]         split_open_valid;
+  event_t [1:0]       split_open_data;
+
+  assign split_open          = r_lane.valid && !r_lane.credit && r_lane.route.fresh;
+  assign split_open_valid[0] = advance && split_open;
+  assign split_open_valid[1] = advance && split_open && r_lane.proto;
+  assign split_open_data[0]  = make_event(EV_STREAM_OPEN, r_lane.conn, r_lane.slot, r_lane.sid[31:0]);
+  assign split_open_data[1]  = make_event(EV_STREAM_OPEN_HI, r_lane.conn, r_lane.slot, {2'b00, r_lane.sid[61:32]});
 
   // Part sizes and ends, formed per part ahead of the split register
   logic [PARTS-1:0][6:0]  b_bytes;
@@ -1702,7 +1719,7 @@ module pfdm_stream_engine
   logic        d_handed;       // the part in the update was handed over
 
   assign hand_room = p_lane.valid && !p_lane.credit && p_lane.has_cell && (p_lane.last >= p_lane.first) &&
-                     p_lane.route.hit &&
+                     (p_lane.route.hit || p_lane.route.fresh) &&
                      !(d_lane.valid && (!d_lane.credit || d_lane.slot == p_lane.slot ||
                                         (d_lane.side && d_lane.side_slot == p_lane.slot))) &&
                      !d_fix && !(o_valid && o_release) && !release_skid_valid && !release_sent &&
@@ -2123,11 +2140,6 @@ module pfdm_stream_engine
     // Events
     u_ev_valid = '0;
     u_ev_data  = '0;
-    u_ev_valid[EV_OPEN]    = is_part && d_lane.route.fresh;
-    u_ev_data[EV_OPEN]     = make_event(EV_STREAM_OPEN, d_lane.conn, slot, d_lane.sid[31:0]);
-    u_ev_valid[EV_OPEN_HI] = is_part && d_lane.route.fresh && d_lane.proto;
-    u_ev_data[EV_OPEN_HI]  = make_event(EV_STREAM_OPEN_HI, d_lane.conn, slot, {2'b00, d_lane.sid[61:32]});
-
     // A side return takes the part's open port, and the first return of a pair the port ahead of
     // the second's.
     if (is_credit) begin
@@ -2204,7 +2216,6 @@ module pfdm_stream_engine
   link_write_t        o_link;
   logic               o_free_valid;
   logic [8:0]         o_free_cell;
-  logic [EV_SE-1:0]   o_ev_valid;
   event_t [EV_SE-1:0] o_ev_data;
   logic               o_frame;
   logic               o_drop;
@@ -2352,6 +2363,12 @@ module pfdm_stream_engine
     for (int e = 0; e < EV_SE; e++) begin
       ev_valid[e] = o_ev_valid[e] && out_go;
       ev_data[e]  = o_ev_data[e];
+    end
+    // The data select takes the split's flag without the advance, which only the valid needs.
+    for (int e = 0; e < 2; e++) begin
+      ev_valid[e] = ev_valid[e] || split_open_valid[e];
+      if (split_open)
+        ev_data[e] = split_open_data[e];
     end
     ev_data[EV_SECOND].code[0] = 1'b1;
     ev_data[EV_FREE].code      = EV_SLOT_FREE;
