@@ -15,6 +15,8 @@ module pfdm_payload_write
   input  logic [1:0][PARTS-1:0][8:0]  alloc_cell,
   output logic [3:0]                  pay_wr_en,
   input  logic [3:0]                  pay_rd_en,     // release reads at the macros this cycle
+  input  logic                        early_valid,   // a read requested now, at the macros next cycle
+  input  logic                        early_bank,
   output logic [3:0][7:0]             pay_wr_addr,
   output logic [3:0][255:0]           pay_wr_data,
   output logic                        pw_valid,
@@ -91,11 +93,14 @@ module pfdm_payload_write
   // The write lands in the next cycle, so the bank tried first is the one that the release engine's
   // next read is least likely to need. A read that lost its macro to a write is repeated, so the
   // other bank goes first. After any other read the next one is mostly in the other bank, so the
-  // bank being read goes first. Without a read the bank written last goes last.
+  // bank being read goes first. Without a read the bank written last goes last. A read that the
+  // stream engine requests for a hand-off lands beside this write, so its bank goes last, since a
+  // loss there costs a frame's first beat a cycle of latency.
   assign read_now  = |pay_rd_en;
   assign read_bank = |pay_rd_en[3:2];
   assign read_lost = |(pay_rd_en & pay_wr_en);
-  assign prefer    = read_now ? (read_lost ? !read_bank : read_bank) : !last_bank;
+  assign prefer    = early_valid ? !early_bank :
+                     read_now ? (read_lost ? !read_bank : read_bank) : !last_bank;
   assign flip      = {PARTS{prefer}};
 
   always_comb begin

@@ -316,6 +316,8 @@ module potoo_fdm
   logic                  pw_valid;
   logic                  pw_ready;
   logic [PARTS-1:0][8:0] pw_cell;
+  logic                  early_valid;   // the stream engine's read for a hand-off
+  logic [8:0]            early_cell;
 
   assign wk_ready        = wk_write_ready && wk_lookup_ready;
   assign wk_write_valid  = wk_valid && wk_lookup_ready;
@@ -343,6 +345,8 @@ module potoo_fdm
     .alloc_cell   (alloc_cell),
     .pay_wr_en    (pay_wr_en),
     .pay_rd_en    (pay_rd_en),
+    .early_valid  (early_valid),
+    .early_bank   (early_cell[8]),
     .pay_wr_addr  (pay_wr_addr),
     .pay_wr_data  (pay_wr_data),
     .pw_valid     (pw_valid),
@@ -396,8 +400,6 @@ module potoo_fdm
   logic [7:0]              hand_slot;
   logic [8:0]              hand_cell;
   desc_t                   hand_desc;
-  logic                    early_valid;
-  logic [8:0]              early_cell;
   logic                    early_low;
   logic                    early_high;
 
