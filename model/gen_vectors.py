@@ -54,6 +54,7 @@ MAX_EVENTS = 8192
 MAX_POOL_LINES = 8192
 MAX_SCRIPT = 4096
 
+LATENCY_LIMIT = 15        # cycles from ingress to egress for an in-order frame on an idle block
 EVENT_GAP = 6             # idle cycles before each packet of a burst that opens and frees a slot per packet
 
 APB_CYCLES = 100          # clk cycles allowed per register access in the watchdog
@@ -1544,14 +1545,14 @@ def run_latency():
         run.op(OP_LAT_BEGIN)
         run.tcp(50, http2_data(1 + 2 * (size % 3), payload(rng, size)))
         run.drain()
-        run.op(OP_LAT_END)
+        run.op(OP_LAT_END, 0, LATENCY_LIMIT)
     offset = 0
     for size in (1, 50, 600):
         run.op(OP_LAT_BEGIN)
         run.quic(51, quic_stream(0, offset, payload(rng, size), with_offset=True))
         offset += size
         run.drain()
-        run.op(OP_LAT_END)
+        run.op(OP_LAT_END, 0, LATENCY_LIMIT)
     run.op(OP_LAT_PRINT)
 
     # One beat per cycle. A beat with one part, or none, is taken in one cycle on an idle block, so

@@ -968,6 +968,8 @@ module potoo_fdm_tb;
           lat_armed = 1'b0;
           if (lat_cycles < 0)
             fail("latency frame never reached egress");
+          if (a1 != 0 && lat_cycles > longint'(a1))
+            fail($sformatf("latency %0d cycles where the limit is %0d", lat_cycles, a1));
           if (lat_cycles > lat_max)
             lat_max = lat_cycles;
           if (verbose)
