@@ -7,8 +7,8 @@ it. Rows R1 to R12 come from the review of the plan. Rows S1 to S4 were found wh
 specification was written, row M1 by the Murphi models, and rows C1 to C6 come from a second review of the plan. Rows
 L1 to L8 were found after the first placement, by new bench stimulus and by probes of the workload. Rows B1 to B4
 come from a review of the 15-cycle latency budget of the specification, whose cycle counts were worked
-against the RTL and the run records. The RTL follows the budget's two pipeline changes, and
-``STREAM_OPEN`` is still raised at the update. A row whose cover is not built or not yet passing says so.
+against the RTL and the run records. The RTL follows the budget. A row whose cover is not built or
+not yet passing says so.
 
 Severity: high means lost or wrong data or a hang, medium a missed target, low a cost.
 
@@ -300,7 +300,8 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
      - The part that opens the new stream waits in the split stage until the old stream's end beat
        has left egress (row L8), so an open raised at the split leaves after that beat. The budget
        gives the four cycles.
-     - bench run ``reopen`` checks the order (row L8); the budget's open at the split is not built
+     - bench run ``reopen`` checks the order (row L8); with the open at the split and without the
+       wait it fails (``STREAM_OPEN`` of slot 115 ahead of the old stream's last egress beat)
    * - B4
      - The beat of row L5 (an empty END_STREAM part, then the start of a new stream) is cut in the
        lookup. Its first part moves into the split, which releases the writer's output register, and

@@ -189,11 +189,9 @@ register. The table adds up to 15 cycles for a part that the compare stage hands
 engine (Latency budget). A part that takes the normal path is appended by the output stage and
 spends two more cycles in the release engine's append and channel stages, 20 cycles in all.
 
-The bench run ``latency`` measures from the ingress transfer to the first egress transfer. A
-one-beat frame of an open stream takes 15 cycles. A longer frame takes 16 when the first read loses
-its macro to the payload write of the frame's next beat. The first frame of a new stream waits for
-its ``STREAM_OPEN``, which the update still raises, and takes 19 cycles, or 20 when it is longer than
-a beat, so the run reports 20.
+The bench run ``latency`` measures from the ingress transfer to the first egress transfer, and
+fails a frame that takes more than 15 cycles. Every frame of the run, of a new or an open stream,
+takes 15.
 
 The walker's first stage computes, for a header starting at each of the 64 lanes, where the next
 frame would start, with one beat of look-ahead for headers that cross the beat. The loop stage then
@@ -365,9 +363,8 @@ Latency budget
 
 The interface note allows 15 cycles from the first ingress beat of an in-order frame on an idle
 block to its first egress beat. The budget below reaches 15 with two changes to the pipeline and the
-move of one event. The RTL has the two pipeline changes and still raises ``STREAM_OPEN`` at the
-update, so a new stream misses the limit (Pipeline). The budget keeps no spare cycle, so each change
-must close timing for the block to meet the limit.
+move of one event, which the RTL has. The budget keeps no spare cycle, so each change must close
+timing for the block to meet the limit.
 
 In the table, T is the cycle of the ingress transfer and T+n the cycle in which the frame sits in a
 stage's register. The frame is one beat long, its stream is open or new, and egress and the event
@@ -504,7 +501,10 @@ once, as for every one-cell chain, so the RTL makes the token without one. The r
 at T+12 and is captured when the output register has room and the slot's open events
 have left the event port. Otherwise the token's read is repeated, as for any read that is not
 captured. A payload write that takes the read's macro at T+11 delays the read by one cycle, as it
-does any read.
+does any read. The frame's next beat is written at T+11, so the payload writer puts that write in
+the bank other than that of the requested read whenever both banks offer cells. It sees the
+request through the stream engine's read valid and the cell's bank bit, and that preference comes
+ahead of the one for the release engine's reads.
 
 The hazards and how the budget handles them:
 
@@ -537,10 +537,8 @@ decision is no is never tied to a token, and its data is dropped on arrival. A r
 macro to a write stays in the request registers, and a decision of yes then keeps it there as the
 token's read, while a no clears it.
 
-The RTL narrows the conditions in two places. A part without data bytes (an empty stream end)
-always takes the normal path. Until ``STREAM_OPEN`` moves to the split, a part of a slot that its
-lookup has just allocated takes the normal path too, because its open event enters the event queue
-only after the token would be made, and the token would not wait for it.
+The RTL narrows the conditions in one place. A part without data bytes (an empty stream end) always
+takes the normal path.
 
 STREAM_OPEN at the split
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -571,7 +569,9 @@ and at T+12 for QUIC, in time for the capture at T+12. QUIC has no spare cycle h
   four cycles after the end part's update, and the old stream's end beat leaves egress eight
   cycles after it on the normal path, or four when the part is handed over. Raised at the update,
   the open left in the cycle of the end beat. The wait in the split stage for the slot's end beat
-  keeps the open behind it, at the cost of those cycles for such a stream.
+  keeps the open behind it, at the cost of those cycles for such a stream. Review row B3 therefore
+  no longer occurs. With the open at the split and without that wait, the bench run ``reopen``
+  fails with a ``STREAM_OPEN`` ahead of the old stream's last egress beat.
 
 Timing of the changed cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -600,12 +600,12 @@ must not lengthen a failing family. None of the changes has been placed.
    * - compare (T+10)
      - in-order decision into a new register beside ``d_pre``, and the read request into the payload
        request registers as one more input of the issue select, from the lane's cell number and a
-       valid formed from flops
+       valid formed from flops. The same valid and bank bit set the payload writer's preferred bank.
      - r7: ``u_stream_engine.d_pre`` -28.1 ps from ``p_same``. No family on the read requests in r6
-       or r7.
+       or r7. r5 had the writer's bank choice after the cell pool's offer among its worst paths, and
+       the new term enters only the preference, which the choice takes ahead of the offer.
    * - macro read (T+11)
-     - channel, turn and token from the decision register, with the channel taken from the
-       registered lowest free channel, and the decision marking the read in flight
+     - token from the decision register, and the decision marking the read in flight
      - r7: ``u_release.eff_chan``, ``eff_onehot``, ``free_onehot`` -38.2 ps from
        ``walk_fetch_chan``, the next-channel logic, which the hand-off does not pass through
    * - capture (T+12)
@@ -816,8 +816,11 @@ The bench run ``latency`` holds the cases that the RTL so far needs:
 
 Beats that the writer needs two cycles for come in the run ``pool``, and beats cut in the lookup
 while the writer takes the next beat in ``reopen``, ``slot_reuse``, ``dense`` and ``latency``.
-Example 1 with a credit return is not built, for the reason above. Example 2 and the new stream
-whose split meets a side return belong to the open at the split, which the RTL does not have yet.
+The latency run fails a frame over 15 cycles, which covers a new HTTP/2 stream, a new QUIC stream
+and an open stream. A new stream whose split meets a side or pair return at the output stage comes
+in ``slot_reuse`` (17 times) and ``workload`` (7 times), and both runs fail when the split does not
+wait for the ports. Example 1 with a credit return and example 2 are not built, for the reason
+above: in both, the order of a return and a beat decides the outcome.
 
 The stream-record pipeline model has the hand-off. Its stage ahead of the update hands a one-part
 entry that it finds in order to the release engine, which is cut to its output stage, append
@@ -830,7 +833,9 @@ empty update, and no input comes during a stall. Leaving the other slots' cells 
 flag rise sooner, so it adds hand-offs and hides none. The model passes with 2.64 M states in 159 s
 on four threads (``make model``). Without the condition on the output stage's last cycle it fails
 with a slot's cells out of order (282,749 states), and with a hand-off in a cycle in which the part
-stays it fails with a part handed over twice (189,980 states).
+stays it fails with a part handed over twice (189,980 states). The model has no slot allocation
+and no events, so it leaves out the hand-off of a part whose slot its lookup has just allocated and
+the open at the split.
 
 Sizes
 -----

@@ -23,7 +23,10 @@ run in a full build. The RTL after r7 raises the workload's throughput to 398.2 
 413.1 Gb/s (ed44168) and is not placed. The RTL of 4baedad removes the registers that the `rtl`
 comparison of r6 failed on, and 178c27c's synthesized netlist passes that comparison (no layout of it
 yet). A slot's next stream now opens only after the previous stream's end beat has left egress
-(76127af). The design is flat, so flat timing across a hierarchy does not apply.
+(76127af). The in-order latency is 15 cycles since dbfdd62, with the stream engine's lookup beside
+the payload write, the hand-off of in-order parts from its compare stage and the new stream's open
+raised at the split, none of it placed yet. The design is flat, so flat timing across a hierarchy
+does not apply.
 
 Figures below name their run and commit. Every SRAM has a typical-only timing model, so every
 timing figure that crosses a macro is an estimate.
@@ -37,7 +40,7 @@ timing figure that crosses a macro is an estimate.
 | four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, 178c27c | closed |
 | Murphi models | pass | reassembly 4.7 M states, pipeline 2.6 M states (side returns, early hand-off, stalls), both pass | `make model`, 215ecf9 | closed |
 | sustained throughput | 400 Gb/s | 413.1 Gb/s (398.2 at 5d4f84a, 361.5 at 4d424b9, routed in r7) | bench, ed44168 | closed |
-| in-order latency | 15 cycles | 20 cycles: open streams 15 (one beat) and 16 (longer frames), new streams 19 and 20 | bench, 4316438 | open |
+| in-order latency | 15 cycles | 15 cycles, every frame of the latency run (20 before the early hand-off) | bench, dbfdd62 | closed |
 | cells | planned 180,000 (size check 360,000) | 191,952 at synthesis (r7); 175,370 in r6's final netlist without buffers and ties. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792 (its per-lane decode), stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008; 26,252 flops, most in wide pipeline and skid registers | r7, d775cec | closed |
 | setup at SS, placed | -46 ps (5% of the period) | -17.4 ps, TNS -0.27 ns, 30 endpoints (r5: -138.4 ps; r4: -153.8 ps) | p14 placement, 7eed368 | closed |
 | setup and hold, sign-off | 0 at every corner | setup at SS -96.5 ps (616 of 53,288 endpoints, TNS -6.0 ns), TT and FF met; hold met at every corner; shift mode met | r6, 3ca68d1 | open |
@@ -73,8 +76,8 @@ the design. The hand-off views have been built from r5's database only.
 
 ## RTL freeze and die outline
 
-No commit is proposed as the RTL freeze yet. Clock gating and the latency goal are still RTL
-changes, and setup at SS is open. For the
+No commit is proposed as the RTL freeze yet. Clock gating is still an RTL change, and setup at SS
+is open. For the
 die area goal, the floorplan's rule (52% of the core less the keep-out, 1.3:1, 2.16 um from core to
 die) applied to the cell area of r4's final database (28,517 um2 of cells, 13,514 um2 of macros)
 gives 334.152 x 257.040 um, 85,890 um2 (`make layout-figures` in r4's `make signoff`). That figure
