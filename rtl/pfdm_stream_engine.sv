@@ -1765,15 +1765,16 @@ module pfdm_stream_engine
       d_handed <= 1'b0;
     else if (advance_copy[1])
       d_handed <= hand_go;
-    if (advance_copy[1]) begin
-      hand_slot       <= p_lane.slot;
-      hand_cell       <= p_lane.cell_id;
-      hand_desc.first <= p_lane.first;
-      hand_desc.last  <= p_lane.last;
-      hand_desc.fend  <= p_lane.fend;
-      hand_desc.send  <= p_lane.fin_here;
-    end
   end
+
+  // The handed part sits in the update register in the cycle of hand_valid, so the release engine
+  // takes its fields from there rather than from copies, which synthesis would merge.
+  assign hand_slot       = d_lane.slot;
+  assign hand_cell       = d_lane.cell_id;
+  assign hand_desc.first = d_lane.first;
+  assign hand_desc.last  = d_lane.last;
+  assign hand_desc.fend  = d_lane.fend;
+  assign hand_desc.send  = d_lane.fin_here;
 
   always_ff @(posedge clk) begin
     if (advance_copy[1]) begin
