@@ -279,6 +279,16 @@ finish detailed routing and a full sign-off run.
      - 
      - 413.1 Gb/s, 20 cycles
      - `Throughput <bench_throughput.rst>`_
+   * - b5
+     - dbfdd62
+     - bench, twelve runs, after the latency budget's changes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 412.4 Gb/s, 15 cycles (20 at 21eb449)
+     - `Throughput <bench_throughput.rst>`_
    * - m1
      - df31d04
      - mutants

@@ -362,3 +362,79 @@ The frame walker's RTL did not change, so differences of about a hundred cells b
 runs are the synthesis's own spread. The flow has not run on this RTL. The request registers stand
 beside their macros, so the placed timing of their new path into the writer's bank choice is
 unknown.
+
+Latency of 15 cycles
+--------------------
+
+At 21eb449 the latency run measured 20 cycles for every frame against the interface note's 15. The
+specification's latency budget reaches 15 with three changes, which we made one at a time and
+measured with the quick Verilator build of the bench (the same sources and switches as
+``make bench``) and its ``+verbose`` latency lines. The frames are HTTP/2 DATA frames of 1, 40,
+100, 700 and 1,500 bytes on connection 50 (new stream 3, then stream 3 three times, then new
+stream 1) and QUIC STREAM frames of 1, 50 and 600 bytes on connection 51 (new stream 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - latency per frame (cycles)
+     - ``bench_latency_cycles``
+     - workload (Gb/s)
+   * - 21eb449
+     - none
+     - 20 20 20 20 20, 20 20 20
+     - 20
+     - 413.1
+   * - d76b01b
+     - lookup beside the payload write
+     - 19 19 19 20 20, 19 19 20
+     - 20
+     - 413.1
+   * - 4316438
+     - hand-off from the compare stage, open streams only
+     - 19 15 15 16 20, 19 15 16
+     - 20
+     - 413.1
+   * - 4c37a46
+     - ``STREAM_OPEN`` at the split, new streams handed over too
+     - 15 15 15 16 16, 15 15 16
+     - 16
+     - 410.3
+   * - dbfdd62
+     - writer's bank away from a hand-off read
+     - 15 15 15 15 15, 15 15 15
+     - 15
+     - 412.4
+
+Frames longer than a beat stayed one cycle above the rest after the hand-off. A probe of the run
+showed the first read of such a frame losing its macro to the payload write of the frame's fifth
+beat at T+11, and being repeated a cycle later. The writer chose that write's bank a cycle before
+from the reads at the macros, which did not yet show the hand-off read, so it now takes the stream
+engine's read request as its first preference. New streams stayed at 19 and 20 until their open
+moved to the split, because a slot's first cell waits for its open events to leave the event port.
+
+The bench's new cases were seen to fail on broken copies of the RTL before they were committed:
+without the output-stage condition of review row B1 the latency run failed with ``egress slot 200
+byte 0 of segment 3155 is b7, expected ca``, with a hand-off in a cycle in which the part stays
+(row B2) it failed at segment 3179, without the split's wait for the ports of a side return runs
+``slot_reuse`` and ``workload`` failed (``drain 40 timed out: slot 5 has no WINDOW_UPDATE`` and the
+watchdog), and without the writer's preference the latency limit failed with ``latency 16 cycles
+where the limit is 15``. With the open at the split and without the merged wait for a slot's old
+end beat, run ``reopen`` failed with ``STREAM_OPEN of slot 115 before the last egress beat of its
+previous stream``, so review row B3 rests on that wait.
+
+``make bench`` (``signoff run ... --only lock,design,bench,mutants,coverage``), ``make formal``,
+``make reset-xcheck``, ``make model-check`` and ``make vectors-check`` passed at d76b01b, 4316438
+and e5c205d, with 16 of 16 bench items, 27 of 30 mutants caught (two more proved equivalent) and 20
+of 20 in control logic. The three survivors are those listed in pending. A first ``make
+reset-xcheck`` of the lookup change failed in Icarus (``netmisc.cc:382: failed assertion``) on a
+member assignment to an element of a packed struct array, which was rewritten through a local
+variable before the commit. ``make model`` passed at 215ecf9 (reassembly 4.73 M states in 62 s,
+stream pipeline 2.64 M states in 159 s, four threads).
+
+None of this RTL has been synthesized or placed. The routing lock held during the last checks, so
+no synthesis was run for cell counts. Four new paths are untimed: the stream engine's stall into
+the payload writer's output and skid enables (the move that frees the writer's output register),
+the early read valid into the writer's bank preference, the split's open events into the event
+queue's first two ports, and the in-order decision beside ``d_pre``.
