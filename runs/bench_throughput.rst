@@ -425,9 +425,15 @@ end beat, run ``reopen`` failed with ``STREAM_OPEN of slot 115 before the last e
 previous stream``, so review row B3 rests on that wait.
 
 ``make bench`` (``signoff run ... --only lock,design,bench,mutants,coverage``), ``make formal``,
-``make reset-xcheck``, ``make model-check`` and ``make vectors-check`` passed at d76b01b, 4316438
-and e5c205d, with 16 of 16 bench items, 27 of 30 mutants caught (two more proved equivalent) and 20
-of 20 in control logic. The three survivors are those listed in pending. A first ``make
+``make reset-xcheck``, ``make model-check`` and ``make vectors-check`` passed at d76b01b, 4316438,
+e5c205d, the merge of the RTL fixes (bb30e20) and 17e7d90, with 16 of 16 bench items, 27 of 30
+mutants caught (two more proved equivalent) and 20 of 20 in control logic. The three survivors are
+those listed in pending. At 17e7d90 ``make bench`` reported::
+
+    figures: bench_sustained_gbps=412.4 bench_latency_cycles=15
+
+Commits 4c37a46 and dbfdd62 were measured only with the quick build, and the routing lock held
+``make bench`` to one thread for the last run. A first ``make
 reset-xcheck`` of the lookup change failed in Icarus (``netmisc.cc:382: failed assertion``) on a
 member assignment to an element of a packed struct array, which was rewritten through a local
 variable before the commit. ``make model`` passed at 215ecf9 (reassembly 4.73 M states in 62 s,

@@ -33,14 +33,14 @@ timing figure that crosses a macro is an estimate.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench`, 178c27c | closed |
-| mutants caught | 85% of all, 70% of control | 27 of 30 with two more proved equivalent, 20 of 20 | `make bench`, 178c27c | closed |
-| line and branch coverage | 90% each | 99.2% lines, 99.2% branches | `make bench`, 178c27c | closed |
-| release engine head invariant, realigner ready copies | proofs pass, failing variants fail | both | `make formal`, 178c27c | closed |
-| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, 178c27c | closed |
+| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench`, 17e7d90 | closed |
+| mutants caught | 85% of all, 70% of control | 27 of 30 with two more proved equivalent, 20 of 20 | `make bench`, 17e7d90 | closed |
+| line and branch coverage | 90% each | 99.2% lines, 99.2% branches | `make bench`, 17e7d90 | closed |
+| release engine head invariant, realigner ready copies | proofs pass, failing variants fail | both | `make formal`, 17e7d90 | closed |
+| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, 17e7d90 | closed |
 | Murphi models | pass | reassembly 4.7 M states, pipeline 2.6 M states (side returns, early hand-off, stalls), both pass | `make model`, 215ecf9 | closed |
-| sustained throughput | 400 Gb/s | 413.1 Gb/s (398.2 at 5d4f84a, 361.5 at 4d424b9, routed in r7) | bench, ed44168 | closed |
-| in-order latency | 15 cycles | 15 cycles, every frame of the latency run (20 before the early hand-off) | bench, dbfdd62 | closed |
+| sustained throughput | 400 Gb/s | 412.4 Gb/s (413.1 at ed44168, 398.2 at 5d4f84a, 361.5 at 4d424b9, routed in r7) | `make bench`, 17e7d90 | closed |
+| in-order latency | 15 cycles | 15 cycles, every frame of the latency run (20 at 21eb449) | `make bench`, 17e7d90 | closed |
 | cells | planned 180,000 (size check 360,000) | 191,952 at synthesis (r7); 175,370 in r6's final netlist without buffers and ties. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792 (its per-lane decode), stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008; 26,252 flops, most in wide pipeline and skid registers | r7, d775cec | closed |
 | setup at SS, placed | -46 ps (5% of the period) | -17.4 ps, TNS -0.27 ns, 30 endpoints (r5: -138.4 ps; r4: -153.8 ps) | p14 placement, 7eed368 | closed |
 | setup and hold, sign-off | 0 at every corner | setup at SS -96.5 ps (616 of 53,288 endpoints, TNS -6.0 ns), TT and FF met; hold met at every corner; shift mode met | r6, 3ca68d1 | open |
