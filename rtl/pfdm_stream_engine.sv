@@ -9,13 +9,14 @@ module pfdm_stream_engine
   input  logic                        core_rst,
   input  logic                        sweep_active,
   input  logic [7:0]                  sweep_addr,
-  input  logic                        pw_valid,
+  input  logic                        wk_valid,
+  output logic                        wk_ready,
+  input  logic [5:0]                  wk_conn,
+  input  logic                        wk_proto,
+  input  part_t [PARTS-1:0]           wk_parts,
+  input  logic                        pw_valid,      // cell numbers of the lookup's beat
   output logic                        pw_ready,
-  input  logic [5:0]                  pw_conn,
-  input  logic                        pw_proto,
-  input  logic                        pw_pkt_start,
-  input  logic                        pw_pkt_end,
-  input  part_t [PARTS-1:0]           pw_parts,
+  input  logic [PARTS-1:0][8:0]       pw_cell,
   input  logic                        cu_valid,
   output logic                        cu_ready,
   input  logic [7:0]                  cu_slot,
@@ -33,6 +34,15 @@ module pfdm_stream_engine
   output decision_t   [PARTS-1:0]     decisions,
   input  logic                        rel_ready,
   input  logic [2:0]                  rel_ready_copy,
+  input  logic                        rel_idle,
+  output logic                        hand_valid,    // in-order part handed to the release engine
+  output logic [7:0]                  hand_slot,
+  output logic [8:0]                  hand_cell,
+  output desc_t                       hand_desc,
+  output logic                        early_valid,   // its payload read, a cycle ahead
+  output logic [8:0]                  early_cell,
+  output logic                        early_low,
+  output logic                        early_high,
   output link_write_t [PARTS-1:0]     link_writes,
   output discard_t                    discard,
   input  logic                        discard_ready,
@@ -212,6 +222,8 @@ module pfdm_stream_engine
   logic d_fix;
   logic idle;
 
+  logic o_valid;
+  logic [EV_SE-1:0] o_ev_valid;
   logic o_release;       // the output stage holds an append or a link write
   logic release_skid_valid;
 
@@ -729,7 +741,7 @@ module pfdm_stream_engine
   assign job_active  = job_state != JOB_IDLE;
 
   // INTAKE
-  // pw_ready and cu_ready are flops. A beat accepted while the lookup stage cannot take it waits
+  // wk_ready and cu_ready are flops. A beat accepted while the lookup stage cannot take it waits
   // in its own skid register, and its port closes until the skid drains. Credit returns enter the
   // credit hold, and a return that cannot join the hold waits in the credit skid.
   // A job request closes both ports one cycle later, so the job also waits for empty skids.
@@ -747,10 +759,10 @@ module pfdm_stream_engine
   part_t [PARTS-1:0] beat_parts;
   logic              credit_in;
 
-  assign beat_in      = beat_skid_valid || (pw_valid && pw_ready);
-  assign beat_conn    = beat_skid_valid ? beat_skid_conn : pw_conn;
-  assign beat_proto   = beat_skid_valid ? beat_skid_proto : pw_proto;
-  assign beat_parts   = beat_skid_valid ? beat_skid_parts : pw_parts;
+  assign beat_in      = beat_skid_valid || (wk_valid && wk_ready);
+  assign beat_conn    = beat_skid_valid ? beat_skid_conn : wk_conn;
+  assign beat_proto   = beat_skid_valid ? beat_skid_proto : wk_proto;
+  assign beat_parts   = beat_skid_valid ? beat_skid_parts : wk_parts;
 
   // CREDIT HOLD
   // A return waits in the hold for a second return of its slot and for a return of a slot of its
@@ -836,14 +848,14 @@ module pfdm_stream_engine
       credit_skid_valid <= 1'b0;
       hold_valid        <= 1'b0;
       hold_offer        <= 1'b0;
-      pw_ready          <= 1'b0;
+      wk_ready          <= 1'b0;
       cu_ready          <= 1'b0;
     end else begin
       beat_skid_valid   <= beat_skid_next;
       credit_skid_valid <= credit_skid_next;
       hold_valid        <= hold_next;
       hold_offer        <= hold_next && ((pair_next && side_next) || credit_skid_next || age_next == CREDIT_WAIT);
-      pw_ready          <= ports_open_next && !beat_skid_next;
+      wk_ready          <= ports_open_next && !beat_skid_next;
       cu_ready          <= ports_open_next && !credit_skid_next;
     end
   end
@@ -871,9 +883,9 @@ module pfdm_stream_engine
   // Skid data follows the port while the skid is empty
   always_ff @(posedge clk) begin
     if (!beat_skid_valid) begin
-      beat_skid_conn  <= pw_conn;
-      beat_skid_proto <= pw_proto;
-      beat_skid_parts <= pw_parts;
+      beat_skid_conn  <= wk_conn;
+      beat_skid_proto <= wk_proto;
+      beat_skid_parts <= wk_parts;
     end
     if (!credit_skid_valid) begin
       credit_skid_slot  <= cu_slot;
@@ -1210,8 +1222,27 @@ module pfdm_stream_engine
 
   assign b_hazard = (b_lookup && (wait_mask != '0) && (b_from_macro || b_needs_frees)) || b_credit_wait;
 
-  assign b_moves  = advance && b_op.valid && !b_hazard && (!r_op.valid || r_done);
+  // A beat reaches the lookup a cycle before the payload writer has its cell numbers, and joins
+  // them on its move into the split. The writer holds them until the move that takes the beat's
+  // last part, so the rest of a cut beat finds them too.
+  logic              b_cells;
+  part_t [PARTS-1:0] b_parts_cells;
+
+  assign b_cells  = b_op.credit || pw_valid;
+  assign b_moves  = advance && b_op.valid && !b_hazard && b_cells && (!r_op.valid || r_done);
   assign b_leaves = b_moves && !b_cut;
+  assign pw_ready = b_leaves && !b_op.credit;
+
+  always_comb begin
+    part_t [PARTS-1:0] parts;
+    part_t             part;
+    parts = b_op.parts;
+    for (int k = 0; k < PARTS; k++) begin
+      part             = parts[k];
+      part.cell_id     = pw_cell[k];
+      b_parts_cells[k] = part;
+    end
+  end
 
   // The reset clears only the valid bits, so the wide loads are enabled without it.
   always_ff @(posedge clk) begin
@@ -1259,9 +1290,13 @@ module pfdm_stream_engine
   // whose previous stream's end is still on its way to egress waits here until that end has left,
   // so that the new STREAM_OPEN cannot reach the host ahead of the old stream's last beat. The
   // slot is already chosen, so the wait changes no route.
+  // The split raises a new stream's open events when the part leaves it, on the two event ports
+  // that the output stage uses only for the side and pair returns of a credit operation. A part
+  // that finds those ports taken waits a cycle.
   logic [PARTS-1:0] r_take;
   logic [SLOTS-1:0] ending;      // the stream's end is delivered and not yet out of egress
   logic             r_end_wait;
+  logic             r_open_hold;
 
   always_comb begin
     logic [PARTS-1:0] below;
@@ -1277,10 +1312,11 @@ module pfdm_stream_engine
         route = routes[k];
       below[k] = mask[k];
     end
-    r_end_wait = route.fresh && ending[{r_op.conn, route.index}];
+    r_end_wait  = route.fresh && ending[{r_op.conn, route.index}];
+    r_open_hold = route.fresh && o_valid && (o_ev_valid[EV_OPEN] || o_ev_valid[EV_OPEN_HI]);
     below = '0;
     for (int k = 0; k < PARTS; k++) begin
-      r_take[k] = mask[k] && (below == '0) && !r_end_wait;
+      r_take[k] = mask[k] && (below == '0) && !r_end_wait && !r_open_hold;
       below[k]  = mask[k];
     end
   end
@@ -1360,6 +1396,17 @@ module pfdm_stream_engine
     r_lane.lead_target = lead_diff[23:0];
   end
 
+  // Open events of a part that leaves the split
+  logic               split_open;       // the split holds a part that opens a stream
+  logic [1:0]         split_open_valid;
+  event_t [1:0]       split_open_data;
+
+  assign split_open          = r_lane.valid && !r_lane.credit && r_lane.route.fresh;
+  assign split_open_valid[0] = advance && split_open;
+  assign split_open_valid[1] = advance && split_open && r_lane.proto;
+  assign split_open_data[0]  = make_event(EV_STREAM_OPEN, r_lane.conn, r_lane.slot, r_lane.sid[31:0]);
+  assign split_open_data[1]  = make_event(EV_STREAM_OPEN_HI, r_lane.conn, r_lane.slot, {2'b00, r_lane.sid[61:32]});
+
   // Part sizes and ends, formed per part ahead of the split register
   logic [PARTS-1:0][6:0]  b_bytes;
   logic [PARTS-1:0][32:0] b_end_offset;
@@ -1384,6 +1431,7 @@ module pfdm_stream_engine
       if (b_moves) begin
         r_op            <= b_op;
         r_op.mask       <= b_now_mask;
+        r_op.parts      <= b_parts_cells;
         r_op.routes     <= b_routes;
         r_op.bytes      <= b_bytes;
         r_op.end_offset <= b_end_offset;
@@ -1655,6 +1703,79 @@ module pfdm_stream_engine
                !(p_pred_fits && u_result.pred_ok);
   end
 
+  // EARLY HAND-OFF
+  // A part that the compare stage finds in order goes to an idle release engine two cycles ahead
+  // of its update, and its payload read starts at once. The update still charges it and raises
+  // its events, but appends nothing for it. The decision uses only values that no operation still
+  // ahead of the part can lower: the update holds no part and no operation of the part's slot,
+  // and nothing that appends is on its way to the release engine. The release engine's idle flag
+  // lags by a cycle, and a hand-off reaches it two cycles late, so the output stage's last cycle
+  // and the two hand-offs before are checked here.
+  logic        hand_room;      // the pipeline and the release engine allow a hand-off
+  logic        hand_order;     // the part is in order against its record and the connection credit
+  logic        hand_go;
+  logic        hand_before;    // hand_valid of the last cycle
+  logic        release_sent;   // the output stage or the release skid held an append or link write
+  logic        d_handed;       // the part in the update was handed over
+
+  assign hand_room = p_lane.valid && !p_lane.credit && p_lane.has_cell && (p_lane.last >= p_lane.first) &&
+                     (p_lane.route.hit || p_lane.route.fresh) &&
+                     !(d_lane.valid && (!d_lane.credit || d_lane.slot == p_lane.slot ||
+                                        (d_lane.side && d_lane.side_slot == p_lane.slot))) &&
+                     !d_fix && !(o_valid && o_release) && !release_skid_valid && !release_sent &&
+                     rel_idle && !hand_valid && !hand_before;
+
+  always_comb begin
+    loop_rec_t   rec;
+    logic        open;
+    logic [31:0] credit;
+    logic        http_ok;
+    logic        quic_ok;
+    rec     = p_rec_compare;
+    open    = rec.open && !(p_last && last[0].free);
+    credit  = p_word_eff.credit;
+    http_ok = !p_lane.proto &&
+              (!p_lane.start || (p_lane.flen <= rec.window && 32'(p_lane.flen) <= credit));
+    quic_ok = p_lane.proto && pre_all.start_at && !pre_all.truncated && pre_all.end_above &&
+              !((credit[31:17] == '0) && (pre_all.charge_expected > credit[16:0]));
+    hand_order = open &&
+                 rec.id_check == stream_check(p_lane.proto, p_lane.sid) &&
+                 !rec.held_any && !rec.dropping && (http_ok || quic_ok);
+  end
+
+  assign hand_go = advance_copy[1] && hand_room && hand_order;
+
+  // The read needs no decision, so its valid comes from the stage flops alone.
+  assign early_valid = hand_room;
+  assign early_cell  = p_lane.cell_id;
+  assign early_low   = !p_lane.first[5];
+  assign early_high  = p_lane.last[5];
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active) begin
+      hand_valid   <= 1'b0;
+      hand_before  <= 1'b0;
+      release_sent <= 1'b0;
+    end else begin
+      hand_valid   <= hand_go;
+      hand_before  <= hand_valid;
+      release_sent <= (o_valid && o_release) || release_skid_valid;
+    end
+    if (core_rst || sweep_active)
+      d_handed <= 1'b0;
+    else if (advance_copy[1])
+      d_handed <= hand_go;
+  end
+
+  // The handed part sits in the update register in the cycle of hand_valid, so the release engine
+  // takes its fields from there rather than from copies, which synthesis would merge.
+  assign hand_slot       = d_lane.slot;
+  assign hand_cell       = d_lane.cell_id;
+  assign hand_desc.first = d_lane.first;
+  assign hand_desc.last  = d_lane.last;
+  assign hand_desc.fend  = d_lane.fend;
+  assign hand_desc.send  = d_lane.fin_here;
+
   always_ff @(posedge clk) begin
     if (advance_copy[1]) begin
       d_lane       <= p_lane;
@@ -1689,7 +1810,6 @@ module pfdm_stream_engine
   logic               u_drop;
 
   logic               o_held_inc;
-  logic               o_valid;
   logic               quota_ok;
 
   // A credit return always reaches the update with its own record, since one that follows
@@ -2021,11 +2141,6 @@ module pfdm_stream_engine
     // Events
     u_ev_valid = '0;
     u_ev_data  = '0;
-    u_ev_valid[EV_OPEN]    = is_part && d_lane.route.fresh;
-    u_ev_data[EV_OPEN]     = make_event(EV_STREAM_OPEN, d_lane.conn, slot, d_lane.sid[31:0]);
-    u_ev_valid[EV_OPEN_HI] = is_part && d_lane.route.fresh && d_lane.proto;
-    u_ev_data[EV_OPEN_HI]  = make_event(EV_STREAM_OPEN_HI, d_lane.conn, slot, {2'b00, d_lane.sid[61:32]});
-
     // A side return takes the part's open port, and the first return of a pair the port ahead of
     // the second's.
     if (is_credit) begin
@@ -2090,12 +2205,18 @@ module pfdm_stream_engine
       u_result.word.credit = credit;
   end
 
+  // The update of a handed-over part must reach the same decision.
+  always_ff @(posedge clk) begin
+    if (!core_rst && d_lane.valid && d_handed)
+      assert (u_decision.append && !u_decision.splice && u_decision.cell_id == hand_cell &&
+              u_decision.desc == hand_desc);
+  end
+
   // OUTPUT STAGE
   decision_t          o_decision;
   link_write_t        o_link;
   logic               o_free_valid;
   logic [8:0]         o_free_cell;
-  logic [EV_SE-1:0]   o_ev_valid;
   event_t [EV_SE-1:0] o_ev_data;
   logic               o_frame;
   logic               o_drop;
@@ -2106,7 +2227,7 @@ module pfdm_stream_engine
       o_release <= 1'b0;
     end else if (go) begin
       o_valid   <= d_lane.valid && !d_fix;
-      o_release <= d_lane.valid && !d_fix && (u_decision.append || u_link.valid);
+      o_release <= d_lane.valid && !d_fix && ((u_decision.append && !d_handed) || u_link.valid);
     end
   end
 
@@ -2157,8 +2278,9 @@ module pfdm_stream_engine
 
   always_ff @(posedge clk) begin
     if (go_copy[2]) begin
-      o_decision   <= u_decision;
-      o_link       <= u_link;
+      o_decision        <= u_decision;
+      o_decision.append <= u_decision.append && !d_handed;
+      o_link            <= u_link;
       o_free_valid <= u_free_valid;
       o_free_cell  <= d_lane.cell_id;
       o_held_inc   <= u_held_inc;
@@ -2243,6 +2365,12 @@ module pfdm_stream_engine
       ev_valid[e] = o_ev_valid[e] && out_go;
       ev_data[e]  = o_ev_data[e];
     end
+    // The data select takes the split's flag without the advance, which only the valid needs.
+    for (int e = 0; e < 2; e++) begin
+      ev_valid[e] = ev_valid[e] || split_open_valid[e];
+      if (split_open)
+        ev_data[e] = split_open_data[e];
+    end
     ev_data[EV_SECOND].code[0] = 1'b1;
     ev_data[EV_FREE].code      = EV_SLOT_FREE;
     ev_data[EV_FREE].value     = '0;
@@ -2279,7 +2407,7 @@ module pfdm_stream_engine
     side_write_upper <= side_pend_upper;
   end
 
-  assign idle = !pw_ready && !cu_ready && !beat_skid_valid && !credit_skid_valid && !hold_valid &&
+  assign idle = !wk_ready && !cu_ready && !beat_skid_valid && !credit_skid_valid && !hold_valid &&
                 !b_op.valid && !r_op.valid && !x_lane.valid && !p_lane.valid && !d_lane.valid && !o_valid && !last_new && !write_valid &&
                 !side_write_valid && !release_skid_valid;
 

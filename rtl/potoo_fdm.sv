@@ -239,6 +239,10 @@ module potoo_fdm
   // FRAME WALKER AND HEADER EXTRACTORS
   logic                wk_valid;
   logic                wk_ready;
+  logic                wk_write_valid;
+  logic                wk_write_ready;   // both readies are flops, and the beat goes to both at once
+  logic                wk_lookup_valid;
+  logic                wk_lookup_ready;
   logic [511:0]        wk_data;
   logic [5:0]          wk_conn;
   logic                wk_proto;
@@ -309,13 +313,15 @@ module potoo_fdm
   );
 
   // PAYLOAD WRITER AND PAYLOAD MEMORY
-  logic              pw_valid;
-  logic              pw_ready;
-  logic [5:0]        pw_conn;
-  logic              pw_proto;
-  logic              pw_pkt_start;
-  logic              pw_pkt_end;
-  part_t [PARTS-1:0] pw_parts;
+  logic                  pw_valid;
+  logic                  pw_ready;
+  logic [PARTS-1:0][8:0] pw_cell;
+  logic                  early_valid;   // the stream engine's read for a hand-off
+  logic [8:0]            early_cell;
+
+  assign wk_ready        = wk_write_ready && wk_lookup_ready;
+  assign wk_write_valid  = wk_valid && wk_lookup_ready;
+  assign wk_lookup_valid = wk_valid && wk_write_ready;
 
   // Macro m: bank m[1], half m[0] (0 lanes 0-31, 1 lanes 32-63).
   logic [3:0]        pay_wr_en;
@@ -330,28 +336,22 @@ module potoo_fdm
   ) u_payload_write (
     .clk          (clk),
     .core_rst     (core_rst[RST_PAYLOAD]),
-    .wk_valid     (wk_valid),
-    .wk_ready     (wk_ready),
+    .wk_valid     (wk_write_valid),
+    .wk_ready     (wk_write_ready),
     .wk_data      (wk_data),
-    .wk_conn      (wk_conn),
-    .wk_proto     (wk_proto),
-    .wk_pkt_start (wk_pkt_start),
-    .wk_pkt_end   (wk_pkt_end),
     .wk_parts     (wk_parts),
     .alloc_take   (alloc_take),
     .alloc_avail  (alloc_avail),
     .alloc_cell   (alloc_cell),
     .pay_wr_en    (pay_wr_en),
     .pay_rd_en    (pay_rd_en),
+    .early_valid  (early_valid),
+    .early_bank   (early_cell[8]),
     .pay_wr_addr  (pay_wr_addr),
     .pay_wr_data  (pay_wr_data),
     .pw_valid     (pw_valid),
     .pw_ready     (pw_ready),
-    .pw_conn      (pw_conn),
-    .pw_proto     (pw_proto),
-    .pw_pkt_start (pw_pkt_start),
-    .pw_pkt_end   (pw_pkt_end),
-    .pw_parts     (pw_parts)
+    .pw_cell      (pw_cell)
   );
 
   for (genvar m = 0; m < 4; m++) begin : g_payload
@@ -395,6 +395,13 @@ module potoo_fdm
   logic [2:0]              rel_ready_copy;
   logic                    end_left;         // from the realigner: a stream's last beat left egress
   logic [7:0]              end_left_slot;
+  logic                    rel_idle;
+  logic                    hand_valid;
+  logic [7:0]              hand_slot;
+  logic [8:0]              hand_cell;
+  desc_t                   hand_desc;
+  logic                    early_low;
+  logic                    early_high;
 
   pfdm_stream_engine #(
     .PARTS (PARTS)
@@ -403,13 +410,14 @@ module potoo_fdm
     .core_rst           (core_rst[RST_STREAM]),
     .sweep_active       (sweep_active),
     .sweep_addr         (sweep_addr),
+    .wk_valid           (wk_lookup_valid),
+    .wk_ready           (wk_lookup_ready),
+    .wk_conn            (wk_conn),
+    .wk_proto           (wk_proto),
+    .wk_parts           (wk_parts),
     .pw_valid           (pw_valid),
     .pw_ready           (pw_ready),
-    .pw_conn            (pw_conn),
-    .pw_proto           (pw_proto),
-    .pw_pkt_start       (pw_pkt_start),
-    .pw_pkt_end         (pw_pkt_end),
-    .pw_parts           (pw_parts),
+    .pw_cell            (pw_cell),
     .cu_valid           (cu_valid),
     .cu_ready           (cu_ready),
     .cu_slot            (cu_slot),
@@ -427,6 +435,15 @@ module potoo_fdm
     .decisions          (se_decisions),
     .rel_ready          (rel_ready),
     .rel_ready_copy     (rel_ready_copy),
+    .rel_idle           (rel_idle),
+    .hand_valid         (hand_valid),
+    .hand_slot          (hand_slot),
+    .hand_cell          (hand_cell),
+    .hand_desc          (hand_desc),
+    .early_valid        (early_valid),
+    .early_cell         (early_cell),
+    .early_low          (early_low),
+    .early_high         (early_high),
     .link_writes        (se_link_writes),
     .discard            (se_discard),
     .discard_ready      (se_discard_ready),
@@ -471,6 +488,15 @@ module potoo_fdm
     .open_slot      (ev_data[EV_PORTS_W].stream),
     .open_sent      (open_sent),
     .open_sent_slot (open_sent_slot),
+    .hand_valid     (hand_valid),
+    .hand_slot      (hand_slot),
+    .hand_cell      (hand_cell),
+    .hand_desc      (hand_desc),
+    .early_valid    (early_valid),
+    .early_cell     (early_cell),
+    .early_low      (early_low),
+    .early_high     (early_high),
+    .idle           (rel_idle),
     .pay_wr_en      (pay_wr_en),
     .pay_rd_en      (pay_rd_en),
     .pay_rd_addr    (pay_rd_addr),
