@@ -429,3 +429,13 @@ finish detailed routing and a full sign-off run.
      - 
      - 1,134 cells added, 1,257 moved; 161 pins over 75 ps (estimate; 2,770 before)
      - `B0 repair <eco_b0.rst>`_
+   * - r8
+     - 05b5292 (the RTL of f39381b)
+     - detailed route, ECO repair, ECO routing and final database
+     - -51.7 at global route; -69.7 routed; -28.0 after ECO routing
+     - -16.7 at global route; -5.4 routed; -0.17 after ECO routing
+     - 1,826 + 380 hold buffers, 320 more in the repair
+     - 0
+     - 2 markers
+     - 190,804 cells at synthesis; route peak 42.9 GB, ECO routing 44.5 GB; 421 pins over 100 ps slew
+     - `Fifth full build <timing_r8.rst>`_

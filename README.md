@@ -14,19 +14,26 @@ The design is not signed off. The last complete `make signoff` with a recorded s
 (`runs/signoff.csv`). Run r6 (commit 3ca68d1, RTL of 802b471) signed off 26 of 27 groups
 (record in `runs/timing_r6.rst`): setup at SS missed by 96.5 ps on 616 endpoints, 321 data pins
 were over the slew limit, port skew at SS was 55.6 ps against 45.7, and the `rtl` comparison
-failed on registers that synthesis made constant or merged. Run r7 (commit d775cec, RTL of
-4d424b9) routed with one marker (record in `runs/timing_r7.rst`); its ECO repair took setup from
--145.2 ps to -26.3 ps by its own estimate, but the ECO routing was stopped for memory, so r7 has
-no final database and no sign-off run. The ECO routing now routes the design again from its
-guides, and the clock-tree stage hangs the late port registers on taps of their own; neither has
-run in a full build. The RTL after r7 raises the workload's throughput to 398.2 Gb/s (f39381b) and
-413.1 Gb/s (ed44168) and is not placed. The RTL of 4baedad removes the registers that the `rtl`
-comparison of r6 failed on, and 178c27c's synthesized netlist passes that comparison (no layout of it
-yet). A slot's next stream now opens only after the previous stream's end beat has left egress
-(76127af). The in-order latency is 15 cycles since dbfdd62, with the stream engine's lookup beside
-the payload write, the hand-off of in-order parts from its compare stage and the new stream's open
-raised at the split, none of it placed yet. The design is flat, so flat timing across a hierarchy
-does not apply.
+failed on registers that synthesis made constant or merged. Run r8 (commit 05b5292, record in
+`runs/timing_r8.rst`) is the latest layout. Its chains start beside their `scan_in` pins, and it
+reached -51.7 ps at global route (r7: -115.2) and -69.7 ps after detailed routing (r7: -145.2),
+with 2 router markers. Its ECO repair reached +5.0 ps by its own estimate. The ECO routing, which now routes the whole
+design again from guides, completed for the first time (73 minutes, 44.5 GB) with 2 markers, setup
+at SS -28.0 ps (TNS -0.17 ns), hold +8.0 ps and 421 pins over the 100 ps slew limit, by the
+stage's own extraction. SIGNOFF_STATUS
+
+The RTL on main is ahead of r8 and has not been placed. Its synthesized netlist has 185,225 cells
+(`make synth`, 0e16ade).
+
+- Throughput: 412.4 Gb/s, since the payload writer's bank choice follows the payload reads.
+- Latency: 15 cycles, with the stream engine's lookup beside the payload write, the hand-off of
+  in-order parts from its compare stage and the new stream's open raised at the split.
+- `rtl` comparison: the registers it failed on in r6 are gone, and 178c27c's synthesized netlist
+  passes it.
+- Slot reuse: a slot's next stream opens only after the previous stream's end beat has left
+  egress.
+
+The design is flat, so flat timing across a hierarchy does not apply.
 
 Figures below name their run and commit. Every SRAM has a typical-only timing model, so every
 timing figure that crosses a macro is an estimate.
@@ -41,20 +48,20 @@ timing figure that crosses a macro is an estimate.
 | Murphi models | pass | reassembly 4.7 M states, pipeline 2.6 M states (side returns, early hand-off, stalls), both pass | `make model`, 215ecf9 | closed |
 | sustained throughput | 400 Gb/s | 412.4 Gb/s (413.1 at ed44168, 398.2 at 5d4f84a, 361.5 at 4d424b9, routed in r7) | `make bench`, 17e7d90 | closed |
 | in-order latency | 15 cycles | 15 cycles, every frame of the latency run (20 at 21eb449) | `make bench`, 17e7d90 | closed |
-| cells | planned 180,000 (size check 360,000) | 191,952 at synthesis (r7); 175,370 in r6's final netlist without buffers and ties. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792 (its per-lane decode), stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008; 26,252 flops, most in wide pipeline and skid registers | r7, d775cec | closed |
+| cells | planned 180,000 (size check 360,000) | 185,225 at synthesis of 0e16ade (`make synth`); 190,804 in r8 and 191,952 in r7 at synthesis; 175,370 in r6's final netlist without buffers and ties. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792 (its per-lane decode), stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008; 26,252 flops, most in wide pipeline and skid registers | r7, d775cec | closed |
 | setup at SS, placed | -46 ps (5% of the period) | -17.4 ps, TNS -0.27 ns, 30 endpoints (r5: -138.4 ps; r4: -153.8 ps) | p14 placement, 7eed368 | closed |
-| setup and hold, sign-off | 0 at every corner | setup at SS -96.5 ps (616 of 53,288 endpoints, TNS -6.0 ns), TT and FF met; hold met at every corner; shift mode met | r6, 3ca68d1 | open |
+| setup and hold, sign-off | 0 at every corner | setup at SS -96.5 ps (616 of 53,288 endpoints, TNS -6.0 ns), TT and FF met; hold met at every corner; shift mode met (r6). r8 after detailed routing: -69.7 ps, TNS -5.4 ns (ECO stage's extraction, functional mode), +5.0 ps after its repair (estimate), no sign-off run | r6, 3ca68d1; r8, 05b5292 | open |
 | slew | 100 ps data, 60 ps clock | 321 pins over at SS (84 at TT, 49 at FF), worst 241 ps, most of them data repeaters across a payload macro, and the inputs of clock buffers among them (clkbuf_7_64__f_clk/A, clkbuf_leaf_1153_clk/A and clkbuf_reset_core_sync/A at 142 to 151 ps; r5: 391, worst 251 ps at clock leaves) | r6, 3ca68d1 | open |
 | utilization at the start | 52% | 52.0% | p8 | closed |
-| utilization, final | | 58.2% of the core less the keep-out (cells 28,517 um2, macros 13,514 um2) | r4, b79111f | measured |
+| utilization, final | | 57.8% of the core less the keep-out (cells 28,991 um2, macros 13,514 um2); the 52% rule on these cells gives 335.934 x 258.390 um, 86,802 um2 | r8, 05b5292 (`make layout-figures`) | measured |
 | die outline | 1.3:1 | 76,764 um2 die area (sign-off figure) | r2, 1327fe0 | closed |
-| scan chains | 16, no domain mixed | 15 chains of 1,716 or 1,717 flops in `clk`, one of 80 in `apb_clk`; shift simulation of the final netlist: 201 or 202 bits through each, 1,838 through chain 15, none wrong | r6, 3ca68d1 | closed |
-| clock tree | 60 ps clock slew, port registers near the mean arrival | clock slew met; port skew at SS 55.6 ps against 45.7 (15 of 1,992 port registers over) | r6, 3ca68d1 | open |
-| hold repair | hold buffers under 10% of cell area | 0.47% of cell area (133 um2) | r4, b79111f | closed |
-| SLVT share | 28% of cells | 11.0% of 235,465 cells | r4, b79111f | closed |
-| B0 exposure at A0 | 3% of instances added, 2% moved | 6 hold endpoints at 10 ps uncertainty and 3,661 pins over a 75 ps transition, against 7,064 instances (3%) | r4, b79111f | closed |
+| scan chains | 16, no domain mixed | 15 chains of 1,775 or 1,776 flops in `clk`, one of 80 in `apb_clk`, each starting at the flop nearest its `scan_in` pin (`make check-stitch`: 16 chains pass); shift simulation of the final netlist: 201 or 202 bits through each, 1,897 through chain 15, none wrong (`make scan-shift`) | r8, 05b5292 | closed |
+| clock tree | 60 ps clock slew, port registers near the mean arrival | clock slew met; port skew at SS 55.6 ps against 45.7 (15 of 1,992 port registers over) (r6); r8's four port taps took their registers from 15.5 to 24.0 ps after the mean to 9.9 to 10.7 ps (placement estimate) | r6, 3ca68d1; r8, 05b5292 | open |
+| hold repair | hold buffers under 10% of cell area | 0.64% of cell area (184 um2) | r8, 05b5292 (`make layout-figures`) | closed |
+| SLVT share | 28% of cells | 11.1% of 236,756 cells | r8, 05b5292 (`make layout-figures`) | closed |
+| B0 exposure at A0 | 3% of instances added, 2% moved | 0 hold endpoints at 10 ps uncertainty and 2,853 pins over a 75 ps transition, against 7,103 instances (3%) | r8, 05b5292 (`make layout-figures`) | closed |
 | global routing | no overflow (review row R9) | none, 227,627 nets | r6, 3ca68d1 | closed |
-| detailed routing | no marker | 1 marker, 84 minutes, 42.7 GB, 1,683,268 um; the ECO stage's routing did not complete (48.9 GB) | r7, d775cec | open |
+| detailed routing | no marker | 2 markers, 72 minutes, 42.9 GB, 1,656,388 um (r8); ECO routing of the whole design 2 markers, 73 minutes, 44.5 GB, 1,661,891 um (r8) | r8, 05b5292 | open |
 | DRC, LVS | the deck's judged rules; traced connectivity | pass | r6, 3ca68d1 | closed |
 | power and IR drop | 2% drop | pass (estimates: typical-only SRAM models) | r6, 3ca68d1 | closed |
 | gate-level bench, equivalence, RTL comparison | pass | 24 of 24 runs and 6 of 6 equivalence items pass; RTL comparison fails 1 of 6 items (845 registers through 28 that synthesis made constant or merged) | r6, 3ca68d1 | open |
@@ -111,10 +118,11 @@ timing-driven placement and repair (55 minutes on eight threads in p11).
 
 Other targets: `make model` runs the Murphi models (needs Debian's `rumur`); `make synth`,
 `make floorplan`, `make pdn`, `make scan`, `make place`, `make stitch`, `make cts`, `make grt`,
-`make route`, `make final` and `make gds` run the flow stage by stage; `make signoff` builds the GDS,
+`make route`, `make eco`, `make eco-route`, `make final` and `make gds` run the flow stage by stage; `make signoff` builds the GDS,
 runs the full sign-off with `--record` and then the project's own checks (`make scan-shift`, which
 shifts through every chain of the final netlist in Verilator, `make layout-figures`, and
-`make reset-xcheck`).
+`make reset-xcheck`). `make check-stitch` traces the stitched chains with the floorplan check, and
+`make check-stitch-fails` shows that check failing on a copy with a forked chain.
 
 B0 is an ECO on A0's final database at hold uncertainty 10 ps and a data transition limit of
 75 ps. `make b0` reads A0's `6_final.odb` and writes only into `build/b0`: it repairs slew
