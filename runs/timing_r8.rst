@@ -132,12 +132,45 @@ On the final database, ``make scan-shift`` passed (201 or 202 bits through each 
     ok   hold buffers 0.64% of cell area (184 um2), limit 10%
     ok   B0 exposure: 0 hold endpoints and 2853 slew pins at 10 ps and 75 ps, budget 7103 instances (3% of 236768)
 
-SIGNOFF_SECTION
+Sign-off
+--------
+
+``signoff run signoff/potoo_fdm.toml --only routing,antenna,slack,clocks,electrical,parasitics,corners,placement,macros``
+ran on the final database in r8's clone and was stopped for time after the functional mode at FF
+and SS. Placement passed, antenna is not applicable (the kit has no antenna rules), and the routing
+check had not finished. From the functional mode's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+     - pins over 100 ps slew
+   * - SS
+     - -28.0 (5 endpoints)
+     - +25.8
+     - 422
+   * - FF
+     - +211.7
+     - +12.5
+     - worst 246 ps
+
+The SS violators::
+
+    -0.0280 u_payload_write.pay_wr_data[313]$_DFFE_PN_ -> u_frame_walker.conn_next[0][10]$_DFFE_PP_
+    -0.0199 u_frame_walker.s0_data[336]$_DFFE_PP_ -> u_frame_walker.s1_cont[26]$_DFFE_PP_
+    -0.0170 u_frame_walker.s0_data[336]$_DFFE_PP_ -> u_frame_walker.s1_region[69]$_DFFE_PP_
+    -0.0153 u_frame_walker.s0_data[336]$_DFFE_PP_ -> u_frame_walker.s1_region[47]$_DFFE_PP_
+    -0.0090 u_frame_walker.conn_next[2][9]$_DFFE_PP_ -> u_regs.ack_rdata[2]$_SDFFCE_PP0P_
+
+Sign-off's SS figure equals the ECO routing stage's own (-28.0 ps).
 
 Not run
 -------
 
-- A full ``make signoff``: only the groups above ran, on the final database, since the session had
-  no time for the rest.
+- A full ``make signoff``. Of the groups above, routing, clocks, electrical, TT and the shift
+  mode did not finish, and the rest (equivalence, gate-level bench, DRC, LVS, power, IR drop)
+  were not started.
 - B0 on r8's final database, and the hand-off views.
 - The RTL on main after 05b5292 (throughput, latency, the ``rtl`` fixes) in any layout.

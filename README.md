@@ -20,7 +20,11 @@ reached -51.7 ps at global route (r7: -115.2) and -69.7 ps after detailed routin
 with 2 router markers. Its ECO repair reached +5.0 ps by its own estimate. The ECO routing, which now routes the whole
 design again from guides, completed for the first time (73 minutes, 44.5 GB) with 2 markers, setup
 at SS -28.0 ps (TNS -0.17 ns), hold +8.0 ps and 421 pins over the 100 ps slew limit, by the
-stage's own extraction. SIGNOFF_STATUS
+stage's own extraction. A sign-off run of the timing and layout groups on r8's final database was
+stopped for time after the functional mode at FF and SS. Those reports read setup at SS -28.0 ps,
+led by a scan hop (`u_payload_write.pay_wr_data[313]` to `u_frame_walker.conn_next[0][10]`), setup
+at FF +211.7 ps, hold +25.8 ps at SS and +12.5 ps at FF, and 422 pins over 100 ps of slew at SS.
+Placement passed. The routing check, TT and the shift mode did not finish.
 
 The RTL on main is ahead of r8 and has not been placed. Its synthesized netlist has 185,225 cells
 (`make synth`, 0e16ade).
