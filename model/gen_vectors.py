@@ -174,6 +174,11 @@ class Run:
         self.send()
         self.op(OP_WAIT_SENT)
 
+    def new_phase(self):
+        """Tag later outputs with a new phase without a drain, so the round-robin check does not count
+        them as stored and waiting."""
+        self.phase += 1
+
     def wait_beats(self, count):
         self.op(OP_WAIT_BEATS, 0, count)
 
@@ -828,8 +833,41 @@ def run_dense():
     # short turns of 3, 6 and 10 slots, of one and two slots, which switch turns every cycle, and of 15
     # slots, which fill every channel
     round_robin_rounds(run, rng, (3, 6, 10, 1, 2, 15))
+    stored_against_arriving(run)
     run.read(REG_FREE, 512)
     return run
+
+
+def stored_against_arriving(run):
+    """Slot 56 holds a stored frame while the frame of slot 60 arrives, so every turn of slot 60 must
+    be followed by one of slot 56. The first segment of slot 60 leaves 63 bytes of its turn, and
+    segments of 3 bytes follow 5 cycles apart, so the turn reaches its newest cells, whose link words
+    are still queued, with less than 64 bytes left. The gap before the frame moves the cycle in which
+    that happens, and 16 gaps cover its period of about 4 cycles four times."""
+    stored, arriving = 14, 15
+    lead = 9 + 55 + 14 * 64 + 10     # header and 961 bytes, 63 short of a turn
+    run.credit_mode(False)
+    run.arm(stored, 0)
+    run.arm(arriving, 0)
+    for gap in range(16):
+        run.ready(0, 0, 0)
+        frame = http2_data(1, payload(run.rng, 6000))
+        for start in range(0, len(frame), 1460):
+            run.tcp(stored, frame[start:start + 1460])
+        run.wait_sent()
+        run.wait(100)
+        run.op(OP_ROUND_ROBIN, 1, run.phase, 256)    # no slot exempt
+        run.new_phase()
+        frame = http2_data(1, payload(run.rng, lead - 9 + 8 * 3))
+        run.tcp(arriving, frame[:lead], gap=gap)
+        for start in range(lead, len(frame), 3):
+            run.tcp(arriving, frame[start:start + 3])
+        run.send()
+        run.ready(0, 0, 1)
+        run.drain()
+        run.op(OP_ROUND_ROBIN, 0, 0)
+        run.return_all([4 * stored, 4 * arriving])
+    run.credit_mode(True)
 
 
 def round_robin_rounds(run, rng, counts):
