@@ -369,6 +369,16 @@ finish detailed routing and a full sign-off run.
      - 
      - 28 of 30 (two more proved equivalent by the harness), 20 of 20 caught
      - `Mutants <mutants_first.rst>`_
+   * - m10
+     - fb37c86
+     - mutants, run dense extended for the queued cell fit at low room
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27 of 30 (two more proved equivalent by the harness), 20 of 20 caught
+     - `Mutants <mutants_first.rst>`_
    * - r6
      - 3ca68d1
      - ``make signoff``: placement, clock tree with moved branch buffers, routing, GDS, sign-off (26 of 27 groups; ``routing`` not judged)

@@ -243,3 +243,63 @@ half while other connections send two-beat packets of 55-byte frames. The mutant
 (bank 0) and 980 (bank 1), while the old vectors pass. The draw then gives 28 of 30 caught with two
 more proved equivalent, and 20 of 20 in control logic. The walker's fill term and the release
 engine's ``!from_fetch`` term survive as above.
+
+At fb37c86
+----------
+
+The survivor ``entry_full`` (the last-lane compare inverted) is drawn in one entry of the link
+write queues, the ninth and last entry of bank 1's queue (``entry_full[1][8]``). An inversion there
+changes an output only when the walk finds a queued word in that entry and the word is checked with
+less than 64 bytes of its turn left. A cell that starts at lane 0 and fits the room then ends the
+turn before itself, and in the rounds below it leaves as a turn of its own, ahead of the next slot's
+turn. No run of the
+bench reached the queued fit at low room in any entry, so we added rounds to the run ``dense`` in
+which it does, at entry 0:
+
+- Slot 56 stores a 6,000-byte frame with egress stopped, and the round-robin check is armed for its
+  bytes alone, so every turn of slot 60 must be followed by one of slot 56.
+- Slot 60 then sends a frame whose first segment leaves 63 bytes of its first turn, followed by
+  segments of 3 bytes, which arrive 5 cycles apart. Its turn catches up with them while their link
+  words are still queued. A gap of 0 to 15 cycles before the frame moves the cycle in which it
+  catches up, and three of the 16 rounds reach the queued fit.
+
+On scratch copies of the RTL the rounds tell the inversion from the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``dense``
+   * - as committed
+     - BENCH PASS
+   * - compare inverted in every entry of both queues
+     - ``BENCH FAIL slot 60 starts another turn while slot 56 waits with bytes since its last (test dense, cycle 12458)``
+   * - inverted in entry 0 of bank 1 alone
+     - fails the same way at cycle 13961
+   * - inverted in entry 8 of bank 1 alone, as drawn
+     - BENCH PASS, as do the other 11 runs
+
+The drawn entry holds a word only when bank 1's queue has five live entries, which the ready and
+room flags still allow, and two held-chain link writes and an update's splice enter it in one
+cycle. The walk must then take the spliced cell in the next cycle, with under 64 bytes of its turn
+left, and the held chain must start with a short cell at lane 0. Counted in every cycle of the 12
+runs, neither queue ever held more than five entries (bank 1 at most four). With free inputs the
+release engine alone reaches the case in 21 cycles (SymbiYosys BMC), so it is not equivalent, but
+we found no stimulus through the ports. That check and the per-cycle counts are not kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - all modules (85% needed)
+     - control logic (70% needed)
+   * - m10
+     - fb37c86
+     - 27 of 30 (two more proved equivalent by the harness)
+     - 20 of 20
+
+The 12 runs take 4.8 s of simulation, and line and branch coverage stay at 99.2%. The survivors are
+the three of 17e7d90: the walker's fill term in ``view_end``, the release engine's ``!from_fetch``
+term in ``issue_direct`` and ``entry_full[1][8]``.

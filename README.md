@@ -44,9 +44,9 @@ timing figure that crosses a macro is an estimate.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench`, 17e7d90 | closed |
-| mutants caught | 85% of all, 70% of control | 27 of 30 with two more proved equivalent, 20 of 20 | `make bench`, 17e7d90 | closed |
-| line and branch coverage | 90% each | 99.2% lines, 99.2% branches | `make bench`, 17e7d90 | closed |
+| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench`, fb37c86 | closed |
+| mutants caught | 85% of all, 70% of control | 27 of 30 with two more proved equivalent, 20 of 20; `entry_full` survives in the last entry of a link write queue, which no run fills (`signoff/pending`) | `make bench`, fb37c86 | closed |
+| line and branch coverage | 90% each | 99.2% lines, 99.2% branches | `make bench`, fb37c86 | closed |
 | release engine head invariant, realigner ready copies | proofs pass, failing variants fail | both | `make formal`, 17e7d90 | closed |
 | four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, 17e7d90 | closed |
 | Murphi models | pass | reassembly 4.7 M states, pipeline 2.6 M states (side returns, early hand-off, stalls), both pass | `make model`, 215ecf9 | closed |
