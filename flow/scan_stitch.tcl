@@ -115,16 +115,72 @@ proc without_ends {flops taken} {
 }
 
 # CHAINS
-# Chains 0 to 14 split the clk flops into runs of equal length between their start and end flops;
-# chain 15 holds the apb_clk flops.
-set core_order [by_rows [without_ends $core_flops $taken]]
+# The test pins of chains 0 to 14 share one gap on the south edge, so the clk flops are cut into
+# 15 sectors of equal count by their angle about those pins. Each chain walks out along one half
+# of its sector and back along the other, and its start and end flops stay beside the pins. In r8,
+# whose chains were slabs of rows, the hops between a chain's end flops and its slab crossed up to
+# 280 um of the die and led the routed setup paths (-69.7 ps), since the functional mode times
+# every scan input at the full period.
+set core_pins_x 0
+set core_pins_y 0
+for {set c 0} {$c < 15} {incr c} {
+  foreach port [list "scan_in\[$c\]" "scan_out\[$c\]"] {
+    lassign [[$block findBTerm $port] getFirstPinLocation] found pin_x pin_y
+    set core_pins_x [expr {$core_pins_x + $pin_x / 30.0}]
+    set core_pins_y [expr {$core_pins_y + $pin_y / 30.0}]
+  }
+}
+
+proc by_angle {flops centre_x centre_y} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend keyed [list [expr {atan2($y - $centre_y, $x - $centre_x)}] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend ordered [lindex $item 1]
+  }
+  return $ordered
+}
+
+# Rings of 5.4 um about the pins, crossed one way and then the other. Both halves cross their
+# outermost ring towards the larger angles, so that the walk turns where the halves meet.
+proc by_rings {flops centre_x centre_y outwards} {
+  set keyed {}
+  set outer 0
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set ring [expr {int(hypot($x - $centre_x, $y - $centre_y) / $::band)}]
+    set outer [expr {max($outer, $ring)}]
+    lappend keyed [list $ring [expr {atan2($y - $centre_y, $x - $centre_x)}] $inst]
+  }
+  set turned {}
+  foreach item $keyed {
+    lassign $item ring angle inst
+    set toward_end [expr {($outer - $ring) % 2 == 0}]
+    lappend turned [list $ring [expr {$toward_end ? $angle : -$angle}] $inst]
+  }
+  set turned [lsort -real -index 1 $turned]
+  set turned [lsort -integer -index 0 [expr {$outwards ? "-increasing" : "-decreasing"}] $turned]
+  set ordered {}
+  foreach item $turned {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+set core_order [by_angle [without_ends $core_flops $taken] $core_pins_x $core_pins_y]
 set core_count [llength $core_order]
 set chains {}
 for {set c 0} {$c < 15} {incr c} {
   set first [expr {($core_count * $c) / 15}]
   set last [expr {($core_count * ($c + 1)) / 15 - 1}]
-  lappend chains [concat [list [lindex $chain_starts $c]] [lrange $core_order $first $last] \
-    [list [lindex $chain_ends $c]]]
+  set sector [lrange $core_order $first $last]
+  set half [expr {[llength $sector] / 2}]
+  set out [by_rings [lrange $sector 0 [expr {$half - 1}]] $core_pins_x $core_pins_y 1]
+  set back [by_rings [lrange $sector $half end] $core_pins_x $core_pins_y 0]
+  lappend chains [concat [list [lindex $chain_starts $c]] $out $back [list [lindex $chain_ends $c]]]
 }
 lappend chains [concat [list [lindex $chain_starts 15]] [by_rows [without_ends $apb_flops $taken]] \
   [list [lindex $chain_ends 15]]]
