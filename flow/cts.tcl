@@ -230,6 +230,7 @@ foreach leaf [concat $leaves $apb_leaves] {
   lappend branches $branch
 }
 set branches_moved 0
+set fed_buffers {}
 foreach branch $branches {
   set net [[$branch findITerm Y] getNet]
   set sum_x 0
@@ -249,12 +250,55 @@ foreach branch $branches {
   if {$distance <= $branch_limit} continue
   $branch setLocation $centre_x $centre_y
   incr branches_moved
+  lappend fed_buffers $branch
   puts "branch [$branch getName]: $count loads, moved [expr {$distance / 1000.0}] um to their centre"
 }
 puts "branch buffers moved: $branches_moved of [llength $branches]"
 
 tap_group $block $leaves {u_reset_ctrl.u_core_sync.stage* u_reset_ctrl.core_rst_stage*} reset_core_sync
 tap_group $block $apb_leaves {u_reset_ctrl.u_apb_sync.stage* u_reset_ctrl.apb_rst_stage*} reset_apb_sync
+
+# LONG FEEDS
+# A moved branch buffer or a reset tap can stand far from the buffer that feeds it. In r8 the feed
+# of clkbuf_7_23__f_clk ran 52 um across a payload macro and that of the core reset tap 91 um, at
+# 125 and 100 ps of slew after routing. Each such feed longer than 40 um gets a repeater halfway.
+# The macro taps keep their feeds, which stayed under 100 ps in r8, so that the macros are still
+# clocked ahead of their registers.
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_reset_* [$inst getName]]} {
+    lappend fed_buffers $inst
+  }
+}
+set feed_limit [expr {40 * [$block getDbUnitsPerMicron]}]
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set repeaters 0
+foreach inst $fed_buffers {
+  set input [$inst findITerm A]
+  set feed [$input getNet]
+  set driver [net_driver $feed]
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance <= $feed_limit} continue
+  set repeater [odb::dbInst_create $block $repeater_master clkbuf_feed_$repeaters]
+  $repeater setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+  $repeater setPlacementStatus PLACED
+  [$repeater findITerm A] connect $feed
+  set net [odb::dbNet_create $block clknet_feed_$repeaters]
+  $net setSigType CLOCK
+  [$repeater findITerm Y] connect $net
+  $input disconnect
+  $input connect $net
+  puts "feed of [$inst getName]: [expr {$distance / 1000.0}] um from [$driver getName], repeater [$repeater getName] halfway"
+  incr repeaters
+}
+puts "feed repeaters: $repeaters"
+
+# ROOT WIRE
+# The root buffer stands at the middle of the die, 133 um from the clk pin on the south edge, and
+# in r8 the port's driver gave it 127 ps of slew after routing.
+repair_clock_nets -max_wire_length 50
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets follow the mean clock arrival of the built tree.
@@ -327,7 +371,8 @@ dict for {leaf_net members} $late_by_leaf {
     $iterm connect $net
   }
 
-  # Try the nets above the leaf, up to five levels.
+  # Try the nets above the leaf, up to five levels, while the group comes nearer the mean. Each try
+  # estimates the whole design again.
   set best ""
   set best_off 1
   set feed [[[net_driver [$block findNet $leaf_net]] findITerm A] getNet]
@@ -338,10 +383,9 @@ dict for {leaf_net members} $late_by_leaf {
     set off [expr {[group_latency $pins] - $mean}]
     puts [format "port tap %s: %d registers, fed from %s: %.1f ps from the mean" \
       [$buffer getName] [llength $iterms] [$feed getName] [expr {$off * 1e12}]]
-    if {abs($off) < abs($best_off)} {
-      set best $feed
-      set best_off $off
-    }
+    if {abs($off) >= abs($best_off)} break
+    set best $feed
+    set best_off $off
     set driver [net_driver $feed]
     if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
     set feed [[$driver findITerm A] getNet]
