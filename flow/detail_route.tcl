@@ -34,3 +34,11 @@ drt::step_end
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.log
 
 write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# PARASITICS
+# Extraction rewrites every routed net in memory and drops the router's patches, so it runs after
+# the database is written, and the ECO stage reads the wires from the database and their
+# parasitics from this file.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route.spef

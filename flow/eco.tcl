@@ -11,12 +11,10 @@ set_false_path -from [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # PARASITICS
-# The routed wires are extracted with the kit's rules, one set for both corners as in sign-off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_eco_routed.spef
+# The routing stage's extraction, one set for both corners as in sign-off. Extracting here would
+# rewrite the routed wires before the database is written.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_routed.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
 }
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
@@ -59,10 +57,10 @@ foreach inst [$block getInsts] {
 # so that no routed net is merged into another.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 10 -allow_setup_violations -skip_buffer_removal

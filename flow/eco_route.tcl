@@ -7,24 +7,13 @@ read_sdc $flow_dir/potoo_fdm.func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ROUTE
-# The incremental mode holds every worker with the full routing inside it. On r7's repair (412
-# cells, 1,030 nets ripped) it grew past the machine's 48 GB in its first step with workers of 11
-# gcells, and with workers of 22 it left 7.8 million markers and crashed (checkConnectivity on
-# in_tdata[130] and 6,237 other nets). The repair stage extracts before it writes its database,
-# which rewrites the routed wires, and that may explain the broken nets. So every signal wire is removed and the whole design is routed again from its
-# guides, which the repair's incremental global route brought up to date, in the routing stage's
-# steps, which peaked at 42.7 GB on r7.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+# Only the nets that the repair ripped up are routed, around the wires that stay. r7's attempt at
+# this grew past the machine's memory with millions of markers, on a database whose wires the
+# repair stage's own extraction had rewritten; the repair now reads the routing stage's
+# parasitics instead.
 set route_steps {
-  {11  0 3 8  0  8 0.95 1 1}
-  {11 -5 3 8  8  8 0.95 1 1}
+  {11  0 3 8  0  8 0.95 3 1}
+  {11 -5 3 8  8  8 0.95 3 1}
   {11  0 8 8 32 16 0.95 0 0}
   {11 -3 8 8 32 16 0.95 0 0}
   {11 -6 8 8 32 16 0.95 0 0}
