@@ -12,7 +12,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # PARASITICS
 # The routing stage's extraction, one set for both corners as in sign-off. Extracting here would
-# rewrite the routed wires before the database is written.
+# rewrite the routed wires before the database is written. The placement estimate goes first, so
+# that the nets which the repair changes are estimated from placement; without it they had no
+# wires at all (EST-0027), and r8's ECO routing read -28.0 ps where its repair had seen +5.0.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
 }
@@ -57,10 +60,10 @@ foreach inst [$block getInsts] {
 # so that no routed net is merged into another.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 15
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 10 -allow_setup_violations -skip_buffer_removal

@@ -7,13 +7,22 @@ read_sdc $flow_dir/potoo_fdm.func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ROUTE
-# Only the nets that the repair ripped up are routed, around the wires that stay. r7's attempt at
-# this grew past the machine's memory with millions of markers, on a database whose wires the
-# repair stage's own extraction had rewritten; the repair now reads the routing stage's
-# parasitics instead.
+# Every signal wire is removed and the whole design is routed again from its guides, which the
+# repair's incremental global route brought up to date, in the routing stage's steps. The
+# incremental mode held more than the full routing: on r8's repair it reached 38.3 GB at 30% of its
+# first iteration, where the full routing holds 31.3 GB, and r7's attempt grew past the machine's
+# 48 GB. The full routing peaked at 44.5 GB on r8.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 set route_steps {
-  {11  0 3 8  0  8 0.95 3 1}
-  {11 -5 3 8  8  8 0.95 3 1}
+  {11  0 3 8  0  8 0.95 1 1}
+  {11 -5 3 8  8  8 0.95 1 1}
   {11  0 8 8 32 16 0.95 0 0}
   {11 -3 8 8 32 16 0.95 0 0}
   {11 -6 8 8 32 16 0.95 0 0}
