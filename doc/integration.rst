@@ -154,10 +154,11 @@ Scan and test controls
 ----------------------
 
 The block has full scan with 16 chains of SDFH flops, stitched by placement. Chains 0 to 14 are
-in ``clk`` and chain 15 in ``apb_clk``, so no chain mixes domains. In r6 the ``clk`` chains hold
-1,716 or 1,717 flops each and chain 15 holds 80. The reset synchronizer stages are the only flops
-off the chains. SDFH has only an inverting output, so every stage inverts. Each chain ends on the
-flop of its domain nearest its ``scan_out`` pin.
+in ``clk`` and chain 15 in ``apb_clk``, so no chain mixes domains. In r9 the ``clk`` chains hold
+1,745 or 1,746 flops each and chain 15 holds 80. The reset synchronizer stages are the only flops
+off the chains. SDFH has only an inverting output, so every stage inverts. Each chain starts on the
+flop of its domain nearest its ``scan_in`` pin and ends on the one nearest its ``scan_out`` pin, and
+chains 0 to 14 each cover one sector of the die about the test pins.
 
 .. list-table::
    :header-rows: 1

@@ -921,8 +921,13 @@ Clock gates are the ICG cell behind ``pfdm_clock_gate``, with the test enable ti
 While the tester shifts, ``test_mode`` and ``scan_en`` are high and both resets are held released
 (``rst_n`` and ``apb_rst_n`` high), so the shift mode's timing treats both reset ports as
 constant. In that mode the synchronizers are bypassed and every functional D input is deselected,
-so no shifted bit depends on when a reset edge arrives. Each chain ends on the flop nearest its
-``scan_out`` pin.
+so no shifted bit depends on when a reset edge arrives. Each chain starts on the flop nearest its
+``scan_in`` pin and ends on the flop nearest its ``scan_out`` pin. The test pins of chains 0 to 14
+share one gap on the south edge, so the ``clk`` flops are divided into 15 sectors of equal count
+by their angle about those pins, and each chain walks out through one half of its sector and back
+through the other. The functional mode still times every scan input at the full period, since the
+flop's setup check on that pin holds whatever ``scan_en`` is, and with the chains as slabs of rows
+the hops to and from the far slabs crossed up to 280 um.
 
 Hand-off views
 --------------
