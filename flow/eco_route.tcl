@@ -7,13 +7,11 @@ read_sdc $flow_dir/potoo_fdm.func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ROUTE
-# The incremental mode holds every worker with the full routing inside it. On r7's repair (412
-# cells, 1,030 nets ripped) it grew past the machine's 48 GB in its first step with workers of 11
-# gcells, and with workers of 22 it left 7.8 million markers and crashed (checkConnectivity on
-# in_tdata[130] and 6,237 other nets). The repair stage extracts before it writes its database,
-# which rewrites the routed wires, and that may explain the broken nets. So every signal wire is removed and the whole design is routed again from its
-# guides, which the repair's incremental global route brought up to date, in the routing stage's
-# steps, which peaked at 42.7 GB on r7.
+# Every signal wire is removed and the whole design is routed again from its guides, which the
+# repair's incremental global route brought up to date, in the routing stage's steps. The
+# incremental mode held more than the full routing: on r8's repair it reached 38.3 GB at 30% of its
+# first iteration, where the full routing holds 31.3 GB, and r7's attempt grew past the machine's
+# 48 GB. The full routing peaked at 44.5 GB on r8.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
