@@ -449,3 +449,13 @@ finish detailed routing and a full sign-off run.
      - 2 markers
      - 190,804 cells at synthesis; route peak 42.9 GB, ECO routing 44.5 GB; 421 pins over 100 ps slew
      - `Fifth full build <timing_r8.rst>`_
+   * - r9
+     - ab394e5 (0e16ade's RTL), flow of cffa06f
+     - placement; stopped in the tree stage
+     - -410.5 after placement (ideal clocks)
+     - 
+     - 
+     - 
+     - 
+     - 185,225 cells at synthesis; placement 73 minutes, 3.4 GB
+     - `The 15-cycle RTL placed <timing_r9.rst>`_
