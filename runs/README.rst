@@ -459,3 +459,13 @@ finish detailed routing and a full sign-off run.
      - 
      - 185,225 cells at synthesis; placement 73 minutes, 3.4 GB
      - `The 15-cycle RTL placed <timing_r9.rst>`_
+   * - r10
+     - 4bca835 (r8's placement, RTL of f39381b), flow of cffa06f
+     - ECO routing and final database
+     - -65.1 at global route; -86.8 routed; -155.0 after ECO routing
+     - -5.06 at global route; -2.21 routed; -0.45 after ECO routing
+     - 1,885 + 465 hold buffers, 233 more in the repair; +8.0 after ECO routing
+     - 0
+     - 4 markers
+     - route peak 45.1 GB, ECO routing 46.9 GB; 680 pins over 100 ps slew
+     - `r8's placement with the new stages <timing_r10.rst>`_
