@@ -26,7 +26,18 @@ led by a scan hop (`u_payload_write.pay_wr_data[313]` to `u_frame_walker.conn_ne
 at FF +211.7 ps, hold +25.8 ps at SS and +12.5 ps at FF, and 422 pins over 100 ps of slew at SS.
 Placement passed. The routing check, TT and the shift mode did not finish.
 
-The RTL on main is ahead of r8 and has not been placed. Its synthesized netlist has 185,225 cells
+Runs r9 and r10 (commit 9b34582 and later records) are the latest. Run r9 placed main's RTL for
+the first time and read -410.5 ps at SS after placement, every family from the stream engine's
+`r_op` into the event queue, the release engine's `open_pending` and `r_op` itself, so the
+15-cycle latency RTL misses the placed-timing criterion as it stands and the run was stopped in
+the tree stage (`runs/timing_r9.rst`). Run r10 took r8's placement through the new stitch (sector
+chains, longest hop 176 um against 297), tree (feed repeaters, port taps -7.8 to +8.4 ps from the
+mean by estimate) and ECO settings to a final database: -86.8 ps routed, +20.0 ps by the ECO
+repair's estimate, and -155.0 ps with 680 slew pins after the full ECO routing, worse than r8
+(`runs/timing_r10.rst`). The ECO approach of repairing and then routing everything again does not
+converge and is open.
+
+The RTL on main is ahead of r8 and has not been routed. Its synthesized netlist has 185,225 cells
 (`make synth`, 0e16ade).
 
 - Throughput: 412.4 Gb/s, since the payload writer's bank choice follows the payload reads.
