@@ -8,19 +8,17 @@ proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-proc snap {value grid} {
-  return [expr {round($value / $grid) * $grid}]
-}
-
 # OUTLINE
-# Utilization counts standard cells, with every scan flop at its SDFH size, and macros, over the
-# core less the keep-out. The keep-out is a 36th of the outline.
-set utilization 0.52
-set aspect      1.3
+# Fixed at the RTL freeze. The 52% rule (standard cells with every scan flop at its SDFH size, and
+# macros, over the core less the keep-out, at 1.3:1) gave this outline for the frozen netlist, and
+# the floorplan check holds the starting utilization to that rule.
+set die_width   310.986
+set die_height  239.220
 set margin      2.16                ;# core to die, a multiple of rows and of the macro grid
 set site_width  0.054
 set row_height  0.27
 
+# AREA
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -37,14 +35,6 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-
-# (aspect - aspect/36) H^2 - 2 margin (aspect + 1) H + 4 margin^2 = area / utilization
-set need [expr {($cell_area + $macro_area) / $utilization}]
-set a [expr {$aspect - $aspect / 36.0}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $need}]
-set die_height [expr {ceil((-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) / $row_height) * $row_height}]
-set die_width  [snap [expr {$aspect * $die_height}] $site_width]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

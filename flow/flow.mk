@@ -188,6 +188,7 @@ check-floorplan-fails: $(FLOW_RESULTS)/3_place.odb
 	grep -q '^MISS g_payload' $(FLOW_WORK)/broken.log
 	grep -q '^MISS.*keep-out' $(FLOW_WORK)/broken.log
 	grep -q '^MISS clock gate .* test enable off scan_en' $(FLOW_WORK)/broken.log
+	grep -q '^MISS starting utilization' $(FLOW_WORK)/broken.log
 	@echo "floorplan check fails on the broken copy, as it must"
 
 # Constraints and taps on the placed design.

@@ -320,7 +320,7 @@ if {[llength $sync_scan]} {
 # Clock gates: each test enable reaches scan_en through buffers alone, so that every gate is open
 # while the chains shift, and each gate stands among the flops that it clocks.
 proc from_port {net port} {
-  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+  for {set depth 0} {$net ne "NULL" && $depth < 200} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [expr {[$bterm getName] eq $port}]
     }

@@ -1,5 +1,6 @@
 # A deliberately broken copy of a placed database: one payload macro turned, one cell moved into
-# the keep-out and one clock gate's test enable tied low. The floorplan check must fail on it.
+# the keep-out, one clock gate's test enable tied low, and the starting utilization that a netlist
+# 15% larger would have recorded on the fixed outline. The floorplan check must fail on it.
 read_db $::env(BAD_IN)
 set block [ord::get_db_block]
 
@@ -29,5 +30,8 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+set start [odb::dbDoubleProperty_find $block start_utilization]
+$start setValue [expr {1.15 * [$start getValue]}]
 
 write_db $::env(BAD_OUT)
