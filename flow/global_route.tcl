@@ -45,9 +45,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 
 # Setup is repaired in functional mode, as in the clock-tree stage, with 30 ps to spare for
 # detailed routing, which took r10 from -65.1 to -86.8 ps. On r10's tree database the repair took
-# 46 minutes at one thread and left the clock's paths at +19.9 ps. The rst_n port's path into its
-# first gate stays at -5.0 ps, since its input delay leaves 31 ps of the bound, so this stage's
-# report shows it as the worst slack.
+# 46 minutes at one thread and left the clock's paths at +19.9 ps.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

@@ -112,6 +112,25 @@ puts "clock gates moved to their flops: $gates_moved"
 if {!$quick} {
   estimate_parasitics -placement
   buffer_ports
+
+  # rst_n's input delay counts from the port registers' mean arrival and leaves its synchronizer
+  # only a few ps of the bound. Its input buffer took 21.9 ps (r13's tree stage: -10.5 ps at the
+  # synchronizer, +8.8 ps without the buffer), so the port drives its three loads at the pin.
+  set port_net [[$block findBTerm rst_n] getNet]
+  foreach iterm [$port_net getITerms] {
+    set buffer [$iterm getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set buffered_net [[$buffer findITerm Y] getNet]
+    foreach load [$buffered_net getITerms] {
+      if {![$load isInputSignal]} continue
+      $load disconnect
+      $load connect $port_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffered_net
+  }
+  set_dont_touch [get_nets rst_n]
+
   repair_design
 }
 
