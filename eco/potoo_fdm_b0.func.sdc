@@ -96,6 +96,9 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk] ;# asynchro
 
 # ASYNCHRONOUS RESETS
 # rst_n and apb_rst_n are asserted asynchronously and reach only their reset synchronizers in this
-# mode, which release them on the second edge, so they are bounded like a crossing.
-set_max_delay -ignore_clock_latency 914 -from [get_ports {rst_n apb_rst_n}]
+# mode, which release them on the second edge, so they are bounded like a crossing. The bound ends
+# at the synchronizer stages: each port also reaches its test-mode bypass gate, whose output
+# test_mode holds constant here, and without -to that gate's input became an endpoint of the bound.
+set_max_delay -ignore_clock_latency 914 -from [get_ports {rst_n apb_rst_n}] \
+  -to [get_pins {u_reset_ctrl.u_core_sync.stage*/RESETN u_reset_ctrl.u_apb_sync.stage*/RESETN}]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}] ;# asynchronous assertion, no hold relation
