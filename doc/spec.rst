@@ -188,12 +188,17 @@ The plan allowed 14 cycles from ingress to egress for an in-order frame on an id
 needs one more cycle than planned for its look-ahead, the stream engine two more for its split and
 compare stages, which keep its update loop short, and the payload read one more for its request
 register. The table adds up to 15 cycles for a part that the compare stage hands to an idle release
-engine (Latency budget). A part that takes the normal path is appended by the output stage and
-spends two more cycles in the release engine's append and channel stages, 20 cycles in all.
+engine (Latency budget). A part that takes the normal path on an idle block is decided by the
+update at T+11 and appended by the output stage at T+12. It reaches the channel at T+13 and is
+taken from the channel's head at T+14, and its payload read is chosen in the cycle of that take,
+so its first egress beat leaves at T+19 (example 1), 19 cycles in all. Empty stream ends always
+take this path, and so does a part at ``E`` of a stream that holds a range.
 
 The bench run ``latency`` measures from the ingress transfer to the first egress transfer, and
 fails a frame that takes more than 15 cycles. Every frame of the run, of a new or an open stream,
-takes 15.
+takes 15. After its figure the run sends three parts on the normal path (an empty END_STREAM
+frame, a QUIC part at ``E`` with a range held behind it, and an empty FIN) and fails one that takes
+more than 19 cycles. Each takes 19.
 
 The walker's first stage computes, for a header starting at each of the 64 lanes, where the next
 frame would start, with one beat of look-ahead for headers that cross the beat. The loop stage then

@@ -55,6 +55,7 @@ MAX_POOL_LINES = 8192
 MAX_SCRIPT = 4096
 
 LATENCY_LIMIT = 15        # cycles from ingress to egress for an in-order frame on an idle block
+NORMAL_PATH_LIMIT = 19    # the same for a part that the compare stage does not hand over
 EVENT_GAP = 6             # idle cycles before each packet of a burst that opens and frees a slot per packet
 
 APB_CYCLES = 100          # clk cycles allowed per register access in the watchdog
@@ -1615,6 +1616,30 @@ def run_latency():
         run.drain()
         run.op(OP_LAT_END, 0, LATENCY_LIMIT)
     run.op(OP_LAT_PRINT)
+
+    # Parts that take the normal path on an idle block: empty stream ends, which are never handed
+    # over, and a QUIC part at E of a stream that holds a range. Their cells are taken from
+    # the channel's head and read in the cycle of the take. They come after the figure, which counts
+    # handed-over frames alone, and draw their bytes from a generator of their own, so the cases
+    # below keep their data.
+    extra = random.Random(61)
+    run.arm(61, 0)
+    run.arm(62, 1)
+    run.tcp(61, http2_data(1, payload(extra, 40)))
+    run.quic(62, quic_stream(0, 0, payload(extra, 30), with_offset=True))
+    run.drain()
+
+    def normal(send):
+        run.op(OP_LAT_BEGIN)
+        send()
+        run.drain()
+        run.op(OP_LAT_END, 0, NORMAL_PATH_LIMIT)
+
+    normal(lambda: run.tcp(61, http2_data(1, b"", end_stream=True)))
+    run.quic(62, quic_stream(0, 100, payload(extra, 30), with_offset=True))
+    run.drain()
+    normal(lambda: run.quic(62, quic_stream(0, 30, payload(extra, 70), with_offset=True)))
+    normal(lambda: run.quic(62, quic_stream(0, 130, b"", fin=True, with_offset=True)))
 
     # One beat per cycle. A beat with one part, or none, is taken in one cycle on an idle block, so
     # ingress must not stall on a long frame, a skipped frame or padding. Credit is returned after each
