@@ -303,3 +303,48 @@ repository.
 The 12 runs take 4.8 s of simulation, and line and branch coverage stay at 99.2%. The survivors are
 the three of 17e7d90: the walker's fill term in ``view_end``, the release engine's ``!from_fetch``
 term in ``issue_direct`` and ``entry_full[1][8]``.
+
+At 0ae7daf
+----------
+
+The draw of 0ae7daf left three survivors. Each was applied by hand to a scratch copy of the RTL
+and run against the bench and extra stimulus. The RTL is not changed for any of them.
+
+- Release engine, ``!from_fetch`` inverted in ``issue_direct``. The earlier reading of this term
+  as redundant holds only for a stuck-at-1 fault. The head invariant of ``make formal`` says that
+  ``from_fetch`` and ``head_valid`` are never both high, so the inverted term makes ``issue_direct``
+  constant 0. A cell taken from a channel's head is then read one cycle after its take, from the
+  token queue, instead of in the cycle of the take. That costs a cycle on the normal path and is
+  seen at the ports: the workload run gives 408.3 Gb/s against 410.6, and a part on the normal path
+  of an idle block leaves egress 20 cycles after its ingress beat instead of 19. The specification
+  (Pipeline, example 1) gives 19, and its old figure of 20 for this path was stale. The latency run
+  now sends an empty END_STREAM frame, a QUIC part at ``E`` with a range held behind it and an empty
+  FIN after its figure, and fails a part over 19 cycles. Each of the three takes 19 cycles on the
+  RTL. The mutant fails the run::
+
+      BENCH FAIL latency 20 cycles where the limit is 19 (test latency, cycle 1272)
+
+- Stream engine, ``d_lane.valid`` stuck at 1 in ``is_credit``. The event queue's output register
+  loads the stream engine's first event port whenever ``event_ready`` is high and nothing is
+  stored, so the data of an idle event port follows that port in every such cycle. A bubble in the
+  update stage keeps the fields of the lane ahead of it, and with the fault a bubble behind a credit
+  operation drives the credit operation's event data onto that port. With ``event_valid`` low the
+  mutant shows other values on ``event_code``, ``event_conn``, ``event_stream`` and
+  ``event_value`` in every one of the 12 runs (``frames``: 2,469 of 15,581 idle cycles, first at
+  cycle 2310 with ``event_code`` 0xC and ``event_conn`` 1 where the RTL shows 0). Compared cycle by
+  cycle in ``frames``, ``slot_reuse``, ``workload`` and ``core_reset``, every other port value, and
+  the event data whenever ``event_valid`` is high, are the same. The earlier note that the
+  runs give the same event outputs in every cycle, valid or not, was wrong. The interface gives no
+  value for the data of an idle port, and the RTL's own idle data follows internal ports (codes 0x1
+  and 0xC appear there too), so no check from the documents can tell the two, and since the outputs
+  differ the mutant cannot be proved equivalent either. It stays a survivor.
+
+- Walker, ``!fill[l+9]`` stuck at 0 in ``view_end``. ``s0_fill`` is forced high in every beat but
+  a packet's last, whatever ``tkeep`` says, so the term can only matter in a last beat or in the
+  look-ahead, as argued at e05307a. Four more scratch runs of about 1,060 beats each, with padded
+  and plain HTTP/2 headers starting at lanes 40 to 63 on four connections, packets cut at random
+  (never between a padded header and its pad-length byte, whose outcome the reference model leaves
+  open) and ingress gaps of 0 to 3 cycles before any beat, gave the same port values in every cycle
+  for the RTL and the mutant (21,384 cycles). A Yosys equivalence of the walker against the mutated
+  copy (``equiv_make``, ``equiv_simple -seq 2``) had proved 16,388 of 53,455 points when it was
+  stopped after 20 minutes. It stays a survivor, argued and not proven.
