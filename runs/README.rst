@@ -379,6 +379,16 @@ finish detailed routing and a full sign-off run.
      - 
      - 27 of 30 (two more proved equivalent by the harness), 20 of 20 caught
      - `Mutants <mutants_first.rst>`_
+   * - m11
+     - 1590822
+     - mutants of the RTL of 0ae7daf, latency run extended with parts on the normal path
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29 of 30 (one more proved equivalent by the harness), 19 of 20 caught
+     - `Mutants <mutants_first.rst>`_
    * - r6
      - 3ca68d1
      - ``make signoff``: placement, clock tree with moved branch buffers, routing, GDS, sign-off (26 of 27 groups; ``routing`` not judged)

@@ -347,4 +347,26 @@ and run against the bench and extra stimulus. The RTL is not changed for any of 
   open) and ingress gaps of 0 to 3 cycles before any beat, gave the same port values in every cycle
   for the RTL and the mutant (21,384 cycles). A Yosys equivalence of the walker against the mutated
   copy (``equiv_make``, ``equiv_simple -seq 2``) had proved 16,388 of 53,455 points when it was
-  stopped after 20 minutes. It stays a survivor, argued and not proven.
+  stopped after 20 minutes. ``equiv_induct -seq 1``, with the clock gates written as enables and
+  the connection macro as its model, failed its joint induction step, then proved 21,921 of 55,626
+  points one at a time and failed 88, all bits of ``view_end`` and of its copy ``lane_end``, before
+  its limit of 25 minutes. The mutant's own ``view_end`` differs, and the masking further on rests
+  on facts of reachable states that an induction from any pair of equal states does not have. It
+  stays a survivor, argued and not proven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - all modules (85% needed)
+     - control logic (70% needed)
+   * - m11
+     - 1590822 (RTL of 0ae7daf)
+     - 29 of 30 (one more proved equivalent by the harness)
+     - 19 of 20
+
+Run m11 is ``signoff run signoff/potoo_fdm.toml -j 2 --only lock,design,bench,mutants,coverage``
+on 1590822. It passed 16 of 16 bench items with 410.6 Gb/s and 15 cycles, and line and branch
+coverage stay at 99.26% and 99.16%. The lock check had nothing to compare (N/A). The survivors
+are the walker's fill term and the stream engine's ``is_credit``.

@@ -66,9 +66,9 @@ timing figure that crosses a macro is an estimate.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench` (signoff -j 2), 0ae7daf | closed |
-| mutants caught | 85% of all, 70% of control | 28 of 30 with one more proved equivalent, 19 of 20; the stream engine's `is_credit` with its valid stuck changes only idle event data, and `entry_full` (not in this draw) still survives in the last entry of a link write queue, which no run fills (`signoff/pending`) | `make bench` (signoff -j 2), 0ae7daf | closed |
-| line and branch coverage | 90% each | 99.26% lines, 99.16% branches | `make bench` (signoff -j 2), 0ae7daf | closed |
+| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench` (signoff -j 2), 1590822 | closed |
+| mutants caught | 85% of all, 70% of control | 29 of 30 with one more proved equivalent, 19 of 20; the walker's fill term survives, argued and not proven, the stream engine's `is_credit` with its valid stuck changes only idle event data, and `entry_full` (not in this draw) still survives in the last entry of a link write queue, which no run fills (`signoff/pending`) | `make bench` (signoff -j 2), 1590822 | closed |
+| line and branch coverage | 90% each | 99.26% lines, 99.16% branches | `make bench` (signoff -j 2), 1590822 | closed |
 | release engine head invariant, realigner ready copies | proofs pass, failing variants fail | both | `make formal`, 6d30aac | closed |
 | four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, 6d30aac | closed |
 | Murphi models | pass | reassembly 4.7 M states, pipeline 2.6 M states (side returns, early hand-off, stalls), both pass | `make model`, 215ecf9 | closed |
