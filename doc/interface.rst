@@ -413,5 +413,7 @@ Latency and rate
 ----------------
 
 An in-order frame on an idle block leaves its first egress beat at most 15 cycles after its first
-ingress beat. The block takes one beat per cycle and up to ``HEADERS_PER_BEAT`` frame headers per
+ingress beat. Two kinds of in-order part take the stream engine's normal path instead and leave
+after 19 cycles: an empty stream end (END_STREAM or FIN with no payload), and a part at ``E`` of a
+stream that holds an out-of-order range. The block takes one beat per cycle and up to ``HEADERS_PER_BEAT`` frame headers per
 cycle (one in this design), and sustains 400 Gb/s of mixed frames with egress always ready.
