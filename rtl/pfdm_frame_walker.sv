@@ -40,8 +40,6 @@ module pfdm_frame_walker
   // Open-frame word of the walker half, used when no header bytes are parked
   localparam int W_DATA    = 63;
   localparam int W_FIN     = 62;
-  localparam int W_PENDING = 61;
-  localparam int W_PADDED  = 60;
 
   // tkeep is contiguous from lane 0, so the count is the position of its last one plus one.
   function automatic logic [6:0] keep_count(input logic [63:0] keep);
@@ -1368,7 +1366,7 @@ module pfdm_frame_walker
   logic         s3_drop_event;
   logic         s3_drop_sync;
   logic [3:0]   s3_parked;
-  logic [34:0]  s3_word;
+  logic [32:0]  s3_word;
   logic signed [27:0] s3_i_next;
   logic signed [27:0] s3_i_dend;
   logic               s3_i_below;    // s3_i_dend below the beat limit
@@ -1376,8 +1374,6 @@ module pfdm_frame_walker
   logic               s3_i_grows;    // the open frame has bytes in the first beat
   logic signed [27:0] x_i_dend;
   logic signed [27:0] x_limit;
-  logic [23:0]  s3_i_flen;
-  logic [8:0]   s3_i_refund;
   logic [H-1:0] s3_hdr_valid;
   logic signed [7:0] s3_hdr_pos [H];  // header start, negative for parked bytes
   logic [4:0]         s3_hdr_len       [H];
@@ -1446,14 +1442,12 @@ module pfdm_frame_walker
     s3_drop_event <= s2_drop_event;
     s3_drop_sync <= s2_drop_sync;
     s3_parked <= s2_parked;
-    s3_word <= {s2_word[W_DATA:W_PADDED], s2_word[30:0]};
+    s3_word <= {s2_word[W_DATA:W_FIN], s2_word[30:0]};
     s3_i_next <= s2_proto ? 28'sd0 : (s2_parked != 4'd0) ? -28'(s2_parked) : signed'(s2_init_gap);
     s3_i_dend <= x_i_dend;
     s3_i_below <= x_i_dend < x_limit;
     s3_i_within <= x_i_dend <= x_limit;
     s3_i_grows <= (x_i_dend < x_limit) ? (x_i_dend > 28'sd0) : (s2_limit != 7'd0);
-    s3_i_flen <= s2_init_gap[23:0] + 24'(s2_word[W_PADDED]);
-    s3_i_refund <= s2_word[W_PADDED] ? {1'b0, s2_word[59:52]} + 9'd1 : 9'd0;
     s3_hdr_valid <= s2_hdr_valid;
   end
 
@@ -1491,7 +1485,6 @@ module pfdm_frame_walker
   logic               of_pending;
   logic               of_fin;
   logic               of_nolen;
-  logic               of_padded;
   logic [61:0]        of_sid;
   logic [31:0]        of_qoffset;
   logic [23:0]        of_flen;
@@ -1606,7 +1599,6 @@ module pfdm_frame_walker
   logic                    n_pending;
   logic                    n_fin;
   logic                    n_nolen;
-  logic                    n_padded;
   logic  [61:0]            n_sid;
   logic  [31:0]            n_qoffset;
   logic  [23:0]            n_flen;
@@ -1673,7 +1665,6 @@ module pfdm_frame_walker
     n_pending = of_pending;
     n_fin = of_fin;
     n_nolen = of_nolen;
-    n_padded = of_padded;
     n_sid = of_sid;
     n_qoffset = of_qoffset;
     n_flen = of_flen;
@@ -1688,14 +1679,11 @@ module pfdm_frame_walker
       n_qoffset = 32'd0;
       n_dstart = 28'sd0;
       n_sid = {31'd0, s3_word[30:0]};
-      n_fin = s3_word[31 + W_FIN - W_PADDED];
-      n_padded = s3_word[31];
-      n_pending = s3_word[31 + W_PENDING - W_PADDED];
+      n_fin = s3_word[31];
+      n_pending = 1'b0;
       n_next = s3_i_next;
       n_dend = s3_i_dend;
-      n_flen = s3_i_flen;
-      n_refund = s3_i_refund;
-      n_data = !s3_proto && (s3_parked == 4'd0) && s3_word[34];
+      n_data = !s3_proto && (s3_parked == 4'd0) && s3_word[32];
     end
 
     // TAIL OF THE OPEN FRAME
@@ -1716,7 +1704,7 @@ module pfdm_frame_walker
         b_ev_code[0] = EV_PROTOCOL;
         n_skip = 1'b1;
         n_data = 1'b0;
-      end else if (grows || (n_pending && ends)) begin
+      end else if (grows || (n_pending && (ends || s3_last))) begin
         b_parts[0].valid = 1'b1;
         b_parts[0].first = grows ? n_dstart[5:0] : 6'd1;
         b_parts[0].last = grows ? 6'(top - 28'sd1) : 6'd0;
@@ -1774,7 +1762,6 @@ module pfdm_frame_walker
           n_sid = s3_sid[k];
           n_fin = s3_fin[k];
           n_nolen = s3_nolen[k];
-          n_padded = s3_refund[k] != 9'd0;
           n_flen = s3_flen[k];
           n_refund = s3_refund[k];
           n_dend = de;
@@ -1808,6 +1795,14 @@ module pfdm_frame_walker
             part.fin = s3_fin[k] && ends;
             b_parts[k+1] = part;
             n_data = !ends;
+          end else if (s3_last) begin
+            // A TCP packet that ends at the data start still passes the frame's start as an empty
+            // part, so its checks and refund do not wait for the connection's next packet.
+            part.valid = 1'b1;
+            part.first = 6'd1;
+            part.last = 6'd0;
+            b_parts[k+1] = part;
+            n_data = 1'b1;
           end else begin
             n_data = 1'b1;
             n_pending = 1'b1;
@@ -1890,7 +1885,6 @@ module pfdm_frame_walker
   always_ff @(posedge b_go_clk) begin
     of_fin <= n_fin;
     of_nolen <= n_nolen;
-    of_padded <= n_padded;
     of_sid <= n_sid;
     of_qoffset <= n_qoffset;
     of_flen <= n_flen;
@@ -2117,8 +2111,6 @@ module pfdm_frame_walker
       wa_word = 64'd0;
       wa_word[W_DATA] = of_data;
       wa_word[W_FIN] = of_fin;
-      wa_word[W_PENDING] = of_pending;
-      wa_word[W_PADDED] = of_padded;
       wa_word[30:0] = of_sid[30:0];
     end
   end
