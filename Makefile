@@ -8,7 +8,7 @@ CONFIG    = signoff/potoo_fdm.toml
 include flow/flow.mk
 include eco/b0.mk
 
-.PHONY: ci model model-check vectors-check formal bench known-misses signoff own-checks scan-shift layout-figures reset-xcheck clean FORCE
+.PHONY: ci model model-check vectors-check formal bench signoff own-checks scan-shift layout-figures reset-xcheck clean FORCE
 
 # CI
 # Model self-checks, vectors, B0's derived files, the release engine proof, the four-state reset run
@@ -50,12 +50,6 @@ model:
 # BENCH
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
-
-# KNOWN MISSES
-# Bench runs of listed functional misses, outside CI and the sign-off bench. They fail on purpose
-# until the RTL is fixed.
-known-misses:
-	MISS_BUILD=$(BUILD)/known_misses scripts/known_misses.sh padded_cut padded_cut_credit
 
 # SIGNOFF
 # A0's sign-off run and own checks, then B0 built from A0's final database and signed off with its

@@ -1311,6 +1311,58 @@ def run_credit():
     run.credit(105, 300, mid=True)
     run.drain()
     run.write(REG_INIT_STREAM_CREDIT, 65535)
+
+    # A TCP packet ends at the pad-length byte of a PADDED DATA frame. Its refund must leave before
+    # the rest of the frame is sent: the pad-length byte in the middle of a beat, at lane 63, alone in
+    # the packet's last beat, behind a header parked across packets, and on a new stream.
+    run.write(REG_INIT_CONN_CREDIT, 65535)
+    run.arm(41, 0)
+    run.tcp(41, http2_data(1, payload(rng, 10)))
+    run.drain()
+
+    def cut(lead, frame, parked=0):
+        data = (http2_data(3, payload(rng, lead - 9)) if lead else b"") + frame
+        end = len(data) - len(frame) + 10
+        if parked:
+            run.tcp(41, data[:end - 10 + parked])
+            run.drain()
+            run.tcp(41, data[end - 10 + parked:end])
+        else:
+            run.tcp(41, data[:end])
+        run.drain(1000)
+        run.tcp(41, data[end:])
+        run.drain()
+
+    cut(0, http2_data(1, payload(rng, 20), pad=16))
+    cut(54, http2_data(1, payload(rng, 40), pad=3))
+    cut(55, http2_data(1, payload(rng, 100), pad=200))
+    cut(0, http2_data(1, payload(rng, 30), pad=7), parked=4)
+    cut(0, http2_data(5, payload(rng, 12), pad=0))
+    run.return_all(range(164, 168))
+
+    # Such a frame is checked against the window and the connection credit as they stand when its
+    # header arrives. A return that comes long after, before the rest of the frame, must not let it
+    # in: on the stream, on the connection, and for a frame without padding whose header ends its
+    # packet.
+    for conn, stream_credit, conn_credit, pad in ((42, 100, 65535, 5), (43, 65535, 100, 5),
+                                                  (44, 100, 65535, None)):
+        slot = 4 * conn
+        run.write(REG_INIT_STREAM_CREDIT, stream_credit)
+        run.write(REG_INIT_CONN_CREDIT, conn_credit)
+        run.arm(conn, 0)
+        run.tcp(conn, http2_data(1, payload(rng, 90)))
+        run.drain()
+        frame = http2_data(1, payload(rng, 14 if pad else 20), pad=pad)
+        cut_at = 10 if pad else 9
+        run.tcp(conn, frame[:cut_at])
+        run.send()
+        run.wait(500)
+        run.credit(slot, 90, mid=True)
+        run.wait(500)
+        run.tcp(conn, frame[cut_at:])
+        run.return_all(range(slot, slot + 4))
+    run.write(REG_INIT_STREAM_CREDIT, 65535)
+    run.write(REG_INIT_CONN_CREDIT, 65535)
     run.read(REG_FREE, 512)
     return run
 
@@ -1909,95 +1961,8 @@ def run_reopen():
     return run
 
 
-# KNOWN MISSES
-# These runs are not bench runs. make known-misses runs them, and they fail until the RTL is fixed.
-
-def run_padded_cut():
-    run = new_run("padded_cut", 13)
-    rng = run.rng
-    setup(run, tcp=(41,), auto=False)
-    run.tcp(41, http2_data(1, payload(rng, 10)))
-    run.drain()
-
-    # A TCP packet ends at the pad-length byte of a PADDED DATA frame. Its refund must leave before
-    # the rest of the frame is sent: the pad-length byte in the middle of a beat, at lane 63, alone in
-    # the packet's last beat, behind a header parked across packets, and on a new stream.
-    def cut(lead, frame, parked=0):
-        data = (http2_data(3, payload(rng, lead - 9)) if lead else b"") + frame
-        end = len(data) - len(frame) + 10
-        if parked:
-            run.tcp(41, data[:end - 10 + parked])
-            run.drain()
-            run.tcp(41, data[end - 10 + parked:end])
-        else:
-            run.tcp(41, data[:end])
-        run.drain(1000)
-        run.tcp(41, data[end:])
-        run.drain()
-
-    cut(0, http2_data(1, payload(rng, 20), pad=16))
-    cut(54, http2_data(1, payload(rng, 40), pad=3))
-    cut(55, http2_data(1, payload(rng, 100), pad=200))
-    cut(0, http2_data(1, payload(rng, 30), pad=7), parked=4)
-    cut(0, http2_data(5, payload(rng, 12), pad=0))
-    run.return_all(range(164, 168))
-    return run
-
-
-def run_padded_cut_credit():
-    run = new_run("padded_cut_credit", 14)
-    rng = run.rng
-    setup(run, tcp=(42,), stream_credit=100, auto=False)
-
-    # A frame whose packet ends at its pad-length byte is checked against the window and the
-    # connection credit as they stand then. A return that comes long after, before the rest of the
-    # frame, must not let it in.
-    run.tcp(42, http2_data(1, payload(rng, 90)))
-    run.drain()
-    frame = http2_data(1, payload(rng, 14), pad=5)
-    run.tcp(42, frame[:10])
-    run.send()
-    run.wait(500)
-    run.credit(168, 90, mid=True)
-    run.wait(500)
-    run.tcp(42, frame[10:])
-    run.return_all(range(168, 172))
-
-    # the same against the connection credit
-    run.write(REG_INIT_CONN_CREDIT, 100)
-    run.write(REG_INIT_STREAM_CREDIT, 65535)
-    run.arm(43, 0)
-    run.tcp(43, http2_data(1, payload(rng, 90)))
-    run.drain()
-    frame = http2_data(1, payload(rng, 14), pad=5)
-    run.tcp(43, frame[:10])
-    run.send()
-    run.wait(500)
-    run.credit(172, 90, mid=True)
-    run.wait(500)
-    run.tcp(43, frame[10:])
-    run.return_all(range(172, 176))
-
-    # a frame without padding whose header ends its packet
-    run.write(REG_INIT_CONN_CREDIT, 65535)
-    run.write(REG_INIT_STREAM_CREDIT, 100)
-    run.arm(44, 0)
-    run.tcp(44, http2_data(1, payload(rng, 90)))
-    run.drain()
-    frame = http2_data(1, payload(rng, 20))
-    run.tcp(44, frame[:9])
-    run.send()
-    run.wait(500)
-    run.credit(176, 90, mid=True)
-    run.wait(500)
-    run.tcp(44, frame[9:])
-    run.return_all(range(176, 180))
-    return run
-
-
 RUNS = [run_frames, run_split_headers, run_dense, run_quic_reorder, run_credit, run_slot_reuse,
         run_pool, run_workload, run_latency, run_core_reset, run_apb_reset, run_reopen]
-MISSES = [run_padded_cut, run_padded_cut_credit]
 
 
 def main():
@@ -2006,7 +1971,7 @@ def main():
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
     total = 0
-    for builder in RUNS + MISSES:
+    for builder in RUNS:
         name = builder.__name__[4:]
         if args.runs and name not in args.runs:
             continue
@@ -2014,7 +1979,7 @@ def main():
         stats = run.finish(os.path.join(args.out, name))
         size = sum(os.path.getsize(os.path.join(args.out, name, f)) for f in os.listdir(os.path.join(args.out, name)))
         total += size
-        print(f"{name:17s} beats {stats['beats']:5d} segments {stats['segments']:5d} events {stats['events']:5d} "
+        print(f"{name:14s} beats {stats['beats']:5d} segments {stats['segments']:5d} events {stats['events']:5d} "
               f"bytes {stats['bytes']:7d} watchdog {stats['watchdog']:7d} files {size // 1024} KB")
     print(f"total {total // 1024} KB")
 

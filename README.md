@@ -161,11 +161,6 @@ of commit 5d78deb on this machine while other runs shared it, most of it in synt
 and the early check, before B0's early run was added (3 minutes on r7's placed database). CI places without timing repair; `make place` runs the
 timing-driven placement and repair (55 minutes on eight threads in p11).
 
-`make known-misses` runs the testbench in Verilator on the generated runs of the functional misses
-listed in `signoff/pending` (`padded_cut` and `padded_cut_credit`), outside CI and the sign-off
-bench. It fails on purpose, with a `MISS` line naming the cycle of each, until the RTL is fixed
-(46 s on two threads, most of it in the Verilator build).
-
 Other targets: `make model` runs the Murphi models (needs Debian's `rumur`); `make synth`,
 `make floorplan`, `make pdn`, `make scan`, `make place`, `make stitch`, `make cts`, `make grt`,
 `make route`, `make eco`, `make eco-route`, `make final` and `make gds` run the flow stage by stage; `make signoff` builds the GDS,
