@@ -59,6 +59,15 @@ the QUIC stream offset, and at its frame's start the frame length and the HTTP/2
 with no data bytes (``last < first``) is still passed on when it starts or ends a frame, so that
 credit and stream end are handled.
 
+A frame whose data starts in the next beat gets its start part in that beat. A TCP packet that
+ends right after a DATA frame's 9-byte header or its pad-length byte has no such beat, so the
+walker passes the frame's start as a part without data bytes in the packet's last beat. The slot
+lookup, the checks against ``W`` and ``C`` and the refund therefore never wait for the
+connection's next packet. The bench run ``credit`` ends packets there in five positions (mid-beat,
+lane 63, alone in the last beat, behind a parked header, on a new stream) and fails when a refund
+is missing before the rest of the frame is sent, or when a credit return that comes between the
+two packets lets the frame in.
+
 Cells
 -----
 
@@ -137,8 +146,9 @@ Connection records
 
 Two 64x64 macros hold one 64-bit half per owner. The stream-engine half (``conn_se_t``) holds the
 four slot tags with their open bits and the connection credit ``C``. The walker half holds the state
-of the frame open at the end of the connection's last packet (stream ID, padding left, kind and
-flags) or, after a split header, up to eight parked header bytes. The offset of each connection's
+of the frame open at the end of the connection's last packet (stream ID, padding left, whether data
+bytes follow, and END_STREAM) or, after a split header, up to eight parked header bytes. The open
+frame's start part has always been passed on by then. The offset of each connection's
 next frame header, its sync state and the parked byte count are kept in registers in the walker,
 because they are read at every packet start and do not fit beside the parked bytes. They are read
 when a beat is taken, and the copy waits with the beat, updated by every later arm, write-back and
