@@ -108,8 +108,8 @@ layer above the macros. The hand-off views have been built from r5's database on
 
 ## RTL freeze and die outline
 
-The RTL is frozen at commit 3a41764. The files under `rtl/` have not changed since, and a later
-change to them needs a reason from a report, a review row or a failing test. The frozen RTL is
+The RTL is frozen at commit 3a41764. The files under `rtl/` have changed once since (84e9852,
+below), and a later change to them needs a reason from a report, a review row or a failing test. The frozen RTL is
 ready on these grounds, each measured on this RTL:
 
 | check | result | run, commit |
@@ -127,6 +127,26 @@ r13), and the miss stays open in `signoff/pending` with its cause, the stream en
 hazard and match logic. The later stages take up the rest: the setup repair of r13's first
 tree-stage run (stopped later in its hold repair) went from -182.6 ps on 1,906 endpoints to
 -20.6 ps on 43. Coverage runs in CI with the bench and mutants.
+
+The one change since the freeze has a failing test as its reason. On 3a41764 a TCP packet that
+ended at a DATA frame's pad-length byte, or right after its 9-byte header, held the frame's slot
+lookup, window and credit checks and refund back until the connection's next packet, and the bench
+cases written for it failed (refund of 17 missing at cycle 1427, and a frame let in after a credit
+return at cycle 1510). In 84e9852 the walker passes the frame's start as an empty part in the
+packet's last beat. The cases now run in the bench run `credit`, which fails on 3a41764. The
+checks on the changed RTL are these:
+
+| check | result | run, commit |
+|---|---|---|
+| bench | 16 of 16 items, latency 15 cycles, 409.8 Gb/s | `make bench` (signoff -j 4), 1bc5ba2 |
+| mutants | 29 of 30 with one more proved equivalent, 19 of 20 control, the same two survivors | `make bench`, 1bc5ba2 |
+| coverage | 99.26% lines, 99.16% branches | `make bench`, 1bc5ba2 |
+| proofs | release engine head invariant and realigner ready copies pass, failing variants fail | `make formal`, 1bc5ba2 |
+| four-state reset | 906 samples, all known | `make reset-xcheck`, 1bc5ba2 |
+| synthesis | 168,263 cells (169,326 at 3a41764), no problem found by Yosys's check | `make synth`, 1bc5ba2 |
+
+The changed RTL has not been placed, so the layout figures in this file are still those of
+3a41764.
 
 The die outline of the frozen RTL by the floorplan's rule (52% utilization at the start, standard
 cells at their scan size plus macros, over the core less the keep-out, 1.3:1, 2.16 um from core to
