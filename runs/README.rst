@@ -511,11 +511,13 @@ finish detailed routing and a full sign-off run.
      - `The third timing attempt placed <timing_r13.rst>`_
    * - r13
      - 3a41764 (r12's RTL and the payload writer's late bank preference)
-     - placement
-     - -70.1 after placement
-     - 
-     - 
-     - 
+     - global route
+     - -70.1 after placement, -20.6 after the tree stage's repair, -13.2 after the global-route
+       setup repair (rst_n; every clk path met), -121.2 after its hold repair
+     - -6.13
+     - +6.6
+     - none
      - not routed
-     - 169,326 cells at synthesis; 64 minutes on 8 threads
-     - `The third timing attempt placed <timing_r13.rst>`_
+     - 169,326 cells at synthesis, 216,561 after global route (14,146 hold buffers); tree stage
+       44 minutes on 10 threads, global-route stage 116 minutes on 12 threads, 5.8 GB
+     - `The third timing attempt placed <timing_r13.rst>`_, `Tree and global route <tree_r13.rst>`_
