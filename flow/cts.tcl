@@ -583,7 +583,8 @@ repair_timing -setup -setup_margin 10 -repair_tns 20
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+# As in the global-route stage, hold buffers may not cost setup.
+repair_timing -hold -hold_margin 10
 
 detailed_placement -max_displacement {1500 300}
 global_connect

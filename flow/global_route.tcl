@@ -56,9 +56,11 @@ global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_setup.rpt
 
-# The hold margin is that of the tree stage.
+# The hold margin is that of the tree stage. Hold buffers may not cost setup: allowed to, r13's
+# repair here took setup from -13.2 to -121.2 ps with buffers on driver nets that feed both a
+# scan hop and a setup-critical path. Hold left over goes to the ECO stage.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_timing.rpt
