@@ -521,3 +521,16 @@ finish detailed routing and a full sign-off run.
      - 169,326 cells at synthesis, 216,561 after global route (14,146 hold buffers); tree stage
        44 minutes on 10 threads, global-route stage 116 minutes on 12 threads, 5.8 GB
      - `The third timing attempt placed <timing_r13.rst>`_, `Tree and global route <tree_r13.rst>`_
+   * - r14
+     - RTL of 84e9852 (the walker's empty start part at a packet end), flow of 1bc5ba2 (fixed
+       outline, rst_n without an input buffer)
+     - placement
+     - -82.4 after placement (u_stream_engine.r_mask into b_op; u_frame_walker.s1_init_lane
+       into s0_data at -62.3)
+     - -4.75
+     - 
+     - 
+     - not routed
+     - 168,263 cells at synthesis, 51.8% at the start on the fixed outline; synthesis to
+       placement 63 minutes on 8 threads, 3.2 GB; picture ``img/place_r14.png``
+     - this table

@@ -26,31 +26,42 @@ led by a scan hop (`u_payload_write.pay_wr_data[313]` to `u_frame_walker.conn_ne
 at FF +211.7 ps, hold +25.8 ps at SS and +12.5 ps at FF, and 422 pins over 100 ps of slew at SS.
 Placement passed. The routing check, TT and the shift mode did not finish.
 
-Runs r9 to r13 are the latest (records in `runs/`, figures from the commits named there). Run
+Runs r9 to r14 are the latest (records in `runs/`, figures from the commits named there). Run
 r10 took r8's placement to a final database: -86.8 ps routed, and -155.0 ps with 680 slew pins
 after the ECO stage's full routing, where only 9 endpoints fail, all through nets that the ECO
-repair added and the routing then took far longer than estimated (`runs/timing_r10.rst`). A setup
-repair with a 30 ps margin at global route, tried on r10's tree database (r10g), reached +19.9 ps
-on every clk path, with the rst_n port's bound at -5.0 ps, and is now part of the global-route
-stage (`runs/grt_repair_r10.rst`); it has not yet been routed. Repairing after detailed routing and
-then routing everything again does not converge and is open.
+repair added and the routing then took far longer than estimated (`runs/timing_r10.rst`). The ECO
+routing now keeps the wires of the nets that the repair left alone and routes the rest in the
+router's incremental mode. On r10's ECO database every attempt beside other runs was stopped at
+28 GB in its first step, so it has not yet completed (`runs/eco_route_r10.rst`).
+
+Run r13 (3a41764) is the first gated design through the tree and global-route stages
+(`runs/tree_r13.rst`). Global routing had no overflow, and the global-route stage's setup repair
+met every clk path (-13.2 ps on the rst_n port alone). Its hold repair then added 2,824 buffers,
+some on driver nets shared by a scan hop between two clones of one gate and a setup-critical path,
+and left setup at -121.2 ps (TNS -6.13 ns). The hold repairs of the tree and global-route stages
+may no longer break setup (e4d1c40), and the rst_n bound now ends at its synchronizer, which the
+port drives without an input buffer (86e4d78). Neither change has been through a run past
+placement. Run r14 (RTL of 84e9852, placed with the flow of 1bc5ba2) read -82.4 ps after placement
+(`runs/README.rst`); r13 and r14 have not been routed.
 
 The 15-cycle RTL has been placed three times. r9 (RTL of 0e16ade) read -410.5 ps at SS after
 placement, r11 (adc4cf3, with clock gates and the split's opens registered) -187.1 ps, and r12
 and r13 (14b9a5b and 3a41764, with the event queue's input register, the lookup's banks and the
 payload writer's late preference) -49.4 and -70.1 ps, against the criterion of -46 ps. What is
 left lies in the stream engine's lookup hazard and match logic (`runs/timing_r13.rst`). The RTL
-is frozen at 3a41764 with this miss listed (see below).
+is frozen at 3a41764 with this miss listed, and has had one fix since (84e9852), placed in r14 at
+-82.4 ps on the same families (see below).
 
 The RTL of 3a41764 gates 14,044 of its 26,267 flops with 121 clock gates at synthesis; its
 synthesized netlist has 169,326 cells (r13). The tree stage splits each gate into clones of at
 most 20 flops and builds the tree with a flop standing in for each clone; on r11's placement the
 gated flops' clock arrivals fell within the free flops' spread (348 to 451 ps against 319 to
 485 ps, estimate), with 749 gated port registers still over 15 ps after the mean
-(`runs/timing_r11.rst`). No gated design has been routed.
+(`runs/timing_r11.rst`). In r13's tree stage 689 gated port registers stayed on their leaves, the
+latest 38.4 ps after the mean (estimate). No gated design has been routed.
 
-- Throughput: 410.6 Gb/s, since the payload writer's bank choice follows the payload reads (413.0
-  before an offered credit hold stopped taking returns).
+- Throughput: 409.8 Gb/s at 1bc5ba2 (410.6 before the walker's fix at a packet end), since the
+  payload writer's bank choice follows the payload reads.
 - Latency: 15 cycles, with the stream engine's lookup beside the payload write, the hand-off of
   in-order parts from its compare stage and the new stream's open formed at the split, sent from a
   register a cycle later and passed straight through an empty event queue.
@@ -66,19 +77,19 @@ timing figure that crosses a macro is an estimate.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench` (signoff -j 2), 1590822 | closed |
+| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench` (signoff -j 4), 1bc5ba2 | closed |
 | mutants caught | 85% of all, 70% of control | 29 of 30 with one more proved equivalent, 19 of 20; the walker's fill term survives, argued and not proven, the stream engine's `is_credit` with its valid stuck changes only idle event data, and `entry_full` (not in this draw) still survives in the last entry of a link write queue, which no run fills (`signoff/pending`) | `make bench` (signoff -j 2), 1590822 | closed |
 | line and branch coverage | 90% each | 99.26% lines, 99.16% branches | `make bench` (signoff -j 2), 1590822 | closed |
 | release engine head invariant, realigner ready copies | proofs pass, failing variants fail | both | `make formal`, 6d30aac | closed |
 | four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck`, 6d30aac | closed |
 | Murphi models | pass | reassembly 4.7 M states, pipeline 2.6 M states (side returns, early hand-off, stalls), both pass | `make model`, 215ecf9 | closed |
-| sustained throughput | 400 Gb/s | 410.6 Gb/s (413.0 at 910aa9d, 412.4 at 17e7d90, 413.1 at ed44168, 398.2 at 5d4f84a, 361.5 at 4d424b9, routed in r7) | `make bench` (signoff -j 2), 0ae7daf | closed |
+| sustained throughput | 400 Gb/s | 409.8 Gb/s (410.6 at 0ae7daf, 413.0 at 910aa9d, 412.4 at 17e7d90, 413.1 at ed44168, 398.2 at 5d4f84a, 361.5 at 4d424b9, routed in r7) | `make bench` (signoff -j 4), 1bc5ba2 | closed |
 | in-order latency | 15 cycles | 15 cycles, every frame of the latency run (20 at 21eb449); empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`); the placed-timing criterion of the change is missed (r12: -49.4 ps against -46) | `make bench` (signoff -j 2), 1590822; r12, 14b9a5b | open |
-| cells | planned 180,000 (size check 360,000) | 169,326 at synthesis of 3a41764 with clock gates (r13), 162,580 at 631e72a, 185,225 at 0e16ade without gates; 190,804 in r8 and 191,952 in r7 at synthesis; 175,370 in r6's final netlist without buffers and ties. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792 (its per-lane decode), stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008; 26,252 flops, most in wide pipeline and skid registers | r7, d775cec | closed |
-| setup at SS, placed | -46 ps (5% of the period) | -49.4 ps for the 15-cycle RTL (r13 with the writer's preference: -70.1; r11: -187.1; r9: -410.5); -17.4 ps for the 20-cycle RTL (p14, 7eed368) | r12, 14b9a5b | open |
+| cells | planned 180,000 (size check 360,000) | 168,263 at synthesis of 84e9852 (r14), 169,326 at synthesis of 3a41764 with clock gates (r13), 162,580 at 631e72a, 185,225 at 0e16ade without gates; 190,804 in r8 and 191,952 in r7 at synthesis; 175,370 in r6's final netlist without buffers and ties. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792 (its per-lane decode), stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008; 26,252 flops, most in wide pipeline and skid registers | r14, 1bc5ba2; r7, d775cec | closed |
+| setup at SS, placed | -46 ps (5% of the period) | -49.4 ps for the 15-cycle RTL (r14 with the walker's fix at a packet end: -82.4; r13 with the writer's preference: -70.1; r11: -187.1; r9: -410.5); -17.4 ps for the 20-cycle RTL (p14, 7eed368) | r12, 14b9a5b | open |
 | setup and hold, sign-off | 0 at every corner | setup at SS -96.5 ps (616 of 53,288 endpoints, TNS -6.0 ns), TT and FF met; hold met at every corner; shift mode met (r6). r8 after detailed routing: -69.7 ps, TNS -5.4 ns (ECO stage's extraction, functional mode), +5.0 ps after its repair (estimate), no sign-off run | r6, 3ca68d1; r8, 05b5292 | open |
 | slew | 100 ps data, 60 ps clock | 321 pins over at SS (84 at TT, 49 at FF), worst 241 ps, most of them data repeaters across a payload macro, and the inputs of clock buffers among them (clkbuf_7_64__f_clk/A, clkbuf_leaf_1153_clk/A and clkbuf_reset_core_sync/A at 142 to 151 ps; r5: 391, worst 251 ps at clock leaves) | r6, 3ca68d1 | open |
-| utilization at the start | 52% | 52.0% on the fixed outline | r13, 3a41764 | closed |
+| utilization at the start | 52% | 51.8% on the fixed outline (r13, 3a41764: 52.0%) | r14, 1bc5ba2 | closed |
 | utilization, final | | 57.8% of the core less the keep-out (cells 28,991 um2, macros 13,514 um2); the 52% rule on these cells gives 335.934 x 258.390 um, 86,802 um2 | r8, 05b5292 (`make layout-figures`) | measured |
 | die outline | 1.3:1 | 310.986 x 239.220 um, 74,394 um2 (floorplan of the frozen RTL) | r13, 3a41764 | closed |
 | scan chains | 16, no domain mixed | 15 chains of 1,775 or 1,776 flops in `clk`, one of 80 in `apb_clk`, each starting at the flop nearest its `scan_in` pin (`make check-stitch`: 16 chains pass); shift simulation of the final netlist: 201 or 202 bits through each, 1,897 through chain 15, none wrong (`make scan-shift`) | r8, 05b5292 | closed |
@@ -145,8 +156,10 @@ checks on the changed RTL are these:
 | four-state reset | 906 samples, all known | `make reset-xcheck`, 1bc5ba2 |
 | synthesis | 168,263 cells (169,326 at 3a41764), no problem found by Yosys's check | `make synth`, 1bc5ba2 |
 
-The changed RTL has not been placed, so the layout figures in this file are still those of
-3a41764.
+Run r14 placed the changed RTL: 168,263 cells at synthesis, 51.8% at the start on the fixed
+outline, and -82.4 ps (TNS -4.75 ns) at SS after placement, led by the same lookup families
+(`u_stream_engine.r_mask` into `b_op` and `b_match_r`) and the walker's `s1_init_lane` into
+`s0_data` (-62.3 ps). The other layout figures in this file are those of 3a41764.
 
 The die outline of the frozen RTL by the floorplan's rule (52% utilization at the start, standard
 cells at their scan size plus macros, over the core less the keep-out, 1.3:1, 2.16 um from core to
