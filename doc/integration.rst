@@ -7,7 +7,8 @@ behaviour is in the Potoo-FDM interface note, and the hand-off views and their l
 specification (Hand-off views).
 
 The outline is fixed at 310.986 x 239.220 um for the RTL frozen at commit 3a41764, and the floorplan
-script sets it as fixed numbers. Layout figures below come from run r13 (commit 3a41764), whose
+script sets it as fixed numbers. The one RTL fix since (84e9852, in the frame walker) keeps it, at
+51.8% utilization at the start (r14). Layout figures below come from run r13 (commit 3a41764), whose
 floorplan is the one the floorplan script gives, read from its databases up to the clock-tree stage.
 r13 has not been routed yet, so the figures that need a routed or signed-off database (static IR
 drop, the clock arrivals of sign-off, the abstract and the timing models) are still those of r5 and
