@@ -523,10 +523,14 @@ finish detailed routing and a full sign-off run.
      - `The third timing attempt placed <timing_r13.rst>`_, `Tree and global route <tree_r13.rst>`_
    * - r14
      - RTL of 84e9852 (the walker's empty start part at a packet end), flow of 1bc5ba2 (fixed
-       outline, rst_n without an input buffer)
-     - placement
+       outline, rst_n without an input buffer) to placement and of e4d1c40 (hold repair without
+       leave to break setup) for the tree stage
+     - tree stage
      - -82.4 after placement (u_stream_engine.r_mask into b_op; u_frame_walker.s1_init_lane
-       into s0_data at -62.3)
+       into s0_data at -62.3); tree stage: -196.4 on 3,036 endpoints before its setup repair,
+       -62.6 after it (688 endpoints), -80.6 (TNS -13.65 ns) after its hold repair by a placement
+       estimate on ``4_cts.odb`` (worst u_stream_engine.hand_valid, d_handed, a record macro's
+       ren_in and b_op); 10,218 hold buffers; latest gated port register 67.5 ps after the mean
      - -4.75
      - 
      - 
