@@ -40,9 +40,11 @@ met every clk path (-13.2 ps on the rst_n port alone). Its hold repair then adde
 some on driver nets shared by a scan hop between two clones of one gate and a setup-critical path,
 and left setup at -121.2 ps (TNS -6.13 ns). The hold repairs of the tree and global-route stages
 may no longer break setup (e4d1c40), and the rst_n bound now ends at its synchronizer, which the
-port drives without an input buffer (86e4d78). Neither change has been through a run past
-placement. Run r14 (RTL of 84e9852, placed with the flow of 1bc5ba2) read -82.4 ps after placement
-(`runs/README.rst`); r13 and r14 have not been routed.
+port drives without an input buffer (86e4d78). Run r14 (RTL of 84e9852, placed with the flow of
+1bc5ba2) read -82.4 ps after placement. Its tree stage, with the hold repair of e4d1c40, ended its
+setup repair at -62.6 ps and read -80.6 ps after 10,218 hold buffers (placement estimate,
+`runs/README.rst`). The rst_n change has not been through a run past placement, and r13 and r14
+have not been routed.
 
 The 15-cycle RTL has been placed three times. r9 (RTL of 0e16ade) read -410.5 ps at SS after
 placement, r11 (adc4cf3, with clock gates and the split's opens registered) -187.1 ps, and r12
