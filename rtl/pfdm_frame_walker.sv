@@ -24,6 +24,11 @@ module pfdm_frame_walker
   output logic                      wk_pkt_start,
   output logic                      wk_pkt_end,
   output part_t [PARTS-1:0]         wk_parts,
+  output part_t [PARTS-1:0]         wk_write_parts,  // payload writer's copy: valid, lanes and ends only
+  output logic  [3:0][5:0]          wk_ahead_conn,   // s3's connection, one copy per table column
+  output logic                      wk_ahead_go,     // the output skid loads from s3
+  output logic                      wk_ahead_load,   // the output register loads
+  output logic                      wk_ahead_skid,   // and takes the skid's beat
   input  logic                      arm_valid,
   input  logic [5:0]                arm_conn,
   input  logic                      arm_proto,
@@ -329,6 +334,7 @@ module pfdm_frame_walker
   logic [5:0]   s1_conn;
   logic [5:0]   s2_conn;
   logic [5:0]   s3_conn;
+  logic [3:0][5:0] s3_ahead_conn;   // copies of s3_conn for the stream engine's table read
 
   logic         ig_skid_valid;
   logic         look_port;     // look-ahead on ig, the inverse of ig_skid_valid
@@ -1429,6 +1435,12 @@ module pfdm_frame_walker
     );
   end
 
+  for (genvar c = 0; c < 4; c++) begin : g_s3_ahead
+    (* keep *) always_ff @(posedge s3_clk[LOAD_COPIES+2*H]) begin
+      s3_ahead_conn[c] <= s2_conn;
+    end
+  end
+
   for (genvar c = 0; c < LOAD_COPIES; c++) begin : g_s3_data
     always_ff @(posedge s3_clk[c]) begin
       s3_data[64*c +: 64] <= s2_data[64*c +: 64];
@@ -2106,6 +2118,56 @@ module pfdm_frame_walker
     wk_skid_pkt_start <= s3_pkt_first;
     wk_skid_pkt_end <= s3_last && s3_last_sub;
     wk_skid_parts <= b_parts;
+  end
+
+  // The stream engine reads its slot ID table at s3's connection and follows these loads.
+  assign wk_ahead_conn = s3_ahead_conn;
+  assign wk_ahead_go   = out_go[OUT_COPIES];
+  assign wk_ahead_load = out_load[OUT_COPIES];
+  assign wk_ahead_skid = out_skid[OUT_COPIES];
+
+  // Payload writer's copy of the part fields it reads, so that its loads do not pull the stream
+  // engine's copy across the die
+  logic [PARTS-1:0]      write_valid;
+  logic [PARTS-1:0][5:0] write_first;
+  logic [PARTS-1:0][5:0] write_last;
+  logic [PARTS-1:0]      write_fend;
+  logic [PARTS-1:0]      write_fin;
+
+  (* keep *) always_ff @(posedge out_load_clk[OUT_COPIES]) begin
+    for (int p = 0; p < PARTS; p++) begin
+      if (out_skid[OUT_COPIES]) begin
+        write_valid[p] <= wk_skid_parts[p].valid;
+        write_first[p] <= wk_skid_parts[p].first;
+        write_last[p]  <= wk_skid_parts[p].last;
+        write_fend[p]  <= wk_skid_parts[p].fend;
+        write_fin[p]   <= wk_skid_parts[p].fin;
+      end else begin
+        write_valid[p] <= b_parts[p].valid;
+        write_first[p] <= b_parts[p].first;
+        write_last[p]  <= b_parts[p].last;
+        write_fend[p]  <= b_parts[p].fend;
+        write_fin[p]   <= b_parts[p].fin;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PARTS; p++)
+      assert (write_valid[p] === wk_parts[p].valid && write_first[p] === wk_parts[p].first &&
+              write_last[p] === wk_parts[p].last && write_fend[p] === wk_parts[p].fend &&
+              write_fin[p] === wk_parts[p].fin);
+  end
+
+  always_comb begin
+    wk_write_parts = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      wk_write_parts[p].valid = write_valid[p];
+      wk_write_parts[p].first = write_first[p];
+      wk_write_parts[p].last  = write_last[p];
+      wk_write_parts[p].fend  = write_fend[p];
+      wk_write_parts[p].fin   = write_fin[p];
+    end
   end
 
   always_ff @(posedge out_load_clk[OUT_COPIES]) begin

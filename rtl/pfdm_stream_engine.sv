@@ -13,6 +13,10 @@ module pfdm_stream_engine
   input  logic                        wk_valid,
   output logic                        wk_ready,
   input  logic [5:0]                  wk_conn,
+  input  logic [3:0][5:0]             wk_ahead_conn,  // the walker's next beat, one copy per table column
+  input  logic                        wk_ahead_go,
+  input  logic                        wk_ahead_load,
+  input  logic                        wk_ahead_skid,
   input  logic                        wk_proto,
   input  part_t [PARTS-1:0]           wk_parts,
   input  logic                        pw_valid,      // cell numbers of the lookup's beat
@@ -1479,6 +1483,8 @@ module pfdm_stream_engine
   // beat enters the lookup writes the table a cycle too late for that beat, which therefore takes
   // the new slots of that operation from compares with its parts, registered beside it. The
   // matches are carried over while the beat waits in the lookup.
+  // The table's flops take plain enables, not clock gates. Its gates' clones came out of the tree
+  // about 80 ps later than the other registers, which cost setup and hold across the block.
   logic [SLOTS-1:0][61:0]      slot_id;
   logic [3:0]                  id_write;       // the split writes this slot of its connection
   logic [3:0][61:0]            id_write_data;
@@ -1503,28 +1509,78 @@ module pfdm_stream_engine
   end
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_id
-    logic        id_clk;
+    logic        id_load;
     logic [61:0] id;
 
-    pfdm_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (id_write[slot % 4] && r_op.conn == 6'(slot / 4)),
-      .test_enable (scan_en),
-      .gated_clk   (id_clk)
-    );
+    assign id_load = id_write[slot % 4] && r_op.conn == 6'(slot / 4);
 
-    always_ff @(posedge id_clk) begin
-      id <= id_write_data[slot % 4];
+    always_ff @(posedge clk) begin
+      if (id_load)
+        id <= id_write_data[slot % 4];
     end
 
     assign slot_id[slot] = id;
   end
 
+  // TABLE COPIES
+  // The 64-to-1 read is taken at s3's connection in the walker, a cycle before its beat reaches
+  // the walker's output or skid, into copies that load with those registers. The beat skid keeps
+  // a third copy. Each copy takes the split's writes of its own connection, so at intake it
+  // equals the table.
+  logic [3:0][61:0] ahead_ids;      // slots of the walker's s3 connection
+  logic [3:0][61:0] wk_ids;         // slots of wk_conn
+  logic [3:0][61:0] wk_skid_ids;    // slots of the walker's skid connection
+  logic [3:0][61:0] beat_skid_ids;  // slots of beat_skid_conn while the skid holds
+  logic [5:0]       wk_skid_conn;
+  logic [3:0][61:0] wk_ids_now;     // the copies with the split's write of this cycle
+  logic [3:0][61:0] wk_skid_ids_now;
+
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      table_ids[s] = slot_id[{beat_conn, 2'(s)}];
+      ahead_ids[s] = slot_id[{wk_ahead_conn[s], 2'(s)}];
+      if (id_write[s] && r_op.conn == wk_ahead_conn[s])
+        ahead_ids[s] = id_write_data[s];
+      wk_ids_now[s] = wk_ids[s];
+      if (id_write[s] && r_op.conn == wk_conn)
+        wk_ids_now[s] = id_write_data[s];
+      wk_skid_ids_now[s] = wk_skid_ids[s];
+      if (id_write[s] && r_op.conn == wk_skid_conn)
+        wk_skid_ids_now[s] = id_write_data[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wk_ahead_go) begin
+      wk_skid_conn <= wk_ahead_conn[0];
+      wk_skid_ids  <= ahead_ids;
+    end else begin
+      wk_skid_ids  <= wk_skid_ids_now;
+    end
+    if (wk_ahead_load)
+      wk_ids <= wk_ahead_skid ? wk_skid_ids_now : ahead_ids;
+    else
+      wk_ids <= wk_ids_now;
+  end
+
+  // An empty skid loads the IDs of the port's beat with its data, and a full one takes the writes
+  // of its own connection, which is what table_ids gives in both cases.
+  always_ff @(posedge clk) begin
+    beat_skid_ids <= table_ids;
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      table_ids[s] = beat_skid_valid ? beat_skid_ids[s] : wk_ids[s];
       if (id_write[s] && r_op.conn == beat_conn)
         table_ids[s] = id_write_data[s];
+    end
+  end
+
+  // Copies against a direct read of the table
+  always_ff @(posedge clk) begin
+    if (!core_rst && beat_in) begin
+      for (int s = 0; s < 4; s++)
+        assert ((id_write[s] && r_op.conn == beat_conn) || table_ids[s] === slot_id[{beat_conn, 2'(s)}]);
     end
   end
 

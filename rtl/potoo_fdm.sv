@@ -251,6 +251,11 @@ module potoo_fdm
   logic                wk_pkt_start;
   logic                wk_pkt_end;
   part_t [PARTS-1:0]   wk_parts;
+  part_t [PARTS-1:0]   wk_write_parts;
+  logic [3:0][5:0]     wk_ahead_conn;
+  logic                wk_ahead_go;
+  logic                wk_ahead_load;
+  logic                wk_ahead_skid;
 
   pfdm_frame_walker #(
     .HEADERS_PER_BEAT (HEADERS_PER_BEAT)
@@ -274,6 +279,11 @@ module potoo_fdm
     .wk_pkt_start (wk_pkt_start),
     .wk_pkt_end   (wk_pkt_end),
     .wk_parts     (wk_parts),
+    .wk_write_parts (wk_write_parts),
+    .wk_ahead_conn  (wk_ahead_conn),
+    .wk_ahead_go    (wk_ahead_go),
+    .wk_ahead_load  (wk_ahead_load),
+    .wk_ahead_skid  (wk_ahead_skid),
     .arm_valid    (arm_valid),
     .arm_conn     (arm_conn),
     .arm_proto    (arm_proto),
@@ -343,7 +353,7 @@ module potoo_fdm
     .wk_valid     (wk_write_valid),
     .wk_ready     (wk_write_ready),
     .wk_data      (wk_data),
-    .wk_parts     (wk_parts),
+    .wk_parts     (wk_write_parts),
     .alloc_take   (alloc_take),
     .alloc_avail  (alloc_avail),
     .alloc_cell   (alloc_cell),
@@ -420,6 +430,10 @@ module potoo_fdm
     .wk_valid           (wk_lookup_valid),
     .wk_ready           (wk_lookup_ready),
     .wk_conn            (wk_conn),
+    .wk_ahead_conn      (wk_ahead_conn),
+    .wk_ahead_go        (wk_ahead_go),
+    .wk_ahead_load      (wk_ahead_load),
+    .wk_ahead_skid      (wk_ahead_skid),
     .wk_proto           (wk_proto),
     .wk_parts           (wk_parts),
     .pw_valid           (pw_valid),
