@@ -209,8 +209,14 @@ has room for it. HTTP/2 leaves the record's held-range fields unused, but a QUIC
 its record except five spare bits, and the connection half has 24 bits left, six per slot. We
 therefore keep the IDs in flops beside the lookup:
 
-- 256 entries of 62 bits, 15,872 flops, each entry behind a clock gate of its own;
+- 256 entries of 62 bits, 15,872 flops, each entry loaded by an enable rather than a clock gate,
+  because the gates' clones hung about 80 ps late in the clock tree (run r17);
 - a part that opens a slot writes its ID from the split stage, in the cycle after its lookup;
+- the four entries of a connection are read by a 64-to-1 select a cycle before the beat can reach
+  the lookup, at the walker's s3 connection, into copies that load with the walker's output and
+  skid registers, and the beat skid keeps a third copy, so the select has a cycle of its own;
+- each copy takes the split's writes of its own connection, so at intake it equals the table, and
+  an assertion in the testbench compares it with a direct read in every cycle with a beat;
 - a beat's parts are compared with the four entries of their connection in the cycle that the beat
   enters the lookup, with the split's writes of that cycle taken in, and the lookup reads the
   registered matches (four per part);
@@ -624,7 +630,9 @@ The walker's output register feeds the payload writer and the stream engine's in
 moves on only when both take the beat. Both readies are flops. The engine starts the
 connection-record read from the walker's connection field, so its lookup at T+7 runs in the cycle
 in which the writer's registers write the payload macros. The cell numbers join the parts when the
-beat moves from the lookup into the split, from the writer's output register.
+beat moves from the lookup into the split, from the writer's output register. The writer reads a
+kept copy of the parts' valid, lane and end fields, which loads with the output register, since
+in r17 the engine's compares held the shared flops 11 repeaters away from the writer.
 
 - A beat that the writer needs a second cycle for (more macros or cells than are free) waits in the
   lookup until the writer's output register holds all its parts. The lookup sees this through the

@@ -334,7 +334,7 @@ module pfdm_frame_walker
   logic [5:0]   s1_conn;
   logic [5:0]   s2_conn;
   logic [5:0]   s3_conn;
-  logic [3:0][5:0] s3_ahead_conn;   // copies of s3_conn for the stream engine's table read
+  logic [4:0][5:0] s3_conn_copy;   // four for the stream engine's table read, one for the walker
 
   logic         ig_skid_valid;
   logic         look_port;     // look-ahead on ig, the inverse of ig_skid_valid
@@ -1435,11 +1435,15 @@ module pfdm_frame_walker
     );
   end
 
-  for (genvar c = 0; c < 4; c++) begin : g_s3_ahead
+  // Every copy is kept, the walker's own included, since synthesis merges a plain register into
+  // a kept copy.
+  for (genvar c = 0; c < 5; c++) begin : g_s3_conn
     (* keep *) always_ff @(posedge s3_clk[LOAD_COPIES+2*H]) begin
-      s3_ahead_conn[c] <= s2_conn;
+      s3_conn_copy[c] <= s2_conn;
     end
   end
+
+  assign s3_conn = s3_conn_copy[4];
 
   for (genvar c = 0; c < LOAD_COPIES; c++) begin : g_s3_data
     always_ff @(posedge s3_clk[c]) begin
@@ -1451,7 +1455,6 @@ module pfdm_frame_walker
     s3_limit <= s2_limit;
     s3_last <= s2_last;
     s3_end_next <= s2_end_next;
-    s3_conn <= s2_conn;
     s3_proto <= s2_proto;
     s3_offset <= s2_offset;
     s3_pkt_first <= s2_pkt_first;
@@ -2121,52 +2124,44 @@ module pfdm_frame_walker
   end
 
   // The stream engine reads its slot ID table at s3's connection and follows these loads.
-  assign wk_ahead_conn = s3_ahead_conn;
+  assign wk_ahead_conn = s3_conn_copy[3:0];
   assign wk_ahead_go   = out_go[OUT_COPIES];
   assign wk_ahead_load = out_load[OUT_COPIES];
   assign wk_ahead_skid = out_skid[OUT_COPIES];
 
-  // Payload writer's copy of the part fields it reads, so that its loads do not pull the stream
-  // engine's copy across the die
-  logic [PARTS-1:0]      write_valid;
-  logic [PARTS-1:0][5:0] write_first;
-  logic [PARTS-1:0][5:0] write_last;
-  logic [PARTS-1:0]      write_fend;
-  logic [PARTS-1:0]      write_fin;
+  // OUTPUT PART FIELDS
+  // The payload writer reads its own copy of the valid, lane and end fields, so that its loads do
+  // not pull the stream engine's copy across the die. Both copies of these fields are kept, since
+  // synthesis merges a plain register into a kept copy; the other fields load with wk_conn.
+  localparam int FIELD_BITS = 15;   // valid, first, last, fend, fin
+  part_t [PARTS-1:0] out_parts;
 
-  (* keep *) always_ff @(posedge out_load_clk[OUT_COPIES]) begin
-    for (int p = 0; p < PARTS; p++) begin
-      if (out_skid[OUT_COPIES]) begin
-        write_valid[p] <= wk_skid_parts[p].valid;
-        write_first[p] <= wk_skid_parts[p].first;
-        write_last[p]  <= wk_skid_parts[p].last;
-        write_fend[p]  <= wk_skid_parts[p].fend;
-        write_fin[p]   <= wk_skid_parts[p].fin;
-      end else begin
-        write_valid[p] <= b_parts[p].valid;
-        write_first[p] <= b_parts[p].first;
-        write_last[p]  <= b_parts[p].last;
-        write_fend[p]  <= b_parts[p].fend;
-        write_fin[p]   <= b_parts[p].fin;
-      end
+  function automatic logic [FIELD_BITS-1:0] part_fields(input part_t part);
+    part_fields = {part.valid, part.first, part.last, part.fend, part.fin};
+  endfunction
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_out_fields
+    logic [FIELD_BITS-1:0] engine_fields;
+    logic [FIELD_BITS-1:0] write_fields;
+
+    (* keep *) always_ff @(posedge out_load_clk[OUT_COPIES]) begin
+      engine_fields <= part_fields(out_skid[OUT_COPIES] ? wk_skid_parts[p] : b_parts[p]);
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PARTS; p++)
-      assert (write_valid[p] === wk_parts[p].valid && write_first[p] === wk_parts[p].first &&
-              write_last[p] === wk_parts[p].last && write_fend[p] === wk_parts[p].fend &&
-              write_fin[p] === wk_parts[p].fin);
-  end
+    (* keep *) always_ff @(posedge out_load_clk[OUT_COPIES]) begin
+      write_fields <= part_fields(out_skid[OUT_COPIES] ? wk_skid_parts[p] : b_parts[p]);
+    end
 
-  always_comb begin
-    wk_write_parts = '0;
-    for (int p = 0; p < PARTS; p++) begin
-      wk_write_parts[p].valid = write_valid[p];
-      wk_write_parts[p].first = write_first[p];
-      wk_write_parts[p].last  = write_last[p];
-      wk_write_parts[p].fend  = write_fend[p];
-      wk_write_parts[p].fin   = write_fin[p];
+    always_comb begin
+      wk_parts[p] = out_parts[p];
+      {wk_parts[p].valid, wk_parts[p].first, wk_parts[p].last, wk_parts[p].fend, wk_parts[p].fin} = engine_fields;
+      wk_write_parts[p] = '0;
+      {wk_write_parts[p].valid, wk_write_parts[p].first, wk_write_parts[p].last, wk_write_parts[p].fend,
+       wk_write_parts[p].fin} = write_fields;
+    end
+
+    always_ff @(posedge clk) begin
+      assert (write_fields === engine_fields);
     end
   end
 
@@ -2176,13 +2171,13 @@ module pfdm_frame_walker
       wk_proto <= wk_skid_proto;
       wk_pkt_start <= wk_skid_pkt_start;
       wk_pkt_end <= wk_skid_pkt_end;
-      wk_parts <= wk_skid_parts;
+      out_parts <= wk_skid_parts;
     end else begin
       wk_conn <= s3_conn;
       wk_proto <= s3_proto;
       wk_pkt_start <= s3_pkt_first;
       wk_pkt_end <= s3_last && s3_last_sub;
-      wk_parts <= b_parts;
+      out_parts <= b_parts;
     end
   end
 
