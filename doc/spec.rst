@@ -431,9 +431,13 @@ operation's update has left the split by then, so the bit can only err towards a
 in the update checks that every credit operation that frees its slot was marked. The mark is a
 flop carried with the operation, and it joins the lookup's wait logic where the operation's valid
 bit did, so it adds no logic level to the lookup stage. The bench run ``credit`` returns every
-byte of a QUIC stream at 16 delays after the packet with its FIN frame and a resend of its first
-bytes. At one delay the FIN part leaves the split as the credit operation moves in, and
-without the same-cycle term the resend is looked up ahead of the free and raises ``NO_SLOT``.
+byte of a QUIC stream beside the packet with its FIN frame and a resend of its first bytes, in 36
+rounds from 16 cycles ahead of the packet's beat to 19 cycles behind it. In one round (3 cycles
+behind) the FIN part leaves the split as the credit operation moves in, and without the same-cycle
+term the resend is looked up ahead of the free and raises ``NO_SLOT``. The range is wide so that a
+change of depth in the credit or ingress path still meets that cycle. In copies of the RTL of
+c135f72 whose credit unit holds the run's returns 6 or 14 cycles longer, or whose hold is offered
+at once, the same-cycle round moved to 3 and 11 cycles ahead and 6 cycles behind.
 
 A stream end may free its slot before its end cell has left egress: an empty END_STREAM part frees
 the slot in its own update when every earlier byte has been returned, and a return can free it

@@ -54,6 +54,8 @@ MAX_SCRIPT = 4096
 LATENCY_LIMIT = 15        # cycles from ingress to egress for an in-order frame on an idle block
 NORMAL_PATH_LIMIT = 19    # the same for a part that the compare stage does not hand over
 EVENT_GAP = 6             # idle cycles before each packet of a burst that opens and frees a slot per packet
+RETURN_LEAD = 16          # cycles by which a return that meets a stream end can lead its packet's beat
+RETURN_LAG = 19           # and lag it
 
 APB_CYCLES = 100          # clk cycles allowed per register access in the watchdog
 APB_RESET_TRIALS = 48     # short APB resets in the run apb_reset
@@ -1637,8 +1639,9 @@ def close_before_stream_end(run, rng):
 def return_meets_stream_end(run, rng):
     # A return that frees a slot meets its stream's end in the stream engine. One packet carries
     # frames of two other streams, the FIN frame of the slot's stream and a resend of that stream's
-    # first bytes. The return of all the stream's bytes follows the packet after 0 to 15 cycles. In
-    # either order the slot is freed once, and the resend is discarded without an event.
+    # first bytes. The return of all the stream's bytes is presented from 16 cycles ahead of the
+    # packet's beat to 19 cycles behind it, in steps of one cycle. In either order the slot is freed
+    # once, and the resend is discarded without an event.
     conn = 48
     slot = 4 * conn
     run.arm(conn, 1)
@@ -1648,12 +1651,15 @@ def return_meets_stream_end(run, rng):
     run.drain()
     sid = 8
     sent = 20
-    for delay in range(16):
+    for delay in range(-RETURN_LEAD, RETURN_LAG + 1):
         lead = quic_stream(1, sent, payload(rng, 8)) + quic_stream(5, sent, payload(rng, 8))
         sent += 8
-        run.quic(conn, lead + quic_stream(sid, 100, payload(rng, 8), fin=True) + quic_stream(sid, 0, first[:10]))
+        # A return ahead of the beat is sent at once, with the beat held back by an ingress gap, so
+        # that the model takes the packet first and the return covers the FIN frame's bytes.
+        run.quic(conn, lead + quic_stream(sid, 100, payload(rng, 8), fin=True) + quic_stream(sid, 0, first[:10]),
+                 gap=max(0, -delay))
         run.send()
-        if delay:
+        if delay > 0:
             run.wait(delay)
         run.credit(slot, run.model.slots[slot].outstanding, mid=True)
         run.drain()
