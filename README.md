@@ -104,7 +104,7 @@ checks:
 | QUIC_OTHER carries the decoded frame type | 8e053b1 | `frames`: QUIC_OTHER value 0x40, cycle 19653 |
 | slots match the whole stream ID, and a freed slot remembers its ended stream | 59bcdb6, 0eb6952 | `slot_reuse`: stream 8193's bytes on stream 1's slot, cycle 38728; `quic_reorder`: a resend opened its stream again, cycle 1407 |
 | a credit operation marks its slot as possibly freed only when the stream has ended, and a side return joins only while its connection has no beat in the lookup | 997ecdc, ab04815 | `workload`, rate mix: 349.0 Gb/s against 400 |
-| retiming: the CLOSE refund selects its bank by the job's own flop, not by the register block's `close_slot` | 917f54c | setup at SS after placement: -128.6 ps from `u_regs.close_slot[0]` (r17); the bench asserts that the two agree in every CLOSE job |
+| retiming: the CLOSE refund selects its bank by the job's own flop, not by the register block's `close_slot` | 917f54c | setup at SS after placement: -128.6 ps from `u_regs.close_slot[0]` (r17); an assertion in the stream engine checks that the two agree in every CLOSE job, and in a copy of the RTL of c135f72 that takes the refund from the other bank, without that assertion, `credit` fails at the ports (CONN_OVERRUN on slot 172, cycle 10473) and so does `reopen` (slot 36, cycle 2746) |
 
 The interface note states every rule that these changes make visible at the ports. The earlier
 rate figure (409.8 Gb/s) came from a credit driver that never presented returns on consecutive
