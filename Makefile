@@ -44,9 +44,10 @@ formal:
 	grep -q 'failed assertion pfdm_realign_probe' $(BUILD)/formal/realign_late/logfile.txt
 	@echo "realigner ready copies proved; the late-gate variant fails, as it must"
 
-# Murphi models, outside CI.
+# Murphi models, outside CI. Each model must pass, and each copy with one rule constant set false
+# must fail with the error listed for it in the script.
 model:
-	bash scripts/run_models.sh
+	MODEL_BUILD=$(abspath $(BUILD))/murphi bash scripts/run_models.sh
 
 # BENCH
 bench:

@@ -5,13 +5,13 @@
 
 const
   SLOTS: 2;
-  CELLS: 4;
+  CELLS: 3;
   LEN: 3;                  -- stream length in units, FIN on the last
   STREAMS: 2;              -- streams of a slot, one after another
   NEXT_LEN: 1;             -- length of a slot's later streams
   REOPENS: 1;              -- next streams in one run, over all slots
-  INIT_W: 2;               -- INIT_STREAM_CREDIT in units
-  INIT_C: 4;               -- INIT_CONN_CREDIT in units
+  INIT_W: 3;               -- INIT_STREAM_CREDIT in units
+  INIT_C: 3;               -- INIT_CONN_CREDIT in units
   QUOTA: 1;                -- HELD_QUOTA in cells
   CHANNELS: 1;
   TURN_MAX: 2;             -- longest release turn in units
@@ -23,7 +23,7 @@ const
 
   -- rule variants, true is the specified design
   DRY_ENDS_TURN: true;     -- a channel that runs dry ends its turn and is freed
-  QUEUE_FIRST: true;       -- an append goes to the wait queue while it is not empty
+  QUEUE_FIRST: true;       -- an append passes a busy wait queue only to a channel that took none of it
   QUOTA_ON_EXTEND: true;   -- extending a held range also needs the quota
   REMEMBER_ENDED: true;    -- a freed slot remembers its stream and discards its late frames
   OPEN_AFTER_DRAIN: true;  -- after CLOSE the slot's next open waits for empty release and egress
@@ -159,6 +159,7 @@ var
   -- release engine
   channel: array [chan_t] of chain_t;
   channel_busy: array [chan_t] of boolean;
+  channel_waited: array [chan_t] of boolean;  -- took cells from the wait queue while it is busy
   waiting: chain_t;
   turn_open: boolean;
   turn_channel: chan_t;
@@ -278,34 +279,35 @@ begin
   return n;
 end;
 
-function owned(o: owner_t): cnt_t;
-var n: cnt_t;
+-- One pass over the cells: the pool flag, and the cells of each owner against that owner's count.
+function ownership_agrees(): boolean;
+var n: array [owner_t] of cnt_t; held: cnt_t; in_channel: array [chan_t] of cnt_t;
 begin
-  n := 0;
-  for c: cell_t do
-    if owner[c] = o then n := n + 1; end;
+  for o: owner_t do
+    n[o] := 0;
   end;
-  return n;
-end;
-
-function counted_cells(): cnt_t;
-var n: cnt_t;
-begin
-  n := 0;
-  for c: cell_t do
-    if counted[c] then n := n + 1; end;
+  for k: chan_t do
+    in_channel[k] := 0;
   end;
-  return n;
-end;
-
-function owned_by_channel(k: chan_t): cnt_t;
-var n: cnt_t;
-begin
-  n := 0;
+  held := 0;
   for c: cell_t do
-    if owner[c] = CHANNEL & owner_channel[c] = k then n := n + 1; end;
+    if pool[c] != (owner[c] = POOL) then
+      return false;
+    end;
+    n[owner[c]] := n[owner[c]] + 1;
+    if counted[c] then
+      held := held + 1;
+    end;
+    if owner[c] = CHANNEL then
+      in_channel[owner_channel[c]] := in_channel[owner_channel[c]] + 1;
+    end;
   end;
-  return n;
+  return n[INGRESS] = pipe_count
+       & n[DECISION] = decision_count
+       & n[WAITING] = waiting.count
+       & n[DISCARDING] = (discard_valid ? discard.count : 0)
+       & held_count = held
+       & (forall k: chan_t do in_channel[k] = channel[k].count end);
 end;
 
 -- Parts still ahead of the stream engine are left out: they are late resends. So are discarded
@@ -467,6 +469,7 @@ begin
   undefine channel;
   for k: chan_t do
     channel_busy[k] := false;
+    channel_waited[k] := false;
     channel[k].count := 0;
   end;
   undefine waiting;
@@ -870,27 +873,35 @@ begin
   end;
 end;
 
+-- While the wait queue holds cells, an append may pass them only to its slot's busy channel, and
+-- only when that channel took none of them. Any other append waits in the decision register.
+function passes_wait_queue(s: slot_t): boolean;
+begin
+  return exists k: chan_t do
+           channel_busy[k] & channel[k].slot = s & !(QUEUE_FIRST & channel_waited[k])
+         end;
+end;
+
 rule "release takes decision"
   decision_count > 0 & link_count + 2 <= LQ_DEPTH
+  & (waiting.count = 0 | passes_wait_queue(decisions[0].desc.slot))
 ==>
 var dec: decision_t; s: slot_t; target: chan_t; found: boolean;
 begin
   dec := decisions[0];
   s := dec.desc.slot;
   found := false;
-  if !(QUEUE_FIRST & waiting.count > 0) then
+  for k: chan_t do
+    if !found & channel_busy[k] & channel[k].slot = s then
+      found := true;
+      target := k;
+    end;
+  end;
+  if waiting.count = 0 then
     for k: chan_t do
-      if !found & channel_busy[k] & channel[k].slot = s then
+      if !found & !channel_busy[k] then
         found := true;
         target := k;
-      end;
-    end;
-    if waiting.count = 0 then
-      for k: chan_t do
-        if !found & !channel_busy[k] then
-          found := true;
-          target := k;
-        end;
       end;
     end;
   end;
@@ -965,6 +976,12 @@ begin
     channel[target].count := channel[target].count + 1;
     owner[h] := CHANNEL;
     owner_channel[h] := target;
+    channel_waited[target] := true;
+    if waiting.count = 0 then
+      for k: chan_t do
+        channel_waited[k] := false;
+      end;
+    end;
   end;
 end;
 
@@ -1021,6 +1038,7 @@ ruleset k: chan_t do
       undefine channel[k];
       channel[k].count := 0;
       channel_busy[k] := false;
+      channel_waited[k] := false;
     end;
   end;
 end;
@@ -1122,15 +1140,7 @@ end;
 
 -- CHECKS
 invariant "every cell has exactly one owner"
-  forall c: cell_t do
-    (pool[c] = (owner[c] = POOL))
-  end
-  & owned(INGRESS) = pipe_count
-  & owned(DECISION) = decision_count
-  & owned(WAITING) = waiting.count
-  & owned(DISCARDING) = (discard_valid ? discard.count : 0)
-  & held_count = counted_cells()
-  & (forall k: chan_t do owned_by_channel(k) = channel[k].count end);
+  ownership_agrees();
 
 invariant "held cells within quota"
   held_count <= QUOTA;
