@@ -1111,11 +1111,15 @@ def run_quic_reorder():
     run.drain()
     run.read(REG_HELD, 0)
 
-    # held-cell quota of two cells
+    # held-cell quota of two cells, which also refuses extensions at either end of a held range
     run.write(REG_HELD_QUOTA, 2)
     frame(0, 100, 140, conn=12)
     frame(4, 100, 140, conn=12)
     frame(8, 100, 140, conn=12)
+    run.drain()
+    run.read(REG_HELD, 2)
+    frame(0, 140, 180, conn=12)
+    frame(4, 60, 100, conn=12)
     run.drain()
     run.read(REG_HELD, 2)
     frame(0, 0, 100, conn=12)
@@ -1208,11 +1212,13 @@ def run_quic_reorder():
 
     # a gap filler whose held range follows it, while egress stalls and 16 long frames hold every
     # channel: the wait queue takes the filler with the held chain behind it and moves the chain on
-    # cell by cell once egress runs again
+    # cell by cell once egress runs again. The stream's next in-order part waits behind the chain,
+    # also once the filler has taken a channel and the chain's next cell is still being read.
     for conn in (16, 17, 18, 19):
         run.arm(conn, 0)
     run.arm(20, 1)
     gap = payload(rng, 400)
+    after = payload(rng, 40)
     run.quic(20, quic_stream(0, 50, gap[50:400], with_offset=True))
     run.drain()
     run.ready(0, 0, 0)
@@ -1221,6 +1227,7 @@ def run_quic_reorder():
     run.wait_sent()
     run.wait(100)
     run.quic(20, quic_stream(0, 0, gap[0:50], with_offset=True))
+    run.quic(20, quic_stream(0, 400, after, with_offset=True))
     run.wait_sent()
     run.wait(100)
     run.ready(0, 0, 1)

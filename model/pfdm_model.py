@@ -690,11 +690,9 @@ class Model:
             else:
                 action = "hold" if self.held_total < self.held_quota else "drop"
         elif start == held_end or stop == held_start:
-            if self.held_total >= self.held_quota:
-                raise Ambiguity("held range extension at the quota")
             if stop - expected >= 1 << 16:
                 raise Ambiguity("held range would end 64 KB or more past the expected offset")
-            action = "hold"
+            action = "hold" if self.held_total < self.held_quota else "drop"
         elif (start >= held_start and stop <= held_end) or stop < held_start or start > held_end:
             action = "drop"
         else:

@@ -132,6 +132,10 @@ class Quic(unittest.TestCase):
                      quic_stream(4, 50, bytes(10), with_offset=True))
         self.assertEqual(model.held_total, 1)
         self.assertEqual(codes(model, 13)[-1], (pm.DROPPED, 10))
+        model.packet(1, 3, 3, 0, quic_stream(0, 60, bytes(10), with_offset=True) +
+                     quic_stream(0, 40, bytes(10), with_offset=True))
+        self.assertEqual(model.held_total, 1)
+        self.assertEqual(codes(model, 12)[-2:], [(pm.DROPPED, 10), (pm.DROPPED, 10)])
         model.packet(1, 3, 3, 0, quic_stream(0, 0, bytes(50)) + quic_stream(0, 0, bytes(60)))
         model.packet(1, 3, 3, 0, quic_stream(0, 60, bytes(50), with_offset=True))
         self.assertEqual(model.held_total, 0)
