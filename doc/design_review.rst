@@ -130,8 +130,8 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
        wait queue would overtake them.
      - high
      - While the wait queue holds any cell, every new append goes to it as well.
-     - bench run ``pool``. The reassembly model passes without the rule, because its window of two
-       units never puts three cells of a stream in the release engine
+     - bench run ``quic_reorder`` (a gap filler whose held chain waits in the wait queue, with the
+       stream's next part behind it); reassembly model (chain out of stream order without the rule)
    * - C1
      - Egress and events carry only the slot, so the host cannot tell which stream ID a slot holds.
      - high

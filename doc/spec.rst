@@ -1119,16 +1119,19 @@ accepted, and a second hand-off of one entry fails too. The event port may stall
 for up to five cycles, only from a cycle in which a one-part entry of slot 0 waits ahead of an
 empty update, and no input comes during a stall. Leaving the other slots' cells out lets the idle
 flag rise sooner, so it adds hand-offs and hides none. The model passes (Murphi models, below).
-Without the condition on the output stage's last cycle it fails with a slot's cells out of order
-(52,609 states on two threads), and with a hand-off in a cycle in which the part stays it fails
-with a part handed over twice (11,283 states). The model has no slot allocation and no events, so
-it leaves out the hand-off of a part whose slot its lookup has just allocated and the open at the
-split.
+Without the condition on the output stage's last cycle it fails with a slot's cells out of order,
+and with a hand-off in a cycle in which the part stays it fails with a part handed over twice
+(constants ``HAND_AFTER_OUTPUT`` and ``HAND_ON_MOVE``, Murphi models below). The model has no
+slot allocation and no events, so it leaves out the hand-off of a part whose slot its lookup has
+just allocated and the open at the split.
 
 Murphi models
 -------------
 
-``make model`` checks two Murphi models with rumur, each within the script's limit of 300 s. The
+``make model`` checks two Murphi models with rumur, each within the script's limit of 300 s. Each
+rule that a model decides has a constant, and after each model the script builds one copy per
+constant with that constant false. Every copy must stop with the error that the script lists for
+it, so a copy that passes, runs out of time or stops with another error fails the target. The
 stream-record pipeline model is described with the hand-off above. It has both banks, two parts per
 beat, credit operations with side returns and the bypasses of the update, but no slot allocation,
 so the ``finished`` and ``ending`` bits, the lookup's wait for pending frees and the credit mark
@@ -1136,9 +1139,11 @@ are not in it.
 
 The reassembly model follows one connection of two slots through the peer, the payload writer, the
 stream engine, one release channel with the wait queue and the link write queue, and the host. A
-unit stands for one cell. Streams are three units long, the window is two units, the connection
-credit four, the held quota one cell and the pool four cells. The connection is HTTP/2 or QUIC,
-chosen at the start:
+unit stands for one cell. Streams are three units long, the window is three units, the connection
+credit three, the held quota one cell and the pool three cells. With a window as long as the
+stream, one stream can hold a range of two units and have three cells in the release engine at
+once, which the wait-queue and quota rules need, and the connection credit, below the two windows
+together, is the limit that binds. The connection is HTTP/2 or QUIC, chosen at the start:
 
 - a QUIC peer sends any offset within its limits, in any order, and may resend at the receiver's
   expected offset;
@@ -1152,7 +1157,11 @@ chosen at the start:
 - a freed slot remembers its stream and discards that stream's late frames;
 - one slot in a run takes a second stream, one unit long, after its first has been freed or
   closed. Sent earlier, the design would give the stream another slot, which the model does not
-  have.
+  have;
+- the release engine takes appends by the rule of the Release section: while the wait queue holds
+  cells, an append goes only to its slot's busy channel, and only when that channel took none of
+  those cells. Any other append waits, so the wait queue holds one append at a time. Moves from
+  the wait queue do not go first, which only adds orders.
 
 Besides the ownership, chain order, quota, in-order egress and deadlock checks, it checks that the
 connection credit plus the charge of the open streams (``INIT_STREAM_CREDIT`` less the window, plus
@@ -1170,19 +1179,24 @@ after ``CLOSE``, and a next open that waits while the closed stream's bytes are 
      - time on two threads
      - result
    * - reassembly
-     - 6,728,907
-     - 26,346,649
-     - 191 s
+     - 4,287,204
+     - 15,677,380
+     - 76 s
      - pass
    * - stream-record pipeline
      - 2,635,791
      - 21,218,228
-     - 170 s
+     - 158 s
      - pass
 
-Both rows come from ``MODEL_THREADS=2 make model`` at 4ed1221. The second stream is one unit long
-to stay within the limit, because with three units the reassembly model ran past 37 M states in
-900 s. Each rule has a constant, and the copy of the model with the constant false gives:
+Both rows come from ``MODEL_THREADS=2 make model`` at 98d9f87. The window was two units before,
+with a connection credit and pool of four, and the copies without the wait-queue or the quota rule
+passed (6.7 M states in 191 s), because no stream could have three cells in the release engine or
+a held range of two. A window of three with the credit and pool left at four gave 26.0 M states in
+719 s (with the earlier append rule, which let appends join a busy wait queue), so both were cut to
+three. The second stream is one unit long to stay within the limit: with three units, at the window
+of two, the model ran past 37 M states in 900 s. The copies of the reassembly model with one
+constant false give:
 
 .. list-table::
    :header-rows: 1
@@ -1193,32 +1207,66 @@ to stay within the limit, because with three units the reassembly model ran past
    * - ``DRY_ENDS_TURN``
      - a channel that runs dry ends its turn
      - deadlock: an HTTP/2 slot closed between a frame's packets leaves a turn open that no frame
-       end closes, and the next open waits for it
-   * - ``REMEMBER_ENDED``
-     - a freed slot discards late frames of its stream
-     - a QUIC resend behind the stream's end opens the freed slot again, and the second invariant
-       fails
-   * - ``OPEN_AFTER_DRAIN``
-     - the next open after ``CLOSE`` waits for the release engine and egress
-     - a cell of the closed stream reaches egress after the next open, and the first invariant fails
-   * - ``REFUND_HELD``
-     - ``CLOSE`` refunds the held range with its gap
-     - the credit check fails at the ``CLOSE`` of a slot with a held unit
-   * - ``H2_WINDOW_AT_START``
-     - HTTP/2 lowers the window for a whole frame at its start
-     - the credit check fails at the first part of a two-unit frame
+       end closes, and the next open waits for it (6,754 states)
    * - ``QUEUE_FIRST``
-     - an append goes to the wait queue while it is not empty
-     - passes, because a window of two units never puts three cells of a stream in the release
-       engine
+     - an append passes a busy wait queue only to its slot's channel, and only when that channel
+       took none of the queue's cells
+     - a QUIC gap filler goes to the wait queue with the held unit spliced behind it, the filler
+       takes the freed channel, and the stream's next unit is appended behind it, ahead of the held
+       unit: the chain-order assertion fails (160,296 states)
    * - ``QUOTA_ON_EXTEND``
      - extending a held range also needs the quota
-     - passes, because a window of two units never lets a held range grow past one unit
+     - a QUIC stream holds one unit and the next unit extends the range to two cells against a
+       quota of one, and the quota invariant fails (713 states)
+   * - ``REMEMBER_ENDED``
+     - a freed slot discards late frames of its stream
+     - a QUIC resend behind the stream's end opens the freed slot again. The invariant on freed
+       streams fails (751,381 states), or, when a thread meets it first, the peer's
+       connection-credit assertion, since the resend is charged again
+   * - ``OPEN_AFTER_DRAIN``
+     - the next open after ``CLOSE`` waits for the release engine and egress
+     - a cell of the closed stream reaches egress after the next open, and the invariant on the
+       host's view fails (2,117 states)
+   * - ``REFUND_HELD``
+     - ``CLOSE`` refunds the held range with its gap
+     - the credit check fails at the ``CLOSE`` of a slot with a held unit (100 states)
+   * - ``H2_WINDOW_AT_START``
+     - HTTP/2 lowers the window for a whole frame at its start
+     - the credit check fails at the first part of a two-unit frame (83 states)
 
-The reassembly model has no ARM, no overrun, no padding and no empty stream end. A slot is therefore
-freed only after its last beat has left, and the wait of a new stream behind a freed slot's end beat
-is not checked. It also leaves out a late frame of an ended stream whose slot a new stream has
-taken, which the design opens again as the interface note states (Streams and slots).
+The state counts of the copies are from the same run, and with two threads they change from run
+to run. The bench had no case of the wait-queue or the quota rule. The bench run ``quic_reorder``
+now sends both counterexamples, and fails on copies of the RTL without the release engine's
+``chan_waited`` term in ``append_own`` or without the quota on a prepend or append to a held range.
+The copies of the pipeline model give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - rule
+     - result when false
+   * - ``CONN_BYPASS``
+     - the connection half comes from the in-flight write-backs too, not only the register
+     - the connection credit differs from the reference (3,256 states)
+   * - ``SIDE_WAITS``
+     - side returns wait for writes of their slot, and later users wait for them
+     - a part's outcome differs from the reference (1,184,884 states)
+   * - ``SIDE_UNBYPASS``
+     - a side write takes older results of its slot out of the bypass
+     - a part's outcome differs from the reference (2,309,369 states)
+   * - ``HAND_AFTER_OUTPUT``
+     - no hand-off while the output stage holds an append or held one in the last cycle
+     - cells of slot 0 reach the release engine's tokens out of order (174,482 states)
+   * - ``HAND_ON_MOVE``
+     - a hand-off only in a cycle in which the part moves on into the update
+     - a part is handed over twice (143,728 states)
+
+The reassembly model has one release channel, and no ARM, no overrun, no padding and no empty
+stream end. A slot is therefore freed only after its last beat has left, and the wait of a new
+stream behind a freed slot's end beat is not checked. It also leaves out a late frame of an ended
+stream whose slot a new stream has taken, which the design opens again as the interface note
+states (Streams and slots).
 
 Sizes
 -----
