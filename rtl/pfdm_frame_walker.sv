@@ -25,6 +25,8 @@ module pfdm_frame_walker
   output logic                      wk_pkt_end,
   output part_t [PARTS-1:0]         wk_parts,
   output part_t [PARTS-1:0]         wk_write_parts,  // payload writer's copy: valid, lanes and ends only
+  output logic  [3:0][2:0]          wk_early_conn,   // s2's connection within its group of eight
+  output logic                      wk_early_load,   // s3 loads from s2
   output logic  [3:0][5:0]          wk_ahead_conn,   // s3's connection, one copy per table column
   output logic                      wk_ahead_go,     // the output skid loads from s3
   output logic                      wk_ahead_load,   // the output register loads
@@ -1280,12 +1282,25 @@ module pfdm_frame_walker
     end
   end
 
+  // s2's connection and its low bits for the stream engine's table read, each kept, since a plain
+  // register merges into a kept copy
+  logic [3:0][2:0] s2_low_copy;
+
+  (* keep *) always_ff @(posedge s2_clk[LOAD_COPIES]) begin
+    s2_conn <= s1_conn;
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_s2_low
+    (* keep *) always_ff @(posedge s2_clk[LOAD_COPIES]) begin
+      s2_low_copy[c] <= s1_conn[2:0];
+    end
+  end
+
   always_ff @(posedge s2_clk[LOAD_COPIES]) begin
     s2_limit <= s1_limit;
     s2_last <= s1_last;
     s2_end_next <= s1_end_next;
     s2_end_count <= s1_end_count;
-    s2_conn <= s1_conn;
     s2_proto <= s1_proto;
     s2_offset <= s1_offset;
     s2_pkt_first <= start_pass;
@@ -2123,7 +2138,9 @@ module pfdm_frame_walker
     wk_skid_parts <= b_parts;
   end
 
-  // The stream engine reads its slot ID table at s3's connection and follows these loads.
+  // The stream engine reads its slot ID table at s2's and s3's connections and follows these loads.
+  assign wk_early_conn = s2_low_copy;
+  assign wk_early_load = s3_load[LOAD_COPIES+2*H];
   assign wk_ahead_conn = s3_conn_copy[3:0];
   assign wk_ahead_go   = out_go[OUT_COPIES];
   assign wk_ahead_load = out_load[OUT_COPIES];

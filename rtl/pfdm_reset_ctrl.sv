@@ -75,10 +75,28 @@ module pfdm_reset_ctrl #(
 
   assign sweep_next = core_rst[0] || (sweep_active && sweep_count != 7'(SWEEP_CYCLES - 1));
 
-  assign ports_open_next = !core_rst_stage && !sweep_next;
+  logic       open_next;
+  logic [6:0] count_next;
+
+  assign open_next  = !core_rst_stage && !sweep_next;
+  assign count_next = core_rst[0] ? '0 : sweep_active ? sweep_count + 7'd1 : sweep_count;
 
   always_ff @(posedge clk) begin
-    ports_open <= ports_open_next;
+    ports_open <= open_next;
+  end
+
+  // The realigner reads ports_open_next from a flop of its own, formed a cycle ahead from the
+  // synchronizer output and the sweep's next state, since the combined term crossed the die from
+  // the south pins (r19: -147.7 ps into u_realign.ra_ready_copy).
+  always_ff @(posedge clk) begin
+    ports_open_next <= core_rst_n_sync && !core_rst_stage &&
+                       !(sweep_next && count_next != 7'(SWEEP_CYCLES - 1));
+  end
+
+  // Checked from the first edge that follows a known synchronizer state, so power-up is skipped
+  always_ff @(posedge clk) begin
+    if (core_rst_stage || core_rst_n_sync)
+      assert (ports_open_next == open_next);
   end
 
   // The ready level is cleared as rst_n falls, so that the APB side never takes an acknowledge

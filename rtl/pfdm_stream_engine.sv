@@ -13,6 +13,8 @@ module pfdm_stream_engine
   input  logic                        wk_valid,
   output logic                        wk_ready,
   input  logic [5:0]                  wk_conn,
+  input  logic [3:0][2:0]             wk_early_conn,  // the walker's s2 connection within its group of eight
+  input  logic                        wk_early_load,
   input  logic [3:0][5:0]             wk_ahead_conn,  // the walker's next beat, one copy per table column
   input  logic                        wk_ahead_go,
   input  logic                        wk_ahead_load,
@@ -1523,10 +1525,14 @@ module pfdm_stream_engine
   end
 
   // TABLE COPIES
-  // The 64-to-1 read is taken at s3's connection in the walker, a cycle before its beat reaches
-  // the walker's output or skid, into copies that load with those registers. The beat skid keeps
-  // a third copy. Each copy takes the split's writes of its own connection, so at intake it
-  // equals the table.
+  // The 64-to-1 read takes two cycles. While a beat moves from the walker's s2 stage into s3, an
+  // 8-to-1 select in each group of eight connections loads near_ids, which then holds the four
+  // entries of s3's connection in every group. While the beat moves on to the walker's output or
+  // skid, an 8-to-1 select among the groups loads copies that follow those registers, and the beat
+  // skid keeps a third copy. Every copy takes the split's writes of its own connection, so at
+  // intake it equals the table.
+  logic [3:0][61:0] near_ids [8];   // group g: slots of connection {g, s3's low bits}
+  logic [3:0][61:0] near_next [8];
   logic [3:0][61:0] ahead_ids;      // slots of the walker's s3 connection
   logic [3:0][61:0] wk_ids;         // slots of wk_conn
   logic [3:0][61:0] wk_skid_ids;    // slots of the walker's skid connection
@@ -1536,9 +1542,39 @@ module pfdm_stream_engine
   logic [3:0][61:0] wk_skid_ids_now;
 
   always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      for (int s = 0; s < 4; s++) begin
+        logic [5:0] early;
+        logic [5:0] ahead;
+        early = {3'(g), wk_early_conn[s]};
+        ahead = wk_ahead_conn[s];
+        ahead[5:3] = 3'(g);
+        if (wk_early_load) begin
+          near_next[g][s] = slot_id[{early, 2'(s)}];
+          if (id_write[s] && r_op.conn == early)
+            near_next[g][s] = id_write_data[s];
+        end else begin
+          near_next[g][s] = near_ids[g][s];
+          if (id_write[s] && r_op.conn == ahead)
+            near_next[g][s] = id_write_data[s];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 8; g++)
+      near_ids[g] <= near_next[g];
+  end
+
+  always_comb begin
     for (int s = 0; s < 4; s++) begin
-      ahead_ids[s] = slot_id[{wk_ahead_conn[s], 2'(s)}];
-      if (id_write[s] && r_op.conn == wk_ahead_conn[s])
+      logic [5:0]       ahead;
+      logic [3:0][61:0] group;
+      ahead = wk_ahead_conn[s];
+      group = near_ids[ahead[5:3]];
+      ahead_ids[s] = group[s];
+      if (id_write[s] && r_op.conn == ahead)
         ahead_ids[s] = id_write_data[s];
       wk_ids_now[s] = wk_ids[s];
       if (id_write[s] && r_op.conn == wk_conn)
@@ -1546,6 +1582,21 @@ module pfdm_stream_engine
       wk_skid_ids_now[s] = wk_skid_ids[s];
       if (id_write[s] && r_op.conn == wk_skid_conn)
         wk_skid_ids_now[s] = id_write_data[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst) begin
+      for (int g = 0; g < 8; g++) begin
+        for (int s = 0; s < 4; s++) begin
+          logic [5:0]       ahead;
+          logic [3:0][61:0] group;
+          ahead = wk_ahead_conn[s];
+          ahead[5:3] = 3'(g);
+          group = near_ids[g];
+          assert (group[s] === slot_id[{ahead, 2'(s)}]);
+        end
+      end
     end
   end
 

@@ -252,6 +252,8 @@ module potoo_fdm
   logic                wk_pkt_end;
   part_t [PARTS-1:0]   wk_parts;
   part_t [PARTS-1:0]   wk_write_parts;
+  logic [3:0][2:0]     wk_early_conn;
+  logic                wk_early_load;
   logic [3:0][5:0]     wk_ahead_conn;
   logic                wk_ahead_go;
   logic                wk_ahead_load;
@@ -280,6 +282,8 @@ module potoo_fdm
     .wk_pkt_end   (wk_pkt_end),
     .wk_parts     (wk_parts),
     .wk_write_parts (wk_write_parts),
+    .wk_early_conn  (wk_early_conn),
+    .wk_early_load  (wk_early_load),
     .wk_ahead_conn  (wk_ahead_conn),
     .wk_ahead_go    (wk_ahead_go),
     .wk_ahead_load  (wk_ahead_load),
@@ -430,6 +434,8 @@ module potoo_fdm
     .wk_valid           (wk_lookup_valid),
     .wk_ready           (wk_lookup_ready),
     .wk_conn            (wk_conn),
+    .wk_early_conn      (wk_early_conn),
+    .wk_early_load      (wk_early_load),
     .wk_ahead_conn      (wk_ahead_conn),
     .wk_ahead_go        (wk_ahead_go),
     .wk_ahead_load      (wk_ahead_load),

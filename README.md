@@ -53,7 +53,7 @@ an estimate. The design is flat, so flat timing across a hierarchy does not appl
 | line and branch coverage | 90% each | 99.58% lines, 99.39% branches | as above, b404301 | closed |
 | release engine head invariant, realigner ready copies | proofs pass, failing variants fail | both | `make formal` in CI, b404301 | closed |
 | four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck` in CI, b404301 | closed |
-| Murphi models | pass within 300 s each on two threads | reassembly 6.73 M states in 191 s, with HTTP/2 frames cut across packets, remembered ended streams and a slot's next stream after CLOSE; pipeline 2.64 M states in 170 s; both pass, and the copies without each new rule fail | `MODEL_THREADS=2 make model`, 4ed1221 | closed |
+| Murphi models | pass within 300 s each on two threads | reassembly 4.29 M states in 78 s (window of three units), pipeline 2.64 M states in 159 s; both pass, and the copy with each of their 12 rules switched off fails with its own error | `MODEL_THREADS=2 make model`, 98d9f87 | closed |
 | sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in CI, b404301 | closed |
 | in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in CI, b404301 | open |
 | cells | about 48,000 (the size check allows 72,000 at synthesis) | 222,704 at synthesis of 8c42d45 (r17), 168,263 at 84e9852 (r14); the stream engine's table of 256 whole stream IDs (15,872 flops) is most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r17, 52fe657; r7, d775cec | open (`signoff/pending`) |
@@ -105,6 +105,7 @@ checks:
 | slots match the whole stream ID, and a freed slot remembers its ended stream | 59bcdb6, 0eb6952 | `slot_reuse`: stream 8193's bytes on stream 1's slot, cycle 38728; `quic_reorder`: a resend opened its stream again, cycle 1407 |
 | a credit operation marks its slot as possibly freed only when the stream has ended, and a side return joins only while its connection has no beat in the lookup | 997ecdc, ab04815 | `workload`, rate mix: 349.0 Gb/s against 400 |
 | retiming: the CLOSE refund selects its bank by the job's own flop, not by the register block's `close_slot` | 917f54c | setup at SS after placement: -128.6 ps from `u_regs.close_slot[0]` (r17); an assertion in the stream engine checks that the two agree in every CLOSE job, and in a copy of the RTL of c135f72 that takes the refund from the other bank, without that assertion, `credit` fails at the ports (CONN_OVERRUN on slot 172, cycle 10473) and so does `reopen` (slot 36, cycle 2746) |
+| retiming: the slot ID table is read a cycle ahead, at the walker's s3 connection, into copies that load with the walker's output and skid registers; the table's flops load by enable instead of 256 clock gates; the payload writer reads its own copy of the parts' valid, lane and end fields | c135f72, 35662f2 | setup at SS after placement (r17): -316.3 ps from `beat_skid_valid` to `b_id_table`, -229.0 ps from `u_frame_walker.wk_parts[305]` to `pw_valid`; r17's tree stage hung the table gates' 1,024 clones 83.5 ps after the free registers on average; the bench asserts in every cycle that each copy equals its source |
 
 The interface note states every rule that these changes make visible at the ports. The earlier
 rate figure (409.8 Gb/s) came from a credit driver that never presented returns on consecutive
