@@ -582,3 +582,15 @@ finish detailed routing and a full sign-off run.
      - not routed
      - 54% after placement; the retiming was taken out again; picture ``img/place_r18.png``
      - ``timing_r17.rst``
+   * - r19
+     - 35662f2 with the outline of 845fb9e (table read at s3 into copies, table flops on enables)
+     - placement
+     - -246.5 (the table's read from the s3 connection copies into the walker-side copies; the
+       stream engine's hand-off into the payload writer at -149.8)
+     - -99.6
+     - 
+     - 
+     - not routed
+     - 262,422 cells at synthesis, 52.0% at the floorplan, placement 101 minutes on 8 threads;
+       picture ``img/place_r19.png``
+     - ``timing_r19.rst``

@@ -1,0 +1,102 @@
+r19 and r20: the stream-ID table read ahead of the lookup
+=========================================================
+
+r17 placed at -316.3 ps with the table's 64-to-1 read by the beat's connection on the compare
+path, and its tree stage hung the table gates' 1,024 clones 83.5 ps late (``timing_r17.rst``).
+Run r19 lays out the RTL of 35662f2 with three changes:
+
+- the table is read at the walker's s3 connection, from four kept copies of it, into copies that
+  load with the walker's output and skid registers, so the read has a cycle of its own;
+- the table's flops load by enable, and its 256 clock gates are gone (125 gates left of 381);
+- the payload writer reads its own kept copy of the parts' valid, lane and end fields.
+
+Synthesis gave 262,422 cells (222,704 for r17). The enables are mapped as two cells a bit
+(31,744 cells), and the copies add 780 flops. The 52% rule then gives an outline of
+361.530 x 278.100 um (845fb9e), and the floorplan started at 52.0%. Placement took 101 minutes on
+eight threads. Figures are placement estimates at SS in the functional mode.
+
+Placement
+---------
+
+::
+
+  worst slack max -246.55
+  tns max -99620.67
+  violating endpoints: 2653
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - endpoints
+     - worst (ps)
+     - worst path
+   * - stream engine, table read into the walker-side copies
+     - 2,464
+     - -246.5
+     - ``u_frame_walker.wk_ahead_conn[13]`` to ``wk_ids[144]``
+   * - payload writer
+     - 78
+     - -149.8
+     - ``u_stream_engine.hand_slot[1]`` to ``wk_ready``
+   * - realigner
+     - 1
+     - -147.7
+     - ``u_reset_ctrl.core_rst_stage`` to ``ra_ready_copy[0]``
+   * - release engine
+     - 39
+     - -106.5
+     - ``u_stream_engine.hand_slot[0]`` to ``tokens[108]``
+   * - stream engine, other
+     - 14
+     - -70.3
+     - ``r_lane[366]`` to ``r_free``
+   * - cell pool
+     - 12
+     - -68.9
+     - ``u_stream_engine.hand_slot[1]`` to ``take_hot[0]``
+   * - reset block
+     - 1
+     - -49.9
+     - ``core_rst_stage`` to ``ports_open``
+   * - frame walker
+     - 43
+     - -12.8
+     - ``st_far`` to ``window_lane[10]``
+
+The compare path of r17 is gone, and the payload writer's own copy took the walker's parts off its
+worst paths (r17: -229.0 ps from ``wk_parts[305]``). The read itself does not fit a cycle. From the
+s3 connection copy it runs through seven repeaters to the select decode, then an AND-OR tree of
+OR4 cells with ten more repeaters between its levels, 1,100 ps in all::
+
+  0.0    u_frame_walker.wk_ahead_conn[13]$_DFF_P_/CLK
+  176.6  place106107/Y (three repeaters)
+  402.4  _271061_/Y (NOR2x1, select decode, after four more)
+  626.7  _271072_/Y (OR4x1)
+  863.5  _276223_/Y (OA211x2, after three repeaters)
+  1100.4 u_stream_engine.wk_ids[144]$_DFFE_PP_/D   slack -246.5
+
+The table's flops and their enables take about a fifth of the cell area, so however they are
+placed the read crosses a region well over 100 um wide. The realigner's path is the reset block's
+``ports_open_next`` (``!core_rst_stage && !sweep_next``), formed at the south pins and carried
+across the die through 13 repeaters. The ``hand_slot`` families run from the stream engine's
+update register through the release engine's 256-to-1 ``open_pending`` select into its read
+enables and the payload writer's ready, and are long for the same reason: the outline has grown
+by 8% in area since r17.
+
+.. image:: img/place_r19.png
+
+RTL after r19
+-------------
+
+Commit 34d6e76 splits the read over two cycles. While the beat moves from s2 into s3, an 8-to-1
+select in each group of eight connections loads ``near_ids`` (8 x 248 flops); while it moves on to
+the walker's output or skid, an 8-to-1 select among the groups loads the copies as before. The
+realigner's ``ports_open_next`` is now a flop of its own, loaded a cycle ahead from the
+synchronizer output and the sweep's next state. Assertions compare every copy with its source in
+every cycle, and scratch copies without the writes' bypass fail them.
+
+Not run
+-------
+
+The ``hand_slot`` families are not yet addressed.
