@@ -6,26 +6,24 @@ finds the frames, checks each against its stream's record and credit, stores the
 cells and releases every stream's bytes in order to host DMA on a second 512-bit AXI4-Stream. It is
 closed flat in ASAP7 at 1.09375 GHz (914 ps) with 12 SRAM macros.
 
-![placed layout of r17](runs/img/place_r17.png)
+![placed layout of r19](runs/img/place_r19.png)
 
 ## Status
 
 The design is not signed off. Since the RTL freeze at 3a41764 the RTL has taken the repairs listed
-below, each with a failing test as its reason, and one retiming of those repairs. The bench,
-mutants, coverage, proofs and the four-state reset run pass on the RTL of b404301 (CI). The
-synthesized netlist of 8c42d45 has 222,704 cells, and the 52% rule gives it a larger outline,
-348.192 x 267.840 um.
+below, each with a failing test as its reason, and retimings of those repairs, each with a failing
+setup figure as its reason and an assertion that it changes nothing at the ports. The bench,
+mutants, coverage, proofs and the four-state reset run pass in CI. The synthesized netlist of
+34d6e76 has 270,512 cells, and the 52% rule gives it an outline of 365.742 x 281.340 um.
 
-Run r17 (205d4d7) placed that RTL at -316.3 ps (TNS -20.4 ns, 185 endpoints), led by the
-stream-ID table's read into the lookup's compares, whose flops spread over 180 x 105 um, then the
-walker's parts into the payload writer (-229.0 ps) (`runs/timing_r17.rst`). Run r18 (cef4f81)
-read the table a cycle ahead into registered copies and placed at -350.5 ps (TNS -74.1 ns),
-because the read then waited for the walker's load and the payload writer's ready, so that
-retiming was taken out again. r17's tree stage spread the clock arrivals over 236 ps (282.3 ps of
-setup skew), read -452.1 ps before its setup repair and -257.1 ps (TNS -87.9 ns) after it, and
-was stopped in its hold repair. The tree builder balances its sinks within 65.2 ps, and the
-spread comes from hanging the 2,052 clock-gate clones after it, the stream-ID table's among them.
-The table's place in the floorplan and the clock tree is open work on this outline.
+The stream engine keeps every slot's whole stream ID in a table of 15,872 flops. Run r17 (205d4d7)
+placed its 64-to-1 read on the lookup's compare path at -316.3 ps, and its tree stage hung the
+table's 1,024 clock-gate clones 83.5 ps after the other registers (`runs/timing_r17.rst`). Run r19
+(35662f2) read the table a cycle ahead from the walker's s3 connection, on enables instead of clock
+gates, and placed at -246.5 ps (TNS -99.6 ns, 2,653 endpoints): the read alone takes 1,100 ps
+across the table's flops, and the stream engine's hand-off into the payload writer and release
+engine follows at -149.8 ps (`runs/timing_r19.rst`). Commit 34d6e76 splits the read over two cycles
+and registers the realigner's copy of the reset block's port gate; run r20 places it.
 
 The tree stage now feeds a gate clone with late port registers from higher up the tree and clocks
 a failing register later where its launch and hold side have room (c2a5c8f). Run r15, on the RTL
@@ -41,7 +39,7 @@ latest routed design: -28.0 ps at SS after its ECO routing by the stage's own ex
 (`runs/eco_route_r10.rst`), and B0 has not been built on a current A0.
 
 The open items, each with its figure and cause, are in `signoff/pending`: setup at SS (the
-stream-ID table's read, the walker into the payload writer, and the tree's spread), the size,
+stream-ID table's read, the stream engine's hand-off into the payload writer and release engine, and the tree), the size,
 port skew and slew at sign-off, routing, the normal-path latency of 19 cycles and the two surviving
 mutants. Every SRAM has a typical-only timing model, so every timing figure that crosses a macro is
 an estimate. The design is flat, so flat timing across a hierarchy does not apply.
@@ -56,14 +54,14 @@ an estimate. The design is flat, so flat timing across a hierarchy does not appl
 | Murphi models | pass within 300 s each on two threads | reassembly 4.29 M states in 78 s (window of three units), pipeline 2.64 M states in 159 s; both pass, and the copy with each of their 12 rules switched off fails with its own error | `MODEL_THREADS=2 make model`, 98d9f87 | closed |
 | sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in CI, b404301 | closed |
 | in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in CI, b404301 | open |
-| cells | about 48,000 (the size check allows 72,000 at synthesis) | 222,704 at synthesis of 8c42d45 (r17), 168,263 at 84e9852 (r14); the stream engine's table of 256 whole stream IDs (15,872 flops) is most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r17, 52fe657; r7, d775cec | open (`signoff/pending`) |
-| setup at SS, placed | -46 ps (5% of the period) | -316.3 ps, TNS -20.4 ns on 185 endpoints (the stream-ID table's read, then the walker into the payload writer); r14 read -82.4 ps on the RTL of 84e9852 | r17, 205d4d7 | open |
+| cells | about 48,000 (the size check allows 72,000 at synthesis) | 270,512 at synthesis of 34d6e76 (r20); 262,422 at 35662f2 (r19), 222,704 at 8c42d45 (r17), 168,263 at 84e9852 (r14). The stream engine's table of 256 whole stream IDs (15,872 flops, with two enable cells a bit since 35662f2) is most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r20, a9b48e2; r7, d775cec | open (`signoff/pending`) |
+| setup at SS, placed | -46 ps (5% of the period) | -246.5 ps, TNS -99.6 ns on 2,653 endpoints (the stream-ID table's read, then the stream engine's hand-off into the payload writer); r17 read -316.3 ps and r14 -82.4 ps | r19, 35662f2 | open |
 | setup at SS, tree stage | | -45.2 ps, TNS -4.35 ns after the hold repair (estimate) | r15, c2a5c8f | measured |
 | setup and hold, sign-off | 0 at every corner | setup at SS -96.5 ps (616 of 53,288 endpoints, TNS -6.0 ns), TT and FF met; hold met at every corner; shift mode met (r6). r8 after detailed routing: -69.7 ps, TNS -5.4 ns, and -28.0 ps after its ECO routing (stage's extraction), no complete sign-off run | r6, 3ca68d1; r8, 05b5292 | open |
 | slew | 100 ps data, 60 ps clock | 321 pins over at SS (84 at TT, 49 at FF), worst 241 ps, most of them data repeaters across a payload macro, with clock buffer inputs among them at 142 to 151 ps | r6, 3ca68d1 | open |
-| utilization at the start | 52% | 52.0% on the outline of 8c42d45 | r17, 52fe657 | closed |
+| utilization at the start | 52% | 52.0% on the outline of 34d6e76 | r20, a9b48e2 | closed |
 | utilization, final | | 57.8% of the core less the keep-out (cells 28,991 um2, macros 13,514 um2) | r8, 05b5292 (`make layout-figures`) | measured |
-| die outline | 1.3:1 | 348.192 x 267.840 um, 93,258 um2 (52% rule on the netlist of 8c42d45) | r17, 52fe657 | closed |
+| die outline | 1.3:1 | 365.742 x 281.340 um, 102,898 um2 (52% rule on the netlist of 34d6e76) | r20, a9b48e2 | closed |
 | scan chains | 16, no domain mixed | 15 chains of 1,775 or 1,776 flops in `clk`, one of 80 in `apb_clk`, each starting at the flop nearest its `scan_in` pin; shift simulation of the final netlist: none wrong (`make scan-shift`) | r8, 05b5292 | closed |
 | clock tree | 60 ps clock slew, port registers within 45.7 ps of the mean arrival | every port register within 41.9 ps of the mean (r15, estimate); sign-off read 55.6 ps on r6; on the RTL of 8c42d45 the registers' arrivals spread over 253.6 ps once the gate clones are hung (r17, estimate) | r15, c2a5c8f; r6, 3ca68d1; r17, 205d4d7 | open |
 | hold repair | hold buffers under 10% of cell area | 0.64% of cell area (184 um2) | r8, 05b5292 (`make layout-figures`) | closed |
@@ -134,7 +132,7 @@ the release engine's head proof (`make formal`, SymbiYosys, with a variant that 
 bench, mutants, coverage and goals through `signoff`, synthesis and the flow through placement, the
 floorplan check (first on a deliberately broken database, where it must fail) and
 `signoff run --early` on the placed database with A0's and with B0's configuration. It took
-27 minutes in a clean checkout of commit c2a5c8f on this machine while other runs shared it.
+29 minutes in a clean checkout of commit 7bf0e51 on this machine while other runs shared it.
 CI places without timing repair; `make place` runs the timing-driven placement and repair.
 
 Other targets: `make model` runs the Murphi models (needs Debian's `rumur`); `make synth`,
