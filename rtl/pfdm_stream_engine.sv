@@ -2281,12 +2281,35 @@ module pfdm_stream_engine
   logic        release_sent;   // the output stage or the release skid held an append or link write
   logic        d_handed;       // the part in the update was handed over
 
-  assign hand_room = p_lane.valid && !p_lane.credit && p_lane.has_cell && (p_lane.last >= p_lane.first) &&
-                     (p_lane.route.hit || p_lane.route.fresh) &&
-                     !(d_lane.valid && (!d_lane.credit || d_lane.slot == p_lane.slot ||
-                                        (d_lane.side && d_lane.side_slot == p_lane.slot))) &&
+  logic        p_hand_fit;     // the compare stage's part could be handed over
+  logic        d_hand_block;   // the update's operation keeps the compare stage's part back
+
+  // The part's own terms and its slot compares with the update are registered as the two stages
+  // load, because hand_room reaches the payload writer's bank preference and the cell pool's takes
+  // in the same cycle (r19: -68.9 ps from d_lane.slot into u_cell_pool.take_hot).
+  always_ff @(posedge stage_clk[0]) begin
+    p_hand_fit <= !x_lane.credit && x_lane.has_cell && (x_lane.last >= x_lane.first) &&
+                  (x_lane.route.hit || x_lane.route.fresh);
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    d_hand_block <= !p_lane.credit || p_lane.slot == x_lane.slot ||
+                    (p_lane.side && p_lane.side_slot == x_lane.slot);
+  end
+
+  assign hand_room = p_lane.valid && p_hand_fit && !(d_lane.valid && d_hand_block) &&
                      !d_fix && !(o_valid && o_release) && !release_skid_valid && !release_sent &&
                      rel_idle && !hand_valid && !hand_before;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst)
+      assert (hand_room == (p_lane.valid && !p_lane.credit && p_lane.has_cell && (p_lane.last >= p_lane.first) &&
+                            (p_lane.route.hit || p_lane.route.fresh) &&
+                            !(d_lane.valid && (!d_lane.credit || d_lane.slot == p_lane.slot ||
+                                               (d_lane.side && d_lane.side_slot == p_lane.slot))) &&
+                            !d_fix && !(o_valid && o_release) && !release_skid_valid && !release_sent &&
+                            rel_idle && !hand_valid && !hand_before));
+  end
 
   always_comb begin
     loop_rec_t   rec;
