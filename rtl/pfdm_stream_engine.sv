@@ -2352,8 +2352,9 @@ module pfdm_stream_engine
   end
 
   // The handed part sits in the update register in the cycle of hand_valid, so the release engine
-  // takes its fields from there rather than from copies, which synthesis would merge.
-  assign hand_slot       = d_lane.slot;
+  // takes its fields from there. Its slot comes from a copy of its own, which the release engine's
+  // 256-to-1 select of open_pending reads (r19: -106.5 ps from d_lane.slot into u_release.tokens,
+  // with 500 ps of repeaters ahead of the select). The copy and d_lane's slot are kept apart.
   assign hand_cell       = d_lane.cell_id;
   assign hand_desc.first = d_lane.first;
   assign hand_desc.last  = d_lane.last;
@@ -2382,14 +2383,29 @@ module pfdm_stream_engine
     end
   end
 
+  logic [7:0] d_slot;
+
   always_ff @(posedge stage_clk[1]) begin
     d_lane_load <= p_lane;
     d_end_init  <= p_end_init;
   end
 
+  (* keep *) always_ff @(posedge stage_clk[1]) begin
+    d_slot <= p_lane.slot;
+  end
+
+  (* keep *) always_ff @(posedge stage_clk[1]) begin
+    hand_slot <= p_lane.slot;
+  end
+
   always_comb begin
     d_lane       = d_lane_load;
     d_lane.valid = d_valid;
+    d_lane.slot  = d_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    assert (hand_slot === d_lane.slot);
   end
 
   // UPDATE STAGE
