@@ -1691,6 +1691,10 @@ module pfdm_stream_engine
   logic [SLOTS-1:0] ending;      // the stream's end is delivered and not yet out of egress
   logic [SLOTS-1:0] closing;     // ending set by ARM or CLOSE over stored bytes of the stream
   logic [3:0]       r_ending;    // ending bits of the split's connection
+  logic [3:0]       b_ending_now;  // ending and closing bits of the lookup's and the split's
+  logic [3:0]       b_closing_now; // connections, registered a cycle ahead
+  logic [3:0]       r_ending_now;
+  logic [3:0]       r_closing_now;
   logic             r_end_wait;
   route_t           r_route;
 
@@ -1723,10 +1727,10 @@ module pfdm_stream_engine
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      b_ending_next[i] = ending[{b_op.conn, 2'(i)}] && !(end_left && end_left_slot == {b_op.conn, 2'(i)}) &&
-                         !(egress_empty && closing[{b_op.conn, 2'(i)}]);
-      r_ending_next[i] = ending[{r_op.conn, 2'(i)}] && !(end_left && end_left_slot == {r_op.conn, 2'(i)}) &&
-                         !(egress_empty && closing[{r_op.conn, 2'(i)}]);
+      b_ending_next[i] = b_ending_now[i] && !(end_left && end_left_slot == {b_op.conn, 2'(i)}) &&
+                         !(egress_empty && b_closing_now[i]);
+      r_ending_next[i] = r_ending_now[i] && !(end_left && end_left_slot == {r_op.conn, 2'(i)}) &&
+                         !(egress_empty && r_closing_now[i]);
     end
   end
 
@@ -2885,6 +2889,97 @@ module pfdm_stream_engine
     end else begin
       ending  <= ending_next;
       closing <= closing_next;
+    end
+  end
+
+  // The four bits of the lookup's and the split's connections are registered from their next
+  // state for the connection that each stage holds next, so that the split's free flag and its
+  // ending register read flops rather than a 64-to-1 select by the connection (r19: -70.3 ps from
+  // r_op.conn into r_free). The bits of a connection that a stage keeps come from these registers,
+  // and only the lookup's intake connection is selected from the 256 bits.
+  typedef struct packed {
+    logic [3:0] ending;
+    logic [3:0] closing;
+  } ends_t;
+
+  logic [7:1] job_pair_slot;   // the slot pair that a job's write marks
+  logic [1:0] job_marks;       // the slots of that pair that it marks
+  logic       end_set;
+  ends_t      take_ends;
+  ends_t      b_stay_ends;
+  ends_t      r_stay_ends;
+
+  assign job_pair_slot = job_arm ? {arm_conn, job_pair} : close_slot[7:1];
+  assign end_set       = advance && u_end_sent;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++)
+      job_marks[b] = job_state == JOB_WRITE && job_mask[b] && job_rec[b].open;
+  end
+
+  // The same steps as ending_next and closing_next, for the four slots of one connection
+  function automatic ends_t ends_after(input logic [3:0] ending4, input logic [3:0] closing4,
+                                       input logic [5:0] conn, input logic empty, input logic left,
+                                       input logic [7:0] left_slot, input logic set,
+                                       input logic [7:0] set_slot, input logic [1:0] marks,
+                                       input logic [7:1] mark_pair);
+    ends_t      result;
+    logic [7:0] slot;
+    for (int i = 0; i < 4; i++) begin
+      slot = {conn, 2'(i)};
+      result.ending[i]  = ending4[i];
+      result.closing[i] = closing4[i];
+      if (empty) begin
+        result.ending[i]  = ending4[i] && !closing4[i];
+        result.closing[i] = 1'b0;
+      end
+      if (left && left_slot == slot) begin
+        result.ending[i]  = 1'b0;
+        result.closing[i] = 1'b0;
+      end
+      if (set && set_slot == slot)
+        result.ending[i] = 1'b1;
+      if (marks[i % 2] && mark_pair == slot[7:1]) begin
+        result.ending[i]  = 1'b1;
+        result.closing[i] = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    logic [3:0] take_ending;
+    logic [3:0] take_closing;
+    for (int i = 0; i < 4; i++) begin
+      take_ending[i]  = ending[{take_conn, 2'(i)}];
+      take_closing[i] = closing[{take_conn, 2'(i)}];
+    end
+    take_ends   = ends_after(take_ending, take_closing, take_conn, egress_empty, end_left, end_left_slot,
+                             end_set, d_lane.slot, job_marks, job_pair_slot);
+    b_stay_ends = ends_after(b_ending_now, b_closing_now, b_op.conn, egress_empty, end_left, end_left_slot,
+                             end_set, d_lane.slot, job_marks, job_pair_slot);
+    r_stay_ends = ends_after(r_ending_now, r_closing_now, r_op.conn, egress_empty, end_left, end_left_slot,
+                             end_set, d_lane.slot, job_marks, job_pair_slot);
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active) begin
+      b_ending_now  <= '0;
+      b_closing_now <= '0;
+      r_ending_now  <= '0;
+      r_closing_now <= '0;
+    end else begin
+      {b_ending_now, b_closing_now} <= b_load ? take_ends : b_stay_ends;
+      {r_ending_now, r_closing_now} <= r_load ? b_stay_ends : r_stay_ends;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst) begin
+      for (int i = 0; i < 4; i++) begin
+        assert (b_ending_now[i] === ending[{b_op.conn, 2'(i)}] && b_closing_now[i] === closing[{b_op.conn, 2'(i)}]);
+        assert (r_ending_now[i] === ending[{r_op.conn, 2'(i)}] && r_closing_now[i] === closing[{r_op.conn, 2'(i)}]);
+      end
     end
   end
 
