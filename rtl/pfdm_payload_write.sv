@@ -22,6 +22,7 @@ module pfdm_payload_write
   output logic [3:0][255:0]           pay_wr_data,
   output logic                        pw_valid,
   input  logic                        pw_ready,
+  input  logic [1:0]                  pw_taken,      // pw_ready of the last cycle, [1] for wk_ready alone
   output logic [PARTS-1:0][8:0]       pw_cell
 );
 
@@ -39,7 +40,6 @@ module pfdm_payload_write
   logic                  beat_valid;
   logic                  beat_any;     // the beat has a part, so the stream engine looks it up
 
-  // wk_ready is kept as its own register, the inverse of skid_valid.
   assign beat_valid = skid_valid || wk_valid;
 
   // PART NEEDS
@@ -290,7 +290,6 @@ module pfdm_payload_write
   logic [PARTS-1:0][8:0]      new_cell;
   logic                       all_written;
   logic [PARTS-1:0][8:0]      cell_id;
-  logic                       beat_done;
 
   always_comb begin
     for (int a = 0; a < LIVE; a++) begin
@@ -334,18 +333,6 @@ module pfdm_payload_write
           last_bank <= bank_of[p];
   end
 
-  assign beat_done = beat_valid && all_written && (!pw_valid || pw_ready);
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      skid_valid <= 1'b0;
-      wk_ready   <= 1'b1;
-    end else begin
-      skid_valid <= beat_valid && !beat_done;
-      wk_ready   <= !(beat_valid && !beat_done);
-    end
-  end
-
   // The skid fields and the write data below load on one gate.
   logic skid_clk;
 
@@ -364,10 +351,6 @@ module pfdm_payload_write
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst || beat_done)
-      written <= '0;
-    else
-      written <= written | write_now;
     for (int p = 0; p < PARTS; p++)
       if (write_now[p])
         written_cell[p] <= new_cell[p];
@@ -433,14 +416,12 @@ module pfdm_payload_write
   // The stream engine takes each beat from the walker beside this writer and joins these cell
   // numbers when the beat leaves its lookup, which also frees the register. A beat without parts
   // never enters the lookup, so it leaves nothing here.
-  // The register loads whenever it is free, so its enable does not wait for the bank choice.
+  // The register takes out_cell whenever it is free, so its load does not wait for the bank choice.
   // Each outcome forms its own cell_id. Without a beat the register still loads, and then shows
   // the cells written for a part with a cell.
-  logic                  out_free;
   logic                  idle;
   logic [PARTS-1:0][8:0] out_cell;
 
-  assign out_free = !pw_valid || pw_ready;
   assign idle     = !skid_valid && !wk_valid;
   assign beat_any = skid_valid ? |skid_any : |wk_any;
 
@@ -449,24 +430,91 @@ module pfdm_payload_write
       out_cell[p] = cell_id[p] | ((idle && !live_state[p][0]) ? written_cell[p] : 9'd0);
   end
 
+  // HAND-OVER STATE
+  // The stream engine's take of the cell numbers (pw_ready) comes late from its lookup, across
+  // the die. The state that the take decides is therefore registered for both outcomes, and the
+  // take, registered in the stream engine (pw_taken), selects between them in the next cycle
+  // (r19: -149.8 ps from the lookup into wk_ready). An empty cell register counts as taken.
+  // wk_ready stays apart from skid_valid, as its inverse, and takes a select copy of its own.
+  typedef struct packed {
+    logic                  skid_valid;
+    logic                  wk_ready;
+    logic [PARTS-1:0]      written;
+    logic                  pw_valid;
+    logic [PARTS-1:0][8:0] pw_cell;
+  } hand_state_t;
+
+  function automatic hand_state_t hand_next(input logic free, input logic reset, input logic valid,
+                                            input logic done_if_free, input logic any,
+                                            input logic [PARTS-1:0] written_now,
+                                            input logic cells_valid,
+                                            input logic [PARTS-1:0][8:0] cells,
+                                            input logic [PARTS-1:0][8:0] cells_in);
+    hand_state_t next;
+    logic        done;
+    done             = done_if_free && free;
+    next.skid_valid  = !reset && valid && !done;
+    next.wk_ready    = reset || !(valid && !done);
+    next.written     = (reset || done) ? '0 : written_now;
+    next.pw_valid    = !reset && (free ? done && any : cells_valid);
+    next.pw_cell     = free ? cells_in : cells;
+    return next;
+  endfunction
+
+  hand_state_t taken_state;   // the cell register was taken, or was empty
+  hand_state_t kept_state;    // the cell register was kept
+  hand_state_t hand_state;
+
   always_ff @(posedge clk) begin
-    if (core_rst)
-      pw_valid <= 1'b0;
-    else if (out_free)
-      pw_valid <= beat_done && beat_any;
+    taken_state <= hand_next(1'b1, core_rst, beat_valid, beat_valid && all_written, beat_any, written | write_now,
+                             pw_valid, pw_cell, out_cell);
+    kept_state  <= hand_next(!pw_valid, core_rst, beat_valid, beat_valid && all_written, beat_any,
+                             written | write_now, pw_valid, pw_cell, out_cell);
   end
 
-  logic cell_clk;
+  always_comb begin
+    hand_state = pw_taken[0] ? taken_state : kept_state;
+    hand_state.wk_ready = pw_taken[1] ? taken_state.wk_ready : kept_state.wk_ready;
+  end
 
-  pfdm_clock_gate u_cell_gate (
-    .clk         (clk),
-    .enable      (out_free),
-    .test_enable (scan_en),
-    .gated_clk   (cell_clk)
-  );
+  assign skid_valid = hand_state.skid_valid;
+  assign wk_ready   = hand_state.wk_ready;
+  assign written    = hand_state.written;
+  assign pw_valid   = hand_state.pw_valid;
+  assign pw_cell    = hand_state.pw_cell;
 
-  always_ff @(posedge cell_clk) begin
-    pw_cell <= out_cell;
+  // The selected state against the registers as they were, loaded with pw_ready itself and
+  // holding the selected state, from the first edge on
+  hand_state_t expected;
+  logic        expected_free;
+  logic        expected_done;
+  logic        checking;
+
+  assign expected_free = !pw_valid || pw_ready;
+  assign expected_done = beat_valid && all_written && expected_free;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      expected.skid_valid <= 1'b0;
+      expected.wk_ready   <= 1'b1;
+    end else begin
+      expected.skid_valid <= beat_valid && !expected_done;
+      expected.wk_ready   <= !(beat_valid && !expected_done);
+    end
+    if (core_rst || expected_done)
+      expected.written <= '0;
+    else
+      expected.written <= written | write_now;
+    if (core_rst)
+      expected.pw_valid <= 1'b0;
+    else if (expected_free)
+      expected.pw_valid <= expected_done && beat_any;
+    else
+      expected.pw_valid <= pw_valid;
+    expected.pw_cell <= expected_free ? out_cell : pw_cell;
+    checking <= 1'b1;
+    if (checking)
+      assert (hand_state === expected);
   end
 
 endmodule

@@ -23,6 +23,7 @@ module pfdm_stream_engine
   input  part_t [PARTS-1:0]           wk_parts,
   input  logic                        pw_valid,      // cell numbers of the lookup's beat
   output logic                        pw_ready,
+  output logic [1:0]                  pw_taken,      // pw_ready of the last cycle, in copies
   input  logic [PARTS-1:0][8:0]       pw_cell,
   input  logic                        cu_valid,
   output logic                        cu_ready,
@@ -1357,6 +1358,14 @@ module pfdm_stream_engine
   assign b_moves  = advance && b_op.valid && !b_hazard && b_cells && r_free;
   assign b_leaves = b_moves && !b_cut;
   assign pw_ready = b_leaves && !b_op.credit;
+
+  // The payload writer forms its state for both outcomes of the take and selects it in the next
+  // cycle with these copies, one for its state and one for wk_ready, which is placed apart.
+  for (genvar k = 0; k < 2; k++) begin : g_pw_taken
+    (* keep *) always_ff @(posedge clk) begin
+      pw_taken[k] <= pw_ready;
+    end
+  end
 
   // LOOKUP DATA BANKS
   // The lookup register keeps only what its own stage reads (flags, connection and the credit

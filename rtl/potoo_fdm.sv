@@ -332,6 +332,7 @@ module potoo_fdm
   // PAYLOAD WRITER AND PAYLOAD MEMORY
   logic                  pw_valid;
   logic                  pw_ready;
+  logic [1:0]            pw_taken;
   logic [PARTS-1:0][8:0] pw_cell;
   logic                  early_valid;   // the stream engine's read for a hand-off
   logic [8:0]            early_cell;
@@ -369,6 +370,7 @@ module potoo_fdm
     .pay_wr_data  (pay_wr_data),
     .pw_valid     (pw_valid),
     .pw_ready     (pw_ready),
+    .pw_taken     (pw_taken),
     .pw_cell      (pw_cell)
   );
 
@@ -444,6 +446,7 @@ module potoo_fdm
     .wk_parts           (wk_parts),
     .pw_valid           (pw_valid),
     .pw_ready           (pw_ready),
+    .pw_taken           (pw_taken),
     .pw_cell            (pw_cell),
     .cu_valid           (cu_valid),
     .cu_ready           (cu_ready),
