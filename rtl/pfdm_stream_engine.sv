@@ -2933,26 +2933,30 @@ module pfdm_stream_engine
                                        input logic [7:0] set_slot, input logic [1:0] marks,
                                        input logic [7:1] mark_pair);
     ends_t      result;
+    logic [3:0] ending_new;
+    logic [3:0] closing_new;
     logic [7:0] slot;
     for (int i = 0; i < 4; i++) begin
       slot = {conn, 2'(i)};
-      result.ending[i]  = ending4[i];
-      result.closing[i] = closing4[i];
+      ending_new[i]  = ending4[i];
+      closing_new[i] = closing4[i];
       if (empty) begin
-        result.ending[i]  = ending4[i] && !closing4[i];
-        result.closing[i] = 1'b0;
+        ending_new[i]  = ending4[i] && !closing4[i];
+        closing_new[i] = 1'b0;
       end
       if (left && left_slot == slot) begin
-        result.ending[i]  = 1'b0;
-        result.closing[i] = 1'b0;
+        ending_new[i]  = 1'b0;
+        closing_new[i] = 1'b0;
       end
       if (set && set_slot == slot)
-        result.ending[i] = 1'b1;
+        ending_new[i] = 1'b1;
       if (marks[i % 2] && mark_pair == slot[7:1]) begin
-        result.ending[i]  = 1'b1;
-        result.closing[i] = 1'b1;
+        ending_new[i]  = 1'b1;
+        closing_new[i] = 1'b1;
       end
     end
+    result.ending  = ending_new;
+    result.closing = closing_new;
     return result;
   endfunction
 
@@ -2983,11 +2987,15 @@ module pfdm_stream_engine
     end
   end
 
+  // A connection field that no load has reached yet is unknown in four-state simulation, where the
+  // registers already read zero, so such a cycle is not compared.
   always_ff @(posedge clk) begin
     if (!core_rst) begin
       for (int i = 0; i < 4; i++) begin
-        assert (b_ending_now[i] === ending[{b_op.conn, 2'(i)}] && b_closing_now[i] === closing[{b_op.conn, 2'(i)}]);
-        assert (r_ending_now[i] === ending[{r_op.conn, 2'(i)}] && r_closing_now[i] === closing[{r_op.conn, 2'(i)}]);
+        if ((^b_op.conn) !== 1'bx)
+          assert (b_ending_now[i] === ending[{b_op.conn, 2'(i)}] && b_closing_now[i] === closing[{b_op.conn, 2'(i)}]);
+        if ((^r_op.conn) !== 1'bx)
+          assert (r_ending_now[i] === ending[{r_op.conn, 2'(i)}] && r_closing_now[i] === closing[{r_op.conn, 2'(i)}]);
       end
     end
   end
