@@ -2905,7 +2905,7 @@ module pfdm_stream_engine
   // state for the connection that each stage holds next, so that the split's free flag and its
   // ending register read flops rather than a 64-to-1 select by the connection (r19: -70.3 ps from
   // r_op.conn into r_free). The bits of a connection that a stage keeps come from these registers,
-  // and only the lookup's intake connection is selected from the 256 bits.
+  // and only the lookup's intake connections are selected from the 256 bits.
   typedef struct packed {
     logic [3:0] ending;
     logic [3:0] closing;
@@ -2960,15 +2960,30 @@ module pfdm_stream_engine
     return result;
   endfunction
 
+  // The intake's connection comes late, behind the payload writer's ready and the credit pick, so
+  // the bits of both of its candidates are selected and credit_pick chooses last.
+  logic [5:0] hold_conn;
+
+  assign hold_conn = hold_slot[7:2];
+
   always_comb begin
-    logic [3:0] take_ending;
-    logic [3:0] take_closing;
+    logic [3:0] beat_ending;
+    logic [3:0] beat_closing;
+    logic [3:0] hold_ending;
+    logic [3:0] hold_closing;
+    ends_t      beat_ends;
+    ends_t      hold_ends;
     for (int i = 0; i < 4; i++) begin
-      take_ending[i]  = ending[{take_conn, 2'(i)}];
-      take_closing[i] = closing[{take_conn, 2'(i)}];
+      beat_ending[i]  = ending[{beat_conn, 2'(i)}];
+      beat_closing[i] = closing[{beat_conn, 2'(i)}];
+      hold_ending[i]  = ending[{hold_conn, 2'(i)}];
+      hold_closing[i] = closing[{hold_conn, 2'(i)}];
     end
-    take_ends   = ends_after(take_ending, take_closing, take_conn, egress_empty, end_left, end_left_slot,
+    beat_ends   = ends_after(beat_ending, beat_closing, beat_conn, egress_empty, end_left, end_left_slot,
                              end_set, d_lane.slot, job_marks, job_pair_slot);
+    hold_ends   = ends_after(hold_ending, hold_closing, hold_conn, egress_empty, end_left, end_left_slot,
+                             end_set, d_lane.slot, job_marks, job_pair_slot);
+    take_ends   = credit_pick ? hold_ends : beat_ends;
     b_stay_ends = ends_after(b_ending_now, b_closing_now, b_op.conn, egress_empty, end_left, end_left_slot,
                              end_set, d_lane.slot, job_marks, job_pair_slot);
     r_stay_ends = ends_after(r_ending_now, r_closing_now, r_op.conn, egress_empty, end_left, end_left_slot,
