@@ -456,6 +456,13 @@ the old stream's last beat has left. The wait holds every operation behind it. I
 the old end beat, which needs nothing more from the stream engine: its cell has left the update
 (the release skid drains on its own), and its slot's open events were raised long before. Core reset and the sweep clear the bits.
 
+The lookup and the split each keep the four ``ending`` and ``closing`` bits of their own connection
+in registers, loaded a cycle ahead from the bits' next state for the connection that the stage will
+hold. The split's free flag therefore reads flops, where it read a 64-to-1 select by the split's
+and the lookup's connections (run r19: -70.3 ps into ``r_free``). Only the intake selects from the
+256 bits, for the beat's and the credit hold's connections, and the credit pick chooses last.
+Assertions compare the registers with a direct select in every cycle.
+
 ARM and CLOSE leave the stored in-order cells of the streams that they close to the release engine,
 which sends them as usual. They may have no end beat to clear the slot's bit, so the job sets the
 bit of every open slot that it clears, and a second bit (``closing``) beside it. Both clear at the
@@ -655,8 +662,15 @@ in r17 the engine's compares held the shared flops 11 repeaters away from the wr
 
 No logic moves from one cycle into another. The lookup's move into the split gains one term, the
 writer's output valid. The move that takes a beat's last part also frees the writer's output
-register, so the engine's stall now reaches the writer's output and skid enables in the same cycle.
-That path is new and has not been timed.
+register, so the engine's stall reaches the writer's output and skid enables in the same cycle.
+
+That take (``pw_ready``) comes from the lookup's hazards late in the cycle, across the die from the
+writer, and run r19 read -149.8 ps into the writer's ``wk_ready``. The writer now registers its next
+skid valid, ready, written parts, output valid and cell numbers twice, once for an output register
+that is taken (or empty) and once for one that is kept, and the take, registered in the engine,
+selects between the two in the next cycle. ``wk_ready`` has its own pair and select copy, since its
+loads sit toward the walker. An assertion compares the selected state in every cycle with
+registers loaded with ``pw_ready`` as before.
 
 Early hand-off from the compare stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,6 +747,13 @@ token's read, while a no clears it.
 
 The RTL narrows the conditions in one place. A part without data bytes (an empty stream end) always
 takes the normal path.
+
+The read valid reaches the payload writer's preference and the cell pool's takes in the same cycle,
+so the compare stage's own conditions and the update stage's blocking term (a part, or an operation
+of the part's slot) are registered as the two stages load, and the valid is an AND of flops (run
+r19: -68.9 ps from the update's slot into ``u_cell_pool.take_hot``). The release engine reads the
+handed part's slot from a copy of the update's slot register, kept apart in synthesis, which sits
+beside its 256-to-1 select of the open events (run r19: -106.5 ps into ``u_release.tokens``).
 
 STREAM_OPEN at the split
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -106,6 +106,7 @@ checks:
 | a credit operation marks its slot as possibly freed only when the stream has ended, and a side return joins only while its connection has no beat in the lookup | 997ecdc, ab04815 | `workload`, rate mix: 349.0 Gb/s against 400 |
 | retiming: the CLOSE refund selects its bank by the job's own flop, not by the register block's `close_slot` | 917f54c | setup at SS after placement: -128.6 ps from `u_regs.close_slot[0]` (r17); an assertion in the stream engine checks that the two agree in every CLOSE job, and in a copy of the RTL of c135f72 that takes the refund from the other bank, without that assertion, `credit` fails at the ports (CONN_OVERRUN on slot 172, cycle 10473) and so does `reopen` (slot 36, cycle 2746) |
 | retiming: the slot ID table is read a cycle ahead, at the walker's s3 connection, into copies that load with the walker's output and skid registers; the table's flops load by enable instead of 256 clock gates; the payload writer reads its own copy of the parts' valid, lane and end fields | c135f72, 35662f2 | setup at SS after placement (r17): -316.3 ps from `beat_skid_valid` to `b_id_table`, -229.0 ps from `u_frame_walker.wk_parts[305]` to `pw_valid`; r17's tree stage hung the table gates' 1,024 clones 83.5 ps after the free registers on average; the bench asserts in every cycle that each copy equals its source |
+| retiming: the hand-off's read valid is an AND of flops registered as the compare and update stages load, and the release engine reads the handed slot from a kept copy; the lookup and the split keep their connection's ending bits in registers loaded a cycle ahead; the payload writer registers the state that the lookup's take decides for both outcomes, and the registered take selects | 35c5bde, 0364e9d, d52263e, 1c13af1, 2dbc5d2, 668b2c3 | setup at SS after placement (r19): -149.8 ps from `u_stream_engine.hand_slot[1]` (the update's slot) to `u_payload_write.wk_ready`, -106.5 ps to `u_release.tokens[108]`, -68.9 ps to `u_cell_pool.take_hot[0]`, -70.3 ps from `r_op.conn` to `r_free`; assertions check each copy and register against the term that it replaces in every cycle |
 
 The interface note states every rule that these changes make visible at the ports. The earlier
 rate figure (409.8 Gb/s) came from a credit driver that never presented returns on consecutive
