@@ -23,6 +23,7 @@ module pfdm_stream_engine
   input  part_t [PARTS-1:0]           wk_parts,
   input  logic                        pw_valid,      // cell numbers of the lookup's beat
   output logic                        pw_ready,
+  output logic [1:0]                  pw_taken,      // pw_ready of the last cycle, in copies
   input  logic [PARTS-1:0][8:0]       pw_cell,
   input  logic                        cu_valid,
   output logic                        cu_ready,
@@ -1358,6 +1359,14 @@ module pfdm_stream_engine
   assign b_leaves = b_moves && !b_cut;
   assign pw_ready = b_leaves && !b_op.credit;
 
+  // The payload writer forms its state for both outcomes of the take and selects it in the next
+  // cycle with these copies, one for its state and one for wk_ready, which is placed apart.
+  for (genvar k = 0; k < 2; k++) begin : g_pw_taken
+    (* keep *) always_ff @(posedge clk) begin
+      pw_taken[k] <= pw_ready;
+    end
+  end
+
   // LOOKUP DATA BANKS
   // The lookup register keeps only what its own stage reads (flags, connection and the credit
   // slots). The rest of its beat or credit operation waits in one of two banks. The bank
@@ -1691,6 +1700,10 @@ module pfdm_stream_engine
   logic [SLOTS-1:0] ending;      // the stream's end is delivered and not yet out of egress
   logic [SLOTS-1:0] closing;     // ending set by ARM or CLOSE over stored bytes of the stream
   logic [3:0]       r_ending;    // ending bits of the split's connection
+  logic [3:0]       b_ending_now;  // ending and closing bits of the lookup's and the split's
+  logic [3:0]       b_closing_now; // connections, registered a cycle ahead
+  logic [3:0]       r_ending_now;
+  logic [3:0]       r_closing_now;
   logic             r_end_wait;
   route_t           r_route;
 
@@ -1723,10 +1736,10 @@ module pfdm_stream_engine
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      b_ending_next[i] = ending[{b_op.conn, 2'(i)}] && !(end_left && end_left_slot == {b_op.conn, 2'(i)}) &&
-                         !(egress_empty && closing[{b_op.conn, 2'(i)}]);
-      r_ending_next[i] = ending[{r_op.conn, 2'(i)}] && !(end_left && end_left_slot == {r_op.conn, 2'(i)}) &&
-                         !(egress_empty && closing[{r_op.conn, 2'(i)}]);
+      b_ending_next[i] = b_ending_now[i] && !(end_left && end_left_slot == {b_op.conn, 2'(i)}) &&
+                         !(egress_empty && b_closing_now[i]);
+      r_ending_next[i] = r_ending_now[i] && !(end_left && end_left_slot == {r_op.conn, 2'(i)}) &&
+                         !(egress_empty && r_closing_now[i]);
     end
   end
 
@@ -2281,12 +2294,35 @@ module pfdm_stream_engine
   logic        release_sent;   // the output stage or the release skid held an append or link write
   logic        d_handed;       // the part in the update was handed over
 
-  assign hand_room = p_lane.valid && !p_lane.credit && p_lane.has_cell && (p_lane.last >= p_lane.first) &&
-                     (p_lane.route.hit || p_lane.route.fresh) &&
-                     !(d_lane.valid && (!d_lane.credit || d_lane.slot == p_lane.slot ||
-                                        (d_lane.side && d_lane.side_slot == p_lane.slot))) &&
+  logic        p_hand_fit;     // the compare stage's part could be handed over
+  logic        d_hand_block;   // the update's operation keeps the compare stage's part back
+
+  // The part's own terms and its slot compares with the update are registered as the two stages
+  // load, because hand_room reaches the payload writer's bank preference and the cell pool's takes
+  // in the same cycle (r19: -68.9 ps from d_lane.slot into u_cell_pool.take_hot).
+  always_ff @(posedge stage_clk[0]) begin
+    p_hand_fit <= !x_lane.credit && x_lane.has_cell && (x_lane.last >= x_lane.first) &&
+                  (x_lane.route.hit || x_lane.route.fresh);
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    d_hand_block <= !p_lane.credit || p_lane.slot == x_lane.slot ||
+                    (p_lane.side && p_lane.side_slot == x_lane.slot);
+  end
+
+  assign hand_room = p_lane.valid && p_hand_fit && !(d_lane.valid && d_hand_block) &&
                      !d_fix && !(o_valid && o_release) && !release_skid_valid && !release_sent &&
                      rel_idle && !hand_valid && !hand_before;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst)
+      assert (hand_room == (p_lane.valid && !p_lane.credit && p_lane.has_cell && (p_lane.last >= p_lane.first) &&
+                            (p_lane.route.hit || p_lane.route.fresh) &&
+                            !(d_lane.valid && (!d_lane.credit || d_lane.slot == p_lane.slot ||
+                                               (d_lane.side && d_lane.side_slot == p_lane.slot))) &&
+                            !d_fix && !(o_valid && o_release) && !release_skid_valid && !release_sent &&
+                            rel_idle && !hand_valid && !hand_before));
+  end
 
   always_comb begin
     loop_rec_t   rec;
@@ -2329,8 +2365,9 @@ module pfdm_stream_engine
   end
 
   // The handed part sits in the update register in the cycle of hand_valid, so the release engine
-  // takes its fields from there rather than from copies, which synthesis would merge.
-  assign hand_slot       = d_lane.slot;
+  // takes its fields from there. Its slot comes from a copy of its own, which the release engine's
+  // 256-to-1 select of open_pending reads (r19: -106.5 ps from d_lane.slot into u_release.tokens,
+  // with 500 ps of repeaters ahead of the select). The copy and d_lane's slot are kept apart.
   assign hand_cell       = d_lane.cell_id;
   assign hand_desc.first = d_lane.first;
   assign hand_desc.last  = d_lane.last;
@@ -2359,14 +2396,29 @@ module pfdm_stream_engine
     end
   end
 
+  logic [7:0] d_slot;
+
   always_ff @(posedge stage_clk[1]) begin
     d_lane_load <= p_lane;
     d_end_init  <= p_end_init;
   end
 
+  (* keep *) always_ff @(posedge stage_clk[1]) begin
+    d_slot <= p_lane.slot;
+  end
+
+  (* keep *) always_ff @(posedge stage_clk[1]) begin
+    hand_slot <= p_lane.slot;
+  end
+
   always_comb begin
     d_lane       = d_lane_load;
     d_lane.valid = d_valid;
+    d_lane.slot  = d_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    assert (hand_slot === d_lane.slot);
   end
 
   // UPDATE STAGE
@@ -2846,6 +2898,120 @@ module pfdm_stream_engine
     end else begin
       ending  <= ending_next;
       closing <= closing_next;
+    end
+  end
+
+  // The four bits of the lookup's and the split's connections are registered from their next
+  // state for the connection that each stage holds next, so that the split's free flag and its
+  // ending register read flops rather than a 64-to-1 select by the connection (r19: -70.3 ps from
+  // r_op.conn into r_free). The bits of a connection that a stage keeps come from these registers,
+  // and only the lookup's intake connections are selected from the 256 bits.
+  typedef struct packed {
+    logic [3:0] ending;
+    logic [3:0] closing;
+  } ends_t;
+
+  logic [7:1] job_pair_slot;   // the slot pair that a job's write marks
+  logic [1:0] job_marks;       // the slots of that pair that it marks
+  logic       end_set;
+  ends_t      take_ends;
+  ends_t      b_stay_ends;
+  ends_t      r_stay_ends;
+
+  assign job_pair_slot = job_arm ? {arm_conn, job_pair} : close_slot[7:1];
+  assign end_set       = advance && u_end_sent;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++)
+      job_marks[b] = job_state == JOB_WRITE && job_mask[b] && job_rec[b].open;
+  end
+
+  // The same steps as ending_next and closing_next, for the four slots of one connection
+  function automatic ends_t ends_after(input logic [3:0] ending4, input logic [3:0] closing4,
+                                       input logic [5:0] conn, input logic empty, input logic left,
+                                       input logic [7:0] left_slot, input logic set,
+                                       input logic [7:0] set_slot, input logic [1:0] marks,
+                                       input logic [7:1] mark_pair);
+    ends_t      result;
+    logic [3:0] ending_new;
+    logic [3:0] closing_new;
+    logic [7:0] slot;
+    for (int i = 0; i < 4; i++) begin
+      slot = {conn, 2'(i)};
+      ending_new[i]  = ending4[i];
+      closing_new[i] = closing4[i];
+      if (empty) begin
+        ending_new[i]  = ending4[i] && !closing4[i];
+        closing_new[i] = 1'b0;
+      end
+      if (left && left_slot == slot) begin
+        ending_new[i]  = 1'b0;
+        closing_new[i] = 1'b0;
+      end
+      if (set && set_slot == slot)
+        ending_new[i] = 1'b1;
+      if (marks[i % 2] && mark_pair == slot[7:1]) begin
+        ending_new[i]  = 1'b1;
+        closing_new[i] = 1'b1;
+      end
+    end
+    result.ending  = ending_new;
+    result.closing = closing_new;
+    return result;
+  endfunction
+
+  // The intake's connection comes late, behind the payload writer's ready and the credit pick, so
+  // the bits of both of its candidates are selected and credit_pick chooses last.
+  logic [5:0] hold_conn;
+
+  assign hold_conn = hold_slot[7:2];
+
+  always_comb begin
+    logic [3:0] beat_ending;
+    logic [3:0] beat_closing;
+    logic [3:0] hold_ending;
+    logic [3:0] hold_closing;
+    ends_t      beat_ends;
+    ends_t      hold_ends;
+    for (int i = 0; i < 4; i++) begin
+      beat_ending[i]  = ending[{beat_conn, 2'(i)}];
+      beat_closing[i] = closing[{beat_conn, 2'(i)}];
+      hold_ending[i]  = ending[{hold_conn, 2'(i)}];
+      hold_closing[i] = closing[{hold_conn, 2'(i)}];
+    end
+    beat_ends   = ends_after(beat_ending, beat_closing, beat_conn, egress_empty, end_left, end_left_slot,
+                             end_set, d_lane.slot, job_marks, job_pair_slot);
+    hold_ends   = ends_after(hold_ending, hold_closing, hold_conn, egress_empty, end_left, end_left_slot,
+                             end_set, d_lane.slot, job_marks, job_pair_slot);
+    take_ends   = credit_pick ? hold_ends : beat_ends;
+    b_stay_ends = ends_after(b_ending_now, b_closing_now, b_op.conn, egress_empty, end_left, end_left_slot,
+                             end_set, d_lane.slot, job_marks, job_pair_slot);
+    r_stay_ends = ends_after(r_ending_now, r_closing_now, r_op.conn, egress_empty, end_left, end_left_slot,
+                             end_set, d_lane.slot, job_marks, job_pair_slot);
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || sweep_active) begin
+      b_ending_now  <= '0;
+      b_closing_now <= '0;
+      r_ending_now  <= '0;
+      r_closing_now <= '0;
+    end else begin
+      {b_ending_now, b_closing_now} <= b_load ? take_ends : b_stay_ends;
+      {r_ending_now, r_closing_now} <= r_load ? b_stay_ends : r_stay_ends;
+    end
+  end
+
+  // A connection field that no load has reached yet is unknown in four-state simulation, where the
+  // registers already read zero, so such a cycle is not compared.
+  always_ff @(posedge clk) begin
+    if (!core_rst) begin
+      for (int i = 0; i < 4; i++) begin
+        if ((^b_op.conn) !== 1'bx)
+          assert (b_ending_now[i] === ending[{b_op.conn, 2'(i)}] && b_closing_now[i] === closing[{b_op.conn, 2'(i)}]);
+        if ((^r_op.conn) !== 1'bx)
+          assert (r_ending_now[i] === ending[{r_op.conn, 2'(i)}] && r_closing_now[i] === closing[{r_op.conn, 2'(i)}]);
+      end
     end
   end
 
