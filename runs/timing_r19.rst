@@ -86,6 +86,15 @@ by 8% in area since r17.
 
 .. image:: img/place_r19.png
 
+Tree stage
+----------
+
+The tree stage of c2a5c8f on r19's placement split the 125 clock gates left into 1,041 clones of
+at most 20 flops (r17: 381 gates, 2,052 clones), and the builder clustered 29,508 clock sinks into
+1,481 leaves. The stage's port-register taps time the design again for every clock gate with late
+port registers, and after 80 minutes it was still in that loop, so it has no setup or skew figure
+yet. The run was stopped with the session.
+
 RTL after r19
 -------------
 
@@ -96,7 +105,9 @@ realigner's ``ports_open_next`` is now a flop of its own, loaded a cycle ahead f
 synchronizer output and the sweep's next state. Assertions compare every copy with its source in
 every cycle, and scratch copies without the writes' bypass fail them.
 
-Not run
--------
-
-The ``hand_slot`` families are not yet addressed.
+The hand-off families are retimed after r20 started (35c5bde to 2dbc5d2, merged in d39a653): the
+hand-off's read valid is an AND of flops, the release engine reads a kept copy of the handed slot,
+the lookup and the split keep their connection's ending bits in registers, and the payload writer
+registers its state for both outcomes of the lookup's take. Timed on r19's placement with the old
+start points removed, and on the synthesized netlist without wires, they read between +4 and
++95 ps (estimates that leave out the new logic's own wires). No layout run has placed them.

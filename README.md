@@ -13,7 +13,7 @@ closed flat in ASAP7 at 1.09375 GHz (914 ps) with 12 SRAM macros.
 The design is not signed off. Since the RTL freeze at 3a41764 the RTL has taken the repairs listed
 below, each with a failing test as its reason, and retimings of those repairs, each with a failing
 setup figure as its reason and an assertion that it changes nothing at the ports. The bench,
-mutants, coverage, proofs and the four-state reset run pass in CI. The synthesized netlist of
+mutants, coverage, proofs and the four-state reset run pass in CI on 8b70d30. The synthesized netlist of
 34d6e76 has 270,512 cells, and the 52% rule gives it an outline of 365.742 x 281.340 um.
 
 The stream engine keeps every slot's whole stream ID in a table of 15,872 flops. Run r17 (205d4d7)
@@ -23,7 +23,8 @@ table's 1,024 clock-gate clones 83.5 ps after the other registers (`runs/timing_
 gates, and placed at -246.5 ps (TNS -99.6 ns, 2,653 endpoints): the read alone takes 1,100 ps
 across the table's flops, and the stream engine's hand-off into the payload writer and release
 engine follows at -149.8 ps (`runs/timing_r19.rst`). Commit 34d6e76 splits the read over two cycles
-and registers the realigner's copy of the reset block's port gate; run r20 places it.
+and registers the realigner's copy of the reset block's port gate; run r20 places it. The
+retimings of the hand-off paths that follow (merged in d39a653) have not been placed.
 
 The tree stage now feeds a gate clone with late port registers from higher up the tree and clocks
 a failing register later where its launch and hold side have room (c2a5c8f). Run r15, on the RTL
@@ -46,14 +47,14 @@ an estimate. The design is flat, so flat timing across a hierarchy does not appl
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench` (`signoff run --only lock,design,bench,mutants,coverage,goals`) in CI, b404301 | closed |
-| mutants caught | 85% of all, 70% of control | 29 of 30 with one more proved equivalent, 19 of 20; the walker's fill term survives, argued and not proven, and the stream engine's `is_credit` with its valid stuck changes only idle event data (`signoff/pending`) | as above, b404301 | closed |
-| line and branch coverage | 90% each | 99.58% lines, 99.39% branches | as above, b404301 | closed |
-| release engine head invariant, realigner ready copies | proofs pass, failing variants fail | both | `make formal` in CI, b404301 | closed |
-| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck` in CI, b404301 | closed |
+| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench` (`signoff run --only lock,design,bench,mutants,coverage,goals`) in CI, 8b70d30 | closed |
+| mutants caught | 85% of all, 70% of control | 29 of 30 with one more proved equivalent, 19 of 20; the walker's fill term survives, argued and not proven, and the stream engine's `is_credit` with its valid stuck changes only idle event data (`signoff/pending`) | as above, 8b70d30 | closed |
+| line and branch coverage | 90% each | 99.59% lines, 99.40% branches | as above, 8b70d30 | closed |
+| release engine head invariant, realigner ready copies | proofs pass, failing variants fail | both | `make formal` in CI, 8b70d30 | closed |
+| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck` in CI, 8b70d30 | closed |
 | Murphi models | pass within 300 s each on two threads | reassembly 4.29 M states in 78 s (window of three units), pipeline 2.64 M states in 159 s; both pass, and the copy with each of their 12 rules switched off fails with its own error | `MODEL_THREADS=2 make model`, 98d9f87 | closed |
-| sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in CI, b404301 | closed |
-| in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in CI, b404301 | open |
+| sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in CI, 8b70d30 | closed |
+| in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in CI, 8b70d30 | open |
 | cells | about 48,000 (the size check allows 72,000 at synthesis) | 270,512 at synthesis of 34d6e76 (r20); 262,422 at 35662f2 (r19), 222,704 at 8c42d45 (r17), 168,263 at 84e9852 (r14). The stream engine's table of 256 whole stream IDs (15,872 flops, with two enable cells a bit since 35662f2) is most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r20, a9b48e2; r7, d775cec | open (`signoff/pending`) |
 | setup at SS, placed | -46 ps (5% of the period) | -246.5 ps, TNS -99.6 ns on 2,653 endpoints (the stream-ID table's read, then the stream engine's hand-off into the payload writer); r17 read -316.3 ps and r14 -82.4 ps | r19, 35662f2 | open |
 | setup at SS, tree stage | | -45.2 ps, TNS -4.35 ns after the hold repair (estimate) | r15, c2a5c8f | measured |
