@@ -594,3 +594,15 @@ finish detailed routing and a full sign-off run.
      - 262,422 cells at synthesis, 52.0% at the floorplan, placement 101 minutes on 8 threads;
        picture ``img/place_r19.png``
      - ``timing_r19.rst``
+   * - r20
+     - a9b48e2 (RTL of 34d6e76: the table read over two cycles, a registered port gate for the
+       realigner)
+     - placement
+     - -139.4 (the table's write from the split's slot decode; the walker at -56.6)
+     - -28.7
+     - 
+     - 
+     - not routed
+     - 270,512 cells at synthesis, 52.0% at the floorplan, placement about two hours on 8 threads;
+       picture ``img/place_r20.png``
+     - ``timing_r19.rst``

@@ -105,6 +105,57 @@ realigner's ``ports_open_next`` is now a flop of its own, loaded a cycle ahead f
 synchronizer output and the sweep's next state. Assertions compare every copy with its source in
 every cycle, and scratch copies without the writes' bypass fail them.
 
+r20: the read over two cycles
+-----------------------------
+
+Run r20 lays out the RTL of 34d6e76 on the outline of a9b48e2 (365.742 x 281.340 um, 52.0% at the
+floorplan). Synthesis gave 270,512 cells, and placement took about two hours on eight threads::
+
+  worst slack max -139.44
+  tns max -28683.43
+  violating endpoints: 875
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - r19 endpoints, worst (ps)
+     - r20 endpoints, worst (ps)
+     - r20 worst path
+   * - stream engine, stream-ID table
+     - 2,464, -246.5 (the read)
+     - 604, -139.4 (the write)
+     - ``r_lane[368]`` to ``g_slot_id[234].id[50]``
+   * - frame walker
+     - 43, -12.8
+     - 97, -56.6
+     - ``st_far`` to ``window_lane[28]``
+   * - release engine
+     - 39, -106.5
+     - 49, -46.1
+     - ``search_hit[16]`` to ``search_hit[4]``
+   * - reset block
+     - 1, -49.9
+     - 1, -39.1
+     - ``sweep_active`` to ``ports_open_next``
+   * - stream engine, other
+     - 14, -70.3
+     - 124, -16.0
+     - ``o_valid`` to ``last[2]``
+   * - payload writer, realigner, cell pool
+     - 91, -149.8
+     - none
+     -
+
+The two-cycle read meets timing; no path into ``near_ids`` or the walker-side copies fails. The
+worst family is now the table's write. The split's slot decode reaches each entry's enable through
+13 repeaters across the table (1,003 ps from ``r_lane[368]``), so the write wants a register stage
+beside the table, with the copies' bypass taking the write in flight. The realigner's port gate
+passes, and the new flop's own input from the sweep registers reads -39.1 ps. The hand-off paths
+pass in r20's placement even before their retiming.
+
+.. image:: img/place_r20.png
+
 The hand-off families are retimed after r20 started (35c5bde to 2dbc5d2, merged in d39a653): the
 hand-off's read valid is an AND of flops, the release engine reads a kept copy of the handed slot,
 the lookup and the split keep their connection's ending bits in registers, and the payload writer

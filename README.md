@@ -6,7 +6,7 @@ finds the frames, checks each against its stream's record and credit, stores the
 cells and releases every stream's bytes in order to host DMA on a second 512-bit AXI4-Stream. It is
 closed flat in ASAP7 at 1.09375 GHz (914 ps) with 12 SRAM macros.
 
-![placed layout of r19](runs/img/place_r19.png)
+![placed layout of r20](runs/img/place_r20.png)
 
 ## Status
 
@@ -22,9 +22,12 @@ table's 1,024 clock-gate clones 83.5 ps after the other registers (`runs/timing_
 (35662f2) read the table a cycle ahead from the walker's s3 connection, on enables instead of clock
 gates, and placed at -246.5 ps (TNS -99.6 ns, 2,653 endpoints): the read alone takes 1,100 ps
 across the table's flops, and the stream engine's hand-off into the payload writer and release
-engine follows at -149.8 ps (`runs/timing_r19.rst`). Commit 34d6e76 splits the read over two cycles
-and registers the realigner's copy of the reset block's port gate; run r20 places it. The
-retimings of the hand-off paths that follow (merged in d39a653) have not been placed.
+engine follows at -149.8 ps. Run r20 (a9b48e2, RTL of 34d6e76) splits the read over two cycles and
+registers the realigner's copy of the reset block's port gate. It placed at -139.4 ps (TNS
+-28.7 ns, 875 endpoints): the read now meets timing, and the worst family is the table's write,
+whose enables are reached through 13 repeaters from the split's slot decode, then the walker at
+-56.6 ps (`runs/timing_r19.rst`). The retimings of the hand-off paths that follow (merged in
+d39a653) have not been placed, and the tree stage has not been run on either layout to its end.
 
 The tree stage now feeds a gate clone with late port registers from higher up the tree and clocks
 a failing register later where its launch and hold side have room (c2a5c8f). Run r15, on the RTL
@@ -40,7 +43,7 @@ latest routed design: -28.0 ps at SS after its ECO routing by the stage's own ex
 (`runs/eco_route_r10.rst`), and B0 has not been built on a current A0.
 
 The open items, each with its figure and cause, are in `signoff/pending`: setup at SS (the
-stream-ID table's read, the stream engine's hand-off into the payload writer and release engine, and the tree), the size,
+stream-ID table's write, the walker, and the tree), the size,
 port skew and slew at sign-off, routing, the normal-path latency of 19 cycles and the two surviving
 mutants. Every SRAM has a typical-only timing model, so every timing figure that crosses a macro is
 an estimate. The design is flat, so flat timing across a hierarchy does not apply.
@@ -56,7 +59,7 @@ an estimate. The design is flat, so flat timing across a hierarchy does not appl
 | sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in CI, 8b70d30 | closed |
 | in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in CI, 8b70d30 | open |
 | cells | about 48,000 (the size check allows 72,000 at synthesis) | 270,512 at synthesis of 34d6e76 (r20); 262,422 at 35662f2 (r19), 222,704 at 8c42d45 (r17), 168,263 at 84e9852 (r14). The stream engine's table of 256 whole stream IDs (15,872 flops, with two enable cells a bit since 35662f2) is most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r20, a9b48e2; r7, d775cec | open (`signoff/pending`) |
-| setup at SS, placed | -46 ps (5% of the period) | -246.5 ps, TNS -99.6 ns on 2,653 endpoints (the stream-ID table's read, then the stream engine's hand-off into the payload writer); r17 read -316.3 ps and r14 -82.4 ps | r19, 35662f2 | open |
+| setup at SS, placed | -46 ps (5% of the period) | -139.4 ps, TNS -28.7 ns on 875 endpoints (the stream-ID table's write, then the walker at -56.6 ps); r19 read -246.5 ps, r17 -316.3 ps and r14 -82.4 ps | r20, a9b48e2 | open |
 | setup at SS, tree stage | | -45.2 ps, TNS -4.35 ns after the hold repair (estimate) | r15, c2a5c8f | measured |
 | setup and hold, sign-off | 0 at every corner | setup at SS -96.5 ps (616 of 53,288 endpoints, TNS -6.0 ns), TT and FF met; hold met at every corner; shift mode met (r6). r8 after detailed routing: -69.7 ps, TNS -5.4 ns, and -28.0 ps after its ECO routing (stage's extraction), no complete sign-off run | r6, 3ca68d1; r8, 05b5292 | open |
 | slew | 100 ps data, 60 ps clock | 321 pins over at SS (84 at TT, 49 at FF), worst 241 ps, most of them data repeaters across a payload macro, with clock buffer inputs among them at 142 to 151 ps | r6, 3ca68d1 | open |
