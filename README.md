@@ -13,7 +13,7 @@ closed flat in ASAP7 at 1.09375 GHz (914 ps) with 12 SRAM macros.
 The design is not signed off. Since the RTL freeze at 3a41764 the RTL has taken the repairs listed
 below, each with a failing test as its reason, and retimings of those repairs, each with a failing
 setup figure as its reason and an assertion that it changes nothing at the ports. The bench,
-mutants, coverage, proofs and the four-state reset run pass in CI on 8b70d30. The synthesized netlist of
+mutants, coverage, proofs and the four-state reset run pass in CI on efaba27. The synthesized netlist of
 34d6e76 has 270,512 cells, and the 52% rule gives it an outline of 365.742 x 281.340 um.
 
 The stream engine keeps every slot's whole stream ID in a table of 15,872 flops. Run r17 (205d4d7)
@@ -50,10 +50,10 @@ an estimate. The design is flat, so flat timing across a hierarchy does not appl
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench` (`signoff run --only lock,design,bench,mutants,coverage,goals`) in CI, 8b70d30 | closed |
-| mutants caught | 85% of all, 70% of control | 29 of 30 with one more proved equivalent, 19 of 20; the walker's fill term survives, argued and not proven, and the stream engine's `is_credit` with its valid stuck changes only idle event data (`signoff/pending`) | as above, 8b70d30 | closed |
-| line and branch coverage | 90% each | 99.59% lines, 99.40% branches | as above, 8b70d30 | closed |
-| release engine head invariant, realigner ready copies | proofs pass, failing variants fail | both | `make formal` in CI, 8b70d30 | closed |
+| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench` (`signoff run --only lock,design,bench,mutants,coverage,goals`) in CI, efaba27 | closed |
+| mutants caught | 85% of all, 70% of control | 29 of 30 with one more proved equivalent, 19 of 20; the walker's fill term survives, argued and not proven, and the stream engine's `is_credit` with its valid stuck changes only idle event data (`signoff/pending`) | as above, efaba27 | closed |
+| line and branch coverage | 90% each | 99.59% lines, 99.40% branches | as above, efaba27 | closed |
+| release engine head invariant, realigner ready copies | proofs pass, failing variants fail | both | `make formal` in CI, efaba27 | closed |
 | four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck` in CI, 8b70d30 | closed |
 | Murphi models | pass within 300 s each on two threads | reassembly 4.29 M states in 78 s (window of three units), pipeline 2.64 M states in 159 s; both pass, and the copy with each of their 12 rules switched off fails with its own error | `MODEL_THREADS=2 make model`, 98d9f87 | closed |
 | sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in CI, 8b70d30 | closed |
@@ -137,7 +137,7 @@ the release engine's head proof (`make formal`, SymbiYosys, with a variant that 
 bench, mutants, coverage and goals through `signoff`, synthesis and the flow through placement, the
 floorplan check (first on a deliberately broken database, where it must fail) and
 `signoff run --early` on the placed database with A0's and with B0's configuration. It took
-29 minutes in a clean checkout of commit 7bf0e51 on this machine while other runs shared it.
+27 minutes in a clean checkout of commit efaba27 on this machine while other runs shared it.
 CI places without timing repair; `make place` runs the timing-driven placement and repair.
 
 Other targets: `make model` runs the Murphi models (needs Debian's `rumur`); `make synth`,
