@@ -54,10 +54,10 @@ an estimate. The design is flat, so flat timing across a hierarchy does not appl
 | mutants caught | 85% of all, 70% of control | 29 of 30 with one more proved equivalent, 19 of 20; the walker's fill term survives, argued and not proven, and the stream engine's `is_credit` with its valid stuck changes only idle event data (`signoff/pending`) | as above, efaba27 | closed |
 | line and branch coverage | 90% each | 99.59% lines, 99.40% branches | as above, efaba27 | closed |
 | release engine head invariant, realigner ready copies | proofs pass, failing variants fail | both | `make formal` in CI, efaba27 | closed |
-| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck` in CI, 8b70d30 | closed |
+| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck` in CI, efaba27 | closed |
 | Murphi models | pass within 300 s each on two threads | reassembly 4.29 M states in 78 s (window of three units), pipeline 2.64 M states in 159 s; both pass, and the copy with each of their 12 rules switched off fails with its own error | `MODEL_THREADS=2 make model`, 98d9f87 | closed |
-| sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in CI, 8b70d30 | closed |
-| in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in CI, 8b70d30 | open |
+| sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in CI, efaba27 | closed |
+| in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in CI, efaba27 | open |
 | cells | about 48,000 (the size check allows 72,000 at synthesis) | 270,512 at synthesis of 34d6e76 (r20); 262,422 at 35662f2 (r19), 222,704 at 8c42d45 (r17), 168,263 at 84e9852 (r14). The stream engine's table of 256 whole stream IDs (15,872 flops, with two enable cells a bit since 35662f2) is most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r20, a9b48e2; r7, d775cec | open (`signoff/pending`) |
 | setup at SS, placed | -46 ps (5% of the period) | -139.4 ps, TNS -28.7 ns on 875 endpoints (the stream-ID table's write, then the walker at -56.6 ps); r19 read -246.5 ps, r17 -316.3 ps and r14 -82.4 ps | r20, a9b48e2 | open |
 | setup at SS, tree stage | | -45.2 ps, TNS -4.35 ns after the hold repair (estimate) | r15, c2a5c8f | measured |
