@@ -52,7 +52,7 @@ an estimate. The design is flat, so flat timing across a hierarchy does not appl
 |---|---|---|---|---|
 | bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench` (`signoff run --only lock,design,bench,mutants,coverage,goals`) in CI, efaba27 | closed |
 | mutants caught | 85% of all, 70% of control | 29 of 30 with one more proved equivalent, 19 of 20; the walker's fill term survives, argued and not proven, and the stream engine's `is_credit` with its valid stuck changes only idle event data (`signoff/pending`) | as above, efaba27 | closed |
-| line and branch coverage | 90% each | 99.59% lines, 99.40% branches | as above, efaba27 | closed |
+| line and branch coverage | 90% each | 99.60% lines, 99.42% branches | as above, efaba27 | closed |
 | release engine head invariant, realigner ready copies | proofs pass, failing variants fail | both | `make formal` in CI, efaba27 | closed |
 | four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck` in CI, efaba27 | closed |
 | Murphi models | pass within 300 s each on two threads | reassembly 4.29 M states in 78 s (window of three units), pipeline 2.64 M states in 159 s; both pass, and the copy with each of their 12 rules switched off fails with its own error | `MODEL_THREADS=2 make model`, 98d9f87 | closed |
