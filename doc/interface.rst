@@ -391,7 +391,7 @@ crosses into the ``clk`` domain and takes several ``apb_clk`` cycles (``apb_prea
      - ``HELD_QUOTA``
      - RW
      - 256
-     - bits 8:0, cells that held ranges may take; a write above 384 stores 384
+     - bits 8:0, cells that held ranges may take; a write whose 32-bit value is above 384 stores 384
    * - 0x018
      - ``ARM_OFFSET``
      - RW
