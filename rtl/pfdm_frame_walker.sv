@@ -989,6 +989,7 @@ module pfdm_frame_walker
   logic        st_none;
   logic        st_far;
   logic [1:0]  st_wait;
+  logic        st_far_ready;  // st_far with its wait over, from a flop of its own
   logic        s1_again;
   logic [19:0] far_beats;
   logic [5:0]  far_lane;
@@ -1028,7 +1029,7 @@ module pfdm_frame_walker
   always_comb begin
     start_pass = s1_pkt_first && !s1_again;
     virt = start_pass && s1_resume;
-    use_far = st_far && (st_wait == 2'd0);
+    use_far = st_far_ready;
     if (start_pass) begin
       eff_beats = s1_resume ? 20'd0 : s1_init_gap[25:6];
       eff_lane = s1_window_lane;
@@ -1152,6 +1153,19 @@ module pfdm_frame_walker
 
   always_ff @(posedge clk) begin
     st_lane_window <= lane_window_next;
+  end
+
+  // The far lane's select starts the header walk, so its condition comes straight from a flop
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      st_far_ready <= 1'b0;
+    else
+      st_far_ready <= far_next && (wait_next == 2'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst)
+      assert (st_far_ready == (st_far && (st_wait == 2'd0)));
   end
 
   always_comb begin

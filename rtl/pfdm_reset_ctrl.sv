@@ -53,16 +53,27 @@ module pfdm_reset_ctrl #(
   // RECORD SWEEP
   // The sweep is held at address 0 through the reset, then walks 0 to 127 once.
   logic [6:0] sweep_count;
+  logic       sweep_local;  // copy of sweep_active for the port gate
 
   always_ff @(posedge clk) begin
-    if (core_rst[0]) begin
-      sweep_active <= 1'b1;
-      sweep_count  <= '0;
-    end else if (sweep_active) begin
+    if (core_rst[0])
+      sweep_count <= '0;
+    else if (sweep_active)
       sweep_count <= sweep_count + 7'd1;
-      if (sweep_count == 7'(SWEEP_CYCLES - 1))
-        sweep_active <= 1'b0;
-    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (core_rst[0])
+      sweep_active <= 1'b1;
+    else if (sweep_active && sweep_count == 7'(SWEEP_CYCLES - 1))
+      sweep_active <= 1'b0;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (core_rst[0])
+      sweep_local <= 1'b1;
+    else if (sweep_local && sweep_count == 7'(SWEEP_CYCLES - 1))
+      sweep_local <= 1'b0;
   end
 
   assign sweep_addr = {1'b0, sweep_count};
@@ -75,22 +86,22 @@ module pfdm_reset_ctrl #(
 
   assign sweep_next = core_rst[0] || (sweep_active && sweep_count != 7'(SWEEP_CYCLES - 1));
 
-  logic       open_next;
-  logic [6:0] count_next;
+  logic open_next;
 
-  assign open_next  = !core_rst_stage && !sweep_next;
-  assign count_next = core_rst[0] ? '0 : sweep_active ? sweep_count + 7'd1 : sweep_count;
+  assign open_next = !core_rst_stage && !sweep_next;
 
   always_ff @(posedge clk) begin
     ports_open <= open_next;
   end
 
   // The realigner reads ports_open_next from a flop of its own, formed a cycle ahead from the
-  // synchronizer output and the sweep's next state, since the combined term crossed the die from
-  // the south pins (r19: -147.7 ps into u_realign.ra_ready_copy).
+  // synchronizer output and the sweep's state, since the combined term crossed the die from the
+  // south pins (r19: -147.7 ps into u_realign.ra_ready_copy). The sweep's last two counts open
+  // the gate a cycle ahead. It takes the sweep flag from a copy, because sweep_active's buffer tree
+  // over the block took 350 ps (r20: -39.1 ps).
   always_ff @(posedge clk) begin
-    ports_open_next <= core_rst_n_sync && !core_rst_stage &&
-                       !(sweep_next && count_next != 7'(SWEEP_CYCLES - 1));
+    ports_open_next <= core_rst_n_sync && !core_rst_stage && !core_rst[0] &&
+                       (!sweep_local || sweep_count >= 7'(SWEEP_CYCLES - 2));
   end
 
   // Checked from the first edge that follows a known synchronizer state, so power-up is skipped

@@ -1519,19 +1519,41 @@ module pfdm_stream_engine
     end
   end
 
+  // The split's write reaches the table a cycle later, from registers beside it. Its slot decode
+  // ends in a flop per slot, so the split's routes no longer drive 15,872 enables across the table.
+  // A read of the table takes the write still in flight.
+  logic [SLOTS-1:0] id_slot_load;   // one flop per slot, written from id_late_data
+  logic [3:0]       id_late;        // slot s of id_late_conn is written this cycle
+  logic [5:0]       id_late_conn;
+  logic [3:0][61:0] id_late_data;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++)
+      id_slot_load[slot] <= id_write[slot % 4] && r_op.conn == 6'(slot / 4);
+    id_late      <= id_write;
+    id_late_conn <= r_op.conn;
+    id_late_data <= id_write_data;
+  end
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_id
-    logic        id_load;
     logic [61:0] id;
 
-    assign id_load = id_write[slot % 4] && r_op.conn == 6'(slot / 4);
-
     always_ff @(posedge clk) begin
-      if (id_load)
-        id <= id_write_data[slot % 4];
+      if (id_slot_load[slot])
+        id <= id_late_data[slot % 4];
     end
 
     assign slot_id[slot] = id;
   end
+
+  // The table as the split has written it, the write in flight included
+  function automatic logic [61:0] table_entry(input logic [5:0] conn, input logic [1:0] s);
+    logic [61:0] entry;
+    entry = slot_id[{conn, s}];
+    if (id_late[s] && id_late_conn == conn)
+      entry = id_late_data[s];
+    return entry;
+  endfunction
 
   // TABLE COPIES
   // The 64-to-1 read takes two cycles. While a beat moves from the walker's s2 stage into s3, an
@@ -1559,7 +1581,7 @@ module pfdm_stream_engine
         ahead = wk_ahead_conn[s];
         ahead[5:3] = 3'(g);
         if (wk_early_load) begin
-          near_next[g][s] = slot_id[{early, 2'(s)}];
+          near_next[g][s] = table_entry(early, 2'(s));
           if (id_write[s] && r_op.conn == early)
             near_next[g][s] = id_write_data[s];
         end else begin
@@ -1603,7 +1625,7 @@ module pfdm_stream_engine
           ahead = wk_ahead_conn[s];
           ahead[5:3] = 3'(g);
           group = near_ids[g];
-          assert (group[s] === slot_id[{ahead, 2'(s)}]);
+          assert (group[s] === table_entry(ahead, 2'(s)));
         end
       end
     end
@@ -1640,7 +1662,7 @@ module pfdm_stream_engine
   always_ff @(posedge clk) begin
     if (!core_rst && beat_in) begin
       for (int s = 0; s < 4; s++)
-        assert ((id_write[s] && r_op.conn == beat_conn) || table_ids[s] === slot_id[{beat_conn, 2'(s)}]);
+        assert ((id_write[s] && r_op.conn == beat_conn) || table_ids[s] === table_entry(beat_conn, 2'(s)));
     end
   end
 
