@@ -8,14 +8,14 @@ CONFIG    = signoff/potoo_fdm.toml
 include flow/flow.mk
 include eco/b0.mk
 
-.PHONY: ci model model-check vectors-check formal bench signoff own-checks scan-shift layout-figures reset-xcheck clean FORCE
+.PHONY: ci model model-check vectors-check formal bench bench-random signoff own-checks scan-shift layout-figures reset-xcheck clean FORCE
 
 # CI
 # Model self-checks, vectors, B0's derived files and the failing runs of its goals, the release
-# engine proof, the four-state reset run and the bench with its goals, then the flow through
-# placement, without timing repair, in a folder of its own, with its checks and the early run of
-# both configurations.
-ci: model-check vectors-check b0-derived-check b0-goals-fails formal reset-xcheck bench
+# engine proof, the four-state reset run, the bench from random register values and the bench with
+# its goals, then the flow through placement, without timing repair, in a folder of its own, with
+# its checks and the early run of both configurations.
+ci: model-check vectors-check b0-derived-check b0-goals-fails formal reset-xcheck bench-random bench
 	$(MAKE) FLOW_WORK=$(CURDIR)/$(BUILD)/ci PLACE_QUICK=1 place check-floorplan-fails check-floorplan early b0-early
 
 # MODEL
@@ -52,6 +52,11 @@ model:
 # BENCH
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage,goals --out $(BUILD)/signoff/bench
+
+# Every bench run from random register and memory values, on two fixed seeds, so that no assertion
+# leans on the zeros that Verilator starts from.
+bench-random:
+	RANDOM_BUILD=$(BUILD)/bench_random bash scripts/bench_random.sh
 
 # SIGNOFF
 # A0's sign-off run and own checks, then B0 built from A0's final database, with its goals derived

@@ -2160,6 +2160,7 @@ module pfdm_frame_walker
   for (genvar p = 0; p < PARTS; p++) begin : g_out_fields
     logic [FIELD_BITS-1:0] engine_fields;
     logic [FIELD_BITS-1:0] write_fields;
+    logic                  fields_loaded = 1'b0;   // both copies loaded since power-up
 
     (* keep *) always_ff @(posedge out_load_clk[OUT_COPIES]) begin
       engine_fields <= part_fields(out_skid[OUT_COPIES] ? wk_skid_parts[p] : b_parts[p]);
@@ -2177,8 +2178,14 @@ module pfdm_frame_walker
        wk_write_parts[p].fin} = write_fields;
     end
 
+    // Neither copy is reset, so they are compared only after their first load.
+    always_ff @(posedge out_load_clk[OUT_COPIES]) begin
+      fields_loaded <= 1'b1;
+    end
+
     always_ff @(posedge clk) begin
-      assert (write_fields === engine_fields);
+      if (fields_loaded)
+        assert (write_fields === engine_fields);
     end
   end
 

@@ -488,7 +488,7 @@ module pfdm_payload_write
   hand_state_t expected;
   logic        expected_free;
   logic        expected_done;
-  logic        checking;
+  logic        checking = 1'b0;   // an edge has passed since power-up
 
   assign expected_free = !pw_valid || pw_ready;
   assign expected_done = beat_valid && all_written && expected_free;

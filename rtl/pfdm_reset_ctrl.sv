@@ -93,9 +93,14 @@ module pfdm_reset_ctrl #(
                        !(sweep_next && count_next != 7'(SWEEP_CYCLES - 1));
   end
 
-  // Checked from the first edge that follows a known synchronizer state, so power-up is skipped
+  // Both sides are formed from flops without reset, so they agree only from the second edge after
+  // power-up. The synchronizer term also skips the cycles in which it is unknown in four-state
+  // simulation.
+  logic clocked = 1'b0;   // an edge has passed since power-up
+
   always_ff @(posedge clk) begin
-    if (core_rst_stage || core_rst_n_sync)
+    clocked <= 1'b1;
+    if (clocked && (core_rst_stage || core_rst_n_sync))
       assert (ports_open_next == open_next);
   end
 

@@ -789,6 +789,19 @@ module pfdm_stream_engine
   assign job_request = arm_valid || close_valid;
   assign job_active  = job_state != JOB_IDLE;
 
+  // CHECKED STATE
+  // core_rst is a plain flop and starts at any value, so the assertions that skip a reset start
+  // only once it has been high at two edges in a row, as in every reset from the synchronizer. From
+  // the second edge on, every unit's copy of core_rst agrees with this one.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= core_rst;
+    if (core_rst && reset_last)
+      reset_seen <= 1'b1;
+  end
+
   // INTAKE
   // wk_ready and cu_ready are flops. A beat accepted while the lookup stage cannot take it waits
   // in its own skid register, and its port closes until the skid drains. Credit returns enter the
@@ -836,7 +849,7 @@ module pfdm_stream_engine
                            (r_lane.valid && !r_lane.credit && r_lane.fin_here && r_lane.slot == b_op.cu_slot);
 
   always_ff @(posedge clk) begin
-    if (!core_rst && advance && d_lane.valid && d_lane.credit && u_result.free)
+    if (reset_seen && !core_rst && advance && d_lane.valid && d_lane.credit && u_result.free)
       assert (d_lane.cu_may_free);
   end
 
@@ -1594,8 +1607,19 @@ module pfdm_stream_engine
     end
   end
 
+  // Neither the table nor its copies are reset. The copies match the table once s3 has loaded
+  // twice after the first edge, since from that edge on every s3 load is also an s2 load.
+  logic       ids_clocked = 1'b0;
+  logic [1:0] ids_loads = '0;   // s3 loads after the first edge, up to two
+
   always_ff @(posedge clk) begin
-    if (!core_rst) begin
+    ids_clocked <= 1'b1;
+    if (ids_clocked && wk_early_load && ids_loads != 2'd2)
+      ids_loads <= ids_loads + 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ids_loads == 2'd2 && !core_rst) begin
       for (int g = 0; g < 8; g++) begin
         for (int s = 0; s < 4; s++) begin
           logic [5:0]       ahead;
@@ -1638,7 +1662,7 @@ module pfdm_stream_engine
 
   // Copies against a direct read of the table
   always_ff @(posedge clk) begin
-    if (!core_rst && beat_in) begin
+    if (reset_seen && !core_rst && beat_in) begin
       for (int s = 0; s < 4; s++)
         assert ((id_write[s] && r_op.conn == beat_conn) || table_ids[s] === slot_id[{beat_conn, 2'(s)}]);
     end
@@ -1751,7 +1775,7 @@ module pfdm_stream_engine
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst && r_op.valid && !r_op.credit && r_route.fresh)
+    if (reset_seen && !core_rst && r_op.valid && !r_op.credit && r_route.fresh)
       assert (r_ending[r_route.index] == ending[{r_op.conn, r_route.index}]);
   end
 
@@ -1814,7 +1838,7 @@ module pfdm_stream_engine
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst && r_op.valid)
+    if (reset_seen && !core_rst && r_op.valid)
       assert (r_free == r_done);
   end
 
@@ -2315,7 +2339,7 @@ module pfdm_stream_engine
                      rel_idle && !hand_valid && !hand_before;
 
   always_ff @(posedge clk) begin
-    if (!core_rst)
+    if (reset_seen && !core_rst)
       assert (hand_room == (p_lane.valid && !p_lane.credit && p_lane.has_cell && (p_lane.last >= p_lane.first) &&
                             (p_lane.route.hit || p_lane.route.fresh) &&
                             !(d_lane.valid && (!d_lane.credit || d_lane.slot == p_lane.slot ||
@@ -2397,6 +2421,7 @@ module pfdm_stream_engine
   end
 
   logic [7:0] d_slot;
+  logic       slot_loaded = 1'b0;   // hand_slot and d_slot loaded since power-up
 
   always_ff @(posedge stage_clk[1]) begin
     d_lane_load <= p_lane;
@@ -2417,8 +2442,14 @@ module pfdm_stream_engine
     d_lane.slot  = d_slot;
   end
 
+  // Neither copy is reset, so they are compared only after their first load.
+  always_ff @(posedge stage_clk[1]) begin
+    slot_loaded <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    assert (hand_slot === d_lane.slot);
+    if (slot_loaded)
+      assert (hand_slot === d_lane.slot);
   end
 
   // UPDATE STAGE
@@ -2827,7 +2858,7 @@ module pfdm_stream_engine
 
   // The update of a handed-over part must reach the same decision.
   always_ff @(posedge clk) begin
-    if (!core_rst && d_lane.valid && d_handed)
+    if (reset_seen && !core_rst && d_lane.valid && d_handed)
       assert (u_decision.append && !u_decision.splice && u_decision.cell_id == hand_cell &&
               u_decision.desc == hand_desc);
   end
@@ -3005,7 +3036,7 @@ module pfdm_stream_engine
   // A connection field that no load has reached yet is unknown in four-state simulation, where the
   // registers already read zero, so such a cycle is not compared.
   always_ff @(posedge clk) begin
-    if (!core_rst) begin
+    if (reset_seen && !core_rst) begin
       for (int i = 0; i < 4; i++) begin
         if ((^b_op.conn) !== 1'bx)
           assert (b_ending_now[i] === ending[{b_op.conn, 2'(i)}] && b_closing_now[i] === closing[{b_op.conn, 2'(i)}]);
@@ -3271,7 +3302,7 @@ module pfdm_stream_engine
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst && !job_arm && (job_state == JOB_DISCARD || job_state == JOB_WRITE))
+    if (reset_seen && !core_rst && !job_arm && (job_state == JOB_DISCARD || job_state == JOB_WRITE))
       assert (job_bank == close_slot[0]);
   end
 
