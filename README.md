@@ -55,6 +55,7 @@ an estimate. The design is flat, so flat timing across a hierarchy does not appl
 | line and branch coverage | 90% each | 99.60% lines, 99.42% branches | as above, efaba27 | closed |
 | release engine head invariant, realigner ready copies | proofs pass, failing variants fail | both | `make formal` in CI, efaba27 | closed |
 | four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck` in CI, efaba27 | closed |
+| bench from random register values | every run passes | 24 of 24 runs (the bench's 12 runs on seeds 1 and 2, every register, memory and bench variable without an initial value at a random start); the RTL of 5853150 fails all 24 on an assertion at its first edges | `make bench-random`, ea5fc95 | closed |
 | Murphi models | pass within 300 s each on two threads | reassembly 4.29 M states in 78 s (window of three units), pipeline 2.64 M states in 159 s; both pass, and the copy with each of their 12 rules switched off fails with its own error | `MODEL_THREADS=2 make model`, 98d9f87 | closed |
 | sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in CI, efaba27 | closed |
 | in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in CI, efaba27 | open |
@@ -109,6 +110,7 @@ checks:
 | retiming: the CLOSE refund selects its bank by the job's own flop, not by the register block's `close_slot` | 917f54c | setup at SS after placement: -128.6 ps from `u_regs.close_slot[0]` (r17); an assertion in the stream engine checks that the two agree in every CLOSE job, and in a copy of the RTL of c135f72 that takes the refund from the other bank, without that assertion, `credit` fails at the ports (CONN_OVERRUN on slot 172, cycle 10473) and so does `reopen` (slot 36, cycle 2746) |
 | retiming: the slot ID table is read a cycle ahead, at the walker's s3 connection, into copies that load with the walker's output and skid registers; the table's flops load by enable instead of 256 clock gates; the payload writer reads its own copy of the parts' valid, lane and end fields | c135f72, 35662f2 | setup at SS after placement (r17): -316.3 ps from `beat_skid_valid` to `b_id_table`, -229.0 ps from `u_frame_walker.wk_parts[305]` to `pw_valid`; r17's tree stage hung the table gates' 1,024 clones 83.5 ps after the free registers on average; the bench asserts in every cycle that each copy equals its source |
 | retiming: the hand-off's read valid is an AND of flops registered as the compare and update stages load, and the release engine reads the handed slot from a kept copy; the lookup and the split keep their connection's ending bits in registers loaded a cycle ahead; the payload writer registers the state that the lookup's take decides for both outcomes, and the registered take selects | 35c5bde, 0364e9d, d52263e, 1c13af1, 2dbc5d2, 668b2c3 | setup at SS after placement (r19): -149.8 ps from `u_stream_engine.hand_slot[1]` (the update's slot) to `u_payload_write.wk_ready`, -106.5 ps to `u_release.tokens[108]`, -68.9 ps to `u_cell_pool.take_hot[0]`, -70.3 ps from `r_op.conn` to `r_free`; assertions check each copy and register against the term that it replaces in every cycle |
+| assertions that compare registers without reset wait until those registers have been loaded since power-up, by flags that only assertions read, so synthesis reads the same logic | ea5fc95 | `make bench-random`: all 24 runs stop at their first edges, on the walker's part-field copies or the reset block's port gate; with the error limit raised, seeds 1 to 6 also fail the stream engine's `hand_slot` copy, its slot ID copies and its checks behind `!core_rst`, and the payload writer's hand-off state |
 
 The interface note states every rule that these changes make visible at the ports. The earlier
 rate figure (409.8 Gb/s) came from a credit driver that never presented returns on consecutive
@@ -133,11 +135,12 @@ cycles; the bench's driver now returns as fast as the port takes.
 The test command is `make ci` (called by `.ci/run`): model self-checks, a check that the committed
 vectors and B0's SDCs and limits are their generators' output, B0's goal derivation run on a
 missing database and on a figure file without a slack (both must fail), the four-state reset run,
-the release engine's head proof (`make formal`, SymbiYosys, with a variant that must fail), the
-bench, mutants, coverage and goals through `signoff`, synthesis and the flow through placement, the
-floorplan check (first on a deliberately broken database, where it must fail) and
-`signoff run --early` on the placed database with A0's and with B0's configuration. It took
-27 minutes in a clean checkout of commit efaba27 on this machine while other runs shared it.
+the bench's runs in Verilator from random register and memory values on two seeds (`make
+bench-random`), the release engine's head proof (`make formal`, SymbiYosys, with a variant that
+must fail), the bench, mutants, coverage and goals through `signoff`, synthesis and the flow
+through placement, the floorplan check (first on a deliberately broken database, where it must
+fail) and `signoff run --early` on the placed database with A0's and with B0's configuration. It
+took 27 minutes in a clean checkout of commit efaba27 on this machine while other runs shared it.
 CI places without timing repair; `make place` runs the timing-driven placement and repair.
 
 Other targets: `make model` runs the Murphi models (needs Debian's `rumur`); `make synth`,
