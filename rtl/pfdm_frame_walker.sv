@@ -1163,8 +1163,16 @@ module pfdm_frame_walker
       st_far_ready <= far_next && (wait_next == 2'd0);
   end
 
+  // The three flops are reset together, so the check starts at the first edge with core_rst high.
+  logic far_reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!core_rst)
+    if (core_rst)
+      far_reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (far_reset_seen && !core_rst)
       assert (st_far_ready == (st_far && (st_wait == 2'd0)));
   end
 
