@@ -29,7 +29,8 @@ vectors-check:
 	for run in $(BUILD)/vectors/*/; do diff -r -q $$run tests/cases/$$(basename $$run) || exit 1; done
 
 # FORMAL
-# The release engine's head invariant, then its reachable variant, which must fail with a trace.
+# The release engine's head invariant, then its reachable variant, which must fail with a trace,
+# and its register copies against their originals.
 # The realigner's ready copies against ra_ready, then a variant with the port gate a cycle late,
 # which must fail.
 formal:
@@ -38,6 +39,7 @@ formal:
 	status=$$?; cat $(BUILD)/formal/reachable.txt; [ $$status -ne 0 ]
 	grep -q '^formal reachable: FAIL (probe assertion fails' $(BUILD)/formal/reachable.txt
 	@echo "reachable variant fails, as it must"
+	FORMAL_BUILD=$(BUILD)/formal sh scripts/run_formal.sh copies
 	cd formal && timeout 300 sby -f -d $(abspath $(BUILD))/formal/realign_prove realign.sby prove > /dev/null
 	grep -q 'DONE (PASS' $(BUILD)/formal/realign_prove/logfile.txt
 	cd formal && timeout 300 sby -f -d $(abspath $(BUILD))/formal/realign_late realign.sby late > /dev/null; [ $$? -eq 2 ]

@@ -102,7 +102,10 @@ whether it came from a held chain. Appending cell ``b`` after the tail ``a`` is 
 ``a``, with no read. The head's own descriptor is kept where the chain's head is kept: in a release
 channel, the wait queue, or the stream record for a held chain. Link writes go into a short queue
 per bank; release reads have priority over the queue, and search it for a newer word of the same
-cell.
+cell. The search marks the newest queued word of the cell in a hit register, and keeps beside it a
+register of its own that says whether any word was found, so the read data's select starts at a
+flop (run r20: -46.1 ps from the hit register to itself). ``make formal`` proves that this flag
+equals the OR of the hit register in every cycle after reset.
 
 Stream record
 -------------

@@ -120,11 +120,6 @@ module pfdm_release
     room_after = (desc.last >= desc.first) ? {upper, low[5:0]} : room;
   endfunction
 
-  function automatic logic [LINK_DEPTH-1:0] newest(input logic [LINK_DEPTH-1:0] hit);
-    for (int i = 0; i < LINK_DEPTH; i++)
-      newest[i] = hit[i] && !(|(hit >> (i + 1)));
-  endfunction
-
   function automatic logic [15:0] lowest_one(input logic [15:0] bits);
     logic [15:0] result;
     for (int c = 0; c < 16; c++)
@@ -232,7 +227,7 @@ module pfdm_release
 
   // Link read bypass from the write queues
   logic [1:0][LINK_DEPTH-1:0] search_hit;   // newest queued word of the row read last cycle
-  logic [1:0]         found_valid;
+  logic [1:0]         found_valid;   // search_hit has a bit set
   link_t [1:0]        found_word;
 
   // Tokens, payload read, output
@@ -754,37 +749,68 @@ module pfdm_release
   // in that cycle, so the queue still holds every older word of the row. Words queued in the cycle
   // of the read go only to a chain's last cell, whose word no reader uses.
   for (genvar b = 0; b < 2; b++) begin : g_search
-    logic [LINK_DEPTH-1:0] walk_hit;
-    logic [LINK_DEPTH-1:0] wait_hit;
-    logic [LINK_DEPTH-1:0] drop_hit;
-    link_t                 found;
+    logic [LINK_DEPTH-1:0][7:0] row;
+    logic [LINK_DEPTH-1:0]      live;
+    logic [LINK_DEPTH-1:0]      row_last;   // no newer live entry holds the same row
+    logic [LINK_DEPTH-1:0]      walk_hit;
+    logic [LINK_DEPTH-1:0]      wait_hit;
+    logic [LINK_DEPTH-1:0]      drop_hit;
+    link_t                      found;
+
+    // Entries after this cycle's shift
+    always_comb begin
+      for (int i = 0; i < LINK_DEPTH; i++) begin
+        logic shifted;
+        shifted = link_done[b] && i + 1 < LINK_DEPTH;
+        row[i]  = shifted ? link_row[b][(i + 1) % LINK_DEPTH] : link_row[b][i];
+        live[i] = 4'(i) < link_live[b] && (shifted ? link_valid[b][(i + 1) % LINK_DEPTH] : link_valid[b][i]);
+      end
+    end
+
+    // Every hit of one reader is on the row that it reads, so a hit is the newest exactly when no
+    // newer live entry holds the same row. This mask needs only the queue registers, which keeps
+    // the priority select of the newest hit out of the walk's loop.
+    always_comb begin
+      for (int i = 0; i < LINK_DEPTH; i++) begin
+        row_last[i] = 1'b1;
+        for (int k = i + 1; k < LINK_DEPTH; k++)
+          if (live[k] && row[k] == row[i])
+            row_last[i] = 1'b0;
+      end
+    end
 
     // The walk's row is compared once for each source of the candidate cell, and the candidate's
     // own selects then pick one bit per entry, so the successor field from the last search does
     // not pass the candidate muxes before its compare.
     always_comb begin
       for (int i = 0; i < LINK_DEPTH; i++) begin
-        logic [7:0] row;
-        logic       live;
-        logic       shifted;
         logic       head_hit;
         logic       beside_hit;
         logic [1:0] out_hit;
-        shifted     = link_done[b] && i + 1 < LINK_DEPTH;
-        row         = shifted ? link_row[b][(i + 1) % LINK_DEPTH] : link_row[b][i];
-        live        = 4'(i) < link_live[b] && (shifted ? link_valid[b][(i + 1) % LINK_DEPTH] : link_valid[b][i]);
-        head_hit    = row == head_cell[7:0];
-        beside_hit  = row == beside_word.next[7:0];
-        out_hit[0]  = row == link_out[0].next[7:0];
-        out_hit[1]  = row == link_out[1].next[7:0];
-        walk_hit[i] = live && (from_fetch ? (walk_fetch_beside ? beside_hit : out_hit[walk_fetch_bank]) : head_hit);
-        wait_hit[i] = live && (row == wait_read_cell[7:0]);
-        drop_hit[i] = live && (row == drop_cell[7:0]);
+        head_hit    = row[i] == head_cell[7:0];
+        beside_hit  = row[i] == beside_word.next[7:0];
+        out_hit[0]  = row[i] == link_out[0].next[7:0];
+        out_hit[1]  = row[i] == link_out[1].next[7:0];
+        walk_hit[i] = live[i] && (from_fetch ? (walk_fetch_beside ? beside_hit : out_hit[walk_fetch_bank]) : head_hit);
+        wait_hit[i] = live[i] && (row[i] == wait_read_cell[7:0]);
+        drop_hit[i] = live[i] && (row[i] == drop_cell[7:0]);
       end
     end
 
-    always_ff @(posedge clk)
-      search_hit[b] <= walk_bank[b] ? newest(walk_hit) : wait_bank[b] ? newest(wait_hit) : newest(drop_hit);
+    (* keep *) always_ff @(posedge clk) begin
+      search_hit[b] <= (walk_bank[b] ? walk_hit : wait_bank[b] ? wait_hit : drop_hit) & row_last;
+    end
+
+    // The found flag is a flop of its own, loaded from the OR of the same hits, since the OR of
+    // search_hit and its fanout started the walk's loop (r20: -46.1 ps from search_hit to itself).
+    (* keep *) always_ff @(posedge clk) begin
+      found_valid[b] <= walk_bank[b] ? |walk_hit : wait_bank[b] ? |wait_hit : |drop_hit;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!core_rst)
+        assert (found_valid[b] == |search_hit[b]);
+    end
 
     always_comb begin
       found = '0;
@@ -792,8 +818,7 @@ module pfdm_release
         found = found | (search_hit[b][i] ? link_word[b][i] : '0);
     end
 
-    assign found_valid[b] = |search_hit[b];
-    assign found_word[b]  = found;
+    assign found_word[b] = found;
   end
 
   // Queue fill: entry i, when it is past the live entries, takes lane i - live. Lanes hold the

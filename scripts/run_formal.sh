@@ -1,5 +1,6 @@
 #!/bin/sh
-# Release engine head proof (task prove) or its reachable variant (task reachable) in SymbiYosys.
+# Release engine head proof (task prove), its reachable variant (task reachable) or the proof of its
+# register copies (task copies) in SymbiYosys.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -15,6 +16,7 @@ fail() {
 case $task in
   prove) want=PASS ;;
   reachable) want=FAIL ;;
+  copies) want=PASS ;;
   *) fail "no such task" ;;
 esac
 
@@ -38,8 +40,21 @@ grep -hs "error:" "$work/model/design.log"
 [ $status -eq 124 ] && fail "time-out after $limit s"
 [ -d "$work" ] || fail "sby exit $status, no work folder"
 
-# Exactly one assertion, the probe's, with the expected status
 sby --statusfmt csv "$work" > "$build_dir/$task.csv" 2> /dev/null || fail "sby exit $status, no status"
+
+# The copies task has the engine's own assertions and none of the probe's, and every one is proved.
+if [ $task = copies ]; then
+  asserts=$(grep -c ",ASSERT," "$build_dir/$task.csv")
+  proved=$(grep -c ",ASSERT,PASS," "$build_dir/$task.csv")
+  [ "$asserts" -gt 0 ] || fail "sby exit $status, no assertions"
+  grep -q ",pfdm_release_probe\.sv:" "$build_dir/$task.csv" && fail "sby exit $status, the probe assertion is in"
+  [ "$proved" -eq "$asserts" ] || fail "sby exit $status, $proved of $asserts assertions proved"
+  [ $status -eq 0 ] || fail "sby exit $status"
+  echo "formal $task: PASS ($asserts assertions, $seconds s)"
+  exit 0
+fi
+
+# Exactly one assertion, the probe's, with the expected status
 asserts=$(grep -c ",ASSERT," "$build_dir/$task.csv")
 [ "$asserts" -eq 1 ] || fail "sby exit $status, $asserts assertions where the probe has one"
 grep -q ",pfdm_release_probe\.sv:[0-9.-]*,ASSERT,$want," "$build_dir/$task.csv" ||

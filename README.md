@@ -133,8 +133,9 @@ cycles; the bench's driver now returns as fast as the port takes.
 The test command is `make ci` (called by `.ci/run`): model self-checks, a check that the committed
 vectors and B0's SDCs and limits are their generators' output, B0's goal derivation run on a
 missing database and on a figure file without a slack (both must fail), the four-state reset run,
-the release engine's head proof (`make formal`, SymbiYosys, with a variant that must fail), the
-bench, mutants, coverage and goals through `signoff`, synthesis and the flow through placement, the
+the release engine's head proof (`make formal`, SymbiYosys, with a variant that must fail) and the
+proof of its register copies, the bench, mutants, coverage and goals through `signoff`, synthesis
+and the flow through placement, the
 floorplan check (first on a deliberately broken database, where it must fail) and
 `signoff run --early` on the placed database with A0's and with B0's configuration. It took
 27 minutes in a clean checkout of commit efaba27 on this machine while other runs shared it.
