@@ -137,10 +137,11 @@ vectors and B0's SDCs and limits are their generators' output, B0's goal derivat
 missing database and on a figure file without a slack (both must fail), the four-state reset run,
 the bench's runs in Verilator from random register and memory values on two seeds (`make
 bench-random`), the release engine's head proof (`make formal`, SymbiYosys, with a variant that
-must fail), the bench, mutants, coverage and goals through `signoff`, synthesis and the flow
-through placement, the floorplan check (first on a deliberately broken database, where it must
-fail) and `signoff run --early` on the placed database with A0's and with B0's configuration. It
-took 27 minutes in a clean checkout of commit efaba27 on this machine while other runs shared it.
+must fail) and the proof of its register copies, the bench, mutants, coverage and goals through
+`signoff`, synthesis and the flow through placement, the floorplan check (first on a deliberately
+broken database, where it must fail) and `signoff run --early` on the placed database with A0's
+and with B0's configuration. It took 27 minutes in a clean checkout of commit efaba27 on this
+machine while other runs shared it.
 CI places without timing repair; `make place` runs the timing-driven placement and repair.
 
 Other targets: `make model` runs the Murphi models (needs Debian's `rumur`); `make synth`,
