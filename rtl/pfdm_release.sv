@@ -807,8 +807,15 @@ module pfdm_release
       found_valid[b] <= walk_bank[b] ? |walk_hit : wait_bank[b] ? |wait_hit : |drop_hit;
     end
 
+    // Both load at every edge, so the check starts at the second edge after power-up.
+    logic found_loaded = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (!core_rst)
+      found_loaded <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (found_loaded && !core_rst)
         assert (found_valid[b] == |search_hit[b]);
     end
 
