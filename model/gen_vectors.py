@@ -1768,8 +1768,9 @@ def id_collisions(run, rng):
 
 
 def ended_streams(run, rng):
-    """A stream's frame after the stream has ended and its slot is free is discarded while the slot stays
-    free. Once a new stream has taken the slot, the ended stream is opened again as new."""
+    """A frame of a stream that has ended and freed its slot is discarded, whether or not a new stream
+    has taken the slot since. The connection's floors keep every ended stream below the floor and eight
+    above it, and a free slot keeps its own last stream beside them."""
     run.arm(22, 1)
     run.arm(23, 0)
     frame = quic_stream(4, 0, payload(rng, 100), fin=True)
@@ -1778,23 +1779,68 @@ def ended_streams(run, rng):
     run.quic(22, frame)
     run.quic(22, quic_stream(4, 40, payload(rng, 20), with_offset=True))
     run.drain()
-    run.quic(22, quic_stream(8, 0, payload(rng, 30), fin=True))
+
+    # the slot's next stream is still open when the first stream's frame comes again in a new packet
+    run.quic(22, quic_stream(8, 0, payload(rng, 50)))
     run.drain()
     run.quic(22, frame)
     run.drain()
+    run.quic(22, quic_stream(8, 50, b"", fin=True, with_offset=True))
+    run.drain()
 
     # HTTP/2: a DATA frame on a stream that has ended, then, in one beat, a new stream that takes the
-    # freed slot ahead of a frame of the ended stream, which is then opened again in frame order, and
-    # a new stream whose second frame in the beat finds the slot that its first one opened
-    run.tcp(23, http2_data(1, payload(rng, 40), end_stream=True))
+    # freed slot ahead of a frame of the ended stream, and a new stream whose second frame in the beat
+    # finds the slot that its first one opened. The ended stream's ID is 2^18 + 1, above the floors'
+    # range, so only its slot remembers it, and it is opened again in frame order.
+    far = (1 << 18) + 1
+    run.tcp(23, http2_data(far, payload(rng, 40), end_stream=True))
     run.drain()
-    run.tcp(23, http2_data(1, payload(rng, 20)))
+    run.tcp(23, http2_data(far, payload(rng, 20)))
     run.drain()
     run.tcp(23, http2_frame(6, 0, 0, payload(rng, 46)) + http2_data(3, payload(rng, 5)) +
-            http2_data(1, payload(rng, 10), end_stream=True))
+            http2_data(far, payload(rng, 10), end_stream=True))
     run.drain()
     run.tcp(23, http2_frame(6, 0, 0, payload(rng, 46)) + http2_data(5, payload(rng, 5)) +
             http2_data(5, payload(rng, 10), end_stream=True))
+    run.drain()
+
+    # Streams 0 to 40 end one after another, each in the slot that the one before freed, and the floor
+    # follows them, so every resend is discarded, two of them in one packet.
+    run.arm(24, 1)
+    for sid in range(0, 44, 4):
+        run.quic(24, quic_stream(sid, 0, payload(rng, rng.randint(1, 80)), fin=True))
+        run.drain()
+    for sid in range(0, 44, 8):
+        run.quic(24, quic_stream(sid, 0, payload(rng, 30), fin=True) +
+                 quic_stream(sid + 4, 0, payload(rng, 10)))
+    run.quic(24, quic_stream(44, 0, payload(rng, 20), fin=True))
+    run.drain()
+
+    # Stream 0 stays open, so the floor stays at 0 while streams 4 to 40 end: 4 to 32 are kept above
+    # it, 36 is beyond the window and 40 is kept by its free slot until stream 44 takes that slot.
+    # The resends of 36 and 40 then open them again and deliver their bytes a second time. Once
+    # stream 0 ends, the floor moves past the run to index 9, so a resend of 32 is discarded and one
+    # of 36 opens it a third time.
+    run.arm(25, 1)
+    run.quic(25, quic_stream(0, 0, payload(rng, 40)))
+    run.drain()
+    frames = {}
+    for sid in range(4, 44, 4):
+        frames[sid] = quic_stream(sid, 0, payload(rng, rng.randint(1, 60)), fin=True)
+        run.quic(25, frames[sid])
+        run.drain()
+    run.quic(25, frames[40])
+    run.quic(25, quic_stream(44, 0, payload(rng, 30)))
+    run.drain()
+    for sid in range(4, 36, 4):
+        run.quic(25, frames[sid])
+    for sid in (36, 40):
+        run.quic(25, frames[sid])
+        run.drain()
+    run.quic(25, quic_stream(0, 40, payload(rng, 10), fin=True, with_offset=True))
+    run.drain()
+    run.quic(25, frames[36] + frames[32])
+    run.quic(25, quic_stream(44, 30, b"", fin=True, with_offset=True))
     run.drain()
 
 

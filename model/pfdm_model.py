@@ -53,6 +53,8 @@ HTTP2_TYPES = {0: "DATA", 1: "HEADERS", 2: "PRIORITY", 3: "RST_STREAM", 4: "SETT
 
 
 ENDED = "ended"             # lookup result: a frame of a stream that has ended, discarded
+FLOOR_MAX = 0xFFFF          # largest floor of an ID class
+FLOOR_WINDOW = 8            # ended streams kept above the floor
 
 
 class Ambiguity(Exception):
@@ -201,6 +203,7 @@ class Model:
         self.packets = 0
         self.conns = [Conn() for _ in range(64)]
         self.slots = [Slot() for _ in range(256)]
+        self.floors = [[[0, 0] for _ in range(4)] for _ in range(64)]
         self.held_total = 0
         self.lives = [0] * 256
 
@@ -241,6 +244,7 @@ class Model:
             self.discard_held(slot)
             record.open = False
             record.finished = False
+        self.floors[conn] = [[0, 0] for _ in range(4)]
         state.proto = proto
         state.in_sync = True
         state.next_byte = self.arm_offset
@@ -315,7 +319,34 @@ class Model:
         if record.open and record.ended and not record.held and record.window == self.init_stream_credit:
             record.open = False
             record.finished = True
+            self.record_end(slot >> 2, record.sid)
             self.event(CLASS_SLOT, SLOT_FREE, slot >> 2, slot, 0)
+
+    # ENDED STREAMS
+    # Per connection and ID class (stream ID bits 1:0), every stream whose index (ID bits 17:2) is
+    # below the floor has ended, and bit j of seen marks index floor + 1 + j.
+
+    def record_end(self, conn, sid):
+        if sid >> 18:
+            return
+        entry = self.floors[conn][sid & 3]
+        index = (sid >> 2) & 0xFFFF
+        floor, seen = entry
+        if index == floor:
+            run = 0
+            while run < FLOOR_WINDOW and seen >> run & 1:
+                run += 1
+            entry[0] = min(floor + 1 + run, FLOOR_MAX)
+            entry[1] = seen >> (run + 1)
+        elif floor < index <= floor + FLOOR_WINDOW:
+            entry[1] = seen | 1 << (index - floor - 1)
+
+    def known_ended(self, conn, sid):
+        if sid >> 18:
+            return False
+        floor, seen = self.floors[conn][sid & 3]
+        index = (sid >> 2) & 0xFFFF
+        return index < floor or (floor < index <= floor + FLOOR_WINDOW and bool(seen >> (index - floor - 1) & 1))
 
     # CREDIT
 
@@ -348,7 +379,8 @@ class Model:
     # SLOTS
 
     def lookup(self, conn, proto, sid):
-        """The stream's slot, None for NO_SLOT, or ENDED for a stream that its free slot remembers."""
+        """The stream's slot, None for NO_SLOT, or ENDED for a stream that its free slot or the
+        connection's floors remember."""
         group = range(4 * conn, 4 * conn + 4)
         for slot in group:
             record = self.slots[slot]
@@ -358,6 +390,8 @@ class Model:
             record = self.slots[slot]
             if record.finished and record.sid == sid:
                 return ENDED
+        if self.known_ended(conn, sid):
+            return ENDED
         free_now = [slot for slot in group if not self.slots[slot].open]
         if self.auto_credit:
             free_late = [slot for slot in group if not self.slots[slot].open or self.may_free(slot)]

@@ -66,7 +66,7 @@ class Http2(unittest.TestCase):
         self.assertEqual(codes(model)[-1], (pm.NO_SLOT, 5))
         self.assertEqual(egress(model, 10), [(b"c", True, False), (b"d", True, False)])
 
-    def test_ended_stream_remembered_until_reuse(self):
+    def test_ended_stream_remembered_after_reuse(self):
         model = armed(quic=(5,))
         frame = quic_stream(4, 0, b"abc", fin=True)
         model.packet(1, 5, 5, 0, frame)
@@ -79,8 +79,43 @@ class Http2(unittest.TestCase):
         model.packet(1, 5, 5, 0, quic_stream(8, 0, b"de"))
         model.packet(1, 5, 5, 0, frame)
         self.assertEqual(codes(model, 20)[-2:], [(pm.STREAM_OPEN, 8), (pm.STREAM_OPEN_HI, 0)])
-        self.assertEqual(codes(model, 21), [(pm.STREAM_OPEN, 4), (pm.STREAM_OPEN_HI, 0)])
-        self.assertEqual(egress(model, 21), [(b"abc", True, True)])
+        self.assertEqual(codes(model, 21), [])
+        self.assertEqual(egress(model, 20), [(b"abc", True, True), (b"de", True, False)])
+
+    def test_floor_and_window(self):
+        model = armed(quic=(5,))
+        # streams 4 to 40 (index 1 to 10) end one after another in slot 20
+        for sid in range(4, 44, 4):
+            model.packet(1, 5, 5, 0, quic_stream(sid, 0, b"x", fin=True))
+            model.credit(20, 1)
+        self.assertEqual(model.floors[5][0], [0, 0xFF])
+        # the slot's memory covers stream 40, and the window ends at index 8 (stream 32)
+        for sid in [40] + list(range(4, 40, 4)):
+            count = len(model.events)
+            model.packet(1, 5, 5, 0, quic_stream(sid, 0, b"x", fin=True))
+            self.assertEqual(len(model.events) - count, 0 if sid != 36 else 2, sid)
+        self.assertEqual(codes(model, 20)[-2:], [(pm.STREAM_OPEN, 36), (pm.STREAM_OPEN_HI, 0)])
+        # stream 0 ends and the floor moves past the run to index 9 (stream 36, open again)
+        model.packet(1, 5, 5, 0, quic_stream(0, 0, b"y", fin=True))
+        model.credit(21, 1)
+        self.assertEqual(model.floors[5][0], [9, 0])
+        model.credit(20, 1)
+        self.assertEqual(model.floors[5][0], [10, 0])
+        self.assertFalse(model.known_ended(5, 40))
+        # an ID at 2^18 or above is never recorded, and ARM clears the floors
+        model.packet(1, 5, 5, 0, quic_stream(1 << 18, 0, b"z", fin=True))
+        model.credit(20, 1)
+        self.assertEqual(model.floors[5][0], [10, 0])
+        model.write(pm.REG_ARM, 5 | 0x100)
+        self.assertEqual(model.floors[5][0], [0, 0])
+
+    def test_floor_saturates(self):
+        model = armed(quic=(5,))
+        model.floors[5][1] = [0xFFFE, 0x01]
+        model.record_end(5, (0xFFFE << 2) | 1)
+        self.assertEqual(model.floors[5][1], [0xFFFF, 0])
+        self.assertTrue(model.known_ended(5, (0xFFFE << 2) | 1))
+        self.assertFalse(model.known_ended(5, (0xFFFF << 2) | 1))
 
     def test_out_of_sync(self):
         model = armed(conns=(1,))
