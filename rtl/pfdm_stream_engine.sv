@@ -85,6 +85,24 @@ module pfdm_stream_engine
     logic [1:0] index;      // slot within the connection
   } route_t;
 
+  // Ended streams of one ID class: every index below floor has ended, and bit j of seen marks
+  // index floor + 1 + j.
+  typedef struct packed {
+    logic [15:0] floor;
+    logic [7:0]  seen;
+  } floor_t;
+
+  typedef struct packed {
+    floor_t [3:0] kinds;    // by stream ID bits 1:0
+  } conn_floor_t;
+
+  // A stream ID as the floors take it
+  typedef struct packed {
+    logic        low;       // ID below 2^18
+    logic [1:0]  kind;      // ID bits 1:0
+    logic [15:0] index;     // ID bits 17:2
+  } end_key_t;
+
   // One beat, or what is left of it, or a credit return, in the lookup. The rest of its fields
   // wait in the lookup data banks.
   typedef struct packed {
@@ -117,6 +135,7 @@ module pfdm_stream_engine
     logic               cu_side;     // a return of the other bank's slot rides along
     logic [7:0]         cu_side_slot;
     logic [15:0]        cu_side_bytes;
+    logic               cu_side_early; // the side return came ahead of the pair's second return
     logic [PARTS-1:0][6:0]  bytes;
     logic [PARTS-1:0][32:0] end_offset;
     logic [PARTS-1:0][32:0] frame_end;
@@ -156,6 +175,7 @@ module pfdm_stream_engine
     logic        side;
     logic [7:0]  side_slot;
     logic [15:0] side_bytes;
+    logic        side_early;
     logic        lead_armed;  // pair whose first return fits below the initial window
     logic        lead_max;    // initial window at its largest, so the window saturates there
     logic [23:0] lead_target; // window at which the first return brings it back to the initial one
@@ -304,6 +324,86 @@ module pfdm_stream_engine
       result.finished = word.finished | last.freed;
     end
     return result;
+  endfunction
+
+  function automatic end_key_t end_key(input logic [61:0] sid);
+    end_key_t key;
+    key.low   = sid[61:18] == '0;
+    key.kind  = sid[1:0];
+    key.index = sid[17:2];
+    return key;
+  endfunction
+
+  // An ended stream at the floor moves the floor past itself and the run of marked streams above
+  // it, and one in the window above the floor marks its bit. Any other is not recorded.
+  function automatic floor_t floor_record(input floor_t state, input logic [15:0] index);
+    floor_t      next;
+    logic [16:0] gap;       // index - floor - 1
+    logic [3:0]  run;
+    logic [16:0] step;
+    logic [7:0]  seen;
+    next = state;
+    seen = state.seen;
+    gap  = {1'b0, index} - {1'b0, state.floor} - 17'd1;
+    run  = 4'd8;
+    for (int j = 7; j >= 0; j--) begin
+      if (!seen[j])
+        run = 4'(j);
+    end
+    step = {1'b0, state.floor} + 17'(run) + 17'd1;
+    if (index == state.floor) begin
+      next.floor = step[16] ? 16'hFFFF : step[15:0];
+      next.seen  = state.seen >> (run + 4'd1);
+    end else if (!gap[16] && gap[15:3] == '0) begin
+      next.seen = state.seen | (8'd1 << gap[2:0]);
+    end
+    return next;
+  endfunction
+
+  function automatic logic floor_covers(input floor_t state, input logic [15:0] index);
+    logic [16:0] below;     // index - floor
+    logic [16:0] gap;
+    logic [7:0]  seen;
+    below = {1'b0, index} - {1'b0, state.floor};
+    gap   = below - 17'd1;
+    seen  = state.seen;
+    return below[16] || (!gap[16] && gap[15:3] == '0 && seen[gap[2:0]]);
+  endfunction
+
+  function automatic logic key_covered(input conn_floor_t floors, input logic [61:0] sid);
+    end_key_t     key;
+    floor_t [3:0] kinds;
+    floor_t       state;
+    key   = end_key(sid);
+    kinds = floors.kinds;
+    state = kinds[0];
+    for (int k = 1; k < 4; k++) begin
+      if (key.kind == 2'(k))
+        state = kinds[k];
+    end
+    return key.low && floor_covers(state, key.index);
+  endfunction
+
+  function automatic conn_floor_t floors_record(input conn_floor_t floors, input logic valid, input end_key_t key);
+    floor_t [3:0] kinds;
+    kinds = floors.kinds;
+    for (int k = 0; k < 4; k++) begin
+      if (valid && key.low && key.kind == 2'(k))
+        kinds[k] = floor_record(kinds[k], key.index);
+    end
+    return kinds;
+  endfunction
+
+  function automatic floor_t kind_of(input conn_floor_t floors, input int kind);
+    floor_t [3:0] kinds;
+    kinds = floors.kinds;
+    return kinds[kind];
+  endfunction
+
+  // A copy of one connection's floors with the write of this cycle taken in
+  function automatic conn_floor_t floors_after(input conn_floor_t copy, input logic [5:0] conn, input logic write,
+                                               input logic [5:0] write_conn, input conn_floor_t write_data);
+    return (write && write_conn == conn) ? write_data : copy;
   endfunction
 
   function automatic logic [6:0] part_bytes(input part_t part);
@@ -661,6 +761,10 @@ module pfdm_stream_engine
   result_t  u_result;
   result_t [2:0] last;  // last[0] newest
   logic     last_new;   // last[0] left the update stage since the last go
+  logic        floor_write;      // the floors of one connection are written at the next edge
+  logic [5:0]  floor_write_conn;
+  conn_floor_t floor_write_data;
+  logic [PARTS-1:0] b_floor_hit; // part k's stream has ended by its connection's floors
   logic        side_pend_valid;  // side record of last[0] to write
   logic [7:0]  side_pend_slot;
   rec_upper_t  side_pend_upper;
@@ -862,6 +966,7 @@ module pfdm_stream_engine
   logic        hold_side;
   logic [7:0]  hold_side_slot;
   logic [15:0] hold_side_bytes;
+  logic        hold_side_early;
   logic [1:0]  hold_age;
   logic        hold_offer;
   logic        cu_take;
@@ -952,6 +1057,7 @@ module pfdm_stream_engine
     if (side_merge) begin
       hold_side_slot  <= cu_slot;
       hold_side_bytes <= cu_bytes;
+      hold_side_early <= !hold_pair;
     end
     if (hold_load) begin
       hold_slot  <= credit_skid_valid ? credit_skid_slot : cu_slot;
@@ -1111,7 +1217,8 @@ module pfdm_stream_engine
   end
 
   // Slot match and allocation, in frame order so that two new streams of one beat take
-  // slots in that order. A frame of a stream that a free slot remembers as ended opens nothing.
+  // slots in that order. A frame of a stream that a free slot or the connection's floors remember
+  // as ended opens nothing.
   logic [4*PARTS-1:0]     b_id_equal;  // part k's stream ID equals slot s's, bit 4k+s (SLOT ID TABLE)
   logic [PARTS*PARTS-1:0] b_same_id;   // parts k and j of the beat have one stream ID, bit PARTS*k+j
   route_t [PARTS-1:0] b_routes;
@@ -1191,7 +1298,8 @@ module pfdm_stream_engine
     for (int k = 0; k < PARTS; k++) begin
       part = parts[k];
       if (mask[k])
-        b_alone_fresh = !b_op.credit && part.start && !word_hit[k] && !ended_any[k] && free_total != '0;
+        b_alone_fresh = !b_op.credit && part.start && !word_hit[k] && !ended_any[k] && !b_floor_hit[k] &&
+                        free_total != '0;
     end
     b_alone_index = free_list[0];
 
@@ -1219,7 +1327,7 @@ module pfdm_stream_engine
         end else if (new_hit) begin
           route.hit   = 1'b1;
           route.index = new_index;
-        end else if (ended_any[k] && 3'(ended_rank[k]) >= used) begin
+        end else if ((ended_any[k] && 3'(ended_rank[k]) >= used) || b_floor_hit[k]) begin
           route = '0;
         end else if (part.start && used < free_total) begin
           fresh[k]    = 1'b1;
@@ -1301,6 +1409,10 @@ module pfdm_stream_engine
       end
     end
 
+    // The floors take a free a cycle after it leaves the update, so it counts one cycle more.
+    if (last_new && last[0].valid && last[0].conn == b_op.conn)
+      free_mask = free_mask | last[0].freed;
+
     // The newest result is written a cycle later, so it counts one cycle more.
     if (last_new && last[0].valid && last[0].used && last[0].conn == b_op.conn)
       use_mask[last[0].slot[1:0]] = 1'b1;
@@ -1380,6 +1492,7 @@ module pfdm_stream_engine
     logic [15:0]       cu_lead;
     logic [16:0]       cu_total;
     logic [15:0]       cu_side_bytes;
+    logic              cu_side_early;
   } lookup_data_t;
 
   lookup_data_t [1:0] b_bank_data;
@@ -1404,6 +1517,7 @@ module pfdm_stream_engine
       b_bank_data[j].cu_lead       <= hold_lead;
       b_bank_data[j].cu_total      <= hold_total;
       b_bank_data[j].cu_side_bytes <= hold_side_bytes;
+      b_bank_data[j].cu_side_early <= hold_side_early;
     end
   end
 
@@ -1441,6 +1555,7 @@ module pfdm_stream_engine
     b_data.cu_lead       = b_bank_copy[PARTS] ? data1.cu_lead : data0.cu_lead;
     b_data.cu_total      = b_bank_copy[PARTS] ? data1.cu_total : data0.cu_total;
     b_data.cu_side_bytes = b_bank_copy[PARTS] ? data1.cu_side_bytes : data0.cu_side_bytes;
+    b_data.cu_side_early = b_bank_copy[PARTS] ? data1.cu_side_early : data0.cu_side_early;
   end
 
   always_comb begin
@@ -1689,6 +1804,188 @@ module pfdm_stream_engine
     end
   end
 
+  // ENDED STREAM FLOORS
+  // Each connection keeps, per stream ID class, a floor below which every stream has ended and
+  // eight marks above it, in flops on enables. A stream is recorded when its slot is freed, a
+  // cycle after the free leaves the update, and ARM and the sweep clear the connection's floors.
+  // The floors are read like the slot ID table, over two cycles into copies that take every write
+  // of their own connection, one from the walker's connection for the lookup and one from the
+  // split's for the record. Class k's copies select with the walker's column-k connection copy.
+  conn_floor_t [CONNS-1:0] floor_table;
+  logic [SLOTS-1:0]        slot_low;     // the slot's stream ID is below 2^18
+
+  for (genvar conn = 0; conn < CONNS; conn++) begin : g_floor
+    conn_floor_t entry;
+
+    always_ff @(posedge clk) begin
+      if (floor_write && floor_write_conn == 6'(conn))
+        entry <= floor_write_data;
+    end
+
+    assign floor_table[conn] = entry;
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_low
+    logic low;
+
+    always_ff @(posedge clk) begin
+      if (id_write[slot % 4] && r_op.conn == 6'(slot / 4))
+        low <= id_write_data[slot % 4][61:18] == '0;
+    end
+
+    assign slot_low[slot] = low;
+  end
+
+  // Lookup copies
+  conn_floor_t near_floor [8];       // group g: connection {g, s3's low bits}
+  conn_floor_t near_floor_next [8];
+  conn_floor_t ahead_floor;
+  conn_floor_t wk_floor;
+  conn_floor_t wk_skid_floor;
+  conn_floor_t beat_skid_floor;
+  conn_floor_t table_floor;
+  conn_floor_t table_floor_now;
+  conn_floor_t b_floor;
+  conn_floor_t b_floor_now;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      floor_t [3:0] kinds;
+      for (int k = 0; k < 4; k++) begin
+        logic [5:0]  early;
+        logic [5:0]  ahead;
+        conn_floor_t entry;
+        early = {3'(g), wk_early_conn[k]};
+        ahead = wk_ahead_conn[k];
+        ahead[5:3] = 3'(g);
+        entry = wk_early_load ? floors_after(floor_table[early], early, floor_write, floor_write_conn, floor_write_data) :
+                                floors_after(near_floor[g], ahead, floor_write, floor_write_conn, floor_write_data);
+        kinds[k] = kind_of(entry, k);
+      end
+      near_floor_next[g] = kinds;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 8; g++)
+      near_floor[g] <= near_floor_next[g];
+  end
+
+  always_comb begin
+    floor_t [3:0] kinds;
+    for (int k = 0; k < 4; k++) begin
+      logic [5:0]  ahead;
+      conn_floor_t entry;
+      ahead = wk_ahead_conn[k];
+      entry = floors_after(near_floor[ahead[5:3]], ahead, floor_write, floor_write_conn, floor_write_data);
+      kinds[k] = kind_of(entry, k);
+    end
+    ahead_floor = kinds;
+  end
+
+  always_ff @(posedge clk) begin
+    if (wk_ahead_go)
+      wk_skid_floor <= ahead_floor;
+    else
+      wk_skid_floor <= floors_after(wk_skid_floor, wk_skid_conn, floor_write, floor_write_conn, floor_write_data);
+    if (wk_ahead_load && !wk_ahead_skid)
+      wk_floor <= ahead_floor;
+    else if (wk_ahead_load)
+      wk_floor <= floors_after(wk_skid_floor, wk_skid_conn, floor_write, floor_write_conn, floor_write_data);
+    else
+      wk_floor <= floors_after(wk_floor, wk_conn, floor_write, floor_write_conn, floor_write_data);
+    beat_skid_floor <= table_floor_now;
+  end
+
+  assign table_floor     = beat_skid_valid ? beat_skid_floor : wk_floor;
+  assign table_floor_now = floors_after(table_floor, beat_conn, floor_write, floor_write_conn, floor_write_data);
+  assign b_floor_now     = floors_after(b_floor, b_op.conn, floor_write, floor_write_conn, floor_write_data);
+
+  // The lookup's matches are registered from the next floors, at intake and while a beat waits.
+  always_ff @(posedge clk) begin
+    part_t [PARTS-1:0] waiting;
+    waiting = b_data.parts;
+    b_floor <= b_load ? table_floor_now : b_floor_now;
+    for (int k = 0; k < PARTS; k++)
+      b_floor_hit[k] <= b_load ? key_covered(table_floor_now, beat_parts[k].sid) :
+                                 key_covered(b_floor_now, waiting[k].sid);
+  end
+
+  // Copies against a direct read of the floors
+  always_ff @(posedge clk) begin
+    if (!core_rst) begin
+      for (int g = 0; g < 8; g++) begin
+        for (int k = 0; k < 4; k++) begin
+          logic [5:0] ahead;
+          ahead = wk_ahead_conn[k];
+          ahead[5:3] = 3'(g);
+          assert (kind_of(near_floor[g], k) === kind_of(floor_table[ahead], k));
+        end
+      end
+      if (beat_in)
+        assert (table_floor === floor_table[beat_conn]);
+      if (b_op.valid && !b_op.credit) begin
+        part_t [PARTS-1:0] waiting;
+        logic [PARTS-1:0]  mask;
+        waiting = b_data.parts;
+        mask    = b_op.mask;
+        assert (b_floor === floor_table[b_op.conn]);
+        for (int k = 0; k < PARTS; k++)
+          assert (!mask[k] || b_floor_hit[k] == key_covered(floor_table[b_op.conn], waiting[k].sid));
+      end
+    end
+  end
+
+  // Record copies. The split's connection selects within each group of eight, and the record stage's
+  // among the groups, so a free finds its connection's floors and its slots' keys in the update. No
+  // slot that an operation may free is allocated again before the free has left the update, so the
+  // keys need none of the table's writes.
+  conn_floor_t    x_floor_group [8];  // group g: connection {g, x's low bits}
+  end_key_t [3:0] x_key_group [8];
+  conn_floor_t    p_floor;
+  end_key_t [3:0] p_keys;
+  conn_floor_t    d_floor;
+  end_key_t [3:0] d_keys;
+  end_key_t       d_part_key;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 8; g++) begin
+      logic [5:0] from;
+      logic [5:0] kept;
+      from = {3'(g), r_lane.conn[2:0]};
+      kept = {3'(g), x_lane.conn[2:0]};
+      if (advance_copy[0]) begin
+        end_key_t [3:0] keys;
+        for (int s = 0; s < 4; s++) begin
+          logic [61:0] id;
+          id = slot_id[{from, 2'(s)}];
+          keys[s] = {slot_low[{from, 2'(s)}], id[1:0], id[17:2]};
+        end
+        x_floor_group[g] <= floors_after(floor_table[from], from, floor_write, floor_write_conn, floor_write_data);
+        x_key_group[g]   <= keys;
+      end else begin
+        x_floor_group[g] <= floors_after(x_floor_group[g], kept, floor_write, floor_write_conn, floor_write_data);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance_copy[0]) begin
+      p_floor <= floors_after(x_floor_group[x_lane.conn[5:3]], x_lane.conn, floor_write, floor_write_conn,
+                              floor_write_data);
+      p_keys  <= x_key_group[x_lane.conn[5:3]];
+    end else begin
+      p_floor <= floors_after(p_floor, p_lane.conn, floor_write, floor_write_conn, floor_write_data);
+    end
+    if (advance_copy[1]) begin
+      d_floor    <= floors_after(p_floor, p_lane.conn, floor_write, floor_write_conn, floor_write_data);
+      d_keys     <= p_keys;
+      d_part_key <= end_key(p_lane.sid);
+    end else begin
+      d_floor    <= floors_after(d_floor, d_lane.conn, floor_write, floor_write_conn, floor_write_data);
+    end
+  end
+
   // SPLIT STAGE
   // One part goes on per cycle, the lowest that is left. A part that opens a stream in a slot
   // whose previous stream's end is still on its way to egress waits here until that end has left,
@@ -1886,6 +2183,7 @@ module pfdm_stream_engine
     r_lane.side        = r_op.credit && r_op.cu_side;
     r_lane.side_slot   = r_op.cu_side_slot;
     r_lane.side_bytes  = r_op.cu_side_bytes;
+    r_lane.side_early  = r_op.cu_side_early;
     lead_diff          = {1'b0, init_stream_copy} - 25'(r_op.cu_lead);
     r_lane.lead_armed  = r_op.cu_pair && !lead_diff[24];
     r_lane.lead_max    = init_stream_copy == WINDOW_MAX;
@@ -1968,6 +2266,7 @@ module pfdm_stream_engine
     r_op_load.cu_side       <= b_op.cu_side;
     r_op_load.cu_side_slot  <= b_op.cu_side_slot;
     r_op_load.cu_side_bytes <= b_data.cu_side_bytes;
+    r_op_load.cu_side_early <= b_data.cu_side_early;
     r_op_load.bytes         <= b_bytes;
     r_op_load.end_offset    <= b_end_offset;
     r_op_load.frame_end     <= b_frame_end;
@@ -3183,6 +3482,63 @@ module pfdm_stream_engine
     end
     count_frames = 4'(o_frame && out_go);
     count_drops  = 4'(o_drop && out_go);
+  end
+
+  // FLOOR WRITE
+  // The freed streams of the newest result are recorded in the order of the returns that freed them:
+  // the side slot first when its return came between the two returns of a pair whose second one
+  // freed the slot.
+  conn_floor_t record_base;
+  end_key_t    record_main_key;
+  end_key_t    record_side_key;
+  logic        record_side_free;
+  logic        record_side_first;
+  conn_floor_t record_state;
+  logic        record_write;
+  logic        arm_floor_write;
+
+  always_ff @(posedge clk) begin
+    if (result_load) begin
+      record_base       <= floors_after(d_floor, d_lane.conn, floor_write, floor_write_conn, floor_write_data);
+      record_main_key   <= d_lane.credit ? d_keys[d_lane.slot[1:0]] : d_part_key;
+      record_side_key   <= d_keys[d_lane.side_slot[1:0]];
+      record_side_free  <= d_lane.credit && d_side_free;
+      record_side_first <= d_lane.cu_pair && d_lane.side_early && !d_pre.lead_free;
+    end
+  end
+
+  always_comb begin
+    conn_floor_t state;
+    state = record_base;
+    if (record_side_first) begin
+      state = floors_record(state, record_side_free, record_side_key);
+      state = floors_record(state, last[0].free, record_main_key);
+    end else begin
+      state = floors_record(state, last[0].free, record_main_key);
+      state = floors_record(state, record_side_free, record_side_key);
+    end
+    record_state = state;
+  end
+
+  assign record_write     = last_new && last[0].valid && (last[0].free || record_side_free);
+  assign arm_floor_write  = job_state == JOB_WRITE && job_arm && job_pair;
+  assign floor_write      = sweep_active || arm_floor_write || record_write;
+  assign floor_write_conn = sweep_active ? sweep_addr[5:0] : arm_floor_write ? arm_conn : last[0].conn;
+  assign floor_write_data = (sweep_active || arm_floor_write) ? '0 : record_state;
+
+  // The keys and floors that a free takes against the table
+  always_ff @(posedge clk) begin
+    if (!core_rst && d_lane.valid) begin
+      logic [61:0] id;
+      logic [61:0] side_id;
+      id      = slot_id[d_lane.slot];
+      side_id = slot_id[d_lane.side_slot];
+      assert (d_floor === floor_table[d_lane.conn]);
+      if (result_load && u_result.free)
+        assert ((d_lane.credit ? d_keys[d_lane.slot[1:0]] : d_part_key) == {slot_low[d_lane.slot], id[1:0], id[17:2]});
+      if (result_load && d_lane.credit && d_side_free)
+        assert (d_keys[d_lane.side_slot[1:0]] == {slot_low[d_lane.side_slot], side_id[1:0], side_id[17:2]});
+    end
   end
 
   // RECORD WRITE-BACK
