@@ -413,9 +413,12 @@ Known functional limits
 
 These apply to A0 and B0 alike:
 
-- A late frame of a stream that has ended is discarded only while the stream's slot is still free.
-  Once a new stream of the connection has taken that slot, the late frame opens the old stream
-  again and its bytes are delivered a second time.
+- A late frame of a stream that has ended is discarded after its slot has been reused only when
+  the stream's ID is below 2^18 and the stream ended at most eight streams above the lowest stream
+  of its ID class that has not ended at the block. A stream beyond that, for example one that ends
+  while the first stream of its class stays open, is remembered only by its free slot. Once a new
+  stream has taken that slot, the late frame opens the old stream again and its bytes are delivered
+  a second time.
 - After ``ARM`` or ``CLOSE`` of a slot that still holds stored bytes, the slot's next stream opens
   only once the whole of egress has drained, not only that slot's bytes, and ingress waits
   meanwhile.

@@ -186,16 +186,28 @@ come after their stream's end while the slot is open (HTTP/2 DATA after END_STRE
 the final size). They are charged and placed as usual, and their bytes leave on the slot after the
 stream end.
 
-A slot freed this way remembers its stream while it stays free. A frame of that stream is then
+A stream whose slot has been freed this way has ended at the block. A frame of that stream is then
 discarded without an event and charges no credit, since every byte of the stream has been delivered
 and returned. For QUIC this is a late resend, which the QUIC transport specification (section 2.2)
 lets a receiver discard. For HTTP/2 it is DATA on a closed stream (HTTP/2 specification, section
-5.1), because TCP itself never delivers a byte twice. The slot forgets the stream when a new stream
-takes it (in frame order, also within one beat), and when ``ARM`` or ``CLOSE`` clears it. A new
-stream still takes the lowest free slot, so on a busy connection the memory is short. A frame of an
-ended stream whose slot has been taken since is opened again as a new stream, and its bytes are
-delivered a second time. The host can tell that ``STREAM_OPEN`` by an ID whose stream it has already
-seen end.
+5.1), because TCP itself never delivers a byte twice. The block knows such a stream in two ways:
+
+- the freed slot remembers its stream until a new stream takes the slot (in frame order, also
+  within one beat), or ``ARM`` or ``CLOSE`` clears it;
+- the connection keeps, for each ID class (stream ID bits 1:0), a floor ``F`` and eight marks above
+  it, over the stream index ``i`` (ID bits 17:2) of IDs below 2^18. A stream of the class has ended
+  when ``i < F``, or when ``F < i <= F + 8`` and its mark is set.
+
+When a slot is freed, its stream is recorded in the connection's floors. At ``i = F`` the floor
+moves past it and past the run of marked streams that follow (the floor stops at 65,535), and at
+``F < i <= F + 8`` its mark is set. Any other stream is not recorded. Streams are recorded in the
+order of the frames and credit returns that free their slots. ``ARM`` and a core reset clear the
+connection's floors, and ``CLOSE`` records nothing.
+
+The floor follows the streams of a class as they end, since the protocols open them in increasing
+order, but it stops at a stream that stays open or never opens at the block. A stream whose ID is 2^18 or more, or that ends more than eight streams above its class's floor
+(for example while the stream at the floor is still open), is known only to its free slot. A frame
+of such a stream, once a new stream has taken that slot, opens it again as a new stream.
 
 A freed slot may report ``SLOT_FREE`` while the last egress beat of its stream is still stored, for
 example after an empty END_STREAM frame when every earlier byte has been returned. The

@@ -240,6 +240,36 @@ free slots below it are fewer than the earlier parts that opened a slot. The loo
 two counts beside the allocation rather than behind it. The bench run ``slot_reuse`` has that case, and fails
 when the counts are left out.
 
+Ended-stream floors
+-------------------
+
+A slot's ``finished`` bit is lost when a new stream takes the slot, so each connection also keeps
+the floors of the interface note, one 16-bit floor and eight marks for each of the four ID
+classes. That is 96 flops per connection and 6,144 in all, again in flops on enables, because the
+connection half has only 24 bits to spare. Beside them each slot keeps one flop that tells whether
+its stream ID is below 2^18, loaded with the slot's ID.
+
+- A stream is recorded a cycle after the free leaves the update, from the newest result, in the
+  cycle in which the connection word is written. The update's operation takes its connection's
+  floors and the four slots' IDs (bits 17:0 and the flop above) from copies read over two cycles
+  by the split's and the read stage's connection, as the slot ID table is read for the lookup. A
+  part frees its own stream, whose ID it carries. A credit operation frees its slot, its side slot
+  or both, and the side's stream goes first when its return came between the two returns of a
+  pair whose second one freed the slot, so the order is that of the returns.
+- The lookup compares its parts with the floors at intake, from copies loaded with the walker's
+  s2 and s3 connections like the ID table's, and registers one match per part. A part that waits
+  in the lookup is compared again in every cycle with the floors as they will be at the next
+  edge. The decision only adds that match to the ``finished`` term of the slot allocation.
+- A frame start without an open slot already waits for the frees of its connection ahead of it.
+  It also waits while the newest result, whose record is not yet written, has freed a slot of its
+  connection, so that a start behind a free in the same beat sees the free's record.
+- ``ARM`` and the sweep write a connection's floors as zero. Every copy takes the writes of its own
+  connection, and assertions in the testbench compare each copy, the lookup's matches and the keys
+  of every free with a direct read of the floors and the ID table.
+
+The record of a free is never needed by a part that is not a frame start, because such a part
+goes on without a slot whether or not its stream has ended.
+
 Pipeline
 --------
 
@@ -1155,8 +1185,8 @@ constant with that constant false. Every copy must stop with the error that the 
 it, so a copy that passes, runs out of time or stops with another error fails the target. The
 stream-record pipeline model is described with the hand-off above. It has both banks, two parts per
 beat, credit operations with side returns and the bypasses of the update, but no slot allocation,
-so the ``finished`` and ``ending`` bits, the lookup's wait for pending frees and the credit mark
-are not in it.
+so the ``finished`` and ``ending`` bits, the ended-stream floors, the lookup's wait for pending
+frees and the credit mark are not in it.
 
 The reassembly model follows one connection of two slots through the peer, the payload writer, the
 stream engine, one release channel with the wait queue and the link write queue, and the host. A
