@@ -1843,6 +1843,20 @@ def ended_streams(run, rng):
     run.quic(25, quic_stream(44, 30, b"", fin=True, with_offset=True))
     run.drain()
 
+    # The host's return frees stream 1's slot while the connection's other slots are taken, and the
+    # next packet, right behind the return, holds a new stream that takes that slot and then a frame
+    # of stream 1. That frame reaches the lookup just behind the new stream, before the free's
+    # record is written, and must wait for it.
+    run.credit_mode(False)
+    run.arm(26, 0)
+    run.tcp(26, http2_data(1, payload(rng, 10), end_stream=True) +
+            b"".join(http2_data(sid, payload(rng, 10)) for sid in (3, 5, 7)))
+    run.drain()
+    run.credit(104, 10)
+    run.tcp(26, http2_data(9, payload(rng, 5)) + http2_data(1, payload(rng, 10)))
+    run.return_all(range(104, 108))
+    run.credit_mode(True)
+
 
 def event_bursts(run, rng):
     """Frames that raise several events per cycle, from the walker and the stream engine at once,

@@ -764,6 +764,7 @@ module pfdm_stream_engine
   logic        floor_write;      // the floors of one connection are written at the next edge
   logic [5:0]  floor_write_conn;
   conn_floor_t floor_write_data;
+  logic [3:0]  floor_write_freed; // the slots whose frees it records
   logic [PARTS-1:0] b_floor_hit; // part k's stream has ended by its connection's floors
   logic        side_pend_valid;  // side record of last[0] to write
   logic [7:0]  side_pend_slot;
@@ -1409,9 +1410,11 @@ module pfdm_stream_engine
       end
     end
 
-    // The floors take a free a cycle after it leaves the update, so it counts one cycle more.
+    // The floors take a free two cycles after it leaves the update, so it counts two cycles more.
     if (last_new && last[0].valid && last[0].conn == b_op.conn)
       free_mask = free_mask | last[0].freed;
+    if (floor_write && floor_write_conn == b_op.conn)
+      free_mask = free_mask | floor_write_freed;
 
     // The newest result is written a cycle later, so it counts one cycle more.
     if (last_new && last[0].valid && last[0].used && last[0].conn == b_op.conn)
@@ -1806,8 +1809,8 @@ module pfdm_stream_engine
 
   // ENDED STREAM FLOORS
   // Each connection keeps, per stream ID class, a floor below which every stream has ended and
-  // eight marks above it, in flops on enables. A stream is recorded when its slot is freed, a
-  // cycle after the free leaves the update, and ARM and the sweep clear the connection's floors.
+  // eight marks above it, in flops on enables. A stream is recorded when its slot is freed, two
+  // cycles after the free leaves the update, and ARM and the sweep clear the connection's floors.
   // The floors are read like the slot ID table, over two cycles into copies that take every write
   // of their own connection, one from the walker's connection for the lookup and one from the
   // split's for the record. Class k's copies select with the walker's column-k connection copy.
@@ -3487,7 +3490,9 @@ module pfdm_stream_engine
   // FLOOR WRITE
   // The freed streams of the newest result are recorded in the order of the returns that freed them:
   // the side slot first when its return came between the two returns of a pair whose second one
-  // freed the slot.
+  // freed the slot. The new floors are registered before the write, so that the records and the
+  // write's fan-out to the floors and their copies take a cycle each. The next record of the
+  // connection takes them from the register meanwhile.
   conn_floor_t record_base;
   end_key_t    record_main_key;
   end_key_t    record_side_key;
@@ -3499,7 +3504,8 @@ module pfdm_stream_engine
 
   always_ff @(posedge clk) begin
     if (result_load) begin
-      record_base       <= floors_after(d_floor, d_lane.conn, floor_write, floor_write_conn, floor_write_data);
+      record_base       <= (record_write && last[0].conn == d_lane.conn) ? record_state :
+                           floors_after(d_floor, d_lane.conn, floor_write, floor_write_conn, floor_write_data);
       record_main_key   <= d_lane.credit ? d_keys[d_lane.slot[1:0]] : d_part_key;
       record_side_key   <= d_keys[d_lane.side_slot[1:0]];
       record_side_free  <= d_lane.credit && d_side_free;
@@ -3520,11 +3526,18 @@ module pfdm_stream_engine
     record_state = state;
   end
 
-  assign record_write     = last_new && last[0].valid && (last[0].free || record_side_free);
-  assign arm_floor_write  = job_state == JOB_WRITE && job_arm && job_pair;
-  assign floor_write      = sweep_active || arm_floor_write || record_write;
-  assign floor_write_conn = sweep_active ? sweep_addr[5:0] : arm_floor_write ? arm_conn : last[0].conn;
-  assign floor_write_data = (sweep_active || arm_floor_write) ? '0 : record_state;
+  assign record_write    = last_new && last[0].valid && (last[0].free || record_side_free);
+  assign arm_floor_write = job_state == JOB_WRITE && job_arm && job_pair;
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      floor_write <= 1'b0;
+    else
+      floor_write <= sweep_active || arm_floor_write || record_write;
+    floor_write_conn  <= sweep_active ? sweep_addr[5:0] : arm_floor_write ? arm_conn : last[0].conn;
+    floor_write_data  <= (sweep_active || arm_floor_write) ? '0 : record_state;
+    floor_write_freed <= (sweep_active || arm_floor_write) ? '0 : last[0].freed;
+  end
 
   // The keys and floors that a free takes against the table
   always_ff @(posedge clk) begin
