@@ -249,8 +249,10 @@ classes. That is 96 flops per connection and 6,144 in all, again in flops on ena
 connection half has only 24 bits to spare. Beside them each slot keeps one flop that tells whether
 its stream ID is below 2^18, loaded with the slot's ID.
 
-- A stream is recorded a cycle after the free leaves the update, from the newest result, in the
-  cycle in which the connection word is written. The update's operation takes its connection's
+- The new floors are formed from the newest result in the cycle in which the connection word is
+  written, and registered, and the floors and their copies take them a cycle later, so that the
+  two records and the fan-out of the write to 6,144 flops take a cycle each. A record of the same
+  connection in between takes its floors from that register. The update's operation takes its connection's
   floors and the four slots' IDs (bits 17:0 and the flop above) from copies read over two cycles
   by the split's and the read stage's connection, as the slot ID table is read for the lookup. A
   part frees its own stream, whose ID it carries. A credit operation frees its slot, its side slot
@@ -261,8 +263,10 @@ its stream ID is below 2^18, loaded with the slot's ID.
   in the lookup is compared again in every cycle with the floors as they will be at the next
   edge. The decision only adds that match to the ``finished`` term of the slot allocation.
 - A frame start without an open slot already waits for the frees of its connection ahead of it.
-  It also waits while the newest result, whose record is not yet written, has freed a slot of its
-  connection, so that a start behind a free in the same beat sees the free's record.
+  It also waits for the two cycles until the record of such a free is written. Otherwise a new
+  stream that takes the freed slot and a frame of the freed stream right behind it would find
+  neither the slot's memory nor the record. The bench run ``slot_reuse`` sends that case behind a
+  host's return, and fails when the wait is left out.
 - ``ARM`` and the sweep write a connection's floors as zero. Every copy takes the writes of its own
   connection, and assertions in the testbench compare each copy, the lookup's matches and the keys
   of every free with a direct read of the floors and the ID table.

@@ -105,7 +105,7 @@ checks:
 | a QUIC frame without LEN that reaches 2^32 gives PROTOCOL | 844953e, 695ee33 | `frames`: STREAM_OVERRUN value 43 on slot 24, cycle 19506 |
 | QUIC_OTHER carries the decoded frame type | 8e053b1 | `frames`: QUIC_OTHER value 0x40, cycle 19653 |
 | slots match the whole stream ID, and a freed slot remembers its ended stream | 59bcdb6, 0eb6952 | `slot_reuse`: stream 8193's bytes on stream 1's slot, cycle 38728; `quic_reorder`: a resend opened its stream again, cycle 1407 |
-| a late frame of an ended stream opens nothing after a new stream has taken the ended stream's slot: each connection keeps a floor and eight marks of ended streams per ID class | 9ebf70d | `slot_reuse`: STREAM_OPEN value 4 on slot 89, cycle 39288 |
+| a late frame of an ended stream opens nothing after a new stream has taken the ended stream's slot: each connection keeps a floor and eight marks of ended streams per ID class | 9ebf70d, 482e298 | `slot_reuse`: STREAM_OPEN value 4 on slot 89, cycle 39288 |
 | a credit operation marks its slot as possibly freed only when the stream has ended, and a side return joins only while its connection has no beat in the lookup | 997ecdc, ab04815 | `workload`, rate mix: 349.0 Gb/s against 400 |
 | retiming: the CLOSE refund selects its bank by the job's own flop, not by the register block's `close_slot` | 917f54c | setup at SS after placement: -128.6 ps from `u_regs.close_slot[0]` (r17); an assertion in the stream engine checks that the two agree in every CLOSE job, and in a copy of the RTL of c135f72 that takes the refund from the other bank, without that assertion, `credit` fails at the ports (CONN_OVERRUN on slot 172, cycle 10473) and so does `reopen` (slot 36, cycle 2746) |
 | retiming: the slot ID table is read a cycle ahead, at the walker's s3 connection, into copies that load with the walker's output and skid registers; the table's flops load by enable instead of 256 clock gates; the payload writer reads its own copy of the parts' valid, lane and end fields | c135f72, 35662f2 | setup at SS after placement (r17): -316.3 ps from `beat_skid_valid` to `b_id_table`, -229.0 ps from `u_frame_walker.wk_parts[305]` to `pw_valid`; r17's tree stage hung the table gates' 1,024 clones 83.5 ps after the free registers on average; the bench asserts in every cycle that each copy equals its source |
