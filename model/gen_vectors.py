@@ -1847,6 +1847,35 @@ def ended_streams(run, rng):
     # next packet, right behind the return, holds a new stream that takes that slot and then a frame
     # of stream 1. That frame reaches the lookup just behind the new stream, before the free's
     # record is written, and must wait for it.
+    # Connection 27's floor stands at 3 and connection 28's at 1 when a frame of connection 28 frees
+    # stream 4's slot right behind connection 27's resends, so the free must take its own
+    # connection's floors into the update, also while the update holds it. Skipped control frames ahead of them fill the event queue
+    # while the host takes one event in 16, so the update holds each of them for many cycles. A
+    # resend of stream 0 of connection 28 is then discarded, and its new stream 8 opens.
+    run.arm(27, 1)
+    run.arm(28, 1)
+    run.arm(29, 0)
+    for sid in (0, 4, 8):
+        run.quic(27, quic_stream(sid, 0, payload(rng, 20), fin=True))
+        run.drain()
+    resend = quic_stream(0, 0, payload(rng, 20), fin=True)
+    run.quic(28, resend)
+    run.drain()
+    run.quic(28, quic_stream(4, 0, payload(rng, 10)))
+    run.drain()
+    run.quic(27, quic_stream(0, 0, payload(rng, 20), fin=True))
+    run.drain()
+    run.ready(1, 16, 1)
+    run.tcp(29, b"".join(http2_frame(6, 0, 0, payload(rng, 8)) for _ in range(40)))
+    run.quic(27, b"".join(quic_stream(sid, 0, payload(rng, 20), fin=True) for sid in (0, 4, 8)))
+    run.quic(28, quic_stream(4, 10, b"", fin=True, with_offset=True))
+    run.drain()
+    run.ready(1, 0, 1)
+    run.quic(28, resend)
+    run.drain()
+    run.quic(28, quic_stream(8, 0, payload(rng, 10), fin=True))
+    run.drain()
+
     run.credit_mode(False)
     run.arm(26, 0)
     run.tcp(26, http2_data(1, payload(rng, 10), end_stream=True) +
