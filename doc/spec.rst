@@ -274,6 +274,12 @@ its stream ID is below 2^18, loaded with the slot's ID.
 The record of a free is never needed by a part that is not a frame start, because such a part
 goes on without a slot whether or not its stream has ended.
 
+With their copies and record registers the floors add 9,604 flops to the stream engine, and most of
+the logic that they add is the three two-cycle reads (the lookup's floors, the record's floors and
+the record's slot IDs). A generic Yosys synthesis of the stream engine alone, with assertions
+removed as in the flow, gives 137,172 cells and 35,709 flops at a84895a against 81,572 cells and
+26,105 flops before the floors.
+
 Pipeline
 --------
 
