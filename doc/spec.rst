@@ -243,6 +243,46 @@ free slots below it are fewer than the earlier parts that opened a slot. The loo
 two counts beside the allocation rather than behind it. The bench run ``slot_reuse`` has that case, and fails
 when the counts are left out.
 
+Ended-stream floors
+-------------------
+
+A slot's ``finished`` bit is lost when a new stream takes the slot, so each connection also keeps
+the floors of the interface note, one 16-bit floor and eight marks for each of the four ID
+classes. That is 96 flops per connection and 6,144 in all, again in flops on enables, because the
+connection half has only 24 bits to spare. Beside them each slot keeps one flop that tells whether
+its stream ID is below 2^18, loaded with the slot's ID.
+
+- The new floors are formed from the newest result in the cycle in which the connection word is
+  written, and registered, and the floors and their copies take them a cycle later, so that the
+  two records and the fan-out of the write to 6,144 flops take a cycle each. A record of the same
+  connection in between takes its floors from that register. The update's operation takes its connection's
+  floors and the four slots' IDs (bits 17:0 and the flop above) from copies read over two cycles
+  by the split's and the read stage's connection, as the slot ID table is read for the lookup. A
+  part frees its own stream, whose ID it carries. A credit operation frees its slot, its side slot
+  or both, and the side's stream goes first when its return came between the two returns of a
+  pair whose second one freed the slot, so the order is that of the returns.
+- The lookup compares its parts with the floors at intake, from copies loaded with the walker's
+  s2 and s3 connections like the ID table's, and registers one match per part. A part that waits
+  in the lookup is compared again in every cycle with the floors as they will be at the next
+  edge. The decision only adds that match to the ``finished`` term of the slot allocation.
+- A frame start without an open slot already waits for the frees of its connection ahead of it.
+  It also waits for the two cycles until the record of such a free is written. Otherwise a new
+  stream that takes the freed slot and a frame of the freed stream right behind it would find
+  neither the slot's memory nor the record. The bench run ``slot_reuse`` sends that case behind a
+  host's return, and fails when the wait is left out.
+- ``ARM`` and the sweep write a connection's floors as zero. Every copy takes the writes of its own
+  connection, and assertions in the testbench compare each copy, the lookup's matches and the keys
+  of every free with a direct read of the floors and the ID table.
+
+The record of a free is never needed by a part that is not a frame start, because such a part
+goes on without a slot whether or not its stream has ended.
+
+With their copies and record registers the floors add 9,604 flops to the stream engine, and most of
+the logic that they add is the three two-cycle reads (the lookup's floors, the record's floors and
+the record's slot IDs). A generic Yosys synthesis of the stream engine alone, with assertions
+removed as in the flow, gives 137,172 cells and 35,709 flops at a84895a against 81,572 cells and
+26,105 flops before the floors.
+
 Pipeline
 --------
 
@@ -1158,8 +1198,8 @@ constant with that constant false. Every copy must stop with the error that the 
 it, so a copy that passes, runs out of time or stops with another error fails the target. The
 stream-record pipeline model is described with the hand-off above. It has both banks, two parts per
 beat, credit operations with side returns and the bypasses of the update, but no slot allocation,
-so the ``finished`` and ``ending`` bits, the lookup's wait for pending frees and the credit mark
-are not in it.
+so the ``finished`` and ``ending`` bits, the ended-stream floors, the lookup's wait for pending
+frees and the credit mark are not in it.
 
 The reassembly model follows one connection of two slots through the peer, the payload writer, the
 stream engine, one release channel with the wait queue and the link write queue, and the host. A
