@@ -1628,6 +1628,7 @@ module pfdm_stream_engine
   // The table's flops take plain enables, not clock gates. Its gates' clones came out of the tree
   // about 80 ps later than the other registers, which cost setup and hold across the block.
   logic [SLOTS-1:0][61:0]      slot_id;
+  logic [SLOTS-1:0]            slot_low;       // the slot's stream ID is below 2^18
   logic [3:0]                  id_write;       // the split writes this slot of its connection
   logic [3:0][61:0]            id_write_data;
   logic [3:0][61:0]            table_ids;      // the intake connection's four slots
@@ -1657,6 +1658,7 @@ module pfdm_stream_engine
   logic [3:0]       id_late;        // slot s of id_late_conn is written this cycle
   logic [5:0]       id_late_conn;
   logic [3:0][61:0] id_late_data;
+  logic [3:0]       id_late_low;    // id_late_data is below 2^18
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++)
@@ -1664,6 +1666,11 @@ module pfdm_stream_engine
     id_late      <= id_write;
     id_late_conn <= r_op.conn;
     id_late_data <= id_write_data;
+    for (int s = 0; s < 4; s++) begin
+      logic [61:0] written;
+      written = id_write_data[s];
+      id_late_low[s] <= written[61:18] == '0;
+    end
   end
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_id
@@ -1684,6 +1691,14 @@ module pfdm_stream_engine
     if (id_late[s] && id_late_conn == conn)
       entry = id_late_data[s];
     return entry;
+  endfunction
+
+  function automatic logic table_low(input logic [5:0] conn, input logic [1:0] s);
+    logic low;
+    low = slot_low[{conn, s}];
+    if (id_late[s] && id_late_conn == conn)
+      low = id_late_low[s];
+    return low;
   endfunction
 
   // TABLE COPIES
@@ -1861,7 +1876,6 @@ module pfdm_stream_engine
   // of their own connection, one from the walker's connection for the lookup and one from the
   // split's for the record. Class k's copies select with the walker's column-k connection copy.
   conn_floor_t [CONNS-1:0] floor_table;
-  logic [SLOTS-1:0]        slot_low;     // the slot's stream ID is below 2^18
 
   for (genvar conn = 0; conn < CONNS; conn++) begin : g_floor
     conn_floor_t entry;
@@ -1878,8 +1892,8 @@ module pfdm_stream_engine
     logic low;
 
     always_ff @(posedge clk) begin
-      if (id_write[slot % 4] && r_op.conn == 6'(slot / 4))
-        low <= id_write_data[slot % 4][61:18] == '0;
+      if (id_slot_load[slot])
+        low <= id_late_low[slot % 4];
     end
 
     assign slot_low[slot] = low;
@@ -1960,9 +1974,10 @@ module pfdm_stream_engine
                                  key_covered(b_floor_now, waiting[k].sid);
   end
 
-  // Copies against a direct read of the floors
+  // Copies against a direct read of the floors. Neither is reset, so the near copies are checked
+  // from the point at which the ID table's copies are, and the rest after a reset.
   always_ff @(posedge clk) begin
-    if (!core_rst) begin
+    if (ids_loads == 2'd2 && !core_rst) begin
       for (int g = 0; g < 8; g++) begin
         for (int k = 0; k < 4; k++) begin
           logic [5:0] ahead;
@@ -1971,6 +1986,8 @@ module pfdm_stream_engine
           assert (kind_of(near_floor[g], k) === kind_of(floor_table[ahead], k));
         end
       end
+    end
+    if (reset_seen && !core_rst) begin
       if (beat_in)
         assert (table_floor === floor_table[beat_conn]);
       if (b_op.valid && !b_op.credit) begin
@@ -2007,8 +2024,8 @@ module pfdm_stream_engine
         end_key_t [3:0] keys;
         for (int s = 0; s < 4; s++) begin
           logic [61:0] id;
-          id = slot_id[{from, 2'(s)}];
-          keys[s] = {slot_low[{from, 2'(s)}], id[1:0], id[17:2]};
+          id = table_entry(from, 2'(s));
+          keys[s] = {table_low(from, 2'(s)), id[1:0], id[17:2]};
         end
         x_floor_group[g] <= floors_after(floor_table[from], from, floor_write, floor_write_conn, floor_write_data);
         x_key_group[g]   <= keys;
@@ -3594,7 +3611,7 @@ module pfdm_stream_engine
 
   // The keys and floors that a free takes against the table
   always_ff @(posedge clk) begin
-    if (!core_rst && d_lane.valid) begin
+    if (reset_seen && !core_rst && d_lane.valid) begin
       logic [61:0] id;
       logic [61:0] side_id;
       id      = slot_id[d_lane.slot];
