@@ -6,8 +6,8 @@ at 914 ps. These notes give what the top level needs to place, supply, test and 
 behaviour is in the Potoo-FDM interface note, and the hand-off views and their limits are in the
 specification (Hand-off views).
 
-The outline is 365.742 x 281.340 um (102,898 um2), which the 52% rule gives for the synthesized
-netlist of commit 34d6e76, and the floorplan script sets it as fixed numbers. Layout figures below
+The outline is 398.034 x 306.180 um (121,870 um2), which the 52% rule gives for the synthesized
+netlist of commit 9d84159, and the floorplan script sets it as fixed numbers. Layout figures below
 come from run r13 (commit 3a41764) on the earlier outline of 310.986 x 239.220 um, read from its
 databases up to the clock-tree stage, and are kept until a run of the new outline replaces them:
 pin spans, strap positions and chain lengths move with the outline. The figures that need a
