@@ -1,11 +1,18 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
+# STEP TIMES
+set stage_start [clock seconds]
+proc step_done {step} {
+  puts [format "step %s done at %.1f min" $step [expr {([clock seconds] - $::stage_start) / 60.0}]]
+}
+
 read_db $::env(RESULTS_DIR)/3_stitch.odb
 read_libraries
 set block [ord::get_db_block]
 read_sdc $flow_dir/potoo_fdm.func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+step_done read
 
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um; the tree is routed on M5 to M7, and M5 has 19.
@@ -117,6 +124,7 @@ dict for {name clock_name} $gate_clocks {
   dict set stand_ins $name $stand_in
 }
 puts "clock gates: [llength $gates] split into $gate_count of at most $gate_limit flops"
+step_done gate_split
 
 # TREE
 # LVT buffers up to x12, in clusters of 20 sinks within 40 um; the slow corner's clock slew
@@ -129,6 +137,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -repair_clock_nets \
   -dont_use_dummy_load
+step_done tree
 
 # MACRO TAPS
 # Each macro gets a buffer of its own beside its clock pin, fed from the net one level above the
@@ -225,6 +234,7 @@ dict for {leaf_name names} $stand_in_leaves {
   incr raised
 }
 puts "clock gates hung: [dict size $gate_clocks], leaves of mostly gates fed one level higher: $raised"
+step_done gates_hung
 
 # Macros and reset stages take their taps from free leaves only, since a tap below a clock gate
 # would stop their clock with the gate's enable.
@@ -271,6 +281,7 @@ dict for {macro_name iterms} $macro_clock_pins {
   puts "macro $macro_name: [llength $iterms] clock pins on [$buffer getName], fed from [$feed getName]"
   incr tap_count
 }
+step_done macro_taps
 
 # RESET TAPS
 # The reset synchronizers and the stage behind each stand at their pin on the south edge, and the
@@ -437,6 +448,7 @@ puts "feed repeaters: $repeaters"
 # The root buffer stands at the middle of the die, 133 um from the clk pin on the south edge, and
 # in r8 the port's driver gave it 127 ps of slew after routing.
 repair_clock_nets -max_wire_length 50
+step_done feeds
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets follow the mean clock arrival of the built tree.
@@ -446,6 +458,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
+step_done constraints
 
 # PORT REGISTER TAPS
 # Port budgets count from the clock's mean arrival, and sign-off wants every register on a port
@@ -454,8 +467,16 @@ estimate_parasitics -placement
 # 55.6 ps after the mean at SS after routing, where this estimate reads under 30. The late port
 # registers of each leaf are hung on a tap of their own, fed from the ancestor net of that leaf
 # that brings their mean arrival closest to the clock's mean.
-proc group_latency {pins} {
+# Every move below is tried on all groups at once, one level a pass, with one estimate and one
+# timing update a pass. A pass takes about two minutes on r20's placement, and the 128 tries of
+# that run, each timed alone, would have taken over four hours.
+proc update_timing {} {
+  estimate_parasitics -placement
   sta::worst_slack_cmd max
+}
+
+# Mean arrival of a group at SS, read after update_timing.
+proc group_latency {pins} {
   set sum 0
   foreach pin $pins {
     set vertex [lindex [$pin vertices] 0]
@@ -492,43 +513,61 @@ dict for {pin corners} $latencies {
   }
   dict lappend late_by_leaf [[$iterm getNet] getName] [list $iterm $pin]
 }
+puts "port registers: [dict size $port_registers], late on [dict size $late_by_leaf] leaves and [dict size $late_by_gate] clock gates"
+step_done port_registers
 
 # A late port register below a clock gate keeps its leaf. A tap inside a gated tree only added load
 # to the gate's nets: the ingress output registers went from 37.7 to 51.7 ps after the mean, and
 # every further tap on that gate made the next group later still. A clone with a port register more
 # than 30 ps late is raised instead, one net at a time up the tree, while those registers come
 # nearer the mean (r14 left u_ingress.skid_data[107] 67.5 ps after it). Its other registers move
-# with it, by the delay of one clock buffer a level.
-set raised_gates 0
+# with it, by the delay of one clock buffer a level. A clone that stops goes back to its best net
+# before the next pass.
+set raising [dict create]
 dict for {gate_name pins} $late_by_gate {
-  set gate [$block findInst $gate_name]
-  set input [$gate findITerm CLK]
+  set input [[$block findInst $gate_name] findITerm CLK]
   set start [$input getNet]
-  set best $start
-  set best_off [expr {[group_latency $pins] - $mean}]
-  set feed $start
-  for {set level 1} {$level <= 3} {incr level} {
-    set driver [net_driver $feed]
-    if {$driver eq "" || [is_clock_gate $driver] || [$driver findITerm A] eq "NULL"} break
-    set feed [[$driver findITerm A] getNet]
-    $input disconnect
-    $input connect $feed
-    estimate_parasitics -placement
-    set off [expr {[group_latency $pins] - $mean}]
-    if {abs($off) >= abs($best_off)} break
-    set best $feed
-    set best_off $off
-  }
-  $input disconnect
-  $input connect $best
-  if {$best ne $start} {
-    incr raised_gates
-    puts [format "clock gate %s: %d late port registers, fed from %s, %.1f ps from the mean" \
-      $gate_name [llength $pins] [$best getName] [expr {$best_off * 1e12}]]
-  }
+  dict set raising $gate_name [list $input $start $start [expr {[group_latency $pins] - $mean}] $pins]
 }
-estimate_parasitics -placement
+set climbing [dict keys $raising]
+for {set level 1} {$level <= 3 && [llength $climbing]} {incr level} {
+  set tried {}
+  foreach gate_name $climbing {
+    set input [lindex [dict get $raising $gate_name] 0]
+    set driver [net_driver [$input getNet]]
+    if {$driver eq "" || [is_clock_gate $driver] || [$driver findITerm A] eq "NULL"} continue
+    $input disconnect
+    $input connect [[$driver findITerm A] getNet]
+    lappend tried $gate_name
+  }
+  if {[llength $tried] == 0} break
+  update_timing
+
+  set climbing {}
+  foreach gate_name $tried {
+    lassign [dict get $raising $gate_name] input start best best_off pins
+    set off [expr {[group_latency $pins] - $mean}]
+    if {abs($off) >= abs($best_off)} {
+      $input disconnect
+      $input connect $best
+      continue
+    }
+    dict set raising $gate_name [list $input $start [$input getNet] $off $pins]
+    lappend climbing $gate_name
+  }
+  puts "clock gates raised to level $level: [llength $tried] tried, [llength $climbing] nearer the mean"
+}
+
+set raised_gates 0
+dict for {gate_name record} $raising {
+  lassign $record input start best best_off pins
+  if {$best eq $start} continue
+  incr raised_gates
+  puts [format "clock gate %s: %d late port registers, fed from %s, %.1f ps from the mean" \
+    $gate_name [llength $pins] [$best getName] [expr {$best_off * 1e12}]]
+}
 puts "clock gates raised for late port registers: $raised_gates of [dict size $late_by_gate]"
+step_done gate_raise
 
 if {[llength $late_gated]} {
   lassign [lindex [lsort -real -decreasing -index 0 $late_gated] 0] latest name
@@ -536,71 +575,109 @@ if {[llength $late_gated]} {
     [llength $late_gated] $name [expr {$latest * 1e12}]]
 }
 
-set port_taps 0
+# Each leaf's group is read on its leaf, then moved to a tap of its own, and the taps are tried on
+# the nets above their leaves, up to five levels, while each group comes nearer the mean. A group
+# that no net brings nearer than its leaf goes back to it.
+update_timing
+set taps [dict create]
 dict for {leaf_net members} $late_by_leaf {
-  set iterms {}
   set pins {}
+  foreach member $members {
+    lappend pins [lindex $member 1]
+  }
+  dict set taps $leaf_net [list "" "" $members [expr {[group_latency $pins] - $mean}] "" 1 $pins]
+}
+
+set port_tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set index 0
+dict for {leaf_net record} $taps {
+  lassign $record buffer net members before best best_off pins
   set sum_x 0
   set sum_y 0
   foreach member $members {
-    lassign $member iterm pin
-    lappend iterms $iterm
-    lappend pins $pin
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [[[lindex $member 0] getInst] getLocation] x y
     incr sum_x $x
     incr sum_y $y
   }
-  set before [group_latency $pins]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_port_$port_taps]
-  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  set buffer [odb::dbInst_create $block $port_tap_master clkbuf_port_$index]
+  $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_port_$port_taps]
+  set net [odb::dbNet_create $block clknet_port_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
+  foreach member $members {
+    set iterm [lindex $member 0]
     $iterm disconnect
     $iterm connect $net
   }
+  dict set taps $leaf_net [list $buffer $net $members $before $best $best_off $pins]
+  incr index
+}
 
-  # Try the nets above the leaf, up to five levels, while the group comes nearer the mean. Each try
-  # estimates the whole design again.
-  set best ""
-  set best_off 1
-  set feed [[[net_driver [$block findNet $leaf_net]] findITerm A] getNet]
-  for {set level 1} {$level <= 5 && $feed ne "NULL"} {incr level} {
+set port_taps 0
+set climbing [dict keys $taps]
+for {set level 1} {$level <= 5 && [llength $climbing]} {incr level} {
+  set tried {}
+  set finished {}
+  foreach leaf_net $climbing {
+    lassign [dict get $taps $leaf_net] buffer net members before best
+    set driver [net_driver [expr {$best eq "" ? [$block findNet $leaf_net] : $best}]]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+      lappend finished $leaf_net
+      continue
+    }
     [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
-    estimate_parasitics -placement
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    lappend tried $leaf_net
+  }
+  if {[llength $tried]} {
+    update_timing
+  }
+
+  set climbing {}
+  foreach leaf_net $tried {
+    lassign [dict get $taps $leaf_net] buffer net members before best best_off pins
+    set feed [[$buffer findITerm A] getNet]
     set off [expr {[group_latency $pins] - $mean}]
     puts [format "port tap %s: %d registers, fed from %s: %.1f ps from the mean" \
-      [$buffer getName] [llength $iterms] [$feed getName] [expr {$off * 1e12}]]
-    if {abs($off) >= abs($best_off)} break
-    set best $feed
-    set best_off $off
-    set driver [net_driver $feed]
-    if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
-    set feed [[$driver findITerm A] getNet]
+      [$buffer getName] [llength $members] [$feed getName] [expr {$off * 1e12}]]
+    if {abs($off) >= abs($best_off)} {
+      lappend finished $leaf_net
+      continue
+    }
+    dict set taps $leaf_net [list $buffer $net $members $before $feed $off $pins]
+    if {$level < 5} {
+      lappend climbing $leaf_net
+    } else {
+      lappend finished $leaf_net
+    }
   }
-  [$buffer findITerm A] disconnect
 
-  # No net above the leaf brings them nearer the mean: back to the leaf.
-  if {abs($best_off) >= abs($before - $mean)} {
-    foreach iterm $iterms {
+  foreach leaf_net $finished {
+    lassign [dict get $taps $leaf_net] buffer net members before best best_off
+    [$buffer findITerm A] disconnect
+    if {$best ne "" && abs($best_off) < abs($before)} {
+      [$buffer findITerm A] connect $best
+      puts [format "port tap %s: fed from %s, %.1f ps from the mean (%.1f before)" \
+        [$buffer getName] [$best getName] [expr {$best_off * 1e12}] [expr {$before * 1e12}]]
+      incr port_taps
+      continue
+    }
+    foreach member $members {
+      set iterm [lindex $member 0]
       $iterm disconnect
       $iterm connect [$block findNet $leaf_net]
     }
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
     puts [format "port registers of %s: no nearer net, left on their leaf (%.1f ps from the mean)" \
-      $leaf_net [expr {($before - $mean) * 1e12}]]
-    continue
+      $leaf_net [expr {$before * 1e12}]]
   }
-  [$buffer findITerm A] connect $best
-  puts [format "port tap %s: fed from %s, %.1f ps from the mean (%.1f before)" \
-    [$buffer getName] [$best getName] [expr {$best_off * 1e12}] [expr {($before - $mean) * 1e12}]]
-  incr port_taps
+  puts "port taps, level $level: [llength $tried] tried, [llength $climbing] still nearer the mean"
 }
 estimate_parasitics -placement
+puts "port taps: $port_taps of [dict size $taps] groups"
+step_done port_taps
 
 report_clock_skew -setup
 report_clock_skew -hold
@@ -612,6 +689,7 @@ report_clock_min_period
 # Hold is repaired with 10 ps over the 5 ps of uncertainty: r3's routed shift paths lost up to
 # 8 ps of the 5 ps margin at FF, and B0's 10 ps then opens fewer paths.
 repair_design -slew_margin 35
+step_done repair_design
 
 # Setup is repaired in functional mode only: with test_mode free, its port reaches the APB reset
 # stage through the bypass under a clk-to-apb_clk bound, a path that neither mode has, and the
@@ -619,6 +697,7 @@ repair_design -slew_margin 35
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 10 -repair_tns 20
+step_done repair_setup
 
 # USEFUL SKEW
 # What the setup repair leaves lies in the stream engine's lookup, whose logic depth it cannot cut
@@ -680,12 +759,42 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+step_done useful_skew
 
 # As in the global-route stage, hold buffers may not cost setup.
 repair_timing -hold -hold_margin 10
+step_done repair_hold
 
 detailed_placement -max_displacement {1500 300}
 global_connect
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/4_cts.odb
+step_done write
+
+# RESULT
+# Hold with the scan controls free, as repaired, then setup in the functional mode.
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# The clk port registers against their own mean at SS.
+lassign [::clock_arrival::measure clk] name latencies means
+set spread {}
+dict for {pin corners} $latencies {
+  if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+    lappend spread [list [dict get $corners slow] [get_full_name [$pin instance]]]
+  }
+}
+set port_mean [expr {[tcl::mathop::+ {*}[lmap item $spread {lindex $item 0}]] / [llength $spread]}]
+set spread [lsort -real -index 0 $spread]
+lassign [lindex $spread 0] earliest earliest_name
+lassign [lindex $spread end] latest latest_name
+puts [format "clk port registers: %d, mean %.1f ps at SS (all registers %.1f)" \
+  [llength $spread] [expr {$port_mean * 1e12}] [expr {[dict get $means slow] * 1e12}]]
+puts [format "earliest %s %.1f ps, latest %s %+.1f ps from that mean" \
+  $earliest_name [expr {($earliest - $port_mean) * 1e12}] $latest_name [expr {($latest - $port_mean) * 1e12}]]
+step_done result
