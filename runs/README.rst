@@ -606,3 +606,15 @@ finish detailed routing and a full sign-off run.
      - 270,512 cells at synthesis, 52.0% at the floorplan, placement about two hours on 8 threads;
        picture ``img/place_r20.png``
      - ``timing_r19.rst``
+   * - r20t
+     - r20's placement (a9b48e2), tree stage of b2261d1
+     - scan stitching and the tree stage to the end of its setup repair, then stopped by an edit of
+       the running script
+     - -231.7 before the stage's setup repair, -20.2 after it (1,891 endpoints)
+     - 
+     - not reached
+     - not routed
+     - not routed
+     - 1,041 gate clones, 11,594 buffers by ``repair_design``; stitching 36 minutes, tree stage
+       103 minutes to the end of its setup repair on 4 threads
+     - ``tree_r20.rst``
