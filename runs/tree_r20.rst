@@ -116,6 +116,9 @@ resized 1,326 cells. The setup repair started at -231.7 ps on 17,335 endpoints a
      - about 4 hours (128 updates at about 2 minutes)
      - 11.9 minutes
 
+The second run made the same decisions at every pass and took 5.8 and 6.5 minutes for the two
+steps.
+
 Unchecked
 ---------
 
