@@ -1823,28 +1823,56 @@ module pfdm_stream_engine
     end
   end
 
+  // INTAKE COMPARES
+  // The walker's beat and the skid's beat are compared apart, each with its own table copy and
+  // with the split's write, and the results are picked after the compares. Picking the IDs first
+  // put beat_skid_valid's buffer tree and the write's connection match ahead of 62-bit compares
+  // (r21: -229.8 ps from wk_conn, -141.8 ps from beat_skid_valid).
   // A lookup that loads takes over from an operation that leaves it, so only a move sets the check.
   // Its compares load in every cycle, because they are read only behind a move.
-  logic [PARTS*PARTS-1:0] leaving_id;   // the intake's parts against the lookup's
+  logic [3:0]             wk_write_hit;     // the split writes slot s of the walker's connection
+  logic [3:0]             skid_write_hit;
+  logic [4*PARTS-1:0]     wk_id_match;
+  logic [4*PARTS-1:0]     skid_id_match;
+  logic [PARTS*PARTS-1:0] wk_same_id;
+  logic [PARTS*PARTS-1:0] skid_same_id;
+  logic [PARTS*PARTS-1:0] wk_leaving_id;
+  logic [PARTS*PARTS-1:0] skid_leaving_id;
+  logic [4*PARTS-1:0]     intake_id_table;
+  logic [PARTS*PARTS-1:0] intake_same_id;
+  logic [PARTS*PARTS-1:0] leaving_id;       // the intake's parts against the lookup's
 
   always_comb begin
     part_t [PARTS-1:0] leaving;
     leaving = b_data.parts;
-    for (int k = 0; k < PARTS; k++) begin
-      for (int j = 0; j < PARTS; j++)
-        leaving_id[PARTS*k + j] = beat_parts[k].sid == leaving[j].sid;
+    for (int s = 0; s < 4; s++) begin
+      wk_write_hit[s]   = id_write[s] && r_op.conn == wk_conn;
+      skid_write_hit[s] = id_write[s] && r_op.conn == beat_skid_conn;
     end
+    for (int k = 0; k < PARTS; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        wk_id_match[4*k + s]   = wk_write_hit[s] ? wk_parts[k].sid == id_write_data[s] :
+                                                   wk_parts[k].sid == wk_ids[s];
+        skid_id_match[4*k + s] = skid_write_hit[s] ? beat_skid_parts[k].sid == id_write_data[s] :
+                                                     beat_skid_parts[k].sid == beat_skid_ids[s];
+      end
+      for (int j = 0; j < PARTS; j++) begin
+        wk_same_id[PARTS*k + j]      = wk_parts[k].sid == wk_parts[j].sid;
+        skid_same_id[PARTS*k + j]    = beat_skid_parts[k].sid == beat_skid_parts[j].sid;
+        wk_leaving_id[PARTS*k + j]   = wk_parts[k].sid == leaving[j].sid;
+        skid_leaving_id[PARTS*k + j] = beat_skid_parts[k].sid == leaving[j].sid;
+      end
+    end
+    intake_id_table = beat_skid_valid ? skid_id_match : wk_id_match;
+    intake_same_id  = beat_skid_valid ? skid_same_id : wk_same_id;
+    leaving_id      = beat_skid_valid ? skid_leaving_id : wk_leaving_id;
   end
 
   always_ff @(posedge clk) begin
     b_split_id <= b_cut ? b_same_id : leaving_id;
     if (b_load) begin
-      for (int k = 0; k < PARTS; k++) begin
-        for (int s = 0; s < 4; s++)
-          b_id_table[4*k + s] <= beat_parts[k].sid == table_ids[s];
-        for (int j = 0; j < PARTS; j++)
-          b_same_id[PARTS*k + j] <= beat_parts[k].sid == beat_parts[j].sid;
-      end
+      b_id_table <= intake_id_table;
+      b_same_id  <= intake_same_id;
     end else begin
       b_id_table <= b_id_equal;
     end
@@ -1965,12 +1993,29 @@ module pfdm_stream_engine
   assign b_floor_now     = floors_after(b_floor, b_op.conn, floor_write, floor_write_conn, floor_write_data);
 
   // The lookup's matches are registered from the next floors, at intake and while a beat waits.
+  // As for the slot IDs, the walker's and the skid's beats are matched apart and picked after.
+  logic [PARTS-1:0] wk_floor_hit;
+  logic [PARTS-1:0] skid_floor_hit;
+
+  always_comb begin
+    logic wk_floor_write;
+    logic skid_floor_write;
+    wk_floor_write   = floor_write && floor_write_conn == wk_conn;
+    skid_floor_write = floor_write && floor_write_conn == beat_skid_conn;
+    for (int k = 0; k < PARTS; k++) begin
+      wk_floor_hit[k]   = wk_floor_write ? key_covered(floor_write_data, wk_parts[k].sid) :
+                                           key_covered(wk_floor, wk_parts[k].sid);
+      skid_floor_hit[k] = skid_floor_write ? key_covered(floor_write_data, beat_skid_parts[k].sid) :
+                                             key_covered(beat_skid_floor, beat_skid_parts[k].sid);
+    end
+  end
+
   always_ff @(posedge clk) begin
     part_t [PARTS-1:0] waiting;
     waiting = b_data.parts;
     b_floor <= b_load ? table_floor_now : b_floor_now;
     for (int k = 0; k < PARTS; k++)
-      b_floor_hit[k] <= b_load ? key_covered(table_floor_now, beat_parts[k].sid) :
+      b_floor_hit[k] <= b_load ? (beat_skid_valid ? skid_floor_hit[k] : wk_floor_hit[k]) :
                                  key_covered(b_floor_now, waiting[k].sid);
   end
 
