@@ -606,6 +606,18 @@ finish detailed routing and a full sign-off run.
      - 270,512 cells at synthesis, 52.0% at the floorplan, placement about two hours on 8 threads;
        picture ``img/place_r20.png``
      - ``timing_r19.rst``
+   * - r21
+     - 409657d (the table's write a cycle later, the far-lane flop, the port gate's own sweep copy)
+     - placement
+     - -229.8 (the intake's compares behind the split write's connection match; ``beat_skid_valid``
+       at -141.8)
+     - -19.0
+     - 
+     - 
+     - not routed
+     - 277,284 cells at synthesis, 53.0% at the floorplan, placement 2 hours 40 minutes on 8
+       threads; picture ``img/place_r21.png``
+     - ``timing_r19.rst``
    * - r20t
      - r20's placement (a9b48e2), tree stage of b2261d1
      - scan stitching and the tree stage to the end of its setup repair, then stopped by an edit of

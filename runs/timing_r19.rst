@@ -162,3 +162,74 @@ the lookup and the split keep their connection's ending bits in registers, and t
 registers its state for both outcomes of the lookup's take. Timed on r19's placement with the old
 start points removed, and on the synthesized netlist without wires, they read between +4 and
 +95 ps (estimates that leave out the new logic's own wires). No layout run has placed them.
+
+r21: the table's write a cycle later
+------------------------------------
+
+Run r21 lays out 409657d on the outline of a9b48e2. The split's write reaches the stream-ID table
+from a registered one-hot slot load, the walker's far-lane select starts from a flop, and the
+realigner's port gate takes the sweep from a copy of its own. Synthesis gave 277,284 cells (53.0%
+at the floorplan, inside the check's point), and the flow's placement took 2 hours 40 minutes on
+eight threads, most of it the single-threaded repair after global placement::
+
+  worst slack max -229.77
+  tns max -18982.37
+  violating endpoints: 662
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - r20 endpoints, worst (ps)
+     - r21 endpoints, worst (ps)
+     - r21 worst path
+   * - stream engine, stream-ID table
+     - 604, -139.4 (the write)
+     - 545, -229.8 (the intake's compares)
+     - ``u_frame_walker.wk_conn[3]`` to ``b_id_table[3]``
+   * - stream engine, other
+     - 124, -16.0
+     - 26, -141.8
+     - ``beat_skid_valid`` to ``b_split_id[3]``
+   * - payload writer
+     - none
+     - 77, -62.7
+     - ``u_frame_walker.g_out_fields[1].write_fields[13]`` to ``pay_wr_addr[5]``
+   * - cell pool
+     - none
+     - 4, -26.4
+     - ``write_fields[13]`` to ``take_hot[1]``
+   * - frame walker
+     - 97, -56.6
+     - 10, -12.7
+     - ``s1_again`` to ``window_lane[23]``
+   * - release engine, reset block
+     - 50, -46.1
+     - none
+     -
+
+The write now passes, as do the far-lane select and the port gate. The worst family moved to the
+intake's compares of the beat's parts with the table copies. The walker's connection crosses to the
+stream engine (100 ps of repeaters), meets the split write's connection match, and that match then
+selects 62-bit IDs through a buffer tree of fanout 22 and 20 before the 62-bit compare::
+
+     1    1.8   34.8   61.6   61.6 v u_frame_walker.wk_conn[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     ...
+     2    4.6   35.4   52.0  245.8 v _268363_/Y (AO21x2_ASAP7_75t_R)
+     ...
+    22   20.1   35.3   44.0  570.4 ^ place95968/Y (BUFx10_ASAP7_75t_L)
+    20   13.4   58.6   61.6  631.9 ^ place95967/Y (BUFx3_ASAP7_75t_L)
+     ...
+                13.4    0.0 1088.5 ^ u_stream_engine.b_id_table[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                            -229.8   slack (VIOLATED)
+
+``beat_skid_valid`` does the same through the beat's part select (420 ps of its own buffer tree)
+into the same-ID and leaving compares. 9616469 forms every intake compare for the walker's beat
+and for the skid's beat apart, each against its own copy and against the split's write, and picks
+the one-bit results after the compares, for the floors' matches too. It is not yet placed.
+
+.. image:: img/place_r21.png
+
+r22 (ae55ce6) places the RTL with the ended-stream floors and the release engine's registered found
+flag on the outline of 398.034 x 306.180 um (343,773 cells, 52.0% at the floorplan), without
+9616469.
