@@ -1868,6 +1868,22 @@ module pfdm_stream_engine
     leaving_id      = beat_skid_valid ? skid_leaving_id : wk_leaving_id;
   end
 
+  // The picked matches against compares of the beat's parts as the lookup reads them
+  always_ff @(posedge clk) begin
+    if (reset_seen && !core_rst) begin
+      part_t [PARTS-1:0] leaving;
+      leaving = b_data.parts;
+      for (int k = 0; k < PARTS; k++) begin
+        for (int s = 0; s < 4; s++)
+          assert (intake_id_table[4*k + s] == (beat_parts[k].sid == table_ids[s]));
+        for (int j = 0; j < PARTS; j++) begin
+          assert (intake_same_id[PARTS*k + j] == (beat_parts[k].sid == beat_parts[j].sid));
+          assert (leaving_id[PARTS*k + j] == (beat_parts[k].sid == leaving[j].sid));
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     b_split_id <= b_cut ? b_same_id : leaving_id;
     if (b_load) begin
@@ -2007,6 +2023,13 @@ module pfdm_stream_engine
                                            key_covered(wk_floor, wk_parts[k].sid);
       skid_floor_hit[k] = skid_floor_write ? key_covered(floor_write_data, beat_skid_parts[k].sid) :
                                              key_covered(beat_skid_floor, beat_skid_parts[k].sid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !core_rst) begin
+      for (int k = 0; k < PARTS; k++)
+        assert ((beat_skid_valid ? skid_floor_hit[k] : wk_floor_hit[k]) == key_covered(table_floor_now, beat_parts[k].sid));
     end
   end
 
