@@ -6,34 +6,34 @@ finds the frames, checks each against its stream's record and credit, stores the
 cells and releases every stream's bytes in order to host DMA on a second 512-bit AXI4-Stream. It is
 closed flat in ASAP7 at 1.09375 GHz (914 ps) with 12 SRAM macros.
 
-![placed layout of r20](runs/img/place_r20.png)
+![placed layout of r21](runs/img/place_r21.png)
 
 ## Status
 
 The design is not signed off. Since the RTL freeze at 3a41764 the RTL has taken the repairs listed
-below, each with a failing test as its reason, and retimings of those repairs, each with a failing
-setup figure as its reason and an assertion that it changes nothing at the ports. The bench,
-mutants, coverage, proofs and the four-state reset run pass in CI on efaba27. The synthesized netlist of
-34d6e76 has 270,512 cells, and the 52% rule gives it an outline of 365.742 x 281.340 um.
+below, each with a failing test as its reason, and retimings, each with a failing setup figure as
+its reason and an assertion that it changes nothing at the ports. The bench, the bench from random
+register values, mutants, coverage, proofs and the four-state reset run pass in CI on ae55ce6. The
+synthesized netlist of ae55ce6 has 343,773 cells, 66,489 more than at 409657d, most of them the
+per-connection floors of ended streams (9ebf70d), and the 52% rule gives it an outline of 398.034 x 306.180 um.
 
-The stream engine keeps every slot's whole stream ID in a table of 15,872 flops. Run r17 (205d4d7)
-placed its 64-to-1 read on the lookup's compare path at -316.3 ps, and its tree stage hung the
-table's 1,024 clock-gate clones 83.5 ps after the other registers (`runs/timing_r17.rst`). Run r19
-(35662f2) read the table a cycle ahead from the walker's s3 connection, on enables instead of clock
-gates, and placed at -246.5 ps (TNS -99.6 ns, 2,653 endpoints): the read alone takes 1,100 ps
-across the table's flops, and the stream engine's hand-off into the payload writer and release
-engine follows at -149.8 ps. Run r20 (a9b48e2, RTL of 34d6e76) splits the read over two cycles and
-registers the realigner's copy of the reset block's port gate. It placed at -139.4 ps (TNS
--28.7 ns, 875 endpoints): the read now meets timing, and the worst family is the table's write,
-whose enables are reached through 13 repeaters from the split's slot decode, then the walker at
--56.6 ps (`runs/timing_r19.rst`). The retimings of the hand-off paths that follow (merged in
-d39a653) have not been placed, and the tree stage has not been run on either layout to its end.
+The stream engine keeps every slot's whole stream ID in a table of 15,872 flops, and its reads and
+writes have set the worst setup family of every placement since r17 (`runs/timing_r17.rst`,
+`runs/timing_r19.rst`). Run r20 (a9b48e2) read the table over two cycles and placed at -139.4 ps,
+worst the table's write. Run r21 (409657d) writes the table a cycle later from a registered slot
+load and placed at -229.8 ps (TNS -19.0 ns, 662 endpoints): the write, the walker's far lane, the
+port gate and the release engine's search loop pass, and the worst family is now the intake's
+compares of the beat's parts with the table copies, behind the split write's connection match and
+`beat_skid_valid`. 9616469 forms those compares for the walker's beat and the skid's beat apart and
+picks the results after them. It is not yet placed. Run r22 (ae55ce6, with the floors and without
+9616469) was still in its placement when these figures were written.
 
-The tree stage now feeds a gate clone with late port registers from higher up the tree and clocks
-a failing register later where its launch and hold side have room (c2a5c8f). Run r15, on the RTL
-of 84e9852 and the earlier outline, read -45.2 ps (TNS -4.35 ns) after that stage's hold repair,
-hold met and every port register within 41.9 ps of the mean, against r14's -80.6 ps (TNS
--13.65 ns) and a port register 67.5 ps after the mean (placement estimates, `runs/tree_r15.rst`).
+The tree stage's clone raising and port taps now move every group with one timing update a pass
+(b2261d1). On r20's placement they took 11.9 minutes instead of an estimated 4.3 hours, and the
+stage's setup repair took the design from -231.7 to -20.2 ps (placement estimate,
+`runs/tree_r20.rst`). No tree stage has reached its hold repair on the RTL after 8c42d45. Run r15,
+on the RTL of 84e9852 and an earlier outline, read -45.2 ps (TNS -4.35 ns) after that stage's hold
+repair, hold met and every port register within 41.9 ps of the mean (`runs/tree_r15.rst`).
 
 The routed layouts and sign-off runs are all of earlier RTL and outlines. Run r8 (05b5292) is the
 latest routed design: -28.0 ps at SS after its ECO routing by the stage's own extraction, hold met,
@@ -42,31 +42,31 @@ latest routed design: -28.0 ps at SS after its ECO routing by the stage's own ex
 (`runs/signoff.csv`). The ECO stage's incremental routing has not completed a run
 (`runs/eco_route_r10.rst`), and B0 has not been built on a current A0.
 
-The open items, each with its figure and cause, are in `signoff/pending`: setup at SS (the
-stream-ID table's write, the walker, and the tree), the size,
-port skew and slew at sign-off, routing, the normal-path latency of 19 cycles and the two surviving
+The open items, each with its figure and cause, are in `signoff/pending`: setup at SS (the intake's
+compares, the payload writer, and the tree), the size, port skew and slew at sign-off, routing, the
+normal-path latency of 19 cycles, the window of the ended-stream floors and the two surviving
 mutants. Every SRAM has a typical-only timing model, so every timing figure that crosses a macro is
 an estimate. The design is flat, so flat timing across a hierarchy does not apply.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench` (`signoff run --only lock,design,bench,mutants,coverage,goals`) in CI, efaba27 | closed |
-| mutants caught | 85% of all, 70% of control | 29 of 30 with one more proved equivalent, 19 of 20; the walker's fill term survives, argued and not proven, and the stream engine's `is_credit` with its valid stuck changes only idle event data (`signoff/pending`) | as above, efaba27 | closed |
-| line and branch coverage | 90% each | 99.60% lines, 99.42% branches | as above, efaba27 | closed |
-| release engine head invariant, realigner ready copies | proofs pass, failing variants fail | both | `make formal` in CI, efaba27 | closed |
-| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck` in CI, efaba27 | closed |
-| bench from random register values | every run passes | 24 of 24 runs (the bench's 12 runs on seeds 1 and 2, every register, memory and bench variable without an initial value at a random start); the RTL of 5853150 fails all 24 on an assertion at its first edges | `make bench-random`, ea5fc95 | closed |
+| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench` (`signoff run --only lock,design,bench,mutants,coverage,goals`) in CI, ae55ce6 | closed |
+| mutants caught | 85% of all, 70% of control | 29 of 30 with one more proved equivalent, 19 of 20; the walker's fill term survives, argued and not proven, and the stream engine's `is_credit` with its valid stuck changes only idle event data (`signoff/pending`) | as above, ae55ce6 | closed |
+| line and branch coverage | 90% each | 99.62% lines, 99.39% branches | as above, ae55ce6 | closed |
+| release engine head invariant and register copies, realigner ready copies | proofs pass, failing variants fail | all three proved; the head and realigner variants fail | `make formal` in CI, ae55ce6 | closed |
+| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck` in CI, ae55ce6 | closed |
+| bench from random register values | every run passes | 24 of 24 runs (the bench's 12 runs on seeds 1 and 2, every register, memory and bench variable without an initial value at a random start); the RTL of 5853150 fails all 24 on an assertion at its first edges | `make bench-random` in CI, ae55ce6 | closed |
 | Murphi models | pass within 300 s each on two threads | reassembly 4.29 M states in 78 s (window of three units), pipeline 2.64 M states in 159 s; both pass, and the copy with each of their 12 rules switched off fails with its own error | `MODEL_THREADS=2 make model`, 98d9f87 | closed |
-| sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in CI, efaba27 | closed |
-| in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in CI, efaba27 | open |
-| cells | about 48,000 (the size check allows 72,000 at synthesis) | 270,512 at synthesis of 34d6e76 (r20); 262,422 at 35662f2 (r19), 222,704 at 8c42d45 (r17), 168,263 at 84e9852 (r14). The stream engine's table of 256 whole stream IDs (15,872 flops, with two enable cells a bit since 35662f2) is most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r20, a9b48e2; r7, d775cec | open (`signoff/pending`) |
-| setup at SS, placed | -46 ps (5% of the period) | -139.4 ps, TNS -28.7 ns on 875 endpoints (the stream-ID table's write, then the walker at -56.6 ps); r19 read -246.5 ps, r17 -316.3 ps and r14 -82.4 ps | r20, a9b48e2 | open |
-| setup at SS, tree stage | | -45.2 ps, TNS -4.35 ns after the hold repair (estimate) | r15, c2a5c8f | measured |
+| sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in CI, ae55ce6 | closed |
+| in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in CI, ae55ce6 | open |
+| cells | about 48,000 (the size check allows 72,000 at synthesis) | 343,773 at synthesis of ae55ce6 (r22), 66,489 more than at 409657d, most of them the floors of ended streams; 277,284 at 409657d (r21), 270,512 at 34d6e76 (r20), 262,422 at 35662f2 (r19), 222,704 at 8c42d45 (r17), 168,263 at 84e9852 (r14). The stream engine's table of 256 whole stream IDs (15,872 flops, with two enable cells a bit since 35662f2) and the floors of ended streams (6,144 flops and their two-cycle reads) are most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r22, ae55ce6; r7, d775cec | open (`signoff/pending`) |
+| setup at SS, placed | -46 ps (5% of the period) | -229.8 ps, TNS -19.0 ns on 662 endpoints (the intake's compares with the table copies, then `beat_skid_valid` at -141.8 ps and the payload writer at -62.7 ps); r20 read -139.4 ps, r19 -246.5 ps, r17 -316.3 ps | r21, 409657d | open |
+| setup at SS, tree stage | | -20.2 ps after the stage's setup repair, before its hold repair, on r20's placement (estimate); r15 read -45.2 ps, TNS -4.35 ns after the hold repair (estimate) | r20t, b2261d1; r15, c2a5c8f | measured |
 | setup and hold, sign-off | 0 at every corner | setup at SS -96.5 ps (616 of 53,288 endpoints, TNS -6.0 ns), TT and FF met; hold met at every corner; shift mode met (r6). r8 after detailed routing: -69.7 ps, TNS -5.4 ns, and -28.0 ps after its ECO routing (stage's extraction), no complete sign-off run | r6, 3ca68d1; r8, 05b5292 | open |
 | slew | 100 ps data, 60 ps clock | 321 pins over at SS (84 at TT, 49 at FF), worst 241 ps, most of them data repeaters across a payload macro, with clock buffer inputs among them at 142 to 151 ps | r6, 3ca68d1 | open |
-| utilization at the start | 52% | 52.0% on the outline of 34d6e76 | r20, a9b48e2 | closed |
+| utilization at the start | 52% | 52.0% on the outline of ae55ce6 | r22 and CI, ae55ce6 | closed |
 | utilization, final | | 57.8% of the core less the keep-out (cells 28,991 um2, macros 13,514 um2) | r8, 05b5292 (`make layout-figures`) | measured |
-| die outline | 1.3:1 | 365.742 x 281.340 um, 102,898 um2 (52% rule on the netlist of 34d6e76) | r20, a9b48e2 | closed |
+| die outline | 1.3:1 | 398.034 x 306.180 um, 121,870 um2 (52% rule on the netlist of ae55ce6) | r22, ae55ce6 | closed |
 | scan chains | 16, no domain mixed | 15 chains of 1,775 or 1,776 flops in `clk`, one of 80 in `apb_clk`, each starting at the flop nearest its `scan_in` pin; shift simulation of the final netlist: none wrong (`make scan-shift`) | r8, 05b5292 | closed |
 | clock tree | 60 ps clock slew, port registers within 45.7 ps of the mean arrival | every port register within 41.9 ps of the mean (r15, estimate); sign-off read 55.6 ps on r6; on the RTL of 8c42d45 the registers' arrivals spread over 253.6 ps once the gate clones are hung (r17, estimate) | r15, c2a5c8f; r6, 3ca68d1; r17, 205d4d7 | open |
 | hold repair | hold buffers under 10% of cell area | 0.64% of cell area (184 um2) | r8, 05b5292 (`make layout-figures`) | closed |
@@ -111,6 +111,9 @@ checks:
 | retiming: the CLOSE refund selects its bank by the job's own flop, not by the register block's `close_slot` | 917f54c | setup at SS after placement: -128.6 ps from `u_regs.close_slot[0]` (r17); an assertion in the stream engine checks that the two agree in every CLOSE job, and in a copy of the RTL of c135f72 that takes the refund from the other bank, without that assertion, `credit` fails at the ports (CONN_OVERRUN on slot 172, cycle 10473) and so does `reopen` (slot 36, cycle 2746) |
 | retiming: the slot ID table is read a cycle ahead, at the walker's s3 connection, into copies that load with the walker's output and skid registers; the table's flops load by enable instead of 256 clock gates; the payload writer reads its own copy of the parts' valid, lane and end fields | c135f72, 35662f2 | setup at SS after placement (r17): -316.3 ps from `beat_skid_valid` to `b_id_table`, -229.0 ps from `u_frame_walker.wk_parts[305]` to `pw_valid`; r17's tree stage hung the table gates' 1,024 clones 83.5 ps after the free registers on average; the bench asserts in every cycle that each copy equals its source |
 | retiming: the hand-off's read valid is an AND of flops registered as the compare and update stages load, and the release engine reads the handed slot from a kept copy; the lookup and the split keep their connection's ending bits in registers loaded a cycle ahead; the payload writer registers the state that the lookup's take decides for both outcomes, and the registered take selects | 35c5bde, 0364e9d, d52263e, 1c13af1, 2dbc5d2, 668b2c3 | setup at SS after placement (r19): -149.8 ps from `u_stream_engine.hand_slot[1]` (the update's slot) to `u_payload_write.wk_ready`, -106.5 ps to `u_release.tokens[108]`, -68.9 ps to `u_cell_pool.take_hot[0]`, -70.3 ps from `r_op.conn` to `r_free`; assertions check each copy and register against the term that it replaces in every cycle |
+| retiming: the split's write reaches the slot ID table a cycle later from a registered one-hot slot load, and reads take the write in flight; the walker's far-lane select starts from a flop; the realigner's port gate takes the sweep from a copy of its own | 409657d, 9d84159 | setup at SS after placement (r20): -139.4 ps from `r_lane[368]` to the table's enables, -56.6 ps from `st_far` to `window_lane[28]`, -39.1 ps from `sweep_active` to `ports_open_next`; assertions check the copies against the table with the write in flight, the far-lane flop against `st_far` and the wait count, and the port gate against its combined term |
+| retiming: the release engine's link search loads a registered found flag and masks hits by the queue's row-last bits instead of a priority select | fb3119a | setup at SS after placement (r20): -46.1 ps from `search_hit[16]` to `search_hit[4]`; an assertion and a SymbiYosys proof (`make formal`, task copies) hold the flag to the OR of `search_hit` |
+| retiming: the intake's slot ID, same-ID, leaving and floor matches are formed for the walker's beat and the skid's beat apart and picked after the compares | 9616469, 629bc6d | setup at SS after placement (r21): -229.8 ps from `u_frame_walker.wk_conn[3]` to `b_id_table[3]`, -141.8 ps from `beat_skid_valid` to `b_split_id[3]`; assertions hold every picked match to the compare of the beat's parts as the lookup reads them, and a copy that always picks the walker's compares fails `frames` at 2,096 ns |
 | assertions that compare registers without reset wait until those registers have been loaded since power-up, by flags that only assertions read, so synthesis reads the same logic | ea5fc95 | `make bench-random`: all 24 runs stop at their first edges, on the walker's part-field copies or the reset block's port gate; with the error limit raised, seeds 1 to 6 also fail the stream engine's `hand_slot` copy, its slot ID copies and its checks behind `!core_rst`, and the payload writer's hand-off state |
 
 The interface note states every rule that these changes make visible at the ports. The earlier
@@ -141,7 +144,7 @@ bench-random`), the release engine's head proof (`make formal`, SymbiYosys, with
 must fail) and the proof of its register copies, the bench, mutants, coverage and goals through
 `signoff`, synthesis and the flow through placement, the floorplan check (first on a deliberately
 broken database, where it must fail) and `signoff run --early` on the placed database with A0's
-and with B0's configuration. It took 27 minutes in a clean checkout of commit efaba27 on this
+and with B0's configuration. It took 47 minutes in a clean checkout of commit ae55ce6 on this
 machine while other runs shared it.
 CI places without timing repair; `make place` runs the timing-driven placement and repair.
 
