@@ -1,5 +1,11 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
+# STEP TIMES
+set stage_start [clock seconds]
+proc step_done {step} {
+  puts [format "step %s done at %.1f min" $step [expr {([clock seconds] - $::stage_start) / 60.0}]]
+}
+
 read_db $::env(RESULTS_DIR)/2_scan.odb
 read_libraries
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -82,6 +88,7 @@ if {$quick} {
 } else {
   global_placement -timing_driven -routability_driven -density 0.60
 }
+step_done global_placement
 
 # CLOCK GATES
 # Global placement left 71 of the 121 gates more than 20 um from the centre of the flops that they
@@ -132,6 +139,7 @@ if {!$quick} {
   set_dont_touch [get_nets rst_n]
 
   repair_design
+  step_done repair_design
 }
 
 # DETAILED PLACEMENT
@@ -139,6 +147,7 @@ foreach inst $held_at_pins {
   $inst setPlacementStatus PLACED
 }
 detailed_placement
+step_done detailed_placement
 optimize_mirroring
 check_placement -verbose
 
