@@ -3,6 +3,8 @@ FLOW_WORK    ?= $(CURDIR)/build/flow
 FLOW_THREADS ?= 8
 PLACE_QUICK  ?= 0
 export PLACE_QUICK
+PLACE_TIMING_DRIVEN ?= 1
+export PLACE_TIMING_DRIVEN
 
 # The platform sets DONT_USE_CELLS itself, so it goes on make's command line. DFFHQx4 has no scan
 # twin; without it every flop maps to DFFHQN, which scan.tcl swaps for SDFH.

@@ -81,12 +81,16 @@ foreach port {rst_n apb_rst_n} {
 
 # GLOBAL PLACEMENT
 # CI places without timing or repair to keep its run short. It judges constraints, macros, supplies
-# and taps, none of which the repair changes.
+# and taps, none of which the repair changes. PLACE_TIMING_DRIVEN = 0 drops the timing-driven mode,
+# whose own repair took most of r21's 2 hours 40 minutes, so that its gain can be judged.
 set quick [expr {[info exists ::env(PLACE_QUICK)] && $::env(PLACE_QUICK) == 1}]
+set timing_driven [expr {![info exists ::env(PLACE_TIMING_DRIVEN)] || $::env(PLACE_TIMING_DRIVEN) == 1}]
 if {$quick} {
   global_placement -density 0.60
-} else {
+} elseif {$timing_driven} {
   global_placement -timing_driven -routability_driven -density 0.60
+} else {
+  global_placement -routability_driven -density 0.60
 }
 step_done global_placement
 
