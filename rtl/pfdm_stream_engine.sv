@@ -394,6 +394,122 @@ module pfdm_stream_engine
     return kinds;
   endfunction
 
+  // Where an index stands above a floor: bit 5 is set when index - floor is 0 to 31, and bits 4:0
+  // then give that difference. The upper bits are compared rather than subtracted.
+  function automatic logic [5:0] floor_offset(input logic [15:0] floor, input logic [15:0] index);
+    logic [5:0]  low;       // index - floor, low bits with the borrow
+    logic [11:0] upper_next;
+    logic        near;
+    low        = {1'b0, index[4:0]} - {1'b0, floor[4:0]};
+    upper_next = {1'b0, floor[15:5]} + 12'd1;
+    near       = low[5] ? {1'b0, index[15:5]} == upper_next : index[15:5] == floor[15:5];
+    return {near, low[4:0]};
+  endfunction
+
+  // Lowest clear bit, one-hot
+  function automatic logic [9:0] lowest_clear(input logic [9:0] bits);
+    logic [9:0] found;
+    for (int j = 0; j < 10; j++)
+      found[j] = !bits[j] && &(bits | ~10'((1 << j) - 1));
+    return found;
+  endfunction
+
+  // Floor plus an advance, saturating at 0xFFFF as floor_record does
+  function automatic logic [15:0] floor_plus(input logic [15:0] floor, input logic [4:0] advance);
+    logic [5:0]  low;
+    logic [11:0] upper_next;
+    low        = {1'b0, floor[4:0]} + {1'b0, advance};
+    upper_next = {1'b0, floor[15:5]} + 12'd1;
+    if (low[5] && upper_next[11])
+      return 16'hFFFF;
+    return {low[5] ? upper_next[10:0] : floor[15:5], low[4:0]};
+  endfunction
+
+  // Two records of one class in order, equal to floor_record applied twice. A record at the floor
+  // moves it to the next clear offset above, so the pair moves it to the first or the second clear
+  // offset or leaves it. Both moves are added to the old floor beside the compares, which only pick
+  // one. A mark of the first record on the first clear offset joins the two runs. Marks below or
+  // above the window after the move are shifted out, so the second record marks without regard to
+  // the first.
+  function automatic floor_t floor_record_pair(input floor_t state,
+                                               input logic first_valid, input logic [15:0] first_index,
+                                               input logic second_valid, input logic [15:0] second_index);
+    floor_t      next;
+    logic [5:0]  first_offset;      // near flag and index - floor
+    logic [5:0]  second_offset;
+    logic [9:0]  window;            // bit j is offset j + 1
+    logic [9:0]  first_clear;
+    logic [9:0]  second_clear;
+    logic [4:0]  one_run;
+    logic [4:0]  two_runs;
+    logic [15:0] one_floor;
+    logic [15:0] two_floors;
+    logic [7:0]  first_marks;
+    logic [16:0] second_marks;
+    logic [16:0] marks;
+    logic [7:0]  one_seen;
+    logic [7:0]  two_seen;
+    logic        first_at;
+    logic        second_at;
+    logic        fill;
+
+    // clear offsets and the moved floors
+    window       = {2'b00, state.seen};
+    first_clear  = lowest_clear(window);
+    second_clear = lowest_clear(window | first_clear);
+    one_run      = '0;
+    two_runs     = '0;
+    for (int j = 0; j < 10; j++) begin
+      one_run  = one_run | ({5{first_clear[j]}} & 5'(j + 1));
+      two_runs = two_runs | ({5{second_clear[j]}} & 5'(j + 1));
+    end
+    one_floor  = floor_plus(state.floor, one_run);
+    two_floors = floor_plus(state.floor, two_runs);
+
+    // marks
+    first_offset  = floor_offset(state.floor, first_index);
+    second_offset = floor_offset(state.floor, second_index);
+    for (int j = 0; j < 8; j++)
+      first_marks[j] = first_valid && first_offset == {1'b1, 5'(j + 1)};
+    for (int j = 0; j < 17; j++)
+      second_marks[j] = second_valid && second_offset == {1'b1, 5'(j + 1)};
+    marks = {9'd0, state.seen | first_marks} | second_marks;
+    one_seen = '0;
+    two_seen = '0;
+    for (int j = 0; j < 10; j++) begin
+      one_seen = one_seen | ({8{first_clear[j]}} & 8'(marks >> (j + 1)));
+      two_seen = two_seen | ({8{second_clear[j]}} & 8'(marks >> (j + 1)));
+    end
+
+    // records at the floor
+    first_at  = first_valid && first_index == state.floor;
+    second_at = second_valid && second_index == (first_at ? one_floor : state.floor);
+    fill      = |(first_clear[7:0] & first_marks);
+    if (second_at && (first_at || fill)) begin
+      next.floor = two_floors;
+      next.seen  = two_seen;
+    end else if (first_at || second_at) begin
+      next.floor = one_floor;
+      next.seen  = one_seen;
+    end else begin
+      next.floor = state.floor;
+      next.seen  = marks[7:0];
+    end
+    return next;
+  endfunction
+
+  function automatic conn_floor_t floors_record_pair(input conn_floor_t floors,
+                                                     input logic first_valid, input end_key_t first_key,
+                                                     input logic second_valid, input end_key_t second_key);
+    floor_t [3:0] kinds;
+    kinds = floors.kinds;
+    for (int k = 0; k < 4; k++) begin
+      kinds[k] = floor_record_pair(kinds[k], first_valid && first_key.low && first_key.kind == 2'(k), first_key.index,
+                                   second_valid && second_key.low && second_key.kind == 2'(k), second_key.index);
+    end
+    return kinds;
+  endfunction
+
   function automatic floor_t kind_of(input conn_floor_t floors, input int kind);
     floor_t [3:0] kinds;
     kinds = floors.kinds;
@@ -3652,16 +3768,33 @@ module pfdm_stream_engine
   end
 
   always_comb begin
-    conn_floor_t state;
-    state = record_base;
-    if (record_side_first) begin
-      state = floors_record(state, record_side_free, record_side_key);
-      state = floors_record(state, last[0].free, record_main_key);
-    end else begin
-      state = floors_record(state, last[0].free, record_main_key);
-      state = floors_record(state, record_side_free, record_side_key);
+    logic     first_valid;
+    end_key_t first_key;
+    logic     second_valid;
+    end_key_t second_key;
+    first_valid  = record_side_first ? record_side_free : last[0].free;
+    first_key    = record_side_first ? record_side_key : record_main_key;
+    second_valid = record_side_first ? last[0].free : record_side_free;
+    second_key   = record_side_first ? record_main_key : record_side_key;
+    record_state = floors_record_pair(record_base, first_valid, first_key, second_valid, second_key);
+  end
+
+  // The pair against the two records in series. The check skips inputs that are still unknown in
+  // four-state simulation, since the base and keys load only with the first result.
+  always_ff @(posedge clk) begin
+    if (reset_seen && !core_rst) begin
+      conn_floor_t serial;
+      serial = record_base;
+      if (record_side_first) begin
+        serial = floors_record(serial, record_side_free, record_side_key);
+        serial = floors_record(serial, last[0].free, record_main_key);
+      end else begin
+        serial = floors_record(serial, last[0].free, record_main_key);
+        serial = floors_record(serial, record_side_free, record_side_key);
+      end
+      assert ($isunknown({record_base, record_main_key, record_side_key, record_side_free, record_side_first,
+                          last[0].free}) || record_state == serial);
     end
-    record_state = state;
   end
 
   assign record_write    = last_new && last[0].valid && (last[0].free || record_side_free);
