@@ -1991,10 +1991,10 @@ module pfdm_stream_engine
       leaving = b_data.parts;
       for (int k = 0; k < PARTS; k++) begin
         for (int s = 0; s < 4; s++)
-          assert (intake_id_table[4*k + s] == (beat_parts[k].sid == table_ids[s]));
+          assert ($isunknown({beat_parts[k].sid, table_ids[s]}) || intake_id_table[4*k + s] == (beat_parts[k].sid == table_ids[s]));
         for (int j = 0; j < PARTS; j++) begin
-          assert (intake_same_id[PARTS*k + j] == (beat_parts[k].sid == beat_parts[j].sid));
-          assert (leaving_id[PARTS*k + j] == (beat_parts[k].sid == leaving[j].sid));
+          assert ($isunknown({beat_parts[k].sid, beat_parts[j].sid}) || intake_same_id[PARTS*k + j] == (beat_parts[k].sid == beat_parts[j].sid));
+          assert ($isunknown({beat_parts[k].sid, leaving[j].sid}) || leaving_id[PARTS*k + j] == (beat_parts[k].sid == leaving[j].sid));
         end
       end
     end
@@ -2145,7 +2145,8 @@ module pfdm_stream_engine
   always_ff @(posedge clk) begin
     if (reset_seen && !core_rst) begin
       for (int k = 0; k < PARTS; k++)
-        assert ((beat_skid_valid ? skid_floor_hit[k] : wk_floor_hit[k]) == key_covered(table_floor_now, beat_parts[k].sid));
+        assert ($isunknown({beat_parts[k].sid, table_floor_now}) ||
+                (beat_skid_valid ? skid_floor_hit[k] : wk_floor_hit[k]) == key_covered(table_floor_now, beat_parts[k].sid));
     end
   end
 

@@ -41,6 +41,7 @@ cat "$build_dir/sim.log"
 [ $status -eq 0 ] || fail "vvp exit $status"
 
 grep -q "^RESET XCHECK FAIL" "$build_dir/sim.log" && fail "unknown control output after reset"
+grep -q "^ERROR: " "$build_dir/sim.log" && fail "an RTL assertion failed, first at $(grep -m 1 "^ERROR: " "$build_dir/sim.log" | cut -d" " -f2)"
 grep -q "^RESET XCHECK PASS" "$build_dir/sim.log" || fail "simulation gave no result"
 
 echo "reset_xcheck: PASS"
