@@ -24,7 +24,7 @@ module pfdm_frame_walker
   output logic                      wk_pkt_start,
   output logic                      wk_pkt_end,
   output part_t [PARTS-1:0]         wk_parts,
-  output part_t [PARTS-1:0]         wk_write_parts,  // payload writer's copy: valid, lanes and ends only
+  output part_need_t [PARTS-1:0]    wk_needs,        // payload writer's decode of the parts
   output logic  [3:0][2:0]          wk_early_conn,   // s2's connection within its group of eight
   output logic                      wk_early_load,   // s3 loads from s2
   output logic  [3:0][5:0]          wk_ahead_conn,   // s3's connection, one copy per table column
@@ -1648,6 +1648,7 @@ module pfdm_frame_walker
   end
 
   part_t [PARTS-1:0]       b_parts;
+  logic  [PARTS-1:0]       b_bytes;     // last >= first, for a valid part
   logic  [EV_PORTS_W-1:0]  b_ev_valid;
   logic  [3:0]             b_ev_code  [EV_PORTS_W];
   logic  [31:0]            b_ev_value [EV_PORTS_W];
@@ -1713,6 +1714,7 @@ module pfdm_frame_walker
     ends = 1'b0;
     empty = 1'b0;
     b_parts = '0;
+    b_bytes = '0;
     b_ev_valid = '0;
     for (int p = 0; p < EV_PORTS_W; p++) begin
       b_ev_code[p] = 4'd0;
@@ -1778,6 +1780,7 @@ module pfdm_frame_walker
         b_parts[0].valid = 1'b1;
         b_parts[0].first = grows ? n_dstart[5:0] : 6'd1;
         b_parts[0].last = grows ? 6'(top - 28'sd1) : 6'd0;
+        b_bytes[0] = grows && (6'(top - 28'sd1) >= n_dstart[5:0]);
         b_parts[0].start = n_pending;
         b_parts[0].fend = ends;
         b_parts[0].fin = n_fin && ends;
@@ -1864,6 +1867,7 @@ module pfdm_frame_walker
             part.fend = ends;
             part.fin = s3_fin[k] && ends;
             b_parts[k+1] = part;
+            b_bytes[k+1] = last_lane >= ds[5:0];
             n_data = !ends;
             head_part[k] = 1'b1;
           end else if (s3_last) begin
@@ -2169,9 +2173,10 @@ module pfdm_frame_walker
   assign wk_ahead_skid = out_skid[OUT_COPIES];
 
   // OUTPUT PART FIELDS
-  // The payload writer reads its own copy of the valid, lane and end fields, so that its loads do
-  // not pull the stream engine's copy across the die. Both copies of these fields are kept, since
-  // synthesis merges a plain register into a kept copy; the other fields load with wk_conn.
+  // The payload writer takes each part's cell state and halves from a register of its own, so that
+  // the lane compare is not in front of the wires to the writer (r21: -62.7 ps from the fields'
+  // copy into pay_wr_addr). The part build forms the compare beside each part's lanes, because the
+  // fields reach these registers with under 100 ps to spare (r21). Both registers are kept.
   localparam int FIELD_BITS = 15;   // valid, first, last, fend, fin
   part_t [PARTS-1:0] out_parts;
 
@@ -2181,33 +2186,32 @@ module pfdm_frame_walker
 
   for (genvar p = 0; p < PARTS; p++) begin : g_out_fields
     logic [FIELD_BITS-1:0] engine_fields;
-    logic [FIELD_BITS-1:0] write_fields;
-    logic                  fields_loaded = 1'b0;   // both copies loaded since power-up
+    part_need_t            write_need;
+    logic                  fields_loaded = 1'b0;   // both registers loaded since power-up
 
     (* keep *) always_ff @(posedge out_load_clk[OUT_COPIES]) begin
       engine_fields <= part_fields(out_skid[OUT_COPIES] ? wk_skid_parts[p] : b_parts[p]);
     end
 
     (* keep *) always_ff @(posedge out_load_clk[OUT_COPIES]) begin
-      write_fields <= part_fields(out_skid[OUT_COPIES] ? wk_skid_parts[p] : b_parts[p]);
+      write_need <= out_skid[OUT_COPIES] ? part_need(wk_skid_parts[p]) : part_need_of(b_parts[p], b_bytes[p]);
     end
 
     always_comb begin
       wk_parts[p] = out_parts[p];
       {wk_parts[p].valid, wk_parts[p].first, wk_parts[p].last, wk_parts[p].fend, wk_parts[p].fin} = engine_fields;
-      wk_write_parts[p] = '0;
-      {wk_write_parts[p].valid, wk_write_parts[p].first, wk_write_parts[p].last, wk_write_parts[p].fend,
-       wk_write_parts[p].fin} = write_fields;
     end
 
-    // Neither copy is reset, so they are compared only after their first load.
+    assign wk_needs[p] = write_need;
+
+    // Neither register is reset, so they are compared only after their first load.
     always_ff @(posedge out_load_clk[OUT_COPIES]) begin
       fields_loaded <= 1'b1;
     end
 
     always_ff @(posedge clk) begin
       if (fields_loaded)
-        assert (write_fields === engine_fields);
+        assert (write_need === part_need(wk_parts[p]));
     end
   end
 

@@ -10,7 +10,7 @@ module pfdm_payload_write
   input  logic                        wk_valid,
   output logic                        wk_ready,
   input  logic [511:0]                wk_data,
-  input  part_t [PARTS-1:0]           wk_parts,
+  input  part_need_t [PARTS-1:0]      wk_needs,
   output logic [1:0][2:0]             alloc_take,
   input  logic [1:0][2:0]             alloc_avail,
   input  logic [1:0][PARTS-1:0][8:0]  alloc_cell,
@@ -48,7 +48,6 @@ module pfdm_payload_write
   logic [PARTS-1:0] low_half;
   logic [PARTS-1:0] high_half;
 
-  logic [PARTS-1:0] wk_bytes;           // part has data bytes
   logic [PARTS-1:0] wk_has_cell;
   logic [PARTS-1:0] wk_low;
   logic [PARTS-1:0] wk_high;
@@ -56,19 +55,19 @@ module pfdm_payload_write
 
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
-      wk_any[p]      = wk_parts[p].valid;
-      wk_bytes[p]    = wk_parts[p].last >= wk_parts[p].first;
-      wk_has_cell[p] = part_has_cell(wk_parts[p]);
-      wk_low[p]      = wk_bytes[p] && !wk_parts[p].first[5];
-      wk_high[p]     = wk_bytes[p] && wk_parts[p].last[5];
+      wk_any[p]      = wk_needs[p].valid;
+      wk_has_cell[p] = !wk_needs[p].state[0];
+      wk_low[p]      = wk_needs[p].low;
+      wk_high[p]     = wk_needs[p].high;
       low_half[p]    = skid_valid ? skid_low[p] : wk_low[p];
       high_half[p]   = skid_valid ? skid_high[p] : wk_high[p];
     end
   end
 
   // CHOICE FOR EVERY PART STATE
-  // The part flags and lane compares of a new beat come last, so the bank choice is made for each
-  // state of its parts (no cell, a cell without bytes, bytes) and the state selects the result.
+  // The part states of a new beat come last, from the walker's register across the die, so the
+  // bank choice is made for each state of its parts (no cell, a cell without bytes, bytes) and the
+  // state selects the result. The walker forms the states and halves before its register.
   // One more copy serves a skid beat from the skid registers, so that skid_valid only selects
   // among the results.
   localparam int LIVE     = 3 ** PARTS;
@@ -106,11 +105,8 @@ module pfdm_payload_write
                      read_now ? (read_lost ? !read_bank : read_bank) : !last_bank;
 
   always_comb begin
-    for (int p = 0; p < PARTS; p++) begin
-      live_state[p][2] = wk_parts[p].valid && wk_bytes[p];
-      live_state[p][1] = wk_parts[p].valid && !wk_bytes[p] && wk_parts[p].fin && wk_parts[p].fend;
-      live_state[p][0] = !live_state[p][2] && !live_state[p][1];
-    end
+    for (int p = 0; p < PARTS; p++)
+      live_state[p] = wk_needs[p].state;
   end
 
   for (genvar a = 0; a < OUTCOMES; a++) begin : g_outcome
@@ -130,8 +126,8 @@ module pfdm_payload_write
           high[p]    = skid_high[p];
         end else begin
           pending[p] = state != 0;
-          low[p]     = state == 2 && !wk_parts[p].first[5];
-          high[p]    = state == 2 && wk_parts[p].last[5];
+          low[p]     = state == 2 && wk_needs[p].low;
+          high[p]    = state == 2 && wk_needs[p].high;
         end
       end
     end

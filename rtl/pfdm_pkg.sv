@@ -126,4 +126,26 @@ package pfdm_pkg;
     part_has_cell = part.valid && ((part.last >= part.first) || (part.fin && part.fend));
   endfunction
 
+  // PART NEEDS OF THE PAYLOAD WRITER
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] state;      // one-hot: data bytes, an empty cell that ends its stream, no cell
+    logic       low;        // data bytes in lanes 0 to 31
+    logic       high;       // data bytes in lanes 32 to 63
+  } part_need_t;
+
+  // The lane compare comes in apart, so that a producer can form it before its last selects.
+  function automatic part_need_t part_need_of(input part_t part, input logic bytes);
+    part_need_of.valid    = part.valid;
+    part_need_of.state[2] = part.valid && bytes;
+    part_need_of.state[1] = part.valid && !bytes && part.fin && part.fend;
+    part_need_of.state[0] = !part.valid || (!bytes && !(part.fin && part.fend));
+    part_need_of.low      = part.valid && bytes && !part.first[5];
+    part_need_of.high     = part.valid && bytes && part.last[5];
+  endfunction
+
+  function automatic part_need_t part_need(input part_t part);
+    part_need = part_need_of(part, part.last >= part.first);
+  endfunction
+
 endpackage

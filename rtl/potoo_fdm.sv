@@ -251,7 +251,7 @@ module potoo_fdm
   logic                wk_pkt_start;
   logic                wk_pkt_end;
   part_t [PARTS-1:0]   wk_parts;
-  part_t [PARTS-1:0]   wk_write_parts;
+  part_need_t [PARTS-1:0] wk_needs;
   logic [3:0][2:0]     wk_early_conn;
   logic                wk_early_load;
   logic [3:0][5:0]     wk_ahead_conn;
@@ -281,7 +281,7 @@ module potoo_fdm
     .wk_pkt_start (wk_pkt_start),
     .wk_pkt_end   (wk_pkt_end),
     .wk_parts     (wk_parts),
-    .wk_write_parts (wk_write_parts),
+    .wk_needs       (wk_needs),
     .wk_early_conn  (wk_early_conn),
     .wk_early_load  (wk_early_load),
     .wk_ahead_conn  (wk_ahead_conn),
@@ -358,7 +358,7 @@ module potoo_fdm
     .wk_valid     (wk_write_valid),
     .wk_ready     (wk_write_ready),
     .wk_data      (wk_data),
-    .wk_parts     (wk_write_parts),
+    .wk_needs     (wk_needs),
     .alloc_take   (alloc_take),
     .alloc_avail  (alloc_avail),
     .alloc_cell   (alloc_cell),
