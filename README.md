@@ -54,7 +54,7 @@ an estimate. The design is flat, so flat timing across a hierarchy does not appl
 | mutants caught | 85% of all, 70% of control | 29 of 30 with one more proved equivalent, 19 of 20; the walker's fill term survives, argued and not proven, and the stream engine's `is_credit` with its valid stuck changes only idle event data (`signoff/pending`) | as above, ae55ce6 | closed |
 | line and branch coverage | 90% each | 99.62% lines, 99.39% branches | as above, ae55ce6 | closed |
 | release engine head invariant and register copies, realigner ready copies | proofs pass, failing variants fail | all three proved; the head and realigner variants fail | `make formal` in CI, ae55ce6 | closed |
-| four-state reset run | no unknown control output | 906 samples, all known | `make reset-xcheck` in CI, ae55ce6 | closed |
+| four-state reset run | no unknown control output, no RTL assertion fails | 906 samples, all known, no assertion error | `make reset-xcheck` in CI, ae55ce6 | closed |
 | bench from random register values | every run passes | 24 of 24 runs (the bench's 12 runs on seeds 1 and 2, every register, memory and bench variable without an initial value at a random start); the RTL of 5853150 fails all 24 on an assertion at its first edges | `make bench-random` in CI, ae55ce6 | closed |
 | Murphi models | pass within 300 s each on two threads | reassembly 4.29 M states in 78 s (window of three units), pipeline 2.64 M states in 159 s; both pass, and the copy with each of their 12 rules switched off fails with its own error | `MODEL_THREADS=2 make model`, 98d9f87 | closed |
 | sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in CI, ae55ce6 | closed |
@@ -114,6 +114,8 @@ checks:
 | retiming: the split's write reaches the slot ID table a cycle later from a registered one-hot slot load, and reads take the write in flight; the walker's far-lane select starts from a flop; the realigner's port gate takes the sweep from a copy of its own | 409657d, 9d84159 | setup at SS after placement (r20): -139.4 ps from `r_lane[368]` to the table's enables, -56.6 ps from `st_far` to `window_lane[28]`, -39.1 ps from `sweep_active` to `ports_open_next`; assertions check the copies against the table with the write in flight, the far-lane flop against `st_far` and the wait count, and the port gate against its combined term |
 | retiming: the release engine's link search loads a registered found flag and masks hits by the queue's row-last bits instead of a priority select | fb3119a | setup at SS after placement (r20): -46.1 ps from `search_hit[16]` to `search_hit[4]`; an assertion and a SymbiYosys proof (`make formal`, task copies) hold the flag to the OR of `search_hit` |
 | retiming: the intake's slot ID, same-ID, leaving and floor matches are formed for the walker's beat and the skid's beat apart and picked after the compares | 9616469, 629bc6d | setup at SS after placement (r21): -229.8 ps from `u_frame_walker.wk_conn[3]` to `b_id_table[3]`, -141.8 ps from `beat_skid_valid` to `b_split_id[3]`; assertions hold every picked match to the compare of the beat's parts as the lookup reads them, and a copy that always picks the walker's compares fails `frames` at 2,096 ns |
+| retiming: the ended-stream floor record takes both keys of a class at once instead of two records in series | c75739f | timing of the synthesized netlist of ae55ce6 without wires: -273.6 ps from `record_base[62]` to `record_base[93]`, the block's worst path there; an assertion holds the new record to the two records in series in every cycle, a SAT proof of the two functions over one connection's floors passed, and a copy whose second record ignores the first one's move fails 6 of 24 `bench-random` runs |
+| retiming: the payload writer takes each part's cell state and halves from a walker register of its own, with the lane compare formed in the walker's part build | 38c7410 | setup at SS after placement (r21): -62.7 ps from `u_frame_walker.g_out_fields[1].write_fields[13]` (the writer's `last >= first` compare) to `pay_wr_addr[5]`, -26.4 ps to `u_cell_pool.take_hot[1]`; an assertion holds the register to the decode of the engine's parts, and a copy with a wrong byte compare fails 9 bench runs |
 | assertions that compare registers without reset wait until those registers have been loaded since power-up, by flags that only assertions read, so synthesis reads the same logic | ea5fc95 | `make bench-random`: all 24 runs stop at their first edges, on the walker's part-field copies or the reset block's port gate; with the error limit raised, seeds 1 to 6 also fail the stream engine's `hand_slot` copy, its slot ID copies and its checks behind `!core_rst`, and the payload writer's hand-off state |
 
 The interface note states every rule that these changes make visible at the ports. The earlier
