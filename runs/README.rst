@@ -618,6 +618,27 @@ finish detailed routing and a full sign-off run.
      - 277,284 cells at synthesis, 53.0% at the floorplan, placement 2 hours 40 minutes on 8
        threads; picture ``img/place_r21.png``
      - ``timing_r19.rst``
+   * - r22
+     - ae55ce6 (the ended-stream floors, the release engine's found flag, outline 398.034 x 306.180 um)
+     - placement, stopped in the timing-driven placer's repair after 90 minutes
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 343,773 cells at synthesis, 52.0% at the floorplan
+     - ``timing_r19.rst``
+   * - r23
+     - 92e6ec5 with ``PLACE_TIMING_DRIVEN=0`` (r22's RTL with the intake's compares formed apart)
+     - placement without the timing-driven mode
+     - -1,490.7 (the intake's compares; every family that crosses a unit misses by 0.6 to 1.5 ns)
+     - -6,185
+     - 
+     - 
+     - not routed
+     - 346,862 cells at synthesis, 52.3% at the floorplan, placement 25 minutes on 8 threads;
+       picture ``img/place_r23.png``
+     - ``timing_r19.rst``
    * - r20t
      - r20's placement (a9b48e2), tree stage of b2261d1
      - scan stitching and the tree stage to the end of its setup repair, then stopped by an edit of

@@ -233,3 +233,53 @@ the one-bit results after the compares, for the floors' matches too. It is not y
 r22 (ae55ce6) places the RTL with the ended-stream floors and the release engine's registered found
 flag on the outline of 398.034 x 306.180 um (343,773 cells, 52.0% at the floorplan), without
 9616469.
+
+r22 and r23: the floors on the new outline, and the timing-driven mode
+---------------------------------------------------------------------
+
+Run r22 places ae55ce6 (the ended-stream floors and the release engine's found flag) on the outline
+of 398.034 x 306.180 um, 343,773 cells at 52.0%. Its timing-driven placement ran the repair inside
+the placer's first timing-driven iteration at about a third of r21's pace (31,300 of 313,616 pins
+in the first 15 minutes, then no progress line for 5 minutes), so it could not end within the
+session and was stopped after 90 minutes. It has no figures.
+
+Run r23 places 92e6ec5 (r22's RTL with the intake's compares formed apart) with
+``PLACE_TIMING_DRIVEN=0``, to judge what the timing-driven mode gains for the two hours that it
+costs. Synthesis gave 346,862 cells (52.3% at the floorplan), and the stage took 25 minutes::
+
+  step global_placement done at 15.8 min
+  step repair_design done at 23.4 min
+  step detailed_placement done at 25.0 min
+  worst slack max -1490.67
+  tns max -6185127.50
+  violating endpoints: 20000
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - r21, timing-driven (ps)
+     - r23, without (ps)
+   * - stream engine, stream-ID table
+     - -229.8
+     - -1,490.7 (``u_frame_walker.wk_conn[2]`` to ``b_id_table[5]``)
+   * - stream engine, other
+     - -141.8
+     - -1,153.3 (``job_refund_bytes[6]`` to the connection macro's write data)
+   * - release engine
+     - passes
+     - -701.9
+   * - payload writer, cell pool
+     - -62.7
+     - -691.6, -699.2
+   * - frame walker
+     - -12.7
+     - -677.6
+
+The count of failing endpoints stops at the script's limit of 20,000. Without the net weights, the
+placer spreads the table's copies, the lookup and the hand-off paths across the die, and every
+family that crosses a unit misses by 0.6 to 1.5 ns. The timing-driven mode stays on, and the
+stage's time is spent where it pays. The switch remains for such a comparison; the flow's default
+is the timing-driven mode.
+
+.. image:: img/place_r23.png

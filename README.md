@@ -25,8 +25,9 @@ load and placed at -229.8 ps (TNS -19.0 ns, 662 endpoints): the write, the walke
 port gate and the release engine's search loop pass, and the worst family is now the intake's
 compares of the beat's parts with the table copies, behind the split write's connection match and
 `beat_skid_valid`. 9616469 forms those compares for the walker's beat and the skid's beat apart and
-picks the results after them. It is not yet placed. Run r22 (ae55ce6, with the floors and without
-9616469) was still in its placement when these figures were written.
+picks the results after them. It is not yet placed with the timing-driven mode: run r22 (ae55ce6,
+with the floors) was stopped in that mode's repair, and run r23 (92e6ec5) placed without the mode in
+25 minutes at -1,490.7 ps, which shows what the mode's two hours buy (`runs/timing_r19.rst`).
 
 The tree stage's clone raising and port taps now move every group with one timing update a pass
 (b2261d1). On r20's placement they took 11.9 minutes instead of an estimated 4.3 hours, and the
