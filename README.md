@@ -13,7 +13,7 @@ closed flat in ASAP7 at 1.09375 GHz (914 ps) with 12 SRAM macros.
 The design is not signed off. Since the RTL freeze at 3a41764 the RTL has taken the repairs listed
 below, each with a failing test as its reason, and retimings, each with a failing setup figure as
 its reason and an assertion that it changes nothing at the ports. The bench, the bench from random
-register values, mutants, coverage, proofs and the four-state reset run pass in CI on ae55ce6. The
+register values, mutants, coverage, proofs and the four-state reset run pass in CI on 2a83a2f. The
 synthesized netlist of ae55ce6 has 343,773 cells, 66,489 more than at 409657d, most of them the
 per-connection floors of ended streams (9ebf70d), and the 52% rule gives it an outline of 398.034 x 306.180 um.
 
@@ -51,21 +51,21 @@ an estimate. The design is flat, so flat timing across a hierarchy does not appl
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench` (`signoff run --only lock,design,bench,mutants,coverage,goals`) in CI, ae55ce6 | closed |
-| mutants caught | 85% of all, 70% of control | 29 of 30 with one more proved equivalent, 19 of 20; the walker's fill term survives, argued and not proven, and the stream engine's `is_credit` with its valid stuck changes only idle event data (`signoff/pending`) | as above, ae55ce6 | closed |
-| line and branch coverage | 90% each | 99.62% lines, 99.39% branches | as above, ae55ce6 | closed |
-| release engine head invariant and register copies, realigner ready copies | proofs pass, failing variants fail | all three proved; the head and realigner variants fail | `make formal` in CI, ae55ce6 | closed |
-| four-state reset run | no unknown control output, no RTL assertion fails | 906 samples, all known, no assertion error | `make reset-xcheck` in CI, ae55ce6 | closed |
-| bench from random register values | every run passes | 24 of 24 runs (the bench's 12 runs on seeds 1 and 2, every register, memory and bench variable without an initial value at a random start); the RTL of 5853150 fails all 24 on an assertion at its first edges | `make bench-random` in CI, ae55ce6 | closed |
+| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench` (`signoff run --only lock,design,bench,mutants,coverage,goals`) in CI, 2a83a2f | closed |
+| mutants caught | 85% of all, 70% of control | 29 of 30 with one more proved equivalent, 19 of 20; the walker's fill term survives, argued and not proven, and the stream engine's `is_credit` with its valid stuck changes only idle event data (`signoff/pending`) | as above, 2a83a2f | closed |
+| line and branch coverage | 90% each | 99.63% lines, 99.41% branches | as above, 2a83a2f | closed |
+| release engine head invariant and register copies, realigner ready copies | proofs pass, failing variants fail | all three proved; the head and realigner variants fail | `make formal` in CI, 2a83a2f | closed |
+| four-state reset run | no unknown control output, no RTL assertion fails | 906 samples, all known, no assertion error | `make reset-xcheck` in CI, 2a83a2f | closed |
+| bench from random register values | every run passes | 24 of 24 runs (the bench's 12 runs on seeds 1 and 2, every register, memory and bench variable without an initial value at a random start); the RTL of 5853150 fails all 24 on an assertion at its first edges | `make bench-random` in CI, 2a83a2f | closed |
 | Murphi models | pass within 300 s each on two threads | reassembly 4.29 M states in 78 s (window of three units), pipeline 2.64 M states in 159 s; both pass, and the copy with each of their 12 rules switched off fails with its own error | `MODEL_THREADS=2 make model`, 98d9f87 | closed |
-| sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in CI, ae55ce6 | closed |
-| in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in CI, ae55ce6 | open |
+| sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in CI, 2a83a2f | closed |
+| in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in CI, 2a83a2f | open |
 | cells | about 48,000 (the size check allows 72,000 at synthesis) | 343,773 at synthesis of ae55ce6 (r22), 66,489 more than at 409657d, most of them the floors of ended streams; 277,284 at 409657d (r21), 270,512 at 34d6e76 (r20), 262,422 at 35662f2 (r19), 222,704 at 8c42d45 (r17), 168,263 at 84e9852 (r14). The stream engine's table of 256 whole stream IDs (15,872 flops, with two enable cells a bit since 35662f2) and the floors of ended streams (6,144 flops and their two-cycle reads) are most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r22, ae55ce6; r7, d775cec | open (`signoff/pending`) |
 | setup at SS, placed | -46 ps (5% of the period) | -229.8 ps, TNS -19.0 ns on 662 endpoints (the intake's compares with the table copies, then `beat_skid_valid` at -141.8 ps and the payload writer at -62.7 ps); r20 read -139.4 ps, r19 -246.5 ps, r17 -316.3 ps | r21, 409657d | open |
 | setup at SS, tree stage | | -20.2 ps after the stage's setup repair, before its hold repair, on r20's placement (estimate); r15 read -45.2 ps, TNS -4.35 ns after the hold repair (estimate) | r20t, b2261d1; r15, c2a5c8f | measured |
 | setup and hold, sign-off | 0 at every corner | setup at SS -96.5 ps (616 of 53,288 endpoints, TNS -6.0 ns), TT and FF met; hold met at every corner; shift mode met (r6). r8 after detailed routing: -69.7 ps, TNS -5.4 ns, and -28.0 ps after its ECO routing (stage's extraction), no complete sign-off run | r6, 3ca68d1; r8, 05b5292 | open |
 | slew | 100 ps data, 60 ps clock | 321 pins over at SS (84 at TT, 49 at FF), worst 241 ps, most of them data repeaters across a payload macro, with clock buffer inputs among them at 142 to 151 ps | r6, 3ca68d1 | open |
-| utilization at the start | 52% | 52.0% on the outline of ae55ce6 | r22 and CI, ae55ce6 | closed |
+| utilization at the start | 52% | 52.8% at 2a83a2f on the outline that the rule gives for ae55ce6 (52.0% there) | CI, 2a83a2f; r22, ae55ce6 | closed |
 | utilization, final | | 57.8% of the core less the keep-out (cells 28,991 um2, macros 13,514 um2) | r8, 05b5292 (`make layout-figures`) | measured |
 | die outline | 1.3:1 | 398.034 x 306.180 um, 121,870 um2 (52% rule on the netlist of ae55ce6) | r22, ae55ce6 | closed |
 | scan chains | 16, no domain mixed | 15 chains of 1,775 or 1,776 flops in `clk`, one of 80 in `apb_clk`, each starting at the flop nearest its `scan_in` pin; shift simulation of the final netlist: none wrong (`make scan-shift`) | r8, 05b5292 | closed |
@@ -147,7 +147,7 @@ bench-random`), the release engine's head proof (`make formal`, SymbiYosys, with
 must fail) and the proof of its register copies, the bench, mutants, coverage and goals through
 `signoff`, synthesis and the flow through placement, the floorplan check (first on a deliberately
 broken database, where it must fail) and `signoff run --early` on the placed database with A0's
-and with B0's configuration. It took 47 minutes in a clean checkout of commit ae55ce6 on this
+and with B0's configuration. It took 46 minutes in a clean checkout of commit 2a83a2f on this
 machine while other runs shared it.
 CI places without timing repair; `make place` runs the timing-driven placement and repair.
 
