@@ -761,19 +761,13 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 step_done useful_skew
 
-# As in the global-route stage, hold buffers may not cost setup.
-repair_timing -hold -hold_margin 10
-step_done repair_hold
-
-detailed_placement -max_displacement {1500 300}
-global_connect
-check_placement -verbose
-
-write_db $::env(RESULTS_DIR)/4_cts.odb
+# The hold repair is a stage of its own (cts_hold.tcl), so that a stop during it keeps the tree.
+# The useful-skew buffers stand unlegalized until that stage's detailed placement.
+write_db $::env(RESULTS_DIR)/4_cts_tree.odb
 step_done write
 
 # RESULT
-# Hold with the scan controls free, as repaired, then setup in the functional mode.
+# Hold with the scan controls free, before the hold repair, then setup in the functional mode.
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 set_case_analysis 0 [get_ports scan_en]

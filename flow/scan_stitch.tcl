@@ -5,12 +5,23 @@ set block [ord::get_db_block]
 
 # DOMAINS
 # Before the clock tree a flop's CLK net is a clock port's net or the output of a clock gate on
-# that net, so the port names the domain.
+# that net, so the port names the domain. The domain is found once per net: the clock port's net
+# has tens of thousands of loads, and walking them once per flop made this stage take 36 minutes
+# on r20's placement, against 9 seconds for the same chains.
+set ::net_domain [dict create]
 proc clock_domain {inst} {
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} {
     error "scan: [$inst getName] has no clock"
   }
+  set key [$net getName]
+  if {![dict exists $::net_domain $key]} {
+    dict set ::net_domain $key [net_domain $net]
+  }
+  return [dict get $::net_domain $key]
+}
+
+proc net_domain {net} {
   foreach iterm [$net getITerms] {
     set driver [$iterm getInst]
     if {[$iterm isOutputSignal] && [string match ICG* [[$driver getMaster] getName]]} {
@@ -20,7 +31,7 @@ proc clock_domain {inst} {
   foreach bterm [$net getBTerms] {
     return [$bterm getName]
   }
-  error "scan: clock of [$inst getName] is not a port net"
+  error "scan: clock net [$net getName] is not a port net"
 }
 
 set core_flops {}

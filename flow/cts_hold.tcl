@@ -1,0 +1,44 @@
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+
+# STEP TIMES
+set stage_start [clock seconds]
+proc step_done {step} {
+  puts [format "step %s done at %.1f min" $step [expr {([clock seconds] - $::stage_start) / 60.0}]]
+}
+
+# The tree stage's database and constraints: port budgets from the built tree, the scan controls
+# free, and scan_en false as a source, as that stage leaves them for its hold repair.
+read_db $::env(RESULTS_DIR)/4_cts_tree.odb
+read_libraries
+set ::clock_tree_built 1
+read_sdc $flow_dir/potoo_fdm.func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports scan_en]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+step_done read
+
+# HOLD
+# Repaired with 10 ps over the 5 ps of uncertainty (see the tree stage's repair). As in the
+# global-route stage, hold buffers may not cost setup.
+repair_timing -hold -hold_margin 10
+step_done repair_hold
+
+detailed_placement -max_displacement {1500 300}
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
+step_done write
+
+# RESULT
+# Hold with the scan controls free, as repaired, then setup in the functional mode.
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_worst_slack -max -digits 1
+report_tns -digits 1
+step_done result
