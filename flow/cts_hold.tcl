@@ -6,9 +6,9 @@ proc step_done {step} {
   puts [format "step %s done at %.1f min" $step [expr {([clock seconds] - $::stage_start) / 60.0}]]
 }
 
-# The tree stage's database and constraints: port budgets from the built tree, the scan controls
-# free, and scan_en false as a source, as that stage leaves them for its hold repair.
-read_db $::env(RESULTS_DIR)/4_cts_tree.odb
+# The tree stage's constraints, as the setup stage leaves them for the hold repair: port budgets
+# from the built tree, the scan controls free, and scan_en false as a source.
+read_db $::env(RESULTS_DIR)/4_cts_setup.odb
 read_libraries
 set ::clock_tree_built 1
 read_sdc $flow_dir/potoo_fdm.func.sdc
@@ -21,8 +21,9 @@ report_worst_slack -min -digits 1
 step_done read
 
 # HOLD
-# Repaired with 10 ps over the 5 ps of uncertainty (see the tree stage's repair). As in the
-# global-route stage, hold buffers may not cost setup.
+# Hold is repaired with 10 ps over the 5 ps of uncertainty: r3's routed shift paths lost up to
+# 8 ps of the 5 ps margin at FF, and B0's 10 ps then opens fewer paths. As in the global-route
+# stage, hold buffers may not cost setup.
 repair_timing -hold -hold_margin 10
 step_done repair_hold
 

@@ -62,6 +62,9 @@ $(FLOW_STAMPS)/stitch: FORCE
 $(FLOW_STAMPS)/cts: FORCE
 	@scripts/stamp.sh $@ flow/cts.tcl flow/potoo_fdm.func.sdc $(FLOW_COMMON)
 
+$(FLOW_STAMPS)/cts_setup: FORCE
+	@scripts/stamp.sh $@ flow/cts_setup.tcl flow/potoo_fdm.func.sdc $(FLOW_COMMON)
+
 $(FLOW_STAMPS)/cts_hold: FORCE
 	@scripts/stamp.sh $@ flow/cts_hold.tcl flow/potoo_fdm.func.sdc $(FLOW_COMMON)
 
@@ -105,7 +108,10 @@ $(FLOW_RESULTS)/3_stitch.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/stitch
 $(FLOW_RESULTS)/4_cts_tree.odb: $(FLOW_RESULTS)/3_stitch.odb $(FLOW_STAMPS)/cts
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_cts
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_cts_tree.odb $(FLOW_STAMPS)/cts_hold
+$(FLOW_RESULTS)/4_cts_setup.odb: $(FLOW_RESULTS)/4_cts_tree.odb $(FLOW_STAMPS)/cts_setup
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_setup.tcl RUN_LOG_NAME_STEM=4_cts_setup
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_cts_setup.odb $(FLOW_STAMPS)/cts_hold
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_hold.tcl RUN_LOG_NAME_STEM=4_cts_hold
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt

@@ -153,7 +153,8 @@ CI places without timing repair; `make place` runs the timing-driven placement a
 
 Other targets: `make model` runs the Murphi models (needs Debian's `rumur`); `make synth`,
 `make floorplan`, `make pdn`, `make scan`, `make place`, `make stitch`, `make cts` (the tree
-stage, which writes `4_cts_tree.odb`, then the hold repair as a stage of its own), `make grt`,
+stage, which writes `4_cts_tree.odb`, then its setup repair and its hold repair as stages of
+their own), `make grt`,
 `make route`, `make eco`, `make eco-route`, `make final` and `make gds` run the flow stage by stage; `make signoff` builds the GDS,
 runs the full sign-off with `--record` and then the project's own checks (`make scan-shift`, which
 shifts through every chain of the final netlist in Verilator, `make layout-figures`, and
