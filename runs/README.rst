@@ -639,6 +639,21 @@ finish detailed routing and a full sign-off run.
      - 346,862 cells at synthesis, 52.3% at the floorplan, placement 25 minutes on 8 threads;
        picture ``img/place_r23.png``
      - ``timing_r19.rst``
+   * - r24
+     - RTL of 2a83a2f (the frozen RTL), flow of 4e7fe4e to the stitching and c716166's tree stage
+     - placement, scan stitching and the tree stage's first part; its setup repair stopped before
+       its end
+     - -297.7 after placement (the cell pool's clear from ``u_reset_ctrl.sweep_active``; ``wk_ready``
+       into ``b_match_newest`` at -221.4); -394.6 on the built tree before the repairs
+     - -392.7 after placement; -1,031.9 on the built tree
+     - -144.5 before the hold repair
+     - not routed
+     - not routed
+     - 353,290 cells at synthesis, 52.8% at the floorplan, placement 237.5 minutes on 8 threads
+       (about three and a half hours in the first timing-driven iteration), stitching in seconds,
+       tree 22 minutes; port registers -50.2 to +60.6 ps from their mean; picture
+       ``img/place_r24.png``
+     - ``timing_r24.rst``
    * - r20t
      - r20's placement (a9b48e2), tree stage of b2261d1
      - scan stitching and the tree stage to the end of its setup repair, then stopped by an edit of

@@ -1,0 +1,107 @@
+r24: the frozen RTL placed with the timing-driven mode
+======================================================
+
+Run r24 places the RTL of 2a83a2f (every repair and retiming of issues at the ports, the
+ended-stream floors and the paired floor record, the release engine's found flag, the intake's
+compares formed per beat source and the payload writer's registered part state) on the outline of
+398.034 x 306.180 um, with the flow of 4e7fe4e and c716166 from the scan stitching on. Synthesis
+gave 353,290 cells (56,681 um2), 52.8% at the floorplan. The stage ran on eight threads. Figures
+are placement estimates at SS in the functional mode, read by a script of the run folder
+(``estimate_parasitics -placement``, ``find_timing_paths`` grouped by the endpoint's unit).
+
+Placement
+---------
+
+The timing-driven placer's first iteration, at overflow 0.63 with the worst slack at -4.25 ns,
+inserted 53,098 buffers and then rebuffered all 323,260 driver pins one at a time (76,397 buffers
+removed, 52,003 inserted). That iteration took about three and a half hours of the stage's
+237.5 minutes, by the log's progress lines read during the run; the second, at overflow 0.19, took
+about ten minutes::
+
+  [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+  [INFO RSZ-0038] Inserted 53098 buffers in 16456 nets.
+      final |     -3.5% |   76397 |    52003 |         0
+  [INFO GPL-0100] Timing-driven iteration 2/2, virtual: false.
+  [INFO RSZ-0038] Inserted 15505 buffers in 7627 nets.
+      final |     -0.9% |   67116 |    62656 |         0
+  [INFO GPL-1014] Final placement area: 58215.32 (+10.14%)
+  step global_placement done at 234.3 min
+  step repair_design done at 237.2 min
+  step detailed_placement done at 237.5 min
+
+The same rebuffering pass on r21's finished placement, in a scratch run, took 198 s with the slow
+corner alone and 275 s with both corners, with the same result. On r23's placement without the
+timing-driven mode it had not printed the first tenth of its pins after 40 minutes, when it was
+stopped. So the cost lies in the state at which the first iteration runs, not in the pass or in
+the second corner. Placing the first timing-driven iteration later was not tried.
+
+::
+
+  worst slack max -297.66
+  tns max -392721.06
+  violating endpoints: 4671
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - endpoints
+     - worst (ps)
+     - worst path
+   * - cell pool
+     - 687
+     - -297.7
+     - ``u_reset_ctrl.sweep_active`` to ``u_cell_pool.free_count[4]``
+   * - stream engine
+     - 994
+     - -221.4
+     - ``wk_ready`` to ``b_match_newest``
+   * - stream engine, stream-ID table
+     - 1,458
+     - -206.7
+     - ``r_op[296]`` to ``b_id_table[5]``
+   * - release engine
+     - 1,393
+     - -164.5
+     - ``u_stream_engine.o_release`` to ``rel_ready_copy[0]``
+   * - frame walker
+     - 104
+     - -88.0
+     - ``u_stream_engine.wk_ready`` to ``s2_load[4]``
+   * - payload writer
+     - 29
+     - -41.5
+     - ``u_stream_engine.d_fix`` to ``kept_state[2]``
+   * - register file
+     - 6
+     - -31.8
+     - ``word[6]`` to ``read_held[20]``
+
+Every worst path is mostly wire. The cell pool's clear (``core_rst || sweep_active``) leaves the
+sweep flop at (139.2, 213.0) um through nine long-wire buffers to an AND2 at (245.3, 59.7) um, and
+comes back through eight more to the pool's counters near (103.6, 242.5) um: 1,161 ps, of which
+the logic is a few gates::
+
+  0.0    u_reset_ctrl.sweep_active$_SDFFE_PP1P_/CLK
+  357.8  wire185848/Y (nine long-wire buffers)
+  632.4  place180311/Y (six repeaters)
+  689.6  _478493_/Y (AND2x2)
+  1063.2 place155104/Y (eight repeaters)
+  1161.0 u_cell_pool.free_count[4]$_SDFF_PP0_/D   slack -297.7
+
+``wk_ready`` reaches the stream engine's newest-match register through 15 repeaters and the walker's
+``s2_load`` through 14. The release engine's ready copy takes ``o_release`` through 12. The
+stream-ID table's write from ``r_op`` has 11 repeaters and 14 gates. Read by the same script
+with ``-from`` and ``-to``: the intake's compares from ``u_frame_walker.wk_conn`` into
+``b_id_table`` read -156.0 ps (r21: -229.8), ``beat_skid_valid``'s worst path -69.8 ps (r21:
+-141.8), and the walker's output registers ``g_out_fields``, whose cone 38c7410 lengthened by about
+four gate levels, +41.9 ps (r21: +89.7).
+
+Against r21 (409657d, -229.8 ps, TNS -19.0 ns on 662 endpoints), the worst slack is 68 ps lower
+and the total twenty times larger. The netlist has 27% more driver pins (323,260 against
+254,932 in the placer's rebuffering), and the floors and their reads add paths that cross the die.
+
+.. image:: img/place_r24.png
+
+Scan stitching of 4e7fe4e took seconds instead of r20's 36 minutes, and gave 15 chains of 3,754
+and 3,755 flops and the APB chain.

@@ -6,35 +6,35 @@ finds the frames, checks each against its stream's record and credit, stores the
 cells and releases every stream's bytes in order to host DMA on a second 512-bit AXI4-Stream. It is
 closed flat in ASAP7 at 1.09375 GHz (914 ps) with 12 SRAM macros.
 
-![placed layout of r21](runs/img/place_r21.png)
+![placed layout of r24](runs/img/place_r24.png)
 
 ## Status
 
 The design is not signed off. Since the RTL freeze at 3a41764 the RTL has taken the repairs listed
 below, each with a failing test as its reason, and retimings, each with a failing setup figure as
 its reason and an assertion that it changes nothing at the ports. The bench, the bench from random
-register values, mutants, coverage, proofs and the four-state reset run pass in CI on 2a83a2f. The
-synthesized netlist of ae55ce6 has 343,773 cells, 66,489 more than at 409657d, most of them the
-per-connection floors of ended streams (9ebf70d), and the 52% rule gives it an outline of 398.034 x 306.180 um.
+register values, mutants, coverage, proofs and the four-state reset run pass in CI on 2a83a2f, whose
+RTL is the one placed in r24; CI passed again on 4e7fe4e and c716166, which change only the flow.
+Synthesis of that RTL gives 353,290 cells, most of the growth since r21 the per-connection floors
+of ended streams (9ebf70d), on an outline of 398.034 x 306.180 um (52.8% at the floorplan).
 
-The stream engine keeps every slot's whole stream ID in a table of 15,872 flops, and its reads and
-writes have set the worst setup family of every placement since r17 (`runs/timing_r17.rst`,
-`runs/timing_r19.rst`). Run r20 (a9b48e2) read the table over two cycles and placed at -139.4 ps,
-worst the table's write. Run r21 (409657d) writes the table a cycle later from a registered slot
-load and placed at -229.8 ps (TNS -19.0 ns, 662 endpoints): the write, the walker's far lane, the
-port gate and the release engine's search loop pass, and the worst family is now the intake's
-compares of the beat's parts with the table copies, behind the split write's connection match and
-`beat_skid_valid`. 9616469 forms those compares for the walker's beat and the skid's beat apart and
-picks the results after them. It is not yet placed with the timing-driven mode: run r22 (ae55ce6,
-with the floors) was stopped in that mode's repair, and run r23 (92e6ec5) placed without the mode in
-25 minutes at -1,490.7 ps, which shows what the mode's two hours buy (`runs/timing_r19.rst`).
+Run r24 (the RTL of 2a83a2f) is the first timing-driven placement of that RTL. It took 237.5
+minutes on eight threads, about three and a half hours of it in the placer's first timing-driven
+iteration, and placed at -297.7 ps (TNS -392.7 ns, 4,671 endpoints). Every failing family is mostly
+wire: the cell pool's clear from the sweep flop (-297.7 ps, 17 repeaters), `wk_ready` into the
+stream engine's newest match (-221.4 ps), the stream-ID table's write (-206.7 ps) and the release
+engine's ready copies (-164.5 ps) (`runs/timing_r24.rst`). Its tree stage (c716166's split of the
+stage into tree, setup repair and hold repair) wrote the tree at -394.6 ps (TNS -1,031.9 ns) and
+hold -144.5 ps before its repairs, port registers -50.2 to +60.6 ps from their mean (placement
+estimates). Its setup repair was stopped before it ended, so r24 has no figure after
+the repairs, and the placement and tree databases are not committed.
 
-The tree stage's clone raising and port taps now move every group with one timing update a pass
+The tree stage's clone raising and port taps move every group with one timing update a pass
 (b2261d1). On r20's placement they took 11.9 minutes instead of an estimated 4.3 hours, and the
 stage's setup repair took the design from -231.7 to -20.2 ps (placement estimate,
-`runs/tree_r20.rst`). No tree stage has reached its hold repair on the RTL after 8c42d45. Run r15,
-on the RTL of 84e9852 and an earlier outline, read -45.2 ps (TNS -4.35 ns) after that stage's hold
-repair, hold met and every port register within 41.9 ps of the mean (`runs/tree_r15.rst`).
+`runs/tree_r20.rst`). Run r15, on the RTL of 84e9852 and an earlier outline, read -45.2 ps (TNS
+-4.35 ns) after the tree stage's hold repair, hold met and every port register within 41.9 ps of
+the mean (`runs/tree_r15.rst`).
 
 The routed layouts and sign-off runs are all of earlier RTL and outlines. Run r8 (05b5292) is the
 latest routed design: -28.0 ps at SS after its ECO routing by the stage's own extraction, hold met,
@@ -43,8 +43,8 @@ latest routed design: -28.0 ps at SS after its ECO routing by the stage's own ex
 (`runs/signoff.csv`). The ECO stage's incremental routing has not completed a run
 (`runs/eco_route_r10.rst`), and B0 has not been built on a current A0.
 
-The open items, each with its figure and cause, are in `signoff/pending`: setup at SS (the intake's
-compares, the payload writer, and the tree), the size, port skew and slew at sign-off, routing, the
+The open items, each with its figure and cause, are in `signoff/pending`: setup at SS (r24's placed
+families and its tree), the size, port skew and slew at sign-off, routing, the
 normal-path latency of 19 cycles, the window of the ended-stream floors and the two surviving
 mutants. Every SRAM has a typical-only timing model, so every timing figure that crosses a macro is
 an estimate. The design is flat, so flat timing across a hierarchy does not apply.
@@ -60,16 +60,16 @@ an estimate. The design is flat, so flat timing across a hierarchy does not appl
 | Murphi models | pass within 300 s each on two threads | reassembly 4.29 M states in 78 s (window of three units), pipeline 2.64 M states in 159 s; both pass, and the copy with each of their 12 rules switched off fails with its own error | `MODEL_THREADS=2 make model`, 98d9f87 | closed |
 | sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in CI, 2a83a2f | closed |
 | in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in CI, 2a83a2f | open |
-| cells | about 48,000 (the size check allows 72,000 at synthesis) | 343,773 at synthesis of ae55ce6 (r22), 66,489 more than at 409657d, most of them the floors of ended streams; 277,284 at 409657d (r21), 270,512 at 34d6e76 (r20), 262,422 at 35662f2 (r19), 222,704 at 8c42d45 (r17), 168,263 at 84e9852 (r14). The stream engine's table of 256 whole stream IDs (15,872 flops, with two enable cells a bit since 35662f2) and the floors of ended streams (6,144 flops and their two-cycle reads) are most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r22, ae55ce6; r7, d775cec | open (`signoff/pending`) |
-| setup at SS, placed | -46 ps (5% of the period) | -229.8 ps, TNS -19.0 ns on 662 endpoints (the intake's compares with the table copies, then `beat_skid_valid` at -141.8 ps and the payload writer at -62.7 ps); r20 read -139.4 ps, r19 -246.5 ps, r17 -316.3 ps | r21, 409657d | open |
-| setup at SS, tree stage | | -20.2 ps after the stage's setup repair, before its hold repair, on r20's placement (estimate); r15 read -45.2 ps, TNS -4.35 ns after the hold repair (estimate) | r20t, b2261d1; r15, c2a5c8f | measured |
+| cells | about 48,000 (the size check allows 72,000 at synthesis) | 353,290 at synthesis of 2a83a2f (r24); 343,773 at ae55ce6 (r22), 66,489 more than at 409657d, most of them the floors of ended streams; 277,284 at 409657d (r21), 270,512 at 34d6e76 (r20), 262,422 at 35662f2 (r19), 222,704 at 8c42d45 (r17), 168,263 at 84e9852 (r14). The stream engine's table of 256 whole stream IDs (15,872 flops, with two enable cells a bit since 35662f2) and the floors of ended streams (6,144 flops and their two-cycle reads) are most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r24, 2a83a2f; r22, ae55ce6; r7, d775cec | open (`signoff/pending`) |
+| setup at SS, placed | -46 ps (5% of the period) | -297.7 ps, TNS -392.7 ns on 4,671 endpoints (the cell pool's clear from the sweep flop, then `wk_ready` into the stream engine at -221.4 ps, the stream-ID table's write at -206.7 ps and the release engine's ready copies at -164.5 ps); r21 (409657d) read -229.8 ps, TNS -19.0 ns, r20 -139.4 ps, r19 -246.5 ps, r17 -316.3 ps | r24, 2a83a2f | open |
+| setup at SS, tree stage | | r24: -394.6 ps (TNS -1,031.9 ns) on the built tree before the stage's repairs, the setup repair stopped before its end (estimate); -20.2 ps after the stage's setup repair, before its hold repair, on r20's placement (estimate); r15 read -45.2 ps, TNS -4.35 ns after the hold repair (estimate) | r24, c716166; r20t, b2261d1; r15, c2a5c8f | measured |
 | setup and hold, sign-off | 0 at every corner | setup at SS -96.5 ps (616 of 53,288 endpoints, TNS -6.0 ns), TT and FF met; hold met at every corner; shift mode met (r6). r8 after detailed routing: -69.7 ps, TNS -5.4 ns, and -28.0 ps after its ECO routing (stage's extraction), no complete sign-off run | r6, 3ca68d1; r8, 05b5292 | open |
 | slew | 100 ps data, 60 ps clock | 321 pins over at SS (84 at TT, 49 at FF), worst 241 ps, most of them data repeaters across a payload macro, with clock buffer inputs among them at 142 to 151 ps | r6, 3ca68d1 | open |
 | utilization at the start | 52% | 52.8% at 2a83a2f on the outline that the rule gives for ae55ce6 (52.0% there) | CI, 2a83a2f; r22, ae55ce6 | closed |
 | utilization, final | | 57.8% of the core less the keep-out (cells 28,991 um2, macros 13,514 um2) | r8, 05b5292 (`make layout-figures`) | measured |
 | die outline | 1.3:1 | 398.034 x 306.180 um, 121,870 um2 (52% rule on the netlist of ae55ce6) | r22, ae55ce6 | closed |
 | scan chains | 16, no domain mixed | 15 chains of 1,775 or 1,776 flops in `clk`, one of 80 in `apb_clk`, each starting at the flop nearest its `scan_in` pin; shift simulation of the final netlist: none wrong (`make scan-shift`) | r8, 05b5292 | closed |
-| clock tree | 60 ps clock slew, port registers within 45.7 ps of the mean arrival | every port register within 41.9 ps of the mean (r15, estimate); sign-off read 55.6 ps on r6; on the RTL of 8c42d45 the registers' arrivals spread over 253.6 ps once the gate clones are hung (r17, estimate) | r15, c2a5c8f; r6, 3ca68d1; r17, 205d4d7 | open |
+| clock tree | 60 ps clock slew, port registers within 45.7 ps of the mean arrival | r24's tree before its repairs: port registers -50.2 to +60.6 ps from their mean at SS (estimate); every port register within 41.9 ps of the mean (r15, estimate); sign-off read 55.6 ps on r6; on the RTL of 8c42d45 the registers' arrivals spread over 253.6 ps once the gate clones are hung (r17, estimate) | r24, c716166; r15, c2a5c8f; r6, 3ca68d1; r17, 205d4d7 | open |
 | hold repair | hold buffers under 10% of cell area | 0.64% of cell area (184 um2) | r8, 05b5292 (`make layout-figures`) | closed |
 | SLVT share | 28% of cells | 11.1% of 236,756 cells | r8, 05b5292 (`make layout-figures`) | closed |
 | B0 exposure at A0 | 3% of instances added, 2% moved | 0 hold endpoints at 10 ps uncertainty and 2,853 pins over a 75 ps transition, against 7,103 instances (3%) | r8, 05b5292 (`make layout-figures`) | closed |
