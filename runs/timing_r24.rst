@@ -33,7 +33,11 @@ The same rebuffering pass on r21's finished placement, in a scratch run, took 19
 corner alone and 275 s with both corners, with the same result. On r23's placement without the
 timing-driven mode it had not printed the first tenth of its pins after 40 minutes, when it was
 stopped. So the cost lies in the state at which the first iteration runs, not in the pass or in
-the second corner. Placing the first timing-driven iteration later was not tried.
+the second corner. A scratch placement with a single timing-driven iteration at overflow 0.20
+(``-timing_driven_net_reweight_overflow {20}`` in a copy of the stage's script, six threads)
+reached that iteration in 9 minutes; its repair inserted 82,602 buffers, and its rebuffering had
+not printed the first tenth of its pins 37 minutes later, when the run was stopped. The first
+rebuffering of the netlist is what costs, at either overflow.
 
 ::
 
@@ -102,6 +106,32 @@ and the total twenty times larger. The netlist has 27% more driver pins (323,260
 254,932 in the placer's rebuffering), and the floors and their reads add paths that cross the die.
 
 .. image:: img/place_r24.png
+
+Tree stage
+----------
+
+The tree stage of c716166 ran in its three parts on eight threads. The tree and its slew repair
+took 22 minutes (16,222 buffers, 1,571 resized) and wrote ``4_cts_tree.odb``. Before the repairs,
+by placement estimates with clock wires on M5::
+
+  worst slack min -144.5
+  worst slack max -394.6
+  tns max -1031884.1
+  clk port registers: 1989, mean 473.3 ps at SS (all registers 444.7)
+  earliest u_event_queue.event_value[11]$_DFFE_PP_ -50.2 ps, latest u_ingress.skid_data[202]$_DFF_P_ +60.6 ps from that mean
+
+The setup repair took 44 minutes and the useful skew 7 more (1,625 buffers for 5,437 registers in
+three rounds)::
+
+  [INFO RSZ-0094] Found 10602 endpoints with setup violations.
+      final |     126 |    4484 |      218 |     17 |   253 |    +0.0% | -106.124 |   -33170.4 |  -197609.1 |   7141 | u_stream_engine.hand_valid$_SDFF_PP0_/D
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  worst slack max -106.1
+  tns max -114000.8
+
+The repair mostly resized (3,944 threshold swaps, 539 sizes up) and added 218 buffers; the worst
+endpoint moved to the stream engine's ``hand_valid``. The hold repair then found 8,908 endpoints
+at -138.1 ps. Its result is not in this record.
 
 Scan stitching of 4e7fe4e took seconds instead of r20's 36 minutes, and gave 15 chains of 3,754
 and 3,755 flops and the APB chain.
