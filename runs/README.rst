@@ -641,18 +641,18 @@ finish detailed routing and a full sign-off run.
      - ``timing_r19.rst``
    * - r24
      - RTL of 2a83a2f (the frozen RTL), flow of 4e7fe4e to the stitching and c716166's tree stage
-     - placement, scan stitching, the tree and its setup repair; the hold repair stopped before its
-       end
+     - placement, scan stitching and the tree stage with its setup and hold repairs
      - -297.7 after placement (the cell pool's clear from ``u_reset_ctrl.sweep_active``; ``wk_ready``
        into ``b_match_newest`` at -221.4); -394.6 on the built tree before the repairs; -106.1
-       after the setup repair and useful skew (``hand_valid``)
-     - -392.7 after placement; -1,031.9 on the built tree; -114.0 after the setup repair
-     - -138.1 (8,908 endpoints) before the hold repair
+       after the setup repair and useful skew (``hand_valid``); -295.2 after the hold repair
+     - -392.7 after placement; -1,031.9 on the built tree; -114.0 after the setup repair; -170.6
+       after the hold repair
+     - -138.1 (8,908 endpoints) before the hold repair, -55.5 after it (16,739 buffers)
      - not routed
      - not routed
      - 353,290 cells at synthesis, 52.8% at the floorplan, placement 237.5 minutes on 8 threads
        (about three and a half hours in the first timing-driven iteration), stitching in seconds,
-       tree 22 minutes, setup repair and useful skew 51 minutes; port registers -50.2 to +60.6 ps
+       tree 22 minutes, setup repair and useful skew 51 minutes, hold repair 14 minutes; port registers -50.2 to +60.6 ps
        from their mean before the repairs; picture
        ``img/place_r24.png``
      - ``timing_r24.rst``

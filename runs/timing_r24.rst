@@ -130,8 +130,19 @@ three rounds)::
   tns max -114000.8
 
 The repair mostly resized (3,944 threshold swaps, 539 sizes up) and added 218 buffers; the worst
-endpoint moved to the stream engine's ``hand_valid``. The hold repair then found 8,908 endpoints
-at -138.1 ps. Its result is not in this record.
+endpoint moved to the stream engine's ``hand_valid``. The hold repair then took 14 minutes and
+wrote ``4_cts.odb``::
+
+  [INFO RSZ-0046] Found 8908 endpoints with hold violations.
+      final |       0 |   16739 |            0 |    +1.8% | -56.456 | -2871.268 | u_frame_walker.ig_skid_first$_DFF_P_/SI
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  worst slack min -55.5
+  worst slack max -295.2
+  tns max -170608.5
+
+Its 16,739 hold buffers and the legalization after them (HPWL +5%) took setup from -106.1 back to
+-295.2 ps, and hold stays at -55.5 ps on a scan input. Which paths lost the 189 ps has not been
+read yet.
 
 Scan stitching of 4e7fe4e took seconds instead of r20's 36 minutes, and gave 15 chains of 3,754
 and 3,755 flops and the APB chain.
