@@ -413,12 +413,13 @@ Known functional limits
 
 These apply to A0 and B0 alike:
 
-- A late frame of a stream that has ended is discarded after its slot has been reused only when
-  the stream's ID is below 2^18 and the stream ended at most eight streams above the lowest stream
-  of its ID class that has not ended at the block. A stream beyond that, for example one that ends
-  while the first stream of its class stays open, is remembered only by its free slot. Once a new
-  stream has taken that slot, the late frame opens the old stream again and its bytes are delivered
-  a second time.
+- A stream that has not reached the block by the time a stream of its ID class more than eight
+  streams above it has ended there is taken as ended, since peers open the streams of a type in
+  increasing order. Its first frame, if it still comes, is discarded without an event and the
+  stream never opens. That needs the frame to be held back behind nine later streams of its class
+  that each ended and were returned, by the network or by a ``NO_SLOT`` drop whose resend comes
+  only then. A host that lets a peer open no more streams than the connection has slots (QUIC
+  ``MAX_STREAMS``, HTTP/2 ``SETTINGS_MAX_CONCURRENT_STREAMS``) avoids the second cause.
 - After ``ARM`` or ``CLOSE`` of a slot that still holds stored bytes, the slot's next stream opens
   only once the whole of egress has drained, not only that slot's bytes, and ingress waits
   meanwhile.

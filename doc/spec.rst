@@ -247,16 +247,24 @@ Ended-stream floors
 -------------------
 
 A slot's ``finished`` bit is lost when a new stream takes the slot, so each connection also keeps
-the floors of the interface note, one 16-bit floor and eight marks for each of the four ID
-classes. That is 96 flops per connection and 6,144 in all, again in flops on enables, because the
-connection half has only 24 bits to spare. Beside them each slot keeps one flop that tells whether
-its stream ID is below 2^18, loaded with the slot's ID.
+the floors of the interface note: for each of the four ID classes a valid flag, the 32-bit index of
+the newest ended stream (stream ID bits 33:2) and eight marks below it. That is 164 flops per
+connection and 10,496 in all, again in flops on enables, because the connection half has only 24
+bits to spare.
 
+- A record compares the freed stream's index with the newest by one 32-bit subtraction, whose sign
+  tells above from below and whose low bits give the mark. A stream above the newest becomes the
+  newest, and the old newest with its marks shifts into the marks by the distance, or out of them
+  when the distance is over eight. Since the floors keep a set of ended streams, cut off eight below
+  the newest, two records give the same floors in either order. The paired record of a result's
+  two frees forms the newest after the pair from three compares side by side (each index against
+  the newest, and the two against each other) and the marks from the chosen newest's distances,
+  with no record in series.
 - The new floors are formed from the newest result in the cycle in which the connection word is
   written, and registered, and the floors and their copies take them a cycle later, so that the
-  two records and the fan-out of the write to 6,144 flops take a cycle each. A record of the same
+  two records and the fan-out of the write to 10,496 flops take a cycle each. A record of the same
   connection in between takes its floors from that register. The update's operation takes its connection's
-  floors and the four slots' IDs (bits 17:0 and the flop above) from copies read over two cycles
+  floors and the four slots' IDs (bits 33:0) from copies read over two cycles
   by the split's and the read stage's connection, as the slot ID table is read for the lookup. A
   part frees its own stream, whose ID it carries. A credit operation frees its slot, its side slot
   or both, and the side's stream goes first when its return came between the two returns of a
@@ -277,11 +285,12 @@ its stream ID is below 2^18, loaded with the slot's ID.
 The record of a free is never needed by a part that is not a frame start, because such a part
 goes on without a slot whether or not its stream has ended.
 
-With their copies and record registers the floors add 9,604 flops to the stream engine, and most of
-the logic that they add is the three two-cycle reads (the lookup's floors, the record's floors and
-the record's slot IDs). A generic Yosys synthesis of the stream engine alone, with assertions
-removed as in the flow, gives 137,172 cells and 35,709 flops at a84895a against 81,572 cells and
-26,105 flops before the floors.
+With their copies, record registers and the record's slot keys the floors hold about 16,200 flops
+(10,496 in the floors, 26 copies and registers of a connection's 164 bits, and 1,462 in the keys of
+34 bits), against 9,604 with the earlier 16-bit floors. Most of the logic that they add is the three
+two-cycle reads (the lookup's floors, the record's floors and the record's slot IDs). The flow's
+synthesis gives 406,454 cells for the whole design with them (run r26), against 353,290 with the
+16-bit floors (r24, 2a83a2f).
 
 Pipeline
 --------

@@ -446,8 +446,9 @@ def run_frames():
     run.tcp(3, frames)
     run.drain()
 
-    # QUIC STREAM forms, varint sizes, long stream IDs
-    big = (0x2345 << 32) | 0x0104
+    # QUIC STREAM forms, varint sizes, long stream IDs; the long one is of another type than the
+    # streams 0 to 12 beside it, since a peer opens the streams of a type in increasing order
+    big = (0x2345 << 32) | 0x0105
     packet = quic_stream(0, 0, payload(rng, 30), with_offset=False)
     packet += quic_stream(0, 30, payload(rng, 20), with_offset=True, offset_size=8, length_size=4)
     packet += quic_stream(4, 0, payload(rng, 5), with_offset=True, id_size=8, offset_size=1)
@@ -1769,8 +1770,9 @@ def id_collisions(run, rng):
 
 def ended_streams(run, rng):
     """A frame of a stream that has ended and freed its slot is discarded, whether or not a new stream
-    has taken the slot since. The connection's floors keep every ended stream below the floor and eight
-    above it, and a free slot keeps its own last stream beside them."""
+    has taken the slot since. The connection's floors keep, per ID class, the newest ended stream and
+    marks of the eight below it, every stream further below having ended, and a free slot keeps its
+    own last stream beside them."""
     run.arm(22, 1)
     run.arm(23, 0)
     frame = quic_stream(4, 0, payload(rng, 100), fin=True)
@@ -1789,9 +1791,9 @@ def ended_streams(run, rng):
     run.drain()
 
     # HTTP/2: a DATA frame on a stream that has ended, then, in one beat, a new stream that takes the
-    # freed slot ahead of a frame of the ended stream, and a new stream whose second frame in the beat
-    # finds the slot that its first one opened. The ended stream's ID is 2^18 + 1, above the floors'
-    # range, so only its slot remembers it, and it is opened again in frame order.
+    # freed slot ahead of a frame of the ended stream, which stays discarded, and a new stream whose
+    # second frame in the beat finds the slot that its first one opened. The ended stream's ID is
+    # 2^18 + 1, and the new stream of its class has a higher ID.
     far = (1 << 18) + 1
     run.tcp(23, http2_data(far, payload(rng, 40), end_stream=True))
     run.drain()
@@ -1800,12 +1802,12 @@ def ended_streams(run, rng):
     run.tcp(23, http2_frame(6, 0, 0, payload(rng, 46)) + http2_data(3, payload(rng, 5)) +
             http2_data(far, payload(rng, 10), end_stream=True))
     run.drain()
-    run.tcp(23, http2_frame(6, 0, 0, payload(rng, 46)) + http2_data(5, payload(rng, 5)) +
-            http2_data(5, payload(rng, 10), end_stream=True))
+    run.tcp(23, http2_frame(6, 0, 0, payload(rng, 46)) + http2_data(far + 4, payload(rng, 5)) +
+            http2_data(far + 4, payload(rng, 10), end_stream=True))
     run.drain()
 
-    # Streams 0 to 40 end one after another, each in the slot that the one before freed, and the floor
-    # follows them, so every resend is discarded, two of them in one packet.
+    # Streams 0 to 40 end one after another, each in the slot that the one before freed, and the floors
+    # follow them, so every resend is discarded, two of them in one packet.
     run.arm(24, 1)
     for sid in range(0, 44, 4):
         run.quic(24, quic_stream(sid, 0, payload(rng, rng.randint(1, 80)), fin=True))
@@ -1816,38 +1818,83 @@ def ended_streams(run, rng):
     run.quic(24, quic_stream(44, 0, payload(rng, 20), fin=True))
     run.drain()
 
-    # Stream 0 stays open, so the floor stays at 0 while streams 4 to 40 end: 4 to 32 are kept above
-    # it, 36 is beyond the window and 40 is kept by its free slot until stream 44 takes that slot.
-    # The resends of 36 and 40 then open them again and deliver their bytes a second time. Once
-    # stream 0 ends, the floor moves past the run to index 9, so a resend of 32 is discarded and one
-    # of 36 opens it a third time.
+    # Stream 0 of connection 25 stays open in slot 100 while streams 4 to 40 end one after another in
+    # slot 101, each once the host has returned its bytes. Stream 44 then takes slot 101, and the
+    # resends of streams 32, 36 and 40, each in a packet of its own, open nothing, raise no event and
+    # deliver nothing: the floors keep the newest ended stream and marks of the eight below it, so
+    # the stream that stays open at the bottom holds nothing back. Stream 0 still finds its slot.
     run.arm(25, 1)
-    run.quic(25, quic_stream(0, 0, payload(rng, 40)))
+    run.quic(25, quic_stream(0, 0, payload(rng, 100)))
     run.drain()
     frames = {}
     for sid in range(4, 44, 4):
-        frames[sid] = quic_stream(sid, 0, payload(rng, rng.randint(1, 60)), fin=True)
+        frames[sid] = quic_stream(sid, 0, payload(rng, 100), fin=True)
         run.quic(25, frames[sid])
         run.drain()
-    run.quic(25, frames[40])
-    run.quic(25, quic_stream(44, 0, payload(rng, 30)))
+    run.quic(25, quic_stream(44, 0, payload(rng, 50)))
     run.drain()
-    for sid in range(4, 36, 4):
-        run.quic(25, frames[sid])
-    for sid in (36, 40):
+    for sid in (32, 36, 40):
         run.quic(25, frames[sid])
         run.drain()
-    run.quic(25, quic_stream(0, 40, payload(rng, 10), fin=True, with_offset=True))
+    run.quic(25, quic_stream(0, 100, payload(rng, 10), fin=True, with_offset=True))
+    run.quic(25, quic_stream(44, 50, b"", fin=True, with_offset=True))
     run.drain()
-    run.quic(25, frames[36] + frames[32])
-    run.quic(25, quic_stream(44, 30, b"", fin=True, with_offset=True))
+
+    # The same with streams 4 to 44 ended. Resends of later parts, [60, 100) of stream 28 and
+    # [50, 100) with FIN of streams 36, 40 and 44, take no slot and hold no cell, and stream 48 then
+    # gets a slot and is delivered.
+    run.arm(30, 1)
+    run.quic(30, quic_stream(0, 0, payload(rng, 100)))
     run.drain()
+    data = {}
+    for sid in range(4, 48, 4):
+        data[sid] = payload(rng, 100)
+        run.quic(30, quic_stream(sid, 0, data[sid], fin=True))
+        run.drain()
+    run.quic(30, quic_stream(28, 60, data[28][60:], with_offset=True))
+    for sid in (36, 40, 44):
+        run.quic(30, quic_stream(sid, 50, data[sid][50:], fin=True, with_offset=True))
+    run.drain()
+    run.read(REG_HELD, 0)
+    run.quic(30, quic_stream(48, 0, payload(rng, 50)))
+    run.drain()
+    run.quic(30, quic_stream(0, 100, b"", fin=True, with_offset=True) +
+             quic_stream(48, 50, b"", fin=True, with_offset=True))
+    run.drain()
+
+    # Stream IDs of 2^18 and above: stream 2^18 ends in slot 124, stream 2^18 + 4 takes the slot, and
+    # a resend of stream 2^18 opens nothing. Then a class that starts high in the 62-bit space, whose
+    # resend after its slot was taken is discarded too.
+    run.arm(31, 1)
+    far = 1 << 18
+    frame = quic_stream(far, 0, payload(rng, 100), fin=True)
+    run.quic(31, frame)
+    run.drain()
+    run.quic(31, quic_stream(far + 4, 0, payload(rng, 50)))
+    run.drain()
+    run.quic(31, frame)
+    run.drain()
+    high = (0x2F5A_0C31_7E4B << 14) | 1
+    frame = quic_stream(high, 0, payload(rng, 70), fin=True)
+    run.quic(31, frame)
+    run.drain()
+    run.quic(31, quic_stream(high + 4, 0, payload(rng, 30), fin=True))
+    run.drain()
+    run.quic(31, quic_stream(high + 12, 0, payload(rng, 30)))
+    run.drain()
+    run.quic(31, frame)
+    run.drain()
+    run.quic(31, quic_stream(far + 4, 50, b"", fin=True, with_offset=True) +
+             quic_stream(high + 12, 30, b"", fin=True, with_offset=True))
+    run.drain()
+
+    random_peers(run, rng)
 
     # The host's return frees stream 1's slot while the connection's other slots are taken, and the
     # next packet, right behind the return, holds a new stream that takes that slot and then a frame
     # of stream 1. That frame reaches the lookup just behind the new stream, before the free's
     # record is written, and must wait for it.
-    # Connection 27's floor stands at 3 and connection 28's at 1 when a frame of connection 28 frees
+    # Connection 27's newest ended stream is 8 and connection 28's is 0 when a frame of connection 28 frees
     # stream 4's slot right behind connection 27's resends, so the free must take its own
     # connection's floors into the update, also while the update holds it. Skipped control frames ahead of them fill the event queue
     # while the host takes one event in 16, so the update holds each of them for many cycles. A
@@ -1885,6 +1932,57 @@ def ended_streams(run, rng):
     run.tcp(26, http2_data(9, payload(rng, 5)) + http2_data(1, payload(rng, 10)))
     run.return_all(range(104, 108))
     run.credit_mode(True)
+
+
+def random_peers(run, rng, conns=(32, 33, 34, 35), steps=160):
+    """QUIC peers that open the streams of each type in increasing order, from a start anywhere in the
+    62-bit space, now and then leave an ID unused, keep some streams open across others, and resend
+    parts of streams that have ended. Every resend of an ended stream is discarded, whatever its ID
+    and however many streams have ended since."""
+    peers = {}
+    for conn in conns:
+        run.arm(conn, 1)
+        starts = {}
+        for kind in range(4):
+            starts[kind] = rng.choice((0, rng.randrange(1 << 16, 1 << 20), rng.randrange(1 << 30, 1 << 34),
+                                       rng.randrange(1 << 58, (1 << 60) - 4096)))
+        peers[conn] = {"next": starts, "open": {}, "ended": []}
+    for _ in range(steps):
+        conn = rng.choice(conns)
+        peer = peers[conn]
+        choice = rng.random()
+        if peer["ended"] and choice < 0.35:
+            sid, data = rng.choice(peer["ended"])
+            first = rng.randrange(0, len(data))
+            last = rng.randrange(first + 1, len(data) + 1)
+            run.quic(conn, quic_stream(sid, first, data[first:last], fin=last == len(data),
+                                       with_offset=first != 0))
+        elif peer["open"] and (choice < 0.55 or len(peer["open"]) >= 3):
+            sid = rng.choice(sorted(peer["open"]))
+            data, sent = peer["open"].pop(sid)
+            run.quic(conn, quic_stream(sid, sent, data[sent:], fin=True, with_offset=True))
+            peer["ended"].append((sid, data))
+        else:
+            kind = rng.randrange(4)
+            index = peer["next"][kind]
+            if rng.random() < 0.2:
+                index += 1
+            peer["next"][kind] = index + 1
+            sid = index << 2 | kind
+            data = payload(rng, rng.randint(1, 120))
+            if rng.random() < 0.3:
+                sent = rng.randint(1, len(data) - 1) if len(data) > 1 else 0
+                run.quic(conn, quic_stream(sid, 0, data[:sent]))
+                peer["open"][sid] = (data, sent)
+            else:
+                run.quic(conn, quic_stream(sid, 0, data, fin=True))
+                peer["ended"].append((sid, data))
+        run.drain()
+    for conn in conns:
+        for sid, (data, sent) in sorted(peers[conn]["open"].items()):
+            run.quic(conn, quic_stream(sid, sent, data[sent:], fin=True, with_offset=True))
+        run.drain()
+    run.read(REG_HELD, 0)
 
 
 def event_bursts(run, rng):

@@ -53,8 +53,8 @@ HTTP2_TYPES = {0: "DATA", 1: "HEADERS", 2: "PRIORITY", 3: "RST_STREAM", 4: "SETT
 
 
 ENDED = "ended"             # lookup result: a frame of a stream that has ended, discarded
-FLOOR_MAX = 0xFFFF          # largest floor of an ID class
-FLOOR_WINDOW = 8            # ended streams kept above the floor
+FLOOR_WINDOW = 8            # ended streams marked below the newest of an ID class
+INDEX_MASK = 0xFFFFFFFF     # stream indices (ID bits 33:2) are compared modulo 2^32
 
 
 class Ambiguity(Exception):
@@ -203,7 +203,7 @@ class Model:
         self.packets = 0
         self.conns = [Conn() for _ in range(64)]
         self.slots = [Slot() for _ in range(256)]
-        self.floors = [[[0, 0] for _ in range(4)] for _ in range(64)]
+        self.floors = [[None] * 4 for _ in range(64)]
         self.held_total = 0
         self.lives = [0] * 256
 
@@ -244,7 +244,7 @@ class Model:
             self.discard_held(slot)
             record.open = False
             record.finished = False
-        self.floors[conn] = [[0, 0] for _ in range(4)]
+        self.floors[conn] = [None] * 4
         state.proto = proto
         state.in_sync = True
         state.next_byte = self.arm_offset
@@ -323,30 +323,41 @@ class Model:
             self.event(CLASS_SLOT, SLOT_FREE, slot >> 2, slot, 0)
 
     # ENDED STREAMS
-    # Per connection and ID class (stream ID bits 1:0), every stream whose index (ID bits 17:2) is
-    # below the floor has ended, and bit j of seen marks index floor + 1 + j.
+    # Per connection and ID class (stream ID bits 1:0): None until a stream of the class ends, then
+    # [newest, seen], where newest is the index (ID bits 33:2) of the newest ended stream, bit j of
+    # seen marks index newest - 1 - j, and every index more than eight below newest has ended.
+    # Indices are serial numbers modulo 2^32: one less than 2^31 below newest lies at or below it.
+
+    @staticmethod
+    def behind(newest, index):
+        """How far index lies below newest, or None when it lies above."""
+        distance = (newest - index) & INDEX_MASK
+        return None if distance >> 31 else distance
 
     def record_end(self, conn, sid):
-        if sid >> 18:
-            return
+        index = (sid >> 2) & INDEX_MASK
         entry = self.floors[conn][sid & 3]
-        index = (sid >> 2) & 0xFFFF
-        floor, seen = entry
-        if index == floor:
-            run = 0
-            while run < FLOOR_WINDOW and seen >> run & 1:
-                run += 1
-            entry[0] = min(floor + 1 + run, FLOOR_MAX)
-            entry[1] = seen >> (run + 1)
-        elif floor < index <= floor + FLOOR_WINDOW:
-            entry[1] = seen | 1 << (index - floor - 1)
+        if entry is None:
+            self.floors[conn][sid & 3] = [index, 0]
+            return
+        newest, seen = entry
+        distance = self.behind(newest, index)
+        if distance is None:
+            ahead = (index - newest) & INDEX_MASK
+            entry[0] = index
+            entry[1] = ((seen << 1 | 1) << (ahead - 1)) & 0xFF if ahead <= FLOOR_WINDOW else 0
+        elif 1 <= distance <= FLOOR_WINDOW:
+            entry[1] = seen | 1 << (distance - 1)
 
     def known_ended(self, conn, sid):
-        if sid >> 18:
+        entry = self.floors[conn][sid & 3]
+        if entry is None:
             return False
-        floor, seen = self.floors[conn][sid & 3]
-        index = (sid >> 2) & 0xFFFF
-        return index < floor or (floor < index <= floor + FLOOR_WINDOW and bool(seen >> (index - floor - 1) & 1))
+        newest, seen = entry
+        distance = self.behind(newest, (sid >> 2) & INDEX_MASK)
+        if distance is None:
+            return False
+        return not 1 <= distance <= FLOOR_WINDOW or bool(seen >> (distance - 1) & 1)
 
     # CREDIT
 

@@ -84,38 +84,59 @@ class Http2(unittest.TestCase):
 
     def test_floor_and_window(self):
         model = armed(quic=(5,))
-        # streams 4 to 40 (index 1 to 10) end one after another in slot 20
+        # stream 0 stays open in slot 20 while streams 4 to 40 (index 1 to 10) end one after another
+        # in slot 21: the newest is index 10 and the eight below it are marked
+        model.packet(1, 5, 5, 0, quic_stream(0, 0, b"w"))
+        model.credit(20, 1)
         for sid in range(4, 44, 4):
             model.packet(1, 5, 5, 0, quic_stream(sid, 0, b"x", fin=True))
-            model.credit(20, 1)
-        self.assertEqual(model.floors[5][0], [0, 0xFF])
-        # the slot's memory covers stream 40, and the window ends at index 8 (stream 32)
-        for sid in [40] + list(range(4, 40, 4)):
+            model.credit(21, 1)
+        self.assertEqual(model.floors[5][0], [10, 0xFF])
+        # stream 44 takes slot 21; no resend of streams 4 to 40 raises an event, and stream 0 still
+        # finds its slot
+        model.packet(1, 5, 5, 0, quic_stream(44, 0, b"y"))
+        for sid in range(4, 44, 4):
             count = len(model.events)
             model.packet(1, 5, 5, 0, quic_stream(sid, 0, b"x", fin=True))
-            self.assertEqual(len(model.events) - count, 0 if sid != 36 else 2, sid)
-        self.assertEqual(codes(model, 20)[-2:], [(pm.STREAM_OPEN, 36), (pm.STREAM_OPEN_HI, 0)])
-        # stream 0 ends and the floor moves past the run to index 9 (stream 36, open again)
-        model.packet(1, 5, 5, 0, quic_stream(0, 0, b"y", fin=True))
-        model.credit(21, 1)
-        self.assertEqual(model.floors[5][0], [9, 0])
+            self.assertEqual(len(model.events), count, sid)
+        model.packet(1, 5, 5, 0, quic_stream(0, 1, b"z", fin=True, with_offset=True))
+        self.assertEqual(egress(model, 20)[-1], (b"z", True, True))
+        # stream 0 ends far below the newest; a stream left unused below the marks counts as ended,
+        # and one in the marks that has not ended does not
         model.credit(20, 1)
-        self.assertEqual(model.floors[5][0], [10, 0])
-        self.assertFalse(model.known_ended(5, 40))
-        # an ID at 2^18 or above is never recorded, and ARM clears the floors
-        model.packet(1, 5, 5, 0, quic_stream(1 << 18, 0, b"z", fin=True))
-        model.credit(20, 1)
-        self.assertEqual(model.floors[5][0], [10, 0])
+        self.assertEqual(model.floors[5][0], [10, 0xFF])
+        self.assertTrue(model.known_ended(5, 0))
+        model.record_end(5, 68)
+        self.assertEqual(model.floors[5][0], [17, 0xC0])
+        self.assertTrue(model.known_ended(5, 32))
+        self.assertFalse(model.known_ended(5, 64))
+        self.assertTrue(model.known_ended(5, 40))
+        self.assertFalse(model.known_ended(5, 72))
+        # ARM clears the floors
         model.write(pm.REG_ARM, 5 | 0x100)
-        self.assertEqual(model.floors[5][0], [0, 0])
+        self.assertEqual(model.floors[5], [None] * 4)
+        self.assertFalse(model.known_ended(5, 4))
 
-    def test_floor_saturates(self):
+    def test_floor_far_ids(self):
         model = armed(quic=(5,))
-        model.floors[5][1] = [0xFFFE, 0x01]
-        model.record_end(5, (0xFFFE << 2) | 1)
-        self.assertEqual(model.floors[5][1], [0xFFFF, 0])
-        self.assertTrue(model.known_ended(5, (0xFFFE << 2) | 1))
-        self.assertFalse(model.known_ended(5, (0xFFFF << 2) | 1))
+        # IDs of 2^18 and above, and a class that starts high in the 62-bit space
+        model.packet(1, 5, 5, 0, quic_stream(1 << 18, 0, b"a", fin=True))
+        model.credit(20, 1)
+        model.packet(1, 5, 5, 0, quic_stream((1 << 18) + 4, 0, b"b"))
+        count = len(model.events)
+        model.packet(1, 5, 5, 0, quic_stream(1 << 18, 0, b"a", fin=True))
+        self.assertEqual(len(model.events), count)
+        high = (0x3AB << 50) | 1
+        model.record_end(5, high)
+        self.assertTrue(model.known_ended(5, high))
+        self.assertFalse(model.known_ended(5, high + 4))
+        self.assertFalse(model.known_ended(5, high - 4))
+        self.assertTrue(model.known_ended(5, high - 4 * 9))
+        # indices are serial numbers: 2^31 or more below the newest lies above it
+        self.assertTrue(model.known_ended(5, high - 4 * ((1 << 31) - 1)))
+        self.assertFalse(model.known_ended(5, high - 4 * (1 << 31)))
+        model.record_end(5, high + 4 * 3)
+        self.assertEqual(model.floors[5][1], [((high >> 2) + 3) & pm.INDEX_MASK, 0x04])
 
     def test_out_of_sync(self):
         model = armed(conns=(1,))

@@ -85,10 +85,12 @@ module pfdm_stream_engine
     logic [1:0] index;      // slot within the connection
   } route_t;
 
-  // Ended streams of one ID class: every index below floor has ended, and bit j of seen marks
-  // index floor + 1 + j.
+  // Ended streams of one ID class, by index (stream ID bits 33:2): newest is the newest ended stream,
+  // bit j of seen marks index newest - 1 - j, and every index more than eight below newest has
+  // ended. valid is clear until a stream of the class ends.
   typedef struct packed {
-    logic [15:0] floor;
+    logic        valid;
+    logic [31:0] newest;
     logic [7:0]  seen;
   } floor_t;
 
@@ -98,9 +100,8 @@ module pfdm_stream_engine
 
   // A stream ID as the floors take it
   typedef struct packed {
-    logic        low;       // ID below 2^18
     logic [1:0]  kind;      // ID bits 1:0
-    logic [15:0] index;     // ID bits 17:2
+    logic [31:0] index;     // ID bits 33:2
   } end_key_t;
 
   // One beat, or what is left of it, or a credit return, in the lookup. The rest of its fields
@@ -326,48 +327,59 @@ module pfdm_stream_engine
     return result;
   endfunction
 
+  // A stream as the floors take it: its class and its index, ID bits 33:2. Indices are compared
+  // modulo 2^32 as serial numbers: an index less than 2^31 below a class's newest ended stream lies
+  // at or below it, and any other index lies above it.
   function automatic end_key_t end_key(input logic [61:0] sid);
     end_key_t key;
-    key.low   = sid[61:18] == '0;
     key.kind  = sid[1:0];
-    key.index = sid[17:2];
+    key.index = sid[33:2];
     return key;
   endfunction
 
-  // An ended stream at the floor moves the floor past itself and the run of marked streams above
-  // it, and one in the window above the floor marks its bit. Any other is not recorded.
-  function automatic floor_t floor_record(input floor_t state, input logic [15:0] index);
-    floor_t      next;
-    logic [16:0] gap;       // index - floor - 1
-    logic [3:0]  run;
-    logic [16:0] step;
-    logic [7:0]  seen;
+  // Whether index lies above newest
+  function automatic logic index_above(input logic [31:0] newest, input logic [31:0] index);
+    logic [31:0] behind;    // newest - index
+    behind = newest - index;
+    return behind[31];
+  endfunction
+
+  // The mark of an index one to eight below newest: bit j for newest - 1 - j, none otherwise
+  function automatic logic [7:0] mark_of(input logic [31:0] newest, input logic [31:0] index);
+    logic [31:0] gap;       // newest - index - 1
+    gap = newest + ~index;
+    return (gap[31:3] == '0) ? 8'd1 << gap[2:0] : 8'd0;
+  endfunction
+
+  // The marks of a class seen from an index above its newest: the newest and its marks move down by
+  // the distance, and those more than eight below the index leave the marks.
+  function automatic logic [7:0] marks_from(input floor_t state, input logic [31:0] index);
+    logic [31:0] gap;       // index - newest - 1
+    logic [15:0] moved;
+    gap   = index + ~state.newest;
+    moved = 16'({state.seen, 1'b1}) << gap[2:0];
+    return (state.valid && gap[31:3] == '0) ? moved[7:0] : 8'd0;
+  endfunction
+
+  // A freed stream above the newest becomes the newest; one at or below it marks its bit when it is
+  // one to eight below, and is covered already when it is further below.
+  function automatic floor_t floor_record(input floor_t state, input logic [31:0] index);
+    floor_t next;
     next = state;
-    seen = state.seen;
-    gap  = {1'b0, index} - {1'b0, state.floor} - 17'd1;
-    run  = 4'd8;
-    for (int j = 7; j >= 0; j--) begin
-      if (!seen[j])
-        run = 4'(j);
-    end
-    step = {1'b0, state.floor} + 17'(run) + 17'd1;
-    if (index == state.floor) begin
-      next.floor = step[16] ? 16'hFFFF : step[15:0];
-      next.seen  = state.seen >> (run + 4'd1);
-    end else if (!gap[16] && gap[15:3] == '0) begin
-      next.seen = state.seen | (8'd1 << gap[2:0]);
+    if (!state.valid || index_above(state.newest, index)) begin
+      next.valid  = 1'b1;
+      next.newest = index;
+      next.seen   = marks_from(state, index);
+    end else begin
+      next.seen = state.seen | mark_of(state.newest, index);
     end
     return next;
   endfunction
 
-  function automatic logic floor_covers(input floor_t state, input logic [15:0] index);
-    logic [16:0] below;     // index - floor
-    logic [16:0] gap;
-    logic [7:0]  seen;
-    below = {1'b0, index} - {1'b0, state.floor};
-    gap   = below - 17'd1;
-    seen  = state.seen;
-    return below[16] || (!gap[16] && gap[15:3] == '0 && seen[gap[2:0]]);
+  // Whether a stream of the class has ended by its floor: the newest, a marked stream, or one more
+  // than eight below the newest
+  function automatic logic floor_covers(input floor_t state, input logic [31:0] index);
+    return state.valid && !index_above(state.newest, index) && (mark_of(state.newest, index) & ~state.seen) == '0;
   endfunction
 
   function automatic logic key_covered(input conn_floor_t floors, input logic [61:0] sid);
@@ -381,119 +393,47 @@ module pfdm_stream_engine
       if (key.kind == 2'(k))
         state = kinds[k];
     end
-    return key.low && floor_covers(state, key.index);
+    return floor_covers(state, key.index);
   endfunction
 
   function automatic conn_floor_t floors_record(input conn_floor_t floors, input logic valid, input end_key_t key);
     floor_t [3:0] kinds;
     kinds = floors.kinds;
     for (int k = 0; k < 4; k++) begin
-      if (valid && key.low && key.kind == 2'(k))
+      if (valid && key.kind == 2'(k))
         kinds[k] = floor_record(kinds[k], key.index);
     end
     return kinds;
   endfunction
 
-  // Where an index stands above a floor: bit 5 is set when index - floor is 0 to 31, and bits 4:0
-  // then give that difference. The upper bits are compared rather than subtracted.
-  function automatic logic [5:0] floor_offset(input logic [15:0] floor, input logic [15:0] index);
-    logic [5:0]  low;       // index - floor, low bits with the borrow
-    logic [11:0] upper_next;
-    logic        near;
-    low        = {1'b0, index[4:0]} - {1'b0, floor[4:0]};
-    upper_next = {1'b0, floor[15:5]} + 12'd1;
-    near       = low[5] ? {1'b0, index[15:5]} == upper_next : index[15:5] == floor[15:5];
-    return {near, low[4:0]};
-  endfunction
-
-  // Lowest clear bit, one-hot
-  function automatic logic [9:0] lowest_clear(input logic [9:0] bits);
-    logic [9:0] found;
-    for (int j = 0; j < 10; j++)
-      found[j] = !bits[j] && &(bits | ~10'((1 << j) - 1));
-    return found;
-  endfunction
-
-  // Floor plus an advance, saturating at 0xFFFF as floor_record does
-  function automatic logic [15:0] floor_plus(input logic [15:0] floor, input logic [4:0] advance);
-    logic [5:0]  low;
-    logic [11:0] upper_next;
-    low        = {1'b0, floor[4:0]} + {1'b0, advance};
-    upper_next = {1'b0, floor[15:5]} + 12'd1;
-    if (low[5] && upper_next[11])
-      return 16'hFFFF;
-    return {low[5] ? upper_next[10:0] : floor[15:5], low[4:0]};
-  endfunction
-
-  // Two records of one class in order, equal to floor_record applied twice. A record at the floor
-  // moves it to the next clear offset above, so the pair moves it to the first or the second clear
-  // offset or leaves it. Both moves are added to the old floor beside the compares, which only pick
-  // one. A mark of the first record on the first clear offset joins the two runs. Marks below or
-  // above the window after the move are shifted out, so the second record marks without regard to
-  // the first.
+  // Two records of one class in order, equal to floor_record applied twice. The newest after the
+  // pair is the old newest or one of the two indices, chosen by three compares that run side by
+  // side; the marks are those of the old state seen from it, with the other index's mark.
   function automatic floor_t floor_record_pair(input floor_t state,
-                                               input logic first_valid, input logic [15:0] first_index,
-                                               input logic second_valid, input logic [15:0] second_index);
-    floor_t      next;
-    logic [5:0]  first_offset;      // near flag and index - floor
-    logic [5:0]  second_offset;
-    logic [9:0]  window;            // bit j is offset j + 1
-    logic [9:0]  first_clear;
-    logic [9:0]  second_clear;
-    logic [4:0]  one_run;
-    logic [4:0]  two_runs;
-    logic [15:0] one_floor;
-    logic [15:0] two_floors;
-    logic [7:0]  first_marks;
-    logic [16:0] second_marks;
-    logic [16:0] marks;
-    logic [7:0]  one_seen;
-    logic [7:0]  two_seen;
-    logic        first_at;
-    logic        second_at;
-    logic        fill;
-
-    // clear offsets and the moved floors
-    window       = {2'b00, state.seen};
-    first_clear  = lowest_clear(window);
-    second_clear = lowest_clear(window | first_clear);
-    one_run      = '0;
-    two_runs     = '0;
-    for (int j = 0; j < 10; j++) begin
-      one_run  = one_run | ({5{first_clear[j]}} & 5'(j + 1));
-      two_runs = two_runs | ({5{second_clear[j]}} & 5'(j + 1));
-    end
-    one_floor  = floor_plus(state.floor, one_run);
-    two_floors = floor_plus(state.floor, two_runs);
-
-    // marks
-    first_offset  = floor_offset(state.floor, first_index);
-    second_offset = floor_offset(state.floor, second_index);
-    for (int j = 0; j < 8; j++)
-      first_marks[j] = first_valid && first_offset == {1'b1, 5'(j + 1)};
-    for (int j = 0; j < 17; j++)
-      second_marks[j] = second_valid && second_offset == {1'b1, 5'(j + 1)};
-    marks = {9'd0, state.seen | first_marks} | second_marks;
-    one_seen = '0;
-    two_seen = '0;
-    for (int j = 0; j < 10; j++) begin
-      one_seen = one_seen | ({8{first_clear[j]}} & 8'(marks >> (j + 1)));
-      two_seen = two_seen | ({8{second_clear[j]}} & 8'(marks >> (j + 1)));
-    end
-
-    // records at the floor
-    first_at  = first_valid && first_index == state.floor;
-    second_at = second_valid && second_index == (first_at ? one_floor : state.floor);
-    fill      = |(first_clear[7:0] & first_marks);
-    if (second_at && (first_at || fill)) begin
-      next.floor = two_floors;
-      next.seen  = two_seen;
-    end else if (first_at || second_at) begin
-      next.floor = one_floor;
-      next.seen  = one_seen;
+                                               input logic first_valid, input logic [31:0] first_index,
+                                               input logic second_valid, input logic [31:0] second_index);
+    floor_t next;
+    logic   first_new;      // the first index lies above the newest, or the class has none
+    logic   second_new;
+    logic   second_over;    // the second index lies above the first
+    logic   take_first;     // the first index is the newest after the pair
+    logic   take_second;
+    first_new   = first_valid && (!state.valid || index_above(state.newest, first_index));
+    second_new  = second_valid && (!state.valid || index_above(state.newest, second_index));
+    second_over = index_above(first_index, second_index);
+    take_second = second_valid && (first_new ? second_over : second_new);
+    take_first  = first_new && !take_second;
+    next.valid  = state.valid || first_valid || second_valid;
+    if (take_second) begin
+      next.newest = second_index;
+      next.seen   = marks_from(state, second_index) | (first_valid ? mark_of(second_index, first_index) : 8'd0);
+    end else if (take_first) begin
+      next.newest = first_index;
+      next.seen   = marks_from(state, first_index) | (second_valid ? mark_of(first_index, second_index) : 8'd0);
     end else begin
-      next.floor = state.floor;
-      next.seen  = marks[7:0];
+      next.newest = state.newest;
+      next.seen   = state.seen | (first_valid ? mark_of(state.newest, first_index) : 8'd0) |
+                    (second_valid ? mark_of(state.newest, second_index) : 8'd0);
     end
     return next;
   endfunction
@@ -504,8 +444,8 @@ module pfdm_stream_engine
     floor_t [3:0] kinds;
     kinds = floors.kinds;
     for (int k = 0; k < 4; k++) begin
-      kinds[k] = floor_record_pair(kinds[k], first_valid && first_key.low && first_key.kind == 2'(k), first_key.index,
-                                   second_valid && second_key.low && second_key.kind == 2'(k), second_key.index);
+      kinds[k] = floor_record_pair(kinds[k], first_valid && first_key.kind == 2'(k), first_key.index,
+                                   second_valid && second_key.kind == 2'(k), second_key.index);
     end
     return kinds;
   endfunction
@@ -1744,7 +1684,6 @@ module pfdm_stream_engine
   // The table's flops take plain enables, not clock gates. Its gates' clones came out of the tree
   // about 80 ps later than the other registers, which cost setup and hold across the block.
   logic [SLOTS-1:0][61:0]      slot_id;
-  logic [SLOTS-1:0]            slot_low;       // the slot's stream ID is below 2^18
   logic [3:0]                  id_write;       // the split writes this slot of its connection
   logic [3:0][61:0]            id_write_data;
   logic [3:0][61:0]            table_ids;      // the intake connection's four slots
@@ -1774,7 +1713,6 @@ module pfdm_stream_engine
   logic [3:0]       id_late;        // slot s of id_late_conn is written this cycle
   logic [5:0]       id_late_conn;
   logic [3:0][61:0] id_late_data;
-  logic [3:0]       id_late_low;    // id_late_data is below 2^18
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++)
@@ -1782,11 +1720,6 @@ module pfdm_stream_engine
     id_late      <= id_write;
     id_late_conn <= r_op.conn;
     id_late_data <= id_write_data;
-    for (int s = 0; s < 4; s++) begin
-      logic [61:0] written;
-      written = id_write_data[s];
-      id_late_low[s] <= written[61:18] == '0;
-    end
   end
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_id
@@ -1807,14 +1740,6 @@ module pfdm_stream_engine
     if (id_late[s] && id_late_conn == conn)
       entry = id_late_data[s];
     return entry;
-  endfunction
-
-  function automatic logic table_low(input logic [5:0] conn, input logic [1:0] s);
-    logic low;
-    low = slot_low[{conn, s}];
-    if (id_late[s] && id_late_conn == conn)
-      low = id_late_low[s];
-    return low;
   endfunction
 
   // TABLE COPIES
@@ -2029,9 +1954,10 @@ module pfdm_stream_engine
   end
 
   // ENDED STREAM FLOORS
-  // Each connection keeps, per stream ID class, a floor below which every stream has ended and
-  // eight marks above it, in flops on enables. A stream is recorded when its slot is freed, two
-  // cycles after the free leaves the update, and ARM and the sweep clear the connection's floors.
+  // Each connection keeps, per stream ID class, its newest ended stream and marks of the eight
+  // streams below it, in flops on enables; every stream further below has ended. Every stream is
+  // recorded when its slot is freed, two cycles after the free leaves the update, and ARM and the
+  // sweep clear the connection's floors.
   // The floors are read like the slot ID table, over two cycles into copies that take every write
   // of their own connection, one from the walker's connection for the lookup and one from the
   // split's for the record. Class k's copies select with the walker's column-k connection copy.
@@ -2046,17 +1972,6 @@ module pfdm_stream_engine
     end
 
     assign floor_table[conn] = entry;
-  end
-
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_low
-    logic low;
-
-    always_ff @(posedge clk) begin
-      if (id_slot_load[slot])
-        low <= id_late_low[slot % 4];
-    end
-
-    assign slot_low[slot] = low;
   end
 
   // Lookup copies
@@ -2210,7 +2125,7 @@ module pfdm_stream_engine
         for (int s = 0; s < 4; s++) begin
           logic [61:0] id;
           id = table_entry(from, 2'(s));
-          keys[s] = {table_low(from, 2'(s)), id[1:0], id[17:2]};
+          keys[s] = end_key(id);
         end
         x_floor_group[g] <= floors_after(floor_table[from], from, floor_write, floor_write_conn, floor_write_data);
         x_key_group[g]   <= keys;
@@ -3820,9 +3735,9 @@ module pfdm_stream_engine
       side_id = slot_id[d_lane.side_slot];
       assert (d_floor === floor_table[d_lane.conn]);
       if (result_load && u_result.free)
-        assert ((d_lane.credit ? d_keys[d_lane.slot[1:0]] : d_part_key) == {slot_low[d_lane.slot], id[1:0], id[17:2]});
+        assert ((d_lane.credit ? d_keys[d_lane.slot[1:0]] : d_part_key) == end_key(id));
       if (result_load && d_lane.credit && d_side_free)
-        assert (d_keys[d_lane.side_slot[1:0]] == {slot_low[d_lane.side_slot], side_id[1:0], side_id[17:2]});
+        assert (d_keys[d_lane.side_slot[1:0]] == end_key(side_id));
     end
   end
 
