@@ -6,8 +6,9 @@ at 914 ps. These notes give what the top level needs to place, supply, test and 
 behaviour is in the Potoo-FDM interface note, and the hand-off views and their limits are in the
 specification (Hand-off views).
 
-The outline is 398.034 x 306.180 um (121,870 um2), which the 52% rule gives for the synthesized
-netlist of commit 9d84159, and the floorplan script sets it as fixed numbers. Layout figures below
+The outline is 420.876 x 323.730 um (136,250 um2), which the 52% rule gives for the synthesized
+netlist of the RTL with the ended-stream floors over 32-bit stream indices, and the floorplan script
+sets it as fixed numbers. Layout figures below
 come from run r13 (commit 3a41764) on the earlier outline of 310.986 x 239.220 um, read from its
 databases up to the clock-tree stage, and are kept until a run of the new outline replaces them:
 pin spans, strap positions and chain lengths move with the outline. The figures that need a
