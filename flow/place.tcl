@@ -35,11 +35,6 @@ if {[llength $unchecked]} {
   error "constraints: [llength $unchecked] items, first [lindex $unchecked 0]"
 }
 
-# The functional SDC holds scan_en and test_mode low, which would leave their nets unbuffered
-# by repair. They are freed here and held again for the report.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-
 # TIES
 # A constant input gets its own tie cell, so that no constant net spans the block.
 repair_tie_fanout -separation 0 [join $::env(TIELO_CELL_AND_PORT) /]
@@ -120,6 +115,16 @@ foreach inst [$block getInsts] {
 puts "clock gates moved to their flops: $gates_moved"
 
 # REPAIR
+# The functional SDC holds scan_en and test_mode low, which would leave their nets unbuffered
+# by repair. They are freed only here, after global placement, and held again for the report.
+# Freed before it, scan_en (62,836 loads, driven by its port) went through the timing-driven
+# placer's own repair: every stack sample of r26's first timing-driven iteration stood in that
+# repair's search for a net's driver, which walks all of the net's pins, and a breakpoint there
+# found it called on scan_en and clk (47,075 loads) in turn, over and over; r24 spent about three
+# and a half hours in that iteration. Held, the repair skips scan_en as a constant, and
+# timing-driven placement times the functional mode, where scan_en is low.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 if {!$quick} {
   estimate_parasitics -placement
   buffer_ports
