@@ -74,6 +74,31 @@ foreach port {rst_n apb_rst_n} {
   }
 }
 
+# DRIVER LOOKUP
+# The placer's repair looks up a net's driver by walking the net's pins until it meets an output,
+# and a net driven by a port has none. In r26's first timing-driven iteration every stack sample
+# stood in that walk, and a breakpoint on it saw it called on scan_en (62,836 loads) and clk
+# (47,075) in turn, thousands of times in seconds; r24 spent about three and a half hours in that
+# iteration. Through global placement and the repair after it each of the two drives its loads
+# through one buffer, whose output is the first pin of the loads' net, and the buffers are then
+# removed, so that detailed placement and the tree start from the netlist as before.
+set lookup_buffers {}
+foreach port {clk scan_en} {
+  set port_net [[$block findBTerm $port] getNet]
+  insert_buffer -net [$port_net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name ${port}_lookup_buf -net_name ${port}_lookup
+  set iterms [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    error "driver lookup: $port drives [llength $iterms] pins after its buffer"
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  set first [lindex [[[$buffer findITerm Y] getNet] getITerms] 0]
+  if {[$first getInst] ne $buffer} {
+    error "driver lookup: the buffer of $port is not the first pin of its loads' net"
+  }
+  lappend lookup_buffers $port $buffer
+}
+
 # GLOBAL PLACEMENT
 # CI places without timing or repair to keep its run short. It judges constraints, macros, supplies
 # and taps, none of which the repair changes. PLACE_TIMING_DRIVEN = 0 drops the timing-driven mode,
@@ -116,13 +141,8 @@ puts "clock gates moved to their flops: $gates_moved"
 
 # REPAIR
 # The functional SDC holds scan_en and test_mode low, which would leave their nets unbuffered
-# by repair. They are freed only here, after global placement, and held again for the report.
-# Freed before it, scan_en (62,836 loads, driven by its port) went through the timing-driven
-# placer's own repair: every stack sample of r26's first timing-driven iteration stood in that
-# repair's search for a net's driver, which walks all of the net's pins, and a breakpoint there
-# found it called on scan_en and clk (47,075 loads) in turn, over and over; r24 spent about three
-# and a half hours in that iteration. Held, the repair skips scan_en as a constant, and
-# timing-driven placement times the functional mode, where scan_en is low.
+# by repair. They are freed only here, after global placement, and held again for the report, so
+# that the timing-driven placer times the functional mode, in which both are low.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 if {!$quick} {
@@ -149,6 +169,16 @@ if {!$quick} {
 
   repair_design
   step_done repair_design
+}
+
+# The driver-lookup buffers go after the repair, which would otherwise walk the ports' nets too.
+foreach {port buffer} $lookup_buffers {
+  remove_buffers [$buffer getName]
+  set loads [llength [[[$block findBTerm $port] getNet] getITerms]]
+  if {$loads < 1} {
+    error "driver lookup: $port drives nothing after its buffer was removed"
+  }
+  puts "driver lookup: buffer of $port removed, $loads pins on the port's net"
 }
 
 # DETAILED PLACEMENT
