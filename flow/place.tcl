@@ -99,6 +99,21 @@ foreach port {clk scan_en} {
   lappend lookup_buffers $port $buffer
 }
 
+# SUPPLY PINS
+# The timing-driven placer's rebuffering counts the pins of the nets on an instance's pins, and a
+# count walks the net's whole list, so each instance that it looked at walked the 421,252 pins of
+# VDD and of VSS: a profile of r26's first timing-driven iteration had 99.9% of its samples in that
+# count, on VDD and VSS. The supply pins are disconnected through global placement and its repair,
+# and the design's global connection rules connect them again before detailed placement.
+set supply_pins 0
+foreach name {VDD VSS} {
+  foreach iterm [[$block findNet $name] getITerms] {
+    $iterm disconnect
+    incr supply_pins
+  }
+}
+puts "supply pins disconnected: $supply_pins"
+
 # GLOBAL PLACEMENT
 # CI places without timing or repair to keep its run short. It judges constraints, macros, supplies
 # and taps, none of which the repair changes. PLACE_TIMING_DRIVEN = 0 drops the timing-driven mode,
@@ -180,6 +195,16 @@ foreach {port buffer} $lookup_buffers {
   }
   puts "driver lookup: buffer of $port removed, $loads pins on the port's net"
 }
+
+global_connect
+set connected 0
+foreach name {VDD VSS} {
+  incr connected [llength [[$block findNet $name] getITerms]]
+}
+if {$connected < $supply_pins} {
+  error "supply pins: $connected connected again, $supply_pins before global placement"
+}
+puts "supply pins connected again: $connected"
 
 # DETAILED PLACEMENT
 foreach inst $held_at_pins {
