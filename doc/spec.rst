@@ -287,10 +287,9 @@ goes on without a slot whether or not its stream has ended.
 
 With their copies, record registers and the record's slot keys the floors hold about 16,200 flops
 (10,496 in the floors, 26 copies and registers of a connection's 164 bits, and 1,462 in the keys of
-34 bits), against 9,604 with the earlier 16-bit floors. Most of the logic that they add is the three
-two-cycle reads (the lookup's floors, the record's floors and the record's slot IDs). The flow's
-synthesis gives 406,454 cells for the whole design with them (run r26), against 353,290 with the
-16-bit floors (r24, 2a83a2f).
+34 bits). Most of the logic that they add is the three two-cycle reads (the lookup's floors, the
+record's floors and the record's slot IDs). The flow's synthesis gives 406,454 cells for the whole
+design (run r26).
 
 Pipeline
 --------

@@ -669,6 +669,21 @@ finish detailed routing and a full sign-off run.
      - hold repair 13 minutes on 8 threads; global-route stage 73.8 minutes (setup repair 46 of
        them); picture ``img/grt_r25.png``
      - ``timing_r25.rst``
+   * - r26
+     - RTL of 78e45c0 (the floors over 32-bit stream indices), outline of c91eee9, placement of
+       6de9bdd
+     - placement; the tree stage and global route of the same commit started after it
+     - -426.7 after placement (``u_frame_walker.wk_conn[3]`` into ``b_id_table[6]``; the walker's
+       ``s1_cont`` into ``look_from_skid`` at -278.1)
+     - -924.9 after placement
+     - 
+     - not routed
+     - not routed
+     - 406,454 cells at synthesis (20.6 minutes), 52.0% at the floorplan, placement 104.9 minutes
+       on 8 threads after three stops, each for a cause found by stack samples or a profile (the
+       driver lookup of port-driven ``clk`` and ``scan_en``, the pin count of ``VDD`` and ``VSS``);
+       picture ``img/place_r26.png``
+     - ``timing_r26.rst``
    * - r20t
      - r20's placement (a9b48e2), tree stage of b2261d1
      - scan stitching and the tree stage to the end of its setup repair, then stopped by an edit of
