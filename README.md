@@ -95,6 +95,7 @@ an estimate. The design is flat, so flat timing across a hierarchy does not appl
 | cells | about 48,000 (the size check allows 72,000 at synthesis) | 406,454 at synthesis of 78e45c0 (r26), most of the growth over 2a83a2f the floors of ended streams over 32-bit stream indices (about 16,200 flops); 353,290 at 2a83a2f (r24); 343,773 at ae55ce6 (r22), 66,489 more than at 409657d, most of them the floors of ended streams; 277,284 at 409657d (r21), 270,512 at 34d6e76 (r20), 262,422 at 35662f2 (r19), 222,704 at 8c42d45 (r17), 168,263 at 84e9852 (r14). The stream engine's table of 256 whole stream IDs (15,872 flops, with two enable cells a bit since 35662f2) and the floors of ended streams (10,496 flops, their copies and their two-cycle reads) are most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r26, 78e45c0; r24, 2a83a2f; r22, ae55ce6; r7, d775cec | open (`signoff/pending`) |
 | setup at SS, placed | -46 ps (5% of the period) | -426.7 ps, TNS -924.9 ns (r26, the RTL of 78e45c0: the intake's compare of the beat's parts with the slot ID copies, then the walker's `s1_cont` into its look registers at -278.1 ps); r24, the RTL of 2a83a2f: -297.7 ps, TNS -392.7 ns on 4,671 endpoints (the cell pool's clear from the sweep flop, then `wk_ready` into the stream engine at -221.4 ps, the stream-ID table's write at -206.7 ps and the release engine's ready copies at -164.5 ps); r21 (409657d) read -229.8 ps, TNS -19.0 ns, r20 -139.4 ps, r19 -246.5 ps, r17 -316.3 ps | r26, 6de9bdd; r24, 2a83a2f | open |
 | setup at SS, tree stage | | r25 (r24's tree, hold stage of 1112434): -116.4 ps (TNS -142.4 ns) and hold -0.6 ps after the hold repair with delay cells (estimates); r25's global-route stage (d2fc9a2): -148.5 ps (TNS -197.8 ns) before its repairs and -92.9 ps (TNS -74.2 ns), hold -8.2 ps after them, with the global routes' parasitics; r24: -394.6 ps (TNS -1,031.9 ns) on the built tree before the stage's repairs, -106.1 ps (TNS -114.0 ns, 7,141 endpoints) after its setup repair and useful skew, -295.2 ps (TNS -170.6 ns) and hold -55.5 ps after its buffer-only hold repair (estimates); -20.2 ps after the stage's setup repair, before its hold repair, on r20's placement (estimate); r15 read -45.2 ps, TNS -4.35 ns after the hold repair (estimate) | r25, 1112434 and d2fc9a2; r24, c716166; r20t, b2261d1; r15, c2a5c8f | measured |
+| A0 layout of the present RTL | routed, SIGNOFF PASS | placed, not routed: r26 (RTL of 78e45c0) placed at -426.7 ps (TNS -924.9 ns) in 104.9 minutes and went on into its tree stage; the last routed layout is r8 (05b5292) and the last sign-off run r6's (3ca68d1), both of older RTL | r26, 6de9bdd | open (`signoff/pending`) |
 | setup and hold, sign-off | 0 at every corner | setup at SS -96.5 ps (616 of 53,288 endpoints, TNS -6.0 ns), TT and FF met; hold met at every corner; shift mode met (r6). r8 after detailed routing: -69.7 ps, TNS -5.4 ns, and -28.0 ps after its ECO routing (stage's extraction), no complete sign-off run | r6, 3ca68d1; r8, 05b5292 | open |
 | slew | 100 ps data, 60 ps clock | 321 pins over at SS (84 at TT, 49 at FF), worst 241 ps, most of them data repeaters across a payload macro, with clock buffer inputs among them at 142 to 151 ps | r6, 3ca68d1 | open |
 | utilization at the start | 52% | 52.0% at 78e45c0 on the outline that the rule gives for it | r26 and the local CI run, c91eee9 and 6de9bdd | closed |
