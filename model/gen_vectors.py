@@ -2727,10 +2727,93 @@ def run_reopen():
         run.ready(0, 0, 1)
         run.return_all([slot])
     run.write(REG_INIT_CONN_CREDIT, 65535)
+    arm_beside_held_start(run, rng)
     run.read(REG_HELD, 0)
     run.read(REG_FREE, 512)
     read_counters(run)
     return run
+
+
+def arm_beside_held_start(run, rng):
+    """ARM of one connection while packet starts of other connections wait in the walker. Each waiting
+    beat carries a copy of its own connection's next header offset, protocol and sync state, which only
+    an arm of that connection may change, so every packet must pass whole and each armed connection must
+    take its own first packet at its ARM_OFFSET."""
+    # A first beat waits in the hold stage for its packet's next beat while another connection is
+    # armed: a TCP packet beside a TCP arm and a QUIC arm at other offsets, a QUIC packet beside a TCP
+    # arm.
+    held_gap = 600                 # cycles before the second beat, for two register accesses
+    run.arm(40, 0, 0x1000)
+    run.arm(42, 1)
+    run.tcp(40, http2_data(1, payload(rng, 100)))
+    run.quic(42, quic_stream(0, 0, payload(rng, 100)))
+    run.return_all(range(160, 164))
+    run.return_all(range(168, 172))
+    quic_offset = 100
+    cases = ((40, 0, 41, 0, 0x7700, 3), (40, 0, 43, 1, 0x2400, 5), (42, 1, 44, 0, 0x0300, 7))
+    for held, held_proto, armed, armed_proto, armed_offset, sid in cases:
+        if held_proto:
+            data = quic_stream(sid * 4, 0, payload(rng, 180))
+            entry = run.packet(1, held, 0, data, 0, None, (1, held_gap))
+        else:
+            data = http2_data(sid, payload(rng, 180))
+            entry = run.tcp(held, data, hold=(1, held_gap))
+        run.send()
+        run.packet_part(entry, 0, len(data))
+        run.wait_beats(entry["first"] + 1)
+        if armed_proto:
+            run.write(REG_ARM_OFFSET, armed_offset)
+        run.arm(armed, armed_proto, armed_offset)
+        run.wait_sent()
+        if armed_proto:
+            run.quic(armed, quic_stream(sid * 4, 0, payload(rng, 60)))
+        else:
+            run.tcp(armed, http2_data(sid, payload(rng, 60)))
+        run.tcp(40, http2_data(1, payload(rng, 40)))
+        run.quic(42, quic_stream(0, quic_offset, payload(rng, 40)))
+        quic_offset += 40
+        run.return_all(sorted(set(range(4 * armed, 4 * armed + 4)) | set(range(160, 164)) | set(range(168, 172))))
+
+    # One-beat packets of six TCP connections in turn, so that no packet start waits for an earlier
+    # packet of its connection and a write-back leaves the walker in every cycle. The arm waits for a
+    # cycle without one, which comes only once the stream engine has closed its port for the arm and
+    # the walker has stalled, with packet starts in the hold stage and in the skid entry.
+    burst = (45, 47, 48, 49, 50, 51)
+    for index, conn in enumerate(burst):
+        run.arm(conn, 0, 0x0800 + 0x100 * index)
+    first = None
+    for index in range(240):
+        entry = run.tcp(burst[index % len(burst)], http2_data(1, payload(rng, 30)))
+        first = entry["first"] if first is None else first
+    run.send()
+    run.wait_beats(first + 20)
+    run.arm(46, 0, 0x5500)
+    run.wait_sent()
+    run.tcp(46, http2_data(1, payload(rng, 60)))
+    for conn in burst:
+        run.tcp(conn, http2_data(5, payload(rng, 60)))
+    run.return_all(list(range(180, 208)))
+
+    # One-beat QUIC packets write nothing back, so the arm is written in its first cycle, while the
+    # walker takes a packet start from the ingress into the hold stage in every cycle.
+    quic_burst = (53, 54, 55)
+    quic_next = {conn: 0 for conn in quic_burst}
+    for conn in quic_burst:
+        run.arm(conn, 1)
+    first = None
+    for index in range(240):
+        conn = quic_burst[index % len(quic_burst)]
+        entry = run.quic(conn, quic_stream(0, quic_next[conn], payload(rng, 30)))
+        quic_next[conn] += 30
+        first = entry["first"] if first is None else first
+    run.send()
+    run.wait_beats(first + 20)
+    run.arm(56, 0, 0x7100)
+    run.wait_sent()
+    run.tcp(56, http2_data(1, payload(rng, 60)))
+    for conn in quic_burst:
+        run.quic(conn, quic_stream(0, quic_next[conn], payload(rng, 60)))
+    run.return_all(list(range(212, 228)))
 
 
 RUNS = [run_frames, run_split_headers, run_dense, run_quic_reorder, run_credit, run_slot_reuse,
