@@ -18,7 +18,8 @@ every freed stream: per ID class the newest ended stream by its 32-bit index and
 it, so that a late resend of an ended stream is discarded whatever its ID and however many streams
 have ended since. The bench, mutants, coverage, the bench from random register values, the proofs,
 the four-state reset run and the flow through placement pass on it in a local run of the CI
-script on 6de9bdd, whose changes since 78e45c0 are the outline and the placement stage.
+script on 5bf7060, whose changes since 78e45c0 are the outline, the placement stage and the bench
+run `reopen`, which now also arms connections beside waiting packet starts of other connections.
 
 Synthesis of that RTL gives 406,454 cells (r26), 53,164 more than the RTL of 2a83a2f with the
 16-bit floors, on the outline that the 52% rule gives for it, 420.876 x 323.730 um (c91eee9).
@@ -30,8 +31,8 @@ pin of the port-driven `clk` and `scan_en` nets, and the rebuffering counted the
 each port drives its loads through one buffer, and the supply pins are disconnected, and both are
 undone before detailed placement. r26 placed at -426.7 ps (TNS -924.9 ns), worst the intake's
 compare of the beat's parts with the slot ID copies, then the walker's `s1_cont` into its look
-registers (-278.1 ps). Its tree stage and global route had started when these figures were
-written; no layout of this RTL is routed, signed off or carries B0. The last routed layout is r8
+registers (-278.1 ps). The run stopped after its tree stage, before the tree's repairs, and its
+databases are not kept; no layout of this RTL is routed, signed off or carries B0. The last routed layout is r8
 (05b5292) and the last sign-off run r6's (3ca68d1), both of older RTL.
 
 Runs r24 and r25 below are of the RTL of 2a83a2f, which has every other repair but not the floors'
@@ -83,15 +84,15 @@ an estimate. The design is flat, so flat timing across a hierarchy does not appl
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench` (`signoff run --only lock,design,bench,mutants,coverage,goals`) in a local run of the CI script, 6de9bdd (RTL of 78e45c0) | closed |
-| mutants caught | 85% of all, 70% of control | 29 of 30 with one more proved equivalent, 19 of 20; the walker's fill term survives, argued and not proven, and the stream engine's `is_credit` with its valid stuck changes only idle event data (`signoff/pending`) | as above, 6de9bdd | closed |
-| line and branch coverage | 90% each | 99.63% lines (4,554 of 4,571), 99.46% branches (1,665 of 1,674) | as above, 6de9bdd | closed |
-| release engine head invariant and register copies, realigner ready copies | proofs pass, failing variants fail | all three proved; the head and realigner variants fail | `make formal` in a local run of the CI script, 6de9bdd | closed |
-| four-state reset run | no unknown control output, no RTL assertion fails | 906 samples, all known, no assertion error | `make reset-xcheck` in a local run of the CI script, 6de9bdd | closed |
-| bench from random register values | every run passes | 24 of 24 runs (the bench's 12 runs on seeds 1 and 2, every register, memory and bench variable without an initial value at a random start); the RTL of 5853150 fails all 24 on an assertion at its first edges | `make bench-random` in a local run of the CI script, 6de9bdd | closed |
+| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench` (`signoff run --only lock,design,bench,mutants,coverage,goals`) in a local run of the CI script, 5bf7060 (RTL of 78e45c0) | closed |
+| mutants caught | 85% of all, 70% of control | 29 of 30 with one more proved equivalent, 19 of 20; the walker's fill term survives, argued and not proven, and the stream engine's `is_credit` with its valid stuck changes only idle event data (`signoff/pending`). Outside the draw, the connection compare of each of the walker's three connection copies, inverted for arms, fails `reopen` | as above, 5bf7060 | closed |
+| line and branch coverage | 90% each | 99.63% lines (4,554 of 4,571), 99.46% branches (1,665 of 1,674) | as above, 5bf7060 | closed |
+| release engine head invariant and register copies, realigner ready copies | proofs pass, failing variants fail | all three proved; the head and realigner variants fail | `make formal` in a local run of the CI script, 5bf7060 | closed |
+| four-state reset run | no unknown control output, no RTL assertion fails | 906 samples, all known, no assertion error | `make reset-xcheck` in a local run of the CI script, 5bf7060 | closed |
+| bench from random register values | every run passes | 24 of 24 runs (the bench's 12 runs on seeds 1 and 2, every register, memory and bench variable without an initial value at a random start); the RTL of 5853150 fails all 24 on an assertion at its first edges | `make bench-random` in a local run of the CI script, 5bf7060 | closed |
 | Murphi models | pass within 300 s each on two threads | reassembly 4.29 M states in 78 s (window of three units), pipeline 2.64 M states in 159 s; both pass, and the copy with each of their 12 rules switched off fails with its own error | `MODEL_THREADS=2 make model`, 98d9f87 | closed |
-| sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in a local run of the CI script, 6de9bdd | closed |
-| in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in a local run of the CI script, 6de9bdd | open |
+| sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in a local run of the CI script, 5bf7060 | closed |
+| in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in a local run of the CI script, 5bf7060 | open |
 | cells | about 48,000 (the size check allows 72,000 at synthesis) | 406,454 at synthesis of 78e45c0 (r26), most of the growth over 2a83a2f the floors of ended streams over 32-bit stream indices (about 16,200 flops); 353,290 at 2a83a2f (r24); 343,773 at ae55ce6 (r22), 66,489 more than at 409657d, most of them the floors of ended streams; 277,284 at 409657d (r21), 270,512 at 34d6e76 (r20), 262,422 at 35662f2 (r19), 222,704 at 8c42d45 (r17), 168,263 at 84e9852 (r14). The stream engine's table of 256 whole stream IDs (15,872 flops, with two enable cells a bit since 35662f2) and the floors of ended streams (10,496 flops, their copies and their two-cycle reads) are most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r26, 78e45c0; r24, 2a83a2f; r22, ae55ce6; r7, d775cec | open (`signoff/pending`) |
 | setup at SS, placed | -46 ps (5% of the period) | -426.7 ps, TNS -924.9 ns (r26, the RTL of 78e45c0: the intake's compare of the beat's parts with the slot ID copies, then the walker's `s1_cont` into its look registers at -278.1 ps); r24, the RTL of 2a83a2f: -297.7 ps, TNS -392.7 ns on 4,671 endpoints (the cell pool's clear from the sweep flop, then `wk_ready` into the stream engine at -221.4 ps, the stream-ID table's write at -206.7 ps and the release engine's ready copies at -164.5 ps); r21 (409657d) read -229.8 ps, TNS -19.0 ns, r20 -139.4 ps, r19 -246.5 ps, r17 -316.3 ps | r26, 6de9bdd; r24, 2a83a2f | open |
 | setup at SS, tree stage | | r25 (r24's tree, hold stage of 1112434): -116.4 ps (TNS -142.4 ns) and hold -0.6 ps after the hold repair with delay cells (estimates); r25's global-route stage (d2fc9a2): -148.5 ps (TNS -197.8 ns) before its repairs and -92.9 ps (TNS -74.2 ns), hold -8.2 ps after them, with the global routes' parasitics; r24: -394.6 ps (TNS -1,031.9 ns) on the built tree before the stage's repairs, -106.1 ps (TNS -114.0 ns, 7,141 endpoints) after its setup repair and useful skew, -295.2 ps (TNS -170.6 ns) and hold -55.5 ps after its buffer-only hold repair (estimates); -20.2 ps after the stage's setup repair, before its hold repair, on r20's placement (estimate); r15 read -45.2 ps, TNS -4.35 ns after the hold repair (estimate) | r25, 1112434 and d2fc9a2; r24, c716166; r20t, b2261d1; r15, c2a5c8f | measured |
@@ -182,8 +183,9 @@ bench-random`), the release engine's head proof (`make formal`, SymbiYosys, with
 must fail) and the proof of its register copies, the bench, mutants, coverage and goals through
 `signoff`, synthesis and the flow through placement, the floorplan check (first on a deliberately
 broken database, where it must fail) and `signoff run --early` on the placed database with A0's
-and with B0's configuration. It took 100 minutes in a clean checkout of commit 6de9bdd on this
-machine while a placement on eight threads shared it.
+and with B0's configuration. It took 42 minutes in a clean checkout of commit 5bf7060 on this
+machine with nothing else running, and 100 minutes on 6de9bdd while a placement on eight threads
+shared it.
 CI places without timing repair; `make place` runs the timing-driven placement and repair.
 
 Other targets: `make model` runs the Murphi models (needs Debian's `rumur`); `make synth`,
