@@ -199,10 +199,7 @@ because they are read at every packet start and do not fit beside the parked byt
 when a beat is taken, and the copy waits with the beat, updated by every later arm, write-back and
 desync of its connection, so the decode reads no register array. The bench run ``reopen`` arms a
 connection while first beats of other connections wait in the hold stage and in the skid entry, and
-while the walker takes one into the hold stage, and every packet must pass whole. In copies of the
-RTL of 446aa3f in which one of the three copies takes the arms of every other connection instead of
-its own, the run fails on an ``OUT_OF_SYNC`` or ``PROTOCOL`` drop of a waiting packet: at cycle 5311
-for the hold stage's copy, 7656 for the skid entry's and 8256 for the copy of a beat being taken.
+while the walker takes one into the hold stage, and every packet must pass whole.
 
 A desync found at the decode reaches the sync register one cycle later. Every reader bypasses
 that pending write (the copy of a beat being taken, and the copy used at the decode), so no packet
