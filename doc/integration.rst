@@ -414,13 +414,15 @@ Known functional limits
 
 These apply to A0 and B0 alike:
 
-- A stream that has not reached the block by the time a stream of its ID class more than eight
-  streams above it has ended there is taken as ended, since peers open the streams of a type in
-  increasing order. Its first frame, if it still comes, is discarded without an event and the
-  stream never opens. That needs the frame to be held back behind nine later streams of its class
-  that each ended and were returned, by the network or by a ``NO_SLOT`` drop whose resend comes
-  only then. A host that lets a peer open no more streams than the connection has slots (QUIC
-  ``MAX_STREAMS``, HTTP/2 ``SETTINGS_MAX_CONCURRENT_STREAMS``) avoids the second cause.
+- A stream that has not reached the block and lies more than sixteen streams below its ID class's
+  newest ended stream is taken as ended, since each connection keeps per class only the newest
+  ended stream and sixteen marks below it. Its first frame, if it still comes, is discarded without
+  an event and the stream never opens. That needs the frame to be held back behind seventeen later
+  streams of its class that each ended and were returned, by the network or by a ``NO_SLOT`` drop
+  whose resend comes only then, or a peer that opens a stream below one that it opened more than
+  sixteen streams further up and that has ended. A host that lets a peer open no more streams than
+  the connection has slots (QUIC ``MAX_STREAMS``, HTTP/2 ``SETTINGS_MAX_CONCURRENT_STREAMS``) avoids
+  the ``NO_SLOT`` cause.
 - After ``ARM`` or ``CLOSE`` of a slot that still holds stored bytes, the slot's next stream opens
   only once the whole of egress has drained, not only that slot's bytes, and ingress waits
   meanwhile.

@@ -195,28 +195,30 @@ lets a receiver discard. For HTTP/2 it is DATA on a closed stream (HTTP/2 specif
 - the freed slot remembers its stream until a new stream takes the slot (in frame order, also
   within one beat), or ``ARM`` or ``CLOSE`` clears it;
 - the connection's floors keep, for each ID class (stream ID bits 1:0), the index ``N`` of its
-  newest ended stream and eight marks below it, over the stream index ``i`` (ID bits 33:2). A stream of the
-  class has ended when ``i = N``, when ``N - 8 <= i < N`` and its mark is set, or when ``i < N - 8``.
+  newest ended stream and sixteen marks below it, over the stream index ``i`` (ID bits 61:2). A
+  stream of the class has ended when ``i = N``, when ``N - 16 <= i < N`` and its mark is set, or
+  when ``i < N - 16``.
 
-Indices are compared modulo 2^32, as serial numbers: ``i`` lies below ``N`` when ``N - i`` modulo
-2^32 is below 2^31, and above it otherwise. A class has no ``N`` until its first stream ends there.
+Indices are compared over their whole 60 bits. A class has no ``N`` until its first stream ends
+there.
 
 When a slot is freed, its stream is recorded in the connection's floors. A stream above ``N``
 becomes the new ``N``, and the marks move with it, so that the old ``N`` and its marks keep their
-places if they are within eight of the new one. A stream one to eight below ``N`` sets its mark, and
-one further below is covered already. Every freed stream is therefore covered from its free on.
-``ARM`` and a core reset clear the connection's floors, and ``CLOSE`` records nothing.
+places if they are within sixteen of the new one. A stream one to sixteen below ``N`` sets its
+mark, and one further below is covered already. Every freed stream is therefore covered from its
+free on. ``ARM`` and a core reset clear the connection's floors, and ``CLOSE`` records nothing.
 
-The rule rests on the order in which peers open streams: those of one type in increasing order
-(QUIC transport specification, section 2.1; HTTP/2 specification, section 5.1.1). The block
-therefore takes a stream that has not reached it by the time a stream of its class more than eight
-streams above it has ended as one that its peer left unused, and as ended. If its first frame does
-come after that, because the network held it back behind nine later streams that each ended and were
-returned, or because it was dropped with ``NO_SLOT`` and sent again only then, the frame is
-discarded without an event and the stream never opens. A stream that is open in a slot is found by
-its slot first, whatever the floors say, so a stream may stay open for as long as its peer keeps it
-while later streams end. The serial comparison takes a frame 2^31 or more stream indices away from
-its class's ``N`` for one on the other side of it.
+A stream that has not reached the block has not ended there, and its first frame opens it as long
+as the stream lies above ``N - 16``: a first frame that the network holds back behind up to sixteen
+later streams of its class that each end and are returned opens its stream, and so does a new
+stream any distance above ``N``. The floors keep a bounded set, so a stream that lies more than
+sixteen streams below its class's ``N`` and has not reached the block is taken as ended: its first
+frame, if it still comes, is discarded without an event and the stream never opens. That needs the
+frame to be held back behind seventeen later streams of its class that each ended and were
+returned, by the network or by a ``NO_SLOT`` drop whose resend comes only then, or a peer that
+opens a stream below one that it opened more than sixteen streams further up and that has ended. A
+stream that is open in a slot is found by its slot first, whatever the floors say, so a stream may
+stay open for as long as its peer keeps it while later streams end.
 
 A freed slot may report ``SLOT_FREE`` while the last egress beat of its stream is still stored, for
 example after an empty END_STREAM frame when every earlier byte has been returned. The

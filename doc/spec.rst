@@ -249,24 +249,24 @@ Ended-stream floors
 -------------------
 
 A slot's ``finished`` bit is lost when a new stream takes the slot, so each connection also keeps
-the floors of the interface note: for each of the four ID classes a valid flag, the 32-bit index of
-the newest ended stream (stream ID bits 33:2) and eight marks below it. That is 164 flops per
-connection and 10,496 in all, again in flops on enables, because the connection half has only 24
+the floors of the interface note: for each of the four ID classes a valid flag, the 60-bit index of
+the newest ended stream (stream ID bits 61:2) and sixteen marks below it. That is 308 flops per
+connection and 19,712 in all, again in flops on enables, because the connection half has only 24
 bits to spare.
 
-- A record compares the freed stream's index with the newest by one 32-bit subtraction, whose sign
-  tells above from below and whose low bits give the mark. A stream above the newest becomes the
-  newest, and the old newest with its marks shifts into the marks by the distance, or out of them
-  when the distance is over eight. Since the floors keep a set of ended streams, cut off eight below
-  the newest, two records give the same floors in either order. The paired record of a result's
+- A record compares the freed stream's index with the newest over the whole 60 bits, and a
+  subtraction gives the distance, whose low four bits give the mark. A stream above the newest
+  becomes the newest, and the old newest with its marks shifts into the marks by the distance, or
+  out of them when the distance is over sixteen. Since the floors keep a set of ended streams, cut
+  off sixteen below the newest, two records give the same floors in either order. The paired record of a result's
   two frees forms the newest after the pair from three compares side by side (each index against
   the newest, and the two against each other) and the marks from the chosen newest's distances,
   with no record in series.
 - The new floors are formed from the newest result in the cycle in which the connection word is
   written, and registered, and the floors and their copies take them a cycle later, so that the
-  two records and the fan-out of the write to 10,496 flops take a cycle each. A record of the same
+  two records and the fan-out of the write to 19,712 flops take a cycle each. A record of the same
   connection in between takes its floors from that register. The update's operation takes its connection's
-  floors and the four slots' IDs (bits 33:0) from copies read over two cycles
+  floors and the four slots' whole IDs from copies read over two cycles
   by the split's and the read stage's connection, as the slot ID table is read for the lookup. A
   part frees its own stream, whose ID it carries. A credit operation frees its slot, its side slot
   or both, and the side's stream goes first when its return came between the two returns of a
@@ -287,11 +287,11 @@ bits to spare.
 The record of a free is never needed by a part that is not a frame start, because such a part
 goes on without a slot whether or not its stream has ended.
 
-With their copies, record registers and the record's slot keys the floors hold about 16,200 flops
-(10,496 in the floors, 26 copies and registers of a connection's 164 bits, and 1,462 in the keys of
-34 bits). Most of the logic that they add is the three two-cycle reads (the lookup's floors, the
-record's floors and the record's slot IDs). The flow's synthesis gives 406,454 cells for the whole
-design (run r26).
+With their copies, record registers and the record's slot keys the floors hold about 30,400 flops
+(19,712 in the floors, 26 copies and registers of a connection's 308 bits, and 2,666 in the keys of
+62 bits). Most of the logic that they add is the three two-cycle reads (the lookup's floors, the
+record's floors and the record's slot IDs). The flow's synthesis gives 529,783 cells for the whole
+design (run r27), 123,329 more than with the floors over 32-bit indices and eight marks (r26).
 
 Pipeline
 --------

@@ -1737,6 +1737,7 @@ def run_slot_reuse():
     event_bursts(run, rng)
     id_collisions(run, rng)
     ended_streams(run, rng)
+    unended_streams(run, rng)
     run.read(REG_FREE, 512)
     read_counters(run)
     return run
@@ -1771,7 +1772,7 @@ def id_collisions(run, rng):
 def ended_streams(run, rng):
     """A frame of a stream that has ended and freed its slot is discarded, whether or not a new stream
     has taken the slot since. The connection's floors keep, per ID class, the newest ended stream and
-    marks of the eight below it, every stream further below having ended, and a free slot keeps its
+    marks of the sixteen below it, every stream further below having ended, and a free slot keeps its
     own last stream beside them."""
     run.arm(22, 1)
     run.arm(23, 0)
@@ -1821,7 +1822,7 @@ def ended_streams(run, rng):
     # Stream 0 of connection 25 stays open in slot 100 while streams 4 to 40 end one after another in
     # slot 101, each once the host has returned its bytes. Stream 44 then takes slot 101, and the
     # resends of streams 32, 36 and 40, each in a packet of its own, open nothing, raise no event and
-    # deliver nothing: the floors keep the newest ended stream and marks of the eight below it, so
+    # deliver nothing: the floors keep the newest ended stream and marks of the sixteen below it, so
     # the stream that stays open at the bottom holds nothing back. Stream 0 still finds its slot.
     run.arm(25, 1)
     run.quic(25, quic_stream(0, 0, payload(rng, 100)))
@@ -1932,6 +1933,33 @@ def ended_streams(run, rng):
     run.tcp(26, http2_data(9, payload(rng, 5)) + http2_data(1, payload(rng, 10)))
     run.return_all(range(104, 108))
     run.credit_mode(True)
+
+
+def unended_streams(run, rng):
+    """A stream that has not reached the block has not ended there, wherever its ID lies against the
+    ended streams of its class."""
+    # The packet with stream 0's frame is lost, and streams 4 to 36 of the same type end one after
+    # another, each once the host has returned its bytes, before the frame comes again in a new
+    # packet: stream 0 opens and is delivered. The same on another connection with sixteen later
+    # streams, 4 to 64.
+    for conn, last in ((25, 36), (36, 64)):
+        run.arm(conn, 1)
+        for sid in range(4, last + 4, 4):
+            run.quic(conn, quic_stream(sid, 0, payload(rng, 100), fin=True))
+            run.drain()
+        run.quic(conn, quic_stream(0, 0, payload(rng, 100), fin=True))
+        run.drain()
+    # Stream 0 ends, and a new stream of its class 2^31 + 9 stream indices above it opens and is
+    # delivered; a resend of it after its end is discarded. The same with 2^31 - 9 above.
+    for conn, sid in ((29, 0x200000024), (37, 0x1FFFFFFDC)):
+        run.arm(conn, 1)
+        run.quic(conn, quic_stream(0, 0, payload(rng, 100), fin=True))
+        run.drain()
+        frame = quic_stream(sid, 0, payload(rng, 100), fin=True)
+        run.quic(conn, frame)
+        run.drain()
+        run.quic(conn, frame)
+        run.drain()
 
 
 def random_peers(run, rng, conns=(32, 33, 34, 35), steps=160):

@@ -53,8 +53,7 @@ HTTP2_TYPES = {0: "DATA", 1: "HEADERS", 2: "PRIORITY", 3: "RST_STREAM", 4: "SETT
 
 
 ENDED = "ended"             # lookup result: a frame of a stream that has ended, discarded
-FLOOR_WINDOW = 8            # ended streams marked below the newest of an ID class
-INDEX_MASK = 0xFFFFFFFF     # stream indices (ID bits 33:2) are compared modulo 2^32
+FLOOR_WINDOW = 16           # ended streams marked below the newest of an ID class
 
 
 class Ambiguity(Exception):
@@ -324,18 +323,17 @@ class Model:
 
     # ENDED STREAMS
     # Per connection and ID class (stream ID bits 1:0): None until a stream of the class ends, then
-    # [newest, seen], where newest is the index (ID bits 33:2) of the newest ended stream, bit j of
-    # seen marks index newest - 1 - j, and every index more than eight below newest has ended.
-    # Indices are serial numbers modulo 2^32: one less than 2^31 below newest lies at or below it.
+    # [newest, seen], where newest is the index (ID bits 61:2) of the newest ended stream, bit j of
+    # seen marks index newest - 1 - j, and every index more than FLOOR_WINDOW below newest has ended.
+    # Indices are compared over their whole width.
 
     @staticmethod
     def behind(newest, index):
         """How far index lies below newest, or None when it lies above."""
-        distance = (newest - index) & INDEX_MASK
-        return None if distance >> 31 else distance
+        return None if index > newest else newest - index
 
     def record_end(self, conn, sid):
-        index = (sid >> 2) & INDEX_MASK
+        index = sid >> 2
         entry = self.floors[conn][sid & 3]
         if entry is None:
             self.floors[conn][sid & 3] = [index, 0]
@@ -343,9 +341,9 @@ class Model:
         newest, seen = entry
         distance = self.behind(newest, index)
         if distance is None:
-            ahead = (index - newest) & INDEX_MASK
+            ahead = index - newest
             entry[0] = index
-            entry[1] = ((seen << 1 | 1) << (ahead - 1)) & 0xFF if ahead <= FLOOR_WINDOW else 0
+            entry[1] = ((seen << 1 | 1) << (ahead - 1)) & ((1 << FLOOR_WINDOW) - 1) if ahead <= FLOOR_WINDOW else 0
         elif 1 <= distance <= FLOOR_WINDOW:
             entry[1] = seen | 1 << (distance - 1)
 
@@ -354,7 +352,7 @@ class Model:
         if entry is None:
             return False
         newest, seen = entry
-        distance = self.behind(newest, (sid >> 2) & INDEX_MASK)
+        distance = self.behind(newest, sid >> 2)
         if distance is None:
             return False
         return not 1 <= distance <= FLOOR_WINDOW or bool(seen >> (distance - 1) & 1)

@@ -85,13 +85,13 @@ class Http2(unittest.TestCase):
     def test_floor_and_window(self):
         model = armed(quic=(5,))
         # stream 0 stays open in slot 20 while streams 4 to 40 (index 1 to 10) end one after another
-        # in slot 21: the newest is index 10 and the eight below it are marked
+        # in slot 21: the newest is index 10 and the nine below it but index 0 are marked
         model.packet(1, 5, 5, 0, quic_stream(0, 0, b"w"))
         model.credit(20, 1)
         for sid in range(4, 44, 4):
             model.packet(1, 5, 5, 0, quic_stream(sid, 0, b"x", fin=True))
             model.credit(21, 1)
-        self.assertEqual(model.floors[5][0], [10, 0xFF])
+        self.assertEqual(model.floors[5][0], [10, 0x1FF])
         # stream 44 takes slot 21; no resend of streams 4 to 40 raises an event, and stream 0 still
         # finds its slot
         model.packet(1, 5, 5, 0, quic_stream(44, 0, b"y"))
@@ -101,17 +101,19 @@ class Http2(unittest.TestCase):
             self.assertEqual(len(model.events), count, sid)
         model.packet(1, 5, 5, 0, quic_stream(0, 1, b"z", fin=True, with_offset=True))
         self.assertEqual(egress(model, 20)[-1], (b"z", True, True))
-        # stream 0 ends far below the newest; a stream left unused below the marks counts as ended,
-        # and one in the marks that has not ended does not
+        # stream 0 ends ten below the newest and sets its mark; a stream left unused more than
+        # sixteen below the newest counts as ended, and one in the marks that has not ended does not
         model.credit(20, 1)
-        self.assertEqual(model.floors[5][0], [10, 0xFF])
+        self.assertEqual(model.floors[5][0], [10, 0x3FF])
         self.assertTrue(model.known_ended(5, 0))
-        model.record_end(5, 68)
-        self.assertEqual(model.floors[5][0], [17, 0xC0])
-        self.assertTrue(model.known_ended(5, 32))
-        self.assertFalse(model.known_ended(5, 64))
+        model.record_end(5, 80)
+        self.assertEqual(model.floors[5][0], [20, 0xFE00])
+        self.assertTrue(model.known_ended(5, 12))
+        self.assertTrue(model.known_ended(5, 16))
+        self.assertFalse(model.known_ended(5, 44))
         self.assertTrue(model.known_ended(5, 40))
-        self.assertFalse(model.known_ended(5, 72))
+        self.assertFalse(model.known_ended(5, 76))
+        self.assertFalse(model.known_ended(5, 84))
         # ARM clears the floors
         model.write(pm.REG_ARM, 5 | 0x100)
         self.assertEqual(model.floors[5], [None] * 4)
@@ -131,12 +133,43 @@ class Http2(unittest.TestCase):
         self.assertTrue(model.known_ended(5, high))
         self.assertFalse(model.known_ended(5, high + 4))
         self.assertFalse(model.known_ended(5, high - 4))
-        self.assertTrue(model.known_ended(5, high - 4 * 9))
-        # indices are serial numbers: 2^31 or more below the newest lies above it
+        self.assertFalse(model.known_ended(5, high - 4 * 9))
+        self.assertFalse(model.known_ended(5, high - 4 * 16))
+        self.assertTrue(model.known_ended(5, high - 4 * 17))
+        # indices are compared over their whole width: 2^31 or more below the newest lies below it,
+        # and 2^31 or more above it lies above it
         self.assertTrue(model.known_ended(5, high - 4 * ((1 << 31) - 1)))
-        self.assertFalse(model.known_ended(5, high - 4 * (1 << 31)))
+        self.assertTrue(model.known_ended(5, high - 4 * (1 << 31)))
+        self.assertFalse(model.known_ended(5, high + 4 * (1 << 31)))
+        self.assertFalse(model.known_ended(5, high + 4 * ((1 << 32) + 9)))
         model.record_end(5, high + 4 * 3)
-        self.assertEqual(model.floors[5][1], [((high >> 2) + 3) & pm.INDEX_MASK, 0x04])
+        self.assertEqual(model.floors[5][1], [(high >> 2) + 3, 0x04])
+
+    def test_first_frame_behind_later_streams(self):
+        # The packet with stream 0's frame is lost, and streams 4 to 36, then to 64, end before it
+        # comes again: stream 0 has not ended and opens, with sixteen later streams ended too.
+        for last in (36, 64):
+            model = armed(quic=(5,))
+            for sid in range(4, last + 4, 4):
+                model.packet(1, 5, 5, 0, quic_stream(sid, 0, b"x" * 100, fin=True))
+                model.credit(20, 100)
+                self.assertEqual(codes(model, 20)[-1], (pm.SLOT_FREE, 0))
+            model.packet(1, 5, 5, 0, quic_stream(0, 0, b"y" * 100, fin=True))
+            self.assertEqual(codes(model, 20)[-2:], [(pm.STREAM_OPEN, 0), (pm.STREAM_OPEN_HI, 0)])
+            self.assertEqual(egress(model, 20)[-1], (b"y" * 100, True, True))
+
+    def test_new_stream_far_above(self):
+        # A new stream 2^31 + 9 stream indices above its class's newest ended stream, and one
+        # 2^31 - 9 above it, opens.
+        for sid in (0x200000024, 0x1FFFFFFDC):
+            model = armed(quic=(5,))
+            model.packet(1, 5, 5, 0, quic_stream(0, 0, b"x" * 100, fin=True))
+            model.credit(20, 100)
+            self.assertEqual(codes(model, 20)[-1], (pm.SLOT_FREE, 0))
+            model.packet(1, 5, 5, 0, quic_stream(sid, 0, b"y" * 100, fin=True))
+            self.assertEqual(codes(model, 20)[-2:], [(pm.STREAM_OPEN, sid & 0xFFFFFFFF),
+                                                     (pm.STREAM_OPEN_HI, sid >> 32)])
+            self.assertEqual(egress(model, 20)[-1], (b"y" * 100, True, True))
 
     def test_out_of_sync(self):
         model = armed(conns=(1,))

@@ -85,13 +85,15 @@ module pfdm_stream_engine
     logic [1:0] index;      // slot within the connection
   } route_t;
 
-  // Ended streams of one ID class, by index (stream ID bits 33:2): newest is the newest ended stream,
-  // bit j of seen marks index newest - 1 - j, and every index more than eight below newest has
+  // Ended streams of one ID class, by index (stream ID bits 61:2): newest is the newest ended stream,
+  // bit j of seen marks index newest - 1 - j, and every index more than FLOOR_MARKS below newest has
   // ended. valid is clear until a stream of the class ends.
+  localparam int FLOOR_MARKS = 16;
+
   typedef struct packed {
-    logic        valid;
-    logic [31:0] newest;
-    logic [7:0]  seen;
+    logic                   valid;
+    logic [59:0]            newest;
+    logic [FLOOR_MARKS-1:0] seen;
   } floor_t;
 
   typedef struct packed {
@@ -101,7 +103,7 @@ module pfdm_stream_engine
   // A stream ID as the floors take it
   typedef struct packed {
     logic [1:0]  kind;      // ID bits 1:0
-    logic [31:0] index;     // ID bits 33:2
+    logic [59:0] index;     // ID bits 61:2
   } end_key_t;
 
   // One beat, or what is left of it, or a credit return, in the lookup. The rest of its fields
@@ -327,43 +329,40 @@ module pfdm_stream_engine
     return result;
   endfunction
 
-  // A stream as the floors take it: its class and its index, ID bits 33:2. Indices are compared
-  // modulo 2^32 as serial numbers: an index less than 2^31 below a class's newest ended stream lies
-  // at or below it, and any other index lies above it.
+  // A stream as the floors take it: its class and its index, ID bits 61:2. Indices are compared
+  // over their whole width.
   function automatic end_key_t end_key(input logic [61:0] sid);
     end_key_t key;
     key.kind  = sid[1:0];
-    key.index = sid[33:2];
+    key.index = sid[61:2];
     return key;
   endfunction
 
   // Whether index lies above newest
-  function automatic logic index_above(input logic [31:0] newest, input logic [31:0] index);
-    logic [31:0] behind;    // newest - index
-    behind = newest - index;
-    return behind[31];
+  function automatic logic index_above(input logic [59:0] newest, input logic [59:0] index);
+    return index > newest;
   endfunction
 
-  // The mark of an index one to eight below newest: bit j for newest - 1 - j, none otherwise
-  function automatic logic [7:0] mark_of(input logic [31:0] newest, input logic [31:0] index);
-    logic [31:0] gap;       // newest - index - 1
-    gap = newest + ~index;
-    return (gap[31:3] == '0) ? 8'd1 << gap[2:0] : 8'd0;
+  // The mark of an index one to FLOOR_MARKS below newest: bit j for newest - 1 - j, none otherwise
+  function automatic logic [FLOOR_MARKS-1:0] mark_of(input logic [59:0] newest, input logic [59:0] index);
+    logic [60:0] gap;       // newest - index - 1, negative when index is at or above newest
+    gap = {1'b0, newest} + {1'b1, ~index};
+    return (gap[60:4] == '0) ? FLOOR_MARKS'(1) << gap[3:0] : '0;
   endfunction
 
   // The marks of a class seen from an index above its newest: the newest and its marks move down by
-  // the distance, and those more than eight below the index leave the marks.
-  function automatic logic [7:0] marks_from(input floor_t state, input logic [31:0] index);
-    logic [31:0] gap;       // index - newest - 1
-    logic [15:0] moved;
-    gap   = index + ~state.newest;
-    moved = 16'({state.seen, 1'b1}) << gap[2:0];
-    return (state.valid && gap[31:3] == '0) ? moved[7:0] : 8'd0;
+  // the distance, and those more than FLOOR_MARKS below the index leave the marks.
+  function automatic logic [FLOOR_MARKS-1:0] marks_from(input floor_t state, input logic [59:0] index);
+    logic [60:0] gap;       // index - newest - 1, negative when index is at or below newest
+    logic [2*FLOOR_MARKS-1:0] moved;
+    gap   = {1'b0, index} + {1'b1, ~state.newest};
+    moved = (2*FLOOR_MARKS)'({state.seen, 1'b1}) << gap[3:0];
+    return (state.valid && gap[60:4] == '0) ? moved[FLOOR_MARKS-1:0] : '0;
   endfunction
 
   // A freed stream above the newest becomes the newest; one at or below it marks its bit when it is
-  // one to eight below, and is covered already when it is further below.
-  function automatic floor_t floor_record(input floor_t state, input logic [31:0] index);
+  // one to FLOOR_MARKS below, and is covered already when it is further below.
+  function automatic floor_t floor_record(input floor_t state, input logic [59:0] index);
     floor_t next;
     next = state;
     if (!state.valid || index_above(state.newest, index)) begin
@@ -377,8 +376,8 @@ module pfdm_stream_engine
   endfunction
 
   // Whether a stream of the class has ended by its floor: the newest, a marked stream, or one more
-  // than eight below the newest
-  function automatic logic floor_covers(input floor_t state, input logic [31:0] index);
+  // than FLOOR_MARKS below the newest
+  function automatic logic floor_covers(input floor_t state, input logic [59:0] index);
     return state.valid && !index_above(state.newest, index) && (mark_of(state.newest, index) & ~state.seen) == '0;
   endfunction
 
@@ -410,8 +409,8 @@ module pfdm_stream_engine
   // pair is the old newest or one of the two indices, chosen by three compares that run side by
   // side; the marks are those of the old state seen from it, with the other index's mark.
   function automatic floor_t floor_record_pair(input floor_t state,
-                                               input logic first_valid, input logic [31:0] first_index,
-                                               input logic second_valid, input logic [31:0] second_index);
+                                               input logic first_valid, input logic [59:0] first_index,
+                                               input logic second_valid, input logic [59:0] second_index);
     floor_t next;
     logic   first_new;      // the first index lies above the newest, or the class has none
     logic   second_new;
@@ -426,14 +425,14 @@ module pfdm_stream_engine
     next.valid  = state.valid || first_valid || second_valid;
     if (take_second) begin
       next.newest = second_index;
-      next.seen   = marks_from(state, second_index) | (first_valid ? mark_of(second_index, first_index) : 8'd0);
+      next.seen   = marks_from(state, second_index) | (first_valid ? mark_of(second_index, first_index) : '0);
     end else if (take_first) begin
       next.newest = first_index;
-      next.seen   = marks_from(state, first_index) | (second_valid ? mark_of(first_index, second_index) : 8'd0);
+      next.seen   = marks_from(state, first_index) | (second_valid ? mark_of(first_index, second_index) : '0);
     end else begin
       next.newest = state.newest;
-      next.seen   = state.seen | (first_valid ? mark_of(state.newest, first_index) : 8'd0) |
-                    (second_valid ? mark_of(state.newest, second_index) : 8'd0);
+      next.seen   = state.seen | (first_valid ? mark_of(state.newest, first_index) : '0) |
+                    (second_valid ? mark_of(state.newest, second_index) : '0);
     end
     return next;
   endfunction
@@ -1954,8 +1953,8 @@ module pfdm_stream_engine
   end
 
   // ENDED STREAM FLOORS
-  // Each connection keeps, per stream ID class, its newest ended stream and marks of the eight
-  // streams below it, in flops on enables; every stream further below has ended. Every stream is
+  // Each connection keeps, per stream ID class, its newest ended stream and marks of the
+  // FLOOR_MARKS streams below it, in flops on enables; every stream further below has ended. Every stream is
   // recorded when its slot is freed, two cycles after the free leaves the update, and ARM and the
   // sweep clear the connection's floors.
   // The floors are read like the slot ID table, over two cycles into copies that take every write
