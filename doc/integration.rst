@@ -6,8 +6,8 @@ at 914 ps. These notes give what the top level needs to place, supply, test and 
 behaviour is in the Potoo-FDM interface note, and the hand-off views and their limits are in the
 specification (Hand-off views).
 
-The outline is 420.876 x 323.730 um (136,250 um2), which the 52% rule gives for the synthesized
-netlist of the RTL with the ended-stream floors over 32-bit stream indices, and the floorplan script
+The outline is 463.320 x 356.400 um (165,127 um2), which the 52% rule gives for the synthesized
+netlist of the RTL with the ended-stream floors over whole stream indices, and the floorplan script
 sets it as fixed numbers. Layout figures below
 come from run r13 (commit 3a41764) on the earlier outline of 310.986 x 239.220 um, read from its
 databases up to the clock-tree stage, and are kept until a run of the new outline replaces them:

@@ -11,10 +11,10 @@ proc um {value} {
 # OUTLINE
 # Fixed numbers. The 52% rule (standard cells with every scan flop at its SDFH size, and macros,
 # over the core less the keep-out, at 1.3:1) gives this outline for the synthesized netlist of the
-# RTL with the ended-stream floors over 32-bit stream indices (53,663 um2 of cells, 13,514 um2 of
+# RTL with the ended-stream floors over whole stream indices (68,135 um2 of cells, 13,514 um2 of
 # macros), and the floorplan check holds the starting utilization to that rule.
-set die_width   420.876
-set die_height  323.730
+set die_width   463.320
+set die_height  356.400
 set margin      2.16                ;# core to die, a multiple of rows and of the macro grid
 set site_width  0.054
 set row_height  0.27
