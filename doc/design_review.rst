@@ -149,10 +149,12 @@ Severity: high means lost or wrong data or a hang, medium a missed target, low a
      - A late QUIC resend of a finished stream, after its slot was freed, opens the stream again and
        delivers its bytes twice.
      - high
-     - Fixed while the slot stays free. A slot freed at its stream's end keeps that stream's ID, and
-       a later frame of it is discarded without an event. Once a new stream takes the slot, a late
-       frame of the old stream opens it again (interface note, Streams and slots).
-     - bench runs ``quic_reorder`` and ``reopen``
+     - Fixed. A slot freed at its stream's end keeps that stream's ID until a new stream takes it,
+       and each connection keeps per ID class its newest ended stream by its whole index with
+       sixteen marks below it, so a later frame of an ended stream is discarded without an event.
+       A stream that has not reached the block opens unless it lies more than sixteen streams
+       below its class's newest ended stream (interface note, Streams and slots).
+     - bench runs ``quic_reorder``, ``reopen`` and ``slot_reuse``
    * - C4
      - Discarding ingress up to the first ``in_tlast`` after every core reset loses the first packet
        of a connection armed after the reset.

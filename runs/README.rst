@@ -684,6 +684,19 @@ finish detailed routing and a full sign-off run.
        driver lookup of port-driven ``clk`` and ``scan_en``, the pin count of ``VDD`` and ``VSS``);
        picture ``img/place_r26.png``
      - ``timing_r26.rst``
+   * - r27
+     - RTL of 87f977b (the floors over whole 60-bit stream indices with sixteen marks), outline of
+       0d9fe5f, placement of 6de9bdd
+     - placement; the tree stage of the same commit follows
+     - -638.4 after placement (``u_stream_engine.wk_ready`` into ``b_floor_hit[1]``; 17,818 of the
+       26,374 failing endpoints in the floors and their record keys)
+     - -3,728.9 after placement
+     - 
+     - not routed
+     - not routed
+     - 529,783 cells at synthesis (14.7 minutes), 52.0% at the floorplan, 58% after placement;
+       placement 64.8 minutes on 8 threads; picture ``img/place_r27.png``
+     - ``timing_r27.rst``
    * - r20t
      - r20's placement (a9b48e2), tree stage of b2261d1
      - scan stitching and the tree stage to the end of its setup repair, then stopped by an edit of

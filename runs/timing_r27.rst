@@ -1,0 +1,122 @@
+r27: the RTL of 87f977b on the outline of 0d9fe5f
+==================================================
+
+Run r27 lays out the RTL with every repair after the freeze and the ended-stream floors over whole
+60-bit stream indices with sixteen marks (87f977b), on the outline that the 52% rule gives for it
+(0d9fe5f), with the placement stage of 6de9bdd, on eight threads. Figures are the stages' own
+reports, placement estimates at the slow corner.
+
+Synthesis and floorplan
+-----------------------
+
+Synthesis took 14.7 minutes (``1_2_yosys.log``)::
+
+   529783 7.58E+04 cells
+
+That is 123,329 cells more than r26's 406,454 for the same RTL with the floors over 32-bit indices
+and eight marks. The first floorplan, on r26's outline of 420.876 x 323.730 um, read::
+
+  cells with scan flops 68135 um2, macros 13514 um2, utilization 63.2%
+
+beyond the floorplan check's 52% within one point, so the run was stopped there and the outline
+derived again (0d9fe5f). The floorplan of 0d9fe5f (``2_floorplan.log``)::
+
+  die 463.320 x 356.400 um, core less keep-out 156997 um2
+  cells with scan flops 68135 um2, macros 13514 um2, utilization 52.0%
+
+Placement
+---------
+
+``3_place.log``::
+
+  supply pins disconnected: 1093704
+  [INFO RSZ-0038] Inserted 72140 buffers in 24528 nets.
+  [INFO RSZ-0038] Inserted 36551 buffers in 16543 nets.
+  [INFO GPL-1014] Final placement area: 85177.21 (+12.08%)
+  step global_placement done at 55.2 min
+  [INFO RSZ-0038] Inserted 7237 buffers in 1387 nets.
+  step repair_design done at 63.6 min
+  supply pins connected again: 1242104
+  step detailed_placement done at 64.8 min
+
+So 64.8 minutes against r26's 104.9, on the same stage and thread count; r26 shared the machine
+with other runs for part of its time, so the two times do not compare the stage. Timing
+(``place_report.tcl`` on a copy of ``3_place.odb``, ``3_place_timing.rpt``)::
+
+  Design area 92959 um^2 58% utilization.
+  worst slack max -638.41
+  tns max -3728852.00
+
+Setup fails on 26,374 endpoints (one path per endpoint, grouped by start and end register). The
+floors, their record registers and the record's slot keys own 17,818 of them in 28 families. Most
+of the rest are the slot ID table's read into its near copies (-230.8 ps), the release engine's
+ready fan-out (-359.4 ps) and the walker's lane copies (-168.5 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - endpoints
+     - worst (ps)
+   * - ``u_stream_engine.wk_ready``
+     - ``b_floor_hit``
+     - 2
+     - -638.4
+   * - ``floor_write_conn``
+     - ``wk_floor``
+     - 90
+     - -521.5
+   * - ``wk_ready``
+     - ``b_floor``
+     - 259
+     - -503.4
+   * - ``floor_write_conn``
+     - ``wk_skid_floor``
+     - 231
+     - -456.0
+   * - ``floor_write_conn``
+     - ``near_floor``
+     - 2,191
+     - -447.8
+   * - ``floor_write``
+     - ``x_floor_group``
+     - 556
+     - -442.9
+   * - ``wk_ready``
+     - ``b_id_table``, ``b_match_*``, the connection macro's read
+     - 17
+     - -443.0
+   * - ``u_frame_walker.wk_conn``
+     - ``b_id_table``
+     - 2
+     - -421.6
+   * - ``r_lane``
+     - ``x_floor_group``
+     - 1,793
+     - -377.9
+   * - ``u_release.rel_ready``
+     - ``rel_ready_copy``, ``entry_slot_match``
+     - 18
+     - -359.4
+
+The worst path spends about 600 ps in repeaters: ``wk_ready`` crosses to the lookup's load select
+through six repeaters (323 ps), then through five more (230 ps) to the select of ``b_floor``, and
+the 60-bit compare of ``key_covered`` follows. The write families are the floors' write bypass,
+the compare of ``floor_write_conn`` with each copy's connection fanned out to the copies' 308 bits,
+also mostly repeaters. The floors' copies and their two-cycle reads were sized for 164 bits a
+connection; at 308 they spread further, and the RTL gives them no retiming. The intake's compare
+with the slot ID copies, r26's worst family at -426.7 ps, reads -421.6 ps.
+
+The floorplan check on the placed database passes every item but one: one clock gate stands 21.4
+um from the centre of its sinks, against 20 um. Picture ``img/place_r27.png``.
+
+Supply pins in the later repairs
+--------------------------------
+
+The tree stage's setup repair (r24: 51 minutes) and the global-route stage's repairs (r25: 46
+minutes) were profiled for the supply-pin cost that slowed the placer's rebuffering. On the CI's
+quick placement of 0d9fe5f, ``repair_timing -setup`` with the supply pins connected had its samples
+in the timer (``sta::Sim::simTimingSense``, ``sta::PathVisitor::visitEdge``, parasitic reduction)
+and in ``odb::dbITerm::getInst`` (2 to 4%), with no sample in a net's pin count (``perf record``,
+60 and 45 seconds, two threads). The repairs keep their supply pins connected.

@@ -6,34 +6,39 @@ finds the frames, checks each against its stream's record and credit, stores the
 cells and releases every stream's bytes in order to host DMA on a second 512-bit AXI4-Stream. It is
 closed flat in ASAP7 at 1.09375 GHz (914 ps) with 12 SRAM macros.
 
-![placed layout of r26, the RTL of 78e45c0](runs/img/place_r26.png)
+![placed layout of r27, the RTL of 87f977b](runs/img/place_r27.png)
 
 ## Status
 
 The design is not signed off, and no layout of the present RTL has been routed. Since the RTL
 freeze at 3a41764 the RTL has taken the repairs listed below, each with a failing test as its
 reason, and retimings, each with a failing setup figure as its reason and an assertion that it
-changes nothing at the ports. The newest repair (78e45c0) makes the ended-stream floors record
-every freed stream: per ID class the newest ended stream by its 32-bit index and eight marks below
-it, so that a late resend of an ended stream is discarded whatever its ID and however many streams
-have ended since. The bench, mutants, coverage, the bench from random register values, the proofs,
-the four-state reset run and the flow through placement pass on it in a local run of the CI
-script on 5bf7060, whose changes since 78e45c0 are the outline, the placement stage and the bench
-run `reopen`, which now also arms connections beside waiting packet starts of other connections.
+changes nothing at the ports. The newest repair (87f977b) keeps the ended-stream floors over whole
+60-bit stream indices with sixteen marks below each ID class's newest ended stream. A late resend
+of an ended stream is still discarded whatever its ID and however many streams have ended since,
+and a stream that has not reached the block now opens when its first frame comes behind up to
+sixteen later ended streams of its class, or any distance above the newest one. One that lies more
+than sixteen streams below its class's newest ended stream is still taken as ended
+(`late_first_frame` in `signoff/pending`). The bench, mutants, coverage, the bench from random
+register values, the proofs, the four-state reset run and the flow through placement pass on it in
+a local run of the CI script on 0d9fe5f.
 
-Synthesis of that RTL gives 406,454 cells (r26), 53,164 more than the RTL of 2a83a2f with the
-16-bit floors, on the outline that the 52% rule gives for it, 420.876 x 323.730 um (c91eee9).
-Run r26 places that RTL (`runs/timing_r26.rst`). Its placement took 104.9 minutes on eight
-threads, against r24's 237.5, once two costs that stack samples and a profile found in the
-timing-driven placer's repair were taken away (253d1a3, 6de9bdd): the lookup of a net's driver walked every
-pin of the port-driven `clk` and `scan_en` nets, and the rebuffering counted the 421,252 pins of
-`VDD` and of `VSS` for every instance that it looked at. During global placement and its repair
-each port drives its loads through one buffer, and the supply pins are disconnected, and both are
-undone before detailed placement. r26 placed at -426.7 ps (TNS -924.9 ns), worst the intake's
-compare of the beat's parts with the slot ID copies, then the walker's `s1_cont` into its look
-registers (-278.1 ps). The run stopped after its tree stage, before the tree's repairs, and its
-databases are not kept; no layout of this RTL is routed, signed off or carries B0. The last routed layout is r8
-(05b5292) and the last sign-off run r6's (3ca68d1), both of older RTL.
+Synthesis of that RTL gives 529,783 cells (r27), 123,329 more than with the floors over 32-bit
+indices and eight marks, on the outline that the 52% rule gives for it, 463.320 x 356.400 um
+(0d9fe5f). Run r27 placed it in 64.8 minutes on eight threads at -638.4 ps (TNS -3,728.9 ns), worst
+the floors: `wk_ready` into the lookup's floor match, the floors' write bypass into their copies
+and the record's copies, 17,818 of the 26,374 failing endpoints, each path mostly repeaters
+(`runs/timing_r27.rst`). The intake's compare with the slot ID copies reads -421.6 ps. The run goes
+on into its tree stage; no layout of this RTL is routed, signed off or carries B0. The last routed
+layout is r8 (05b5292) and the last sign-off run r6's (3ca68d1), both of older RTL.
+
+Run r26 placed the RTL of 78e45c0 (the floors over 32-bit indices) at -426.7 ps (TNS -924.9 ns) in
+104.9 minutes (`runs/timing_r26.rst`), once two costs that stack samples and a profile found in the
+timing-driven placer's repair were taken away (253d1a3, 6de9bdd): the lookup of a net's driver
+walked every pin of the port-driven `clk` and `scan_en` nets, and the rebuffering counted the
+421,252 pins of `VDD` and of `VSS` for every instance that it looked at. During global placement and
+its repair each port drives its loads through one buffer, and the supply pins are disconnected, and
+both are undone before detailed placement. A profile of the setup repair found no such cost there.
 
 Runs r24 and r25 below are of the RTL of 2a83a2f, which has every other repair but not the floors'
 one, on the outline of 398.034 x 306.180 um.
@@ -78,36 +83,36 @@ latest routed design: -28.0 ps at SS after its ECO routing by the stage's own ex
 The open items, each with its figure and cause, are in `signoff/pending`: a routed and signed-off
 A0 of the present RTL and B0 built on it, setup at SS (r24's placed families and its tree), the
 size, port skew and slew at sign-off, routing, the normal-path latency of 19 cycles, the
-ended-stream floors' rule for a stream whose first frame comes after nine later streams of its
-class have ended, and the two surviving mutants. Every SRAM has a typical-only timing model, so every timing figure that crosses a macro is
+ended-stream floors' rule for a stream that has not reached the block and lies more than sixteen
+streams below its class's newest ended stream, and the two surviving mutants. Every SRAM has a typical-only timing model, so every timing figure that crosses a macro is
 an estimate. The design is flat, so flat timing across a hierarchy does not apply.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench` (`signoff run --only lock,design,bench,mutants,coverage,goals`) in a local run of the CI script, 5bf7060 (RTL of 78e45c0) | closed |
-| mutants caught | 85% of all, 70% of control | 29 of 30 with one more proved equivalent, 19 of 20; the walker's fill term survives, argued and not proven, and the stream engine's `is_credit` with its valid stuck changes only idle event data (`signoff/pending`). Outside the draw, the connection compare of each of the walker's three connection copies, inverted for arms, fails `reopen` | as above, 5bf7060 | closed |
-| line and branch coverage | 90% each | 99.63% lines (4,554 of 4,571), 99.46% branches (1,665 of 1,674) | as above, 5bf7060 | closed |
-| release engine head invariant and register copies, realigner ready copies | proofs pass, failing variants fail | all three proved; the head and realigner variants fail | `make formal` in a local run of the CI script, 5bf7060 | closed |
-| four-state reset run | no unknown control output, no RTL assertion fails | 906 samples, all known, no assertion error | `make reset-xcheck` in a local run of the CI script, 5bf7060 | closed |
-| bench from random register values | every run passes | 24 of 24 runs (the bench's 12 runs on seeds 1 and 2, every register, memory and bench variable without an initial value at a random start); the RTL of 5853150 fails all 24 on an assertion at its first edges | `make bench-random` in a local run of the CI script, 5bf7060 | closed |
+| bench runs pass | 12 of 12 | 12 of 12 (16 of 16 items) | `make bench` (`signoff run --only lock,design,bench,mutants,coverage,goals`) in a local run of the CI script, 0d9fe5f (RTL of 87f977b) | closed |
+| mutants caught | 85% of all, 70% of control | 29 of 30 with one more proved equivalent, 19 of 20; the walker's fill term survives, argued and not proven, and the stream engine's `is_credit` with its valid stuck changes only idle event data (`signoff/pending`). Outside the draw, the connection compare of each of the walker's three connection copies, inverted for arms, fails `reopen` | as above, 0d9fe5f | closed |
+| line and branch coverage | 90% each | 99.63% lines (4,552 of 4,569), 99.46% branches (1,665 of 1,674) | as above, 0d9fe5f | closed |
+| release engine head invariant and register copies, realigner ready copies | proofs pass, failing variants fail | all three proved; the head and realigner variants fail | `make formal` in a local run of the CI script, 0d9fe5f | closed |
+| four-state reset run | no unknown control output, no RTL assertion fails | 906 samples, all known, no assertion error | `make reset-xcheck` in a local run of the CI script, 0d9fe5f | closed |
+| bench from random register values | every run passes | 24 of 24 runs (the bench's 12 runs on seeds 1 and 2, every register, memory and bench variable without an initial value at a random start); the RTL of 5853150 fails all 24 on an assertion at its first edges | `make bench-random` in a local run of the CI script, 0d9fe5f | closed |
 | Murphi models | pass within 300 s each on two threads | reassembly 4.29 M states in 78 s (window of three units), pipeline 2.64 M states in 159 s; both pass, and the copy with each of their 12 rules switched off fails with its own error | `MODEL_THREADS=2 make model`, 98d9f87 | closed |
-| sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in a local run of the CI script, 5bf7060 | closed |
-| in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in a local run of the CI script, 5bf7060 | open |
-| cells | about 48,000 (the size check allows 72,000 at synthesis) | 406,454 at synthesis of 78e45c0 (r26), most of the growth over 2a83a2f the floors of ended streams over 32-bit stream indices (about 16,200 flops); 353,290 at 2a83a2f (r24); 343,773 at ae55ce6 (r22), 66,489 more than at 409657d, most of them the floors of ended streams; 277,284 at 409657d (r21), 270,512 at 34d6e76 (r20), 262,422 at 35662f2 (r19), 222,704 at 8c42d45 (r17), 168,263 at 84e9852 (r14). The stream engine's table of 256 whole stream IDs (15,872 flops, with two enable cells a bit since 35662f2) and the floors of ended streams (10,496 flops, their copies and their two-cycle reads) are most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r26, 78e45c0; r24, 2a83a2f; r22, ae55ce6; r7, d775cec | open (`signoff/pending`) |
-| setup at SS, placed | -46 ps (5% of the period) | -426.7 ps, TNS -924.9 ns (r26, the RTL of 78e45c0: the intake's compare of the beat's parts with the slot ID copies, then the walker's `s1_cont` into its look registers at -278.1 ps); r24, the RTL of 2a83a2f: -297.7 ps, TNS -392.7 ns on 4,671 endpoints (the cell pool's clear from the sweep flop, then `wk_ready` into the stream engine at -221.4 ps, the stream-ID table's write at -206.7 ps and the release engine's ready copies at -164.5 ps); r21 (409657d) read -229.8 ps, TNS -19.0 ns, r20 -139.4 ps, r19 -246.5 ps, r17 -316.3 ps | r26, 6de9bdd; r24, 2a83a2f | open |
+| sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in a local run of the CI script, 0d9fe5f | closed |
+| in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in a local run of the CI script, 0d9fe5f | open |
+| cells | about 48,000 (the size check allows 72,000 at synthesis) | 529,783 at synthesis of 87f977b (r27), 123,329 more than at 78e45c0 for the floors of ended streams over whole 60-bit stream indices with sixteen marks (about 30,400 flops with copies and keys); 406,454 at 78e45c0 (r26), the floors over 32-bit indices with eight marks (about 16,200 flops); 353,290 at 2a83a2f (r24); 343,773 at ae55ce6 (r22), 66,489 more than at 409657d, most of them the floors of ended streams; 277,284 at 409657d (r21), 270,512 at 34d6e76 (r20), 262,422 at 35662f2 (r19), 222,704 at 8c42d45 (r17), 168,263 at 84e9852 (r14). The stream engine's table of 256 whole stream IDs (15,872 flops, with two enable cells a bit since 35662f2) and the floors of ended streams (19,712 flops, their copies and their two-cycle reads) are most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r27, 87f977b; r26, 78e45c0; r24, 2a83a2f; r22, ae55ce6; r7, d775cec | open (`signoff/pending`) |
+| setup at SS, placed | -46 ps (5% of the period) | -638.4 ps, TNS -3,728.9 ns (r27, the RTL of 87f977b: `wk_ready` into the lookup's floor match, then the floors' write bypass into their copies at -521.5 ps, 17,818 of 26,374 failing endpoints in the floors and their record keys); -426.7 ps, TNS -924.9 ns (r26, the RTL of 78e45c0: the intake's compare of the beat's parts with the slot ID copies, then the walker's `s1_cont` into its look registers at -278.1 ps); r24, the RTL of 2a83a2f: -297.7 ps, TNS -392.7 ns on 4,671 endpoints (the cell pool's clear from the sweep flop, then `wk_ready` into the stream engine at -221.4 ps, the stream-ID table's write at -206.7 ps and the release engine's ready copies at -164.5 ps); r21 (409657d) read -229.8 ps, TNS -19.0 ns, r20 -139.4 ps, r19 -246.5 ps, r17 -316.3 ps | r27, 0d9fe5f; r26, 6de9bdd; r24, 2a83a2f | open |
 | setup at SS, tree stage | | r25 (r24's tree, hold stage of 1112434): -116.4 ps (TNS -142.4 ns) and hold -0.6 ps after the hold repair with delay cells (estimates); r25's global-route stage (d2fc9a2): -148.5 ps (TNS -197.8 ns) before its repairs and -92.9 ps (TNS -74.2 ns), hold -8.2 ps after them, with the global routes' parasitics; r24: -394.6 ps (TNS -1,031.9 ns) on the built tree before the stage's repairs, -106.1 ps (TNS -114.0 ns, 7,141 endpoints) after its setup repair and useful skew, -295.2 ps (TNS -170.6 ns) and hold -55.5 ps after its buffer-only hold repair (estimates); -20.2 ps after the stage's setup repair, before its hold repair, on r20's placement (estimate); r15 read -45.2 ps, TNS -4.35 ns after the hold repair (estimate) | r25, 1112434 and d2fc9a2; r24, c716166; r20t, b2261d1; r15, c2a5c8f | measured |
-| A0 layout of the present RTL | routed, SIGNOFF PASS | placed, not routed: r26 (RTL of 78e45c0) placed at -426.7 ps (TNS -924.9 ns) in 104.9 minutes and went on into its tree stage; the last routed layout is r8 (05b5292) and the last sign-off run r6's (3ca68d1), both of older RTL | r26, 6de9bdd | open (`signoff/pending`) |
+| A0 layout of the present RTL | routed, SIGNOFF PASS | placed, not routed: r27 (RTL of 87f977b) placed at -638.4 ps (TNS -3,728.9 ns) in 64.8 minutes and went on into its tree stage; the last routed layout is r8 (05b5292) and the last sign-off run r6's (3ca68d1), both of older RTL | r27, 0d9fe5f | open (`signoff/pending`) |
 | setup and hold, sign-off | 0 at every corner | setup at SS -96.5 ps (616 of 53,288 endpoints, TNS -6.0 ns), TT and FF met; hold met at every corner; shift mode met (r6). r8 after detailed routing: -69.7 ps, TNS -5.4 ns, and -28.0 ps after its ECO routing (stage's extraction), no complete sign-off run | r6, 3ca68d1; r8, 05b5292 | open |
 | slew | 100 ps data, 60 ps clock | 321 pins over at SS (84 at TT, 49 at FF), worst 241 ps, most of them data repeaters across a payload macro, with clock buffer inputs among them at 142 to 151 ps | r6, 3ca68d1 | open |
-| utilization at the start | 52% | 52.0% at 78e45c0 on the outline that the rule gives for it | r26 and the local CI run, c91eee9 and 6de9bdd | closed |
+| utilization at the start | 52% | 52.0% at 87f977b on the outline that the rule gives for it | r27 and the local CI run, 0d9fe5f | closed |
 | utilization, final | | 57.8% of the core less the keep-out (cells 28,991 um2, macros 13,514 um2) | r8, 05b5292 (`make layout-figures`) | measured |
-| die outline | 1.3:1 | 420.876 x 323.730 um, 136,250 um2 (52% rule on the netlist of 78e45c0) | r26, c91eee9 | closed |
+| die outline | 1.3:1 | 463.320 x 356.400 um, 165,127 um2 (52% rule on the netlist of 87f977b) | r27, 0d9fe5f | closed |
 | scan chains | 16, no domain mixed | 15 chains of 1,775 or 1,776 flops in `clk`, one of 80 in `apb_clk`, each starting at the flop nearest its `scan_in` pin; shift simulation of the final netlist: none wrong (`make scan-shift`) | r8, 05b5292 | closed |
 | clock tree | 60 ps clock slew, port registers within 45.7 ps of the mean arrival | r24's tree before its repairs: port registers -50.2 to +60.6 ps from their mean at SS (estimate); every port register within 41.9 ps of the mean (r15, estimate); sign-off read 55.6 ps on r6; on the RTL of 8c42d45 the registers' arrivals spread over 253.6 ps once the gate clones are hung (r17, estimate) | r24, c716166; r15, c2a5c8f; r6, 3ca68d1; r17, 205d4d7 | open |
 | hold repair | hold buffers under 10% of cell area | 0.64% of cell area (184 um2) | r8, 05b5292 (`make layout-figures`) | closed |
 | SLVT share | 28% of cells | 11.1% of 236,756 cells | r8, 05b5292 (`make layout-figures`) | closed |
 | B0 exposure at A0 | 3% of instances added, 2% moved | 0 hold endpoints at 10 ps uncertainty and 2,853 pins over a 75 ps transition, against 7,103 instances (3%) | r8, 05b5292 (`make layout-figures`) | closed |
-| B0 sign-off against its A0 | B0 built on the routed A0 of the present RTL: under 3% of instances added and 2% of cells moved, no setup loss, SIGNOFF PASS with the goals that `make b0-goals` derives from that A0 | not run: no A0 of the present RTL is routed (r26 is placed and in its tree stage); the last B0 repair, e5, was an estimate before routing on r6's database | r26, 6de9bdd; e5 on r6, 3ca68d1 | open (`signoff/pending`) |
+| B0 sign-off against its A0 | B0 built on the routed A0 of the present RTL: under 3% of instances added and 2% of cells moved, no setup loss, SIGNOFF PASS with the goals that `make b0-goals` derives from that A0 | not run: no A0 of the present RTL is routed (r27 is placed and in its tree stage); the last B0 repair, e5, was an estimate before routing on r6's database | r27, 0d9fe5f; e5 on r6, 3ca68d1 | open (`signoff/pending`) |
 | global routing | no overflow (review row R9) | none (r25 at its global-route stage: 429,183 nets, before the stage's repairs; r6: 227,627 nets; r13 at its global-route stage) | r25, d2fc9a2; r6, 3ca68d1; r13, 3a41764 | closed |
 | detailed routing | no marker | 2 markers, 72 minutes, 42.9 GB (r8); ECO routing of the whole design 2 markers, 73 minutes, 44.5 GB | r8, 05b5292 | open |
 | DRC, LVS | the deck's judged rules; traced connectivity | pass | r6, 3ca68d1 | closed |
@@ -142,8 +147,9 @@ checks:
 | a QUIC frame without LEN that reaches 2^32 gives PROTOCOL | 844953e, 695ee33 | `frames`: STREAM_OVERRUN value 43 on slot 24, cycle 19506 |
 | QUIC_OTHER carries the decoded frame type | 8e053b1 | `frames`: QUIC_OTHER value 0x40, cycle 19653 |
 | slots match the whole stream ID, and a freed slot remembers its ended stream | 59bcdb6, 0eb6952 | `slot_reuse`: stream 8193's bytes on stream 1's slot, cycle 38728; `quic_reorder`: a resend opened its stream again, cycle 1407 |
-| a late frame of an ended stream opens nothing after a new stream has taken the ended stream's slot: each connection keeps a floor and eight marks of ended streams per ID class | 9ebf70d, 482e298 | `slot_reuse`: STREAM_OPEN value 4 on slot 89, cycle 39288 |
-| the floors record every freed stream: per ID class the newest ended stream by its index (ID bits 33:2, compared modulo 2^32) and marks of the eight below it, every stream further below having ended | 78e45c0 | `slot_reuse` on the RTL of b73d75f, each new case alone in the run: STREAM_OPEN of stream 36 on slot 102 while stream 0 stays open (cycle 41205); STREAM_OPEN of 36 on slot 121 where stream 48's was expected (cycle 41194); STREAM_OPEN of 262144 on slot 125 (cycle 40505); random QUIC peers, a resend's STREAM_OPEN on slot 142 (cycle 41802) |
+| a late frame of an ended stream opens nothing after a new stream has taken the ended stream's slot | 9ebf70d, 482e298 | `slot_reuse`: STREAM_OPEN value 4 on slot 89, cycle 39288 |
+| the floors record every freed stream, so a late resend of an ended stream is discarded whatever its ID and however many streams have ended since | 78e45c0 | `slot_reuse` on the RTL of b73d75f, each new case alone in the run: STREAM_OPEN of stream 36 on slot 102 while stream 0 stays open (cycle 41205); STREAM_OPEN of 36 on slot 121 where stream 48's was expected (cycle 41194); STREAM_OPEN of 262144 on slot 125 (cycle 40505); random QUIC peers, a resend's STREAM_OPEN on slot 142 (cycle 41802) |
+| the floors keep the whole stream index (ID bits 61:2, compared over its width) and sixteen marks below the newest, so a stream that has not reached the block opens behind up to sixteen later ended streams of its class and at any distance above the newest | 87f977b | `slot_reuse` on the RTL of c4fa65e: drain times out with slot 100 (stream 0 of connection 25, its first frame held back behind nine ended streams) still expecting its 100 bytes, cycle 73465; with only the far-stream cases in the run, slot 116 (stream 0x200000024 of connection 29) still expects its 100 bytes, cycle 72921 |
 | a credit operation marks its slot as possibly freed only when the stream has ended, and a side return joins only while its connection has no beat in the lookup | 997ecdc, ab04815 | `workload`, rate mix: 349.0 Gb/s against 400 |
 | retiming: the CLOSE refund selects its bank by the job's own flop, not by the register block's `close_slot` | 917f54c | setup at SS after placement: -128.6 ps from `u_regs.close_slot[0]` (r17); an assertion in the stream engine checks that the two agree in every CLOSE job, and in a copy of the RTL of c135f72 that takes the refund from the other bank, without that assertion, `credit` fails at the ports (CONN_OVERRUN on slot 172, cycle 10473) and so does `reopen` (slot 36, cycle 2746) |
 | retiming: the slot ID table is read a cycle ahead, at the walker's s3 connection, into copies that load with the walker's output and skid registers; the table's flops load by enable instead of 256 clock gates; the payload writer reads its own copy of the parts' valid, lane and end fields | c135f72, 35662f2 | setup at SS after placement (r17): -316.3 ps from `beat_skid_valid` to `b_id_table`, -229.0 ps from `u_frame_walker.wk_parts[305]` to `pw_valid`; r17's tree stage hung the table gates' 1,024 clones 83.5 ps after the free registers on average; the bench asserts in every cycle that each copy equals its source |
@@ -184,7 +190,7 @@ must fail) and the proof of its register copies, the bench, mutants, coverage an
 `signoff`, synthesis and the flow through placement, the floorplan check (first on a deliberately
 broken database, where it must fail) and `signoff run --early` on the placed database with A0's
 and with B0's configuration. It took 42 minutes in a clean checkout of commit 5bf7060 on this
-machine with nothing else running, and 100 minutes on 6de9bdd while a placement on eight threads
+machine with nothing else running, and 60 minutes on 0d9fe5f while a placement on eight threads
 shared it.
 CI places without timing repair; `make place` runs the timing-driven placement and repair.
 
