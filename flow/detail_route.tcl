@@ -7,17 +7,18 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ROUTE
 # The router holds every worker of a batch until the batch ends, about 25 MB each whatever its
 # size, and a batch takes up to 1,024 workers from one quarter of the die. With the default
-# workers of 7 gcells that came to 38 GB on this die, so the iterations are run one by one with
-# workers of 11 gcells, about 500 to a quarter and 25 GB in all. The first two iterations reroute
-# every net, the rest only around violations; the seed stays at its default so that a run at the
-# same thread count repeats exactly.
+# workers of 7 gcells that came to 38 GB on r8's die, and workers of 11 gcells, about 500 to a
+# quarter, peaked at 42.9 GB there. The die of 463.320 x 356.400 um has about 2.1 times that area, so
+# workers of 16 gcells keep about 500 to a quarter. The iterations run one by one. The first two
+# reroute every net, the rest only around violations; the seed stays at its default so that a run
+# at the same thread count repeats exactly.
 set route_steps {
-  {11  0 3 8  0  8 0.95 1 1}
-  {11 -5 3 8  8  8 0.95 1 1}
-  {11  0 8 8 32 16 0.95 0 0}
-  {11 -3 8 8 32 16 0.95 0 0}
-  {11 -6 8 8 32 16 0.95 0 0}
-  {11 -9 8 8 32 16 0.95 0 0}
+  {16  0 3 8  0  8 0.95 1 1}
+  {16 -8 3 8  8  8 0.95 1 1}
+  {16  0 8 8 32 16 0.95 0 0}
+  {16 -4 8 8 32 16 0.95 0 0}
+  {16 -8 8 8 32 16 0.95 0 0}
+  {16 -12 8 8 32 16 0.95 0 0}
 }
 detailed_route \
   -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
