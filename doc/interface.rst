@@ -209,8 +209,8 @@ mark, and one further below is covered already. Every freed stream is therefore 
 free on. ``ARM`` and a core reset clear the connection's floors, and ``CLOSE`` records nothing.
 
 A stream that has not reached the block has not ended there, and its first frame opens it as long
-as the stream lies above ``N - 16``: a first frame that the network holds back behind up to sixteen
-later streams of its class that each end and are returned opens its stream, and so does a new
+as its index is ``N - 16`` or more. A first frame that the network holds back behind up to sixteen
+later streams of its class, each ended and returned, therefore opens its stream, and so does a new
 stream any distance above ``N``. The floors keep a bounded set, so a stream that lies more than
 sixteen streams below its class's ``N`` and has not reached the block is taken as ended: its first
 frame, if it still comes, is discarded without an event and the stream never opens. That needs the

@@ -120,3 +120,26 @@ quick placement of 0d9fe5f, ``repair_timing -setup`` with the supply pins connec
 in the timer (``sta::Sim::simTimingSense``, ``sta::PathVisitor::visitEdge``, parasitic reduction)
 and in ``odb::dbITerm::getInst`` (2 to 4%), with no sample in a net's pin count (``perf record``,
 60 and 45 seconds, two threads). The repairs keep their supply pins connected.
+
+Tree stage
+----------
+
+The tree stage of 6de9bdd (``4_cts.log``) took 55.5 minutes::
+
+  clock gates: 124 split into 1035 of at most 20 flops
+  clk leaf buffers: 3098, 3098 of them free of clock gates
+  port registers: 2024, late on 16 leaves and 68 clock gates
+  clock gates raised for late port registers: 8 of 68
+  port taps: 16 of 16 groups
+   232.53 setup skew
+  [INFO RSZ-0038] Inserted 21746 buffers in 10445 nets.
+  worst slack min -136.6
+  worst slack max -844.8
+  tns max -6563392.5
+  clk port registers: 1990, mean 521.6 ps at SS (all registers 496.3)
+  earliest u_realign.out_tdata[143]$_DFF_P_ -54.8 ps, latest u_ingress.skid_data[326]$_DFF_P_ +49.2 ps from that mean
+
+So the built tree, before the setup and hold repairs, reads -844.8 ps (TNS -6,563.4 ns) and hold
+-136.6 ps, against r24's -394.6 ps and -144.5 ps at the same point. The port registers spread from
+54.8 ps before to 49.2 ps after their mean, over the 45.7 ps limit on both sides (estimates, placement
+parasitics).
