@@ -143,3 +143,45 @@ So the built tree, before the setup and hold repairs, reads -844.8 ps (TNS -6,56
 -136.6 ps, against r24's -394.6 ps and -144.5 ps at the same point. The port registers spread from
 54.8 ps before to 49.2 ps after their mean, over the 45.7 ps limit on both sides (estimates, placement
 parasitics).
+
+Setup repair
+------------
+
+The tree stage's setup repair (``4_cts_setup.log``, ``repair_timing -setup -setup_margin 10
+-repair_tns 20``) worked for 110 minutes on the worst fifth of the endpoints, and useful skew
+followed::
+
+  [INFO RSZ-0099] Repairing 7801 out of 39008 (20.00%) violating endpoints...
+      final |      42 |    2800 |       62 |      3 |    60 |    +0.0% | -473.525 |  -601535.4 | -4617750.5 |  33404 | u_stream_engine.b_floor_hit\[0\]$_DFF_P_/D
+  [INFO RSZ-0051] Resized 2800 instances: 243 up, 0 up match, 0 down, 2557 VT
+  step repair_setup done at 113.2 min
+  useful skew round 1: 1622 buffers, 8750 registers
+  useful skew round 2: 2006 buffers, 8165 registers
+  useful skew round 3: 2241 buffers, 7353 registers
+  worst slack max -431.4
+  tns max -4198513.0
+  step useful_skew done at 126.3 min
+
+So -844.8 ps became -473.5 ps by the repair, the floors' match still the worst endpoint, and
+-431.4 ps (TNS -4,198.5 ns) with useful skew, against r24's -106.1 ps at the same point. The
+repair's progress table prints only its first and last rows, so the stage shows nothing between
+them; two stack samples in its second hour stood in the unbuffer move's slack estimate and in the
+timer's arrival search.
+
+Hold repair
+-----------
+
+The hold stage of 1112434 (``4_cts_hold.log``, delay cells freed, 40 ps of setup kept) took 28.6
+minutes::
+
+  [INFO RSZ-0046] Found 15029 endpoints with hold violations.
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  [INFO RSZ-0032] Inserted 14890 hold buffers.
+  worst slack min -48.2
+  worst slack max -439.5
+  tns max -4351212.0
+
+Hold is left at -48.2 ps and setup at -439.5 ps (TNS -4,351.2 ns), placement estimates. The
+global-route stage of the same commit started after it and was stopped with the session's runs
+before it ended; no figure of it is kept. The databases of the run up to ``4_cts.odb`` stay in the
+run's build folder, outside the repository.
