@@ -108,14 +108,42 @@ detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
 step_done reroute
 
+# CHECKPOINT
+# The stage's database is written here, before the report. On r27 the report's global-route
+# estimate stopped the stage with EST-0005 (no global routes) after 218 minutes, and the repaired,
+# rerouted design was lost. This copy is no make target, so a failure below does not delete it.
+write_db $::env(RESULTS_DIR)/5_1_grt_reroute.odb
+set unguided 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+puts "grt: nets of two or more pins without guides: $unguided"
+step_done checkpoint
+
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 20
 step_done antennas
 
 # The report is of the functional mode. With test_mode free, its port reaches the APB reset stage
 # through the bypass under the crossing bound, a path that neither mode has (r5: -283.9 ps free,
-# -49.1 ps with the case analysis).
-estimate_parasitics -global_routing
+# -49.1 ps with the case analysis). Where the router holds no global routes after the reroute
+# (EST-0005, r27), the report says so and reads the repairs' parasitics instead: the first
+# route's for unchanged nets, placement estimates for changed ones.
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "grt: no global-route parasitics after the reroute ($message); report of the repairs' parasitics"
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    set file [lsearch -inline -glob $spef_files "*${corner}*"]
+    if {$file eq ""} {
+      set file [lindex $spef_files 0]
+    }
+    read_spef -corner $corner $file
+  }
+}
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 report_worst_slack -max -digits 1
@@ -123,5 +151,8 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
-write_guides $::env(RESULTS_DIR)/5_1_grt.guide
+# Detailed routing reads the guides in the database; the file is for viewing.
+if {[catch {write_guides $::env(RESULTS_DIR)/5_1_grt.guide} message]} {
+  puts "grt: guide file not written ($message)"
+}
 step_done write

@@ -687,14 +687,16 @@ finish detailed routing and a full sign-off run.
    * - r27
      - RTL of 87f977b (the floors over whole 60-bit stream indices with sixteen marks), outline of
        0d9fe5f, placement of 6de9bdd
-     - the tree stage with its setup and hold repairs; global route started and stopped with the
-       session's runs
+     - the tree stage with its setup and hold repairs; the global-route stage of fbfac59 to its
+       reroute, then stopped on EST-0005 before writing its database
      - -638.4 after placement (``u_stream_engine.wk_ready`` into ``b_floor_hit[1]``; 17,818 of the
        26,374 failing endpoints in the floors and their record keys); -844.8 on the built tree,
-       -431.4 after the setup repair and useful skew, -439.5 after the hold repair
-     - -3,728.9 after placement; -4,351.2 after the hold repair
-     - -48.2 after the hold repair (14,890 buffers)
-     - not routed
+       -431.4 after the setup repair and useful skew, -439.5 after the hold repair; -685.2 at
+       global route, -347.6 after its setup repair (estimate)
+     - -3,728.9 after placement; -4,351.2 after the hold repair; -4,751.1 at global route
+     - -48.2 after the hold repair (14,890 buffers); +6.9 after the global-route stage's hold repair
+       (3,094 buffers, estimate)
+     - global route: 22 after 60 congestion iterations (158.6 minutes); not detail-routed
      - not routed
      - 529,783 cells at synthesis (14.7 minutes), 52.0% at the floorplan, 58% after placement;
        placement 64.8 minutes on 8 threads; picture ``img/place_r27.png``

@@ -182,6 +182,83 @@ minutes::
   tns max -4351212.0
 
 Hold is left at -48.2 ps and setup at -439.5 ps (TNS -4,351.2 ns), placement estimates. The
-global-route stage of the same commit started after it and was stopped with the session's runs
-before it ended; no figure of it is kept. The databases of the run up to ``4_cts.odb`` stay in the
-run's build folder, outside the repository.
+databases of the run up to ``4_cts.odb`` stay in the run's build folder, outside the repository.
+
+Global route
+------------
+
+A first start of the global-route stage was stopped with the session's runs before it ended. The
+second (``make grt`` on fbfac59, whose stage scripts are those of 6de9bdd and dc21478, eight
+threads, the machine otherwise idle but for the analysis runs below) restarted from ``4_cts.odb``
+and ran 218 minutes (``5_1_grt.log``)::
+
+  [INFO GRT-0101] Running extra iterations to remove overflow.
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: net329698
+  M4             5258321       2270529           43.18%             0 /  0 /  0
+  M6             3962058        611291           15.43%             1 /  0 /  3
+  M7             4013466        168163            4.19%             0 /  1 / 11
+  Total         26388124       8695523           32.95%             1 /  3 / 22
+  [INFO GRT-0018] Total wirelength: 6193684 um
+  [INFO GRT-0303] Global routing runtime = 02:38:35
+  worst slack max -685.2
+  tns max -4751108.5
+  [INFO RSZ-0038] Inserted 1473 buffers in 2543 nets.
+  step repair_design done at 167.7 min
+  [INFO RSZ-0099] Repairing 7476 out of 37381 (20.00%) violating endpoints...
+      final |       0 |    4583 |      211 |      7 |   201 |    +0.0% | -347.627 |  -550012.4 | -3831988.5 |  35252 | u_stream_engine.b_floor_hit\[0\]$_DFF_P_/D
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  step repair_setup done at 191.8 min
+  [INFO RSZ-0046] Found 1981 endpoints with hold violations.
+      final |     173 |    3094 |            0 |    +0.3% |   6.916 |   0.000 | u_stream_engine.near_floor[4][137]$_DFFE_PP_/D
+  [INFO RSZ-0032] Inserted 3094 hold buffers.
+  [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+  step reroute done at 217.9 min
+  [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+So the router took two rounds of 30 congestion iterations, 158.6 minutes, to bring the overflow to
+22 (1 horizontal and 3 vertical at most on any edge), and the global routes' parasitics read setup
+-685.2 ps (TNS -4,751.1 ns) against -439.5 ps by the placement estimate: the families are mostly
+wire. The stage's setup repair of the worst fifth took that to -347.6 ps (the floors' match still
+the worst endpoint, 35,252 endpoints left), and its hold repair (3,094 buffers) to +6.9 ps by the
+repair's own table, against its 10 ps margin. The incremental reroute of the changed nets ended
+with congestion (151 entries in the congestion report that it wrote), and the report after it then stopped the
+stage: the router held no global routes for ``estimate_parasitics -global_routing``, which the same
+script had passed on r25 with no congestion left. The database is written after that report, so
+nothing of the stage was kept. Its figures above are the repairs' own estimates, with the first
+route's parasitics for unchanged nets; none is a figure of the rerouted design.
+
+The stage now writes its database as a checkpoint right after the reroute, counts the nets
+without guides there, and reports from the repairs' parasitics, saying so, when the router holds no
+routes; the guide file is no longer a condition of the database. No run of that stage has been
+made.
+
+Where the overflow lies
+-----------------------
+
+To find where the demand lay, an analysis run outside the flow routed ``4_cts.odb`` with the
+stage's layers and adjustments and two congestion iterations (1.9 minutes)::
+
+  M2             3003733       1624888           54.10%             2 /  0 / 416
+  M4             5258321       2225950           42.33%             4 /  0 / 5594
+  M6             3962058        645449           16.29%             3 /  0 / 786
+  Total         26388124       8297159           31.44%             9 /  0 / 6796
+
+Every overflow is horizontal. Of the 5,608 gcells over capacity, binned by position, nearly all
+lie in a strip from x = 174 to 290 um and y = 0 to 40 um: over the lower part of the second and
+third payload SRAMs (x = 187.6 to 220.9 and 242.5 to 275.7 um, y = 2.16 to 86.16 um) and in the
+channel between them. Over a payload SRAM only M6 runs horizontally, since the macros block M1 to
+M4; the nets there are the payload SRAMs' read data (14,078 of the overflow's net entries are
+``g_payload[*].u_sram.rd_data``) and repeater nets, which leave the SRAMs' west pins and cross the
+next SRAM's body. The vertical layers have room: M5 26% and M7 4% used after the full route. The
+second round of iterations moved that demand upward and around; the two rounds averaged
+about 2.6 minutes an iteration on this die. No placement change has been made for it; the read data's consumers and
+the channels' fill would be the place to start.
+
+Detailed routing memory
+-----------------------
+
+To see whether detailed routing fits the machine on this die, an analysis run routed that
+two-iteration database with the stage's worker settings (16 gcells) on eight threads. It stands
+for the stage's real input only in size: that database has the tree stage's netlist, without the
+global-route stage's repairs, and 6,796 overflowed edges.
+

@@ -31,9 +31,15 @@ and the record's copies, 17,818 of the 26,374 failing endpoints, each path mostl
 (`runs/timing_r27.rst`). The intake's compare with the slot ID copies reads -421.6 ps. Its tree
 stage built the tree at -844.8 ps, its setup repair and useful skew reached -431.4 ps in 126
 minutes, and its hold repair left hold at -48.2 ps and setup at -439.5 ps (TNS -4,351.2 ns), all
-placement estimates. Its global route was stopped before it ended; no layout of this RTL is
-routed, signed off or carries B0. The last routed
-layout is r8 (05b5292) and the last sign-off run r6's (3ca68d1), both of older RTL.
+placement estimates. Its global-route stage (fbfac59) needed two rounds of 30 congestion
+iterations, 158.6 minutes, to bring the overflow to 22, all of the demand horizontal over the
+lower part of two payload SRAMs, where only M6 runs; with the routes' parasitics it read -685.2 ps
+(TNS -4,751.1 ns), and its repairs reached -347.6 ps and hold +6.9 ps by their own estimates. The
+report after the reroute then stopped the stage on EST-0005 (no global routes held), before the
+database was written, so nothing of the stage was kept; the stage now writes its database before
+that report and reports from the repairs' parasitics where no routes are held, not yet run. No
+layout of this RTL is routed, signed off or carries B0. The last routed layout is r8 (05b5292)
+and the last sign-off run r6's (3ca68d1), both of older RTL.
 
 Run r26 placed the RTL of 78e45c0 (the floors over 32-bit indices) at -426.7 ps (TNS -924.9 ns) in
 104.9 minutes (`runs/timing_r26.rst`), once two costs that stack samples and a profile found in the
@@ -104,7 +110,7 @@ an estimate. The design is flat, so flat timing across a hierarchy does not appl
 | cells | about 48,000 (the size check allows 72,000 at synthesis) | 529,783 at synthesis of 87f977b (r27), 123,329 more than at 78e45c0 for the floors of ended streams over whole 60-bit stream indices with sixteen marks (about 30,400 flops with copies and keys); 406,454 at 78e45c0 (r26), the floors over 32-bit indices with eight marks (about 16,200 flops); 353,290 at 2a83a2f (r24); 343,773 at ae55ce6 (r22), 66,489 more than at 409657d, most of them the floors of ended streams; 277,284 at 409657d (r21), 270,512 at 34d6e76 (r20), 262,422 at 35662f2 (r19), 222,704 at 8c42d45 (r17), 168,263 at 84e9852 (r14). The stream engine's table of 256 whole stream IDs (15,872 flops, with two enable cells a bit since 35662f2) and the floors of ended streams (19,712 flops, their copies and their two-cycle reads) are most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r27, 87f977b; r26, 78e45c0; r24, 2a83a2f; r22, ae55ce6; r7, d775cec | open (`signoff/pending`) |
 | setup at SS, placed | -46 ps (5% of the period) | -638.4 ps, TNS -3,728.9 ns (r27, the RTL of 87f977b: `wk_ready` into the lookup's floor match, then the floors' write bypass into their copies at -521.5 ps, 17,818 of 26,374 failing endpoints in the floors and their record keys); -426.7 ps, TNS -924.9 ns (r26, the RTL of 78e45c0: the intake's compare of the beat's parts with the slot ID copies, then the walker's `s1_cont` into its look registers at -278.1 ps); r24, the RTL of 2a83a2f: -297.7 ps, TNS -392.7 ns on 4,671 endpoints (the cell pool's clear from the sweep flop, then `wk_ready` into the stream engine at -221.4 ps, the stream-ID table's write at -206.7 ps and the release engine's ready copies at -164.5 ps); r21 (409657d) read -229.8 ps, TNS -19.0 ns, r20 -139.4 ps, r19 -246.5 ps, r17 -316.3 ps | r27, 0d9fe5f; r26, 6de9bdd; r24, 2a83a2f | open |
 | setup at SS, tree stage | | r25 (r24's tree, hold stage of 1112434): -116.4 ps (TNS -142.4 ns) and hold -0.6 ps after the hold repair with delay cells (estimates); r25's global-route stage (d2fc9a2): -148.5 ps (TNS -197.8 ns) before its repairs and -92.9 ps (TNS -74.2 ns), hold -8.2 ps after them, with the global routes' parasitics; r24: -394.6 ps (TNS -1,031.9 ns) on the built tree before the stage's repairs, -106.1 ps (TNS -114.0 ns, 7,141 endpoints) after its setup repair and useful skew, -295.2 ps (TNS -170.6 ns) and hold -55.5 ps after its buffer-only hold repair (estimates); -20.2 ps after the stage's setup repair, before its hold repair, on r20's placement (estimate); r15 read -45.2 ps, TNS -4.35 ns after the hold repair (estimate) | r25, 1112434 and d2fc9a2; r24, c716166; r20t, b2261d1; r15, c2a5c8f | measured |
-| A0 layout of the present RTL | routed, SIGNOFF PASS | placed, not routed: r27 (RTL of 87f977b) placed at -638.4 ps (TNS -3,728.9 ns) in 64.8 minutes, and its tree stage ended at -439.5 ps (TNS -4,351.2 ns) with hold -48.2 ps (estimates); its global route was stopped before it ended; the last routed layout is r8 (05b5292) and the last sign-off run r6's (3ca68d1), both of older RTL | r27, 0d9fe5f | open (`signoff/pending`) |
+| A0 layout of the present RTL | routed, SIGNOFF PASS | placed, not routed: r27 (RTL of 87f977b) placed at -638.4 ps (TNS -3,728.9 ns) in 64.8 minutes, and its tree stage ended at -439.5 ps (TNS -4,351.2 ns) with hold -48.2 ps (estimates); its global-route stage read -685.2 ps (TNS -4,751.1 ns) with the routes' parasitics and -347.6 ps, hold +6.9 ps after its repairs (their estimates), then stopped on EST-0005 after the reroute without writing its database; the last routed layout is r8 (05b5292) and the last sign-off run r6's (3ca68d1), both of older RTL | r27, 0d9fe5f and fbfac59 | open (`signoff/pending`) |
 | setup and hold, sign-off | 0 at every corner | setup at SS -96.5 ps (616 of 53,288 endpoints, TNS -6.0 ns), TT and FF met; hold met at every corner; shift mode met (r6). r8 after detailed routing: -69.7 ps, TNS -5.4 ns, and -28.0 ps after its ECO routing (stage's extraction), no complete sign-off run | r6, 3ca68d1; r8, 05b5292 | open |
 | slew | 100 ps data, 60 ps clock | 321 pins over at SS (84 at TT, 49 at FF), worst 241 ps, most of them data repeaters across a payload macro, with clock buffer inputs among them at 142 to 151 ps | r6, 3ca68d1 | open |
 | utilization at the start | 52% | 52.0% at 87f977b on the outline that the rule gives for it | r27 and the local CI run, 0d9fe5f | closed |
@@ -116,7 +122,7 @@ an estimate. The design is flat, so flat timing across a hierarchy does not appl
 | SLVT share | 28% of cells | 11.1% of 236,756 cells | r8, 05b5292 (`make layout-figures`) | closed |
 | B0 exposure at A0 | 3% of instances added, 2% moved | 0 hold endpoints at 10 ps uncertainty and 2,853 pins over a 75 ps transition, against 7,103 instances (3%) | r8, 05b5292 (`make layout-figures`) | closed |
 | B0 sign-off against its A0 | B0 built on the routed A0 of the present RTL: under 3% of instances added and 2% of cells moved, no setup loss, SIGNOFF PASS with the goals that `make b0-goals` derives from that A0 | not run: no A0 of the present RTL is routed (r27 ends at its tree stage); the last B0 repair, e5, was an estimate before routing on r6's database | r27, 0d9fe5f; e5 on r6, 3ca68d1 | open (`signoff/pending`) |
-| global routing | no overflow (review row R9) | none (r25 at its global-route stage: 429,183 nets, before the stage's repairs; r6: 227,627 nets; r13 at its global-route stage) | r25, d2fc9a2; r6, 3ca68d1; r13, 3a41764 | closed |
+| global routing | no overflow (review row R9) | 22 after two rounds of 30 congestion iterations on 653,476 nets of the RTL of 87f977b (r27, 158.6 minutes), 6,796 after two iterations, all horizontal over the lower part of two payload SRAMs; none on older RTL (r25 at its global-route stage: 429,183 nets, before the stage's repairs; r6: 227,627 nets; r13 at its global-route stage) | r27, fbfac59; r25, d2fc9a2; r6, 3ca68d1; r13, 3a41764 | open |
 | detailed routing | no marker | 2 markers, 72 minutes, 42.9 GB (r8); ECO routing of the whole design 2 markers, 73 minutes, 44.5 GB | r8, 05b5292 | open |
 | DRC, LVS | the deck's judged rules; traced connectivity | pass | r6, 3ca68d1 | closed |
 | power and IR drop | 2% drop | pass (estimates: typical-only SRAM models) | r6, 3ca68d1 | closed |
@@ -129,7 +135,7 @@ Closed here means measured and met at the stage named; nothing is signed off unt
 `signoff` run gives SIGNOFF PASS. The stream-context macros stand east of the keep-out, not west as
 in the architecture note, for the reason given in the specification (Sizes). The router holds every
 worker of a batch in memory, so the routing stage runs its iterations one by one with workers of
-11 gcells. The global router needs the full capacity of M4 to M7, because the payload buses cross
+16 gcells on the die of 0d9fe5f, about as many to a batch as 11 gcells gave r8's die. The global router needs the full capacity of M4 to M7, because the payload buses cross
 the macro row on M6, the only horizontal layer above the macros. The hand-off views have been
 built from r5's database only.
 
