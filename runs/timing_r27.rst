@@ -250,7 +250,10 @@ channel between them. Over a payload SRAM only M6 runs horizontally, since the m
 M4; the nets there are the payload SRAMs' read data (14,078 of the overflow's net entries are
 ``g_payload[*].u_sram.rd_data``) and repeater nets, which leave the SRAMs' west pins and cross the
 next SRAM's body. The vertical layers have room: M5 26% and M7 4% used after the full route. The
-second round of iterations moved that demand upward and around; the two rounds averaged
+picture ``img/grt_r27_congestion.png`` shows those gcells in red over the tree database's cells
+(``flow/write_def.tcl`` on that ``4_cts.odb``, then ``flow/layout_image.py`` with
+``IMAGE_MARKERS`` set to the two-iteration congestion report). The second round of the stage's
+iterations moved that demand upward and around; the two rounds averaged
 about 2.6 minutes an iteration on this die. No placement change has been made for it; the read data's consumers and
 the channels' fill would be the place to start.
 
@@ -262,3 +265,23 @@ two-iteration database with the stage's worker settings (16 gcells) on eight thr
 for the stage's real input only in size: that database has the tree stage's netlist, without the
 global-route stage's repairs, and 6,796 overflowed edges.
 
+
+The router's own figures and the process's resident size, sampled every 30 seconds::
+
+  [INFO DRT-0267] cpu time = 00:11:03, elapsed time = 00:02:15, memory = 10957.44 (MB), peak = 11184.32 (MB)
+  [INFO DRT-0194] Start detail routing.
+  [INFO DRT-0195] Start 0th optimization iteration.
+      Completing 10% with 0 violations.
+  15:16:15 14.0 GB
+  15:31:47 30.4 GB
+  15:43:48 42.1 GB
+  15:44:05 killed at 44358 MB used on the machine
+
+Pin access, track assignment and data preparation took about 28 minutes and 12 GB. Detailed
+routing then grew by about a gigabyte a minute within the first iteration's first batch, and a
+watchdog stopped it at 44.4 GB used on the 47 GB machine, 28 minutes in, past 10% and short of 20%
+of that iteration. So the routing stage as it stands does not fit this machine on this die: r8
+peaked at 42.9 GB over its whole routing stage with 11-gcell workers on a die of 2.1 times less
+area, so 16-gcell workers did not keep the batch's memory at r8's. Nothing else was running beside it but
+this session's editing. The stage has not been changed for it; fewer workers to a batch, or a
+smaller die area to a batch, is where a change would start, and neither has been tried.

@@ -37,7 +37,10 @@ lower part of two payload SRAMs, where only M6 runs; with the routes' parasitics
 (TNS -4,751.1 ns), and its repairs reached -347.6 ps and hold +6.9 ps by their own estimates. The
 report after the reroute then stopped the stage on EST-0005 (no global routes held), before the
 database was written, so nothing of the stage was kept; the stage now writes its database before
-that report and reports from the repairs' parasitics where no routes are held, not yet run. No
+that report and reports from the repairs' parasitics where no routes are held, not yet run. An
+analysis run of the routing stage's settings on this die grew past 42 GB within the first tenth
+or so of its first iteration and was stopped short of the machine's 47 GB, so detailed routing of
+this die does not fit the machine as the stage stands. No
 layout of this RTL is routed, signed off or carries B0. The last routed layout is r8 (05b5292)
 and the last sign-off run r6's (3ca68d1), both of older RTL.
 
@@ -135,7 +138,7 @@ Closed here means measured and met at the stage named; nothing is signed off unt
 `signoff` run gives SIGNOFF PASS. The stream-context macros stand east of the keep-out, not west as
 in the architecture note, for the reason given in the specification (Sizes). The router holds every
 worker of a batch in memory, so the routing stage runs its iterations one by one with workers of
-16 gcells on the die of 0d9fe5f, about as many to a batch as 11 gcells gave r8's die. The global router needs the full capacity of M4 to M7, because the payload buses cross
+16 gcells on the die of 0d9fe5f, about as many to a batch as 11 gcells gave r8's die; on this die that does not fit the machine (above). The global router needs the full capacity of M4 to M7, because the payload buses cross
 the macro row on M6, the only horizontal layer above the macros. The hand-off views have been
 built from r5's database only.
 
