@@ -111,12 +111,16 @@ proc place {name x y orient} {
   [$::block findInst $name] setPlacementStatus FIRM
 }
 
-# Payload: macro m is bank m[1], half m[0]. Each bank is a facing pair along the south edge, the
-# low half mirrored, around a channel for its write and read registers. The two pairs stand back
-# to back with a gap for the south pins. The gap keeps rows of 17.28 um between the macros'
-# halos, so that the core reset synchronizer, the port buffers and the repeaters of the clock,
-# reset and scan nets stand beside their pins; at 12.96 um it had no rows, and those nets ran
-# 85 um up the gap unbuffered (r3: scan outputs at up to 363 ps of slew, recovery -95 ps).
+# Payload: macro m is bank m[1], half m[0]. The macros stand along the south edge as two facing
+# pairs, the west one of each mirrored, around a channel for their write and read registers. A
+# pair holds one half of both banks, since both macros of a half take the same write data and
+# meet in the release engine's bank select. Pairs by bank sent both write halves and bank 0's
+# read data across the other pair, where only M6 runs across the macros (r27: overflow 22 after
+# 60 congestion iterations, all of it over the two inner macros). The two pairs stand back to back
+# with a gap for the south pins. The gap keeps rows of 17.28 um between the macros' halos, so that
+# the core reset synchronizer, the port buffers and the repeaters of the clock, reset and scan
+# nets stand beside their pins; at 12.96 um it had no rows, and those nets ran 85 um up the gap
+# unbuffered (r3: scan outputs at up to 363 ps of slew, recovery -95 ps).
 set payload [macros_of fakeram7_256x256 g_payload* 4]
 set payload_width  33.25
 set payload_height 84.0
@@ -130,8 +134,8 @@ if {$row_x < $margin + 8.64} {
 set row_top   [expr {$margin + $payload_height}]
 
 place [lindex $payload 0] $row_x $margin MY
-place [lindex $payload 1] [expr {$row_x + $payload_width + $channel}] $margin R0
-place [lindex $payload 2] [expr {$row_x + 2 * $payload_width + $channel + $pair_gap}] $margin MY
+place [lindex $payload 2] [expr {$row_x + $payload_width + $channel}] $margin R0
+place [lindex $payload 1] [expr {$row_x + 2 * $payload_width + $channel + $pair_gap}] $margin MY
 place [lindex $payload 3] [expr {$row_x + 3 * $payload_width + 2 * $channel + $pair_gap}] $margin R0
 
 # Stream context: two columns east of the keep-out, beside the stream engine's pipeline, facing a

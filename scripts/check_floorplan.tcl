@@ -186,6 +186,7 @@ if {[llength $wrong]} {
 
 # MACROS
 # Facing pairs: the west macro of a pair is mirrored (pins east), the east one is not (pins west).
+# The payload pairs hold one half of both banks, so macros 0 and 1 are the mirrored ones.
 proc macros_of {master_name} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -197,7 +198,7 @@ proc macros_of {master_name} {
 }
 
 set expected {}
-foreach name [macros_of fakeram7_256x256] orient {MY R0 MY R0} {
+foreach name [macros_of fakeram7_256x256] orient {MY MY R0 R0} {
   dict set expected $name $orient
 }
 foreach name [macros_of fakeregfile_128x64] orient {MY MY R0 R0} {
