@@ -1352,10 +1352,19 @@ decode of 64 lanes and in the stream engine.
 
 The outline is sized from 52% utilization, counted as standard cells with every scan flop at its
 SDFH size plus the macros, over the core less the keep-out, in a 1.3:1 rectangle with a 2.16 um
-margin from die to core. With 20,412 um2 of cells and 13,514 um2 of macros that gives a die of
-300.8 x 231.4 um. The keep-out is a 36th of the outline. The band between the payload row (top at
-86.2 um) and the keep-out (from 134.7 um) is 48 um tall at this size, not the 18 um of the plan's
-smaller outline. Its part under the keep-out carries the soft placement blockage.
+margin from die to core. With 68,135 um2 of cells (synthesis of 87f977b) and 13,514 um2 of macros
+that gives a die of 463.320 x 356.400 um. The keep-out is a 36th of the outline. The band between
+the payload row (top at 86.2 um) and the keep-out (from 207.6 um) is 121 um tall at this size, not
+the 18 um of the plan's smaller outline. Its part under the keep-out carries the soft placement
+blockage.
+
+The payload row keeps the plan's two facing pairs around channels of 32.4 um, but a pair holds one
+half of both banks (macros 0 and 2 in the west pair, 1 and 3 in the east one) instead of one bank.
+Both macros of a half take the same write data, and the release engine's bank select joins the two
+macros of a half, so each write half and each half of the read bus start and end in one channel.
+With a pair per bank, both write halves and bank 0's 512 read bits crossed the other pair, where
+M6 is the only horizontal layer over the macros: run r27 needed 60 congestion iterations of global
+routing to bring the overflow to 22, all of it over the two inner macros.
 
 The four stream-context macros stand east of the keep-out, as a facing pair of columns just past
 its east edge, and the two link macros move east to 0.82 of the width to make room. The

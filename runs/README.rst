@@ -701,6 +701,28 @@ finish detailed routing and a full sign-off run.
      - 529,783 cells at synthesis (14.7 minutes), 52.0% at the floorplan, 58% after placement;
        placement 64.8 minutes on 8 threads; picture ``img/place_r27.png``
      - ``timing_r27.rst``
+   * - r28
+     - RTL of 87f977b, outline of 0d9fe5f, floorplan and stages of dadbb5e (payload pairs by bank)
+     - placement, then an analysis global route of two congestion iterations
+     - -638.4 after placement, as r27
+     - -3,728.9 after placement
+     - not reached
+     - 6,032 after two iterations on the placed database (M4 4,857, M6 987, M2 188)
+     - not routed
+     - 529,783 cells at synthesis (11.7 minutes), placement 62.7 minutes on 7 threads
+     - ``timing_r29.rst``
+   * - r29
+     - RTL of 87f977b, outline of 0d9fe5f, floorplan of 95fbba2 (payload pairs by half)
+     - the tree stage; analysis global routes of the placed database
+     - -618.5 after placement (``floor_write`` into ``b_floor_hit[1]``); -752.6 on the built tree
+     - -3,191.9 after placement; -7,197.0 on the built tree
+     - -191.7 on the built tree, before its repairs
+     - 155 after two iterations on the placed database (M4 117, M6 38); none after seven extra
+       iterations of a full route without the clock tree (49.3 minutes)
+     - not routed
+     - one synthesis with r28, placement 62.1 minutes on 7 threads, tree stage 41.4 minutes on 8;
+       pictures ``img/place_r29.png``, ``img/grt2_r28.png``, ``img/grt2_r29.png``
+     - ``timing_r29.rst``
    * - r20t
      - r20's placement (a9b48e2), tree stage of b2261d1
      - scan stitching and the tree stage to the end of its setup repair, then stopped by an edit of

@@ -6,7 +6,7 @@ finds the frames, checks each against its stream's record and credit, stores the
 cells and releases every stream's bytes in order to host DMA on a second 512-bit AXI4-Stream. It is
 closed flat in ASAP7 at 1.09375 GHz (914 ps) with 12 SRAM macros.
 
-![placed layout of r27, the RTL of 87f977b](runs/img/place_r27.png)
+![placed layout of r29, the RTL of 87f977b on the floorplan of 95fbba2](runs/img/place_r29.png)
 
 ## Status
 
@@ -25,24 +25,27 @@ a local run of the CI script on 0d9fe5f.
 
 Synthesis of that RTL gives 529,783 cells (r27), 123,329 more than with the floors over 32-bit
 indices and eight marks, on the outline that the 52% rule gives for it, 463.320 x 356.400 um
-(0d9fe5f). Run r27 placed it in 64.8 minutes on eight threads at -638.4 ps (TNS -3,728.9 ns), worst
-the floors: `wk_ready` into the lookup's floor match, the floors' write bypass into their copies
-and the record's copies, 17,818 of the 26,374 failing endpoints, each path mostly repeaters
-(`runs/timing_r27.rst`). The intake's compare with the slot ID copies reads -421.6 ps. Its tree
-stage built the tree at -844.8 ps, its setup repair and useful skew reached -431.4 ps in 126
-minutes, and its hold repair left hold at -48.2 ps and setup at -439.5 ps (TNS -4,351.2 ns), all
-placement estimates. Its global-route stage (fbfac59) needed two rounds of 30 congestion
-iterations, 158.6 minutes, to bring the overflow to 22, all of the demand horizontal over the
-lower part of two payload SRAMs, where only M6 runs; with the routes' parasitics it read -685.2 ps
-(TNS -4,751.1 ns), and its repairs reached -347.6 ps and hold +6.9 ps by their own estimates. The
-report after the reroute then stopped the stage on EST-0005 (no global routes held), before the
-database was written, so nothing of the stage was kept; the stage now writes its database before
-that report and reports from the repairs' parasitics where no routes are held, not yet run. An
-analysis run of the routing stage's settings on this die grew past 42 GB within the first tenth
-or so of its first iteration and was stopped short of the machine's 47 GB, so detailed routing of
-this die does not fit the machine as the stage stands. No
-layout of this RTL is routed, signed off or carries B0. The last routed layout is r8 (05b5292)
-and the last sign-off run r6's (3ca68d1), both of older RTL.
+(0d9fe5f). Run r27 placed it at -638.4 ps (TNS -3,728.9 ns), worst the floors: `wk_ready` and
+`floor_write` into the lookup's floor match, the floors' write bypass into their copies and the
+record's copies, 17,818 of the 26,374 failing endpoints, each path mostly repeaters
+(`runs/timing_r27.rst`). Its tree stage ended at -439.5 ps (TNS -4,351.2 ns) with hold -48.2 ps,
+and its global-route stage needed 60 congestion iterations (158.6 minutes) to bring the overflow
+to 22, all of it horizontal over the two inner payload macros, where only M6 runs. That stage
+then stopped on EST-0005 before writing its database; it now writes its database before that
+report, not yet run.
+
+The floorplan of 95fbba2 pairs the payload macros by half instead of by bank, so that each write
+half and each bank select of the release engine stay in one channel (specification, Sizes). On
+the same netlist, r29 (that floorplan) against r28 (the old one, which repeats r27's placement)
+placed at -618.5 ps against -638.4 ps (TNS -3,191.9 against -3,728.9 ns), and a global route of
+two congestion iterations on each placed database left an overflow of 155 against 6,032. A full
+global route of r29's placed database, without the clock tree, ended with no overflow in 49.3
+minutes (`runs/timing_r29.rst`, analysis runs). r29's tree stage built the tree at -752.6 ps
+(r27: -844.8 ps) and hold -191.7 ps, estimates. An analysis run of the routing stage's settings on
+r27's die grew past 42 GB within the first tenth or so of its first iteration and was stopped
+short of the machine's 47 GB, so detailed routing of this die does not fit the machine as the
+stage stands. No layout of this RTL is routed, signed off or carries B0. The last routed layout
+is r8 (05b5292) and the last sign-off run r6's (3ca68d1), both of older RTL.
 
 Run r26 placed the RTL of 78e45c0 (the floors over 32-bit indices) at -426.7 ps (TNS -924.9 ns) in
 104.9 minutes (`runs/timing_r26.rst`), once two costs that stack samples and a profile found in the
@@ -111,21 +114,21 @@ an estimate. The design is flat, so flat timing across a hierarchy does not appl
 | sustained throughput | 400 Gb/s on the rate mix of the interface note, credit returned as bytes leave | 413.1 Gb/s (413.8 to 415.6 over seeds 1 to 7 at ab04815) | `signoff` goals in a local run of the CI script, 0d9fe5f | closed |
 | in-order latency | 15 cycles | 15 cycles, every frame of the latency run; empty stream ends and a part at the expected offset of a stream holding a range take the normal path, 19 cycles (`signoff/pending`) | `signoff` goals in a local run of the CI script, 0d9fe5f | open |
 | cells | about 48,000 (the size check allows 72,000 at synthesis) | 529,783 at synthesis of 87f977b (r27), 123,329 more than at 78e45c0 for the floors of ended streams over whole 60-bit stream indices with sixteen marks (about 30,400 flops with copies and keys); 406,454 at 78e45c0 (r26), the floors over 32-bit indices with eight marks (about 16,200 flops); 353,290 at 2a83a2f (r24); 343,773 at ae55ce6 (r22), 66,489 more than at 409657d, most of them the floors of ended streams; 277,284 at 409657d (r21), 270,512 at 34d6e76 (r20), 262,422 at 35662f2 (r19), 222,704 at 8c42d45 (r17), 168,263 at 84e9852 (r14). The stream engine's table of 256 whole stream IDs (15,872 flops, with two enable cells a bit since 35662f2) and the floors of ended streams (19,712 flops, their copies and their two-cycle reads) are most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r27, 87f977b; r26, 78e45c0; r24, 2a83a2f; r22, ae55ce6; r7, d775cec | open (`signoff/pending`) |
-| setup at SS, placed | -46 ps (5% of the period) | -638.4 ps, TNS -3,728.9 ns (r27, the RTL of 87f977b: `wk_ready` into the lookup's floor match, then the floors' write bypass into their copies at -521.5 ps, 17,818 of 26,374 failing endpoints in the floors and their record keys); -426.7 ps, TNS -924.9 ns (r26, the RTL of 78e45c0: the intake's compare of the beat's parts with the slot ID copies, then the walker's `s1_cont` into its look registers at -278.1 ps); r24, the RTL of 2a83a2f: -297.7 ps, TNS -392.7 ns on 4,671 endpoints (the cell pool's clear from the sweep flop, then `wk_ready` into the stream engine at -221.4 ps, the stream-ID table's write at -206.7 ps and the release engine's ready copies at -164.5 ps); r21 (409657d) read -229.8 ps, TNS -19.0 ns, r20 -139.4 ps, r19 -246.5 ps, r17 -316.3 ps | r27, 0d9fe5f; r26, 6de9bdd; r24, 2a83a2f | open |
+| setup at SS, placed | -46 ps (5% of the period) | -618.5 ps, TNS -3,191.9 ns (r29, the RTL of 87f977b with the payload pairs by half: `floor_write` into `b_floor_hit`, then the floors' write bypass into `wk_floor` at -462.0 ps); -638.4 ps, TNS -3,728.9 ns (r27 and r28, the RTL of 87f977b: `wk_ready` into the lookup's floor match, then the floors' write bypass into their copies at -521.5 ps, 17,818 of 26,374 failing endpoints in the floors and their record keys); -426.7 ps, TNS -924.9 ns (r26, the RTL of 78e45c0: the intake's compare of the beat's parts with the slot ID copies, then the walker's `s1_cont` into its look registers at -278.1 ps); r24, the RTL of 2a83a2f: -297.7 ps, TNS -392.7 ns on 4,671 endpoints (the cell pool's clear from the sweep flop, then `wk_ready` into the stream engine at -221.4 ps, the stream-ID table's write at -206.7 ps and the release engine's ready copies at -164.5 ps); r21 (409657d) read -229.8 ps, TNS -19.0 ns, r20 -139.4 ps, r19 -246.5 ps, r17 -316.3 ps | r29, 95fbba2; r27, 0d9fe5f; r26, 6de9bdd; r24, 2a83a2f | open |
 | setup at SS, tree stage | | r25 (r24's tree, hold stage of 1112434): -116.4 ps (TNS -142.4 ns) and hold -0.6 ps after the hold repair with delay cells (estimates); r25's global-route stage (d2fc9a2): -148.5 ps (TNS -197.8 ns) before its repairs and -92.9 ps (TNS -74.2 ns), hold -8.2 ps after them, with the global routes' parasitics; r24: -394.6 ps (TNS -1,031.9 ns) on the built tree before the stage's repairs, -106.1 ps (TNS -114.0 ns, 7,141 endpoints) after its setup repair and useful skew, -295.2 ps (TNS -170.6 ns) and hold -55.5 ps after its buffer-only hold repair (estimates); -20.2 ps after the stage's setup repair, before its hold repair, on r20's placement (estimate); r15 read -45.2 ps, TNS -4.35 ns after the hold repair (estimate) | r25, 1112434 and d2fc9a2; r24, c716166; r20t, b2261d1; r15, c2a5c8f | measured |
-| A0 layout of the present RTL | routed, SIGNOFF PASS | placed, not routed: r27 (RTL of 87f977b) placed at -638.4 ps (TNS -3,728.9 ns) in 64.8 minutes, and its tree stage ended at -439.5 ps (TNS -4,351.2 ns) with hold -48.2 ps (estimates); its global-route stage read -685.2 ps (TNS -4,751.1 ns) with the routes' parasitics and -347.6 ps, hold +6.9 ps after its repairs (their estimates), then stopped on EST-0005 after the reroute without writing its database; the last routed layout is r8 (05b5292) and the last sign-off run r6's (3ca68d1), both of older RTL | r27, 0d9fe5f and fbfac59 | open (`signoff/pending`) |
+| A0 layout of the present RTL | routed, SIGNOFF PASS | placed, not routed: r29 (RTL of 87f977b, payload pairs by half) placed at -618.5 ps (TNS -3,191.9 ns) and built its tree at -752.6 ps, hold -191.7 ps (estimates); r27 (pairs by bank) ended its tree stage at -439.5 ps (TNS -4,351.2 ns) with hold -48.2 ps and stopped in its global-route stage without writing its database; the last routed layout is r8 (05b5292) and the last sign-off run r6's (3ca68d1), both of older RTL | r29, 95fbba2; r27, 0d9fe5f and fbfac59 | open (`signoff/pending`) |
 | setup and hold, sign-off | 0 at every corner | setup at SS -96.5 ps (616 of 53,288 endpoints, TNS -6.0 ns), TT and FF met; hold met at every corner; shift mode met (r6). r8 after detailed routing: -69.7 ps, TNS -5.4 ns, and -28.0 ps after its ECO routing (stage's extraction), no complete sign-off run | r6, 3ca68d1; r8, 05b5292 | open |
 | slew | 100 ps data, 60 ps clock | 321 pins over at SS (84 at TT, 49 at FF), worst 241 ps, most of them data repeaters across a payload macro, with clock buffer inputs among them at 142 to 151 ps | r6, 3ca68d1 | open |
 | utilization at the start | 52% | 52.0% at 87f977b on the outline that the rule gives for it | r27 and the local CI run, 0d9fe5f | closed |
 | utilization, final | | 57.8% of the core less the keep-out (cells 28,991 um2, macros 13,514 um2) | r8, 05b5292 (`make layout-figures`) | measured |
 | die outline | 1.3:1 | 463.320 x 356.400 um, 165,127 um2 (52% rule on the netlist of 87f977b) | r27, 0d9fe5f | closed |
 | scan chains | 16, no domain mixed | 15 chains of 1,775 or 1,776 flops in `clk`, one of 80 in `apb_clk`, each starting at the flop nearest its `scan_in` pin; shift simulation of the final netlist: none wrong (`make scan-shift`) | r8, 05b5292 | closed |
-| clock tree | 60 ps clock slew, port registers within 45.7 ps of the mean arrival | r24's tree before its repairs: port registers -50.2 to +60.6 ps from their mean at SS (estimate); every port register within 41.9 ps of the mean (r15, estimate); sign-off read 55.6 ps on r6; on the RTL of 8c42d45 the registers' arrivals spread over 253.6 ps once the gate clones are hung (r17, estimate) | r24, c716166; r15, c2a5c8f; r6, 3ca68d1; r17, 205d4d7 | open |
+| clock tree | 60 ps clock slew, port registers within 45.7 ps of the mean arrival | r29's built tree: port registers -55.6 to +39.5 ps from their mean at SS (estimate); r24's tree before its repairs: port registers -50.2 to +60.6 ps from their mean at SS (estimate); every port register within 41.9 ps of the mean (r15, estimate); sign-off read 55.6 ps on r6; on the RTL of 8c42d45 the registers' arrivals spread over 253.6 ps once the gate clones are hung (r17, estimate) | r29, 95fbba2; r24, c716166; r15, c2a5c8f; r6, 3ca68d1; r17, 205d4d7 | open |
 | hold repair | hold buffers under 10% of cell area | 0.64% of cell area (184 um2) | r8, 05b5292 (`make layout-figures`) | closed |
 | SLVT share | 28% of cells | 11.1% of 236,756 cells | r8, 05b5292 (`make layout-figures`) | closed |
 | B0 exposure at A0 | 3% of instances added, 2% moved | 0 hold endpoints at 10 ps uncertainty and 2,853 pins over a 75 ps transition, against 7,103 instances (3%) | r8, 05b5292 (`make layout-figures`) | closed |
 | B0 sign-off against its A0 | B0 built on the routed A0 of the present RTL: under 3% of instances added and 2% of cells moved, no setup loss, SIGNOFF PASS with the goals that `make b0-goals` derives from that A0 | not run: no A0 of the present RTL is routed (r27 ends at its tree stage); the last B0 repair, e5, was an estimate before routing on r6's database | r27, 0d9fe5f; e5 on r6, 3ca68d1 | open (`signoff/pending`) |
-| global routing | no overflow (review row R9) | 22 after two rounds of 30 congestion iterations on 653,476 nets of the RTL of 87f977b (r27, 158.6 minutes), 6,796 after two iterations, all horizontal over the lower part of two payload SRAMs; none on older RTL (r25 at its global-route stage: 429,183 nets, before the stage's repairs; r6: 227,627 nets; r13 at its global-route stage) | r27, fbfac59; r25, d2fc9a2; r6, 3ca68d1; r13, 3a41764 | open |
+| global routing | no overflow (review row R9) | r29 (payload pairs by half): 155 after two congestion iterations on the placed database against 6,032 for r28 (pairs by bank), and none after seven extra iterations of a full route of that database without the clock tree (49.3 minutes, analysis runs); r27 (pairs by bank, at its global-route stage): 22 after two rounds of 30 congestion iterations on 653,476 nets (158.6 minutes), all horizontal over the lower part of two payload SRAMs; r25 (older RTL) none at its global-route stage | r29, 95fbba2; r27, fbfac59; r25, d2fc9a2 | open |
 | detailed routing | no marker | 2 markers, 72 minutes, 42.9 GB (r8); ECO routing of the whole design 2 markers, 73 minutes, 44.5 GB | r8, 05b5292 | open |
 | DRC, LVS | the deck's judged rules; traced connectivity | pass | r6, 3ca68d1 | closed |
 | power and IR drop | 2% drop | pass (estimates: typical-only SRAM models) | r6, 3ca68d1 | closed |
