@@ -46,8 +46,10 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 
   # Pin queries update timing, which frees the paths above, so the endpoints are read out first.
+  # An output port among them has no register to clock later.
   foreach endpoint $endpoints {
-    set pin [get_pins $endpoint]
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} continue
     set inst [$pin instance]
     if {![string match SDFH* [get_property [get_property $inst liberty_cell] name]]} continue
     if {[get_property $pin lib_pin_name] ne "D"} continue
