@@ -11,7 +11,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # quarter, peaked at 42.9 GB there. The die of 463.320 x 356.400 um has about 2.1 times that area, so
 # workers of 16 gcells keep about 500 to a quarter. On that die an analysis run of these settings
 # still grew past 42 GB within the first iteration's first batch and was stopped, so the stage does
-# not fit a 47 GB machine there (r27's run record). The iterations run one by one. The first two
+# not fit a 47 GB machine there (r27's run record), nor with glibc's mmap threshold fixed (r29's). The iterations run one by one. The first two
 # reroute every net, the rest only around violations; the seed stays at its default so that a run
 # at the same thread count repeats exactly.
 set route_steps {

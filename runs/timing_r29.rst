@@ -97,3 +97,45 @@ r29's tree stage (``4_cts.log``, eight threads) took 41.4 minutes::
 The built tree reads -752.6 ps (r27: -844.8 ps) and hold -191.7 ps (r27: -136.6 ps), estimates.
 The earliest port register is 55.6 ps before the mean, over the 45.7 ps limit; the latest is
 within it.
+
+Setup repair
+------------
+
+The first start of the setup stage (``4_cts_setup.log``, stages of 06465d5) repaired the worst
+fifth of the endpoints in 65.2 minutes::
+
+  [INFO RSZ-0099] Repairing 8327 out of 41638 (20.00%) violating endpoints...
+      final |      86 |    5383 |      206 |      9 |   266 |    +0.0% | -448.381 |  -574660.6 | -5287607.5 |  38327 | u_stream_engine.b_floor_hit\[1\]$_DFF_P_/D
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+
+So -752.6 ps became -448.4 ps (TNS -5,287.6 ns), the floors' match still the worst endpoint
+(r27: -473.5 ps at the same point). Its useful skew then stopped::
+
+  [WARNING STA-0363] pin 'credit_ready' not found.
+  Error: cts_setup.tcl, 85 Empty command name ""
+
+The output port ``credit_ready`` had become one of the failing endpoints that the useful skew
+reads, and the script took every endpoint for a register pin. No database was written. 72d842d
+skips ports there, and the stage was started again from ``4_cts_tree.odb``.
+
+Detailed-routing memory
+-----------------------
+
+r27's analysis run of the routing stage's settings grew past 42 GB within the first tenth or so of
+its first iteration. A common cause of such growth is glibc's heap keeping freed memory when its
+mmap threshold rises with large frees, so a second analysis run fixed that threshold
+(``MALLOC_MMAP_THRESHOLD_=131072``). It ran the stage's first step (workers of 16 gcells) on seven
+threads, beside r29's setup repair, on a two-iteration global route of r29's ``4_cts_tree.odb``
+(overflow 175)::
+
+  [INFO DRT-0267] cpu time = 04:05:35, elapsed time = 00:36:48, memory = 3843.92 (MB), peak = 4244.88 (MB)
+  [INFO DRT-0195] Start 0th optimization iteration.
+      Completing 10% with 0 violations.
+      elapsed time = 00:12:47, memory = 28843.32 (MB).
+
+Resident memory went from 11.1 GB at the start of the iteration to 29.3 GB 13 minutes later,
+about 1.4 GB a minute, and the run was stopped there to keep the setup repair beside it alive. So
+the fixed threshold does not stop the growth, which agrees with the router keeping every finished
+worker of a batch until the batch ends. At this rate the first batch, a quarter of the die, does
+not fit 47 GB. Whether smaller workers with the router's cap on workers per batch fit was not
+tried; the router's Tcl command has no setting for the batch size.

@@ -205,8 +205,8 @@ must fail) and the proof of its register copies, the bench, mutants, coverage an
 `signoff`, synthesis and the flow through placement, the floorplan check (first on a deliberately
 broken database, where it must fail) and `signoff run --early` on the placed database with A0's
 and with B0's configuration. It took 42 minutes in a clean checkout of commit 5bf7060 on this
-machine with nothing else running, and 60 minutes on 0d9fe5f while a placement on eight threads
-shared it.
+machine with nothing else running, 60 minutes on 0d9fe5f while a placement on eight threads
+shared it, and 57 minutes on 06465d5 beside a tree stage and an analysis run.
 CI places without timing repair; `make place` runs the timing-driven placement and repair.
 
 Other targets: `make model` runs the Murphi models (needs Debian's `rumur`); `make synth`,
