@@ -713,14 +713,16 @@ finish detailed routing and a full sign-off run.
      - ``timing_r29.rst``
    * - r29
      - RTL of 87f977b, outline of 0d9fe5f, floorplan of 95fbba2 (payload pairs by half)
-     - the tree stage; analysis global routes of the placed database
-     - -618.5 after placement (``floor_write`` into ``b_floor_hit[1]``); -752.6 on the built tree
-     - -3,191.9 after placement; -7,197.0 on the built tree
+     - the tree stage and its setup repair; analysis global routes of the placed database
+     - -618.5 after placement (``floor_write`` into ``b_floor_hit[1]``); -752.6 on the built tree;
+       -413.9 after the setup repair and useful skew
+     - -3,191.9 after placement; -7,197.0 on the built tree; -4,840.0 after the setup repair
      - -191.7 on the built tree, before its repairs
      - 155 after two iterations on the placed database (M4 117, M6 38); none after seven extra
        iterations of a full route without the clock tree (49.3 minutes)
      - not routed
-     - one synthesis with r28, placement 62.1 minutes on 7 threads, tree stage 41.4 minutes on 8;
+     - one synthesis with r28, placement 62.1 minutes on 7 threads, tree stage 41.4 minutes on 8, its
+       setup repair 82.0 minutes;
        pictures ``img/place_r29.png``, ``img/grt2_r28.png``, ``img/grt2_r29.png``
      - ``timing_r29.rst``
    * - r20t

@@ -116,7 +116,19 @@ So -752.6 ps became -448.4 ps (TNS -5,287.6 ns), the floors' match still the wor
 
 The output port ``credit_ready`` had become one of the failing endpoints that the useful skew
 reads, and the script took every endpoint for a register pin. No database was written. 72d842d
-skips ports there, and the stage was started again from ``4_cts_tree.odb``.
+skips ports there, and the stage was started again from ``4_cts_tree.odb``. The second start
+(72d842d, eight threads, beside the analysis run below) repeated the repair to the same final row
+in 73.5 minutes, and its useful skew ended the stage at 82.0 minutes::
+
+  useful skew round 1: 1697 buffers, 9346 registers
+  useful skew round 2: 2159 buffers, 8670 registers
+  useful skew round 3: 2488 buffers, 7820 registers
+  worst slack max -413.9
+  tns max -4840016.0
+
+So r29 leaves its setup stage at -413.9 ps (TNS -4,840.0 ns) against r27's -431.4 ps (TNS
+-4,198.5 ns), estimates. Its hold stage had just started when the session's runs were stopped, so
+r29 has no ``4_cts.odb``.
 
 Detailed-routing memory
 -----------------------

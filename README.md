@@ -41,7 +41,8 @@ placed at -618.5 ps against -638.4 ps (TNS -3,191.9 against -3,728.9 ns), and a 
 two congestion iterations on each placed database left an overflow of 155 against 6,032. A full
 global route of r29's placed database, without the clock tree, ended with no overflow in 49.3
 minutes (`runs/timing_r29.rst`, analysis runs). r29's tree stage built the tree at -752.6 ps
-(r27: -844.8 ps) and hold -191.7 ps, estimates. An analysis run of the routing stage's settings on
+(r27: -844.8 ps) and hold -191.7 ps, and its setup repair and useful skew reached -413.9 ps (TNS
+-4,840.0 ns; r27: -431.4 ps), estimates; its hold repair has not run. An analysis run of the routing stage's settings on
 r27's die grew past 42 GB within the first tenth or so of its first iteration and was stopped
 short of the machine's 47 GB, so detailed routing of this die does not fit the machine as the
 stage stands. No layout of this RTL is routed, signed off or carries B0. The last routed layout
@@ -116,7 +117,7 @@ an estimate. The design is flat, so flat timing across a hierarchy does not appl
 | cells | about 48,000 (the size check allows 72,000 at synthesis) | 529,783 at synthesis of 87f977b (r27), 123,329 more than at 78e45c0 for the floors of ended streams over whole 60-bit stream indices with sixteen marks (about 30,400 flops with copies and keys); 406,454 at 78e45c0 (r26), the floors over 32-bit indices with eight marks (about 16,200 flops); 353,290 at 2a83a2f (r24); 343,773 at ae55ce6 (r22), 66,489 more than at 409657d, most of them the floors of ended streams; 277,284 at 409657d (r21), 270,512 at 34d6e76 (r20), 262,422 at 35662f2 (r19), 222,704 at 8c42d45 (r17), 168,263 at 84e9852 (r14). The stream engine's table of 256 whole stream IDs (15,872 flops, with two enable cells a bit since 35662f2) and the floors of ended streams (19,712 flops, their copies and their two-cycle reads) are most of the growth. By a hierarchical synthesis of d775cec (204,290 cells, estimate of the shares): frame walker 81,792, stream engine 36,785, release engine 28,720, realigner 17,513, event queue 15,472, the rest 24,008 | r27, 87f977b; r26, 78e45c0; r24, 2a83a2f; r22, ae55ce6; r7, d775cec | open (`signoff/pending`) |
 | setup at SS, placed | -46 ps (5% of the period) | -618.5 ps, TNS -3,191.9 ns (r29, the RTL of 87f977b with the payload pairs by half: `floor_write` into `b_floor_hit`, then the floors' write bypass into `wk_floor` at -462.0 ps); -638.4 ps, TNS -3,728.9 ns (r27 and r28, the RTL of 87f977b: `wk_ready` into the lookup's floor match, then the floors' write bypass into their copies at -521.5 ps, 17,818 of 26,374 failing endpoints in the floors and their record keys); -426.7 ps, TNS -924.9 ns (r26, the RTL of 78e45c0: the intake's compare of the beat's parts with the slot ID copies, then the walker's `s1_cont` into its look registers at -278.1 ps); r24, the RTL of 2a83a2f: -297.7 ps, TNS -392.7 ns on 4,671 endpoints (the cell pool's clear from the sweep flop, then `wk_ready` into the stream engine at -221.4 ps, the stream-ID table's write at -206.7 ps and the release engine's ready copies at -164.5 ps); r21 (409657d) read -229.8 ps, TNS -19.0 ns, r20 -139.4 ps, r19 -246.5 ps, r17 -316.3 ps | r29, 95fbba2; r27, 0d9fe5f; r26, 6de9bdd; r24, 2a83a2f | open |
 | setup at SS, tree stage | | r25 (r24's tree, hold stage of 1112434): -116.4 ps (TNS -142.4 ns) and hold -0.6 ps after the hold repair with delay cells (estimates); r25's global-route stage (d2fc9a2): -148.5 ps (TNS -197.8 ns) before its repairs and -92.9 ps (TNS -74.2 ns), hold -8.2 ps after them, with the global routes' parasitics; r24: -394.6 ps (TNS -1,031.9 ns) on the built tree before the stage's repairs, -106.1 ps (TNS -114.0 ns, 7,141 endpoints) after its setup repair and useful skew, -295.2 ps (TNS -170.6 ns) and hold -55.5 ps after its buffer-only hold repair (estimates); -20.2 ps after the stage's setup repair, before its hold repair, on r20's placement (estimate); r15 read -45.2 ps, TNS -4.35 ns after the hold repair (estimate) | r25, 1112434 and d2fc9a2; r24, c716166; r20t, b2261d1; r15, c2a5c8f | measured |
-| A0 layout of the present RTL | routed, SIGNOFF PASS | placed, not routed: r29 (RTL of 87f977b, payload pairs by half) placed at -618.5 ps (TNS -3,191.9 ns) and built its tree at -752.6 ps, hold -191.7 ps (estimates); r27 (pairs by bank) ended its tree stage at -439.5 ps (TNS -4,351.2 ns) with hold -48.2 ps and stopped in its global-route stage without writing its database; the last routed layout is r8 (05b5292) and the last sign-off run r6's (3ca68d1), both of older RTL | r29, 95fbba2; r27, 0d9fe5f and fbfac59 | open (`signoff/pending`) |
+| A0 layout of the present RTL | routed, SIGNOFF PASS | placed, not routed: r29 (RTL of 87f977b, payload pairs by half) placed at -618.5 ps (TNS -3,191.9 ns), built its tree at -752.6 ps with hold -191.7 ps and reached -413.9 ps (TNS -4,840.0 ns) after the tree stage's setup repair and useful skew (estimates), its hold repair not run; r27 (pairs by bank) ended its tree stage at -439.5 ps (TNS -4,351.2 ns) with hold -48.2 ps and stopped in its global-route stage without writing its database; the last routed layout is r8 (05b5292) and the last sign-off run r6's (3ca68d1), both of older RTL | r29, 95fbba2; r27, 0d9fe5f and fbfac59 | open (`signoff/pending`) |
 | setup and hold, sign-off | 0 at every corner | setup at SS -96.5 ps (616 of 53,288 endpoints, TNS -6.0 ns), TT and FF met; hold met at every corner; shift mode met (r6). r8 after detailed routing: -69.7 ps, TNS -5.4 ns, and -28.0 ps after its ECO routing (stage's extraction), no complete sign-off run | r6, 3ca68d1; r8, 05b5292 | open |
 | slew | 100 ps data, 60 ps clock | 321 pins over at SS (84 at TT, 49 at FF), worst 241 ps, most of them data repeaters across a payload macro, with clock buffer inputs among them at 142 to 151 ps | r6, 3ca68d1 | open |
 | utilization at the start | 52% | 52.0% at 87f977b on the outline that the rule gives for it | r27 and the local CI run, 0d9fe5f | closed |
