@@ -127,7 +127,7 @@ in 73.5 minutes, and its useful skew ended the stage at 82.0 minutes::
   tns max -4840016.0
 
 So r29 leaves its setup stage at -413.9 ps (TNS -4,840.0 ns) against r27's -431.4 ps (TNS
--4,198.5 ns), estimates. Its hold stage had just started when the session's runs were stopped, so
+-4,198.5 ns), estimates. Its hold stage had just started when the runs on the machine were stopped, so
 r29 has no ``4_cts.odb``.
 
 Detailed-routing memory
